@@ -1,0 +1,206 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reading and
+arithmetic alone, with nothing simulated. The reviewers had only the
+requirements and the plan, and worked concrete cases through it. The first
+review gave findings DR-1 to DR-8, the second gave the cases SR-1 to SR-6.
+Every fix below is part of the specification. The last column is filled in as
+the runs land.
+
+The bench runs are named by their test. The project's own scripts are the
+mode-switch simulation (W to N to W under traffic on the zero-delay netlist,
+with equalizer and modem models on the raw clocks), the four-state reset
+simulation, the early sign-off on every mode at both levels, and the timing run
+of the mux enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Outcome
+   * - DR-1
+     - A word whose peak is in the last vector of a block ends one sample
+       later and its peak falls into the next block's first vector. The block
+       it left reports a sidelobe, and the word is reported after 27 cycles in
+       W and 35 in N.
+     - high
+     - The block ends one vector after the peak's vector (the guard cycle),
+       tracking moves the block end with the peak, and positions are compared
+       modulo the word length. Latency is 21 cycles, 22 after an early move.
+     - dr1 in W and N (lane 7 with a step of +1 sample per word, lane 0 with
+       -1): one report per word with the right timing; workload_w and
+       workload_n print the largest latency.
+     - not yet run
+   * - DR-2
+     - A reset turned off both enables of every clock mux, so ``clk_acq``
+       stopped, no synchronous reset acted, and ``est_rvalid`` and
+       ``rpt_valid`` stayed high through the reset.
+     - high
+     - Each mux runs on ``clk_w`` in reset. Each partition has a reset
+       synchroniser on ``clk_acq`` with asynchronous assertion, and the valid
+       outputs are gated by it.
+     - four-state reset simulation in W and N; reset_acq and reset_apb (a
+       reset during a read burst, the FFT and tracking, and an access in the
+       first cycle after the release)
+     - not yet run
+   * - DR-3
+     - The constraints of mode w defined only ``clk_w`` and ``pclk``, so the
+       ``clk_n`` flops of the nine muxes were unclocked, and shift left both.
+       The constraint checks fail on the unconstrained endpoints.
+     - high
+     - All four clocks are defined in every mode and case analysis picks the
+       path. The mux's own crossings are bounded with ``set_max_delay``, each
+       with its reason, and there are no clock groups between ``clk_w`` and
+       ``clk_n``.
+     - early sign-off on every mode at both levels, with no unconstrained
+       endpoint
+     - not yet run
+   * - DR-4
+     - A field that starts at sample phase ``p+1`` spans 65 vectors. Writing
+       the 65th vector whole puts the samples after the field over its first
+       samples in the circular buffer.
+     - high
+     - The closing vector is written under the register file's bit mask,
+       field samples only.
+     - dr4: a field start at each of the 8 phases, in W and N, with
+       ``est_rdata`` compared bit for bit with the model
+     - not yet run
+   * - DR-5
+     - The octant of 512-point twiddles runs from ``m = 0`` to 64, and the
+       table had no entry for 64 (nor for 192, 320, 448). ``W^0 = 1.0`` does
+       not fit a 14-bit signed fraction.
+     - high
+     - The table holds ``m = 1..64``. The exponents 0, 128, 256 and 384 are
+       made by swapping and negating, with no multiplier.
+     - dr5: the FFT of an impulse at field sample 64, and a capture offset
+       that makes the per-bin phase ramp hit ``m = 64``
+     - not yet run
+   * - DR-6
+     - The report on ``-Ga`` showed its frequency half a turn off (+2 MHz read
+       as -60.5 MHz in W), and reports kept leaving during the estimation
+       field.
+     - high
+     - The sign flip is found from the real part of
+       ``lag(n) * conj(lag(n-1))``. That report is flagged and its frequency
+       corrected by half a turn, and no report leaves in CAPTURE or ESTIMATE.
+     - dr6: frames at +2 MHz in W and +1 MHz in N, the frequency of every
+       report checked, the flagged one included, and no ``rpt_valid`` during
+       the field
+     - not yet run
+   * - DR-7
+     - During the clock stop of a rate switch ``est_rvalid``, ``est_rdata``
+       and ``rpt_valid`` held their last values while the neighbours kept
+       clocking, so the equalizer saw repeated reads and an ``est_ren`` was
+       lost.
+     - medium
+     - The ports go idle first: ``rpt_valid``, ``est_rvalid`` and
+       ``est_ready`` low, ``est_ren`` ignored. Each mux holds the old clock
+       for 4 edges after it sees the new select, so reads already accepted
+       complete.
+     - mode-switch simulation: every accepted ``est_ren`` gets exactly one
+       ``est_rvalid`` within 4 cycles, no ``rpt_valid`` during the stop;
+       rate_switch
+     - not yet run
+   * - DR-8
+     - At ``CORR_BITS = 6`` the value +127 rounds to 32 and wraps to -32, so a
+       full-scale preamble gives a flat window and no peak. ``CORR_BITS = 4``
+       wraps the same way.
+     - medium
+     - Saturate after rounding.
+     - dr8: full-scale preambles at ``CORR_BITS`` 4, 6 and 8 against the
+       saturating model
+     - not yet run
+   * - SR-1
+     - Search resumes in mid-preamble and detects on word 7, word 8 and
+       ``-Ga``. The only sign flip has passed, so tracking runs on into the
+       field and takes the first negative lag product there as the end
+       marker. The wrong samples are captured, and a bad estimate replaces a
+       good one. A fade after detection does the same.
+     - high
+     - The flip is checked on the detecting block, which goes straight to
+       CAPTURE. In TRACK an end marker counts only on a hit at the tracked
+       position. Four misses in a row return to SEARCH without capture or
+       swap. Fixed in the plan.
+     - loss_gaps: a fade after detection (no capture, front estimate kept)
+       and a search that starts with ``-Ga`` as the third qualified block;
+       rate_switch, where search resumes in mid-preamble
+     - not yet run
+   * - SR-2
+     - Case analysis fixes every mux select, so the path from each enable
+       flop to its clock gate is timed in no mode. If the clock reaches the
+       enable flop 140 ps before the gate, the last pulse of a switch shrinks
+       from 500 to 410 ps. The zero-delay mode-switch simulation cannot see
+       it.
+     - high
+     - A timing run of our own without case analysis on the selects: setup
+       and hold from every enable flop to its clock gate, for both clocks, at
+       SS and FF with extracted parasitics.
+     - timing run of the mux enables
+     - not yet run
+   * - SR-3
+     - A reset in N switched the clock outside the handover. Clearing both
+       enables at once cut a ``clk_n`` high phase short, and resetting each
+       through its own synchroniser let the two clocks overlap. The SRAMs are
+       on ``clk_acq``, and the twiddle and reference tables survive a reset,
+       so they could be corrupted without any sign.
+     - high
+     - The reset only clears the N enable, whose clock gate ends the pulse at
+       the next low phase, and forces the requested select to W. The W side
+       enables through the normal break-before-make interlock. Fixed.
+     - mode-switch simulation with resets in N at varied ``clk_n`` phases;
+       four-state reset simulation in N; reset_acq
+     - not yet run
+   * - SR-4
+     - ``est_ready`` was defined only for reset and rate switches. A swap in
+       the middle of a 512-bin read gives the equalizer bins of two estimates,
+       all marked valid, and it never learns that a new estimate exists.
+     - high
+     - ``est_ready`` is a level that is low for 4 cycles at every swap. Reads
+       accepted before the fall return the old estimate, and the equalizer
+       reads again when it rises. Fixed.
+     - workload_w and workload_n, which read across several swaps and check
+       that each read of 512 bins comes from one estimate; rate_switch
+     - not yet run
+   * - SR-5
+     - Scan capture (``test_mode`` 1, ``scan_en`` 0, ``scan_clk`` on every
+       register, the APB side included) is in no timing mode. Hold from the
+       APB registers into ``clk_acq`` flops, and from lane to top through the
+       ``scan_clk`` trunk, is unchecked, so good chips can fail capture
+       patterns.
+     - medium
+     - A capture mode in the constraints, closed for setup and hold like the
+       others.
+     - early sign-off on every mode, capture included
+     - not yet run
+   * - SR-6
+     - The plan counted the window, the word128 delay, the lag and the block
+       counter in cycles, so a gap in ``smp_valid`` had no defined effect. It
+       could insert false samples, end blocks early, leave a hole in the
+       field, or hold a block end past the latency limit.
+     - medium
+     - History, block position and capture advance on valid vectors only,
+       and the pipelines never stall. Open: a gap directly after a word's
+       last vector delays its block end, and so its report, by the gap's
+       length. The 24-cycle latency holds only for gaps of up to 3 cycles
+       there.
+     - loss_gaps: gaps inside a word and directly after it, in W and N
+     - not yet run, open
+
+The first review also asked how an APB write of one 32-bit bin reaches a
+64-bit reference word that has no write mask. It goes through a holding
+register on the APB side, as the interface specification describes, and the apb
+run covers it together with the other collisions of APB and engine.
+
+The first review checked and found to hold: the lane rotation and window, the
+128-chip algebra, the FFT's one read and one write per cycle, the estimate
+budget, lane and top area with the macro fit, the pin counts on every edge,
+the timing budgets across the lane boundary with skew, uncertainty and OCV, the
+insertion delay, the chain lengths, the IR split, and the 3-cycle read port
+with the memory's derated access time.

@@ -1,0 +1,920 @@
+=======================================
+Antalaha-ACQ acquisition engine
+=======================================
+
+The acquisition engine sits in the receiver of a D-band single-carrier backhaul
+link, one engine per polarization. It takes eight complex samples per cycle
+from the ADC deserializer, finds the preamble of each frame and reports the
+timing, phase, magnitude and coarse frequency of each preamble word to the
+modem. When the preamble ends, it captures the 512-sample estimation field,
+transforms it with a 512-point FFT, multiplies it by a reference spectrum and
+leaves the channel estimate in a double buffer that the equalizer reads.
+
+The engine is built in ASAP7 as the top level ``acq_top`` with eight copies of
+one hardened partition, ``acq_lane``, one per sample phase, and eight SRAM
+macros at the top. One layout runs in two rate modes: W at 1.0 GHz with 64-chip
+words (8 GS/s) and N at 625 MHz with 128-chip words (5 GS/s). Both close at the
+slow corner (SS, 0.63 V, 100 C).
+
+The ports, the APB registers and the outcome wherever requests collide are
+specified in the interface specification. The review findings and the tests
+that cover them are in the design review table.
+
+Frame format
+============
+
+A frame is a preamble of at least eight repeated words ``Ga``, one inverted
+word ``-Ga`` that ends the preamble, the estimation field of 512 samples, and
+then the data in cyclic-prefix blocks with ``Ga64`` guard words. A word has one
+chip per sample, 64 chips in W and 128 in N. Chip 0 of a word is transmitted
+first.
+
+Golay pair
+----------
+
+The 64-chip pair comes from the usual recursion, starting from single chips::
+
+   Ga1 = Gb1 = [+1]
+   Ga(2n) = [Ga(n)  Gb(n)]
+   Gb(2n) = [Ga(n) -Gb(n)]
+
+For example ``Ga4 = [+1 +1 +1 -1]`` and ``Gb4 = [+1 +1 -1 +1]``. The lanes
+correlate against ``Ga64`` and ``Gb64``. The 128-chip words of mode N are built
+from them as ``Ga128 = [Ga64 Gb64]`` and ``Gb128 = [Ga64 -Gb64]``, so a lane
+can form a 128-chip correlation from its 64-chip results and the same results
+64 samples earlier. Two words of one pair have zero cross-correlation at zero
+shift, so at the peak of a clean ``Ga`` word the ``Gb`` correlation is zero. We
+use that to reject peaks that are not ``Ga`` words (see `Qualification`_).
+
+Data flow and units
+===================
+
+Samples enter at the south pins as a vector of eight, with ``smp_valid``.
+Sample ``s`` of a vector is ``smp_data[16s +: 16]``, with ``s = 0`` the
+earliest in time, I in the low byte and Q in the high byte, both in two's
+complement. The absolute index of a sample is ``8*vec + s``, where ``vec``
+counts the valid vectors since the last lane clear (a reset, a rate switch or
+``ctl_clear``). The count is 16 bits wide and is compared modulo 2^16.
+
+The top registers each vector at the pins and broadcasts it to the eight lanes.
+When vector ``k`` arrives, lane ``p`` looks at the eight samples that end at
+absolute sample ``8k+p``, so the eight lanes together test each sample position
+as the possible last chip of a word. Each lane correlates, squares and keeps
+the largest magnitude of its phase in each block. The top picks the best lane,
+decides whether the block holds a preamble word, measures two angles and sends
+the report. In parallel the top writes each valid vector into the four data
+memories, from which the FFT later takes the estimation field.
+
+Lane
+----
+
+Every lane is the same module with no phase input. The top makes lane ``p`` see
+its phase by wiring: lane input ``smp_data[16j +: 16]`` carries sample
+``8k+p-7+j``, so ``j = 7`` is the newest sample. For example lane 2 receives
+samples 3 to 7 of the previous valid vector and samples 0 to 2 of the current
+one.
+
+================ ====== ===================================================
+Unit             Stages Operation
+================ ====== ===================================================
+window           1      Rounds each 8-bit I and Q to ``CB`` bits and shifts
+                        the 64-sample window by 8 on each valid vector.
+correlator       3      Four adder trees with fixed signs: ``Ca64`` and
+                        ``Cb64``, I and Q separately.
+word128          1      Passes ``Ca64``, ``Cb64`` in W and builds the
+                        128-chip results in N.
+magnitude        2      ``metric = Ca_i^2 + Ca_q^2``.
+lag              beside Accumulates ``Ca(k) * conj(Ca(k-L))`` over the block.
+peak hold        1      Largest metric of the block, its position, ``Ca`` and
+                        ``Cb`` at the peak.
+lane output      1      Registers the block record and ``pk_valid``.
+clock                   Clock mux, clock gate and reset synchroniser.
+================ ====== ===================================================
+
+``CB`` stands for ``CORR_BITS``, held in ``acq_pkg`` (6 planned, 4 to 8 legal).
+The widths follow from it:
+
+============= =========== ========= =================================
+Name          Formula     At CB = 6 Holds
+============= =========== ========= =================================
+CA64_BITS     CB + 7      13        ``Ca64``, ``Cb64``
+CA_BITS       CB + 8      14        ``Ca``, ``Cb`` after word128
+METRIC_BITS   2 CB + 14   26        metric
+LAG_BITS      2 CA_BITS+4 32        block lag accumulator
+OFFSET_BITS   5           5         peak position in the block
+============= =========== ========= =================================
+
+**Window.** Each I and Q byte ``x`` is rounded to ``CB`` bits as
+``y = (x + 2^(7-CB)) >>> (8-CB)`` and saturated to ``[-2^(CB-1), 2^(CB-1)-1]``.
+At ``CB = 8`` the sample passes unchanged. For example, at ``CB = 6`` the value
++127 rounds to 32, which saturates to 31, and -128 gives -32. The window holds
+``w[0]`` to ``w[63]``, with ``w[63]`` the newest sample. On a valid vector it
+moves by eight places and the eight new samples enter at ``w[56]`` to
+``w[63]``.
+
+**Correlator.** ``Ca64 = sum Ga64[i] * w[i]`` and ``Cb64 = sum Gb64[i] * w[i]``
+over ``i = 0..63``, for I and Q separately. A word whose last chip is sample
+``8k+p`` lines up with the window of lane ``p`` at vector ``k``.
+
+**word128.** In W, ``Ca = Ca64`` and ``Cb = Cb64``, sign-extended. In N
+(``ctl_word128 = 1``) the lane keeps ``Ca64`` for eight valid vectors and forms
+``Ca = Ca64(k-8) + Cb64(k)`` and ``Cb = Ca64(k-8) - Cb64(k)``.
+
+**Lag.** On each valid vector the lane adds ``Ca(k) * conj(Ca(k-L))`` to the
+lag of the block, with ``L`` one word: 8 vectors in W, 16 in N. With
+``a = Ca(k)`` and ``c = Ca(k-L)``, the real part is ``ai*ci + aq*cq`` and the
+imaginary part ``aq*ci - ai*cq``. The first vector of a block restarts the sum,
+and the sum includes the block's last vector. The history of ``Ca`` starts at
+zero after a clear.
+
+**Peak hold.** Positions count from 0 at the first valid vector of the block.
+The first vector of a block loads the hold, and a later vector replaces it only
+if its metric is strictly greater. The hold keeps the metric, the position,
+``Ca`` and ``Cb``.
+
+The last vector of a block arrives with ``ctl_block_end``. The lane then emits
+the record on its ``pk_*`` outputs with a one-cycle ``pk_valid``. ``ctl_clear``
+clears all lane state. The exact port timing is in the interface specification.
+
+Top
+---
+
+The top is split into four modules around the lanes.
+
+=============== ===========================================================
+Module          Contents
+=============== ===========================================================
+acq_ingress     input register at the pins, broadcast registers with the
+                lane rotation
+acq_control     block scheduler, arbitration, qualification, lag
+                normalisation, two ``acq_cordic`` units, acquisition states,
+                report, rate-switch and reset restart
+acq_estimator   capture, FFT, per-bin pass, estimate port and all eight
+                memory wrappers
+acq_apb         APB slave, registers on ``pclk``, handshakes into
+                ``clk_acq`` and the agent on the acquisition side
+=============== ===========================================================
+
+The top also holds the clock mux ``u_clk_mux``, the ``pclk`` test mux and the
+reset synchroniser ``u_rst_sync``. Kit cells appear only inside the wrappers
+``acq_clock_gate`` (ICGx1_ASAP7_75t_R), ``acq_sync2`` (two-flop synchroniser),
+``acq_reset_sync`` and ``acq_clock_mux``, one module per file.
+
+**Ingress.** The input register takes ``smp_data`` and ``smp_valid`` at the
+pins. The broadcast registers keep the current vector and the previous valid
+one and hand each lane its eight samples. ``ctl_block_end``, ``ctl_clear`` and
+``ctl_word128`` are registered alongside, so they reach the lanes with the
+vector they belong to.
+
+**Block scheduler.** A block is one word: ``V = 8`` vectors in W and 16 in N.
+The scheduler holds ``next_end``, a vector index. A valid vector whose index
+equals ``next_end`` at the broadcast stage carries ``ctl_block_end``, and
+``next_end`` then advances by ``V``. After a clear the first block ends at
+vector ``V-1``. A FIFO of depth 4 keeps the first vector index of each block
+and an "aligned" tag until its record reaches arbitration. A block that is
+moved by the realignment rule can be up to ``2V-1`` vectors long, which is why
+``pk_offset`` has 5 bits.
+
+**Arbitration.** In two cycles the top finds the largest ``pk_metric`` of the
+eight lanes. A tie goes to the lowest lane. The peak vector is
+``kp = first vector of the block + pk_offset``, and the position of the peak in
+the word is ``pos = (8*kp + lane) mod 8V``, 7 bits. ``8*kp + lane`` is the
+index of the word's last sample.
+
+**Angles.** Two CORDIC units measure the phase of ``Ca`` at the peak and the
+angle of the normalised lag (see `The report`_).
+
+**Estimator.** The boundary between control and estimator is a small set of
+``clk_acq`` signals, all reset by the top's synchronised reset.
+
+============ ===== =========================================================
+Signal       Dir   Meaning
+============ ===== =========================================================
+cap_valid    in    vector valid, from the input register stage
+cap_vec      in    16-bit vector index, the same count as the scheduler
+cap_data     in    128-bit vector
+cap_enable   in    1 in SEARCH, TRACK and CAPTURE
+cap_arm      in    one-cycle pulse with ``cap_fs``
+cap_fs       in    19-bit absolute index of the first sample of the field
+cap_done     out   pulse: closing vector written, the FFT starts by itself
+abort        in    rate switch: stop, no swap, back to idle
+idle_port    in    rate switch or reset: ``est_ready`` low, ``est_ren``
+                   ignored
+est_busy     out   FFT or per-bin pass running (``u_ref``, ``u_twiddle``
+                   owned by the engine)
+est_done     out   pulse after the swap has completed
+est_valid    out   a complete estimate is in the front buffer (STATUS)
+est_front    out   front buffer (STATUS)
+ld_req       in    one-cycle memory write request from the APB agent
+ld_sel       in    0 twiddle, 1 reference
+ld_addr      in    8-bit word address
+ld_data      in    64-bit word (28 bits for a twiddle)
+ld_ack       out   one cycle after ``ld_req``: written
+ld_busy      out   one cycle after ``ld_req``: refused, engine busy
+============ ===== =========================================================
+
+The estimate port pins (``est_raddr``, ``est_ren``, ``est_rdata``,
+``est_rvalid``, ``est_ready``) go straight to the estimator, which registers
+them as the 3-cycle read port.
+
+Report latency
+--------------
+
+Report latency counts from the pin cycle of the vector that holds the last
+sample of a word to ``rpt_valid`` at the pins. The stages are the same in both
+modes.
+
+================================================ ====== =====
+Stage                                            Cycles Total
+================================================ ====== =====
+input register, broadcast register               2      2
+lane window register                             1      3
+correlator trees                                 3      6
+word128                                          1      7
+magnitude                                        2      9
+guard cycle, peak hold, lane output register     3      12
+arbitration                                      2      14
+CORDIC, 12 rotations at two per cycle            6      20
+report register                                  1      21
+================================================ ====== =====
+
+The guard cycle is the block end placed one vector after the vector that holds
+the peak (see `Tracking`_). A peak that moves one sample earlier across a
+vector boundary adds one cycle until the block end has followed it, so the
+largest latency with a continuous ``smp_valid`` is 22 cycles, 2 cycles inside
+the limit. A peak that moves one sample later lands in the last vector of the
+block and takes one cycle away.
+
+Acquisition
+===========
+
+Normal operation goes SEARCH, TRACK, CAPTURE, ESTIMATE and back to SEARCH.
+
+=========== ============================================== ==================
+State       What happens                                   Leaves to
+=========== ============================================== ==================
+SEARCH      Capture writes each valid vector. Each block   TRACK or CAPTURE
+            result updates a run of qualified blocks.      at detection
+TRACK       One report per hit. The block end follows the  CAPTURE on a
+            peak.                                          flipped hit,
+                                                           SEARCH after 4
+                                                           misses
+CAPTURE     Capture goes on until the closing vector of    ESTIMATE
+            the field is written. No reports.
+ESTIMATE    FFT, per-bin pass into the back estimate       SEARCH
+            buffer, swap. No capture, no reports.
+=========== ============================================== ==================
+
+A block result is the arbitrated record of one block: lane, ``kp``, ``pos``,
+metric, ``Mb``, the qualification ``q``, the normalised lag and ``flip``.
+``CTRL.ENABLE = 0`` keeps ``run`` at 0 in SEARCH, so no detection is made. A
+frame that is already past detection is finished normally.
+
+Qualification
+-------------
+
+``Mb = cb_i^2 + cb_q^2`` of the winning lane. A block result is qualified when
+``metric >= THRESHOLD`` and ``metric >= 2*Mb``. Positions are compared on the
+circle of one word::
+
+   d(a, b) = min(|a-b| mod 8V, 8V - (|a-b| mod 8V))
+
+So in W the last and first samples of a word are neighbours: ``d(63, 0) = 1``.
+
+Search and detection
+--------------------
+
+SEARCH applies this rule to each block result::
+
+   if q and (run == 0 or d(pos, run_pos) <= 1):  run = run + 1
+   elif q:                                        run = 1
+   else:                                          run = 0
+   if q:                                          run_pos = pos
+
+When ``run`` reaches 3 the engine has detected a preamble. It checks the
+detecting block for the end marker (see `End marker and flip`_). If the block
+is flipped, the end marker was the third word, and the engine goes straight to
+CAPTURE without a report. Otherwise it goes to TRACK with ``tp = pos`` and
+realigns the scheduler: ``next_end`` becomes the value ``e`` with
+``e = kp+1 (mod V)`` in ``[next_end, next_end+V-1]``, and that block end is
+tagged aligned. Results of blocks that were scheduled before the realignment
+are discarded when they arrive: no report and no state change, except that they
+still update the previous lag used by the flip rule.
+
+An example in W: the detecting block ends at vector 999 and its peak is at
+``kp = 995``, lane 3. When the result is decided, vector 1007 has passed the
+broadcast stage, so ``next_end = 1015``. The value in ``[1015, 1022]`` that is
+congruent to 996 modulo 8 is 1020. The result of the block ending at 1007 is
+discarded, the aligned block runs from vector 1008 to 1020, and the word whose
+last sample is in vector 1019 is the first one reported.
+
+Tracking
+--------
+
+In TRACK only block results from the first aligned block on count. A result is
+a hit when ``q`` holds and ``d(pos, tp) <= 1``. On a hit the engine:
+
+* sends a report,
+* sets ``tp = pos`` and clears the miss count,
+* realigns ``next_end`` to the value in ``{next_end-1, next_end, next_end+1}``
+  that is congruent to ``kp+1`` modulo ``V`` (``V`` is added if that value is
+  not later than the vector now at the broadcast stage),
+* checks the end marker.
+
+Because a block ends one vector after the vector of its peak, a peak that moves
+by one sample stays in its block. If it moves later across a vector boundary it
+lands in the last vector of the block. If it moves earlier it lands two vectors
+before the block end. Either way the word gets exactly one report, and the
+realignment makes the following block end one vector after the new peak vector.
+In W the next block has already been scheduled when the result is decided, so
+the move reaches the block after next.
+
+End marker and flip
+-------------------
+
+The end marker ``-Ga`` shows as a sign flip of the lag. The top normalises the
+lag of the winning lane before it compares or measures it::
+
+   n    = min(redundant sign bits of lag_i, of lag_q, LAG_BITS-16)
+   nlag = (lag << n)[LAG_BITS-1 -: 16]            for I and Q
+   flip = (nlag_i*prev_i + nlag_q*prev_q) < 0
+
+``prev`` is the ``nlag`` of the previous block result. Every block result
+updates ``prev``, including discarded ones and those in SEARCH.
+
+The flip is checked in two places only: on the detecting block, and on hits in
+TRACK. A flipped hit in TRACK sends its report with the end flag set and its
+frequency corrected by half a turn, then goes to CAPTURE. In both cases the
+field starts at absolute sample ``fs = 8*kp + lane + 1``, the sample after the
+end marker's last chip.
+
+At ``-Ga`` the lag is ``Ca(-Ga) * conj(Ca(Ga)) = -|C|^2 e^(j phi)``, which is
+why its angle is off by half a turn. A flip on a block that is not a hit is
+ignored, because noise in a fade gives a negative product about half the time.
+
+Loss exit
+---------
+
+A result in TRACK that is not a hit is a miss. It adds one to the miss count
+and sends no report. After 4 misses in a row the engine returns to SEARCH with
+``run = 0``, with no capture and no buffer swap, so the front estimate stays.
+This covers a fade after detection and a search that resumed in mid-preamble
+after the end marker had passed.
+
+The report
+----------
+
+Every hit in TRACK gives one report, a 48-bit word with a one-cycle
+``rpt_valid``.
+
+======= =========== =========================================================
+Bits    Field       Content
+======= =========== =========================================================
+[6:0]   timing      ``pos``, the word's last sample within the word
+[18:7]  phase       angle of ``Ca`` at the peak, turns/4096
+[30:19] frequency   angle of ``nlag``, turns/4096, plus 2048 (mod 4096) when
+                    the end flag is set
+[46:31] magnitude   ``metric[METRIC_BITS-1 -: 16]``
+[47]    end flag    1 on the end marker's report
+======= =========== =========================================================
+
+The frequency field is the phase turn over one word. A full turn is 125 MHz in
+W (64 samples at 8 GS/s) and 39.0625 MHz in N (128 samples at 5 GS/s), so one
+step is 30.5 kHz in W and 9.54 kHz in N. A carrier 2 MHz above nominal reads
+about 66 in W.
+
+Both angles come from a CORDIC in vectoring mode with 12 rotations, two per
+cycle. The inputs ``x`` and ``y`` are 16-bit signed (``Ca`` sign-extended, or
+``nlag``). Inside, the unit works on 19 bits::
+
+   if x < 0:  x = -x; y = -y; z = 32768
+   else:      z = 0
+   for i in 0..11 (all right-hand sides use the old values):
+       if y >= 0:  x = x + (y >>> i);  y = y - (x >>> i);  z = z + A[i]
+       else:       x = x - (y >>> i);  y = y + (x >>> i);  z = z - A[i]
+   angle = (((z mod 2^16) + 8) >> 4) mod 4096
+
+``A = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]``, which is
+``round(atan(2^-i) / 2 pi * 65536)``. For example ``(100, 100)`` gives 512 (an
+eighth of a turn) and ``(-100, 0)`` gives 2048.
+
+Channel estimate
+================
+
+Capture
+-------
+
+Capture writes each valid vector into the four data memories in SEARCH, TRACK
+and CAPTURE, as one circular buffer of 512 points. Sample ``s`` goes to point
+``j = s mod 512``, which is held in ``u_data(m)`` with ``m = (j >> 1) & 3``,
+word ``j >> 3`` and half ``j & 1`` (half 0 is bits [31:0]). A vector therefore
+writes one word in each memory, all at word ``vec mod 64``. A point is
+``{Q16, I16}``, each the 8-bit sample times 128, sign-extended.
+
+When the state machine finds the field start ``fs``, it arms the capture. The
+field is samples ``fs`` to ``fs+511``. The closing vector is the vector that
+holds sample ``fs+511``. It is written under the bit mask, so only its field
+samples are written. Without the mask, the samples after ``fs+511`` in that
+vector would wrap round the buffer and overwrite the first samples of the
+field. For example, with ``fs = 8*1200 + 3`` the field spans vectors 1200 to
+1264, and of vector 1264 only samples 0 to 2 are written. After the closing
+vector, nothing is written until ESTIMATE ends. The first sample of the field
+sits at point ``r = fs mod 512``, the rotation.
+
+FFT
+---
+
+The FFT works in place on the data memories, radix 2, decimation in frequency,
+with the input in natural order. Each cycle it reads one word and writes one
+word. Two words carry the four points of two butterflies, so the datapath
+finishes one butterfly per cycle on average.
+
+At stage ``t`` (``t = 0..8``, distance ``D = 256 >> t``) a butterfly takes
+points ``a`` at ``j`` and ``b`` at ``j+D``, for every ``j`` with bit ``8-t``
+clear::
+
+   a'    = (a + b + 1) >>> 1                      per component
+   d     = a - b
+   (c,s) = tw((j mod D) << t)
+   b'.re = (dr*c + di*s + 2^13) >>> 14
+   b'.im = (di*c - dr*s + 2^13) >>> 14
+
+Results are 16 bits. The input scaling by 128 and the halving at each stage
+keep all values in range, so there is no saturation in the butterflies. Between
+stages the pipeline drains before the next stage reads, because the register
+files return the old word when a word is read and written in the same cycle.
+After stage 8, natural address ``2i`` holds ``X'[k]`` and ``2i+1`` holds
+``X'[k+256]``, with ``k = bitrev8(i)``.
+
+Twiddles
+--------
+
+The twiddle for exponent ``m`` is ``W^m = c - j s`` with
+``c = cos(2 pi m/512)`` and ``s = sin(2 pi m/512)`` in Q13 (8192 is 1.0).
+``u_twiddle`` address ``m-1`` holds ``m = 1..64``, bits [13:0] being
+``round(8192*cos)`` and bits [27:14] ``round(8192*sin)``, in two's complement.
+Software loads the table over APB, and the engine holds no copy of it.
+
+``tw(m)`` is formed from the table by the octant rule, with ``m`` taken modulo
+512:
+
+#. If ``m mod 128 = 0``, the value is exact and needs no table read or
+   multiplier: ``(c, s)`` is ``(8192, 0)``, ``(0, 8192)``, ``(-8192, 0)`` or
+   ``(0, -8192)`` for ``q = m div 128 = 0, 1, 2, 3``.
+#. Otherwise ``q = m div 128`` and ``r = m mod 128``. If ``r <= 64``,
+   ``(c0, s0) = T[r]``, else ``(c0, s0) = (T[128-r].s, T[128-r].c)``.
+#. The pair is turned by ``q`` quarter turns: ``(c0, s0)`` for q = 0,
+   ``(-s0, c0)`` for q = 1, ``(-c0, -s0)`` for q = 2 and ``(s0, -c0)`` for
+   q = 3.
+
+For example ``m = 200`` gives ``q = 1`` and ``r = 72``, so
+``(c0, s0) = (T[56].s, T[56].c)`` and ``tw(200) = (-T[56].c, T[56].s)``, which
+is ``cos`` and ``sin`` of 140.6 degrees. Entry 64 (``5793, 5793``) is needed,
+because each exponent with ``r = 64`` (``m`` = 64, 192, 320, 448) reads it.
+
+Per-bin pass
+------------
+
+The last stage (distance 1, twiddle exactly 1) feeds the per-bin pass directly,
+one bin per cycle, 512 cycles. The pass first removes the rotation, because the
+memories hold the field starting at point ``r``, and then multiplies by the
+reference::
+
+   (c,s) = tw(r*k mod 512)
+   tr = sat16((xr*c - xi*s + 2^12) >>> 13)
+   ti = sat16((xr*s + xi*c + 2^12) >>> 13)
+   er = sat16((tr*rr - ti*ri + 2^14) >>> 15)
+   ei = sat16((tr*ri + ti*rr + 2^14) >>> 15)
+
+``x`` is ``X'[k]``, ``ref[k] = {Q16, I16}`` in Q15, and ``sat16`` saturates to
+16-bit signed. Reference and estimate word ``k`` hold bin ``k`` in bits [31:0]
+and bin ``k+256`` in bits [63:32], the pair that one last-stage butterfly
+yields, so the pass reads one reference word and writes one estimate word per
+butterfly. It writes the back buffer. At the end the buffers swap and the
+engine returns to SEARCH.
+
+Cycle budget
+------------
+
+The estimate latency counts from the pin cycle of the vector that holds the
+last sample of the field to the rise of ``est_ready`` after the swap.
+
+========================================================= ========
+Step                                                      Cycles
+========================================================= ========
+closing vector through the input register into the memory 3
+stages 0 to 7, 256 butterflies each                       2,048
+pipeline drain, about 8 per stage                         64
+stage 8 with the per-bin pass, one bin per cycle          512
+pass pipeline to the last estimate write                  about 10
+swap (``est_ready`` low)                                  4
+total                                                     about 2,641
+========================================================= ========
+
+That leaves about 360 cycles (12%) of the 3,000-cycle limit.
+
+Memories
+========
+
+All memories are at the top, behind wrappers, on the top's ``clk_acq``. The
+behavioural models are our own and live with the testbench. The macros have
+only a typical timing view, so their timing figures are estimates and their
+instances carry a 10% derate.
+
+========================= ========================== =========================================
+Instances                 Macro and wrapper          Use
+========================= ========================== =========================================
+``u_data0`` to            fakeregfile_64x64 (1R1W,   Circular capture in SEARCH, TRACK and
+``u_data3``               bit mask),                 CAPTURE, then FFT data in ESTIMATE. Two
+                          ``acq_regfile_64x64``      points per word. Read data comes one cycle
+                                                     after the read clock, and a read of a word
+                                                     written in the same cycle returns the old
+                                                     data.
+``u_ref``                 fakeram_256x64 (1RW),      Reference spectrum, bins ``k`` and
+                          ``acq_ram_256x64``         ``k+256`` in word ``k``, written whole over
+                                                     APB and read by the per-bin pass.
+``u_est0``, ``u_est1``    fakeram_256x64 (1RW),      Estimate double buffer. The pass writes the
+                          ``acq_ram_256x64``         back buffer, the equalizer reads the front.
+``u_twiddle``             fakeram7_64x28 (1RW),      Twiddles ``m = 1..64``, written over APB and
+                          ``acq_ram_64x28``          read by the FFT and the pass, one per cycle.
+========================= ========================== =========================================
+
+Capture and the FFT never use the data memories at the same time, since capture
+stops at the closing vector and starts again after the swap. The reference and
+twiddle tables are owned by the engine while the FFT or the pass runs, and APB
+writes to them are refused in that time. So each estimate is computed from the
+tables as they stood when its FFT started.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+=========== ========= ====================================== ====================
+Clock       Period    Clocks the registers in modes          Reaches
+=========== ========= ====================================== ====================
+clk_w       1.000 ns  w                                      nine clock muxes
+clk_n       1.600 ns  n                                      nine clock muxes
+pclk        10 ns     w, n (APB side)                        APB side, through
+                                                             the ``pclk`` test mux
+scan_clk    10 ns     shift, capture                         test input of each mux
+=========== ========= ====================================== ====================
+
+``clk_w`` and ``clk_n`` come from two synthesizer outputs and are asynchronous
+to each other, as are ``pclk`` and ``scan_clk``. ``clk_acq`` is the output of a
+clock mux, one in each lane and one at the top. The nine muxes switch on the
+common select ``rate_sel`` (0 for W, 1 for N), so lane-to-top paths stay
+synchronous. The lanes' trees and the top's tree are balanced to one insertion
+delay. ``clk_w`` and ``clk_n`` never meet in data. ``pclk`` reaches ``clk_acq``
+logic only through the APB handshakes and their synchronisers.
+
+Clock mux
+---------
+
+Each ``acq_clock_mux`` has one clock gate per side and an OR of the two gated
+clocks, followed by a final mux to ``scan_clk`` when ``test_mode = 1``::
+
+   clk_w --> ICG (enable_w, on clk_w) --+
+                                        OR --> mux --> clk_acq
+   clk_n --> ICG (enable_n, on clk_n) --+       ^
+   scan_clk ------------------------------------+ (test_mode)
+
+Each side keeps its enable in flops on its own clock and works as follows:
+
+#. The side synchronises ``rate_sel`` with two flops on its clock. That is
+   the requested select.
+#. When the request moves away from the side, the side holds its enable for 4
+   more edges of its clock and then drops it. The clock gate's latch stops the
+   gated clock at its next low phase, after a full high phase.
+#. The other side sees the drop through a two-flop synchroniser. Only
+   then, and only if the request is for it, does it raise its enable (break
+   before make).
+
+``clk_sel_w`` and ``clk_sel_n`` are the two enables, each in the domain of its
+clock, for the top to synchronise. No asynchronous change reaches an enable
+except through a clock gate's latch, so ``clk_acq`` never carries a pulse
+shorter than a half period of the clock it comes from. The stop between the
+last old edge and the first new one lasts about 2 to 6 ns, depending on the
+direction and the phase of the clocks.
+
+``acq_rst_n`` clears the N-side enable asynchronously and forces the requested
+select to W. The W side has no reset. It enables once its synchroniser sees the
+N side off, so ``clk_acq`` runs on ``clk_w`` through a reset. A reset in N
+therefore goes through the same break-before-make handover as a rate switch,
+and the N-side clock gate ends the last ``clk_n`` pulse cleanly.
+
+The timing of these enables cannot be checked in the functional modes, because
+case analysis fixes the selects. We time them in a run of our own without case
+analysis on the selects: setup and hold from each enable flop to its clock
+gate, for both clocks, at SS and FF, with extracted parasitics.
+
+Resets
+------
+
+``acq_rst_n`` and ``presetn`` are asynchronous at the pins. Each partition has
+an ``acq_reset_sync`` on its ``clk_acq`` (asynchronous assertion, two flops,
+synchronous release), and the APB side has one on ``pclk``. Engine logic uses
+synchronous resets from these, because the ASAP7 scan flops have no reset pin.
+The valid outputs (``rpt_valid``, ``est_rvalid``, ``est_ready``, ``pk_valid``)
+are ANDed with the synchronised reset, so they fall as soon as ``acq_rst_n``
+falls. The partitions can leave reset a cycle apart, so after a reset the top
+holds ``ctl_clear`` for 4 cycles, as it does after a rate switch.
+
+``acq_rst_n`` must stay low for at least 16 cycles of ``clk_w`` while both
+clocks run, and ``presetn`` for at least 2 cycles of ``pclk``.
+
+=============================== ======================================= ===========================
+Part                            ``acq_rst_n`` alone                     ``presetn`` alone
+=============================== ======================================= ===========================
+clock muxes                     force W, handover from N                not affected
+engine state, lanes, scheduler  reset to SEARCH with ``run = 0``        not affected
+ports on ``clk_acq``            valid outputs low at once, inputs       not affected
+                                ignored
+``u_ref``, ``u_twiddle``        contents kept                           contents kept
+estimate buffers                contents kept, estimate valid cleared,  not affected
+                                front buffer 0
+CTRL, THRESHOLD (APB side)      kept, sent again after the release      reset values, then sent
+acquisition-side copies         reset values until the resend arrives   old values until the resend
+holding register                kept                                    0
+APB access to the acquisition   ends with ``pslverr``, no handshake      abandoned, see the
+side                                                                    interface specification
+=============================== ======================================= ===========================
+
+If ``rate_sel`` is 1 when ``acq_rst_n`` is released, the muxes move from W to N
+after the release, and the engine runs the rate switch below.
+
+Modes and timing runs
+---------------------
+
+=========== ================================================ ========================
+Mode        Case analysis                                    Clock at the registers
+=========== ================================================ ========================
+w           ``test_mode`` 0, ``scan_en`` 0, muxes on W       ``clk_w``, ``pclk``
+n           ``test_mode`` 0, ``scan_en`` 0, muxes on N       ``clk_n``, ``pclk``
+shift       ``test_mode`` 1, ``scan_en`` 1                   ``scan_clk``
+capture     ``test_mode`` 1, ``scan_en`` 0                   ``scan_clk``
+=========== ================================================ ========================
+
+All four clocks are defined in every mode, because each mux has flops on both
+of its clocks. The crossings inside each mux between ``clk_w`` and ``clk_n``
+are bounded with ``set_max_delay``, and there are no clock groups between those
+two clocks. Mode ``capture`` times scan capture, where ``scan_clk`` clocks the
+APB side, the lanes and the top together and the functional data paths are
+live. Paths from the APB side into ``clk_acq`` logic, and from lane to top
+through the ``scan_clk`` trunk, are therefore checked there for setup and hold.
+The sign-off limits name w, n and shift. Capture and the mux-enable run are
+additional runs of our own.
+
+Rate switch
+-----------
+
+A change of ``rate_sel`` under traffic goes through these steps:
+
+#. The top watches the synchronised request of its mux. In the first cycle in
+   which it differs from the running mode, the top idles the ports: from the
+   next cycle ``rpt_valid`` and ``est_ready`` are low and ``est_ren`` is
+   ignored. ``est_rvalid`` only returns the reads accepted up to that cycle,
+   which complete within the 4 held edges, so it is low when the old clock
+   stops.
+#. The engine aborts SEARCH, TRACK, CAPTURE or ESTIMATE. An unfinished back
+   buffer is not swapped, so the front estimate stays.
+#. Every mux stops its old clock and starts the new one.
+#. When all nine muxes report the new clock (their ``clk_sel_*``, synchronised
+   at the top), the top raises ``ctl_clear`` for 4 cycles and ``ctl_word128``
+   takes the new mode.
+#. The engine enters SEARCH in the new mode and the ports leave idle.
+
+The nine muxes synchronise ``rate_sel`` independently, so the clock of a lane
+can stop one edge before or after the top's. Lane records in that window are
+dropped by the aborted control, and the clear removes whatever they left.
+
+Acquisition restarts in SEARCH within 64 cycles of the new clock after
+``rate_sel`` changes at the pin. In the slower direction, W to N, the worst
+case adds up to about 16 cycles of ``clk_n``:
+
+============================================================ ==========
+Step                                                          Worst case
+============================================================ ==========
+W side synchronises the request (3 edges) and holds 4 edges  7 ns
+N side sees the W enable off (3 ``clk_n`` edges)             4.8 ns
+slowest lane mux one edge later                              1.6 ns
+top synchronises the nine ``clk_sel`` (3 edges)              4.8 ns
+``ctl_clear``                                                6.4 ns
+total                                                        24.6 ns
+============================================================ ==========
+
+From N to W the same steps take about 22 cycles of ``clk_w``.
+
+Scan and clock gating
+=====================
+
+Scan is full. Every flop is a scan cell (SDFHx1_ASAP7_75t_R) except the
+synchronisers and the flops of the clock muxes. The scan cell has only an
+inverted output, so each stage of a chain inverts. There are 18 chains, all on
+top ports: lane ``p`` has chains ``2p`` and ``2p+1`` on
+``scan_in``/``scan_out`` bits ``2p`` and ``2p+1``, and the top has chains 16
+and 17. No chain holds more than 2,000 flops. The chains are inserted by the
+flow after the floorplan and stitched by location after a first global
+placement. In the RTL the lane's ``scan_out`` is tied to 0. Chain lengths from
+the first scan insertion are recorded in the run records.
+
+Each lane has one clock gate (``acq_clock_gate``, ICGx1_ASAP7_75t_R) in front
+of its sample window, enabled by ``smp_valid | ctl_clear | in reset``, so the
+window flops only switch when a valid vector arrives. The top has gates of the
+same kind for the FFT, the capture path and the registers. The test enable of
+each gate is ``scan_en``, so all gates pass the clock during shift.
+
+Gaps in smp_valid
+=================
+
+The deserializer can leave ``smp_valid`` low for any number of cycles. A vector
+with ``smp_valid`` low is ignored everywhere. The sample history (the lane
+window, the word128 delay and the lag history), the block position and the
+capture advance only on valid vectors, so a gap never splits a word, never ends
+a block early and leaves no hole in the field. Every pipeline behind them
+carries a valid flag and never stalls, so a peak that is already in the
+pipeline reaches its report on time.
+
+A gap inside a word therefore has no effect on its report. A gap directly after
+the last vector of a word is different: the block ends on the next valid
+vector, so the block end and the report are late by the length of the gap. In
+W, with the peak in vector 100 and a gap of ``g`` cycles before vector 101, the
+report latency is ``21 + g``. The latency limit of 24 cycles holds for gaps of
+up to 3 cycles there (2 cycles after an early move). A longer gap at that point
+gives a later report. This is open and listed in the design review table.
+
+Floorplan, sizes and margins
+============================
+
+These are first estimates from the cell estimates. Cell counts from the first
+synthesis are recorded in the run records, and the outlines are corrected from
+them.
+
+Lane outline
+------------
+
+A lane of 21,000 cells has about 3,000 scan flops at 0.36 um2 and 18,000 other
+cells at about 0.08 um2, so 1,080 + 1,440 = 2,520 um2 of cells. At 58%
+utilization the core needs 4,345 um2. With a 1:3 outline and the short side
+south, ``w * 3w = 4,345`` gives ``w = 38`` um, so the lane is 38 x 115 um
+(4,370 um2, 57.7% at the estimate). The lane routes on M1 to M5 and takes its
+supply on M5.
+
+``CORR_BITS`` is set from the first synthesis to the value in 4 to 8 that
+brings a lane nearest 21,000 cells. The counts at each value tried and the
+choice are recorded in the run records.
+
+All lane pins are on the south edge. At ``CORR_BITS = 6`` there are 297, 141
+inputs and 156 outputs (317 at 8). On every second M5 track (0.096 um) they
+take 28.5 um of the 38 um edge.
+
+Top outline
+-----------
+
+The eight lanes stand in one row in the east part of the top, 8 um apart, which
+leaves 2 um of the 10 um channel limit. The row is ``8 * 38 + 7 * 8 = 360`` um
+wide. The lanes' south edges are 25 um above the die's south edge, and the
+strip under them holds the ingress, the broadcast, arbitration, the CORDICs,
+control and the report. The west part, about 70 um wide, holds the memory
+cluster and the FFT, with the APB logic along the west edge. With 10 um between
+the two parts and at the east end, the die is ``70 + 10 + 360 + 10 = 450`` um
+wide. The lanes (115 um) with the strip below and 10 um above make it 150 um
+high, about 3:1 with the long side south::
+
+   north
+   +-----------------------------------------------------------------------+
+   | APB | u_ref     | FFT  | u_twiddle |    L0  L1  L2  L3  L4  L5  L6  L7   |
+   |     |           | and  | u_data3   |                                     |
+   |     | u_est1    | pass | u_data2   |    38 x 115 um each, 8 um apart     |
+   |     |           |      | u_data1   |                                     |
+   |     | u_est0    |      | u_data0   |  ingress, broadcast, arbitration,   |
+   |     |           |      |           |  CORDIC, control, report (strip)    |
+   +-----------------------------------------------------------------------+
+   south: estimate port | report | clocks | samples
+
+The three 256x64 memories (16.72 x 42 um each) stand in one column with the
+estimate buffers nearest the south edge, 126 um high. The four register files
+(8.36 x 28 um) and the twiddle memory (14.63 x 6 um) stand in a second column,
+118 um high. The FFT and per-bin pass sit in the channel between the columns,
+and both columns are oriented with their pins towards it. The macros take about
+3,130 um2.
+
+The 17,000 cells of the top itself, at the same mix as a lane, come to about
+2,040 um2, against roughly 9,000 um2 in the strip and 6,000 um2 in the west
+part around the memories. The top is sized by the lane row and the pins, not by
+its own cells.
+
+Pins
+----
+
+The south edge carries, west to east: the estimate port under the memory
+cluster, the report, the clocks, and the samples. The sample pins sit under the
+middle half of the lane row, from about x = 170 to 350 um, so the broadcast
+reaches both ends of the row equally. The clocks stand just west of them, and
+the root of the clock trunk is at the middle of the row, reached by one M7
+route common to all branches, which adds delay but no skew.
+
+The order inside the groups is set by the neighbours, because both are already
+placed. The deserializer uses a bit-major order: for bit 0 of samples 0 to 7, I
+then Q of each sample (``smp_data[0]``, ``smp_data[8]``, ``smp_data[16]``,
+``smp_data[24]``, and so on), then bit 1, up to bit 7. So the broadcast has to
+cross itself once. We make that crossing in two horizontal M6 buses of the top
+(current and previous vector) in the strip, which each lane taps. The equalizer
+interleaves ``est_rdata`` I and Q bit by bit, ``est_rdata[b]`` then
+``est_rdata[16+b]`` for ``b = 0..15``.
+
+=========== ========================================== =====
+Edge        Groups                                     Pins
+=========== ========================================== =====
+south       estimate 44, report 49, clocks 3, samples  225
+            129
+west        APB 90, control 2, test 38                 130
+=========== ========================================== =====
+
+Power grid and IR drop
+----------------------
+
+The IR-drop limit of 3% per rail is shared between the levels, since a lane
+cell sees the drop in the top grid at the M5 pins of its lane plus the drop
+inside the lane. A lane gets 1%: its grid runs on M1 to M5 over a 38 um width.
+The top gets 2%: its M6 and M7 grid carries the current of all eight lanes and
+the macros along 450 um. The macros count at 3 mW per 64x64, 5 mW per 256x64
+and 1.5 mW per 64x28, 28.5 mW in all.
+
+Clock tree budgets
+------------------
+
+``clk_w``, ``clk_n`` and ``scan_clk`` run in a balanced binary trunk from the
+south pins to the clock pins of the eight lanes and the top mux. The insertion
+delay limit is 600 ps in both modes:
+
+================================================================== =========
+Segment                                                            Estimate
+================================================================== =========
+pins to the trunk root and through the trunk to the nine muxes     200 ps
+clock mux (gate, OR, test mux)                                     80 ps
+tree from the mux to the registers (about 3,000 flops a lane)      220 ps
+total, leaving 100 ps                                              500 ps
+================================================================== =========
+
+The skew limits are 80 ps within a lane and 100 ps across lanes and top. If the
+tree of each partition keeps its spread within 80 ps and the nine mean
+insertion delays agree within 20 ps, any register pair across a boundary is
+within 100 ps. A lane-to-top path in W then has ``1,000 - 100 - 30 = 870`` ps
+for clock-to-output, wire and setup, before 5% OCV.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers, in the clock of the
+mode. The internal share is the period less the external delay and the setup
+uncertainty (3% of the period). Minimum input delays are 0, so input paths must
+also cover hold against a clock that arrives late at the input register.
+
+============================================ ======== ======== ======== ======== ========
+Ports                                        Budget   W ext    W int    N ext    N int
+============================================ ======== ======== ======== ======== ========
+``smp_data``, ``smp_valid`` in               45%      450      520      720      832
+``rpt_data``, ``rpt_valid`` out              50%      500      470      800      752
+``est_raddr``, ``est_ren`` in                40%      400      570      640      912
+``est_rdata``, ``est_rvalid``, ``est_ready`` 50%      500      470      800      752
+out
+APB in and out (``pclk``, w and n)           40%      4,000    5,700    4,000    5,700
+every port in shift and capture              40%      4,000    5,700    4,000    5,700
+(``scan_clk``)
+============================================ ======== ======== ======== ======== ========
+
+All figures are in ps. The lane ports are registered on both sides (broadcast
+register to window register, lane output register to arbitration), and the lane
+constraints give each side half of the cycle less uncertainty.
+
+Targets
+=======
+
+========================== ==================================================
+Target                     Value
+========================== ==================================================
+throughput                 8 samples per cycle, every cycle, in W and N
+report latency             at most 24 cycles, pins to pins
+estimate latency           at most 3,000 cycles after the end of the field
+clocks                     ``clk_w`` 1.0 GHz, ``clk_n`` 625 MHz, ``pclk`` and
+                           ``scan_clk`` 100 MHz
+uncertainty                setup 3% of the period, hold 10 ps
+timing                     setup and hold in w, n and shift at SS with 5% OCV,
+                           hold also at FF
+``clk_acq`` skew           80 ps within a lane, 100 ps across lanes and top
+``clk_acq`` insertion      600 ps in both modes
+lane                       1:3, short side south, 58% utilization, M1 to M5
+top                        about 3:1, long side south, channels at most 10 um,
+                           M1 to M7
+SLVT cells                 at most 25%
+static IR drop             3% per rail, 1% in a lane and 2% in the top
+scan                       18 chains, none over 2,000 flops
+mode switch                no ``clk_acq`` pulse under 500 ps, W to N to W
+                           under traffic in the zero-delay netlist
+                           simulation, and acquisition restarted within 64
+                           cycles
+========================== ==================================================
+
+Measured figures and their runs are kept in the run records.
