@@ -1,0 +1,660 @@
+"""Bit-exact reference model of the acquisition engine."""
+
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+MODE_W = 0
+MODE_N = 1
+
+SEARCH = 0
+TRACK = 1
+CAPTURE = 2
+ESTIMATE = 3
+
+FIELD_POINTS = 512
+DEFAULT_THRESHOLD = 0x40000
+CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
+
+
+class ModelError(Exception):
+    pass
+
+
+def golay_pair(length):
+    a = np.array([1], dtype=np.int64)
+    b = np.array([1], dtype=np.int64)
+    while len(a) < length:
+        a, b = np.concatenate([a, b]), np.concatenate([a, -b])
+    return a, b
+
+
+GA64, GB64 = golay_pair(64)
+GA128 = np.concatenate([GA64, GB64])
+GB128 = np.concatenate([GA64, -GB64])
+
+
+@dataclass(frozen=True)
+class Sizes:
+    corr_bits: int
+
+    @property
+    def ca64_bits(self):
+        return self.corr_bits + 7
+
+    @property
+    def ca_bits(self):
+        return self.corr_bits + 8
+
+    @property
+    def metric_bits(self):
+        return 2 * self.corr_bits + 14
+
+    @property
+    def lag_bits(self):
+        return 2 * self.ca_bits + 4
+
+
+def vectors_per_word(mode):
+    return 8 if mode == MODE_W else 16
+
+
+def word_samples(mode):
+    return 8 * vectors_per_word(mode)
+
+
+def fits_signed(value, bits):
+    return -(1 << (bits - 1)) <= value < (1 << (bits - 1))
+
+
+def saturate(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return max(low, min(high, value))
+
+
+# sample rounding to CORR_BITS
+
+def round_sample(x, corr_bits):
+    x = np.asarray(x, dtype=np.int64)
+    if corr_bits == 8:
+        return x.copy()
+    y = (x + (1 << (7 - corr_bits))) >> (8 - corr_bits)
+    return np.clip(y, -(1 << (corr_bits - 1)), (1 << (corr_bits - 1)) - 1)
+
+
+def round_sample_wrapping(x, corr_bits):
+    """Rounding without saturation, kept to show the full-scale failure."""
+    x = np.asarray(x, dtype=np.int64)
+    if corr_bits == 8:
+        return x.copy()
+    y = (x + (1 << (7 - corr_bits))) >> (8 - corr_bits)
+    half = 1 << (corr_bits - 1)
+    return ((y + half) % (2 * half)) - half
+
+
+# lane arrays
+
+@dataclass
+class LaneArrays:
+    """Per valid sample n: the lane whose newest sample is n, after vector n // 8."""
+    ca_i: np.ndarray
+    ca_q: np.ndarray
+    cb_i: np.ndarray
+    cb_q: np.ndarray
+    metric: np.ndarray
+    lag_i: np.ndarray
+    lag_q: np.ndarray
+
+
+def correlate64(y, code):
+    padded = np.concatenate([np.zeros(63, dtype=np.int64), y])
+    return np.correlate(padded, code, mode="valid").astype(np.int64)
+
+
+def delayed(x, count):
+    out = np.zeros_like(x)
+    if count < len(x):
+        out[count:] = x[:len(x) - count]
+    return out
+
+
+def lane_arrays(sample_i, sample_q, mode, corr_bits, rounding=round_sample):
+    sizes = Sizes(corr_bits)
+    y_i = rounding(sample_i, corr_bits)
+    y_q = rounding(sample_q, corr_bits)
+
+    # correlator trees
+    ca64_i = correlate64(y_i, GA64)
+    ca64_q = correlate64(y_q, GA64)
+    cb64_i = correlate64(y_i, GB64)
+    cb64_q = correlate64(y_q, GB64)
+
+    # word128, 8 valid vectors of delay
+    if mode == MODE_W:
+        ca_i, ca_q, cb_i, cb_q = ca64_i, ca64_q, cb64_i, cb64_q
+    else:
+        old_i = delayed(ca64_i, 64)
+        old_q = delayed(ca64_q, 64)
+        ca_i = old_i + cb64_i
+        ca_q = old_q + cb64_q
+        cb_i = old_i - cb64_i
+        cb_q = old_q - cb64_q
+
+    metric = ca_i * ca_i + ca_q * ca_q
+
+    # lag product against the same lane one word earlier
+    distance = word_samples(mode)
+    ref_i = delayed(ca_i, distance)
+    ref_q = delayed(ca_q, distance)
+    lag_i = ca_i * ref_i + ca_q * ref_q
+    lag_q = ca_q * ref_i - ca_i * ref_q
+
+    # width checks
+    for name, values, bits in (("ca64", ca64_i, sizes.ca64_bits), ("ca64", ca64_q, sizes.ca64_bits),
+                               ("ca", ca_i, sizes.ca_bits), ("ca", ca_q, sizes.ca_bits),
+                               ("cb", cb_i, sizes.ca_bits), ("cb", cb_q, sizes.ca_bits)):
+        if len(values) and not (fits_signed(int(values.min()), bits) and fits_signed(int(values.max()), bits)):
+            raise ModelError(f"{name} overflows {bits} bits")
+    if len(metric) and int(metric.max()) >= (1 << sizes.metric_bits):
+        raise ModelError("metric overflows")
+
+    return LaneArrays(ca_i, ca_q, cb_i, cb_q, metric, lag_i, lag_q)
+
+
+# block record and arbitration
+
+@dataclass
+class BlockResult:
+    index: int
+    first: int
+    last: int
+    lane: int
+    offset: int
+    metric: int
+    ca: tuple
+    cb: tuple
+    lag: tuple
+    lane_metrics: list = field(default_factory=list)
+
+    @property
+    def peak_vector(self):
+        return self.first + self.offset
+
+
+def lane_record(arrays, lane, first, last):
+    """Peak hold and lag accumulator of one lane over vectors first..last."""
+    index = slice(8 * first + lane, 8 * last + lane + 1, 8)
+    metrics = arrays.metric[index]
+    offset = int(np.argmax(metrics))
+    n = 8 * (first + offset) + lane
+    return dict(
+        metric=int(metrics[offset]),
+        offset=offset,
+        ca=(int(arrays.ca_i[n]), int(arrays.ca_q[n])),
+        cb=(int(arrays.cb_i[n]), int(arrays.cb_q[n])),
+        lag=(int(arrays.lag_i[index].sum()), int(arrays.lag_q[index].sum())),
+    )
+
+
+def block_result(arrays, index, first, last, sizes):
+    records = [lane_record(arrays, lane, first, last) for lane in range(8)]
+    metrics = [record["metric"] for record in records]
+    lane = metrics.index(max(metrics))
+    best = records[lane]
+    if best["offset"] >= 32:
+        raise ModelError("block longer than the offset field")
+    for value in best["lag"]:
+        if not fits_signed(value, sizes.lag_bits):
+            raise ModelError("lag overflows")
+    return BlockResult(index, first, last, lane, best["offset"], best["metric"],
+                       best["ca"], best["cb"], best["lag"], metrics)
+
+
+# lag normalisation, flip, CORDIC
+
+def redundant_sign_bits(value, bits):
+    if value < 0:
+        value = ~value
+    return bits - 1 - value.bit_length()
+
+
+def normalise_lag(lag, lag_bits):
+    shift = min(redundant_sign_bits(lag[0], lag_bits), redundant_sign_bits(lag[1], lag_bits), lag_bits - 16)
+    return ((lag[0] << shift) >> (lag_bits - 16), (lag[1] << shift) >> (lag_bits - 16))
+
+
+def is_strong_lag(lag, metric):
+    return max(abs(lag[0]), abs(lag[1])) >= metric >> 2
+
+
+def is_flip(nlag, previous, lag, metric, strong_lag=True):
+    """Sign flip of the lag against the previous block result.
+
+    A lag that is weak against the block's own peak (a word one sample off the one before it)
+    has a poor angle, so its flip is refused.
+    """
+    turned = nlag[0] * previous[0] + nlag[1] * previous[1] < 0
+    return turned and (is_strong_lag(lag, metric) or not strong_lag)
+
+
+def cordic_angle(x, y):
+    """Angle of (x, y) in turns / 4096 from 12 vectoring rotations."""
+    if not (fits_signed(x, 16) and fits_signed(y, 16)):
+        raise ModelError("CORDIC input exceeds 16 bits")
+    if x < 0:
+        x, y, z = -x, -y, 32768
+    else:
+        z = 0
+    for i, angle in enumerate(CORDIC_ANGLES):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + angle
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - angle
+        if not (fits_signed(x, 19) and fits_signed(y, 19)):
+            raise ModelError("CORDIC overflows 19 bits")
+    z %= 65536
+    return ((z + 8) >> 4) % 4096
+
+
+# report
+
+def circular_distance(a, b, length):
+    step = abs(a - b) % length
+    return min(step, length - step)
+
+
+def pack_report(position, phase, frequency, magnitude, end):
+    return (position & 0x7F) | (phase & 0xFFF) << 7 | (frequency & 0xFFF) << 19 \
+        | (magnitude & 0xFFFF) << 31 | (end & 1) << 47
+
+
+def unpack_report(word):
+    return dict(position=word & 0x7F, phase=(word >> 7) & 0xFFF, frequency=(word >> 19) & 0xFFF,
+                magnitude=(word >> 31) & 0xFFFF, end=(word >> 47) & 1)
+
+
+@dataclass
+class Report:
+    word: int
+    position: int
+    phase: int
+    frequency: int
+    magnitude: int
+    end: int
+    peak_vector: int
+    lane: int
+    metric: int
+    block_last: int
+    peak_line: int = 0
+    block_last_line: int = 0
+
+
+@dataclass
+class Estimate:
+    bins: list
+    field_start: int
+    rotation: int
+    last_line: int
+    captured: list
+
+
+# twiddles
+
+def round_half_up(value):
+    return int(math.floor(value + 0.5))
+
+
+def twiddle_table():
+    """Entries m = 1..64 as (round(8192 cos), round(8192 sin)) of 2 pi m / 512."""
+    return [(round_half_up(8192 * math.cos(2 * math.pi * m / 512)),
+             round_half_up(8192 * math.sin(2 * math.pi * m / 512))) for m in range(1, 65)]
+
+
+def twiddle_word(entry):
+    return (entry[0] & 0x3FFF) | (entry[1] & 0x3FFF) << 14
+
+
+def twiddle_entry(word):
+    def signed14(value):
+        return value - (1 << 14) if value & (1 << 13) else value
+    return (signed14(word & 0x3FFF), signed14((word >> 14) & 0x3FFF))
+
+
+def twiddle(m, table):
+    """(c, s) of W^m = c - j s in Q13."""
+    m %= 512
+    quarter, rest = divmod(m, 128)
+    if rest == 0:
+        return [(8192, 0), (0, 8192), (-8192, 0), (0, -8192)][quarter]
+    if rest <= 64:
+        c0, s0 = table[rest - 1]
+    else:
+        s0, c0 = table[128 - rest - 1]
+    return [(c0, s0), (-s0, c0), (-c0, -s0), (s0, -c0)][quarter]
+
+
+# FFT and per-bin pass
+
+def bit_reverse(value, bits):
+    result = 0
+    for _ in range(bits):
+        result = (result << 1) | (value & 1)
+        value >>= 1
+    return result
+
+
+def fft_dif(points, table):
+    """In-place radix-2 DIF over 512 points of (re, im); returns memory order."""
+    data = [tuple(point) for point in points]
+    for stage in range(9):
+        distance = 256 >> stage
+        for j in range(512):
+            if j & distance:
+                continue
+            (ar, ai), (br, bi) = data[j], data[j + distance]
+            c, s = twiddle((j % distance) << stage, table)
+            dr, di = ar - br, ai - bi
+            top = ((ar + br + 1) >> 1, (ai + bi + 1) >> 1)
+            bottom = ((dr * c + di * s + (1 << 13)) >> 14, (di * c - dr * s + (1 << 13)) >> 14)
+            for value in top + bottom:
+                if not fits_signed(value, 16):
+                    raise ModelError("FFT point overflows 16 bits")
+            data[j], data[j + distance] = top, bottom
+    return data
+
+
+def fft_natural(memory):
+    natural = [None] * 512
+    for i in range(256):
+        k = bit_reverse(i, 8)
+        natural[k] = memory[2 * i]
+        natural[k + 256] = memory[2 * i + 1]
+    return natural
+
+
+def per_bin_pass(spectrum, rotation, table, reference):
+    estimate = []
+    for k in range(512):
+        xr, xi = spectrum[k]
+        c, s = twiddle(rotation * k % 512, table)
+        tr = saturate((xr * c - xi * s + (1 << 12)) >> 13, 16)
+        ti = saturate((xr * s + xi * c + (1 << 12)) >> 13, 16)
+        rr, ri = reference[k]
+        er = saturate((tr * rr - ti * ri + (1 << 14)) >> 15, 16)
+        ei = saturate((tr * ri + ti * rr + (1 << 14)) >> 15, 16)
+        estimate.append((er, ei))
+    return estimate
+
+
+def estimate_from_memory(memory, rotation, table, reference):
+    return per_bin_pass(fft_natural(fft_dif(memory, table)), rotation, table, reference)
+
+
+def estimate_from_field(field_i, field_q, field_start, table, reference):
+    """Estimate of a field captured at the given start, without the stream."""
+    memory = [(0, 0)] * 512
+    for i in range(512):
+        memory[(field_start + i) % 512] = (int(field_i[i]) * 128, int(field_q[i]) * 128)
+    return estimate_from_memory(memory, field_start % 512, table, reference)
+
+
+# engine
+
+@dataclass
+class Timing:
+    """Engine delays in stim lines that the model needs to order events."""
+    decision: int = 12
+    estimate: int = 2800
+
+
+@dataclass
+class Result:
+    reports: list
+    estimates: list
+    blocks: list
+    detections: list
+    states: list
+
+
+def split_lines(valid, data_i, data_q):
+    valid = np.asarray(valid, dtype=bool)
+    vector_lines = np.nonzero(valid)[0]
+    sample_i = np.asarray(data_i, dtype=np.int64)[valid].reshape(-1)
+    sample_q = np.asarray(data_q, dtype=np.int64)[valid].reshape(-1)
+    return vector_lines, sample_i, sample_q
+
+
+class Engine:
+    """Block scheduler, arbitration, acquisition states, capture and estimate."""
+
+    def __init__(self, arrays, vector_lines, sample_i, sample_q, mode, corr_bits, threshold,
+                 table, reference, timing, realign="following", strong_lag=True):
+        self.arrays = arrays
+        self.vector_lines = vector_lines
+        self.sample_i = sample_i
+        self.sample_q = sample_q
+        self.mode = mode
+        self.sizes = Sizes(corr_bits)
+        self.threshold = threshold
+        self.table = table
+        self.reference = reference
+        self.timing = timing
+        self.realign = realign
+        self.strong_lag = strong_lag
+        self.vpw = vectors_per_word(mode)
+        self.word = word_samples(mode)
+
+        # scheduler
+        self.next_end = self.vpw - 1
+        self.block_first = 0
+        self.blocks_ended = 0
+        self.following_end = None
+        self.vectors_seen = 0
+        self.pending = []
+
+        # control
+        self.state = SEARCH
+        self.run = 0
+        self.run_position = 0
+        self.track_position = 0
+        self.misses = 0
+        self.aligned_index = 0
+        self.previous = (0, 0)
+        self.estimate_end_line = None
+
+        # capture
+        self.memory = [(0, 0)] * 512
+        self.memory_sample = [-1] * 512
+        self.field_start = None
+
+        self.reports = []
+        self.estimates = []
+        self.blocks = []
+        self.detections = []
+        self.states = []
+
+    def run_lines(self, line_count, drain=64):
+        valid_at = np.zeros(line_count + drain, dtype=bool)
+        valid_at[self.vector_lines] = True
+        vector = 0
+        for line in range(line_count + drain):
+            if self.state == ESTIMATE and line >= self.estimate_end_line:
+                self.state = SEARCH
+                self.run = 0
+                self.states.append((line, SEARCH))
+            if valid_at[line]:
+                self.vector(vector, line)
+                vector += 1
+                self.vectors_seen = vector
+            while self.pending and self.pending[0][0] <= line:
+                _, result = self.pending.pop(0)
+                self.decide(result, line)
+
+    # vector at the broadcast stage
+    def vector(self, k, line):
+        if self.state != ESTIMATE:
+            self.capture(k, line)
+        if k == self.next_end:
+            result = block_result(self.arrays, self.blocks_ended, self.block_first, k, self.sizes)
+            self.blocks.append(result)
+            self.pending.append((line + self.timing.decision, result))
+            self.blocks_ended += 1
+            self.block_first = k + 1
+            if self.following_end is not None:
+                self.next_end = self.following_end
+                self.following_end = None
+            else:
+                self.next_end += self.vpw
+
+    def capture(self, k, line):
+        closing = self.state == CAPTURE and 8 * k + 7 >= self.field_start + 511
+        for s in range(8):
+            n = 8 * k + s
+            if closing and n > self.field_start + 511:
+                continue
+            point = n % 512
+            self.memory[point] = (int(self.sample_i[n]) * 128, int(self.sample_q[n]) * 128)
+            self.memory_sample[point] = n
+        if closing:
+            self.close_field(line)
+
+    def close_field(self, line):
+        start = self.field_start
+        for i in range(512):
+            if self.memory_sample[(start + i) % 512] != start + i:
+                raise ModelError(f"field at sample {start} not fully captured")
+        rotation = start % 512
+        bins = estimate_from_memory(self.memory, rotation, self.table, self.reference)
+        self.estimates.append(Estimate(bins, start, rotation, line, list(self.memory)))
+        self.state = ESTIMATE
+        self.estimate_end_line = line + self.timing.estimate
+        self.states.append((line, ESTIMATE))
+
+    # block result at the control
+    def decide(self, result, line):
+        nlag = normalise_lag(result.lag, self.sizes.lag_bits)
+        flip = is_flip(nlag, self.previous, result.lag, result.metric, self.strong_lag)
+        self.previous = nlag
+
+        kp = result.peak_vector
+        position = (8 * kp + result.lane) % self.word
+        mb = result.cb[0] ** 2 + result.cb[1] ** 2
+        qualified = result.metric >= self.threshold and result.metric >= 2 * mb
+
+        if self.state == SEARCH:
+            if qualified and (self.run == 0 or circular_distance(position, self.run_position, self.word) <= 1):
+                self.run += 1
+            elif qualified:
+                self.run = 1
+            else:
+                self.run = 0
+            if qualified:
+                self.run_position = position
+            if self.run == 3:
+                self.detect(result, line, position, flip)
+        elif self.state == TRACK:
+            if result.index < self.aligned_index:
+                # not reported, but a drifting peak is still followed
+                if self.realign == "following" and qualified and \
+                        circular_distance(position, self.track_position, self.word) <= 1:
+                    self.track_position = position
+                return
+            if qualified and circular_distance(position, self.track_position, self.word) <= 1:
+                self.hit(result, line, position, nlag, flip)
+            else:
+                self.misses += 1
+                if self.misses == 4:
+                    self.state = SEARCH
+                    self.run = 0
+                    self.states.append((line, SEARCH))
+
+    def detect(self, result, line, position, flip):
+        kp = result.peak_vector
+        self.detections.append(dict(line=line, block=result.index, peak_vector=kp, lane=result.lane, flip=flip))
+        if flip:
+            self.arm(8 * kp + result.lane + 1, line)
+            return
+        self.state = TRACK
+        self.states.append((line, TRACK))
+        self.track_position = position
+        self.misses = 0
+
+        # The block after the one in progress ends one vector after a peak. It starts after a
+        # scheduled end, so it holds one word only, and its report is not late.
+        if self.realign == "following":
+            first = self.next_end + 2
+            self.following_end = first + (kp + 1 - first) % self.vpw
+            self.aligned_index = self.blocks_ended + 1
+        else:
+            self.next_end = self.next_end + (kp + 1 - self.next_end) % self.vpw
+            self.aligned_index = self.blocks_ended
+
+    def hit(self, result, line, position, nlag, flip):
+        kp = result.peak_vector
+        phase = cordic_angle(result.ca[0], result.ca[1])
+        frequency = cordic_angle(nlag[0], nlag[1])
+        if flip:
+            frequency = (frequency + 2048) % 4096
+        magnitude = result.metric >> (self.sizes.metric_bits - 16)
+        word = pack_report(position, phase, frequency, magnitude, int(flip))
+        self.reports.append(Report(word, position, phase, frequency, magnitude, int(flip), kp, result.lane,
+                                   result.metric, result.last, int(self.vector_lines[kp]),
+                                   int(self.vector_lines[result.last])))
+        self.track_position = position
+        self.misses = 0
+
+        # follow the peak by one vector at most
+        for step in (-1, 0, 1):
+            candidate = self.next_end + step
+            if (candidate - (kp + 1)) % self.vpw == 0:
+                if candidate < self.vectors_seen:
+                    candidate += self.vpw
+                self.next_end = candidate
+                break
+
+        if flip:
+            self.arm(8 * kp + result.lane + 1, line)
+
+    def arm(self, start, line):
+        self.field_start = start
+        self.state = CAPTURE
+        self.states.append((line, CAPTURE))
+        if (start + 511) // 8 < self.vectors_seen:
+            raise ModelError("field closed before it was armed")
+
+
+@dataclass
+class Stream:
+    line_count: int
+    vector_lines: np.ndarray
+    sample_i: np.ndarray
+    sample_q: np.ndarray
+    arrays: LaneArrays
+    mode: int
+    corr_bits: int
+
+
+def prepare(valid, data_i, data_q, mode, corr_bits=6, rounding=round_sample):
+    vector_lines, sample_i, sample_q = split_lines(valid, data_i, data_q)
+    arrays = lane_arrays(sample_i, sample_q, mode, corr_bits, rounding)
+    return Stream(len(valid), vector_lines, sample_i, sample_q, arrays, mode, corr_bits)
+
+
+def run_stream(stream, threshold=DEFAULT_THRESHOLD, table=None, reference=None, timing=None,
+               realign="following", strong_lag=True):
+    table = table if table is not None else twiddle_table()
+    reference = reference if reference is not None else [(32767, 0)] * 512
+    timing = timing if timing is not None else Timing()
+    engine = Engine(stream.arrays, stream.vector_lines, stream.sample_i, stream.sample_q, stream.mode,
+                    stream.corr_bits, threshold, table, reference, timing, realign, strong_lag)
+    engine.run_lines(stream.line_count)
+    return Result(engine.reports, engine.estimates, engine.blocks, engine.detections, engine.states)
+
+
+def run_model(valid, data_i, data_q, mode, corr_bits=6, threshold=DEFAULT_THRESHOLD, table=None,
+              reference=None, timing=None, realign="following", rounding=round_sample, strong_lag=True):
+    """Reports and estimates of a stim stream that starts at a lane clear."""
+    stream = prepare(valid, data_i, data_q, mode, corr_bits, rounding)
+    return run_stream(stream, threshold, table, reference, timing, realign, strong_lag)

@@ -1,0 +1,471 @@
+#!/usr/bin/env python3
+"""Write the testbench cases under tests/cases from the reference model."""
+
+import argparse
+import os
+import re
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from acq_model import (DEFAULT_THRESHOLD, MODE_N, MODE_W, Timing, prepare, round_sample_wrapping,  # noqa: E402
+                       run_stream, word_samples)
+from frames import (SAMPLE_RATE, Frame, build_stream, frame_chips, full_scale_stream,  # noqa: E402
+                    reference_spectrum, reference_words, to_lines, twiddle_words)
+
+COMMAND = "python3 model/make_cases.py"
+DECISIONS = range(10, 15)
+ESTIMATES = (2000, 3000)
+NOMINAL = Timing(decision=12, estimate=2800)
+ESTIMATE_WAIT = 3000
+SEED = 2024
+
+
+def package_corr_bits():
+    """CORR_BITS as the RTL package sets it, so that the bench's cases follow the RTL."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "acq_pkg.sv")
+    with open(path) as package:
+        found = re.search(r"parameter\s+int\s+CORR_BITS\s*=\s*(\d+)", package.read())
+    return int(found.group(1))
+
+
+CORR_BITS = package_corr_bits()
+
+
+def threshold_for(corr_bits):
+    shift = 2 * (corr_bits - 6)
+    return DEFAULT_THRESHOLD << shift if shift >= 0 else DEFAULT_THRESHOLD >> -shift
+
+
+# frame placement
+
+def place(mode, frames, lead_words=3, wait=ESTIMATE_WAIT, tail=64, phases=None, rotations=None, between=None):
+    """Set each frame's field start and return the stream length in samples.
+
+    A frame's preamble starts only after the previous estimate has surely ended, so the
+    expected output does not depend on the engine's estimate time. A stream whose frames
+    give no estimate can set a shorter gap between frames.
+    """
+    word = word_samples(mode)
+    between = wait if between is None else between
+    cursor = lead_words * word
+    last_field_end = 0
+    for index, frame in enumerate(frames):
+        preamble, _, _, _ = frame_chips(frame, mode)
+        start = cursor + len(preamble)
+        phase = phases[index] if phases else None
+        rotation = rotations[index] if rotations else None
+        while (phase is not None and start % 8 != phase) or (rotation is not None and start % 512 != rotation):
+            start += 1
+        frame.field_start = start
+        last_field_end = start + 511
+        cursor = start + 512 + 8 * between + 2 * word
+    total = last_field_end + 1 + 8 * (wait + tail)
+    return total + (-total) % 8
+
+
+def expected_frequency(frame, mode):
+    return frame.cfo_hz * word_samples(mode) / SAMPLE_RATE[mode] * 4096
+
+
+# checks of the expected output
+
+def reports_of(result, frame):
+    first = frame.info["start"]
+    last = frame.info["field_end"]
+    return [r for r in result.reports if first <= 8 * r.peak_vector + r.lane <= last]
+
+
+def check_tracked(result, frame, mode, end_expected=True):
+    """Each reported word once, consecutive words, the end marker last."""
+    reports = reports_of(result, frame)
+    if not reports:
+        raise AssertionError(f"frame at {frame.field_start}: no report")
+    words = frame.info["word_ends"]
+    peaks = [8 * r.peak_vector + r.lane for r in reports]
+    for peak in peaks:
+        if peak not in words:
+            raise AssertionError(f"report at sample {peak} is not a word of the frame")
+    indices = [words.index(peak) for peak in peaks]
+    if indices != list(range(indices[0], indices[0] + len(indices))):
+        raise AssertionError(f"words reported out of order or twice: {indices}")
+    ends = [r.end for r in reports]
+    if end_expected:
+        if indices[-1] != len(words) - 1 or ends != [0] * (len(ends) - 1) + [1]:
+            raise AssertionError("end marker not reported last")
+    elif any(ends):
+        raise AssertionError("unexpected end marker")
+    return reports
+
+
+def check_estimate_start(result, frame):
+    starts = [e.field_start for e in result.estimates]
+    if frame.field_start not in starts:
+        raise AssertionError(f"no estimate for the field at {frame.field_start}: {starts}")
+
+
+def check_frequency(reports, frame, mode, tolerance):
+    expected = expected_frequency(frame, mode)
+    for report in reports:
+        error = (report.frequency - expected + 2048) % 4096 - 2048
+        if abs(error) > tolerance:
+            raise AssertionError(f"frequency {report.frequency} against {expected:.1f}")
+
+
+def signature(result):
+    return ([(r.word, r.peak_line, r.block_last_line) for r in result.reports],
+            [(e.bins, e.last_line) for e in result.estimates])
+
+
+def run_checked(stream, threshold, reference):
+    """Nominal run, and the same output for every latency the engine may have."""
+    nominal = run_stream(stream, threshold, reference=reference, timing=NOMINAL)
+    reference_signature = signature(nominal)
+    for decision in DECISIONS:
+        for estimate in ESTIMATES:
+            other = run_stream(stream, threshold, reference=reference,
+                               timing=Timing(decision=decision, estimate=estimate))
+            if signature(other) != reference_signature:
+                raise AssertionError(f"output depends on the latency (decision {decision}, estimate {estimate})")
+    return nominal
+
+
+# cases
+
+class Case:
+    def __init__(self, name, mode, frames, total, corr_bits=CORR_BITS, threshold=None, noise=0.0, gaps=(),
+                 full_scale=False, note=""):
+        self.name = name
+        self.mode = mode
+        self.frames = frames
+        self.total = total
+        self.corr_bits = corr_bits
+        self.threshold = threshold if threshold is not None else threshold_for(corr_bits)
+        self.noise = noise
+        self.gaps = gaps
+        self.full_scale = full_scale
+        self.note = note
+
+    def stream(self):
+        if self.full_scale:
+            sample_i, sample_q = full_scale_stream(self.mode, self.frames, self.total)
+        else:
+            sample_i, sample_q = build_stream(self.mode, self.frames, self.total, self.noise, seed=SEED)
+        return sample_i, sample_q
+
+
+def case_workload(mode):
+    if mode == MODE_W:
+        offsets = (2e6, -7e6, 25e6)
+        taps = ((1.0,), (1.0, 0.25 - 0.2j), (0.9, 0.0, 0.3j, -0.1))
+    else:
+        offsets = (1e6, -4e6, 12e6)
+        taps = ((1.0,), (1.0, 0.2 + 0.25j), (0.9, 0.3j, 0.0, -0.15))
+    frames = [Frame(0, words=10, amplitude=amplitude, phase=phase, cfo_hz=offset, taps=tap, seed=10 + i,
+                    data_blocks=5)
+              for i, (offset, tap, amplitude, phase) in enumerate(zip(offsets, taps, (70, 90, 60), (0.3, 2.0, -1.2)))]
+    total = place(mode, frames, phases=(5, 2, 7))
+    name = "workload_w" if mode == MODE_W else "workload_n"
+    case = Case(name, mode, frames, total, noise=2.0,
+                note="three frames back to back, offsets " + ", ".join(f"{f / 1e6:+g} MHz" for f in offsets))
+
+    def check(result):
+        for frame in frames:
+            check_tracked(result, frame, mode)
+            check_estimate_start(result, frame)
+        assert len(result.estimates) == len(frames)
+    case.check = check
+    return case
+
+
+def case_dr1(mode):
+    """+1 sample a word from a word on lane 7, -1 sample a word from a word on lane 0.
+
+    Every Ga word is one sample off the word before it, and -Ga follows the last Ga word
+    by exactly one word. The lag of a stepped word is weak. In W it still turns with the
+    offset, so the end marker is found. In N it points against the offset's turn, so -Ga
+    shows no sign change against it: the end marker is lost and neither frame gives an
+    estimate.
+    """
+    name = "dr1_w" if mode == MODE_W else "dr1_n"
+    word = word_samples(mode)
+    end_found = mode == MODE_W
+    between = ESTIMATE_WAIT if end_found else 256
+
+    def build(shift_late, shift_early):
+        frames = [Frame(0, words=16, amplitude=80, cfo_hz=1e6, drift=+1, seed=20, data_blocks=3),
+                  Frame(0, words=16, amplitude=80, cfo_hz=-1e6, drift=-1, seed=21, data_blocks=3)]
+        total = place(mode, frames, between=between)
+        frames[0].field_start += shift_late
+        frames[1].field_start += shift_early
+        return Case(name, mode, frames, total, noise=1.0,
+                    note="+1 sample a word from lane 7, then -1 sample a word from lane 0")
+
+    def outcome(result, frame):
+        """Every word once up to -Ga, with or without its end marker as the mode gives."""
+        reports = check_tracked(result, frame, mode, end_expected=end_found)
+        if 8 * reports[-1].peak_vector + reports[-1].lane != frame.info["word_ends"][-1]:
+            raise AssertionError("-Ga not reported")
+        captured = frame.field_start in [e.field_start for e in result.estimates]
+        if captured != end_found:
+            raise AssertionError(f"frame at {frame.field_start}: estimate {captured}, expected {end_found}")
+        return reports
+
+    def first_lane(case, index):
+        sample_i, sample_q = case.stream()
+        valid, data_i, data_q = to_lines(sample_i, sample_q)
+        result = run_stream(prepare(valid, data_i, data_q, mode, case.corr_bits), case.threshold, timing=NOMINAL)
+        reports = reports_of(result, case.frames[index])
+        return reports[0].lane if reports else None
+
+    # place each frame so that its first reported word is on the edge lane
+    shifts = [0, 0]
+    for index, lane in ((0, 7), (1, 0)):
+        for shift in range(word):
+            shifts[index] = shift
+            if first_lane(build(*shifts), index) == lane:
+                break
+        else:
+            raise AssertionError(f"{name}: no frame placement found")
+    case = build(*shifts)
+    frames = case.frames
+
+    def check(result):
+        late = outcome(result, frames[0])
+        early = outcome(result, frames[1])
+        for reports, first, second in ((late, 7, 0), (early, 0, 7)):
+            lanes = [r.lane for r in reports]
+            assert lanes[0] == first and lanes[1] == second, lanes
+        assert len(result.reports) == len(late) + len(early), "reports outside the frames"
+    case.check = check
+    return case
+
+
+def case_dr4(mode, phases):
+    frames = [Frame(0, words=9, amplitude=75, phase=0.4 * i, cfo_hz=(i - 3) * 1e6, taps=(1.0, 0.2j),
+                    seed=30 + i, data_blocks=5) for i in range(len(phases))]
+    total = place(mode, frames, phases=phases)
+    name = "dr4" if mode == MODE_W else "dr4_n"
+    case = Case(name, mode, frames, total, noise=1.5,
+                note="field start phases " + ", ".join(str(p) for p in phases))
+
+    def check(result):
+        for frame in frames:
+            check_tracked(result, frame, mode)
+            check_estimate_start(result, frame)
+        assert sorted(e.field_start % 8 for e in result.estimates) == sorted(phases)
+    case.check = check
+    return case
+
+
+def case_dr5():
+    mode = MODE_W
+    frames = [Frame(0, words=9, amplitude=80, field_kind="impulse", data_blocks=0, seed=40),
+              Frame(0, words=9, amplitude=80, cfo_hz=3e6, taps=(1.0, -0.3j), seed=41, data_blocks=5)]
+    total = place(mode, frames, rotations=(0, 64))
+    case = Case("dr5", mode, frames, total, noise=0.0,
+                note="impulse at field sample 64 (rotation 0), then a field with rotation 64")
+
+    def check(result):
+        for frame in frames:
+            check_tracked(result, frame, mode)
+            check_estimate_start(result, frame)
+        assert [e.rotation for e in result.estimates] == [0, 64]
+        impulse = [point for point in result.estimates[0].captured if point != (0, 0)]
+        assert impulse == [(127 * 128, 0)], impulse
+    case.check = check
+    return case
+
+
+def case_dr6(mode):
+    offset = 2e6 if mode == MODE_W else 1e6
+    frames = [Frame(0, words=10, amplitude=100, phase=1.0, cfo_hz=offset, seed=50, data_blocks=4)]
+    total = place(mode, frames, phases=(3,))
+    name = "dr6_w" if mode == MODE_W else "dr6_n"
+    case = Case(name, mode, frames, total, noise=1.0, note=f"offset {offset / 1e6:+g} MHz")
+
+    def check(result):
+        reports = check_tracked(result, frames[0], mode)
+        check_frequency(reports, frames[0], mode, tolerance=8)
+        check_estimate_start(result, frames[0])
+    case.check = check
+    return case
+
+
+def case_dr8(corr_bits):
+    mode = MODE_W
+    frames = [Frame(0, words=9, seed=60, data_blocks=3)]
+    total = place(mode, frames, phases=(6,))
+    case = Case(f"dr8_cb{corr_bits}", mode, frames, total, corr_bits=corr_bits, full_scale=True,
+                note=f"full-scale preamble at CORR_BITS {corr_bits}")
+
+    def check(result):
+        check_tracked(result, frames[0], mode)
+        check_estimate_start(result, frames[0])
+    case.check = check
+    return case
+
+
+def case_loss():
+    mode = MODE_W
+    gains = (1, 1, 1, 1, 1, 1, 0.8, 0.55, 0.3, 0.25, 0.2)
+    faded = Frame(0, words=10, amplitude=70, gains=gains, cfo_hz=-2e6, seed=70, data_blocks=2)
+    late = Frame(0, words=8, skip_words=6, amplitude=70, cfo_hz=4e6, seed=71, data_blocks=5)
+    frames = [faded, late]
+    total = place(mode, frames, wait=0)
+    end = late.field_start + 512 + 8 * (ESTIMATE_WAIT + 64)
+    total = end + (-end) % 8
+    case = Case("loss", mode, frames, total, noise=1.5,
+                note="faded preamble with the end marker lost, then a search that starts at word 7")
+
+    def check(result):
+        check_tracked(result, faded, mode, end_expected=False)
+        assert not reports_of(result, late), "reports from the late frame"
+        assert [e.field_start for e in result.estimates] == [late.field_start]
+        assert result.detections[-1]["flip"]
+    case.check = check
+    return case
+
+
+def case_gaps():
+    mode = MODE_W
+    frames = [Frame(0, words=10, amplitude=70, cfo_hz=3e6, taps=(1.0, 0.2 - 0.1j), seed=80, data_blocks=4)]
+    total = place(mode, frames, phases=(4,))
+    case = Case("gaps", mode, frames, total, noise=1.5,
+                note="1 invalid line inside a word, 4 after a word's last vector, 1 inside the field")
+
+    def gaps_for(frame):
+        ends = frame.info["word_ends"]
+        inside = ends[7] // 8 - 3
+        after = ends[8] // 8 + 1
+        field = (frame.field_start + 200) // 8
+        search = ends[1] // 8 - 2
+        return ((search, 2), (inside, 1), (after, 4), (field, 1))
+    case.gaps_for = gaps_for
+
+    def check(result):
+        check_tracked(result, frames[0], mode)
+        check_estimate_start(result, frames[0])
+    case.check = check
+    return case
+
+
+CASES = {
+    "workload_w": lambda: case_workload(MODE_W),
+    "workload_n": lambda: case_workload(MODE_N),
+    "dr1_w": lambda: case_dr1(MODE_W),
+    "dr1_n": lambda: case_dr1(MODE_N),
+    "dr4": lambda: case_dr4(MODE_W, (1,)),
+    "dr4_n": lambda: case_dr4(MODE_N, (0, 1, 4, 6)),
+    "dr5": case_dr5,
+    "dr6_w": lambda: case_dr6(MODE_W),
+    "dr6_n": lambda: case_dr6(MODE_N),
+    "dr8_cb4": lambda: case_dr8(4),
+    "dr8_cb6": lambda: case_dr8(6),
+    "dr8_cb8": lambda: case_dr8(8),
+    "loss": case_loss,
+    "gaps": case_gaps,
+}
+
+
+# files
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def stim_lines(valid, data_i, data_q):
+    lines = []
+    for flag, row_i, row_q in zip(valid, data_i, data_q):
+        value = int(flag) << 128
+        for s in range(8):
+            value |= ((int(row_q[s]) & 0xFF) << 8 | (int(row_i[s]) & 0xFF)) << (16 * s)
+        lines.append(f"{value:033x}")
+    return lines
+
+
+def bin_word(point):
+    return ((point[1] & 0xFFFF) << 16) | (point[0] & 0xFFFF)
+
+
+def build_case(case):
+    sample_i, sample_q = case.stream()
+    gaps = case.gaps_for(case.frames[0]) if hasattr(case, "gaps_for") else case.gaps
+    valid, data_i, data_q = to_lines(sample_i, sample_q, gaps, seed=SEED)
+    reference = reference_spectrum()
+    stream = prepare(valid, data_i, data_q, case.mode, case.corr_bits)
+    result = run_checked(stream, case.threshold, reference)
+    case.check(result)
+    if len(valid) >= 1 << 16:
+        raise AssertionError("stim longer than the 16-bit line index")
+    return valid, data_i, data_q, result
+
+
+def write_case(case, root, valid, data_i, data_q, result):
+    folder = os.path.join(root, case.name)
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "stim.hex"), stim_lines(valid, data_i, data_q))
+
+    reports = [f"{r.peak_line:04x}{r.block_last_line:04x}{r.word:012x}" for r in result.reports]
+    write_lines(os.path.join(folder, "reports.hex"), reports)
+
+    estimates = [f"{bin_word(point):08x}" for e in result.estimates for point in e.bins]
+    write_lines(os.path.join(folder, "estimates.hex"), estimates)
+    write_lines(os.path.join(folder, "est_meta.hex"), [f"{e.last_line:08x}" for e in result.estimates])
+
+    write_lines(os.path.join(folder, "twiddle.hex"), [f"{w:07x}" for w in twiddle_words()])
+    write_lines(os.path.join(folder, "ref.hex"), [f"{w:08x}" for w in reference_words(reference_spectrum())])
+
+    ends = sum(r.end for r in result.reports)
+    last_done = (result.estimates[-1].last_line + ESTIMATE_WAIT) if result.estimates else 0
+    meta = [len(valid), case.mode, case.corr_bits, case.threshold, len(result.reports), len(result.estimates),
+            len(case.frames), int(np.count_nonzero(~valid)), ends, last_done,
+            NOMINAL.decision, min(DECISIONS), max(DECISIONS), SEED, 0, 0]
+    write_lines(os.path.join(folder, "meta.hex"), [f"{value & 0xFFFFFFFF:08x}" for value in meta])
+
+
+def check_wrapping(case, valid, data_i, data_q):
+    """Without saturation the full-scale preamble gives no detection."""
+    stream = prepare(valid, data_i, data_q, case.mode, case.corr_bits, rounding=round_sample_wrapping)
+    result = run_stream(stream, case.threshold, reference=reference_spectrum(), timing=NOMINAL)
+    return len(result.detections)
+
+
+def check_phases(phases):
+    """Together, each mode's cases at the package's CORR_BITS capture fields at all eight phases of a vector."""
+    for mode, found in sorted(phases.items()):
+        missing = sorted(set(range(8)) - found)
+        if missing:
+            raise AssertionError(f"no field at phases {missing} in mode {'WN'[mode]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    root = os.path.normpath(args.out)
+    phases = {}
+    for name, make in CASES.items():
+        if args.only and name not in args.only:
+            continue
+        case = make()
+        valid, data_i, data_q, result = build_case(case)
+        write_case(case, root, valid, data_i, data_q, result)
+        field_phases = [e.field_start % 8 for e in result.estimates]
+        if case.corr_bits == CORR_BITS:
+            phases.setdefault(case.mode, set()).update(field_phases)
+        extra = ""
+        if case.full_scale and case.corr_bits < 8:
+            extra = f", detections without saturation: {check_wrapping(case, valid, data_i, data_q)}"
+        print(f"{case.name}: {len(valid)} lines, {len(result.reports)} reports, "
+              f"{len(result.estimates)} estimates, field phases {field_phases}{extra}")
+    if not args.only:
+        check_phases(phases)
+
+
+if __name__ == "__main__":
+    main()
