@@ -2,7 +2,7 @@
 package acq_pkg;
 
   // correlator input precision per I and Q, 4 to 8
-  parameter int CORR_BITS = 6;
+  parameter int CORR_BITS = 8;
 
   // raw sample width per I and Q at the pins
   localparam int SMP_BITS = 8;
