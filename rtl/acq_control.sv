@@ -1,0 +1,286 @@
+module acq_control
+  import acq_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // rate select and the nine clock muxes, asynchronous
+  input  logic                                rate_sel,
+  input  logic [8:0]                          clk_sel_w,
+  input  logic [8:0]                          clk_sel_n,
+
+  // ingress
+  input  logic                                input_valid,
+  output logic                                block_end,
+  output logic                                clear,
+  output logic                                word128,
+
+  // lanes
+  input  logic [7:0]                          pk_valid,
+  input  logic [7:0][METRIC_BITS-1:0]         pk_metric,
+  input  logic [7:0][OFFSET_BITS-1:0]         pk_offset,
+  input  logic [7:0][CA_BITS-1:0]             pk_ca_i,
+  input  logic [7:0][CA_BITS-1:0]             pk_ca_q,
+  input  logic [7:0][CA_BITS-1:0]             pk_cb_i,
+  input  logic [7:0][CA_BITS-1:0]             pk_cb_q,
+  input  logic [7:0][LAG_BITS-1:0]            pk_lag_i,
+  input  logic [7:0][LAG_BITS-1:0]            pk_lag_q,
+
+  // estimator
+  output logic                                cap_valid,
+  output logic [15:0]                         cap_vec,
+  output logic                                cap_enable,
+  output logic                                cap_arm,
+  output logic [18:0]                         cap_fs,
+  input  logic                                cap_done,
+  output logic                                abort,
+  output logic                                idle_port,
+  input  logic                                est_done,
+
+  // registers
+  input  logic                                enable,
+  input  logic [31:0]                         threshold,
+  output logic [1:0]                          engine_state,
+  output logic                                mode_n,
+
+  // report
+  output logic [47:0]                         rpt_data,
+  output logic                                rpt_valid
+);
+
+  // Acquisition control on clk_acq: block scheduler, lane arbitration, the two
+  // angle units, the acquisition states and the report register. It also runs
+  // the restart after reset and after a rate switch: the ports go idle as soon
+  // as the synchronised rate_sel differs from the current mode, and once all
+  // nine clock muxes report the new clock the lanes are cleared for 4 cycles.
+
+  localparam int REPORT_DELAY = 3;
+
+  logic        rst;
+  logic        rate_request;
+  logic [8:0]  on_w;
+  logic [8:0]  on_n;
+  logic        switched;
+  logic        change;
+  logic        switching;
+  logic [2:0]  clear_count;
+  logic        hold;
+
+  logic [15:0] head_first;
+  logic        head_aligned;
+  logic        pop;
+  logic [3:0]  realign_residue;
+  logic        realign_track;
+  logic        realign_detect;
+
+  logic                        winner_valid;
+  logic [METRIC_BITS-1:0]      winner_metric;
+  logic [OFFSET_BITS-1:0]      winner_offset;
+  logic [2:0]                  winner_lane;
+  logic signed [CA_BITS-1:0]   winner_ca_i;
+  logic signed [CA_BITS-1:0]   winner_ca_q;
+  logic signed [CA_BITS-1:0]   winner_cb_i;
+  logic signed [CA_BITS-1:0]   winner_cb_q;
+  logic signed [15:0]          winner_lag_i;
+  logic signed [15:0]          winner_lag_q;
+  logic signed [LAG_BITS-1:0]  winner_block_lag_i;
+  logic signed [LAG_BITS-1:0]  winner_block_lag_q;
+
+  logic [11:0] phase;
+  logic [11:0] frequency;
+
+  logic        report_fire;
+  logic        report_end;
+  logic [6:0]  report_position;
+  logic [15:0] report_magnitude;
+  logic [REPORT_DELAY-1:0] fire_delay;
+  logic [REPORT_DELAY-1:0] end_delay;
+  logic [6:0]  position_delay [REPORT_DELAY];
+  logic [15:0] magnitude_delay [REPORT_DELAY];
+  logic        report_valid;
+
+  assign rst = ~rst_n;
+
+  // synchronisers
+  acq_sync2 u_rate_sync (
+    .clk      (clk),
+    .data_in  (rate_sel),
+    .data_out (rate_request)
+  );
+
+  for (genvar mux = 0; mux < 9; mux++) begin : gen_select_sync
+    acq_sync2 u_sync_w (
+      .clk      (clk),
+      .data_in  (clk_sel_w[mux]),
+      .data_out (on_w[mux])
+    );
+
+    acq_sync2 u_sync_n (
+      .clk      (clk),
+      .data_in  (clk_sel_n[mux]),
+      .data_out (on_n[mux])
+    );
+  end
+
+  // rate switch and restart
+  assign switched = rate_request ? ((&on_n) & ~(|on_w)) : ((&on_w) & ~(|on_n));
+  assign change = rate_request != mode_n;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode_n <= 1'b0;
+      switching <= 1'b0;
+      clear_count <= 3'd4;
+    end else if (switching & switched) begin
+      mode_n <= rate_request;
+      switching <= 1'b0;
+      clear_count <= 3'd4;
+    end else if (change) begin
+      switching <= 1'b1;
+    end else if (clear_count != 3'd0) begin
+      clear_count <= clear_count - 3'd1;
+    end
+  end
+
+  assign clear = clear_count != 3'd0;
+  assign hold = switching | change | clear;
+  assign word128 = mode_n;
+  assign abort = switching | change;
+  assign idle_port = hold;
+
+  // block scheduler
+  acq_scheduler u_scheduler (
+    .clk             (clk),
+    .clear           (clear),
+    .word128         (mode_n),
+    .input_valid     (input_valid),
+    .vector_index    (cap_vec),
+    .block_end       (block_end),
+    .pop             (pop),
+    .head_first      (head_first),
+    .head_aligned    (head_aligned),
+    .realign_residue (realign_residue),
+    .realign_track   (realign_track),
+    .realign_detect  (realign_detect)
+  );
+
+  assign cap_valid = input_valid & ~clear;
+
+  // arbitration
+  acq_arbiter u_arbiter (
+    .clk                (clk),
+    .flush              (hold),
+    .pk_valid           (pk_valid),
+    .pk_metric          (pk_metric),
+    .pk_offset          (pk_offset),
+    .pk_ca_i            (pk_ca_i),
+    .pk_ca_q            (pk_ca_q),
+    .pk_cb_i            (pk_cb_i),
+    .pk_cb_q            (pk_cb_q),
+    .pk_lag_i           (pk_lag_i),
+    .pk_lag_q           (pk_lag_q),
+    .winner_valid       (winner_valid),
+    .winner_metric      (winner_metric),
+    .winner_offset      (winner_offset),
+    .winner_lane        (winner_lane),
+    .winner_ca_i        (winner_ca_i),
+    .winner_ca_q        (winner_ca_q),
+    .winner_cb_i        (winner_cb_i),
+    .winner_cb_q        (winner_cb_q),
+    .winner_lag_i       (winner_lag_i),
+    .winner_lag_q       (winner_lag_q),
+    .winner_block_lag_i (winner_block_lag_i),
+    .winner_block_lag_q (winner_block_lag_q)
+  );
+
+  // angles
+  acq_cordic u_phase (
+    .clk   (clk),
+    .x_in  (16'(winner_ca_i)),
+    .y_in  (16'(winner_ca_q)),
+    .angle (phase)
+  );
+
+  acq_cordic u_frequency (
+    .clk   (clk),
+    .x_in  (winner_lag_i),
+    .y_in  (winner_lag_q),
+    .angle (frequency)
+  );
+
+  // states
+  acq_tracker u_tracker (
+    .clk                (clk),
+    .rst                (rst),
+    .flush              (hold),
+    .word128            (mode_n),
+    .enable             (enable),
+    .threshold          (threshold),
+    .winner_valid       (winner_valid),
+    .winner_metric      (winner_metric),
+    .winner_offset      (winner_offset),
+    .winner_lane        (winner_lane),
+    .winner_cb_i        (winner_cb_i),
+    .winner_cb_q        (winner_cb_q),
+    .winner_lag_i       (winner_lag_i),
+    .winner_lag_q       (winner_lag_q),
+    .winner_block_lag_i (winner_block_lag_i),
+    .winner_block_lag_q (winner_block_lag_q),
+    .pop                (pop),
+    .head_first         (head_first),
+    .head_aligned       (head_aligned),
+    .realign_residue    (realign_residue),
+    .realign_track      (realign_track),
+    .realign_detect     (realign_detect),
+    .state              (engine_state),
+    .cap_arm            (cap_arm),
+    .cap_fs             (cap_fs),
+    .cap_done           (cap_done),
+    .est_done           (est_done),
+    .report_fire        (report_fire),
+    .report_end         (report_end),
+    .report_position    (report_position),
+    .report_magnitude   (report_magnitude)
+  );
+
+  assign cap_enable = ~hold & (engine_state != 2'd3);
+
+  // align the decision with the angle units
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      fire_delay <= '0;
+    end else begin
+      fire_delay <= {fire_delay[REPORT_DELAY-2:0], report_fire};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_delay <= {end_delay[REPORT_DELAY-2:0], report_end};
+    position_delay[0] <= report_position;
+    magnitude_delay[0] <= report_magnitude;
+    for (int stage = 1; stage < REPORT_DELAY; stage++) begin
+      position_delay[stage] <= position_delay[stage-1];
+      magnitude_delay[stage] <= magnitude_delay[stage-1];
+    end
+  end
+
+  // report register, frequency turned by half a turn on the end marker
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      report_valid <= 1'b0;
+    end else begin
+      report_valid <= fire_delay[REPORT_DELAY-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rpt_data[6:0] <= position_delay[REPORT_DELAY-1];
+    rpt_data[18:7] <= phase;
+    rpt_data[30:19] <= {frequency[11] ^ end_delay[REPORT_DELAY-1], frequency[10:0]};
+    rpt_data[46:31] <= magnitude_delay[REPORT_DELAY-1];
+    rpt_data[47] <= end_delay[REPORT_DELAY-1];
+  end
+
+  assign rpt_valid = report_valid & rst_n;
+
+endmodule

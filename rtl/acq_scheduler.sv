@@ -1,0 +1,166 @@
+module acq_scheduler (
+  input  logic         clk,
+  input  logic         clear,
+  input  logic         word128,
+
+  input  logic         input_valid,
+  output logic [15:0]  vector_index,
+  output logic         block_end,
+
+  input  logic         pop,
+  output logic [15:0]  head_first,
+  output logic         head_aligned,
+
+  input  logic [3:0]   realign_residue,
+  input  logic         realign_track,
+  input  logic         realign_detect
+);
+
+  // Block scheduler: counts valid vectors at the pin register and flags the
+  // vector whose index equals next_end as the last of its block, one word (V
+  // vectors) after the previous end. The tracker moves next_end so that a block
+  // ends one vector after the peak, and at detection the open block keeps its
+  // end while the next one, tagged aligned, ends at the first kp+1 mod V from
+  // next_end+2 on. Each block's first vector and tag wait in a four-entry
+  // queue for the block's lane result.
+
+  logic [15:0] period;
+  logic [3:0]  period_mask;
+  logic [15:0] next_end;
+  logic [15:0] vector_after;
+  logic [15:0] next_count;
+  logic [15:0] block_first;
+  logic        block_aligned;
+  logic        pending;
+  logic [15:0] pending_end;
+  logic        end_now;
+  logic [3:0]  delta;
+  logic        step_back;
+  logic        step_ahead;
+  logic        late;
+  logic [5:0]  ended;
+  logic [5:0]  step;
+  logic [5:0]  detect_step;
+  logic [15:0] end_moved;
+  logic [15:0] detect_end;
+
+  logic [16:0] queue [4];
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+
+  assign period = word128 ? 16'd16 : 16'd8;
+  assign period_mask = word128 ? 4'hf : 4'h7;
+
+  // block end of the vector in the pin register
+  assign end_now = input_valid & (vector_index == next_end) & ~clear;
+  assign block_end = end_now;
+  assign next_count = input_valid ? vector_after : vector_index;
+
+  // realignment targets, as offsets from next_end
+  assign delta = (realign_residue - next_end[3:0]) & period_mask;
+  assign step_back = delta == period_mask;
+  assign step_ahead = delta == 4'd1;
+  assign late = ~end_now & (next_end == next_count);
+  assign ended = end_now ? 6'(period) : 6'd0;
+
+  // An end one vector earlier that is already past moves on by one word.
+  always_comb begin
+    if (realign_track & step_back & late) begin
+      step = 6'(period) - 6'd1;
+    end else if (realign_track & step_back) begin
+      step = ended - 6'd1;
+    end else if (realign_track & step_ahead) begin
+      step = ended + 6'd1;
+    end else begin
+      step = ended;
+    end
+  end
+
+  assign end_moved = next_end + {{10{step[5]}}, step};
+
+  // first end from next_end+2 on that is kp+1 mod V
+  assign detect_step = ended + 6'(delta) + ((delta < 4'd2) ? 6'(period) : 6'd0);
+  assign detect_end = next_end + 16'(detect_step);
+
+  // vector count
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      vector_index <= '0;
+      vector_after <= 16'd1;
+    end else if (input_valid) begin
+      vector_index <= vector_after;
+      vector_after <= vector_after + 16'd1;
+    end
+  end
+
+  // next block end
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      next_end <= period - 16'd1;
+    end else if (end_now & pending) begin
+      next_end <= pending_end;
+    end else begin
+      next_end <= end_moved;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      pending <= 1'b0;
+    end else if (realign_detect) begin
+      pending <= 1'b1;
+    end else if (end_now) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (realign_detect) begin
+      pending_end <= detect_end;
+    end
+  end
+
+  // open block
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      block_first <= '0;
+    end else if (end_now) begin
+      block_first <= vector_after;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      block_aligned <= 1'b0;
+    end else if (end_now) begin
+      block_aligned <= pending;
+    end
+  end
+
+  // block queue
+  always_ff @(posedge clk) begin
+    if (end_now) begin
+      queue[write_pointer] <= {block_aligned, block_first};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      write_pointer <= '0;
+    end else if (end_now) begin
+      write_pointer <= write_pointer + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      read_pointer <= '0;
+    end else if (pop) begin
+      read_pointer <= read_pointer + 2'd1;
+    end
+  end
+
+  assign head_first = queue[read_pointer][15:0];
+  assign head_aligned = queue[read_pointer][16];
+
+endmodule

@@ -1,0 +1,314 @@
+module acq_tracker
+  import acq_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        flush,
+  input  logic                        word128,
+  input  logic                        enable,
+  input  logic [31:0]                 threshold,
+
+  input  logic                        winner_valid,
+  input  logic [METRIC_BITS-1:0]      winner_metric,
+  input  logic [OFFSET_BITS-1:0]      winner_offset,
+  input  logic [2:0]                  winner_lane,
+  input  logic signed [CA_BITS-1:0]   winner_cb_i,
+  input  logic signed [CA_BITS-1:0]   winner_cb_q,
+  input  logic signed [15:0]          winner_lag_i,
+  input  logic signed [15:0]          winner_lag_q,
+  input  logic signed [LAG_BITS-1:0]  winner_block_lag_i,
+  input  logic signed [LAG_BITS-1:0]  winner_block_lag_q,
+
+  output logic                        pop,
+  input  logic [15:0]                 head_first,
+  input  logic                        head_aligned,
+
+  output logic [3:0]                  realign_residue,
+  output logic                        realign_track,
+  output logic                        realign_detect,
+
+  output logic [1:0]                  state,
+  output logic                        cap_arm,
+  output logic [18:0]                 cap_fs,
+  input  logic                        cap_done,
+  input  logic                        est_done,
+
+  output logic                        report_fire,
+  output logic                        report_end,
+  output logic [6:0]                  report_position,
+  output logic [15:0]                 report_magnitude
+);
+
+  // Qualifies each block result, tests it for the end-marker sign flip and
+  // runs the acquisition states. Three pipeline steps lead to the decision:
+  // peak vector, squares and flip products; peak metric tests, flip sign and
+  // circular distances; then the state update, which also realigns the block
+  // scheduler in the same cycle. A lag weaker than a quarter of the peak
+  // metric, as after a one-sample move of the peak, has no usable angle and
+  // never counts as a flip.
+
+  localparam logic [1:0] SEARCH = 2'd0;
+  localparam logic [1:0] TRACK = 2'd1;
+  localparam logic [1:0] CAPTURE = 2'd2;
+  localparam logic [1:0] ESTIMATE = 2'd3;
+
+  localparam int SQUARE_BITS = 2 * CA_BITS;
+  localparam int LOW = CA_BITS / 2;
+  localparam int HIGH = CA_BITS - LOW;
+
+  // peak vector, squares, products
+  logic [15:0]               peak_vector;
+  logic signed [15:0]        previous_i;
+  logic signed [15:0]        previous_q;
+  logic                      step1_valid;
+  logic                      step1_aligned;
+  logic [15:0]               step1_vector;
+  logic [2:0]                step1_lane;
+  logic [METRIC_BITS-1:0]    step1_metric;
+  logic                      step1_threshold;
+  logic signed [LAG_BITS+1:0] lag_floor;
+  logic signed [LAG_BITS+1:0] lag_wide_i;
+  logic signed [LAG_BITS+1:0] lag_wide_q;
+  logic                      step1_strong;
+  logic signed [2*HIGH-1:0]  high_square_i;
+  logic signed [2*HIGH-1:0]  high_square_q;
+  logic signed [CA_BITS:0]   cross_i;
+  logic signed [CA_BITS:0]   cross_q;
+  logic [2*LOW-1:0]          low_square_i;
+  logic [2*LOW-1:0]          low_square_q;
+  logic signed [23:0]        product_high_i;
+  logic signed [23:0]        product_high_q;
+  logic signed [24:0]        product_low_i;
+  logic signed [24:0]        product_low_q;
+
+  // qualification, flip, distances
+  logic signed [SQUARE_BITS+1:0] high_power;
+  logic signed [SQUARE_BITS+1:0] cross_power;
+  logic [SQUARE_BITS+1:0]    low_power;
+  logic [SQUARE_BITS+1:0]    cb_power;
+  logic signed [33:0]        product_high;
+  logic signed [33:0]        product_low;
+  logic signed [33:0]        dot;
+  logic [6:0]                position;
+  logic [6:0]                position_mask;
+  logic [6:0]                run_position;
+  logic [6:0]                track_position;
+  logic [6:0]                run_difference;
+  logic [6:0]                track_difference;
+  logic                      step2_valid;
+  logic                      step2_aligned;
+  logic                      step2_qualified;
+  logic                      step2_flip;
+  logic                      step2_near_run;
+  logic                      step2_near_track;
+  logic [6:0]                step2_position;
+  logic [18:0]               step2_field_start;
+  logic [15:0]               step2_magnitude;
+
+  // states
+  logic [1:0]                run;
+  logic [2:0]                misses;
+  logic                      awaiting_aligned;
+  logic                      result;
+  logic                      continued;
+  logic                      detection;
+  logic                      hit;
+  logic                      miss;
+  logic                      capture_start;
+  logic                      follow;
+
+  // step 1
+  assign pop = winner_valid;
+  assign lag_floor = (LAG_BITS+2)'(winner_metric >> 2);
+  assign lag_wide_i = (LAG_BITS+2)'(winner_block_lag_i);
+  assign lag_wide_q = (LAG_BITS+2)'(winner_block_lag_q);
+  assign peak_vector = head_first + 16'(winner_offset);
+
+  always_ff @(posedge clk) begin
+    step1_valid <= winner_valid & ~flush;
+    step1_aligned <= head_aligned;
+    step1_vector <= peak_vector;
+    step1_lane <= winner_lane;
+    step1_metric <= winner_metric;
+    step1_threshold <= 32'(winner_metric) >= threshold;
+    step1_strong <= (lag_wide_i >= lag_floor) | (lag_wide_i <= -lag_floor) | (lag_wide_q >= lag_floor) | (lag_wide_q <= -lag_floor);
+  end
+
+  // Squares and flip products in parts, summed in the next step: the full
+  // multipliers miss the cycle. Cb = high * 2^LOW + low, with low unsigned.
+  always_ff @(posedge clk) begin
+    high_square_i <= $signed(winner_cb_i[CA_BITS-1:LOW]) * $signed(winner_cb_i[CA_BITS-1:LOW]);
+    high_square_q <= $signed(winner_cb_q[CA_BITS-1:LOW]) * $signed(winner_cb_q[CA_BITS-1:LOW]);
+    cross_i <= $signed(winner_cb_i[CA_BITS-1:LOW]) * $signed({1'b0, winner_cb_i[LOW-1:0]});
+    cross_q <= $signed(winner_cb_q[CA_BITS-1:LOW]) * $signed({1'b0, winner_cb_q[LOW-1:0]});
+    low_square_i <= winner_cb_i[LOW-1:0] * winner_cb_i[LOW-1:0];
+    low_square_q <= winner_cb_q[LOW-1:0] * winner_cb_q[LOW-1:0];
+    product_high_i <= winner_lag_i * $signed(previous_i[15:8]);
+    product_high_q <= winner_lag_q * $signed(previous_q[15:8]);
+    product_low_i <= winner_lag_i * $signed({1'b0, previous_i[7:0]});
+    product_low_q <= winner_lag_q * $signed({1'b0, previous_q[7:0]});
+  end
+
+  // flip reference
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      previous_i <= '0;
+      previous_q <= '0;
+    end else if (winner_valid) begin
+      previous_i <= winner_lag_i;
+      previous_q <= winner_lag_q;
+    end
+  end
+
+  // step 2
+  assign high_power = (SQUARE_BITS+2)'(high_square_i) + (SQUARE_BITS+2)'(high_square_q);
+  assign cross_power = (SQUARE_BITS+2)'(cross_i) + (SQUARE_BITS+2)'(cross_q);
+  assign low_power = (SQUARE_BITS+2)'(low_square_i) + (SQUARE_BITS+2)'(low_square_q);
+  assign cb_power = (high_power <<< (2 * LOW)) + (cross_power <<< (LOW + 1)) + low_power;
+  assign product_high = 34'(product_high_i) + 34'(product_high_q);
+  assign product_low = 34'(product_low_i) + 34'(product_low_q);
+  assign dot = (product_high <<< 8) + product_low;
+  assign position_mask = word128 ? 7'h7f : 7'h3f;
+  assign position = {step1_vector[3:0], step1_lane} & position_mask;
+  assign run_difference = (position - run_position) & position_mask;
+  assign track_difference = (position - track_position) & position_mask;
+
+  always_ff @(posedge clk) begin
+    step2_valid <= step1_valid & ~flush;
+    step2_aligned <= step1_aligned;
+    step2_qualified <= step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
+    step2_flip <= (dot < 0) & step1_strong;
+    step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
+    step2_near_track <= (track_difference <= 7'd1) | (track_difference == position_mask);
+    step2_position <= position;
+    step2_field_start <= {step1_vector, step1_lane} + 19'd1;
+    step2_magnitude <= step1_metric[METRIC_BITS-1 -: 16];
+    realign_residue <= step1_vector[3:0] + 4'd1;
+  end
+
+  // decision
+  assign result = step2_valid & ~flush;
+  assign continued = step2_qualified & ((run == 2'd0) | step2_near_run);
+  assign detection = (state == SEARCH) & result & enable & continued & (run == 2'd2);
+  assign hit = (state == TRACK) & result & (step2_aligned | ~awaiting_aligned) & step2_qualified & step2_near_track;
+  assign miss = (state == TRACK) & result & (step2_aligned | ~awaiting_aligned) & ~(step2_qualified & step2_near_track);
+  assign capture_start = (detection | hit) & step2_flip;
+
+  // A peak that drifts by a sample a word moves on while the blocks in flight
+  // at detection are discarded, so their qualified peaks near the tracked
+  // position still carry it along, without a report or a realignment.
+  assign follow = (state == TRACK) & result & awaiting_aligned & ~step2_aligned & step2_qualified & step2_near_track;
+
+  assign realign_detect = detection & ~step2_flip;
+  assign realign_track = hit & enable & ~step2_flip;
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      state <= SEARCH;
+    end else begin
+      case (state)
+        SEARCH: begin
+          if (detection & step2_flip) begin
+            state <= CAPTURE;
+          end else if (detection) begin
+            state <= TRACK;
+          end
+        end
+        TRACK: begin
+          if (~enable) begin
+            state <= SEARCH;
+          end else if (hit & step2_flip) begin
+            state <= CAPTURE;
+          end else if (miss & (misses == 3'd3)) begin
+            state <= SEARCH;
+          end
+        end
+        CAPTURE: begin
+          if (cap_done) begin
+            state <= ESTIMATE;
+          end
+        end
+        default: begin
+          if (est_done) begin
+            state <= SEARCH;
+          end
+        end
+      endcase
+    end
+  end
+
+  // detection run
+  always_ff @(posedge clk) begin
+    if (rst | flush | ~enable | (state != SEARCH)) begin
+      run <= 2'd0;
+    end else if (result & continued) begin
+      run <= run + 2'd1;
+    end else if (result & step2_qualified) begin
+      run <= 2'd1;
+    end else if (result) begin
+      run <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result & step2_qualified & (state == SEARCH)) begin
+      run_position <= step2_position;
+    end
+  end
+
+  // tracking
+  always_ff @(posedge clk) begin
+    if (detection | hit | follow) begin
+      track_position <= step2_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (detection | hit) begin
+      misses <= 3'd0;
+    end else if (miss) begin
+      misses <= misses + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      awaiting_aligned <= 1'b0;
+    end else if (detection) begin
+      awaiting_aligned <= 1'b1;
+    end else if (result & step2_aligned) begin
+      awaiting_aligned <= 1'b0;
+    end
+  end
+
+  // capture arm
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cap_arm <= 1'b0;
+    end else begin
+      cap_arm <= capture_start & enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_start) begin
+      cap_fs <= step2_field_start;
+    end
+  end
+
+  // report of a tracking hit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_fire <= 1'b0;
+    end else begin
+      report_fire <= hit & enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_end <= step2_flip;
+    report_position <= step2_position;
+    report_magnitude <= step2_magnitude;
+  end
+
+endmodule
