@@ -79,7 +79,7 @@ module acq_est_port (
       delivered <= 1'b0;
     end
     else begin
-      access <= est_ren & ready & ~idle_port;
+      access <= est_ren & ready;
       returning <= access;
       delivered <= returning;
     end

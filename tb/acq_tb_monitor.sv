@@ -1,0 +1,379 @@
+`timescale 1ns/1ps
+// Report checker of the acquisition testbench
+//
+// Every report is compared in order with the reference model's list, and its cycle with the pin cycles of the
+// stimulus: exactly 20 cycles after the block's last vector, at most 24 after the word's last sample. The top
+// tells it when each stimulus line was at the pins and when a reset or a rate switch cuts a segment short.
+module acq_tb_monitor (
+  input  logic        clk_w,
+  input  logic        clk_n,
+  input  logic        acq_rst_n,
+  input  logic [47:0] rpt_data,
+  input  logic        rpt_valid,
+  input  logic        est_rvalid,
+  input  logic        est_ready
+);
+
+  localparam int MAX_LINES = 65536;
+  localparam int MAX_REPORTS = 8192;
+  localparam int MAX_ESTIMATES = 32;
+  localparam int BLOCK_TO_REPORT = 20;
+  localparam int LATENCY_LIMIT = 24;
+
+  int  errors;
+  bit  judge;
+  bit  verbose;
+  int  mode;
+  real period_w;
+  real period_n;
+
+  // expected reports of the segment: {word's last line, block's last line, report}
+  logic [79:0] expected [0:MAX_REPORTS-1];
+  logic [31:0] field_last [0:MAX_ESTIMATES-1];
+  int  expected_count;
+  int  estimate_count;
+  int  next;
+  bit  segment_open;
+  bit  expect_none;
+  string segment_name;
+
+  // pin cycle of every stimulus line of the segment
+  real line_time [0:MAX_LINES-1];
+  int  invalid_upto [0:MAX_LINES-1];
+  int  lines_driven;
+
+  // segment cut short by a reset or a rate switch
+  bit  cut;
+  real cut_time;
+  real cut_grace_end;
+
+  // rate switch stop and estimation field: no report at all
+  bit  stop_window;
+  bit  field_quiet;
+  int  quiet_line;
+
+  // figures
+  int  reports_seen;
+  int  max_latency;
+  bit  gaps_seen;
+  real stretch_samples;
+  real stretch_cycles;
+  real last_word_time;
+  bit  stretch_open;
+
+  real rpt_rise_time;
+  real rvalid_rise_time;
+  real ready_edge_time;
+  real reset_edge_time;
+
+  initial begin
+    errors = 0;
+    judge = 0;
+    verbose = $test$plusargs("verbose");
+    mode = 0;
+    period_w = 1.0;
+    period_n = 1.6;
+    expected_count = 0;
+    estimate_count = 0;
+    next = 0;
+    segment_open = 0;
+    expect_none = 0;
+    segment_name = "";
+    lines_driven = 0;
+    cut = 0;
+    cut_time = 0.0;
+    cut_grace_end = 0.0;
+    stop_window = 0;
+    field_quiet = 0;
+    quiet_line = 0;
+    reports_seen = 0;
+    max_latency = 0;
+    gaps_seen = 0;
+    stretch_samples = 0.0;
+    stretch_cycles = 0.0;
+    last_word_time = 0.0;
+    stretch_open = 0;
+    rpt_rise_time = 0.0;
+    rvalid_rise_time = 0.0;
+    ready_edge_time = 0.0;
+    reset_edge_time = 0.0;
+  end
+
+  function automatic real period();
+    return (mode == 1) ? period_n : period_w;
+  endfunction
+
+  function automatic int cycles(real span, real unit);
+    return $rtoi(span / unit + 0.5);
+  endfunction
+
+  task automatic fail(string text);
+    errors++;
+    $error("report monitor at %0.3f ns: %s", $realtime, text);
+  endtask
+
+  // segment set-up, from the top
+  task automatic load(string dir, string name, int segment_mode, int reports, int estimates);
+    segment_name = name;
+    mode = segment_mode;
+    expected_count = reports;
+    estimate_count = estimates;
+    if (reports > MAX_REPORTS) begin
+      fail($sformatf("case %s: %0d reports, bench holds %0d", name, reports, MAX_REPORTS));
+      expected_count = MAX_REPORTS;
+    end
+    if (estimates > MAX_ESTIMATES) begin
+      fail($sformatf("case %s: %0d estimates, bench holds %0d", name, estimates, MAX_ESTIMATES));
+      estimate_count = MAX_ESTIMATES;
+    end
+    if (reports > 0)
+      $readmemh({dir, "reports.hex"}, expected, 0, expected_count - 1);
+    if (estimates > 0)
+      $readmemh({dir, "est_meta.hex"}, field_last, 0, estimate_count - 1);
+    next = 0;
+    lines_driven = 0;
+    cut = 0;
+    stop_window = 0;
+    field_quiet = 0;
+    expect_none = 0;
+    stretch_open = 0;
+    segment_open = 1;
+  endtask
+
+  // a segment with CTRL.ENABLE low: no report may leave
+  task automatic load_silent(int segment_mode);
+    segment_name = "enable low";
+    mode = segment_mode;
+    expected_count = 0;
+    estimate_count = 0;
+    next = 0;
+    lines_driven = 0;
+    cut = 0;
+    stop_window = 0;
+    field_quiet = 0;
+    expect_none = 1;
+    stretch_open = 0;
+    segment_open = 1;
+  endtask
+
+  function automatic void line_driven(int index, real start, bit valid);
+    line_time[index] = start;
+    invalid_upto[index] = ((index > 0) ? invalid_upto[index - 1] : 0) + (valid ? 0 : 1);
+    if (!valid)
+      gaps_seen = 1;
+    lines_driven = index + 1;
+  endfunction
+
+  // reports due at or after the cut may be lost, reports after the grace time must not come
+  function automatic void cut_segment(real at, real grace);
+    cut = 1;
+    cut_time = at;
+    cut_grace_end = at + grace;
+  endfunction
+
+  function automatic bit finished();
+    return !segment_open || next >= expected_count;
+  endfunction
+
+  task automatic end_segment();
+    if (segment_open && !cut && next < expected_count)
+      fail($sformatf("case %s: %0d of %0d reports seen", segment_name, next, expected_count));
+    segment_open = 0;
+    field_quiet = 0;
+  endtask
+
+  // samples of reported words per cycle, over stretches of tracked words
+  function automatic real samples_per_cycle();
+    return (stretch_cycles > 0.0) ? stretch_samples / stretch_cycles : 0.0;
+  endfunction
+
+  // sampling in the middle of each cycle of the traffic clock
+  initial begin
+    real start;
+    real unit;
+    #0.01;
+    forever begin
+      if (mode == 1)
+        @(posedge clk_n);
+      else
+        @(posedge clk_w);
+      start = $realtime;
+      unit = period();
+      #(0.5 * unit);
+      sample(start, unit);
+    end
+  end
+
+  task automatic sample(real start, real unit);
+    if (!judge)
+      return;
+    if (acq_rst_n !== 1'b1) begin
+      if (rpt_valid !== 1'b0)
+        fail("rpt_valid not low in reset");
+      return;
+    end
+    if (rpt_valid !== 1'b0 && rpt_valid !== 1'b1)
+      fail("rpt_valid unknown");
+    check_missing(start, unit);
+    if (rpt_valid === 1'b1)
+      take_report(start, unit);
+  endtask
+
+  task automatic check_missing(real start, real unit);
+    int  block_line;
+    real due;
+    while (segment_open && next < expected_count) begin
+      block_line = int'(expected[next][63:48]);
+      if (block_line >= lines_driven) begin
+        if (cut)
+          next = expected_count;
+        break;
+      end
+      due = line_time[block_line] + BLOCK_TO_REPORT * unit;
+      if (cut && (due >= cut_grace_end - 0.01 || (due >= cut_time - 0.01 && start > due + 0.01))) begin
+        next++;
+        continue;
+      end
+      if (start > due + 0.01) begin
+        fail($sformatf("case %s: report %0d missing, due %0d cycles after line %0d (word ends on line %0d)",
+                       segment_name, next, BLOCK_TO_REPORT, block_line, expected[next][79:64]));
+        next++;
+      end else begin
+        break;
+      end
+    end
+  endtask
+
+  task automatic take_report(real start, real unit);
+    logic [79:0] entry;
+    int  word_line;
+    int  block_line;
+    int  latency;
+    int  stall;
+    int  words;
+    real word_time;
+
+    if (stop_window) begin
+      fail("rpt_valid during the rate switch");
+      return;
+    end
+    if (expect_none) begin
+      fail("report while CTRL.ENABLE is 0");
+      return;
+    end
+    if (field_quiet) begin
+      if (quiet_line >= lines_driven || start < line_time[quiet_line] + BLOCK_TO_REPORT * unit - 0.01)
+        fail($sformatf("report inside the estimation field that ends on line %0d", quiet_line));
+      else
+        field_quiet = 0;
+    end
+    if (cut && start >= cut_grace_end - 0.01) begin
+      fail("report after the segment was cut");
+      return;
+    end
+    if (!segment_open || next >= expected_count) begin
+      fail($sformatf("unexpected report %012h", rpt_data));
+      return;
+    end
+
+    if (verbose)
+      $display("report monitor: %012h in cycle of line %0d (timing %0d phase %0d frequency %0d magnitude %0d end %0d)",
+               rpt_data, lines_driven - 1 - cycles(line_time[lines_driven - 1] - start, unit), rpt_data[6:0],
+               rpt_data[18:7], rpt_data[30:19], rpt_data[46:31], rpt_data[47]);
+    entry = expected[next];
+    word_line = int'(entry[79:64]);
+    block_line = int'(entry[63:48]);
+    if (rpt_data !== entry[47:0])
+      fail($sformatf("case %s: report %0d is %012h, expected %012h (timing %0d/%0d phase %0d/%0d frequency %0d/%0d magnitude %0d/%0d end %0d/%0d)",
+                     segment_name, next, rpt_data, entry[47:0],
+                     rpt_data[6:0], entry[6:0], rpt_data[18:7], entry[18:7], rpt_data[30:19], entry[30:19],
+                     rpt_data[46:31], entry[46:31], rpt_data[47], entry[47]));
+
+    if (block_line >= lines_driven || word_line > block_line) begin
+      fail($sformatf("case %s: report %0d arrived before line %0d was driven", segment_name, next, block_line));
+    end else begin
+      if (cycles(start - line_time[block_line], unit) != BLOCK_TO_REPORT)
+        fail($sformatf("case %s: report %0d came %0d cycles after its block's last vector, expected %0d",
+                       segment_name, next, cycles(start - line_time[block_line], unit), BLOCK_TO_REPORT));
+      latency = cycles(start - line_time[word_line], unit);
+      // Cycles without a valid vector between the word and its block end hold the block open; the source
+      // is stalled there, so they are taken off before the limit is applied.
+      stall = invalid_upto[block_line] - invalid_upto[word_line];
+      if (latency - stall > LATENCY_LIMIT)
+        fail($sformatf("case %s: report %0d latency %0d cycles (%0d stalled)", segment_name, next, latency, stall));
+      if (latency > max_latency)
+        max_latency = latency;
+
+      // stretches of tracked words, one word apart; a lost word keeps its cycles but adds no samples
+      words = (mode == 1) ? 16 : 8;
+      word_time = line_time[word_line];
+      if (stretch_open && word_time - last_word_time <= (4 * words + 1) * unit + 0.01)
+        stretch_cycles += cycles(word_time - last_word_time, unit);
+      else
+        stretch_cycles += words;
+      stretch_samples += 8 * words;
+      last_word_time = word_time;
+      stretch_open = 1;
+
+      if (entry[47]) begin
+        field_quiet = 0;
+        for (int e = 0; e < estimate_count; e++) begin
+          if (int'(field_last[e]) > word_line) begin
+            field_quiet = 1;
+            quiet_line = int'(field_last[e]);
+            break;
+          end
+        end
+      end
+    end
+    reports_seen++;
+    next++;
+  endtask
+
+  // valid outputs in reset and pulse widths, seen at the pins whatever the clock
+  always @(posedge rpt_valid) begin
+    rpt_rise_time = $realtime;
+    if (judge && acq_rst_n !== 1'b1)
+      fail("rpt_valid rose in reset");
+    if (judge && stop_window)
+      fail("rpt_valid rose during the rate switch");
+  end
+
+  always @(negedge rpt_valid) begin
+    if (judge && acq_rst_n === 1'b1 && $realtime - rpt_rise_time < period_w - 0.01)
+      fail($sformatf("rpt_valid pulse of %0.3f ns", $realtime - rpt_rise_time));
+  end
+
+  always @(posedge est_rvalid) begin
+    rvalid_rise_time = $realtime;
+    if (judge && acq_rst_n !== 1'b1)
+      fail("est_rvalid rose in reset");
+  end
+
+  always @(negedge est_rvalid) begin
+    if (judge && acq_rst_n === 1'b1 && $realtime - rvalid_rise_time < period_w - 0.01)
+      fail($sformatf("est_rvalid pulse of %0.3f ns", $realtime - rvalid_rise_time));
+  end
+
+  always @(posedge est_ready) begin
+    if (judge && acq_rst_n !== 1'b1)
+      fail("est_ready rose in reset");
+  end
+
+  always @(est_ready) begin
+    if (judge && acq_rst_n === 1'b1 && reset_edge_time < ready_edge_time
+        && $realtime - ready_edge_time < period_w - 0.01)
+      fail($sformatf("est_ready pulse of %0.3f ns", $realtime - ready_edge_time));
+    ready_edge_time = $realtime;
+  end
+
+  always @(acq_rst_n)
+    reset_edge_time = $realtime;
+
+  always @(negedge acq_rst_n) begin
+    #0.05;
+    if (judge && (rpt_valid !== 1'b0 || est_rvalid !== 1'b0 || est_ready !== 1'b0))
+      fail("valid outputs did not fall with acq_rst_n");
+  end
+
+endmodule
