@@ -1,0 +1,46 @@
+include = "signoff/acq_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/acq_top/synth/acq_top.v"
+def = "build/acq_top/final/acq_top.def"
+gds = "build/acq_top/final/acq_top.gds"
+
+[[mode]]
+name = "w"
+sdc = ["constraints/acq_top.sdc"]
+
+[[mode]]
+name = "n"
+sdc = ["constraints/acq_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_top.sdc"]
+
+# memories, with our own models since the kit ships none that fits
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+# scan chains are stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after the floorplan"
+
+# power from the sustained workload in W, after the tables are loaded
+[power]
+workload = "test=workload_w +case=workload_w"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
