@@ -113,8 +113,8 @@ Ports of acq_lane
 
 Every lane pin is on the lane's south edge. The synchronous pins are on the
 lane's own ``clk_acq``, which is balanced with the top's, so lane-to-top paths
-are synchronous. Widths are given at ``CORR_BITS = 6``, and the formulas are in
-the specification, section Lane.
+are synchronous. Widths are given at ``CORR_BITS = 8``, the value in use, and
+the formulas are in the specification, section Lane.
 
 =============== ===== === ========== =================================================
 Port            Width Dir Clock      Meaning
@@ -132,15 +132,15 @@ ctl_clear       1     in  clk_acq    synchronous clear of all lane state
 ctl_block_end   1     in  clk_acq    this valid vector is the block's last
 ctl_word128     1     in  clk_acq    1 in mode N: 128-chip words
 pk_valid        1     out clk_acq    one-cycle pulse: a block record
-pk_metric       26    out clk_acq    largest metric of the block
+pk_metric       30    out clk_acq    largest metric of the block
 pk_offset       5     out clk_acq    its position, in valid vectors from the block's
                                      first
-pk_ca_i         14    out clk_acq    ``Ca`` at the peak, I
-pk_ca_q         14    out clk_acq    ``Ca`` at the peak, Q
-pk_cb_i         14    out clk_acq    ``Cb`` at the peak, I
-pk_cb_q         14    out clk_acq    ``Cb`` at the peak, Q
-pk_lag_i        32    out clk_acq    block lag, real part
-pk_lag_q        32    out clk_acq    block lag, imaginary part
+pk_ca_i         16    out clk_acq    ``Ca`` at the peak, I
+pk_ca_q         16    out clk_acq    ``Ca`` at the peak, Q
+pk_cb_i         16    out clk_acq    ``Cb`` at the peak, I
+pk_cb_q         16    out clk_acq    ``Cb`` at the peak, Q
+pk_lag_i        36    out clk_acq    block lag, real part
+pk_lag_q        36    out clk_acq    block lag, imaginary part
 clk_sel_w       1     out clk_w      W-side enable of the lane's mux
 clk_sel_n       1     out clk_n      N-side enable of the lane's mux
 scan_en         1     in  scan_clk   scan shift enable, clock gate test enable
@@ -180,11 +180,14 @@ and ``pstrb`` is ignored on reads.
 The slave registers its response, so every transfer has at least one wait
 state. Registers on the APB side (ID, CTRL, THRESHOLD and the holding register
 behind REF_LO) and every error that needs no handshake answer after exactly one
-wait state. Accesses to the acquisition side (STATUS,
-TWIDDLE, REF_HI) cross into ``clk_acq`` through a request and acknowledge
-handshake and hold ``pready`` low until the answer returns. The number of wait
-states depends on the phase of the clocks, typically 3 to 5. A testbench may
-fail a transfer that waits more than 16 cycles.
+wait state. Accesses to the acquisition side (STATUS, TWIDDLE, REF_HI) cross
+into ``clk_acq`` through a four-phase request and acknowledge handshake, with a
+two-flop synchroniser at each end, and hold ``pready`` low until the
+acknowledge returns. Such an access takes about 5 wait states in both modes.
+CTRL and THRESHOLD are sent over the same handshake, and a send of them that is
+pending when the access arrives goes first, which makes the access take up to
+9 wait states. A testbench may fail a transfer that waits more than 16
+cycles.
 
 Register map
 ------------
@@ -210,9 +213,9 @@ Register         Bits       Reset        Meaning
 ================ ========== ============ ====================================================
 ID               [31:0]     0x4143_5101  constant, "ACQ" in ASCII and version 1
 CTRL             [0]        1            ENABLE: 0 keeps the search from detecting a
-                                         preamble
+                                         preamble and ends tracking
 CTRL             [31:1]     0            read as 0, writes ignored
-THRESHOLD        [31:0]     0x0004_0000  a block qualifies only if its metric,
+THRESHOLD        [31:0]     0x0040_0000  a block qualifies only if its metric,
                                          zero-extended, is at least this value
 STATUS           [1:0]      0            STATE: 0 SEARCH, 1 TRACK, 2 CAPTURE, 3 ESTIMATE
 STATUS           [2]        0            EST_VALID: a complete estimate is in the front
@@ -231,6 +234,11 @@ REF_HI           [15:0]     none         I of bin ``k+256``, Q15
 REF_HI           [31:16]    none         Q of bin ``k+256``, Q15
 ================ ========== ============ ====================================================
 
+The reset value of THRESHOLD is ``32'h0000_4000 << 2*(CORR_BITS-4)``, which is
+0x0040_0000 at ``CORR_BITS = 8``, the metric of a W word at about -12 dBFS.
+Writing ENABLE to 0 also returns the engine from TRACK to SEARCH without a
+further report, while a frame in CAPTURE or ESTIMATE is finished.
+
 The reset values of STATUS apply after ``acq_rst_n``. MODE_N changes when the
 engine restarts in the new mode after a rate switch. STATUS is sampled in one
 ``clk_acq`` cycle while the request is served.
@@ -245,9 +253,9 @@ read of ID, CTRL or THRESHOLD                           1           0        non
 write of CTRL or THRESHOLD                              1           0        register written
 write of REF_LO                                         1           0        holding register
                                                                              written
-read of STATUS                                          several     0        none
-write of TWIDDLE or REF_HI, engine not busy             several     0        memory word written
-write of TWIDDLE or REF_HI, engine busy                 several     1        none
+read of STATUS                                          5 (up to 9) 0        none
+write of TWIDDLE or REF_HI, engine not busy             5 (up to 9) 0        memory word written
+write of TWIDDLE or REF_HI, engine busy                 5 (up to 9) 1        none
 access to STATUS, TWIDDLE or REF_HI while the           1           1        none
 acquisition side is in reset
 write with ``pstrb`` other than 4'b1111                 1           1        none
@@ -259,12 +267,13 @@ access to an unmapped address                           1           1        non
 ``prdata`` is checked only in the cycle that ends a read. It holds the register
 value there when ``pslverr`` is 0 and is 0 when ``pslverr`` is 1.
 
-A value written to CTRL or THRESHOLD reaches the acquisition side through its
-own handshake, without extra wait states on APB. The APB side also sends both values
-again after either reset is released. A value is in use within 8 ``pclk``
-cycles after its write ends or after the release. Block results decided before
-then may use the old value. Every block result uses one whole value of each
-register.
+The APB side sends CTRL and THRESHOLD together to the acquisition side after
+every write to either of them, after ``presetn`` is released, and after it sees
+the acquisition side leave reset (``acq_rst_n``). A send that is refused or
+cut short by a reset is repeated. The write itself still ends after one wait
+state. A value is in use within 8 ``pclk`` cycles after its write ends or
+after the release. Block results decided before then may use the old value.
+Every block result uses one whole value of each register.
 
 APB timing
 ----------
@@ -282,17 +291,20 @@ pready      x      0      1      x
 pslverr     x      0      0      x
 =========== ====== ====== ====== ======
 
-A read of STATUS waits for the acquisition side. Here it ends in cycle 5:
+A read of STATUS waits for the acquisition side. The request leaves the APB
+side in cycle 3, the acquisition side acknowledges it within a few of its own
+cycles, and the acknowledge is seen on ``pclk`` after its synchroniser, so the
+read ends in cycle 6:
 
-=========== ====== ====== ====== ====== ====== ====== ======
-pclk cycle  0      1      2      3      4      5      6
-=========== ====== ====== ====== ====== ====== ====== ======
-psel        1      1      1      1      1      1      0
-penable     0      1      1      1      1      1      0
-paddr       0x00C  0x00C  0x00C  0x00C  0x00C  0x00C  x
-pready      x      0      0      0      0      1      x
-prdata      x      x      x      x      x      STATUS x
-=========== ====== ====== ====== ====== ====== ====== ======
+=========== ====== ====== ====== ====== ====== ====== ====== ======
+pclk cycle  0      1      2      3      4      5      6      7
+=========== ====== ====== ====== ====== ====== ====== ====== ======
+psel        1      1      1      1      1      1      1      0
+penable     0      1      1      1      1      1      1      0
+paddr       0x00C  0x00C  0x00C  0x00C  0x00C  0x00C  0x00C  x
+pready      x      0      0      0      0      0      1      x
+prdata      x      x      x      x      x      x      STATUS x
+=========== ====== ====== ====== ====== ====== ====== ====== ======
 
 Where requests meet
 ===================
@@ -377,7 +389,11 @@ Estimate port across a rate switch
 Cycle 0 is the first cycle in which the top's synchronised copy of ``rate_sel``
 differs from the running mode. It comes 2 or 3 old-clock edges after
 ``rate_sel`` changes at the pin. The top's mux gives 4 more edges of the old
-clock, the last at the end of cycle 3, and then the clock stops.
+clock, the last at the end of cycle 3, and then the clock stops. The control
+and the mux synchronise ``rate_sel`` separately, and the control's flops are
+clocked after the mux's (behind the mux and the clock tree), so the mux sees
+the change at the same edge or one edge later. In the second case it gives one
+more edge, at the end of cycle 4.
 
 ============ ====== ====== ====== ====== ====== ====== ==========================
 Cycle        -2     -1     0      1      2      3      stop, then new clock
@@ -390,12 +406,19 @@ rpt_valid    any    any    any    0      0      0      0 until a new report
 ============ ====== ====== ====== ====== ====== ====== ==========================
 
 ``r(n)`` is the return of the read accepted in cycle ``n``, if there was one.
-Every accepted read gets exactly one ``est_rvalid`` before the clock stops, and
-every output that is held through the stop has its valid at 0. If the switch
-meets a swap, the buffers end up with either the old or the new estimate in
-front, never a mix. An unfinished pass is dropped and the front estimate stays.
-When the engine has restarted in the new mode, ``est_ready`` rises again if
-EST_VALID is 1. That rise does not mean a new estimate.
+As at any other time, ``est_ren`` is accepted in every cycle in which
+``est_ready`` is 1 at the pins, cycle 0 included. The read accepted in cycle 0
+returns with ``est_rvalid`` in cycle 3, and the edge at the end of cycle 3,
+which is the old clock's last edge or the one before it, ends ``est_rvalid``.
+So every accepted read gets exactly one ``est_rvalid`` before the clock stops,
+and every output that is held through the stop has its valid at 0. A neighbour
+that follows the mode with its own clock must keep the old clock until it has
+seen ``est_rvalid`` low again, and only then move to the new one. The
+testbench's equalizer does this. If the switch meets a swap, the buffers end up
+with either the old or the new estimate in front, never a mix. An unfinished
+pass is dropped and the front estimate stays. When the engine has restarted in
+the new mode, ``est_ready`` rises again if EST_VALID is 1. That rise does not
+mean a new estimate.
 
 A new frame during the FFT
 --------------------------
@@ -521,10 +544,12 @@ deserializer    Nothing changes at its port, because ``acq_top`` has no output
                 to it. Vectors sent from cycle 0 of the switch until the restart
                 are not used, and the vector count starts again at the restart.
 equalizer       ``est_ready`` falls in cycle 1. Every read it made while
-                ``est_ready`` was 1 returns exactly once, by cycle 3. During the
-                stop ``est_ready`` and ``est_rvalid`` are 0. After the restart
-                ``est_ready`` rises if an estimate is valid, and the equalizer
-                reads it afresh on the new clock.
+                ``est_ready`` was 1 returns exactly once, by cycle 3, and
+                ``est_rvalid`` is low again by the old clock's last edge.
+                The equalizer moves to the new clock only after it has seen
+                that. During the stop ``est_ready`` and ``est_rvalid`` are 0.
+                After the restart ``est_ready`` rises if an estimate is valid,
+                and the equalizer reads it afresh on the new clock.
 modem           ``rpt_valid`` is 0 from cycle 1 until the engine has detected and
                 tracked a preamble in the new mode. A report that was still in the
                 pipeline is dropped.

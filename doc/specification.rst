@@ -91,26 +91,26 @@ lane output      1      Registers the block record and ``pk_valid``.
 clock                   Clock mux, clock gate and reset synchroniser.
 ================ ====== ===================================================
 
-``CB`` stands for ``CORR_BITS``, held in ``acq_pkg`` (6 planned, 4 to 8 legal).
-The widths follow from it:
+``CB`` stands for ``CORR_BITS``, held in ``acq_pkg``. It is 8, and 4 to 8 are
+legal (see `Lane outline`_ for the choice). The widths follow from it:
 
 ============= =========== ========= =================================
-Name          Formula     At CB = 6 Holds
+Name          Formula     At CB = 8 Holds
 ============= =========== ========= =================================
-CA64_BITS     CB + 7      13        ``Ca64``, ``Cb64``
-CA_BITS       CB + 8      14        ``Ca``, ``Cb`` after word128
-METRIC_BITS   2 CB + 14   26        metric
-LAG_BITS      2 CA_BITS+4 32        block lag accumulator
+CA64_BITS     CB + 7      15        ``Ca64``, ``Cb64``
+CA_BITS       CB + 8      16        ``Ca``, ``Cb`` after word128
+METRIC_BITS   2 CB + 14   30        metric
+LAG_BITS      2 CA_BITS+4 36        block lag accumulator
 OFFSET_BITS   5           5         peak position in the block
 ============= =========== ========= =================================
 
-**Window.** Each I and Q byte ``x`` is rounded to ``CB`` bits as
-``y = (x + 2^(7-CB)) >>> (8-CB)`` and saturated to ``[-2^(CB-1), 2^(CB-1)-1]``.
-At ``CB = 8`` the sample passes unchanged. For example, at ``CB = 6`` the value
-+127 rounds to 32, which saturates to 31, and -128 gives -32. The window holds
-``w[0]`` to ``w[63]``, with ``w[63]`` the newest sample. On a valid vector it
-moves by eight places and the eight new samples enter at ``w[56]`` to
-``w[63]``.
+**Window.** Each I and Q byte ``x`` is rounded to ``CB`` bits as ``y = (x +
+2^(7-CB)) >>> (8-CB)`` and saturated to ``[-2^(CB-1), 2^(CB-1)-1]``. At ``CB =
+8``, the value in use, the sample passes unchanged. At smaller values the
+saturation matters: at ``CB = 6`` the value +127 rounds to 32, which saturates
+to 31, and -128 gives -32. The window holds ``w[0]`` to ``w[63]``, with
+``w[63]`` the newest sample. On a valid vector it moves by eight places and the
+eight new samples enter at ``w[56]`` to ``w[63]``.
 
 **Correlator.** ``Ca64 = sum Ga64[i] * w[i]`` and ``Cb64 = sum Gb64[i] * w[i]``
 over ``i = 0..63``, for I and Q separately. A word whose last chip is sample
@@ -151,7 +151,7 @@ acq_control     block scheduler, arbitration, qualification, lag
                 report, rate-switch and reset restart
 acq_estimator   capture, FFT, per-bin pass, estimate port and all eight
                 memory wrappers
-acq_apb         APB slave, registers on ``pclk``, handshakes into
+acq_apb         APB slave, registers on ``pclk``, the handshake into
                 ``clk_acq`` and the agent on the acquisition side
 =============== ===========================================================
 
@@ -167,13 +167,17 @@ one and hand each lane its eight samples. ``ctl_block_end``, ``ctl_clear`` and
 vector they belong to.
 
 **Block scheduler.** A block is one word: ``V = 8`` vectors in W and 16 in N.
-The scheduler holds ``next_end``, a vector index. A valid vector whose index
-equals ``next_end`` at the broadcast stage carries ``ctl_block_end``, and
-``next_end`` then advances by ``V``. After a clear the first block ends at
-vector ``V-1``. A FIFO of depth 4 keeps the first vector index of each block
-and an "aligned" tag until its record reaches arbitration. A block that is
-moved by the realignment rule can be up to ``2V-1`` vectors long, which is why
-``pk_offset`` has 5 bits.
+The scheduler counts valid vectors at the input register and holds
+``next_end``, a vector index. A valid vector whose index equals ``next_end`` is
+the last of its block, and ``next_end`` then advances by ``V``. The flag is
+registered with the vector into the broadcast stage, where it reaches the
+lanes as ``ctl_block_end``. After a clear the first block ends at vector
+``V-1``. A FIFO of depth 4 keeps the first vector index of each block and an
+"aligned" tag until its record reaches arbitration. The realignment rules in
+`Acquisition`_ keep a block between ``V-1`` and ``V+1`` vectors long, and the
+first aligned block after a detection between 2 and ``V+1``. Only the guard
+for a block end that has already passed makes one longer, up to ``2V-1``
+vectors (31 in N), which is why ``pk_offset`` has 5 bits.
 
 **Arbitration.** In two cycles the top finds the largest ``pk_metric`` of the
 eight lanes. A tie goes to the lowest lane. The peak vector is
@@ -267,8 +271,9 @@ ESTIMATE    FFT, per-bin pass into the back estimate       SEARCH
 
 A block result is the arbitrated record of one block: lane, ``kp``, ``pos``,
 metric, ``Mb``, the qualification ``q``, the normalised lag and ``flip``.
-``CTRL.ENABLE = 0`` keeps ``run`` at 0 in SEARCH, so no detection is made. A
-frame that is already past detection is finished normally.
+``CTRL.ENABLE = 0`` keeps ``run`` at 0 in SEARCH, so no detection is made. It
+also returns TRACK to SEARCH at once, with no further report and no capture. A
+frame in CAPTURE or ESTIMATE is finished normally.
 
 Qualification
 -------------
@@ -295,18 +300,33 @@ When ``run`` reaches 3 the engine has detected a preamble. It checks the
 detecting block for the end marker (see `End marker and flip`_). If the block
 is flipped, the end marker was the third word, and the engine goes straight to
 CAPTURE without a report. Otherwise it goes to TRACK with ``tp = pos`` and
-realigns the scheduler: ``next_end`` becomes the value ``e`` with
-``e = kp+1 (mod V)`` in ``[next_end, next_end+V-1]``, and that block end is
-tagged aligned. Results of blocks that were scheduled before the realignment
-are discarded when they arrive: no report and no state change, except that they
-still update the previous lag used by the flip rule.
+realigns the scheduler.
+
+The decision is made 10 to 14 cycles after the detecting block's last vector
+was at the broadcast stage, so by then a later block is open. That block ends
+as scheduled, at ``next_end``, and its result is discarded. The block after it
+ends at the value ``e`` with ``e = kp+1 (mod V)`` in
+``[next_end+2, next_end+V+1]``, and it is tagged aligned. It is therefore 2 to
+``V+1`` vectors long and contains the peak vector ``e-1``, so it holds exactly
+one word and its report is not late. Moving the end of the open block instead
+would stretch that block over two peaks.
+
+Results of blocks that were scheduled before the realignment are discarded when
+they arrive. They send no report and count neither as hits nor as misses. They
+still update the previous lag used by the flip rule, and a discarded result
+that is qualified and within one sample of ``tp`` sets ``tp = pos``. Without
+this, a peak that moves by one sample on every word would be three samples from
+``tp`` by the first aligned block in W, and the frame would be lost.
 
 An example in W: the detecting block ends at vector 999 and its peak is at
-``kp = 995``, lane 3. When the result is decided, vector 1007 has passed the
-broadcast stage, so ``next_end = 1015``. The value in ``[1015, 1022]`` that is
-congruent to 996 modulo 8 is 1020. The result of the block ending at 1007 is
-discarded, the aligned block runs from vector 1008 to 1020, and the word whose
-last sample is in vector 1019 is the first one reported.
+``kp = 995``, lane 3. The result is decided about 12 cycles later, with vector
+1011 at the broadcast stage, so the open block runs from 1008 to
+``next_end = 1015``. The value in ``[1017, 1024]`` that is congruent to 996
+modulo 8 is 1020. The results of the blocks ending at 1007 and 1015 are
+discarded. The aligned block runs from vector 1016 to 1020 and holds one word,
+the one whose last sample is in vector 1019, which is the first word reported.
+The next block ends at 1028, and from then on every block ends one vector after
+its peak's vector.
 
 Tracking
 --------
@@ -317,8 +337,8 @@ a hit when ``q`` holds and ``d(pos, tp) <= 1``. On a hit the engine:
 * sends a report,
 * sets ``tp = pos`` and clears the miss count,
 * realigns ``next_end`` to the value in ``{next_end-1, next_end, next_end+1}``
-  that is congruent to ``kp+1`` modulo ``V`` (``V`` is added if that value is
-  not later than the vector now at the broadcast stage),
+  that is congruent to ``kp+1`` modulo ``V`` (``V`` is added if the scheduler
+  has already passed that vector),
 * checks the end marker.
 
 Because a block ends one vector after the vector of its peak, a peak that moves
@@ -335,18 +355,30 @@ End marker and flip
 The end marker ``-Ga`` shows as a sign flip of the lag. The top normalises the
 lag of the winning lane before it compares or measures it::
 
-   n    = min(redundant sign bits of lag_i, of lag_q, LAG_BITS-16)
-   nlag = (lag << n)[LAG_BITS-1 -: 16]            for I and Q
-   flip = (nlag_i*prev_i + nlag_q*prev_q) < 0
+   n      = min(redundant sign bits of lag_i, of lag_q, LAG_BITS-16)
+   nlag   = (lag << n)[LAG_BITS-1 -: 16]            for I and Q
+   strong = max(|lag_i|, |lag_q|) >= metric >> 2
+   flip   = (nlag_i*prev_i + nlag_q*prev_q) < 0  and  strong
 
 ``prev`` is the ``nlag`` of the previous block result. Every block result
-updates ``prev``, including discarded ones and those in SEARCH.
+updates ``prev``, including discarded ones and those in SEARCH, and a reset or
+a lane clear sets it to 0. ``strong`` compares the raw lag of the block with
+its own peak metric.
 
-The flip is checked in two places only: on the detecting block, and on hits in
-TRACK. A flipped hit in TRACK sends its report with the end flag set and its
-frequency corrected by half a turn, then goes to CAPTURE. In both cases the
-field starts at absolute sample ``fs = 8*kp + lane + 1``, the sample after the
-end marker's last chip.
+The strong-lag condition is needed for a word that is one sample off the word
+before it. Its lag multiplies the peak of one word with a sidelobe of the
+other, so it is a few percent of the metric at most, and its angle is set by
+the sidelobe and the noise rather than by the carrier. A sign test on it alone
+would end the preamble at a random word. The lag of ``-Ga`` after a ``Ga`` word
+is about as large as the metric. The comparison itself still uses ``prev``
+whatever its strength, which leaves the weakness described in `Known
+limitations`_.
+
+The flip, with its strong-lag condition, is checked in two places only: on the
+detecting block, and on hits in TRACK. A flipped hit in TRACK sends its report
+with the end flag set and its frequency corrected by half a turn, then goes to
+CAPTURE. In both cases the field starts at absolute sample ``fs = 8*kp + lane +
+1``, the sample after the end marker's last chip.
 
 At ``-Ga`` the lag is ``Ca(-Ga) * conj(Ca(Ga)) = -|C|^2 e^(j phi)``, which is
 why its angle is off by half a turn. A flip on a block that is not a hit is
@@ -374,7 +406,7 @@ Bits    Field       Content
 [18:7]  phase       angle of ``Ca`` at the peak, turns/4096
 [30:19] frequency   angle of ``nlag``, turns/4096, plus 2048 (mod 4096) when
                     the end flag is set
-[46:31] magnitude   ``metric[METRIC_BITS-1 -: 16]``
+[46:31] magnitude   ``metric[METRIC_BITS-1 -: 16]``, bits [29:14] at CB = 8
 [47]    end flag    1 on the end marker's report
 ======= =========== =========================================================
 
@@ -671,12 +703,13 @@ Rate switch
 
 A change of ``rate_sel`` under traffic goes through these steps:
 
-#. The top watches the synchronised request of its mux. In the first cycle in
-   which it differs from the running mode, the top idles the ports: from the
-   next cycle ``rpt_valid`` and ``est_ready`` are low and ``est_ren`` is
-   ignored. ``est_rvalid`` only returns the reads accepted up to that cycle,
-   which complete within the 4 held edges, so it is low when the old clock
-   stops.
+#. The top synchronises ``rate_sel`` into ``clk_acq``. In the first cycle in
+   which its copy differs from the running mode, the top idles the ports: from
+   the next cycle ``rpt_valid`` and ``est_ready`` are low, so no further read
+   is accepted. A read in that first cycle, where ``est_ready`` still shows 1,
+   is accepted like any other. ``est_rvalid`` returns the reads accepted up to
+   that cycle within the 4 held edges and falls by the last of them, so it is
+   low while the clock is stopped.
 #. The engine aborts SEARCH, TRACK, CAPTURE or ESTIMATE. An unfinished back
    buffer is not swapped, so the front estimate stays.
 #. Every mux stops its old clock and starts the new one.
@@ -714,16 +747,17 @@ synchronisers and the flops of the clock muxes. The scan cell has only an
 inverted output, so each stage of a chain inverts. There are 18 chains, all on
 top ports: lane ``p`` has chains ``2p`` and ``2p+1`` on
 ``scan_in``/``scan_out`` bits ``2p`` and ``2p+1``, and the top has chains 16
-and 17. No chain holds more than 2,000 flops. The chains are inserted by the
+and 17. A chain may hold at most 2,000 flops. The chains are inserted by the
 flow after the floorplan and stitched by location after a first global
-placement. In the RTL the lane's ``scan_out`` is tied to 0. Chain lengths from
-the first scan insertion are recorded in the run records.
+placement. In the RTL the lane's ``scan_out`` is tied to 0. The first scan
+insertion puts 1,800 flops in each lane chain, but 2,157 in each of the top's
+two chains (4,314 scan flops), which is over the limit and still open.
 
 Each lane has one clock gate (``acq_clock_gate``, ICGx1_ASAP7_75t_R) in front
 of its sample window, enabled by ``smp_valid | ctl_clear | in reset``, so the
 window flops only switch when a valid vector arrives. The top has gates of the
-same kind for the FFT, the capture path and the registers. The test enable of
-each gate is ``scan_en``, so all gates pass the clock during shift.
+same kind for the FFT datapath and the capture sample register. The test enable
+of each gate is ``scan_en``, so all gates pass the clock during shift.
 
 Gaps in smp_valid
 =================
@@ -741,52 +775,58 @@ the last vector of a word is different: the block ends on the next valid
 vector, so the block end and the report are late by the length of the gap. In
 W, with the peak in vector 100 and a gap of ``g`` cycles before vector 101, the
 report latency is ``21 + g``. The latency limit of 24 cycles holds for gaps of
-up to 3 cycles there (2 cycles after an early move). A longer gap at that point
-gives a later report. This is open and listed in the design review table.
+up to 3 cycles there (2 cycles after an early move), and a longer gap gives a
+later report. The testbench takes such gap cycles off a report's latency
+before it applies the limit, and prints no latency figure for a run with gaps.
+This is open and listed in the design review table (SR-6).
 
 Floorplan, sizes and margins
 ============================
 
-These are first estimates from the cell estimates. Cell counts from the first
-synthesis are recorded in the run records, and the outlines are corrected from
-them.
+The lane outline follows from the lane's synthesised cell area, and the top's
+from the lane row, the memories and the pins. The floorplan step prints the
+cell area, core and die it derives, and the run records keep them.
 
 Lane outline
 ------------
 
-A lane of 21,000 cells has about 3,000 scan flops at 0.36 um2 and 18,000 other
-cells at about 0.08 um2, so 1,080 + 1,440 = 2,520 um2 of cells. At 58%
-utilization the core needs 4,345 um2. With a 1:3 outline and the short side
-south, ``w * 3w = 4,345`` gives ``w = 38`` um, so the lane is 38 x 115 um
-(4,370 um2, 57.7% at the estimate). The lane routes on M1 to M5 and takes its
+``CORR_BITS`` was chosen at the first synthesis of the lane, which gave 7,095,
+9,402 and 11,537 cells at ``CORR_BITS`` 4, 6 and 8. The plan allowed about
+21,000 cells for a lane, so 8, the nearest, is used. In the flow the lane as
+built synthesises to 13,691 cells, 3,618 of them flops, with 2,152 um2 of cell
+area.
+
+The floorplan counts each flop at the area of its scan twin, because the scan
+swap comes after it, which gives 2,416 um2. At 58% utilization the core needs
+4,165 um2. With a 1:3 core and the short side south, ``w * 3w = 4,165`` gives
+``w = 37.3`` um. Rounded up to whole sites and rows the core is 37.31 x
+112.05 um (4,181 um2, 57.8%), and with a margin of four rows (1.08 um) on each
+side the lane is 39.47 x 114.21 um. The lane routes on M1 to M5 and takes its
 supply on M5.
 
-``CORR_BITS`` is set from the first synthesis to the value in 4 to 8 that
-brings a lane nearest 21,000 cells. The counts at each value tried and the
-choice are recorded in the run records.
-
-All lane pins are on the south edge. At ``CORR_BITS = 6`` there are 297, 141
-inputs and 156 outputs (317 at 8). On every second M5 track (0.096 um) they
-take 28.5 um of the 38 um edge.
+All lane pins are on the south edge. At ``CORR_BITS = 8`` there are 317, 141
+inputs and 176 outputs. On every second M5 track (0.096 um) they take 30.3 um
+of the 37.3 um core width.
 
 Top outline
 -----------
 
-The eight lanes stand in one row in the east part of the top, 8 um apart, which
-leaves 2 um of the 10 um channel limit. The row is ``8 * 38 + 7 * 8 = 360`` um
-wide. The lanes' south edges are 25 um above the die's south edge, and the
-strip under them holds the ingress, the broadcast, arbitration, the CORDICs,
-control and the report. The west part, about 70 um wide, holds the memory
-cluster and the FFT, with the APB logic along the west edge. With 10 um between
-the two parts and at the east end, the die is ``70 + 10 + 360 + 10 = 450`` um
-wide. The lanes (115 um) with the strip below and 10 um above make it 150 um
-high, about 3:1 with the long side south::
+The eight lanes stand in one row in the east part of the top. The 8 um gap
+between them becomes 8.05 um on the macro placement grid, which leaves 1.95 um
+of the 10 um channel limit. The row is ``8 * 39.47 + 7 * 8.05 = 372.1`` um wide
+and ends 10 um from the east edge, so it spans x = 67.8 to 439.9 um. The
+lanes' south edges are 25.9 um above the die's south edge, and the strip under
+them holds the ingress, the broadcast, arbitration, the CORDICs, control and
+the report. The west part, 57.8 um wide and 10 um from the lane row, holds the
+memory cluster (x = 12.1 to 53.5 um) and the FFT, with the APB logic along the
+west edge. The die is 450 um wide. The lanes (114.2 um) with the strip below
+and 9.9 um above make it 150 um high, 3:1 with the long side south::
 
    north
    +-----------------------------------------------------------------------+
    | APB | u_ref     | FFT  | u_twiddle |    L0  L1  L2  L3  L4  L5  L6  L7   |
    |     |           | and  | u_data3   |                                     |
-   |     | u_est1    | pass | u_data2   |    38 x 115 um each, 8 um apart     |
+   |     | u_est1    | pass | u_data2   |  39.5 x 114.2 um each, 8 um apart   |
    |     |           |      | u_data1   |                                     |
    |     | u_est0    |      | u_data0   |  ingress, broadcast, arbitration,   |
    |     |           |      |           |  CORDIC, control, report (strip)    |
@@ -800,10 +840,10 @@ estimate buffers nearest the south edge, 126 um high. The four register files
 and both columns are oriented with their pins towards it. The macros take about
 3,130 um2.
 
-The 17,000 cells of the top itself, at the same mix as a lane, come to about
-2,040 um2, against roughly 9,000 um2 in the strip and 6,000 um2 in the west
-part around the memories. The top is sized by the lane row and the pins, not by
-its own cells.
+The top's own logic synthesises to about 26,900 cells, 4,380 of them flops,
+with 3,780 um2 of cell area, against roughly 9,000 um2 in the strip and
+6,000 um2 in the west part around the memories. The top is sized by the lane
+row and the pins, not by its own cells.
 
 Pins
 ----
@@ -837,7 +877,7 @@ Power grid and IR drop
 
 The IR-drop limit of 3% per rail is shared between the levels, since a lane
 cell sees the drop in the top grid at the M5 pins of its lane plus the drop
-inside the lane. A lane gets 1%: its grid runs on M1 to M5 over a 38 um width.
+inside the lane. A lane gets 1%: its grid runs on M1 to M5 over a 39.5 um width.
 The top gets 2%: its M6 and M7 grid carries the current of all eight lanes and
 the macros along 450 um. The macros count at 3 mW per 64x64, 5 mW per 256x64
 and 1.5 mW per 64x28, 28.5 mW in all.
@@ -854,7 +894,7 @@ Segment                                                            Estimate
 ================================================================== =========
 pins to the trunk root and through the trunk to the nine muxes     200 ps
 clock mux (gate, OR, test mux)                                     80 ps
-tree from the mux to the registers (about 3,000 flops a lane)      220 ps
+tree from the mux to the registers (about 3,600 flops a lane)      220 ps
 total, leaving 100 ps                                              500 ps
 ================================================================== =========
 
@@ -917,4 +957,32 @@ mode switch                no ``clk_acq`` pulse under 500 ps, W to N to W
                            cycles
 ========================== ==================================================
 
-Measured figures and their runs are kept in the run records.
+The testbench's measured figures are given in the design review table, and
+those of the layout in the run records.
+
+Known limitations
+=================
+
+**Stepped words in mode N.** The flip test compares a block's lag with the
+previous block's, whatever the strength of the previous one. In N, when the
+timing drifts by one sample on every word, the weak lag of each stepped ``Ga``
+word points about half a turn away from the offset's turn. ``-Ga`` has a strong
+lag, but against that reference it shows no sign change, so the end marker is
+not recognised. The engine reports ``-Ga`` as a word, without the end flag and
+with its frequency half a turn off, counts four misses in the field and
+returns to SEARCH, so the frame gives no estimate. The testbench case
+``dr1_n`` shows it: after -1 steps the last three ``Ga`` words have a lag of
+1.7 to 1.8% of the metric at 174 to 178 degrees from the offset's turn, and
+after +1 steps about 0.2% at 164 to 175 degrees. In W the same weak lags turn
+with the offset to within a few degrees, and the end marker is found
+(``dr1_w``).
+
+**Step just before the end marker.** A step between the last ``Ga`` word and
+``-Ga`` makes the lag of ``-Ga`` itself weak, so its flip is refused and the
+end marker is lost in both modes. No testbench case holds this, and the model
+test ``test_step_before_minus_ga_loses_the_end_marker`` shows it.
+
+**Gaps after a word.** A gap in ``smp_valid`` directly after a word's last
+vector delays that word's report by the gap (see `Gaps in smp_valid`_).
+
+All three are open in the design review table, under DR-1, DR-6 and SR-6.
