@@ -1,0 +1,24 @@
+# Tool commands of the flow; included by the Makefile
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+SYNTH_EFFORT ?= high
+export SYNTH_THREADS SYNTH_EFFORT
+
+# synthesis: one Tcl script for both levels, reading DESIGN_NAME, RTL_FILES, SDC_FILE and SYNTH_NETLIST
+SYNTH = gatesyn
+SYNTH_CMD = $(SYNTH) --run-record $(basename $(SYNTH_NETLIST)).record.json tools/synth.tcl
+
+# layout: the flow's OpenROAD scripts, run in the place-and-route tool
+PNR = laypnr
+PNR_CMD = NUM_CORES=$(PNR_THREADS) $(PNR) -exit
+
+# pictures and DEF reading: plain OpenROAD, which cannot read the layout tool's databases
+OPENROAD = openroad
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
+
+# simulation and equivalence
+SIM = poppy
+EQUIV = eqcheck
+
+TOOL_VERSIONS = $(SYNTH) $(PNR) $(SIM) $(EQUIV)
