@@ -1,0 +1,164 @@
+# Top level constraints, in ps and fF; SIGNOFF_MODE picks w, n, shift or capture
+
+set mode w
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {w n shift capture}} {
+    error "acq_top.sdc: unknown mode $mode"
+}
+set acq_clock [dict get {w clk_w n clk_n shift scan_clk capture scan_clk} $mode]
+set acq_period [dict get {w 1000 n 1600 shift 10000 capture 10000} $mode]
+
+# clocks: all four run in every mode, since each mux holds flops on clk_w and clk_n
+create_clock -name clk_w -period 1000 [get_ports clk_w]
+create_clock -name clk_n -period 1600 [get_ports clk_n]
+create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk_w]
+set_clock_uncertainty -setup 48 [get_clocks clk_n]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# clock muxes: the top's own, and the clock pins of the lanes, whose views hold arcs for every clock
+set mux_gate_w [get_pins u_clk_mux.u_gate_w.u_gate/ENA]
+set mux_gate_n [get_pins u_clk_mux.u_gate_n.u_gate/ENA]
+set lanes [get_cells u_lane*]
+
+# mode
+switch $mode {
+    w {
+        # functional in W: every mux passes clk_w, the APB side runs on pclk
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 1 $mux_gate_w
+        set_case_analysis 0 $mux_gate_n
+        # the lanes' muxes pass clk_w alone, as the top's does
+        set_sense -type clock -stop_propagation -clocks [get_clocks clk_n] [get_pins -of_objects $lanes -filter "name == clk_n"]
+        set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] [get_pins -of_objects $lanes -filter "name == scan_clk"]
+    }
+    n {
+        # functional in N: every mux passes clk_n, the APB side runs on pclk
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 $mux_gate_w
+        set_case_analysis 1 $mux_gate_n
+        # the lanes' muxes pass clk_n alone, as the top's does
+        set_sense -type clock -stop_propagation -clocks [get_clocks clk_w] [get_pins -of_objects $lanes -filter "name == clk_w"]
+        set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] [get_pins -of_objects $lanes -filter "name == scan_clk"]
+    }
+    shift - capture {
+        # scan shift and capture: every mux and the APB clock's mux pass scan_clk, and capture times the
+        # functional paths between the APB side, the lanes and the top on that one clock
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+        # the lanes' muxes pass scan_clk alone, as the top's does
+        set_sense -type clock -stop_propagation -clocks [get_clocks clk_w] [get_pins -of_objects $lanes -filter "name == clk_w"]
+        set_sense -type clock -stop_propagation -clocks [get_clocks clk_n] [get_pins -of_objects $lanes -filter "name == clk_n"]
+    }
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set samples [get_ports {smp_data* smp_valid}]
+set report [get_ports rpt_*]
+set estimate_inputs [get_ports {est_raddr* est_ren}]
+set estimate_outputs [get_ports {est_rdata* est_rvalid est_ready}]
+set apb_inputs [get_ports {psel penable pwrite paddr* pwdata* pstrb* pprot*}]
+set apb_outputs [get_ports {prdata* pready pslverr}]
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set test_outputs [get_ports scan_out*]
+set asynchronous [get_ports {presetn acq_rst_n rate_sel}]
+
+if {$mode in {shift capture}} {
+    # scan shift and capture: 40% of scan_clk on every port
+    set outside [at_mean_arrival scan_clk]
+    set inputs [concat $samples $estimate_inputs $apb_inputs $test_inputs $asynchronous]
+    set outputs [concat $report $estimate_outputs $apb_outputs $test_outputs]
+    set_input_delay {*}$outside -max 4000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 4000 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+} else {
+    set outside [at_mean_arrival $acq_clock]
+
+    # samples from the deserializer
+    set_input_delay {*}$outside -max [expr {0.45 * $acq_period}] $samples
+    set_input_delay {*}$outside -min 0 $samples
+
+    # acquisition report
+    set_output_delay {*}$outside -max [expr {0.50 * $acq_period}] $report
+    set_output_delay {*}$outside -min 0 $report
+
+    # estimate read port
+    set_input_delay {*}$outside -max [expr {0.40 * $acq_period}] $estimate_inputs
+    set_input_delay {*}$outside -min 0 $estimate_inputs
+    set_output_delay {*}$outside -max [expr {0.50 * $acq_period}] $estimate_outputs
+    set_output_delay {*}$outside -min 0 $estimate_outputs
+
+    # scan ports carry data only in shift, which gives them their budget; here they take 10% of the cycle,
+    # since the chains cross the die from the west pins to the lanes
+    set_input_delay {*}$outside -max [expr {0.10 * $acq_period}] $test_inputs
+    set_input_delay {*}$outside -min 0 $test_inputs
+    set_output_delay {*}$outside -max [expr {0.10 * $acq_period}] $test_outputs
+    set_output_delay {*}$outside -min 0 $test_outputs
+
+    # APB on pclk
+    set apb [at_mean_arrival pclk]
+    set_input_delay {*}$apb -max 4000 $apb_inputs
+    set_input_delay {*}$apb -min 0 $apb_inputs
+    set_output_delay {*}$apb -max 4000 $apb_outputs
+    set_output_delay {*}$apb -min 0 $apb_outputs
+}
+
+# asynchronous inputs
+# presetn, acq_rst_n and rate_sel reach only synchronisers and the asynchronous pins of reset synchronisers,
+# so their wires are bounded by one clk_w period and have no hold check
+set_max_delay 1000 -ignore_clock_latency -from $asynchronous
+set_false_path -hold -from $asynchronous
+
+# clock mux handover
+# each side of the top's mux sees the other side's enable only through a two-flop synchroniser in its own
+# domain, so the crossing needs a bounded wire and no hold check; no clock groups, which would drop the bound
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks clk_n]
+set_false_path -hold -from [get_clocks clk_w] -to [get_clocks clk_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_n] -to [get_clocks clk_w]
+set_false_path -hold -from [get_clocks clk_n] -to [get_clocks clk_w]
+
+# mux states
+# the nine muxes' enables reach the control only through its two-flop synchronisers; a lane's enable on the
+# clock that its mux does not pass has no clock at the top, so the bound starts at the lane's pin
+set select_syncs [get_pins u_control.gen_select_sync*u_first/D]
+set_max_delay $acq_period -ignore_clock_latency -to $select_syncs
+set_false_path -hold -to $select_syncs
+
+# APB crossings
+# pclk and clk_acq meet only in request and acknowledge handshakes, whose flags pass two-flop synchronisers
+# while the data they carry is held; a bound of one clk_acq period keeps the data ahead of its flag
+if {$mode in {w n}} {
+    set_max_delay $acq_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks $acq_clock]
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks $acq_clock]
+    set_max_delay $acq_period -ignore_clock_latency -from [get_clocks $acq_clock] -to [get_clocks pclk]
+    set_false_path -hold -from [get_clocks $acq_clock] -to [get_clocks pclk]
+}
+
+# on-chip variation; the memories have only a typical view, so they take twice the margin
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set memories [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
+if {[llength $memories]} {
+    set_timing_derate -early 0.90 -cell_delay $memories
+    set_timing_derate -late 1.10 -cell_delay $memories
+}
