@@ -91,13 +91,13 @@
       "+test=rate_switch +case=workload_w,workload_n,dr6_w",
       "+test=reset_acq +case=workload_w,workload_n",
       "+test=reset_apb +case=workload_n",
-      "+test=apb +case=workload_w",
+      "+test=apb +case=workload_w +scan_period_ns=7.3",
       "+test=dr1 +case=dr1_w,dr1_n",
       "+test=dr4 +case=dr4,dr4_n",
       "+test=dr5 +case=dr5",
       "+test=dr6 +case=dr6_w,dr6_n",
       "+test=dr8 +case=dr8_cb@",
-      "+test=review +case=loss,gaps"
+      "+test=review +case=loss,gaps,margins,threshold"
     ],
     "timescale": "1ns/1ps"
   },

@@ -62,11 +62,7 @@
       "rtl/acq_twiddle.sv",
       "tb/models/fakeregfile_64x64.v",
       "tb/models/fakeram_256x64.v",
-      "tb/models/fakeram7_64x28.v",
-      "tb/acq_tb_apb_master.sv",
-      "tb/acq_tb_equalizer.sv",
-      "tb/acq_tb_monitor.sv",
-      "tb/acq_tb.sv"
+      "tb/models/fakeram7_64x28.v"
     ],
     "inc": [],
     "data": [
@@ -75,7 +71,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload_w +case=workload_w"
+      "+test=workload_w +case=workload_w",
+      "+test=workload_n +case=workload_n",
+      "+test=rate_switch +case=workload_w,workload_n,dr6_w",
+      "+test=reset_acq +case=workload_w,workload_n",
+      "+test=reset_apb +case=workload_n",
+      "+test=apb +case=workload_w +scan_period_ns=7.3",
+      "+test=dr1 +case=dr1_w,dr1_n",
+      "+test=dr4 +case=dr4,dr4_n",
+      "+test=dr5 +case=dr5",
+      "+test=dr6 +case=dr6_w,dr6_n",
+      "+test=dr8 +case=dr8_cb@",
+      "+test=review +case=loss,gaps,margins,threshold"
     ],
     "timescale": "1ns/1ps"
   },

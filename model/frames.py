@@ -60,6 +60,8 @@ class Frame:
     gains: tuple = ()
     field_kind: str = "known"
     data_blocks: int = 4
+    pattern: tuple = None
+    end_marker: bool = True
     seed: int = 1
     info: dict = field(default_factory=dict)
 
@@ -72,14 +74,17 @@ def qpsk(count, rng):
 def frame_chips(frame, mode):
     """Chips of one frame (unit amplitude), from its first sent preamble sample."""
     word = GA64 if mode == MODE_W else GA128
+    if frame.pattern is not None:
+        word = np.asarray(frame.pattern, dtype=complex)
     rng = np.random.RandomState(frame.seed)
-    gains = list(frame.gains) + [1.0] * (frame.words + 1 - len(frame.gains))
+    count = frame.words + 1 if frame.end_marker else frame.words
+    gains = list(frame.gains) + [1.0] * (count - len(frame.gains))
 
     # preamble with sample drift between words
     pieces = []
     word_ends = []
     length = 0
-    for index in range(frame.words + 1):
+    for index in range(count):
         chips = (word if index < frame.words else -word).astype(complex) * gains[index]
         # by default no step between the last Ga word and -Ga, so -Ga keeps a strong lag
         stepped = index in frame.steps if frame.steps is not None else index < frame.words - 1
@@ -100,7 +105,9 @@ def frame_chips(frame, mode):
     preamble = np.concatenate(pieces)
 
     # estimation field, unit amplitude per component
-    if frame.field_kind == "impulse":
+    if frame.field_kind == "none":
+        field_chips = np.zeros(512, dtype=complex)
+    elif frame.field_kind == "impulse":
         field_chips = np.zeros(512, dtype=complex)
         field_chips[64] = 127.0 * np.sqrt(2) / (frame.amplitude * np.exp(1j * frame.phase))
     else:

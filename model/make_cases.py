@@ -10,8 +10,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from acq_model import (DEFAULT_THRESHOLD, MODE_N, MODE_W, Timing, prepare, round_sample_wrapping,  # noqa: E402
-                       run_stream, word_samples)
+from acq_model import (DEFAULT_THRESHOLD, GA64, GB64, MODE_N, MODE_W, Timing, prepare,  # noqa: E402
+                       round_sample_wrapping, run_stream, word_samples)
 from frames import (SAMPLE_RATE, Frame, build_stream, frame_chips, full_scale_stream,  # noqa: E402
                     reference_spectrum, reference_words, to_lines, twiddle_words)
 
@@ -352,6 +352,83 @@ def case_gaps():
     return case
 
 
+# repeated words of a chosen shape, without end marker or field
+
+def pattern_frame(a, b, words, seed):
+    """Words a Ga64 + b Gb64 (integer samples), so that Ca = 64 a and Cb = 64 b at each word's end."""
+    return Frame(0, words=words, amplitude=1, pattern=tuple(a * GA64 + b * GB64), end_marker=False,
+                 field_kind="none", data_blocks=0, seed=seed)
+
+
+def lane_phase(lane):
+    """Field start phase that puts a plain frame's word ends on the lane."""
+    return (lane + 1) % 8
+
+
+def check_lanes(result, frame, lane):
+    for report in reports_of(result, frame):
+        if report.lane != lane:
+            raise AssertionError(f"report on lane {report.lane}, expected lane {lane}")
+
+
+LOW_WORD = (2 + 1j, 0)
+LOW_METRIC = round(abs(64 * LOW_WORD[0]) ** 2)
+
+
+def case_margins():
+    """Frames on either side of the qualification limits, at a THRESHOLD one above a word's metric."""
+    mode = MODE_W
+    equal = pattern_frame(40, 40, words=8, seed=90)
+    turned = pattern_frame(-30 + 25j, -30 + 25j, words=8, seed=91)
+    low = pattern_frame(*LOW_WORD, words=8, seed=92)
+    boundary = pattern_frame(4 + 4j, 4, words=8, seed=93)
+    frames = [equal, turned, low, boundary]
+    lanes = (7, 2, 4, 1)
+    total = place(mode, frames, between=16, phases=[lane_phase(lane) for lane in lanes])
+    case = Case("margins", mode, frames, total, threshold=LOW_METRIC + 1,
+                note="Ca = Cb decoys on lanes 7 and 2, a word one below THRESHOLD on lane 4, "
+                     "a word at metric = 2 Mb on lane 1")
+
+    def check(result):
+        for frame in (equal, turned, low):
+            assert not reports_of(result, frame), "report from a frame that must not qualify"
+        check_tracked(result, boundary, mode, end_expected=False)
+        check_lanes(result, boundary, 1)
+        assert len(result.reports) == len(reports_of(result, boundary))
+        assert not result.estimates
+        peaks = {block.lane for block in result.blocks if block.metric >= 1 << 20}
+        assert {7, 2} <= peaks, peaks
+        assert any(block.lane == 4 and block.metric == LOW_METRIC for block in result.blocks)
+        assert any(block.lane == 1 and block.metric == 2 * (block.cb[0] ** 2 + block.cb[1] ** 2)
+                   for block in result.blocks)
+    case.check = check
+    return case
+
+
+def case_threshold():
+    """THRESHOLD exactly at a word's metric, then weak words whose phase and lag turn."""
+    mode = MODE_W
+    low = pattern_frame(*LOW_WORD, words=6, seed=94)
+    weak = Frame(0, words=40, amplitude=4, phase=0.2, cfo_hz=5.3e6, end_marker=False, field_kind="none",
+                 data_blocks=0, seed=95)
+    frames = [low, weak]
+    lanes = (4, 3)
+    total = place(mode, frames, between=16, phases=[lane_phase(lane) for lane in lanes])
+    case = Case("threshold", mode, frames, total, threshold=LOW_METRIC,
+                note="a word at exactly THRESHOLD on lane 4, then 40 weak words at +5.3 MHz on lane 3")
+
+    def check(result):
+        check_tracked(result, low, mode, end_expected=False)
+        check_lanes(result, low, 4)
+        assert all(report.metric == LOW_METRIC for report in reports_of(result, low))
+        reports = check_tracked(result, weak, mode, end_expected=False)
+        check_lanes(result, weak, 3)
+        assert len({r.phase for r in reports}) >= 30, "too few phase angles"
+        assert not result.estimates
+    case.check = check
+    return case
+
+
 CASES = {
     "workload_w": lambda: case_workload(MODE_W),
     "workload_n": lambda: case_workload(MODE_N),
@@ -367,6 +444,8 @@ CASES = {
     "dr8_cb8": lambda: case_dr8(8),
     "loss": case_loss,
     "gaps": case_gaps,
+    "margins": case_margins,
+    "threshold": case_threshold,
 }
 
 

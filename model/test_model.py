@@ -85,6 +85,19 @@ def test_correlation_peaks_at_word_ends(mode):
 
 # saturation
 
+def test_pattern_words_give_the_chosen_ca_and_cb():
+    a, b = 3 - 2j, 1 + 1j
+    frame = Frame(0, words=4, amplitude=1, pattern=tuple(a * GA64 + b * GB64), end_marker=False,
+                  field_kind="none", data_blocks=0)
+    total = place(MODE_W, [frame], wait=10)
+    sample_i, sample_q = build_stream(MODE_W, [frame], total)
+    arrays = lane_arrays(sample_i, sample_q, MODE_W, 8)
+    ends = frame.info["word_ends"]
+    assert len(ends) == 4
+    for end in ends:
+        assert (arrays.ca_i[end], arrays.ca_q[end], arrays.cb_i[end], arrays.cb_q[end]) == (192, -128, 64, 64)
+
+
 def test_rounding_saturates_at_full_scale():
     x = np.array([127, -128, 126, 0, -1])
     assert list(round_sample(x, 6)) == [31, -32, 31, 0, 0]

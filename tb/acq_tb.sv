@@ -14,6 +14,9 @@ module acq_tb;
   localparam int START_CYCLES_N = 64;
   localparam int SWITCH_CYCLES = 64;
   localparam int DRAIN_CYCLES = 6000;
+  // An acquisition-side access takes 5 pclk wait states while clk_acq runs far faster than pclk. Two of them,
+  // with a margin of 2, cover the configuration resend after an acq reset and the access behind it.
+  localparam int RESTART_WAITS = 12;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -57,8 +60,12 @@ module acq_tb;
     forever #(period_p / 2.0) pclk = ~pclk;
   end
 
+  // scan_clk toggles in every run although test_mode stays 0. A run can give it another period
+  // (+scan_period_ns), so that a leak into the APB clock adds edges that pclk does not have.
   initial begin
     period_s = 10.0;
+    if (!$value$plusargs("scan_period_ns=%f", period_s))
+      period_s = 10.0;
     scan_clk = 1'b0;
     #3.33;
     forever #(period_s / 2.0) scan_clk = ~scan_clk;
@@ -568,13 +575,18 @@ module acq_tb;
       end
     join
 
-    // first access after release: either still refused or already answered from SEARCH
+    // First access after release: either still refused or already answered from SEARCH. An answer waits for
+    // the one resend of CTRL and THRESHOLD and then for its own handshake, and no more.
     apb_read(ADDR_STATUS, data, error, waits);
     if (error === 1'b1) begin
       if (data !== 32'd0)
         fail($sformatf("STATUS right after acq reset: prdata %08h with pslverr", data));
-    end else if (data[2:0] !== 3'd0) begin
-      fail($sformatf("STATUS right after acq reset: %08h, expected SEARCH without estimate", data));
+    end else begin
+      if (data[2:0] !== 3'd0)
+        fail($sformatf("STATUS right after acq reset: %08h, expected SEARCH without estimate", data));
+      if (waits > RESTART_WAITS)
+        fail($sformatf("STATUS right after acq reset: %0d wait states, at most %0d for two handshakes", waits,
+                       RESTART_WAITS));
     end
     // CTRL and THRESHOLD reach the engine again within 8 pclk cycles of the release
     while ($realtime < released + 10 * period_p)
