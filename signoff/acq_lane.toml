@@ -18,9 +18,82 @@ sdc = ["constraints/acq_lane.sdc"]
 name = "shift"
 sdc = ["constraints/acq_lane.sdc"]
 
-# scan chains are stitched in the layout
+[[mode]]
+name = "mux"
+sdc = ["constraints/acq_lane.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/acq_lane.sdc"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# lane budgets: the top's broadcast registers feed the inputs, its arbitration registers read the outputs
+[[timing.port]]
+name = ["smp_*", "ctl_*"]
+modes = ["w", "n", "mux"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["pk_*"]
+modes = ["w", "n", "mux"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode", "scan_out*"]
+modes = ["w", "n", "mux"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan capture, a mode of the project's own beside the specification's three
+[[timing.clock]]
+name = ["clk_w"]
+modes = ["capture"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["clk_n"]
+modes = ["capture"]
+period_ns = 1.6
+uncertainty_ns = [0.010, 0.048]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# handover check of the clock mux, a mode of the project's own
+[[timing.clock]]
+name = ["clk_w", "clk_acq_w"]
+modes = ["mux"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["clk_n", "clk_acq_n"]
+modes = ["mux"]
+period_ns = 1.6
+uncertainty_ns = [0.010, 0.048]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["mux"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]

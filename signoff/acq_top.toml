@@ -32,12 +32,25 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
+# the hardened lane, from its placed layout until it is routed
+[[macro]]
+name = "acq_lane"
+lef = "build/acq_lane/views/acq_lane.lef"
+lib = { slow = "build/acq_lane/views/acq_lane_SS.lib", typical = "build/acq_lane/views/acq_lane_TT.lib", fast = "build/acq_lane/views/acq_lane_FF.lib" }
+
 # scan chains are stitched in the layout
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
+
+# scan ports carry data only in shift; in the functional modes they need only settle within the cycle
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["w", "n"]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 # power from the sustained workload in W, after the tables are loaded
 [power]
