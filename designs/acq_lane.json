@@ -62,7 +62,11 @@
       "rtl/acq_twiddle.sv",
       "tb/models/fakeregfile_64x64.v",
       "tb/models/fakeram_256x64.v",
-      "tb/models/fakeram7_64x28.v"
+      "tb/models/fakeram7_64x28.v",
+      "tb/acq_tb_apb_master.sv",
+      "tb/acq_tb_equalizer.sv",
+      "tb/acq_tb_monitor.sv",
+      "tb/acq_tb.sv"
     ],
     "inc": [],
     "data": [
