@@ -136,9 +136,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_n] -to [get_clock
 set_false_path -hold -from [get_clocks clk_n] -to [get_clocks clk_w]
 
 # mux states
-# the nine muxes' enables reach the control only through its two-flop synchronisers; a lane's enable on the
-# clock that its mux does not pass has no clock at the top, so the bound starts at the lane's pin
-set select_syncs [get_pins u_control.gen_select_sync*u_first/D]
+# the nine muxes' enables reach the control only through its two-flop synchronisers. An enable on the clock
+# that the muxes do not pass in this mode has no clock at the top, so its bound starts at the lane's pin and
+# it has no hold check. An enable on the running clock is an ordinary path and keeps both checks.
+set crossing_syncs [dict get {
+    w       {u_control.gen_select_sync*u_sync_n.u_first/D}
+    n       {u_control.gen_select_sync*u_sync_w.u_first/D}
+    shift   {u_control.gen_select_sync*u_first/D}
+    capture {u_control.gen_select_sync*u_first/D}
+} $mode]
+set select_syncs [get_pins $crossing_syncs]
 set_max_delay $acq_period -ignore_clock_latency -to $select_syncs
 set_false_path -hold -to $select_syncs
 
