@@ -6,15 +6,18 @@ the worst of the stage's own timing report at SS with 5% derate and the
 clock uncertainty; hold before the clock tree is an estimate with ideal
 clocks. Cell counts leave out taps.
 
-========  =======  ==================  ============  ==========  =======  ========  =====  ============  ==========================
-Run       Level    Stage reached       WNS W / N ps  TNS W / N   Hold ps  Overflow  DRC    Area um2      Record
-========  =======  ==================  ============  ==========  =======  ========  =====  ============  ==========================
-r01       lane     synthesis           -53 / n.r.    n.r.        n.r.     n.r.      n.r.   2,152 (cells) `r01_first_synthesis.rst`_
-r02       lane     placement           +45.5 / +420  0 / 0       -4.6     n.r.      n.r.   2,477 (cells) `r02_lane_placement.rst`_
-r03       top      placement           +2.2 / +208   0 / 0       -7.0     n.r.      n.r.   44,776 (all)  `r03_top_placement.rst`_
-r04       both     early sign-off      n.r.          n.r.        n.r.     n.r.      n.r.   n.r.          `r04_early_signoff.rst`_
-r05       top      bench and mutants   n.r.          n.r.        n.r.     n.r.      n.r.   n.r.          `r05_bench_and_mutants.rst`_
-========  =======  ==================  ============  ==========  =======  ========  =====  ============  ==========================
+===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
+Run  Level  Stage reached   WNS W / N ps  TNS W / N  Hold ps  Overflow  DRC   Cell area um2  Record
+===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
+r01  lane   synthesis       -53 / n.r.    n.r.       n.r.     n.r.      n.r.  2,152          `r01_first_synthesis.rst`_
+r02  lane   placement       +45.5 / +420  0 / 0      -4.6     n.r.      n.r.  2,477          `r02_lane_placement.rst`_
+r03  top    placement       +2.2 / +208   0 / 0      -7.0     n.r.      n.r.  44,776 (1)     `r03_top_placement.rst`_
+r04  both   early sign-off  n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r04_early_signoff.rst`_
+r05  top    bench, mutants  n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r05_bench_and_mutants.rst`_
+===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
+
+(1) The top's figure is the placement area of all instances, macros and lanes
+included.
 
 n.r. means the stage does not report the figure. Overflow and DRC come with
 global and detailed routing, which no run has reached yet.
