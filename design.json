@@ -106,7 +106,8 @@
   "macros": [
     "fakeregfile_64x64",
     "fakeram_256x64",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "acq_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -196,6 +196,7 @@ module acq_control
   // angles
   acq_cordic u_phase (
     .clk   (clk),
+    .start (winner_valid),
     .x_in  (16'(winner_ca_i)),
     .y_in  (16'(winner_ca_q)),
     .angle (phase)
@@ -203,6 +204,7 @@ module acq_control
 
   acq_cordic u_frequency (
     .clk   (clk),
+    .start (winner_valid),
     .x_in  (winner_lag_i),
     .y_in  (winner_lag_q),
     .angle (frequency)

@@ -1,17 +1,21 @@
 module acq_cordic (
   input  logic               clk,
+  input  logic               start,
   input  logic signed [15:0] x_in,
   input  logic signed [15:0] y_in,
   output logic [11:0]        angle
 );
 
-  // Vectoring CORDIC: the angle of (x_in, y_in) in turns/4096. A vector in the
-  // left half plane is first turned by half a turn, then twelve rotations drive
-  // y to zero, two per pipeline stage, six stages in all. The angle register
-  // starts at 8 so that its top twelve bits are the rounded result.
+  // Vectoring CORDIC: the angle of (x_in, y_in) in turns/4096, for the
+  // inputs present with start. A vector in the left half plane is first turned
+  // by half a turn, then twelve rotations drive y to zero, two per cycle on one
+  // set of registers, so the angle stands 6 cycles after start, as from a
+  // six-stage pipeline, and holds until the next start. A start during the
+  // rotations drops the vector in progress. The angle register starts at 8 so
+  // that its top twelve bits are the rounded result.
 
   localparam int WIDTH = 19;
-  localparam int STAGES = 6;
+  localparam int STEPS = 6;
 
   // round(atan(2^-i) / 2pi * 65536)
   localparam logic [15:0] ARCTANGENT [12] = '{
@@ -19,68 +23,134 @@ module acq_cordic (
     16'd163, 16'd81, 16'd41, 16'd20, 16'd10, 16'd5
   };
 
-  logic signed [WIDTH-1:0] x_stage [STAGES+1];
-  logic signed [WIDTH-1:0] y_stage [STAGES+1];
-  logic [15:0]             z_stage [STAGES+1];
+  logic [STEPS-1:1]        step;
+  logic [STEPS-1:0]        select;
+
+  logic signed [WIDTH-1:0] x_start;
+  logic signed [WIDTH-1:0] y_start;
+  logic [15:0]             z_start;
+  logic signed [WIDTH-1:0] x;
+  logic signed [WIDTH-1:0] y;
+  logic [15:0]             z;
+  logic signed [WIDTH-1:0] x_current;
+  logic signed [WIDTH-1:0] y_current;
+  logic [15:0]             z_current;
+
+  logic signed [WIDTH-1:0] x_first_options [STEPS];
+  logic signed [WIDTH-1:0] y_first_options [STEPS];
+  logic signed [WIDTH-1:0] x_second_options [STEPS];
+  logic signed [WIDTH-1:0] y_second_options [STEPS];
+  logic signed [WIDTH-1:0] x_first_shifted;
+  logic signed [WIDTH-1:0] y_first_shifted;
+  logic signed [WIDTH-1:0] x_second_shifted;
+  logic signed [WIDTH-1:0] y_second_shifted;
+  logic [15:0]             first_angle;
+  logic [15:0]             second_angle;
+
+  logic signed [WIDTH-1:0] x_middle;
+  logic signed [WIDTH-1:0] y_middle;
+  logic [15:0]             z_middle;
+  logic signed [WIDTH-1:0] x_plus;
+  logic signed [WIDTH-1:0] x_minus;
+  logic signed [WIDTH-1:0] y_plus;
+  logic signed [WIDTH-1:0] y_minus;
+  logic signed [WIDTH-1:0] x_next;
+  logic signed [WIDTH-1:0] y_next;
+  logic [15:0]             z_next;
+
+  // One-hot step: step[k] is high in the cycle that does rotations 2k and
+  // 2k+1, and all bits are low when idle. Rotations 0 and 1 are done in the
+  // start cycle itself, from the new inputs.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      step <= (STEPS-1)'(1);
+    end else begin
+      step <= step << 1;
+    end
+  end
+
+  assign select = start ? STEPS'(1) : {step, 1'b0};
 
   // half turn for the left half plane
   always_comb begin
     if (x_in < 0) begin
-      x_stage[0] = -WIDTH'(x_in);
-      y_stage[0] = -WIDTH'(y_in);
-      z_stage[0] = 16'd32776;
+      x_start = -WIDTH'(x_in);
+      y_start = -WIDTH'(y_in);
+      z_start = 16'd32776;
     end else begin
-      x_stage[0] = WIDTH'(x_in);
-      y_stage[0] = WIDTH'(y_in);
-      z_stage[0] = 16'd8;
+      x_start = WIDTH'(x_in);
+      y_start = WIDTH'(y_in);
+      z_start = 16'd8;
     end
   end
 
-  // two rotations per stage
-  for (genvar stage = 0; stage < STAGES; stage++) begin : gen_stage
-    localparam int FIRST = 2 * stage;
-    localparam int SECOND = 2 * stage + 1;
+  // new vector on start, else the one in progress
+  assign x_current = start ? x_start : x;
+  assign y_current = start ? y_start : y;
+  assign z_current = start ? z_start : z;
 
-    logic signed [WIDTH-1:0] x_middle;
-    logic signed [WIDTH-1:0] y_middle;
-    logic [15:0]             z_middle;
-    logic signed [WIDTH-1:0] x_plus;
-    logic signed [WIDTH-1:0] x_minus;
-    logic signed [WIDTH-1:0] y_plus;
-    logic signed [WIDTH-1:0] y_minus;
-    logic signed [WIDTH-1:0] x_next;
-    logic signed [WIDTH-1:0] y_next;
-    logic [15:0]             z_next;
+  // shifts of rotations 2k and 2k+1
+  for (genvar option = 0; option < STEPS; option++) begin : gen_option
+    assign x_first_options[option] = x_current >>> (2 * option);
+    assign y_first_options[option] = y_current >>> (2 * option);
+    assign x_second_options[option] = x_middle >>> (2 * option + 1);
+    assign y_second_options[option] = y_middle >>> (2 * option + 1);
+  end
 
-    always_comb begin
-      if (y_stage[stage] >= 0) begin
-        x_middle = x_stage[stage] + (y_stage[stage] >>> FIRST);
-        y_middle = y_stage[stage] - (x_stage[stage] >>> FIRST);
-        z_middle = z_stage[stage] + ARCTANGENT[FIRST];
-      end else begin
-        x_middle = x_stage[stage] - (y_stage[stage] >>> FIRST);
-        y_middle = y_stage[stage] + (x_stage[stage] >>> FIRST);
-        z_middle = z_stage[stage] - ARCTANGENT[FIRST];
-      end
-    end
-
-    // Both directions of the second rotation are formed at once and picked
-    // by the sign of y_middle, to keep its carry chain off the adders.
-    assign x_plus = x_middle + (y_middle >>> SECOND);
-    assign x_minus = x_middle - (y_middle >>> SECOND);
-    assign y_plus = y_middle + (x_middle >>> SECOND);
-    assign y_minus = y_middle - (x_middle >>> SECOND);
-    assign x_next = y_middle[WIDTH-1] ? x_minus : x_plus;
-    assign y_next = y_middle[WIDTH-1] ? y_plus : y_minus;
-    assign z_next = y_middle[WIDTH-1] ? z_middle - ARCTANGENT[SECOND] : z_middle + ARCTANGENT[SECOND];
-
-    always_ff @(posedge clk) begin
-      x_stage[stage+1] <= x_next;
-      y_stage[stage+1] <= y_next;
-      z_stage[stage+1] <= z_next;
+  // The selects are AND-OR on the one-hot step, so that they need no decoder.
+  always_comb begin
+    x_first_shifted = '0;
+    y_first_shifted = '0;
+    first_angle = '0;
+    second_angle = '0;
+    for (int option = 0; option < STEPS; option++) begin
+      x_first_shifted = x_first_shifted | ({WIDTH{select[option]}} & x_first_options[option]);
+      y_first_shifted = y_first_shifted | ({WIDTH{select[option]}} & y_first_options[option]);
+      first_angle = first_angle | ({16{select[option]}} & ARCTANGENT[2*option]);
+      second_angle = second_angle | ({16{select[option]}} & ARCTANGENT[2*option+1]);
     end
   end
 
-  assign angle = z_stage[STAGES][15:4];
+  always_comb begin
+    x_second_shifted = '0;
+    y_second_shifted = '0;
+    for (int option = 0; option < STEPS; option++) begin
+      x_second_shifted = x_second_shifted | ({WIDTH{select[option]}} & x_second_options[option]);
+      y_second_shifted = y_second_shifted | ({WIDTH{select[option]}} & y_second_options[option]);
+    end
+  end
+
+  // first rotation
+  always_comb begin
+    if (y_current >= 0) begin
+      x_middle = x_current + y_first_shifted;
+      y_middle = y_current - x_first_shifted;
+      z_middle = z_current + first_angle;
+    end else begin
+      x_middle = x_current - y_first_shifted;
+      y_middle = y_current + x_first_shifted;
+      z_middle = z_current - first_angle;
+    end
+  end
+
+  // Both directions of the second rotation are formed at once and picked
+  // by the sign of y_middle, to keep its carry chain off the adders.
+  assign x_plus = x_middle + y_second_shifted;
+  assign x_minus = x_middle - y_second_shifted;
+  assign y_plus = y_middle + x_second_shifted;
+  assign y_minus = y_middle - x_second_shifted;
+  assign x_next = y_middle[WIDTH-1] ? x_minus : x_plus;
+  assign y_next = y_middle[WIDTH-1] ? y_plus : y_minus;
+  assign z_next = y_middle[WIDTH-1] ? z_middle - second_angle : z_middle + second_angle;
+
+  // When idle no select is high, so both rotations add zero and the
+  // registers hold the result without an enable.
+  always_ff @(posedge clk) begin
+    x <= x_next;
+    y <= y_next;
+    z <= z_next;
+  end
+
+  assign angle = z[15:4];
 
 endmodule
