@@ -44,7 +44,12 @@ puts "synth: [llength $kept] wrapper instances and kit cells kept"
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# inner stages for the equivalence check, which guide its search and leave the netlist as it is
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+    set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
 
 write_netlist $out
 report_cell_usage

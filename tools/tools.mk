@@ -9,6 +9,9 @@ export SYNTH_THREADS SYNTH_EFFORT
 SYNTH = gatesyn
 SYNTH_CMD = $(SYNTH) --run-record $(basename $(SYNTH_NETLIST)).record.json tools/synth.tcl
 
+# inner stages of synthesis, which guide the equivalence check of the same netlist
+export SYNTH_STAGES = $(dir $(SYNTH_NETLIST))stages
+
 # layout: the flow's OpenROAD scripts, run in the place-and-route tool
 PNR = laypnr
 PNR_CMD = NUM_CORES=$(PNR_THREADS) $(PNR) -exit
@@ -19,6 +22,8 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
 
 # simulation and equivalence
 SIM = poppy
+SIM_THREADS ?= 2
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 EQUIV = eqcheck
 
 TOOL_VERSIONS = $(SYNTH) $(PNR) $(SIM) $(EQUIV)
