@@ -1,0 +1,53 @@
+# Reset, mode-switch and scan simulations, each with the bad case it must fail on
+
+BUILD ?= build
+ifndef SIM
+include tools/tools.mk
+endif
+
+SIM_ENV = SIMS=$(BUILD)/sims SIM_THREADS=$(SIM_THREADS) SIM_RUN="$(SIM_RUN)" OPENROAD=$(OPENROAD)
+SIM_CASES = tests/cases/sims
+
+.PHONY: sims sim-reset sim-switch sim-scan sims-bad sim-reset-bad sim-switch-bad sim-scan-bad \
+	sim-reset-placed sim-switch-placed
+
+sims: sim-reset sim-switch sim-scan
+
+# four-state reset from power-up in W and N, RTL and synthesized netlist
+sim-reset:
+	$(SIM_ENV) scripts/sim_reset.sh rtl netlist
+
+# W to N to W under traffic and resets in N, zero-delay synthesized netlist
+sim-switch:
+	$(SIM_ENV) scripts/sim_switch.sh netlist
+
+# shift through the chains of the placed lane and the placed top
+sim-scan:
+	$(SIM_ENV) scripts/sim_scan.sh lane top
+
+sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad
+
+# each script must fail on its bad inputs, and for the reason the input was made for
+bad_run = ! $(SIM_ENV) $(1) > $(BUILD)/sims/$(2).txt; status=$$?; cat $(BUILD)/sims/$(2).txt; \
+	test $$status -eq 0 && grep -q "$(3)" $(BUILD)/sims/$(2).txt
+
+sim-reset-bad:
+	@mkdir -p $(BUILD)/sims
+	$(call bad_run,scripts/sim_reset.sh --patch $(SIM_CASES)/reset_no_valid_gate.patch,reset-bad,FAIL valid outputs 0)
+
+sim-switch-bad:
+	@mkdir -p $(BUILD)/sims
+	$(call bad_run,scripts/sim_switch.sh --patch $(SIM_CASES)/switch_no_interlock.patch,switch-bad-interlock,phases under 0.500 ns)
+	$(call bad_run,scripts/sim_switch.sh --edit $(SIM_CASES)/switch_hold_cut.sed,switch-bad-hold,FAIL estimate port)
+
+sim-scan-bad:
+	@mkdir -p $(BUILD)/sims
+	$(call bad_run,scripts/sim_scan.sh --fault swap,scan-bad-swap,wrong bits)
+	$(call bad_run,scripts/sim_scan.sh --fault enable,scan-bad-enable,wrong bits)
+
+# the same runs on the netlists written from the placed layouts
+sim-reset-placed:
+	$(SIM_ENV) scripts/sim_reset.sh placed
+
+sim-switch-placed:
+	$(SIM_ENV) scripts/sim_switch.sh placed
