@@ -3,6 +3,10 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 BUILD ?= build
+SIGNOFF_JOBS ?= 8
+
+# a stage that fails leaves no output behind, so that the next run does it again
+.DELETE_ON_ERROR:
 
 include tools/tools.mk
 include flow/platform.mk
@@ -42,6 +46,53 @@ check-floorplan:
 clean:
 	rm -rf $(BUILD)/acq_lane $(BUILD)/acq_top $(BUILD)/hash
 
+# continuous integration: every step runs and is timed, and any step that fails fails the whole
+CI_DIR = $(BUILD)/ci
+CI_STEPS = signoff-top signoff-lane place-lane equiv-lane early-lane early-top check-floorplan-lane sims model
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/summary.txt; failed=0; begin=$$SECONDS; \
+	for step in $(CI_STEPS); do \
+		start=$$SECONDS; \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory ci-$$step; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+		printf "%-22s %-5s %6d s\n" $$step $$result $$((SECONDS - start)) >> $(CI_DIR)/summary.txt; \
+	done; \
+	printf "%-22s %-5s %6d s\n" total $$([ $$failed = 0 ] && echo pass || echo FAIL) $$((SECONDS - begin)) \
+		>> $(CI_DIR)/summary.txt; \
+	echo "ci: summary"; cat $(CI_DIR)/summary.txt; \
+	test $$failed = 0
+
+ci-signoff-top ci-signoff-lane: ci-signoff-%:
+	signoff run -j $(SIGNOFF_JOBS) signoff/acq_$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/acq_$*.signoff
+
+ci-place-lane: place-lane
+
+ci-equiv-lane:
+	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) equiv
+
+ci-early-lane:
+	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) early-level
+
+# the top is not placed in CI, so its constraints are judged on the synthesized netlist with the lane's views
+ci-early-top: lane-views
+	$(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) early-synth-level
+
+ci-check-floorplan-lane:
+	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) check-level
+
+# reset and mode-switch simulations on the RTL and the synthesized netlists, and their bad cases
+ci-sims: lane-views
+	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) synth
+	$(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) synth
+	$(MAKE) sim-reset sim-switch sim-reset-bad sim-switch-bad
+
+ci-model:
+	python3 -m pytest -q model/test_model.py
+
 # content stamps: a stamp is rewritten only when its file's content changes, so that stages follow content
 $(BUILD)/hash/%.sha: FORCE
 	@mkdir -p $(dir $@)
@@ -68,7 +119,7 @@ SETTINGS = $(DESIGN_CONFIG) flow/platform.mk tools/tools.mk
 FLOW_MODE = w
 FLOW_COMMON = flow/setup.tcl $(SETTINGS)
 
-.PHONY: synth place views picture-level early-level check-level
+.PHONY: synth place views picture-level early-level early-synth-level check-level
 
 synth: $(SYNTH_NETLIST)
 
@@ -100,6 +151,8 @@ $(LAYOUT)/5_scan_stitch.odb: $(LAYOUT)/4_global_place.odb $(call stamps,flow/sca
 $(LAYOUT)/6_place.odb: $(LAYOUT)/5_scan_stitch.odb $(call stamps,flow/place.tcl $(SDC_FILE) $(FLOW_COMMON))
 	$(call stage,flow/place.tcl,$<,$(LAYOUT)/6_place)
 
+$(LAYOUT)/6_place.v: $(LAYOUT)/6_place.odb ;
+
 # views for the top, from the placed lane: a session for each corner, without the ports' driving cell
 VIEWS = $(OUT)/views
 $(VIEWS)/$(DESIGN_NAME)_%.lib: $(LAYOUT)/6_place.odb $(call stamps,flow/lane_views.tcl $(SDC_FILE))
@@ -123,7 +176,13 @@ picture-level: $(OUT)/$(DESIGN_NAME).png
 
 # constraints and taps of the placed design, in every mode of the sign-off configuration
 early-level: $(LAYOUT)/6_place.odb
-	signoff run signoff/$(DESIGN_NAME).toml --early $(LAYOUT)/6_place.def
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN_NAME).toml --early $(LAYOUT)/6_place.def
+
+# the same on the synthesized netlist, for a level that is not placed
+early-synth-level: $(SYNTH_NETLIST)
+	signoff run -j $(SIGNOFF_JOBS) signoff/$(DESIGN_NAME).toml --early $(SYNTH_NETLIST)
+
+include tools/equiv.mk
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --config $(DESIGN_CONFIG) \
 	--tech-lef $(TECH_LEF) $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
@@ -139,3 +198,7 @@ ifdef CHECK_BAD_CASE
 	grep -q "$(CHECK_BAD_FAILS)" $(OUT)/check/bad.txt
 endif
 endif
+
+include flow/route.mk
+include tests/sims.mk
+-include flow/top_route.mk

@@ -15,5 +15,27 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
+check_macros
+
+# supplies: the swapped scan flops and the repair's buffers join the supply nets, and every supply pin
+# and every shape of the grid must then be connected
+global_connect
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+            lappend unconnected "[$inst getName]/[[$term getMTerm] getName]"
+        }
+    }
+}
+if {[llength $unconnected]} {
+    puts "supplies: unconnected [lrange $unconnected 0 9]"
+    error "supplies: [llength $unconnected] supply pins are unconnected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 save_stage 6_place
+
+# placed netlist for the equivalence check
+write_verilog $::stage_dir/6_place.v

@@ -5,6 +5,36 @@ load_design
 
 estimate_parasitics -placement
 set mode $::env(SIGNOFF_MODE)
+
+# unconstrained endpoints
+# check_setup also lists ends that only a set_max_delay bounds (the synchronisers behind asynchronous inputs),
+# so an end counts as unconstrained only if no timed path reaches it
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set listing [sta::redirect_string_end]
+set unconstrained {}
+set listed 0
+foreach line [split $listing \n] {
+    if {[string match "Warning:*unconstrained endpoints*" $line]} {
+        set listed 1
+    } elseif {[string match "Warning:*" $line]} {
+        set listed 0
+    } elseif {$listed && [string trim $line] ne ""} {
+        set name [string trim $line]
+        set end [get_pins -quiet $name]
+        if {![llength $end]} {
+            set end [get_ports -quiet $name]
+        }
+        if {![llength $end] || ![llength [find_timing_paths -to $end -path_delay max]]} {
+            lappend unconstrained $name
+        }
+    }
+}
+if {[llength $unconstrained]} {
+    puts "timing: unconstrained [lrange $unconstrained 0 9]"
+    error "timing: [llength $unconstrained] endpoints are unconstrained in mode $mode"
+}
+
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3
 report_check_types -max_slew -max_capacitance -violators

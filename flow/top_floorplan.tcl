@@ -173,5 +173,6 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
         [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
 }
+check_macros
 
 save_stage 1_floorplan
