@@ -14,16 +14,26 @@ r02  lane   placement       +45.5 / +420  0 / 0      -4.6     n.r.      n.r.  2,
 r03  top    placement       +2.2 / +208   0 / 0      -7.0     n.r.      n.r.  44,776 (1)     `r03_top_placement.rst`_
 r04  both   early sign-off  n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r04_early_signoff.rst`_
 r05  top    bench, mutants  n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r05_bench_and_mutants.rst`_
+r06  lane   GDS             +34.2 / n.r.  0 / n.r.   +12.4    0         0     2,618          `r06_lane_route.rst`_
+r07  lane   sign-off        +39.4 / +327  0 / 0 (2)  +11.6    0         0     2,618          `r07_lane_signoff.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
 included.
 
-n.r. means the stage does not report the figure. Overflow and DRC come with
-global and detailed routing, which no run has reached yet.
+(2) In modes W and N. Scan shift and capture miss setup and recovery by over
+3 ns on ``acq_rst_n``, a fault of the constraints (r07).
+
+From r06 on, slack is on extracted wires at SS (setup) and FF (hold). r06
+gives the flow's own timing, which does not time mode N, and r07 the sign-off's.
+
+n.r. means the stage does not report the figure. Overflow is that of the
+global route, and DRC counts the router's violations.
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_lane_placement.rst: r02_lane_placement.rst
 .. _r03_top_placement.rst: r03_top_placement.rst
 .. _r04_early_signoff.rst: r04_early_signoff.rst
 .. _r05_bench_and_mutants.rst: r05_bench_and_mutants.rst
+.. _r06_lane_route.rst: r06_lane_route.rst
+.. _r07_lane_signoff.rst: r07_lane_signoff.rst

@@ -97,3 +97,33 @@ name = ["scan_clk"]
 modes = ["mux"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# power from the sustained workload in W, of lane 0 in the top's bench
+[power]
+workload = "+test=workload_w +case=workload_w"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
+
+# clock mux and reset crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+to = ["u_clk_mux.u_request_n.u_first", "u_clk_mux.u_request_w.u_first"]
+reason = "the requested rate reaches each side of the clock mux through a two-flop synchroniser in that side's own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_mux.u_enable_n", "u_clk_mux.u_enable_w"]
+reason = "each side of the clock mux sees the other side's enable only through a two-flop synchroniser of its own (break before make)"
+
+[[crossing]]
+scheme = "reset"
+from = ["acq_rst_n"]
+to = ["u_rst_sync.u_first", "u_rst_sync.u_second", "u_clk_mux.u_request_n.u_first", "u_clk_mux.u_request_w.u_first"]
+reason = "the reset is asserted asynchronously and released through the lane's reset synchroniser, and it forces the requested rate to W ahead of the request synchronisers"
+
+[[crossing]]
+scheme = "other"
+from = ["acq_rst_n"]
+to = ["u_clk_mux.u_enable_n"]
+reason = "the reset clears the N-side enable at once; that enable reaches clk_acq only through the gate's latch, which stops clk_n at its next low phase, and the W side sees it through its own synchroniser"
