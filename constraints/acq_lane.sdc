@@ -99,7 +99,8 @@ set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set scan_outputs [get_ports scan_out*]
 if {$mode in {shift capture}} {
     # scan shift and capture: 40% of scan_clk on every port
-    set shift_inputs [concat $data_inputs $scan_inputs [get_ports {rate_sel acq_rst_n}]]
+    # rate_sel and acq_rst_n stay out: their bound below is a wire delay with no input delay
+    set shift_inputs [concat $data_inputs $scan_inputs]
     set_input_delay {*}$outside -max [expr {0.40 * $acq_period}] $shift_inputs
     set_input_delay {*}$outside -min 0 $shift_inputs
     set shift_outputs [concat $data_outputs $scan_outputs]

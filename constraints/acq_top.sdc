@@ -83,7 +83,8 @@ set asynchronous [get_ports {presetn acq_rst_n rate_sel}]
 if {$mode in {shift capture}} {
     # scan shift and capture: 40% of scan_clk on every port
     set outside [at_mean_arrival scan_clk]
-    set inputs [concat $samples $estimate_inputs $apb_inputs $test_inputs $asynchronous]
+    # the asynchronous inputs stay out: their bound below is a wire delay with no input delay
+    set inputs [concat $samples $estimate_inputs $apb_inputs $test_inputs]
     set outputs [concat $report $estimate_outputs $apb_outputs $test_outputs]
     set_input_delay {*}$outside -max 4000 $inputs
     set_input_delay {*}$outside -min 0 $inputs

@@ -20,6 +20,10 @@ if {$count > $chains * $::env(SCAN_MAX_FLOPS)} {
     puts "scan stitch: warning, $count flops do not fit in $chains chains of $::env(SCAN_MAX_FLOPS)"
 }
 
+# the gate that holds each scan_out at 0 outside test mode
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set test_mode [[$block findBTerm test_mode] getNet]
+
 # rows of flops about 5 um high, walked in alternate directions
 set band [[$block getTech] getDbUnitsPerMicron]
 set band [expr {5 * $band}]
@@ -47,7 +51,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set order [concat [snake [lrange $members 0 [expr {$half - 1}]] $band 1] \
                       [snake [lrange $members $half end] $band 0]]
 
-    # scan_in feeds the first flop, each QN feeds the next SI, the last QN drives scan_out
+    # scan_in feeds the first flop, each QN feeds the next SI
     set port_index [expr {$first_port + $chain}]
     set previous [[$block findBTerm "scan_in\[$port_index\]"] getNet]
     foreach flop $order {
@@ -55,10 +59,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
     }
+
+    # The last QN reaches scan_out through an AND with test_mode, so that the port is 0 in the
+    # functional modes, as in the RTL, and not the unreset value of the chain's last flop.
     set port [$block findBTerm "scan_out\[$port_index\]"]
     set tie [$port getNet]
     $port disconnect
-    $port connect $previous
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$port_index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$port_index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $gated
+    set last_box [[lindex [lindex $order end] 0] getBBox]
+    $gate setLocation [$last_box xMin] [$last_box yMin]
+    $gate setPlacementStatus PLACED
+    $port connect $gated
     puts "scan stitch: chain $chain on scan_in\[$port_index\] has [llength $order] flops"
 
     # the tie cell that held scan_out low goes once nothing else reads it
