@@ -32,10 +32,11 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
-# the hardened lane, from its placed layout until it is routed
+# the hardened lane, with views written from its routed layout
 [[macro]]
 name = "acq_lane"
 lef = "build/acq_lane/views/acq_lane.lef"
+gds = "build/acq_lane/final/acq_lane.gds"
 lib = { slow = "build/acq_lane/views/acq_lane_SS.lib", typical = "build/acq_lane/views/acq_lane_TT.lib", fast = "build/acq_lane/views/acq_lane_FF.lib" }
 
 # scan chains are stitched in the layout
@@ -54,6 +55,6 @@ output_pct = [0, 10]
 
 # power from the sustained workload in W, after the tables are loaded
 [power]
-workload = "test=workload_w +case=workload_w"
+workload = "+test=workload_w +case=workload_w"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
