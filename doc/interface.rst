@@ -56,7 +56,7 @@ test_mode       1     in  static       west  1 puts ``scan_clk`` on every regist
 scan_en         1     in  scan_clk     west  1 shifts the scan chains and opens every
                                              clock gate
 scan_in         18    in  scan_clk     west  chain inputs
-scan_out        18    out scan_clk     west  chain outputs
+scan_out        18    out scan_clk     west  chain outputs, 0 while ``test_mode`` is 0
 =============== ===== === ============ ===== ===============================================
 
 Samples
@@ -145,8 +145,8 @@ clk_sel_w       1     out clk_w      W-side enable of the lane's mux
 clk_sel_n       1     out clk_n      N-side enable of the lane's mux
 scan_en         1     in  scan_clk   scan shift enable, clock gate test enable
 scan_in         2     in  scan_clk   chain inputs
-scan_out        2     out scan_clk   chain outputs, tied to 0 in the RTL until the
-                                     flow adds the chains
+scan_out        2     out scan_clk   chain outputs, 0 while ``test_mode`` is 0; tied
+                                     to 0 in the RTL until the flow adds the chains
 =============== ===== === ========== =================================================
 
 ``ctl_block_end`` is only asserted together with ``smp_valid``, in the same

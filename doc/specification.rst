@@ -416,7 +416,10 @@ step is 30.5 kHz in W and 9.54 kHz in N. A carrier 2 MHz above nominal reads
 about 66 in W.
 
 Both angles come from a CORDIC in vectoring mode with 12 rotations, two per
-cycle. The inputs ``x`` and ``y`` are 16-bit signed (``Ca`` sign-extended, or
+cycle. A block result reaches the units at most once a block, so each unit
+iterates on one set of registers for six cycles instead of holding six
+pipeline stages; a new result during an iteration replaces the old one, which
+only happens for a discarded block. The inputs ``x`` and ``y`` are 16-bit signed (``Ca`` sign-extended, or
 ``nlag``). Inside, the unit works on 19 bits::
 
    if x < 0:  x = -x; y = -y; z = 32768
@@ -749,9 +752,12 @@ top ports: lane ``p`` has chains ``2p`` and ``2p+1`` on
 ``scan_in``/``scan_out`` bits ``2p`` and ``2p+1``, and the top has chains 16
 and 17. A chain may hold at most 2,000 flops. The chains are inserted by the
 flow after the floorplan and stitched by location after a first global
-placement. In the RTL the lane's ``scan_out`` is tied to 0. The first scan
-insertion puts 1,800 flops in each lane chain, but 2,157 in each of the top's
-two chains (4,314 scan flops), which is over the limit and still open.
+placement. In the RTL the lane's ``scan_out`` is tied to 0. The flow ends
+each chain on an AND with ``test_mode``, so every ``scan_out`` is 0 in the
+functional modes, as in the RTL. The lane chains hold 1,800 flops each and the
+top's two chains 1,944 each. The first scan insertion put 2,157 in each top
+chain; the CORDICs then became iterative (see Angles), which removed 426 of
+the top's flops.
 
 Each lane has one clock gate (``acq_clock_gate``, ICGx1_ASAP7_75t_R) in front
 of its sample window, enabled by ``smp_valid | ctl_clear | in reset``, so the

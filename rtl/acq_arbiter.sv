@@ -29,16 +29,24 @@ module acq_arbiter
 );
 
   // Picks the lane record with the largest metric, the lowest lane on a tie,
-  // in two cycles. The first registers all 28 pairwise comparisons and each
-  // lane's lag normalisation shift; the second forms the one-hot winner, takes
-  // its record straight from the lane outputs, which hold between pulses, and
-  // shifts its lag up to 16 significant bits.
+  // in two cycles. The first registers the 28 pairwise comparisons, half a
+  // metric at a time, and each lane's lag normalisation shift; the second joins
+  // the halves, forms the one-hot winner, takes its record straight from the
+  // lane outputs, which hold between pulses, and shifts its lag up to 16
+  // significant bits.
 
   localparam int SHIFT_LIMIT = LAG_BITS - 16;
   localparam int GROUPS = SHIFT_LIMIT / 4 + 1;
 
+  localparam int LOW_BITS = METRIC_BITS / 2;
+
   logic [7:0][7:0]            greater_equal;
-  logic [7:0][7:0]            compare;
+  logic [7:0][7:0]            high_greater_next;
+  logic [7:0][7:0]            high_equal_next;
+  logic [7:0][7:0]            low_greater_equal_next;
+  logic [7:0][7:0]            high_greater;
+  logic [7:0][7:0]            high_equal;
+  logic [7:0][7:0]            low_greater_equal;
   logic [7:0][4*GROUPS-1:0]   examined;
   logic [7:0][GROUPS-1:0][3:0] group_bits;
   logic [7:0][GROUPS-1:0][1:0] group_count;
@@ -60,12 +68,18 @@ module acq_arbiter
   logic [15:0]                normal_i;
   logic [15:0]                normal_q;
 
-  // pairwise comparisons, lane i against every later lane j
+  // Pairwise comparisons, lane i against every later lane j. The metrics arrive
+  // from the lanes' pins across the lane row, so each half of a metric is
+  // compared in the first cycle and the halves are joined in the second.
   always_comb begin
-    compare = '0;
+    high_greater_next = '0;
+    high_equal_next = '0;
+    low_greater_equal_next = '0;
     for (int i = 0; i < 8; i++) begin
       for (int j = i + 1; j < 8; j++) begin
-        compare[i][j] = pk_metric[i] >= pk_metric[j];
+        high_greater_next[i][j] = pk_metric[i][METRIC_BITS-1:LOW_BITS] > pk_metric[j][METRIC_BITS-1:LOW_BITS];
+        high_equal_next[i][j] = pk_metric[i][METRIC_BITS-1:LOW_BITS] == pk_metric[j][METRIC_BITS-1:LOW_BITS];
+        low_greater_equal_next[i][j] = pk_metric[i][LOW_BITS-1:0] >= pk_metric[j][LOW_BITS-1:0];
       end
     end
   end
@@ -106,10 +120,15 @@ module acq_arbiter
 
   // first cycle
   always_ff @(posedge clk) begin
-    greater_equal <= compare;
+    high_greater <= high_greater_next;
+    high_equal <= high_equal_next;
+    low_greater_equal <= low_greater_equal_next;
     shift <= shift_next;
     record_valid <= (&pk_valid) & ~flush;
   end
+
+  // halves joined
+  assign greater_equal = high_greater | (high_equal & low_greater_equal);
 
   // one-hot winner
   always_comb begin
