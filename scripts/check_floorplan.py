@@ -265,7 +265,8 @@ def main():
     components = design["components"]
 
     def reached(net):
-        # scan inputs and ports behind a net, through the buffers and inverters that repair added
+        # scan inputs and ports behind a net, through the buffers and inverters that repair added and
+        # the gate that holds scan_out at 0 outside test mode
         flops, ports, nets = [], [], [net]
         for current in nets:
             for inst, term in readers.get(current, []):
@@ -273,7 +274,8 @@ def main():
                     ports.append(term)
                 elif term == "SI" and inst in scan_flops:
                     flops.append(inst)
-                elif re.match(r"(BUF|INV|HB)", components[inst]["master"]) and term == "A":
+                elif term == "A" and (re.match(r"(BUF|INV|HB)", components[inst]["master"])
+                                      or inst.startswith("scan_out_gate")):
                     output = driven.get((inst, "Y"))
                     if output and output not in nets:
                         nets.append(output)

@@ -38,7 +38,7 @@ sim-reset-bad:
 sim-switch-bad:
 	@mkdir -p $(BUILD)/sims
 	$(call bad_run,scripts/sim_switch.sh --patch $(SIM_CASES)/switch_no_interlock.patch,switch-bad-interlock,phases under 0.500 ns)
-	$(call bad_run,scripts/sim_switch.sh --edit $(SIM_CASES)/switch_hold_cut.sed,switch-bad-hold,FAIL estimate port)
+	$(call bad_run,scripts/sim_switch.sh --edit $(SIM_CASES)/switch_hold_cut.sed,switch-bad-hold,old-clock edges after rate_sel moved)
 
 sim-scan-bad:
 	@mkdir -p $(BUILD)/sims

@@ -106,12 +106,13 @@ module sims_switch_tb;
 
   logic armed = 1'b0;
 
-  sims_pulse_monitor #(.NAME("u_clk_mux")) u_top_monitor (.clk(mux_out[8]), .armed(armed));
+  sims_pulse_monitor #(.NAME("u_clk_mux")) u_top_monitor (.clk(mux_out[8]), .armed(armed), .rate_sel(rate_sel));
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane_monitor
     sims_pulse_monitor #(.NAME($sformatf("u_lane%0d.u_clk_mux", lane))) u_monitor (
-      .clk   (mux_out[lane]),
-      .armed (armed)
+      .clk      (mux_out[lane]),
+      .armed    (armed),
+      .rate_sel (rate_sel)
     );
   end
 
