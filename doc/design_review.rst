@@ -7,8 +7,8 @@ arithmetic alone, with nothing simulated. The reviewers had only the
 requirements and the plan, and worked concrete cases through it. The first
 review gave findings DR-1 to DR-8, the second gave the cases SR-1 to SR-6.
 Every fix below is part of the specification. The last column gives the
-outcome so far: all 12 testbench runs pass at ``CORR_BITS = 8``, and the
-project's own scripts have not been run yet.
+outcome so far: all 12 testbench runs pass at ``CORR_BITS = 8``, and so do
+the reset and mode-switch simulations.
 
 The bench runs are named by their test. The project's own scripts are the
 mode-switch simulation (W to N to W under traffic on the zero-delay netlist,
@@ -56,8 +56,8 @@ of the mux enables.
      - four-state reset simulation in W and N; reset_acq and reset_apb (a
        reset during a read burst, the FFT and tracking, and an access in the
        first cycle after the release)
-     - reset_acq and reset_apb pass. The four-state reset simulation is not
-       yet run.
+     - pass in reset_acq, reset_apb and the four-state reset simulation on
+       the RTL and the synthesized netlist, in W and N
    * - DR-3
      - The constraints of mode w defined only ``clk_w`` and ``pclk``, so the
        ``clk_n`` flops of the nine muxes were unclocked, and shift left both.
@@ -69,7 +69,8 @@ of the mux enables.
        ``clk_n``.
      - early sign-off on every mode at both levels, with no unconstrained
        endpoint
-     - not yet run
+     - pass: early sign-off of the placed lane (w, n, shift, mux, capture)
+       and of the top (w, n, shift) finds no unconstrained endpoint (r04)
    * - DR-4
      - A field that starts at sample phase ``p+1`` spans 65 vectors. Writing
        the 65th vector whole puts the samples after the field over its first
@@ -118,7 +119,10 @@ of the mux enables.
      - mode-switch simulation: every accepted ``est_ren`` gets exactly one
        ``est_rvalid`` within 4 cycles, no ``rpt_valid`` during the stop;
        rate_switch
-     - rate_switch pass. The mode-switch simulation is not yet run.
+     - pass in rate_switch and in the mode-switch simulation on the
+       synthesized netlist: every mux output keeps phases of at least
+       500 ps, gives 6 or 7 old-clock edges after ``rate_sel`` moves, and
+       the engine restarts 14 to 19 cycles after the switch
    * - DR-8
      - At ``CORR_BITS = 6`` the value +127 rounds to 32 and wraps to -32, so a
        full-scale preamble gives a flat window and no peak. ``CORR_BITS = 4``
@@ -156,7 +160,10 @@ of the mux enables.
        and hold from every enable flop to its clock gate, for both clocks, at
        SS and FF with extracted parasitics.
      - timing run of the mux enables
-     - not yet run
+     - lane: mode ``mux`` of the lane's constraints times each enable to its
+       gate on both clocks; the lane's first whole sign-off met it (setup
+       +39 ps at SS, hold +13 ps at FF, r07). Top: not yet in its
+       configuration, open
    * - SR-3
      - A reset in N switched the clock outside the handover. Clearing both
        enables at once cut a ``clk_n`` high phase short, and resetting each
@@ -169,8 +176,8 @@ of the mux enables.
        enables through the normal break-before-make interlock. Fixed.
      - mode-switch simulation with resets in N at varied ``clk_n`` phases;
        four-state reset simulation in N; reset_acq
-     - pass in reset_acq. The mode-switch and four-state reset simulations
-       are not yet run.
+     - pass in reset_acq, in the four-state reset simulation in N, and in
+       the mode-switch simulation with resets in N at six ``clk_n`` phases
    * - SR-4
      - ``est_ready`` was defined only for reset and rate switches. A swap in
        the middle of a 512-bin read gives the equalizer bins of two estimates,
@@ -192,7 +199,10 @@ of the mux enables.
      - A capture mode in the constraints, closed for setup and hold like the
        others.
      - early sign-off on every mode, capture included
-     - not yet run
+     - lane: constrained and clean in early sign-off; the first whole
+       sign-off missed setup only on ``acq_rst_n``, from the constraints,
+       which were then mended (r07). Top: the mode is in its constraints but
+       not yet in its configuration, open
    * - SR-6
      - The plan counted the window, the word128 delay, the lag and the block
        counter in cycles, so a gap in ``smp_valid`` had no defined effect. It

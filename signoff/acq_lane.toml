@@ -1,5 +1,6 @@
 include = "signoff/acq_lane.limits.toml"
 design = "designs/acq_lane.json"
+patience = 3
 
 [files]
 synth = "build/acq_lane/synth/acq_lane.v"
