@@ -22,6 +22,7 @@ if {$count > $chains * $::env(SCAN_MAX_FLOPS)} {
 
 # the gate that holds each scan_out at 0 outside test mode
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set test_mode [[$block findBTerm test_mode] getNet]
 
 # rows of flops about 5 um high, walked in alternate directions
@@ -73,7 +74,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set last_box [[lindex [lindex $order end] 0] getBBox]
     $gate setLocation [$last_box xMin] [$last_box yMin]
     $gate setPlacementStatus PLACED
-    $port connect $gated
+
+    # a buffer drives the port, as at every other port
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port_index"]
+    set buffered [odb::dbNet_create $block "scan_out_buffered_$port_index"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [$last_box xMin] [$last_box yMin]
+    $buffer setPlacementStatus PLACED
+    $port connect $buffered
     puts "scan stitch: chain $chain on scan_in\[$port_index\] has [llength $order] flops"
 
     # the tie cell that held scan_out low goes once nothing else reads it
