@@ -201,4 +201,4 @@ endif
 
 include flow/route.mk
 include tests/sims.mk
--include flow/top_route.mk
+include flow/top_route.mk

@@ -16,6 +16,9 @@ r04  both   early sign-off  n.r.          n.r.       n.r.     n.r.      n.r.  n.
 r05  top    bench, mutants  n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r05_bench_and_mutants.rst`_
 r06  lane   GDS             +34.2 / n.r.  0 / n.r.   +12.4    0         0     2,618          `r06_lane_route.rst`_
 r07  lane   sign-off        +39.4 / +327  0 / 0 (2)  +11.6    0         0     2,618          `r07_lane_signoff.rst`_
+r08  top    clock tree      +28.0 / +338  0 / 0      +15.0    n.r.      n.r.  45,000 (1)     `r08_top_clock_trunk.rst`_
+r09  top    GDS             +33.2 / +203  0 / 0      +10.8    3 (3)     0     45,248 (1)     `r09_top_route.rst`_
+r10  top    sign-off        +43.6 / +320  0 / 0      +4.3     n.r.      0     45,420 (1)     `r10_top_signoff.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -23,6 +26,9 @@ included.
 
 (2) In modes W and N. Scan shift and capture miss setup and recovery by over
 3 ns on ``acq_rst_n``, a fault of the constraints (r07).
+
+(3) Edges over capacity after the first global route of the top. The
+reroutes of its repairs left a few more, which detailed routing cleared.
 
 From r06 on, slack is on extracted wires at SS (setup) and FF (hold). r06
 gives the flow's own timing, which does not time mode N, and r07 the sign-off's.
@@ -37,3 +43,6 @@ global route, and DRC counts the router's violations.
 .. _r05_bench_and_mutants.rst: r05_bench_and_mutants.rst
 .. _r06_lane_route.rst: r06_lane_route.rst
 .. _r07_lane_signoff.rst: r07_lane_signoff.rst
+.. _r08_top_clock_trunk.rst: r08_top_clock_trunk.rst
+.. _r09_top_route.rst: r09_top_route.rst
+.. _r10_top_signoff.rst: r10_top_signoff.rst

@@ -41,18 +41,18 @@ hand on ``scan_clk`` (a clock that reaches only the test mux) and on
 Results
 -------
 
-==========================  ================  ================
-Figure                      first pass        with port buffers
-==========================  ================  ================
-hold buffers at the tree    718               588
-hold buffers at routing     220               196
-overflow after global route 0                 0
-router violations           0                 0
-setup W at SS, routed       +36.1 ps          +34.2 ps
-hold W at FF, routed        +6.1 ps           +12.4 ps
-hold shift at FF, routed    +11.5 ps          +13.3 ps
-cell area                   2,607 um2         2,618 um2
-==========================  ================  ================
+===========================  ==========  =================
+Figure                       first pass  with port buffers
+===========================  ==========  =================
+hold buffers at the tree     718         588
+hold buffers at routing      220         196
+overflow after global route  0           0
+router violations            0           0
+setup W at SS, routed        +36.1 ps    +34.2 ps
+hold W at FF, routed         +6.1 ps     +12.4 ps
+hold shift at FF, routed     +11.5 ps    +13.3 ps
+cell area                    2,607 um2   2,618 um2
+===========================  ==========  =================
 
 Slack is the flow's own, on extracted wires at SS and FF. The engine tree has
 147 buffers, 321 to 327 ps of insertion at SS from the lane's ``clk_w`` pin

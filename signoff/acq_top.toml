@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/acq_top/synth/acq_top.v"
-def = "build/acq_top/final/acq_top.def"
-gds = "build/acq_top/final/acq_top.gds"
+def = "build/acq_top/routed/acq_top.def"
+gds = "build/acq_top/routed/acq_top.gds"
 
 [[mode]]
 name = "w"
