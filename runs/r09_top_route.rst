@@ -83,3 +83,12 @@ three memory masters empty::
 
 Hold at FF ends 3 to 4 ps under the 15 ps margin on extracted wires, and
 the flow repairs nothing after detailed routing.
+
+The synthesis behind this layout, with the iterative CORDICs and the
+arbiter's split comparisons, counted the lanes and memories as one cell
+each::
+
+    Note: [FLOW-040] 24229 cells, 4010 of them registers, area 27249.2; the clock of
+    1000 ps is missed by 53 ps, by an estimate of the layout
+
+so the top's own logic is 24,213 cells against the plan's 17,000.
