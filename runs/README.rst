@@ -19,6 +19,7 @@ r07  lane   sign-off        +39.4 / +327  0 / 0 (2)  +11.6    0         0     2,
 r08  top    clock tree      +28.0 / +338  0 / 0      +15.0    n.r.      n.r.  45,000 (1)     `r08_top_clock_trunk.rst`_
 r09  top    GDS             +33.2 / +203  0 / 0      +10.8    3 (3)     0     45,248 (1)     `r09_top_route.rst`_
 r10  top    sign-off        +43.6 / +320  0 / 0      +4.3     n.r.      0     45,420 (1)     `r10_top_signoff.rst`_
+r11  lane   sign-off PASS   +42.4 / +365  0 / 0      +13.8    0         0     2,593          `r11_lane_signoff_pass.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -45,4 +46,5 @@ global route, and DRC counts the router's violations.
 .. _r07_lane_signoff.rst: r07_lane_signoff.rst
 .. _r08_top_clock_trunk.rst: r08_top_clock_trunk.rst
 .. _r09_top_route.rst: r09_top_route.rst
+.. _r11_lane_signoff_pass.rst: r11_lane_signoff_pass.rst
 .. _r10_top_signoff.rst: r10_top_signoff.rst
