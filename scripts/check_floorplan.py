@@ -274,7 +274,7 @@ def main():
                     ports.append(term)
                 elif term == "SI" and inst in scan_flops:
                     flops.append(inst)
-                elif term == "A" and (re.match(r"(BUF|INV|HB)", components[inst]["master"])
+                elif term == "A" and (re.match(r"(BUF|INV|HB|CKINV)", components[inst]["master"])
                                       or inst.startswith("scan_out_gate")):
                     output = driven.get((inst, "Y"))
                     if output and output not in nets:

@@ -127,7 +127,7 @@ def trace(netlist, out_port, blocks, visited):
         elif cell.startswith(("BUF", "HB")):
             cells += 1
             net = netlist.pins[instance].get("A")
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             cells += 1
             parity ^= 1
             net = netlist.pins[instance].get("A")
