@@ -20,6 +20,7 @@ r08  top    clock tree      +28.0 / +338  0 / 0      +15.0    n.r.      n.r.  45
 r09  top    GDS             +33.2 / +203  0 / 0      +10.8    3 (3)     0     45,248 (1)     `r09_top_route.rst`_
 r10  top    sign-off        +43.6 / +320  0 / 0      +4.3     n.r.      0     45,420 (1)     `r10_top_signoff.rst`_
 r11  lane   sign-off PASS   +42.4 / +365  0 / 0      +13.8    0         0     2,593          `r11_lane_signoff_pass.rst`_
+r12  both   clean CI        n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r12_clean_ci.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -47,4 +48,5 @@ global route, and DRC counts the router's violations.
 .. _r08_top_clock_trunk.rst: r08_top_clock_trunk.rst
 .. _r09_top_route.rst: r09_top_route.rst
 .. _r11_lane_signoff_pass.rst: r11_lane_signoff_pass.rst
+.. _r12_clean_ci.rst: r12_clean_ci.rst
 .. _r10_top_signoff.rst: r10_top_signoff.rst
