@@ -1,14 +1,14 @@
-# Top level constraints, in ps and fF; SIGNOFF_MODE picks w, n, shift or capture
+# Top level constraints, in ps and fF; SIGNOFF_MODE picks w, n, shift, capture or mux
 
 set mode w
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {w n shift capture}} {
+if {$mode ni {w n shift capture mux}} {
     error "acq_top.sdc: unknown mode $mode"
 }
-set acq_clock [dict get {w clk_w n clk_n shift scan_clk capture scan_clk} $mode]
-set acq_period [dict get {w 1000 n 1600 shift 10000 capture 10000} $mode]
+set acq_clock [dict get {w clk_w n clk_n shift scan_clk capture scan_clk mux clk_w} $mode]
+set acq_period [dict get {w 1000 n 1600 shift 10000 capture 10000 mux 1000} $mode]
 
 # clocks: all four run in every mode, since each mux holds flops on clk_w and clk_n
 create_clock -name clk_w -period 1000 [get_ports clk_w]
@@ -62,10 +62,55 @@ switch $mode {
         set_sense -type clock -stop_propagation -clocks [get_clocks clk_w] [get_pins -of_objects $lanes -filter "name == clk_w"]
         set_sense -type clock -stop_propagation -clocks [get_clocks clk_n] [get_pins -of_objects $lanes -filter "name == clk_n"]
     }
+    mux {
+        # handover check: no case analysis on the top mux's enables, so that each enable flop is timed to its
+        # clock gate on both clocks; the lanes take clk_w and clk_n, and scan_clk stops at their pins
+        set_case_analysis 0 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
+        set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] [get_pins -of_objects $lanes -filter "name == scan_clk"]
+    }
 }
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# mux output in the handover check
+# both functional clocks pass the mux there, but never at once, so each gets a clock of its own at the mux's
+# output; two clocks on one pin stop the tree builder, so they come after the tree
+set engine_clocks [list $acq_clock]
+if {$mode eq "mux"} {
+    set engine_clocks {clk_w clk_n}
+}
+if {$mode eq "mux" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    set mux_output [get_pins u_clk_mux.u_test_mux/Y]
+    create_generated_clock -name clk_acq_w -source [get_ports clk_w] -master_clock clk_w -divide_by 1 \
+        -combinational -add $mux_output
+    create_generated_clock -name clk_acq_n -source [get_ports clk_n] -master_clock clk_n -divide_by 1 \
+        -combinational -add $mux_output
+    set_propagated_clock [get_clocks {clk_acq_w clk_acq_n}]
+    set_clock_uncertainty -setup 30 [get_clocks clk_acq_w]
+    set_clock_uncertainty -setup 48 [get_clocks clk_acq_n]
+    set_clock_uncertainty -hold 10 [get_clocks {clk_acq_w clk_acq_n}]
+    set acq_clock clk_acq_w
+    set engine_clocks {clk_acq_w clk_acq_n}
+    # the two mux outputs are one wire that carries one clock at a time
+    set_clock_groups -physically_exclusive -group clk_acq_w -group clk_acq_n
+
+    # The lanes and the top switch rate on synchronisers of their own, so for a few cycles of a handover a
+    # lane can run on one rate while the top runs on the other. The engine aborts and clears across every
+    # switch and uses nothing that crosses between the rates then, so those paths get the handover's bound
+    # of one clk_w period and no hold check.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks clk_acq_n]
+    set_false_path -hold -from [get_clocks clk_w] -to [get_clocks clk_acq_n]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_acq_n] -to [get_clocks clk_w]
+    set_false_path -hold -from [get_clocks clk_acq_n] -to [get_clocks clk_w]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_n] -to [get_clocks clk_acq_w]
+    set_false_path -hold -from [get_clocks clk_n] -to [get_clocks clk_acq_w]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_acq_w] -to [get_clocks clk_n]
+    set_false_path -hold -from [get_clocks clk_acq_w] -to [get_clocks clk_n]
+}
+
+# drivers and loads; the hand-off views are written without the driver, which would count into every arc
+if {![info exists ::env(SDC_NO_DRIVER)] || !$::env(SDC_NO_DRIVER)} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # port budgets against the mean clock arrival at the registers
@@ -143,6 +188,7 @@ set_false_path -hold -from [get_clocks clk_n] -to [get_clocks clk_w]
 set crossing_syncs [dict get {
     w       {u_control.gen_select_sync*u_sync_n.u_first/D}
     n       {u_control.gen_select_sync*u_sync_w.u_first/D}
+    mux     {u_control.gen_select_sync*u_first/D}
     shift   {u_control.gen_select_sync*u_first/D}
     capture {u_control.gen_select_sync*u_first/D}
 } $mode]
@@ -153,11 +199,11 @@ set_false_path -hold -to $select_syncs
 # APB crossings
 # pclk and clk_acq meet only in request and acknowledge handshakes, whose flags pass two-flop synchronisers
 # while the data they carry is held; a bound of one clk_acq period keeps the data ahead of its flag
-if {$mode in {w n}} {
-    set_max_delay $acq_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks $acq_clock]
-    set_false_path -hold -from [get_clocks pclk] -to [get_clocks $acq_clock]
-    set_max_delay $acq_period -ignore_clock_latency -from [get_clocks $acq_clock] -to [get_clocks pclk]
-    set_false_path -hold -from [get_clocks $acq_clock] -to [get_clocks pclk]
+if {$mode in {w n mux}} {
+    set_max_delay $acq_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks $engine_clocks]
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks $engine_clocks]
+    set_max_delay $acq_period -ignore_clock_latency -from [get_clocks $engine_clocks] -to [get_clocks pclk]
+    set_false_path -hold -from [get_clocks $engine_clocks] -to [get_clocks pclk]
 }
 
 # on-chip variation; the memories have only a typical view, so they take twice the margin

@@ -689,17 +689,29 @@ w           ``test_mode`` 0, ``scan_en`` 0, muxes on W       ``clk_w``, ``pclk``
 n           ``test_mode`` 0, ``scan_en`` 0, muxes on N       ``clk_n``, ``pclk``
 shift       ``test_mode`` 1, ``scan_en`` 1                   ``scan_clk``
 capture     ``test_mode`` 1, ``scan_en`` 0                   ``scan_clk``
+mux         ``test_mode`` 0, ``scan_en`` 0, selects free     ``clk_w`` or ``clk_n``,
+                                                             ``pclk``
 =========== ================================================ ========================
 
 All four clocks are defined in every mode, because each mux has flops on both
 of its clocks. The crossings inside each mux between ``clk_w`` and ``clk_n``
-are bounded with ``set_max_delay``, and there are no clock groups between those
-two clocks. Mode ``capture`` times scan capture, where ``scan_clk`` clocks the
+are bounded with ``set_max_delay``, and outside mode ``mux`` there are no clock
+groups between those two clocks. Mode ``capture`` times scan capture, where ``scan_clk`` clocks the
 APB side, the lanes and the top together and the functional data paths are
 live. Paths from the APB side into ``clk_acq`` logic, and from lane to top
 through the ``scan_clk`` trunk, are therefore checked there for setup and hold.
-The sign-off limits name w, n and shift. Capture and the mux-enable run are
-additional runs of our own.
+The sign-off limits name w, n and shift. Capture and mux are additional modes
+of our own, at both levels.
+
+Mode ``mux`` has no case analysis on the mux enables, so each enable flop is
+timed to its clock gate on its own clock. After the tree, each mux output
+carries a generated clock for each side (``clk_acq_w``, ``clk_acq_n``). At the
+top, paths between a lane on one rate and the engine on the other are bounded
+like the handover crossings, with one ``clk_w`` period and no hold check. The
+lanes and the top switch on synchronisers of their own, so during a handover a
+lane can run on one rate for a few cycles while the top runs on the other. The
+engine aborts and clears across every switch (see the rate switch below), so
+nothing that crosses between the two rates then is used.
 
 Rate switch
 -----------

@@ -19,6 +19,14 @@ sdc = ["constraints/acq_top.sdc"]
 name = "shift"
 sdc = ["constraints/acq_top.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/acq_top.sdc"]
+
+[[mode]]
+name = "mux"
+sdc = ["constraints/acq_top.sdc"]
+
 # memories, with our own models since the kit ships none that fits
 [[macro]]
 name = "fakeregfile_64x64"
@@ -52,6 +60,78 @@ name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 modes = ["w", "n"]
 input_pct = [0, 10]
 output_pct = [0, 10]
+
+# handover check of the top's clock mux, a mode of the project's own, with the budgets of modes w and n
+[[timing.port]]
+name = ["smp_*"]
+modes = ["mux"]
+input_pct = [0, 45]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["mux"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["est_*"]
+modes = ["mux"]
+input_pct = [0, 40]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "pstrb*", "pprot*", "prdata*", "pready", "pslverr"]
+modes = ["mux"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["mux"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.clock]]
+name = ["clk_w", "clk_acq_w"]
+modes = ["mux"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["clk_n", "clk_acq_n"]
+modes = ["mux"]
+period_ns = 1.6
+uncertainty_ns = [0.010, 0.048]
+
+[[timing.clock]]
+name = ["pclk", "scan_clk"]
+modes = ["mux"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# scan capture, a mode of the project's own, with the budgets of shift
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.clock]]
+name = ["clk_w"]
+modes = ["capture"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["clk_n"]
+modes = ["capture"]
+period_ns = 1.6
+uncertainty_ns = [0.010, 0.048]
+
+[[timing.clock]]
+name = ["pclk", "scan_clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
 
 # power from the sustained workload in W, after the tables are loaded
 [power]
