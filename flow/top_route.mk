@@ -8,7 +8,7 @@ route-top:
 
 ifeq ($(DESIGN_NAME),acq_top)
 
-.PHONY: top-trunk top-tree top-groute top-route top-gds top-routed flat-timing clock-check
+.PHONY: top-trunk top-tree top-groute top-route top-eco top-gds top-routed flat-timing flat-timing-bad clock-check
 
 # the lane as routed, and its views
 LANE_OUT = $(BUILD)/acq_lane
@@ -35,6 +35,9 @@ TOP_SETTINGS += CTS_BUFFERS="BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_7
 # global route: the share of each layer kept free for the detailed router
 TOP_SETTINGS += ROUTING_ADJUSTMENT=0.15
 
+# ECO on the routed database, in ps
+TOP_SETTINGS += ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5
+
 # fill: fillers and decaps in every threshold flavour, as in the lane
 TOP_SETTINGS += ROW_FILL_CELLS="$(foreach vt,$(VT_TAGS),$(patsubst %_R,%_$(vt),$(FILL_CELLS)))"
 
@@ -60,18 +63,22 @@ $(LAYOUT)/9_global_route.odb: $(LAYOUT)/8_clock_tree.odb $(call stamps,flow/top_
 $(LAYOUT)/10_detail_route.odb: $(LAYOUT)/9_global_route.odb $(call stamps,flow/top_droute.tcl $(TOP_COMMON))
 	$(call top_stage,flow/top_droute.tcl,$<,$(LAYOUT)/10_detail_route)
 
+# the last violations, repaired on the routed database
+$(LAYOUT)/11_eco.odb: $(LAYOUT)/10_detail_route.odb $(call stamps,flow/top_eco.tcl $(TOP_COMMON))
+	$(call top_stage,flow/top_eco.tcl,$<,$(LAYOUT)/11_eco)
+
 # GDS: the cells' layouts, the lanes' own GDS, and the memories, which have no layout, as empty cells
 GDS_ALLOW_EMPTY = fake*
 TOP_CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-$(LAYOUT)/11_merged.gds: $(LAYOUT)/10_detail_route.odb $(LANE_OUT)/final/acq_lane.gds $(call stamps,flow/top_def2gds.py)
-	klayout -zz -rd def_file=$(LAYOUT)/10_detail_route.def -rd out_file=$@ \
+$(LAYOUT)/12_merged.gds: $(LAYOUT)/11_eco.odb $(LANE_OUT)/final/acq_lane.gds $(call stamps,flow/top_def2gds.py)
+	klayout -zz -rd def_file=$(LAYOUT)/11_eco.def -rd out_file=$@ \
 		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" \
 		-rd cell_gds="$(TOP_CELL_GDS)" -rd block_gds="$(LANE_OUT)/final/acq_lane.gds" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
-		-r flow/top_def2gds.py > $(LAYOUT)/11_merged.log 2>&1 || { tail -20 $(LAYOUT)/11_merged.log; exit 1; }
+		-r flow/top_def2gds.py > $(LAYOUT)/12_merged.log 2>&1 || { tail -20 $(LAYOUT)/12_merged.log; exit 1; }
 
 # extracted wires of a routed database, for flat timing across the levels
-$(LAYOUT)/acq_top.spef: $(LAYOUT)/10_detail_route.odb flow/write_spef.tcl
+$(LAYOUT)/acq_top.spef: $(LAYOUT)/11_eco.odb flow/write_spef.tcl
 	STAGE_INPUT=$< SPEF_FILE=$@ $(PNR_CMD) flow/write_spef.tcl > $(LAYOUT)/acq_top.spef.log 2>&1 \
 		|| { tail -20 $(LAYOUT)/acq_top.spef.log; exit 1; }
 $(LAYOUT)/acq_lane.spef: $(LANE_ROUTED) flow/write_spef.tcl
@@ -82,27 +89,28 @@ top-trunk: $(LAYOUT)/7_trunk.odb
 top-tree: $(LAYOUT)/8_clock_tree.odb
 top-groute: $(LAYOUT)/9_global_route.odb
 top-route: $(LAYOUT)/10_detail_route.odb
-top-gds: $(LAYOUT)/11_merged.gds
+top-eco: $(LAYOUT)/11_eco.odb
+top-gds: $(LAYOUT)/12_merged.gds
 
 # files that sign-off reads
 ROUTED = $(OUT)/routed
 ROUTED_FILES = $(ROUTED)/$(DESIGN_NAME).def $(ROUTED)/$(DESIGN_NAME).gds $(ROUTED)/$(DESIGN_NAME).v
 
-$(ROUTED_FILES) &: $(LAYOUT)/10_detail_route.odb $(LAYOUT)/11_merged.gds
+$(ROUTED_FILES) &: $(LAYOUT)/11_eco.odb $(LAYOUT)/12_merged.gds
 	@mkdir -p $(ROUTED)
-	cp $(LAYOUT)/10_detail_route.def $(ROUTED)/$(DESIGN_NAME).def
-	cp $(LAYOUT)/11_merged.gds $(ROUTED)/$(DESIGN_NAME).gds
-	cp $(LAYOUT)/10_detail_route.v $(ROUTED)/$(DESIGN_NAME).v
+	cp $(LAYOUT)/11_eco.def $(ROUTED)/$(DESIGN_NAME).def
+	cp $(LAYOUT)/12_merged.gds $(ROUTED)/$(DESIGN_NAME).gds
+	cp $(LAYOUT)/11_eco.v $(ROUTED)/$(DESIGN_NAME).v
 
 top-routed: $(ROUTED_FILES)
-	@grep -h -E "^(timing|balance): routed" $(LAYOUT)/10_detail_route.log || true
+	@grep -h -E "^(timing|eco): (routed|eco|no|[0-9])" $(LAYOUT)/10_detail_route.log $(LAYOUT)/11_eco.log || true
 
 # flat timing and the clock check across both levels, from the routed netlists and their wires
 FLAT_INPUTS = TOP_NETLIST=$(ROUTED)/$(DESIGN_NAME).v TOP_SPEF=$(LAYOUT)/acq_top.spef \
 	LANE_NETLIST=$(LANE_OUT)/final/acq_lane.v LANE_SPEF=$(LAYOUT)/acq_lane.spef
 FLAT_DIR = $(OUT)/flat
-FLAT_MODES ?= w n shift
-FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= w n shift capture
+FLAT_CORNERS ?= SS TT FF
 
 flat-timing: $(ROUTED_FILES) $(LAYOUT)/acq_top.spef $(LAYOUT)/acq_lane.spef
 	@mkdir -p $(FLAT_DIR)
@@ -112,6 +120,15 @@ flat-timing: $(ROUTED_FILES) $(LAYOUT)/acq_top.spef $(LAYOUT)/acq_lane.spef
 			|| { tail -20 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
 		grep -h "^flat:" $(FLAT_DIR)/$${mode}_$$corner.log; \
 	done; done
+
+# a clk_w of 600 ps must fail flat timing in mode w
+flat-timing-bad: $(ROUTED_FILES) $(LAYOUT)/acq_top.spef $(LAYOUT)/acq_lane.spef
+	@mkdir -p $(FLAT_DIR)
+	sed 's/-period 1000 /-period 600 /' $(SDC_FILE) > $(FLAT_DIR)/fast_clock.sdc
+	! $(FLAT_INPUTS) FLAT_MODE=w FLAT_CORNER=SS FLAT_SDC=$(FLAT_DIR)/fast_clock.sdc \
+		$(PNR_CMD) scripts/flat_timing.tcl > $(FLAT_DIR)/bad.log 2>&1
+	grep -q "flat: w SS FAIL, negative slack" $(FLAT_DIR)/bad.log
+	grep -h "^flat:" $(FLAT_DIR)/bad.log
 
 clock-check: $(ROUTED_FILES) $(LAYOUT)/acq_top.spef $(LAYOUT)/acq_lane.spef
 	@mkdir -p $(FLAT_DIR)

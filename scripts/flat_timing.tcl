@@ -3,6 +3,7 @@
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/acq_top.sdc"}]
 
 # inputs, every one required
 set inputs {}
@@ -40,7 +41,7 @@ report_parasitic_annotation -report_unannotated
 # constraints of the mode, with the clocks propagated
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-read_sdc constraints/acq_top.sdc
+read_sdc $sdc
 
 # The SDC stops the clocks that a mode does not use at the lanes' pins, which the flat netlist no longer
 # has (STA-0418), so the lanes' own muxes are held here as the lane's constraints hold them.
@@ -53,5 +54,9 @@ if {$mode in {w n}} {
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
-puts [format "flat: %s %s setup %.1f tns %.1f hold %.1f ps" $mode $corner \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "flat: %s %s setup %.1f tns %.1f hold %.1f ps" $mode $corner $setup [sta::total_negative_slack -max] $hold]
+if {$setup < 0 || $hold < 0} {
+    error "flat: $mode $corner FAIL, negative slack"
+}
