@@ -67,7 +67,7 @@ ci:
 	test $$failed = 0
 
 ci-signoff-top ci-signoff-lane: ci-signoff-%:
-	signoff run -j $(SIGNOFF_JOBS) signoff/acq_$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/acq_$*.signoff
+	signoff run -j $(SIGNOFF_JOBS) signoff/acq_$*.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/acq_$*.signoff
 
 ci-place-lane: place-lane
 
@@ -202,3 +202,5 @@ endif
 include flow/route.mk
 include tests/sims.mk
 include flow/top_route.mk
+include flow/handoff.mk
+include flow/signoff.mk
