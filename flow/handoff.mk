@@ -1,10 +1,15 @@
 # Hand-off views of each routed level: GDS, LEF, Liberty by mode and corner, netlist, SPEF and SDC by mode
 
-.PHONY: handoff handoff-level cell-mix cell-mix-bad
+.PHONY: handoff handoff-level cell-mix cell-mix-bad picture-routed
 
 handoff:
 	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) handoff-level
 	$(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) handoff-level
+
+# pictures of the routed levels, for the documents
+picture-routed:
+	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) picture-routed-level
+	$(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) picture-routed-level
 
 # utilization and the share of super-low Vt cells of each routed level
 cell-mix:
@@ -21,7 +26,7 @@ cell-mix-bad:
 
 ifdef DESIGN_CONFIG
 
-.PHONY: cell-mix-level
+.PHONY: cell-mix-level picture-routed-level
 
 HANDOFF = $(BUILD)/handoff/$(DESIGN_NAME)
 HANDOFF_MODES = w n shift
@@ -65,6 +70,10 @@ handoff-level: $(HANDOFF_LIBS) $(HANDOFF)/$(DESIGN_NAME).spef
 		test -s $(HANDOFF)/$$file || { echo "handoff: $$file was not written"; exit 1; }; \
 	done
 	ls $(HANDOFF)
+
+picture-routed-level:
+	DEF_FILE=$(HANDOFF_DEF) PICTURE=$(OUT)/$(DESIGN_NAME)_routed.png PICTURE_WIDTH=$(if $(filter acq_lane,$(DESIGN_NAME)),300,800) $(PICTURE_CMD) flow/picture.tcl \
+		> $(OUT)/picture_routed.log 2>&1 || { tail -20 $(OUT)/picture_routed.log; exit 1; }
 
 CELL_MIX = python3 scripts/cell_mix.py $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 

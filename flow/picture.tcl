@@ -9,4 +9,4 @@ foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 800 $::env(PICTURE)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}] $::env(PICTURE)
