@@ -138,3 +138,65 @@ uncertainty_ns = [0.010, 0.300]
 workload = "+test=workload_w +case=workload_w"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# pprot is part of APB4 and ignored, as the interface specification states
+[[allow]]
+what = "unread_input"
+names = ["pprot"]
+reason = "the engine has no protected or secure registers, so the protection type of an access is ignored"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.u_agent.acknowledge", "u_apb.u_agent.config_valid", "u_apb.u_agent.ready"]
+reason = "the APB handshake's request and acknowledge, the configuration-valid flag and the acquisition side's ready flag each reach the other clock through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_mux.u_enable_w", "u_clk_mux.u_enable_n", "u_lane*.clk_sel_w", "u_lane*.clk_sel_n"]
+reason = "each clock mux's enables reach the other side of the top's mux and the control only through two-flop synchronisers (break before make)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_data", "u_apb.request_kind"]
+reason = "an APB request's address, data and kind are held while its request flag passes the synchroniser, and are taken only once the synchronised flag arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_agent.response_data", "u_apb.u_agent.response_error"]
+reason = "the response is held while the acknowledge flag passes the synchroniser, and the APB side takes it only once the synchronised flag arrives"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_rst_sync.u_first", "u_apb_rst_sync.u_second"]
+reason = "the APB reset is asserted asynchronously and released through the APB side's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["acq_rst_n"]
+to = ["u_rst_sync.u_first", "u_rst_sync.u_second", "u_clk_mux.u_request_n.u_first", "u_clk_mux.u_request_w.u_first"]
+reason = "the acquisition reset is asserted asynchronously and released through the top's reset synchroniser, and it forces the requested rate to W ahead of the mux's request synchronisers"
+
+[[crossing]]
+scheme = "other"
+from = ["acq_rst_n"]
+to = ["u_clk_mux.u_enable_n"]
+reason = "the reset clears the N-side enable at once; that enable reaches clk_acq only through the gate's latch, which stops clk_n at its next low phase, and the W side sees it through its own synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+to = ["u_clk_mux.u_request_n.u_first", "u_clk_mux.u_request_w.u_first", "u_control.u_rate_sync.u_first"]
+reason = "the requested rate reaches each side of the top's mux and the control through two-flop synchronisers in their own domains"
+
+[[crossing]]
+scheme = "other"
+from = ["acq_rst_n", "rate_sel"]
+to = ["u_lane*.acq_rst_n", "u_lane*.rate_sel"]
+reason = "inside each lane these inputs reach only its reset synchroniser and its mux's request synchronisers, which the lane's own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ingress.current", "u_ingress.previous", "u_ingress.lane_valid", "u_ingress.lane_word128", "u_ingress.lane_clear", "u_ingress.lane_block_end", "u_lane*.pk_*"]
+reason = "the lanes' muxes and the top's mux switch on one select, so the broadcast into the lanes and their peak records into the arbiter are synchronous in every mode and timed as such; the lane's view takes every clock, which makes its pins look like a domain of their own"
