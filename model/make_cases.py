@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from acq_model import (DEFAULT_THRESHOLD, GA64, GB64, MODE_N, MODE_W, Timing, prepare,  # noqa: E402
+from acq_model import (DEFAULT_THRESHOLD, GA64, GA128, GB64, GB128, MODE_N, MODE_W, Timing, prepare,  # noqa: E402
                        round_sample_wrapping, run_stream, word_samples)
 from frames import (SAMPLE_RATE, Frame, build_stream, frame_chips, full_scale_stream,  # noqa: E402
                     reference_spectrum, reference_words, to_lines, twiddle_words)
@@ -354,9 +354,10 @@ def case_gaps():
 
 # repeated words of a chosen shape, without end marker or field
 
-def pattern_frame(a, b, words, seed):
-    """Words a Ga64 + b Gb64 (integer samples), so that Ca = 64 a and Cb = 64 b at each word's end."""
-    return Frame(0, words=words, amplitude=1, pattern=tuple(a * GA64 + b * GB64), end_marker=False,
+def pattern_frame(a, b, words, seed, mode=MODE_W):
+    """Words a Ga + b Gb (integer samples), so that Ca = L a and Cb = L b at each word's end, L chips a word."""
+    first, second = (GA64, GB64) if mode == MODE_W else (GA128, GB128)
+    return Frame(0, words=words, amplitude=1, pattern=tuple(a * first + b * second), end_marker=False,
                  field_kind="none", data_blocks=0, seed=seed)
 
 
@@ -405,6 +406,32 @@ def case_margins():
     return case
 
 
+BOUNDARY_N = (4 + 4j, 4)
+BOUNDARY_N_METRIC = round(abs(128 * BOUNDARY_N[0]) ** 2)
+
+
+def case_margins_n():
+    """Mode N: a word at metric = 2 Mb = THRESHOLD, then a Ca = Cb decoy mostly on Q, both on lane 0."""
+    mode = MODE_N
+    boundary = pattern_frame(*BOUNDARY_N, words=8, seed=97, mode=mode)
+    decoy = pattern_frame(8 + 40j, 8 + 40j, words=8, seed=96, mode=mode)
+    frames = [boundary, decoy]
+    total = place(mode, frames, between=16, phases=[lane_phase(0)] * 2)
+    case = Case("margins_n", mode, frames, total, threshold=BOUNDARY_N_METRIC,
+                note="a word at metric = 2 Mb = THRESHOLD, then a Ca = Cb decoy with Cb mostly on Q, on lane 0")
+
+    def check(result):
+        assert not reports_of(result, decoy), "report from the decoy"
+        check_tracked(result, boundary, mode, end_expected=False)
+        check_lanes(result, boundary, 0)
+        assert len(result.reports) == len(reports_of(result, boundary))
+        assert not result.estimates
+        assert any(block.lane == 0 and block.metric == BOUNDARY_N_METRIC
+                   and block.metric == 2 * (block.cb[0] ** 2 + block.cb[1] ** 2) for block in result.blocks)
+    case.check = check
+    return case
+
+
 def case_threshold():
     """THRESHOLD exactly at a word's metric, then weak words whose phase and lag turn."""
     mode = MODE_W
@@ -445,6 +472,7 @@ CASES = {
     "loss": case_loss,
     "gaps": case_gaps,
     "margins": case_margins,
+    "margins_n": case_margins_n,
     "threshold": case_threshold,
 }
 

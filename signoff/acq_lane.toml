@@ -128,3 +128,9 @@ scheme = "other"
 from = ["acq_rst_n"]
 to = ["u_clk_mux.u_enable_n"]
 reason = "the reset clears the N-side enable at once; that enable reaches clk_acq only through the gate's latch, which stops clk_n at its next low phase, and the W side sees it through its own synchroniser"
+
+# the lane on its own pins, for the reset release, clears, record timing and mux enables that the top hides
+[[extra_bench]]
+top = "acq_lane_tb"
+files = ["tb/acq_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3 +clear_after=8"]
