@@ -165,7 +165,9 @@ ctl_block_end  0    0       1    0    0       0    0
 pk_valid       0    0       0    0    0       1    0
 ============== ==== ======= ==== ==== ======= ==== ====
 
-While ``ctl_clear`` is 1 the lane emits no ``pk_valid``. After the clear the
+A clear drops every record that has not left. If ``ctl_clear`` is first 1 in
+cycle ``t``, ``pk_valid`` is 0 from cycle ``t+1`` until the record of a block that ends after the
+clear, and a dropped record leaves the ``pk_*`` outputs as they were. A record due in cycle ``t`` itself still leaves. After the clear the
 history of the window, of word128 and of the lag is zero, the block position is
 0 and no block is open. ``pk_valid`` is 0 at once when ``acq_rst_n`` falls.
 

@@ -220,8 +220,9 @@ module acq_lane
     end
   end
 
+  // A record that a clear drops leaves the outputs as they were.
   always_ff @(posedge clk_acq) begin
-    if (valid_stage[8] && end_stage[8]) begin
+    if (!flush && valid_stage[8] && end_stage[8]) begin
       pk_metric <= peak_metric;
       pk_offset <= peak_offset;
       pk_ca_i <= peak_ca_i;
