@@ -95,15 +95,16 @@ if {$mode eq "mux" && [info exists ::clock_tree_built] && $::clock_tree_built} {
 
     # The lanes and the top switch rate on synchronisers of their own, so for a few cycles of a handover a
     # lane can run on one rate while the top runs on the other. The engine aborts and clears across every
-    # switch and uses nothing that crosses between the rates then, so those paths get the handover's bound
-    # of one clk_w period and no hold check.
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks clk_acq_n]
+    # switch and uses nothing that crosses between the rates then, so those paths are bounded by one clk_n
+    # period and have no hold check. The bound counts from the lane's clock pin, since the lane's view
+    # holds its own tree inside the clock-to-output arc.
+    set_max_delay 1600 -ignore_clock_latency -from [get_clocks clk_w] -to [get_clocks clk_acq_n]
     set_false_path -hold -from [get_clocks clk_w] -to [get_clocks clk_acq_n]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_acq_n] -to [get_clocks clk_w]
+    set_max_delay 1600 -ignore_clock_latency -from [get_clocks clk_acq_n] -to [get_clocks clk_w]
     set_false_path -hold -from [get_clocks clk_acq_n] -to [get_clocks clk_w]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_n] -to [get_clocks clk_acq_w]
+    set_max_delay 1600 -ignore_clock_latency -from [get_clocks clk_n] -to [get_clocks clk_acq_w]
     set_false_path -hold -from [get_clocks clk_n] -to [get_clocks clk_acq_w]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_acq_w] -to [get_clocks clk_n]
+    set_max_delay 1600 -ignore_clock_latency -from [get_clocks clk_acq_w] -to [get_clocks clk_n]
     set_false_path -hold -from [get_clocks clk_acq_w] -to [get_clocks clk_n]
 }
 

@@ -707,7 +707,7 @@ Mode ``mux`` has no case analysis on the mux enables, so each enable flop is
 timed to its clock gate on its own clock. After the tree, each mux output
 carries a generated clock for each side (``clk_acq_w``, ``clk_acq_n``). At the
 top, paths between a lane on one rate and the engine on the other are bounded
-like the handover crossings, with one ``clk_w`` period and no hold check. The
+by one ``clk_n`` period from the lane's clock pin, with no hold check. The
 lanes and the top switch on synchronisers of their own, so during a handover a
 lane can run on one rate for a few cycles while the top runs on the other. The
 engine aborts and clears across every switch (see the rate switch below), so
@@ -977,6 +977,16 @@ mode switch                no ``clk_acq`` pulse under 500 ps, W to N to W
 
 The testbench's measured figures are given in the design review table, and
 those of the layout in the run records.
+
+RTL freeze
+==========
+
+The RTL is frozen from the first full pass, in which both levels were routed to
+GDS and went through whole sign-off runs. Its last change made a record that a
+clear drops leave the lane's outputs as they were. From now on a change to
+``rtl/`` needs a reason from a sign-off report, a review finding or a failing
+test, and the run record that follows it names that reason. The limitations
+below are open under this rule.
 
 Known limitations
 =================
