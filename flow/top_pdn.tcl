@@ -28,17 +28,12 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name lanes -macro -cells acq_lane -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid lanes -layers {M5 M6}
 
-# memories: dense M5 and M6 straps over their M4 pins
-# Each memory's current enters its grid at one place, and its M4 pins are only 0.096 um wide, so with
-# straps 5.4 um apart the pins alone dropped 35 mV. Straps every 0.54 um on M5 and 2.16 um on M6 keep
-# the current on the pins short and spread it to the top's M7.
+# memories: M5 straps over their M4 pins
 define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_64x64 fakeram7_64x28} \
     -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.15 -pitch 0.54 -offset 0.2
-add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
