@@ -174,6 +174,14 @@ if {$mode in {shift capture}} {
 set_max_delay 1000 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 
+# A lane's view counts the lane's own clock tree against these inputs, so at the top the bound would end
+# some 450 ps late at the lane's pin, and lane 7 at the east end missed it by 13 ps in flat timing. The wire
+# to each lane's pin gets 850 ps, which leaves 150 ps to the lane's synchronisers (94 ps as routed).
+set lane_asynchronous [get_pins -quiet {u_lane*/acq_rst_n u_lane*/rate_sel}]
+if {[llength $lane_asynchronous]} {
+    set_max_delay 850 -ignore_clock_latency -from [get_ports {acq_rst_n rate_sel}] -to $lane_asynchronous
+}
+
 # clock mux handover
 # each side of the top's mux sees the other side's enable only through a two-flop synchroniser in its own
 # domain, so the crossing needs a bounded wire and no hold check; no clock groups, which would drop the bound
