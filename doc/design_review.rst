@@ -7,8 +7,9 @@ arithmetic alone, with nothing simulated. The reviewers had only the
 requirements and the plan, and worked concrete cases through it. The first
 review gave findings DR-1 to DR-8, the second gave the cases SR-1 to SR-6.
 Every fix below is part of the specification. The last column gives the
-outcome so far: all 12 testbench runs pass at ``CORR_BITS = 8``, and so do
-the reset and mode-switch simulations.
+outcome so far: all 12 runs of the main testbench and the 3 runs of the
+lane's own bench pass at ``CORR_BITS = 8``, and so do the reset and
+mode-switch simulations.
 
 The bench runs are named by their test. The project's own scripts are the
 mode-switch simulation (W to N to W under traffic on the zero-delay netlist,
@@ -161,9 +162,12 @@ of the mux enables.
        SS and FF with extracted parasitics.
      - timing run of the mux enables
      - lane: mode ``mux`` of the lane's constraints times each enable to its
-       gate on both clocks; the lane's first whole sign-off met it (setup
-       +39 ps at SS, hold +13 ps at FF, r07). Top: not yet in its
-       configuration, open
+       gate on both clocks; every whole sign-off of the lane has met it
+       (r07, r11, r14). Top: mode ``mux`` is in the top's constraints and
+       configuration. Its first run (r13) missed only on paths between a
+       lane on one rate and the engine on the other, a fault of the
+       constraints that was mended; the result on the final layout is in
+       r16
    * - SR-3
      - A reset in N switched the clock outside the handover. Clearing both
        enables at once cut a ``clk_n`` high phase short, and resetting each
@@ -199,10 +203,10 @@ of the mux enables.
      - A capture mode in the constraints, closed for setup and hold like the
        others.
      - early sign-off on every mode, capture included
-     - lane: constrained and clean in early sign-off; the first whole
-       sign-off missed setup only on ``acq_rst_n``, from the constraints,
-       which were then mended (r07). Top: the mode is in its constraints but
-       not yet in its configuration, open
+     - lane: met in every whole sign-off since r11. Top: in its
+       configuration since r13, whose run met capture at every corner
+       (setup +334 ps at SS, hold +5.4 ps at FF) and found no unconstrained
+       endpoint; flat timing across both levels meets it too (r13)
    * - SR-6
      - The plan counted the window, the word128 delay, the lag and the block
        counter in cycles, so a gap in ``smp_valid`` had no defined effect. It
