@@ -5,16 +5,16 @@ acq_lane,bench_report_latency_cycles,21
 acq_lane,bench_samples_per_cycle,8
 acq_lane,bench_traffic_end_ns,42834
 acq_lane,bench_traffic_start_ns,30313
-acq_lane,cell_area_um2,2593.26
+acq_lane,cell_area_um2,2603.97
 acq_lane,core_area_um2,4181.03
 acq_lane,die_area_um2,4508.33
 acq_lane,excepted_endpoints,7462
 acq_lane,exceptions,23
-acq_lane,hold_slack_ns,0.013848
+acq_lane,hold_slack_ns,0.011239
 acq_lane,max_delays_ns,1
 acq_lane,period_ns,1
-acq_lane,power_mw,11.1555
-acq_lane,setup_slack_ns,0.042387
-acq_lane,synth_cells,13691
+acq_lane,power_mw,11.141
+acq_lane,setup_slack_ns,0.041473
+acq_lane,synth_cells,13750
 acq_lane,timed_endpoints,36975
-acq_lane,wire_length_um,73900.1
+acq_lane,wire_length_um,72905.9
