@@ -166,8 +166,8 @@ of the mux enables.
        (r07, r11, r14). Top: mode ``mux`` is in the top's constraints and
        configuration. Its first run (r13) missed only on paths between a
        lane on one rate and the engine on the other, a fault of the
-       constraints that was mended; the result on the final layout is in
-       r16
+       constraints that was mended. The final top meets it at every corner
+       (setup +4.6 ps at SS, hold +12.3 ps at FF, r16)
    * - SR-3
      - A reset in N switched the clock outside the handover. Clearing both
        enables at once cut a ``clk_n`` high phase short, and resetting each

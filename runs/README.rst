@@ -21,6 +21,10 @@ r09  top    GDS             +33.2 / +203  0 / 0      +10.8    3 (3)     0     45
 r10  top    sign-off        +43.6 / +320  0 / 0      +4.3     n.r.      0     45,420 (1)     `r10_top_signoff.rst`_
 r11  lane   sign-off PASS   +42.4 / +365  0 / 0      +13.8    0         0     2,593          `r11_lane_signoff_pass.rst`_
 r12  both   clean CI        n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r12_clean_ci.rst`_
+r13  top    sign-off FAIL   +9.8 / +322   0 / 0 (4)  +13.8    n.r.      0     45,078 (1)     `r13_top_whole_signoff.rst`_
+r14  lane   sign-off PASS   +41.5 / +355  0 / 0      +11.2    0         0     2,604          `r14_lane_signoff_frozen.rst`_
+r15  top    grid and IR     +10.1 / +313  0 / 0      +10.9    n.r.      0     n.r.           `r15_top_grid.rst`_
+r16  top    sign-off PASS   +22.7 / +268  0 / 0      +2.3     n.r.      0     44,934 (1)     `r16_top_final.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -31,6 +35,9 @@ included.
 
 (3) Edges over capacity after the first global route of the top. The
 reroutes of its repairs left a few more, which detailed routing cleared.
+
+(4) Modes W and N. Mode mux missed setup by 193 ps, on a fault of the
+constraints (r13).
 
 From r06 on, slack is on extracted wires at SS (setup) and FF (hold). r06
 gives the flow's own timing, which does not time mode N, and r07 the sign-off's.
@@ -50,3 +57,7 @@ global route, and DRC counts the router's violations.
 .. _r11_lane_signoff_pass.rst: r11_lane_signoff_pass.rst
 .. _r12_clean_ci.rst: r12_clean_ci.rst
 .. _r10_top_signoff.rst: r10_top_signoff.rst
+.. _r13_top_whole_signoff.rst: r13_top_whole_signoff.rst
+.. _r14_lane_signoff_frozen.rst: r14_lane_signoff_frozen.rst
+.. _r15_top_grid.rst: r15_top_grid.rst
+.. _r16_top_final.rst: r16_top_final.rst
