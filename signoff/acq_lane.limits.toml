@@ -28,3 +28,8 @@ name = ["scan_clk"]
 modes = ["w", "n", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline at RTL freeze: die 39.47 x 114.21 um, core 1:3 at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4510

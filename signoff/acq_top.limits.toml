@@ -93,3 +93,8 @@ max = 24
 [[goal]]
 figure = "bench_max_estimate_latency_cycles"
 max = 3000
+
+# outline at RTL freeze: die 450 x 150 um, long side south
+[[goal]]
+figure = "die_area_um2"
+max = 67500
