@@ -1,5 +1,6 @@
 # Skew and insertion of clk_acq across both levels, from the routed netlists and their wires: within each
-# lane, across the lanes and the top, and the latest arrival, in modes w and n at SS and FF
+# lane, across the lanes and the top, and the latest arrival, in modes w and n at SS and FF, with scan_clk
+# in mode shift for information
 
 set limits {lane 80.0 across 100.0 insertion 600.0}
 
@@ -31,7 +32,7 @@ for {set index 0} {$index < 8} {incr index} {
 
 set ::clock_tree_built 1
 set memory_libs [lmap lib [get_libs {fakeram* fakeregfile*}] { get_name $lib }]
-foreach mode {w n} {
+foreach mode {w n shift} {
     set_mode $mode
     foreach corner {SS FF} {
         set libs [lmap lib [get_libs *_${corner}_*] { get_name $lib }]
@@ -41,9 +42,11 @@ foreach mode {w n} {
     read_sdc -mode $mode constraints/acq_top.sdc
     # the lanes' muxes held as in the lane's constraints, since the SDC's set_sense on the lanes' pins has
     # no pin to act at in a flat netlist
-    foreach lane $lane_names {
-        set_case_analysis [expr {$mode eq "w"}] [get_pins $lane/u_clk_mux.u_gate_w.u_gate/ENA]
-        set_case_analysis [expr {$mode eq "n"}] [get_pins $lane/u_clk_mux.u_gate_n.u_gate/ENA]
+    if {$mode ne "shift"} {
+        foreach lane $lane_names {
+            set_case_analysis [expr {$mode eq "w"}] [get_pins $lane/u_clk_mux.u_gate_w.u_gate/ENA]
+            set_case_analysis [expr {$mode eq "n"}] [get_pins $lane/u_clk_mux.u_gate_n.u_gate/ENA]
+        }
     }
 }
 read_spef $::env(TOP_SPEF)
@@ -64,8 +67,10 @@ proc arrival {pin scene clock} {
 
 # the registers behind the muxes, by partition; the muxes' own flops run on the clocks before the muxes
 set failures 0
-foreach {mode clock} {w clk_w n clk_n} {
+# scan_clk has no limit of its own, so its lines are marked info and never fail
+foreach {mode clock} {w clk_w n clk_n shift scan_clk} {
     set_mode $mode
+    set judged [expr {$mode ne "shift"}]
     set pins [lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set name [get_full_name $pin]
         if {[string match *u_clk_mux* $name]} continue
@@ -81,6 +86,7 @@ foreach {mode clock} {w clk_w n clk_n} {
             dict lappend parts $part $time
         }
         set all {}
+        set worst_lane 0.0
         foreach part [concat $lane_names top] {
             if {![dict exists $parts $part]} {
                 puts "clock: $scene $part has no register on $clock"
@@ -93,7 +99,12 @@ foreach {mode clock} {w clk_w n clk_n} {
             set high [tcl::mathfunc::max {*}$times]
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
             set verdict [expr {$part ne "top" && $high - $low > [dict get $limits lane] ? "FAIL" : "ok"}]
-            if {$verdict eq "FAIL"} {
+            if {$part ne "top" && $high - $low > $worst_lane} {
+                set worst_lane [expr {$high - $low}]
+            }
+            if {!$judged} {
+                set verdict info
+            } elseif {$verdict eq "FAIL"} {
                 incr failures
             }
             puts [format "clock: %s %-8s %5d registers %6.1f to %6.1f ps, mean %6.1f, skew %5.1f %s" \
@@ -103,7 +114,14 @@ foreach {mode clock} {w clk_w n clk_n} {
         set high [tcl::mathfunc::max {*}$all]
         set across [expr {$high - $low > [dict get $limits across] ? "FAIL" : "ok"}]
         set latest [expr {$corner eq "SS" && $high > [dict get $limits insertion] ? "FAIL" : "ok"}]
-        incr failures [expr {($across eq "FAIL") + ($latest eq "FAIL")}]
+        if {$judged} {
+            incr failures [expr {($across eq "FAIL") + ($latest eq "FAIL")}]
+        } else {
+            set across info
+            set latest info
+        }
+        puts [format "clock: %s worst skew in a lane %.1f ps (limit %.0f) %s" $scene $worst_lane \
+            [dict get $limits lane] [expr {!$judged ? "info" : $worst_lane > [dict get $limits lane] ? "FAIL" : "ok"}]]
         puts [format "clock: %s across lanes and top skew %.1f ps (limit %.0f) %s" $scene [expr {$high - $low}] \
             [dict get $limits across] $across]
         puts [format "clock: %s insertion %.1f ps (limit %.0f at SS) %s" $scene $high [dict get $limits insertion] $latest]
