@@ -2,32 +2,50 @@
 # own checks and the hand-off views. Every step runs, and any step that fails fails the whole.
 
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_STEPS = lane top flat-timing clock-check cell-mix cell-mix-bad sims sims-bad check-floorplan handoff
+SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
+SIGNOFF_TOP_JOBS ?= 4
+OWN_CHECKS = flat-timing clock-check cell-mix cell-mix-bad sims sims-bad check-floorplan handoff handoff-check \
+	handoff-check-bad
 
-.PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_STEPS))
+.PHONY: signoff signoff-layout signoff-lane signoff-top signoff-own $(addprefix signoff-,$(OWN_CHECKS))
 
-signoff: signoff-layout
-	@mkdir -p $(SIGNOFF_OUT)
-	@: > $(SIGNOFF_OUT)/summary.txt; failed=0; begin=$$SECONDS; \
-	for step in $(SIGNOFF_STEPS); do \
-		start=$$SECONDS; \
-		echo "signoff: $$step"; \
-		if $(MAKE) --no-print-directory signoff-$$step; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
-		printf "%-16s %-5s %6d s\n" $$step $$result $$((SECONDS - start)) >> $(SIGNOFF_OUT)/summary.txt; \
+# One sign-off run at a time: the lane's runs while the top is routed, and the top's while the own checks
+# run on its layout. Each step writes its own log and a line of the summary.
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@: > $(SIGNOFF_OUT)/summary.txt
+	@begin=$$SECONDS; \
+	$(MAKE) --no-print-directory signoff-step STEP=lane-layout TARGETS="route-lane lane-views"; \
+	$(MAKE) --no-print-directory signoff-step STEP=lane TARGETS=signoff-lane & \
+	$(MAKE) --no-print-directory signoff-step STEP=top-layout TARGETS=route-top; \
+	wait; \
+	$(MAKE) --no-print-directory signoff-step STEP=top TARGETS=signoff-top & \
+	for step in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory signoff-step STEP=$$step TARGETS=signoff-$$step; \
 	done; \
-	printf "%-16s %-5s %6d s\n" total $$([ $$failed = 0 ] && echo pass || echo FAIL) $$((SECONDS - begin)) \
+	wait; \
+	failed=$$(grep -c " FAIL " $(SIGNOFF_OUT)/summary.txt); \
+	printf "%-18s %-5s %6d s\n" total $$([ $$failed = 0 ] && echo pass || echo FAIL) $$((SECONDS - begin)) \
 		>> $(SIGNOFF_OUT)/summary.txt; \
 	echo "signoff: summary"; cat $(SIGNOFF_OUT)/summary.txt; \
 	test $$failed = 0
 
-# the lane first, its views, then the top on them
-signoff-layout:
-	$(MAKE) route-lane
-	$(MAKE) lane-views
-	$(MAKE) route-top
+# a step's targets in order, its log under logs/, and its line in the summary
+.PHONY: signoff-step
+signoff-step:
+	@start=$$SECONDS; echo "signoff: $(STEP) started"; \
+	result=pass; for target in $(TARGETS); do \
+		$(MAKE) --no-print-directory $$target >> $(SIGNOFF_LOGS)/$(STEP).log 2>&1 || { result=FAIL; break; }; \
+	done; \
+	printf "%-18s %-5s %6d s\n" $(STEP) $$result $$((SECONDS - start)) >> $(SIGNOFF_OUT)/summary.txt; \
+	echo "signoff: $(STEP) $$result"; \
+	if [ $$result = FAIL ]; then tail -20 $(SIGNOFF_LOGS)/$(STEP).log; fi
 
-signoff-lane signoff-top: signoff-%:
-	signoff run -j $(SIGNOFF_JOBS) signoff/acq_$*.toml --out $(SIGNOFF_OUT)/acq_$*
+signoff-lane:
+	signoff run -j $(SIGNOFF_JOBS) signoff/acq_lane.toml --out $(SIGNOFF_OUT)/acq_lane
+
+signoff-top:
+	signoff run -j $(SIGNOFF_TOP_JOBS) signoff/acq_top.toml --out $(SIGNOFF_OUT)/acq_top
 
 signoff-flat-timing:
 	$(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) flat-timing
@@ -41,3 +59,5 @@ signoff-sims: sims
 signoff-sims-bad: sims-bad
 signoff-check-floorplan: check-floorplan
 signoff-handoff: handoff
+signoff-handoff-check: handoff-check
+signoff-handoff-check-bad: handoff-check-bad
