@@ -20,11 +20,11 @@ does: the RTL has 3,000 registers at ``CORR_BITS`` 6 and 3,618 at 8. We set
 
 The flow's own synthesis, which keeps every register for the scan swap and
 for equivalence by name, gives 13,691 cells (3,618 registers, 2,152 um2) at
-``CORR_BITS`` 8. Its report on the layout estimate, before any repair::
-
-    Note: [FLOW-040] 13691 cells, 3618 of them registers, area 2152.2; the clock of
-    1000 ps is met with 0 ps to spare, by an estimate of the layout
-    Endpoint u_lag.imag_same[26]$_DFF_P_/D, slack -53.1951, from u_lag.history_i[255]
+``CORR_BITS`` 8. Its estimate of the layout, before any repair, put the 1 ns
+clock at exactly met, while the worst path of its timing report, from
+``u_lag.history_i[255]`` to ``u_lag.imag_same[26]``, had -53.2 ps. The
+synthesis tool's messages are quoted in the tools folder's log excerpts,
+section r01.
 
 The lag multipliers are the longest paths. They came out at +45 ps after
 placement and repair (r02), so the RTL was left as it is.

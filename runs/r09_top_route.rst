@@ -16,15 +16,19 @@ under the lanes, where the broadcast buses, the lanes' outputs and the
 trunks run east and west on M2, M4 and M6::
 
     Total          5566588        932108           16.74%             3 /  1 / 162
-    [INFO GRT-9011] Tightest area (231.4, 20.5) (233.7, 22.8) um: 110% of what
-    detailed routing can fill; 0.9% of the die is above 100%.
+
+The tightest area, near x = 232 um and y = 21 um, needed 110% of what
+detailed routing can fill, and 0.9% of the die was above 100%.
 
 The electrical repair that followed on the routes then buffered 11,075
 nets that run into or over the lanes and memories, against crosstalk,
-though no slew, load or fanout limit asked for it::
+though no slew, load or fanout limit asked for it. It had found 5,951 such
+nets that it judged to need sharper edges::
 
-    [INFO RSZ-9972] Found 5951 net(s) into or over blocks that need sharper edges.
     [INFO RSZ-0038] Inserted 12227 buffers in 11075 nets.
+
+The router's messages on both are quoted in the tools folder's log
+excerpts, section r09.
 
 The global-route stage now repairs timing alone (the electrical repair at
 the clock tree stage stays), and keeps 15% of each layer free. The first
@@ -85,10 +89,8 @@ Hold at FF ends 3 to 4 ps under the 15 ps margin on extracted wires, and
 the flow repairs nothing after detailed routing.
 
 The synthesis behind this layout, with the iterative CORDICs and the
-arbiter's split comparisons, counted the lanes and memories as one cell
-each::
-
-    Note: [FLOW-040] 24229 cells, 4010 of them registers, area 27249.2; the clock of
-    1000 ps is missed by 53 ps, by an estimate of the layout
-
-so the top's own logic is 24,213 cells against the plan's 17,000.
+arbiter's split comparisons, gave 24,229 cells with the lanes and memories
+counted as one cell each, 4,010 of them registers, and missed the 1 ns clock
+by 53 ps on its estimate of the layout. The top's own logic is therefore
+24,213 cells against the plan's 17,000. The synthesis tool's message is
+quoted in the tools folder's log excerpts, section r09.

@@ -43,11 +43,9 @@ Flat timing and clock check
 
 Flat timing needs the lanes' muxes held by case analysis. The SDC stops
 the unused clock with ``set_sense`` at each lane's clock pins, and in a
-flat netlist those are a module's pins, where it does not act::
-
-    [WARNING STA-0418] set_sense: does not act at u_lane0/clk_w, a pin of a module.
-
-Without that, the lanes' registers took both clocks in either mode, and
+flat netlist those are a module's pins, where it does not act. The timing
+run warns of it at every lane's clock pins (quoted in the tools folder's log
+excerpts, section r10). Without that, the lanes' registers took both clocks in either mode, and
 mode n read -302 ps. ``scripts/flat_timing.tcl`` and
 ``scripts/clock_check.tcl`` set the lanes' gate enables as the lane's own
 constraints do. Both stop at once on a missing input::

@@ -43,8 +43,8 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $sdc
 
-# The SDC stops the clocks that a mode does not use at the lanes' pins, which the flat netlist no longer
-# has (STA-0418), so the lanes' own muxes are held here as the lane's constraints hold them.
+# The SDC stops the clocks that a mode does not use at the lanes' pins, which are only a module's pins in the
+# flat netlist and stop nothing there, so the lanes' own muxes are held here as the lane's constraints hold them.
 if {$mode in {w n}} {
     foreach lane $lane_names {
         set_case_analysis [expr {$mode eq "w"}] [get_pins $lane/u_clk_mux.u_gate_w.u_gate/ENA]
