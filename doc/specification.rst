@@ -805,14 +805,119 @@ The lane outline follows from the lane's synthesised cell area, and the top's
 from the lane row, the memories and the pins. The floorplan step prints the
 cell area, core and die it derives, and the run records keep them.
 
+Planned size
+------------
+
+The requirements estimated 21,000 cells for a lane (18,000 logic cells
+beside 3,000 flops), 17,000 for the top's own logic, and about 185,000
+placed instances for the whole engine, which is ``8 * 21,000 + 17,000``. At
+``CORR_BITS = 8`` none of these holds. The plan now takes the size of each
+unit from the synthesised netlists, as in the tables below. No logic was
+added to reach a size, and none was cut.
+
+The synthesised netlists are flat. Registers keep their RTL names, so their
+unit is in the name, while the logic cells are unnamed. We count a logic
+cell with the unit of the nearest register or memory that it feeds, walking
+back from all of them at once. ``scripts/size_table.py --netlist`` prints
+the tables from a netlist (with ``--open u_estimator u_control`` for the
+top's submodules).
+
+Figures from run r14.
+
+================================================== ========= ======= =======
+Lane unit                                          Registers Logic   Cells
+================================================== ========= ======= =======
+window                                             1,024     1,247   2,271
+correlator                                         972       2,728   3,700
+word128                                            304       695     999
+magnitude                                          90        635     725
+lag                                                784       3,914   4,698
+peak hold                                          104       225     329
+lane output (``Ca``/``Cb`` delay, stage flags,     322       660     982
+output registers)
+clock (mux, gate, reset synchroniser)              18        28      46
+total                                              3,618     10,132  13,750
+================================================== ========= ======= =======
+
+The lane has 618 more registers than the estimate, whose 3,000 are the count
+at ``CORR_BITS = 6``, and 7,868 fewer logic cells. Most of the lane's logic
+is adders, and the kit's full adder (FAx1) makes one adder bit in one cell.
+Of the lane's cells, 2,033 are full adders. The lag and the correlator are
+61% of the lane.
+
+Figures from run r16.
+
+================================================== ========= ======= =======
+Top unit                                           Registers Logic   Cells
+================================================== ========= ======= =======
+ingress                                            485       248     733
+broadcast logic at the lanes' pins                 0         244     244
+block scheduler                                    154       424     578
+arbitration                                        332       3,406   3,738
+qualification, states and flip (tracker)           399       2,637   3,036
+CORDIC, phase                                      59        1,183   1,242
+CORDIC, frequency                                  59        1,118   1,177
+report register and control delays                 129       156     285
+capture                                            174       264     438
+FFT                                                989       3,503   4,492
+per-bin pass                                       636       5,490   6,126
+twiddle lookup                                     76        189     265
+estimate port                                      53        154     207
+memory ports                                       0         426     426
+estimator sequencing and table loader              75        147     222
+APB                                                332       735     1,067
+clock muxes, clock gates and synchronisers         58        33      91
+logic that feeds output ports only                 0         89      89
+total                                              4,010     20,446  24,456
+================================================== ========= ======= =======
+
+The top's own logic is 7,456 cells above the estimate. The estimator's
+arithmetic takes the largest share: the per-bin pass, with two complex
+multiplications for each bin, and the FFT together have 10,618 cells, 43%
+of the top. Arbitration of the eight 30-bit metrics with the winner's
+record, and the two CORDICs, follow.
+
+The placed count comes from the routed layouts (``9_route.def`` of the lane
+and ``11_eco.def`` of the top), by the names that the flow gives the cells
+it adds, with ``scripts/size_table.py --def``. Logic is what synthesis made,
+and remapped logic what the timing repair rebuilt. Macros (the lanes at the
+top and the eight memories), fillers and decaps are not counted. The lane
+has 17,307 fillers and decaps and the top 90,156.
+
+Figures from runs r14 (lane) and r16 (top).
+
+=========================== ======= =========== ======= =======
+Kind                        Lane    Eight lanes Top     Engine
+=========================== ======= =========== ======= =======
+logic                       13,635  109,080     22,837  131,917
+remapped logic              172     1,376       2,927   4,303
+taps                        1,038   8,304       10,867  19,171
+clock buffers               200     1,600       350     1,950
+hold buffers                810     6,480       4,440   10,920
+repair buffers              539     4,312       11,650  15,962
+port buffers                313     2,504       257     2,761
+scan output gates, buffers  4       32          6       38
+total                       16,711  133,688     53,334  187,022
+=========================== ======= =========== ======= =======
+
+The engine's 187,022 instances are close to the estimate's 185,000, but for
+another reason. The eight lanes are 34,312 below ``8 * 21,000``, and the top
+is 36,334 above its 17,000, because the estimate counted only the top's
+synthesised cells. The top's die has fifteen times the lane's area, so it
+takes 10,867 taps, and the repair of its long wires adds 16,090 hold and
+repair buffers. Sign-off's placed cell counts (15,673 and 42,467) leave the
+taps out.
+
 Lane outline
 ------------
 
 ``CORR_BITS`` was chosen at the first synthesis of the lane, which gave 7,095,
-9,402 and 11,537 cells at ``CORR_BITS`` 4, 6 and 8. The plan allowed about
-21,000 cells for a lane, so 8, the nearest, is used. In the flow the lane as
-built synthesises to 13,691 cells, 3,618 of them flops, with 2,152 um2 of cell
-area.
+9,402 and 11,537 cells at ``CORR_BITS`` 4, 6 and 8. The requirements allowed
+about 21,000 cells for a lane, so 8, the nearest, is used. In the flow the
+lane synthesised then to 13,691 cells, 3,618 of them flops, with 2,152 um2
+of cell area, and the outline below is derived from that. The frozen lane
+synthesises to 13,750 cells with 2,156 um2 (r14), which the outline holds
+unchanged.
 
 The floorplan counts each flop at the area of its scan twin, because the scan
 swap comes after it, which gives 2,416 um2. At 58% utilization the core needs
@@ -858,8 +963,8 @@ estimate buffers nearest the south edge, 126 um high. The four register files
 and both columns are oriented with their pins towards it. The macros take about
 3,130 um2.
 
-The top's own logic synthesises to about 26,900 cells, 4,380 of them flops,
-with 3,780 um2 of cell area, against roughly 9,000 um2 in the strip and
+The top's own logic synthesises to 24,456 cells, 4,010 of them flops, with
+3,437 um2 of cell area (r16), against roughly 9,000 um2 in the strip and
 6,000 um2 in the west part around the memories. The top is sized by the lane
 row and the pins, not by its own cells.
 
