@@ -1,0 +1,438 @@
+=========================================
+Antalaha-ACQ integration guide
+=========================================
+
+The receiver holds two acquisition engines, one per polarization. Each is a
+hard macro ``acq_top`` of 450 x 150 um, placed with its long south edge
+towards the ADC deserializer and the equalizer, and with its west edge
+towards the host bus. Inside it the eight ``acq_lane`` partitions stand in a
+row in the east and the eight memories in the west. The chip team places
+and connects ``acq_top`` only. The lane's views are handed off as well,
+because the top's GDS and SPEF refer to the lane's.
+
+The ports, registers and cycle-level behaviour are in the interface
+specification, and the design and its budgets in the specification. Every
+figure names the run that made it (the runs are listed in the run table),
+and each table names its run in a caption line. The final
+runs are r14 for the lane and r16 for the top, with the project's own
+checks in r16.
+
+Pins
+====
+
+Every pin of ``acq_top`` is on the south or the west edge, so the north and
+east edges can face other blocks. The order within each group follows the
+neighbour, because the deserializer and the equalizer are already placed.
+The reasons are given in the specification, section Pins.
+
+Figures from run r16 (the top's routed layout).
+
+============ ====== ===== ====================== ==========================================
+Group        Pins   Layer Position (um)          Order
+============ ====== ===== ====================== ==========================================
+estimate     44     M5    south, x 12.1 to 53.5  ``est_raddr[0:8]``, ``est_ren``, then
+port                                             ``est_rdata[b]``, ``est_rdata[16+b]`` for
+                                                 ``b = 0..15``, ``est_rvalid``,
+                                                 ``est_ready``
+report       49     M5    south, x 61.5 to 152.8 ``rpt_data[0:47]``, ``rpt_valid``
+samples and  132    M5    south, x 160.9 to      bit-major: for each bit ``b = 0..7``, I then
+clocks                    346.9                  Q of samples 0 to 7 (``smp_data[16s+b]``,
+                                                 ``smp_data[16s+8+b]``). ``clk_w``,
+                                                 ``clk_n``, ``scan_clk`` at x 251.8 to
+                                                 254.6, in the middle. ``smp_valid`` last.
+APB          90     M4    west, y 10.0 to 99.7   ``pclk``, ``presetn``, ``psel``,
+                                                 ``penable``, ``pwrite``, ``paddr``,
+                                                 ``pwdata``, ``pstrb``, ``pprot``,
+                                                 ``prdata``, ``pready``, ``pslverr``, each
+                                                 bus from bit 0, south to north
+control      2      M4    west, y 100.7, 101.7   ``acq_rst_n``, ``rate_sel``
+test         38     M4    west, y 102.7 to 140.0 ``test_mode``, ``scan_en``,
+                                                 ``scan_in[0:17]``, ``scan_out[0:17]``
+============ ====== ===== ====================== ==========================================
+
+The clock pins sit at the middle of the lane row, where the root of the
+engine's clock trunk is, so the chip's clock routes end at one point per
+clock. The sample pins span the middle half of the lane row, so the
+broadcast reaches both ends of the row equally. The estimate port sits under
+the memory cluster that serves it.
+
+The lane's 317 pins are all on its south edge, on every second M5 track.
+West to east they run ``clk_w``, ``clk_n``, ``scan_clk``, ``rate_sel``,
+``test_mode``, ``acq_rst_n``, the data inputs, the ``pk_*`` outputs,
+``clk_sel_w``, ``clk_sel_n`` and the scan pins, each bus from its highest
+bit down. They face the top's strip and are never connected by the chip.
+
+Port budgets
+============
+
+Each port is constrained by an external delay counted from the mean clock
+arrival at the engine's registers behind that port, in the clock of the mode.
+For an input, the external delay covers the neighbour's clock-to-output and
+the wire. For an output, it covers the wire and the neighbour's setup.
+Minimum delays are 0, so a neighbour's fastest path must also meet hold
+against the engine's register. Every port is timed with a BUFx2_ASAP7_75t_R
+driver and a 5 fF load, with the uncertainties of the specification's
+targets and 5% OCV.
+
+Budgets from the constraints and the sign-off configuration, as signed off
+in runs r14 and r16. Figures are external delays in ps.
+
+=============================== ======= ======= ======= ======= ===============
+Ports                           Share   w       n       mux     shift, capture
+=============================== ======= ======= ======= ======= ===============
+``smp_data``, ``smp_valid`` in  45%     450     720     450     4,000
+``rpt_data``, ``rpt_valid`` out 50%     500     800     500     4,000
+``est_raddr``, ``est_ren`` in   40%     400     640     400     4,000
+``est_rdata``, ``est_rvalid``,  50%     500     800     500     4,000
+``est_ready`` out
+APB in and out, on ``pclk``     40%     4,000   4,000   4,000   4,000 (on
+                                                                ``scan_clk``)
+``test_mode``, ``scan_en``,     10%     100     160     100     4,000
+``scan_in`` in, ``scan_out``
+out
+=============================== ======= ======= ======= ======= ===============
+
+The share is of the period of the mode's clock (1,000 ps in w and mux,
+1,600 ps in n, 10,000 ps for ``pclk`` and ``scan_clk``). The scan ports
+carry data only in shift, and in the functional modes they only have to
+settle within the cycle.
+
+``presetn``, ``acq_rst_n`` and ``rate_sel`` reach only synchronisers and the
+asynchronous pins of reset synchronisers. Inside the engine their wires are
+bounded at 1,000 ps from the pin, and at 850 ps to each lane's pins, with
+no hold check. The chip has no timing to meet on them, but each must be a
+clean level: a glitch on ``rate_sel`` can start a rate switch, and one on a
+reset resets its side.
+
+The sign-off runs met every budget. The tightest margins are in the table.
+
+Figures from runs r14 (lane) and r16 (top), in ps.
+
+========= ================ =============== ================ ===============
+Mode      Top setup, SS    Top hold, FF    Lane setup, SS   Lane hold, FF
+========= ================ =============== ================ ===============
+w         +22.7            +3.6            +41.5            +11.5
+n         +268.3           +2.3            +354.7           +11.2
+mux       +4.6             +12.3           +41.5            +13.0
+shift     +284.7           +3.6            +420.2           +13.0
+capture   +284.7           +3.6            +420.2           +13.0
+========= ================ =============== ================ ===============
+
+Clocks
+======
+
+``clk_w`` (1.0 GHz), ``clk_n`` (625 MHz) and ``scan_clk`` (100 MHz) enter
+at the south pins and run in one balanced trunk to the nine clock muxes, one
+in each lane and one in the top. Each mux drives the tree of its partition.
+``pclk`` (100 MHz) enters at the west edge and clocks the APB side through
+its own test mux. ``clk_w`` and ``clk_n`` must both run in the functional
+modes, because each mux keeps flops on both, and the handover in a rate
+switch or a reset needs both clocks. The clocks and modes are listed in
+the specification, section Clocks and resets.
+
+The table gives the insertion delay from the clock pin to the registers and
+the skew, for W and N apart. The clock check gives every row per mode. The
+sign-off run reports the latest arrival and the skew once for all modes
+(460 ps and 37 ps among the top's registers, r16), so its per-mode rows come
+from its mean arrivals at the port registers.
+
+Figures from run r16. Rows marked (c) are from the clock check's log
+(``build/acq_top/flat/clock_check.log``), rows marked (s) from the sign-off
+report's clocks check. Figures in ps.
+
+================================================== ================ ================
+Figure                                             W (``clk_w``)    N (``clk_n``)
+================================================== ================ ================
+insertion, pin to the latest register, SS (c)      478.2            485.0
+insertion, pin to the latest register, FF (c)      266.8            271.3
+mean arrival in each lane, SS (c)                  449.7 to 455.4   466.7 to 471.3
+arrival at the top's registers, SS (c)             404.2 to 478.2,  411.1 to 485.0,
+                                                   mean 420.7       mean 427.6
+skew in a lane, SS and FF (c)                      11.7, 8.5        11.7, 8.5
+skew across lanes and top, SS and FF (c)           73.9, 37.2       73.9, 37.2
+mean arrival at the port registers, SS (s)         431.6            441.1
+mean arrival at the port registers, TT (s)         316.0            324.6
+mean arrival at the port registers, FF (s)         250.7            258.4
+spread of the port registers, SS (s)               14.1             14.2
+worst clock slew, TT (s)                           27.6             27.6
+================================================== ================ ================
+
+The limits are 600 ps of insertion at SS, 80 ps of skew in a lane and 100 ps
+across lanes and top, and every row is inside them. The skew across the
+levels is set by the spread of the top's own tree.
+
+**What the chip's tree must balance to.** The port budgets count from the
+mean arrival at the port registers, so the chip must deliver the clock to
+the deserializer's and the equalizer's registers that talk to the engine
+with the same arrival as those registers. Measured from the engine's clock
+pins, that is 431.6 ps in W and 441.1 ps in N at SS (the TT and FF rows
+above give the other corners). A chip tree that balances both clocks to one
+value spends the difference of up to 9.5 ps at SS out of the port budgets.
+The hand-off Liberty views carry the engine's insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin,
+for each mode and corner, so a chip-level clock tree can read it from them.
+
+``pclk`` arrives at the APB port registers at a mean of 156.9 ps at SS with
+a spread of 0.9 ps, and ``scan_clk`` at the top's registers at a mean of
+419.3 ps at SS in shift (r16, sign-off report).
+
+The lane alone, timed from its own pins, gives the figures below. They are
+what the top's trunk adds to, and are not needed by the chip.
+
+Figures from run r14 (the lane's sign-off report). Figures in ps.
+
+================================================== ================ ================
+Figure                                             W (``clk_w``)    N (``clk_n``)
+================================================== ================ ================
+mean arrival at the registers, SS                  299.3            297.7
+mean arrival at the registers, FF                  161.9            161.0
+spread of the port registers, SS                   5.9              5.9
+skew among all registers, all modes together       38.2             38.2
+latest arrival, SS, all modes together             329.8            329.8
+================================================== ================ ================
+
+Resets
+======
+
+``acq_rst_n`` resets the acquisition side and ``presetn`` the APB side. Both
+are asserted asynchronously and released through a synchroniser on the
+clock they reset: one on ``clk_acq`` in each lane and in the top, and one on
+``pclk`` for the APB side. What each reset does, and what the ports do
+around it, is in the interface specification, section Resets in
+mid-traffic, and in the specification, section Resets.
+
+At power-up the chip asserts both resets together, with ``clk_w``, ``clk_n``
+and ``pclk`` running, and releases them in either order:
+
+#. Hold ``acq_rst_n`` low for at least 16 cycles of ``clk_w`` while both
+   ``clk_w`` and ``clk_n`` run. A reset that meets the engine in N goes
+   through the mux handover to W, which needs both clocks.
+#. Hold ``presetn`` low for at least 2 cycles of ``pclk``.
+#. Release. After ``acq_rst_n`` rises the engine clears its lanes for 4
+   cycles and starts in SEARCH in W. If ``rate_sel`` is 1, it switches to N
+   at once. The APB side sends CTRL and THRESHOLD to the acquisition side
+   again after either release.
+#. Load the twiddle and reference tables over APB before the first
+   estimate is needed.
+
+The reset simulations of r16 saw ``rpt_valid``, ``est_rvalid``,
+``est_ready`` and ``scan_out`` known 16 ns after ``acq_rst_n`` fell, and
+``pready`` and ``pslverr`` known 20 ns after ``presetn`` fell, in both modes.
+A reset in N came back in N, and the engine restarted 13.6 to 14.4 cycles of
+``clk_n`` after the release.
+
+Rate switch
+===========
+
+The chip selects the mode with the level of ``rate_sel`` (0 for W, 1 for N).
+A change under traffic is specified at the ports in the interface
+specification, sections Estimate port across a rate switch and Rate switch
+as seen by the neighbours. For the chip this means:
+
+* ``clk_w`` and ``clk_n`` both keep running through the switch.
+* The deserializer may keep sending vectors. Those sent from the switch
+  until the restart are not used.
+* The equalizer keeps the old clock until it has seen ``est_rvalid`` low
+  again, and only then moves to the new one.
+* ``rate_sel`` must not change again until the engine has restarted in the
+  new mode, which takes at most 64 cycles of the new clock.
+
+The mode-switch simulation of r16 switched W to N and back under traffic. It
+found no ``clk_acq`` phase under 500 ps at any of the nine muxes, 6 to 7
+old-clock edges after ``rate_sel`` moved, and a restart 13.8 to 13.9 cycles
+after the switch from W to N and 18.7 cycles after the switch from N to W.
+The simulation runs the netlist without delays.
+
+Scan
+====
+
+Scan is full, with 18 chains on the top's pins. Lane ``p`` has chains ``2p``
+and ``2p+1``, and the top has chains 16 and 17. Every flop is a scan cell
+except the synchronisers and the flops of the clock muxes (18 in a lane and
+66 in the top). Each stage of a chain inverts, because the scan cell has only
+an inverted output.
+
+Figures from runs r14 (lane) and r16 (top), from the scan stitching.
+
+=============== ======= ======================== ==========================
+Chains          Flops   Scan-in, scan-out bits   Limit
+=============== ======= ======================== ==========================
+0 to 15 (lanes) 1,800   ``2p``, ``2p+1``         2,000 flops a chain
+16, 17 (top)    1,972   16, 17                   2,000 flops a chain
+=============== ======= ======================== ==========================
+
+``test_mode`` is static. At 1 it puts ``scan_clk`` on every register, the
+APB side included, through the test input of each clock mux and of the
+``pclk`` mux. ``scan_en`` at 1 shifts the chains and opens every clock gate.
+Shift is ``test_mode`` 1 and ``scan_en`` 1, and capture is ``test_mode`` 1
+and ``scan_en`` 0. Both use ``scan_clk`` as the only clock, at up to
+100 MHz, and both are timed in sign-off (the shift and capture rows of the
+slack table). Every ``scan_out`` is held at 0 while ``test_mode`` is 0.
+
+The scan shift simulation of r16 shifted a pattern through every chain and
+saw it come out after exactly the chain's length. It held ``acq_rst_n`` and
+``presetn`` at 1, ``rate_sel`` at 0, and ``clk_w``, ``clk_n`` and ``pclk`` at
+0.
+
+Supplies and layers
+===================
+
+The engine has one supply pair, VDD and VSS, with no power domains, switches
+or level shifters. It is built in ASAP7 and signed off at SS (0.63 V,
+100 C), TT and FF.
+
+Figures from runs r14 (lane) and r16 (top).
+
+============ =============== ================= =========================================
+Level        Routing layers  Signal pins       Supply pins and grid
+============ =============== ================= =========================================
+``acq_top``  M2 to M7,       M5 south,         82 shapes each of VDD and VSS on M7. M1
+             obstructed M1   M4 west           and M2 rails, M5 straps every 10.8 um,
+             to M7                             M6 and M7 every 5.4 um over the whole die
+``acq_lane`` M2 to M5,       M5 south          7 shapes each of VDD and VSS on M5. M1
+             obstructed M1                     and M2 rails, M5 straps every 5.4 um
+             to M5
+============ =============== ================= =========================================
+
+The chip connects its grid to the engine's M7 straps and can route over the
+engine on M8 and M9 only.
+
+IR drop
+-------
+
+The 3% static IR-drop limit of each rail is shared between the levels,
+because a lane's cell sees the drop in the top's grid at the lane's M5 pins
+plus the drop inside the lane. The lane gets 1% and the top 2%. Both checks
+take ideal supplies at the level's own pins, so the drop in the chip's grid
+up to the engine's M7 pins is in neither figure.
+
+Figures from runs r14 (lane) and r16 (top).
+
+============ ============ =================================== ======== ========
+Level        Worst drop   Where                               Limit    Run
+============ ============ =================================== ======== ========
+lane         0.23%,       VSS, at a clock buffer of the        1%       r14
+             1.6 mV       lane's tree (x 15.3, y 82.1 um)
+top          1.78%,       VSS, beside the register files       2%       r16
+             12.5 mV      (x 49.0, y 62.6 um)
+sum          2.01%                                             3%
+============ ============ =================================== ======== ========
+
+The sum adds the two worst points, which lie far apart (the lanes are in the
+east, the top's worst point is in the west), so it is an upper bound. It
+leaves 0.99% of the rail. The top's figure rests on the memories' current,
+which is an estimate (see `Memories`_).
+
+Power
+=====
+
+Power comes from the sustained workload of the sign-off bench, in which
+every preamble word is reported and estimates are made and read after the
+tables are loaded. It is computed at TT with the activity of a simulation
+without cell delays, so glitch power is left out.
+
+Figures from runs r14 (lane) and r16 (top), in mW.
+
+=============================================== ================ ================
+Part                                            W                N
+=============================================== ================ ================
+engine, total                                   167.4            not yet measured
+eight lanes, at 11.14 each (the lane's run)     89.1             not yet measured
+memories                                        61.9             not yet measured
+top's own cells (clock 2.6, registers 5.0,      16.4             not yet measured
+logic 8.9)
+one lane alone: total                           11.14            not yet measured
+one lane alone: clock tree                      1.81             not yet measured
+=============================================== ================ ================
+
+The sign-off report gives the blocks (lanes and memories) as one figure of
+151.0 mW, and each lane counts with the 11.14 mW of its own run. The
+memories' line is that figure less the lanes. The workload runs in W only,
+so no run has measured power in N. Power at SS and FF has not been measured
+either. The workload's energy was 2,001 nJ in 11,955 ns (r16).
+
+Memories
+========
+
+The eight memories are ASAP7 fake macros from the platform, placed in the
+west of the top. They have a typical-only Liberty view and no layout: their
+LEF gives the outline and pins, and the top's GDS holds them as empty cells.
+Their behavioural models are our own and stand beside the testbench.
+
+=================== ======== ================================ =========================
+Macro               Count    Instances                        Power in the plan
+=================== ======== ================================ =========================
+fakeregfile_64x64   4        ``u_data0`` to ``u_data3``       3 mW each
+fakeram_256x64      3        ``u_ref``, ``u_est0``,           5 mW each
+                             ``u_est1``
+fakeram7_64x28      1        ``u_twiddle``                    1.5 mW
+=================== ======== ================================ =========================
+
+Every figure that rests on the memories is an estimate:
+
+* timing of every path into or out of a memory, at every corner, since the
+  SS and FF figures use the typical view. The constraints derate the
+  memories' cells by 10% (early 0.90, late 1.10) in place of the 5% of all
+  other cells, and the hand-off SDC keeps that derate,
+* power, since the memories count with what their Liberty and the power
+  figures of the sign-off configuration state,
+* the top's IR drop, whose worst point is beside the register files,
+* DRC and LVS, which cannot look inside the memories' empty cells.
+
+The sign-off's figure for the memories' power (61.9 mW) is above the plan's
+28.5 mW, and no run splits it by macro. The empty cells must be replaced by
+the real macros' layout, and the engine timed again with their views.
+
+Hand-off views
+==============
+
+``make handoff`` writes ``build/handoff/acq_lane`` and
+``build/handoff/acq_top``. The views below were written by the build of
+r16, from the frozen lane of r14 and the top of r16. Each Liberty view is
+written in a session of its own for one mode and corner, and the SDC and
+Liberty views are written without the ports' driving cell, which would
+otherwise count into every arc.
+
+============================ =================================================
+View                         Files, for ``acq_lane`` and ``acq_top`` alike
+============================ =================================================
+GDS                          ``<level>.gds``; the top's holds the lane's
+                             layout and the memories as empty cells
+abstract LEF                 ``<level>.lef``, class BLOCK, with obstructions
+                             on every routing layer of the level
+netlist                      ``<level>.v``, with scan; the top's holds the
+                             lanes and memories as instances
+SPEF                         ``<level>.spef``, the level's own nets
+Liberty                      ``<level>_<mode>_<corner>.lib``, modes w, n and
+                             shift, corners SS, TT and FF (9 files)
+SDC                          ``<level>_<mode>.sdc``, modes w, n and shift
+============================ =================================================
+
+The modes capture and mux are signed off but have no hand-off views. The
+logs of each view's session are kept beside it.
+
+Open limitations
+================
+
+These are open under the RTL freeze and listed in the specification,
+section Known limitations, and in the sign-off's pending list:
+
+* A gap in ``smp_valid`` of more than 3 cycles right after a word's last
+  vector delays that word's report past 24 cycles, since a block ends only
+  on a valid vector.
+* In N, with the timing drifting by one sample on every word, the end
+  marker is not recognised and the frame gives no estimate.
+* A step between the last ``Ga`` word and ``-Ga`` loses the end marker in
+  both modes.
+
+For the chip, these are also open:
+
+* Power in N, and power at SS and FF, have not been measured.
+* Every timing, power and IR figure that rests on the memories is an
+  estimate (see `Memories`_).
+* The lane's own skew is reported once for all modes.
+* Hold at FF has the smallest margins, +2.3 ps in N and +3.6 ps in W at the
+  top (r16), with 5% OCV and 10 ps of hold uncertainty. Any variation that
+  the chip adds at the engine's clock pins beyond that is not covered.
+* No run has generated scan test patterns, and the mode-switch simulation
+  runs without delays.
