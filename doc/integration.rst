@@ -8,14 +8,13 @@ towards the ADC deserializer and the equalizer, and with its west edge
 towards the host bus. Inside it the eight ``acq_lane`` partitions stand in a
 row in the east and the eight memories in the west. The chip team places
 and connects ``acq_top`` only. The lane's views are handed off as well,
-because the top's GDS and SPEF refer to the lane's.
+because the top's netlist and SPEF hold the lanes as instances.
 
 The ports, registers and cycle-level behaviour are in the interface
 specification, and the design and its budgets in the specification. Every
 figure names the run that made it (the runs are listed in the run table),
-and each table names its run in a caption line. The final
-runs are r14 for the lane and r16 for the top, with the project's own
-checks in r16.
+and each table names its run in a caption line. The final runs are r14 for
+the lane and r16 for the top, with the project's own checks in r16.
 
 Pins
 ====
@@ -355,7 +354,7 @@ Memories
 ========
 
 The eight memories are ASAP7 fake macros from the platform, placed in the
-west of the top. They have a typical-only Liberty view and no layout: their
+west of the top. They have a typical-only Liberty view and no layout. Their
 LEF gives the outline and pins, and the top's GDS holds them as empty cells.
 Their behavioural models are our own and stand beside the testbench.
 
@@ -370,13 +369,13 @@ fakeram7_64x28      1        ``u_twiddle``                    1.5 mW
 
 Every figure that rests on the memories is an estimate:
 
-* timing of every path into or out of a memory, at every corner, since the
-  SS and FF figures use the typical view. The constraints derate the
-  memories' cells by 10% (early 0.90, late 1.10) in place of the 5% of all
-  other cells, and the hand-off SDC keeps that derate,
-* power, since the memories count with what their Liberty and the power
-  figures of the sign-off configuration state,
-* the top's IR drop, whose worst point is beside the register files,
+* The timing of every path into or out of a memory, at every corner, since
+  the SS and FF figures use the typical view. In its place the constraints
+  derate the memories' cells by 10% (early 0.90, late 1.10), against 5% for
+  every other cell, and the hand-off SDC keeps that derate.
+* Power, since the memories count with what their Liberty view and the
+  power figures of the sign-off configuration state.
+* The top's IR drop, whose worst point is beside the register files.
 * DRC and LVS, which cannot look inside the memories' empty cells.
 
 The sign-off's figure for the memories' power (61.9 mW) is above the plan's
@@ -396,11 +395,11 @@ otherwise count into every arc.
 ============================ =================================================
 View                         Files, for ``acq_lane`` and ``acq_top`` alike
 ============================ =================================================
-GDS                          ``<level>.gds``; the top's holds the lane's
+GDS                          ``<level>.gds``. The top's holds the lane's
                              layout and the memories as empty cells
 abstract LEF                 ``<level>.lef``, class BLOCK, with obstructions
                              on every routing layer of the level
-netlist                      ``<level>.v``, with scan; the top's holds the
+netlist                      ``<level>.v``, with scan. The top's holds the
                              lanes and memories as instances
 SPEF                         ``<level>.spef``, the level's own nets
 Liberty                      ``<level>_<mode>_<corner>.lib``, modes w, n and
