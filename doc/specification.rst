@@ -978,6 +978,104 @@ mode switch                no ``clk_acq`` pulse under 500 ps, W to N to W
 The testbench's measured figures are given in the design review table, and
 those of the layout in the run records.
 
+Verification
+============
+
+The top's testbench drives the pins with the cases that the reference model
+writes and checks reports, estimates and registers at the ports only. The
+sign-off adds line and branch coverage and a draw of mutants over the RTL. A
+mutant that survives is answered with a new check where some input sequence
+shows it, and otherwise with an argument below.
+
+Mutants that no pin shows
+-------------------------
+
+Three mutants of the sign-off draw survive every run. None of them changes a
+pin under any input that this specification allows, so no test can catch
+them. We applied each one by hand to a copy of the RTL, ran all twelve runs and
+compared every output pin, event by event, with the unmutated design. The
+traces were identical.
+
+====== ================================== ===========================================
+Mutant Change                             Effect
+====== ================================== ===========================================
+16     ``acq_perbin``, bit 8 of           none, the compare does not depend on the bit
+       ``turned_real_wide`` inverted at
+       the input of the upper ``sat16``
+       compare (``value > 32767``)
+26     lane 2, first flop of              lane 2 can leave reset one cycle early, while
+       ``u_rst_sync`` clocked on the      ``ctl_clear`` still flushes it
+       falling edge of ``clk_acq``
+108    ``acq_fft``, ``lead_valid`` stuck  extra reads of ``u_ref`` and ``u_twiddle``
+       at 1 (through its ``lead_high``    whose data is never used
+       term)
+====== ================================== ===========================================
+
+**Mutant 16.** The upper compare of ``sat16`` asks whether a 19-bit signed
+value exceeds 32767. That is true exactly when bit 18 is 0 and at least one of
+bits 17 to 15 is 1, so bits 14 to 0 never decide it. With bit 8 inverted the
+compare gives the same answer for every value, and ``sat16`` the same result.
+An enumeration of all 2^19 values confirms it. The sign-off's proof left this
+mutant undecided, which is why it is counted as a survivor.
+
+**Mutant 26.** The mutant moves only the edge on which lane 2's first reset
+flop takes its 1. ``clk_acq`` runs on ``clk_w`` through a reset (see
+`Clock mux`_), and the cases follow the point in the ``clk_w`` period at which
+``acq_rst_n`` rises:
+
+#. The assertion clears both flops asynchronously, so no clock edge takes
+   part in it.
+#. A release in the second half of the period (after a falling edge) is taken
+   by the first flop at the next falling edge, half a cycle after the next
+   rising edge, and lane 2 leaves reset on the same rising edge as before.
+#. A release in the first half of the period, after a rising edge ``P``, is
+   taken at the falling edge that follows. Counting the rising edges after it
+   as ``P+1`` and ``P+2``, lane 2 leaves reset at ``P+1`` instead of ``P+2``,
+   one cycle ahead of the other lanes and the top. The top is still in reset
+   at ``P`` and ``P+1``, so ``clear_count`` is 4
+   and the broadcast register has ``ctl_clear`` high at ``P+2``. The lane's
+   ``flush`` (``ctl_clear`` or its own reset) is therefore high in the same
+   cycles as before, and ``pk_valid`` stays low. This is the skew between
+   partitions that the 4-cycle clear after a reset is there for (see
+   `Resets`_).
+
+Only a pulse on ``acq_rst_n`` that begins after a rising edge and ends before
+the next falling edge would leave ``ctl_clear`` low at ``P+2``. Such a pulse is
+far below the minimum of 16 ``clk_w`` cycles. The testbench releases
+``acq_rst_n`` 0.1 or 0.25 of a period after a rising edge of the case's
+clock, and the third case occurred in ten of the twelve runs. In the mutated
+copy, lane 2's reset rose one cycle ahead of lane 1's at each of those
+releases, always with ``ctl_clear`` high, and no pin changed.
+
+**Mutant 108.** ``lead_valid`` is high for the lead of a low bin
+(``slot_valid[4] & slot_final[4]``) and for the lead of a high bin
+(``lead_high``). Only ``acq_perbin`` uses it, as the request of the phase ramp
+to the twiddle lookup and as the input of the ``bin_valid`` pipeline, which
+enables the ``u_ref`` read, the load of ``reference_word``, and the estimate
+write and ``pass_done``. With ``lead_valid`` at 1:
+
+#. During stage 8 nothing changes, because the low and high leads of each
+   butterfly alternate and ``lead_valid`` is already high in every cycle from
+   the first lead to the last.
+#. The extra entries outside stage 8 carry ``bin_high = 0``, and the estimate
+   write and ``pass_done`` need ``bin_high[8]``. No estimate word is written
+   and no pass ends.
+#. An abort or reset still clears ``bin_valid``, which refills only after nine
+   edges. By then every bin of the aborted pass has left the pipeline.
+#. Where the FFT requests a twiddle too, its index wins the mux and nothing
+   changes. The other extra requests fall in the drain cycles of stages 0 to
+   7, whose butterfly results are never written, or outside the FFT.
+#. The extra ``u_ref`` reads and ``reference_word`` loads come before the first
+   low bin of a pass, which overwrites them, or after the last high bin, which
+   has already used its word. An APB load takes the address and write enable
+   of ``u_ref`` and ``u_twiddle`` first, as before.
+
+``lead_valid`` is therefore the read enable of ``u_ref`` and ``u_twiddle``
+for the pass, and no output depends on it. In the mutated copy ``u_ref`` was
+enabled in 28,361 to 60,544 cycles of a run, against 513 to 2,305 in the
+unmutated design. ``u_twiddle`` gained only 37 to 1,422 reads, because the
+ramp index outside a pass is mostly 0, which needs no table read.
+
 RTL freeze
 ==========
 
