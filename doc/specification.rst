@@ -1070,11 +1070,14 @@ write and ``pass_done``. With ``lead_valid`` at 1:
    has already used its word. An APB load takes the address and write enable
    of ``u_ref`` and ``u_twiddle`` first, as before.
 
-``lead_valid`` is therefore the read enable of ``u_ref`` and ``u_twiddle``
-for the pass, and no output depends on it. In the mutated copy ``u_ref`` was
-enabled in 28,361 to 60,544 cycles of a run, against 513 to 2,305 in the
-unmutated design. ``u_twiddle`` gained only 37 to 1,422 reads, because the
-ramp index outside a pass is mostly 0, which needs no table read.
+``lead_valid`` is therefore the read enable of ``u_ref`` and ``u_twiddle`` for
+the pass, and no output depends on it being low. Its low-bin term is still
+needed, because without it the low bins get no twiddle read and no reference
+word is read at all. A copy with ``lead_valid = lead_high`` fails the
+``workload_w`` and ``dr8`` runs at the first estimate word. In the mutated
+copy ``u_ref`` was enabled in 28,361 to 60,544 cycles of a run, against 513 to
+2,305 in the unmutated design. ``u_twiddle`` gained only 37 to 1,422 reads,
+because the ramp index outside a pass is mostly 0, which needs no table read.
 
 RTL freeze
 ==========

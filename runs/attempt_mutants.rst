@@ -44,6 +44,12 @@ Mutant  Runs passed   Pin traces      Inside the design
                                       a run instead of 513 to 2,305
 ======  ============  ==============  =============================================
 
+The same comparison does see a change that matters. A copy without the
+low-bin term (``lead_valid = lead_high``) fails ``workload_w`` and ``dr8``, and
+its pin trace parts from the unmutated one at the first estimate::
+
+    equalizer at 33148.300 ns: estimate 0 bin 0 is 00000000, expected 05bafe09
+
 =========================  ==========  ====================
 Figure                     r16         now
 =========================  ==========  ====================
