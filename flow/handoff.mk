@@ -1,10 +1,32 @@
 # Hand-off views of each routed level: GDS, LEF, Liberty by mode and corner, netlist, SPEF and SDC by mode
 
-.PHONY: handoff handoff-level cell-mix cell-mix-bad picture-routed
+.PHONY: handoff handoff-level handoff-check handoff-check-bad cell-mix cell-mix-bad picture-routed
 
 handoff:
 	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) handoff-level
 	$(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) handoff-level
+
+# each hand-off view read back with the open tools: loads, links and keeps its arcs
+handoff-check:
+	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) handoff-check-level
+	$(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) handoff-check-level
+
+# the top's views with the timing groups of est_ready cut from the W view at SS, and the SPEF cut after
+# 40,000 of its 46,186 nets, must fail the read-back
+HANDOFF_BAD = $(BUILD)/handoff_bad
+handoff-check-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/acq_top
+	cp -r $(BUILD)/handoff/acq_lane $(HANDOFF_BAD)/
+	cp $(BUILD)/handoff/acq_top/acq_top{.lef,.gds,.v,_*.sdc,_*.lib} $(HANDOFF_BAD)/acq_top/
+	python3 scripts/handoff_break.py --pin est_ready $(BUILD)/handoff/acq_top/acq_top_w_SS.lib \
+		> $(HANDOFF_BAD)/acq_top/acq_top_w_SS.lib
+	awk '/^\*D_NET/ && ++nets > 40000 { exit } { print }' $(BUILD)/handoff/acq_top/acq_top.spef \
+		> $(HANDOFF_BAD)/acq_top/acq_top.spef
+	! $(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) HANDOFF_CHECK_VIEWS=$(HANDOFF_BAD) \
+		HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/check handoff-check-level 2>&1 | tee $(HANDOFF_BAD)/check.txt
+	grep -q "^handoff-check: FAIL acq_top_w_SS.lib: 1 of .* ports have no clock-to-output arc, first est_ready" \
+		$(HANDOFF_BAD)/check.txt
+	grep -q "^handoff-check: FAIL acq_top.spef leaves [0-9]* connected nets without wires" $(HANDOFF_BAD)/check.txt
 
 # pictures of the routed levels, for the documents
 picture-routed:
@@ -26,7 +48,7 @@ cell-mix-bad:
 
 ifdef DESIGN_CONFIG
 
-.PHONY: cell-mix-level picture-routed-level
+.PHONY: cell-mix-level picture-routed-level handoff-check-level
 
 HANDOFF = $(BUILD)/handoff/$(DESIGN_NAME)
 HANDOFF_MODES = w n shift
@@ -74,6 +96,49 @@ handoff-level: $(HANDOFF_LIBS) $(HANDOFF)/$(DESIGN_NAME).spef
 picture-routed-level:
 	DEF_FILE=$(HANDOFF_DEF) PICTURE=$(OUT)/$(DESIGN_NAME)_routed.png PICTURE_WIDTH=$(if $(filter acq_lane,$(DESIGN_NAME)),300,800) $(PICTURE_CMD) flow/picture.tcl \
 		> $(OUT)/picture_routed.log 2>&1 || { tail -20 $(OUT)/picture_routed.log; exit 1; }
+
+# read-back of the level's views; ports that carry no arc by design are listed for each level, MODE:PATTERN
+# for one mode only
+HANDOFF_CHECK_VIEWS ?= $(BUILD)/handoff
+HANDOFF_CHECK_OUT ?= $(BUILD)/handoff_check
+CHECK_VIEWS = $(HANDOFF_CHECK_VIEWS)/$(DESIGN_NAME)
+CHECK_OUT = $(HANDOFF_CHECK_OUT)/$(DESIGN_NAME)
+CHECK_THREADS = 4
+PYTHON_EXE ?= python3
+
+ifeq ($(DESIGN_NAME),acq_lane)
+# the scan outputs have arcs in shift only
+HANDOFF_UNTIMED = w:scan_out* n:scan_out*
+CHECK_LINK_LEFS =
+CHECK_LINK_LIBS =
+else
+# pprot drives nothing in the netlist, and the scan outputs have arcs in shift only
+HANDOFF_UNTIMED = pprot* w:scan_out* n:scan_out*
+CHECK_LINK_LEFS = $(HANDOFF_CHECK_VIEWS)/acq_lane/acq_lane.lef $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
+CHECK_LINK_LIBS = $(HANDOFF_CHECK_VIEWS)/acq_lane/acq_lane_w_SS.lib $(MEMORY_LIBS)
+endif
+
+handoff-check-level:
+	@rm -rf $(CHECK_OUT) && mkdir -p $(CHECK_OUT)
+	for mode in $(HANDOFF_MODES); do \
+		python3 scripts/handoff_boundary.py --netlist $(CHECK_VIEWS)/$(DESIGN_NAME).v --module $(DESIGN_NAME) \
+			--sdc $(CHECK_VIEWS)/$(DESIGN_NAME)_$$mode.sdc --mode $$mode --untimed "$(HANDOFF_UNTIMED)" \
+			--wrapper $(CHECK_OUT)/wrapper.v --boundary-sdc $(CHECK_OUT)/boundary_$$mode.sdc \
+			--expect $(CHECK_OUT)/expect_$$mode.tcl || exit 1; \
+	done
+	HANDOFF_DIR=$(CHECK_VIEWS) CHECK_DIR=$(CHECK_OUT) HANDOFF_MODES="$(HANDOFF_MODES)" \
+		HANDOFF_CORNERS="$(HANDOFF_CORNERS)" LINK_LEFS="$(CHECK_LINK_LEFS)" LINK_LIBS="$(CHECK_LINK_LIBS)" \
+		timeout 600 $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit flow/handoff_check.tcl \
+		2>&1 | tee $(CHECK_OUT)/views.log | grep -E "handoff-check:|^\[ERROR"
+	timeout 300 $(PYTHON_EXE) scripts/handoff_gds.py --gds $(CHECK_VIEWS)/$(DESIGN_NAME).gds \
+		--size $(CHECK_OUT)/lef_size.txt
+ifeq ($(DESIGN_NAME),acq_top)
+	for mode in w n; do \
+		CHECK_DIR=$(CHECK_OUT) HANDOFF_DIR=$(CHECK_VIEWS) CHECK_MODE=$$mode \
+			timeout 300 $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit flow/handoff_timing.tcl \
+			2>&1 | tee $(CHECK_OUT)/timing_$$mode.log | grep -E "handoff-check:|^\[ERROR" || exit 1; \
+	done
+endif
 
 CELL_MIX = python3 scripts/cell_mix.py $(foreach lef,$(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 
