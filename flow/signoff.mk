@@ -2,7 +2,8 @@
 # own checks and the hand-off views. Every step runs, and any step that fails fails the whole.
 
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_STEPS = lane top flat-timing clock-check cell-mix cell-mix-bad sims sims-bad check-floorplan handoff
+SIGNOFF_STEPS = lane top flat-timing clock-check cell-mix cell-mix-bad sims sims-bad check-floorplan handoff \
+	handoff-check handoff-check-bad
 
 .PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_STEPS))
 
@@ -41,3 +42,5 @@ signoff-sims: sims
 signoff-sims-bad: sims-bad
 signoff-check-floorplan: check-floorplan
 signoff-handoff: handoff
+signoff-handoff-check: handoff-check
+signoff-handoff-check-bad: handoff-check-bad
