@@ -5,9 +5,9 @@ SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 SIGNOFF_TOP_JOBS ?= 4
 OWN_CHECKS = flat-timing clock-check cell-mix cell-mix-bad sims sims-bad check-floorplan handoff handoff-check \
-	handoff-check-bad
+	handoff-check-bad power-n
 
-.PHONY: signoff signoff-layout signoff-lane signoff-top signoff-own $(addprefix signoff-,$(OWN_CHECKS))
+.PHONY: signoff signoff-lane signoff-top $(addprefix signoff-,$(OWN_CHECKS))
 
 # One sign-off run at a time: the lane's runs while the top is routed, and the top's while the own checks
 # run on its layout. Each step writes its own log and a line of the summary.
@@ -46,6 +46,10 @@ signoff-lane:
 
 signoff-top:
 	signoff run -j $(SIGNOFF_TOP_JOBS) signoff/acq_top.toml --out $(SIGNOFF_OUT)/acq_top
+
+# the top's power in mode N from its own workload; the whole run gives W
+signoff-power-n:
+	signoff run -j 2 signoff/acq_top.toml --only power -D power_mode=n --out $(SIGNOFF_OUT)/acq_top_power_n
 
 signoff-flat-timing:
 	$(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) flat-timing

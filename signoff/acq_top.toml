@@ -2,6 +2,9 @@ include = "signoff/acq_top.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+power_mode = "w"
+
 [files]
 synth = "build/acq_top/synth/acq_top.v"
 def = "build/acq_top/routed/acq_top.def"
@@ -133,9 +136,10 @@ modes = ["capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
-# power from the sustained workload in W, after the tables are loaded
+# power from the sustained workload of the mode given, W unless -D power_mode=n
 [power]
-workload = "+test=workload_w +case=workload_w"
+mode = "$power_mode"
+workload = "+test=workload_$power_mode +case=workload_$power_mode"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
