@@ -767,7 +767,7 @@ flow after the floorplan and stitched by location after a first global
 placement. In the RTL the lane's ``scan_out`` is tied to 0. The flow ends
 each chain on an AND with ``test_mode``, so every ``scan_out`` is 0 in the
 functional modes, as in the RTL. The lane chains hold 1,800 flops each and the
-top's two chains 1,944 each. The first scan insertion put 2,157 in each top
+top's two chains 1,972 each (layout of r16). The first scan insertion put 2,157 in each top
 chain; the CORDICs then became iterative (see Angles), which removed 426 of
 the top's flops.
 
