@@ -10,7 +10,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from acq_model import (DEFAULT_THRESHOLD, GA64, GA128, GB64, GB128, MODE_N, MODE_W, Timing, prepare,  # noqa: E402
+from acq_model import (DEFAULT_THRESHOLD, GA64, GA128, GB64, GB128, MODE_N, MODE_W, Timing, prepare, vectors_per_word,  # noqa: E402
                        round_sample_wrapping, run_stream, word_samples)
 from frames import (SAMPLE_RATE, Frame, build_stream, frame_chips, full_scale_stream,  # noqa: E402
                     reference_spectrum, reference_words, to_lines, twiddle_words)
@@ -329,20 +329,30 @@ def case_loss():
     return case
 
 
-def case_gaps():
-    mode = MODE_W
-    frames = [Frame(0, words=10, amplitude=70, cfo_hz=3e6, taps=(1.0, 0.2 - 0.1j), seed=80, data_blocks=4)]
-    total = place(mode, frames, phases=(4,))
-    case = Case("gaps", mode, frames, total, noise=1.5,
-                note="1 invalid line inside a word, 4 after a word's last vector, 1 inside the field")
+def case_gaps(mode):
+    if mode == MODE_W:
+        frames = [Frame(0, words=10, amplitude=70, cfo_hz=3e6, taps=(1.0, 0.2 - 0.1j), seed=80, data_blocks=4)]
+        phases = (4,)
+    else:
+        frames = [Frame(0, words=10, amplitude=70, cfo_hz=1e6, taps=(1.0, 0.15 + 0.1j), seed=81, data_blocks=4)]
+        phases = (6,)
+    total = place(mode, frames, phases=phases)
+    name = "gaps" if mode == MODE_W else "gaps_n"
+    case = Case(name, mode, frames, total, noise=1.5,
+                note="1, 4 and 16 invalid lines inside words and after words' last vectors, 1 inside the field")
 
+    # (word, lines inside it, lines after its last vector)
     def gaps_for(frame):
         ends = frame.info["word_ends"]
-        inside = ends[7] // 8 - 3
-        after = ends[8] // 8 + 1
-        field = (frame.field_start + 200) // 8
-        search = ends[1] // 8 - 2
-        return ((search, 2), (inside, 1), (after, 4), (field, 1))
+        vectors = vectors_per_word(mode)
+        plan = ((4, 1, 16), (5, 4, 1), (6, 16, 4), (7, 1, 0), (8, 0, 4), (9, 0, 16))
+        gaps = [(ends[1] // 8 - 2, 2), ((frame.field_start + 200) // 8, 1)]
+        for word, inside, after in plan:
+            if inside:
+                gaps.append((ends[word] // 8 - vectors // 2, inside))
+            if after:
+                gaps.append((ends[word] // 8 + 1, after))
+        return tuple(gaps)
     case.gaps_for = gaps_for
 
     def check(result):
@@ -470,7 +480,8 @@ CASES = {
     "dr8_cb6": lambda: case_dr8(6),
     "dr8_cb8": lambda: case_dr8(8),
     "loss": case_loss,
-    "gaps": case_gaps,
+    "gaps": lambda: case_gaps(MODE_W),
+    "gaps_n": lambda: case_gaps(MODE_N),
     "margins": case_margins,
     "margins_n": case_margins_n,
     "threshold": case_threshold,

@@ -969,6 +969,8 @@ module acq_tb;
     end
     if (u_monitor.reports_seen > 0 && !u_monitor.gaps_seen)
       $display("FIGURE report_latency_cycles %0d", u_monitor.max_latency);
+    if (u_monitor.reports_seen > 0 && u_monitor.gaps_seen)
+      $display("report latency at most %0d cycles, gaps included", u_monitor.max_latency);
     if (u_equalizer.estimates_seen > 0)
       $display("FIGURE estimate_latency_cycles %0d", u_equalizer.max_latency);
     if (total == 0) begin

@@ -249,7 +249,7 @@ module acq_tb_monitor (
     int  word_line;
     int  block_line;
     int  latency;
-    int  stall;
+    int  gap;
     int  words;
     real word_time;
 
@@ -296,11 +296,10 @@ module acq_tb_monitor (
         fail($sformatf("case %s: report %0d came %0d cycles after its block's last vector, expected %0d",
                        segment_name, next, cycles(start - line_time[block_line], unit), BLOCK_TO_REPORT));
       latency = cycles(start - line_time[word_line], unit);
-      // Cycles without a valid vector between the word and its block end hold the block open; the source
-      // is stalled there, so they are taken off before the limit is applied.
-      stall = invalid_upto[block_line] - invalid_upto[word_line];
-      if (latency - stall > LATENCY_LIMIT)
-        fail($sformatf("case %s: report %0d latency %0d cycles (%0d stalled)", segment_name, next, latency, stall));
+      gap = invalid_upto[block_line] - invalid_upto[word_line];
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("case %s: report %0d latency %0d cycles (%0d of them without a valid vector)",
+                       segment_name, next, latency, gap));
       if (latency > max_latency)
         max_latency = latency;
 
