@@ -15,6 +15,7 @@ ESTIMATE = 3
 
 FIELD_POINTS = 512
 DEFAULT_THRESHOLD = 0x40000
+GAP_CLOSE = 3
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
 
 
@@ -177,6 +178,7 @@ class BlockResult:
     cb: tuple
     lag: tuple
     lane_metrics: list = field(default_factory=list)
+    end_line: int = 0
 
     @property
     def peak_vector(self):
@@ -479,6 +481,7 @@ class Engine:
         valid_at = np.zeros(line_count + drain, dtype=bool)
         valid_at[self.vector_lines] = True
         vector = 0
+        idle = 0
         for line in range(line_count + drain):
             if self.state == ESTIMATE and line >= self.estimate_end_line:
                 self.state = SEARCH
@@ -488,6 +491,11 @@ class Engine:
                 self.vector(vector, line)
                 vector += 1
                 self.vectors_seen = vector
+                idle = 0
+            else:
+                idle += 1
+                if idle == GAP_CLOSE and vector == self.next_end:
+                    self.end_block(vector - 1, line)
             while self.pending and self.pending[0][0] <= line:
                 _, result = self.pending.pop(0)
                 self.decide(result, line)
@@ -497,16 +505,22 @@ class Engine:
         if self.state != ESTIMATE:
             self.capture(k, line)
         if k == self.next_end:
-            result = block_result(self.arrays, self.blocks_ended, self.block_first, k, self.sizes)
-            self.blocks.append(result)
-            self.pending.append((line + self.timing.decision, result))
-            self.blocks_ended += 1
-            self.block_first = k + 1
-            if self.following_end is not None:
-                self.next_end = self.following_end
-                self.following_end = None
-            else:
-                self.next_end += self.vpw
+            self.end_block(k, line)
+
+    # A block also ends on the third line of a gap that holds back its last vector. That vector is
+    # left out and opens the next block, so the report of a word in the vector before it is not late.
+    def end_block(self, last, line):
+        result = block_result(self.arrays, self.blocks_ended, self.block_first, last, self.sizes)
+        result.end_line = line
+        self.blocks.append(result)
+        self.pending.append((line + self.timing.decision, result))
+        self.blocks_ended += 1
+        self.block_first = self.next_end + 1 if last == self.next_end else self.next_end
+        if self.following_end is not None:
+            self.next_end = self.following_end
+            self.following_end = None
+        else:
+            self.next_end += self.vpw
 
     def capture(self, k, line):
         closing = self.state == CAPTURE and 8 * k + 7 >= self.field_start + 511
@@ -600,8 +614,7 @@ class Engine:
         magnitude = result.metric >> (self.sizes.metric_bits - 16)
         word = pack_report(position, phase, frequency, magnitude, int(flip))
         self.reports.append(Report(word, position, phase, frequency, magnitude, int(flip), kp, result.lane,
-                                   result.metric, result.last, int(self.vector_lines[kp]),
-                                   int(self.vector_lines[result.last])))
+                                   result.metric, result.last, int(self.vector_lines[kp]), result.end_line))
         self.track_position = position
         self.misses = 0
 

@@ -116,15 +116,23 @@ module acq_lane
     end
   end
 
+  // A block end may come without a vector, when a gap holds back the block's last one.
   always_ff @(posedge clk_acq) begin
-    end_stage <= {end_stage[7:1], ctl_block_end};
+    if (flush) begin
+      end_stage <= '0;
+    end else begin
+      end_stage <= {end_stage[7:1], ctl_block_end};
+    end
+  end
+
+  always_ff @(posedge clk_acq) begin
     word128_stage <= {word128_stage[4:1], ctl_word128};
   end
 
   always_ff @(posedge clk_acq) begin
     if (flush) begin
       block_first <= 1'b1;
-    end else if (valid_stage[7]) begin
+    end else if (valid_stage[7] | end_stage[7]) begin
       block_first <= end_stage[7];
     end
   end
@@ -216,13 +224,13 @@ module acq_lane
     if (flush) begin
       record_valid <= 1'b0;
     end else begin
-      record_valid <= valid_stage[8] & end_stage[8];
+      record_valid <= end_stage[8];
     end
   end
 
   // A record that a clear drops leaves the outputs as they were.
   always_ff @(posedge clk_acq) begin
-    if (!flush && valid_stage[8] && end_stage[8]) begin
+    if (!flush && end_stage[8]) begin
       pk_metric <= peak_metric;
       pk_offset <= peak_offset;
       pk_ca_i <= peak_ca_i;

@@ -29,7 +29,7 @@ module acq_peak_hold
   always_ff @(posedge clk) begin
     if (flush) begin
       position <= '0;
-    end else if (valid) begin
+    end else if (valid | block_end) begin
       position <= block_end ? '0 : position + 1'b1;
     end
   end

@@ -22,7 +22,8 @@ module acq_scheduler (
   // ends one vector after the peak, and at detection the open block keeps its
   // end while the next one, tagged aligned, ends at the first kp+1 mod V from
   // next_end+2 on. Each block's first vector and tag wait in a four-entry
-  // queue for the block's lane result.
+  // queue for the block's lane result. When a gap holds back a block's last
+  // vector, the block ends without it on the gap's third cycle.
 
   logic [15:0] period;
   logic [3:0]  period_mask;
@@ -34,6 +35,8 @@ module acq_scheduler (
   logic        pending;
   logic [15:0] pending_end;
   logic        end_now;
+  logic [1:0]  idle_cycles;
+  logic        gap_close;
   logic [3:0]  delta;
   logic        step_back;
   logic        step_ahead;
@@ -51,8 +54,9 @@ module acq_scheduler (
   assign period = word128 ? 16'd16 : 16'd8;
   assign period_mask = word128 ? 4'hf : 4'h7;
 
-  // block end of the vector in the pin register
-  assign end_now = input_valid & (vector_index == next_end) & ~clear;
+  // block end of the vector in the pin register, or with the end vector missing
+  assign gap_close = ~input_valid & (idle_cycles == 2'd2);
+  assign end_now = (input_valid | gap_close) & (vector_index == next_end) & ~clear;
   assign block_end = end_now;
   assign next_count = input_valid ? vector_after : vector_index;
 
@@ -93,6 +97,15 @@ module acq_scheduler (
     end
   end
 
+  // cycles since the last valid vector, up to 2
+  always_ff @(posedge clk) begin
+    if (clear | input_valid) begin
+      idle_cycles <= '0;
+    end else if (idle_cycles != 2'd2) begin
+      idle_cycles <= idle_cycles + 2'd1;
+    end
+  end
+
   // next block end
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -125,7 +138,7 @@ module acq_scheduler (
     if (clear) begin
       block_first <= '0;
     end else if (end_now) begin
-      block_first <= vector_after;
+      block_first <= next_count;
     end
   end
 

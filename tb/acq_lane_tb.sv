@@ -250,7 +250,6 @@ module acq_lane_tb;
     longint metric;
     longint product_i;
     longint product_q;
-    record_t record;
 
     // window
     for (int i = 0; i < 56; i++) begin
@@ -333,19 +332,25 @@ module acq_lane_tb;
       end
     end
 
-    if (block_end) begin
-      record.due = cycle + RECORD_DELAY;
-      record.metric = peak_metric;
-      record.offset = peak_offset;
-      record.ca_i = peak_ca_i;
-      record.ca_q = peak_ca_q;
-      record.cb_i = peak_cb_i;
-      record.cb_q = peak_cb_q;
-      record.lag_i = lag_i;
-      record.lag_q = lag_q;
-      pending.push_back(record);
-      block_open = 0;
-    end
+    if (block_end)
+      model_close();
+  endfunction
+
+  // block end, with or without a vector in the same cycle
+  function automatic void model_close();
+    record_t record;
+
+    record.due = cycle + RECORD_DELAY;
+    record.metric = peak_metric;
+    record.offset = peak_offset;
+    record.ca_i = peak_ca_i;
+    record.ca_q = peak_ca_q;
+    record.cb_i = peak_cb_i;
+    record.cb_q = peak_cb_q;
+    record.lag_i = lag_i;
+    record.lag_q = lag_q;
+    pending.push_back(record);
+    block_open = 0;
   endfunction
 
   // ------------------------------------------------------------------------------------------------------
@@ -441,6 +446,8 @@ module acq_lane_tb;
       drop_after(cycle);
     end else if (valid) begin
       model_vector(data, block_end, ctl_word128);
+    end else if (block_end) begin
+      model_close();
     end
     #(0.25 * period());
     check_cycle();
@@ -476,6 +483,8 @@ module acq_lane_tb;
     int gap;
     int chip;
     int turn;
+    bit late_end;
+    bit cut;
     logic [127:0] data;
 
     for (int b = 0; b < blocks; b++) begin
@@ -483,6 +492,8 @@ module acq_lane_tb;
       length = (kind == 0) ? $urandom_range(1, 3) : (kind == 1) ? $urandom_range(17, MAX_BLOCK)
                : $urandom_range(6, 17);
       shape = $urandom_range(3);
+      late_end = $urandom_range(4) == 0;
+      cut = 0;
       for (int v = 0; v < length; v++) begin
         gap = ($urandom_range(9) < 2) ? $urandom_range(1, 3) : 0;
         repeat (gap)
@@ -501,9 +512,16 @@ module acq_lane_tb;
         vectors++;
         if (v > 0 && $urandom_range(99) == 0 && clear_after < 0) begin
           clear_lane();
+          cut = 1;
           break;
         end
-        step(1'b1, v == length - 1, 1'b0, data);
+        step(1'b1, v == length - 1 && !late_end, 1'b0, data);
+      end
+
+      // block end in a gap, after the last vector
+      if (late_end && !cut) begin
+        idle($urandom_range(0, 3));
+        step(1'b0, 1'b1, 1'b0, random_vector());
       end
       if ($urandom_range(9) == 0) begin
         gap = (clear_after > 0) ? clear_after - 1 : $urandom_range(0, 12);
