@@ -453,6 +453,7 @@ class Engine:
         self.block_first = 0
         self.blocks_ended = 0
         self.following_end = None
+        self.held_back = None
         self.vectors_seen = 0
         self.pending = []
 
@@ -504,18 +505,23 @@ class Engine:
     def vector(self, k, line):
         if self.state != ESTIMATE:
             self.capture(k, line)
-        if k == self.next_end:
+        if k == self.held_back:
+            self.block_first = k + 1
+            self.held_back = None
+        elif k == self.next_end:
             self.end_block(k, line)
 
     # A block also ends on the third line of a gap that holds back its last vector. That vector is
-    # left out and opens the next block, so the report of a word in the vector before it is not late.
+    # left out of it and of the next block, so the report of a word in the vector before it is not late.
     def end_block(self, last, line):
         result = block_result(self.arrays, self.blocks_ended, self.block_first, last, self.sizes)
         result.end_line = line
         self.blocks.append(result)
         self.pending.append((line + self.timing.decision, result))
         self.blocks_ended += 1
-        self.block_first = self.next_end + 1 if last == self.next_end else self.next_end
+        self.block_first = last + 1
+        if last != self.next_end:
+            self.held_back = self.next_end
         if self.following_end is not None:
             self.next_end = self.following_end
             self.following_end = None

@@ -347,6 +347,54 @@ def test_gaps_change_only_line_numbers():
     assert gapped[2].reports[0].peak_line != plain[2].reports[0].peak_line
 
 
+# gap close
+
+def run_with_gap(mode, drift, phase, where, gap):
+    """Frame whose timing steps between words 6 and 7, with a gap before vector ends[7] // 8 + where."""
+    def frame():
+        return Frame(0, words=10, amplitude=70, cfo_hz=2e6, drift=drift, steps=(6,), data_blocks=1)
+
+    plain = frame()
+    result, _, _ = run_frames(mode, [plain], noise=1.0, phases=(phase,))
+    ends = plain.info["word_ends"]
+    gapped = frame()
+    gapped_result, _, _ = run_frames(mode, [gapped], noise=1.0, phases=(phase,), gaps=((ends[7] // 8 + where, gap),))
+    return result, gapped_result, gapped
+
+
+@pytest.mark.parametrize("mode", [MODE_W, MODE_N])
+@pytest.mark.parametrize("gap", [1, 4, 16])
+def test_gap_after_a_word_keeps_its_report_on_time(mode, gap):
+    plain, gapped, frame = run_with_gap(mode, 0, 3, 1, gap)
+    assert [r.word for r in gapped.reports] == [r.word for r in plain.reports]
+    check_tracked(gapped, frame, mode)
+    assert max(r.block_last_line - r.peak_line for r in gapped.reports) <= 3
+
+
+@pytest.mark.parametrize("mode", [MODE_W, MODE_N])
+def test_step_later_across_a_vector_into_a_gap_loses_that_word(mode):
+    plain, gapped, frame = run_with_gap(mode, +1, 1, 0, 4)
+    ends = frame.info["word_ends"]
+    assert (ends[6] % 8, ends[7] % 8) == (7, 0)
+    check_tracked(plain, frame, mode)
+    reported = [8 * r.peak_vector + r.lane for r in gapped.reports]
+    assert ends[7] not in reported and ends[8] in reported
+    assert max(r.block_last_line - r.peak_line for r in gapped.reports) <= 3
+    # In N the weak lag of the lost word's block then flips the next word (see the stepped-word limitation).
+    if mode == MODE_W:
+        assert [e.field_start for e in gapped.estimates] == [frame.field_start]
+
+
+@pytest.mark.parametrize("mode", [MODE_W, MODE_N])
+def test_step_earlier_across_a_vector_before_a_gap_is_late(mode):
+    plain, gapped, frame = run_with_gap(mode, -1, 0, 1, 4)
+    ends = frame.info["word_ends"]
+    assert (ends[6] % 8, ends[7] % 8) == (0, 7)
+    check_tracked(gapped, frame, mode)
+    late = [r for r in gapped.reports if 8 * r.peak_vector + r.lane == ends[7]]
+    assert late[0].block_last_line - late[0].peak_line == 4 + 2
+
+
 @pytest.mark.parametrize("decision", [10, 14])
 def test_output_does_not_depend_on_the_decision_latency(decision):
     frame = Frame(0, words=10, amplitude=70, cfo_hz=-5e6, drift=-1, data_blocks=1)

@@ -68,7 +68,9 @@ module acq_control
 
   logic [15:0] head_first;
   logic        head_aligned;
+  logic        head_skip;
   logic        pop;
+  logic        result_valid;
   logic [3:0]  realign_residue;
   logic        realign_track;
   logic        realign_detect;
@@ -156,9 +158,10 @@ module acq_control
     .input_valid     (input_valid),
     .vector_index    (cap_vec),
     .block_end       (block_end),
-    .pop             (pop),
+    .pop             (pop | (winner_valid & head_skip)),
     .head_first      (head_first),
     .head_aligned    (head_aligned),
+    .head_skip       (head_skip),
     .realign_residue (realign_residue),
     .realign_track   (realign_track),
     .realign_detect  (realign_detect)
@@ -193,10 +196,13 @@ module acq_control
     .winner_block_lag_q (winner_block_lag_q)
   );
 
+  // The result of a block that only holds a vector left out by a gap close goes nowhere.
+  assign result_valid = winner_valid & ~head_skip;
+
   // angles
   acq_cordic u_phase (
     .clk   (clk),
-    .start (winner_valid),
+    .start (result_valid),
     .x_in  (16'(winner_ca_i)),
     .y_in  (16'(winner_ca_q)),
     .angle (phase)
@@ -204,7 +210,7 @@ module acq_control
 
   acq_cordic u_frequency (
     .clk   (clk),
-    .start (winner_valid),
+    .start (result_valid),
     .x_in  (winner_lag_i),
     .y_in  (winner_lag_q),
     .angle (frequency)
@@ -218,7 +224,7 @@ module acq_control
     .word128            (mode_n),
     .enable             (enable),
     .threshold          (threshold),
-    .winner_valid       (winner_valid),
+    .winner_valid       (result_valid),
     .winner_metric      (winner_metric),
     .winner_offset      (winner_offset),
     .winner_lane        (winner_lane),

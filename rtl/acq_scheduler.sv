@@ -10,6 +10,7 @@ module acq_scheduler (
   input  logic         pop,
   output logic [15:0]  head_first,
   output logic         head_aligned,
+  output logic         head_skip,
 
   input  logic [3:0]   realign_residue,
   input  logic         realign_track,
@@ -23,7 +24,8 @@ module acq_scheduler (
   // end while the next one, tagged aligned, ends at the first kp+1 mod V from
   // next_end+2 on. Each block's first vector and tag wait in a four-entry
   // queue for the block's lane result. When a gap holds back a block's last
-  // vector, the block ends without it on the gap's third cycle.
+  // vector, the block ends without it on the gap's third cycle, and that
+  // vector then ends a block of its own whose result is dropped.
 
   logic [15:0] period;
   logic [3:0]  period_mask;
@@ -37,6 +39,8 @@ module acq_scheduler (
   logic        end_now;
   logic [1:0]  idle_cycles;
   logic        gap_close;
+  logic        held_back;
+  logic        skip_end;
   logic [3:0]  delta;
   logic        step_back;
   logic        step_ahead;
@@ -47,7 +51,7 @@ module acq_scheduler (
   logic [15:0] end_moved;
   logic [15:0] detect_end;
 
-  logic [16:0] queue [4];
+  logic [17:0] queue [4];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
 
@@ -57,7 +61,8 @@ module acq_scheduler (
   // block end of the vector in the pin register, or with the end vector missing
   assign gap_close = ~input_valid & (idle_cycles == 2'd2);
   assign end_now = (input_valid | gap_close) & (vector_index == next_end) & ~clear;
-  assign block_end = end_now;
+  assign skip_end = input_valid & held_back & ~clear;
+  assign block_end = end_now | skip_end;
   assign next_count = input_valid ? vector_after : vector_index;
 
   // realignment targets, as offsets from next_end
@@ -106,6 +111,15 @@ module acq_scheduler (
     end
   end
 
+  // vector left out by a gap close, still to come
+  always_ff @(posedge clk) begin
+    if (clear | input_valid) begin
+      held_back <= 1'b0;
+    end else if (end_now) begin
+      held_back <= 1'b1;
+    end
+  end
+
   // next block end
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -138,7 +152,7 @@ module acq_scheduler (
     if (clear) begin
       block_first <= '0;
     end else if (end_now) begin
-      block_first <= next_count;
+      block_first <= vector_after;
     end
   end
 
@@ -152,15 +166,15 @@ module acq_scheduler (
 
   // block queue
   always_ff @(posedge clk) begin
-    if (end_now) begin
-      queue[write_pointer] <= {block_aligned, block_first};
+    if (block_end) begin
+      queue[write_pointer] <= {skip_end, block_aligned, block_first};
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       write_pointer <= '0;
-    end else if (end_now) begin
+    end else if (block_end) begin
       write_pointer <= write_pointer + 2'd1;
     end
   end
@@ -175,5 +189,6 @@ module acq_scheduler (
 
   assign head_first = queue[read_pointer][15:0];
   assign head_aligned = queue[read_pointer][16];
+  assign head_skip = queue[read_pointer][17];
 
 endmodule
