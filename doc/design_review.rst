@@ -214,13 +214,16 @@ of the mux enables.
        field, or hold a block end past the latency limit.
      - medium
      - History, block position and capture advance on valid vectors only,
-       and the pipelines never stall. Open: a gap directly after a word's
-       last vector delays its block end, and so its report, by the gap's
-       length. The 24-cycle latency holds only for gaps of up to 3 cycles
-       there.
-     - review (case gaps): gaps inside a word and directly after it, in W
-     - open. The gaps case passes with the gap cycles taken off its
-       latency, and the bench prints no latency figure for it.
+       and the pipelines never stall. A block whose last vector is held
+       back by a gap ends on the gap's third cycle without it, and that
+       vector is dropped, so a gap adds 2 cycles at most to a report.
+     - review (cases gaps and gaps_n): gaps of 1, 4 and 16 cycles inside
+       words and directly after them, in W and N, and model tests of the
+       gap close
+     - passes, at 23 cycles at most with the gap cycles counted (25 and 37
+       before the gap close). Open: a word that steps one sample across a
+       vector boundary next to the gap is lost, or is late by the gap (see
+       the specification, Known limitations)
 
 The first review also asked how an APB write of one 32-bit bin reaches a
 64-bit reference word that has no write mask. It goes through a holding

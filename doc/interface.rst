@@ -63,8 +63,9 @@ Samples
 -------
 
 A vector arrives in every cycle in which ``smp_valid`` is 1. There is no
-backpressure, and ``smp_valid`` may be low for any number of cycles. The effect
-of such gaps is in the specification, section Gaps in smp_valid. Samples are
+backpressure, and ``smp_valid`` may be low for any number of cycles. A gap
+delays a report by 2 cycles at most, with the exceptions and details given in
+the specification, section Gaps in smp_valid. Samples are
 not used while the acquisition side is in reset, during a rate switch, or while
 the lanes are cleared after either.
 
@@ -129,7 +130,8 @@ smp_data        128   in  clk_acq    the lane's eight samples, ``[16j +: 16]`` b
                                      sample ``8k+p-7+j`` and ``j = 7`` the newest
 smp_valid       1     in  clk_acq    1: the vector is valid
 ctl_clear       1     in  clk_acq    synchronous clear of all lane state
-ctl_block_end   1     in  clk_acq    this valid vector is the block's last
+ctl_block_end   1     in  clk_acq    the block ends with this cycle's vector, or
+                                     without a vector when ``smp_valid`` is 0
 ctl_word128     1     in  clk_acq    1 in mode N: 128-chip words
 pk_valid        1     out clk_acq    one-cycle pulse: a block record
 pk_metric       30    out clk_acq    largest metric of the block
@@ -149,11 +151,15 @@ scan_out        2     out scan_clk   chain outputs, 0 while ``test_mode`` is 0; 
                                      to 0 in the RTL until the flow adds the chains
 =============== ===== === ========== =================================================
 
-``ctl_block_end`` is only asserted together with ``smp_valid``, in the same
-cycle as the vector it marks. If the block's last vector is at the lane's
-inputs in cycle ``c``, ``pk_valid`` is 1 in cycle ``c+9`` and the ``pk_*``
-outputs carry the block's record. The record covers every valid vector of the
-block, the last one included. Between pulses the outputs hold their values.
+``ctl_block_end`` normally comes with ``smp_valid``, in the same cycle as the
+block's last vector. It can also come alone, in a cycle with ``smp_valid`` at
+0, and the block then ends with the vectors it already has. It comes alone
+only while a block is open. If ``ctl_block_end`` is at the lane's inputs in
+cycle ``c``, ``pk_valid`` is 1 in cycle ``c+9`` and the ``pk_*`` outputs carry
+the block's record. The record covers every valid vector of the block, the
+last one included. Between pulses the outputs hold their values. For
+example, a block whose vectors end in cycle 6 and whose ``ctl_block_end``
+comes alone in cycle 9 gives ``pk_valid`` in cycle 18.
 Below, a block of eight vectors ends in cycle 7 and a gap follows it. The gap
 does not delay the record.
 

@@ -133,8 +133,11 @@ if its metric is strictly greater. The hold keeps the metric, the position,
 ``Ca`` and ``Cb``.
 
 The last vector of a block arrives with ``ctl_block_end``. The lane then emits
-the record on its ``pk_*`` outputs with a one-cycle ``pk_valid``. ``ctl_clear``
-clears all lane state. The exact port timing is in the interface specification.
+the record on its ``pk_*`` outputs with a one-cycle ``pk_valid``. When a gap
+holds back that vector, ``ctl_block_end`` comes alone in a cycle without a
+valid vector and ends the block with the vectors it already has (see `Gaps in
+smp_valid`_). ``ctl_clear`` clears all lane state. The exact port timing is in
+the interface specification.
 
 Top
 ---
@@ -172,9 +175,11 @@ The scheduler counts valid vectors at the input register and holds
 the last of its block, and ``next_end`` then advances by ``V``. The flag is
 registered with the vector into the broadcast stage, where it reaches the
 lanes as ``ctl_block_end``. After a clear the first block ends at vector
-``V-1``. A FIFO of depth 4 keeps the first vector index of each block and an
-"aligned" tag until its record reaches arbitration. The realignment rules in
-`Acquisition`_ keep a block between ``V-1`` and ``V+1`` vectors long, and the
+``V-1``. A FIFO of depth 4 keeps the first vector index of each block, an
+"aligned" tag and a "dropped" tag until its record reaches arbitration. The
+dropped tag marks the one-vector block that follows a gap close (see `Gaps in
+smp_valid`_). The realignment rules in `Acquisition`_ keep a block between
+``V-1`` and ``V+1`` vectors long, and the
 first aligned block after a detection between 2 and ``V+1``. Only the guard
 for a block end that has already passed makes one longer, up to ``2V-1``
 vectors (31 in N), which is why ``pk_offset`` has 5 bits.
@@ -247,7 +252,8 @@ the peak (see `Tracking`_). A peak that moves one sample earlier across a
 vector boundary adds one cycle until the block end has followed it, so the
 largest latency with a continuous ``smp_valid`` is 22 cycles, 2 cycles inside
 the limit. A peak that moves one sample later lands in the last vector of the
-block and takes one cycle away.
+block and takes one cycle away. A gap directly after the peak's vector adds
+at most 2 cycles (see `Gaps in smp_valid`_).
 
 Acquisition
 ===========
@@ -788,15 +794,40 @@ a block early and leaves no hole in the field. Every pipeline behind them
 carries a valid flag and never stalls, so a peak that is already in the
 pipeline reaches its report on time.
 
-A gap inside a word therefore has no effect on its report. A gap directly after
-the last vector of a word is different: the block ends on the next valid
-vector, so the block end and the report are late by the length of the gap. In
-W, with the peak in vector 100 and a gap of ``g`` cycles before vector 101, the
-report latency is ``21 + g``. The latency limit of 24 cycles holds for gaps of
-up to 3 cycles there (2 cycles after an early move), and a longer gap gives a
-later report. The testbench takes such gap cycles off a report's latency
-before it applies the limit, and prints no latency figure for a run with gaps.
-This is open and listed in the design review table (SR-6).
+A gap inside a word therefore has no effect on its report. A gap directly
+after the last vector of a word is different, because the block of that word
+ends one vector later. If the block waited for that vector, its report would
+be late by the length of the gap. The scheduler therefore ends the block on
+the third cycle of such a gap. When the vector before ``next_end`` has passed
+the input register and ``smp_valid`` has been low for two cycles, a third low
+cycle ends the block without a vector, with ``ctl_block_end`` alone at the
+lanes. The lanes close their records with the vectors they have.
+
+The vector that the gap held back is left out of both blocks. When it
+arrives, it ends a one-vector block of its own, whose FIFO entry carries the
+dropped tag. Its record is taken from the lanes and the FIFO as usual, but it
+reaches neither the tracker nor the CORDIC units, so it updates no ``prev``,
+no run and no miss count. The next block starts after it and still ends at
+the ``next_end`` that the gap close set, one word on.
+
+In TRACK the left-out vector is the guard vector. Its positions are more
+than one sample from ``tp``, except its first one when ``tp`` is the last
+sample of a vector, so no hit is lost unless the word has moved there (see
+`Known limitations`_). Gaps of 1 and 2 cycles end no block, and a continuous
+``smp_valid`` never does, so the reports are then exactly as without the gap
+close.
+
+An example in W: the peak is in vector 100, lane 3, and the block ends at
+``next_end = 101``. Vector 100 is at the input register in cycle ``t``, and
+``smp_valid`` is low from ``t+1`` to ``t+16``. The block ends in cycle
+``t+3`` with vectors up to 100, and the report leaves 23 cycles after vector
+100, against 21 without the gap. Vector 101 arrives in ``t+17`` and is
+dropped, and the next block runs from 102 to 109. The latency with a gap
+after the peak's vector is at most 23 cycles, or 24 when the word has moved
+one sample earlier into the vector before. The testbench counts gap cycles in
+the latency like any other cycles and checks the 24-cycle limit on every
+report. Runs with gaps print their largest latency as a plain line, not as a
+figure.
 
 Floorplan, sizes and margins
 ============================
@@ -988,6 +1019,12 @@ clear drops leave the lane's outputs as they were. From now on a change to
 test, and the run record that follows it names that reason. The limitations
 below are open under this rule.
 
+The gap close was made under this rule. Its reason is the testbench case
+``gaps``, whose report 1 came 25 cycles after its word's last sample, behind
+a 4-cycle gap, and ``gaps_n``, whose report 0 came after 37 cycles, behind a
+16-cycle gap. It changes the lane, the block scheduler and the control, so
+the lane must be hardened again before the next sign-off.
+
 Known limitations
 =================
 
@@ -1010,7 +1047,20 @@ with the offset to within a few degrees, and the end marker is found
 end marker is lost in both modes. No testbench case holds this, and the model
 test ``test_step_before_minus_ga_loses_the_end_marker`` shows it.
 
-**Gaps after a word.** A gap in ``smp_valid`` directly after a word's last
-vector delays that word's report by the gap (see `Gaps in smp_valid`_).
+**Steps across a vector next to a gap.** The gap close needs the in-window
+positions of the block, and two cases of a word that moves across a vector
+boundary do not have them. A word that moves one sample later, from the last
+lane of its vector to lane 0 of the guard vector, is lost when a gap of 3 or
+more cycles holds back the guard vector. The block closes without it and the
+vector is dropped, so the block gives a miss and the next word is reported as
+usual. In N the weak lag of that block can then flip the next word, as with
+stepped words in mode N, and the field is taken early. A word that moves one
+sample earlier, from lane 0 to lane 7 of the vector before, has ``tp`` and
+the sample after it in the next vector, so its block must wait for that
+vector. A gap of ``g`` cycles directly after such a word makes its latency
+``22 + g`` cycles. The model tests
+``test_step_later_across_a_vector_into_a_gap_loses_that_word`` and
+``test_step_earlier_across_a_vector_before_a_gap_is_late`` show both. No
+testbench case holds them.
 
 All three are open in the design review table, under DR-1, DR-6 and SR-6.
