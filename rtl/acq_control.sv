@@ -68,7 +68,7 @@ module acq_control
 
   logic [15:0] head_first;
   logic        head_aligned;
-  logic        head_skip;
+  logic        head_dropped;
   logic        pop;
   logic        result_valid;
   logic [3:0]  realign_residue;
@@ -158,10 +158,10 @@ module acq_control
     .input_valid     (input_valid),
     .vector_index    (cap_vec),
     .block_end       (block_end),
-    .pop             (pop | (winner_valid & head_skip)),
+    .pop             (pop | (winner_valid & head_dropped)),
     .head_first      (head_first),
     .head_aligned    (head_aligned),
-    .head_skip       (head_skip),
+    .head_dropped    (head_dropped),
     .realign_residue (realign_residue),
     .realign_track   (realign_track),
     .realign_detect  (realign_detect)
@@ -197,7 +197,7 @@ module acq_control
   );
 
   // The result of a block that only holds a vector left out by a gap close goes nowhere.
-  assign result_valid = winner_valid & ~head_skip;
+  assign result_valid = winner_valid & ~head_dropped;
 
   // angles
   acq_cordic u_phase (

@@ -10,7 +10,7 @@ module acq_scheduler (
   input  logic         pop,
   output logic [15:0]  head_first,
   output logic         head_aligned,
-  output logic         head_skip,
+  output logic         head_dropped,
 
   input  logic [3:0]   realign_residue,
   input  logic         realign_track,
@@ -40,7 +40,7 @@ module acq_scheduler (
   logic [1:0]  idle_cycles;
   logic        gap_close;
   logic        held_back;
-  logic        skip_end;
+  logic        drop_end;
   logic [3:0]  delta;
   logic        step_back;
   logic        step_ahead;
@@ -61,8 +61,8 @@ module acq_scheduler (
   // block end of the vector in the pin register, or with the end vector missing
   assign gap_close = ~input_valid & (idle_cycles == 2'd2);
   assign end_now = (input_valid | gap_close) & (vector_index == next_end) & ~clear;
-  assign skip_end = input_valid & held_back & ~clear;
-  assign block_end = end_now | skip_end;
+  assign drop_end = input_valid & held_back & ~clear;
+  assign block_end = end_now | drop_end;
   assign next_count = input_valid ? vector_after : vector_index;
 
   // realignment targets, as offsets from next_end
@@ -167,7 +167,7 @@ module acq_scheduler (
   // block queue
   always_ff @(posedge clk) begin
     if (block_end) begin
-      queue[write_pointer] <= {skip_end, block_aligned, block_first};
+      queue[write_pointer] <= {drop_end, block_aligned, block_first};
     end
   end
 
@@ -189,6 +189,6 @@ module acq_scheduler (
 
   assign head_first = queue[read_pointer][15:0];
   assign head_aligned = queue[read_pointer][16];
-  assign head_skip = queue[read_pointer][17];
+  assign head_dropped = queue[read_pointer][17];
 
 endmodule
