@@ -26,6 +26,29 @@ Results::
     review run: report latency at most 23 cycles, gaps included
     model: 83 passed, 4 xfailed
 
+On the final commit, with the tag named ``dropped``, the lane's sign-off
+checks of the function and the top's coverage::
+
+    acq_lane PASS  mutants   2 of 2 items passed
+             note: all: 86.7% by the design's own bench alone
+             note: control: 100.0% by the design's own bench alone
+    acq_lane PASS  coverage  3 of 3 items passed
+    acq_top  PASS  bench     18 of 18 items passed
+    acq_top  PASS  coverage  3 of 3 items passed
+
+==========================  ==================  ==================
+Check                       r14 (frozen lane)   Attempt 2
+==========================  ==================  ==================
+lane mutants, all           30 of 30            30 of 30
+lane mutants, control       20 of 20            20 of 20
+lane lines and branches     100% and 100%       100% and 100%
+top lines and branches      not recorded        98.8% and 98.5%
+==========================  ==================  ==================
+
+Mutants on the new lane logic (the end flags' flush, the record on the end
+flag alone, the position enable) are among those caught, by the ``dr6``,
+``dr8`` and ``review`` runs.
+
 With the dropped tag ignored in a copy of the control (``result_valid =
 winner_valid``), the review run fails on the dropped block's record, which
 restarts the CORDIC units::
