@@ -10,6 +10,7 @@ module acq_scheduler (
   input  logic         pop,
   output logic [15:0]  head_first,
   output logic         head_aligned,
+  output logic         head_dropped,
 
   input  logic [3:0]   realign_residue,
   input  logic         realign_track,
@@ -22,7 +23,9 @@ module acq_scheduler (
   // ends one vector after the peak, and at detection the open block keeps its
   // end while the next one, tagged aligned, ends at the first kp+1 mod V from
   // next_end+2 on. Each block's first vector and tag wait in a four-entry
-  // queue for the block's lane result.
+  // queue for the block's lane result. When a gap holds back a block's last
+  // vector, the block ends without it on the gap's third cycle, and that
+  // vector then ends a block of its own whose result is dropped.
 
   logic [15:0] period;
   logic [3:0]  period_mask;
@@ -34,6 +37,10 @@ module acq_scheduler (
   logic        pending;
   logic [15:0] pending_end;
   logic        end_now;
+  logic [1:0]  idle_cycles;
+  logic        gap_close;
+  logic        held_back;
+  logic        drop_end;
   logic [3:0]  delta;
   logic        step_back;
   logic        step_ahead;
@@ -44,16 +51,18 @@ module acq_scheduler (
   logic [15:0] end_moved;
   logic [15:0] detect_end;
 
-  logic [16:0] queue [4];
+  logic [17:0] queue [4];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
 
   assign period = word128 ? 16'd16 : 16'd8;
   assign period_mask = word128 ? 4'hf : 4'h7;
 
-  // block end of the vector in the pin register
-  assign end_now = input_valid & (vector_index == next_end) & ~clear;
-  assign block_end = end_now;
+  // block end of the vector in the pin register, or with the end vector missing
+  assign gap_close = ~input_valid & (idle_cycles == 2'd2);
+  assign end_now = (input_valid | gap_close) & (vector_index == next_end) & ~clear;
+  assign drop_end = input_valid & held_back & ~clear;
+  assign block_end = end_now | drop_end;
   assign next_count = input_valid ? vector_after : vector_index;
 
   // realignment targets, as offsets from next_end
@@ -90,6 +99,24 @@ module acq_scheduler (
     end else if (input_valid) begin
       vector_index <= vector_after;
       vector_after <= vector_after + 16'd1;
+    end
+  end
+
+  // cycles since the last valid vector, up to 2
+  always_ff @(posedge clk) begin
+    if (clear | input_valid) begin
+      idle_cycles <= '0;
+    end else if (idle_cycles != 2'd2) begin
+      idle_cycles <= idle_cycles + 2'd1;
+    end
+  end
+
+  // vector left out by a gap close, still to come
+  always_ff @(posedge clk) begin
+    if (clear | input_valid) begin
+      held_back <= 1'b0;
+    end else if (end_now) begin
+      held_back <= 1'b1;
     end
   end
 
@@ -139,15 +166,15 @@ module acq_scheduler (
 
   // block queue
   always_ff @(posedge clk) begin
-    if (end_now) begin
-      queue[write_pointer] <= {block_aligned, block_first};
+    if (block_end) begin
+      queue[write_pointer] <= {drop_end, block_aligned, block_first};
     end
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       write_pointer <= '0;
-    end else if (end_now) begin
+    end else if (block_end) begin
       write_pointer <= write_pointer + 2'd1;
     end
   end
@@ -162,5 +189,6 @@ module acq_scheduler (
 
   assign head_first = queue[read_pointer][15:0];
   assign head_aligned = queue[read_pointer][16];
+  assign head_dropped = queue[read_pointer][17];
 
 endmodule
