@@ -92,7 +92,7 @@
       "+test=reset_acq +case=workload_w,workload_n",
       "+test=reset_apb +case=workload_n",
       "+test=apb +case=workload_w +scan_period_ns=7.3",
-      "+test=dr1 +case=dr1_w,dr1_n",
+      "+test=dr1 +case=dr1_w,dr1_n,step_end_w,step_end_n",
       "+test=dr4 +case=dr4,dr4_n",
       "+test=dr5 +case=dr5",
       "+test=dr6 +case=dr6_w,dr6_n",

@@ -313,7 +313,7 @@ would stretch that block over two peaks.
 
 Results of blocks that were scheduled before the realignment are discarded when
 they arrive. They send no report and count neither as hits nor as misses. They
-still update the previous lag used by the flip rule, and a discarded result
+still update the previous peak and turn used by the flip rule, and a discarded result
 that is qualified and within one sample of ``tp`` sets ``tp = pos``. Without
 this, a peak that moves by one sample on every word would be three samples from
 ``tp`` by the first aligned block in W, and the frame would be lost.
@@ -352,37 +352,51 @@ the move reaches the block after next.
 End marker and flip
 -------------------
 
-The end marker ``-Ga`` shows as a sign flip of the lag. The top normalises the
-lag of the winning lane before it compares or measures it::
+The end marker ``-Ga`` shows as half a turn in the phase of ``Ca`` from one
+word to the next. The top measures the turn between the peaks of two
+consecutive block results and compares it with the turn before it::
+
+   turn_i = ca_i*pca_i + ca_q*pca_q                  Ca * conj(pCa)
+   turn_q = ca_q*pca_i - ca_i*pca_q
+   dir_i  = sign(turn_i)  if 2|turn_i| >= |turn_q|,  else 0
+   dir_q  = sign(turn_q)  if 2|turn_q| >= |turn_i|,  else 0
+   flip   = (turn_i*pdir_i + turn_q*pdir_q) < 0  and  pvalid
+
+``Ca`` is taken at the block's peak, sign-extended to 16 bits, and ``sign(0)``
+is +1. ``pCa`` is the ``Ca`` of the previous block result and ``pdir`` the
+direction of that result's own turn, one of eight. ``pvalid`` holds when the
+previous result and the one before it were both qualified. Every block result
+updates ``pCa``, ``pdir`` and ``pvalid``, including discarded ones and those in
+SEARCH, and a reset or a lane clear sets ``pCa`` to 0 and ``pvalid`` to 0.
+
+For a ``Ga`` word after a ``Ga`` word the turn is ``|C|^2 e^(j theta)``, with
+``theta`` the carrier's turn over one word, and at ``-Ga`` it is
+``-|C|^2 e^(j theta)``. For example at +1 MHz in N, ``theta`` is 9.2 degrees.
+Each ``Ga`` turn then rounds to ``dir = (1, 0)``, and the turn of ``-Ga`` at
+189 degrees gives ``turn_i < 0`` against it, which is the flip. Rounding the
+reference to an eighth of a turn moves it by at most 26.6 degrees, so a turn
+has to be more than 63 degrees off before it is misread.
+
+We take the turn between peaks and not from the lane lag because a word that
+is one sample off the word before it leaves the lag weak. The lag multiplies
+``Ca`` with ``Ca`` one word earlier on the same lane, which is then the
+previous word's sidelobe, so it is a few percent of the metric at most and its
+angle is set by the sidelobe and the noise. Both peaks are qualified, so the
+turn stays about as large as the metric after any step, and the extra sample
+turns it by only ``theta/64`` (``theta/128`` in N). ``pvalid`` keeps a block
+that did not qualify, such as noise in a fade, from setting the reference.
+
+The lag is still normalised for the frequency field of the report::
 
    n      = min(redundant sign bits of lag_i, of lag_q, LAG_BITS-16)
    nlag   = (lag << n)[LAG_BITS-1 -: 16]            for I and Q
-   strong = max(|lag_i|, |lag_q|) >= metric >> 2
-   flip   = (nlag_i*prev_i + nlag_q*prev_q) < 0  and  strong
 
-``prev`` is the ``nlag`` of the previous block result. Every block result
-updates ``prev``, including discarded ones and those in SEARCH, and a reset or
-a lane clear sets it to 0. ``strong`` compares the raw lag of the block with
-its own peak metric.
-
-The strong-lag condition is needed for a word that is one sample off the word
-before it. Its lag multiplies the peak of one word with a sidelobe of the
-other, so it is a few percent of the metric at most, and its angle is set by
-the sidelobe and the noise rather than by the carrier. A sign test on it alone
-would end the preamble at a random word. The lag of ``-Ga`` after a ``Ga`` word
-is about as large as the metric. The comparison itself still uses ``prev``
-whatever its strength, which leaves the weakness described in `Known
-limitations`_.
-
-The flip, with its strong-lag condition, is checked in two places only: on the
-detecting block, and on hits in TRACK. A flipped hit in TRACK sends its report
-with the end flag set and its frequency corrected by half a turn, then goes to
-CAPTURE. In both cases the field starts at absolute sample ``fs = 8*kp + lane +
-1``, the sample after the end marker's last chip.
-
-At ``-Ga`` the lag is ``Ca(-Ga) * conj(Ca(Ga)) = -|C|^2 e^(j phi)``, which is
-why its angle is off by half a turn. A flip on a block that is not a hit is
-ignored, because noise in a fade gives a negative product about half the time.
+The flip is checked in two places only: on the detecting block, and on hits in
+TRACK. A flipped hit in TRACK sends its report with the end flag set and its
+frequency corrected by half a turn, then goes to CAPTURE. In both cases the
+field starts at absolute sample ``fs = 8*kp + lane + 1``, the sample after the
+end marker's last chip. A flip on a block that is not a hit is ignored,
+because a block in a fade that does not qualify can turn either way.
 
 Loss exit
 ---------
@@ -988,29 +1002,25 @@ clear drops leave the lane's outputs as they were. From now on a change to
 test, and the run record that follows it names that reason. The limitations
 below are open under this rule.
 
+One change has been made under it. The testbench cases ``dr1_n``,
+``step_end_w`` and ``step_end_n`` gave no estimate, because the old flip test
+compared lane lags that were weak after a step of the timing. The tracker now
+takes the flip from the turn between peaks (see `End marker and flip`_), and
+the reference model changed with it.
+
 Known limitations
 =================
 
-**Stepped words in mode N.** The flip test compares a block's lag with the
-previous block's, whatever the strength of the previous one. In N, when the
-timing drifts by one sample on every word, the weak lag of each stepped ``Ga``
-word points about half a turn away from the offset's turn. ``-Ga`` has a strong
-lag, but against that reference it shows no sign change, so the end marker is
-not recognised. The engine reports ``-Ga`` as a word, without the end flag and
-with its frequency half a turn off, counts four misses in the field and
-returns to SEARCH, so the frame gives no estimate. The testbench case
-``dr1_n`` shows it: after -1 steps the last three ``Ga`` words have a lag of
-1.7 to 1.8% of the metric at 174 to 178 degrees from the offset's turn, and
-after +1 steps about 0.2% at 164 to 175 degrees. In W the same weak lags turn
-with the offset to within a few degrees, and the end marker is found
-(``dr1_w``).
-
-**Step just before the end marker.** A step between the last ``Ga`` word and
-``-Ga`` makes the lag of ``-Ga`` itself weak, so its flip is refused and the
-end marker is lost in both modes. No testbench case holds this, and the model
-test ``test_step_before_minus_ga_loses_the_end_marker`` shows it.
+**Frequency after a stepped word.** The frequency field is the angle of the
+lane lag, which is weak on a word that is one sample off the word before it.
+In W its angle still turns with the offset to within a few degrees. In N it
+can point about half a turn away, so the report of such a word carries a
+frequency that is wrong by up to half a turn. For example in ``dr1_n`` the
+last three ``Ga`` words after -1 steps have a lag of 1.7 to 1.8% of the
+metric at 174 to 178 degrees from the offset's turn. The end flag and the
+field start do not depend on it.
 
 **Gaps after a word.** A gap in ``smp_valid`` directly after a word's last
 vector delays that word's report by the gap (see `Gaps in smp_valid`_).
 
-All three are open in the design review table, under DR-1, DR-6 and SR-6.
+Both are open in the design review table, under DR-6 and SR-6.

@@ -239,6 +239,24 @@ def is_flip(nlag, previous, lag, metric, strong_lag=True):
     return turned and (is_strong_lag(lag, metric) or not strong_lag)
 
 
+def peak_turn(ca, previous_ca):
+    """Ca at this block's peak times the conjugate of Ca at the previous block's peak."""
+    return (ca[0] * previous_ca[0] + ca[1] * previous_ca[1], ca[1] * previous_ca[0] - ca[0] * previous_ca[1])
+
+
+def turn_direction(turn):
+    """The turn rounded to one of eight directions, each component -1, 0 or +1."""
+    x, y = turn
+    along_x = (1 if x >= 0 else -1) if 2 * abs(x) >= abs(y) else 0
+    along_y = (1 if y >= 0 else -1) if 2 * abs(y) >= abs(x) else 0
+    return (along_x, along_y)
+
+
+def is_turn_flip(turn, reference, reference_valid):
+    """Sign flip of the peak-to-peak turn against the direction of the previous turn."""
+    return reference_valid and turn[0] * reference[0] + turn[1] * reference[1] < 0
+
+
 def cordic_angle(x, y):
     """Angle of (x, y) in turns / 4096 from 12 vectoring rotations."""
     if not (fits_signed(x, 16) and fits_signed(y, 16)):
@@ -430,7 +448,7 @@ class Engine:
     """Block scheduler, arbitration, acquisition states, capture and estimate."""
 
     def __init__(self, arrays, vector_lines, sample_i, sample_q, mode, corr_bits, threshold,
-                 table, reference, timing, realign="following", strong_lag=True):
+                 table, reference, timing, realign="following", strong_lag=True, flip_rule="peak"):
         self.arrays = arrays
         self.vector_lines = vector_lines
         self.sample_i = sample_i
@@ -443,6 +461,7 @@ class Engine:
         self.timing = timing
         self.realign = realign
         self.strong_lag = strong_lag
+        self.flip_rule = flip_rule
         self.vpw = vectors_per_word(mode)
         self.word = word_samples(mode)
 
@@ -463,6 +482,12 @@ class Engine:
         self.aligned_index = 0
         self.previous = (0, 0)
         self.estimate_end_line = None
+
+        # end marker
+        self.previous_ca = (0, 0)
+        self.turn_reference = (0, 0)
+        self.turn_reference_valid = False
+        self.qualified_before = False
 
         # capture
         self.memory = [(0, 0)] * 512
@@ -535,13 +560,22 @@ class Engine:
     # block result at the control
     def decide(self, result, line):
         nlag = normalise_lag(result.lag, self.sizes.lag_bits)
-        flip = is_flip(nlag, self.previous, result.lag, result.metric, self.strong_lag)
-        self.previous = nlag
-
         kp = result.peak_vector
         position = (8 * kp + result.lane) % self.word
         mb = result.cb[0] ** 2 + result.cb[1] ** 2
         qualified = result.metric >= self.threshold and result.metric >= 2 * mb
+
+        # end marker
+        turn = peak_turn(result.ca, self.previous_ca)
+        if self.flip_rule == "peak":
+            flip = is_turn_flip(turn, self.turn_reference, self.turn_reference_valid)
+        else:
+            flip = is_flip(nlag, self.previous, result.lag, result.metric, self.strong_lag)
+        self.previous = nlag
+        self.previous_ca = result.ca
+        self.turn_reference = turn_direction(turn)
+        self.turn_reference_valid = qualified and self.qualified_before
+        self.qualified_before = qualified
 
         if self.state == SEARCH:
             if qualified and (self.run == 0 or circular_distance(position, self.run_position, self.word) <= 1):
@@ -643,18 +677,19 @@ def prepare(valid, data_i, data_q, mode, corr_bits=6, rounding=round_sample):
 
 
 def run_stream(stream, threshold=DEFAULT_THRESHOLD, table=None, reference=None, timing=None,
-               realign="following", strong_lag=True):
+               realign="following", strong_lag=True, flip_rule="peak"):
     table = table if table is not None else twiddle_table()
     reference = reference if reference is not None else [(32767, 0)] * 512
     timing = timing if timing is not None else Timing()
     engine = Engine(stream.arrays, stream.vector_lines, stream.sample_i, stream.sample_q, stream.mode,
-                    stream.corr_bits, threshold, table, reference, timing, realign, strong_lag)
+                    stream.corr_bits, threshold, table, reference, timing, realign, strong_lag, flip_rule)
     engine.run_lines(stream.line_count)
     return Result(engine.reports, engine.estimates, engine.blocks, engine.detections, engine.states)
 
 
 def run_model(valid, data_i, data_q, mode, corr_bits=6, threshold=DEFAULT_THRESHOLD, table=None,
-              reference=None, timing=None, realign="following", rounding=round_sample, strong_lag=True):
+              reference=None, timing=None, realign="following", rounding=round_sample, strong_lag=True,
+              flip_rule="peak"):
     """Reports and estimates of a stim stream that starts at a lane clear."""
     stream = prepare(valid, data_i, data_q, mode, corr_bits, rounding)
-    return run_stream(stream, threshold, table, reference, timing, realign, strong_lag)
+    return run_stream(stream, threshold, table, reference, timing, realign, strong_lag, flip_rule)

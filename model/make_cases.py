@@ -184,15 +184,14 @@ def case_dr1(mode):
     """+1 sample a word from a word on lane 7, -1 sample a word from a word on lane 0.
 
     Every Ga word is one sample off the word before it, and -Ga follows the last Ga word
-    by exactly one word. The lag of a stepped word is weak. In W it still turns with the
-    offset, so the end marker is found. In N it points against the offset's turn, so -Ga
-    shows no sign change against it: the end marker is lost and neither frame gives an
-    estimate.
+    by exactly one word. The lag of a stepped word is weak, and in N it points against
+    the offset's turn. The end marker is found from the turn between peaks, so both
+    frames give an estimate in both modes.
     """
     name = "dr1_w" if mode == MODE_W else "dr1_n"
     word = word_samples(mode)
-    end_found = mode == MODE_W
-    between = ESTIMATE_WAIT if end_found else 256
+    end_found = True
+    between = ESTIMATE_WAIT
 
     def build(shift_late, shift_early):
         frames = [Frame(0, words=16, amplitude=80, cfo_hz=1e6, drift=+1, seed=20, data_blocks=3),
@@ -239,6 +238,32 @@ def case_dr1(mode):
             lanes = [r.lane for r in reports]
             assert lanes[0] == first and lanes[1] == second, lanes
         assert len(result.reports) == len(late) + len(early), "reports outside the frames"
+    case.check = check
+    return case
+
+
+def case_step_end(mode):
+    """A step of one sample after every Ga word, the last one included.
+
+    The step just before -Ga leaves -Ga's own lag weak. The end marker must still be found
+    and the field captured.
+    """
+    name = "step_end_w" if mode == MODE_W else "step_end_n"
+    frames = [Frame(0, words=12, amplitude=80, phase=0.6, cfo_hz=1.5e6, drift=+1, steps=tuple(range(12)), seed=25,
+                    data_blocks=3),
+              Frame(0, words=12, amplitude=80, phase=-2.0, cfo_hz=-1e6, drift=-1, steps=tuple(range(12)), seed=26,
+                    data_blocks=3)]
+    total = place(mode, frames, phases=(2, 6))
+    case = Case(name, mode, frames, total, noise=1.0,
+                note="+1 sample after every Ga word, then -1 sample, a step just before -Ga in both")
+
+    def check(result):
+        for frame in frames:
+            reports = check_tracked(result, frame, mode)
+            if 8 * reports[-1].peak_vector + reports[-1].lane != frame.info["word_ends"][-1]:
+                raise AssertionError("-Ga not reported")
+            check_estimate_start(result, frame)
+        assert len(result.estimates) == len(frames)
     case.check = check
     return case
 
@@ -461,6 +486,8 @@ CASES = {
     "workload_n": lambda: case_workload(MODE_N),
     "dr1_w": lambda: case_dr1(MODE_W),
     "dr1_n": lambda: case_dr1(MODE_N),
+    "step_end_w": lambda: case_step_end(MODE_W),
+    "step_end_n": lambda: case_step_end(MODE_N),
     "dr4": lambda: case_dr4(MODE_W, (1,)),
     "dr4_n": lambda: case_dr4(MODE_N, (0, 1, 4, 6)),
     "dr5": case_dr5,

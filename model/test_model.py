@@ -10,15 +10,15 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from acq_model import (GA64, GA128, GB64, GB128, MODE_N, MODE_W, Timing, cordic_angle, fft_dif,  # noqa: E402
-                       fft_natural, golay_pair, is_flip, lane_arrays, normalise_lag, pack_report, prepare,
+                       fft_natural, golay_pair, is_flip, is_turn_flip, lane_arrays, normalise_lag, pack_report, prepare,
                        round_sample, round_sample_wrapping, run_stream, twiddle, twiddle_entry,
-                       twiddle_table, twiddle_word, unpack_report, word_samples)
+                       turn_direction, twiddle_table, twiddle_word, unpack_report, word_samples)
 from frames import SAMPLE_RATE, Frame, build_stream, full_scale_stream, known_field, reference_spectrum, to_lines  # noqa: E402
-from make_cases import check_tracked, expected_frequency, place, threshold_for  # noqa: E402
+from make_cases import CASES, NOMINAL, SEED, check_tracked, expected_frequency, place, threshold_for  # noqa: E402
 
 
 def run_frames(mode, frames, noise=0.0, gaps=(), corr_bits=6, timing=None, rounding=round_sample, full_scale=False,
-               strong_lag=True, **place_options):
+               strong_lag=True, flip_rule="peak", **place_options):
     total = place(mode, frames, **place_options)
     if full_scale:
         sample_i, sample_q = full_scale_stream(mode, frames, total)
@@ -27,7 +27,7 @@ def run_frames(mode, frames, noise=0.0, gaps=(), corr_bits=6, timing=None, round
     valid, data_i, data_q = to_lines(sample_i, sample_q, gaps)
     stream = prepare(valid, data_i, data_q, mode, corr_bits, rounding)
     result = run_stream(stream, threshold_for(corr_bits), reference=reference_spectrum(),
-                        timing=timing or Timing(), strong_lag=strong_lag)
+                        timing=timing or Timing(), strong_lag=strong_lag, flip_rule=flip_rule)
     return result, sample_i, sample_q
 
 
@@ -268,19 +268,43 @@ def test_flip_needs_a_strong_lag(strong_lag):
     assert not is_flip(previous, previous, (1_000_000, 0), metric, strong_lag)
 
 
-@pytest.mark.parametrize("strong_lag", [True, pytest.param(False, marks=WITHOUT_STRONG_LAG)])
-def test_stepped_words_give_no_false_end_marker(strong_lag):
+def test_turn_direction_rounds_to_eighths():
+    assert turn_direction((1000, 0)) == (1, 0)
+    assert turn_direction((1000, 499)) == (1, 0)
+    assert turn_direction((1000, 500)) == (1, 1)
+    assert turn_direction((-300, 1000)) == (0, 1)
+    assert turn_direction((-1000, -1000)) == (-1, -1)
+
+
+def test_turn_flip_needs_a_valid_reference():
+    turn = (-50_000, 20_000)
+    assert is_turn_flip(turn, (1, 0), True)
+    assert not is_turn_flip(turn, (1, 0), False)
+    assert not is_turn_flip(turn, (-1, 1), True)
+    assert not is_turn_flip((0, 0), (1, 1), True)
+
+
+LAG_RULE = dict(flip_rule="lag")
+
+
+# The turn rule finds -Ga, and the lag rule loses it after these stepped words.
+RULES = [({}, True), (LAG_RULE, False),
+         pytest.param(dict(LAG_RULE, strong_lag=False), False, marks=WITHOUT_STRONG_LAG)]
+
+
+@pytest.mark.parametrize("options, end_found", RULES)
+def test_stepped_words_give_no_false_end_marker(options, end_found):
     # In N the lag of a word one sample late is about 0.2 % of its metric and points
     # against the offset's turn. Taken as a flip, it ends the preamble at word 5.
     frame = Frame(0, words=16, amplitude=80, cfo_hz=1e6, drift=+1, data_blocks=1)
-    result, _, _ = run_frames(MODE_N, [frame], noise=1.0, strong_lag=strong_lag)
-    reports = check_tracked(result, frame, MODE_N, end_expected=False)
+    result, _, _ = run_frames(MODE_N, [frame], noise=1.0, **options)
+    reports = check_tracked(result, frame, MODE_N, end_expected=end_found)
     assert len(reports) >= 10
-    assert not result.estimates
+    assert len(result.estimates) == int(end_found)
 
 
-@pytest.mark.parametrize("strong_lag", [True, pytest.param(False, marks=WITHOUT_STRONG_LAG)])
-def test_stepped_words_give_no_end_marker_at_detection(strong_lag):
+@pytest.mark.parametrize("options, end_found", RULES)
+def test_stepped_words_give_no_end_marker_at_detection(options, end_found):
     # Placed so that the detecting block's weak lag turns against the one before it.
     mode = MODE_N
     frame = Frame(0, words=16, amplitude=80, cfo_hz=1e6, drift=+1, data_blocks=1)
@@ -288,9 +312,9 @@ def test_stepped_words_give_no_end_marker_at_detection(strong_lag):
     frame.field_start += 96
     sample_i, sample_q = build_stream(mode, [frame], total)
     stream = prepare(*to_lines(sample_i, sample_q), mode)
-    result = run_stream(stream, threshold_for(6), reference=reference_spectrum(), strong_lag=strong_lag)
+    result = run_stream(stream, threshold_for(6), reference=reference_spectrum(), **options)
     assert not result.detections[0]["flip"]
-    assert len(check_tracked(result, frame, mode, end_expected=False)) >= 10
+    assert len(check_tracked(result, frame, mode, end_expected=end_found)) >= 10
 
 
 @pytest.mark.parametrize("drift", [+1, -1])
@@ -303,22 +327,48 @@ def test_end_marker_after_stepped_words_in_w(drift):
 
 
 @pytest.mark.parametrize("drift", [+1, -1])
-def test_stepped_last_ga_loses_the_end_marker_in_n(drift):
-    # Known weakness: -Ga has a strong lag, but the flip test compares it with the
-    # last Ga word's weak lag, which points the same way.
+def test_end_marker_after_stepped_words_in_n(drift):
     frame = Frame(0, words=16, amplitude=80, cfo_hz=1e6, drift=drift, data_blocks=1)
     result, _, _ = run_frames(MODE_N, [frame])
-    reports = check_tracked(result, frame, MODE_N, end_expected=False)
+    reports = check_tracked(result, frame, MODE_N)
     assert 8 * reports[-1].peak_vector + reports[-1].lane == frame.info["word_ends"][-1]
+    assert [e.field_start for e in result.estimates] == [frame.field_start]
+
+
+@pytest.mark.parametrize("drift", [+1, -1])
+def test_lag_rule_loses_the_end_marker_after_stepped_words_in_n(drift):
+    # -Ga has a strong lag, but the last Ga word's weak lag points the same way.
+    frame = Frame(0, words=16, amplitude=80, cfo_hz=1e6, drift=drift, data_blocks=1)
+    result, _, _ = run_frames(MODE_N, [frame], **LAG_RULE)
+    check_tracked(result, frame, MODE_N, end_expected=False)
     assert not result.estimates
 
 
 @pytest.mark.parametrize("mode", [MODE_W, MODE_N])
-def test_step_before_minus_ga_loses_the_end_marker(mode):
-    frame = Frame(0, words=12, amplitude=80, drift=+1, steps=tuple(range(12)), data_blocks=1)
+@pytest.mark.parametrize("drift", [+1, -1])
+def test_step_before_minus_ga_keeps_the_end_marker(mode, drift):
+    frame = Frame(0, words=12, amplitude=80, drift=drift, steps=tuple(range(12)), data_blocks=1)
     result, _, _ = run_frames(mode, [frame], noise=1.0)
+    check_tracked(result, frame, mode)
+    assert [e.field_start for e in result.estimates] == [frame.field_start]
+
+
+@pytest.mark.parametrize("mode", [MODE_W, MODE_N])
+def test_lag_rule_loses_the_end_marker_after_a_step_before_minus_ga(mode):
+    frame = Frame(0, words=12, amplitude=80, drift=+1, steps=tuple(range(12)), data_blocks=1)
+    result, _, _ = run_frames(mode, [frame], noise=1.0, **LAG_RULE)
     check_tracked(result, frame, mode, end_expected=False)
     assert not result.estimates
+
+
+@pytest.mark.parametrize("name", ["step_end_w", "step_end_n"])
+def test_step_end_case_check_catches_a_lost_end_marker(name):
+    case = CASES[name]()
+    sample_i, sample_q = case.stream()
+    stream = prepare(*to_lines(sample_i, sample_q, seed=SEED), case.mode, case.corr_bits)
+    result = run_stream(stream, case.threshold, reference=reference_spectrum(), timing=NOMINAL, **LAG_RULE)
+    with pytest.raises(AssertionError):
+        case.check(result)
 
 
 def test_lost_end_marker_gives_no_estimate():

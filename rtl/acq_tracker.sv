@@ -12,12 +12,10 @@ module acq_tracker
   input  logic [METRIC_BITS-1:0]      winner_metric,
   input  logic [OFFSET_BITS-1:0]      winner_offset,
   input  logic [2:0]                  winner_lane,
+  input  logic signed [CA_BITS-1:0]   winner_ca_i,
+  input  logic signed [CA_BITS-1:0]   winner_ca_q,
   input  logic signed [CA_BITS-1:0]   winner_cb_i,
   input  logic signed [CA_BITS-1:0]   winner_cb_q,
-  input  logic signed [15:0]          winner_lag_i,
-  input  logic signed [15:0]          winner_lag_q,
-  input  logic signed [LAG_BITS-1:0]  winner_block_lag_i,
-  input  logic signed [LAG_BITS-1:0]  winner_block_lag_q,
 
   output logic                        pop,
   input  logic [15:0]                 head_first,
@@ -41,11 +39,11 @@ module acq_tracker
 
   // Qualifies each block result, tests it for the end-marker sign flip and
   // runs the acquisition states. Three pipeline steps lead to the decision:
-  // peak vector, squares and flip products; peak metric tests, flip sign and
+  // peak vector, squares and turn products; peak metric tests, flip sign and
   // circular distances; then the state update, which also realigns the block
-  // scheduler in the same cycle. A lag weaker than a quarter of the peak
-  // metric, as after a one-sample move of the peak, has no usable angle and
-  // never counts as a flip.
+  // scheduler in the same cycle. The flip is taken from the turn between the
+  // Ca of two peaks, against the direction of the turn before it, and not
+  // from the lane lag, which is weak after a one-sample move of the peak.
 
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] TRACK = 2'd1;
@@ -58,6 +56,8 @@ module acq_tracker
 
   // peak vector, squares, products
   logic [15:0]               peak_vector;
+  logic signed [15:0]        current_i;
+  logic signed [15:0]        current_q;
   logic signed [15:0]        previous_i;
   logic signed [15:0]        previous_q;
   logic                      step1_valid;
@@ -66,29 +66,35 @@ module acq_tracker
   logic [2:0]                step1_lane;
   logic [METRIC_BITS-1:0]    step1_metric;
   logic                      step1_threshold;
-  logic signed [LAG_BITS+1:0] lag_floor;
-  logic signed [LAG_BITS+1:0] lag_wide_i;
-  logic signed [LAG_BITS+1:0] lag_wide_q;
-  logic                      step1_strong;
   logic signed [2*HIGH-1:0]  high_square_i;
   logic signed [2*HIGH-1:0]  high_square_q;
   logic signed [CA_BITS:0]   cross_i;
   logic signed [CA_BITS:0]   cross_q;
   logic [2*LOW-1:0]          low_square_i;
   logic [2*LOW-1:0]          low_square_q;
-  logic signed [23:0]        product_high_i;
-  logic signed [23:0]        product_high_q;
-  logic signed [24:0]        product_low_i;
-  logic signed [24:0]        product_low_q;
+  logic signed [23:0]        product_high_ii;
+  logic signed [23:0]        product_high_qq;
+  logic signed [23:0]        product_high_qi;
+  logic signed [23:0]        product_high_iq;
+  logic signed [24:0]        product_low_ii;
+  logic signed [24:0]        product_low_qq;
+  logic signed [24:0]        product_low_qi;
+  logic signed [24:0]        product_low_iq;
 
   // qualification, flip, distances
   logic signed [SQUARE_BITS+1:0] high_power;
   logic signed [SQUARE_BITS+1:0] cross_power;
   logic [SQUARE_BITS+1:0]    low_power;
   logic [SQUARE_BITS+1:0]    cb_power;
-  logic signed [33:0]        product_high;
-  logic signed [33:0]        product_low;
-  logic signed [33:0]        dot;
+  logic signed [35:0]        turn_i;
+  logic signed [35:0]        turn_q;
+  logic signed [35:0]        along_i;
+  logic signed [35:0]        along_q;
+  logic signed [35:0]        dot;
+  logic signed [35:0]        step2_turn_i;
+  logic signed [35:0]        step2_turn_q;
+  logic [35:0]               turn_size_i;
+  logic [35:0]               turn_size_q;
   logic [6:0]                position;
   logic [6:0]                position_mask;
   logic [6:0]                run_position;
@@ -105,6 +111,14 @@ module acq_tracker
   logic [18:0]               step2_field_start;
   logic [15:0]               step2_magnitude;
 
+  // turn reference, one of eight directions
+  logic                      reference_valid;
+  logic                      qualified_before;
+  logic                      reference_i_on;
+  logic                      reference_i_negative;
+  logic                      reference_q_on;
+  logic                      reference_q_negative;
+
   // states
   logic [1:0]                run;
   logic [2:0]                misses;
@@ -119,9 +133,8 @@ module acq_tracker
 
   // step 1
   assign pop = winner_valid;
-  assign lag_floor = (LAG_BITS+2)'(winner_metric >> 2);
-  assign lag_wide_i = (LAG_BITS+2)'(winner_block_lag_i);
-  assign lag_wide_q = (LAG_BITS+2)'(winner_block_lag_q);
+  assign current_i = 16'(winner_ca_i);
+  assign current_q = 16'(winner_ca_q);
   assign peak_vector = head_first + 16'(winner_offset);
 
   always_ff @(posedge clk) begin
@@ -131,11 +144,11 @@ module acq_tracker
     step1_lane <= winner_lane;
     step1_metric <= winner_metric;
     step1_threshold <= 32'(winner_metric) >= threshold;
-    step1_strong <= (lag_wide_i >= lag_floor) | (lag_wide_i <= -lag_floor) | (lag_wide_q >= lag_floor) | (lag_wide_q <= -lag_floor);
   end
 
-  // Squares and flip products in parts, summed in the next step: the full
-  // multipliers miss the cycle. Cb = high * 2^LOW + low, with low unsigned.
+  // Squares and turn products in parts, summed in the next step: the full
+  // multipliers miss the cycle. Cb = high * 2^LOW + low, with low unsigned,
+  // and the previous Ca is split the same way at bit 8.
   always_ff @(posedge clk) begin
     high_square_i <= $signed(winner_cb_i[CA_BITS-1:LOW]) * $signed(winner_cb_i[CA_BITS-1:LOW]);
     high_square_q <= $signed(winner_cb_q[CA_BITS-1:LOW]) * $signed(winner_cb_q[CA_BITS-1:LOW]);
@@ -143,20 +156,24 @@ module acq_tracker
     cross_q <= $signed(winner_cb_q[CA_BITS-1:LOW]) * $signed({1'b0, winner_cb_q[LOW-1:0]});
     low_square_i <= winner_cb_i[LOW-1:0] * winner_cb_i[LOW-1:0];
     low_square_q <= winner_cb_q[LOW-1:0] * winner_cb_q[LOW-1:0];
-    product_high_i <= winner_lag_i * $signed(previous_i[15:8]);
-    product_high_q <= winner_lag_q * $signed(previous_q[15:8]);
-    product_low_i <= winner_lag_i * $signed({1'b0, previous_i[7:0]});
-    product_low_q <= winner_lag_q * $signed({1'b0, previous_q[7:0]});
+    product_high_ii <= current_i * $signed(previous_i[15:8]);
+    product_high_qq <= current_q * $signed(previous_q[15:8]);
+    product_high_qi <= current_q * $signed(previous_i[15:8]);
+    product_high_iq <= current_i * $signed(previous_q[15:8]);
+    product_low_ii <= current_i * $signed({1'b0, previous_i[7:0]});
+    product_low_qq <= current_q * $signed({1'b0, previous_q[7:0]});
+    product_low_qi <= current_q * $signed({1'b0, previous_i[7:0]});
+    product_low_iq <= current_i * $signed({1'b0, previous_q[7:0]});
   end
 
-  // flip reference
+  // Ca of the previous peak
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       previous_i <= '0;
       previous_q <= '0;
     end else if (winner_valid) begin
-      previous_i <= winner_lag_i;
-      previous_q <= winner_lag_q;
+      previous_i <= current_i;
+      previous_q <= current_q;
     end
   end
 
@@ -165,9 +182,12 @@ module acq_tracker
   assign cross_power = (SQUARE_BITS+2)'(cross_i) + (SQUARE_BITS+2)'(cross_q);
   assign low_power = (SQUARE_BITS+2)'(low_square_i) + (SQUARE_BITS+2)'(low_square_q);
   assign cb_power = (high_power <<< (2 * LOW)) + (cross_power <<< (LOW + 1)) + low_power;
-  assign product_high = 34'(product_high_i) + 34'(product_high_q);
-  assign product_low = 34'(product_low_i) + 34'(product_low_q);
-  assign dot = (product_high <<< 8) + product_low;
+  // turn = Ca * conj(previous Ca), projected on the reference direction
+  assign turn_i = ((36'(product_high_ii) + 36'(product_high_qq)) <<< 8) + 36'(product_low_ii) + 36'(product_low_qq);
+  assign turn_q = ((36'(product_high_qi) - 36'(product_high_iq)) <<< 8) + 36'(product_low_qi) - 36'(product_low_iq);
+  assign along_i = reference_i_on ? (reference_i_negative ? -turn_i : turn_i) : '0;
+  assign along_q = reference_q_on ? (reference_q_negative ? -turn_q : turn_q) : '0;
+  assign dot = along_i + along_q;
   assign position_mask = word128 ? 7'h7f : 7'h3f;
   assign position = {step1_vector[3:0], step1_lane} & position_mask;
   assign run_difference = (position - run_position) & position_mask;
@@ -177,13 +197,40 @@ module acq_tracker
     step2_valid <= step1_valid & ~flush;
     step2_aligned <= step1_aligned;
     step2_qualified <= step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
-    step2_flip <= (dot < 0) & step1_strong;
+    step2_flip <= (dot < 0) & reference_valid;
+    step2_turn_i <= turn_i;
+    step2_turn_q <= turn_q;
     step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
     step2_near_track <= (track_difference <= 7'd1) | (track_difference == position_mask);
     step2_position <= position;
     step2_field_start <= {step1_vector, step1_lane} + 19'd1;
     step2_magnitude <= step1_metric[METRIC_BITS-1 -: 16];
     realign_residue <= step1_vector[3:0] + 4'd1;
+  end
+
+  // Direction of this turn for the next block: a component counts when it is
+  // at least half the other, which rounds the turn to an eighth of a circle.
+  // The reference holds only if this block and the one before it qualified.
+  assign turn_size_i = step2_turn_i < 0 ? 36'(-step2_turn_i) : 36'(step2_turn_i);
+  assign turn_size_q = step2_turn_q < 0 ? 36'(-step2_turn_q) : 36'(step2_turn_q);
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      reference_valid <= 1'b0;
+      qualified_before <= 1'b0;
+    end else if (step2_valid) begin
+      reference_valid <= step2_qualified & qualified_before;
+      qualified_before <= step2_qualified;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step2_valid) begin
+      reference_i_on <= {turn_size_i, 1'b0} >= {1'b0, turn_size_q};
+      reference_q_on <= {turn_size_q, 1'b0} >= {1'b0, turn_size_i};
+      reference_i_negative <= step2_turn_i < 0;
+      reference_q_negative <= step2_turn_q < 0;
+    end
   end
 
   // decision
