@@ -360,14 +360,14 @@ consecutive block results and compares it with the turn before it::
    turn_q = ca_q*pca_i - ca_i*pca_q
    dir_i  = sign(turn_i)  if 2|turn_i| >= |turn_q|,  else 0
    dir_q  = sign(turn_q)  if 2|turn_q| >= |turn_i|,  else 0
-   flip   = (turn_i*pdir_i + turn_q*pdir_q) < 0  and  pvalid
+   near   = metric >= pmetric >> 3  and  pmetric >= metric >> 3
+   flip   = (turn_i*pdir_i + turn_q*pdir_q) < 0  and  near  and  pnear
 
 ``Ca`` is taken at the block's peak, sign-extended to 16 bits, and ``sign(0)``
-is +1. ``pCa`` is the ``Ca`` of the previous block result and ``pdir`` the
-direction of that result's own turn, one of eight. ``pvalid`` holds when the
-previous result and the one before it were both qualified. Every block result
-updates ``pCa``, ``pdir`` and ``pvalid``, including discarded ones and those in
-SEARCH, and a reset or a lane clear sets ``pCa`` to 0 and ``pvalid`` to 0.
+is +1. ``pCa`` and ``pmetric`` belong to the previous block result, and
+``pdir`` and ``pnear`` are that result's own ``dir`` and ``near``. Every block
+result updates them, including discarded ones and those in SEARCH, and a reset
+or a lane clear sets ``pCa``, ``pmetric`` and ``pnear`` to 0.
 
 For a ``Ga`` word after a ``Ga`` word the turn is ``|C|^2 e^(j theta)``, with
 ``theta`` the carrier's turn over one word, and at ``-Ga`` it is
@@ -381,10 +381,16 @@ We take the turn between peaks and not from the lane lag because a word that
 is one sample off the word before it leaves the lag weak. The lag multiplies
 ``Ca`` with ``Ca`` one word earlier on the same lane, which is then the
 previous word's sidelobe, so it is a few percent of the metric at most and its
-angle is set by the sidelobe and the noise. Both peaks are qualified, so the
-turn stays about as large as the metric after any step, and the extra sample
-turns it by only ``theta/64`` (``theta/128`` in N). ``pvalid`` keeps a block
-that did not qualify, such as noise in a fade, from setting the reference.
+angle is set by the sidelobe and the noise. The turn joins two peaks, so its
+size is ``sqrt(metric * pmetric)`` after any step, and the extra sample
+turns it by only ``theta/64`` (``theta/128`` in N).
+
+``near`` asks that the two peaks of a turn lie within a factor of 8 in metric,
+so the turn is at least a third of the larger metric. Two words in a fade pass
+this, even where one of them falls below THRESHOLD, while a word next to a
+block that holds only noise does not unless the word itself is within 9 dB of
+the noise. The flip needs it for both turns, so neither the reference nor the
+tested turn comes from a block without a word.
 
 The lag is still normalised for the frequency field of the report::
 

@@ -252,6 +252,11 @@ def turn_direction(turn):
     return (along_x, along_y)
 
 
+def comparable_peaks(metric, previous_metric):
+    """Two peaks within a factor of 8 in metric, as two words in a fade are and a word and noise are not."""
+    return metric >= previous_metric >> 3 and previous_metric >= metric >> 3
+
+
 def is_turn_flip(turn, reference, reference_valid):
     """Sign flip of the peak-to-peak turn against the direction of the previous turn."""
     return reference_valid and turn[0] * reference[0] + turn[1] * reference[1] < 0
@@ -448,7 +453,7 @@ class Engine:
     """Block scheduler, arbitration, acquisition states, capture and estimate."""
 
     def __init__(self, arrays, vector_lines, sample_i, sample_q, mode, corr_bits, threshold,
-                 table, reference, timing, realign="following", strong_lag=True, flip_rule="peak"):
+                 table, reference, timing, realign="following", strong_lag=True, flip_rule="turn"):
         self.arrays = arrays
         self.vector_lines = vector_lines
         self.sample_i = sample_i
@@ -485,9 +490,9 @@ class Engine:
 
         # end marker
         self.previous_ca = (0, 0)
+        self.previous_metric = 0
         self.turn_reference = (0, 0)
-        self.turn_reference_valid = False
-        self.qualified_before = False
+        self.comparable_before = False
 
         # capture
         self.memory = [(0, 0)] * 512
@@ -567,15 +572,16 @@ class Engine:
 
         # end marker
         turn = peak_turn(result.ca, self.previous_ca)
-        if self.flip_rule == "peak":
-            flip = is_turn_flip(turn, self.turn_reference, self.turn_reference_valid)
+        comparable = comparable_peaks(result.metric, self.previous_metric)
+        if self.flip_rule == "turn":
+            flip = comparable and is_turn_flip(turn, self.turn_reference, self.comparable_before)
         else:
             flip = is_flip(nlag, self.previous, result.lag, result.metric, self.strong_lag)
         self.previous = nlag
         self.previous_ca = result.ca
+        self.previous_metric = result.metric
         self.turn_reference = turn_direction(turn)
-        self.turn_reference_valid = qualified and self.qualified_before
-        self.qualified_before = qualified
+        self.comparable_before = comparable
 
         if self.state == SEARCH:
             if qualified and (self.run == 0 or circular_distance(position, self.run_position, self.word) <= 1):
@@ -677,7 +683,7 @@ def prepare(valid, data_i, data_q, mode, corr_bits=6, rounding=round_sample):
 
 
 def run_stream(stream, threshold=DEFAULT_THRESHOLD, table=None, reference=None, timing=None,
-               realign="following", strong_lag=True, flip_rule="peak"):
+               realign="following", strong_lag=True, flip_rule="turn"):
     table = table if table is not None else twiddle_table()
     reference = reference if reference is not None else [(32767, 0)] * 512
     timing = timing if timing is not None else Timing()
@@ -689,7 +695,7 @@ def run_stream(stream, threshold=DEFAULT_THRESHOLD, table=None, reference=None, 
 
 def run_model(valid, data_i, data_q, mode, corr_bits=6, threshold=DEFAULT_THRESHOLD, table=None,
               reference=None, timing=None, realign="following", rounding=round_sample, strong_lag=True,
-              flip_rule="peak"):
+              flip_rule="turn"):
     """Reports and estimates of a stim stream that starts at a lane clear."""
     stream = prepare(valid, data_i, data_q, mode, corr_bits, rounding)
     return run_stream(stream, threshold, table, reference, timing, realign, strong_lag, flip_rule)

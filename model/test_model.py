@@ -10,7 +10,7 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from acq_model import (GA64, GA128, GB64, GB128, MODE_N, MODE_W, Timing, cordic_angle, fft_dif,  # noqa: E402
-                       fft_natural, golay_pair, is_flip, is_turn_flip, lane_arrays, normalise_lag, pack_report, prepare,
+                       comparable_peaks, fft_natural, golay_pair, is_flip, is_turn_flip, lane_arrays, normalise_lag, pack_report, prepare,
                        round_sample, round_sample_wrapping, run_stream, twiddle, twiddle_entry,
                        turn_direction, twiddle_table, twiddle_word, unpack_report, word_samples)
 from frames import SAMPLE_RATE, Frame, build_stream, full_scale_stream, known_field, reference_spectrum, to_lines  # noqa: E402
@@ -18,7 +18,7 @@ from make_cases import CASES, NOMINAL, SEED, check_tracked, expected_frequency, 
 
 
 def run_frames(mode, frames, noise=0.0, gaps=(), corr_bits=6, timing=None, rounding=round_sample, full_scale=False,
-               strong_lag=True, flip_rule="peak", **place_options):
+               strong_lag=True, flip_rule="turn", **place_options):
     total = place(mode, frames, **place_options)
     if full_scale:
         sample_i, sample_q = full_scale_stream(mode, frames, total)
@@ -284,6 +284,12 @@ def test_turn_flip_needs_a_valid_reference():
     assert not is_turn_flip((0, 0), (1, 1), True)
 
 
+def test_comparable_peaks_within_a_factor_of_8():
+    assert comparable_peaks(8_000_000, 1_000_000) and comparable_peaks(1_000_000, 8_000_000)
+    assert not comparable_peaks(8_000_000, 999_999) and not comparable_peaks(999_999, 8_000_000)
+    assert not comparable_peaks(4_000_000, 0)
+
+
 LAG_RULE = dict(flip_rule="lag")
 
 
@@ -350,6 +356,21 @@ def test_step_before_minus_ga_keeps_the_end_marker(mode, drift):
     frame = Frame(0, words=12, amplitude=80, drift=drift, steps=tuple(range(12)), data_blocks=1)
     result, _, _ = run_frames(mode, [frame], noise=1.0)
     check_tracked(result, frame, mode)
+    assert [e.field_start for e in result.estimates] == [frame.field_start]
+
+
+@pytest.mark.parametrize("mode", [MODE_W, MODE_N])
+def test_fade_on_the_last_ga_word_keeps_the_end_marker(mode):
+    # The last Ga word falls below THRESHOLD and is a miss, but its peak is within a
+    # factor of 8 of its neighbours, so its turns still count.
+    gains = (1,) * 10 + (0.6, 1)
+    amplitude = 45 if mode == MODE_W else 22.5
+    frame = Frame(0, words=11, amplitude=amplitude, cfo_hz=2e6, gains=gains, data_blocks=1)
+    result, _, _ = run_frames(mode, [frame], noise=1.0, corr_bits=8)
+    peaks = [8 * r.peak_vector + r.lane for r in result.reports]
+    ends = frame.info["word_ends"]
+    assert peaks[-3:] == [ends[-4], ends[-3], ends[-1]]
+    assert [r.end for r in result.reports[-3:]] == [0, 0, 1]
     assert [e.field_start for e in result.estimates] == [frame.field_start]
 
 

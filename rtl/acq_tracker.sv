@@ -44,6 +44,7 @@ module acq_tracker
   // scheduler in the same cycle. The flip is taken from the turn between the
   // Ca of two peaks, against the direction of the turn before it, and not
   // from the lane lag, which is weak after a one-sample move of the peak.
+  // Both turns must join peaks within a factor of 8 in metric.
 
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] TRACK = 2'd1;
@@ -60,6 +61,8 @@ module acq_tracker
   logic signed [15:0]        current_q;
   logic signed [15:0]        previous_i;
   logic signed [15:0]        previous_q;
+  logic [METRIC_BITS-1:0]    previous_metric;
+  logic                      step1_comparable;
   logic                      step1_valid;
   logic                      step1_aligned;
   logic [15:0]               step1_vector;
@@ -105,6 +108,7 @@ module acq_tracker
   logic                      step2_aligned;
   logic                      step2_qualified;
   logic                      step2_flip;
+  logic                      step2_comparable;
   logic                      step2_near_run;
   logic                      step2_near_track;
   logic [6:0]                step2_position;
@@ -112,8 +116,7 @@ module acq_tracker
   logic [15:0]               step2_magnitude;
 
   // turn reference, one of eight directions
-  logic                      reference_valid;
-  logic                      qualified_before;
+  logic                      comparable_before;
   logic                      reference_i_on;
   logic                      reference_i_negative;
   logic                      reference_q_on;
@@ -144,6 +147,7 @@ module acq_tracker
     step1_lane <= winner_lane;
     step1_metric <= winner_metric;
     step1_threshold <= 32'(winner_metric) >= threshold;
+    step1_comparable <= (winner_metric >= (previous_metric >> 3)) & (previous_metric >= (winner_metric >> 3));
   end
 
   // Squares and turn products in parts, summed in the next step: the full
@@ -166,14 +170,16 @@ module acq_tracker
     product_low_iq <= current_i * $signed({1'b0, previous_q[7:0]});
   end
 
-  // Ca of the previous peak
+  // previous peak
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       previous_i <= '0;
       previous_q <= '0;
+      previous_metric <= '0;
     end else if (winner_valid) begin
       previous_i <= current_i;
       previous_q <= current_q;
+      previous_metric <= winner_metric;
     end
   end
 
@@ -197,7 +203,8 @@ module acq_tracker
     step2_valid <= step1_valid & ~flush;
     step2_aligned <= step1_aligned;
     step2_qualified <= step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
-    step2_flip <= (dot < 0) & reference_valid;
+    step2_flip <= (dot < 0) & step1_comparable & comparable_before;
+    step2_comparable <= step1_comparable;
     step2_turn_i <= turn_i;
     step2_turn_q <= turn_q;
     step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
@@ -210,17 +217,14 @@ module acq_tracker
 
   // Direction of this turn for the next block: a component counts when it is
   // at least half the other, which rounds the turn to an eighth of a circle.
-  // The reference holds only if this block and the one before it qualified.
   assign turn_size_i = step2_turn_i < 0 ? 36'(-step2_turn_i) : 36'(step2_turn_i);
   assign turn_size_q = step2_turn_q < 0 ? 36'(-step2_turn_q) : 36'(step2_turn_q);
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
-      reference_valid <= 1'b0;
-      qualified_before <= 1'b0;
+      comparable_before <= 1'b0;
     end else if (step2_valid) begin
-      reference_valid <= step2_qualified & qualified_before;
-      qualified_before <= step2_qualified;
+      comparable_before <= step2_comparable;
     end
   end
 
