@@ -42,10 +42,9 @@ of the mux enables.
        -1): one report per word with the right timing; workload_w and
        workload_n print the largest latency.
      - pass in dr1, workload_w and workload_n: 8 samples per cycle, report
-       latency 21 cycles, 22 after an early move in dr1. Open: in dr1_n the
-       lag of the last stepped words (1.7 to 1.8% of the metric, 174 to 178
-       degrees from the offset's turn) hides the end marker, so neither frame
-       gives an estimate.
+       latency 21 cycles, 22 after an early move in dr1. The end marker is
+       found in both frames of dr1_w and dr1_n, since the flip comes from the
+       turn between peaks (see DR-6).
    * - DR-2
      - A reset turned off both enables of every clock mux, so ``clk_acq``
        stopped, no synchronous reset acted, and ``est_rvalid`` and
@@ -97,16 +96,20 @@ of the mux enables.
        as -60.5 MHz in W), and reports kept leaving during the estimation
        field.
      - high
-     - The sign flip is found from the real part of
-       ``lag(n) * conj(lag(n-1))``, and only on a lag of at least a quarter of
-       the block's metric. That report is flagged and its frequency corrected
-       by half a turn, and no report leaves in CAPTURE or ESTIMATE.
+     - The sign flip is found from the turn between the ``Ca`` of two
+       consecutive peaks, against the direction of the turn before it, with
+       all three peaks within a factor of 8 in metric. That report is flagged
+       and its frequency corrected by half a turn, and no report leaves in
+       CAPTURE or ESTIMATE. A first fix used the lane lag, which is weak after
+       a step of the timing, and lost the end marker in dr1_n and after a step
+       just before ``-Ga``.
      - dr6: frames at +2 MHz in W and +1 MHz in N, the frequency of every
        report checked, the flagged one included, and no ``rpt_valid`` during
-       the field
-     - pass in dr6, W and N. Open: the end marker after stepped words in N
-       (dr1_n, see DR-1), and a step just before ``-Ga``, which loses the end
-       marker in both modes (model test only).
+       the field; dr1 with step_end_w and step_end_n, a step after every
+       ``Ga`` word, the last one included
+     - pass in dr6 and dr1, W and N, with the end flag and the estimate of
+       every frame. Open: the frequency field of a stepped word in N comes
+       from a weak lag and can be off by half a turn.
    * - DR-7
      - During the clock stop of a rate switch ``est_rvalid``, ``est_rdata``
        and ``rpt_valid`` held their last values while the neighbours kept
