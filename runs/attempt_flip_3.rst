@@ -31,6 +31,12 @@ From the top sign-off run with ``--only design,bench,coverage``::
     lines pass 98.563 % (at least 90), 960 of 974 covered
     branches pass 98.295 % (at least 90), 346 of 352 covered
 
+The frozen design had 98.7% of lines and 98.5% of branches. One branch is no
+longer reached: the restart of the detection run at 1 in the tracker, when a
+qualified block in SEARCH lies away from the run position. Only the old
+``dr1_n`` reached it, while it searched again through its fields after the
+lost end markers. The coverage bar still holds.
+
 The bench figures are those of the frozen design: 8 samples per cycle, report
 latency 21 cycles, estimate latency 2,654 cycles. The model tests give 89
 passed and 4 expected failures. Over the same random frames as in attempt 2:
