@@ -25,6 +25,9 @@ r13  top    sign-off FAIL   +9.8 / +322   0 / 0 (4)  +13.8    n.r.      0     45
 r14  lane   sign-off PASS   +41.5 / +355  0 / 0      +11.2    0         0     2,604          `r14_lane_signoff_frozen.rst`_
 r15  top    grid and IR     +10.1 / +313  0 / 0      +10.9    n.r.      0     n.r.           `r15_top_grid.rst`_
 r16  top    sign-off PASS   +22.7 / +268  0 / 0      +2.3     n.r.      0     44,934 (1)     `r16_top_final.rst`_
+f1   top    model only      n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_1.rst`_
+f2   top    bench           n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_2.rst`_
+f3   top    coverage        n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_3.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -61,3 +64,6 @@ global route, and DRC counts the router's violations.
 .. _r14_lane_signoff_frozen.rst: r14_lane_signoff_frozen.rst
 .. _r15_top_grid.rst: r15_top_grid.rst
 .. _r16_top_final.rst: r16_top_final.rst
+.. _attempt_flip_1.rst: attempt_flip_1.rst
+.. _attempt_flip_2.rst: attempt_flip_2.rst
+.. _attempt_flip_3.rst: attempt_flip_3.rst
