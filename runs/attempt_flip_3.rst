@@ -71,6 +71,16 @@ other bench runs       pass                            pass
 tracker area           420.7 um2                       675.6 um2
 =====================  ==============================  ==========
 
+The top's mutant run (``--only mutants``, 624 s) catches as many as at the
+frozen design::
+
+    PASS  mutants      2 of 2 items passed, 624 s
+    all pass 93.333 % (at least 85), 28 of 30 caught
+    control pass 95 % (at least 70), 19 of 20 caught (1 set aside)
+
+The survivors are in the per-bin pass, a lane's reset synchroniser clock and
+the FFT, none in the tracker.
+
 Not run: the top's synthesis, layout and timing, gate-level simulation and
 equivalence. The top's setup slack in W was +22.7 ps before this change and
-has not been measured since. The mutant run is reported below once it ends.
+has not been measured since.
