@@ -254,7 +254,16 @@ def case_step_end(mode):
               Frame(0, words=12, amplitude=80, phase=-2.0, cfo_hz=-1e6, drift=-1, steps=tuple(range(12)), seed=26,
                     data_blocks=3)]
     total = place(mode, frames, phases=(2, 6))
-    case = Case(name, mode, frames, total, noise=1.0,
+    streamed = frames
+    if mode == MODE_W:
+        # Two lone Ga words end 3 samples before the first frame starts, in the block before its
+        # first word, so that word restarts the detection run away from the run position.
+        lead = Frame(0, words=2, amplitude=80, phase=0.6, end_marker=False, field_kind="none", data_blocks=0,
+                     seed=24)
+        preamble, _, _, _ = frame_chips(frames[0], mode)
+        lead.field_start = frames[0].field_start - len(preamble) - 3
+        streamed = [lead] + frames
+    case = Case(name, mode, streamed, total, noise=1.0,
                 note="+1 sample after every Ga word, then -1 sample, a step just before -Ga in both")
 
     def check(result):
@@ -264,6 +273,7 @@ def case_step_end(mode):
                 raise AssertionError("-Ga not reported")
             check_estimate_start(result, frame)
         assert len(result.estimates) == len(frames)
+        assert len(result.reports) == sum(len(reports_of(result, frame)) for frame in frames)
     case.check = check
     return case
 
