@@ -31,11 +31,22 @@ From the top sign-off run with ``--only design,bench,coverage``::
     lines pass 98.563 % (at least 90), 960 of 974 covered
     branches pass 98.295 % (at least 90), 346 of 352 covered
 
-The frozen design had 98.7% of lines and 98.5% of branches. One branch is no
+The frozen design had 98.7% of lines and 98.5% of branches. One branch was no
 longer reached: the restart of the detection run at 1 in the tracker, when a
 qualified block in SEARCH lies away from the run position. Only the old
 ``dr1_n`` reached it, while it searched again through its fields after the
-lost end markers. The coverage bar still holds.
+lost end markers. ``step_end_w`` now begins with two lone ``Ga`` words that end
+3 samples before its first frame, so that frame's first word restarts the
+run. After that change, in the final run::
+
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  bench        18 of 18 items passed, 151 s
+    PASS  coverage     3 of 3 items passed, 156 s
+    lines pass 98.768 % (at least 90), 962 of 974 covered
+    branches pass 98.58 % (at least 90), 347 of 352 covered
+
+The uncovered items are then the same as on the frozen design. The 12 bench
+runs take 21.8 s together in the simulator.
 
 The bench figures are those of the frozen design: 8 samples per cycle, report
 latency 21 cycles, estimate latency 2,654 cycles. The model tests give 89
@@ -71,8 +82,8 @@ other bench runs       pass                            pass
 tracker area           420.7 um2                       675.6 um2
 =====================  ==============================  ==========
 
-The top's mutant run (``--only mutants``, 624 s) catches as many as at the
-frozen design::
+The top's mutant run (``--only mutants``, 624 s), made before the two lone
+words were added, catches as many as at the frozen design::
 
     PASS  mutants      2 of 2 items passed, 624 s
     all pass 93.333 % (at least 85), 28 of 30 caught
