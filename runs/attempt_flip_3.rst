@@ -82,10 +82,11 @@ other bench runs       pass                            pass
 tracker area           420.7 um2                       675.6 um2
 =====================  ==============================  ==========
 
-The top's mutant run (``--only mutants``, 624 s), made before the two lone
-words were added, catches as many as at the frozen design::
+The top's mutant run (``--only mutants``), made once before and once after
+the two lone words were added, catches as many as at the frozen design. Both
+runs gave the same verdicts::
 
-    PASS  mutants      2 of 2 items passed, 624 s
+    PASS  mutants      2 of 2 items passed, 586 s
     all pass 93.333 % (at least 85), 28 of 30 caught
     control pass 95 % (at least 70), 19 of 20 caught (1 set aside)
 
