@@ -241,6 +241,29 @@ def is_flip(nlag, previous, lag, metric, strong_lag=True):
     return turned and (is_strong_lag(lag, metric) or not strong_lag)
 
 
+def peak_turn(ca, previous_ca):
+    """Ca at this block's peak times the conjugate of Ca at the previous block's peak."""
+    return (ca[0] * previous_ca[0] + ca[1] * previous_ca[1], ca[1] * previous_ca[0] - ca[0] * previous_ca[1])
+
+
+def turn_direction(turn):
+    """The turn rounded to one of eight directions, each component -1, 0 or +1."""
+    x, y = turn
+    along_x = (1 if x >= 0 else -1) if 2 * abs(x) >= abs(y) else 0
+    along_y = (1 if y >= 0 else -1) if 2 * abs(y) >= abs(x) else 0
+    return (along_x, along_y)
+
+
+def comparable_peaks(metric, previous_metric):
+    """Two peaks within a factor of 8 in metric, as two words in a fade are and a word and noise are not."""
+    return metric >= previous_metric >> 3 and previous_metric >= metric >> 3
+
+
+def is_turn_flip(turn, reference, reference_valid):
+    """Sign flip of the peak-to-peak turn against the direction of the previous turn."""
+    return reference_valid and turn[0] * reference[0] + turn[1] * reference[1] < 0
+
+
 def cordic_angle(x, y):
     """Angle of (x, y) in turns / 4096 from 12 vectoring rotations."""
     if not (fits_signed(x, 16) and fits_signed(y, 16)):
@@ -432,7 +455,7 @@ class Engine:
     """Block scheduler, arbitration, acquisition states, capture and estimate."""
 
     def __init__(self, arrays, vector_lines, sample_i, sample_q, mode, corr_bits, threshold,
-                 table, reference, timing, realign="following", strong_lag=True):
+                 table, reference, timing, realign="following", strong_lag=True, flip_rule="turn"):
         self.arrays = arrays
         self.vector_lines = vector_lines
         self.sample_i = sample_i
@@ -445,6 +468,7 @@ class Engine:
         self.timing = timing
         self.realign = realign
         self.strong_lag = strong_lag
+        self.flip_rule = flip_rule
         self.vpw = vectors_per_word(mode)
         self.word = word_samples(mode)
 
@@ -466,6 +490,12 @@ class Engine:
         self.aligned_index = 0
         self.previous = (0, 0)
         self.estimate_end_line = None
+
+        # end marker
+        self.previous_ca = (0, 0)
+        self.previous_metric = 0
+        self.turn_reference = (0, 0)
+        self.comparable_before = False
 
         # capture
         self.memory = [(0, 0)] * 512
@@ -555,13 +585,23 @@ class Engine:
     # block result at the control
     def decide(self, result, line):
         nlag = normalise_lag(result.lag, self.sizes.lag_bits)
-        flip = is_flip(nlag, self.previous, result.lag, result.metric, self.strong_lag)
-        self.previous = nlag
-
         kp = result.peak_vector
         position = (8 * kp + result.lane) % self.word
         mb = result.cb[0] ** 2 + result.cb[1] ** 2
         qualified = result.metric >= self.threshold and result.metric >= 2 * mb
+
+        # end marker
+        turn = peak_turn(result.ca, self.previous_ca)
+        comparable = comparable_peaks(result.metric, self.previous_metric)
+        if self.flip_rule == "turn":
+            flip = comparable and is_turn_flip(turn, self.turn_reference, self.comparable_before)
+        else:
+            flip = is_flip(nlag, self.previous, result.lag, result.metric, self.strong_lag)
+        self.previous = nlag
+        self.previous_ca = result.ca
+        self.previous_metric = result.metric
+        self.turn_reference = turn_direction(turn)
+        self.comparable_before = comparable
 
         if self.state == SEARCH:
             if qualified and (self.run == 0 or circular_distance(position, self.run_position, self.word) <= 1):
@@ -662,18 +702,19 @@ def prepare(valid, data_i, data_q, mode, corr_bits=6, rounding=round_sample):
 
 
 def run_stream(stream, threshold=DEFAULT_THRESHOLD, table=None, reference=None, timing=None,
-               realign="following", strong_lag=True):
+               realign="following", strong_lag=True, flip_rule="turn"):
     table = table if table is not None else twiddle_table()
     reference = reference if reference is not None else [(32767, 0)] * 512
     timing = timing if timing is not None else Timing()
     engine = Engine(stream.arrays, stream.vector_lines, stream.sample_i, stream.sample_q, stream.mode,
-                    stream.corr_bits, threshold, table, reference, timing, realign, strong_lag)
+                    stream.corr_bits, threshold, table, reference, timing, realign, strong_lag, flip_rule)
     engine.run_lines(stream.line_count)
     return Result(engine.reports, engine.estimates, engine.blocks, engine.detections, engine.states)
 
 
 def run_model(valid, data_i, data_q, mode, corr_bits=6, threshold=DEFAULT_THRESHOLD, table=None,
-              reference=None, timing=None, realign="following", rounding=round_sample, strong_lag=True):
+              reference=None, timing=None, realign="following", rounding=round_sample, strong_lag=True,
+              flip_rule="turn"):
     """Reports and estimates of a stim stream that starts at a lane clear."""
     stream = prepare(valid, data_i, data_q, mode, corr_bits, rounding)
-    return run_stream(stream, threshold, table, reference, timing, realign, strong_lag)
+    return run_stream(stream, threshold, table, reference, timing, realign, strong_lag, flip_rule)

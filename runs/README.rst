@@ -27,6 +27,9 @@ r15  top    grid and IR     +10.1 / +313  0 / 0      +10.9    n.r.      0     n.
 r16  top    sign-off PASS   +22.7 / +268  0 / 0      +2.3     n.r.      0     44,934 (1)     `r16_top_final.rst`_
 g1   both   bench           n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_gap_1.rst`_
 g2   both   bench, mutants  n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_gap_2.rst`_
+f1   top    model only      n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_1.rst`_
+f2   top    bench           n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_2.rst`_
+f3   top    coverage        n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_3.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -65,3 +68,6 @@ global route, and DRC counts the router's violations.
 .. _r16_top_final.rst: r16_top_final.rst
 .. _attempt_gap_1.rst: attempt_gap_1.rst
 .. _attempt_gap_2.rst: attempt_gap_2.rst
+.. _attempt_flip_1.rst: attempt_flip_1.rst
+.. _attempt_flip_2.rst: attempt_flip_2.rst
+.. _attempt_flip_3.rst: attempt_flip_3.rst
