@@ -1273,8 +1273,7 @@ boundary do not have them. A word that moves one sample later, from the last
 lane of its vector to lane 0 of the guard vector, is lost when a gap of 3 or
 more cycles holds back the guard vector. The block closes without it and the
 vector is dropped, so the block gives a miss and the next word is reported as
-usual. In N the weak lag of that block can then flip the next word, as with
-stepped words in mode N, and the field is taken early. A word that moves one
+usual. The end marker and the field are still found in both modes. A word that moves one
 sample earlier, from lane 0 to lane 7 of the vector before, has ``tp`` and
 the sample after it in the next vector, so its block must wait for that
 vector. A gap of ``g`` cycles directly after such a word makes its latency

@@ -451,9 +451,7 @@ def test_step_later_across_a_vector_into_a_gap_loses_that_word(mode):
     reported = [8 * r.peak_vector + r.lane for r in gapped.reports]
     assert ends[7] not in reported and ends[8] in reported
     assert max(r.block_last_line - r.peak_line for r in gapped.reports) <= 3
-    # In N the weak lag of the lost word's block then flips the next word (see the stepped-word limitation).
-    if mode == MODE_W:
-        assert [e.field_start for e in gapped.estimates] == [frame.field_start]
+    assert [e.field_start for e in gapped.estimates] == [frame.field_start]
 
 
 @pytest.mark.parametrize("mode", [MODE_W, MODE_N])
