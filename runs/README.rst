@@ -30,6 +30,7 @@ g2   both   bench, mutants  n.r.          n.r.       n.r.     n.r.      n.r.  n.
 f1   top    model only      n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_1.rst`_
 f2   top    bench           n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_2.rst`_
 f3   top    coverage        n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_3.rst`_
+m1   top    mutants         n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_mutants.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -71,3 +72,4 @@ global route, and DRC counts the router's violations.
 .. _attempt_flip_1.rst: attempt_flip_1.rst
 .. _attempt_flip_2.rst: attempt_flip_2.rst
 .. _attempt_flip_3.rst: attempt_flip_3.rst
+.. _attempt_mutants.rst: attempt_mutants.rst
