@@ -54,6 +54,8 @@ module acq_scheduler (
   logic [17:0] queue [4];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
+  logic [1:0]  read_next;
+  logic        dropped_at_head;
 
   assign period = word128 ? 16'd16 : 16'd8;
   assign period_mask = word128 ? 4'hf : 4'h7;
@@ -179,16 +181,24 @@ module acq_scheduler (
     end
   end
 
+  assign read_next = clear ? 2'd0 : pop ? read_pointer + 2'd1 : read_pointer;
+
   always_ff @(posedge clk) begin
-    if (clear) begin
-      read_pointer <= '0;
-    end else if (pop) begin
-      read_pointer <= read_pointer + 2'd1;
+    read_pointer <= read_next;
+  end
+
+  // The head's drop tag is kept in a register of its own, because it gates both
+  // angle units in the cycle that the block's result arrives.
+  always_ff @(posedge clk) begin
+    if (block_end & (write_pointer == read_next)) begin
+      dropped_at_head <= drop_end;
+    end else begin
+      dropped_at_head <= queue[read_next][17];
     end
   end
 
   assign head_first = queue[read_pointer][15:0];
   assign head_aligned = queue[read_pointer][16];
-  assign head_dropped = queue[read_pointer][17];
+  assign head_dropped = dropped_at_head;
 
 endmodule
