@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 read_mode w
 read_mode n
 read_mode shift
+# Mode mux bounds the lanes' mux enables from the lanes' pins to the control's synchronisers, which the
+# earlier stages do not time, so the ECO is the first to see it.
+read_mode mux
 
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
