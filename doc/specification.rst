@@ -1253,7 +1253,10 @@ the control. The testbench cases ``dr1_n``, ``step_end_w`` and
 ``step_end_n`` gave no estimate, because the old flip test compared lane lags
 that were weak after a step of the timing. The tracker now takes the flip
 from the turn between peaks (see `End marker and flip`_). The reference
-model changed with both.
+model changed with both. A third change followed from the layout of the
+two: the dropped tag at the head of the block queue gates both CORDICs, and its
+select from the read pointer missed setup by 45.9 ps in W (run r17). The tag
+now has a register of its own, which holds the same value in every cycle.
 
 Known limitations
 =================

@@ -31,6 +31,7 @@ f1   top    model only      n.r.          n.r.       n.r.     n.r.      n.r.  n.
 f2   top    bench           n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_2.rst`_
 f3   top    coverage        n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_3.rst`_
 m1   top    mutants         n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_mutants.rst`_
+r17  both   GDS, slack      +29.8 / +236  0 / 0      +14.3    n.r.      0     n.r.           `r17_merged_layout.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -73,3 +74,4 @@ global route, and DRC counts the router's violations.
 .. _attempt_flip_2.rst: attempt_flip_2.rst
 .. _attempt_flip_3.rst: attempt_flip_3.rst
 .. _attempt_mutants.rst: attempt_mutants.rst
+.. _r17_merged_layout.rst: r17_merged_layout.rst
