@@ -4,6 +4,8 @@
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 SIGNOFF_TOP_JOBS ?= 4
+# --record after a change that moves the recorded figures, so that the run renews runs/signoff.csv
+SIGNOFF_RECORD ?=
 OWN_CHECKS = flat-timing clock-check cell-mix cell-mix-bad sims sims-bad check-floorplan handoff handoff-check \
 	handoff-check-bad power-n
 
@@ -42,10 +44,10 @@ signoff-step:
 	if [ $$result = FAIL ]; then tail -20 $(SIGNOFF_LOGS)/$(STEP).log; fi
 
 signoff-lane:
-	signoff run -j $(SIGNOFF_JOBS) signoff/acq_lane.toml --out $(SIGNOFF_OUT)/acq_lane
+	signoff run -j $(SIGNOFF_JOBS) signoff/acq_lane.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/acq_lane
 
 signoff-top:
-	signoff run -j $(SIGNOFF_TOP_JOBS) signoff/acq_top.toml --out $(SIGNOFF_OUT)/acq_top
+	signoff run -j $(SIGNOFF_TOP_JOBS) signoff/acq_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/acq_top
 
 # the top's power in mode N from its own workload; the whole run gives W
 signoff-power-n:
