@@ -1,11 +1,38 @@
 #!/usr/bin/env python3
 """Bad inputs for the scan simulation: a copy of a placed netlist with one scan fault.
 
-swap: the scan inputs of two flops, 500 flops apart in file order, trade nets.
+swap: the scan inputs of two flops on different chains trade nets, so the chains cross.
 enable: one flop's shift enable is tied low, so it captures its functional input in shift.
 """
 import re
 import sys
+
+
+def pin(cell, name):
+    found = re.search(rf"\.{name}\(([^()]*)\)", cell)
+    return found.group(1).strip() if found else None
+
+
+def chain_heads(text, flops):
+    """The chain of each scan flop, named by the net it starts from, traced back through buffers and
+    inverters."""
+    through = {}
+    for cell in re.finditer(r"^\s*(?:BUF|INV|HB)\w+ [^(]*\((.*?)\);", text, flags=re.S | re.M):
+        output, source = pin(cell.group(0), "Y"), pin(cell.group(0), "A")
+        if output and source:
+            through[output] = source
+    by_output = {pin(flop.group(0), "QN"): index for index, flop in enumerate(flops)}
+    heads = {}
+    for index, flop in enumerate(flops):
+        net, seen = pin(flop.group(0), "SI"), 0
+        while True:
+            while net in through:
+                net = through[net]
+            if net not in by_output or seen > len(flops):
+                break
+            net, seen = pin(flops[by_output[net]].group(0), "SI"), seen + 1
+        heads[index] = net
+    return heads
 
 
 def main():
@@ -14,7 +41,16 @@ def main():
     flops = list(re.finditer(r"SDFHx\d_ASAP7_75t_\w+ [^(]*\((.*?)\);", text, flags=re.S))
     if len(flops) < 600:
         sys.exit(f"{source}: only {len(flops)} scan flops")
-    first, second = flops[100], flops[600]
+    first = flops[100]
+    if fault == "swap":
+        # A swap within one chain would close a loop, which the tracer finds before the simulation runs.
+        heads = chain_heads(text, flops)
+        others = [index for index in range(600, len(flops)) if heads[index] != heads[100]]
+        if not others:
+            sys.exit(f"{source}: every scan flop is on the chain of {heads[100]}")
+        second = flops[others[0]]
+    else:
+        second = flops[600]
 
     if fault == "swap":
         inputs = [re.search(r"\.SI\(([^()]*)\)", flop.group(0)).group(1) for flop in (first, second)]
