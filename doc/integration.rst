@@ -413,25 +413,23 @@ logs of each view's session are kept beside it.
 Open limitations
 ================
 
-These are open under the RTL freeze and listed in the specification,
-section Known limitations, and in the sign-off's pending list:
-
-* A gap in ``smp_valid`` of more than 3 cycles right after a word's last
-  vector delays that word's report past 24 cycles, since a block ends only
-  on a valid vector.
-* In N, with the timing drifting by one sample on every word, the end
-  marker is not recognised and the frame gives no estimate.
-* A step between the last ``Ga`` word and ``-Ga`` loses the end marker in
-  both modes.
+The function misses of the frozen design are fixed: the gap close keeps the
+report latency through any ``smp_valid`` gap, and the end marker is taken
+from the turn between peaks. The specification, section Known limitations,
+lists what stays open: the frequency field of a stepped word in N, and two
+cases of a word that steps across a vector next to a gap.
 
 For the chip, these are also open:
 
-* Power in N, and power at SS and FF, have not been measured.
+* The top's two scan chains hold 2,043 flops each, over the plan's 2,000.
+  The end-marker change added 206 flops to the tracker, and the top now has
+  4,086 scan flops for its two chains (run r18).
+* Power at SS and FF has not been measured.
 * Every timing, power and IR figure that rests on the memories is an
   estimate (see `Memories`_).
 * The lane's own skew is reported once for all modes.
-* Hold at FF has the smallest margins, +2.3 ps in N and +3.6 ps in W at the
-  top (r16), with 5% OCV and 10 ps of hold uncertainty. Any variation that
-  the chip adds at the engine's clock pins beyond that is not covered.
+* Hold at FF has the smallest margins (see `Port budgets`_), with 5% OCV
+  and 10 ps of hold uncertainty. Any variation that the chip adds at the
+  engine's clock pins beyond that is not covered.
 * No run has generated scan test patterns, and the mode-switch simulation
   runs without delays.
