@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+# M5 every 5.4 um: at 10.8 um the rails east of the memories, where the straps are cut, ran up to 10 um to
+# the first strap, and a clock buffer at a row's end dropped 2.3%
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 # The twiddle memory is only 6 um tall: this offset puts a whole pair of M6 straps across it, where the
 # pair at offset 2.0 left its VSS strap on the memory's lower edge with no via down to M5.
 # M6 and M7 stand 5.4 um apart, so that every memory has several pairs of each over it; at 10.8 and
