@@ -32,6 +32,8 @@ f2   top    bench           n.r.          n.r.       n.r.     n.r.      n.r.  n.
 f3   top    coverage        n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_flip_3.rst`_
 m1   top    mutants         n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_mutants.rst`_
 r17  both   GDS, slack      +29.8 / +236  0 / 0      +14.3    n.r.      0     n.r.           `r17_merged_layout.rst`_
+r18  both   make signoff    +33.0 / +262  0 / 0      +14.1    n.r.      0     6,081 (5)      `r18_release_run.rst`_
+r19  top    grid and IR     +9.0 / +273   0 / 0      +11.6    n.r.      0     n.r.           `r19_top_m5_straps.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -45,6 +47,9 @@ reroutes of its repairs left a few more, which detailed routing cleared.
 
 (4) Modes W and N. Mode mux missed setup by 193 ps, on a fault of the
 constraints (r13).
+
+(5) The top's own cells, from the sign-off run; its slack is the sign-off
+command's, and r19's the flow's after the ECO stage.
 
 From r06 on, slack is on extracted wires at SS (setup) and FF (hold). r06
 gives the flow's own timing, which does not time mode N, and r07 the sign-off's.
@@ -75,3 +80,5 @@ global route, and DRC counts the router's violations.
 .. _attempt_flip_3.rst: attempt_flip_3.rst
 .. _attempt_mutants.rst: attempt_mutants.rst
 .. _r17_merged_layout.rst: r17_merged_layout.rst
+.. _r18_release_run.rst: r18_release_run.rst
+.. _r19_top_m5_straps.rst: r19_top_m5_straps.rst
