@@ -13,8 +13,21 @@ because the top's netlist and SPEF hold the lanes as instances.
 The ports, registers and cycle-level behaviour are in the interface
 specification, and the design and its budgets in the specification. Every
 figure names the run that made it (the runs are listed in the run table),
-and each table names its run in a caption line. The final runs are r14 for
-the lane and r16 for the top, with the project's own checks in r16.
+and each table names its run in a caption line. Every figure here comes
+from run r18, which built both levels from a fresh clone at commit ffcee59
+and ran the whole sign-off and the project's own checks, unless a caption
+names another run.
+
+In r18 ``acq_lane`` signed off (SIGNOFF PASS) and ``acq_top`` did not
+(SIGNOFF FAIL). The top failed on its static IR drop alone, where VDD reaches
+2.31% against the top's 2% share (see `IR drop`_). Every other sign-off
+check of the top passed. The project's own checks also passed, with two
+exceptions. The floorplan check failed because the top's two scan chains
+hold 2,043 flops each against a limit of 2,000 (see `Scan`_). The scan bad
+case failed because its fault generator left 690 of the lane's scan flops on
+no chain, so the chains could not be traced and the case never reached the
+wrong bits it looks for. The generator was mended after the run, and r18
+holds no result for the mended case.
 
 Pins
 ====
@@ -24,7 +37,7 @@ east edges can face other blocks. The order within each group follows the
 neighbour, because the deserializer and the equalizer are already placed.
 The reasons are given in the specification, section Pins.
 
-Figures from run r16 (the top's routed layout).
+Figures from run r18 (the top's abstract LEF in the hand-off).
 
 ============ ====== ===== ====================== ==========================================
 Group        Pins   Layer Position (um)          Order
@@ -73,8 +86,8 @@ against the engine's register. Every port is timed with a BUFx2_ASAP7_75t_R
 driver and a 5 fF load, with the uncertainties of the specification's
 targets and 5% OCV.
 
-Budgets from the constraints and the sign-off configuration, as signed off
-in runs r14 and r16. Figures are external delays in ps.
+Budgets from the constraints and the sign-off configuration, as timed in
+run r18. Figures are external delays in ps.
 
 =============================== ======= ======= ======= ======= ===============
 Ports                           Share   w       n       mux     shift, capture
@@ -103,19 +116,25 @@ no hold check. The chip has no timing to meet on them, but each must be a
 clean level: a glitch on ``rate_sel`` can start a rate switch, and one on a
 reset resets its side.
 
-The sign-off runs met every budget. The tightest margins are in the table.
+Both levels met every budget in r18, and their slack checks passed. The
+tightest margins are in the table.
 
-Figures from runs r14 (lane) and r16 (top), in ps.
+Figures from run r18 (the sign-off reports of both levels), in ps.
 
 ========= ================ =============== ================ ===============
 Mode      Top setup, SS    Top hold, FF    Lane setup, SS   Lane hold, FF
 ========= ================ =============== ================ ===============
-w         +22.7            +3.6            +41.5            +11.5
-n         +268.3           +2.3            +354.7           +11.2
-mux       +4.6             +12.3           +41.5            +13.0
-shift     +284.7           +3.6            +420.2           +13.0
-capture   +284.7           +3.6            +420.2           +13.0
+w         +33.0            +14.1           +42.3            +10.0
+n         +261.8           +14.1           +354.2           +8.8
+mux       +33.0            +14.1           +42.3            +13.5
+shift     +275.8           +14.1           +411.3           +13.5
+capture   +275.8           +14.1           +411.3           +13.5
 ========= ================ =============== ================ ===============
+
+The sign-off times the top with the lane's Liberty views. The flat timing of
+r18, which puts the lanes' own netlists and parasitics in their place, also
+passed. Its smallest margins are 6.3 ps of setup in w at SS and 2.0 ps of
+hold in shift and capture at FF.
 
 Clocks
 ======
@@ -132,28 +151,28 @@ the specification, section Clocks and resets.
 The table gives the insertion delay from the clock pin to the registers and
 the skew, for W and N apart. The clock check gives every row per mode. The
 sign-off run reports the latest arrival and the skew once for all modes
-(460 ps and 37 ps among the top's registers, r16), so its per-mode rows come
-from its mean arrivals at the port registers.
+(460.8 ps and 34.5 ps among the top's registers, r18), so its per-mode rows
+come from its mean arrivals at the port registers.
 
-Figures from run r16. Rows marked (c) are from the clock check's log
+Figures from run r18. Rows marked (c) are from the clock check's log
 (``build/acq_top/flat/clock_check.log``), rows marked (s) from the sign-off
 report's clocks check. Figures in ps.
 
 ================================================== ================ ================
 Figure                                             W (``clk_w``)    N (``clk_n``)
 ================================================== ================ ================
-insertion, pin to the latest register, SS (c)      478.2            485.0
-insertion, pin to the latest register, FF (c)      266.8            271.3
-mean arrival in each lane, SS (c)                  449.7 to 455.4   466.7 to 471.3
-arrival at the top's registers, SS (c)             404.2 to 478.2,  411.1 to 485.0,
-                                                   mean 420.7       mean 427.6
-skew in a lane, SS and FF (c)                      11.7, 8.5        11.7, 8.5
-skew across lanes and top, SS and FF (c)           73.9, 37.2       73.9, 37.2
-mean arrival at the port registers, SS (s)         431.6            441.1
-mean arrival at the port registers, TT (s)         316.0            324.6
-mean arrival at the port registers, FF (s)         250.7            258.4
-spread of the port registers, SS (s)               14.1             14.2
-worst clock slew, TT (s)                           27.6             27.6
+insertion, pin to the latest register, SS (c)      476.6            487.4
+insertion, pin to the latest register, FF (c)      264.7            270.3
+mean arrival in each lane, SS (c)                  443.6 to 448.8   458.7 to 465.1
+arrival at the top's registers, SS (c)             405.4 to 476.6,  416.2 to 487.4,
+                                                   mean 415.1       mean 425.9
+skew in a lane, SS and FF (c)                      12.4, 8.7        12.4, 8.7
+skew across lanes and top, SS and FF (c)           71.2, 39.8       71.2, 39.8
+mean arrival at the port registers, SS (s)         424.7            439.7
+mean arrival at the port registers, TT (s)         309.2            319.8
+mean arrival at the port registers, FF (s)         243.9            252.4
+spread of the port registers, SS (s)               10.4             10.4
+worst clock slew, TT (s)                           29.1             29.1
 ================================================== ================ ================
 
 The limits are 600 ps of insertion at SS, 80 ps of skew in a lane and 100 ps
@@ -164,30 +183,30 @@ levels is set by the spread of the top's own tree.
 mean arrival at the port registers, so the chip must deliver the clock to
 the deserializer's and the equalizer's registers that talk to the engine
 with the same arrival as those registers. Measured from the engine's clock
-pins, that is 431.6 ps in W and 441.1 ps in N at SS (the TT and FF rows
+pins, that is 424.7 ps in W and 439.7 ps in N at SS (the TT and FF rows
 above give the other corners). A chip tree that balances both clocks to one
-value spends the difference of up to 9.5 ps at SS out of the port budgets.
+value spends the difference of up to 15.0 ps at SS out of the port budgets.
 The hand-off Liberty views carry the engine's insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin,
 for each mode and corner, so a chip-level clock tree can read it from them.
 
-``pclk`` arrives at the APB port registers at a mean of 156.9 ps at SS with
-a spread of 0.9 ps, and ``scan_clk`` at the top's registers at a mean of
-419.3 ps at SS in shift (r16, sign-off report).
+``pclk`` arrives at the APB port registers at a mean of 145.1 ps at SS with
+a spread of 1.7 ps, and ``scan_clk`` at the top's port registers at a mean of
+397.2 ps at SS in shift (r18, sign-off report).
 
 The lane alone, timed from its own pins, gives the figures below. They are
 what the top's trunk adds to, and are not needed by the chip.
 
-Figures from run r14 (the lane's sign-off report). Figures in ps.
+Figures from run r18 (the lane's sign-off report). Figures in ps.
 
 ================================================== ================ ================
 Figure                                             W (``clk_w``)    N (``clk_n``)
 ================================================== ================ ================
-mean arrival at the registers, SS                  299.3            297.7
-mean arrival at the registers, FF                  161.9            161.0
-spread of the port registers, SS                   5.9              5.9
-skew among all registers, all modes together       38.2             38.2
-latest arrival, SS, all modes together             329.8            329.8
+mean arrival at the registers, SS                  296.8            295.5
+mean arrival at the registers, FF                  161.5            160.6
+spread of the port registers, SS                   6.7              6.6
+skew among all registers, all modes together       40.0             40.0
+latest arrival, SS, all modes together             329.0            329.0
 ================================================== ================ ================
 
 Resets
@@ -214,11 +233,11 @@ and ``pclk`` running, and releases them in either order:
 #. Load the twiddle and reference tables over APB before the first
    estimate is needed.
 
-The reset simulations of r16 saw ``rpt_valid``, ``est_rvalid``,
+The reset simulations of r18 saw ``rpt_valid``, ``est_rvalid``,
 ``est_ready`` and ``scan_out`` known 16 ns after ``acq_rst_n`` fell, and
-``pready`` and ``pslverr`` known 20 ns after ``presetn`` fell, in both modes.
-A reset in N came back in N, and the engine restarted 13.6 to 14.4 cycles of
-``clk_n`` after the release.
+``pready`` and ``pslverr`` known 20 ns after ``presetn`` fell, in both modes,
+on the RTL and on the netlist. A reset in N came back in N, and the engine
+restarted 13.6 to 14.4 cycles of ``clk_n`` after the release.
 
 Rate switch
 ===========
@@ -236,7 +255,7 @@ as seen by the neighbours. For the chip this means:
 * ``rate_sel`` must not change again until the engine has restarted in the
   new mode, which takes at most 64 cycles of the new clock.
 
-The mode-switch simulation of r16 switched W to N and back under traffic. It
+The mode-switch simulation of r18 switched W to N and back under traffic. It
 found no ``clk_acq`` phase under 500 ps at any of the nine muxes, 6 to 7
 old-clock edges after ``rate_sel`` moved, and a restart 13.8 to 13.9 cycles
 after the switch from W to N and 18.7 cycles after the switch from N to W.
@@ -247,18 +266,23 @@ Scan
 
 Scan is full, with 18 chains on the top's pins. Lane ``p`` has chains ``2p``
 and ``2p+1``, and the top has chains 16 and 17. Every flop is a scan cell
-except the synchronisers and the flops of the clock muxes (18 in a lane and
-66 in the top). Each stage of a chain inverts, because the scan cell has only
-an inverted output.
+except the synchronisers and the flops of the clock muxes (15 in a lane and
+61 in the top, r18). Each stage of a chain inverts, because the scan cell has
+only an inverted output.
 
-Figures from runs r14 (lane) and r16 (top), from the scan stitching.
+Figures from run r18, from the scan stitching.
 
-=============== ======= ======================== ==========================
-Chains          Flops   Scan-in, scan-out bits   Limit
-=============== ======= ======================== ==========================
-0 to 15 (lanes) 1,800   ``2p``, ``2p+1``         2,000 flops a chain
-16, 17 (top)    1,972   16, 17                   2,000 flops a chain
-=============== ======= ======================== ==========================
+=============== ================= ======================== ==========================
+Chains          Flops             Scan-in, scan-out bits   Limit
+=============== ================= ======================== ==========================
+0 to 15 (lanes) 1,800 on ``2p``,  ``2p``, ``2p+1``         2,000 flops a chain
+                1,799 on ``2p+1``
+16, 17 (top)    2,043 each        16, 17                   2,000 flops a chain,
+                                                           exceeded
+=============== ================= ======================== ==========================
+
+The top's 4,086 scan flops do not fit in two chains of 2,000, so both top
+chains are over the limit and the floorplan check of r18 failed on them.
 
 ``test_mode`` is static. At 1 it puts ``scan_clk`` on every register, the
 APB side included, through the test input of each clock mux and of the
@@ -268,8 +292,9 @@ and ``scan_en`` 0. Both use ``scan_clk`` as the only clock, at up to
 100 MHz, and both are timed in sign-off (the shift and capture rows of the
 slack table). Every ``scan_out`` is held at 0 while ``test_mode`` is 0.
 
-The scan shift simulation of r16 shifted a pattern through every chain and
-saw it come out after exactly the chain's length. It held ``acq_rst_n`` and
+The scan shift simulation of r18 shifted a pattern through every chain and
+saw it come out after exactly the chain's length (1,800 or 1,799 shifts in
+the lanes, 2,043 in the top). It held ``acq_rst_n`` and
 ``presetn`` at 1, ``rate_sel`` at 0, and ``clk_w``, ``clk_n`` and ``pclk`` at
 0.
 
@@ -280,7 +305,8 @@ The engine has one supply pair, VDD and VSS, with no power domains, switches
 or level shifters. It is built in ASAP7 and signed off at SS (0.63 V,
 100 C), TT and FF.
 
-Figures from runs r14 (lane) and r16 (top).
+Figures from run r18, except the strap pitches, which were not measured in
+r18 and are from runs r14 (lane) and r16 (top).
 
 ============ =============== ================= =========================================
 Level        Routing layers  Signal pins       Supply pins and grid
@@ -305,22 +331,30 @@ plus the drop inside the lane. The lane gets 1% and the top 2%. Both checks
 take ideal supplies at the level's own pins, so the drop in the chip's grid
 up to the engine's M7 pins is in neither figure.
 
-Figures from runs r14 (lane) and r16 (top).
+Figures from run r18 (the IR check of each level's sign-off report).
 
-============ ============ =================================== ======== ========
-Level        Worst drop   Where                               Limit    Run
-============ ============ =================================== ======== ========
-lane         0.23%,       VSS, at a clock buffer of the        1%       r14
-             1.6 mV       lane's tree (x 15.3, y 82.1 um)
-top          1.78%,       VSS, beside the register files       2%       r16
-             12.5 mV      (x 49.0, y 62.6 um)
-sum          2.01%                                             3%
-============ ============ =================================== ======== ========
+============ ====== ============ ========================================= ======== ========
+Level        Rail   Worst drop   Where (um)                                Limit    Result
+============ ====== ============ ========================================= ======== ========
+lane         VDD    0.25%,       ``input933``, near the lane's south       1%       pass
+                    1.73 mV      pins (5.319, 1.35)
+lane         VSS    0.24%,       ``clkbuf_leaf_76_u_clk_mux_clk_acq``, a   1%       pass
+                    1.69 mV      buffer of the lane's tree (16.362, 2.7)
+top          VDD    2.31%,       ``clkbuf_2_0_0__05955_``, beside the      2%       fail
+                    16.2 mV      register files (48.978, 94.77)
+top          VSS    1.60%,       ``u_data0_clock19248``, beside            2%       pass
+                    11.2 mV      ``u_data0`` (48.978, 30.24)
+sum          VDD    2.56%                                                  3%       pass
+sum          VSS    1.84%                                                  3%       pass
+============ ====== ============ ========================================= ======== ========
 
-The sum adds the two worst points, which lie far apart (the lanes are in the
-east, the top's worst point is in the west), so it is an upper bound. It
-leaves 0.99% of the rail. The top's figure rests on the memories' current,
-which is an estimate (see `Memories`_).
+The top's VDD drop exceeds its 2% share by 0.31% of the rail, and this is
+the one check that kept ``acq_top`` from signing off in r18. The sum per
+rail still stays inside the 3% limit. It adds the two worst points of that
+rail, which lie far apart (the lanes are in the east, the top's worst points
+are in the west), so it is an upper bound. It leaves 0.44% of VDD and 1.16%
+of VSS. The top's figures rest on the memories' current, which is an
+estimate (see `Memories`_).
 
 Power
 =====
@@ -330,25 +364,29 @@ every preamble word is reported and estimates are made and read after the
 tables are loaded. It is computed at TT with the activity of a simulation
 without cell delays, so glitch power is left out.
 
-Figures from runs r14 (lane) and r16 (top), in mW.
+Figures from run r18, in mW. W is from the top's sign-off report and N
+from its separate power run in mode N.
 
-=============================================== ================ ================
+=============================================== ================ ====================
 Part                                            W                N
-=============================================== ================ ================
-engine, total                                   167.4            not yet measured
-eight lanes, at 11.14 each (the lane's run)     89.1             not yet measured
-memories                                        61.9             not yet measured
-top's own cells (clock 2.6, registers 5.0,      16.4             not yet measured
-logic 8.9)
-one lane alone: total                           11.14            not yet measured
-one lane alone: clock tree                      1.81             not yet measured
-=============================================== ================ ================
+=============================================== ================ ====================
+engine, total                                   168.1            150.5
+eight lanes, at 11.16 each (the lane's run)     89.3             89.3
+memories                                        61.9             49.7
+top's own cells                                 17.0             11.4
+top's own cells, clock tree                     2.7              1.9
+top's own cells, registers                      5.1              3.4
+top's own cells, logic                          9.2              6.2
+one lane alone, total                           11.16            not measured in r18
+one lane alone, clock tree                      1.82             not measured in r18
+=============================================== ================ ====================
 
-The sign-off report gives the blocks (lanes and memories) as one figure of
-151.0 mW, and each lane counts with the 11.14 mW of its own run. The
-memories' line is that figure less the lanes. The workload runs in W only,
-so no run has measured power in N. Power at SS and FF has not been measured
-either. The workload's energy was 2,001 nJ in 11,955 ns (r16).
+Each report gives the blocks (lanes and memories) as one figure, 151.2 mW in
+W and 139.0 mW in N, and each lane counts with the 11.16 mW of its own run.
+The memories' line is that figure less the lanes. The lane's own run uses
+the workload in W, so the lanes' line in N repeats their power in W and is
+not a measurement in N. The workload's energy was 2,010 nJ in 11,955 ns in
+W and 2,444 nJ in 16,242 ns in N. Power at SS and FF has not been measured.
 
 Memories
 ========
@@ -378,16 +416,19 @@ Every figure that rests on the memories is an estimate:
 * The top's IR drop, whose worst point is beside the register files.
 * DRC and LVS, which cannot look inside the memories' empty cells.
 
-The sign-off's figure for the memories' power (61.9 mW) is above the plan's
-28.5 mW, and no run splits it by macro. The empty cells must be replaced by
-the real macros' layout, and the engine timed again with their views.
+The sign-off's figure for the memories' power (61.9 mW in W and 49.7 mW in
+N, r18) is above the plan's 28.5 mW, and no run splits it by macro. The
+empty cells must be replaced by the real macros' layout, and the engine
+timed again with their views.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes ``build/handoff/acq_lane`` and
 ``build/handoff/acq_top``. The views below were written by the build of
-r16, from the frozen lane of r14 and the top of r16. Each Liberty view is
+r18, from the lane and the top of that run. Note that the top's views come
+from a layout that did not sign off, because of its VDD drop (see
+`IR drop`_). Each Liberty view is
 written in a session of its own for one mode and corner, and the SDC and
 Liberty views are written without the ports' driving cell, which would
 otherwise count into every arc.
@@ -408,7 +449,10 @@ SDC                          ``<level>_<mode>.sdc``, modes w, n and shift
 ============================ =================================================
 
 The modes capture and mux are signed off but have no hand-off views. The
-logs of each view's session are kept beside it.
+logs of each view's session are kept beside it. The hand-off check of r18
+passed for both levels. Every view loaded, every Liberty view kept the arcs
+the check requires, and each GDS matched its LEF (39.474 x 114.21 um for
+``acq_lane`` and 450.0 x 150.0 um for ``acq_top``).
 
 Open limitations
 ================
@@ -421,6 +465,8 @@ cases of a word that steps across a vector next to a gap.
 
 For the chip, these are also open:
 
+* The top's static IR drop on VDD is 2.31% against its 2% share, so
+  ``acq_top`` did not sign off in r18 (see `IR drop`_).
 * The top's two scan chains hold 2,043 flops each, over the plan's 2,000.
   The end-marker change added 206 flops to the tracker, and the top now has
   4,086 scan flops for its two chains (run r18).
