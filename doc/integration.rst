@@ -305,15 +305,17 @@ The engine has one supply pair, VDD and VSS, with no power domains, switches
 or level shifters. It is built in ASAP7 and signed off at SS (0.63 V,
 100 C), TT and FF.
 
-Figures from run r18, except the strap pitches, which were not measured in
-r18 and are from runs r14 (lane) and r16 (top).
+Figures from run r18. The strap pitches are those of the flow's grid
+scripts. The top's M5 straps stood every 10.8 um in r18 and stand every
+5.4 um since r19, against the drop that r18 found.
 
 ============ =============== ================= =========================================
 Level        Routing layers  Signal pins       Supply pins and grid
 ============ =============== ================= =========================================
 ``acq_top``  M2 to M7,       M5 south,         82 shapes each of VDD and VSS on M7. M1
-             obstructed M1   M4 west           and M2 rails, M5 straps every 10.8 um,
-             to M7                             M6 and M7 every 5.4 um over the whole die
+             obstructed M1   M4 west           and M2 rails, M5, M6 and M7 straps every
+             to M7                             5.4 um over the whole die (M5 10.8 um
+                                               in r18)
 ``acq_lane`` M2 to M5,       M5 south          7 shapes each of VDD and VSS on M5. M1
              obstructed M1                     and M2 rails, M5 straps every 5.4 um
              to M5
