@@ -793,7 +793,7 @@ flow after the floorplan and stitched by location after a first global
 placement. In the RTL the lane's ``scan_out`` is tied to 0. The flow ends
 each chain on an AND with ``test_mode``, so every ``scan_out`` is 0 in the
 functional modes, as in the RTL. The lane chains hold 1,800 flops each and the
-top's two chains 1,972 each (layout of r16). The first scan insertion put 2,157 in each top
+top's two chains 1,972 each on the layout of r16 and 2,043 each, over the limit, since r17 (r18). The first scan insertion put 2,157 in each top
 chain; the CORDICs then became iterative (see Angles), which removed 426 of
 the top's flops.
 
@@ -927,6 +927,13 @@ arithmetic takes the largest share: the per-bin pass, with two complex
 multiplications for each bin, and the FFT together have 10,618 cells, 43%
 of the top. Arbitration of the eight 30-bit metrics with the winner's
 record, and the two CORDICs, follow.
+
+The table is from r16. The gap close and the turn between peaks (r17) took
+the top's own logic to 26,094 cells and 4,152 flops (r18). The tracker
+gained 206 flops with its four split products and the turn, and the
+scheduler 8, while the arbiter lost the 72 flops of the block lag, which
+nothing reads any more. The top's scan chains then need 2,043 flops each,
+over their limit of 2,000 (see `Scan`_).
 
 The placed count comes from the routed layouts (``9_route.def`` of the lane
 and ``11_eco.def`` of the top), by the names that the flow gives the cells
