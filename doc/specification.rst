@@ -933,7 +933,7 @@ the top's own logic to 26,094 cells and 4,152 flops (r18). The tracker
 gained 206 flops with its four split products and the turn, and the
 scheduler 8, while the arbiter lost the 72 flops of the block lag, which
 nothing reads any more. The top's scan chains then need 2,043 flops each,
-over their limit of 2,000 (see `Scan`_).
+over their limit of 2,000 (see `Scan and clock gating`_).
 
 The placed count comes from the routed layouts (``9_route.def`` of the lane
 and ``11_eco.def`` of the top), by the names that the flow gives the cells
