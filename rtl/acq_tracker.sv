@@ -71,18 +71,20 @@ module acq_tracker
   logic                      step1_threshold;
   logic signed [2*HIGH-1:0]  high_square_i;
   logic signed [2*HIGH-1:0]  high_square_q;
-  logic signed [CA_BITS:0]   cross_i;
-  logic signed [CA_BITS:0]   cross_q;
   logic [2*LOW-1:0]          low_square_i;
   logic [2*LOW-1:0]          low_square_q;
+  logic [2*HIGH-1:0]         high_power_part;
+  logic signed [CA_BITS-1:0] cross_i;
+  logic signed [CA_BITS-1:0] cross_q;
+  logic [2*LOW:0]            low_power_part;
   logic signed [23:0]        product_high_ii;
   logic signed [23:0]        product_high_qq;
   logic signed [23:0]        product_high_qi;
   logic signed [23:0]        product_high_iq;
-  logic signed [24:0]        product_low_ii;
-  logic signed [24:0]        product_low_qq;
-  logic signed [24:0]        product_low_qi;
-  logic signed [24:0]        product_low_iq;
+  logic signed [23:0]        product_low_ii;
+  logic signed [23:0]        product_low_qq;
+  logic signed [23:0]        product_low_qi;
+  logic signed [23:0]        product_low_iq;
 
   // qualification, flip, distances
   logic signed [SQUARE_BITS+1:0] high_power;
@@ -94,10 +96,16 @@ module acq_tracker
   logic signed [35:0]        along_i;
   logic signed [35:0]        along_q;
   logic signed [35:0]        dot;
-  logic signed [35:0]        step2_turn_i;
-  logic signed [35:0]        step2_turn_q;
-  logic [35:0]               turn_size_i;
-  logic [35:0]               turn_size_q;
+  logic signed [37:0]        double_i_plus_q;
+  logic signed [37:0]        double_i_minus_q;
+  logic signed [37:0]        double_q_plus_i;
+  logic signed [37:0]        double_q_minus_i;
+  logic                      turn_i_on;
+  logic                      turn_q_on;
+  logic                      step2_turn_i_on;
+  logic                      step2_turn_q_on;
+  logic                      step2_turn_i_negative;
+  logic                      step2_turn_q_negative;
   logic [6:0]                position;
   logic [6:0]                position_mask;
   logic [6:0]                run_position;
@@ -111,8 +119,10 @@ module acq_tracker
   logic                      step2_comparable;
   logic                      step2_near_run;
   logic                      step2_near_track;
+  logic [15:0]               step2_vector;
+  logic [2:0]                step2_lane;
+  logic                      step2_position_top;
   logic [6:0]                step2_position;
-  logic [18:0]               step2_field_start;
   logic [15:0]               step2_magnitude;
 
   // turn reference, one of eight directions
@@ -150,16 +160,21 @@ module acq_tracker
     step1_comparable <= (winner_metric >= (previous_metric >> 3)) & (previous_metric >= (winner_metric >> 3));
   end
 
-  // Squares and turn products in parts, summed in the next step: the full
-  // multipliers miss the cycle. Cb = high * 2^LOW + low, with low unsigned,
-  // and the previous Ca is split the same way at bit 8.
+  // Power of Cb and the turn products in parts, summed in the next step: the
+  // full multipliers miss the cycle. Cb = high * 2^LOW + low, with low
+  // unsigned, and the previous Ca is split the same way at bit 8. Each part is
+  // kept at the width its range needs, since every flop here is a scan cell
+  // on the top's chains.
+  assign high_square_i = $signed(winner_cb_i[CA_BITS-1:LOW]) * $signed(winner_cb_i[CA_BITS-1:LOW]);
+  assign high_square_q = $signed(winner_cb_q[CA_BITS-1:LOW]) * $signed(winner_cb_q[CA_BITS-1:LOW]);
+  assign low_square_i = winner_cb_i[LOW-1:0] * winner_cb_i[LOW-1:0];
+  assign low_square_q = winner_cb_q[LOW-1:0] * winner_cb_q[LOW-1:0];
+
   always_ff @(posedge clk) begin
-    high_square_i <= $signed(winner_cb_i[CA_BITS-1:LOW]) * $signed(winner_cb_i[CA_BITS-1:LOW]);
-    high_square_q <= $signed(winner_cb_q[CA_BITS-1:LOW]) * $signed(winner_cb_q[CA_BITS-1:LOW]);
+    high_power_part <= (2*HIGH)'(high_square_i) + (2*HIGH)'(high_square_q);
     cross_i <= $signed(winner_cb_i[CA_BITS-1:LOW]) * $signed({1'b0, winner_cb_i[LOW-1:0]});
     cross_q <= $signed(winner_cb_q[CA_BITS-1:LOW]) * $signed({1'b0, winner_cb_q[LOW-1:0]});
-    low_square_i <= winner_cb_i[LOW-1:0] * winner_cb_i[LOW-1:0];
-    low_square_q <= winner_cb_q[LOW-1:0] * winner_cb_q[LOW-1:0];
+    low_power_part <= (2*LOW+1)'(low_square_i) + (2*LOW+1)'(low_square_q);
     product_high_ii <= current_i * $signed(previous_i[15:8]);
     product_high_qq <= current_q * $signed(previous_q[15:8]);
     product_high_qi <= current_q * $signed(previous_i[15:8]);
@@ -184,9 +199,9 @@ module acq_tracker
   end
 
   // step 2
-  assign high_power = (SQUARE_BITS+2)'(high_square_i) + (SQUARE_BITS+2)'(high_square_q);
+  assign high_power = (SQUARE_BITS+2)'(high_power_part);
   assign cross_power = (SQUARE_BITS+2)'(cross_i) + (SQUARE_BITS+2)'(cross_q);
-  assign low_power = (SQUARE_BITS+2)'(low_square_i) + (SQUARE_BITS+2)'(low_square_q);
+  assign low_power = (SQUARE_BITS+2)'(low_power_part);
   assign cb_power = (high_power <<< (2 * LOW)) + (cross_power <<< (LOW + 1)) + low_power;
   // turn = Ca * conj(previous Ca), projected on the reference direction
   assign turn_i = ((36'(product_high_ii) + 36'(product_high_qq)) <<< 8) + 36'(product_low_ii) + 36'(product_low_qq);
@@ -194,6 +209,30 @@ module acq_tracker
   assign along_i = reference_i_on ? (reference_i_negative ? -turn_i : turn_i) : '0;
   assign along_q = reference_q_on ? (reference_q_negative ? -turn_q : turn_q) : '0;
   assign dot = along_i + along_q;
+
+  // Direction of this turn for the next block: a component counts when it is
+  // at least half the other, which rounds the turn to an eighth of a circle.
+  // |2i| >= |q| is read from the sign of 2i + q or 2i - q, by quadrant.
+  assign double_i_plus_q = (38'(turn_i) <<< 1) + 38'(turn_q);
+  assign double_i_minus_q = (38'(turn_i) <<< 1) - 38'(turn_q);
+  assign double_q_plus_i = (38'(turn_q) <<< 1) + 38'(turn_i);
+  assign double_q_minus_i = (38'(turn_q) <<< 1) - 38'(turn_i);
+
+  always_comb begin
+    case ({turn_i < 0, turn_q < 0})
+      2'b00: turn_i_on = double_i_minus_q >= 0;
+      2'b01: turn_i_on = double_i_plus_q >= 0;
+      2'b10: turn_i_on = double_i_plus_q <= 0;
+      default: turn_i_on = double_i_minus_q <= 0;
+    endcase
+    case ({turn_q < 0, turn_i < 0})
+      2'b00: turn_q_on = double_q_minus_i >= 0;
+      2'b01: turn_q_on = double_q_plus_i >= 0;
+      2'b10: turn_q_on = double_q_plus_i <= 0;
+      default: turn_q_on = double_q_minus_i <= 0;
+    endcase
+  end
+
   assign position_mask = word128 ? 7'h7f : 7'h3f;
   assign position = {step1_vector[3:0], step1_lane} & position_mask;
   assign run_difference = (position - run_position) & position_mask;
@@ -205,20 +244,21 @@ module acq_tracker
     step2_qualified <= step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
     step2_flip <= (dot < 0) & step1_comparable & comparable_before;
     step2_comparable <= step1_comparable;
-    step2_turn_i <= turn_i;
-    step2_turn_q <= turn_q;
+    step2_turn_i_on <= turn_i_on;
+    step2_turn_q_on <= turn_q_on;
+    step2_turn_i_negative <= turn_i < 0;
+    step2_turn_q_negative <= turn_q < 0;
     step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
     step2_near_track <= (track_difference <= 7'd1) | (track_difference == position_mask);
-    step2_position <= position;
-    step2_field_start <= {step1_vector, step1_lane} + 19'd1;
+    step2_vector <= step1_vector;
+    step2_lane <= step1_lane;
+    step2_position_top <= position[6];
     step2_magnitude <= step1_metric[METRIC_BITS-1 -: 16];
-    realign_residue <= step1_vector[3:0] + 4'd1;
   end
 
-  // Direction of this turn for the next block: a component counts when it is
-  // at least half the other, which rounds the turn to an eighth of a circle.
-  assign turn_size_i = step2_turn_i < 0 ? 36'(-step2_turn_i) : 36'(step2_turn_i);
-  assign turn_size_q = step2_turn_q < 0 ? 36'(-step2_turn_q) : 36'(step2_turn_q);
+  // Peak position and the scheduler's residue from the peak's vector and lane
+  assign step2_position = {step2_position_top, step2_vector[2:0], step2_lane};
+  assign realign_residue = step2_vector[3:0] + 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
@@ -230,10 +270,10 @@ module acq_tracker
 
   always_ff @(posedge clk) begin
     if (step2_valid) begin
-      reference_i_on <= {turn_size_i, 1'b0} >= {1'b0, turn_size_q};
-      reference_q_on <= {turn_size_q, 1'b0} >= {1'b0, turn_size_i};
-      reference_i_negative <= step2_turn_i < 0;
-      reference_q_negative <= step2_turn_q < 0;
+      reference_i_on <= step2_turn_i_on;
+      reference_q_on <= step2_turn_q_on;
+      reference_i_negative <= step2_turn_i_negative;
+      reference_q_negative <= step2_turn_q_negative;
     end
   end
 
@@ -343,7 +383,7 @@ module acq_tracker
 
   always_ff @(posedge clk) begin
     if (capture_start) begin
-      cap_fs <= step2_field_start;
+      cap_fs <= {step2_vector, step2_lane} + 19'd1;
     end
   end
 
