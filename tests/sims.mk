@@ -9,9 +9,9 @@ SIM_ENV = SIMS=$(BUILD)/sims SIM_THREADS=$(SIM_THREADS) SIM_RUN="$(SIM_RUN)" OPE
 SIM_CASES = tests/cases/sims
 
 .PHONY: sims sim-reset sim-switch sim-scan sims-bad sim-reset-bad sim-switch-bad sim-scan-bad \
-	sim-reset-placed sim-switch-placed
+	sim-reset-placed sim-switch-placed sim-tracker sim-tracker-bad
 
-sims: sim-reset sim-switch sim-scan
+sims: sim-reset sim-switch sim-scan sim-tracker
 
 # four-state reset from power-up in W and N, RTL and synthesized netlist
 sim-reset:
@@ -25,7 +25,11 @@ sim-switch:
 sim-scan:
 	$(SIM_ENV) scripts/sim_scan.sh lane top
 
-sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad
+# tracker against its version before the scan-chain rework, under random block results
+sim-tracker:
+	$(SIM_ENV) scripts/sim_tracker.sh
+
+sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad sim-tracker-bad
 
 # each script must fail on its bad inputs, and for the reason the input was made for
 bad_run = ! $(SIM_ENV) $(1) > $(BUILD)/sims/$(2).txt; status=$$?; cat $(BUILD)/sims/$(2).txt; \
@@ -44,6 +48,10 @@ sim-scan-bad:
 	@mkdir -p $(BUILD)/sims
 	$(call bad_run,scripts/sim_scan.sh --fault swap,scan-bad-swap,wrong bits)
 	$(call bad_run,scripts/sim_scan.sh --fault enable,scan-bad-enable,wrong bits)
+
+sim-tracker-bad:
+	@mkdir -p $(BUILD)/sims
+	$(call bad_run,scripts/sim_tracker.sh --edit $(SIM_CASES)/tracker_turn_quadrant.sed,tracker-bad,MISMATCH cycle)
 
 # the same runs on the netlists written from the placed layouts
 sim-reset-placed:

@@ -1,0 +1,366 @@
+// acq_tracker of commit 1145c79, renamed; written by scripts/sim_tracker.sh --write-reference
+module acq_tracker_reference
+  import acq_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic                        flush,
+  input  logic                        word128,
+  input  logic                        enable,
+  input  logic [31:0]                 threshold,
+
+  input  logic                        winner_valid,
+  input  logic [METRIC_BITS-1:0]      winner_metric,
+  input  logic [OFFSET_BITS-1:0]      winner_offset,
+  input  logic [2:0]                  winner_lane,
+  input  logic signed [CA_BITS-1:0]   winner_ca_i,
+  input  logic signed [CA_BITS-1:0]   winner_ca_q,
+  input  logic signed [CA_BITS-1:0]   winner_cb_i,
+  input  logic signed [CA_BITS-1:0]   winner_cb_q,
+
+  output logic                        pop,
+  input  logic [15:0]                 head_first,
+  input  logic                        head_aligned,
+
+  output logic [3:0]                  realign_residue,
+  output logic                        realign_track,
+  output logic                        realign_detect,
+
+  output logic [1:0]                  state,
+  output logic                        cap_arm,
+  output logic [18:0]                 cap_fs,
+  input  logic                        cap_done,
+  input  logic                        est_done,
+
+  output logic                        report_fire,
+  output logic                        report_end,
+  output logic [6:0]                  report_position,
+  output logic [15:0]                 report_magnitude
+);
+
+  // Qualifies each block result, tests it for the end-marker sign flip and
+  // runs the acquisition states. Three pipeline steps lead to the decision:
+  // peak vector, squares and turn products; peak metric tests, flip sign and
+  // circular distances; then the state update, which also realigns the block
+  // scheduler in the same cycle. The flip is taken from the turn between the
+  // Ca of two peaks, against the direction of the turn before it, and not
+  // from the lane lag, which is weak after a one-sample move of the peak.
+  // Both turns must join peaks within a factor of 8 in metric.
+
+  localparam logic [1:0] SEARCH = 2'd0;
+  localparam logic [1:0] TRACK = 2'd1;
+  localparam logic [1:0] CAPTURE = 2'd2;
+  localparam logic [1:0] ESTIMATE = 2'd3;
+
+  localparam int SQUARE_BITS = 2 * CA_BITS;
+  localparam int LOW = CA_BITS / 2;
+  localparam int HIGH = CA_BITS - LOW;
+
+  // peak vector, squares, products
+  logic [15:0]               peak_vector;
+  logic signed [15:0]        current_i;
+  logic signed [15:0]        current_q;
+  logic signed [15:0]        previous_i;
+  logic signed [15:0]        previous_q;
+  logic [METRIC_BITS-1:0]    previous_metric;
+  logic                      step1_comparable;
+  logic                      step1_valid;
+  logic                      step1_aligned;
+  logic [15:0]               step1_vector;
+  logic [2:0]                step1_lane;
+  logic [METRIC_BITS-1:0]    step1_metric;
+  logic                      step1_threshold;
+  logic signed [2*HIGH-1:0]  high_square_i;
+  logic signed [2*HIGH-1:0]  high_square_q;
+  logic signed [CA_BITS:0]   cross_i;
+  logic signed [CA_BITS:0]   cross_q;
+  logic [2*LOW-1:0]          low_square_i;
+  logic [2*LOW-1:0]          low_square_q;
+  logic signed [23:0]        product_high_ii;
+  logic signed [23:0]        product_high_qq;
+  logic signed [23:0]        product_high_qi;
+  logic signed [23:0]        product_high_iq;
+  logic signed [24:0]        product_low_ii;
+  logic signed [24:0]        product_low_qq;
+  logic signed [24:0]        product_low_qi;
+  logic signed [24:0]        product_low_iq;
+
+  // qualification, flip, distances
+  logic signed [SQUARE_BITS+1:0] high_power;
+  logic signed [SQUARE_BITS+1:0] cross_power;
+  logic [SQUARE_BITS+1:0]    low_power;
+  logic [SQUARE_BITS+1:0]    cb_power;
+  logic signed [35:0]        turn_i;
+  logic signed [35:0]        turn_q;
+  logic signed [35:0]        along_i;
+  logic signed [35:0]        along_q;
+  logic signed [35:0]        dot;
+  logic signed [35:0]        step2_turn_i;
+  logic signed [35:0]        step2_turn_q;
+  logic [35:0]               turn_size_i;
+  logic [35:0]               turn_size_q;
+  logic [6:0]                position;
+  logic [6:0]                position_mask;
+  logic [6:0]                run_position;
+  logic [6:0]                track_position;
+  logic [6:0]                run_difference;
+  logic [6:0]                track_difference;
+  logic                      step2_valid;
+  logic                      step2_aligned;
+  logic                      step2_qualified;
+  logic                      step2_flip;
+  logic                      step2_comparable;
+  logic                      step2_near_run;
+  logic                      step2_near_track;
+  logic [6:0]                step2_position;
+  logic [18:0]               step2_field_start;
+  logic [15:0]               step2_magnitude;
+
+  // turn reference, one of eight directions
+  logic                      comparable_before;
+  logic                      reference_i_on;
+  logic                      reference_i_negative;
+  logic                      reference_q_on;
+  logic                      reference_q_negative;
+
+  // states
+  logic [1:0]                run;
+  logic [2:0]                misses;
+  logic                      awaiting_aligned;
+  logic                      result;
+  logic                      continued;
+  logic                      detection;
+  logic                      hit;
+  logic                      miss;
+  logic                      capture_start;
+  logic                      follow;
+
+  // step 1
+  assign pop = winner_valid;
+  assign current_i = 16'(winner_ca_i);
+  assign current_q = 16'(winner_ca_q);
+  assign peak_vector = head_first + 16'(winner_offset);
+
+  always_ff @(posedge clk) begin
+    step1_valid <= winner_valid & ~flush;
+    step1_aligned <= head_aligned;
+    step1_vector <= peak_vector;
+    step1_lane <= winner_lane;
+    step1_metric <= winner_metric;
+    step1_threshold <= 32'(winner_metric) >= threshold;
+    step1_comparable <= (winner_metric >= (previous_metric >> 3)) & (previous_metric >= (winner_metric >> 3));
+  end
+
+  // Squares and turn products in parts, summed in the next step: the full
+  // multipliers miss the cycle. Cb = high * 2^LOW + low, with low unsigned,
+  // and the previous Ca is split the same way at bit 8.
+  always_ff @(posedge clk) begin
+    high_square_i <= $signed(winner_cb_i[CA_BITS-1:LOW]) * $signed(winner_cb_i[CA_BITS-1:LOW]);
+    high_square_q <= $signed(winner_cb_q[CA_BITS-1:LOW]) * $signed(winner_cb_q[CA_BITS-1:LOW]);
+    cross_i <= $signed(winner_cb_i[CA_BITS-1:LOW]) * $signed({1'b0, winner_cb_i[LOW-1:0]});
+    cross_q <= $signed(winner_cb_q[CA_BITS-1:LOW]) * $signed({1'b0, winner_cb_q[LOW-1:0]});
+    low_square_i <= winner_cb_i[LOW-1:0] * winner_cb_i[LOW-1:0];
+    low_square_q <= winner_cb_q[LOW-1:0] * winner_cb_q[LOW-1:0];
+    product_high_ii <= current_i * $signed(previous_i[15:8]);
+    product_high_qq <= current_q * $signed(previous_q[15:8]);
+    product_high_qi <= current_q * $signed(previous_i[15:8]);
+    product_high_iq <= current_i * $signed(previous_q[15:8]);
+    product_low_ii <= current_i * $signed({1'b0, previous_i[7:0]});
+    product_low_qq <= current_q * $signed({1'b0, previous_q[7:0]});
+    product_low_qi <= current_q * $signed({1'b0, previous_i[7:0]});
+    product_low_iq <= current_i * $signed({1'b0, previous_q[7:0]});
+  end
+
+  // previous peak
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      previous_i <= '0;
+      previous_q <= '0;
+      previous_metric <= '0;
+    end else if (winner_valid) begin
+      previous_i <= current_i;
+      previous_q <= current_q;
+      previous_metric <= winner_metric;
+    end
+  end
+
+  // step 2
+  assign high_power = (SQUARE_BITS+2)'(high_square_i) + (SQUARE_BITS+2)'(high_square_q);
+  assign cross_power = (SQUARE_BITS+2)'(cross_i) + (SQUARE_BITS+2)'(cross_q);
+  assign low_power = (SQUARE_BITS+2)'(low_square_i) + (SQUARE_BITS+2)'(low_square_q);
+  assign cb_power = (high_power <<< (2 * LOW)) + (cross_power <<< (LOW + 1)) + low_power;
+  // turn = Ca * conj(previous Ca), projected on the reference direction
+  assign turn_i = ((36'(product_high_ii) + 36'(product_high_qq)) <<< 8) + 36'(product_low_ii) + 36'(product_low_qq);
+  assign turn_q = ((36'(product_high_qi) - 36'(product_high_iq)) <<< 8) + 36'(product_low_qi) - 36'(product_low_iq);
+  assign along_i = reference_i_on ? (reference_i_negative ? -turn_i : turn_i) : '0;
+  assign along_q = reference_q_on ? (reference_q_negative ? -turn_q : turn_q) : '0;
+  assign dot = along_i + along_q;
+  assign position_mask = word128 ? 7'h7f : 7'h3f;
+  assign position = {step1_vector[3:0], step1_lane} & position_mask;
+  assign run_difference = (position - run_position) & position_mask;
+  assign track_difference = (position - track_position) & position_mask;
+
+  always_ff @(posedge clk) begin
+    step2_valid <= step1_valid & ~flush;
+    step2_aligned <= step1_aligned;
+    step2_qualified <= step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
+    step2_flip <= (dot < 0) & step1_comparable & comparable_before;
+    step2_comparable <= step1_comparable;
+    step2_turn_i <= turn_i;
+    step2_turn_q <= turn_q;
+    step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
+    step2_near_track <= (track_difference <= 7'd1) | (track_difference == position_mask);
+    step2_position <= position;
+    step2_field_start <= {step1_vector, step1_lane} + 19'd1;
+    step2_magnitude <= step1_metric[METRIC_BITS-1 -: 16];
+    realign_residue <= step1_vector[3:0] + 4'd1;
+  end
+
+  // Direction of this turn for the next block: a component counts when it is
+  // at least half the other, which rounds the turn to an eighth of a circle.
+  assign turn_size_i = step2_turn_i < 0 ? 36'(-step2_turn_i) : 36'(step2_turn_i);
+  assign turn_size_q = step2_turn_q < 0 ? 36'(-step2_turn_q) : 36'(step2_turn_q);
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      comparable_before <= 1'b0;
+    end else if (step2_valid) begin
+      comparable_before <= step2_comparable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step2_valid) begin
+      reference_i_on <= {turn_size_i, 1'b0} >= {1'b0, turn_size_q};
+      reference_q_on <= {turn_size_q, 1'b0} >= {1'b0, turn_size_i};
+      reference_i_negative <= step2_turn_i < 0;
+      reference_q_negative <= step2_turn_q < 0;
+    end
+  end
+
+  // decision
+  assign result = step2_valid & ~flush;
+  assign continued = step2_qualified & ((run == 2'd0) | step2_near_run);
+  assign detection = (state == SEARCH) & result & enable & continued & (run == 2'd2);
+  assign hit = (state == TRACK) & result & (step2_aligned | ~awaiting_aligned) & step2_qualified & step2_near_track;
+  assign miss = (state == TRACK) & result & (step2_aligned | ~awaiting_aligned) & ~(step2_qualified & step2_near_track);
+  assign capture_start = (detection | hit) & step2_flip;
+
+  // A peak that drifts by a sample a word moves on while the blocks in flight
+  // at detection are discarded, so their qualified peaks near the tracked
+  // position still carry it along, without a report or a realignment.
+  assign follow = (state == TRACK) & result & awaiting_aligned & ~step2_aligned & step2_qualified & step2_near_track;
+
+  assign realign_detect = detection & ~step2_flip;
+  assign realign_track = hit & enable & ~step2_flip;
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      state <= SEARCH;
+    end else begin
+      case (state)
+        SEARCH: begin
+          if (detection & step2_flip) begin
+            state <= CAPTURE;
+          end else if (detection) begin
+            state <= TRACK;
+          end
+        end
+        TRACK: begin
+          if (~enable) begin
+            state <= SEARCH;
+          end else if (hit & step2_flip) begin
+            state <= CAPTURE;
+          end else if (miss & (misses == 3'd3)) begin
+            state <= SEARCH;
+          end
+        end
+        CAPTURE: begin
+          if (cap_done) begin
+            state <= ESTIMATE;
+          end
+        end
+        default: begin
+          if (est_done) begin
+            state <= SEARCH;
+          end
+        end
+      endcase
+    end
+  end
+
+  // detection run
+  always_ff @(posedge clk) begin
+    if (rst | flush | ~enable | (state != SEARCH)) begin
+      run <= 2'd0;
+    end else if (result & continued) begin
+      run <= run + 2'd1;
+    end else if (result & step2_qualified) begin
+      run <= 2'd1;
+    end else if (result) begin
+      run <= 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result & step2_qualified & (state == SEARCH)) begin
+      run_position <= step2_position;
+    end
+  end
+
+  // tracking
+  always_ff @(posedge clk) begin
+    if (detection | hit | follow) begin
+      track_position <= step2_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (detection | hit) begin
+      misses <= 3'd0;
+    end else if (miss) begin
+      misses <= misses + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      awaiting_aligned <= 1'b0;
+    end else if (detection) begin
+      awaiting_aligned <= 1'b1;
+    end else if (result & step2_aligned) begin
+      awaiting_aligned <= 1'b0;
+    end
+  end
+
+  // capture arm
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cap_arm <= 1'b0;
+    end else begin
+      cap_arm <= capture_start & enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_start) begin
+      cap_fs <= step2_field_start;
+    end
+  end
+
+  // report of a tracking hit
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_fire <= 1'b0;
+    end else begin
+      report_fire <= hit & enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_end <= step2_flip;
+    report_position <= step2_position;
+    report_magnitude <= step2_magnitude;
+  end
+
+endmodule
