@@ -793,9 +793,11 @@ flow after the floorplan and stitched by location after a first global
 placement. In the RTL the lane's ``scan_out`` is tied to 0. The flow ends
 each chain on an AND with ``test_mode``, so every ``scan_out`` is 0 in the
 functional modes, as in the RTL. The lane chains hold 1,800 flops each and the
-top's two chains 1,972 each on the layout of r16 and 2,043 each, over the limit, since r17 (r18). The first scan insertion put 2,157 in each top
-chain; the CORDICs then became iterative (see Angles), which removed 426 of
-the top's flops.
+top's two chains 1,986 and 1,985 (r20). The first scan insertion put 2,157 in
+each top chain. The CORDICs then became iterative (see Angles), which removed
+426 of the top's flops, and the turn between peaks added 206 (r17), which put
+2,043 in each top chain. The tracker then took back 115 by holding each
+register at the width its range needs (see `Planned size`_).
 
 Each lane has one clock gate (``acq_clock_gate``, ICGx1_ASAP7_75t_R) in front
 of its sample window, enabled by ``smp_valid | ctl_clear | in reset``, so the
@@ -932,8 +934,18 @@ The table is from r16. The gap close and the turn between peaks (r17) took
 the top's own logic to 26,094 cells and 4,152 flops (r18). The tracker
 gained 206 flops with its four split products and the turn, and the
 scheduler 8, while the arbiter lost the 72 flops of the block lag, which
-nothing reads any more. The top's scan chains then need 2,043 flops each,
+nothing reads any more. The top's scan chains then needed 2,043 flops each,
 over their limit of 2,000 (see `Scan and clock gating`_).
+
+The tracker was then reworked to 490 flops, with outputs equal to the
+earlier version on every cycle (r20). Each power part of Cb is kept as one
+sum of its I and Q squares. The cross products and the low turn products are
+kept at the width their range needs (a signed 8-bit times an unsigned 8-bit
+value fits 16 bits). The next turn reference is kept as its four bits in
+place of both 36-bit turns, and is read from the sign of 2i + q or 2i - q by
+quadrant. The peak's vector and lane replace the field start, position and
+residue, which follow from them. The top then has 4,037 flops, 3,971 of them
+on its scan chains.
 
 The placed count comes from the routed layouts (``9_route.def`` of the lane
 and ``11_eco.def`` of the top), by the names that the flow gives the cells
@@ -1155,8 +1167,8 @@ Mutants that no pin shows
 
 Three mutants of the sign-off draw survive every run. None of them changes a
 pin under any input that this specification allows, so no test can catch
-them. We applied each one by hand to a copy of the RTL, ran all twelve runs and
-compared every output pin, event by event, with the unmutated design. The
+them. Each one was applied to a copy of the RTL, and every output pin of all
+twelve runs was compared, event by event, with the unmutated design. The
 traces were identical.
 
 ====== ================================== ===========================================

@@ -21,7 +21,7 @@ whose data is never used, because ``lead_valid`` acts only as their read
 enable. The case-by-case arguments are in the specification, section
 Verification, and no test was added, since none could fail on these mutants.
 
-To check the arguments, each mutant was applied by hand to a scratch copy of
+To check the arguments, each mutant was applied to a scratch copy of
 the RTL (not committed). Every copy was built with the sign-off's Verilator
 command, with a trace of all output pins and probes of the lanes' resets and
 the two macros' enables added to the bench, and all twelve runs were compared

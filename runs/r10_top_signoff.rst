@@ -32,7 +32,7 @@ Two checks failed::
 
 The top's scan outputs come from the AND gates that hold them at 0 outside
 test mode. Mode w holds them constant, so ``buffer_ports`` passed them by.
-They now get a buffer by hand, as the held inputs do.
+They now get a buffer inserted explicitly, as the held inputs do.
 
 The slow clock edges were at the register tree's leaves that also carry
 the memories' clock pins, some 25 fF each on top of 20 registers. Each
