@@ -9,6 +9,8 @@ read_mode shift
 # Mode mux bounds the lanes' mux enables from the lanes' pins to the control's synchronisers, which the
 # earlier stages do not time, so the ECO is the first to see it.
 read_mode mux
+# Capture is read too, so that no hold buffer that scan capture needs is taken out below.
+read_mode capture
 
 set block [ord::get_db_block]
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
@@ -35,7 +37,81 @@ if {$setup_before < 0 || $hold_before < 0} {
     # resized cells move in legalisation.
     remove_fillers
     global_route -start_incremental
+
+    # Hold buffers on setup paths under ECO_SPARE_HOLD_SETUP that hold no longer needs
+    # The buffers were placed before routing, against the tree's estimated arrivals, and chains of
+    # up to 14 of them on the sample inputs kept over 110 ps of hold slack once routed. A buffer goes
+    # while the worst hold slack through it, in every mode at FF, is above ECO_HOLD_BUFFER_SLACK, so at
+    # least that less one buffer's delay is left. Its neighbours' nets are routed again.
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                          -slack_max [expr {$::env(ECO_SPARE_HOLD_SETUP) * 1e-12}]] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst ne "NULL" && [string match hold* [get_full_name $inst]]} {
+                dict set candidates [get_full_name $inst] 1
+            }
+        }
+    }
+    set rerouted {}
+    set removed 0
+    foreach name [dict keys $candidates] {
+        if {![llength [get_cells -quiet $name]]} continue
+        set hold 1.0
+        foreach min_end [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1] {
+            set hold [expr {min($hold, [$min_end slack])}]
+        }
+        if {$hold * 1e12 <= $::env(ECO_HOLD_BUFFER_SLACK)} continue
+        set odb_inst [$block findInst $name]
+        foreach term [$odb_inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                dict set rerouted [[$other getInst] getName] 1
+            }
+        }
+        remove_buffers [list $name]
+        incr removed
+    }
+    puts "eco: $removed of [dict size $candidates] hold buffers on paths under $::env(ECO_SPARE_HOLD_SETUP) ps removed"
+
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+    # Nets over the slew limit get a buffer halfway between their driver and the centre of their loads
+    with_output_to_variable slews {report_check_types -max_slew -violators}
+    set slow_nets {}
+    foreach line [split $slews \n] {
+        if {[string match *VIOLATED* $line]} {
+            dict set slow_nets [get_full_name [get_nets -of_objects [get_pins [lindex $line 0]]]] 1
+        }
+    }
+    foreach name [dict keys $slow_nets] {
+        set net [$block findNet $name]
+        set loads {}
+        unset -nocomplain driver_x
+        set x 0
+        set y 0
+        foreach term [$net getITerms] {
+            lassign [$term getAvgXY] found term_x term_y
+            if {[$term isOutputSignal]} {
+                lassign [list $term_x $term_y] driver_x driver_y
+            } else {
+                lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+                incr x $term_x
+                incr y $term_y
+            }
+        }
+        if {![info exists driver_x] || ![llength $loads]} {
+            puts "eco: net $name has no cell driver or no loads, left as it is"
+            continue
+        }
+        set units [$block getDbUnitsPerMicron]
+        set location [list [expr {($driver_x + $x / [llength $loads]) / 2.0 / $units}] \
+                          [expr {($driver_y + $y / [llength $loads]) / 2.0 / $units}]]
+        puts "eco: net $name gets a $::env(ECO_SLEW_BUFFER) at $location for [llength $loads] loads"
+        insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $name -load_pins $loads -location $location \
+            -buffer_name eco_slew -net_name eco_slew
+    }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     set locked {}
     foreach inst [$block getInsts] {
@@ -54,7 +130,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        if {[dict exists $before $name] && [dict get $before $name] eq $now && ![dict exists $rerouted $name]} continue
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
