@@ -501,6 +501,41 @@ def case_threshold():
     return case
 
 
+DECOY_VECTOR = 4
+BOUNDARY_W = (26 + 26j, 26)
+
+
+def case_decoy():
+    """A Ca = Cb decoy on lane 2 with its peak in vector 4 of its block, then a word at metric = 2 Mb on lane 2.
+
+    Repeated words give Cb = 0 one to seven vectors from their peak, so the decoy qualifies if a record
+    carries the Cb of a later vector, such as the first of the next block. With the peak in the block's
+    first vector, as in margins, that vector is one word later and has the same Cb.
+    """
+    mode = MODE_W
+    decoy = pattern_frame(40, 40, words=8, seed=98)
+    boundary = pattern_frame(*BOUNDARY_W, words=8, seed=99)
+    frames = [decoy, boundary]
+    total = place(mode, frames, between=16, phases=[None, lane_phase(2)],
+                  rotations=[8 * DECOY_VECTOR + lane_phase(2), None])
+    case = Case("decoy", mode, frames, total,
+                note="Ca = Cb decoy on I with its peak in vector 4 of the block, then a word at metric = 2 Mb, "
+                     "both on lane 2")
+
+    def check(result):
+        assert not reports_of(result, decoy), "report from the decoy"
+        check_tracked(result, boundary, mode, end_expected=False)
+        check_lanes(result, boundary, 2)
+        assert len(result.reports) == len(reports_of(result, boundary))
+        assert not result.estimates
+        decoys = [block for block in result.blocks if block.lane == 2 and block.ca == block.cb == (2560, 0)]
+        assert len(decoys) >= 3 and all(block.offset == DECOY_VECTOR for block in decoys), decoys
+        assert any(block.lane == 2 and block.metric == 2 * (block.cb[0] ** 2 + block.cb[1] ** 2) >= case.threshold
+                   for block in result.blocks)
+    case.check = check
+    return case
+
+
 CASES = {
     "workload_w": lambda: case_workload(MODE_W),
     "workload_n": lambda: case_workload(MODE_N),
@@ -522,6 +557,7 @@ CASES = {
     "margins": case_margins,
     "margins_n": case_margins_n,
     "threshold": case_threshold,
+    "decoy": case_decoy,
 }
 
 
