@@ -1150,6 +1150,16 @@ sign-off adds line and branch coverage and a draw of mutants over the RTL. A
 mutant that survives is answered with a new check where some input sequence
 shows it, and otherwise with an argument below.
 
+For example, lane 2 with a ``pk_cb_i`` that reloads in every cycle survived the
+top's testbench. The arbiter takes the winner's record one cycle after
+``pk_valid``, so it then sees the ``Cb`` of the vector after the block end. In
+W a repeated word has ``Cb = 0`` one to seven vectors from its peak, and the
+lane 2 decoy of ``margins`` peaks in the first vector of its blocks, where that
+vector is a whole word later and has the same ``Cb``. The case ``decoy`` puts a
+``Ca = Cb`` decoy on lane 2 with its peak in the middle of the block, which
+such a lane lets qualify, and the testbench then sees three reports of the
+decoy that must not come.
+
 Mutants that no pin shows
 -------------------------
 
