@@ -9,7 +9,7 @@ module acq_tb;
   import acq_pkg::*;
 
   localparam int MAX_LINES = 65536;
-  localparam int MAX_CASES = 5;
+  localparam int MAX_CASES = 8;
   localparam int START_CYCLES_W = 16;
   localparam int START_CYCLES_N = 64;
   localparam int SWITCH_CYCLES = 64;
@@ -1023,7 +1023,9 @@ module acq_tb;
     first = 0;
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list[i] == ",") begin
-        if (i > first && case_count < MAX_CASES) begin
+        if (i > first && case_count == MAX_CASES) begin
+          $fatal(1, "bench: more than %0d cases in +case=%s", MAX_CASES, list);
+        end else if (i > first) begin
           case_names[case_count] = with_corr_bits(list.substr(first, i - 1));
           case_count++;
         end
