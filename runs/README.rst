@@ -35,6 +35,7 @@ r17  both   GDS, slack      +29.8 / +236  0 / 0      +14.3    n.r.      0     n.
 r18  both   make signoff    +33.0 / +262  0 / 0      +14.1    n.r.      0     6,081 (5)      `r18_release_run.rst`_
 r19  top    grid and IR     +9.0 / +273   0 / 0      +11.6    n.r.      0     n.r.           `r19_top_m5_straps.rst`_
 c1   top    bench, mutant   n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_cb_record.rst`_
+r20  top    GDS, ECO        +2.7 / +189   0 / 0      +14.1    n.r.      0     n.r.           `r20_top_chains.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -84,3 +85,4 @@ global route, and DRC counts the router's violations.
 .. _r18_release_run.rst: r18_release_run.rst
 .. _r19_top_m5_straps.rst: r19_top_m5_straps.rst
 .. _attempt_cb_record.rst: attempt_cb_record.rst
+.. _r20_top_chains.rst: r20_top_chains.rst

@@ -116,6 +116,13 @@ Not checked
 
 The sign-off's mutant check was not run again, so the mutant is shown killed
 only by the runs above, and the other eleven runs were not played on the
-mutated copy. ``designs/acq_lane.json``, whose review run lists the same six
-cases, was left as it was. The review run's sixth case stays unplayed, since
-raising ``MAX_CASES`` changes the bench. No gate-level simulation was run.
+mutated copy. No gate-level simulation was run.
+
+After this record the bench was changed to play up to eight cases a run and
+to stop with an error when a run names more (commit c50fb0d). The review run
+then played all six cases on the top's RTL and passed, ``margins_n``
+included. A run of nine names stops::
+
+    bench: more than 8 cases in +case=a,b,c,d,e,f,g,h,i
+
+The release run that follows judges the mutants again.
