@@ -97,8 +97,7 @@
       "+test=dr5 +case=dr5",
       "+test=dr6 +case=dr6_w,dr6_n",
       "+test=dr8 +case=dr8_cb@",
-      "+test=review +case=loss,gaps,gaps_n,margins,threshold,margins_n",
-      "+test=decoy +case=decoy"
+      "+test=review +case=loss,gaps,gaps_n,margins,threshold,margins_n,decoy"
     ],
     "timescale": "1ns/1ps"
   },

@@ -125,4 +125,12 @@ included. A run of nine names stops::
 
     bench: more than 8 cases in +case=a,b,c,d,e,f,g,h,i
 
-The release run that follows judges the mutants again.
+The release run r21 then failed the top's design check on the number of
+bench runs, 13 against the sign-off's 12 (``fail bench/runs: 13 runs (at
+most 12)``). The case now closes the review run, which holds seven cases.
+That run passes on the RTL (62 reports, 3 estimates) and fails on the
+mutated copy::
+
+    bench: run review on 7 case(s), clk_w 1.000 ns, watchdog 294816 ns
+    bench: 9 errors
+    BENCH FAIL
