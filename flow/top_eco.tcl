@@ -45,7 +45,7 @@ if {$setup_before < 0 || $hold_before < 0} {
     # least that less one buffer's delay is left. Its neighbours' nets are routed again.
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                          -slack_max [expr {$::env(ECO_SPARE_HOLD_SETUP) * 1e-12}]] {
+                          -slack_max $::env(ECO_SPARE_HOLD_SETUP)] {
         foreach pin [[$path_end path] pins] {
             set inst [$pin instance]
             if {$inst ne "NULL" && [string match hold* [get_full_name $inst]]} {
