@@ -36,6 +36,8 @@ r18  both   make signoff    +33.0 / +262  0 / 0      +14.1    n.r.      0     6,
 r19  top    grid and IR     +9.0 / +273   0 / 0      +11.6    n.r.      0     n.r.           `r19_top_m5_straps.rst`_
 c1   top    bench, mutant   n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_cb_record.rst`_
 r20  top    GDS, ECO        +2.7 / +189   0 / 0      +14.1    n.r.      0     n.r.           `r20_top_chains.rst`_
+r21  both   make signoff    +6.2 / +215   0 / 0      +13.3    n.r.      0     n.r.           `r21_release_run.rst`_
+r22  top    ECO, flat       +9.7 / +189   0 / 0      +14.1    n.r.      0     n.r.           `r22_eco_window.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -86,3 +88,5 @@ global route, and DRC counts the router's violations.
 .. _r19_top_m5_straps.rst: r19_top_m5_straps.rst
 .. _attempt_cb_record.rst: attempt_cb_record.rst
 .. _r20_top_chains.rst: r20_top_chains.rst
+.. _r21_release_run.rst: r21_release_run.rst
+.. _r22_eco_window.rst: r22_eco_window.rst
