@@ -945,8 +945,8 @@ value fits 16 bits). The next turn reference is kept as its four bits in
 place of both 36-bit turns, and is read from the sign of 2i + q or 2i - q by
 quadrant. The peak's vector and lane replace the field start, position and
 residue, which follow from them. The top then has 4,037 flops, 3,971 of them
-on its scan chains, and 27,569 cells of its own (r21). The four sums that
-read the turn reference by quadrant account for most of the cells added.
+on its scan chains, and 27,569 cells of its own (r21), 1,475 more than in
+r18. No run has split that growth by unit.
 
 The placed count comes from the routed layouts (``9_route.def`` of the lane
 and ``11_eco.def`` of the top), by the names that the flow gives the cells
