@@ -64,16 +64,14 @@ The mutant was applied to a scratch copy of ``rtl/`` under ``build/cb``
 ``if (1'b1)``, and ``acq_top`` instantiates it as ``u_lane2`` only. The
 simulator ran from the worktree with ``SIM_RUN`` as ``tools/tools.mk`` sets it
 (2 threads), on the design files of ``design.json`` and the bench's cell
-models::
-
-    python3 model/make_cases.py --only decoy
-    $SIM_RUN --timescale 1ns/1ps -f build/cb/rtl.f --top acq_tb --seed 1 +test=decoy +case=decoy
-    $SIM_RUN --timescale 1ns/1ps -f build/cb/mutant.f --top acq_tb --seed 1 +test=decoy +case=decoy
-    $SIM_RUN --timescale 1ns/1ps -f build/cb/mutant.f --top acq_tb --seed 1 \
-        +test=review +case=loss,gaps,gaps_n,margins,threshold,margins_n
-    $SIM_RUN --timescale 1ns/1ps -f build/cb/rtl.f --top acq_tb --seed 1 \
-        +test=review +case=loss,gaps,gaps_n,margins,threshold,margins_n
-    $SIM_RUN --timescale 1ns/1ps -f build/cb/rtl.f --top acq_tb --seed 1 +test=review +case=margins_n
+models, with ``acq_tb`` as the top and seed 1. After the case was generated,
+the decoy run (``+test=decoy +case=decoy``) was played on the RTL and then on
+the mutated copy. The review run with its six cases (``loss``, ``gaps``,
+``gaps_n``, ``margins``, ``threshold`` and ``margins_n``) was played on the
+mutated copy and then on the RTL, and ``margins_n`` alone in the review run
+on the RTL. The RTL runs read ``build/cb/rtl.f`` and the mutant runs
+``build/cb/mutant.f``. The simulator's command lines are quoted in the tools
+folder's log excerpts, section c1.
 
 On the RTL::
 

@@ -15,8 +15,10 @@ The first tree needed 2,361 hold buffers and still left -106 ps in scan
 shift at SS::
 
     timing: setup shift_SS wns -3074.9 tns -15133.4 hold -289.2
-    [INFO RSZ-0032] Inserted 2361 hold buffers.
     timing: repaired shift_SS wns -3074.9 tns -15133.4 hold -106.1
+
+The router's message with the count of hold buffers is quoted in the tools
+folder's log excerpts, section r06.
 
 The failing paths ran from ``ctl_clear`` and the sample pins, which counted
 from the ideal edge of ``scan_clk`` while their registers had 277 ps of

@@ -10,10 +10,10 @@ then its own tree, then timing repair in every mode at SS and FF
 Power grid
 ----------
 
-The first placement stopped at the supply check::
-
-    [WARNING PSM-0039] Unconnected instance u_estimator.u_twiddle.u_macro/VSS
-    [ERROR PSM-0069] Check connectivity failed on VSS.
+The first placement stopped at the supply check. It found the VSS pin of the
+twiddle memory (``u_estimator.u_twiddle.u_macro/VSS``) unconnected, and the
+connectivity check on VSS failed. The power check's messages are quoted in
+the tools folder's log excerpts, section r08.
 
 The twiddle memory is only 6 um tall. With the M6 straps at offset 2.0 um
 and a pitch of 10.8 um, its VDD strap ran just below its lower edge and its

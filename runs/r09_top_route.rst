@@ -13,19 +13,17 @@ Global route
 The first global route kept a quarter of each layer for the detailed router,
 as the lane does. It left 162 gcell edges over capacity, all in the strip
 under the lanes, where the broadcast buses, the lanes' outputs and the
-trunks run east and west on M2, M4 and M6::
-
-    Total          5566588        932108           16.74%             3 /  1 / 162
+trunks run east and west on M2, M4 and M6. Over all layers the congestion
+table gave a demand of 932,108 against 5,566,588 of resource (16.74%), and
+overflows of 3 at most horizontally, 1 at most vertically and 162 in total.
 
 The tightest area, near x = 232 um and y = 21 um, needed 110% of what
 detailed routing can fill, and 0.9% of the die was above 100%.
 
-The electrical repair that followed on the routes then buffered 11,075
-nets that run into or over the lanes and memories, against crosstalk,
-though no slew, load or fanout limit asked for it. It had found 5,951 such
-nets that it judged to need sharper edges::
-
-    [INFO RSZ-0038] Inserted 12227 buffers in 11075 nets.
+The electrical repair that followed on the routes then inserted 12,227
+buffers in 11,075 nets that run into or over the lanes and memories, against
+crosstalk, though no slew, load or fanout limit asked for it. It had found
+5,951 such nets that it judged to need sharper edges.
 
 The router's messages on both are quoted in the tools folder's log
 excerpts, section r09.
@@ -51,10 +49,9 @@ nets closed it::
 Detailed route
 --------------
 
-The router ended with no violation, and the check after fill found none::
-
-    [INFO DRT-0199]   Number of violations = 0.
-    Total number of vias = 479180.
+The router ended with no violation and 479,180 vias, and the check after fill
+found none. Its closing lines are quoted in the tools folder's log excerpts,
+section r09.
 
 Flow figures on extracted wires, in ps:
 

@@ -48,10 +48,14 @@ run warns of it at every lane's clock pins (quoted in the tools folder's log
 excerpts, section r10). Without that, the lanes' registers took both clocks in either mode, and
 mode n read -302 ps. ``scripts/flat_timing.tcl`` and
 ``scripts/clock_check.tcl`` set the lanes' gate enables as the lane's own
-constraints do. Both stop at once on a missing input::
+constraints do. Both stop at once on a missing input, with their own
+messages::
 
-    Error: flat_timing.tcl, 14 flat: LANE_SPEF is missing or unreadable: build/top/no_such_lane.spef
-    Error: clock_check.tcl, 10 clock: LANE_SPEF is missing or unreadable
+    flat: LANE_SPEF is missing or unreadable: build/top/no_such_lane.spef
+    clock: LANE_SPEF is missing or unreadable
+
+The whole lines, with the script and line that the timing run puts in front,
+are quoted in the tools folder's log excerpts, section r10.
 
 Flat timing of the first layout, in ps::
 

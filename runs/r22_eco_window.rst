@@ -5,7 +5,10 @@ The release run r21 failed the flat timing check at its first mode and
 corner::
 
     flat: w SS setup -14.9 tns -131.1 hold 24.9 ps
-    Error: flat_timing.tcl, 62 flat: w SS FAIL, negative slack
+    flat: w SS FAIL, negative slack
+
+The whole error line is quoted in the tools folder's log excerpts, section
+r22.
 
 The worst paths run from ``smp_data`` into ``u_ingress.input_data``, each
 through a chain of up to 12 hold buffers (``hold25899`` to ``hold31357`` on
