@@ -23,7 +23,12 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
 # simulation and equivalence
 SIM = poppy
 SIM_THREADS ?= 2
-SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
+SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
+SIM_FILE_LIST = -f
+SIM_TOP = --top
+SIM_DEFINE = +define+
+# Netlists run at zero delay because -nospecify drops the cells' path delays along with their timing checks.
+SIM_NO_SPECIFY = -nospecify
 EQUIV = eqcheck
 
 TOOL_VERSIONS = $(SYNTH) $(PNR) $(SIM) $(EQUIV)
