@@ -46,17 +46,23 @@ cell_models() {
     echo "$KIT_CELLS/empty.v"
 }
 
-# A simulator run with a time limit; the log is kept. SIM_RUN is the simulator's command with its
-# thread settings, which the make include takes from the tool settings.
+# A simulator run with a time limit, whose log is kept. SIM_RUN (the simulator's command with its
+# threads and time scale) and the spellings of its options come from the tool settings by way of
+# tests/sims.mk.
+SIM_OPTIONS=(SIM_RUN SIM_FILE_LIST SIM_TOP SIM_DEFINE SIM_NO_SPECIFY)
+
 run_sim() {
     local log=$1
     shift
-    if [[ -z ${SIM_RUN:-} ]]; then
-        echo "SIM_RUN is not set: run the make targets of tests/sims.mk" > "$log"
-        return 2
-    fi
+    local option
+    for option in "${SIM_OPTIONS[@]}"; do
+        if [[ -z ${!option:-} ]]; then
+            echo "$option is not set: run the make targets of tests/sims.mk" > "$log"
+            return 2
+        fi
+    done
     local status=0
-    timeout "$SIM_TIMEOUT" $SIM_RUN --timescale 1ns/1ps "$@" > "$log" 2>&1 || status=$?
+    timeout "$SIM_TIMEOUT" $SIM_RUN "$@" > "$log" 2>&1 || status=$?
     if [[ $status -eq 124 ]]; then
         echo "simulation timed out after $SIM_TIMEOUT s" >> "$log"
     fi

@@ -27,13 +27,13 @@ for kind in "${kinds[@]}"; do
     fi
     echo tests/sim/sims_reset_tb.sv >> "$list"
     options=()
-    [[ $kind == netlist || $kind == placed ]] && options+=(-nospecify)
+    [[ $kind == netlist || $kind == placed ]] && options+=("$SIM_NO_SPECIFY")
 
     # W from power-up, then N from power-up
     for mode in 0 1; do
         log=$OUT/${kind}_$mode.log
         name="reset $kind rate_sel=$mode"
-        run_sim "$log" "${options[@]}" -f "$list" --top sims_reset_tb +rate_sel=$mode
+        run_sim "$log" "${options[@]}" "$SIM_FILE_LIST" "$list" "$SIM_TOP" sims_reset_tb +rate_sel=$mode
         status=$?
         grep -E "^(PASS|FAIL)" "$log" | sed "s/^/  /"
         if [[ $status -ne 0 && ! -s $log ]] || ! grep -q "failed checks" "$log"; then

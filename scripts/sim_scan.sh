@@ -63,7 +63,7 @@ for level in "${levels[@]}"; do
         fi
         chains=$OUT/acq_top.chains
         blocks=(--block "acq_lane=$lane_chains")
-        defines=(+define+SCAN_TOP)
+        defines=("${SIM_DEFINE}SCAN_TOP")
         files=("$netlist" "$lane_netlist")
     fi
     echo "$level netlist: $netlist"
@@ -78,7 +78,7 @@ for level in "${levels[@]}"; do
     list=$OUT/$level.f
     { printf "%s\n" "${files[@]}"; cell_models; memory_models; echo tests/sim/sims_scan_tb.sv; } > "$list"
     log=$OUT/$level${fault:+_$fault}.log
-    run_sim "$log" -nospecify "${defines[@]}" -f "$list" --top sims_scan_tb +chains="$chains"
+    run_sim "$log" "$SIM_NO_SPECIFY" "${defines[@]}" "$SIM_FILE_LIST" "$list" "$SIM_TOP" sims_scan_tb +chains="$chains"
     status=$?
     grep -E "^(PASS|FAIL)" "$log" | sed "s/^/  /"
     if ! grep -q "failed checks" "$log"; then

@@ -30,10 +30,10 @@ for kind in "${kinds[@]}"; do
     fi
     printf "tests/sim/sims_pulse_monitor.sv\ntests/sim/sims_switch_tb.sv\n" >> "$list"
     options=()
-    [[ $kind != rtl && $kind != patched ]] && options+=(-nospecify +define+NETLIST)
+    [[ $kind != rtl && $kind != patched ]] && options+=("$SIM_NO_SPECIFY" "${SIM_DEFINE}NETLIST")
 
     log=$OUT/$kind.log
-    run_sim "$log" "${options[@]}" -f "$list" --top sims_switch_tb
+    run_sim "$log" "${options[@]}" "$SIM_FILE_LIST" "$list" "$SIM_TOP" sims_switch_tb
     status=$?
     grep -E "^(PASS|FAIL)" "$log" | sed "s/^/  /"
     if ! grep -q "failed checks" "$log"; then

@@ -38,7 +38,7 @@ fi
 printf '%s\n' rtl/acq_pkg.sv "$REFERENCE" "$design" tests/sim/tracker_compare_tb.sv > "$OUT/files.f"
 
 log=$OUT/${edit:+edited_}compare.log
-run_sim "$log" -f "$OUT/files.f" --top tracker_compare_tb +cycles=${TRACKER_CYCLES:-1000000}
+run_sim "$log" "$SIM_FILE_LIST" "$OUT/files.f" "$SIM_TOP" tracker_compare_tb +cycles=${TRACKER_CYCLES:-1000000}
 status=$?
 grep -E "^(MISMATCH|PASS|FAIL)|cycles," "$log" | head -14 | sed "s/^/  /"
 if ! grep -q "cycles," "$log"; then

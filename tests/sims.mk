@@ -5,7 +5,8 @@ ifndef SIM
 include tools/tools.mk
 endif
 
-SIM_ENV = SIMS=$(BUILD)/sims SIM_THREADS=$(SIM_THREADS) SIM_RUN="$(SIM_RUN)" OPENROAD=$(OPENROAD)
+SIM_ENV = SIMS=$(BUILD)/sims SIM_THREADS=$(SIM_THREADS) SIM_RUN="$(SIM_RUN)" SIM_FILE_LIST="$(SIM_FILE_LIST)" \
+	SIM_TOP="$(SIM_TOP)" SIM_DEFINE="$(SIM_DEFINE)" SIM_NO_SPECIFY="$(SIM_NO_SPECIFY)" OPENROAD=$(OPENROAD)
 SIM_CASES = tests/cases/sims
 
 .PHONY: sims sim-reset sim-switch sim-scan sims-bad sim-reset-bad sim-switch-bad sim-scan-bad \
