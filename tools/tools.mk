@@ -8,6 +8,8 @@ export SYNTH_THREADS SYNTH_EFFORT
 # synthesis: one Tcl script for both levels, reading DESIGN_NAME, RTL_FILES, SDC_FILE and SYNTH_NETLIST
 SYNTH = gatesyn
 SYNTH_CMD = $(SYNTH) --run-record $(basename $(SYNTH_NETLIST)).record.json tools/synth.tcl
+# summary lines of the synthesis log, shown after each run
+SYNTH_SUMMARY = ^(Chip area|Cells|Number of cells)|^ *[0-9]+ +cells|wns|tns
 
 # inner stages of synthesis, which guide the equivalence check of the same netlist
 export SYNTH_STAGES = $(dir $(SYNTH_NETLIST))stages
