@@ -127,7 +127,7 @@ $(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(SETTI
 	@test -n "$(RTL_FILES)" || { echo "no sources: $(DESIGN_JSON) is missing"; exit 1; }
 	@mkdir -p $(dir $@)
 	SIGNOFF_MODE=$(FLOW_MODE) $(SYNTH_CMD) > $(OUT)/synth/synth.log 2>&1 || { tail -30 $(OUT)/synth/synth.log; exit 1; }
-	grep -E "^(Chip area|Cells|Number of cells)|^ *[0-9]+ +cells|wns|tns" $(OUT)/synth/synth.log | head -20 || true
+	grep -E "$(SYNTH_SUMMARY)" $(OUT)/synth/synth.log | head -20 || true
 
 # layout stages, each from the database of the one before
 stage = SIGNOFF_MODE=$(FLOW_MODE) STAGE_INPUT=$(2) $(PNR_CMD) $(1) > $(3).log 2>&1 || { tail -40 $(3).log; exit 1; }
