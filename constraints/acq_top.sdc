@@ -116,6 +116,12 @@ set_load 5 [all_outputs]
 
 # port budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
+# Outputs' hold: no external hold time, so the data may change at the reference itself. The layout's last
+# stage may ask for OUTPUT_HOLD_MARGIN ps more (see flow/top_eco.tcl); unset, as at sign-off, there is none.
+set output_hold 0
+if {[info exists ::env(OUTPUT_HOLD_MARGIN)]} {
+    set output_hold [expr {-$::env(OUTPUT_HOLD_MARGIN)}]
+}
 set samples [get_ports {smp_data* smp_valid}]
 set report [get_ports rpt_*]
 set estimate_inputs [get_ports {est_raddr* est_ren}]
@@ -135,7 +141,7 @@ if {$mode in {shift capture}} {
     set_input_delay {*}$outside -max 4000 $inputs
     set_input_delay {*}$outside -min 0 $inputs
     set_output_delay {*}$outside -max 4000 $outputs
-    set_output_delay {*}$outside -min 0 $outputs
+    set_output_delay {*}$outside -min $output_hold $outputs
 } else {
     set outside [at_mean_arrival $acq_clock]
 
@@ -145,27 +151,27 @@ if {$mode in {shift capture}} {
 
     # acquisition report
     set_output_delay {*}$outside -max [expr {0.50 * $acq_period}] $report
-    set_output_delay {*}$outside -min 0 $report
+    set_output_delay {*}$outside -min $output_hold $report
 
     # estimate read port
     set_input_delay {*}$outside -max [expr {0.40 * $acq_period}] $estimate_inputs
     set_input_delay {*}$outside -min 0 $estimate_inputs
     set_output_delay {*}$outside -max [expr {0.50 * $acq_period}] $estimate_outputs
-    set_output_delay {*}$outside -min 0 $estimate_outputs
+    set_output_delay {*}$outside -min $output_hold $estimate_outputs
 
     # scan ports carry data only in shift, which gives them their budget; here they take 10% of the cycle,
     # since the chains cross the die from the west pins to the lanes
     set_input_delay {*}$outside -max [expr {0.10 * $acq_period}] $test_inputs
     set_input_delay {*}$outside -min 0 $test_inputs
     set_output_delay {*}$outside -max [expr {0.10 * $acq_period}] $test_outputs
-    set_output_delay {*}$outside -min 0 $test_outputs
+    set_output_delay {*}$outside -min $output_hold $test_outputs
 
     # APB on pclk
     set apb [at_mean_arrival pclk]
     set_input_delay {*}$apb -max 4000 $apb_inputs
     set_input_delay {*}$apb -min 0 $apb_inputs
     set_output_delay {*}$apb -max 4000 $apb_outputs
-    set_output_delay {*}$apb -min 0 $apb_outputs
+    set_output_delay {*}$apb -min $output_hold $apb_outputs
 }
 
 # asynchronous inputs

@@ -3,6 +3,15 @@
 
 source flow/top_route_setup.tcl
 set ::clock_tree_built 1
+# Outputs' hold against the engine's clock, not the top's alone
+# The top's sign-off counts an output's hold from a register near the top's mean clock arrival, which
+# shares most of its clock path with the output's register. Flat timing counts from a register near the
+# mean over the whole engine, in a lane, later and sharing only the trunk. On r22's layout the outputs'
+# worst hold in N at FF was +32.9 ps at the top and +2.3 ps flat, and est_rdata[1] in shift at SS had
+# +109.0 and -2.4 ps. The outputs get ECO_OUTPUT_HOLD_MARGIN ps more hold here in every mode; at FF,
+# where they are shortest, that is some 10 ps over the gap, and the buffers it takes count about twice
+# at SS.
+set ::env(OUTPUT_HOLD_MARGIN) $::env(ECO_OUTPUT_HOLD_MARGIN)
 read_mode w
 read_mode n
 read_mode shift
