@@ -875,109 +875,102 @@ back from all of them at once. ``scripts/size_table.py --netlist`` prints
 the tables from a netlist (with ``--open u_estimator u_control`` for the
 top's submodules).
 
-Figures from run r14.
+Figures from run r24 (the synthesis of the release run).
 
 ================================================== ========= ======= =======
 Lane unit                                          Registers Logic   Cells
 ================================================== ========= ======= =======
-window                                             1,024     1,247   2,271
-correlator                                         972       2,728   3,700
-word128                                            304       695     999
-magnitude                                          90        635     725
-lag                                                784       3,914   4,698
-peak hold                                          104       225     329
-lane output (``Ca``/``Cb`` delay, stage flags,     322       660     982
+lag                                                784       3,932   4,716
+correlator                                         972       2,711   3,683
+window                                             1,024     1,248   2,272
+word128                                            304       694     998
+lane output (``Ca``/``Cb`` delay, stage flags,     321       544     865
 output registers)
-clock (mux, gate, reset synchroniser)              18        28      46
-total                                              3,618     10,132  13,750
+magnitude                                          90        613     703
+peak hold                                          104       171     275
+logic that feeds output ports only                 0         64      64
+clock (mux, gate, reset synchroniser)              18        29      47
+total                                              3,617     10,006  13,623
 ================================================== ========= ======= =======
 
-The lane has 618 more registers than the estimate, whose 3,000 are the count
-at ``CORR_BITS = 6``, and 7,868 fewer logic cells. Most of the lane's logic
-is adders, and the kit's full adder (FAx1) makes one adder bit in one cell.
-Of the lane's cells, 2,033 are full adders. The lag and the correlator are
-61% of the lane.
+The lane is planned at 13,600 cells, 3,600 of them flops. It has 617 more
+registers than the estimate, whose 3,000 are the count at ``CORR_BITS = 6``,
+and 7,994 fewer logic cells. Most of the lane's logic is adders, and the
+kit's full adder (FAx1) makes one adder bit in one cell, where the estimate
+counted several gates. Of the lane's cells, 2,038 are full adders. The lag
+and the correlator are 62% of the lane.
 
-Figures from run r16.
+Figures from run r24 (the synthesis of the release run).
 
 ================================================== ========= ======= =======
 Top unit                                           Registers Logic   Cells
 ================================================== ========= ======= =======
-ingress                                            485       248     733
-broadcast logic at the lanes' pins                 0         244     244
-block scheduler                                    154       424     578
-arbitration                                        332       3,406   3,738
-qualification, states and flip (tracker)           399       2,637   3,036
-CORDIC, phase                                      59        1,183   1,242
-CORDIC, frequency                                  59        1,118   1,177
-report register and control delays                 129       156     285
-capture                                            174       264     438
-FFT                                                989       3,503   4,492
-per-bin pass                                       636       5,490   6,126
-twiddle lookup                                     76        189     265
-estimate port                                      53        154     207
+per-bin pass                                       636       5,878   6,514
+qualification, states, flip and turn (tracker)     490       4,786   5,276
+FFT                                                989       3,577   4,566
+arbitration                                        260       3,429   3,689
+CORDIC, phase                                      59        1,410   1,469
+CORDIC, frequency                                  59        1,286   1,345
+APB                                                332       731     1,063
+ingress                                            485       229     714
+block scheduler                                    162       500     662
+capture                                            174       266     440
 memory ports                                       0         426     426
-estimator sequencing and table loader              75        147     222
-APB                                                332       735     1,067
+report register and control delays                 129       155     284
+twiddle lookup                                     76        190     266
+broadcast logic at the lanes' pins                 0         244     244
+estimator sequencing and table loader              75        151     226
+estimate port                                      53        152     205
 clock muxes, clock gates and synchronisers         58        33      91
 logic that feeds output ports only                 0         89      89
-total                                              4,010     20,446  24,456
+total                                              4,037     23,532  27,569
 ================================================== ========= ======= =======
 
-The top's own logic is 7,456 cells above the estimate. The estimator's
-arithmetic takes the largest share: the per-bin pass, with two complex
-multiplications for each bin, and the FFT together have 10,618 cells, 43%
-of the top. Arbitration of the eight 30-bit metrics with the winner's
-record, and the two CORDICs, follow.
+The top's own logic is planned at 27,600 cells, 4,000 of them flops. That is
+10,569 cells above the estimate. The
+per-bin pass, with two complex multiplications for each bin, and the FFT
+together have 11,080 cells, 40% of the top. The tracker follows with 5,276,
+then arbitration of the eight 30-bit metrics with the winner's record, and
+the two CORDICs.
 
-The table is from r16. The gap close and the turn between peaks (r17) took
-the top's own logic to 26,094 cells and 4,152 flops (r18). The tracker
-gained 206 flops with its four split products and the turn, and the
-scheduler 8, while the arbiter lost the 72 flops of the block lag, which
-nothing reads any more. The top's scan chains then needed 2,043 flops each,
-over their limit of 2,000 (see `Scan and clock gating`_).
-
-The tracker was then reworked to 490 flops, with outputs equal to the
-earlier version on every cycle (r20). Each power part of Cb is kept as one
-sum of its I and Q squares. The cross products and the low turn products are
-kept at the width their range needs (a signed 8-bit times an unsigned 8-bit
-value fits 16 bits). The next turn reference is kept as its four bits in
-place of both 36-bit turns, and is read from the sign of 2i + q or 2i - q by
-quadrant. The peak's vector and lane replace the field start, position and
-residue, which follow from them. The top then has 4,037 flops, 3,971 of them
-on its scan chains, and 27,569 cells of its own (r21), 1,475 more than in
-r18. No run has split that growth by unit.
+Against the table of r16 (24,456 cells), the top has grown by 3,113 cells.
+The tracker took 2,240 of them: the gap close and the turn between peaks
+(r17) added 206 flops and their logic, and the rework of r20 took 115 flops
+out again with the same outputs. The per-bin pass (+388) and the two CORDICs
+(+395) account for most of the rest, with their registers unchanged. No run
+has split that growth further.
 
 The placed count comes from the routed layouts (``9_route.def`` of the lane
 and ``11_eco.def`` of the top), by the names that the flow gives the cells
 it adds, with ``scripts/size_table.py --def``. Logic is what synthesis made,
 and remapped logic what the timing repair rebuilt. Macros (the lanes at the
 top and the eight memories), fillers and decaps are not counted. The lane
-has 17,307 fillers and decaps and the top 90,156.
+has 18,140 fillers and decaps and the top 90,883.
 
-Figures from runs r14 (lane) and r16 (top).
+Figures from run r24.
 
 =========================== ======= =========== ======= =======
 Kind                        Lane    Eight lanes Top     Engine
 =========================== ======= =========== ======= =======
-logic                       13,635  109,080     22,837  131,917
-remapped logic              172     1,376       2,927   4,303
+logic                       13,495  107,960     25,176  133,136
+remapped logic              118     944         3,779   4,723
 taps                        1,038   8,304       10,867  19,171
-clock buffers               200     1,600       350     1,950
-hold buffers                810     6,480       4,440   10,920
-repair buffers              539     4,312       11,650  15,962
-port buffers                313     2,504       257     2,761
+clock buffers               167     1,336       358     1,694
+hold buffers                741     5,928       5,256   11,184
+repair buffers              525     4,200       12,873  17,073
+port buffers                313     2,504       260     2,764
 scan output gates, buffers  4       32          6       38
-total                       16,711  133,688     53,334  187,022
+total                       16,401  131,208     58,575  189,783
 =========================== ======= =========== ======= =======
 
-The engine's 187,022 instances are close to the estimate's 185,000, but for
-another reason. The eight lanes are 34,312 below ``8 * 21,000``, and the top
-is 36,334 above its 17,000, because the estimate counted only the top's
+The engine is planned at about 190,000 placed instances: 16,400 in each lane
+and 58,600 in the top. That is 2.6% above the estimate's 185,000, but for
+another reason. The eight lanes are 36,792 below ``8 * 21,000``, and the top
+is 41,575 above its 17,000, because the estimate counted only the top's
 synthesised cells. The top's die has fifteen times the lane's area, so it
-takes 10,867 taps, and the repair of its long wires adds 16,090 hold and
-repair buffers. Sign-off's placed cell counts (15,673 and 42,467) leave the
-taps out.
+takes 10,867 taps, and the repair of its long wires adds 18,129 hold and
+repair buffers. Sign-off's placed cell counts leave the taps out (15,363 for
+the lane in r24).
 
 Lane outline
 ------------
@@ -986,9 +979,9 @@ Lane outline
 9,402 and 11,537 cells at ``CORR_BITS`` 4, 6 and 8. The requirements allowed
 about 21,000 cells for a lane, so 8, the nearest, is used. In the flow the
 lane synthesised then to 13,691 cells, 3,618 of them flops, with 2,152 um2
-of cell area, and the outline below is derived from that. The frozen lane
-synthesises to 13,750 cells with 2,156 um2 (r14), which the outline holds
-unchanged.
+of cell area, and the outline below is derived from that. The lane of the
+release run synthesises to 13,623 cells with 2,153 um2 (r24), which the
+outline holds unchanged.
 
 The floorplan counts each flop at the area of its scan twin, because the scan
 swap comes after it, which gives 2,416 um2. At 58% utilization the core needs
@@ -1034,8 +1027,8 @@ estimate buffers nearest the south edge, 126 um high. The four register files
 and both columns are oriented with their pins towards it. The macros take about
 3,130 um2.
 
-The top's own logic synthesises to 24,456 cells, 4,010 of them flops, with
-3,437 um2 of cell area (r16), against roughly 9,000 um2 in the strip and
+The top's own logic synthesises to 27,569 cells, 4,037 of them flops, with
+3,772 um2 of cell area (r24), against roughly 9,000 um2 in the strip and
 6,000 um2 in the west part around the memories. The top is sized by the lane
 row and the pins, not by its own cells.
 
