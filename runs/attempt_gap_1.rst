@@ -1,5 +1,5 @@
 Gap close, attempt 1: a held-back block end closes the block on time
-===================================================================
+====================================================================
 
 The testbench case ``gaps`` now has gaps of 1, 4 and 16 lines inside words
 and directly after words' last vectors, and the new case ``gaps_n`` has the
