@@ -169,8 +169,8 @@ of the mux enables.
        (r07, r11, r14). Top: mode ``mux`` is in the top's constraints and
        configuration. Its first run (r13) missed only on paths between a
        lane on one rate and the engine on the other, a fault of the
-       constraints that was mended. The final top meets it at every corner
-       (setup +4.6 ps at SS, hold +12.3 ps at FF, r16)
+       constraints that was mended. The release run meets it at every
+       corner (setup +10.1 ps at SS, hold +13.3 ps at FF, r24)
    * - SR-3
      - A reset in N switched the clock outside the handover. Clearing both
        enables at once cut a ``clk_n`` high phase short, and resetting each
@@ -209,7 +209,9 @@ of the mux enables.
      - lane: met in every whole sign-off since r11. Top: in its
        configuration since r13, whose run met capture at every corner
        (setup +334 ps at SS, hold +5.4 ps at FF) and found no unconstrained
-       endpoint; flat timing across both levels meets it too (r13)
+       endpoint; flat timing across both levels meets it too (r13). The
+       release run meets it at every corner (setup +208.6 ps at SS, hold
+       +13.3 ps at FF), and so does flat timing (r24)
    * - SR-6
      - The plan counted the window, the word128 delay, the lag and the block
        counter in cycles, so a gap in ``smp_valid`` had no defined effect. It
