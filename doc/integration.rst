@@ -14,20 +14,21 @@ The ports, registers and cycle-level behaviour are in the interface
 specification, and the design and its budgets in the specification. Every
 figure names the run that made it (the runs are listed in the run table),
 and each table names its run in a caption line. Every figure here comes
-from run r18, which built both levels from a fresh clone at commit ffcee59
+from run r24, which built both levels from a fresh clone at commit 0df47a1
 and ran the whole sign-off and the project's own checks, unless a caption
-names another run.
+or the text names another run.
 
-In r18 ``acq_lane`` signed off (SIGNOFF PASS) and ``acq_top`` did not
-(SIGNOFF FAIL). The top failed on its static IR drop alone, where VDD reaches
-2.31% against the top's 2% share (see `IR drop`_). Every other sign-off
-check of the top passed. The project's own checks also passed, with two
-exceptions. The floorplan check failed because the top's two scan chains
-hold 2,043 flops each against a limit of 2,000 (see `Scan`_). The scan bad
-case failed because its fault generator left 690 of the lane's scan flops on
-no chain, so the chains could not be traced and the case never reached the
-wrong bits it looks for. The generator was mended after the run, and r18
-holds no result for the mended case.
+In r24 both levels signed off, ``acq_lane`` with 27 checks passed and
+``acq_top`` with 29, and no check failed (SIGNOFF PASS at both levels). The
+project's own checks passed as well: flat timing in all twelve sessions, the
+clock check, the cell mix of each level, the reset, mode-switch and scan
+simulations with their bad cases, the floorplan check, the hand-off views
+with their read-back check and its bad case, and the top's power in N.
+Against r18, the run of the previous version of this guide, three things
+changed for the chip. The top's scan chains are within their limit (see
+`Scan`_), the top's VDD drop is inside its share (see `IR drop`_), and every
+output of the top has more hold than the sign-off asks (see `Port
+budgets`_).
 
 Pins
 ====
@@ -37,7 +38,7 @@ east edges can face other blocks. The order within each group follows the
 neighbour, because the deserializer and the equalizer are already placed.
 The reasons are given in the specification, section Pins.
 
-Figures from run r18 (the top's abstract LEF in the hand-off).
+Figures from run r24 (the top's abstract LEF in the hand-off).
 
 ============ ====== ===== ====================== ==========================================
 Group        Pins   Layer Position (um)          Order
@@ -62,11 +63,11 @@ test         38     M4    west, y 102.7 to 140.0 ``test_mode``, ``scan_en``,
                                                  ``scan_in[0:17]``, ``scan_out[0:17]``
 ============ ====== ===== ====================== ==========================================
 
-The clock pins sit at the middle of the lane row, where the root of the
-engine's clock trunk is, so the chip's clock routes end at one point per
-clock. The sample pins span the middle half of the lane row, so the
-broadcast reaches both ends of the row equally. The estimate port sits under
-the memory cluster that serves it.
+The figures are the same as in r18. The clock pins sit at the middle of the
+lane row, where the root of the engine's clock trunk is, so the chip's clock
+routes end at one point per clock. The sample pins span the middle half of
+the lane row, so the broadcast reaches both ends of the row equally. The
+estimate port sits under the memory cluster that serves it.
 
 The lane's 317 pins are all on its south edge, on every second M5 track.
 West to east they run ``clk_w``, ``clk_n``, ``scan_clk``, ``rate_sel``,
@@ -87,7 +88,7 @@ driver and a 5 fF load, with the uncertainties of the specification's
 targets and 5% OCV.
 
 Budgets from the constraints and the sign-off configuration, as timed in
-run r18. Figures are external delays in ps.
+run r24. Figures are external delays in ps.
 
 =============================== ======= ======= ======= ======= ===============
 Ports                           Share   w       n       mux     shift, capture
@@ -116,25 +117,60 @@ no hold check. The chip has no timing to meet on them, but each must be a
 clean level: a glitch on ``rate_sel`` can start a rate switch, and one on a
 reset resets its side.
 
-Both levels met every budget in r18, and their slack checks passed. The
-tightest margins are in the table.
+Both levels met every budget in r24, and their slack checks passed. The
+tightest margins are in the table. The top's smallest setup margin, 10.1 ps
+in w and mux, is on a path from lane 0's ``pk_lag_q`` into the arbiter,
+inside the engine. The ECO stage of the layout takes spare hold buffers off
+paths within 30 ps of setup slack, and in r24 it removed 493 of the 913 on
+such paths.
 
-Figures from run r18 (the sign-off reports of both levels), in ps.
+Figures from run r24 (the sign-off reports of both levels), in ps.
 
 ========= ================ =============== ================ ===============
 Mode      Top setup, SS    Top hold, FF    Lane setup, SS   Lane hold, FF
 ========= ================ =============== ================ ===============
-w         +33.0            +14.1           +42.3            +10.0
-n         +261.8           +14.1           +354.2           +8.8
-mux       +33.0            +14.1           +42.3            +13.5
-shift     +275.8           +14.1           +411.3           +13.5
-capture   +275.8           +14.1           +411.3           +13.5
+w         +10.1            +13.3           +42.3            +10.0
+n         +214.8           +13.3           +354.2           +8.8
+mux       +10.1            +13.3           +42.3            +13.5
+shift     +208.6           +13.3           +411.3           +13.5
+capture   +208.6           +13.3           +411.3           +13.5
 ========= ================ =============== ================ ===============
 
-The sign-off times the top with the lane's Liberty views. The flat timing of
-r18, which puts the lanes' own netlists and parasitics in their place, also
-passed. Its smallest margins are 6.3 ps of setup in w at SS and 2.0 ps of
-hold in shift and capture at FF.
+The sign-off times the top with the lane's Liberty views. Flat timing puts
+the lanes' own netlists and parasitics in their place and times the whole
+engine in every mode and corner. It passed in all twelve sessions.
+
+Figures from run r24 (the flat timing logs,
+``build/acq_top/flat/<mode>_<corner>.log``), in ps.
+
+========= ========= ========= ========= ========= ========= =========
+Mode      Setup, SS Setup, TT Setup, FF Hold, SS  Hold, TT  Hold, FF
+========= ========= ========= ========= ========= ========= =========
+w         +14.9     +195.3    +269.0    +41.2     +24.7     +13.3
+n         +72.4     +373.6    +541.4    +41.2     +24.7     +13.3
+shift     +72.4     +373.6    +541.4    +41.2     +24.7     +13.3
+capture   +72.4     +373.6    +541.4    +41.2     +24.7     +13.3
+========= ========= ========= ========= ========= ========= =========
+
+The smallest setup margin is on the sample inputs in w at SS. The smallest
+hold margins are on paths inside the engine, not at its ports.
+
+**Hold at the outputs.** The top's sign-off and flat timing count an
+output's hold from different registers. The sign-off takes a register of the
+top near the top's mean clock arrival, which shares most of its clock path
+with the output's own register. Flat timing takes a register near the mean
+arrival of the whole engine, which is a lane register, later and sharing
+only the root of the trunk, so it finds less hold on the same output. To
+meet both, the layout's ECO stage gives every output 40 ps more hold than
+the sign-off asks, and in r24 it added 239 hold buffers at 27 outputs for
+this. For the chip this means that the outputs change later after the clock
+edge than their bare budget needs. In the top's sign-off their smallest hold
+margin is 77.6 ps at FF and 176.6 ps at SS (both on ``rpt_data[3]``),
+against 13.3 ps on the top's inner paths. Setup is still met against the
+budgets above, because the sign-off times the buffered outputs (their
+smallest setup margin is 126.8 ps in w at SS), and the hand-off Liberty
+views carry the extra delay in their clock-to-output arcs. The minimum
+external delays stay 0 in the SDC, the hand-off SDC included.
 
 Clocks
 ======
@@ -149,65 +185,72 @@ switch or a reset needs both clocks. The clocks and modes are listed in
 the specification, section Clocks and resets.
 
 The table gives the insertion delay from the clock pin to the registers and
-the skew, for W and N apart. The clock check gives every row per mode. The
-sign-off run reports the latest arrival and the skew once for all modes
-(460.8 ps and 34.5 ps among the top's registers, r18), so its per-mode rows
-come from its mean arrivals at the port registers.
+the skew, for W and N apart, with ``scan_clk`` in shift for information. The
+clock check gives every row per mode. The sign-off run reports the latest
+arrival and the skew once for all modes (456.5 ps and 39.4 ps among
+the top's registers), so its per-mode rows come from its mean arrivals at the
+port registers.
 
-Figures from run r18. Rows marked (c) are from the clock check's log
-(``build/acq_top/flat/clock_check.log``), rows marked (s) from the sign-off
-report's clocks check. Figures in ps.
+Figures from run r24. Rows marked (c) are from the clock check's log
+(``build/acq_top/flat/clock_check.log``), rows marked (s) from the top's
+sign-off report, clocks check. Figures in ps.
 
-================================================== ================ ================
-Figure                                             W (``clk_w``)    N (``clk_n``)
-================================================== ================ ================
-insertion, pin to the latest register, SS (c)      476.6            487.4
-insertion, pin to the latest register, FF (c)      264.7            270.3
-mean arrival in each lane, SS (c)                  443.6 to 448.8   458.7 to 465.1
-arrival at the top's registers, SS (c)             405.4 to 476.6,  416.2 to 487.4,
-                                                   mean 415.1       mean 425.9
-skew in a lane, SS and FF (c)                      12.4, 8.7        12.4, 8.7
-skew across lanes and top, SS and FF (c)           71.2, 39.8       71.2, 39.8
-mean arrival at the port registers, SS (s)         424.7            439.7
-mean arrival at the port registers, TT (s)         309.2            319.8
-mean arrival at the port registers, FF (s)         243.9            252.4
-spread of the port registers, SS (s)               10.4             10.4
-worst clock slew, TT (s)                           29.1             29.1
-================================================== ================ ================
+================================================== ================ ================ ================
+Figure                                             W (``clk_w``)    N (``clk_n``)    ``scan_clk``,
+                                                                                     shift
+================================================== ================ ================ ================
+insertion, pin to the latest register, SS (c)      495.6            495.1            464.7
+insertion, pin to the latest register, FF (c)      267.9            268.5            260.0
+mean arrival in each lane, SS (c)                  450.9 to 454.6   457.9 to 462.4   451.3 to 458.4
+arrival at the top's registers, SS (c)             407.0 to 495.6,  406.5 to 495.1,  373.1 to 461.7,
+                                                   mean 423.4       mean 422.9       mean 389.4
+skew in a lane, SS and FF (c)                      12.4, 8.7        12.4, 8.7        12.4, 8.7
+skew across lanes and top, SS and FF (c)           88.6, 39.1       88.6, 39.1       91.6, 39.1
+mean arrival at the port registers, SS (s)         433.2            434.7            405.1
+mean arrival at the port registers, TT (s)         314.5            316.8            303.0
+mean arrival at the port registers, FF (s)         247.4            250.0            244.6
+spread of the port registers, SS (s)               16.0             16.0             15.8
+worst clock slew, TT (s)                           29.7             29.7             29.7
+================================================== ================ ================ ================
 
 The limits are 600 ps of insertion at SS, 80 ps of skew in a lane and 100 ps
-across lanes and top, and every row is inside them. The skew across the
-levels is set by the spread of the top's own tree.
+across lanes and top. Every row of W and N is inside them, and the clock
+check judges only those two modes. ``scan_clk`` is given for information.
+The skew across lanes and top is set by the spread of the top's own tree. In
+W at SS the top's registers span 407.0 to 495.6 ps, and those of every lane
+lie inside that span (444.8 to 461.0 ps). The figure was 71.2 ps in r18 and
+has been 88.6 ps since the tracker rework (r21), 11.4 ps inside the limit.
 
 **What the chip's tree must balance to.** The port budgets count from the
 mean arrival at the port registers, so the chip must deliver the clock to
 the deserializer's and the equalizer's registers that talk to the engine
 with the same arrival as those registers. Measured from the engine's clock
-pins, that is 424.7 ps in W and 439.7 ps in N at SS (the TT and FF rows
-above give the other corners). A chip tree that balances both clocks to one
-value spends the difference of up to 15.0 ps at SS out of the port budgets.
-The hand-off Liberty views carry the engine's insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin,
-for each mode and corner, so a chip-level clock tree can read it from them.
+pins, that is 433.2 ps in W and 434.7 ps in N at SS (the TT and FF rows above
+give the other corners). A chip tree that balances both clocks to one
+value spends their difference out of the port budgets, 1.6 ps at SS and at
+most 2.6 ps at FF. The hand-off Liberty views carry the
+engine's insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs on each clock pin, for each mode and corner, so a chip-level clock tree
+can read it from them.
 
-``pclk`` arrives at the APB port registers at a mean of 145.1 ps at SS with
-a spread of 1.7 ps, and ``scan_clk`` at the top's port registers at a mean of
-397.2 ps at SS in shift (r18, sign-off report).
+``pclk`` arrives at the APB port registers at a mean of 151.0 ps at SS,
+with a spread of 2.5 ps (the top's sign-off report).
 
 The lane alone, timed from its own pins, gives the figures below. They are
 what the top's trunk adds to, and are not needed by the chip.
 
-Figures from run r18 (the lane's sign-off report). Figures in ps.
+Figures from run r24 (the lane's sign-off report). Figures in ps.
 
-================================================== ================ ================
-Figure                                             W (``clk_w``)    N (``clk_n``)
-================================================== ================ ================
-mean arrival at the registers, SS                  296.8            295.5
-mean arrival at the registers, FF                  161.5            160.6
-spread of the port registers, SS                   6.7              6.6
-skew among all registers, all modes together       40.0             40.0
-latest arrival, SS, all modes together             329.0            329.0
-================================================== ================ ================
+================================================== ================ ================ ================
+Figure                                             W (``clk_w``)    N (``clk_n``)    ``scan_clk``,
+                                                                                     shift
+================================================== ================ ================ ================
+mean arrival at the port registers, SS             296.8            295.5            270.0
+mean arrival at the port registers, FF             161.5            160.6            146.7
+spread of the port registers, SS                   6.7              6.6              6.7
+skew among all registers, all modes together       40.0             40.0             40.0
+latest arrival, SS, all modes together             329.0            329.0            329.0
+================================================== ================ ================ ================
 
 Resets
 ======
@@ -233,7 +276,7 @@ and ``pclk`` running, and releases them in either order:
 #. Load the twiddle and reference tables over APB before the first
    estimate is needed.
 
-The reset simulations of r18 saw ``rpt_valid``, ``est_rvalid``,
+The reset simulations of r24 saw ``rpt_valid``, ``est_rvalid``,
 ``est_ready`` and ``scan_out`` known 16 ns after ``acq_rst_n`` fell, and
 ``pready`` and ``pslverr`` known 20 ns after ``presetn`` fell, in both modes,
 on the RTL and on the netlist. A reset in N came back in N, and the engine
@@ -255,11 +298,11 @@ as seen by the neighbours. For the chip this means:
 * ``rate_sel`` must not change again until the engine has restarted in the
   new mode, which takes at most 64 cycles of the new clock.
 
-The mode-switch simulation of r18 switched W to N and back under traffic. It
-found no ``clk_acq`` phase under 500 ps at any of the nine muxes, 6 to 7
-old-clock edges after ``rate_sel`` moved, and a restart 13.8 to 13.9 cycles
-after the switch from W to N and 18.7 cycles after the switch from N to W.
-The simulation runs the netlist without delays.
+The mode-switch simulation of r24 switched W to N, back to W and to N again
+under traffic. It found no ``clk_acq`` phase under 500 ps at any of the nine
+muxes, 6 to 7 old-clock edges after ``rate_sel`` moved, and a restart 13.8
+to 13.9 cycles after the switch from W to N and 18.7 cycles after the switch
+from N to W. The simulation runs the netlist without delays.
 
 Scan
 ====
@@ -267,22 +310,24 @@ Scan
 Scan is full, with 18 chains on the top's pins. Lane ``p`` has chains ``2p``
 and ``2p+1``, and the top has chains 16 and 17. Every flop is a scan cell
 except the synchronisers and the flops of the clock muxes (15 in a lane and
-61 in the top, r18). Each stage of a chain inverts, because the scan cell has
+61 in the top). Each stage of a chain inverts, because the scan cell has
 only an inverted output.
 
-Figures from run r18, from the scan stitching.
+Figures from run r24 (the scan stitching of each level).
 
-=============== ================= ======================== ==========================
+=============== ================= ======================== ====================
 Chains          Flops             Scan-in, scan-out bits   Limit
-=============== ================= ======================== ==========================
+=============== ================= ======================== ====================
 0 to 15 (lanes) 1,800 on ``2p``,  ``2p``, ``2p+1``         2,000 flops a chain
                 1,799 on ``2p+1``
-16, 17 (top)    2,043 each        16, 17                   2,000 flops a chain,
-                                                           exceeded
-=============== ================= ======================== ==========================
+16 (top)        1,986             16                       2,000 flops a chain
+17 (top)        1,985             17                       2,000 flops a chain
+=============== ================= ======================== ====================
 
-The top's 4,086 scan flops do not fit in two chains of 2,000, so both top
-chains are over the limit and the floorplan check of r18 failed on them.
+Every chain is within its limit, and the floorplan check passed. The top has
+3,971 scan flops, against 4,086 in r18, because the tracker now holds each
+register at the width its range needs (the specification, section Scan and
+clock gating).
 
 ``test_mode`` is static. At 1 it puts ``scan_clk`` on every register, the
 APB side included, through the test input of each clock mux and of the
@@ -292,11 +337,13 @@ and ``scan_en`` 0. Both use ``scan_clk`` as the only clock, at up to
 100 MHz, and both are timed in sign-off (the shift and capture rows of the
 slack table). Every ``scan_out`` is held at 0 while ``test_mode`` is 0.
 
-The scan shift simulation of r18 shifted a pattern through every chain and
-saw it come out after exactly the chain's length (1,800 or 1,799 shifts in
-the lanes, 2,043 in the top). It held ``acq_rst_n`` and
-``presetn`` at 1, ``rate_sel`` at 0, and ``clk_w``, ``clk_n`` and ``pclk`` at
-0.
+The scan shift simulation of r24 shifted a pattern through every chain of
+the placed netlists and saw it come out after exactly the chain's length
+(1,800 or 1,799 shifts in the lanes, 1,986 and 1,985 in the top). It held
+``acq_rst_n`` and ``presetn`` at 1, ``rate_sel`` at 0, and ``clk_w``,
+``clk_n`` and ``pclk`` at 0. Its bad cases, a lane netlist with two chains
+crossed and one with a flop's shift enable tied low, both gave wrong bits
+as they should.
 
 Supplies and layers
 ===================
@@ -305,21 +352,22 @@ The engine has one supply pair, VDD and VSS, with no power domains, switches
 or level shifters. It is built in ASAP7 and signed off at SS (0.63 V,
 100 C), TT and FF.
 
-Figures from run r18. The strap pitches are those of the flow's grid
-scripts. The top's M5 straps stood every 10.8 um in r18 and stand every
-5.4 um since r19, against the drop that r18 found.
+Figures from run r24 (the hand-off LEFs). The strap pitches are those of the
+flow's grid scripts.
 
 ============ =============== ================= =========================================
 Level        Routing layers  Signal pins       Supply pins and grid
 ============ =============== ================= =========================================
 ``acq_top``  M2 to M7,       M5 south,         82 shapes each of VDD and VSS on M7. M1
              obstructed M1   M4 west           and M2 rails, M5, M6 and M7 straps every
-             to M7                             5.4 um over the whole die (M5 10.8 um
-                                               in r18)
+             to M7                             5.4 um over the whole die
 ``acq_lane`` M2 to M5,       M5 south          7 shapes each of VDD and VSS on M5. M1
              obstructed M1                     and M2 rails, M5 straps every 5.4 um
              to M5
 ============ =============== ================= =========================================
+
+The top's M5 straps stand every 5.4 um since r19, against 10.8 um in r18
+(see `IR drop`_).
 
 The chip connects its grid to the engine's M7 straps and can route over the
 engine on M8 and M9 only.
@@ -327,13 +375,15 @@ engine on M8 and M9 only.
 IR drop
 -------
 
-The 3% static IR-drop limit of each rail is shared between the levels,
+The 3% static IR-drop limit of each rail is split between the levels,
 because a lane's cell sees the drop in the top's grid at the lane's M5 pins
 plus the drop inside the lane. The lane gets 1% and the top 2%. Both checks
 take ideal supplies at the level's own pins, so the drop in the chip's grid
-up to the engine's M7 pins is in neither figure.
+up to the engine's M7 pins is in neither figure. The top's check takes the
+current of the whole engine in W (168.3 mW), each lane at the power of its
+own run and the memories at their estimate.
 
-Figures from run r18 (the IR check of each level's sign-off report).
+Figures from run r24 (the IR check of each level's sign-off report).
 
 ============ ====== ============ ========================================= ======== ========
 Level        Rail   Worst drop   Where (um)                                Limit    Result
@@ -342,20 +392,21 @@ lane         VDD    0.25%,       ``input933``, near the lane's south       1%   
                     1.73 mV      pins (5.319, 1.35)
 lane         VSS    0.24%,       ``clkbuf_leaf_76_u_clk_mux_clk_acq``, a   1%       pass
                     1.69 mV      buffer of the lane's tree (16.362, 2.7)
-top          VDD    2.31%,       ``clkbuf_2_0_0__05955_``, beside the      2%       fail
-                    16.2 mV      register files (48.978, 94.77)
-top          VSS    1.60%,       ``u_data0_clock19248``, beside            2%       pass
-                    11.2 mV      ``u_data0`` (48.978, 30.24)
-sum          VDD    2.56%                                                  3%       pass
-sum          VSS    1.84%                                                  3%       pass
+top          VDD    1.05%,       ``u_estimator.u_twiddle.u_macro``, the    2%       pass
+                    7.38 mV      twiddle memory (46.195, 137.04)
+top          VSS    1.41%,       ``u_lane2``, at lane 2 (181.644, 83.018)  2%       pass
+                    9.87 mV
+sum          VDD    1.30%                                                  3%       pass
+sum          VSS    1.65%                                                  3%       pass
 ============ ====== ============ ========================================= ======== ========
 
-The top's VDD drop exceeds its 2% share by 0.31% of the rail, and this is
-the one check that kept ``acq_top`` from signing off in r18. The sum per
-rail still stays inside the 3% limit. It adds the two worst points of that
-rail, which lie far apart (the lanes are in the east, the top's worst points
-are in the west), so it is an upper bound. It leaves 0.44% of VDD and 1.16%
-of VSS. The top's figures rest on the memories' current, which is an
+Every rail is inside its share at both levels, and the sums leave 1.70% of
+VDD and 1.35% of VSS to the 3% limit. The sum adds the two worst points of a
+rail, which need not lie at one place, so it is an upper bound. On VDD they
+lie far apart (the top's at the twiddle memory in the west, the lane's in
+the east), and on VSS the top's worst point is at lane 2. In r18 the top's
+VDD drop was 2.31% with M5 straps every 10.8 um, and the top did not sign
+off on it. The top's figures rest on the memories' current, which is an
 estimate (see `Memories`_).
 
 Power
@@ -366,29 +417,31 @@ every preamble word is reported and estimates are made and read after the
 tables are loaded. It is computed at TT with the activity of a simulation
 without cell delays, so glitch power is left out.
 
-Figures from run r18, in mW. W is from the top's sign-off report and N
-from its separate power run in mode N.
+Figures from run r24, in mW. W is from the top's sign-off report and N
+from its separate power run in mode N. The memories' figures are estimates
+(see `Memories`_).
 
 =============================================== ================ ====================
 Part                                            W                N
 =============================================== ================ ====================
-engine, total                                   168.1            150.5
+engine, total                                   168.3            150.6
 eight lanes, at 11.16 each (the lane's run)     89.3             89.3
-memories                                        61.9             49.7
-top's own cells                                 17.0             11.4
+memories (estimate)                             61.9             49.7
+top's own cells                                 17.2             11.6
 top's own cells, clock tree                     2.7              1.9
-top's own cells, registers                      5.1              3.4
-top's own cells, logic                          9.2              6.2
-one lane alone, total                           11.16            not measured in r18
-one lane alone, clock tree                      1.82             not measured in r18
+top's own cells, registers                      5.0              3.3
+top's own cells, logic                          9.5              6.4
+one lane alone, total                           11.16            not measured in r24
+one lane alone, clock tree                      1.82             not measured in r24
 =============================================== ================ ====================
 
 Each report gives the blocks (lanes and memories) as one figure, 151.2 mW in
 W and 139.0 mW in N, and each lane counts with the 11.16 mW of its own run.
 The memories' line is that figure less the lanes. The lane's own run uses
 the workload in W, so the lanes' line in N repeats their power in W and is
-not a measurement in N. The workload's energy was 2,010 nJ in 11,955 ns in
-W and 2,444 nJ in 16,242 ns in N. Power at SS and FF has not been measured.
+not a measurement in N. The workload's energy was 2,013 nJ in 11,955 ns in
+W and 2,447 nJ in 16,242 ns in N. Power at SS and FF was not measured in
+r24.
 
 Memories
 ========
@@ -415,25 +468,42 @@ Every figure that rests on the memories is an estimate:
   every other cell, and the hand-off SDC keeps that derate.
 * Power, since the memories count with what their Liberty view and the
   power figures of the sign-off configuration state.
-* The top's IR drop, whose worst point is beside the register files.
+* The top's IR drop, whose worst point on VDD is at the twiddle memory.
 * DRC and LVS, which cannot look inside the memories' empty cells.
 
-The sign-off's figure for the memories' power (61.9 mW in W and 49.7 mW in
-N, r18) is above the plan's 28.5 mW, and no run splits it by macro. The
-empty cells must be replaced by the real macros' layout, and the engine
-timed again with their views.
+The sign-off adds the plan's power of each memory (the last column, 28.5 mW
+in all, set in the sign-off configuration) to what the memory's Liberty view
+gives for the workload, so the memories' line of `Power`_ holds both. The
+per-instance lists of the two power runs
+(``build/signoff/acq_top/power/instances.tsv`` and
+``build/signoff/acq_top_power_n/power/instances.tsv``) split the Liberty
+part by macro.
+
+Figures from run r24 (the per-instance power lists), in mW at TT.
+
+=================== ================== ================== ========================
+Macro               Liberty, W, each   Liberty, N, each   All copies, W and N
+=================== ================== ================== ========================
+fakeregfile_64x64   5.5                3.5                22.1, 14.0
+fakeram_256x64      2.8                1.8                8.5, 5.4
+fakeram7_64x28      2.8                1.8                2.8, 1.8
+sum                                                       33.4, 21.2
+=================== ================== ================== ========================
+
+With the plan's 28.5 mW the memories count 61.9 mW in W and 49.7 mW in N.
+Neither part is a measurement of the real macros. The empty cells must be
+replaced by the real macros' layout, and the engine timed again with their
+views.
 
 Hand-off views
 ==============
 
 ``make handoff`` writes ``build/handoff/acq_lane`` and
 ``build/handoff/acq_top``. The views below were written by the build of
-r18, from the lane and the top of that run. Note that the top's views come
-from a layout that did not sign off, because of its VDD drop (see
-`IR drop`_). Each Liberty view is
-written in a session of its own for one mode and corner, and the SDC and
-Liberty views are written without the ports' driving cell, which would
-otherwise count into every arc.
+r24, from the lane and the top of that run. Each Liberty view is written in
+a session of its own for one mode and corner, and the SDC and Liberty views
+are written without the ports' driving cell, which would otherwise count
+into every arc.
 
 ============================ =================================================
 View                         Files, for ``acq_lane`` and ``acq_top`` alike
@@ -451,10 +521,26 @@ SDC                          ``<level>_<mode>.sdc``, modes w, n and shift
 ============================ =================================================
 
 The modes capture and mux are signed off but have no hand-off views. The
-logs of each view's session are kept beside it. The hand-off check of r18
-passed for both levels. Every view loaded, every Liberty view kept the arcs
-the check requires, and each GDS matched its LEF (39.474 x 114.21 um for
-``acq_lane`` and 450.0 x 150.0 um for ``acq_top``).
+logs of each view's session are kept beside it.
+
+The hand-off check of r24 passed for both levels, and its bad case, a
+broken copy of the top's views, failed as it should. Every view loaded, the
+SPEF left no connected net without wires, every Liberty view kept the arcs
+the check requires, and each GDS matched its LEF.
+
+Figures from run r24 (the hand-off check's log).
+
+============ ================ ============ ================ ==========
+Level        Outline (um)     Signal pins  Netlist          SPEF nets
+                                           instances
+============ ================ ============ ================ ==========
+``acq_lane`` 39.474 x 114.21  317          16,401           17,509
+``acq_top``  450.0 x 150.0    355          58,591           51,674
+============ ================ ============ ================ ==========
+
+The check also times the top's W and N views as one cell in a small wrapper.
+The slack there is taken at the port clock, without the engine's insertion
+delay, so it is only reported and is not a margin for the chip.
 
 Open limitations
 ================
@@ -467,17 +553,20 @@ cases of a word that steps across a vector next to a gap.
 
 For the chip, these are also open:
 
-* The top's static IR drop on VDD is 2.31% against its 2% share, so
-  ``acq_top`` did not sign off in r18 (see `IR drop`_).
-* The top's two scan chains hold 2,043 flops each, over the plan's 2,000.
-  The end-marker change added 206 flops to the tracker, and the top now has
-  4,086 scan flops for its two chains (run r18).
 * Power at SS and FF has not been measured.
 * Every timing, power and IR figure that rests on the memories is an
-  estimate (see `Memories`_).
-* The lane's own skew is reported once for all modes.
+  estimate, and the memories' power holds both their Liberty figure and the
+  plan's (see `Memories`_). Paths into and out of the memories are timed
+  with the typical view and a 10% derate.
 * Hold at FF has the smallest margins (see `Port budgets`_), with 5% OCV
   and 10 ps of hold uncertainty. Any variation that the chip adds at the
   engine's clock pins beyond that is not covered.
-* No run has generated scan test patterns, and the mode-switch simulation
-  runs without delays.
+* One set of RC rules serves the slow and the fast corner (the sign-off's
+  corners check), so the wires have the same parasitics at SS and FF.
+* The lane's own skew is reported once for all modes.
+* No run has generated scan test patterns. The scan shift simulation runs
+  on the placed netlists, and the equivalence check of the routed netlists
+  holds ``scan_en`` and ``test_mode`` at 0, so the chains of the routed
+  netlists are timed in shift and capture but neither simulated nor
+  compared.
+* The mode-switch simulation runs the netlist without delays.
