@@ -1185,7 +1185,7 @@ Mutant Change                             Effect
 26     lane 2, first flop of              lane 2 can leave reset one cycle early, while
        ``u_rst_sync`` clocked on the      ``ctl_clear`` still flushes it
        falling edge of ``clk_acq``
-108    ``acq_fft``, ``lead_valid`` stuck  extra reads of ``u_ref`` and ``u_twiddle``
+110    ``acq_fft``, ``lead_valid`` stuck  extra reads of ``u_ref`` and ``u_twiddle``
        at 1 (through its ``lead_high``    whose data is never used
        term)
 ====== ================================== ===========================================
@@ -1226,8 +1226,8 @@ clock, and the third case occurred in ten of the twelve runs. In the mutated
 copy, lane 2's reset rose one cycle ahead of lane 1's at each of those
 releases, always with ``ctl_clear`` high, and no pin changed.
 
-**Mutant 108.** ``lead_valid`` is high for the lead of a low bin
-(``slot_valid[4] & slot_final[4]``) and for the lead of a high bin
+**Mutant 110.** The draw of the earlier runs numbered it 108. ``lead_valid``
+is high for the lead of a low bin (``slot_valid[4] & slot_final[4]``) and for the lead of a high bin
 (``lead_high``). Only ``acq_perbin`` uses it, as the request of the phase ramp
 to the twiddle lookup and as the input of the ``bin_valid`` pipeline, which
 enables the ``u_ref`` read, the load of ``reference_word``, and the estimate
