@@ -1,6 +1,7 @@
 # Hand-off views of each routed level: GDS, LEF, Liberty by mode and corner, netlist, SPEF and SDC by mode
 
-.PHONY: handoff handoff-level handoff-check handoff-check-bad cell-mix cell-mix-bad picture-routed picture-floorplan
+.PHONY: handoff handoff-level handoff-check handoff-check-bad interface-check interface-check-bad cell-mix cell-mix-bad \
+	picture-routed picture-floorplan
 
 handoff:
 	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) handoff-level
@@ -27,6 +28,38 @@ handoff-check-bad:
 	grep -q "^handoff-check: FAIL acq_top_w_SS.lib: 1 of .* ports have no clock-to-output arc, first est_ready" \
 		$(HANDOFF_BAD)/check.txt
 	grep -q "^handoff-check: FAIL acq_top.spef leaves [0-9]* connected nets without wires" $(HANDOFF_BAD)/check.txt
+
+# pins and outline of each level's LEF against the tables of release 1.0, which the neighbours were placed against
+INTERFACE_TABLES = tests/cases/interface_1_0
+INTERFACE_CHECK = python3 scripts/lef_interface.py check --label "release 1.0"
+
+interface-check:
+	status=0; \
+	$(INTERFACE_CHECK) --table $(INTERFACE_TABLES)/acq_lane.csv $(BUILD)/handoff/acq_lane/acq_lane.lef \
+		$(BUILD)/acq_lane/views/acq_lane.lef || status=1; \
+	$(INTERFACE_CHECK) --table $(INTERFACE_TABLES)/acq_top.csv $(BUILD)/handoff/acq_top/acq_top.lef || status=1; \
+	exit $$status
+
+# copies of the top's LEF with est_ready moved 0.144 um east, scan_in[3] on M6 in place of M4, and a polygon
+# in est_ren, and a LEF that is missing, must each fail
+INTERFACE_BAD = $(BUILD)/interface_bad
+pin_edit = awk -v pin='$(1)' '$$1 == "PIN" { inside = ($$2 == pin) } $$1 == "END" && $$2 == pin { inside = 0 } \
+	inside && $(2) 1' $(BUILD)/handoff/acq_top/acq_top.lef > $(INTERFACE_BAD)/$(3).lef
+
+interface-check-bad:
+	rm -rf $(INTERFACE_BAD) && mkdir -p $(INTERFACE_BAD)
+	$(call pin_edit,est_ready,$$1 == "RECT" { $$2 += 0.144; $$4 += 0.144 },moved)
+	$(call pin_edit,scan_in[3],$$1 == "LAYER" { $$2 = "M6" },layer)
+	$(call pin_edit,est_ren,$$1 == "RECT" { $$1 = "POLYGON" },polygon)
+	! $(INTERFACE_CHECK) --table $(INTERFACE_TABLES)/acq_top.csv $(INTERFACE_BAD)/{moved,layer,polygon,missing}.lef \
+		| tee $(INTERFACE_BAD)/check.txt
+	grep -q "^interface-check: FAIL acq_top (.*/moved.lef): pin est_ready moved: M5 53.52 0 53.544 0.2 in release 1.0, now M5 53.664 0 53.688 0.2" \
+		$(INTERFACE_BAD)/check.txt
+	grep -q "^interface-check: FAIL acq_top (.*/layer.lef): pin scan_in\[3\] layer changed from M4 to M6" $(INTERFACE_BAD)/check.txt
+	grep -q "^interface-check: FAIL acq_top (.*/polygon.lef): cannot read the LEF: line [0-9]*: unparsed statement 'POLYGON" \
+		$(INTERFACE_BAD)/check.txt
+	grep -q "^interface-check: FAIL acq_top (.*/missing.lef): cannot read the LEF: .*No such file" $(INTERFACE_BAD)/check.txt
+	! grep -q "PASS" $(INTERFACE_BAD)/check.txt
 
 # pictures of the routed levels, for the documents
 picture-routed:

@@ -7,7 +7,7 @@ SIGNOFF_TOP_JOBS ?= 4
 # --record after a change that moves the recorded figures, so that the run renews runs/signoff.csv
 SIGNOFF_RECORD ?=
 OWN_CHECKS = flat-timing clock-check cell-mix cell-mix-bad sims sims-bad check-floorplan handoff handoff-check \
-	handoff-check-bad power-n
+	handoff-check-bad interface-check interface-check-bad power-n
 
 .PHONY: signoff signoff-lane signoff-top $(addprefix signoff-,$(OWN_CHECKS))
 
@@ -67,3 +67,5 @@ signoff-check-floorplan: check-floorplan
 signoff-handoff: handoff
 signoff-handoff-check: handoff-check
 signoff-handoff-check-bad: handoff-check-bad
+signoff-interface-check: interface-check
+signoff-interface-check-bad: interface-check-bad
