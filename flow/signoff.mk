@@ -6,8 +6,9 @@ SIGNOFF_LOGS = $(SIGNOFF_OUT)/logs
 SIGNOFF_TOP_JOBS ?= 4
 # --record after a change that moves the recorded figures, so that the run renews runs/signoff.csv
 SIGNOFF_RECORD ?=
-OWN_CHECKS = flat-timing clock-check cell-mix cell-mix-bad sims sims-bad check-floorplan handoff handoff-check \
-	handoff-check-bad interface-check interface-check-bad power-n
+# the simulations come after the hand-off, because the routed scan shift runs on its netlists
+OWN_CHECKS = flat-timing clock-check cell-mix cell-mix-bad check-floorplan handoff handoff-check handoff-check-bad \
+	interface-check interface-check-bad sims sims-bad power-n
 
 .PHONY: signoff signoff-lane signoff-top $(addprefix signoff-,$(OWN_CHECKS))
 

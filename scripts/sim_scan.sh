@@ -1,29 +1,56 @@
 #!/bin/bash
-# Scan shift simulation through every chain of the placed lane and the placed top
+# Scan shift simulation through every chain of the lane and the top, placed or routed
 #
-#   scripts/sim_scan.sh [lane] [top]         both when none is named
-#   scripts/sim_scan.sh --fault KIND         the lane with a scan fault from tests/cases/sims/scan_fault.py
+#   scripts/sim_scan.sh [--routed] [lane] [top]    both when none is named
+#   scripts/sim_scan.sh [--routed] --fault KIND    the lane with a scan fault from tests/cases/sims/scan_fault.py
+#
+# The placed netlists come from the layout, the routed ones from the hand-off (build/handoff/<level>/<level>.v).
 source "$(dirname "$0")/sim_common.sh"
-
-OUT=$SIMS/scan
-mkdir -p "$OUT"
 
 levels=()
 fault=
+stage=placed
 while [[ $# -gt 0 ]]; do
     case $1 in
         --fault) fault=$2; levels=(lane); shift 2 ;;
+        --routed) stage=routed; shift ;;
         lane|top) levels+=("$1"); shift ;;
-        *) echo "usage: $0 [lane] [top] | --fault swap|enable"; exit 2 ;;
+        *) echo "usage: $0 [--routed] [lane] [top] | [--routed] --fault swap|enable"; exit 2 ;;
     esac
 done
 [[ ${#levels[@]} -eq 0 ]] && levels=(lane top)
+
+OUT=$SIMS/scan
+[[ $stage == routed ]] && OUT=$SIMS/scan_routed
+mkdir -p "$OUT"
+
+level_netlist() {
+    local design=$1
+    if [[ $stage == placed ]]; then
+        placed_netlist "$design"
+    elif [[ -s build/handoff/$design/$design.v ]]; then
+        echo "build/handoff/$design/$design.v"
+    else
+        return 1
+    fi
+}
+
+no_netlist() {
+    if [[ $stage == placed ]]; then
+        echo "no placed netlist or DEF under build/$1/layout"
+    else
+        echo "no routed netlist build/handoff/$1/$1.v (make handoff)"
+    fi
+}
 
 # chain lengths against the flow's record of the stitching, where it kept one
 compare_stitch_log() {
     local design=$1 chains=$2
     local log=build/$design/layout/5_scan_stitch.log
-    [[ -s $log ]] || return 0
+    if [[ ! -s $log ]]; then
+        echo "  no $log, so the chain lengths are not compared with the flow's"
+        return 0
+    fi
     local chain port flops traced matched=0 failed=0
     while read -r chain port flops; do
         traced=$(awk -v port="scan_out[$port]" '$1 == port {print $2}' "$chains")
@@ -41,7 +68,7 @@ lane_chains=$OUT/acq_lane.chains
 for level in "${levels[@]}"; do
     design=acq_$level
     if [[ $level == lane ]]; then
-        netlist=$(placed_netlist acq_lane) || { fail "lane: no placed netlist or DEF under build/acq_lane/layout"; continue; }
+        netlist=$(level_netlist acq_lane) || { fail "lane: $(no_netlist acq_lane)"; continue; }
         if [[ -n $fault ]]; then
             python3 tests/cases/sims/scan_fault.py "$fault" "$netlist" "$OUT/acq_lane_$fault.v" ||
                 { fail "lane: fault $fault not made"; continue; }
@@ -54,10 +81,9 @@ for level in "${levels[@]}"; do
         defines=()
         files=("$netlist")
     else
-        netlist=$(placed_netlist acq_top) ||
-            { fail "top: no placed netlist or DEF under build/acq_top/layout"; continue; }
+        netlist=$(level_netlist acq_top) || { fail "top: $(no_netlist acq_top)"; continue; }
         if [[ -z $lane_netlist ]]; then
-            lane_netlist=$(placed_netlist acq_lane) || { fail "top: no placed lane netlist"; continue; }
+            lane_netlist=$(level_netlist acq_lane) || { fail "top: $(no_netlist acq_lane)"; continue; }
             python3 scripts/scan_chains.py "$lane_netlist" -o "$lane_chains" > "$OUT/acq_lane.trace" ||
                 { fail "top: lane chains do not trace"; continue; }
         fi
@@ -83,11 +109,11 @@ for level in "${levels[@]}"; do
     grep -E "^(PASS|FAIL)" "$log" | sed "s/^/  /"
     if ! grep -q "failed checks" "$log"; then
         tail -5 "$log" | sed "s/^/  | /"
-        fail "scan $level: the simulation did not finish, see $log"
+        fail "scan $level $stage: the simulation did not finish, see $log"
     elif [[ $status -ne 0 ]] || grep -q "^FAIL" "$log" || ! grep -q " 0 failed checks" "$log"; then
-        fail "scan $level"
+        fail "scan $level $stage"
     else
-        echo "PASS scan $level: $(wc -l < "$chains") chains"
+        echo "PASS scan $level $stage: $(wc -l < "$chains") chains"
     fi
 done
 

@@ -9,10 +9,10 @@ SIM_ENV = SIMS=$(BUILD)/sims SIM_THREADS=$(SIM_THREADS) SIM_RUN="$(SIM_RUN)" SIM
 	SIM_TOP="$(SIM_TOP)" SIM_DEFINE="$(SIM_DEFINE)" SIM_NO_SPECIFY="$(SIM_NO_SPECIFY)" OPENROAD=$(OPENROAD)
 SIM_CASES = tests/cases/sims
 
-.PHONY: sims sim-reset sim-switch sim-scan sims-bad sim-reset-bad sim-switch-bad sim-scan-bad \
-	sim-reset-placed sim-switch-placed sim-tracker sim-tracker-bad
+.PHONY: sims sim-reset sim-switch sim-scan sim-scan-routed sims-bad sim-reset-bad sim-switch-bad sim-scan-bad \
+	sim-scan-routed-bad sim-reset-placed sim-switch-placed sim-tracker sim-tracker-bad
 
-sims: sim-reset sim-switch sim-scan sim-tracker
+sims: sim-reset sim-switch sim-scan sim-scan-routed sim-tracker
 
 # four-state reset from power-up in W and N, RTL and synthesized netlist
 sim-reset:
@@ -26,11 +26,15 @@ sim-switch:
 sim-scan:
 	$(SIM_ENV) scripts/sim_scan.sh lane top
 
+# the same on the routed netlists of the hand-off, after the top's ECO has added and removed buffers
+sim-scan-routed:
+	$(SIM_ENV) scripts/sim_scan.sh --routed lane top
+
 # tracker against its version before the scan-chain rework, under random block results
 sim-tracker:
 	$(SIM_ENV) scripts/sim_tracker.sh
 
-sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad sim-tracker-bad
+sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad sim-scan-routed-bad sim-tracker-bad
 
 # each script must fail on its bad inputs, and for the reason the input was made for
 bad_run = ! $(SIM_ENV) $(1) > $(BUILD)/sims/$(2).txt; status=$$?; cat $(BUILD)/sims/$(2).txt; \
@@ -49,6 +53,11 @@ sim-scan-bad:
 	@mkdir -p $(BUILD)/sims
 	$(call bad_run,scripts/sim_scan.sh --fault swap,scan-bad-swap,wrong bits)
 	$(call bad_run,scripts/sim_scan.sh --fault enable,scan-bad-enable,wrong bits)
+
+sim-scan-routed-bad:
+	@mkdir -p $(BUILD)/sims
+	$(call bad_run,scripts/sim_scan.sh --routed --fault swap,scan-routed-bad-swap,wrong bits)
+	$(call bad_run,scripts/sim_scan.sh --routed --fault enable,scan-routed-bad-enable,wrong bits)
 
 sim-tracker-bad:
 	@mkdir -p $(BUILD)/sims
