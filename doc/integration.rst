@@ -343,7 +343,9 @@ the placed netlists and saw it come out after exactly the chain's length
 ``acq_rst_n`` and ``presetn`` at 1, ``rate_sel`` at 0, and ``clk_w``,
 ``clk_n`` and ``pclk`` at 0. Its bad cases, a lane netlist with two chains
 crossed and one with a flop's shift enable tied low, both gave wrong bits
-as they should.
+as they should. The same shift on the routed netlists of r24's hand-off,
+run after the release, passed with every chain at the same length, and the
+same two faults in the routed lane failed.
 
 Supplies and layers
 ===================
@@ -542,6 +544,15 @@ The check also times the top's W and N views as one cell in a small wrapper.
 The slack there is taken at the port clock, without the engine's insertion
 delay, so it is only reported and is not a margin for the chip.
 
+After release 1.0 the hand-off gained an interface check, which r24 did not
+run. It compares each level's abstract LEF, and the lane's view that the top
+is built with, against tables written from the LEFs of release 1.0. The
+outline, the obstructions and every pin's direction, layer and rectangles
+must be unchanged, and no pin may be added, so a later build keeps the pins
+that the neighbours are placed against. The LEFs of r24 pass it, and its bad
+case (copies of the top's LEF with a pin moved, a pin on another layer, a
+polygon, and a missing file) fails as it should.
+
 Open limitations
 ================
 
@@ -564,9 +575,10 @@ For the chip, these are also open:
 * One set of RC rules serves the slow and the fast corner (the sign-off's
   corners check), so the wires have the same parasitics at SS and FF.
 * The lane's own skew is reported once for all modes.
-* No run has generated scan test patterns. The scan shift simulation runs
-  on the placed netlists, and the equivalence check of the routed netlists
-  holds ``scan_en`` and ``test_mode`` at 0, so the chains of the routed
-  netlists are timed in shift and capture but neither simulated nor
-  compared.
+* No run has generated scan test patterns. The release run shifted the
+  chains of the placed netlists only. The chains of its routed netlists
+  were shifted after the release, and the release run now does both. The
+  equivalence check of the routed netlists holds ``scan_en`` and
+  ``test_mode`` at 0, so the routed chains are shifted in simulation and
+  timed in shift and capture, but not compared with the RTL.
 * The mode-switch simulation runs the netlist without delays.

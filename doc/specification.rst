@@ -799,6 +799,24 @@ each top chain. The CORDICs then became iterative (see Angles), which removed
 2,043 in each top chain. The tracker then took back 115 by holding each
 register at the width its range needs (see `Planned size`_).
 
+The chains are shifted in simulation twice, on the placed netlists and on the
+routed netlists that leave in the hand-off. The clock tree, the repairs and
+the top's ECO stage add and remove buffers after placement, and some of them
+sit on the chains. In the hand-off of r24 the top's chains 16 and 17 pass
+through 1,213 and 1,012 buffers and inverters, against 496 and 694 after
+placement, and the lane's two chains through 343 and 338, against 31 and 80.
+Each run traces every chain from its ``scan_out`` back to its ``scan_in``,
+compares its length with the flow's stitching record, and then shifts a random
+pattern through all chains at once with ``test_mode`` and ``scan_en`` at 1 and
+``scan_clk`` at 100 MHz. A chain passes when the pattern comes out after
+exactly its length, inverted when the chain holds an odd number of inverting
+stages. The netlists run without delays, so the simulation checks the chains'
+connections, and the shift timing is left to the sign-off's shift mode. The
+routed netlists of r24 passed with the stitched lengths (1,800 and 1,799 flops
+in each lane, 1,986 and 1,985 in the top). The bad cases cross two chains of
+the lane or tie one flop's shift enable low, on the placed and on the routed
+lane, and each must give wrong bits.
+
 Each lane has one clock gate (``acq_clock_gate``, ICGx1_ASAP7_75t_R) in front
 of its sample window, enabled by ``smp_valid | ctl_clear | in reset``, so the
 window flops only switch when a valid vector arrives. The top has gates of the
