@@ -397,6 +397,148 @@ def case_gaps(mode):
     return case
 
 
+# stepped words against the requirements, listed in words.hex
+
+FIRST_REQUIRED = 6
+
+
+def word_ends(frame, mode):
+    """Last sample of each word of a placed frame, the end marker's included."""
+    preamble, _, _, ends = frame_chips(frame, mode)
+    start = frame.field_start - len(preamble)
+    return [start + end for end in ends]
+
+
+def preamble_words(ends, frequency):
+    """(last sample, end marker, report required, frequency field) of each word of one preamble.
+
+    Tracking has surely begun by the seventh Ga word, so a report is required from there on.
+    The engine may already report a word or two before it, and those reports are checked as well.
+    """
+    expected = int(np.floor(frequency + 0.5)) % 4096
+    last = len(ends) - 1
+    return [(end, index == last, index == last or index >= FIRST_REQUIRED, expected)
+            for index, end in enumerate(ends)]
+
+
+def pieces_of_preamble(words, steps, **options):
+    """Frames that send one preamble with steps in both directions.
+
+    A frame steps its words one way only, so the preamble is cut after each stepped word and
+    the pieces are laid back to back. steps maps a word to the move of the word after it.
+    """
+    pieces = []
+    first = 0
+    for word in sorted(steps):
+        pieces.append(Frame(0, words=word - first + 1, drift=steps[word], steps=(word - first,), end_marker=False,
+                            field_kind="none", data_blocks=0, **options))
+        first = word + 1
+    pieces.append(Frame(0, words=words - first, data_blocks=3, **options))
+    return pieces
+
+
+def place_pieces(mode, pieces, phase, lead_words=3, wait=ESTIMATE_WAIT, tail=64):
+    """Lay the pieces of one preamble back to back with the field at the phase; returns the stream length."""
+    lengths = [len(frame_chips(piece, mode)[0]) for piece in pieces]
+    cursor = lead_words * word_samples(mode)
+    cursor += (phase - cursor - sum(lengths)) % 8
+    for piece, length in zip(pieces, lengths):
+        cursor += length
+        piece.field_start = cursor
+    end = cursor + 512 + 8 * (wait + tail)
+    return end + (-end) % 8
+
+
+# (word, move of that word, invalid lines): +1 from lane 7 into the guard vector with the gap before
+# it, -1 from lane 0 to lane 7 of the vector before with the gap after it
+STEP_GAPS = ((7, +1, 3), (11, -1, 3), (15, +1, 4), (19, -1, 4), (23, +1, 16), (27, -1, 16))
+
+
+def case_step_gap(mode):
+    """Words that step across a vector next to a gap, each gap length once for each direction.
+
+    The first Ga word is on lane 7. A word that moves one sample later lands on lane 0 of its
+    block's guard vector, which a gap holds back. A word that moves one sample earlier lands on
+    lane 7 of the vector before, which a gap follows. Three unstepped words separate them.
+    """
+    name = "step_gap_w" if mode == MODE_W else "step_gap_n"
+    offset = 1.5e6 if mode == MODE_W else 1e6
+    vectors = vectors_per_word(mode)
+    steps = {word - 1: move for word, move, _ in STEP_GAPS}
+    pieces = pieces_of_preamble(30, steps, amplitude=80, phase=0.4, cfo_hz=offset, seed=27)
+    total = place_pieces(mode, pieces, phase=0)
+    ends = [end for piece in pieces for end in word_ends(piece, mode)]
+    gaps = tuple((ends[word] // 8 + (0 if move > 0 else 1), count) for word, move, count in STEP_GAPS)
+    case = Case(name, mode, pieces, total, noise=1.0, gaps=gaps,
+                note="steps across a vector into and before gaps of 3, 4 and 16 lines")
+    case.words = preamble_words(ends, expected_frequency(pieces[0], mode))
+    case.frame_count = 1
+
+    # lanes and vectors of each stepped word, from the placement
+    for word, move, _ in STEP_GAPS:
+        before, after = ends[word - 1], ends[word]
+        lanes = (7, 0) if move > 0 else (0, 7)
+        if word <= FIRST_REQUIRED:
+            raise AssertionError(f"{name}: word {word} steps before tracking has surely begun")
+        if (before % 8, after % 8) != lanes:
+            raise AssertionError(f"{name}: word {word} on lane {after % 8} after lane {before % 8}")
+        if after // 8 - before // 8 != vectors + move:
+            raise AssertionError(f"{name}: word {word} in vector {after // 8}, the word before in {before // 8}")
+    stepped = [word for word, _, _ in STEP_GAPS]
+    if min(b - a for a, b in zip(stepped, stepped[1:])) < 4:
+        raise AssertionError(f"{name}: stepped words closer than four words")
+
+    def check_lines(valid):
+        """Exactly the planned invalid lines, each run next to its stepped word's vector."""
+        lines = np.nonzero(valid)[0]
+        for word, move, count in STEP_GAPS:
+            vector = ends[word] // 8 + (0 if move > 0 else 1)
+            if lines[vector] - lines[vector - 1] != count + 1:
+                raise AssertionError(f"{name}: no gap of {count} lines before vector {vector}")
+        if np.count_nonzero(~valid) != sum(count for _, _, count in STEP_GAPS):
+            raise AssertionError(f"{name}: invalid lines outside the planned gaps")
+    case.check_lines = check_lines
+
+    # The model still loses or delays the stepped words, so only the field is taken from it.
+    def check(result):
+        check_estimate_start(result, pieces[-1])
+        assert len(result.estimates) == 1
+    case.check = check
+    return case
+
+
+def case_step_freq(mode):
+    """A step of +1 sample after every other Ga word, then -1, the last Ga word included.
+
+    Each stepped word is one sample off the word before it, and so is -Ga. The words between
+    them are not, and their frequency field comes from a full lag.
+    """
+    name = "step_freq_w" if mode == MODE_W else "step_freq_n"
+    stepped = tuple(range(1, 14, 2))
+    frames = [Frame(0, words=14, amplitude=80, phase=0.9, cfo_hz=1.5e6, drift=+1, steps=stepped, seed=28,
+                    data_blocks=3),
+              Frame(0, words=14, amplitude=80, phase=-1.3, cfo_hz=-1.5e6, drift=-1, steps=stepped, seed=29,
+                    data_blocks=3)]
+    total = place(mode, frames, phases=(1, 5))
+    case = Case(name, mode, frames, total, noise=1.0,
+                note="+1 sample after every other Ga word at +1.5 MHz, then -1 at -1.5 MHz")
+    case.words = []
+    for frame in frames:
+        ends = word_ends(frame, mode)
+        for index in range(1, len(ends)):
+            move = frame.drift if index - 1 in stepped else 0
+            if ends[index] - ends[index - 1] != word_samples(mode) + move:
+                raise AssertionError(f"{name}: word {index} is not {move:+d} from the word before")
+        case.words += preamble_words(ends, expected_frequency(frame, mode))
+
+    def check(result):
+        for frame in frames:
+            check_estimate_start(result, frame)
+        assert len(result.estimates) == len(frames)
+    case.check = check
+    return case
+
+
 # repeated words of a chosen shape, without end marker or field
 
 def pattern_frame(a, b, words, seed, mode=MODE_W):
@@ -554,6 +696,10 @@ CASES = {
     "loss": case_loss,
     "gaps": lambda: case_gaps(MODE_W),
     "gaps_n": lambda: case_gaps(MODE_N),
+    "step_gap_w": lambda: case_step_gap(MODE_W),
+    "step_gap_n": lambda: case_step_gap(MODE_N),
+    "step_freq_w": lambda: case_step_freq(MODE_W),
+    "step_freq_n": lambda: case_step_freq(MODE_N),
     "margins": case_margins,
     "margins_n": case_margins_n,
     "threshold": case_threshold,
@@ -588,6 +734,8 @@ def build_case(case):
     valid, data_i, data_q = to_lines(sample_i, sample_q, gaps, seed=SEED)
     reference = reference_spectrum()
     stream = prepare(valid, data_i, data_q, case.mode, case.corr_bits)
+    if hasattr(case, "check_lines"):
+        case.check_lines(valid)
     result = run_checked(stream, case.threshold, reference)
     case.check(result)
     if len(valid) >= 1 << 16:
@@ -610,11 +758,20 @@ def write_case(case, root, valid, data_i, data_q, result):
     write_lines(os.path.join(folder, "twiddle.hex"), [f"{w:07x}" for w in twiddle_words()])
     write_lines(os.path.join(folder, "ref.hex"), [f"{w:08x}" for w in reference_words(reference_spectrum())])
 
+    # words the requirements ask a report for, from the placement and not from the model
+    words = getattr(case, "words", [])
+    if words:
+        lines = np.nonzero(valid)[0]
+        word = word_samples(case.mode)
+        write_lines(os.path.join(folder, "words.hex"),
+                    [f"{lines[end // 8]:04x}{int(required) << 1 | int(marker):01x}{end % word:02x}{frequency:03x}"
+                     for end, marker, required, frequency in words])
+
     ends = sum(r.end for r in result.reports)
     last_done = (result.estimates[-1].last_line + ESTIMATE_WAIT) if result.estimates else 0
     meta = [len(valid), case.mode, case.corr_bits, case.threshold, len(result.reports), len(result.estimates),
-            len(case.frames), int(np.count_nonzero(~valid)), ends, last_done,
-            NOMINAL.decision, min(DECISIONS), max(DECISIONS), SEED, 0, 0]
+            getattr(case, "frame_count", len(case.frames)), int(np.count_nonzero(~valid)), ends, last_done,
+            NOMINAL.decision, min(DECISIONS), max(DECISIONS), SEED, len(words), 0]
     write_lines(os.path.join(folder, "meta.hex"), [f"{value & 0xFFFFFFFF:08x}" for value in meta])
 
 
