@@ -4,7 +4,7 @@
 // Each run plays one or more cases of the reference model through the sample pins, one stimulus line a cycle
 // on the raw clock of the case's mode, and checks reports, estimates and registers at the ports only. The run
 // (+test=NAME) adds the resets, rate switches and register collisions that it is about; +case=A,B,... names
-// the cases in tests/cases/ that it plays, in order.
+// the cases in tests/cases/ that it plays, in order. +words=FILE replaces the cases' own list of words.
 module acq_tb;
   import acq_pkg::*;
 
@@ -187,6 +187,8 @@ module acq_tb;
   int    stim_lines;
   int    report_count;
   int    estimate_count;
+  int    word_count;
+  string words_file;
 
   // memory contents written into the design
   logic [27:0]  twiddle_loaded [0:63];
@@ -386,6 +388,7 @@ module acq_tb;
     stim_lines = int'(meta[0]);
     report_count = int'(meta[4]);
     estimate_count = int'(meta[5]);
+    word_count = int'(meta[14]);
     if (stim_lines > MAX_LINES || stim_lines < 1) begin
       fail($sformatf("case %s: %0d stimulus lines", case_name, stim_lines));
       finish_run();
@@ -420,6 +423,10 @@ module acq_tb;
     if (int'(meta[1]) != mode)
       fail($sformatf("case %s needs mode %0d, the bench is in mode %0d", case_name, meta[1], mode));
     u_monitor.load(case_dir, case_name, mode, report_count, estimate_count);
+    if (words_file != "")
+      u_monitor.load_words(words_file, -1);
+    else if (word_count > 0)
+      u_monitor.load_words({case_dir, "words.hex"}, word_count);
     u_equalizer.load(case_dir, case_name, estimate_count);
     abort_traffic = 0;
     current_line = -1;
@@ -967,10 +974,8 @@ module acq_tb;
       $display("FIGURE traffic_start_ns %0d", $rtoi(traffic_start_ns));
       $display("FIGURE traffic_end_ns %0d", $rtoi(traffic_end_ns));
     end
-    if (u_monitor.reports_seen > 0 && !u_monitor.gaps_seen)
+    if (u_monitor.reports_seen > 0)
       $display("FIGURE report_latency_cycles %0d", u_monitor.max_latency);
-    if (u_monitor.reports_seen > 0 && u_monitor.gaps_seen)
-      $display("report latency at most %0d cycles, gaps included", u_monitor.max_latency);
     if (u_equalizer.estimates_seen > 0)
       $display("FIGURE estimate_latency_cycles %0d", u_equalizer.max_latency);
     if (total == 0) begin
@@ -1019,6 +1024,8 @@ module acq_tb;
       void'($urandom(seed));
     if (!$value$plusargs("case=%s", list))
       list = "workload_w";
+    if (!$value$plusargs("words=%s", words_file))
+      words_file = "";
     case_count = 0;
     first = 0;
     for (int i = 0; i <= list.len(); i++) begin

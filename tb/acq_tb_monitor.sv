@@ -4,6 +4,7 @@
 // Every report is compared in order with the reference model's list, and its cycle with the pin cycles of the
 // stimulus: exactly 20 cycles after the block's last vector, at most 24 after the word's last sample. The top
 // tells it when each stimulus line was at the pins and when a reset or a rate switch cuts a segment short.
+// Where a case lists its words (words.hex), every report is also held to the requirements on those words.
 module acq_tb_monitor (
   input  logic        clk_w,
   input  logic        clk_n,
@@ -19,6 +20,8 @@ module acq_tb_monitor (
   localparam int MAX_ESTIMATES = 32;
   localparam int BLOCK_TO_REPORT = 20;
   localparam int LATENCY_LIMIT = 24;
+  localparam int MAX_WORDS = 512;
+  localparam int FREQUENCY_TOLERANCE = 8;
 
   int  errors;
   bit  judge;
@@ -36,6 +39,22 @@ module acq_tb_monitor (
   bit  segment_open;
   bit  expect_none;
   string segment_name;
+
+  // listed words of the segment: {line[15:0], flags[3:0], timing[7:0], frequency[11:0]}, flags bit 1
+  // report required, bit 0 end marker
+  logic [39:0] words [0:MAX_WORDS-1];
+  int  word_count;
+  int  word_reports [0:MAX_WORDS-1];
+  bit  word_overdue [0:MAX_WORDS-1];
+  int  word_next;
+  int  word_matched;
+  string words_file;
+
+  // figures of the words check
+  int  words_late;
+  int  words_unmatched;
+  int  words_worst_latency;
+  int  words_worst_frequency;
 
   // pin cycle of every stimulus line of the segment
   real line_time [0:MAX_LINES-1];
@@ -55,7 +74,6 @@ module acq_tb_monitor (
   // figures
   int  reports_seen;
   int  max_latency;
-  bit  gaps_seen;
   real stretch_samples;
   real stretch_cycles;
   real last_word_time;
@@ -79,6 +97,8 @@ module acq_tb_monitor (
     segment_open = 0;
     expect_none = 0;
     segment_name = "";
+    word_count = 0;
+    words_file = "";
     lines_driven = 0;
     cut = 0;
     cut_time = 0.0;
@@ -88,7 +108,6 @@ module acq_tb_monitor (
     quiet_line = 0;
     reports_seen = 0;
     max_latency = 0;
-    gaps_seen = 0;
     stretch_samples = 0.0;
     stretch_cycles = 0.0;
     last_word_time = 0.0;
@@ -137,7 +156,35 @@ module acq_tb_monitor (
     field_quiet = 0;
     expect_none = 0;
     stretch_open = 0;
+    word_count = 0;
     segment_open = 1;
+  endtask
+
+  // the words that the requirements ask a report for; count < 0 takes every line of the file
+  task automatic load_words(string file, int count);
+    int limit;
+    for (int w = 0; w < MAX_WORDS; w++) begin
+      words[w] = 'x;
+      word_reports[w] = 0;
+      word_overdue[w] = 0;
+    end
+    limit = (count < 0 || count > MAX_WORDS) ? MAX_WORDS : count;
+    if (count < 0)
+      $readmemh(file, words);
+    else
+      $readmemh(file, words, 0, limit - 1);
+    word_count = 0;
+    while (word_count < limit && !$isunknown(words[word_count]))
+      word_count++;
+    if (word_count == 0 || (count >= 0 && word_count != count))
+      fail($sformatf("case %s: %0d words read from %s, expected %0d", segment_name, word_count, file, count));
+    words_file = file;
+    word_next = 0;
+    word_matched = -1;
+    words_late = 0;
+    words_unmatched = 0;
+    words_worst_latency = 0;
+    words_worst_frequency = 0;
   endtask
 
   // a segment with CTRL.ENABLE low: no report may leave
@@ -153,14 +200,13 @@ module acq_tb_monitor (
     field_quiet = 0;
     expect_none = 1;
     stretch_open = 0;
+    word_count = 0;
     segment_open = 1;
   endtask
 
   function automatic void line_driven(int index, real start, bit valid);
     line_time[index] = start;
     invalid_upto[index] = ((index > 0) ? invalid_upto[index - 1] : 0) + (valid ? 0 : 1);
-    if (!valid)
-      gaps_seen = 1;
     lines_driven = index + 1;
   endfunction
 
@@ -178,6 +224,8 @@ module acq_tb_monitor (
   task automatic end_segment();
     if (segment_open && !cut && next < expected_count)
       fail($sformatf("case %s: %0d of %0d reports seen", segment_name, next, expected_count));
+    if (segment_open && word_count > 0)
+      end_words();
     segment_open = 0;
     field_quiet = 0;
   endtask
@@ -215,8 +263,13 @@ module acq_tb_monitor (
     if (rpt_valid !== 1'b0 && rpt_valid !== 1'b1)
       fail("rpt_valid unknown");
     check_missing(start, unit);
-    if (rpt_valid === 1'b1)
+    if (word_count > 0)
+      check_words_due(start, unit);
+    if (rpt_valid === 1'b1) begin
       take_report(start, unit);
+      if (word_count > 0 && segment_open)
+        match_word(start, unit);
+    end
   endtask
 
   task automatic check_missing(real start, real unit);
@@ -297,7 +350,8 @@ module acq_tb_monitor (
                        segment_name, next, cycles(start - line_time[block_line], unit), BLOCK_TO_REPORT));
       latency = cycles(start - line_time[word_line], unit);
       gap = invalid_upto[block_line] - invalid_upto[word_line];
-      if (latency > LATENCY_LIMIT)
+      // with a list of words, the words check judges the limit
+      if (latency > LATENCY_LIMIT && word_count == 0)
         fail($sformatf("case %s: report %0d latency %0d cycles (%0d of them without a valid vector)",
                        segment_name, next, latency, gap));
       if (latency > max_latency)
@@ -327,6 +381,133 @@ module acq_tb_monitor (
     end
     reports_seen++;
     next++;
+  endtask
+
+  // ------------------------------------------------------------------------------------------------------
+  // requirements on the listed words: one report each, at most 24 cycles after the word's line, end flag and
+  // frequency field as listed
+  // ------------------------------------------------------------------------------------------------------
+
+  function automatic int word_line(int index);
+    return int'(words[index][39:24]);
+  endfunction
+
+  function automatic bit word_required(int index);
+    return words[index][21];
+  endfunction
+
+  function automatic string word_name(int index);
+    string name;
+    name = $sformatf("word %0d (line %0d, timing %0d", index, word_line(index), words[index][19:12]);
+    if (words[index][20])
+      name = {name, ", end marker"};
+    return {name, ")"};
+  endfunction
+
+  // a required word whose 24 cycles have passed without its report
+  task automatic check_words_due(real start, real unit);
+    real due;
+    while (segment_open && word_next < word_count && word_line(word_next) < lines_driven) begin
+      due = line_time[word_line(word_next)] + LATENCY_LIMIT * unit;
+      if (start <= due + 0.01)
+        break;
+      if (word_reports[word_next] == 0 && word_required(word_next) && !(cut && due >= cut_time - 0.01)) begin
+        fail($sformatf("case %s: %s has no report within %0d cycles", segment_name, word_name(word_next),
+                       LATENCY_LIMIT));
+        word_overdue[word_next] = 1;
+      end
+      word_next++;
+    end
+  endtask
+
+  // Reports come in the order of their words, so a report belongs to a later word than the last one matched
+  // that has its timing field and no report yet. A report leaves BLOCK_TO_REPORT cycles after its block's last
+  // vector at the earliest, so words nearer than that are not its own. Of the rest, the first word within the
+  // limit is taken, else the first beyond it: a late report, or a word lost before an on-time one.
+  task automatic match_word(real start, real unit);
+    int timing;
+    int found;
+    int late;
+    int latency;
+    int offset;
+
+    timing = int'(rpt_data[6:0]);
+    found = -1;
+    late = -1;
+    for (int w = word_matched + 1; w < word_count && word_line(w) < lines_driven; w++) begin
+      latency = cycles(start - line_time[word_line(w)], unit);
+      if (latency < BLOCK_TO_REPORT)
+        break;
+      if (word_reports[w] == 0 && int'(words[w][19:12]) == timing) begin
+        if (latency <= LATENCY_LIMIT) begin
+          found = w;
+          break;
+        end
+        if (late < 0)
+          late = w;
+      end
+    end
+    if (found < 0)
+      found = late;
+    if (found < 0) begin
+      fail($sformatf("case %s: report %012h (timing %0d) matches no listed word still without a report",
+                     segment_name, rpt_data, timing));
+      words_unmatched++;
+      return;
+    end
+
+    word_reports[found]++;
+    word_matched = found;
+    latency = cycles(start - line_time[word_line(found)], unit);
+    if (latency > words_worst_latency)
+      words_worst_latency = latency;
+    if (latency > LATENCY_LIMIT) begin
+      words_late++;
+      if (word_overdue[found])
+        $display("report monitor: case %s, %s reported %0d cycles after its line", segment_name, word_name(found),
+                 latency);
+      else
+        fail($sformatf("case %s: %s reported %0d cycles after its line, limit %0d", segment_name,
+                       word_name(found), latency, LATENCY_LIMIT));
+    end
+    if (rpt_data[47] !== words[found][20])
+      fail($sformatf("case %s: %s reported with end flag %0d", segment_name, word_name(found), rpt_data[47]));
+
+    // frequency on the circle of 4096 steps
+    offset = int'(rpt_data[30:19]) - int'(words[found][11:0]);
+    if (offset >= 2048)
+      offset -= 4096;
+    else if (offset < -2048)
+      offset += 4096;
+    if (offset > words_worst_frequency || -offset > words_worst_frequency)
+      words_worst_frequency = (offset < 0) ? -offset : offset;
+    if (offset > FREQUENCY_TOLERANCE || offset < -FREQUENCY_TOLERANCE)
+      fail($sformatf("case %s: %s reported with frequency %0d, expected %0d +- %0d (off by %0d)", segment_name,
+                     word_name(found), rpt_data[30:19], words[found][11:0], FREQUENCY_TOLERANCE, offset));
+  endtask
+
+  task automatic end_words();
+    int required;
+    int reported;
+    int missing;
+    for (int w = word_next; w < word_count; w++)
+      if (word_reports[w] == 0 && word_required(w) && !cut)
+        fail($sformatf("case %s: %s has no report", segment_name, word_name(w)));
+    required = 0;
+    reported = 0;
+    missing = 0;
+    for (int w = 0; w < word_count; w++) begin
+      if (word_required(w))
+        required++;
+      if (word_reports[w] > 0)
+        reported++;
+      else if (word_required(w))
+        missing++;
+    end
+    $display("report monitor: case %s, words of %s: %0d listed, %0d required, %0d reported, %0d required without a report, %0d reported late, %0d reports unmatched, latency up to %0d cycles, frequency off by up to %0d",
+             segment_name, words_file, word_count, required, reported, missing, words_late, words_unmatched,
+             words_worst_latency, words_worst_frequency);
+    word_count = 0;
   endtask
 
   // valid outputs in reset and pulse widths, seen at the pins whatever the clock
