@@ -93,11 +93,11 @@
       "+test=reset_apb +case=workload_n",
       "+test=apb +case=workload_w +scan_period_ns=7.3",
       "+test=dr1 +case=dr1_w,dr1_n,step_end_w,step_end_n",
-      "+test=dr4 +case=dr4,dr4_n",
-      "+test=dr5 +case=dr5",
+      "+test=dr4 +case=dr4,dr5,dr4_n",
       "+test=dr6 +case=dr6_w,dr6_n",
       "+test=dr8 +case=dr8_cb@",
-      "+test=review +case=loss,gaps,gaps_n,margins,threshold,margins_n,decoy"
+      "+test=review +case=loss,gaps,gaps_n,margins,threshold,margins_n,decoy",
+      "+test=steps +case=step_gap_w,step_gap_n,step_freq_w,step_freq_n"
     ],
     "timescale": "1ns/1ps"
   },

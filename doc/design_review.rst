@@ -7,9 +7,10 @@ arithmetic alone, with nothing simulated. The reviewers had only the
 requirements and the plan, and worked concrete cases through it. The first
 review gave findings DR-1 to DR-8, the second gave the cases SR-1 to SR-6.
 Every fix below is part of the specification. The last column gives the
-outcome so far: all 12 runs of the main testbench and the 3 runs of the
-lane's own bench pass at ``CORR_BITS = 8``, and so do the reset and
-mode-switch simulations.
+outcome so far: 11 of the 12 runs of the main testbench and the 3 runs of
+the lane's own bench pass at ``CORR_BITS = 8``, and so do the reset and
+mode-switch simulations. The twelfth run, steps, holds the cases that stay
+open under DR-6 and SR-6 and fails until they are fixed.
 
 The bench runs are named by their test. The project's own scripts are the
 mode-switch simulation (W to N to W under traffic on the zero-delay netlist,
@@ -90,7 +91,7 @@ of the mux enables.
        made by swapping and negating, with no multiplier.
      - dr5: the FFT of an impulse at field sample 64, and a capture offset
        that makes the per-bin phase ramp hit ``m = 64``
-     - pass in dr5
+     - pass in dr5, which the dr4 run plays
    * - DR-6
      - The report on ``-Ga`` showed its frequency half a turn off (+2 MHz read
        as -60.5 MHz in W), and reports kept leaving during the estimation
@@ -109,7 +110,8 @@ of the mux enables.
        ``Ga`` word, the last one included
      - pass in dr6 and dr1, W and N, with the end flag and the estimate of
        every frame. Open: the frequency field of a stepped word in N comes
-       from a weak lag and can be off by half a turn.
+       from a weak lag and can be off by half a turn. The steps run checks
+       it in step_freq_w and step_freq_n and fails.
    * - DR-7
      - During the clock stop of a rate switch ``est_rvalid``, ``est_rdata``
        and ``rpt_valid`` held their last values while the neighbours kept
@@ -228,7 +230,8 @@ of the mux enables.
      - passes, at 23 cycles at most with the gap cycles counted (25 and 37
        before the gap close). Open: a word that steps one sample across a
        vector boundary next to the gap is lost, or is late by the gap (see
-       the specification, Known limitations)
+       the specification, Known limitations). The steps run checks both in
+       step_gap_w and step_gap_n and fails.
 
 The first review also asked how an APB write of one 32-bit bin reaches a
 64-bit reference word that has no write mask. It goes through a holding
