@@ -88,7 +88,7 @@ ci-check-floorplan-lane:
 ci-sims: lane-views
 	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) synth
 	$(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) synth
-	$(MAKE) sim-reset sim-switch sim-tracker sim-reset-bad sim-switch-bad sim-tracker-bad
+	$(MAKE) sim-reset sim-switch sim-tracker sim-reset-bad sim-switch-bad sim-tracker-bad sim-words-bad
 
 ci-model:
 	python3 -m pytest -q model/test_model.py

@@ -10,7 +10,7 @@ SIM_ENV = SIMS=$(BUILD)/sims SIM_THREADS=$(SIM_THREADS) SIM_RUN="$(SIM_RUN)" SIM
 SIM_CASES = tests/cases/sims
 
 .PHONY: sims sim-reset sim-switch sim-scan sim-scan-routed sims-bad sim-reset-bad sim-switch-bad sim-scan-bad \
-	sim-scan-routed-bad sim-reset-placed sim-switch-placed sim-tracker sim-tracker-bad
+	sim-scan-routed-bad sim-reset-placed sim-switch-placed sim-tracker sim-tracker-bad sim-words-bad
 
 sims: sim-reset sim-switch sim-scan sim-scan-routed sim-tracker
 
@@ -34,7 +34,7 @@ sim-scan-routed:
 sim-tracker:
 	$(SIM_ENV) scripts/sim_tracker.sh
 
-sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad sim-scan-routed-bad sim-tracker-bad
+sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad sim-scan-routed-bad sim-tracker-bad sim-words-bad
 
 # each script must fail on its bad inputs, and for the reason the input was made for
 bad_run = ! $(SIM_ENV) $(1) > $(BUILD)/sims/$(2).txt; status=$$?; cat $(BUILD)/sims/$(2).txt; \
@@ -62,6 +62,15 @@ sim-scan-routed-bad:
 sim-tracker-bad:
 	@mkdir -p $(BUILD)/sims
 	$(call bad_run,scripts/sim_tracker.sh --edit $(SIM_CASES)/tracker_turn_quadrant.sed,tracker-bad,MISMATCH cycle)
+
+# The testbench's requirement check on step_gap_w against a copy of its words.hex in which word 9 has a wrong
+# frequency (305 for 49) and word 13 a wrong timing field (59 for 63). Word 13's report then matches no listed
+# word, and the listed word gets no report.
+sim-words-bad:
+	@mkdir -p $(BUILD)/sims
+	$(call bad_run,scripts/sim_bench.sh words-bad +test=steps +case=step_gap_w +words=$(SIM_CASES)/words_bad.hex,words-bad,expected 305 +- 8)
+	grep -q "timing 59) has no report" $(BUILD)/sims/words-bad.txt
+	grep -q "(timing 63) matches no listed word" $(BUILD)/sims/words-bad.txt
 
 # the same runs on the netlists written from the placed layouts
 sim-reset-placed:
