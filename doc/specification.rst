@@ -441,6 +441,21 @@ W (64 samples at 8 GS/s) and 39.0625 MHz in N (128 samples at 5 GS/s), so one
 step is 30.5 kHz in W and 9.54 kHz in N. A carrier 2 MHz above nominal reads
 about 66 in W.
 
+For a word that is not one sample off the word before it, on a single-path
+channel with a sample SNR of 31 dB or more, the frequency field lies within
+8 steps of the carrier's turn over one word, on the circle of 4096. This
+holds for the end marker too, whose field is corrected by half a turn. The
+testbench holds every report of the step cases to it. We measured it with the
+reference model, which gives the engine's fields: over the 114 reports of such
+words on a single path in the cases at ``CORR_BITS = 8``, the weak words of
+``threshold`` aside, the largest error was 4.5 steps
+(``workload_w``, amplitude 70 against a noise of 2.0 rms, 31 dB) and the rms
+error 1.2. At the step cases' 38 dB (amplitude 80, noise 1.0) it was at most
+2.2. A multipath channel moves the field further, up to 21 steps in
+``workload_n``, and so does a word near ``THRESHOLD``, up to 30 steps in
+``threshold``. A stepped word does not meet the limit yet (see `Known
+limitations`_).
+
 Both angles come from a CORDIC in vectoring mode with 12 rotations, two per
 cycle. A block result reaches the units at most once a block, so each unit
 iterates on one set of registers for six cycles instead of holding six
@@ -863,11 +878,13 @@ An example in W: the peak is in vector 100, lane 3, and the block ends at
 ``t+3`` with vectors up to 100, and the report leaves 23 cycles after vector
 100, against 21 without the gap. Vector 101 arrives in ``t+17`` and is
 dropped, and the next block runs from 102 to 109. The latency with a gap
-after the peak's vector is at most 23 cycles, or 24 when the word has moved
-one sample earlier into the vector before. The testbench counts gap cycles in
-the latency like any other cycles and checks the 24-cycle limit on every
-report. Runs with gaps print their largest latency as a plain line, not as a
-figure.
+after the peak's vector is at most 23 cycles. It must stay within 24 when the
+word has moved one sample earlier into the vector before, which the engine
+does not meet yet for gaps of 3 cycles or more (see `Known limitations`_).
+The testbench counts gap cycles in the latency like any other cycles and
+checks the 24-cycle limit on every report. Every run that sees reports prints
+its largest latency as a figure, gaps included, because the limit holds with
+gaps as well.
 
 Floorplan, sizes and margins
 ============================
@@ -1174,6 +1191,18 @@ sign-off adds line and branch coverage and a draw of mutants over the RTL. A
 mutant that survives is answered with a new check where some input sequence
 shows it, and otherwise with an argument below.
 
+The model also has the limitations below, so a case that holds one of them
+expects the engine's faulty reports. The step cases therefore carry a list of
+their words from the generator's own placement, and the testbench checks each
+report against the requirements as well: every tracked word, from the seventh
+``Ga`` word on and the end marker, gets exactly one report with its timing,
+at most 24 cycles after the pin cycle of the vector that holds its last
+sample, gap cycles counted, with the end flag where it belongs and a
+frequency field within the accuracy that `The report`_ gives. A report that
+belongs to no listed word fails too. The run ``steps`` plays these cases. A list with
+a wrong frequency and a wrong timing field must fail this check
+(``make sim-words-bad``).
+
 For example, lane 2 with a ``pk_cb_i`` that reloads in every cycle survived the
 top's testbench. The arbiter takes the winner's record one cycle after
 ``pk_valid``, so it then sees the ``Cb`` of the vector after the block end. In
@@ -1309,7 +1338,12 @@ can point about half a turn away, so the report of such a word carries a
 frequency that is wrong by up to half a turn. For example in ``dr1_n`` the
 last three ``Ga`` words after -1 steps have a lag of 1.7 to 1.8% of the
 metric at 174 to 178 degrees from the offset's turn. The end flag and the
-field start do not depend on it.
+field start do not depend on it. The cases ``step_freq_w`` and
+``step_freq_n`` hold it, with a step after every other ``Ga`` word and before
+``-Ga``. They fail the frequency limit of `The report`_ on 8 of the 10
+reported stepped words in W and on all 12 in N. The largest errors are 91
+steps in W and 163 in N on a required ``Ga`` word, and up to about half a
+turn on an end marker that follows a step (2,036 steps in W and 1,996 in N).
 
 **Steps across a vector next to a gap.** The gap close needs the in-window
 positions of the block, and two cases of a word that moves across a vector
@@ -1323,7 +1357,10 @@ the sample after it in the next vector, so its block must wait for that
 vector. A gap of ``g`` cycles directly after such a word makes its latency
 ``22 + g`` cycles. The model tests
 ``test_step_later_across_a_vector_into_a_gap_loses_that_word`` and
-``test_step_earlier_across_a_vector_before_a_gap_is_late`` show both. No
-testbench case holds them.
+``test_step_earlier_across_a_vector_before_a_gap_is_late`` show both. The
+testbench cases ``step_gap_w`` and ``step_gap_n`` hold each of them with gaps
+of 3, 4 and 16 cycles, and fail. In both modes the three later words get no
+report, and the three earlier ones are reported 25, 26 and 38 cycles after
+their words.
 
 Both are open in the design review table, under DR-6 and SR-6.
