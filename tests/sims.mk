@@ -1,4 +1,4 @@
-# Reset, mode-switch and scan simulations, each with the bad case it must fail on
+# Reset, mode-switch, scan and testbench simulations, each with the bad case it must fail on
 
 BUILD ?= build
 ifndef SIM
@@ -10,9 +10,9 @@ SIM_ENV = SIMS=$(BUILD)/sims SIM_THREADS=$(SIM_THREADS) SIM_RUN="$(SIM_RUN)" SIM
 SIM_CASES = tests/cases/sims
 
 .PHONY: sims sim-reset sim-switch sim-scan sim-scan-routed sims-bad sim-reset-bad sim-switch-bad sim-scan-bad \
-	sim-scan-routed-bad sim-reset-placed sim-switch-placed sim-tracker sim-tracker-bad sim-words-bad
+	sim-scan-routed-bad sim-reset-placed sim-switch-placed sim-tracker sim-tracker-bad sim-words-bad sim-memories
 
-sims: sim-reset sim-switch sim-scan sim-scan-routed sim-tracker
+sims: sim-reset sim-switch sim-scan sim-scan-routed sim-tracker sim-memories
 
 # four-state reset from power-up in W and N, RTL and synthesized netlist
 sim-reset:
@@ -33,6 +33,10 @@ sim-scan-routed:
 # tracker against its version before the scan-chain rework, under random block results
 sim-tracker:
 	$(SIM_ENV) scripts/sim_tracker.sh
+
+# the top's testbench runs of design.json on the RTL, with the memory enable check
+sim-memories:
+	$(SIM_ENV) scripts/sim_memories.sh
 
 sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad sim-scan-routed-bad sim-tracker-bad sim-words-bad
 
