@@ -10,7 +10,8 @@ SIM_ENV = SIMS=$(BUILD)/sims SIM_THREADS=$(SIM_THREADS) SIM_RUN="$(SIM_RUN)" SIM
 SIM_CASES = tests/cases/sims
 
 .PHONY: sims sim-reset sim-switch sim-scan sim-scan-routed sims-bad sim-reset-bad sim-switch-bad sim-scan-bad \
-	sim-scan-routed-bad sim-reset-placed sim-switch-placed sim-tracker sim-tracker-bad sim-words-bad sim-memories
+	sim-scan-routed-bad sim-reset-placed sim-switch-placed sim-tracker sim-tracker-bad sim-words-bad sim-memories \
+	sim-memories-bad
 
 sims: sim-reset sim-switch sim-scan sim-scan-routed sim-tracker sim-memories
 
@@ -38,7 +39,7 @@ sim-tracker:
 sim-memories:
 	$(SIM_ENV) scripts/sim_memories.sh
 
-sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad sim-scan-routed-bad sim-tracker-bad sim-words-bad
+sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad sim-scan-routed-bad sim-tracker-bad sim-words-bad sim-memories-bad
 
 # each script must fail on its bad inputs, and for the reason the input was made for
 bad_run = ! $(SIM_ENV) $(1) > $(BUILD)/sims/$(2).txt; status=$$?; cat $(BUILD)/sims/$(2).txt; \
@@ -75,6 +76,11 @@ sim-words-bad:
 	$(call bad_run,scripts/sim_bench.sh words-bad +test=steps +case=step_gap_w +words=$(SIM_CASES)/words_bad.hex,words-bad,expected 305 +- 8)
 	grep -q "timing 59) has no report" $(BUILD)/sims/words-bad.txt
 	grep -q "(timing 63) matches no listed word" $(BUILD)/sims/words-bad.txt
+
+# lead_valid held at 1 changes no pin, only the reads of u_ref
+sim-memories-bad:
+	@mkdir -p $(BUILD)/sims
+	$(call bad_run,scripts/sim_memories.sh --patch $(SIM_CASES)/fft_lead_valid_stuck.patch dr8,memories-bad,u_ref read before any FFT)
 
 # the same runs on the netlists written from the placed layouts
 sim-reset-placed:
