@@ -1213,14 +1213,43 @@ vector is a whole word later and has the same ``Cb``. The case ``decoy`` puts a
 such a lane lets qualify, and the testbench then sees three reports of the
 decoy that must not come.
 
+Memory enables
+--------------
+
+A read whose data nothing uses costs power but changes no pin, so the
+testbench cannot see it. We therefore run the testbench once more in the
+simulator with a probe bound into each memory macro (``make sim-bench``, every
+run that the design description lists). The probes count the cycles in which
+each memory is enabled and check the reads against the rules below, which
+follow from `Channel estimate`_. The sign-off's own bench may not reach inside
+the design, so it runs without them.
+
+#. Only the FFT reads the data memories. Stages 0 to 7 read 256 words each
+   and stage 8 reads 256, which makes 2,304 reads an estimate. Reads less
+   than 64 cycles apart belong to one estimate, because the next field takes
+   64 vectors to capture.
+#. ``u_ref`` and ``u_twiddle`` are read only during an estimate, that is while
+   the FFT reads the data memories and in the 10 cycles of the pass pipeline
+   after its last read (see `Cycle budget`_). The last reference read comes 9
+   cycles after it. APB only writes the two tables.
+#. An estimate reads ``u_ref`` at most 256 times, once for each bin pair, and
+   ``u_twiddle`` at most 2,560 times, once for each butterfly of stages 0 to 7
+   and once for each bin of the pass. Exponents that are multiples of 128 need
+   no table read, so ``dr8`` reads the twiddles 2,042 times.
+
+Each run prints the enabled cycles of every memory and passes with MEMORY
+CHECK PASS. ``make sim-bench-bad`` applies mutant 110 to a copy of the RTL,
+and its ``dr8`` run must fail with ``u_ref read before any FFT``.
+
 Mutants that no pin shows
 -------------------------
 
 Three mutants of the sign-off draw survive every run. None of them changes a
-pin under any input that this specification allows, so no test can catch
-them. Each one was applied to a copy of the RTL, and every output pin of all
-twelve runs was compared, event by event, with the unmutated design. The
-traces were identical.
+pin under any input that this specification allows, so no test at the pins
+can catch them. Each one was applied to a copy of the RTL, and every output
+pin of all twelve runs was compared, event by event, with the unmutated
+design. The traces were identical. The memory check above catches mutant 110,
+but the sign-off's draw runs only its own bench and still counts it.
 
 ====== ================================== ===========================================
 Mutant Change                             Effect
@@ -1274,36 +1303,25 @@ copy, lane 2's reset rose one cycle ahead of lane 1's at each of those
 releases, always with ``ctl_clear`` high, and no pin changed.
 
 **Mutant 110.** The draw of the earlier runs numbered it 108. ``lead_valid``
-is high for the lead of a low bin (``slot_valid[4] & slot_final[4]``) and for the lead of a high bin
-(``lead_high``). Only ``acq_perbin`` uses it, as the request of the phase ramp
-to the twiddle lookup and as the input of the ``bin_valid`` pipeline, which
-enables the ``u_ref`` read, the load of ``reference_word``, and the estimate
-write and ``pass_done``. With ``lead_valid`` at 1:
+is high for the lead of a low bin (``slot_valid[4] & slot_final[4]``) and of a
+high bin (``lead_high``). Only ``acq_perbin`` uses it, as the phase ramp's
+twiddle request and as the input of the ``bin_valid`` pipeline, which enables
+the ``u_ref`` read, the ``reference_word`` load, the estimate write and
+``pass_done``. Held at 1, it still changes no pin. During stage 8 it is high
+from the first lead to the last anyway. The entries that it adds elsewhere
+carry ``bin_high = 0``, so they write no estimate word and end no pass, and
+their ``reference_word`` loads are overwritten by the next low bin of a pass.
+Their twiddle requests lose the mux to the FFT or fall where no butterfly
+result is written. An abort or reset still clears ``bin_valid``, and an APB
+load still wins the address and write enable of both tables.
 
-#. During stage 8 nothing changes, because the low and high leads of each
-   butterfly alternate and ``lead_valid`` is already high in every cycle from
-   the first lead to the last.
-#. The extra entries outside stage 8 carry ``bin_high = 0``, and the estimate
-   write and ``pass_done`` need ``bin_high[8]``. No estimate word is written
-   and no pass ends.
-#. An abort or reset still clears ``bin_valid``, which refills only after nine
-   edges. By then every bin of the aborted pass has left the pipeline.
-#. Where the FFT requests a twiddle too, its index wins the mux and nothing
-   changes. The other extra requests fall in the drain cycles of stages 0 to
-   7, whose butterfly results are never written, or outside the FFT.
-#. The extra ``u_ref`` reads and ``reference_word`` loads come before the first
-   low bin of a pass, which overwrites them, or after the last high bin, which
-   has already used its word. An APB load takes the address and write enable
-   of ``u_ref`` and ``u_twiddle`` first, as before.
-
-``lead_valid`` is therefore the read enable of ``u_ref`` and ``u_twiddle`` for
-the pass, and no output depends on it being low. Its low-bin term is still
-needed, because without it the low bins get no twiddle read and no reference
-word is read at all. A copy with ``lead_valid = lead_high`` fails the
-``workload_w`` and ``dr8`` runs at the first estimate word. In the mutated
-copy ``u_ref`` was enabled in 28,361 to 60,544 cycles of a run, against 513 to
-2,305 in the unmutated design. ``u_twiddle`` gained only 37 to 1,422 reads,
-because the ramp index outside a pass is mostly 0, which needs no table read.
+What it does change is the enable of ``u_ref``, which is then read in nearly
+every cycle after the reset, and of ``u_twiddle`` a little. The memory check
+fails every run of the mutated copy at the first of these reads, a few cycles
+after ``acq_rst_n`` rises and long before any FFT (``u_ref read before any
+FFT``). In the simulator's runs ``u_ref`` was enabled in 30,426 to 65,086
+cycles, against 512 to 2,304 without the mutant (256 to 2,048 reads, the rest
+loads).
 
 RTL freeze
 ==========
