@@ -1218,7 +1218,7 @@ Memory enables
 
 A read whose data nothing uses costs power but changes no pin, so the
 testbench cannot see it. We therefore run the testbench once more in the
-simulator with a probe bound into each memory macro (``make sim-bench``, every
+simulator with a probe bound into each memory macro (``make sim-memories``, every
 run that the design description lists). The probes count the cycles in which
 each memory is enabled and check the reads against the rules below, which
 follow from `Channel estimate`_. The sign-off's own bench may not reach inside
@@ -1238,7 +1238,7 @@ the design, so it runs without them.
    no table read, so ``dr8`` reads the twiddles 2,042 times.
 
 Each run prints the enabled cycles of every memory and passes with MEMORY
-CHECK PASS. ``make sim-bench-bad`` applies mutant 110 to a copy of the RTL,
+CHECK PASS. ``make sim-memories-bad`` applies mutant 110 to a copy of the RTL,
 and its ``dr8`` run must fail with ``u_ref read before any FFT``.
 
 Mutants that no pin shows
