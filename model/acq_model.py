@@ -16,6 +16,10 @@ ESTIMATE = 3
 FIELD_POINTS = 512
 DEFAULT_THRESHOLD = 0x40000
 GAP_CLOSE = 3
+# lines from a split block's result to the first in which its tail's result can be taken
+TAIL_WAIT = 3
+# lines that an angle needs before the next start may read it
+ANGLE_LINES = 6
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
 
 
@@ -179,6 +183,9 @@ class BlockResult:
     lag: tuple
     lane_metrics: list = field(default_factory=list)
     end_line: int = 0
+    split: bool = False
+    tail: bool = False
+    start_line: int = 0
 
     @property
     def peak_vector(self):
@@ -478,6 +485,7 @@ class Engine:
         self.blocks_ended = 0
         self.following_end = None
         self.held_back = None
+        self.split_line = None
         self.vectors_seen = 0
         self.pending = []
 
@@ -488,6 +496,8 @@ class Engine:
         self.track_position = 0
         self.misses = 0
         self.aligned_index = 0
+        self.awaiting_aligned = False
+        self.tail_armed = False
         self.previous = (0, 0)
         self.estimate_end_line = None
 
@@ -496,6 +506,14 @@ class Engine:
         self.previous_metric = 0
         self.turn_reference = (0, 0)
         self.comparable_before = False
+
+        # frequency from the turn between peaks
+        self.previous_position = None
+        self.previous_phase = 0
+        self.previous_phase_ready = False
+        self.last_start_line = None
+        self.last_start_ca = (0, 0)
+        self.skip_phase = False
 
         # capture
         self.memory = [(0, 0)] * 512
@@ -525,7 +543,8 @@ class Engine:
                 idle = 0
             else:
                 idle += 1
-                if idle == GAP_CLOSE and vector == self.next_end:
+                if idle == GAP_CLOSE and (vector == self.next_end or
+                                          (vector == self.next_end - 1 and self.close_before_peak_vector())):
                     self.end_block(vector - 1, line)
             while self.pending and self.pending[0][0] <= line:
                 _, result = self.pending.pop(0)
@@ -536,27 +555,48 @@ class Engine:
         if self.state != ESTIMATE:
             self.capture(k, line)
         if k == self.held_back:
-            self.block_first = k + 1
-            self.held_back = None
+            self.end_tail(k, line)
         elif k == self.next_end:
             self.end_block(k, line)
 
-    # A block also ends on the third line of a gap that holds back its last vector. That vector is
-    # left out of it and of the next block, so the report of a word in the vector before it is not late.
+    # In TRACK with the tracked position on lane 0, a gap that holds back the block's last two vectors
+    # also closes it, so that a word which moved into lane 7 of the vector before is reported in time.
+    def close_before_peak_vector(self):
+        open_is_aligned = self.realign == "following" and self.blocks_ended == self.aligned_index
+        return self.state == TRACK and self.track_position % 8 == 0 and \
+            (not self.awaiting_aligned or open_is_aligned)
+
+    # A block also ends on the third line of a gap that holds back its last vector, or its last two
+    # (see above). The first vector held back then ends a tail block of its own, so the report of a word
+    # before the gap is not late, and the tail still reports a word that moved into it.
     def end_block(self, last, line):
         result = block_result(self.arrays, self.blocks_ended, self.block_first, last, self.sizes)
         result.end_line = line
+        result.start_line = line
         self.blocks.append(result)
         self.pending.append((line + self.timing.decision, result))
         self.blocks_ended += 1
         self.block_first = last + 1
         if last != self.next_end:
-            self.held_back = self.next_end
+            result.split = True
+            self.held_back = last + 1
+            self.split_line = line
         if self.following_end is not None:
             self.next_end = self.following_end
             self.following_end = None
         else:
             self.next_end += self.vpw
+
+    # The tail's result waits until its head's has been decided, and counts only when the head missed.
+    def end_tail(self, k, line):
+        result = block_result(self.arrays, self.blocks_ended - 1, k, k, self.sizes)
+        result.end_line = line
+        result.tail = True
+        result.start_line = max(line, self.split_line + TAIL_WAIT)
+        self.blocks.append(result)
+        self.pending.append((result.start_line + self.timing.decision, result))
+        self.block_first = k + 1
+        self.held_back = None
 
     def capture(self, k, line):
         closing = self.state == CAPTURE and 8 * k + 7 >= self.field_start + 511
@@ -584,6 +624,10 @@ class Engine:
 
     # block result at the control
     def decide(self, result, line):
+        if result.tail and not self.tail_armed:
+            return
+        self.tail_armed = False
+        self.start_angles(result)
         nlag = normalise_lag(result.lag, self.sizes.lag_bits)
         kp = result.peak_vector
         position = (8 * kp + result.lane) % self.word
@@ -597,9 +641,24 @@ class Engine:
             flip = comparable and is_turn_flip(turn, self.turn_reference, self.comparable_before)
         else:
             flip = is_flip(nlag, self.previous, result.lag, result.metric, self.strong_lag)
+
+        # A split block that misses in TRACK waits for its tail, as if it had not come.
+        counted = self.state == TRACK and result.index >= self.aligned_index
+        near = circular_distance(position, self.track_position, self.word) <= 1
+        if counted:
+            self.awaiting_aligned = False
+        if result.split and counted and not (qualified and near):
+            self.tail_armed = True
+            self.skip_phase = True
+            return
+
+        # a word one sample off the previous result takes its frequency from the turn between peaks
+        stepped = self.previous_position is not None and self.previous_phase_ready and comparable and \
+            circular_distance(position, self.previous_position, self.word) == 1
         self.previous = nlag
         self.previous_ca = result.ca
         self.previous_metric = result.metric
+        self.previous_position = position
         self.turn_reference = turn_direction(turn)
         self.comparable_before = comparable
 
@@ -617,18 +676,29 @@ class Engine:
         elif self.state == TRACK:
             if result.index < self.aligned_index:
                 # not reported, but a drifting peak is still followed
-                if self.realign == "following" and qualified and \
-                        circular_distance(position, self.track_position, self.word) <= 1:
+                if self.realign == "following" and qualified and near:
                     self.track_position = position
                 return
-            if qualified and circular_distance(position, self.track_position, self.word) <= 1:
-                self.hit(result, line, position, nlag, flip)
+            if qualified and near:
+                self.hit(result, line, position, nlag, flip, stepped)
             else:
                 self.misses += 1
                 if self.misses == 4:
                     self.state = SEARCH
                     self.run = 0
                     self.states.append((line, SEARCH))
+
+    # The phase unit starts on every result that is taken. Its last angle is kept as the previous phase
+    # when it had the time to finish, except after a split block that waits for its tail.
+    def start_angles(self, result):
+        if self.skip_phase:
+            self.skip_phase = False
+        else:
+            self.previous_phase = cordic_angle(*self.last_start_ca)
+            self.previous_phase_ready = self.last_start_line is not None and \
+                result.start_line - self.last_start_line >= ANGLE_LINES
+        self.last_start_line = result.start_line
+        self.last_start_ca = result.ca
 
     def detect(self, result, line, position, flip):
         kp = result.peak_vector
@@ -640,6 +710,7 @@ class Engine:
         self.states.append((line, TRACK))
         self.track_position = position
         self.misses = 0
+        self.awaiting_aligned = True
 
         # The block after the one in progress ends one vector after a peak. It starts after a
         # scheduled end, so it holds one word only, and its report is not late.
@@ -651,16 +722,19 @@ class Engine:
             self.next_end = self.next_end + (kp + 1 - self.next_end) % self.vpw
             self.aligned_index = self.blocks_ended
 
-    def hit(self, result, line, position, nlag, flip):
+    def hit(self, result, line, position, nlag, flip, stepped=False):
         kp = result.peak_vector
         phase = cordic_angle(result.ca[0], result.ca[1])
-        frequency = cordic_angle(nlag[0], nlag[1])
+        if stepped:
+            frequency = (phase - self.previous_phase) % 4096
+        else:
+            frequency = cordic_angle(nlag[0], nlag[1])
         if flip:
             frequency = (frequency + 2048) % 4096
         magnitude = result.metric >> (self.sizes.metric_bits - 16)
         word = pack_report(position, phase, frequency, magnitude, int(flip))
         self.reports.append(Report(word, position, phase, frequency, magnitude, int(flip), kp, result.lane,
-                                   result.metric, result.last, int(self.vector_lines[kp]), result.end_line))
+                                   result.metric, result.last, int(self.vector_lines[kp]), result.start_line))
         self.track_position = position
         self.misses = 0
 

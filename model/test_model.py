@@ -9,7 +9,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from acq_model import (GA64, GA128, GB64, GB128, MODE_N, MODE_W, Timing, cordic_angle, fft_dif,  # noqa: E402
+from acq_model import (GA64, GA128, GAP_CLOSE, GB64, GB128, MODE_N, MODE_W, TAIL_WAIT, Timing, cordic_angle, fft_dif,  # noqa: E402
                        comparable_peaks, fft_natural, golay_pair, is_flip, is_turn_flip, lane_arrays, normalise_lag, pack_report, prepare,
                        round_sample, round_sample_wrapping, run_stream, twiddle, twiddle_entry,
                        turn_direction, twiddle_table, twiddle_word, unpack_report, word_samples)
@@ -443,25 +443,38 @@ def test_gap_after_a_word_keeps_its_report_on_time(mode, gap):
 
 
 @pytest.mark.parametrize("mode", [MODE_W, MODE_N])
-def test_step_later_across_a_vector_into_a_gap_loses_that_word(mode):
-    plain, gapped, frame = run_with_gap(mode, +1, 1, 0, 4)
+@pytest.mark.parametrize("gap", [3, 4, 16])
+def test_step_later_across_a_vector_into_a_gap_is_reported_from_the_tail(mode, gap):
+    plain, gapped, frame = run_with_gap(mode, +1, 1, 0, gap)
     ends = frame.info["word_ends"]
     assert (ends[6] % 8, ends[7] % 8) == (7, 0)
     check_tracked(plain, frame, mode)
-    reported = [8 * r.peak_vector + r.lane for r in gapped.reports]
-    assert ends[7] not in reported and ends[8] in reported
-    assert max(r.block_last_line - r.peak_line for r in gapped.reports) <= 3
+    check_tracked(gapped, frame, mode)
+    moved = [r for r in gapped.reports if 8 * r.peak_vector + r.lane == ends[7]]
+    assert moved[0].block_last_line - moved[0].peak_line <= TAIL_WAIT - 1
+    assert max(r.block_last_line - r.peak_line for r in gapped.reports) <= 4
     assert [e.field_start for e in gapped.estimates] == [frame.field_start]
 
 
 @pytest.mark.parametrize("mode", [MODE_W, MODE_N])
-def test_step_earlier_across_a_vector_before_a_gap_is_late(mode):
-    plain, gapped, frame = run_with_gap(mode, -1, 0, 1, 4)
+@pytest.mark.parametrize("gap", [3, 4, 16])
+def test_step_earlier_across_a_vector_before_a_gap_is_on_time(mode, gap):
+    plain, gapped, frame = run_with_gap(mode, -1, 0, 1, gap)
     ends = frame.info["word_ends"]
     assert (ends[6] % 8, ends[7] % 8) == (0, 7)
     check_tracked(gapped, frame, mode)
-    late = [r for r in gapped.reports if 8 * r.peak_vector + r.lane == ends[7]]
-    assert late[0].block_last_line - late[0].peak_line == 4 + 2
+    moved = [r for r in gapped.reports if 8 * r.peak_vector + r.lane == ends[7]]
+    assert moved[0].block_last_line - moved[0].peak_line == GAP_CLOSE
+    assert max(r.block_last_line - r.peak_line for r in gapped.reports) <= 4
+
+
+@pytest.mark.parametrize("mode", [MODE_W, MODE_N])
+def test_gap_before_an_unmoved_lane_0_word_reports_it_from_the_tail(mode):
+    plain, gapped, frame = run_with_gap(mode, 0, 1, 0, 4)
+    ends = frame.info["word_ends"]
+    assert ends[7] % 8 == 0
+    assert [r.word for r in gapped.reports] == [r.word for r in plain.reports]
+    assert max(r.block_last_line - r.peak_line for r in gapped.reports) <= 4
 
 
 @pytest.mark.parametrize("decision", [10, 14])

@@ -68,9 +68,18 @@ module acq_control
 
   logic [15:0] head_first;
   logic        head_aligned;
-  logic        head_dropped;
-  logic        pop;
+  logic        head_split;
+  logic        head_tail;
   logic        result_valid;
+  logic        block_valid;
+  logic        tail_arrived;
+  logic        tail_waiting;
+  logic [1:0]  split_deciding;
+  logic        tail_take;
+  logic        track_lane0;
+  logic        track_settled;
+  logic        deferred;
+  logic        tail_armed;
   logic [3:0]  realign_residue;
   logic        realign_track;
   logic        realign_detect;
@@ -93,10 +102,18 @@ module acq_control
 
   logic        report_fire;
   logic        report_end;
+  logic        report_stepped;
+  logic [2:0]  angle_age;
+  logic        angle_skip;
+  logic [11:0] previous_phase;
+  logic        previous_phase_ready;
+  logic [11:0] turn_frequency;
+  logic [11:0] frequency_field;
   logic [6:0]  report_position;
   logic [15:0] report_magnitude;
   logic [REPORT_DELAY-1:0] fire_delay;
   logic [REPORT_DELAY-1:0] end_delay;
+  logic [REPORT_DELAY-1:0] stepped_delay;
   logic [6:0]  position_delay [REPORT_DELAY];
   logic [15:0] magnitude_delay [REPORT_DELAY];
   logic        report_valid;
@@ -158,13 +175,16 @@ module acq_control
     .input_valid     (input_valid),
     .vector_index    (cap_vec),
     .block_end       (block_end),
-    .pop             (pop | (winner_valid & head_dropped)),
+    .pop             (block_valid | tail_take),
     .head_first      (head_first),
     .head_aligned    (head_aligned),
-    .head_dropped    (head_dropped),
+    .head_split      (head_split),
+    .head_tail       (head_tail),
     .realign_residue (realign_residue),
     .realign_track   (realign_track),
-    .realign_detect  (realign_detect)
+    .realign_detect  (realign_detect),
+    .track_lane0     (track_lane0),
+    .track_settled   (track_settled)
   );
 
   assign cap_valid = input_valid & ~clear;
@@ -196,8 +216,34 @@ module acq_control
     .winner_block_lag_q (winner_block_lag_q)
   );
 
-  // The result of a block that only holds a vector left out by a gap close goes nowhere.
-  assign result_valid = winner_valid & ~head_dropped;
+  // A tail block's result waits until the result of the block that the gap
+  // split has been decided, two cycles after it. It is taken only when that
+  // block missed in TRACK, and dropped otherwise. Its record stays at the
+  // arbiter's outputs meanwhile, since the next block is at least a word away.
+  assign block_valid = winner_valid & ~head_tail;
+  assign tail_arrived = winner_valid & head_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      split_deciding <= '0;
+    end else begin
+      split_deciding <= {split_deciding[0], block_valid & head_split};
+    end
+  end
+
+  assign tail_take = (tail_arrived | tail_waiting) & ~(|split_deciding);
+
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      tail_waiting <= 1'b0;
+    end else if (tail_take) begin
+      tail_waiting <= 1'b0;
+    end else if (tail_arrived) begin
+      tail_waiting <= 1'b1;
+    end
+  end
+
+  assign result_valid = block_valid | (tail_take & tail_armed);
 
   // angles
   acq_cordic u_phase (
@@ -232,9 +278,14 @@ module acq_control
     .winner_ca_q        (winner_ca_q),
     .winner_cb_i        (winner_cb_i),
     .winner_cb_q        (winner_cb_q),
-    .pop                (pop),
+    .pop                (),
     .head_first         (head_first),
     .head_aligned       (head_aligned),
+    .head_split         (head_split),
+    .track_lane0        (track_lane0),
+    .track_settled      (track_settled),
+    .deferred           (deferred),
+    .tail_armed         (tail_armed),
     .realign_residue    (realign_residue),
     .realign_track      (realign_track),
     .realign_detect     (realign_detect),
@@ -245,11 +296,49 @@ module acq_control
     .est_done           (est_done),
     .report_fire        (report_fire),
     .report_end         (report_end),
+    .report_stepped     (report_stepped),
     .report_position    (report_position),
     .report_magnitude   (report_magnitude)
   );
 
   assign cap_enable = ~hold & (engine_state != 2'd3);
+
+  // Phase of the previous result, for the frequency of a word one sample off
+  // it. The phase unit's angle is read as the next result starts, if it had
+  // its 6 cycles. A split block put aside leaves the phase before it in place.
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      angle_age <= '0;
+    end else if (result_valid) begin
+      angle_age <= 3'd1;
+    end else if ((angle_age != 3'd0) & (angle_age != 3'd6)) begin
+      angle_age <= angle_age + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      angle_skip <= 1'b0;
+    end else if (deferred) begin
+      angle_skip <= 1'b1;
+    end else if (result_valid) begin
+      angle_skip <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      previous_phase_ready <= 1'b0;
+    end else if (result_valid & ~angle_skip) begin
+      previous_phase_ready <= angle_age == 3'd6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid & ~angle_skip) begin
+      previous_phase <= phase;
+    end
+  end
 
   // align the decision with the angle units
   always_ff @(posedge clk) begin
@@ -262,6 +351,7 @@ module acq_control
 
   always_ff @(posedge clk) begin
     end_delay <= {end_delay[REPORT_DELAY-2:0], report_end};
+    stepped_delay <= {stepped_delay[REPORT_DELAY-2:0], report_stepped};
     position_delay[0] <= report_position;
     magnitude_delay[0] <= report_magnitude;
     for (int stage = 1; stage < REPORT_DELAY; stage++) begin
@@ -271,6 +361,9 @@ module acq_control
   end
 
   // report register, frequency turned by half a turn on the end marker
+  assign turn_frequency = phase - previous_phase;
+  assign frequency_field = (stepped_delay[REPORT_DELAY-1] & previous_phase_ready) ? turn_frequency : frequency;
+
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       report_valid <= 1'b0;
@@ -282,7 +375,7 @@ module acq_control
   always_ff @(posedge clk) begin
     rpt_data[6:0] <= position_delay[REPORT_DELAY-1];
     rpt_data[18:7] <= phase;
-    rpt_data[30:19] <= {frequency[11] ^ end_delay[REPORT_DELAY-1], frequency[10:0]};
+    rpt_data[30:19] <= {frequency_field[11] ^ end_delay[REPORT_DELAY-1], frequency_field[10:0]};
     rpt_data[46:31] <= magnitude_delay[REPORT_DELAY-1];
     rpt_data[47] <= end_delay[REPORT_DELAY-1];
   end

@@ -10,11 +10,15 @@ module acq_scheduler (
   input  logic         pop,
   output logic [15:0]  head_first,
   output logic         head_aligned,
-  output logic         head_dropped,
+  output logic         head_split,
+  output logic         head_tail,
 
   input  logic [3:0]   realign_residue,
   input  logic         realign_track,
-  input  logic         realign_detect
+  input  logic         realign_detect,
+
+  input  logic         track_lane0,
+  input  logic         track_settled
 );
 
   // Block scheduler: counts valid vectors at the pin register and flags the
@@ -25,7 +29,10 @@ module acq_scheduler (
   // next_end+2 on. Each block's first vector and tag wait in a four-entry
   // queue for the block's lane result. When a gap holds back a block's last
   // vector, the block ends without it on the gap's third cycle, and that
-  // vector then ends a block of its own whose result is dropped.
+  // vector then ends a one-vector tail block. The tracker takes the tail's
+  // result only when the split block missed. In TRACK with the tracked peak
+  // on lane 0, a gap that holds back the last two vectors closes the block
+  // too, because a word that moved one sample earlier sits in lane 7 before it.
 
   logic [15:0] period;
   logic [3:0]  period_mask;
@@ -38,9 +45,12 @@ module acq_scheduler (
   logic [15:0] pending_end;
   logic        end_now;
   logic [1:0]  idle_cycles;
+  logic        gap;
+  logic        close_last;
+  logic        close_two;
   logic        gap_close;
   logic        held_back;
-  logic        drop_end;
+  logic        tail_end;
   logic [3:0]  delta;
   logic        step_back;
   logic        step_ahead;
@@ -51,20 +61,23 @@ module acq_scheduler (
   logic [15:0] end_moved;
   logic [15:0] detect_end;
 
-  logic [17:0] queue [4];
+  logic [18:0] queue [4];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [1:0]  read_next;
-  logic        dropped_at_head;
+  logic        tail_at_head;
 
   assign period = word128 ? 16'd16 : 16'd8;
   assign period_mask = word128 ? 4'hf : 4'h7;
 
-  // block end of the vector in the pin register, or with the end vector missing
-  assign gap_close = ~input_valid & (idle_cycles == 2'd2);
-  assign end_now = (input_valid | gap_close) & (vector_index == next_end) & ~clear;
-  assign drop_end = input_valid & held_back & ~clear;
-  assign block_end = end_now | drop_end;
+  // block end of the vector in the pin register, or with the last one or two vectors missing
+  assign gap = ~input_valid & (idle_cycles == 2'd2);
+  assign close_last = vector_index == next_end;
+  assign close_two = (vector_after == next_end) & track_lane0 & (track_settled | block_aligned);
+  assign gap_close = gap & (close_last | close_two) & ~clear;
+  assign end_now = (input_valid & close_last & ~clear) | gap_close;
+  assign tail_end = input_valid & held_back & ~clear;
+  assign block_end = end_now | tail_end;
   assign next_count = input_valid ? vector_after : vector_index;
 
   // realignment targets, as offsets from next_end
@@ -169,7 +182,7 @@ module acq_scheduler (
   // block queue
   always_ff @(posedge clk) begin
     if (block_end) begin
-      queue[write_pointer] <= {drop_end, block_aligned, block_first};
+      queue[write_pointer] <= {gap_close, tail_end, block_aligned, tail_end ? vector_index : block_first};
     end
   end
 
@@ -187,18 +200,19 @@ module acq_scheduler (
     read_pointer <= read_next;
   end
 
-  // The head's drop tag is kept in a register of its own, because it gates both
+  // The head's tail tag is kept in a register of its own, because it gates both
   // angle units in the cycle that the block's result arrives.
   always_ff @(posedge clk) begin
     if (block_end & (write_pointer == read_next)) begin
-      dropped_at_head <= drop_end;
+      tail_at_head <= tail_end;
     end else begin
-      dropped_at_head <= queue[read_next][17];
+      tail_at_head <= queue[read_next][17];
     end
   end
 
   assign head_first = queue[read_pointer][15:0];
   assign head_aligned = queue[read_pointer][16];
-  assign head_dropped = dropped_at_head;
+  assign head_tail = tail_at_head;
+  assign head_split = queue[read_pointer][18];
 
 endmodule

@@ -20,6 +20,12 @@ module acq_tracker
   output logic                        pop,
   input  logic [15:0]                 head_first,
   input  logic                        head_aligned,
+  input  logic                        head_split,
+
+  output logic                        track_lane0,
+  output logic                        track_settled,
+  output logic                        deferred,
+  output logic                        tail_armed,
 
   output logic [3:0]                  realign_residue,
   output logic                        realign_track,
@@ -33,6 +39,7 @@ module acq_tracker
 
   output logic                        report_fire,
   output logic                        report_end,
+  output logic                        report_stepped,
   output logic [6:0]                  report_position,
   output logic [15:0]                 report_magnitude
 );
@@ -44,7 +51,9 @@ module acq_tracker
   // scheduler in the same cycle. The flip is taken from the turn between the
   // Ca of two peaks, against the direction of the turn before it, and not
   // from the lane lag, which is weak after a one-sample move of the peak.
-  // Both turns must join peaks within a factor of 8 in metric.
+  // Both turns must join peaks within a factor of 8 in metric. A block split
+  // by a gap that misses in TRACK is put aside, with the previous peak as it
+  // was, and its tail block is then taken in its place.
 
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] TRACK = 2'd1;
@@ -62,6 +71,11 @@ module acq_tracker
   logic signed [15:0]        previous_i;
   logic signed [15:0]        previous_q;
   logic [METRIC_BITS-1:0]    previous_metric;
+  logic signed [15:0]        before_i;
+  logic signed [15:0]        before_q;
+  logic [METRIC_BITS-1:0]    before_metric;
+  logic [6:0]                previous_position;
+  logic                      step1_split;
   logic                      step1_comparable;
   logic                      step1_valid;
   logic                      step1_aligned;
@@ -112,6 +126,9 @@ module acq_tracker
   logic [6:0]                track_position;
   logic [6:0]                run_difference;
   logic [6:0]                track_difference;
+  logic [6:0]                previous_difference;
+  logic                      step2_split;
+  logic                      step2_stepped;
   logic                      step2_valid;
   logic                      step2_aligned;
   logic                      step2_qualified;
@@ -139,6 +156,8 @@ module acq_tracker
   logic                      result;
   logic                      continued;
   logic                      detection;
+  logic                      counted;
+  logic                      near_hit;
   logic                      hit;
   logic                      miss;
   logic                      capture_start;
@@ -153,6 +172,7 @@ module acq_tracker
   always_ff @(posedge clk) begin
     step1_valid <= winner_valid & ~flush;
     step1_aligned <= head_aligned;
+    step1_split <= head_split;
     step1_vector <= peak_vector;
     step1_lane <= winner_lane;
     step1_metric <= winner_metric;
@@ -185,16 +205,28 @@ module acq_tracker
     product_low_iq <= current_i * $signed({1'b0, previous_q[7:0]});
   end
 
-  // previous peak
+  // previous peak, and the one before it for a split block put aside
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       previous_i <= '0;
       previous_q <= '0;
       previous_metric <= '0;
+    end else if (deferred) begin
+      previous_i <= before_i;
+      previous_q <= before_q;
+      previous_metric <= before_metric;
     end else if (winner_valid) begin
       previous_i <= current_i;
       previous_q <= current_q;
       previous_metric <= winner_metric;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (winner_valid) begin
+      before_i <= previous_i;
+      before_q <= previous_q;
+      before_metric <= previous_metric;
     end
   end
 
@@ -237,10 +269,13 @@ module acq_tracker
   assign position = {step1_vector[3:0], step1_lane} & position_mask;
   assign run_difference = (position - run_position) & position_mask;
   assign track_difference = (position - track_position) & position_mask;
+  assign previous_difference = (position - previous_position) & position_mask;
 
   always_ff @(posedge clk) begin
     step2_valid <= step1_valid & ~flush;
     step2_aligned <= step1_aligned;
+    step2_split <= step1_split;
+    step2_stepped <= (previous_difference == 7'd1) | (previous_difference == position_mask);
     step2_qualified <= step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
     step2_flip <= (dot < 0) & step1_comparable & comparable_before;
     step2_comparable <= step1_comparable;
@@ -263,13 +298,19 @@ module acq_tracker
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       comparable_before <= 1'b0;
-    end else if (step2_valid) begin
+    end else if (step2_valid & ~deferred) begin
       comparable_before <= step2_comparable;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step2_valid) begin
+    if (step2_valid & ~deferred) begin
+      previous_position <= step2_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step2_valid & ~deferred) begin
       reference_i_on <= step2_turn_i_on;
       reference_q_on <= step2_turn_q_on;
       reference_i_negative <= step2_turn_i_negative;
@@ -281,8 +322,11 @@ module acq_tracker
   assign result = step2_valid & ~flush;
   assign continued = step2_qualified & ((run == 2'd0) | step2_near_run);
   assign detection = (state == SEARCH) & result & enable & continued & (run == 2'd2);
-  assign hit = (state == TRACK) & result & (step2_aligned | ~awaiting_aligned) & step2_qualified & step2_near_track;
-  assign miss = (state == TRACK) & result & (step2_aligned | ~awaiting_aligned) & ~(step2_qualified & step2_near_track);
+  assign counted = (state == TRACK) & result & (step2_aligned | ~awaiting_aligned);
+  assign near_hit = step2_qualified & step2_near_track;
+  assign hit = counted & near_hit;
+  assign deferred = counted & step2_split & ~near_hit & enable;
+  assign miss = counted & ~near_hit & ~deferred;
   assign capture_start = (detection | hit) & step2_flip;
 
   // A peak that drifts by a sample a word moves on while the blocks in flight
@@ -347,6 +391,19 @@ module acq_tracker
     end
   end
 
+  // The tail of a split block put aside is the next result, and only it may clear this.
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      tail_armed <= 1'b0;
+    end else if (result) begin
+      tail_armed <= deferred;
+    end
+  end
+
+  // gap close ahead of the peak's vector
+  assign track_lane0 = (state == TRACK) & (track_position[2:0] == 3'd0);
+  assign track_settled = ~awaiting_aligned;
+
   // tracking
   always_ff @(posedge clk) begin
     if (detection | hit | follow) begin
@@ -398,6 +455,7 @@ module acq_tracker
 
   always_ff @(posedge clk) begin
     report_end <= step2_flip;
+    report_stepped <= step2_stepped & step2_comparable;
     report_position <= step2_position;
     report_magnitude <= step2_magnitude;
   end

@@ -36,10 +36,12 @@ module tracker_compare_tb;
     .report_position(reference_out[37:31]), .report_magnitude(reference_out[53:38])
   );
 
+  // No block is split by a gap here, so the design's own additions stay idle.
   acq_tracker u_design (
     .clk, .rst, .flush, .word128, .enable, .threshold, .winner_valid, .winner_metric, .winner_offset,
     .winner_lane, .winner_ca_i(ca_i), .winner_ca_q(ca_q), .winner_cb_i(cb_i), .winner_cb_q(cb_q),
-    .head_first, .head_aligned, .cap_done, .est_done,
+    .head_first, .head_aligned, .head_split(1'b0), .cap_done, .est_done,
+    .track_lane0(), .track_settled(), .deferred(), .tail_armed(), .report_stepped(),
     .pop(design_out[0]), .realign_residue(design_out[4:1]), .realign_track(design_out[5]),
     .realign_detect(design_out[6]), .state(design_out[8:7]), .cap_arm(design_out[9]),
     .cap_fs(design_out[28:10]), .report_fire(design_out[29]), .report_end(design_out[30]),
