@@ -74,11 +74,10 @@ module acq_control
   logic        block_valid;
   logic        tail_arrived;
   logic        tail_waiting;
-  logic [1:0]  split_deciding;
+  logic        split_deciding;
   logic        tail_take;
   logic        track_lane0;
   logic        track_settled;
-  logic        deferred;
   logic        tail_armed;
   logic [3:0]  realign_residue;
   logic        realign_track;
@@ -103,8 +102,8 @@ module acq_control
   logic        report_fire;
   logic        report_end;
   logic        report_stepped;
-  logic [2:0]  angle_age;
-  logic        angle_skip;
+  logic        phase_busy;
+  logic        phase_started;
   logic [11:0] previous_phase;
   logic        previous_phase_ready;
   logic [11:0] turn_frequency;
@@ -112,10 +111,6 @@ module acq_control
   logic [6:0]  report_position;
   logic [15:0] report_magnitude;
   logic [REPORT_DELAY-1:0] fire_delay;
-  logic [REPORT_DELAY-1:0] end_delay;
-  logic [REPORT_DELAY-1:0] stepped_delay;
-  logic [6:0]  position_delay [REPORT_DELAY];
-  logic [15:0] magnitude_delay [REPORT_DELAY];
   logic        report_valid;
 
   assign rst = ~rst_n;
@@ -222,16 +217,7 @@ module acq_control
   // arbiter's outputs meanwhile, since the next block is at least a word away.
   assign block_valid = winner_valid & ~head_tail;
   assign tail_arrived = winner_valid & head_tail;
-
-  always_ff @(posedge clk) begin
-    if (rst | hold) begin
-      split_deciding <= '0;
-    end else begin
-      split_deciding <= {split_deciding[0], block_valid & head_split};
-    end
-  end
-
-  assign tail_take = (tail_arrived | tail_waiting) & ~(|split_deciding);
+  assign tail_take = (tail_arrived | tail_waiting) & ~split_deciding;
 
   always_ff @(posedge clk) begin
     if (rst | hold) begin
@@ -251,7 +237,8 @@ module acq_control
     .start (result_valid),
     .x_in  (16'(winner_ca_i)),
     .y_in  (16'(winner_ca_q)),
-    .angle (phase)
+    .angle (phase),
+    .busy  (phase_busy)
   );
 
   acq_cordic u_frequency (
@@ -259,7 +246,8 @@ module acq_control
     .start (result_valid),
     .x_in  (winner_lag_i),
     .y_in  (winner_lag_q),
-    .angle (frequency)
+    .angle (frequency),
+    .busy  ()
   );
 
   // states
@@ -284,8 +272,8 @@ module acq_control
     .head_split         (head_split),
     .track_lane0        (track_lane0),
     .track_settled      (track_settled),
-    .deferred           (deferred),
     .tail_armed         (tail_armed),
+    .split_deciding     (split_deciding),
     .realign_residue    (realign_residue),
     .realign_track      (realign_track),
     .realign_detect     (realign_detect),
@@ -305,37 +293,26 @@ module acq_control
 
   // Phase of the previous result, for the frequency of a word one sample off
   // it. The phase unit's angle is read as the next result starts, if it had
-  // its 6 cycles. A split block put aside leaves the phase before it in place.
+  // finished. The tail of a split block put aside leaves the phase before the
+  // split block in place.
   always_ff @(posedge clk) begin
     if (rst | hold) begin
-      angle_age <= '0;
+      phase_started <= 1'b0;
     end else if (result_valid) begin
-      angle_age <= 3'd1;
-    end else if ((angle_age != 3'd0) & (angle_age != 3'd6)) begin
-      angle_age <= angle_age + 3'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst | hold) begin
-      angle_skip <= 1'b0;
-    end else if (deferred) begin
-      angle_skip <= 1'b1;
-    end else if (result_valid) begin
-      angle_skip <= 1'b0;
+      phase_started <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       previous_phase_ready <= 1'b0;
-    end else if (result_valid & ~angle_skip) begin
-      previous_phase_ready <= angle_age == 3'd6;
+    end else if (result_valid & ~tail_armed) begin
+      previous_phase_ready <= phase_started & ~phase_busy;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid & ~angle_skip) begin
+    if (result_valid & ~tail_armed) begin
       previous_phase <= phase;
     end
   end
@@ -349,20 +326,9 @@ module acq_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    end_delay <= {end_delay[REPORT_DELAY-2:0], report_end};
-    stepped_delay <= {stepped_delay[REPORT_DELAY-2:0], report_stepped};
-    position_delay[0] <= report_position;
-    magnitude_delay[0] <= report_magnitude;
-    for (int stage = 1; stage < REPORT_DELAY; stage++) begin
-      position_delay[stage] <= position_delay[stage-1];
-      magnitude_delay[stage] <= magnitude_delay[stage-1];
-    end
-  end
-
   // report register, frequency turned by half a turn on the end marker
   assign turn_frequency = phase - previous_phase;
-  assign frequency_field = (stepped_delay[REPORT_DELAY-1] & previous_phase_ready) ? turn_frequency : frequency;
+  assign frequency_field = (report_stepped & previous_phase_ready) ? turn_frequency : frequency;
 
   always_ff @(posedge clk) begin
     if (rst | hold) begin
@@ -373,11 +339,11 @@ module acq_control
   end
 
   always_ff @(posedge clk) begin
-    rpt_data[6:0] <= position_delay[REPORT_DELAY-1];
+    rpt_data[6:0] <= report_position;
     rpt_data[18:7] <= phase;
-    rpt_data[30:19] <= {frequency_field[11] ^ end_delay[REPORT_DELAY-1], frequency_field[10:0]};
-    rpt_data[46:31] <= magnitude_delay[REPORT_DELAY-1];
-    rpt_data[47] <= end_delay[REPORT_DELAY-1];
+    rpt_data[30:19] <= {frequency_field[11] ^ report_end, frequency_field[10:0]};
+    rpt_data[46:31] <= report_magnitude;
+    rpt_data[47] <= report_end;
   end
 
   assign rpt_valid = report_valid & rst_n;

@@ -3,7 +3,8 @@ module acq_cordic (
   input  logic               start,
   input  logic signed [15:0] x_in,
   input  logic signed [15:0] y_in,
-  output logic [11:0]        angle
+  output logic [11:0]        angle,
+  output logic               busy
 );
 
   // Vectoring CORDIC: the angle of (x_in, y_in) in turns/4096, for the
@@ -152,5 +153,6 @@ module acq_cordic (
   end
 
   assign angle = z[15:4];
+  assign busy = |step;
 
 endmodule

@@ -24,8 +24,8 @@ module acq_tracker
 
   output logic                        track_lane0,
   output logic                        track_settled,
-  output logic                        deferred,
   output logic                        tail_armed,
+  output logic                        split_deciding,
 
   output logic [3:0]                  realign_residue,
   output logic                        realign_track,
@@ -157,6 +157,7 @@ module acq_tracker
   logic                      continued;
   logic                      detection;
   logic                      counted;
+  logic                      deferred;
   logic                      near_hit;
   logic                      hit;
   logic                      miss;
@@ -400,6 +401,9 @@ module acq_tracker
     end
   end
 
+  // a split block's result on its way to the decision
+  assign split_deciding = (step1_valid & step1_split) | (step2_valid & step2_split);
+
   // gap close ahead of the peak's vector
   assign track_lane0 = (state == TRACK) & (track_position[2:0] == 3'd0);
   assign track_settled = ~awaiting_aligned;
@@ -453,11 +457,15 @@ module acq_tracker
     end
   end
 
+  // The fields hold until the next hit, at least a block later, so the report
+  // register can take them as the angles stand, without a delay line.
   always_ff @(posedge clk) begin
-    report_end <= step2_flip;
-    report_stepped <= step2_stepped & step2_comparable;
-    report_position <= step2_position;
-    report_magnitude <= step2_magnitude;
+    if (hit) begin
+      report_end <= step2_flip;
+      report_stepped <= step2_stepped & step2_comparable;
+      report_position <= step2_position;
+      report_magnitude <= step2_magnitude;
+    end
   end
 
 endmodule
