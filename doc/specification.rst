@@ -176,13 +176,13 @@ the last of its block, and ``next_end`` then advances by ``V``. The flag is
 registered with the vector into the broadcast stage, where it reaches the
 lanes as ``ctl_block_end``. After a clear the first block ends at vector
 ``V-1``. A FIFO of depth 4 keeps the first vector index of each block, an
-"aligned" tag and a "dropped" tag until its record reaches arbitration. The
-dropped tag marks the one-vector block that follows a gap close (see `Gaps in
+"aligned" tag, a "split" tag and a "tail" tag until its record reaches
+arbitration. The split tag marks a block that a gap close ended, and the tail
+tag the block of one or two vectors that follows it (see `Gaps in
 smp_valid`_). The realignment rules in `Acquisition`_ keep a block between
-``V-1`` and ``V+1`` vectors long, and the
-first aligned block after a detection between 2 and ``V+1``. Only the guard
-for a block end that has already passed makes one longer, up to ``2V-1``
-vectors (31 in N), which is why ``pk_offset`` has 5 bits.
+``V-1`` and ``V+1`` vectors long, and the first aligned block after a detection between 2 and ``V+1``. After a gap
+close the block that follows the tail can be one vector longer, up to ``V+2``
+vectors (18 in N), so ``pk_offset`` has 5 bits.
 
 **Arbitration.** In two cycles the top finds the largest ``pk_metric`` of the
 eight lanes. A tie goes to the lowest lane. The peak vector is
@@ -252,8 +252,9 @@ the peak (see `Tracking`_). A peak that moves one sample earlier across a
 vector boundary adds one cycle until the block end has followed it, so the
 largest latency with a continuous ``smp_valid`` is 22 cycles, 2 cycles inside
 the limit. A peak that moves one sample later lands in the last vector of the
-block and takes one cycle away. A gap directly after the peak's vector adds
-at most 2 cycles (see `Gaps in smp_valid`_).
+block and takes one cycle away. Gaps add at most 3 cycles to these figures,
+and no report leaves later than 24 cycles after its word (see `Gaps in
+smp_valid`_).
 
 Acquisition
 ===========
@@ -343,8 +344,8 @@ a hit when ``q`` holds and ``d(pos, tp) <= 1``. On a hit the engine:
 * sends a report,
 * sets ``tp = pos`` and clears the miss count,
 * realigns ``next_end`` to the value in ``{next_end-1, next_end, next_end+1}``
-  that is congruent to ``kp+1`` modulo ``V`` (``V`` is added if the scheduler
-  has already passed that vector),
+  that is congruent to ``kp+1`` modulo ``V``, and keeps it if the scheduler has
+  already passed that vector,
 * checks the end marker.
 
 Because a block ends one vector after the vector of its peak, a peak that moves
@@ -403,6 +404,9 @@ The lag is still normalised for the frequency field of the report::
    n      = min(redundant sign bits of lag_i, of lag_q, LAG_BITS-16)
    nlag   = (lag << n)[LAG_BITS-1 -: 16]            for I and Q
 
+For the same reason a word that has moved by one sample takes its frequency
+from the turn between peaks as well (see `The report`_).
+
 The flip is checked in two places only: on the detecting block, and on hits in
 TRACK. A flipped hit in TRACK sends its report with the end flag set and its
 frequency corrected by half a turn, then goes to CAPTURE. In both cases the
@@ -430,8 +434,9 @@ Bits    Field       Content
 ======= =========== =========================================================
 [6:0]   timing      ``pos``, the word's last sample within the word
 [18:7]  phase       angle of ``Ca`` at the peak, turns/4096
-[30:19] frequency   angle of ``nlag``, turns/4096, plus 2048 (mod 4096) when
-                    the end flag is set
+[30:19] frequency   angle of ``nlag``, or the phase step from the previous
+                    result for a stepped word (below), turns/4096, plus 2048
+                    (mod 4096) when the end flag is set
 [46:31] magnitude   ``metric[METRIC_BITS-1 -: 16]``, bits [29:14] at CB = 8
 [47]    end flag    1 on the end marker's report
 ======= =========== =========================================================
@@ -441,6 +446,21 @@ W (64 samples at 8 GS/s) and 39.0625 MHz in N (128 samples at 5 GS/s), so one
 step is 30.5 kHz in W and 9.54 kHz in N. A carrier 2 MHz above nominal reads
 about 66 in W.
 
+A word whose lag is weak, because it lies one sample from the word before it,
+takes the field from the turn between the two peaks instead. The word counts
+as stepped when three things hold: its position is one sample from that of the
+previous block result (``d(pos, ppos) = 1``), the two peaks are ``near`` as in
+the flip test, and the phase of the previous result had its six cycles in the
+CORDIC before this result arrived. The field is then ``phase - pphase`` (mod
+4096), the difference of the two phase angles, and the extra sample turns it by
+only ``theta/64`` (``theta/128`` in N). A split block that was put aside (see
+`Gaps in smp_valid`_) is not a previous result. The first aligned block can
+follow the discarded block by 2 vectors, before the phase CORDIC has finished
+the discarded peak's angle. The frequency CORDIC then takes the discarded
+peak's ``Ca`` in place of the lag, and the field of that word is the turn, with
+or without a step. For example, the stepped words
+of ``dr1_n`` at +1 MHz read 104 to 107 against the carrier's 104.9, where the
+lag gave anything from 1,052 to 2,420.
 For a word that is not one sample off the word before it, on a single-path
 channel with a sample SNR of 31 dB or more, the frequency field lies within
 8 steps of the carrier's turn over one word, on the circle of 4096. This
@@ -453,14 +473,13 @@ words on a single path in the cases at ``CORR_BITS = 8``, the weak words of
 error 1.2. At the step cases' 38 dB (amplitude 80, noise 1.0) it was at most
 2.2. A multipath channel moves the field further, up to 21 steps in
 ``workload_n``, and so does a word near ``THRESHOLD``, up to 30 steps in
-``threshold``. A stepped word does not meet the limit yet (see `Known
-limitations`_).
+``threshold``. Stepped words are held to the same limit.
 
 Both angles come from a CORDIC in vectoring mode with 12 rotations, two per
 cycle. A block result reaches the units at most once a block, so each unit
 iterates on one set of registers for six cycles instead of holding six
 pipeline stages; a new result during an iteration replaces the old one, which
-only happens for a discarded block. The inputs ``x`` and ``y`` are 16-bit signed (``Ca`` sign-extended, or
+only happens for a discarded block or a split block put aside. The inputs ``x`` and ``y`` are 16-bit signed (``Ca`` sign-extended, or
 ``nlag``). Inside, the unit works on 19 bits::
 
    if x < 0:  x = -x; y = -y; z = 32768
@@ -858,33 +877,67 @@ the input register and ``smp_valid`` has been low for two cycles, a third low
 cycle ends the block without a vector, with ``ctl_block_end`` alone at the
 lanes. The lanes close their records with the vectors they have.
 
-The vector that the gap held back is left out of both blocks. When it
-arrives, it ends a one-vector block of its own, whose FIFO entry carries the
-dropped tag. Its record is taken from the lanes and the FIFO as usual, but it
-reaches neither the tracker nor the CORDIC units, so it updates no ``prev``,
-no run and no miss count. The next block starts after it and still ends at
-the ``next_end`` that the gap close set, one word on.
+The vector that the gap held back is left out of the block. When it arrives,
+it ends a one-vector block of its own, the tail, whose FIFO entry carries the
+tail tag, while the closed block's entry carries the split tag. The next block
+starts after the tail and still ends at the ``next_end`` that the gap close
+set, one word on.
 
-In TRACK the left-out vector is the guard vector. Its positions are more
-than one sample from ``tp``, except its first one when ``tp`` is the last
-sample of a vector, so no hit is lost unless the word has moved there (see
-`Known limitations`_). Gaps of 1 and 2 cycles end no block, and a continuous
-``smp_valid`` never does, so the reports are then exactly as without the gap
-close.
+In TRACK the held-back vector is the guard vector. A word that has moved one
+sample later, from the last sample of its vector to the first of the guard
+vector, is then in the tail and not in the closed block. The control therefore
+decides the closed block first. If it is a hit, the report leaves as usual and
+the tail's result is dropped. If it would be a miss, it is put aside: it
+counts no miss and leaves ``prev``, ``pdir``, ``pnear`` and the previous phase
+as they were before it. The tail's result is then taken in its place, as a hit
+or a miss of its own. Its record waits at the arbiter's outputs and is taken in
+the cycle after the closed block's decision, so at least three cycles after
+that block's result, and its report leaves at most 22 cycles after the moved
+word. In SEARCH, and for the discarded blocks after a detection, the tail's
+result is always dropped, so it updates no run and no ``prev``.
+
+The lanes hand a block's record to the arbiter over two cycles, and a gap of
+exactly 3 cycles would bring the tail's record one cycle after the closed
+block's. A held-back vector that arrives right after the close therefore ends
+no block, and the tail takes the next valid vector as well.
+
+A word that has moved one sample earlier, from the first sample of a vector to
+the last of the vector before, needs one more rule. Its block ends two vectors
+after it, because ``tp`` and the sample after ``tp`` lie in the vector
+between. In TRACK, once the first aligned block has ended and while ``tp`` is
+on lane 0, a gap that holds back the last two vectors of a block therefore
+ends it too, on its third cycle, with the vector before ``tp``'s. The vector of
+``tp`` becomes the tail, and the vector after it opens the next block. A word
+that has moved earlier is a hit in the closed block and leaves 23 cycles after
+its last sample. A word that has not moved is in the tail, and leaves at most
+22 cycles after its own last sample.
+
+A hit that moves the block end one vector earlier, when that vector has just
+passed the input register, leaves the open block one vector longer instead
+(see `Tracking`_). This happens after a closed block, whose decision comes
+earlier against the vectors than a block's that waited for its last vector.
+
+Gaps of 1 and 2 cycles end no block, and a continuous ``smp_valid`` never
+does, so the reports are then exactly as without the gap close.
 
 An example in W: the peak is in vector 100, lane 3, and the block ends at
 ``next_end = 101``. Vector 100 is at the input register in cycle ``t``, and
 ``smp_valid`` is low from ``t+1`` to ``t+16``. The block ends in cycle
 ``t+3`` with vectors up to 100, and the report leaves 23 cycles after vector
-100, against 21 without the gap. Vector 101 arrives in ``t+17`` and is
-dropped, and the next block runs from 102 to 109. The latency with a gap
-after the peak's vector is at most 23 cycles. It must stay within 24 when the
-word has moved one sample earlier into the vector before, which the engine
-does not meet yet for gaps of 3 cycles or more (see `Known limitations`_).
-The testbench counts gap cycles in the latency like any other cycles and
-checks the 24-cycle limit on every report. Every run that sees reports prints
-its largest latency as a figure, gaps included, because the limit holds with
-gaps as well.
+100, against 21 without the gap. Vector 101 arrives in ``t+17`` and ends the
+tail, whose result is dropped, and the next block runs from 102 to 109. Had the
+word moved to lane 0 of vector 101, the closed block would have missed and the
+tail's result, ready in ``t+17`` plus the pipeline, would have given the report
+20 cycles after vector 101.
+
+With a gap after the peak's vector the latency is at most 23 cycles. A word
+that has moved one sample earlier, followed by a gap only after the vector of
+``tp``, still waits for that vector and leaves after 24 cycles, the limit. The
+testbench counts gap cycles in the latency like any other cycles and checks the
+24-cycle limit on every report. Every run that sees reports prints its
+largest latency as a figure, gaps included, because the limit holds with gaps
+as well.
+
 
 Floorplan, sizes and margins
 ============================
@@ -1346,39 +1399,37 @@ two: the dropped tag at the head of the block queue gates both CORDICs, and its
 select from the read pointer missed setup by 45.9 ps in W (run r17). The tag
 now has a register of its own, which holds the same value in every cycle.
 
+A fourth change followed release 1.0, with three failing testbench cases as
+its reason. In ``step_gap_w`` and ``step_gap_n`` a word that moved one sample
+later into a guard vector that a gap held back got no report, and a word that
+moved one sample earlier before a gap of ``g`` cycles was reported after
+``22 + g`` cycles. In ``step_freq_w`` and ``step_freq_n`` the frequency of
+words one sample off the word before them was up to half a turn wrong in N. The
+scheduler, tracker and control changed as `Gaps in smp_valid`_ and
+`The report`_ describe, and the reference model with them. Both levels kept
+their ports, pins and outlines. The lane did not change.
+
 Known limitations
 =================
 
-**Frequency after a stepped word.** The frequency field is the angle of the
-lane lag, which is weak on a word that is one sample off the word before it.
-In W its angle still turns with the offset to within a few degrees. In N it
-can point about half a turn away, so the report of such a word carries a
-frequency that is wrong by up to half a turn. For example in ``dr1_n`` the
-last three ``Ga`` words after -1 steps have a lag of 1.7 to 1.8% of the
-metric at 174 to 178 degrees from the offset's turn. The end flag and the
-field start do not depend on it. The cases ``step_freq_w`` and
-``step_freq_n`` hold it, with a step after every other ``Ga`` word and before
-``-Ga``. They fail the frequency limit of `The report`_ on 8 of the 10
-reported stepped words in W and on all 12 in N. The largest errors are 91
-steps in W and 163 in N on a required ``Ga`` word, and up to about half a
-turn on an end marker that follows a step (2,036 steps in W and 1,996 in N).
+**Frequency of a stepped word after a miss.** A stepped word takes its
+frequency from the turn between peaks only when the previous block result is
+``near`` it and had its angle finished. After a miss the previous result holds
+no word, and the word keeps the frequency of its lag, which in N can be up to
+half a turn wrong. The same holds for a tail whose split block was the first
+aligned one and followed the discarded block within six cycles.
 
-**Steps across a vector next to a gap.** The gap close needs the in-window
-positions of the block, and two cases of a word that moves across a vector
-boundary do not have them. A word that moves one sample later, from the last
-lane of its vector to lane 0 of the guard vector, is lost when a gap of 3 or
-more cycles holds back the guard vector. The block closes without it and the
-vector is dropped, so the block gives a miss and the next word is reported as
-usual. The end marker and the field are still found in both modes. A word that moves one
-sample earlier, from lane 0 to lane 7 of the vector before, has ``tp`` and
-the sample after it in the next vector, so its block must wait for that
-vector. A gap of ``g`` cycles directly after such a word makes its latency
-``22 + g`` cycles. The model tests
-``test_step_later_across_a_vector_into_a_gap_loses_that_word`` and
-``test_step_earlier_across_a_vector_before_a_gap_is_late`` show both. The
-testbench cases ``step_gap_w`` and ``step_gap_n`` hold each of them with gaps
-of 3, 4 and 16 cycles, and fail. In both modes the three later words get no
-report, and the three earlier ones are reported 25, 26 and 38 cycles after
-their words.
+**A word that moves earlier on every word.** While the word moves one sample
+earlier on every word, the block end can trail the peak by a further vector:
+in W always, because the realignment after a hit reaches the block after
+next, and in N on the first aligned block. The early gap close of `Gaps in
+smp_valid`_ then does not apply, and a gap of ``g`` cycles directly after such
+a word delays its report to ``22 + g`` cycles. With the reference model, 14-word
+frames whose words all move one sample earlier, with a gap of 3 or 16 cycles
+after one of the words 6 to 12, gave up to 38 cycles in W at five of the eight
+field phases, and 25 and 38 cycles on the first reported word in N at one
+phase. Such frames are also tracked late, with or without gaps, as in release
+1.0: in W at three of the eight phases only the end marker is reported, and in
+N at two phases the words from the thirteenth on.
 
-Both are open in the design review table, under DR-6 and SR-6.
+All are open in the design review table.

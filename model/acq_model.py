@@ -437,7 +437,7 @@ def estimate_from_field(field_i, field_q, field_start, table, reference):
 @dataclass
 class Timing:
     """Engine delays in stim lines that the model needs to order events."""
-    decision: int = 12
+    decision: int = 14
     estimate: int = 2800
 
 
@@ -514,6 +514,9 @@ class Engine:
         self.last_start_line = None
         self.last_start_ca = (0, 0)
         self.skip_phase = False
+        self.previous_discarded = False
+        self.held_phase = 0
+        self.use_held_phase = False
 
         # capture
         self.memory = [(0, 0)] * 512
@@ -554,7 +557,12 @@ class Engine:
     def vector(self, k, line):
         if self.state != ESTIMATE:
             self.capture(k, line)
-        if k == self.held_back:
+        if k == self.held_back and line == self.split_line + 1:
+            # Right after the close the lanes still hand over the split block's record, so the tail
+            # takes one more vector.
+            self.tail_first = k
+            self.held_back = k + 1
+        elif k == self.held_back:
             self.end_tail(k, line)
         elif k == self.next_end:
             self.end_block(k, line)
@@ -580,6 +588,7 @@ class Engine:
         if last != self.next_end:
             result.split = True
             self.held_back = last + 1
+            self.tail_first = last + 1
             self.split_line = line
         if self.following_end is not None:
             self.next_end = self.following_end
@@ -589,10 +598,10 @@ class Engine:
 
     # The tail's result waits until its head's has been decided, and counts only when the head missed.
     def end_tail(self, k, line):
-        result = block_result(self.arrays, self.blocks_ended - 1, k, k, self.sizes)
+        result = block_result(self.arrays, self.blocks_ended - 1, self.tail_first, k, self.sizes)
         result.end_line = line
         result.tail = True
-        result.start_line = max(line, self.split_line + TAIL_WAIT)
+        result.start_line = max(line + 1, self.split_line + TAIL_WAIT)
         self.blocks.append(result)
         self.pending.append((result.start_line + self.timing.decision, result))
         self.block_first = k + 1
@@ -690,6 +699,10 @@ class Engine:
 
     # The phase unit starts on every result that is taken. Its last angle is kept as the previous phase
     # when it had the time to finish, except after a split block that waits for its tail.
+    #
+    # The first aligned block can follow the discarded one by 2 vectors, too soon for the phase unit. Its
+    # frequency unit then takes the discarded block's Ca in place of the lag, and its frequency is the
+    # turn between the two peaks.
     def start_angles(self, result):
         if self.skip_phase:
             self.skip_phase = False
@@ -699,6 +712,11 @@ class Engine:
                 result.start_line - self.last_start_line >= ANGLE_LINES
         self.last_start_line = result.start_line
         self.last_start_ca = result.ca
+
+        self.use_held_phase = self.previous_discarded and not self.previous_phase_ready
+        if self.use_held_phase:
+            self.held_phase = cordic_angle(*self.previous_ca)
+        self.previous_discarded = self.state == TRACK and result.index < self.aligned_index
 
     def detect(self, result, line, position, flip):
         kp = result.peak_vector
@@ -725,7 +743,9 @@ class Engine:
     def hit(self, result, line, position, nlag, flip, stepped=False):
         kp = result.peak_vector
         phase = cordic_angle(result.ca[0], result.ca[1])
-        if stepped:
+        if self.use_held_phase:
+            frequency = (phase - self.held_phase) % 4096
+        elif stepped:
             frequency = (phase - self.previous_phase) % 4096
         else:
             frequency = cordic_angle(nlag[0], nlag[1])
@@ -738,13 +758,13 @@ class Engine:
         self.track_position = position
         self.misses = 0
 
-        # follow the peak by one vector at most
+        # Follow the peak by one vector at most. An end one vector earlier that has just passed leaves the
+        # open block one vector longer, since moving it on by a word would put two words in it.
         for step in (-1, 0, 1):
             candidate = self.next_end + step
             if (candidate - (kp + 1)) % self.vpw == 0:
-                if candidate < self.vectors_seen:
-                    candidate += self.vpw
-                self.next_end = candidate
+                if candidate >= self.vectors_seen:
+                    self.next_end = candidate
                 break
 
         if flip:

@@ -18,7 +18,8 @@ from frames import (SAMPLE_RATE, Frame, build_stream, frame_chips, full_scale_st
 COMMAND = "python3 model/make_cases.py"
 DECISIONS = range(10, 15)
 ESTIMATES = (2000, 3000)
-NOMINAL = Timing(decision=12, estimate=2800)
+# The RTL's decision comes 14 lines after a block's last vector, which the step cases' bench runs pin down.
+NOMINAL = Timing(decision=14, estimate=2800)
 ESTIMATE_WAIT = 3000
 SEED = 2024
 
@@ -114,13 +115,15 @@ def check_frequency(reports, frame, mode, tolerance):
             raise AssertionError(f"frequency {report.frequency} against {expected:.1f}")
 
 
+# A block end that the realignment moves can fall one vector either side with the decision latency, which
+# moves the report's line but not its word, so the block line is left out.
 def signature(result):
-    return ([(r.word, r.peak_line, r.block_last_line) for r in result.reports],
+    return ([(r.word, r.peak_line) for r in result.reports],
             [(e.bins, e.last_line) for e in result.estimates])
 
 
 def run_checked(stream, threshold, reference):
-    """Nominal run, and the same output for every latency the engine may have."""
+    """Nominal run, and the same reports and estimates for every latency the engine may have."""
     nominal = run_stream(stream, threshold, reference=reference, timing=NOMINAL)
     reference_signature = signature(nominal)
     for decision in DECISIONS:

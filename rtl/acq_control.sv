@@ -72,10 +72,16 @@ module acq_control
   logic        head_tail;
   logic        result_valid;
   logic        block_valid;
-  logic        tail_arrived;
-  logic        tail_waiting;
-  logic        split_deciding;
+  logic        tail_present;
+  logic        tail_ready;
   logic        tail_take;
+  logic        tail_drop;
+  logic        tail_waiting;
+  logic        tail_go;
+  logic        split_in_step1;
+  logic        deferred;
+  logic signed [15:0] previous_ca_i;
+  logic signed [15:0] previous_ca_q;
   logic        track_lane0;
   logic        track_settled;
   logic        tail_armed;
@@ -104,6 +110,14 @@ module acq_control
   logic        report_stepped;
   logic        phase_busy;
   logic        phase_started;
+  logic        phase_ready_next;
+  logic        discarded;
+  logic        previous_discarded;
+  logic        frequency_turn_next;
+  logic        frequency_turn;
+  logic signed [15:0] frequency_x;
+  logic signed [15:0] frequency_y;
+  logic [11:0] held_turn_frequency;
   logic [11:0] previous_phase;
   logic        previous_phase_ready;
   logic [11:0] turn_frequency;
@@ -170,7 +184,7 @@ module acq_control
     .input_valid     (input_valid),
     .vector_index    (cap_vec),
     .block_end       (block_end),
-    .pop             (block_valid | tail_take),
+    .pop             (block_valid | tail_go | tail_drop),
     .head_first      (head_first),
     .head_aligned    (head_aligned),
     .head_split      (head_split),
@@ -211,25 +225,29 @@ module acq_control
     .winner_block_lag_q (winner_block_lag_q)
   );
 
-  // A tail block's result waits until the result of the block that the gap
-  // split has been decided, two cycles after it. It is taken only when that
-  // block missed in TRACK, and dropped otherwise. Its record stays at the
-  // arbiter's outputs meanwhile, since the next block is at least a word away.
+  // A tail block's result is taken in the cycle after the decision on the
+  // block that the gap split, and only when that block missed in TRACK, so it
+  // comes at least three cycles after it. Otherwise it is dropped. Its record
+  // stays at the arbiter's outputs meanwhile, since the next block is at least
+  // a word away. The take is registered, because the start of both angle
+  // units fans out to their whole datapath.
   assign block_valid = winner_valid & ~head_tail;
-  assign tail_arrived = winner_valid & head_tail;
-  assign tail_take = (tail_arrived | tail_waiting) & ~split_deciding;
+  assign tail_present = (winner_valid & head_tail) | tail_waiting;
+  assign tail_ready = tail_present & ~split_in_step1;
+  assign tail_take = tail_ready & (deferred | tail_armed);
+  assign tail_drop = tail_ready & ~(deferred | tail_armed);
 
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       tail_waiting <= 1'b0;
-    end else if (tail_take) begin
-      tail_waiting <= 1'b0;
-    end else if (tail_arrived) begin
-      tail_waiting <= 1'b1;
+      tail_go <= 1'b0;
+    end else begin
+      tail_waiting <= tail_present & ~tail_ready;
+      tail_go <= tail_take;
     end
   end
 
-  assign result_valid = block_valid | (tail_take & tail_armed);
+  assign result_valid = block_valid | tail_go;
 
   // angles
   acq_cordic u_phase (
@@ -241,11 +259,35 @@ module acq_control
     .busy  (phase_busy)
   );
 
+  // The first aligned block can follow the discarded one by 2 vectors, before
+  // the phase unit has finished the discarded peak's angle. The frequency
+  // unit then takes that peak's Ca in place of the lag, and the aligned
+  // word's frequency is the turn between the two peaks.
+  assign discarded = (engine_state == 2'd1) & ~track_settled & ~head_aligned;
+  assign phase_ready_next = tail_armed ? previous_phase_ready : phase_started & ~phase_busy;
+  assign frequency_turn_next = previous_discarded & ~phase_ready_next;
+  assign frequency_x = frequency_turn_next ? previous_ca_i : winner_lag_i;
+  assign frequency_y = frequency_turn_next ? previous_ca_q : winner_lag_q;
+
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      previous_discarded <= 1'b0;
+    end else if (result_valid) begin
+      previous_discarded <= discarded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_valid) begin
+      frequency_turn <= frequency_turn_next;
+    end
+  end
+
   acq_cordic u_frequency (
     .clk   (clk),
     .start (result_valid),
-    .x_in  (winner_lag_i),
-    .y_in  (winner_lag_q),
+    .x_in  (frequency_x),
+    .y_in  (frequency_y),
     .angle (frequency),
     .busy  ()
   );
@@ -272,8 +314,11 @@ module acq_control
     .head_split         (head_split),
     .track_lane0        (track_lane0),
     .track_settled      (track_settled),
+    .deferred           (deferred),
     .tail_armed         (tail_armed),
-    .split_deciding     (split_deciding),
+    .split_in_step1     (split_in_step1),
+    .previous_ca_i      (previous_ca_i),
+    .previous_ca_q      (previous_ca_q),
     .realign_residue    (realign_residue),
     .realign_track      (realign_track),
     .realign_detect     (realign_detect),
@@ -306,8 +351,8 @@ module acq_control
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       previous_phase_ready <= 1'b0;
-    end else if (result_valid & ~tail_armed) begin
-      previous_phase_ready <= phase_started & ~phase_busy;
+    end else if (result_valid) begin
+      previous_phase_ready <= phase_ready_next;
     end
   end
 
@@ -328,7 +373,17 @@ module acq_control
 
   // report register, frequency turned by half a turn on the end marker
   assign turn_frequency = phase - previous_phase;
-  assign frequency_field = (report_stepped & previous_phase_ready) ? turn_frequency : frequency;
+  assign held_turn_frequency = phase - frequency;
+
+  always_comb begin
+    if (frequency_turn) begin
+      frequency_field = held_turn_frequency;
+    end else if (report_stepped & previous_phase_ready) begin
+      frequency_field = turn_frequency;
+    end else begin
+      frequency_field = frequency;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | hold) begin

@@ -50,6 +50,8 @@ module acq_scheduler (
   logic        close_two;
   logic        gap_close;
   logic        held_back;
+  logic        just_closed;
+  logic        tail_long;
   logic        tail_end;
   logic [3:0]  delta;
   logic        step_back;
@@ -76,7 +78,7 @@ module acq_scheduler (
   assign close_two = (vector_after == next_end) & track_lane0 & (track_settled | block_aligned);
   assign gap_close = gap & (close_last | close_two) & ~clear;
   assign end_now = (input_valid & close_last & ~clear) | gap_close;
-  assign tail_end = input_valid & held_back & ~clear;
+  assign tail_end = input_valid & held_back & ~just_closed & ~clear;
   assign block_end = end_now | tail_end;
   assign next_count = input_valid ? vector_after : vector_index;
 
@@ -87,11 +89,10 @@ module acq_scheduler (
   assign late = ~end_now & (next_end == next_count);
   assign ended = end_now ? 6'(period) : 6'd0;
 
-  // An end one vector earlier that is already past moves on by one word.
+  // An end one vector earlier that has just passed leaves the open block one
+  // vector longer, since moving it on by a word would put two words in it.
   always_comb begin
-    if (realign_track & step_back & late) begin
-      step = 6'(period) - 6'd1;
-    end else if (realign_track & step_back) begin
+    if (realign_track & step_back & ~late) begin
       step = ended - 6'd1;
     end else if (realign_track & step_ahead) begin
       step = ended + 6'd1;
@@ -126,12 +127,31 @@ module acq_scheduler (
     end
   end
 
-  // vector left out by a gap close, still to come
+  // Vector left out by a gap close, still to come. One that arrives right after
+  // the close would have the lanes hand over the tail's record while the
+  // arbiter still takes the split block's, so the tail then takes one more
+  // vector.
   always_ff @(posedge clk) begin
-    if (clear | input_valid) begin
+    if (clear | tail_end) begin
       held_back <= 1'b0;
-    end else if (end_now) begin
+    end else if (gap_close) begin
       held_back <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      just_closed <= 1'b0;
+    end else begin
+      just_closed <= gap_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear | tail_end) begin
+      tail_long <= 1'b0;
+    end else if (input_valid & held_back & just_closed) begin
+      tail_long <= 1'b1;
     end
   end
 
@@ -166,7 +186,7 @@ module acq_scheduler (
   always_ff @(posedge clk) begin
     if (clear) begin
       block_first <= '0;
-    end else if (end_now) begin
+    end else if (end_now | tail_end) begin
       block_first <= vector_after;
     end
   end
@@ -182,7 +202,7 @@ module acq_scheduler (
   // block queue
   always_ff @(posedge clk) begin
     if (block_end) begin
-      queue[write_pointer] <= {gap_close, tail_end, block_aligned, tail_end ? vector_index : block_first};
+      queue[write_pointer] <= {gap_close, tail_end, block_aligned, tail_end ? vector_index - 16'(tail_long) : block_first};
     end
   end
 

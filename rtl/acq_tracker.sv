@@ -24,8 +24,11 @@ module acq_tracker
 
   output logic                        track_lane0,
   output logic                        track_settled,
+  output logic                        deferred,
   output logic                        tail_armed,
-  output logic                        split_deciding,
+  output logic                        split_in_step1,
+  output logic signed [15:0]          previous_ca_i,
+  output logic signed [15:0]          previous_ca_q,
 
   output logic [3:0]                  realign_residue,
   output logic                        realign_track,
@@ -157,7 +160,6 @@ module acq_tracker
   logic                      continued;
   logic                      detection;
   logic                      counted;
-  logic                      deferred;
   logic                      near_hit;
   logic                      hit;
   logic                      miss;
@@ -401,8 +403,10 @@ module acq_tracker
     end
   end
 
-  // a split block's result on its way to the decision
-  assign split_deciding = (step1_valid & step1_split) | (step2_valid & step2_split);
+  // a split block's result a cycle ahead of its decision
+  assign split_in_step1 = step1_valid & step1_split;
+  assign previous_ca_i = previous_i;
+  assign previous_ca_q = previous_q;
 
   // gap close ahead of the peak's vector
   assign track_lane0 = (state == TRACK) & (track_position[2:0] == 3'd0);
