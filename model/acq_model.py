@@ -514,7 +514,7 @@ class Engine:
         self.last_start_line = None
         self.last_start_ca = (0, 0)
         self.skip_phase = False
-        self.previous_discarded = False
+        self.frequency_holding = False
         self.held_phase = 0
         self.use_held_phase = False
 
@@ -700,9 +700,9 @@ class Engine:
     # The phase unit starts on every result that is taken. Its last angle is kept as the previous phase
     # when it had the time to finish, except after a split block that waits for its tail.
     #
-    # The first aligned block can follow the discarded one by 2 vectors, too soon for the phase unit. Its
-    # frequency unit then takes the discarded block's Ca in place of the lag, and its frequency is the
-    # turn between the two peaks.
+    # A discarded result gives the frequency unit its Ca, whose angle no report needs. The first aligned
+    # block can follow it by 2 vectors, too soon for the phase unit, and then takes its previous phase
+    # from the frequency unit, which is left to finish, so that its frequency is the turn between peaks.
     def start_angles(self, result):
         if self.skip_phase:
             self.skip_phase = False
@@ -713,10 +713,11 @@ class Engine:
         self.last_start_line = result.start_line
         self.last_start_ca = result.ca
 
-        self.use_held_phase = self.previous_discarded and not self.previous_phase_ready
-        if self.use_held_phase:
-            self.held_phase = cordic_angle(*self.previous_ca)
-        self.previous_discarded = self.state == TRACK and result.index < self.aligned_index
+        self.use_held_phase = self.frequency_holding and not self.previous_phase_ready
+        if not self.use_held_phase:
+            self.frequency_holding = self.state == TRACK and result.index < self.aligned_index
+            if self.frequency_holding:
+                self.held_phase = cordic_angle(*result.ca)
 
     def detect(self, result, line, position, flip):
         kp = result.peak_vector

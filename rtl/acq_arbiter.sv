@@ -15,6 +15,7 @@ module acq_arbiter
   input  logic [7:0][LAG_BITS-1:0]            pk_lag_q,
 
   output logic                                winner_valid,
+  output logic                                winner_valid_next,
   output logic [METRIC_BITS-1:0]              winner_metric,
   output logic [OFFSET_BITS-1:0]              winner_offset,
   output logic [2:0]                          winner_lane,
@@ -118,6 +119,8 @@ module acq_arbiter
     end
   end
 
+  assign winner_valid_next = record_valid & ~flush;
+
   // first cycle
   always_ff @(posedge clk) begin
     high_greater <= high_greater_next;
@@ -176,7 +179,7 @@ module acq_arbiter
 
   // second cycle
   always_ff @(posedge clk) begin
-    winner_valid <= record_valid & ~flush;
+    winner_valid <= winner_valid_next;
     winner_metric <= select_metric;
     winner_offset <= select_offset;
     winner_lane <= select_lane;

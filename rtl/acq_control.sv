@@ -71,17 +71,17 @@ module acq_control
   logic        head_split;
   logic        head_tail;
   logic        result_valid;
-  logic        block_valid;
   logic        tail_present;
   logic        tail_ready;
   logic        tail_take;
   logic        tail_drop;
   logic        tail_waiting;
-  logic        tail_go;
+  logic        result_next;
+  logic        winner_valid_next;
+  logic        head_tail_next;
   logic        split_in_step1;
   logic        deferred;
-  logic signed [15:0] previous_ca_i;
-  logic signed [15:0] previous_ca_q;
+  logic        tail_armed_next;
   logic        track_lane0;
   logic        track_settled;
   logic        tail_armed;
@@ -109,11 +109,17 @@ module acq_control
   logic        report_end;
   logic        report_stepped;
   logic        phase_busy;
+  logic        phase_busy_next;
   logic        phase_started;
   logic        phase_ready_next;
   logic        discarded;
-  logic        previous_discarded;
-  logic        frequency_turn_next;
+  logic        frequency_holding;
+  logic        frequency_keep;
+  logic        frequency_start;
+  logic        holding_next;
+  logic        ready_next;
+  logic        started_next;
+  logic        keep_next;
   logic        frequency_turn;
   logic signed [15:0] frequency_x;
   logic signed [15:0] frequency_y;
@@ -184,11 +190,12 @@ module acq_control
     .input_valid     (input_valid),
     .vector_index    (cap_vec),
     .block_end       (block_end),
-    .pop             (block_valid | tail_go | tail_drop),
+    .pop             (result_valid | tail_drop),
     .head_first      (head_first),
     .head_aligned    (head_aligned),
     .head_split      (head_split),
     .head_tail       (head_tail),
+    .head_tail_next  (head_tail_next),
     .realign_residue (realign_residue),
     .realign_track   (realign_track),
     .realign_detect  (realign_detect),
@@ -212,6 +219,7 @@ module acq_control
     .pk_lag_i           (pk_lag_i),
     .pk_lag_q           (pk_lag_q),
     .winner_valid       (winner_valid),
+    .winner_valid_next  (winner_valid_next),
     .winner_metric      (winner_metric),
     .winner_offset      (winner_offset),
     .winner_lane        (winner_lane),
@@ -229,9 +237,7 @@ module acq_control
   // block that the gap split, and only when that block missed in TRACK, so it
   // comes at least three cycles after it. Otherwise it is dropped. Its record
   // stays at the arbiter's outputs meanwhile, since the next block is at least
-  // a word away. The take is registered, because the start of both angle
-  // units fans out to their whole datapath.
-  assign block_valid = winner_valid & ~head_tail;
+  // a word away.
   assign tail_present = (winner_valid & head_tail) | tail_waiting;
   assign tail_ready = tail_present & ~split_in_step1;
   assign tail_take = tail_ready & (deferred | tail_armed);
@@ -240,56 +246,82 @@ module acq_control
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       tail_waiting <= 1'b0;
-      tail_go <= 1'b0;
     end else begin
       tail_waiting <= tail_present & ~tail_ready;
-      tail_go <= tail_take;
     end
   end
 
-  assign result_valid = block_valid | tail_go;
+  // The start of each angle unit fans out to its whole first rotation, so it
+  // comes straight from a register: a block's result as the arbiter's record
+  // arrives, or a tail's a cycle after its take.
+  assign result_next = (winner_valid_next & ~head_tail_next) | (tail_take & ~rst);
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= result_next;
+    end
+  end
 
   // angles
   acq_cordic u_phase (
-    .clk   (clk),
-    .start (result_valid),
-    .x_in  (16'(winner_ca_i)),
-    .y_in  (16'(winner_ca_q)),
-    .angle (phase),
-    .busy  (phase_busy)
+    .clk       (clk),
+    .start     (result_valid),
+    .x_in      (16'(winner_ca_i)),
+    .y_in      (16'(winner_ca_q)),
+    .angle     (phase),
+    .busy      (phase_busy),
+    .busy_next (phase_busy_next)
   );
 
-  // The first aligned block can follow the discarded one by 2 vectors, before
-  // the phase unit has finished the discarded peak's angle. The frequency
-  // unit then takes that peak's Ca in place of the lag, and the aligned
-  // word's frequency is the turn between the two peaks.
+  // A discarded block's result gives the frequency unit its Ca, whose angle
+  // no report needs. The first aligned block can follow it by 2 vectors,
+  // before the phase unit has finished that angle. The frequency unit is then
+  // left to finish it, and the aligned word's frequency is the turn between
+  // the two peaks. Whether it is left is decided a cycle ahead, with the next
+  // state of each input, so that its start too is a register.
   assign discarded = (engine_state == 2'd1) & ~track_settled & ~head_aligned;
   assign phase_ready_next = tail_armed ? previous_phase_ready : phase_started & ~phase_busy;
-  assign frequency_turn_next = previous_discarded & ~phase_ready_next;
-  assign frequency_x = frequency_turn_next ? previous_ca_i : winner_lag_i;
-  assign frequency_y = frequency_turn_next ? previous_ca_q : winner_lag_q;
+  assign frequency_keep = frequency_holding & ~phase_ready_next;
+  assign frequency_x = discarded ? 16'(winner_ca_i) : winner_lag_i;
+  assign frequency_y = discarded ? 16'(winner_ca_q) : winner_lag_q;
+
+  assign holding_next = frequency_start ? discarded : frequency_holding;
+  assign ready_next = result_valid ? phase_ready_next : previous_phase_ready;
+  assign started_next = result_valid | phase_started;
+  assign keep_next = holding_next & ~(tail_armed_next ? ready_next : started_next & ~phase_busy_next);
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      frequency_start <= 1'b0;
+    end else begin
+      frequency_start <= result_next & ~keep_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | hold) begin
-      previous_discarded <= 1'b0;
-    end else if (result_valid) begin
-      previous_discarded <= discarded;
+      frequency_holding <= 1'b0;
+    end else begin
+      frequency_holding <= holding_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      frequency_turn <= frequency_turn_next;
+      frequency_turn <= frequency_keep;
     end
   end
 
   acq_cordic u_frequency (
-    .clk   (clk),
-    .start (result_valid),
-    .x_in  (frequency_x),
-    .y_in  (frequency_y),
-    .angle (frequency),
-    .busy  ()
+    .clk       (clk),
+    .start     (frequency_start),
+    .x_in      (frequency_x),
+    .y_in      (frequency_y),
+    .angle     (frequency),
+    .busy      (),
+    .busy_next ()
   );
 
   // states
@@ -316,9 +348,8 @@ module acq_control
     .track_settled      (track_settled),
     .deferred           (deferred),
     .tail_armed         (tail_armed),
+    .tail_armed_next    (tail_armed_next),
     .split_in_step1     (split_in_step1),
-    .previous_ca_i      (previous_ca_i),
-    .previous_ca_q      (previous_ca_q),
     .realign_residue    (realign_residue),
     .realign_track      (realign_track),
     .realign_detect     (realign_detect),
@@ -343,16 +374,16 @@ module acq_control
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       phase_started <= 1'b0;
-    end else if (result_valid) begin
-      phase_started <= 1'b1;
+    end else begin
+      phase_started <= started_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       previous_phase_ready <= 1'b0;
-    end else if (result_valid) begin
-      previous_phase_ready <= phase_ready_next;
+    end else begin
+      previous_phase_ready <= ready_next;
     end
   end
 

@@ -4,7 +4,8 @@ module acq_cordic (
   input  logic signed [15:0] x_in,
   input  logic signed [15:0] y_in,
   output logic [11:0]        angle,
-  output logic               busy
+  output logic               busy,
+  output logic               busy_next
 );
 
   // Vectoring CORDIC: the angle of (x_in, y_in) in turns/4096, for the
@@ -154,5 +155,6 @@ module acq_cordic (
 
   assign angle = z[15:4];
   assign busy = |step;
+  assign busy_next = start | (|step[STEPS-2:1]);
 
 endmodule

@@ -12,6 +12,7 @@ module acq_scheduler (
   output logic         head_aligned,
   output logic         head_split,
   output logic         head_tail,
+  output logic         head_tail_next,
 
   input  logic [3:0]   realign_residue,
   input  logic         realign_track,
@@ -222,12 +223,10 @@ module acq_scheduler (
 
   // The head's tail tag is kept in a register of its own, because it gates both
   // angle units in the cycle that the block's result arrives.
+  assign head_tail_next = (block_end & (write_pointer == read_next)) ? tail_end : queue[read_next][17];
+
   always_ff @(posedge clk) begin
-    if (block_end & (write_pointer == read_next)) begin
-      tail_at_head <= tail_end;
-    end else begin
-      tail_at_head <= queue[read_next][17];
-    end
+    tail_at_head <= head_tail_next;
   end
 
   assign head_first = queue[read_pointer][15:0];

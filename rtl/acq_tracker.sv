@@ -26,9 +26,8 @@ module acq_tracker
   output logic                        track_settled,
   output logic                        deferred,
   output logic                        tail_armed,
+  output logic                        tail_armed_next,
   output logic                        split_in_step1,
-  output logic signed [15:0]          previous_ca_i,
-  output logic signed [15:0]          previous_ca_q,
 
   output logic [3:0]                  realign_residue,
   output logic                        realign_track,
@@ -139,11 +138,8 @@ module acq_tracker
   logic                      step2_comparable;
   logic                      step2_near_run;
   logic                      step2_near_track;
-  logic [15:0]               step2_vector;
-  logic [2:0]                step2_lane;
   logic                      step2_position_top;
   logic [6:0]                step2_position;
-  logic [15:0]               step2_magnitude;
 
   // turn reference, one of eight directions
   logic                      comparable_before;
@@ -172,15 +168,22 @@ module acq_tracker
   assign current_q = 16'(winner_ca_q);
   assign peak_vector = head_first + 16'(winner_offset);
 
+  // Results come at least two cycles apart, so the step-1 fields still hold in
+  // the decision cycle, and the peak's vector, lane and metric need no copy there.
   always_ff @(posedge clk) begin
     step1_valid <= winner_valid & ~flush;
-    step1_aligned <= head_aligned;
-    step1_split <= head_split;
-    step1_vector <= peak_vector;
-    step1_lane <= winner_lane;
-    step1_metric <= winner_metric;
-    step1_threshold <= 32'(winner_metric) >= threshold;
-    step1_comparable <= (winner_metric >= (previous_metric >> 3)) & (previous_metric >= (winner_metric >> 3));
+  end
+
+  always_ff @(posedge clk) begin
+    if (winner_valid) begin
+      step1_aligned <= head_aligned;
+      step1_split <= head_split;
+      step1_vector <= peak_vector;
+      step1_lane <= winner_lane;
+      step1_metric <= winner_metric;
+      step1_threshold <= 32'(winner_metric) >= threshold;
+      step1_comparable <= (winner_metric >= (previous_metric >> 3)) & (previous_metric >= (winner_metric >> 3));
+    end
   end
 
   // Power of Cb and the turn products in parts, summed in the next step: the
@@ -288,15 +291,12 @@ module acq_tracker
     step2_turn_q_negative <= turn_q < 0;
     step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
     step2_near_track <= (track_difference <= 7'd1) | (track_difference == position_mask);
-    step2_vector <= step1_vector;
-    step2_lane <= step1_lane;
     step2_position_top <= position[6];
-    step2_magnitude <= step1_metric[METRIC_BITS-1 -: 16];
   end
 
   // Peak position and the scheduler's residue from the peak's vector and lane
-  assign step2_position = {step2_position_top, step2_vector[2:0], step2_lane};
-  assign realign_residue = step2_vector[3:0] + 4'd1;
+  assign step2_position = {step2_position_top, step1_vector[2:0], step1_lane};
+  assign realign_residue = step1_vector[3:0] + 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
@@ -395,18 +395,14 @@ module acq_tracker
   end
 
   // The tail of a split block put aside is the next result, and only it may clear this.
+  assign tail_armed_next = (rst | flush) ? 1'b0 : result ? deferred : tail_armed;
+
   always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      tail_armed <= 1'b0;
-    end else if (result) begin
-      tail_armed <= deferred;
-    end
+    tail_armed <= tail_armed_next;
   end
 
   // a split block's result a cycle ahead of its decision
   assign split_in_step1 = step1_valid & step1_split;
-  assign previous_ca_i = previous_i;
-  assign previous_ca_q = previous_q;
 
   // gap close ahead of the peak's vector
   assign track_lane0 = (state == TRACK) & (track_position[2:0] == 3'd0);
@@ -448,7 +444,7 @@ module acq_tracker
 
   always_ff @(posedge clk) begin
     if (capture_start) begin
-      cap_fs <= {step2_vector, step2_lane} + 19'd1;
+      cap_fs <= {step1_vector, step1_lane} + 19'd1;
     end
   end
 
@@ -468,7 +464,7 @@ module acq_tracker
       report_end <= step2_flip;
       report_stepped <= step2_stepped & step2_comparable;
       report_position <= step2_position;
-      report_magnitude <= step2_magnitude;
+      report_magnitude <= step1_metric[METRIC_BITS-1 -: 16];
     end
   end
 

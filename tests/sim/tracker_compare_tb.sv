@@ -27,6 +27,8 @@ module tracker_compare_tb;
   logic [OUTPUT_BITS-1:0]     design_out;
   logic [OUTPUT_BITS-1:0]     compared;
   localparam logic [OUTPUT_BITS-1:0] REPORT_FIELDS = {{24{1'b1}}, 30'd0};
+  localparam logic [OUTPUT_BITS-1:0] RESIDUE_FIELD = {{(OUTPUT_BITS-5){1'b0}}, 4'hf, 1'b0};
+  localparam logic [OUTPUT_BITS-1:0] START_FIELD = {{(OUTPUT_BITS-29){1'b0}}, {19{1'b1}}, 10'd0};
 
   acq_tracker_reference u_reference (
     .clk, .rst, .flush, .word128, .enable, .threshold, .winner_valid, .winner_metric, .winner_offset,
@@ -43,8 +45,8 @@ module tracker_compare_tb;
     .clk, .rst, .flush, .word128, .enable, .threshold, .winner_valid, .winner_metric, .winner_offset,
     .winner_lane, .winner_ca_i(ca_i), .winner_ca_q(ca_q), .winner_cb_i(cb_i), .winner_cb_q(cb_q),
     .head_first, .head_aligned, .head_split(1'b0), .cap_done, .est_done,
-    .track_lane0(), .track_settled(), .deferred(), .tail_armed(), .split_in_step1(), .previous_ca_i(),
-    .previous_ca_q(), .report_stepped(),
+    .track_lane0(), .track_settled(), .deferred(), .tail_armed(), .tail_armed_next(), .split_in_step1(),
+    .report_stepped(),
     .pop(design_out[0]), .realign_residue(design_out[4:1]), .realign_track(design_out[5]),
     .realign_detect(design_out[6]), .state(design_out[8:7]), .cap_arm(design_out[9]),
     .cap_fs(design_out[28:10]), .report_fire(design_out[29]), .report_end(design_out[30]),
@@ -94,11 +96,19 @@ module tracker_compare_tb;
     repeat (3) @(negedge clk);
     rst = 1'b0;
 
-    // The design holds the report fields from one hit to the next, and the
-    // reference loads them in every cycle, so they are compared while a report fires.
+    // The design takes its decision's fields from registers that hold from one
+    // result or hit to the next, and the reference loads them in every cycle, so
+    // the realignment residue, the field start and the report fields are
+    // compared in the cycles that use them.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      compared = reference_out[29] ? '1 : ~REPORT_FIELDS;
+      compared = '1;
+      if (!(reference_out[5] || reference_out[6]))
+        compared &= ~RESIDUE_FIELD;
+      if (!reference_out[9])
+        compared &= ~START_FIELD;
+      if (!reference_out[29])
+        compared &= ~REPORT_FIELDS;
       if ((design_out & compared) !== (reference_out & compared)) begin
         mismatches++;
         if (mismatches <= 10) begin
@@ -118,13 +128,14 @@ module tracker_compare_tb;
       threshold = ($urandom_range(0, 50) == 0) ? $urandom : 32'd100;
       head_aligned = $urandom_range(0, 3) != 0;
 
-      // block results, some back to back, near one peak position so that tracking starts
+      // Block results at least two cycles apart, as the scheduler gives them, near one peak position
+      // so that tracking starts. The design keeps a result's step-1 fields until the next one.
       if (gap > 0) begin
         gap--;
         winner_valid = 1'b0;
       end else begin
         winner_valid = 1'b1;
-        gap = ($urandom_range(0, 3) == 0) ? $urandom_range(0, 3) : $urandom_range(4, 20);
+        gap = ($urandom_range(0, 3) == 0) ? $urandom_range(1, 3) : $urandom_range(4, 20);
       end
       if ($urandom_range(0, 500) == 0) peak = $urandom;
       if ($urandom_range(0, 1)) begin
