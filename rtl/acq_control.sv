@@ -82,6 +82,9 @@ module acq_control
   logic        split_in_step1;
   logic        deferred;
   logic        tail_armed_next;
+  logic        awaiting_next;
+  logic        head_aligned_next;
+  logic        discarded_next;
   logic        track_lane0;
   logic        track_settled;
   logic        tail_armed;
@@ -196,6 +199,7 @@ module acq_control
     .head_split      (head_split),
     .head_tail       (head_tail),
     .head_tail_next  (head_tail_next),
+    .head_aligned_next (head_aligned_next),
     .realign_residue (realign_residue),
     .realign_track   (realign_track),
     .realign_detect  (realign_detect),
@@ -281,7 +285,16 @@ module acq_control
   // left to finish it, and the aligned word's frequency is the turn between
   // the two peaks. Whether it is left is decided a cycle ahead, with the next
   // state of each input, so that its start too is a register.
-  assign discarded = (engine_state == 2'd1) & ~track_settled & ~head_aligned;
+  assign discarded_next = awaiting_next & ~head_aligned_next;
+
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      discarded <= 1'b0;
+    end else begin
+      discarded <= discarded_next;
+    end
+  end
+
   assign phase_ready_next = tail_armed ? previous_phase_ready : phase_started & ~phase_busy;
   assign frequency_keep = frequency_holding & ~phase_ready_next;
   assign frequency_x = discarded ? 16'(winner_ca_i) : winner_lag_i;
@@ -349,6 +362,7 @@ module acq_control
     .deferred           (deferred),
     .tail_armed         (tail_armed),
     .tail_armed_next    (tail_armed_next),
+    .awaiting_next      (awaiting_next),
     .split_in_step1     (split_in_step1),
     .realign_residue    (realign_residue),
     .realign_track      (realign_track),

@@ -13,6 +13,7 @@ module acq_scheduler (
   output logic         head_split,
   output logic         head_tail,
   output logic         head_tail_next,
+  output logic         head_aligned_next,
 
   input  logic [3:0]   realign_residue,
   input  logic         realign_track,
@@ -224,6 +225,7 @@ module acq_scheduler (
   // The head's tail tag is kept in a register of its own, because it gates both
   // angle units in the cycle that the block's result arrives.
   assign head_tail_next = (block_end & (write_pointer == read_next)) ? tail_end : queue[read_next][17];
+  assign head_aligned_next = (block_end & (write_pointer == read_next)) ? block_aligned : queue[read_next][16];
 
   always_ff @(posedge clk) begin
     tail_at_head <= head_tail_next;

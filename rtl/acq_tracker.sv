@@ -27,6 +27,7 @@ module acq_tracker
   output logic                        deferred,
   output logic                        tail_armed,
   output logic                        tail_armed_next,
+  output logic                        awaiting_next,
   output logic                        split_in_step1,
 
   output logic [3:0]                  realign_residue,
@@ -423,14 +424,13 @@ module acq_tracker
     end
   end
 
+  // Leaving TRACK also ends the wait, so that a set flag means TRACK.
+  assign awaiting_next = (rst | flush) ? 1'b0 :
+                         detection ? 1'b1 :
+                         ((result & step2_aligned) | (state != TRACK)) ? 1'b0 : awaiting_aligned;
+
   always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      awaiting_aligned <= 1'b0;
-    end else if (detection) begin
-      awaiting_aligned <= 1'b1;
-    end else if (result & step2_aligned) begin
-      awaiting_aligned <= 1'b0;
-    end
+    awaiting_aligned <= awaiting_next;
   end
 
   // capture arm
