@@ -49,7 +49,7 @@ set stages {}
 if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
     set stages [list -stages $::env(SYNTH_STAGES)]
 }
-synthesize -effort $::env(SYNTH_EFFORT) {*}$stages
+synthesize -effort $::env(SYNTH_EFFORT) -seed $::env(SYNTH_SEED) {*}$stages
 
 write_netlist $out
 report_cell_usage

@@ -3,7 +3,9 @@
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 SYNTH_EFFORT ?= high
-export SYNTH_THREADS SYNTH_EFFORT
+# the draw of the synthesis, 0 being the tool's own default
+SYNTH_SEED ?= 0
+export SYNTH_THREADS SYNTH_EFFORT SYNTH_SEED
 
 # synthesis: one Tcl script for both levels, reading DESIGN_NAME, RTL_FILES, SDC_FILE and SYNTH_NETLIST
 SYNTH = gatesyn
