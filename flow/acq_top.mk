@@ -43,6 +43,10 @@ export SCAN_CHAINS = 2
 export SCAN_FIRST_PORT = 16
 export SCAN_EXCLUDE = u_clk_mux.* *.u_first *.u_second
 
+# synthesis: the draw of the top's synthesis; four draws placed at SS gave -20, -48, +16 and -74 ps in W,
+# since the arithmetic's mapping moves the control's and the estimator's paths by as much (run r25)
+export SYNTH_SEED = 2
+
 # placement; a timing-driven global placement kept some 16,000 buffers of its own repair here and ended 40 ps
 # worse than a plain one followed by repair
 export PLACE_DENSITY = 0.45
