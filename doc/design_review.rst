@@ -6,11 +6,14 @@ The plan was reviewed twice before design work, each time by reading and
 arithmetic alone, with nothing simulated. The reviewers had only the
 requirements and the plan, and worked concrete cases through it. The first
 review gave findings DR-1 to DR-8, the second gave the cases SR-1 to SR-6.
-Every fix below is part of the specification. The last column gives the
-outcome so far: 11 of the 12 runs of the main testbench and the 3 runs of
-the lane's own bench pass at ``CORR_BITS = 8``, and so do the reset and
-mode-switch simulations. The twelfth run, steps, holds the cases that stay
-open under DR-6 and SR-6 and fails until they are fixed.
+The change after release 1.0 (the tail block, the close before ``tp``'s
+vector and the frequency of a stepped word) was reviewed the same way, from
+the requirements and the changed specification, and gave the cases ER-1 to
+ER-9. Every fix below is part of the specification. The last column gives the
+outcome so far: the 12 runs of the main testbench and the 3 runs of the
+lane's own bench pass at ``CORR_BITS = 8``, and so do the reset and
+mode-switch simulations. The twelfth run, steps, holds the cases that were
+open in release 1.0 under DR-6 and SR-6.
 
 The bench runs are named by their test. The project's own scripts are the
 mode-switch simulation (W to N to W under traffic on the zero-delay netlist,
@@ -109,9 +112,11 @@ of the mux enables.
        the field; dr1 with step_end_w and step_end_n, a step after every
        ``Ga`` word, the last one included
      - pass in dr6 and dr1, W and N, with the end flag and the estimate of
-       every frame. Open: the frequency field of a stepped word in N comes
-       from a weak lag and can be off by half a turn. The steps run checks
-       it in step_freq_w and step_freq_n and fails.
+       every frame. The frequency field of a stepped word came from a weak
+       lag in release 1.0 (163 steps off in N, 91 in W). It now comes from
+       the turn between peaks, and the steps run (step_freq_w, step_freq_n)
+       holds every word within 8 steps. Open: a stepped word after a miss
+       (specification, Known limitations).
    * - DR-7
      - During the clock stop of a rate switch ``est_rvalid``, ``est_rdata``
        and ``rpt_valid`` held their last values while the neighbours kept
@@ -228,10 +233,86 @@ of the mux enables.
        words and directly after them, in W and N, and model tests of the
        gap close
      - passes, at 23 cycles at most with the gap cycles counted (25 and 37
-       before the gap close). Open: a word that steps one sample across a
-       vector boundary next to the gap is lost, or is late by the gap (see
-       the specification, Known limitations). The steps run checks both in
-       step_gap_w and step_gap_n and fails.
+       before the gap close). In release 1.0 a word that stepped one sample
+       across a vector boundary next to the gap was lost, or late by the gap
+       (38 cycles after 16). The tail block and the close before ``tp``'s
+       vector mend both, and the steps run (step_gap_w, step_gap_n, gaps of
+       3, 4 and 16) reports every word within 23 cycles. Open: a word that
+       moves earlier on every word, in W (specification, Known
+       limitations).
+   * - ER-1
+     - W or N: a word moves one sample earlier, and gaps of 1 or 2 cycles
+       come both after its vector and after the vector of ``tp``. Neither
+       gap reaches a third cycle, so no rule closes the block.
+     - medium
+     - None yet. A close on a shorter gap would also close blocks that
+       release 1.0 leaves whole.
+     - reasoning only, no bench case
+     - open: 25 or 26 cycles after the word (specification, Known
+       limitations)
+   * - ER-2
+     - A gap of exactly 3 cycles makes the tail take two vectors, and a
+       second gap of ``h`` cycles comes between them.
+     - medium
+     - None yet. No rule closes a tail early.
+     - reasoning only, no bench case
+     - open: ``21 + h`` cycles after the word
+   * - ER-3
+     - A word moves one sample earlier at words 4 to 6, before the first
+       aligned block has ended, with a gap of 3 or more after it. The close
+       before ``tp``'s vector waits for the first aligned block.
+     - medium
+     - None yet.
+     - reasoning only, no bench case
+     - open: ``22 + g`` cycles for the first aligned word, and in W also the
+       word after it
+   * - ER-4
+     - The first aligned block is 2 vectors long and the word has moved one
+       sample earlier into the discarded block.
+     - medium
+     - None yet. It is a case of the realignment at detection, which
+       release 1.0 has too.
+     - reasoning only, no bench case
+     - open: that word gets no report
+   * - ER-5
+     - A gap close splits the open block that is discarded after a
+       detection, and its tail holds the next word.
+     - medium
+     - None yet. The tail of a discarded block is dropped, as in release
+       1.0.
+     - reasoning only, no bench case
+     - open: that word is lost or late
+   * - ER-6
+     - W: a hit after a closed block realigns to a vector that has just
+       passed, so the end is kept, and the next word again lies two vectors
+       before its block end with ``tp`` on lane 7.
+     - medium
+     - None yet.
+     - reasoning only, no bench case
+     - open: ``22 + g`` cycles two words on, for one gap length between 6
+       and 10
+   * - ER-7
+     - SEARCH: a word's peak lies in the vector that a gap of 3 or more
+       holds back. The tail is dropped in SEARCH, as in release 1.0, so
+       detection comes a word later.
+     - medium
+     - None yet.
+     - reasoning only, no bench case
+     - open: with a short preamble, word 7 can be lost
+   * - ER-8
+     - The example in Gaps in smp_valid moved a lane 3 peak to lane 0 of the
+       next vector, five samples away.
+     - low
+     - The example now starts from lane 7.
+     - the specification
+     - fixed
+   * - ER-9
+     - Report latency said that no report leaves later than 24 cycles,
+       while Known limitations gives 38.
+     - low
+     - The sentence now points to the cases that exceed it.
+     - the specification
+     - fixed
 
 The first review also asked how an APB write of one 32-bit bin reaches a
 64-bit reference word that has no write mask. It goes through a holding

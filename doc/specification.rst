@@ -252,9 +252,9 @@ the peak (see `Tracking`_). A peak that moves one sample earlier across a
 vector boundary adds one cycle until the block end has followed it, so the
 largest latency with a continuous ``smp_valid`` is 22 cycles, 2 cycles inside
 the limit. A peak that moves one sample later lands in the last vector of the
-block and takes one cycle away. Gaps add at most 3 cycles to these figures,
-and no report leaves later than 24 cycles after its word (see `Gaps in
-smp_valid`_).
+block and takes one cycle away. A gap adds at most 3 cycles to these figures
+in the cases that `Gaps in smp_valid`_ describes, and `Known limitations`_
+lists those that leave later.
 
 Acquisition
 ===========
@@ -926,9 +926,9 @@ An example in W: the peak is in vector 100, lane 3, and the block ends at
 ``t+3`` with vectors up to 100, and the report leaves 23 cycles after vector
 100, against 21 without the gap. Vector 101 arrives in ``t+17`` and ends the
 tail, whose result is dropped, and the next block runs from 102 to 109. Had the
-word moved to lane 0 of vector 101, the closed block would have missed and the
-tail's result, ready in ``t+17`` plus the pipeline, would have given the report
-20 cycles after vector 101.
+peak been on lane 7 of vector 100 and the word moved to lane 0 of vector 101,
+the closed block would have missed, and the tail's result would have given the
+report 21 cycles after vector 101, one cycle for the tail's take.
 
 With a gap after the peak's vector the latency is at most 23 cycles. A word
 that has moved one sample earlier, followed by a gap only after the vector of
@@ -1431,5 +1431,14 @@ field phases, and 25 and 38 cycles on the first reported word in N at one
 phase. Such frames are also tracked late, with or without gaps, as in release
 1.0: in W at three of the eight phases only the end marker is reported, and in
 N at two phases the words from the thirteenth on.
+
+**Other gaps next to a moved word.** The review of this change found more cases
+that the rules above leave late or lose, all with a word that has moved by a
+sample and a gap placed just so: gaps of 1 or 2 cycles on both sides of the
+vector of ``tp`` (25 or 26 cycles), a second gap inside a tail of two vectors
+(``21 + h`` cycles), a move before the first aligned block has ended or into
+the discarded block, a gap close inside the discarded block or in SEARCH,
+and a realignment kept in W for one gap length. The design review table lists
+each as ER-1 to ER-7 with its case. None of them is in a testbench case.
 
 All are open in the design review table.
