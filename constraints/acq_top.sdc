@@ -122,6 +122,11 @@ set output_hold 0
 if {[info exists ::env(OUTPUT_HOLD_MARGIN)]} {
     set output_hold [expr {-$::env(OUTPUT_HOLD_MARGIN)}]
 }
+# Inputs' setup in the engine's modes: the same stage may ask for INPUT_SETUP_MARGIN ps more; unset, none.
+set input_setup 0
+if {[info exists ::env(INPUT_SETUP_MARGIN)]} {
+    set input_setup $::env(INPUT_SETUP_MARGIN)
+}
 set samples [get_ports {smp_data* smp_valid}]
 set report [get_ports rpt_*]
 set estimate_inputs [get_ports {est_raddr* est_ren}]
@@ -146,7 +151,7 @@ if {$mode in {shift capture}} {
     set outside [at_mean_arrival $acq_clock]
 
     # samples from the deserializer
-    set_input_delay {*}$outside -max [expr {0.45 * $acq_period}] $samples
+    set_input_delay {*}$outside -max [expr {0.45 * $acq_period + $input_setup}] $samples
     set_input_delay {*}$outside -min 0 $samples
 
     # acquisition report
@@ -154,14 +159,14 @@ if {$mode in {shift capture}} {
     set_output_delay {*}$outside -min $output_hold $report
 
     # estimate read port
-    set_input_delay {*}$outside -max [expr {0.40 * $acq_period}] $estimate_inputs
+    set_input_delay {*}$outside -max [expr {0.40 * $acq_period + $input_setup}] $estimate_inputs
     set_input_delay {*}$outside -min 0 $estimate_inputs
     set_output_delay {*}$outside -max [expr {0.50 * $acq_period}] $estimate_outputs
     set_output_delay {*}$outside -min $output_hold $estimate_outputs
 
     # scan ports carry data only in shift, which gives them their budget; here they take 10% of the cycle,
     # since the chains cross the die from the west pins to the lanes
-    set_input_delay {*}$outside -max [expr {0.10 * $acq_period}] $test_inputs
+    set_input_delay {*}$outside -max [expr {0.10 * $acq_period + $input_setup}] $test_inputs
     set_input_delay {*}$outside -min 0 $test_inputs
     set_output_delay {*}$outside -max [expr {0.10 * $acq_period}] $test_outputs
     set_output_delay {*}$outside -min $output_hold $test_outputs

@@ -12,6 +12,13 @@ set ::clock_tree_built 1
 # where they are shortest, that is some 10 ps over the gap, and the buffers it takes count about twice
 # at SS.
 set ::env(OUTPUT_HOLD_MARGIN) $::env(ECO_OUTPUT_HOLD_MARGIN)
+# Inputs' setup against the engine's clock, for the same reason: flat timing counts an input's setup
+# from that later register, so an input into a register of the top has less time there than at the top
+# alone. On r26, smp_data[71] had +34.4 ps of setup in W at SS at the top and -6.5 ps flat, behind nine
+# hold buffers whose path kept +102.8 ps of hold at FF. They were no candidates below, since the path had
+# more than ECO_SPARE_HOLD_SETUP. With ECO_INPUT_SETUP_MARGIN ps more input delay in W, N and mux, such
+# paths become candidates, and their buffers go while the hold limit allows.
+set ::env(INPUT_SETUP_MARGIN) $::env(ECO_INPUT_SETUP_MARGIN)
 read_mode w
 read_mode n
 read_mode shift
@@ -32,10 +39,11 @@ proc worst {kind} {
     }
     return $value
 }
-set setup_before [worst max]
-set hold_before [worst min]
-
-if {$setup_before < 0 || $hold_before < 0} {
+# A round: fillers out, the edits, new and resized cells legalised, and the touched nets routed again.
+# The spare hold buffers go in the first round only. Each later round starts from the extracted wires of
+# the one before and repairs what the reroute moved, up to ECO_ROUNDS rounds.
+proc eco_round {round} {
+    global block
     # cells as routed: master and place, to find what the repair touched
     set before {}
     foreach inst [$block getInsts] {
@@ -47,42 +55,44 @@ if {$setup_before < 0 || $hold_before < 0} {
     remove_fillers
     global_route -start_incremental
 
-    # Hold buffers on setup paths under ECO_SPARE_HOLD_SETUP that hold no longer needs
-    # The buffers were placed before routing, against the tree's estimated arrivals, and chains of
-    # up to 14 of them on the sample inputs kept over 110 ps of hold slack once routed. A buffer goes
-    # while the worst hold slack through it, in every mode at FF, is above ECO_HOLD_BUFFER_SLACK, so at
-    # least that less one buffer's delay is left. Its neighbours' nets are routed again.
-    set candidates {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                          -slack_max $::env(ECO_SPARE_HOLD_SETUP)] {
-        foreach pin [[$path_end path] pins] {
-            set inst [$pin instance]
-            if {$inst ne "NULL" && [string match hold* [get_full_name $inst]]} {
-                dict set candidates [get_full_name $inst] 1
-            }
-        }
-    }
     set rerouted {}
-    set removed 0
-    foreach name [dict keys $candidates] {
-        if {![llength [get_cells -quiet $name]]} continue
-        set hold 1.0
-        foreach min_end [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1] {
-            set hold [expr {min($hold, [$min_end slack])}]
-        }
-        if {$hold * 1e12 <= $::env(ECO_HOLD_BUFFER_SLACK)} continue
-        set odb_inst [$block findInst $name]
-        foreach term [$odb_inst getITerms] {
-            set net [$term getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            foreach other [$net getITerms] {
-                dict set rerouted [[$other getInst] getName] 1
+    if {$round == 1} {
+        # Hold buffers on setup paths under ECO_SPARE_HOLD_SETUP that hold no longer needs
+        # The buffers were placed before routing, against the tree's estimated arrivals, and chains of
+        # up to 14 of them on the sample inputs kept over 110 ps of hold slack once routed. A buffer goes
+        # while the worst hold slack through it, in every mode at FF, is above ECO_HOLD_BUFFER_SLACK, so at
+        # least that less one buffer's delay is left. Its neighbours' nets are routed again.
+        set candidates {}
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                              -slack_max $::env(ECO_SPARE_HOLD_SETUP)] {
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst ne "NULL" && [string match hold* [get_full_name $inst]]} {
+                    dict set candidates [get_full_name $inst] 1
+                }
             }
         }
-        remove_buffers [list $name]
-        incr removed
+        set removed 0
+        foreach name [dict keys $candidates] {
+            if {![llength [get_cells -quiet $name]]} continue
+            set hold 1.0
+            foreach min_end [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1] {
+                set hold [expr {min($hold, [$min_end slack])}]
+            }
+            if {$hold * 1e12 <= $::env(ECO_HOLD_BUFFER_SLACK)} continue
+            set odb_inst [$block findInst $name]
+            foreach term [$odb_inst getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                foreach other [$net getITerms] {
+                    dict set rerouted [[$other getInst] getName] 1
+                }
+            }
+            remove_buffers [list $name]
+            incr removed
+        }
+        puts "eco: $removed of [dict size $candidates] hold buffers on paths under $::env(ECO_SPARE_HOLD_SETUP) ps removed"
     }
-    puts "eco: $removed of [dict size $candidates] hold buffers on paths under $::env(ECO_SPARE_HOLD_SETUP) ps removed"
 
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
@@ -160,11 +170,24 @@ if {$setup_before < 0 || $hold_before < 0} {
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
     filler_placement $::env(ROW_FILL_CELLS)
-    add_global_connection -net VDD -pin_pattern {^VDD$} -power
-    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
     check_placement -verbose
-} else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    report_scenes eco_round$round
+}
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set round 0
+while {[worst max] < 0 || [worst min] < 0} {
+    incr round
+    if {$round > $::env(ECO_ROUNDS)} {
+        puts "eco: violations left after $::env(ECO_ROUNDS) rounds"
+        break
+    }
+    eco_round $round
+}
+if {$round == 0} {
     puts "eco: no violation, nothing to repair"
 }
 
