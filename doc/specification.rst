@@ -1297,34 +1297,42 @@ and its ``dr8`` run must fail with ``u_ref read before any FFT``.
 Mutants that no pin shows
 -------------------------
 
-Three mutants of the sign-off draw survive every run. None of them changes a
-pin under any input that this specification allows, so no test at the pins
-can catch them. Each one was applied to a copy of the RTL, and every output
-pin of all twelve runs was compared, event by event, with the unmutated
-design. The traces were identical. The memory check above catches mutant 110,
-but the sign-off's draw runs only its own bench and still counts it.
+Three mutants of the sign-off's draw for release 1.1 survive every run: 17,
+26 and 106. None of them changes a pin under any input that this
+specification allows, so no test at the pins can catch them. Mutants 17 and
+26 make the same changes as mutants 16 and 26 of release 1.0's draw, in
+files that have not changed since. Each one was applied to a copy of the
+RTL, and every output pin of all twelve runs was compared, event by event,
+with the unmutated design. The traces were identical. Mutant 110 survived
+release 1.0's draw in the same way. The draw of release 1.1 no longer holds
+it, and it stays as the case that the memory check above must catch.
 
 ====== ================================== ===========================================
 Mutant Change                             Effect
 ====== ================================== ===========================================
-16     ``acq_perbin``, bit 8 of           none, the compare does not depend on the bit
+17     ``acq_perbin``, bit 8 of           none, the compare does not depend on the bit
        ``turned_real_wide`` inverted at
        the input of the upper ``sat16``
        compare (``value > 32767``)
 26     lane 2, first flop of              lane 2 can leave reset one cycle early, while
        ``u_rst_sync`` clocked on the      ``ctl_clear`` still flushes it
        falling edge of ``clk_acq``
+106    ``acq_tracker``, ``cap_fs`` loaded ``cap_fs`` holds the step-1 fields of the
+       when ``capture_start`` is low      cycle before ``capture_start``, which are
+       instead of high                    the same, since results come at least
+                                          two cycles apart
 110    ``acq_fft``, ``lead_valid`` stuck  extra reads of ``u_ref`` and ``u_twiddle``
        at 1 (through its ``lead_high``    whose data is never used
-       term)
+       term), release 1.0's draw
 ====== ================================== ===========================================
 
-**Mutant 16.** The upper compare of ``sat16`` asks whether a 19-bit signed
-value exceeds 32767. That is true exactly when bit 18 is 0 and at least one of
-bits 17 to 15 is 1, so bits 14 to 0 never decide it. With bit 8 inverted the
-compare gives the same answer for every value, and ``sat16`` the same result.
-An enumeration of all 2^19 values confirms it. The sign-off's proof left this
-mutant undecided, which is why it is counted as a survivor.
+**Mutant 17.** Release 1.0's draw numbered it 16. The upper compare of
+``sat16`` asks whether a 19-bit signed value exceeds 32767. That is true
+exactly when bit 18 is 0 and at least one of bits 17 to 15 is 1, so bits 14 to
+0 never decide it. With bit 8 inverted the compare gives the same answer for
+every value, and ``sat16`` the same result. An enumeration of all 2^19 values
+confirms it. The sign-off's proof left this mutant undecided, which is why it
+is counted as a survivor.
 
 **Mutant 26.** The mutant moves only the edge on which lane 2's first reset
 flop takes its 1. ``clk_acq`` runs on ``clk_w`` through a reset (see
@@ -1355,7 +1363,40 @@ clock, and the third case occurred in ten of the twelve runs. In the mutated
 copy, lane 2's reset rose one cycle ahead of lane 1's at each of those
 releases, always with ``ctl_clear`` high, and no pin changed.
 
-**Mutant 110.** The draw of the earlier runs numbered it 108. ``lead_valid``
+**Mutant 106.** The tracker loads ``cap_fs`` with ``8*kp + lane + 1`` from the
+step-1 fields in the cycle of ``capture_start``, and the capture reads it only
+with ``cap_arm``, one cycle later. The mutant loads it in every other cycle
+and holds it in that one, so at ``cap_arm`` it holds the step-1 fields of the
+cycle before ``capture_start``. A result that enters the tracker in cycle
+``t`` sets the step-1 fields at ``t+1`` and is decided at ``t+2``, so the two
+values differ only if another result enters at ``t+1``. Results come at least
+two cycles apart:
+
+#. The lane records and the arbiter follow ``ctl_block_end`` by a fixed
+   number of cycles, so block results are never closer than block ends.
+#. After a block that ends with its vector, the next end is a word later,
+   give or take a vector for a realignment, or the aligned end ``e``, which
+   is at least two vectors later (see `Search and detection`_). A gap close
+   ends no block in the cycle after it, because a held-back vector that
+   arrives then joins the tail (see `Gaps in smp_valid`_).
+#. Block ends one cycle apart come only from a gap of exactly 3 cycles that
+   closes the block open at detection when ``e = next_end+2``. Its tail of two
+   vectors is followed at once by an aligned block of one vector. The tail
+   belongs to a discarded block, so its result is dropped.
+#. A tail that is taken enters the cycle after its split block's decision, at
+   least three cycles after that block's result, and the next block ends at
+   least five vectors after the tail.
+
+The closest results are a discarded block and an aligned block of two
+vectors, two cycles apart, and a discarded block is never a hit. In the
+simulator's twelve runs the tracker took 17,634 results, none of them in
+consecutive cycles, and the mutated ``cap_fs`` differed from the original in
+245,094 cycles but in none of the 53 with ``cap_arm``. Copies of the cases
+with random gaps in ``smp_valid`` gave the same in 437 runs, including seven
+block ends one cycle apart.
+
+**Mutant 110.** The draw of the earlier runs numbered it 108, and the draw of
+release 1.1 does not hold it. ``lead_valid``
 is high for the lead of a low bin (``slot_valid[4] & slot_final[4]``) and of a
 high bin (``lead_high``). Only ``acq_perbin`` uses it, as the phase ramp's
 twiddle request and as the input of the ``bin_valid`` pipeline, which enables

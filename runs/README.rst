@@ -40,6 +40,7 @@ r21  both   make signoff    +6.2 / +215   0 / 0      +13.3    n.r.      0     n.
 r22  top    ECO, flat       +9.7 / +189   0 / 0      +14.1    n.r.      0     n.r.           `r22_eco_window.rst`_
 r23  top    ECO, flat       +10.1 / +189  0 / 0      +14.1    n.r.      0     n.r.           `r23_output_hold.rst`_
 r24  both   make signoff    +10.1 / +215  0 / 0      +13.3    n.r.      0     n.r.           `r24_release_run.rst`_
+m2   top    mutants         n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_mutants_1_1.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -94,3 +95,4 @@ global route, and DRC counts the router's violations.
 .. _r22_eco_window.rst: r22_eco_window.rst
 .. _r23_output_hold.rst: r23_output_hold.rst
 .. _r24_release_run.rst: r24_release_run.rst
+.. _attempt_mutants_1_1.rst: attempt_mutants_1_1.rst
