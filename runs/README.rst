@@ -45,6 +45,7 @@ s2   top    bench           n.r.          n.r.       n.r.     n.r.      n.r.  n.
 r25  top    placement       +15.7 / n.r.  n.r.       n.r.     n.r.      n.r.  n.r.           `r25_synthesis_draws.rst`_
 r26  both   make signoff    +6.9 / +257   0 / 0      +14.0    n.r.      0     n.r.           `r26_release_run.rst`_
 r27  top    ECO, flat       +0.3 / +219   0 / 0      +14.4    n.r.      0     n.r.           `r27_eco_inputs.rst`_
+m2   top    mutants         n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_mutants_1_1.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -104,3 +105,4 @@ global route, and DRC counts the router's violations.
 .. _r25_synthesis_draws.rst: r25_synthesis_draws.rst
 .. _r26_release_run.rst: r26_release_run.rst
 .. _r27_eco_inputs.rst: r27_eco_inputs.rst
+.. _attempt_mutants_1_1.rst: attempt_mutants_1_1.rst
