@@ -29,8 +29,8 @@ fields of the cycle before ``capture_start``. A result that enters the
 tracker in cycle ``t`` loads the step-1 fields at ``t+1`` and is decided at
 ``t+2``, so the two copies differ only if another result enters at ``t+1``.
 
-The tracker's comment says results come at least two cycles apart. We
-followed that back through the control. The lane records and the arbiter's
+The tracker's comment says results come at least two cycles apart, and
+the claim holds back through the control. The lane records and the arbiter's
 record follow each ``ctl_block_end`` by a fixed number of cycles, and a
 block's result enters the tracker a cycle after its record, so block results
 are never closer than block ends. After a block that ends with its vector
@@ -86,7 +86,7 @@ Mutant  Runs passed   Pin traces      Inside the design
                                       come in consecutive cycles
 ======  ============  ==============  =============================================
 
-The twelve runs hold few gaps, so we also played copies of the cases with
+The twelve runs hold few gaps, so copies of the cases were also played with
 random gaps in ``smp_valid``, on the mutated and the unmutated copy. A gap
 was put before each valid vector with a probability of 3, 8 or 25 percent,
 of 1 to 16 cycles and a third of them of 3 cycles. Further copies had a gap
@@ -98,7 +98,7 @@ only the probe and the pins count here. All 437 pin traces (5,272,425
 events) were identical. Of 302,664 results none came one cycle after the one
 before, and none of the 893 ``cap_arm`` cycles saw the two values apart.
 Seven block ends came one cycle after a tail, each in the case above, and in
-the three that we traced the tail was dropped::
+the three that were traced the tail was dropped::
 
     PROBE 30753.350 ns: block ends one cycle apart, before: tail 1 close 0, now: end 1 tail 0, vector 129, next_end 129, pending 0, tail_long 0
     PROBE 30767.750 ns: result 1 take 0 drop 0, state 1, awaiting 1, head aligned 0
