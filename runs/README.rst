@@ -40,11 +40,12 @@ r21  both   make signoff    +6.2 / +215   0 / 0      +13.3    n.r.      0     n.
 r22  top    ECO, flat       +9.7 / +189   0 / 0      +14.1    n.r.      0     n.r.           `r22_eco_window.rst`_
 r23  top    ECO, flat       +10.1 / +189  0 / 0      +14.1    n.r.      0     n.r.           `r23_output_hold.rst`_
 r24  both   make signoff    +10.1 / +215  0 / 0      +13.3    n.r.      0     n.r.           `r24_release_run.rst`_
-s1   top    bench, ECO      -155.9 / n.r. n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_step_1.rst`_
+s1   top    bench, ECO      -156 / n.r.   n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_step_1.rst`_
 s2   top    bench           n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_step_2.rst`_
 r25  top    placement       +15.7 / n.r.  n.r.       n.r.     n.r.      n.r.  n.r.           `r25_synthesis_draws.rst`_
 r26  both   make signoff    +6.9 / +257   0 / 0      +14.0    n.r.      0     n.r.           `r26_release_run.rst`_
 r27  top    ECO, flat       +0.3 / +219   0 / 0      +14.4    n.r.      0     n.r.           `r27_eco_inputs.rst`_
+r28  both   make signoff    +4.8 / +255   0 / 0      +14.0    n.r.      0     n.r.           `r28_release_run.rst`_
 m2   top    mutants         n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_mutants_1_1.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
@@ -105,4 +106,5 @@ global route, and DRC counts the router's violations.
 .. _r25_synthesis_draws.rst: r25_synthesis_draws.rst
 .. _r26_release_run.rst: r26_release_run.rst
 .. _r27_eco_inputs.rst: r27_eco_inputs.rst
+.. _r28_release_run.rst: r28_release_run.rst
 .. _attempt_mutants_1_1.rst: attempt_mutants_1_1.rst

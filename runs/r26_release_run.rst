@@ -1,5 +1,5 @@
 r26: make signoff from a fresh clone, first run of release 1.1
-=============================================================
+==============================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran in a fresh clone of commit
 20a20ad with an empty ``build/`` link: the step cases' fix (attempts 1 and

@@ -24,16 +24,16 @@ acq_top,bench_report_latency_cycles,21
 acq_top,bench_samples_per_cycle,8
 acq_top,bench_traffic_end_ns,42834
 acq_top,bench_traffic_start_ns,30313
-acq_top,cell_area_um2,6230.3
+acq_top,cell_area_um2,6102.95
 acq_top,core_area_um2,64857.2
 acq_top,die_area_um2,67500
-acq_top,excepted_endpoints,15306
+acq_top,excepted_endpoints,15380
 acq_top,exceptions,41
-acq_top,hold_slack_ns,0.013275
+acq_top,hold_slack_ns,0.013963
 acq_top,max_delays_ns,13.45
 acq_top,period_ns,1
-acq_top,power_mw,168.348
-acq_top,setup_slack_ns,0.010147
-acq_top,synth_cells,27569
-acq_top,timed_endpoints,50300
-acq_top,wire_length_um,522005
+acq_top,power_mw,168.046
+acq_top,setup_slack_ns,0.004779
+acq_top,synth_cells,26659
+acq_top,timed_endpoints,50230
+acq_top,wire_length_um,537102
