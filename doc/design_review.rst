@@ -13,7 +13,8 @@ ER-9. Every fix below is part of the specification. The last column gives the
 outcome so far: the 12 runs of the main testbench and the 3 runs of the
 lane's own bench pass at ``CORR_BITS = 8``, and so do the reset and
 mode-switch simulations. The twelfth run, steps, holds the cases that were
-open in release 1.0 under DR-6 and SR-6.
+open in release 1.0 under DR-6 and SR-6. For those cases and for ER-1 to ER-9
+the outcome is that of release 1.1 in its release run, r28.
 
 The bench runs are named by their test. The project's own scripts are the
 mode-switch simulation (W to N to W under traffic on the zero-delay netlist,
@@ -46,9 +47,10 @@ of the mux enables.
        -1): one report per word with the right timing; workload_w and
        workload_n print the largest latency.
      - pass in dr1, workload_w and workload_n: 8 samples per cycle, report
-       latency 21 cycles, 22 after an early move in dr1. The end marker is
-       found in both frames of dr1_w and dr1_n, since the flip comes from the
-       turn between peaks (see DR-6).
+       latency 21 cycles, 22 after an early move in dr1 (r28). With gaps the
+       worst over every bench case is 23 (see SR-6). The end marker is found
+       in both frames of dr1_w and dr1_n, since the flip comes from the turn
+       between peaks (see DR-6).
    * - DR-2
      - A reset turned off both enables of every clock mux, so ``clk_acq``
        stopped, no synchronous reset acted, and ``est_rvalid`` and
@@ -110,13 +112,15 @@ of the mux enables.
      - dr6: frames at +2 MHz in W and +1 MHz in N, the frequency of every
        report checked, the flagged one included, and no ``rpt_valid`` during
        the field; dr1 with step_end_w and step_end_n, a step after every
-       ``Ga`` word, the last one included
+       ``Ga`` word, the last one included; steps (step_freq_w, step_freq_n),
+       the frequency of every stepped word against the limit of 8 steps
      - pass in dr6 and dr1, W and N, with the end flag and the estimate of
-       every frame. The frequency field of a stepped word came from a weak
-       lag in release 1.0 (163 steps off in N, 91 in W). It now comes from
-       the turn between peaks, and the steps run (step_freq_w, step_freq_n)
-       holds every word within 8 steps. Open: a stepped word after a miss
-       (specification, Known limitations).
+       every frame (r28). The frequency field of a stepped word came from a
+       weak lag in release 1.0 (163 steps off in N, 91 in W). It now comes
+       from the turn between peaks. In r28 the steps run passes:
+       step_freq_w and step_freq_n report every required word, none late,
+       with the frequency at most 3 steps off. Open: a stepped word after a
+       miss (specification, Known limitations), which no bench case holds.
    * - DR-7
      - During the clock stop of a rate switch ``est_rvalid``, ``est_rdata``
        and ``rpt_valid`` held their last values while the neighbours kept
@@ -176,8 +180,9 @@ of the mux enables.
        (r07, r11, r14). Top: mode ``mux`` is in the top's constraints and
        configuration. Its first run (r13) missed only on paths between a
        lane on one rate and the engine on the other, a fault of the
-       constraints that was mended. The release run meets it at every
-       corner (setup +10.1 ps at SS, hold +13.3 ps at FF, r24)
+       constraints that was mended. The release run of 1.0 met it at every
+       corner (setup +10.1 ps at SS, hold +13.3 ps at FF, r24), and that of
+       1.1 meets it too (setup +4.8 ps at SS, hold +14.0 ps at FF, r28)
    * - SR-3
      - A reset in N switched the clock outside the handover. Clearing both
        enables at once cut a ``clk_n`` high phase short, and resetting each
@@ -217,8 +222,10 @@ of the mux enables.
        configuration since r13, whose run met capture at every corner
        (setup +334 ps at SS, hold +5.4 ps at FF) and found no unconstrained
        endpoint; flat timing across both levels meets it too (r13). The
-       release run meets it at every corner (setup +208.6 ps at SS, hold
-       +13.3 ps at FF), and so does flat timing (r24)
+       release run of 1.0 met it at every corner (setup +208.6 ps at SS,
+       hold +13.3 ps at FF), and so did flat timing (r24). That of 1.1
+       meets it too (setup +249.2 ps at SS, hold +14.0 ps at FF), and so
+       does flat timing (setup +111.5 ps at SS, hold +13.1 ps at FF, r28)
    * - SR-6
      - The plan counted the window, the word128 delay, the lag and the block
        counter in cycles, so a gap in ``smp_valid`` had no defined effect. It
@@ -231,15 +238,17 @@ of the mux enables.
        vector is dropped, so a gap adds 2 cycles at most to a report.
      - review (cases gaps and gaps_n): gaps of 1, 4 and 16 cycles inside
        words and directly after them, in W and N, and model tests of the
-       gap close
+       gap close; steps (step_gap_w, step_gap_n): a word that steps one
+       sample either way next to gaps of 3, 4 and 16 cycles
      - passes, at 23 cycles at most with the gap cycles counted (25 and 37
-       before the gap close). In release 1.0 a word that stepped one sample
-       across a vector boundary next to the gap was lost, or late by the gap
-       (38 cycles after 16). The tail block and the close before ``tp``'s
-       vector mend both, and the steps run (step_gap_w, step_gap_n, gaps of
-       3, 4 and 16) reports every word within 23 cycles. Open: a word that
-       moves earlier on every word, in W (specification, Known
-       limitations).
+       before the gap close), in the review run of r28. In release 1.0 a
+       word that stepped one sample across a vector boundary next to the gap
+       was lost, or late by the gap (38 cycles after 16). The tail block and
+       the close before ``tp``'s vector mend both. In r28 the steps run
+       passes: step_gap_w and step_gap_n report each of their 25 required
+       words, none late, at most 23 cycles after the word. Open: a word that
+       moves earlier on every word, in W (specification, Known limitations),
+       which no bench case holds.
    * - ER-1
      - W or N: a word moves one sample earlier, and gaps of 1 or 2 cycles
        come both after its vector and after the vector of ``tp``. Neither
@@ -248,15 +257,15 @@ of the mux enables.
      - None yet. A close on a shorter gap would also close blocks that
        release 1.0 leaves whole.
      - reasoning only, no bench case
-     - open: 25 or 26 cycles after the word (specification, Known
-       limitations)
+     - open, in no run of r28: 25 or 26 cycles after the word
+       (specification, Known limitations)
    * - ER-2
      - A gap of exactly 3 cycles makes the tail take two vectors, and a
        second gap of ``h`` cycles comes between them.
      - medium
      - None yet. No rule closes a tail early.
      - reasoning only, no bench case
-     - open: ``21 + h`` cycles after the word
+     - open, in no run of r28: ``21 + h`` cycles after the word
    * - ER-3
      - A word moves one sample earlier at words 4 to 6, before the first
        aligned block has ended, with a gap of 3 or more after it. The close
@@ -264,8 +273,8 @@ of the mux enables.
      - medium
      - None yet.
      - reasoning only, no bench case
-     - open: ``22 + g`` cycles for the first aligned word, and in W also the
-       word after it
+     - open, in no run of r28: ``22 + g`` cycles for the first aligned
+       word, and in W also the word after it
    * - ER-4
      - The first aligned block is 2 vectors long and the word has moved one
        sample earlier into the discarded block.
@@ -273,7 +282,7 @@ of the mux enables.
      - None yet. It is a case of the realignment at detection, which
        release 1.0 has too.
      - reasoning only, no bench case
-     - open: that word gets no report
+     - open, in no run of r28: that word gets no report
    * - ER-5
      - A gap close splits the open block that is discarded after a
        detection, and its tail holds the next word.
@@ -281,7 +290,7 @@ of the mux enables.
      - None yet. The tail of a discarded block is dropped, as in release
        1.0.
      - reasoning only, no bench case
-     - open: that word is lost or late
+     - open, in no run of r28: that word is lost or late
    * - ER-6
      - W: a hit after a closed block realigns to a vector that has just
        passed, so the end is kept, and the next word again lies two vectors
@@ -289,8 +298,8 @@ of the mux enables.
      - medium
      - None yet.
      - reasoning only, no bench case
-     - open: ``22 + g`` cycles two words on, for one gap length between 6
-       and 10
+     - open, in no run of r28: ``22 + g`` cycles two words on, for one gap
+       length between 6 and 10
    * - ER-7
      - SEARCH: a word's peak lies in the vector that a gap of 3 or more
        holds back. The tail is dropped in SEARCH, as in release 1.0, so
@@ -298,21 +307,29 @@ of the mux enables.
      - medium
      - None yet.
      - reasoning only, no bench case
-     - open: with a short preamble, word 7 can be lost
+     - open, in no run of r28: with a short preamble, word 7 can be lost
    * - ER-8
      - The example in Gaps in smp_valid moved a lane 3 peak to lane 0 of the
        next vector, five samples away.
      - low
      - The example now starts from lane 7.
      - the specification
-     - fixed
+     - fixed in the specification of release 1.1, which no run checks
    * - ER-9
      - Report latency said that no report leaves later than 24 cycles,
        while Known limitations gives 38.
      - low
      - The sentence now points to the cases that exceed it.
      - the specification
-     - fixed
+     - fixed in the specification of release 1.1, which no run checks
+
+Nine findings stay open after release 1.1: DR-6 and SR-6 for one case each
+(a stepped word after a miss, and a word that moves earlier on every word in
+W), and ER-1 to ER-7. None of them has a fix yet, and no bench case holds any
+of them, so the release run r28 neither mends nor measures them. A fix for
+ER-1 has a cost as well, because a close on a shorter gap would also close
+blocks that release 1.0 leaves whole, and ER-4 and ER-5 come from rules that
+release 1.0 has too. The specification lists each under Known limitations.
 
 The first review also asked how an APB write of one 32-bit bin reaches a
 64-bit reference word that has no write mask. It goes through a holding

@@ -256,6 +256,15 @@ block and takes one cycle away. A gap adds at most 3 cycles to these figures
 in the cases that `Gaps in smp_valid`_ describes, and `Known limitations`_
 lists those that leave later.
 
+The testbench prints the largest latency of every run, gap cycles counted. In
+the release run r28 the worst over every bench case, the gap and step cases
+included, is 23 cycles, in the review run (which holds the gap cases) and in
+the steps run. The other runs give 22 at most, in ``dr1`` after an early move,
+and the workloads 21. The run record of release 1.0 gave 21 cycles, 22 at most
+(r24). That figure left out the step cases, which came after that run and
+which release 1.0 fails, and the runs with gaps, whose testbench then printed
+their latency apart from the figures.
+
 Acquisition
 ===========
 
@@ -826,18 +835,20 @@ and 17. A chain may hold at most 2,000 flops. The chains are inserted by the
 flow after the floorplan and stitched by location after a first global
 placement. In the RTL the lane's ``scan_out`` is tied to 0. The flow ends
 each chain on an AND with ``test_mode``, so every ``scan_out`` is 0 in the
-functional modes, as in the RTL. The lane chains hold 1,800 flops each and the
-top's two chains 1,986 and 1,985 (r20). The first scan insertion put 2,157 in
-each top chain. The CORDICs then became iterative (see Angles), which removed
-426 of the top's flops, and the turn between peaks added 206 (r17), which put
-2,043 in each top chain. The tracker then took back 115 by holding each
-register at the width its range needs (see `Planned size`_).
+functional modes, as in the RTL. The lane's chains hold 1,800 and 1,799 flops
+and the top's two chains 1,982 each (r28). The first scan insertion put 2,157
+in each top chain. The CORDICs then became iterative (see Angles), which
+removed 426 of the top's flops, and the turn between peaks added 206 (r17),
+which put 2,043 in each top chain. The tracker then took back 115 by holding
+each register at the width its range needs, which left 1,986 and 1,985 (r20,
+still so in release 1.0). The function change of release 1.1 removed 7 more
+(see `Planned size`_).
 
 The chains are shifted in simulation twice, on the placed netlists and on the
 routed netlists that leave in the hand-off. The clock tree, the repairs and
 the top's ECO stage add and remove buffers after placement, and some of them
-sit on the chains. In the hand-off of r24 the top's chains 16 and 17 pass
-through 1,213 and 1,012 buffers and inverters, against 496 and 694 after
+sit on the chains. In the hand-off of r28 the top's chains 16 and 17 pass
+through 1,116 and 1,211 buffers and inverters, against 387 and 892 after
 placement, and the lane's two chains through 343 and 338, against 31 and 80.
 Each run traces every chain from its ``scan_out`` back to its ``scan_in``,
 compares its length with the flow's stitching record, and then shifts a random
@@ -846,8 +857,8 @@ pattern through all chains at once with ``test_mode`` and ``scan_en`` at 1 and
 exactly its length, inverted when the chain holds an odd number of inverting
 stages. The netlists run without delays, so the simulation checks the chains'
 connections, and the shift timing is left to the sign-off's shift mode. The
-routed netlists of r24 passed with the stitched lengths (1,800 and 1,799 flops
-in each lane, 1,986 and 1,985 in the top). The bad cases cross two chains of
+routed netlists of r28 passed with the stitched lengths (1,800 and 1,799 flops
+in each lane, 1,982 and 1,982 in the top). The bad cases cross two chains of
 the lane or tie one flop's shift enable low, on the placed and on the routed
 lane, and each must give wrong bits.
 
@@ -963,102 +974,112 @@ back from all of them at once. ``scripts/size_table.py --netlist`` prints
 the tables from a netlist (with ``--open u_estimator u_control`` for the
 top's submodules).
 
-Figures from run r24 (the synthesis of the release run).
+Figures from run r28 (the synthesis of the release run).
 
-================================================== ========= ======= =======
-Lane unit                                          Registers Logic   Cells
-================================================== ========= ======= =======
-lag                                                784       3,932   4,716
-correlator                                         972       2,711   3,683
-window                                             1,024     1,248   2,272
-word128                                            304       694     998
-lane output (``Ca``/``Cb`` delay, stage flags,     321       544     865
-output registers)
-magnitude                                          90        613     703
-peak hold                                          104       171     275
-logic that feeds output ports only                 0         64      64
-clock (mux, gate, reset synchroniser)              18        29      47
-total                                              3,617     10,006  13,623
-================================================== ========= ======= =======
+================================================================ ========= ======= =======
+Lane unit                                                        Registers Logic   Cells
+================================================================ ========= ======= =======
+lag                                                              784       3,932   4,716
+correlator                                                       972       2,711   3,683
+window                                                           1,024     1,248   2,272
+word128                                                          304       694     998
+lane output (``Ca``/``Cb`` delay, stage flags, output registers) 321       544     865
+magnitude                                                        90        613     703
+peak hold                                                        104       171     275
+logic that feeds output ports only                               0         64      64
+clock (mux, gate, reset synchroniser)                            18        29      47
+total                                                            3,617     10,006  13,623
+================================================================ ========= ======= =======
 
 The lane is planned at 13,600 cells, 3,600 of them flops. It has 617 more
 registers than the estimate, whose 3,000 are the count at ``CORR_BITS = 6``,
 and 7,994 fewer logic cells. Most of the lane's logic is adders, and the
 kit's full adder (FAx1) makes one adder bit in one cell, where the estimate
 counted several gates. Of the lane's cells, 2,038 are full adders. The lag
-and the correlator are 62% of the lane.
+and the correlator are 62% of the lane. The lane's RTL did not change in
+release 1.1, and its table is the same as in release 1.0 (r24).
 
-Figures from run r24 (the synthesis of the release run).
+Figures from run r28 (the synthesis of the release run).
 
 ================================================== ========= ======= =======
 Top unit                                           Registers Logic   Cells
 ================================================== ========= ======= =======
-per-bin pass                                       636       5,878   6,514
-qualification, states, flip and turn (tracker)     490       4,786   5,276
-FFT                                                989       3,577   4,566
-arbitration                                        260       3,429   3,689
-CORDIC, phase                                      59        1,410   1,469
-CORDIC, frequency                                  59        1,286   1,345
-APB                                                332       731     1,063
-ingress                                            485       229     714
-block scheduler                                    162       500     662
+per-bin pass                                       636       5,033   5,669
+qualification, states, flip and turn (tracker)     529       4,839   5,368
+FFT                                                989       3,486   4,475
+arbitration                                        260       3,415   3,675
+CORDIC, frequency                                  59        1,321   1,380
+CORDIC, phase                                      59        1,278   1,337
+APB                                                332       729     1,061
+block scheduler                                    168       575     743
+ingress                                            485       230     715
 capture                                            174       266     440
-memory ports                                       0         426     426
-report register and control delays                 129       155     284
-twiddle lookup                                     76        190     266
+memory ports                                       0         427     427
+twiddle lookup                                     76        188     264
+report register, previous phase and control state  77        175     252
 broadcast logic at the lanes' pins                 0         244     244
-estimator sequencing and table loader              75        151     226
+estimator sequencing and table loader              75        149     224
 estimate port                                      53        152     205
 clock muxes, clock gates and synchronisers         58        33      91
 logic that feeds output ports only                 0         89      89
-total                                              4,037     23,532  27,569
+total                                              4,030     22,629  26,659
 ================================================== ========= ======= =======
 
-The top's own logic is planned at 27,600 cells, 4,000 of them flops. That is
-10,569 cells above the estimate. The
-per-bin pass, with two complex multiplications for each bin, and the FFT
-together have 11,080 cells, 40% of the top. The tracker follows with 5,276,
-then arbitration of the eight 30-bit metrics with the winner's record, and
-the two CORDICs.
+The top's own logic is planned at 26,700 cells, 4,000 of them flops. That is
+9,659 cells above the estimate. The per-bin pass, with two complex
+multiplications for each bin, and the FFT together have 10,144 cells, 38% of
+the top. The tracker follows with 5,368, then arbitration of the eight 30-bit
+metrics with the winner's record, and the two CORDICs.
 
-Against the table of r16 (24,456 cells), the top has grown by 3,113 cells.
-The tracker took 2,240 of them: the gap close and the turn between peaks
-(r17) added 206 flops and their logic, and the rework of r20 took 115 flops
-out again with the same outputs. The per-bin pass (+388) and the two CORDICs
-(+395) account for most of the rest, with their registers unchanged. No run
-has split that growth further.
+Against the table of r16 (24,456 cells), the top has grown by 2,203 cells.
+Up to release 1.0 it grew by 3,113, to 27,569 cells in r24. The tracker took
+2,240 of them: the gap close and the turn between peaks (r17) added 206 flops
+and their logic, and the rework of r20 took 115 flops out again with the same
+outputs. The per-bin pass (+388) and the two CORDICs (+395) account for most
+of the rest, with their registers unchanged. No run has split that growth
+further.
+
+Release 1.1 has 910 cells fewer than r24. The units that its function change
+touched moved little: the tracker gained 92 cells (39 flops), the block
+scheduler 81 (6 flops) and the frequency CORDIC 35, while the report register
+and control state lost 32 (52 flops, because the report's delay lines went
+and the tracker now holds its fields), arbitration 14 and the phase CORDIC
+132. Together they grew by 30 cells and lost 7 flops. The other 940 cells
+came off units whose RTL did not change, 845 of them off the per-bin pass and
+91 off the FFT. That is the synthesis draw (see the run record r25), which
+maps the same arithmetic differently, and not the change.
 
 The placed count comes from the routed layouts (``9_route.def`` of the lane
 and ``11_eco.def`` of the top), by the names that the flow gives the cells
 it adds, with ``scripts/size_table.py --def``. Logic is what synthesis made,
 and remapped logic what the timing repair rebuilt. Macros (the lanes at the
 top and the eight memories), fillers and decaps are not counted. The lane
-has 18,140 fillers and decaps and the top 90,883.
+has 18,140 fillers and decaps and the top 94,025.
 
-Figures from run r24.
+Figures from run r28.
 
 =========================== ======= =========== ======= =======
 Kind                        Lane    Eight lanes Top     Engine
 =========================== ======= =========== ======= =======
-logic                       13,495  107,960     25,176  133,136
-remapped logic              118     944         3,779   4,723
+logic                       13,495  107,960     24,658  132,618
+remapped logic              118     944         3,870   4,814
 taps                        1,038   8,304       10,867  19,171
-clock buffers               167     1,336       358     1,694
-hold buffers                741     5,928       5,256   11,184
-repair buffers              525     4,200       12,873  17,073
-port buffers                313     2,504       260     2,764
+clock buffers               167     1,336       321     1,657
+hold buffers                741     5,928       5,585   11,513
+repair buffers              525     4,200       12,842  17,042
+port buffers                313     2,504       249     2,753
 scan output gates, buffers  4       32          6       38
-total                       16,401  131,208     58,575  189,783
+total                       16,401  131,208     58,398  189,606
 =========================== ======= =========== ======= =======
 
 The engine is planned at about 190,000 placed instances: 16,400 in each lane
-and 58,600 in the top. That is 2.6% above the estimate's 185,000, but for
+and 58,400 in the top. That is 2.5% above the estimate's 185,000, but for
 another reason. The eight lanes are 36,792 below ``8 * 21,000``, and the top
-is 41,575 above its 17,000, because the estimate counted only the top's
+is 41,398 above its 17,000, because the estimate counted only the top's
 synthesised cells. The top's die has fifteen times the lane's area, so it
-takes 10,867 taps, and the repair of its long wires adds 18,129 hold and
+takes 10,867 taps, and the repair of its long wires adds 18,427 hold and
 repair buffers. Sign-off's placed cell counts leave the taps out (15,363 for
-the lane in r24).
+the lane in r28).
 
 Lane outline
 ------------
@@ -1068,7 +1089,7 @@ Lane outline
 about 21,000 cells for a lane, so 8, the nearest, is used. In the flow the
 lane synthesised then to 13,691 cells, 3,618 of them flops, with 2,152 um2
 of cell area, and the outline below is derived from that. The lane of the
-release run synthesises to 13,623 cells with 2,153 um2 (r24), which the
+release run synthesises to 13,623 cells with 2,153 um2 (r28), which the
 outline holds unchanged.
 
 The floorplan counts each flop at the area of its scan twin, because the scan
@@ -1115,8 +1136,8 @@ estimate buffers nearest the south edge, 126 um high. The four register files
 and both columns are oriented with their pins towards it. The macros take about
 3,130 um2.
 
-The top's own logic synthesises to 27,569 cells, 4,037 of them flops, with
-3,772 um2 of cell area (r24), against roughly 9,000 um2 in the strip and
+The top's own logic synthesises to 26,659 cells, 4,030 of them flops, with
+3,723 um2 of cell area (r28), against roughly 9,000 um2 in the strip and
 6,000 um2 in the west part around the memories. The top is sized by the lane
 row and the pins, not by its own cells.
 
@@ -1187,18 +1208,16 @@ mode. The internal share is the period less the external delay and the setup
 uncertainty (3% of the period). Minimum input delays are 0, so input paths must
 also cover hold against a clock that arrives late at the input register.
 
-============================================ ======== ======== ======== ======== ========
-Ports                                        Budget   W ext    W int    N ext    N int
-============================================ ======== ======== ======== ======== ========
-``smp_data``, ``smp_valid`` in               45%      450      520      720      832
-``rpt_data``, ``rpt_valid`` out              50%      500      470      800      752
-``est_raddr``, ``est_ren`` in                40%      400      570      640      912
-``est_rdata``, ``est_rvalid``, ``est_ready`` 50%      500      470      800      752
-out
-APB in and out (``pclk``, w and n)           40%      4,000    5,700    4,000    5,700
-every port in shift and capture              40%      4,000    5,700    4,000    5,700
-(``scan_clk``)
-============================================ ======== ======== ======== ======== ========
+================================================ ======== ======== ======== ======== ========
+Ports                                            Budget   W ext    W int    N ext    N int
+================================================ ======== ======== ======== ======== ========
+``smp_data``, ``smp_valid`` in                   45%      450      520      720      832
+``rpt_data``, ``rpt_valid`` out                  50%      500      470      800      752
+``est_raddr``, ``est_ren`` in                    40%      400      570      640      912
+``est_rdata``, ``est_rvalid``, ``est_ready`` out 50%      500      470      800      752
+APB in and out (``pclk``, w and n)               40%      4,000    5,700    4,000    5,700
+every port in shift and capture (``scan_clk``)   40%      4,000    5,700    4,000    5,700
+================================================ ======== ======== ======== ======== ========
 
 All figures are in ps. The lane ports are registered on both sides (broadcast
 register to window register, lane output register to arbitration), and the lane
@@ -1399,15 +1418,20 @@ two: the dropped tag at the head of the block queue gates both CORDICs, and its
 select from the read pointer missed setup by 45.9 ps in W (run r17). The tag
 now has a register of its own, which holds the same value in every cycle.
 
-A fourth change followed release 1.0, with three failing testbench cases as
-its reason. In ``step_gap_w`` and ``step_gap_n`` a word that moved one sample
-later into a guard vector that a gap held back got no report, and a word that
-moved one sample earlier before a gap of ``g`` cycles was reported after
-``22 + g`` cycles. In ``step_freq_w`` and ``step_freq_n`` the frequency of
-words one sample off the word before them was up to half a turn wrong in N. The
-scheduler, tracker and control changed as `Gaps in smp_valid`_ and
-`The report`_ describe, and the reference model with them. Both levels kept
-their ports, pins and outlines. The lane did not change.
+A fourth change makes release 1.1. Its reason is the testbench's steps run,
+which release 1.0 failed in all three of its cases, in W and N. In
+``step_gap_w`` and ``step_gap_n`` a word that moved one sample later into a
+guard vector that a gap held back got no report, and a word that moved one
+sample earlier before a gap of ``g`` cycles was reported after ``22 + g``
+cycles (25, 26 and 38 for gaps of 3, 4 and 16). In ``step_freq_w`` and
+``step_freq_n`` the frequency of a word one sample off the word before it was
+up to 91 steps wrong in W and 163 in N, against the limit of 8, and about half
+a turn wrong on a stepped end marker. The scheduler, tracker and control
+changed as `Gaps in smp_valid`_ and `The report`_ describe, and the reference
+model with them. The first routes of the change missed setup in W, so the
+start of both CORDICs and the frequency unit's input select now come from
+registers. Both levels kept their ports, pins and outlines. The lane did not
+change. In the release run r28 the steps run passes.
 
 Known limitations
 =================
