@@ -137,7 +137,7 @@ of the mux enables.
      - pass in rate_switch and in the mode-switch simulation on the
        synthesized netlist: every mux output keeps phases of at least
        500 ps, gives 6 or 7 old-clock edges after ``rate_sel`` moves, and
-       the engine restarts 14 to 19 cycles after the switch
+       the engine restarts 13.8 to 18.7 cycles after the switch (r28)
    * - DR-8
      - At ``CORR_BITS = 6`` the value +127 rounds to 32 and wraps to -32, so a
        full-scale preamble gives a flat window and no peak. ``CORR_BITS = 4``

@@ -1446,8 +1446,9 @@ clear drops leave the lane's outputs as they were. From now on a change to
 test, and the run record that follows it names that reason. The limitations
 below are open under this rule.
 
-Two changes have been made under it. The testbench case ``gaps`` gave
-report 1 25 cycles after its word's last sample, behind a 4-cycle gap, and
+Four changes have been made under it, three of them before release 1.0.
+The testbench case ``gaps`` gave report 1 25 cycles after its word's last
+sample, behind a 4-cycle gap, and
 ``gaps_n`` gave report 0 after 37 cycles, behind a 16-cycle gap. The gap
 close (see `Gaps in smp_valid`_) changes the lane, the block scheduler and
 the control. The testbench cases ``dr1_n``, ``step_end_w`` and
