@@ -206,3 +206,14 @@ include tests/sims.mk
 include flow/top_route.mk
 include flow/handoff.mk
 include flow/signoff.mk
+
+# cells that the layout added to a routed level, by kind, place and cause, and the clock arrival of its
+# register groups
+ifdef DESIGN_CONFIG
+ROUTED_DB = $(if $(filter acq_top,$(DESIGN_NAME)),$(LAYOUT)/11_eco.odb,$(LAYOUT)/9_route.odb)
+.PHONY: added-cells
+added-cells: $(ROUTED_DB)
+	@mkdir -p $(OUT)/added
+	ADDED_REPORT=$(OUT)/added/added_cells.txt STAGE_INPUT=$< $(PNR_CMD) scripts/added_cells.tcl \
+		> $(OUT)/added/added_cells.log 2>&1 || { tail -20 $(OUT)/added/added_cells.log; exit 1; }
+endif
