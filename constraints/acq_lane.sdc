@@ -102,14 +102,20 @@ if {$mode in {shift capture}} {
     # rate_sel and acq_rst_n stay out: their bound below is a wire delay with no input delay
     set shift_inputs [concat $data_inputs $scan_inputs]
     set_input_delay {*}$outside -max [expr {0.40 * $acq_period}] $shift_inputs
-    set_input_delay {*}$outside -min 0 $shift_inputs
+    set_input_delay {*}$outside -min 0 $scan_inputs
+    # the top's broadcast registers, as in the functional modes below
+    set_input_delay {*}$outside -min 20 $data_inputs
     set shift_outputs [concat $data_outputs $scan_outputs]
     set_output_delay {*}$outside -max [expr {0.40 * $acq_period}] $shift_outputs
     set_output_delay {*}$outside -min 0 $shift_outputs
 } else {
     # broadcast registers at the top feed the lane, and the top's arbitration reads the lane's output registers
+    # The top launches these inputs from its own registers, balanced to the lanes' arrival, so they change
+    # at least a clock-to-output and the broadcast wire after the lane's clock. The lane counts on 20 ps of
+    # that, and the top's timing of the lane's view and flat timing hold the top to it; padding the inputs
+    # here would be paid in all eight lanes.
     set_input_delay {*}$outside -max [expr {0.50 * $acq_period}] $data_inputs
-    set_input_delay {*}$outside -min 0 $data_inputs
+    set_input_delay {*}$outside -min 20 $data_inputs
     set_output_delay {*}$outside -max [expr {0.50 * $acq_period}] $data_outputs
     set_output_delay {*}$outside -min 0 $data_outputs
     # scan ports carry data only in shift, which gives them their budget; here they take 10% of the cycle

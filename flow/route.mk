@@ -16,7 +16,7 @@ export UNBUFFERED_INPUTS ?= scan_clk scan_en test_mode
 # clock tree and repair, in ps
 export CTS_MAX_SKEW ?= 80
 export SETUP_MARGIN ?= 10
-export HOLD_MARGIN ?= 15
+export HOLD_MARGIN ?= 10
 
 # global route: the platform's share of each layer kept free for the detailed router
 export ROUTING_ADJUSTMENT ?= 0.25

@@ -33,11 +33,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan"
 
-# lane budgets: the top's broadcast registers feed the inputs, its arbitration registers read the outputs
+# lane budgets: the top's broadcast registers feed the inputs, its arbitration registers read the outputs;
+# the inputs change at least 20 ps after the lane's clock, which the top's timing of the lane's view holds
 [[timing.port]]
 name = ["smp_*", "ctl_*"]
-modes = ["w", "n", "mux"]
-input_pct = [0, 50]
+modes = ["w", "mux"]
+input_pct = [2, 50]
+
+[[timing.port]]
+name = ["smp_*", "ctl_*"]
+modes = ["n"]
+input_pct = [1.25, 50]
 
 [[timing.port]]
 name = ["pk_*"]
@@ -49,6 +55,11 @@ name = ["scan_in*", "scan_en", "test_mode", "scan_out*"]
 modes = ["w", "n", "mux"]
 input_pct = [0, 10]
 output_pct = [0, 10]
+
+[[timing.port]]
+name = ["smp_*", "ctl_*"]
+modes = ["shift", "capture"]
+input_pct = [0.2, 40]
 
 [[timing.port]]
 name = ["*"]
