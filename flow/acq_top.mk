@@ -43,11 +43,12 @@ export SCAN_CHAINS = 2
 export SCAN_FIRST_PORT = 16
 export SCAN_EXCLUDE = u_clk_mux.* *.u_first *.u_second
 
-# synthesis: the draw of the top's synthesis; four draws placed at SS gave -20, -48, +16 and -74 ps in W,
-# since the arithmetic's mapping moves the control's and the estimator's paths by as much (run r25)
-export SYNTH_SEED = 2
-
 # placement; a timing-driven global placement kept some 16,000 buffers of its own repair here and ended 40 ps
 # worse than a plain one followed by repair
-export PLACE_DENSITY = 0.45
+# At a density of 0.45 the control's paths ran 3.4 times their span and missed W by 285 ps after repair at
+# draw 0 of synthesis; at 0.65 the top's logic stays together and met it (run r30).
+export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 0
+# The top's long wires run on M4 to M7, so placement and the tree estimate them at M5's resistance, in place
+# of the platform's mean over every layer, which buffered them for a third more resistance than they have.
+export SIGNAL_WIRE_LAYER = M5

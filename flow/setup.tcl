@@ -86,6 +86,10 @@ proc load_design {} {
     }
     read_checked_sdc $::env(SDC_FILE)
     source $::env(SET_RC_TCL)
+    # a level whose long wires run on the upper layers estimates them at the resistance of SIGNAL_WIRE_LAYER
+    if {[info exists ::env(SIGNAL_WIRE_LAYER)]} {
+        set_wire_rc -signal -layer $::env(SIGNAL_WIRE_LAYER)
+    }
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
