@@ -105,6 +105,7 @@ foreach term $memory_pins {
         [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
+set memory_buffers {}
 # Each memory's clock pins load a leaf with some 25 fF each, which took the leaves' slew to 100 ps at TT,
 # so each memory gets a buffer of its own at its pins.
 dict for {memory pins} $memory_leaves {
@@ -114,6 +115,7 @@ dict for {memory pins} $memory_leaves {
         -location [list [expr {$pin_x / double($dbu) + 1.5}] [expr {$pin_y / double($dbu)}]] \
         -buffer_name [lindex [split $memory .] 1]_clock -net_name [lindex [split $memory .] 1]_clock]
     set_dont_touch $buffer
+    dict set memory_buffers $memory [get_full_name $buffer]
 }
 
 # propagated clocks from here on, every mode loaded
@@ -122,28 +124,6 @@ read_mode w
 read_mode n
 read_mode shift
 estimate_parasitics -placement
-
-# mean clock arrival at the top's own registers in one scene, in ps, macros left out
-proc mean_arrival {pins clock scene} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [clock_arrival [get_pins $pin] $scene $clock]}]
-    }
-    expr {$total / max(1, [llength $pins])}
-}
-proc mean_register_arrival {clock mode scene} {
-    set_mode $mode
-    set pins {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {![get_property [$pin instance] is_macro]} {
-            lappend pins [get_full_name $pin]
-        }
-    }
-    mean_arrival $pins $clock $scene
-}
-proc lane_arrival {clock scene} {
-    mean_arrival [lmap pin [get_pins u_lane*/$clock] { get_full_name $pin }] $clock $scene
-}
 
 # buffers ahead of the load pins until the arrival at the first of them has moved by delay
 proc pad {loads delay clock scene name} {
@@ -169,6 +149,50 @@ proc pad {loads delay clock scene name} {
     set_dont_touch [get_cells $cells]
     puts [format "balance: %s padded by %d buffers, %.1f ps of %.1f ps" $name $count \
         [expr {[clock_arrival $probe $scene $clock] - $start}] $delay]
+}
+
+# memories ahead of the registers
+# A memory's inputs need 50 ps of hold at every corner, and on the registers' leaves, behind a buffer of
+# their own, the memories were clocked 30 to 65 ps after the registers and took some 2,000 hold buffers
+# (r29). Each memory's buffer climbs the register tree a level at a time, to beside the new driver so that
+# the upper net takes one short load, until the memory is clocked about MEMORY_CLOCK_OFFSET ps ahead of the
+# registers' mean at SS. A level that would take it more than MEMORY_CLOCK_WINDOW ps past that is not
+# climbed, because the memories' inputs had only 81.5 ps of setup to spare in r28. The padding below
+# moves the memories with their branch.
+set_mode w
+set target [expr {[mean_arrival $main_registers clk_w w_SS] - $::env(MEMORY_CLOCK_OFFSET)}]
+dict for {memory buffer} $memory_buffers {
+    set inst [$block findInst $buffer]
+    set input [$inst findITerm A]
+    set term [lindex [dict get $memory_leaves $memory] 0 0]
+    set probe [get_pins $memory/[[$term getMTerm] getName]]
+    while {[clock_arrival $probe w_SS clk_w] > $target + $::env(MEMORY_CLOCK_WINDOW)} {
+        set driver ""
+        foreach other [[$input getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set lower [$input getNet]
+        set place [$inst getLocation]
+        unset_dont_touch [get_cells $buffer]
+        $input disconnect
+        $input connect [[$driver findITerm A] getNet]
+        lassign [$driver getLocation] x y
+        $inst setLocation [expr {$x + round(2.0 * $dbu)}] $y
+        estimate_parasitics -placement
+        if {[clock_arrival $probe w_SS clk_w] < $target - $::env(MEMORY_CLOCK_WINDOW)} {
+            $input disconnect
+            $input connect $lower
+            $inst setLocation {*}$place
+            estimate_parasitics -placement
+            set_dont_touch [get_cells $buffer]
+            break
+        }
+        set_dont_touch [get_cells $buffer]
+    }
+    puts [format "tree: %s clocked at %.1f ps, target %.1f ps" $memory [clock_arrival $probe w_SS clk_w] $target]
 }
 
 # the top's own branches at SS in w: the register tree and the gates' trees are padded to the latest

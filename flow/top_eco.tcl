@@ -1,23 +1,15 @@
-# ECO on the routed top: setup and hold repair on the extracted wires, then the touched nets routed again.
-# With no violation the database passes through unchanged.
+# ECO on the routed top: the clock's balance to the lanes, spare hold buffers out, setup and hold repair on
+# the extracted wires, then the touched nets routed again
 
 source flow/top_route_setup.tcl
 set ::clock_tree_built 1
-# Outputs' hold against the engine's clock, not the top's alone
-# The top's sign-off counts an output's hold from a register near the top's mean clock arrival, which
-# shares most of its clock path with the output's register. Flat timing counts from a register near the
-# mean over the whole engine, in a lane, later and sharing only the trunk. On r22's layout the outputs'
-# worst hold in N at FF was +32.9 ps at the top and +2.3 ps flat, and est_rdata[1] in shift at SS had
-# +109.0 and -2.4 ps. The outputs get ECO_OUTPUT_HOLD_MARGIN ps more hold here in every mode; at FF,
-# where they are shortest, that is some 10 ps over the gap, and the buffers it takes count about twice
-# at SS.
+# Outputs' hold and inputs' setup against the engine's clock, not the top's alone
+# The top's sign-off counts a port's budget from a register near the top's mean clock arrival, flat timing
+# from one near the mean over the whole engine, which is mostly the lanes. While the top's tree ran ahead of
+# the lanes, the gap cost est_rdata[1] 111 ps of hold (r22) and smp_data[71] 41 ps of setup (r26) flat.
+# The clock's balance below closes most of that gap, and the rest is taken here as ECO_OUTPUT_HOLD_MARGIN ps
+# more output hold in every mode and ECO_INPUT_SETUP_MARGIN ps more input delay in W, N and mux.
 set ::env(OUTPUT_HOLD_MARGIN) $::env(ECO_OUTPUT_HOLD_MARGIN)
-# Inputs' setup against the engine's clock, for the same reason: flat timing counts an input's setup
-# from that later register, so an input into a register of the top has less time there than at the top
-# alone. On r26, smp_data[71] had +34.4 ps of setup in W at SS at the top and -6.5 ps flat, behind nine
-# hold buffers whose path kept +102.8 ps of hold at FF. They were no candidates below, since the path had
-# more than ECO_SPARE_HOLD_SETUP. With ECO_INPUT_SETUP_MARGIN ps more input delay in W, N and mux, such
-# paths become candidates, and their buffers go while the hold limit allows.
 set ::env(INPUT_SETUP_MARGIN) $::env(ECO_INPUT_SETUP_MARGIN)
 read_mode w
 read_mode n
@@ -57,41 +49,63 @@ proc eco_round {round} {
 
     set rerouted {}
     if {$round == 1} {
-        # Hold buffers on setup paths under ECO_SPARE_HOLD_SETUP that hold no longer needs
-        # The buffers were placed before routing, against the tree's estimated arrivals, and chains of
-        # up to 14 of them on the sample inputs kept over 110 ps of hold slack once routed. A buffer goes
-        # while the worst hold slack through it, in every mode at FF, is above ECO_HOLD_BUFFER_SLACK, so at
-        # least that less one buffer's delay is left. Its neighbours' nets are routed again.
-        set candidates {}
-        foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-                              -slack_max $::env(ECO_SPARE_HOLD_SETUP)] {
-            foreach pin [[$path_end path] pins] {
-                set inst [$pin instance]
-                if {$inst ne "NULL" && [string match hold* [get_full_name $inst]]} {
-                    dict set candidates [get_full_name $inst] 1
-                }
-            }
-        }
-        set removed 0
-        foreach name [dict keys $candidates] {
-            if {![llength [get_cells -quiet $name]]} continue
-            set hold 1.0
-            foreach min_end [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1] {
-                set hold [expr {min($hold, [$min_end slack])}]
-            }
-            if {$hold * 1e12 <= $::env(ECO_HOLD_BUFFER_SLACK)} continue
-            set odb_inst [$block findInst $name]
-            foreach term [$odb_inst getITerms] {
+        # the cells whose input nets the balance changed are routed again with their neighbours
+        foreach name [concat [balance_branches] [balance_to_lanes]] {
+            foreach term [[$block findInst $name] getITerms] {
                 set net [$term getNet]
                 if {$net eq "NULL" || [$net isSpecial]} continue
                 foreach other [$net getITerms] {
                     dict set rerouted [[$other getInst] getName] 1
                 }
             }
-            remove_buffers [list $name]
-            incr removed
         }
-        puts "eco: $removed of [dict size $candidates] hold buffers on paths under $::env(ECO_SPARE_HOLD_SETUP) ps removed"
+
+        # Hold buffers that hold no longer needs
+        # The buffers were placed before routing, against estimated wires and clocks, and chains of up to
+        # 11 of them kept over 80 ps of hold slack once routed (r29). A buffer goes while the worst hold
+        # slack through it, over every mode and corner, is above ECO_HOLD_BUFFER_SLACK, so at least that
+        # less one buffer's delay is left. Each pass takes at most one buffer from each group of hold
+        # buffers that feed one another, so that the passes' removals do not add up on one path, and the
+        # slacks are read again between passes. The neighbours' nets are routed again.
+        set removed 0
+        set total [llength [get_cells -quiet hold*]]
+        for {set pass 1} {$pass <= 20} {incr pass} {
+            set chosen {}
+            foreach cell [get_cells -quiet hold*] {
+                set name [get_full_name $cell]
+                set output [get_pins -quiet $name/Y]
+                if {![llength $output] || [get_property $output slack_min] <= $::env(ECO_HOLD_BUFFER_SLACK)} continue
+                # the group's head: up the chain while a hold buffer drives the input
+                set head [$block findInst $name]
+                for {set depth 0} {$depth < 50} {incr depth} {
+                    set driver ""
+                    foreach term [[[$head findITerm A] getNet] getITerms] {
+                        if {[$term isOutputSignal] && [string match hold* [[$term getInst] getName]]} {
+                            set driver [$term getInst]
+                        }
+                    }
+                    if {$driver eq ""} break
+                    set head $driver
+                }
+                if {![dict exists $chosen [$head getName]]} {
+                    dict set chosen [$head getName] $name
+                }
+            }
+            if {![dict size $chosen]} break
+            foreach name [dict values $chosen] {
+                foreach term [[$block findInst $name] getITerms] {
+                    set net [$term getNet]
+                    if {$net eq "NULL" || [$net isSpecial]} continue
+                    foreach other [$net getITerms] {
+                        dict set rerouted [[$other getInst] getName] 1
+                    }
+                }
+            }
+            remove_buffers [dict values $chosen]
+            incr removed [dict size $chosen]
+            puts "eco: pass $pass removed [dict size $chosen] hold buffers"
+        }
+        puts "eco: $removed of $total hold buffers removed"
     }
 
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -178,17 +192,15 @@ proc eco_round {round} {
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+# The first round always runs, for the clock's balance and the spare hold buffers
 set round 0
-while {[worst max] < 0 || [worst min] < 0} {
+while {$round == 0 || [worst max] < 0 || [worst min] < 0} {
     incr round
     if {$round > $::env(ECO_ROUNDS)} {
         puts "eco: violations left after $::env(ECO_ROUNDS) rounds"
         break
     }
     eco_round $round
-}
-if {$round == 0} {
-    puts "eco: no violation, nothing to repair"
 }
 
 save_stage 11_eco

@@ -23,10 +23,13 @@ estimate_parasitics -global_routing
 report_scenes groute
 report_checks -path_delay max -scene w_SS -format full_clock_expanded -fields {cap slew}
 
-# repair on the routes, setup and then hold, every mode at SS and FF
+# the top's tree evened with the lanes on the routes' wires, then repair on the routes, setup and then hold,
+# every mode at SS and FF
 # No repair_design here: on the routes it buffered some 11,000 nets that run into or over the lanes against
 # crosstalk, which no limit asks for, and those buffers overflowed the strip under the lanes.
 global_route -start_incremental
+balance_branches
+balance_to_lanes
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

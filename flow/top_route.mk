@@ -25,18 +25,22 @@ TOP_SETTINGS += UNBUFFERED_OUTPUTS="scan_out[16] scan_out[17]"
 TOP_SETTINGS += TRUNK_BUFFER=BUFx12f_ASAP7_75t_L TRUNK_LEAF_BUFFER=BUFx4f_ASAP7_75t_L
 TOP_SETTINGS += TRUNK_PAD_BUFFER=BUFx2_ASAP7_75t_L TRUNK_BALANCE_TOLERANCE=8
 
-# the memories' clock pins hang on the register tree's leaves through a buffer of their own
-TOP_SETTINGS += MEMORY_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L
+# the memories' clock pins hang on the register tree through a buffer of their own, clocked ahead of the
+# registers for the memories' 50 ps of hold
+TOP_SETTINGS += MEMORY_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L MEMORY_CLOCK_OFFSET=10 MEMORY_CLOCK_WINDOW=12
+
+# sizes tried for the buffer that evens the top's branch with the lanes on routed wires
+TOP_SETTINGS += BALANCE_BUFFERS="BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R"
 
 # tree and repair, in ps
-TOP_SETTINGS += CTS_MAX_SKEW=60 SETUP_MARGIN=10 HOLD_MARGIN=15
+TOP_SETTINGS += CTS_MAX_SKEW=40 SETUP_MARGIN=10 HOLD_MARGIN=15
 TOP_SETTINGS += CTS_BUFFERS="BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
 
 # global route: the share of each layer kept free for the detailed router
 TOP_SETTINGS += ROUTING_ADJUSTMENT=0.15
 
 # ECO on the routed database, in ps
-TOP_SETTINGS += ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SPARE_HOLD_SETUP=30 ECO_HOLD_BUFFER_SLACK=60 ECO_OUTPUT_HOLD_MARGIN=40 ECO_INPUT_SETUP_MARGIN=40 ECO_ROUNDS=3 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+TOP_SETTINGS += ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_SLACK=35 ECO_OUTPUT_HOLD_MARGIN=20 ECO_INPUT_SETUP_MARGIN=20 ECO_ROUNDS=3 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
 
 # fill: fillers and decaps in every threshold flavour, as in the lane
 TOP_SETTINGS += ROW_FILL_CELLS="$(foreach vt,$(VT_TAGS),$(patsubst %_R,%_$(vt),$(FILL_CELLS)))"
@@ -57,15 +61,15 @@ $(LAYOUT)/7_trunk.odb: $(LAYOUT)/6_place.odb $(call stamps,flow/top_trunk.tcl $(
 $(LAYOUT)/8_clock_tree.odb: $(LAYOUT)/7_trunk.odb $(LAYOUT)/lane_latency.tcl $(call stamps,flow/top_clock_tree.tcl $(TOP_COMMON))
 	LANE_LATENCY=$(LAYOUT)/lane_latency.tcl $(call top_stage,flow/top_clock_tree.tcl,$<,$(LAYOUT)/8_clock_tree)
 
-$(LAYOUT)/9_global_route.odb: $(LAYOUT)/8_clock_tree.odb $(call stamps,flow/top_groute.tcl $(TOP_COMMON))
-	$(call top_stage,flow/top_groute.tcl,$<,$(LAYOUT)/9_global_route)
+$(LAYOUT)/9_global_route.odb: $(LAYOUT)/8_clock_tree.odb $(LAYOUT)/lane_latency.tcl $(call stamps,flow/top_groute.tcl $(TOP_COMMON))
+	LANE_LATENCY=$(LAYOUT)/lane_latency.tcl $(call top_stage,flow/top_groute.tcl,$<,$(LAYOUT)/9_global_route)
 
 $(LAYOUT)/10_detail_route.odb: $(LAYOUT)/9_global_route.odb $(call stamps,flow/top_droute.tcl $(TOP_COMMON))
 	$(call top_stage,flow/top_droute.tcl,$<,$(LAYOUT)/10_detail_route)
 
 # the last violations, repaired on the routed database
-$(LAYOUT)/11_eco.odb: $(LAYOUT)/10_detail_route.odb $(call stamps,flow/top_eco.tcl $(TOP_COMMON))
-	$(call top_stage,flow/top_eco.tcl,$<,$(LAYOUT)/11_eco)
+$(LAYOUT)/11_eco.odb: $(LAYOUT)/10_detail_route.odb $(LAYOUT)/lane_latency.tcl $(call stamps,flow/top_eco.tcl $(TOP_COMMON))
+	LANE_LATENCY=$(LAYOUT)/lane_latency.tcl $(call top_stage,flow/top_eco.tcl,$<,$(LAYOUT)/11_eco)
 
 # GDS: the cells' layouts, the lanes' own GDS, and the memories, which have no layout, as empty cells
 GDS_ALLOW_EMPTY = fake*
