@@ -82,12 +82,19 @@ foreach {mode clock} {w clk_w n clk_n shift scan_clk} {
         foreach name $pins {
             set time [arrival [get_pins $name] $scene $clock]
             if {$time eq ""} continue
-            set part [expr {[string match u_lane* $name] ? [lindex [split $name /] 0] : "top"}]
+            # the memories' clock pins stand apart from the top's registers, since they are clocked ahead of them
+            if {[string match u_lane* $name]} {
+                set part [lindex [split $name /] 0]
+            } elseif {[string match *u_macro* $name]} {
+                set part memories
+            } else {
+                set part top
+            }
             dict lappend parts $part $time
         }
         set all {}
         set worst_lane 0.0
-        foreach part [concat $lane_names top] {
+        foreach part [concat $lane_names top memories] {
             if {![dict exists $parts $part]} {
                 puts "clock: $scene $part has no register on $clock"
                 incr failures
@@ -98,11 +105,12 @@ foreach {mode clock} {w clk_w n clk_n shift scan_clk} {
             set low [tcl::mathfunc::min {*}$times]
             set high [tcl::mathfunc::max {*}$times]
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            set verdict [expr {$part ne "top" && $high - $low > [dict get $limits lane] ? "FAIL" : "ok"}]
-            if {$part ne "top" && $high - $low > $worst_lane} {
+            set lane [expr {$part in $lane_names}]
+            set verdict [expr {$lane && $high - $low > [dict get $limits lane] ? "FAIL" : $lane ? "ok" : "info"}]
+            if {$lane && $high - $low > $worst_lane} {
                 set worst_lane [expr {$high - $low}]
             }
-            if {!$judged} {
+            if {!$judged && $verdict ne "info"} {
                 set verdict info
             } elseif {$verdict eq "FAIL"} {
                 incr failures
