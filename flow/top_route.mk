@@ -32,15 +32,16 @@ TOP_SETTINGS += MEMORY_CLOCK_BUFFER=BUFx6f_ASAP7_75t_L MEMORY_CLOCK_OFFSET=10 ME
 # sizes tried for the buffer that evens the top's branch with the lanes on routed wires
 TOP_SETTINGS += BALANCE_BUFFERS="BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R"
 
-# tree and repair, in ps
-TOP_SETTINGS += CTS_MAX_SKEW=40 SETUP_MARGIN=10 HOLD_MARGIN=15
+# tree and repair, in ps; before routing hold is repaired only where it fails, since the ECO stage repairs it
+# again on extracted wires (at global route 3,430 hold buffers in place of 4,494 with 15 ps, run r30)
+TOP_SETTINGS += CTS_MAX_SKEW=40 SETUP_MARGIN=10 HOLD_MARGIN=0
 TOP_SETTINGS += CTS_BUFFERS="BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
 
 # global route: the share of each layer kept free for the detailed router
 TOP_SETTINGS += ROUTING_ADJUSTMENT=0.15
 
 # ECO on the routed database, in ps
-TOP_SETTINGS += ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_SLACK=35 ECO_OUTPUT_HOLD_MARGIN=20 ECO_INPUT_SETUP_MARGIN=20 ECO_ROUNDS=3 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+TOP_SETTINGS += ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_SLACK=35 ECO_OUTPUT_HOLD_MARGIN=25 ECO_INPUT_SETUP_MARGIN=25 ECO_ROUNDS=3 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
 
 # fill: fillers and decaps in every threshold flavour, as in the lane
 TOP_SETTINGS += ROW_FILL_CELLS="$(foreach vt,$(VT_TAGS),$(patsubst %_R,%_$(vt),$(FILL_CELLS)))"
