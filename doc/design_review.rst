@@ -343,3 +343,93 @@ budget, lane and top area with the macro fit, the pin counts on every edge,
 the timing budgets across the lane boundary with skew, uncertainty and OCV, the
 insertion delay, the chain lengths, the IR split, and the 3-cycle read port
 with the memory's derated access time.
+
+Clock structure of release 1.2
+==============================
+
+The change of release 1.2 to the clocks and hold budgets (the lane's input
+budget, the top's tree balanced again on routed wires, the memories clocked
+ahead of the registers, and spare hold buffers removed on the routed top) was
+reviewed the same way before its release run, by reading and arithmetic alone,
+from the requirements, the specification and the change. It gave the cases
+CR-1 to CR-6. The reviewed draft and the fixes that followed were tried in the
+runs of r30, and the last column gives the outcome in the release run r31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Outcome
+   * - CR-1
+     - The draft moved each memory 60 ps ahead of the registers' mean at SS
+       and tested the arrival at its buffer's input. A register file sat
+       64.8 ps after the mean in r28, so it would move by at least 124.8 ps,
+       while its worst input had 81.5 ps of setup; measured at the buffer,
+       the file ended level with the mean. The hold gain at FF is only 0.575
+       of that at SS.
+     - high
+     - Each memory is measured at its own clock pin and moved to 10 ps ahead
+       of the mean, within a window of 12 ps that no level is climbed past.
+     - tree stage's lines per memory; sign-off's W setup into the memories
+     - in r31 the memories stood at 399.2 to 437.9 ps against the registers' 419.7 ps at the tree stage; their inputs kept 158.4 ps of setup in W at SS (81.5 ps in r28) and 17.5 ps of hold at FF in the flow's reading of the routed top, with 486 hold buffers at their pins and in their wrappers (1,985 in r28)
+   * - CR-2
+     - The clock check counts the memories' clock pins with the top's
+       registers, so memories 60 ps early would take the skew across lanes
+       and top to 69 ps plus the overshoot, over 100 ps for an overshoot of
+       31 ps.
+     - high
+     - The offset is 10 ps. The clock check reports the memories as a group of
+       their own and still judges the skew across with them.
+     - clock check
+     - passes in r31: across lanes and top 52.7 ps in W and N at SS and 25.9 ps at FF, with the memories at 429.5 to 469.9 ps in W at SS
+   * - CR-3
+     - A memory's buffer left at the memory hangs a long wire on the upper
+       tree net, some 10 fF, which delays every register below that net by 4
+       to 12 ps, and the move came after the padding that it upsets.
+     - medium
+     - The buffer moves beside its new driver, and the memories move before
+       the branches are padded and the trunk balanced.
+     - tree stage's lines; clock check's top spread
+     - in r31 the top's registers spread by 34.1 ps in W and N at SS (clock check), within the release's target of 50 ps, where r28's spread by 19.2 ps
+   * - CR-4
+     - The balance on routed wires could pick a buffer that widens a gap, or
+       remove a pad of 25 to 32 ps for a gap of 9 ps, and a residual gap over
+       15 ps fails flat timing at the ECO's 20 ps port margins.
+     - medium
+     - A size is taken only where it narrows the gap, a pad is removed only
+       where that narrows it, the step repeats up to three times while the
+       gap exceeds 8 ps, and the ECO's port margins are 25 ps. A lane-side pad
+       where the top is late and has no pad to lose is not made.
+     - ECO stage's balance lines; flat timing in every mode and corner
+     - in r31 the ECO's balance left gaps of -2.7, -1.1, -1.2 and +1.2 ps, and flat timing passed in every mode and corner (W at SS +24.5 ps, worst hold +2.5 ps in shift and capture at FF); the lane-side pad is open
+   * - CR-5
+     - A removed pad leaves the trunk buffer's merged net with its old wire,
+       an open, and the pad's other net kept its dont-touch.
+     - medium
+     - Both of the pad's nets are released, and the trunk buffer's nets are
+       routed again.
+     - router's DRC and LVS at sign-off
+     - no run has removed a pad yet: every gap in r30 and r31 was early, so the removal branch is untested; the router's check, DRC and LVS were clean in r31
+   * - CR-6
+     - Balancing only the engine's branch of ``scan_clk`` leaves the APB side
+       60 ps early in shift and capture, which capture's APB to engine paths
+       pay in hold.
+     - low
+     - The ``scan_clk`` branch to the APB clock's mux is balanced to the lanes
+       in the same step.
+     - hold in capture at FF
+     - in r31 the APB branch got 46.4 ps at global route and 16.9 ps in the ECO, and APB to engine paths in capture kept 10.5 ps of hold at FF in the flow's reading
+
+The review also worked, and found to hold: the broadcast into the lanes with
+the lane's new input budget (at least +19.6 ps at the top from r28's +44.6 ps),
+the broadcast's setup, the lane's sign-off budgets, the lane's 10 ps hold
+margin (about +3.8 ps expected), the lanes' outputs into arbitration, memory
+read data at FF, simultaneous read and write of a register file, the clock
+mux's own flip-flops, the mux handover mode, the port budgets when memories or
+gated branches move the mean, reset and rate switch with a lane a cycle from
+the top, scan hops from the ingress, skew in a lane, and insertion.
