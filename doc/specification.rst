@@ -997,38 +997,39 @@ and 7,994 fewer logic cells. Most of the lane's logic is adders, and the
 kit's full adder (FAx1) makes one adder bit in one cell, where the estimate
 counted several gates. Of the lane's cells, 2,038 are full adders. The lag
 and the correlator are 62% of the lane. The lane's RTL did not change in
-release 1.1, and its table is the same as in release 1.0 (r24).
+releases 1.1 and 1.2, and its synthesized netlist is the same file as in
+release 1.0 (r24, r28 and r31).
 
-Figures from run r28 (the synthesis of the release run).
+Figures from run r31 (the synthesis of the release run).
 
 ================================================== ========= ======= =======
 Top unit                                           Registers Logic   Cells
 ================================================== ========= ======= =======
-per-bin pass                                       636       5,033   5,669
-qualification, states, flip and turn (tracker)     529       4,839   5,368
-FFT                                                989       3,486   4,475
-arbitration                                        260       3,415   3,675
-CORDIC, frequency                                  59        1,321   1,380
-CORDIC, phase                                      59        1,278   1,337
-APB                                                332       729     1,061
-block scheduler                                    168       575     743
-ingress                                            485       230     715
-capture                                            174       266     440
-memory ports                                       0         427     427
-twiddle lookup                                     76        188     264
-report register, previous phase and control state  77        175     252
+per-bin pass                                       636       5,211   5,847
+qualification, states, flip and turn (tracker)     529       5,091   5,620
+FFT                                                989       3,689   4,678
+arbitration                                        260       3,420   3,680
+CORDIC, frequency                                  59        1,512   1,571
+CORDIC, phase                                      59        1,380   1,439
+APB                                                332       731     1,063
+block scheduler                                    168       583     751
+ingress                                            485       229     714
+capture                                            174       262     436
+memory ports                                       0         425     425
+twiddle lookup                                     76        192     268
+report register, previous phase and control state  77        172     249
 broadcast logic at the lanes' pins                 0         244     244
-estimator sequencing and table loader              75        149     224
+estimator sequencing and table loader              75        153     228
 estimate port                                      53        152     205
 clock muxes, clock gates and synchronisers         58        33      91
 logic that feeds output ports only                 0         89      89
-total                                              4,030     22,629  26,659
+total                                              4,030     23,568  27,598
 ================================================== ========= ======= =======
 
-The top's own logic is planned at 26,700 cells, 4,000 of them flops. That is
-9,659 cells above the estimate. The per-bin pass, with two complex
-multiplications for each bin, and the FFT together have 10,144 cells, 38% of
-the top. The tracker follows with 5,368, then arbitration of the eight 30-bit
+The top's own logic is planned at 27,600 cells, 4,000 of them flops. That is
+10,598 cells above the estimate. The per-bin pass, with two complex
+multiplications for each bin, and the FFT together have 10,525 cells, 38% of
+the top. The tracker follows with 5,620, then arbitration of the eight 30-bit
 metrics with the winner's record, and the two CORDICs.
 
 Against the table of r16 (24,456 cells), the top has grown by 2,203 cells.
@@ -1049,37 +1050,47 @@ came off units whose RTL did not change, 845 of them off the per-bin pass and
 91 off the FFT. That is the synthesis draw (see the run record r25), which
 maps the same arithmetic differently, and not the change.
 
+Release 1.2 changed no RTL and synthesizes the top at the tool's default
+draw (seed 0) in place of draw 2, which gives 939 cells more than release 1.1
+(26,659 in r28). 926 of them are logic in the arithmetic: the per-bin pass
+(+178), the tracker (+252), the FFT (+203) and the two CORDICs (+293), and 13
+are in the rest. The registers are unchanged (see the run record r30).
+
 The placed count comes from the routed layouts (``9_route.def`` of the lane
 and ``11_eco.def`` of the top), by the names that the flow gives the cells
 it adds, with ``scripts/size_table.py --def``. Logic is what synthesis made,
 and remapped logic what the timing repair rebuilt. Macros (the lanes at the
 top and the eight memories), fillers and decaps are not counted. The lane
-has 18,140 fillers and decaps and the top 94,025.
+has 17,999 fillers and decaps and the top 85,685. ``make added-cells`` sorts
+the hold, repair, port and remapped cells further by place and cause (run
+records r29 and r30).
 
-Figures from run r28.
+Figures from run r31.
 
 =========================== ======= =========== ======= =======
 Kind                        Lane    Eight lanes Top     Engine
 =========================== ======= =========== ======= =======
-logic                       13,495  107,960     24,658  132,618
-remapped logic              118     944         3,870   4,814
+logic                       13,532  108,256     24,701  132,957
+remapped logic              124     992         5,609   6,601
 taps                        1,038   8,304       10,867  19,171
-clock buffers               167     1,336       321     1,657
-hold buffers                741     5,928       5,585   11,513
-repair buffers              525     4,200       12,842  17,042
-port buffers                313     2,504       249     2,753
-scan output gates, buffers  4       32          6       38
-total                       16,401  131,208     58,398  189,606
+clock buffers               167     1,336       368     1,704
+hold buffers                441     3,528       2,388   5,916
+repair buffers              553     4,424       11,565  15,989
+port buffers                313     2,504       232     2,736
+scan output gates, buffers  4       32          5       37
+total                       16,172  129,376     55,735  185,111
 =========================== ======= =========== ======= =======
 
-The engine is planned at about 190,000 placed instances: 16,400 in each lane
-and 58,400 in the top. That is 2.5% above the estimate's 185,000, but for
-another reason. The eight lanes are 36,792 below ``8 * 21,000``, and the top
-is 41,398 above its 17,000, because the estimate counted only the top's
-synthesised cells. The top's die has fifteen times the lane's area, so it
-takes 10,867 taps, and the repair of its long wires adds 18,427 hold and
-repair buffers. Sign-off's placed cell counts leave the taps out (15,363 for
-the lane in r28).
+The engine is planned at about 185,000 placed instances: 16,200 in each lane
+and 55,700 in the top, which happens to be the estimate's figure. The eight
+lanes are 38,624 below ``8 * 21,000``, and the top is 38,735 above its
+17,000, because the estimate counted only the top's synthesised cells. The
+top's die has fifteen times the lane's area, so it takes 10,867 taps, and
+the repair of its long wires and its arithmetic adds 13,953 hold and repair
+buffers. Release 1.1 had 189,606 (r28): the lane's input budget took 300 hold
+buffers out of each lane, and the top's new balance and hold removal 3,197
+hold buffers out of the top, while remapped logic grew by 1,739. Sign-off's
+placed cell counts leave the taps out.
 
 Lane outline
 ------------
@@ -1200,6 +1211,53 @@ insertion delays agree within 20 ps, any register pair across a boundary is
 within 100 ps. A lane-to-top path in W then has ``1,000 - 100 - 30 = 870`` ps
 for clock-to-output, wire and setup, before 5% OCV.
 
+The top's tree
+--------------
+
+The top's own tree starts at its clock mux. The register tree is built with a
+skew bound of 40 ps, and the two clock gates of the estimator (the datapath
+and the capture) sit at the mux's output with trees of their own, so that
+their registers are not a gate's delay later than the rest. The lanes'
+registers sit at the lane pin's arrival plus the lane's own latency (about 282
+ps at SS), and the top's branch of each trunk is padded until the top's
+registers arrive with them.
+
+Those balances are made three times. The tree stage makes them on estimated
+wires, in steps of a whole pad buffer. Global route makes them again on the
+routes' parasitics, before its repair, and the ECO stage once more on the
+extracted wires of the detailed route, before its own repair. In the two later
+stages a branch whose registers are more than 8 ps ahead gets one buffer ahead
+of its gate or trunk buffer, of the size (from six) whose delay comes nearest
+the gap, and a branch that is late loses one of its pads if that narrows the
+gap. We balance the gates' branches to the register tree, and then the engine's
+branch of ``clk_w``, ``clk_n`` and ``scan_clk``, and ``scan_clk``'s branch to
+the APB clock's mux, to the lanes. Release 1.1 made the balance on estimated
+wires only, and its routed top ran 34 ps ahead of the lanes.
+
+One group is clocked apart on purpose. The memories' timing view asks 50 ps of
+hold at every corner, and hung on the register tree's leaves behind a buffer of
+their own they were clocked 30 to 65 ps after the registers, which took some
+2,000 hold buffers at their pins. Each memory's buffer now climbs the register
+tree, a level at a time and to beside its new driver, until the memory's clock
+pin comes within 12 ps of its target, 10 ps ahead of the register tree's mean
+arrival at SS in W. A level that would take it more than 12 ps past the target
+is not climbed. Their inputs had 81.5 ps of setup in W at SS (r28), which the
+offset spends, and their read data gain it. The memories are the only
+deliberate offset:
+
+========================================  ========================  ============
+Clock pins                                Offset at SS, tree stage  Reason
+========================================  ========================  ============
+``u_data0`` to ``u_data3`` (``rclk``,     10 ps ahead of the        memory hold
+``wclk``), ``u_ref``, ``u_est0``,         registers' mean, within
+``u_est1``, ``u_twiddle`` (``clk``)       12 ps either way
+========================================  ========================  ============
+
+The skew limits are measured with the memories counted (the clock check lists
+them apart as well). After routing, the balance holds the top's mean within 8
+ps of the lanes', so a memory 22 ps ahead of the mean stays well inside the
+100 ps across lanes and top.
+
 Port budgets
 ------------
 
@@ -1221,7 +1279,14 @@ every port in shift and capture (``scan_clk``)   40%      4,000    5,700    4,00
 
 All figures are in ps. The lane ports are registered on both sides (broadcast
 register to window register, lane output register to arbitration), and the lane
-constraints give each side half of the cycle less uncertainty.
+constraints give each side half of the cycle less uncertainty. The lane's data
+inputs (``smp_data``, ``smp_valid``, ``ctl_*``) take a minimum input delay of
+20 ps in every mode, because the top launches them from its broadcast
+registers, balanced to the lanes' arrival, so they change at least a
+clock-to-output and the broadcast wire after the lane's clock. In r28 the top's
+paths into the lanes' pins kept at least 44.6 ps of hold. The top's timing of
+the lane's views and flat timing hold the top to those 20 ps, and the eight
+lanes need no hold buffers of their own on those inputs.
 
 Targets
 =======
