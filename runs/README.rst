@@ -47,8 +47,9 @@ r26  both   make signoff    +6.9 / +257   0 / 0      +14.0    n.r.      0     n.
 r27  top    ECO, flat       +0.3 / +219   0 / 0      +14.4    n.r.      0     n.r.           `r27_eco_inputs.rst`_
 r28  both   make signoff    +4.8 / +255   0 / 0      +14.0    n.r.      0     n.r.           `r28_release_run.rst`_
 m2   top    mutants         n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `attempt_mutants_1_1.rst`_
-r29  both   added cells     +0.3 / +219   0 / 0      +14.4    n.r.      0     n.r.           `r29_added_cells.rst`_
+r29  both   added cells     n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r29_added_cells.rst`_
 r30  top    ECO (e5)        +16.8 / +235  0 / 0      +9.9     n.r.      0     n.r.           `r30_clock_and_hold.rst`_
+r31  both   make signoff    +27.6 / +250  0 / 0      +9.1     n.r.      0     6,103 (5)      `r31_release_run.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -112,3 +113,4 @@ global route, and DRC counts the router's violations.
 .. _attempt_mutants_1_1.rst: attempt_mutants_1_1.rst
 .. _r29_added_cells.rst: r29_added_cells.rst
 .. _r30_clock_and_hold.rst: r30_clock_and_hold.rst
+.. _r31_release_run.rst: r31_release_run.rst
