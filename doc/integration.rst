@@ -14,19 +14,151 @@ The ports, registers and cycle-level behaviour are in the interface
 specification, and the design and its budgets in the specification. Every
 figure names the run that made it (the runs are listed in the run table),
 and each table names its run in a caption line. Every figure here comes
-from run r28, the release run of release 1.1, which built both levels at
-commit 95331e7 and ran the whole sign-off and the project's own checks,
-unless a caption or the text names another run. Release 1.0 was signed off
-by run r24 at commit 0df47a1.
+from run r31, the release run of release 1.2, which built both levels at
+commit d933103 in a fresh clone and ran the whole sign-off and the project's
+own checks, unless a caption or the text names another run. Release 1.1 was
+signed off by run r28 at commit 95331e7, and release 1.0 by run r24 at
+commit 0df47a1.
 
-In r28 both levels signed off, ``acq_lane`` with 27 checks passed and
-``acq_top`` with 29, and no check failed (SIGNOFF PASS at both levels).
+In r31 both levels signed off, ``acq_lane`` with 26 checks passed and
+``acq_top`` with 28, and no check failed (SIGNOFF PASS at both levels).
 The project's own checks passed as well: flat timing in all twelve
 sessions, the clock check, the cell mix of each level, the floorplan check,
 the hand-off views with their read-back check and its bad case, the
 interface check of both levels with its bad case, the reset, mode-switch,
 scan shift and tracker simulations and the memory enable check, each with
 its bad cases, and the top's power in N.
+
+Changes in release 1.2
+======================
+
+Release 1.2 changes the layout of both levels and the lane's constraints.
+The layout of release 1.1 added many hold and repair buffers that the design
+did not need (r29 sorts them by place and cause), and release 1.2 takes out
+what it can (r30 tries each fix). The RTL, the ports, the pin positions, the
+outlines and the register map are as in releases 1.0 and 1.1. The abstract
+LEFs of r31 are the same files as those of r28, and the interface check
+passed on them (see `Interface check`_). The top's port budgets and its
+constraints are unchanged, and its hand-off SDC gives the same delays,
+counted from registers of the new netlist. The netlists, SPEF, Liberty
+views and GDS are new, and the chip must take every view from the hand-off
+of r31.
+
+The changes, and what they mean for the chip:
+
+* **The top's tree is balanced with the lanes after routing.** Release 1.1
+  balanced the top's branch of the clock trunk to the lanes on estimated
+  wires only, and once routed the top's registers ran some 34 ps ahead of
+  the lanes (r29). Global route and the ECO stage now make the balance again
+  on their own wires: first the branches of the estimator's two clock gates
+  to the register tree, then the top's branches of ``clk_w``, ``clk_n`` and
+  ``scan_clk``, and the branch of ``scan_clk`` to the APB clock's mux, to
+  the lanes. In r31 the top's registers arrive at a mean of 460.3 ps at SS
+  in W, among the lanes' means of 454.2 to 463.3 ps (the clock check). For
+  the chip this moves the clock arrival at the port registers, which the
+  chip's tree must be balanced to (see `Clocks`_). The specification
+  describes the tree in section The top's tree.
+* **The memories are clocked ahead of the registers on purpose.** The
+  memories' timing view asks 50 ps of hold at every corner. In release 1.1
+  they were clocked 30 to 65 ps after the top's registers, and their ports
+  and wrappers took 1,985 hold buffers (r29). Each memory's clock buffer now
+  climbs the register tree until the memory is clocked about 10 ps ahead of
+  the registers' mean. In r31 their clock pins arrive at 429.5 to 469.9 ps,
+  mean 447.2 ps, at SS in W, which is 13.1 ps ahead of the top's registers.
+  The clock check now reports them as a group of their own, and they still
+  count in the insertion and in the skew across lanes and top.
+* **The lane's data inputs take a minimum input delay of 20 ps.** The top
+  launches ``smp_data``, ``smp_valid`` and the ``ctl_*`` inputs of every
+  lane from its broadcast registers, which are balanced to the lanes, so
+  these inputs change at least a clock-to-output and the broadcast wire after
+  the lane's clock. In r28 the top's paths into the lanes' pins kept at
+  least 44.6 ps of hold. The lane's constraints of release 1.1 let them
+  change at the clock edge, so every lane padded them again. The lane's own
+  hold repair now also keeps 10 ps of margin in place of 15. Each lane has
+  441 hold buffers in place of 741. The lane's pins face only the top, so
+  for the chip nothing changes here but the count.
+* **Hold is repaired once on the routed wires.** Before routing, the top's
+  hold is now repaired only where it fails, with no margin. After the
+  detailed route the ECO stage takes out spare hold buffers in passes over
+  all of them, and only then repairs setup and hold on the extracted wires.
+  In r31 global route left 3,430 hold buffers, the ECO removed 1,610 of them
+  in seven passes and its repair inserted 568, so the top ends with 2,388
+  hold buffers against 5,585 in r28. The ECO's margins for flat timing are
+  now 25 ps of output hold and input setup, against 40 ps in release 1.1
+  (see `Port budgets`_).
+* **The top is placed at density 0.65, with wires estimated at M5.** The
+  top is now synthesized at the tool's default draw (seed 0, no draw
+  setting), where release 1.1 took draw 2 of four (r25). At the placement
+  settings of release 1.1 (density 0.45, wires at the platform's mean over
+  every layer) draw 0 missed W by 285 ps after placement repair, because the
+  control's paths ran 3.4 times their span (r29). At density 0.65 the
+  control's logic stays together, and the top's long wires, which run on M4
+  to M7, are estimated at the resistance of M5. Draw 0 then met W after
+  placement with +48.6 ps (r30). The top ends with 11,565 repair buffers
+  against 12,842 in r28.
+
+Release 1.2 set targets for these counts and for W's independence of the
+synthesis draw, and r31 met none of them in full. They are listed under
+`Open limitations`_.
+
+Figures against release 1.1
+---------------------------
+
+The table sets the figures of r31 against those of r28. The lane's
+synthesized netlist is the same as in releases 1.0 and 1.1, and the lane
+moved only through its new input budget and its layout. The top's figures
+moved with its new synthesis draw, placement, tree and ECO stage. For the
+chip, the largest change is in the clocks (see `Clocks`_).
+
+Figures from runs r28 (release 1.1) and r31 (release 1.2). Slack, arrivals,
+insertion and skew in ps, power in mW at TT. Placed instances and buffers
+are counted in the routed DEFs, with the tap cells but without the fillers,
+and the longest chain of hold buffers by the added-cell query. Flat setup in
+shift and capture equals that in n at SS and TT in both runs.
+
+================================================== ======================= ======================= =====
+Figure                                             r28                     r31                     Moved
+================================================== ======================= ======================= =====
+lane cells, synthesized                            13,623                  13,623                  no
+top's own cells, synthesized                       26,659                  27,598                  yes
+placed instances, lane                             16,401                  16,172                  yes
+placed instances, top                              58,398                  55,735                  yes
+placed instances, engine                           189,606                 185,111                 yes
+hold buffers, lane                                 741                     441                     yes
+hold buffers, top                                  5,585                   2,388                   yes
+hold buffers, engine                               11,513                  5,916                   yes
+most hold buffers in series from a top input       11                      7                       yes
+repair buffers, lane                               525                     553                     yes
+repair buffers, top                                12,842                  11,565                  yes
+top setup at SS, w and mux                         +4.8                    +27.6                   yes
+top setup at SS, n                                 +255.3                  +250.0                  yes
+top setup at SS, shift and capture                 +249.2                  +243.7                  yes
+top hold at FF, every mode                         +14.0                   +9.1                    yes
+lane setup at SS, w and mux, n, shift and capture  +42.3, +354.2, +411.3   +42.3, +369.1, +414.8   yes
+lane hold at FF, w, n and the other modes          +10.0, +8.8, +13.5      +9.9, +9.3, +10.2       yes
+flat setup at SS, w and n                          +7.5, +111.5            +24.5, +162.0           yes
+flat setup at TT, w and n                          +180.8, +390.4          +200.8, +417.8          yes
+flat setup at FF, w, n, shift and capture          +249.8, +530.6, +535.5  +265.5, +547.5, +556.5  yes
+flat hold at SS, every mode                        +16.3                   +33.2                   yes
+flat hold at TT, w and n, shift and capture        +16.6, +16.6            +18.9, +18.2            yes
+flat hold at FF, w, n, shift and capture           +13.1, +13.1, +13.1     +10.1, +10.2, +2.5      yes
+mean arrival at the port registers, W, SS, TT, FF  429.7, 318.8, 256.5     472.1, 346.7, 275.7     yes
+mean arrival at the port registers, N, SS, TT, FF  452.1, 337.9, 273.5     476.0, 349.7, 277.9     yes
+mean arrival at the top's registers, SS, W         415.9                   460.3                   yes
+mean arrival in each lane, SS, W                   447.9 to 452.6          454.2 to 463.3          yes
+insertion delay at SS, W and N                     480.7, 493.2            482.2, 486.2            yes
+insertion delay at FF, W and N                     276.3, 284.3            270.9, 273.6            yes
+skew in a lane, SS and FF                          12.4, 8.7               12.8, 8.3               yes
+skew across lanes and top, SS and FF               72.8, 42.7              52.7, 25.9              yes
+power of the engine, W and N                       168.0, 150.4            167.6, 149.9            yes
+power of the top's own cells, W and N              16.9, 11.3              16.9, 11.3              no
+power of one lane, W                               11.16                   11.11                   yes
+static IR drop, lane, VDD and VSS                  0.25%, 0.24%            0.24%, 0.23%            yes
+static IR drop, top, VDD and VSS                   1.05%, 1.41%            1.58%, 1.40%            yes
+static IR drop, sum, VDD and VSS                   1.30%, 1.65%            1.82%, 1.63%            yes
+scan chains of a lane                              1,800 and 1,799         1,800 and 1,799         no
+scan chains of the top                             1,982 and 1,982         1,982 and 1,982         no
+================================================== ======================= ======================= =====
 
 Changes in release 1.1
 ======================
@@ -101,17 +233,17 @@ Every other report of those cases is as in release 1.0.
 Interface check
 ---------------
 
-The release run now checks the pins against release 1.0. The interface
-check compares each level's abstract LEF in the hand-off, and the lane's
-view that the top is built with, against tables written from the LEFs of
-release 1.0. The outline, the obstructions and every pin's direction, layer
-and rectangles must be unchanged, and no pin may be added, so a later build
-keeps the pins that the neighbours are placed against.
+Since release 1.1 the release run checks the pins against release 1.0. The
+interface check compares each level's abstract LEF in the hand-off, and the
+lane's view that the top is built with, against tables written from the
+LEFs of release 1.0. The outline, the obstructions and every pin's
+direction, layer and rectangles must be unchanged, and no pin may be added,
+so a later build keeps the pins that the neighbours are placed against.
 
-In r28 all three LEFs passed. The lane's two LEFs have an outline of
-39.474 x 114.21 um and 319 pins with 331 shapes, and the top's LEF
-450 x 150 um and 357 pins with 519 shapes, each as in release 1.0 (the pin
-counts include VDD and VSS). The bad case gives the check copies of the
+In r31, as in r28, all three LEFs passed. The lane's two LEFs have an
+outline of 39.474 x 114.21 um and 319 pins with 331 shapes, and the top's
+LEF 450 x 150 um and 357 pins with 519 shapes, each as in release 1.0 (the
+pin counts include VDD and VSS). The bad case gives the check copies of the
 top's LEF with ``est_ready`` moved by 0.144 um, ``scan_in[3]`` on M6 in
 place of M4, ``est_ren`` drawn as a polygon, and a LEF that is missing. The
 check failed on each of the four, as it must.
@@ -119,52 +251,34 @@ check failed on each of the four, as it must.
 Figures against release 1.0
 ---------------------------
 
-The table sets the figures of r28 against those of r24. The lane's figures
-did not move, because its netlist is the same file as in release 1.0, and
-r28 gave exactly the figures of r24 for its cells, placed instances, slack,
-IR drop, power, clocks and chains. Of the top's figures only the IR drop
-stayed, to within 0.01 mV. The others moved with the top's new netlist and
-its ECO stage. For the chip, the largest change is in the clocks, where N
-now reaches the port registers 22.5 ps later than W at SS (see `Clocks`_).
+The lane's figures did not move in release 1.1, because its netlist is the
+same file as in release 1.0, and r28 gave exactly the figures of r24 for its
+cells, placed instances, slack, IR drop, power, clocks and chains. Of the
+top's figures only the IR drop stayed, to within 0.01 mV. The others moved
+with the top's new netlist and its ECO stage. The table gives the top's
+figures that moved. In r28 the clock ``clk_n`` reached the port registers
+22.5 ps later than ``clk_w`` at SS, where in r24 the two arrived within
+2.6 ps of each other.
 
 Figures from runs r24 (release 1.0) and r28 (release 1.1). Slack, arrivals
-and skew in ps, power in mW at TT. Flat setup in shift and capture equals
-that in n at SS and TT in both runs.
+and skew in ps, power in mW at TT.
 
-============================================= ======================= ======================= =====
-Figure                                        r24                     r28                     Moved
-============================================= ======================= ======================= =====
-lane cells, synthesized                       13,623                  13,623                  no
-top's own cells, synthesized                  27,569                  26,659                  yes
-placed instances, lane                        16,401                  16,401                  no
-placed instances, top                         58,575                  58,398                  yes
-placed instances, engine                      189,783                 189,606                 yes
-top setup at SS, w and mux                    +10.1                   +4.8                    yes
-top setup at SS, n                            +214.8                  +255.3                  yes
-top setup at SS, shift and capture            +208.6                  +249.2                  yes
-top hold at FF, every mode                    +13.3                   +14.0                   yes
-lane setup at SS, w and mux, n, shift and     +42.3, +354.2, +411.3   +42.3, +354.2, +411.3   no
-capture
-lane hold at FF, w, n and the other modes     +10.0, +8.8, +13.5      +10.0, +8.8, +13.5      no
-flat setup at SS, w and n                     +14.9, +72.4            +7.5, +111.5            yes
-flat setup at TT, w and n                     +195.3, +373.6          +180.8, +390.4          yes
-flat setup at FF, w, n, shift and capture     +269.0, +541.4, +541.4, +249.8, +530.6, +535.5, yes
-                                              +541.4                  +535.5
-flat hold at SS, TT and FF, every mode        +41.2, +24.7, +13.3     +16.3, +16.6, +13.1     yes
-power of the engine, W and N                  168.3, 150.6            168.0, 150.4            yes
-power of the top's own cells, W and N         17.2, 11.6              16.9, 11.3              yes
-static IR drop, lane, VDD and VSS             0.25%, 0.24%            0.25%, 0.24%            no
-static IR drop, top, VDD and VSS              1.05%, 1.41%            1.05%, 1.41%            no
-static IR drop, sum, VDD and VSS              1.30%, 1.65%            1.30%, 1.65%            no
-insertion delay at SS, W and N                495.6, 495.1            480.7, 493.2            yes
-insertion delay at FF, W and N                267.9, 268.5            276.3, 284.3            yes
-skew in a lane, SS and FF                     12.4, 8.7               12.4, 8.7               no
-skew across lanes and top, SS and FF          88.6, 39.1              72.8, 42.7              yes
-mean arrival at the port registers, SS, W     433.2, 434.7            429.7, 452.1            yes
-and N
-scan chains of a lane                         1,800 and 1,799         1,800 and 1,799         no
-scan chains of the top                        1,986 and 1,985         1,982 and 1,982         yes
-============================================= ======================= ======================= =====
+============================================= ======================= =======================
+Figure                                        r24                     r28
+============================================= ======================= =======================
+top's own cells, synthesized                  27,569                  26,659
+placed instances, top                         58,575                  58,398
+top setup at SS, w and mux                    +10.1                   +4.8
+top setup at SS, n                            +214.8                  +255.3
+top hold at FF, every mode                    +13.3                   +14.0
+flat setup at SS, w and n                     +14.9, +72.4            +7.5, +111.5
+flat hold at SS, TT and FF, every mode        +41.2, +24.7, +13.3     +16.3, +16.6, +13.1
+power of the engine, W and N                  168.3, 150.6            168.0, 150.4
+insertion delay at SS, W and N                495.6, 495.1            480.7, 493.2
+skew across lanes and top, SS and FF          88.6, 39.1              72.8, 42.7
+mean arrival at port registers, SS, W and N   433.2, 434.7            429.7, 452.1
+scan chains of the top                        1,986 and 1,985         1,982 and 1,982
+============================================= ======================= =======================
 
 Pins
 ====
@@ -174,7 +288,7 @@ east edges can face other blocks. The order within each group follows the
 neighbour, because the deserializer and the equalizer are already placed.
 The reasons are given in the specification, section Pins.
 
-Figures from run r28 (the top's abstract LEF in the hand-off).
+Figures from run r31 (the top's abstract LEF in the hand-off).
 
 ============ ====== ===== ====================== ==========================================
 Group        Pins   Layer Position (um)          Order
@@ -199,11 +313,12 @@ test         38     M4    west, y 102.7 to 140.0 ``test_mode``, ``scan_en``,
                                                  ``scan_in[0:17]``, ``scan_out[0:17]``
 ============ ====== ===== ====================== ==========================================
 
-The figures are the same as in release 1.0. The clock pins sit at the middle
-of the lane row, where the root of the engine's clock trunk is, so the
-chip's clock routes end at one point per clock. The sample pins span the
-middle half of the lane row, so the broadcast reaches both ends of the row
-equally. The estimate port sits under the memory cluster that serves it.
+The figures are the same as in releases 1.0 and 1.1, and the LEF of r31 is
+the same file as that of r28. The clock pins sit at the middle of the lane
+row, where the root of the engine's clock trunk is, so the chip's clock
+routes end at one point per clock. The sample pins span the middle half of
+the lane row, so the broadcast reaches both ends of the row equally. The
+estimate port sits under the memory cluster that serves it.
 
 The lane's 317 pins are all on its south edge, on every second M5 track.
 West to east they run ``clk_w``, ``clk_n``, ``scan_clk``, ``rate_sel``,
@@ -224,7 +339,8 @@ driver and a 5 fF load, with the uncertainties of the specification's
 targets and 5% OCV.
 
 Budgets from the constraints and the sign-off configuration, as timed in
-run r28. Figures are external delays in ps.
+run r31. Figures are external delays in ps. They are the same as in
+releases 1.0 and 1.1.
 
 =============================== ======= ======= ======= ======= ===============
 Ports                           Share   w       n       mux     shift, capture
@@ -253,89 +369,100 @@ no hold check. The chip has no timing to meet on them, but each must be a
 clean level: a glitch on ``rate_sel`` can start a rate switch, and one on a
 reset resets its side.
 
-Both levels met every budget in r28, and their slack checks passed. The
+Both levels met every budget in r31, and their slack checks passed. The
 tightest margins are in the table. The top's smallest setup margin,
-4.8 ps in w and mux, is on a path inside the top's control, from
-``u_control.discarded`` into the frequency unit (``u_frequency.y[13]``).
++27.6 ps in w and mux, is on a path from ``u_control.u_arbiter.winner_ca_i[15]`` to
+``u_control.u_frequency.y[17]``.
 
-Figures from run r28 (the sign-off reports of both levels), in ps.
+Figures from run r31 (the sign-off reports of both levels), in ps.
 
 ========= ================ =============== ================ ===============
 Mode      Top setup, SS    Top hold, FF    Lane setup, SS   Lane hold, FF
 ========= ================ =============== ================ ===============
-w         +4.8             +14.0           +42.3            +10.0
-n         +255.3           +14.0           +354.2           +8.8
-mux       +4.8             +14.0           +42.3            +13.5
-shift     +249.2           +14.0           +411.3           +13.5
-capture   +249.2           +14.0           +411.3           +13.5
+w         +27.6            +9.1            +42.3            +9.9
+n         +250.0           +9.1            +369.1           +9.3
+mux       +27.6            +9.1            +42.3            +10.2
+shift     +243.7           +9.1            +414.8           +10.2
+capture   +243.7           +9.1            +414.8           +10.2
 ========= ================ =============== ================ ===============
 
 The sign-off times the top with the lane's Liberty views. Flat timing puts
 the lanes' own netlists and parasitics in their place and times the whole
 engine in every mode and corner. It passed in all twelve sessions.
 
-Figures from run r28 (the flat timing logs,
+Figures from run r31 (the flat timing logs,
 ``build/acq_top/flat/<mode>_<corner>.log``), in ps.
 
 ========= ========= ========= ========= ========= ========= =========
 Mode      Setup, SS Setup, TT Setup, FF Hold, SS  Hold, TT  Hold, FF
 ========= ========= ========= ========= ========= ========= =========
-w         +7.5      +180.8    +249.8    +16.3     +16.6     +13.1
-n         +111.5    +390.4    +530.6    +16.3     +16.6     +13.1
-shift     +111.5    +390.4    +535.5    +16.3     +16.6     +13.1
-capture   +111.5    +390.4    +535.5    +16.3     +16.6     +13.1
+w         +24.5     +200.8    +265.5    +33.2     +18.9     +10.1
+n         +162.0    +417.8    +547.5    +33.2     +18.9     +10.2
+shift     +162.0    +417.8    +556.5    +33.2     +18.2     +2.5
+capture   +162.0    +417.8    +556.5    +33.2     +18.2     +2.5
 ========= ========= ========= ========= ========= ========= =========
 
-The smallest setup margin, in w at SS, is on a path inside the top's
-control, from ``u_control.discarded`` into the frequency unit. In n, shift
-and capture at SS it is on the bounded wire from ``rate_sel`` to the
-synchroniser in lane 7. The smallest hold margins are on paths inside the
-engine, not at its ports.
+The smallest setup margin, in w at SS, is on a path inside the tracker,
+from ``u_control.u_tracker.product_low_iq[1]`` to
+``u_control.u_tracker.step2_turn_i_on``, and the next two lie in the
+frequency unit and the tracker (+26.7 and +28.9 ps). In n, shift and
+capture at SS it is on the bounded wire from ``rate_sel`` to the
+synchroniser in lane 7, as in r28. At SS the smallest hold margins are on
+paths inside the top, and so they are at TT in w and n. At FF, and at TT in
+shift and capture, they are at the sample inputs, on ``smp_data[4]`` into
+its ingress register. In shift and capture at FF that path keeps 2.5 ps,
+and ``smp_data[20]`` and ``pwdata[29]`` follow with 4.6 and 7.2 ps.
 
 **Two references for the ports.** The top's sign-off and flat timing count a
 port from different registers. The sign-off takes a register of the top near
 the top's mean clock arrival, which shares most of its clock path with the
 port's own register. Flat timing takes a register near the mean arrival of
-the whole engine, which is a lane register, later and sharing only the root
-of the trunk. On the same port, flat timing therefore finds less hold at an
-output and less setup at an input that feeds a register of the top. The
-layout's ECO stage meets both references. While it repairs, it gives every
-output 40 ps more hold than the sign-off asks, in every mode, and every
-input in w, n and mux (``smp_data``, ``smp_valid``, ``est_raddr``,
-``est_ren``, ``test_mode``, ``scan_en`` and ``scan_in``) 40 ps more input
-delay. Neither margin is in the sign-off SDC or in the hand-off SDC, which
-keep the budgets of the table above and minimum external delays of 0.
+the whole engine, which is a lane register and shares only the root of the
+trunk. In release 1.1 the routed top ran some 34 ps ahead of the lanes, so
+flat timing found much less hold at the outputs, and less setup at the
+inputs, than the top's sign-off. Release 1.2 balances the top's tree with
+the lanes after routing, and at SS the two references now lie close (the
+top's mean at 460.3 ps in W, the lanes' at 454.2 to 463.3 ps). At FF the
+top's registers still arrive after the lanes' (a mean of 261.0 ps against
+250.5 to 257.1 ps in W, 272.5 ps against 252.9 to 259.5 ps in shift, the
+clock check), so flat timing finds less hold at an input that feeds a
+register of the top. That is where its smallest hold margins lie in r31.
 
-The ECO stage first takes spare hold buffers off paths within 30 ps of
-setup slack, each while the worst hold slack through it stays above 60 ps.
-The extra input delay brings the input paths into that window, so the hold
-buffers that stand on them with hold to spare can go as well. The stage
-then repairs setup and hold and routes the touched nets again, in up to
-three rounds, each later round repairing what the reroute of the one before
-moved. In r28 the first round removed 504 of the 1,106 hold buffers on such
-paths, against 387 of 682 in r26 without the extra input delay, and the
-stage ran all three rounds. Its hold repair inserted 231 hold buffers (217,
-14 and none in the three rounds), 198 of them on the paths of 104 of the
-135 outputs.
+The layout's ECO stage meets both references. While it repairs, it gives
+every output 25 ps more hold than the sign-off asks, in every mode, and
+every input in w, n and mux (``smp_data``, ``smp_valid``, ``est_raddr``,
+``est_ren``, ``test_mode``, ``scan_en`` and ``scan_in``) 25 ps more input
+delay. Release 1.1 gave 40 ps for both. Neither margin is in the sign-off
+SDC or in the hand-off SDC, which keep the budgets of the table above and
+minimum external delays of 0.
+
+Before it repairs, the ECO stage balances the clock again on the extracted
+wires and takes out the hold buffers that hold no longer needs. A buffer
+goes while the worst hold slack through it, over every mode and corner,
+stays above 35 ps. Each pass takes at most one buffer from each chain of
+hold buffers, so that the removals do not add up on one path, and the slacks
+are read again between passes. In r31 seven passes removed 1,610 of the
+3,430 hold buffers that global route had left (973 in the first), the
+repair inserted 568, and the stage routed 7,954 nets again in a single
+round. The flow's own timing after the ECO gave +14.1 ps of setup in w at
+SS and +9.8 ps of hold at FF.
 
 **Hold at the outputs.** For the chip, the outputs change later after the
 clock edge than their bare budget needs. In the top's sign-off their
-smallest hold margin is 73.6 ps at FF (on ``est_rdata[21]``) and 165.4 ps at
-SS (on ``rpt_data[3]``), against 14.0 ps on the top's inner paths. Setup is
+smallest hold margin is 59.9 ps at FF (on ``rpt_data[4]``) and 130.0 ps at
+SS (on ``rpt_data[4]``), against 9.1 ps on the top's inner paths. Setup is
 still met against the budgets above, because the sign-off times the buffered
-outputs (their smallest setup margin is 88.0 ps in w at SS, on
-``rpt_valid``, and 77.4 ps in mux, on ``scan_out[13]``), and the hand-off
+outputs (their smallest setup margin is 154.4 ps in w at SS, on
+``rpt_valid``, and 127.2 ps in mux, on ``scan_out[13]``), and the hand-off
 Liberty views carry the extra delay in their clock-to-output arcs.
 
 **Setup at the inputs.** For the chip, the inputs into the top's registers
-keep their setup in flat timing as well as in the top's sign-off. In r28
-every input into a register on ``clk_w`` has more than 12.3 ps of setup in
+keep their setup in flat timing as well as in the top's sign-off. In r31
+every input into a register on ``clk_w`` has more than 28.9 ps of setup in
 flat timing in w at SS, where the three worst paths of ``clk_w`` lie inside
-the control. The first sign-off run of release 1.1 (r26), whose ECO stage
-had no input margin and ran a single round, missed setup there by 6.5 ps on
-``smp_data[71]`` and by 4.3 ps on ``smp_data[79]``, while the top's own
-timing gave ``smp_data[71]`` +34.4 ps. The inputs' budgets and minimum
-delays are those of release 1.0.
+the control. In release 1.1 the first sign-off run (r26) missed setup there
+by 6.5 ps on ``smp_data[71]``, before the ECO stage took its input margin
+(r27). The inputs' budgets and minimum delays are those of release 1.0.
 
 Clocks
 ======
@@ -347,16 +474,19 @@ in each lane and one in the top. Each mux drives the tree of its partition.
 its own test mux. ``clk_w`` and ``clk_n`` must both run in the functional
 modes, because each mux keeps flops on both, and the handover in a rate
 switch or a reset needs both clocks. The clocks and modes are listed in
-the specification, section Clocks and resets.
+the specification, section Clocks and resets, and the top's own tree in
+section The top's tree.
 
 The table gives the insertion delay from the clock pin to the registers and
 the skew, for W and N apart, with ``scan_clk`` in shift for information. The
-clock check gives every row per mode. The sign-off run reports the latest
-arrival and the skew once for all modes (475.2 ps and 34.0 ps among
-the top's registers), so its per-mode rows come from its mean arrivals at the
-port registers.
+clock check gives every row per mode. Since release 1.2 it lists the
+memories' clock pins as a group of their own beside the top's registers,
+and both count in the insertion and in the skew across lanes and top.
+The sign-off run reports the latest arrival and the skew once for all
+modes (482.6 ps and 32.8 ps among the top's registers), so its per-mode
+rows come from its mean arrivals at the port registers.
 
-Figures from run r28. Rows marked (c) are from the clock check's log
+Figures from run r31. Rows marked (c) are from the clock check's log
 (``build/acq_top/flat/clock_check.log``), rows marked (s) from the top's
 sign-off report, clocks check. Figures in ps.
 
@@ -364,61 +494,65 @@ sign-off report, clocks check. Figures in ps.
 Figure                                             W (``clk_w``)    N (``clk_n``)    ``scan_clk``,
                                                                                      shift
 ================================================== ================ ================ ================
-insertion, pin to the latest register, SS (c)      480.7            493.2            462.4
-insertion, pin to the latest register, FF (c)      276.3            284.3            270.7
-mean arrival in each lane, SS (c)                  447.9 to 452.6   459.2 to 469.6   447.9 to 456.1
-arrival at the top's registers, SS (c)             407.8 to 480.7,  420.4 to 493.2,  380.9 to 453.7,
-                                                   mean 415.9       mean 428.5       mean 388.9
-skew in a lane, SS and FF (c)                      12.4, 8.7        12.4, 8.7        12.4, 8.7
-skew across lanes and top, SS and FF (c)           72.8, 42.7       72.8, 42.7       81.5, 42.7
-mean arrival at the port registers, SS (s)         429.7            452.1            406.5
-mean arrival at the port registers, TT (s)         318.8            337.9            309.6
-mean arrival at the port registers, FF (s)         256.5            273.5            254.6
-spread of the port registers, SS (s)               9.0              9.0              8.7
-worst clock slew, TT (s)                           30.1             30.1             30.1
+insertion, pin to the latest register, SS (c)      482.2            486.2            483.1
+insertion, pin to the latest register, FF (c)      270.9            273.6            282.2
+mean arrival in each lane, SS (c)                  454.2 to 463.3   460.5 to 468.2   454.7 to 463.8
+arrival at the top's registers, SS (c)             448.1 to 482.2,  452.1 to 486.2,  449.0 to 483.1,
+                                                   mean 460.3       mean 464.3       mean 461.2
+arrival at the memories' clock pins, SS (c)        429.5 to 469.9,  433.6 to 474.0,  430.4 to 470.8,
+                                                   mean 447.2       mean 451.2       mean 448.1
+skew in a lane, SS and FF (c)                      12.8, 8.3        12.8, 8.3        12.8, 8.3
+skew across lanes and top, SS and FF (c)           52.7, 25.9       52.7, 25.9       52.7, 33.6
+mean arrival at the port registers, SS (s)         472.1            476.0            479.6
+mean arrival at the port registers, TT (s)         346.7            349.7            360.3
+mean arrival at the port registers, FF (s)         275.7            277.9            292.3
+spread of the port registers, SS (s)               9.6              9.6              9.7
+worst clock slew, TT (s)                           27.8             27.8             27.8
 ================================================== ================ ================ ================
 
 The limits are 600 ps of insertion at SS, 80 ps of skew in a lane and 100 ps
 across lanes and top. Every row of W and N is inside them, and the clock
 check judges only those two modes. ``scan_clk`` is given for information.
-The skew across lanes and top is set by the spread of the top's own tree. In
-W at SS the top's registers span 407.8 to 480.7 ps, and those of every lane
-lie inside that span (441.8 to 459.0 ps). The tree was built anew for the
-top's new netlist, and its spread at SS fell from 88.6 ps in release 1.0
-(r24) to 72.8 ps, 27.2 ps inside the limit. At FF it rose from 39.1 ps to
-42.7 ps.
+In W at SS the top's registers span 448.1 to 482.2 ps, and those of every
+lane lie inside that span (448.4 to 470.2 ps). The top's mean now lies among
+the lanes' means, where in r28 it lay 32.0 to 36.7 ps ahead of them (415.9
+ps against 447.9 to 452.6 ps). The memories are clocked ahead of the
+registers on purpose, by 13.1 ps on the mean in W at SS, for the 50 ps of
+hold that their timing view asks (see `Memories`_). They set the low end of
+the skew across lanes and top, which fell from 72.8 ps in r28 to 52.7 ps at
+SS and from 42.7 ps to 25.9 ps at FF.
 
 **What the chip's tree must balance to.** The port budgets count from the
 mean arrival at the port registers, so the chip must deliver the clock to
 the deserializer's and the equalizer's registers that talk to the engine
 with the same arrival as those registers. Measured from the engine's clock
-pins, that is 429.7 ps in W and 452.1 ps in N at SS (the TT and FF rows above
+pins, that is 472.1 ps in W and 476.0 ps in N at SS (the TT and FF rows above
 give the other corners). A chip tree that balances both clocks to one
-value spends their difference out of the port budgets, 22.5 ps at SS,
-19.1 ps at TT and 17.0 ps at FF. In release 1.0 the two clocks arrived
-within 2.6 ps of each other, at 433.2 ps in W and 434.7 ps in N at SS
-(r24). A chip tree balanced to those arrivals is off by 3.5 ps in W and by
-17.4 ps in N at SS, and spends that out of the port budgets as well. The
-hand-off Liberty views carry the engine's insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin,
-for each mode and corner, so a chip-level clock tree can read it from them.
+value spends their difference out of the port budgets, 3.9 ps at SS,
+3.0 ps at TT and 2.2 ps at FF. In release 1.1 (r28) the port registers
+were reached at 429.7 ps in W and 452.1 ps in N at SS. A chip tree balanced
+to those arrivals is off by 42.4 ps in W and by 23.9 ps in N at SS, and
+spends that out of the port budgets as well. The hand-off Liberty views
+carry the engine's insertion as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin, for each mode and corner,
+so a chip-level clock tree can read it from them.
 
-``pclk`` arrives at the APB port registers at a mean of 151.9 ps at SS,
-with a spread of 1.4 ps (the top's sign-off report).
+``pclk`` arrives at the APB port registers at a mean of 154.2 ps at SS,
+with a spread of 1.3 ps (the top's sign-off report).
 
 The lane alone, timed from its own pins, gives the figures below. They are
 what the top's trunk adds to, and are not needed by the chip.
 
-Figures from run r28 (the lane's sign-off report). Figures in ps.
+Figures from run r31 (the lane's sign-off report). Figures in ps.
 
 ================================================== ================ ================ ================
 Figure                                             W (``clk_w``)    N (``clk_n``)    ``scan_clk``,
                                                                                      shift
 ================================================== ================ ================ ================
-mean arrival at the port registers, SS             296.8            295.5            270.0
-mean arrival at the port registers, FF             161.5            160.6            146.7
-spread of the port registers, SS                   6.7              6.6              6.7
-skew among all registers, all modes together       40.0             40.0             40.0
+mean arrival at the port registers, SS             296.1            294.8            269.1
+mean arrival at the port registers, FF             160.9            160.1            146.1
+spread of the port registers, SS                   6.5              6.5              6.6
+skew among all registers, all modes together       40.6             40.6             40.6
 latest arrival, SS, all modes together             329.0            329.0            329.0
 ================================================== ================ ================ ================
 
@@ -446,7 +580,7 @@ and ``pclk`` running, and releases them in either order:
 #. Load the twiddle and reference tables over APB before the first
    estimate is needed.
 
-The reset simulations of r28 saw ``rpt_valid``, ``est_rvalid``,
+The reset simulations of r31 saw ``rpt_valid``, ``est_rvalid``,
 ``est_ready`` and ``scan_out`` known 16 ns after ``acq_rst_n`` fell, and
 ``pready`` and ``pslverr`` known 20 ns after ``presetn`` fell, in both modes,
 on the RTL and on the netlist. A reset in N came back in N, and the engine
@@ -468,11 +602,12 @@ as seen by the neighbours. For the chip this means:
 * ``rate_sel`` must not change again until the engine has restarted in the
   new mode, which takes at most 64 cycles of the new clock.
 
-The mode-switch simulation of r28 switched W to N, back to W and to N again
-under traffic. It found no ``clk_acq`` phase under 500 ps at any of the nine
-muxes, 6 to 7 old-clock edges after ``rate_sel`` moved, and a restart 13.8
-to 13.9 cycles after the switch from W to N and 18.7 cycles after the switch
-from N to W. The simulation runs the netlist without delays.
+The mode-switch simulation of r31 switched W to N, back to W and to N
+again under traffic. It found no ``clk_acq`` phase under 500 ps at any of
+the nine muxes, 6 to 7 old-clock edges after ``rate_sel`` moved, and a
+restart 13.8 to 13.9 cycles after the switch from W to N and 18.7 cycles
+after the switch from N to W. The simulation runs the netlist without
+delays.
 
 Scan
 ====
@@ -483,7 +618,7 @@ except the synchronisers and the flops of the clock muxes (15 in a lane and
 61 in the top). Each stage of a chain inverts, because the scan cell has
 only an inverted output.
 
-Figures from run r28 (the scan stitching of each level).
+Figures from run r31 (the scan stitching of each level).
 
 =============== ================= ======================== ====================
 Chains          Flops             Scan-in, scan-out bits   Limit
@@ -494,8 +629,9 @@ Chains          Flops             Scan-in, scan-out bits   Limit
 17 (top)        1,982             17                       2,000 flops a chain
 =============== ================= ======================== ====================
 
-Every chain is within its limit, and the floorplan check passed. The top has
-3,964 scan flops, against 3,971 in release 1.0 (r24).
+Every chain is within its limit, and the floorplan check passed. The chain
+lengths are those of r28. The top has 3,964 scan flops, against 3,971 in
+release 1.0 (r24).
 
 ``test_mode`` is static. At 1 it puts ``scan_clk`` on every register, the
 APB side included, through the test input of each clock mux and of the
@@ -505,10 +641,10 @@ and ``scan_en`` 0. Both use ``scan_clk`` as the only clock, at up to
 100 MHz, and both are timed in sign-off (the shift and capture rows of the
 slack table). Every ``scan_out`` is held at 0 while ``test_mode`` is 0.
 
-The scan shift simulation of r28 shifted a pattern through every chain of
-the placed netlists and of the routed netlists in the hand-off, and saw it
-come out after exactly the chain's length (1,800 or 1,799 shifts in the
-lanes, 1,982 in each chain of the top). It held ``acq_rst_n`` and
+The scan shift simulation of r31 shifted a pattern through every
+chain of the placed netlists and of the routed netlists in the hand-off, and
+saw it come out after exactly the chain's length (1,800 or 1,799 shifts in
+the lanes, 1,982 in each chain of the top). It held ``acq_rst_n`` and
 ``presetn`` at 1, ``rate_sel`` at 0, and ``clk_w``, ``clk_n`` and ``pclk``
 at 0. Its bad cases, a lane netlist with two chains crossed and one with a
 flop's shift enable tied low, gave wrong bits as they should, on the placed
@@ -521,8 +657,8 @@ The engine has one supply pair, VDD and VSS, with no power domains, switches
 or level shifters. It is built in ASAP7 and signed off at SS (0.63 V,
 100 C), TT and FF.
 
-Figures from run r28 (the hand-off LEFs). The strap pitches are those of the
-flow's grid scripts.
+Figures from run r31 (the hand-off LEFs, the same files as in r28). The
+strap pitches are those of the flow's grid scripts.
 
 ============ =============== ================= =========================================
 Level        Routing layers  Signal pins       Supply pins and grid
@@ -549,34 +685,33 @@ because a lane's cell sees the drop in the top's grid at the lane's M5 pins
 plus the drop inside the lane. The lane gets 1% and the top 2%. Both checks
 take ideal supplies at the level's own pins, so the drop in the chip's grid
 up to the engine's M7 pins is in neither figure. The top's check takes the
-current of the whole engine in W (168.0 mW), each lane at the power of its
-own run and the memories at their estimate.
+current of the whole engine in W (167.6 mW), each lane at the power
+of its own run and the memories at their estimate.
 
-Figures from run r28 (the IR check of each level's sign-off report).
+Figures from run r31 (the IR check of each level's sign-off report).
 
 ============ ====== ============ ========================================= ======== ========
 Level        Rail   Worst drop   Where (um)                                Limit    Result
 ============ ====== ============ ========================================= ======== ========
-lane         VDD    0.25%,       ``input933``, near the lane's south       1%       pass
-                    1.73 mV      pins (5.319, 1.35)
-lane         VSS    0.24%,       ``clkbuf_leaf_76_u_clk_mux_clk_acq``, a   1%       pass
-                    1.69 mV      buffer of the lane's tree (16.362, 2.7)
-top          VDD    1.05%,       ``u_estimator.u_twiddle.u_macro``, the    2%       pass
-                    7.37 mV      twiddle memory (46.195, 137.04)
-top          VSS    1.41%,       ``u_lane2``, at lane 2 (181.644, 83.018)  2%       pass
-                    9.87 mV
-sum          VDD    1.30%                                                  3%       pass
-sum          VSS    1.65%                                                  3%       pass
+lane         VDD    0.24%,       ``input1007``, near the lane's south      1%       pass
+                    1.69 mV      pins (10.665, 1.89)
+lane         VSS    0.23%,       ``clkbuf_3_1__f_u_clk_mux_clk_acq``, a    1%       pass
+                    1.58 mV      buffer of the lane's tree (26.568, 56.16)
+top          VDD    1.58%,       ``_32460_`` (49.707, 92.61)               2%       pass
+                    11.00 mV
+top          VSS    1.40%,       ``u_lane2``, at lane 2 (181.644, 83.018)  2%       pass
+                    9.82 mV
+sum          VDD    1.82%                                                  3%       pass
+sum          VSS    1.63%                                                  3%       pass
 ============ ====== ============ ========================================= ======== ========
 
-Every rail is inside its share at both levels, and the sums leave 1.70% of
-VDD and 1.35% of VSS to the 3% limit. The sum adds the two worst points of a
-rail, which need not lie at one place, so it is an upper bound. On VDD they
-lie far apart (the top's at the twiddle memory in the west, the lane's in
-the east), and on VSS the top's worst point is at lane 2. In r18 the top's
-VDD drop was 2.31% with M5 straps every 10.8 um, and the top did not sign
-off on it. The top's figures rest on the memories' current, which is an
-estimate (see `Memories`_).
+Every rail is inside its share at both levels, and the sums leave
+1.18% of VDD and 1.37% of VSS to the 3% limit. The sum adds the two
+worst points of a rail, which need not lie at one place, so it is an upper
+bound. In r28 the top's drop was 1.05% on VDD and 1.41% on VSS. In r18 the
+top's VDD drop was 2.31% with M5 straps every 10.8 um, and the top did not
+sign off on it. The top's figures rest on the memories' current, which is
+an estimate (see `Memories`_).
 
 Power
 =====
@@ -586,31 +721,32 @@ every preamble word is reported and estimates are made and read after the
 tables are loaded. It is computed at TT with the activity of a simulation
 without cell delays, so glitch power is left out.
 
-Figures from run r28, in mW. W is from the top's sign-off report and N
+Figures from run r31, in mW. W is from the top's sign-off report and N
 from its separate power run in mode N. The memories' figures are estimates
 (see `Memories`_).
 
 =============================================== ================ ====================
 Part                                            W                N
 =============================================== ================ ====================
-engine, total                                   168.0            150.4
-eight lanes, at 11.16 each (the lane's run)     89.3             89.3
-memories (estimate)                             61.9             49.7
+engine, total                                   167.6            149.9
+eight lanes, at 11.11 each (the lane's run)     88.9             88.9
+memories (estimate)                             61.8             49.7
 top's own cells                                 16.9             11.3
-top's own cells, clock tree                     2.7              1.9
+top's own cells, clock tree                     2.6              1.8
 top's own cells, registers                      5.0              3.3
-top's own cells, logic                          9.2              6.2
-one lane alone, total                           11.16            not measured in r28
-one lane alone, clock tree                      1.82             not measured in r28
+top's own cells, logic                          9.3              6.1
+one lane alone, total                           11.11            not measured in r31
+one lane alone, clock tree                      1.82             not measured in r31
 =============================================== ================ ====================
 
-Each report gives the blocks (lanes and memories) as one figure, 151.2 mW in
-W and 139.0 mW in N, and each lane counts with the 11.16 mW of its own run.
-The memories' line is that figure less the lanes. The lane's own run uses
-the workload in W, so the lanes' line in N repeats their power in W and is
-not a measurement in N. The workload's energy was 2,009 nJ in 11,955 ns in
-W and 2,442 nJ in 16,242 ns in N. Power at SS and FF was not measured in
-r28.
+Each report gives the blocks (lanes and memories) as one figure,
+150.7 mW in W and 138.6 mW in N, and each lane counts with the
+11.11 mW of its own run. The memories' line is that figure less the
+lanes. The lane's own run uses the workload in W, so the lanes' line in N
+repeats their power in W and is not a measurement in N. The workload's
+energy was 2,003 nJ in 11,955 ns in W and 2,434 nJ in
+16,242 ns in N. In r28 the engine took 168.0 mW in W and 150.4 mW in
+N. Power at SS and FF was not measured in r31.
 
 Memories
 ========
@@ -629,6 +765,18 @@ fakeram_256x64      3        ``u_ref``, ``u_est0``,           5 mW each
 fakeram7_64x28      1        ``u_twiddle``                    1.5 mW
 =================== ======== ================================ =========================
 
+Since release 1.2 the memories are clocked ahead of the top's registers on
+purpose. Their timing view asks 50 ps of hold at every corner, and clocked
+30 to 65 ps after the registers, as in release 1.1, their ports and their
+wrappers' registers took 1,985 hold buffers (r29). The tree stage now moves
+each memory's clock buffer up the register tree until the memory's clock
+pin is within 12 ps of a target 10 ps ahead of the registers' mean at SS in
+W. In r31 the tree stage placed seven of the eight within that window, and
+left ``u_est0`` at 437.9 ps against its target of 409.7 ps. After routing,
+the clock check gives the memories 429.5 to 469.9 ps, mean 447.2 ps,
+against the top's registers' mean of 460.3 ps at SS in W. In r31, 486 hold
+buffers stand at the memories' ports and in their wrappers.
+
 Every figure that rests on the memories is an estimate:
 
 * The timing of every path into or out of a memory, at every corner, since
@@ -637,7 +785,7 @@ Every figure that rests on the memories is an estimate:
   every other cell, and the hand-off SDC keeps that derate.
 * Power, since the memories count with what their Liberty view and the
   power figures of the sign-off configuration state.
-* The top's IR drop, whose worst point on VDD is at the twiddle memory.
+* The top's IR drop, which takes the memories' current.
 * DRC and LVS, which cannot look inside the memories' empty cells.
 
 The sign-off adds the plan's power of each memory (the last column, 28.5 mW
@@ -648,7 +796,7 @@ per-instance lists of the two power runs
 ``build/signoff/acq_top_power_n/power/instances.tsv``) split the Liberty
 part by macro.
 
-Figures from run r28 (the per-instance power lists), in mW at TT.
+Figures from run r31 (the per-instance power lists), in mW at TT.
 
 =================== ================== ================== ========================
 Macro               Liberty, W, each   Liberty, N, each   All copies, W and N
@@ -659,7 +807,7 @@ fakeram7_64x28      2.8                1.8                2.8, 1.8
 sum                                                       33.4, 21.2
 =================== ================== ================== ========================
 
-With the plan's 28.5 mW the memories count 61.9 mW in W and 49.7 mW in N.
+With the plan's 28.5 mW the memories count 61.8 mW in W and 49.7 mW in N.
 Neither part is a measurement of the real macros. The empty cells must be
 replaced by the real macros' layout, and the engine timed again with their
 views.
@@ -669,7 +817,7 @@ Hand-off views
 
 ``make handoff`` writes ``build/handoff/acq_lane`` and
 ``build/handoff/acq_top``. The views below were written by the build of
-r28, from the lane and the top of that run. Each Liberty view is written in
+r31, from the lane and the top of that run. Each Liberty view is written in
 a session of its own for one mode and corner, and the SDC and Liberty views
 are written without the ports' driving cell, which would otherwise count
 into every arc.
@@ -690,21 +838,26 @@ SDC                          ``<level>_<mode>.sdc``, modes w, n and shift
 ============================ =================================================
 
 The modes capture and mux are signed off but have no hand-off views. The
-logs of each view's session are kept beside it.
+logs of each view's session are kept beside it. Of the views of r31 only the
+LEFs are the same files as in r28. The top's SDC gives the same delays as in
+r28, counted from registers of the new netlist, and the lane's SDC gives its
+data inputs the minimum input delay of 20 ps. The GDS, netlists, SPEF and
+Liberty views are new and replace those of release 1.1.
 
-The hand-off check of r28 passed for both levels, and its bad case, a
+The hand-off check of r31 passed for both levels, and its bad case, a
 broken copy of the top's views, failed as it should. Every view loaded, the
 SPEF left no connected net without wires, every Liberty view kept the arcs
 the check requires, and each GDS matched its LEF.
 
-Figures from run r28 (the hand-off check's log).
+Figures from run r31 (the hand-off check's log). Release 1.1 (r28) had
+16,401 and 58,414 netlist instances and 17,509 and 51,625 SPEF nets.
 
 ============ ================ ============ ================ ==========
 Level        Outline (um)     Signal pins  Netlist          SPEF nets
                                            instances
 ============ ================ ============ ================ ==========
-``acq_lane`` 39.474 x 114.21  317          16,401           17,509
-``acq_top``  450.0 x 150.0    355          58,414           51,625
+``acq_lane`` 39.474 x 114.21  317          16,172           17,271
+``acq_top``  450.0 x 150.0    355          55,751           48,830
 ============ ================ ============ ================ ==========
 
 The check also times the top's W and N views as one cell in a small wrapper.
@@ -718,20 +871,78 @@ Open limitations
 ================
 
 The specification, section Known limitations, lists the function cases that
-stay open in release 1.1:
+stay open in release 1.2, as in release 1.1:
 
 * A stepped word after a miss keeps the frequency of its lag, which in N can
   be up to half a turn wrong, because the previous block result holds no
   word. The same holds for a tail whose split block was the first aligned
   one and followed the discarded block within six cycles.
 * While a word moves one sample earlier on every word, a gap of ``g`` cycles
-  directly after such a word delays its report to ``22 + g`` cycles, up to
-  38 cycles with the reference model. Such frames are also tracked late,
-  with or without gaps, as in release 1.0.
+  directly after such a word delays its report to ``22 + g`` cycles. Such
+  frames are also tracked late, with or without gaps, as in release 1.0.
 * Other gaps next to a moved word, each with a word that has moved by a
   sample and a gap placed just so, leave a report late or lose it. The
-  design review lists them as ER-1 to ER-7 with their cases, and none of
-  them is in a testbench case.
+  design review lists them as ER-1 to ER-7 with their cases.
+
+The report latency of these cases was measured with the reference model,
+and the cases below leave a report later than 24 cycles after its word. No
+testbench case holds any of them, so no release run measures them.
+
+=============================================== ===================================
+Case                                            Report latency, reference model
+=============================================== ===================================
+a word one sample earlier on every word, gap    ``22 + g``, 38 cycles with
+of ``g`` after it                               ``g = 16`` in W and N
+ER-1: a word one sample earlier, gaps of 1 or   26 cycles in W and N
+2 cycles after its vector and after that of
+``tp``
+ER-2: a second gap of ``h`` cycles inside a     ``22 + h``, 30 cycles with
+tail of two vectors                             ``h = 8`` in W and N
+ER-3: a word one sample earlier right after     ``22 + g``, 38 cycles with
+the first aligned word, gap of ``g`` after it   ``g = 16`` in W, 23 at most in N
+ER-6: a gap of 8 cycles after a word that       ``22 + g``, 37 cycles with
+moved earlier, and a gap of ``g`` two words on  ``g = 16`` in W
+=============================================== ===================================
+
+Release 1.2 set targets for the cells that the layout adds and for W's
+margin, and r31 missed these:
+
+========================================== ============== ======== ========
+Figure                                     Target         r31      r28
+========================================== ============== ======== ========
+hold buffers in the top                    at most 2,000  2,388    5,585
+hold buffers in the engine                 at most 5,000  5,916    11,513
+hold buffers in series from an input port  at most 3      7        11
+repair buffers in the top                  at most 9,000  11,565   12,842
+========================================== ============== ======== ========
+
+* **Hold buffers in the top.** Most of the 2,388 stand on the scan chains'
+  inputs (685), the sample inputs (513), the memories' ports with their
+  wrappers (486) and APB (470). Their budgets count from the mean arrival
+  at the top's registers, and they pay the derate of the part of the tree
+  that they do not share.
+* **Hold buffers in the engine.** The engine's 5,916 are the 8 x 441 of the
+  lanes and the top's 2,388. Of each lane's 441, 426 stand on the inputs of
+  its scan chains.
+* **Hold buffers in series.** Up to 7 hold buffers stand in series behind a
+  sample input, and up to 5 behind the APB and estimate ports. None stands
+  on the broadcast into a lane's pin. The inputs' hold counts from the mean
+  arrival at the top's registers with a minimum input delay of 0, and the
+  ingress registers are not clocked ahead.
+* **Repair buffers in the top.** Of the 11,565, 8,604 are setup buffers,
+  and 3,787 stand in the arithmetic of the estimator and the control, which
+  meets W at draw 0 with 14 ps in the flow. In r30 the wires were estimated
+  at M4, M5 and M6 (at best 10,256 repair buffers after placement, at M6),
+  the top was placed at density 0.75 (10,696), and repair was given a
+  higher price of area for each step of period, which gained nothing.
+* **W and the synthesis draw.** W after placement still rests on the draw of
+  synthesis. Draw 0, which release 1.2 uses, met W after placement with
+  +48.6 ps, and draw 2 missed it by 43.0 ps on
+  ``u_control.discarded`` to ``u_control.u_frequency.x[15]``, 26 gates in
+  one cycle (r30). Sizing cannot shorten that logic, and neither super-low
+  Vt cells nor a higher price of area in repair moved it. The start cycle of
+  the frequency unit needs a change of the RTL, which is outside this
+  release.
 
 For the chip, these are also open:
 
@@ -742,7 +953,8 @@ For the chip, these are also open:
   with the typical view and a 10% derate.
 * Hold at FF has the smallest margins (see `Port budgets`_), with 5% OCV
   and 10 ps of hold uncertainty. Any variation that the chip adds at the
-  engine's clock pins beyond that is not covered.
+  engine's clock pins beyond that is not covered. In flat timing the
+  smallest, 2.5 ps in shift and capture at FF, is at a sample input.
 * One set of RC rules serves the slow and the fast corner (the sign-off's
   corners check), so the wires have the same parasitics at SS and FF.
 * The lane's own skew is reported once for all modes.
