@@ -97,7 +97,7 @@ Repair buffers
 ==========================================  ======  =====  ======  ======
 Place (top)                                 Setup   Slew   Length  Total
 ==========================================  ======  =====  ======  ======
-arithmetic (per-bin, FFT, tracker, CORDICs) 4,101   269    53      4,423
+per-bin pass, FFT, tracker and CORDICs      4,101   269    53      4,423
 lane outputs into arbitration and control   791     1,246  626     2,663
 scan chains and scan ports                  1,221   610    110     1,941
 broadcast into the lanes                    295     931    0       1,226
