@@ -1572,4 +1572,11 @@ the discarded block, a gap close inside the discarded block or in SEARCH,
 and a realignment kept in W for one gap length. The design review table lists
 each as ER-1 to ER-7 with its case. None of them is in a testbench case.
 
-All are open in the design review table.
+**The reference model on a word moved into the discarded block.** With a
+word moved one sample earlier at word 5 in W (word 4 in N), at the first
+block shift, and a gap of 3 or more cycles after it, the reference model
+closes a block that holds no vector yet and stops with an error. Six of the
+frames of ``scripts/latency_classes.py`` end so, and what the RTL does there
+is not known, since no testbench case holds it.
+
+All are open in the design review table, the last one in none.
