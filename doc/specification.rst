@@ -1579,4 +1579,4 @@ closes a block that holds no vector yet and stops with an error. Six of the
 frames of ``scripts/latency_classes.py`` end so, and what the RTL does there
 is not known, since no testbench case holds it.
 
-All are open in the design review table, the last one in none.
+The design review table keeps all of them open but the last, which no review raised.
