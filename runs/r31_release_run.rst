@@ -73,8 +73,9 @@ every mode and corner::
     flat: shift FF setup 556.5 tns 0.0 hold 2.5 ps
 
 Shift and capture gave N's setup at SS and TT. The thinnest hold, +2.5 ps in
-shift and capture at FF, runs from a lane's last scan flop through the top's
-wires into the ingress register of ``smp_data[4]``.
+shift and capture at FF, is on the sample input ``smp_data[4]`` into its
+ingress register, whose budget flat timing counts from a lane register near
+the engine's mean arrival, through two repair buffers and one hold buffer.
 
 Clocks
 ------
