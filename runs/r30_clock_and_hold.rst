@@ -120,6 +120,15 @@ e6     e5 with the delay cells HB*xp67       2,534   1,333    2,181  +15.9   +7.
        free for repair
 =====  ====================================  ======  =======  =====  ======  ======  =======
 
+Two earlier tries decided settings without reaching the end. A first top
+run with a tree skew bound of 20 ps (in place of r28's 60) built a register
+tree whose mean arrival at the tree stage was 514 ps, against 461 ps, so that
+the lanes had to be padded to it, and it stopped when the memories' climb met
+their dont-touch buffers. The bound is 40 ps from e3 on. e3's first ECO took
+the spare hold buffers out one at a time, reading the slack again after each,
+and removed about 24 a minute, so it was stopped after 13 minutes and the
+passes replaced it.
+
 r28's W is its ECO's, with the margins of the time. In e3 the memories had not
 moved, because the climb measured at the buffer's input (the review's CR-1),
 and the ECO's balance added 16 to 25 ps to the engine's branches of ``clk_w``,
