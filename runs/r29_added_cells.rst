@@ -122,10 +122,10 @@ W at draw 0
 
 The top's synthesis at the tool's default draw (seed 0), which release 1.2
 must use, missed W by 285 ps after placement repair on the layout settings
-of r28, on ``u_control.discarded`` to ``u_control.u_frequency.x[5]``::
-
-    register u_control.u_frequency.x  slack -285.1  logic 582.5  buffer 362.5
-    wire 190.8  distance 196.5 um  length 669.0 um  detour 3.4
+of r28, on ``u_control.discarded`` to ``u_control.u_frequency.x[5]``. Of its
+time 582.5 ps went to logic, 362.5 ps to buffers and 190.8 ps to wire, whose
+669 um ran 3.4 times the 196.5 um between its ends (the router's path report,
+quoted in the tools folder's log excerpts, section r29).
 
 At a placement density of 0.45 the control's logic spread over the strip,
 so the path ran 3.4 times its span and drove its wide selects through 14
