@@ -34,10 +34,11 @@ Both levels signed off, and every own check passed::
     SIGNOFF PASS acq_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS acq_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The clone stood in a folder with no ``../shared`` beside it, so the sign-off
-found no locked copy to compare and the lock check had nothing to judge at
-either level (r28 had it beside it, hence 27 and 29 checks passed there). ``signoff run --only lock`` on the same files in the working checkout
-passed at both levels (3 of 3 items each), and CI runs it on every landing.
+The clone stood in a folder without the locked files beside it, so the
+sign-off found nothing to compare and the lock check had nothing to judge at
+either level (r28's clone had them, hence 27 and 29 checks passed there).
+``signoff run --only lock`` on the same files in the working checkout passed
+at both levels (3 of 3 items each), and CI runs it on every landing.
 
 The lane synthesized to the same netlist file as in releases 1.0 and 1.1, and
 the top to 27,598 cells at draw 0 (26,659 at draw 2 in r28). The top's ECO
