@@ -16,6 +16,8 @@ ESTIMATE = 3
 FIELD_POINTS = 512
 DEFAULT_THRESHOLD = 0x40000
 GAP_CLOSE = 3
+# samples either side of the expected position that a block holds before it ends
+WINDOW = 3
 # lines from a split block's result to the first in which its tail's result can be taken
 TAIL_WAIT = 3
 # lines that an angle needs before the next start may read it
@@ -462,7 +464,7 @@ class Engine:
     """Block scheduler, arbitration, acquisition states, capture and estimate."""
 
     def __init__(self, arrays, vector_lines, sample_i, sample_q, mode, corr_bits, threshold,
-                 table, reference, timing, realign="following", strong_lag=True, flip_rule="turn"):
+                 table, reference, timing, strong_lag=True, flip_rule="turn"):
         self.arrays = arrays
         self.vector_lines = vector_lines
         self.sample_i = sample_i
@@ -473,7 +475,6 @@ class Engine:
         self.table = table
         self.reference = reference
         self.timing = timing
-        self.realign = realign
         self.strong_lag = strong_lag
         self.flip_rule = flip_rule
         self.vpw = vectors_per_word(mode)
@@ -481,10 +482,13 @@ class Engine:
 
         # scheduler
         self.next_end = self.vpw - 1
+        self.window_low = None
+        self.center = None
         self.block_first = 0
         self.blocks_ended = 0
-        self.following_end = None
-        self.held_back = None
+        self.tail_end = None
+        self.tail_first = None
+        self.tail_wait = False
         self.split_line = None
         self.vectors_seen = 0
         self.pending = []
@@ -495,8 +499,6 @@ class Engine:
         self.run_position = 0
         self.track_position = 0
         self.misses = 0
-        self.aligned_index = 0
-        self.awaiting_aligned = False
         self.tail_armed = False
         self.previous = (0, 0)
         self.estimate_end_line = None
@@ -514,9 +516,6 @@ class Engine:
         self.last_start_line = None
         self.last_start_ca = (0, 0)
         self.skip_phase = False
-        self.frequency_holding = False
-        self.held_phase = 0
-        self.use_held_phase = False
 
         # capture
         self.memory = [(0, 0)] * 512
@@ -546,8 +545,9 @@ class Engine:
                 idle = 0
             else:
                 idle += 1
-                if idle == GAP_CLOSE and (vector == self.next_end or
-                                          (vector == self.next_end - 1 and self.close_before_peak_vector())):
+                if self.tail_wait:
+                    self.end_tail(vector - 1, line)
+                elif idle == GAP_CLOSE and self.close_on_gap(vector - 1):
                     self.end_block(vector - 1, line)
             while self.pending and self.pending[0][0] <= line:
                 _, result = self.pending.pop(0)
@@ -557,26 +557,24 @@ class Engine:
     def vector(self, k, line):
         if self.state != ESTIMATE:
             self.capture(k, line)
-        if k == self.held_back and line == self.split_line + 1:
-            # Right after the close the lanes still hand over the split block's record, so the tail
-            # takes one more vector.
-            self.tail_first = k
-            self.held_back = k + 1
-        elif k == self.held_back:
+        if self.tail_wait:
             self.end_tail(k, line)
+        elif self.tail_end is not None and k == self.tail_end:
+            # The lanes hand a record to the arbiter over two lines, so a tail whose vector follows the
+            # close directly ends a line later, alone or with the next vector.
+            if line == self.split_line + 1:
+                self.tail_wait = True
+            else:
+                self.end_tail(k, line)
         elif k == self.next_end:
             self.end_block(k, line)
 
-    # In TRACK with the tracked position on lane 0, a gap that holds back the block's last two vectors
-    # also closes it, so that a word which moved into lane 7 of the vector before is reported in time.
-    def close_before_peak_vector(self):
-        open_is_aligned = self.realign == "following" and self.blocks_ended == self.aligned_index
-        return self.state == TRACK and self.track_position % 8 == 0 and \
-            (not self.awaiting_aligned or open_is_aligned)
+    # Once a block holds the earliest sample that its word can take, a gap ends it on its third line. The
+    # vectors still to come up to the scheduled end form its tail.
+    def close_on_gap(self, last):
+        return self.window_low is not None and self.tail_end is None and \
+            self.block_first <= last < self.next_end and last >= self.window_low
 
-    # A block also ends on the third line of a gap that holds back its last vector, or its last two
-    # (see above). The first vector held back then ends a tail block of its own, so the report of a word
-    # before the gap is not late, and the tail still reports a word that moved into it.
     def end_block(self, last, line):
         result = block_result(self.arrays, self.blocks_ended, self.block_first, last, self.sizes)
         result.end_line = line
@@ -587,14 +585,23 @@ class Engine:
         self.block_first = last + 1
         if last != self.next_end:
             result.split = True
-            self.held_back = last + 1
             self.tail_first = last + 1
+            self.tail_end = self.next_end
             self.split_line = line
-        if self.following_end is not None:
-            self.next_end = self.following_end
-            self.following_end = None
-        else:
+        self.advance()
+
+    # The next block ends with the vector that holds the last sample its word can take, two samples after
+    # the position that the block results have shown, or one word after the present end before any has.
+    def advance(self):
+        if self.center is None:
             self.next_end += self.vpw
+        else:
+            self.center += self.word
+            self.set_window()
+
+    def set_window(self):
+        self.next_end = (self.center + WINDOW) // 8
+        self.window_low = (self.center - WINDOW) // 8
 
     # The tail's result waits until its head's has been decided, and counts only when the head missed.
     def end_tail(self, k, line):
@@ -605,7 +612,32 @@ class Engine:
         self.blocks.append(result)
         self.pending.append((result.start_line + self.timing.decision, result))
         self.block_first = k + 1
-        self.held_back = None
+        self.tail_end = None
+        self.tail_wait = False
+
+    # A word position shown by a block result moves the open block's window. Before any window, the blocks
+    # are one word long and the open block holds the word position inside its span. A position within
+    # WINDOW samples of the window moves it by the difference. One further off starts a new window, on the
+    # first later word whose window ends inside the open block. The end follows the window, or comes with
+    # the next vector once the window's last vector has passed.
+    def follow(self, absolute):
+        first = self.block_first if self.tail_end is None else self.tail_end + 1
+        if self.center is None:
+            start = 8 * (self.next_end - self.vpw + 1)
+            self.center = start + (absolute - start) % self.word
+        else:
+            step = (absolute - self.center) % self.word
+            if step >= self.word // 2:
+                step -= self.word
+            if abs(step) <= WINDOW:
+                self.center += step
+            else:
+                start = 8 * first - WINDOW
+                self.center = start + (absolute - start) % self.word
+                if self.center <= absolute:
+                    self.center += self.word
+        self.window_low = (self.center - WINDOW) // 8
+        self.next_end = max((self.center + WINDOW) // 8, self.vectors_seen)
 
     def capture(self, k, line):
         closing = self.state == CAPTURE and 8 * k + 7 >= self.field_start + 511
@@ -639,7 +671,8 @@ class Engine:
         self.start_angles(result)
         nlag = normalise_lag(result.lag, self.sizes.lag_bits)
         kp = result.peak_vector
-        position = (8 * kp + result.lane) % self.word
+        absolute = 8 * kp + result.lane
+        position = absolute % self.word
         mb = result.cb[0] ** 2 + result.cb[1] ** 2
         qualified = result.metric >= self.threshold and result.metric >= 2 * mb
 
@@ -651,19 +684,23 @@ class Engine:
         else:
             flip = is_flip(nlag, self.previous, result.lag, result.metric, self.strong_lag)
 
-        # A split block that misses in TRACK waits for its tail, as if it had not come.
-        counted = self.state == TRACK and result.index >= self.aligned_index
-        near = circular_distance(position, self.track_position, self.word) <= 1
-        if counted:
-            self.awaiting_aligned = False
-        if result.split and counted and not (qualified and near):
+        # A split block that misses waits for its tail, as if it had not come.
+        if self.state == TRACK:
+            taken = qualified and circular_distance(position, self.track_position, self.word) <= 1
+        else:
+            taken = qualified and (self.run == 0 or
+                                   circular_distance(position, self.run_position, self.word) <= 1)
+        if result.split and self.state in (SEARCH, TRACK) and not taken:
             self.tail_armed = True
             self.skip_phase = True
             return
 
-        # a word one sample off the previous result takes its frequency from the turn between peaks
-        stepped = self.previous_position is not None and self.previous_phase_ready and comparable and \
+        # A word one sample off the previous result takes its frequency from the turn between peaks. When the
+        # previous result's angle was cut short, the word is followed but not reported.
+        moved = self.previous_position is not None and comparable and \
             circular_distance(position, self.previous_position, self.word) == 1
+        stepped = moved and self.previous_phase_ready
+        silent = moved and not self.previous_phase_ready
         self.previous = nlag
         self.previous_ca = result.ca
         self.previous_metric = result.metric
@@ -672,7 +709,7 @@ class Engine:
         self.comparable_before = comparable
 
         if self.state == SEARCH:
-            if qualified and (self.run == 0 or circular_distance(position, self.run_position, self.word) <= 1):
+            if taken:
                 self.run += 1
             elif qualified:
                 self.run = 1
@@ -680,16 +717,13 @@ class Engine:
                 self.run = 0
             if qualified:
                 self.run_position = position
+                self.follow(absolute)
             if self.run == 3:
                 self.detect(result, line, position, flip)
         elif self.state == TRACK:
-            if result.index < self.aligned_index:
-                # not reported, but a drifting peak is still followed
-                if self.realign == "following" and qualified and near:
-                    self.track_position = position
-                return
-            if qualified and near:
-                self.hit(result, line, position, nlag, flip, stepped)
+            if taken:
+                self.hit(result, line, position, nlag, flip, stepped, silent)
+                self.follow(absolute)
             else:
                 self.misses += 1
                 if self.misses == 4:
@@ -699,10 +733,6 @@ class Engine:
 
     # The phase unit starts on every result that is taken. Its last angle is kept as the previous phase
     # when it had the time to finish, except after a split block that waits for its tail.
-    #
-    # A discarded result gives the frequency unit its Ca, whose angle no report needs. The first aligned
-    # block can follow it by 2 vectors, too soon for the phase unit, and then takes its previous phase
-    # from the frequency unit, which is left to finish, so that its frequency is the turn between peaks.
     def start_angles(self, result):
         if self.skip_phase:
             self.skip_phase = False
@@ -712,12 +742,6 @@ class Engine:
                 result.start_line - self.last_start_line >= ANGLE_LINES
         self.last_start_line = result.start_line
         self.last_start_ca = result.ca
-
-        self.use_held_phase = self.frequency_holding and not self.previous_phase_ready
-        if not self.use_held_phase:
-            self.frequency_holding = self.state == TRACK and result.index < self.aligned_index
-            if self.frequency_holding:
-                self.held_phase = cordic_angle(*result.ca)
 
     def detect(self, result, line, position, flip):
         kp = result.peak_vector
@@ -729,24 +753,11 @@ class Engine:
         self.states.append((line, TRACK))
         self.track_position = position
         self.misses = 0
-        self.awaiting_aligned = True
 
-        # The block after the one in progress ends one vector after a peak. It starts after a
-        # scheduled end, so it holds one word only, and its report is not late.
-        if self.realign == "following":
-            first = self.next_end + 2
-            self.following_end = first + (kp + 1 - first) % self.vpw
-            self.aligned_index = self.blocks_ended + 1
-        else:
-            self.next_end = self.next_end + (kp + 1 - self.next_end) % self.vpw
-            self.aligned_index = self.blocks_ended
-
-    def hit(self, result, line, position, nlag, flip, stepped=False):
+    def hit(self, result, line, position, nlag, flip, stepped=False, silent=False):
         kp = result.peak_vector
         phase = cordic_angle(result.ca[0], result.ca[1])
-        if self.use_held_phase:
-            frequency = (phase - self.held_phase) % 4096
-        elif stepped:
+        if stepped:
             frequency = (phase - self.previous_phase) % 4096
         else:
             frequency = cordic_angle(nlag[0], nlag[1])
@@ -754,20 +765,11 @@ class Engine:
             frequency = (frequency + 2048) % 4096
         magnitude = result.metric >> (self.sizes.metric_bits - 16)
         word = pack_report(position, phase, frequency, magnitude, int(flip))
-        self.reports.append(Report(word, position, phase, frequency, magnitude, int(flip), kp, result.lane,
-                                   result.metric, result.last, int(self.vector_lines[kp]), result.start_line))
+        if not silent:
+            self.reports.append(Report(word, position, phase, frequency, magnitude, int(flip), kp, result.lane,
+                                       result.metric, result.last, int(self.vector_lines[kp]), result.start_line))
         self.track_position = position
         self.misses = 0
-
-        # Follow the peak by one vector at most. An end one vector earlier that has just passed leaves the
-        # open block one vector longer, since moving it on by a word would put two words in it.
-        for step in (-1, 0, 1):
-            candidate = self.next_end + step
-            if (candidate - (kp + 1)) % self.vpw == 0:
-                if candidate >= self.vectors_seen:
-                    self.next_end = candidate
-                break
-
         if flip:
             self.arm(8 * kp + result.lane + 1, line)
 
@@ -797,19 +799,18 @@ def prepare(valid, data_i, data_q, mode, corr_bits=6, rounding=round_sample):
 
 
 def run_stream(stream, threshold=DEFAULT_THRESHOLD, table=None, reference=None, timing=None,
-               realign="following", strong_lag=True, flip_rule="turn"):
+               strong_lag=True, flip_rule="turn"):
     table = table if table is not None else twiddle_table()
     reference = reference if reference is not None else [(32767, 0)] * 512
     timing = timing if timing is not None else Timing()
     engine = Engine(stream.arrays, stream.vector_lines, stream.sample_i, stream.sample_q, stream.mode,
-                    stream.corr_bits, threshold, table, reference, timing, realign, strong_lag, flip_rule)
+                    stream.corr_bits, threshold, table, reference, timing, strong_lag, flip_rule)
     engine.run_lines(stream.line_count)
     return Result(engine.reports, engine.estimates, engine.blocks, engine.detections, engine.states)
 
 
 def run_model(valid, data_i, data_q, mode, corr_bits=6, threshold=DEFAULT_THRESHOLD, table=None,
-              reference=None, timing=None, realign="following", rounding=round_sample, strong_lag=True,
-              flip_rule="turn"):
+              reference=None, timing=None, rounding=round_sample, strong_lag=True, flip_rule="turn"):
     """Reports and estimates of a stim stream that starts at a lane clear."""
     stream = prepare(valid, data_i, data_q, mode, corr_bits, rounding)
-    return run_stream(stream, threshold, table, reference, timing, realign, strong_lag, flip_rule)
+    return run_stream(stream, threshold, table, reference, timing, strong_lag, flip_rule)

@@ -415,7 +415,7 @@ def test_gaps_change_only_line_numbers():
     plain = run(())
     gapped = run(((60, 2), (100, 1), (110, 4), (130, 1)))
     assert plain[:2] == gapped[:2]
-    assert gapped[2].reports[0].peak_line != plain[2].reports[0].peak_line
+    assert gapped[2].reports[-1].peak_line != plain[2].reports[-1].peak_line
 
 
 # gap close
