@@ -10,8 +10,9 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from acq_model import (DEFAULT_THRESHOLD, GA64, GA128, GB64, GB128, MODE_N, MODE_W, Timing, prepare, vectors_per_word,  # noqa: E402
-                       round_sample_wrapping, run_stream, word_samples)
+from acq_model import (DEFAULT_THRESHOLD, GA64, GA128, GB64, GB128, MODE_N, MODE_W, Estimate, ModelError,  # noqa: E402
+                       Result, Timing, estimate_from_field, prepare, round_sample_wrapping, run_stream,
+                       twiddle_table, vectors_per_word, word_samples)
 from frames import (SAMPLE_RATE, Frame, build_stream, frame_chips, full_scale_stream,  # noqa: E402
                     reference_spectrum, reference_words, to_lines, twiddle_words)
 
@@ -412,16 +413,52 @@ def word_ends(frame, mode):
     return [start + end for end in ends]
 
 
-def preamble_words(ends, frequency):
-    """(last sample, end marker, report required, frequency field) of each word of one preamble.
+def preamble_words(ends, frequency, detecting=None):
+    """(last sample, end marker, report required, frequency field, detecting word's last sample) of each word.
 
-    Tracking has surely begun by the seventh Ga word, so a report is required from there on.
-    The engine may already report a word or two before it, and those reports are checked as well.
+    Without a detecting word, tracking has surely begun by the seventh Ga word, so a report is required
+    from there on. With one, the lines decide when the case is written (see required_on_lines). The
+    engine may report earlier words too, and those reports are checked as well.
     """
     expected = int(np.floor(frequency + 0.5)) % 4096
     last = len(ends) - 1
-    return [(end, index == last, index == last or index >= FIRST_REQUIRED, expected)
-            for index, end in enumerate(ends)]
+    return [(end, index == last, index == last or detecting is not None or index >= FIRST_REQUIRED, expected,
+             detecting) for index, end in enumerate(ends)]
+
+
+def required_on_lines(words, lines):
+    """Report flags of listed words: the end marker, and every word AFTER_DETECTION lines past detection."""
+    flags = []
+    for end, marker, required, _, detecting in words:
+        if detecting is not None and not marker:
+            required = required and lines[end // 8] - lines[detecting // 8] >= AFTER_DETECTION
+        flags.append(required)
+    return flags
+
+
+BLOCK_TO_REPORT = 20
+
+
+def judge_reports(words, flags, lines, reports):
+    """Requirement figures of a list of reports against the listed words, as the testbench counts them."""
+    outcome = dict(required=sum(flags), reported=0, lost=0, late=0, worst=0, unmatched=0, frequency=0)
+    seen = set()
+    ends = [word[0] for word in words]
+    for report in reports:
+        peak = 8 * report.peak_vector + report.lane
+        if peak not in ends or peak in seen:
+            outcome["unmatched"] += 1
+            continue
+        seen.add(peak)
+        index = ends.index(peak)
+        latency = report.block_last_line + BLOCK_TO_REPORT - lines[peak // 8]
+        outcome["reported"] += 1
+        outcome["worst"] = max(outcome["worst"], latency)
+        outcome["late"] += latency > 24
+        error = abs((report.frequency - words[index][3] + 2048) % 4096 - 2048)
+        outcome["frequency"] = max(outcome["frequency"], error)
+    outcome["lost"] = sum(1 for end, flag in zip(ends, flags) if flag and end not in seen)
+    return outcome
 
 
 def pieces_of_preamble(words, steps, **options):
@@ -540,6 +577,159 @@ def case_step_freq(mode):
         assert len(result.estimates) == len(frames)
     case.check = check
     return case
+
+
+# requirement cases: several frames a case, checked from words.hex and the estimates alone
+
+DETECTING_WORD = 2
+# A word is required when its vector reaches the pins this many lines after the detecting word's vector.
+AFTER_DETECTION = 16
+# meta word 15
+REQUIREMENT_ONLY = 1
+
+
+class Plan:
+    """One preamble of a requirement case: the moves, fades and gaps of its words, and where it starts.
+
+    moves maps a word to its move against the word before it, fades a word to its gain, and gaps holds
+    (word, vectors after the word's vector, lines): the lines go before that vector. lead places the
+    preamble's first sample, counted from the first whole word of samples at or after the earliest start
+    that the estimate wait allows.
+    """
+
+    def __init__(self, label, words=16, moves=None, fades=None, gaps=(), lead=0, offset=None, seed=27):
+        self.label = label
+        self.words = words
+        self.moves = dict(moves or {})
+        self.fades = dict(fades or {})
+        self.gaps = tuple(gaps)
+        self.lead = lead
+        self.offset = offset
+        self.seed = seed
+        self.pieces = []
+        self.ends = []
+
+    def build(self, mode):
+        offset = self.offset if self.offset is not None else (1.5e6 if mode == MODE_W else 1e6)
+        if any(word <= DETECTING_WORD for word in self.moves):
+            raise AssertionError(f"{self.label}: a word up to the detecting word moves")
+        steps = {word - 1: move for word, move in self.moves.items()}
+        self.pieces = pieces_of_preamble(self.words, steps, amplitude=80, phase=0.4, cfo_hz=offset, seed=self.seed)
+        first = 0
+        for piece in self.pieces:
+            count = piece.words + (1 if piece.end_marker else 0)
+            piece.gains = tuple(self.fades.get(first + index, 1.0) for index in range(count))
+            first += piece.words
+        self.frequency = offset * word_samples(mode) / SAMPLE_RATE[mode] * 4096
+        return self
+
+    def length(self, mode):
+        return sum(len(frame_chips(piece, mode)[0]) for piece in self.pieces)
+
+    def lay(self, mode, start):
+        cursor = start
+        for piece in self.pieces:
+            cursor += len(frame_chips(piece, mode)[0])
+            piece.field_start = cursor
+        self.ends = [end for piece in self.pieces for end in word_ends(piece, mode)]
+        return cursor
+
+    def gap_list(self):
+        return [(self.ends[word] // 8 + after, lines) for word, after, lines in self.gaps]
+
+    def words_list(self):
+        words = preamble_words(self.ends, self.frequency, detecting=self.ends[DETECTING_WORD])
+        # a faded word cannot qualify, so it is listed but never required
+        return [(end, marker, required and index not in self.fades, frequency, detecting)
+                for index, (end, marker, required, frequency, detecting) in enumerate(words)]
+
+
+def lay_plans(mode, plans, wait=ESTIMATE_WAIT, tail=64):
+    """Place the preambles one after another, each lead samples after its earliest start."""
+    word = word_samples(mode)
+    earliest = 3 * word
+    field_end = 0
+    for plan in plans:
+        start = earliest + (-earliest) % word + plan.lead
+        field_start = plan.lay(mode, start)
+        field_end = field_start + 511
+        earliest = field_start + 512 + 8 * wait + 2 * word
+    total = field_end + 1 + 8 * (wait + tail)
+    return total + (-total) % 8
+
+
+def case_requirement(name, mode, plans, note):
+    for plan in plans:
+        plan.build(mode)
+    total = lay_plans(mode, plans)
+    frames = [piece for plan in plans for piece in plan.pieces]
+    gaps = tuple(gap for plan in plans for gap in plan.gap_list())
+    case = Case(name, mode, frames, total, noise=1.0, gaps=gaps, note=note)
+    case.requirement_only = True
+    case.plans = plans
+    case.frame_count = len(plans)
+    case.words = [word for plan in plans for word in plan.words_list()]
+    for plan in plans:
+        lengths = [b - a for a, b in zip(plan.ends, plan.ends[1:DETECTING_WORD + 1])]
+        if lengths != [word_samples(mode)] * DETECTING_WORD:
+            raise AssertionError(f"{name}, {plan.label}: the first words are not one word apart")
+
+    def check_lines(valid):
+        lines = np.nonzero(valid)[0]
+        for vector, count in gaps:
+            if lines[vector] - lines[vector - 1] < count + 1:
+                raise AssertionError(f"{name}: no gap of {count} lines before vector {vector}")
+        if np.count_nonzero(~valid) != sum(count for _, count in gaps):
+            raise AssertionError(f"{name}: invalid lines outside the planned gaps")
+    case.check_lines = check_lines
+    return case
+
+
+EVERY_EARLIER = {word: -1 for word in range(DETECTING_WORD + 1, 14)}
+
+
+# The leads were searched with release 1.2's model so that each frame fails there as its label says, the
+# frames before it included, since the block schedule runs on from one frame to the next.
+def case_requirement_w1():
+    plans = [Plan("every word earlier, gap 16 after word 6, only the end marker reported", words=14,
+                  moves=EVERY_EARLIER, gaps=((6, 1, 16),), lead=2),
+             Plan("every word earlier, gap 16 after word 6, 38 cycles", words=14, moves=EVERY_EARLIER,
+                  gaps=((6, 1, 16),), lead=60),
+             Plan("ER-1, word 6 earlier, gaps of 2 after its vector and after tp's", moves={6: -1},
+                  gaps=((6, 1, 2), (6, 2, 2)), lead=57),
+             Plan("ER-2, word 6 later, gap 3 before its vector and 8 after it", moves={6: +1},
+                  gaps=((6, 0, 3), (6, 1, 8)), lead=56),
+             Plan("ER-3, word 6 earlier, gap 16 after it", moves={6: -1}, gaps=((6, 1, 16),), lead=1)]
+    return case_requirement("req_w1", MODE_W, plans, "every word earlier, ER-1, ER-2 and ER-3")
+
+
+def case_requirement_w2():
+    plans = [Plan("ER-7, gap 3 before the detecting word's vector, 8 words", words=8, gaps=((2, 0, 3),), lead=0),
+             Plan("ER-4, word 5 earlier into the discarded block", moves={5: -1}, lead=9),
+             Plan("ER-5, gap 3 before the vector before word 4's", gaps=((4, -1, 3),), lead=17),
+             Plan("ER-6, word 7 earlier, gap 8 after it, gap 16 after word 9", moves={7: -1},
+                  gaps=((7, 1, 8), (9, 1, 16)), lead=25),
+             Plan("word 5 earlier, gap 3 after it, where the model stops", moves={5: -1}, gaps=((5, 1, 3),),
+                  lead=33)]
+    return case_requirement("req_w2", MODE_W, plans, "ER-7, ER-4, ER-5, ER-6 and the model's stop")
+
+
+def case_requirement_n1():
+    plans = [Plan("ER-1, word 6 earlier, gaps of 2 after its vector and after tp's", moves={6: -1},
+                  gaps=((6, 1, 2), (6, 2, 2)), lead=1),
+             Plan("ER-2, word 6 later, gap 3 before its vector and 8 after it", moves={6: +1},
+                  gaps=((6, 0, 3), (6, 1, 8)), lead=8),
+             Plan("ER-4, word 4 earlier into the discarded block", moves={4: -1}, lead=25)]
+    return case_requirement("req_n1", MODE_N, plans, "ER-1, ER-2 and ER-4")
+
+
+def case_requirement_n2():
+    plans = [Plan("ER-7, gap 3 before the detecting word's vector, 8 words", words=8, gaps=((2, 0, 3),), lead=0),
+             Plan("DR-6, word 8 faded below THRESHOLD, word 9 one sample earlier", moves={9: -1}, fades={8: 0.15},
+                  lead=8),
+             Plan("word 4 earlier, gap 3 after it, where the model stops", moves={4: -1}, gaps=((4, 1, 3),),
+                  lead=17)]
+    return case_requirement("req_n2", MODE_N, plans, "ER-7, DR-6 after a miss and the model's stop")
 
 
 # repeated words of a chosen shape, without end marker or field
@@ -707,6 +897,10 @@ CASES = {
     "margins_n": case_margins_n,
     "threshold": case_threshold,
     "decoy": case_decoy,
+    "req_w1": case_requirement_w1,
+    "req_w2": case_requirement_w2,
+    "req_n1": case_requirement_n1,
+    "req_n2": case_requirement_n2,
 }
 
 
@@ -731,6 +925,48 @@ def bin_word(point):
     return ((point[1] & 0xFFFF) << 16) | (point[0] & 0xFFFF)
 
 
+def field_estimates(case, valid, data_i, data_q):
+    """Estimates of the requirement cases straight from their fields, since the model may fail on them."""
+    lines = np.nonzero(valid)[0]
+    sample_i = np.asarray(data_i)[valid].reshape(-1)
+    sample_q = np.asarray(data_q)[valid].reshape(-1)
+    table = twiddle_table()
+    reference = reference_spectrum()
+    estimates = []
+    for plan in case.plans:
+        start = plan.pieces[-1].field_start
+        bins = estimate_from_field(sample_i[start:start + 512], sample_q[start:start + 512], start, table, reference)
+        estimates.append(Estimate(bins, start, start % 512, int(lines[(start + 511) // 8]), []))
+    return estimates
+
+
+def model_outcome(case, valid, stream):
+    """What the reference model gives on each frame of a requirement case, for the generator's printout."""
+    lines = np.nonzero(valid)[0]
+    flags = required_on_lines(case.words, lines)
+    try:
+        result = run_stream(stream, case.threshold, reference=reference_spectrum(), timing=NOMINAL)
+    except ModelError as error:
+        return f"model stops: {error}"
+    except ValueError as error:
+        return f"model raises: {error}"
+    texts = []
+    first = 0
+    for plan in case.plans:
+        count = len(plan.ends)
+        span = (plan.pieces[0].info["start"], plan.pieces[-1].info["field_end"])
+        reports = [r for r in result.reports if span[0] <= 8 * r.peak_vector + r.lane <= span[1]]
+        outcome = judge_reports(case.words[first:first + count], flags[first:first + count], lines, reports)
+        texts.append(f"{plan.label}: {outcome['lost']} lost, {outcome['late']} late, worst {outcome['worst']}, "
+                     f"frequency {outcome['frequency']}, unmatched {outcome['unmatched']}")
+        first += count
+    estimated = sorted(e.field_start for e in result.estimates)
+    expected = sorted(plan.pieces[-1].field_start for plan in case.plans)
+    if estimated != expected:
+        texts.append(f"estimates at {estimated}, fields at {expected}")
+    return "; ".join(texts)
+
+
 def build_case(case):
     sample_i, sample_q = case.stream()
     gaps = case.gaps_for(case.frames[0]) if hasattr(case, "gaps_for") else case.gaps
@@ -739,6 +975,13 @@ def build_case(case):
     stream = prepare(valid, data_i, data_q, case.mode, case.corr_bits)
     if hasattr(case, "check_lines"):
         case.check_lines(valid)
+    if getattr(case, "requirement_only", False):
+        if getattr(case, "with_model", True):
+            case.model_text = model_outcome(case, valid, stream)
+        result = Result([], field_estimates(case, valid, data_i, data_q), [], [], [])
+        if len(valid) >= 1 << 16:
+            raise AssertionError("stim longer than the 16-bit line index")
+        return valid, data_i, data_q, result
     result = run_checked(stream, case.threshold, reference)
     case.check(result)
     if len(valid) >= 1 << 16:
@@ -766,15 +1009,17 @@ def write_case(case, root, valid, data_i, data_q, result):
     if words:
         lines = np.nonzero(valid)[0]
         word = word_samples(case.mode)
+        flags = required_on_lines(words, lines)
         write_lines(os.path.join(folder, "words.hex"),
                     [f"{lines[end // 8]:04x}{int(required) << 1 | int(marker):01x}{end % word:02x}{frequency:03x}"
-                     for end, marker, required, frequency in words])
+                     for (end, marker, _, frequency, _), required in zip(words, flags)])
 
     ends = sum(r.end for r in result.reports)
     last_done = (result.estimates[-1].last_line + ESTIMATE_WAIT) if result.estimates else 0
     meta = [len(valid), case.mode, case.corr_bits, case.threshold, len(result.reports), len(result.estimates),
             getattr(case, "frame_count", len(case.frames)), int(np.count_nonzero(~valid)), ends, last_done,
-            NOMINAL.decision, min(DECISIONS), max(DECISIONS), SEED, len(words), 0]
+            NOMINAL.decision, min(DECISIONS), max(DECISIONS), SEED, len(words),
+            REQUIREMENT_ONLY if getattr(case, "requirement_only", False) else 0]
     write_lines(os.path.join(folder, "meta.hex"), [f"{value & 0xFFFFFFFF:08x}" for value in meta])
 
 
@@ -812,6 +1057,8 @@ def main():
         extra = ""
         if case.full_scale and case.corr_bits < 8:
             extra = f", detections without saturation: {check_wrapping(case, valid, data_i, data_q)}"
+        if hasattr(case, "model_text"):
+            extra += f"\n  {case.model_text}"
         print(f"{case.name}: {len(valid)} lines, {len(result.reports)} reports, "
               f"{len(result.estimates)} estimates, field phases {field_phases}{extra}")
     if not args.only:

@@ -423,7 +423,10 @@ module acq_tb;
     if (int'(meta[1]) != mode)
       fail($sformatf("case %s needs mode %0d, the bench is in mode %0d", case_name, meta[1], mode));
     u_monitor.load(case_dir, case_name, mode, report_count, estimate_count);
-    if (words_file != "")
+    if (meta[15][0])
+      u_monitor.load_requirement((words_file != "") ? words_file : {case_dir, "words.hex"},
+                                 (words_file != "") ? -1 : word_count);
+    else if (words_file != "")
       u_monitor.load_words(words_file, -1);
     else if (word_count > 0)
       u_monitor.load_words({case_dir, "words.hex"}, word_count);

@@ -4,7 +4,8 @@
 // Every report is compared in order with the reference model's list, and its cycle with the pin cycles of the
 // stimulus: exactly 20 cycles after the block's last vector, at most 24 after the word's last sample. The top
 // tells it when each stimulus line was at the pins and when a reset or a rate switch cuts a segment short.
-// Where a case lists its words (words.hex), every report is also held to the requirements on those words.
+// Where a case lists its words (words.hex), every report is also held to the requirements on those words. A
+// requirement case (meta word 15, bit 0) is judged on its words alone, without the model's reports.
 module acq_tb_monitor (
   input  logic        clk_w,
   input  logic        clk_n,
@@ -49,6 +50,7 @@ module acq_tb_monitor (
   int  word_next;
   int  word_matched;
   string words_file;
+  bit  requirement_only;
 
   // figures of the words check
   int  words_late;
@@ -99,6 +101,7 @@ module acq_tb_monitor (
     segment_name = "";
     word_count = 0;
     words_file = "";
+    requirement_only = 0;
     lines_driven = 0;
     cut = 0;
     cut_time = 0.0;
@@ -157,7 +160,19 @@ module acq_tb_monitor (
     expect_none = 0;
     stretch_open = 0;
     word_count = 0;
+    requirement_only = 0;
     segment_open = 1;
+  endtask
+
+  // A requirement case has no list of the model's reports, so its words must be there.
+  task automatic load_requirement(string file, int count);
+    if (expected_count != 0)
+      fail($sformatf("case %s: a requirement case with %0d model reports", segment_name, expected_count));
+    if (count == 0)
+      fail($sformatf("case %s: a requirement case without words", segment_name));
+    else
+      load_words(file, count);
+    requirement_only = 1;
   endtask
 
   // the words that the requirements ask a report for; count < 0 takes every line of the file
@@ -201,6 +216,7 @@ module acq_tb_monitor (
     expect_none = 1;
     stretch_open = 0;
     word_count = 0;
+    requirement_only = 0;
     segment_open = 1;
   endtask
 
@@ -322,6 +338,10 @@ module acq_tb_monitor (
     end
     if (cut && start >= cut_grace_end - 0.01) begin
       fail("report after the segment was cut");
+      return;
+    end
+    if (segment_open && requirement_only) begin
+      reports_seen++;
       return;
     end
     if (!segment_open || next >= expected_count) begin
@@ -461,6 +481,21 @@ module acq_tb_monitor (
     latency = cycles(start - line_time[word_line(found)], unit);
     if (latency > words_worst_latency)
       words_worst_latency = latency;
+    if (requirement_only) begin
+      if (latency > max_latency)
+        max_latency = latency;
+      // no report may leave while the end marker's field is captured and transformed
+      if (words[found][20]) begin
+        field_quiet = 0;
+        for (int e = 0; e < estimate_count; e++) begin
+          if (int'(field_last[e]) > word_line(found)) begin
+            field_quiet = 1;
+            quiet_line = int'(field_last[e]);
+            break;
+          end
+        end
+      end
+    end
     if (latency > LATENCY_LIMIT) begin
       words_late++;
       if (word_overdue[found])
