@@ -89,8 +89,8 @@ ci-check-floorplan-lane:
 ci-sims: lane-views
 	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) synth
 	$(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) synth
-	$(MAKE) sim-reset sim-switch sim-tracker sim-memories sim-reset-bad sim-switch-bad sim-tracker-bad sim-words-bad \
-		sim-memories-bad
+	$(MAKE) sim-reset sim-switch sim-tracker sim-memories sim-random sim-reset-bad sim-switch-bad sim-tracker-bad \
+		sim-words-bad sim-memories-bad sim-random-bad
 
 ci-model:
 	python3 -m pytest -q model/test_model.py

@@ -8,7 +8,7 @@ SIGNOFF_TOP_JOBS ?= 4
 SIGNOFF_RECORD ?=
 # the simulations come after the hand-off, because the routed scan shift runs on its netlists
 OWN_CHECKS = flat-timing clock-check cell-mix cell-mix-bad check-floorplan handoff handoff-check handoff-check-bad \
-	interface-check interface-check-bad sims sims-bad power-n
+	interface-check interface-check-bad sims sims-bad sim-random-long power-n
 
 .PHONY: signoff signoff-lane signoff-top $(addprefix signoff-,$(OWN_CHECKS))
 
@@ -64,6 +64,7 @@ signoff-cell-mix: cell-mix
 signoff-cell-mix-bad: cell-mix-bad
 signoff-sims: sims
 signoff-sims-bad: sims-bad
+signoff-sim-random-long: sim-random-long
 signoff-check-floorplan: check-floorplan
 signoff-handoff: handoff
 signoff-handoff-check: handoff-check

@@ -11,7 +11,7 @@ SIM_CASES = tests/cases/sims
 
 .PHONY: sims sim-reset sim-switch sim-scan sim-scan-routed sims-bad sim-reset-bad sim-switch-bad sim-scan-bad \
 	sim-scan-routed-bad sim-reset-placed sim-switch-placed sim-tracker sim-tracker-bad sim-words-bad sim-memories \
-	sim-memories-bad
+	sim-memories-bad sim-random sim-random-bad sim-random-long
 
 sims: sim-reset sim-switch sim-scan sim-scan-routed sim-tracker sim-memories
 
@@ -76,6 +76,20 @@ sim-words-bad:
 	$(call bad_run,scripts/sim_bench.sh words-bad +test=steps +case=step_gap_w +words=$(SIM_CASES)/words_bad.hex,words-bad,expected 305 +- 8)
 	grep -q "timing 59) has no report" $(BUILD)/sims/words-bad.txt
 	grep -q "(timing 63) matches no listed word" $(BUILD)/sims/words-bad.txt
+
+# random frames judged on their words: a short draw for CI, a long one for the sign-off
+RANDOM_FRAMES ?= 256
+RANDOM_JOBS ?= 2
+sim-random:
+	$(SIM_ENV) scripts/sim_random.sh $(RANDOM_FRAMES) $(RANDOM_JOBS)
+
+sim-random-long:
+	$(SIM_ENV) scripts/sim_random.sh 2048 4
+
+# the first random run against its words list with one required word's timing moved by a sample
+sim-random-bad:
+	@mkdir -p $(BUILD)/sims
+	$(call bad_run,scripts/sim_random.sh --bad 16,random-bad,matches no listed word)
 
 # lead_valid held at 1 changes no pin, only the reads of u_ref
 sim-memories-bad:
