@@ -97,7 +97,7 @@
       "+test=dr6 +case=dr6_w,dr6_n",
       "+test=dr8 +case=dr8_cb@",
       "+test=review +case=loss,gaps,gaps_n,margins,threshold,margins_n,decoy",
-      "+test=steps +case=step_gap_w,step_gap_n,step_freq_w,step_freq_n"
+      "+test=steps +case=step_gap_w,step_gap_n,step_freq_w,step_freq_n,req_w1,req_w2,req_n1,req_n2"
     ],
     "timescale": "1ns/1ps"
   },
