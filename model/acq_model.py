@@ -490,6 +490,8 @@ class Engine:
         self.tail_first = None
         self.tail_wait = False
         self.split_line = None
+        self.follow_at = None
+        self.last_end_line = None
         self.vectors_seen = 0
         self.pending = []
 
@@ -549,6 +551,9 @@ class Engine:
                     self.end_tail(vector - 1, line)
                 elif idle == GAP_CLOSE and self.close_on_gap(vector - 1):
                     self.end_block(vector - 1, line)
+            if self.follow_at is not None:
+                self.follow(self.follow_at)
+                self.follow_at = None
             while self.pending and self.pending[0][0] <= line:
                 _, result = self.pending.pop(0)
                 self.decide(result, line)
@@ -575,7 +580,13 @@ class Engine:
         return self.window_low is not None and self.tail_end is None and \
             self.block_first <= last < self.next_end and last >= self.window_low
 
+    def spaced(self, line):
+        if self.last_end_line is not None and line - self.last_end_line < 2:
+            raise ModelError(f"block ends on lines {self.last_end_line} and {line}")
+        self.last_end_line = line
+
     def end_block(self, last, line):
+        self.spaced(line)
         result = block_result(self.arrays, self.blocks_ended, self.block_first, last, self.sizes)
         result.end_line = line
         result.start_line = line
@@ -588,23 +599,23 @@ class Engine:
             self.tail_first = last + 1
             self.tail_end = self.next_end
             self.split_line = line
-        self.advance()
+        self.advance(result.split)
 
-    # The next block ends with the vector that holds the last sample its word can take, two samples after
-    # the position that the block results have shown, or one word after the present end before any has.
-    def advance(self):
+    # The next block ends with the vector that holds the last sample its word can take, WINDOW samples
+    # after the position that the block results have shown, or one word after the present end before any
+    # has. It comes two vectors after the present end at the earliest, three after a split block's, whose
+    # tail may take one vector more.
+    def advance(self, split):
         if self.center is None:
             self.next_end += self.vpw
         else:
             self.center += self.word
-            self.set_window()
-
-    def set_window(self):
-        self.next_end = (self.center + WINDOW) // 8
-        self.window_low = (self.center - WINDOW) // 8
+            self.next_end = max((self.center + WINDOW) // 8, self.next_end + (3 if split else 2))
+            self.window_low = (self.center - WINDOW) // 8
 
     # The tail's result waits until its head's has been decided, and counts only when the head missed.
     def end_tail(self, k, line):
+        self.spaced(line)
         result = block_result(self.arrays, self.blocks_ended - 1, self.tail_first, k, self.sizes)
         result.end_line = line
         result.tail = True
@@ -615,11 +626,12 @@ class Engine:
         self.tail_end = None
         self.tail_wait = False
 
-    # A word position shown by a block result moves the open block's window. Before any window, the blocks
+    # A word position shown by a block result moves the open block's window, a line after the decision. Before any window, the blocks
     # are one word long and the open block holds the word position inside its span. A position within
     # WINDOW samples of the window moves it by the difference. One further off starts a new window, on the
-    # first later word whose window ends inside the open block. The end follows the window, or comes with
-    # the next vector once the window's last vector has passed.
+    # first later word position inside the open block. The end follows the window, or comes with
+    # the next vector once the window's last vector has passed. A block holds two vectors at least, because
+    # the lanes hand a record to the arbiter over two lines.
     def follow(self, absolute):
         first = self.block_first if self.tail_end is None else self.tail_end + 1
         if self.center is None:
@@ -632,12 +644,12 @@ class Engine:
             if abs(step) <= WINDOW:
                 self.center += step
             else:
-                start = 8 * first - WINDOW
+                start = 8 * first
                 self.center = start + (absolute - start) % self.word
                 if self.center <= absolute:
                     self.center += self.word
         self.window_low = (self.center - WINDOW) // 8
-        self.next_end = max((self.center + WINDOW) // 8, self.vectors_seen)
+        self.next_end = max((self.center + WINDOW) // 8, self.vectors_seen, first + 1)
 
     def capture(self, k, line):
         closing = self.state == CAPTURE and 8 * k + 7 >= self.field_start + 511
@@ -717,13 +729,13 @@ class Engine:
                 self.run = 0
             if qualified:
                 self.run_position = position
-                self.follow(absolute)
+                self.follow_at = absolute
             if self.run == 3:
                 self.detect(result, line, position, flip)
         elif self.state == TRACK:
             if taken:
                 self.hit(result, line, position, nlag, flip, stepped, silent)
-                self.follow(absolute)
+                self.follow_at = absolute
             else:
                 self.misses += 1
                 if self.misses == 4:
@@ -745,7 +757,8 @@ class Engine:
 
     def detect(self, result, line, position, flip):
         kp = result.peak_vector
-        self.detections.append(dict(line=line, block=result.index, peak_vector=kp, lane=result.lane, flip=flip))
+        self.detections.append(dict(line=line, block=result.index, peak_vector=kp, lane=result.lane, flip=flip,
+                                    peak_line=int(self.vector_lines[kp])))
         if flip:
             self.arm(8 * kp + result.lane + 1, line)
             return

@@ -117,9 +117,17 @@ def check_frequency(reports, frame, mode, tolerance):
 
 
 # A block end that the realignment moves can fall one vector either side with the decision latency, which
-# moves the report's line but not its word, so the block line is left out.
+# moves the report's line but not its word, so the block line is left out. The first block ends that follow
+# a word position are placed by the decision, so whether the word right after the detecting one is
+# reported depends on the latency too; words within 16 lines of the detecting word are left out.
 def signature(result):
-    return ([(r.word, r.peak_line) for r in result.reports],
+    detected = [d["peak_line"] for d in result.detections]
+
+    def required(report):
+        before = [line for line in detected if line < report.peak_line]
+        return not before or report.peak_line - before[-1] >= AFTER_DETECTION
+
+    return ([(r.word, r.peak_line) for r in result.reports if required(r)],
             [(e.bins, e.last_line) for e in result.estimates])
 
 

@@ -67,7 +67,6 @@ module acq_control
   logic        hold;
 
   logic [15:0] head_first;
-  logic        head_aligned;
   logic        head_split;
   logic        head_tail;
   logic        result_valid;
@@ -82,15 +81,9 @@ module acq_control
   logic        split_in_step1;
   logic        deferred;
   logic        tail_armed_next;
-  logic        awaiting_next;
-  logic        head_aligned_next;
-  logic        discarded_next;
-  logic        track_lane0;
-  logic        track_settled;
   logic        tail_armed;
-  logic [3:0]  realign_residue;
-  logic        realign_track;
-  logic        realign_detect;
+  logic        follow;
+  logic [18:0] follow_position;
 
   logic                        winner_valid;
   logic [METRIC_BITS-1:0]      winner_metric;
@@ -115,18 +108,8 @@ module acq_control
   logic        phase_busy_next;
   logic        phase_started;
   logic        phase_ready_next;
-  logic        discarded;
-  logic        frequency_holding;
-  logic        frequency_keep;
-  logic        frequency_start;
-  logic        holding_next;
   logic        ready_next;
   logic        started_next;
-  logic        keep_next;
-  logic        frequency_turn;
-  logic signed [15:0] frequency_x;
-  logic signed [15:0] frequency_y;
-  logic [11:0] held_turn_frequency;
   logic [11:0] previous_phase;
   logic        previous_phase_ready;
   logic [11:0] turn_frequency;
@@ -195,16 +178,11 @@ module acq_control
     .block_end       (block_end),
     .pop             (result_valid | tail_drop),
     .head_first      (head_first),
-    .head_aligned    (head_aligned),
     .head_split      (head_split),
     .head_tail       (head_tail),
     .head_tail_next  (head_tail_next),
-    .head_aligned_next (head_aligned_next),
-    .realign_residue (realign_residue),
-    .realign_track   (realign_track),
-    .realign_detect  (realign_detect),
-    .track_lane0     (track_lane0),
-    .track_settled   (track_settled)
+    .follow          (follow),
+    .follow_position (follow_position)
   );
 
   assign cap_valid = input_valid & ~clear;
@@ -279,59 +257,15 @@ module acq_control
     .busy_next (phase_busy_next)
   );
 
-  // A discarded block's result gives the frequency unit its Ca, whose angle
-  // no report needs. The first aligned block can follow it by 2 vectors,
-  // before the phase unit has finished that angle. The frequency unit is then
-  // left to finish it, and the aligned word's frequency is the turn between
-  // the two peaks. Whether it is left is decided a cycle ahead, with the next
-  // state of each input, so that its start too is a register.
-  assign discarded_next = awaiting_next & ~head_aligned_next;
-
-  always_ff @(posedge clk) begin
-    if (rst | hold) begin
-      discarded <= 1'b0;
-    end else begin
-      discarded <= discarded_next;
-    end
-  end
-
   assign phase_ready_next = tail_armed ? previous_phase_ready : phase_started & ~phase_busy;
-  assign frequency_keep = frequency_holding & ~phase_ready_next;
-  assign frequency_x = discarded ? 16'(winner_ca_i) : winner_lag_i;
-  assign frequency_y = discarded ? 16'(winner_ca_q) : winner_lag_q;
-
-  assign holding_next = frequency_start ? discarded : frequency_holding;
   assign ready_next = result_valid ? phase_ready_next : previous_phase_ready;
   assign started_next = result_valid | phase_started;
-  assign keep_next = holding_next & ~(tail_armed_next ? ready_next : started_next & ~phase_busy_next);
-
-  always_ff @(posedge clk) begin
-    if (hold) begin
-      frequency_start <= 1'b0;
-    end else begin
-      frequency_start <= result_next & ~keep_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst | hold) begin
-      frequency_holding <= 1'b0;
-    end else begin
-      frequency_holding <= holding_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      frequency_turn <= frequency_keep;
-    end
-  end
 
   acq_cordic u_frequency (
     .clk       (clk),
-    .start     (frequency_start),
-    .x_in      (frequency_x),
-    .y_in      (frequency_y),
+    .start     (result_valid),
+    .x_in      (winner_lag_i),
+    .y_in      (winner_lag_q),
     .angle     (frequency),
     .busy      (),
     .busy_next ()
@@ -355,18 +289,13 @@ module acq_control
     .winner_cb_q        (winner_cb_q),
     .pop                (),
     .head_first         (head_first),
-    .head_aligned       (head_aligned),
     .head_split         (head_split),
-    .track_lane0        (track_lane0),
-    .track_settled      (track_settled),
     .deferred           (deferred),
     .tail_armed         (tail_armed),
     .tail_armed_next    (tail_armed_next),
-    .awaiting_next      (awaiting_next),
     .split_in_step1     (split_in_step1),
-    .realign_residue    (realign_residue),
-    .realign_track      (realign_track),
-    .realign_detect     (realign_detect),
+    .follow             (follow),
+    .follow_position    (follow_position),
     .state              (engine_state),
     .cap_arm            (cap_arm),
     .cap_fs             (cap_fs),
@@ -418,23 +347,15 @@ module acq_control
 
   // report register, frequency turned by half a turn on the end marker
   assign turn_frequency = phase - previous_phase;
-  assign held_turn_frequency = phase - frequency;
+  assign frequency_field = report_stepped ? turn_frequency : frequency;
 
-  always_comb begin
-    if (frequency_turn) begin
-      frequency_field = held_turn_frequency;
-    end else if (report_stepped & previous_phase_ready) begin
-      frequency_field = turn_frequency;
-    end else begin
-      frequency_field = frequency;
-    end
-  end
-
+  // A word one sample off a previous result whose phase was cut short has no
+  // frequency to report, so it is followed but not reported.
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       report_valid <= 1'b0;
     end else begin
-      report_valid <= fire_delay[REPORT_DELAY-1];
+      report_valid <= fire_delay[REPORT_DELAY-1] & ~(report_stepped & ~previous_phase_ready);
     end
   end
 

@@ -9,105 +9,89 @@ module acq_scheduler (
 
   input  logic         pop,
   output logic [15:0]  head_first,
-  output logic         head_aligned,
   output logic         head_split,
   output logic         head_tail,
   output logic         head_tail_next,
-  output logic         head_aligned_next,
 
-  input  logic [3:0]   realign_residue,
-  input  logic         realign_track,
-  input  logic         realign_detect,
-
-  input  logic         track_lane0,
-  input  logic         track_settled
+  input  logic         follow,
+  input  logic [18:0]  follow_position
 );
 
-  // Block scheduler: counts valid vectors at the pin register and flags the
-  // vector whose index equals next_end as the last of its block, one word (V
-  // vectors) after the previous end. The tracker moves next_end so that a block
-  // ends one vector after the peak, and at detection the open block keeps its
-  // end while the next one, tagged aligned, ends at the first kp+1 mod V from
-  // next_end+2 on. Each block's first vector and tag wait in a four-entry
-  // queue for the block's lane result. When a gap holds back a block's last
-  // vector, the block ends without it on the gap's third cycle, and that
-  // vector then ends a one-vector tail block. The tracker takes the tail's
-  // result only when the split block missed. In TRACK with the tracked peak
-  // on lane 0, a gap that holds back the last two vectors closes the block
-  // too, because a word that moved one sample earlier sits in lane 7 before it.
+  // Block scheduler: counts valid vectors at the pin register and ends each
+  // block with the vector that holds the last sample its word can take, WINDOW
+  // samples after the expected word end (center). Every position that the
+  // control follows moves the window of the open block; until the first one,
+  // blocks are one word long. A gap of three cycles closes the open block once
+  // it holds the window's first sample, and the vector still to come up to the
+  // scheduled end then forms a one-vector tail block. Each block's first vector
+  // and tags wait in a four-entry queue for the block's lane result.
+
+  localparam logic [18:0] WINDOW = 19'd3;
 
   logic [15:0] period;
-  logic [3:0]  period_mask;
-  logic [15:0] next_end;
+  logic [18:0] word;
+  logic [18:0] word_mask;
   logic [15:0] vector_after;
   logic [15:0] next_count;
+  logic [15:0] last_seen;
+  logic [15:0] next_end;
+  logic [15:0] window_low;
+  logic [18:0] center;
+  logic        center_valid;
   logic [15:0] block_first;
-  logic        block_aligned;
-  logic        pending;
-  logic [15:0] pending_end;
-  logic        end_now;
   logic [1:0]  idle_cycles;
   logic        gap;
-  logic        close_last;
-  logic        close_two;
   logic        gap_close;
-  logic        held_back;
+  logic        end_last;
+  logic        tail_pending;
+  logic [15:0] tail_end;
+  logic        tail_wait;
   logic        just_closed;
-  logic        tail_long;
-  logic        tail_end;
-  logic [3:0]  delta;
-  logic        step_back;
-  logic        step_ahead;
-  logic        late;
-  logic [5:0]  ended;
-  logic [5:0]  step;
-  logic [5:0]  detect_step;
-  logic [15:0] end_moved;
-  logic [15:0] detect_end;
+  logic        tail_vector;
+  logic        tail_close;
+  logic        advance;
+  logic [15:0] low_distance;
+  logic [15:0] end_distance;
+  logic        last_seen_early;
+  logic        last_seen_before_end;
 
-  logic [18:0] queue [4];
+  // state after this cycle's block end, before a follow
+  logic [15:0] window_end;
+  logic [15:0] window_end_late;
+  logic [15:0] end_room;
+  logic [18:0] center_step;
+  logic [15:0] next_end_step;
+  logic [15:0] window_low_step;
+  logic [15:0] block_first_step;
+  logic        tail_pending_step;
+  logic [15:0] tail_end_step;
+  logic [15:0] open_first;
+
+  // follow, a cycle after the decision
+  logic        follow_pending;
+  logic [18:0] follow_absolute;
+  logic [18:0] offset;
+  logic        offset_small;
+  logic [18:0] free_start;
+  logic [18:0] resync_start;
+  logic [18:0] resync_center;
+  logic [18:0] resync_after;
+  logic [18:0] follow_center;
+  logic [15:0] follow_end;
+  logic [15:0] seen_distance;
+  logic [15:0] follow_earliest;
+  logic [15:0] follow_late;
+  logic [15:0] follow_end_kept;
+
+  logic [17:0] queue [4];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [1:0]  read_next;
   logic        tail_at_head;
 
   assign period = word128 ? 16'd16 : 16'd8;
-  assign period_mask = word128 ? 4'hf : 4'h7;
-
-  // block end of the vector in the pin register, or with the last one or two vectors missing
-  assign gap = ~input_valid & (idle_cycles == 2'd2);
-  assign close_last = vector_index == next_end;
-  assign close_two = (vector_after == next_end) & track_lane0 & (track_settled | block_aligned);
-  assign gap_close = gap & (close_last | close_two) & ~clear;
-  assign end_now = (input_valid & close_last & ~clear) | gap_close;
-  assign tail_end = input_valid & held_back & ~just_closed & ~clear;
-  assign block_end = end_now | tail_end;
-  assign next_count = input_valid ? vector_after : vector_index;
-
-  // realignment targets, as offsets from next_end
-  assign delta = (realign_residue - next_end[3:0]) & period_mask;
-  assign step_back = delta == period_mask;
-  assign step_ahead = delta == 4'd1;
-  assign late = ~end_now & (next_end == next_count);
-  assign ended = end_now ? 6'(period) : 6'd0;
-
-  // An end one vector earlier that has just passed leaves the open block one
-  // vector longer, since moving it on by a word would put two words in it.
-  always_comb begin
-    if (realign_track & step_back & ~late) begin
-      step = ended - 6'd1;
-    end else if (realign_track & step_ahead) begin
-      step = ended + 6'd1;
-    end else begin
-      step = ended;
-    end
-  end
-
-  assign end_moved = next_end + {{10{step[5]}}, step};
-
-  // first end from next_end+2 on that is kp+1 mod V
-  assign detect_step = ended + 6'(delta) + ((delta < 4'd2) ? 6'(period) : 6'd0);
-  assign detect_end = next_end + 16'(detect_step);
+  assign word = word128 ? 19'd128 : 19'd64;
+  assign word_mask = word - 19'd1;
 
   // vector count
   always_ff @(posedge clk) begin
@@ -120,6 +104,9 @@ module acq_scheduler (
     end
   end
 
+  assign next_count = input_valid ? vector_after : vector_index;
+  assign last_seen = vector_index - 16'd1;
+
   // cycles since the last valid vector, up to 2
   always_ff @(posedge clk) begin
     if (clear | input_valid) begin
@@ -129,82 +116,145 @@ module acq_scheduler (
     end
   end
 
-  // Vector left out by a gap close, still to come. One that arrives right after
-  // the close would have the lanes hand over the tail's record while the
-  // arbiter still takes the split block's, so the tail then takes one more
-  // vector.
+  // Block ends. The lanes hand a record to the arbiter over two cycles, so a
+  // tail vector that follows the close directly ends its block a cycle later,
+  // alone or with the next vector.
+  assign gap = ~input_valid & (idle_cycles == 2'd2);
+  assign tail_vector = input_valid & tail_pending & ~tail_wait & (vector_index == tail_end);
+  assign tail_close = (tail_wait | (tail_vector & ~just_closed)) & ~clear;
+  assign end_last = input_valid & ~tail_wait & ~tail_vector & (vector_index == next_end) & ~clear;
+  assign gap_close = gap & ~tail_wait & ~tail_pending & center_valid & (block_first != vector_index) &
+                     ~last_seen_early & last_seen_before_end & ~clear;
+  assign block_end = end_last | gap_close | tail_close;
+  assign advance = end_last | gap_close;
+
+  assign low_distance = last_seen - window_low;
+  assign end_distance = next_end - last_seen;
+  assign last_seen_early = low_distance[15];
+  assign last_seen_before_end = ~end_distance[15] & (end_distance != 16'd0);
+
+  // Next window, one word on. Its end comes two vectors after this end at the
+  // earliest, three after a gap close, since the tail may take one more.
+  assign window_end = 16'((center + word + WINDOW) >> 3);
+  assign end_room = gap_close ? 16'd3 : 16'd2;
+  assign window_end_late = window_end - next_end - end_room;
+
+  always_comb begin
+    center_step = center;
+    next_end_step = next_end;
+    window_low_step = window_low;
+    if (advance & center_valid) begin
+      center_step = center + word;
+      next_end_step = window_end_late[15] ? next_end + end_room : window_end;
+      window_low_step = 16'((center + word - WINDOW) >> 3);
+    end else if (advance) begin
+      next_end_step = next_end + period;
+    end
+  end
+
+  always_comb begin
+    block_first_step = block_first;
+    if (end_last | (tail_close & input_valid)) begin
+      block_first_step = vector_after;
+    end else if (gap_close | tail_close) begin
+      block_first_step = vector_index;
+    end
+  end
+
+  assign tail_pending_step = gap_close | (tail_pending & ~tail_close);
+  assign tail_end_step = gap_close ? next_end : tail_end;
+  assign open_first = tail_pending_step ? tail_end_step + 16'd1 : block_first_step;
+
+  // Follow. Before any window the open block's span holds the word position.
+  // A position within WINDOW samples of the window moves it by the difference.
+  // One further off starts a new window on the first later word position
+  // inside the open block. The end comes with the next vector at the
+  // latest, and never before the block's second vector, since the lanes hand a
+  // record to the arbiter over two cycles.
   always_ff @(posedge clk) begin
-    if (clear | tail_end) begin
-      held_back <= 1'b0;
-    end else if (gap_close) begin
-      held_back <= 1'b1;
+    if (clear) begin
+      follow_pending <= 1'b0;
+    end else begin
+      follow_pending <= follow;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (follow) begin
+      follow_absolute <= follow_position;
+    end
+  end
+
+  assign offset = (follow_absolute - center_step) & word_mask;
+  assign offset_small = (offset <= WINDOW) | (offset >= word - WINDOW);
+  assign free_start = {next_end_step - period + 16'd1, 3'd0};
+  assign resync_start = {open_first, 3'd0};
+  assign resync_center = resync_start + ((follow_absolute - resync_start) & word_mask);
+
+  always_comb begin
+    if (~center_valid) begin
+      follow_center = free_start + ((follow_absolute - free_start) & word_mask);
+    end else if (offset_small) begin
+      follow_center = center_step + ((offset >= word - WINDOW) ? (offset - word) : offset);
+    end else if (~resync_after[18] & (resync_after != 19'd0)) begin
+      follow_center = resync_center;
+    end else begin
+      follow_center = resync_center + word;
+    end
+  end
+
+
+  assign resync_after = resync_center - follow_absolute;
+  assign follow_end = 16'((follow_center + WINDOW) >> 3);
+  assign seen_distance = next_count - open_first;
+  assign follow_earliest = (seen_distance[15] | (seen_distance == 16'd0)) ? open_first + 16'd1 : next_count;
+  assign follow_late = follow_end - follow_earliest;
+  assign follow_end_kept = follow_late[15] ? follow_earliest : follow_end;
+
+  // window and block end
+  always_ff @(posedge clk) begin
     if (clear) begin
+      center_valid <= 1'b0;
+      center <= '0;
+      next_end <= period - 16'd1;
+      window_low <= '0;
+    end else if (follow_pending) begin
+      center_valid <= 1'b1;
+      center <= follow_center;
+      next_end <= follow_end_kept;
+      window_low <= 16'((follow_center - WINDOW) >> 3);
+    end else begin
+      center <= center_step;
+      next_end <= next_end_step;
+      window_low <= window_low_step;
+    end
+  end
+
+  // open block and tail
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      block_first <= '0;
+      tail_pending <= 1'b0;
+      tail_wait <= 1'b0;
       just_closed <= 1'b0;
     end else begin
+      block_first <= block_first_step;
+      tail_pending <= tail_pending_step;
+      tail_wait <= tail_vector & just_closed;
       just_closed <= gap_close;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (clear | tail_end) begin
-      tail_long <= 1'b0;
-    end else if (input_valid & held_back & just_closed) begin
-      tail_long <= 1'b1;
-    end
-  end
-
-  // next block end
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      next_end <= period - 16'd1;
-    end else if (end_now & pending) begin
-      next_end <= pending_end;
-    end else begin
-      next_end <= end_moved;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      pending <= 1'b0;
-    end else if (realign_detect) begin
-      pending <= 1'b1;
-    end else if (end_now) begin
-      pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (realign_detect) begin
-      pending_end <= detect_end;
-    end
-  end
-
-  // open block
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      block_first <= '0;
-    end else if (end_now | tail_end) begin
-      block_first <= vector_after;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      block_aligned <= 1'b0;
-    end else if (end_now) begin
-      block_aligned <= pending;
+    if (gap_close) begin
+      tail_end <= next_end;
     end
   end
 
   // block queue
   always_ff @(posedge clk) begin
     if (block_end) begin
-      queue[write_pointer] <= {gap_close, tail_end, block_aligned, tail_end ? vector_index - 16'(tail_long) : block_first};
+      queue[write_pointer] <= {gap_close, tail_close, block_first};
     end
   end
 
@@ -224,16 +274,14 @@ module acq_scheduler (
 
   // The head's tail tag is kept in a register of its own, because it gates both
   // angle units in the cycle that the block's result arrives.
-  assign head_tail_next = (block_end & (write_pointer == read_next)) ? tail_end : queue[read_next][17];
-  assign head_aligned_next = (block_end & (write_pointer == read_next)) ? block_aligned : queue[read_next][16];
+  assign head_tail_next = (block_end & (write_pointer == read_next)) ? tail_close : queue[read_next][16];
 
   always_ff @(posedge clk) begin
     tail_at_head <= head_tail_next;
   end
 
   assign head_first = queue[read_pointer][15:0];
-  assign head_aligned = queue[read_pointer][16];
   assign head_tail = tail_at_head;
-  assign head_split = queue[read_pointer][18];
+  assign head_split = queue[read_pointer][17];
 
 endmodule

@@ -19,20 +19,15 @@ module acq_tracker
 
   output logic                        pop,
   input  logic [15:0]                 head_first,
-  input  logic                        head_aligned,
   input  logic                        head_split,
 
-  output logic                        track_lane0,
-  output logic                        track_settled,
   output logic                        deferred,
   output logic                        tail_armed,
   output logic                        tail_armed_next,
-  output logic                        awaiting_next,
   output logic                        split_in_step1,
 
-  output logic [3:0]                  realign_residue,
-  output logic                        realign_track,
-  output logic                        realign_detect,
+  output logic                        follow,
+  output logic [18:0]                 follow_position,
 
   output logic [1:0]                  state,
   output logic                        cap_arm,
@@ -50,13 +45,13 @@ module acq_tracker
   // Qualifies each block result, tests it for the end-marker sign flip and
   // runs the acquisition states. Three pipeline steps lead to the decision:
   // peak vector, squares and turn products; peak metric tests, flip sign and
-  // circular distances; then the state update, which also realigns the block
-  // scheduler in the same cycle. The flip is taken from the turn between the
+  // circular distances; then the state update, which also hands the peak's
+  // position to the block scheduler. The flip is taken from the turn between the
   // Ca of two peaks, against the direction of the turn before it, and not
   // from the lane lag, which is weak after a one-sample move of the peak.
   // Both turns must join peaks within a factor of 8 in metric. A block split
-  // by a gap that misses in TRACK is put aside, with the previous peak as it
-  // was, and its tail block is then taken in its place.
+  // by a gap whose peak is not taken is put aside, with the previous peak as
+  // it was, and its tail block is then taken in its place.
 
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] TRACK = 2'd1;
@@ -81,7 +76,6 @@ module acq_tracker
   logic                      step1_split;
   logic                      step1_comparable;
   logic                      step1_valid;
-  logic                      step1_aligned;
   logic [15:0]               step1_vector;
   logic [2:0]                step1_lane;
   logic [METRIC_BITS-1:0]    step1_metric;
@@ -133,7 +127,6 @@ module acq_tracker
   logic                      step2_split;
   logic                      step2_stepped;
   logic                      step2_valid;
-  logic                      step2_aligned;
   logic                      step2_qualified;
   logic                      step2_flip;
   logic                      step2_comparable;
@@ -152,16 +145,16 @@ module acq_tracker
   // states
   logic [1:0]                run;
   logic [2:0]                misses;
-  logic                      awaiting_aligned;
   logic                      result;
   logic                      continued;
+  logic                      taken;
+  logic                      decided;
   logic                      detection;
   logic                      counted;
   logic                      near_hit;
   logic                      hit;
   logic                      miss;
   logic                      capture_start;
-  logic                      follow;
 
   // step 1
   assign pop = winner_valid;
@@ -177,7 +170,6 @@ module acq_tracker
 
   always_ff @(posedge clk) begin
     if (winner_valid) begin
-      step1_aligned <= head_aligned;
       step1_split <= head_split;
       step1_vector <= peak_vector;
       step1_lane <= winner_lane;
@@ -280,7 +272,6 @@ module acq_tracker
 
   always_ff @(posedge clk) begin
     step2_valid <= step1_valid & ~flush;
-    step2_aligned <= step1_aligned;
     step2_split <= step1_split;
     step2_stepped <= (previous_difference == 7'd1) | (previous_difference == position_mask);
     step2_qualified <= step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
@@ -295,9 +286,9 @@ module acq_tracker
     step2_position_top <= position[6];
   end
 
-  // Peak position and the scheduler's residue from the peak's vector and lane
+  // peak position in the word, and the peak's sample index for the scheduler
   assign step2_position = {step2_position_top, step1_vector[2:0], step1_lane};
-  assign realign_residue = step1_vector[3:0] + 4'd1;
+  assign follow_position = {step1_vector, step1_lane};
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
@@ -325,21 +316,18 @@ module acq_tracker
   // decision
   assign result = step2_valid & ~flush;
   assign continued = step2_qualified & ((run == 2'd0) | step2_near_run);
-  assign detection = (state == SEARCH) & result & enable & continued & (run == 2'd2);
-  assign counted = (state == TRACK) & result & (step2_aligned | ~awaiting_aligned);
   assign near_hit = step2_qualified & step2_near_track;
+  assign taken = (state == TRACK) ? near_hit : continued;
+  assign deferred = result & step2_split & ~taken & ~state[1];
+  assign decided = result & ~deferred;
+  assign detection = (state == SEARCH) & decided & enable & continued & (run == 2'd2);
+  assign counted = (state == TRACK) & result;
   assign hit = counted & near_hit;
-  assign deferred = counted & step2_split & ~near_hit & enable;
   assign miss = counted & ~near_hit & ~deferred;
   assign capture_start = (detection | hit) & step2_flip;
 
-  // A peak that drifts by a sample a word moves on while the blocks in flight
-  // at detection are discarded, so their qualified peaks near the tracked
-  // position still carry it along, without a report or a realignment.
-  assign follow = (state == TRACK) & result & awaiting_aligned & ~step2_aligned & step2_qualified & step2_near_track;
-
-  assign realign_detect = detection & ~step2_flip;
-  assign realign_track = hit & enable & ~step2_flip;
+  // Every qualified peak in SEARCH and every hit moves the scheduler's window.
+  assign follow = decided & ((state == SEARCH) ? step2_qualified : hit);
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
@@ -380,17 +368,17 @@ module acq_tracker
   always_ff @(posedge clk) begin
     if (rst | flush | ~enable | (state != SEARCH)) begin
       run <= 2'd0;
-    end else if (result & continued) begin
+    end else if (decided & continued) begin
       run <= run + 2'd1;
-    end else if (result & step2_qualified) begin
+    end else if (decided & step2_qualified) begin
       run <= 2'd1;
-    end else if (result) begin
+    end else if (decided) begin
       run <= 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result & step2_qualified & (state == SEARCH)) begin
+    if (decided & step2_qualified & (state == SEARCH)) begin
       run_position <= step2_position;
     end
   end
@@ -405,13 +393,9 @@ module acq_tracker
   // a split block's result a cycle ahead of its decision
   assign split_in_step1 = step1_valid & step1_split;
 
-  // gap close ahead of the peak's vector
-  assign track_lane0 = (state == TRACK) & (track_position[2:0] == 3'd0);
-  assign track_settled = ~awaiting_aligned;
-
   // tracking
   always_ff @(posedge clk) begin
-    if (detection | hit | follow) begin
+    if (detection | hit) begin
       track_position <= step2_position;
     end
   end
@@ -422,15 +406,6 @@ module acq_tracker
     end else if (miss) begin
       misses <= misses + 3'd1;
     end
-  end
-
-  // Leaving TRACK also ends the wait, so that a set flag means TRACK.
-  assign awaiting_next = (rst | flush) ? 1'b0 :
-                         detection ? 1'b1 :
-                         ((result & step2_aligned) | (state != TRACK)) ? 1'b0 : awaiting_aligned;
-
-  always_ff @(posedge clk) begin
-    awaiting_aligned <= awaiting_next;
   end
 
   // capture arm

@@ -17,7 +17,6 @@ module tracker_compare_tb;
   logic signed [CA_BITS-1:0]  cb_i;
   logic signed [CA_BITS-1:0]  cb_q;
   logic [15:0]                head_first;
-  logic                       head_aligned;
   logic                       cap_done;
   logic                       est_done;
 
@@ -27,32 +26,34 @@ module tracker_compare_tb;
   logic [OUTPUT_BITS-1:0]     design_out;
   logic [OUTPUT_BITS-1:0]     compared;
   localparam logic [OUTPUT_BITS-1:0] REPORT_FIELDS = {{24{1'b1}}, 30'd0};
-  localparam logic [OUTPUT_BITS-1:0] RESIDUE_FIELD = {{(OUTPUT_BITS-5){1'b0}}, 4'hf, 1'b0};
+  localparam logic [OUTPUT_BITS-1:0] SCHEDULER_FIELDS = {{(OUTPUT_BITS-7){1'b0}}, 6'h3f, 1'b0};
   localparam logic [OUTPUT_BITS-1:0] START_FIELD = {{(OUTPUT_BITS-29){1'b0}}, {19{1'b1}}, 10'd0};
 
   acq_tracker_reference u_reference (
     .clk, .rst, .flush, .word128, .enable, .threshold, .winner_valid, .winner_metric, .winner_offset,
     .winner_lane, .winner_ca_i(ca_i), .winner_ca_q(ca_q), .winner_cb_i(cb_i), .winner_cb_q(cb_q),
-    .head_first, .head_aligned, .cap_done, .est_done,
+    .head_first, .head_aligned(1'b1), .cap_done, .est_done,
     .pop(reference_out[0]), .realign_residue(reference_out[4:1]), .realign_track(reference_out[5]),
     .realign_detect(reference_out[6]), .state(reference_out[8:7]), .cap_arm(reference_out[9]),
     .cap_fs(reference_out[28:10]), .report_fire(reference_out[29]), .report_end(reference_out[30]),
     .report_position(reference_out[37:31]), .report_magnitude(reference_out[53:38])
   );
 
-  // No block is split by a gap here, so the design's own additions stay idle.
+  // No block is split by a gap here, so the design's own additions stay idle. The reference takes
+  // every result as aligned, which is the design's rule, and its scheduler outputs, which the
+  // design replaced by the followed position, are left out.
   acq_tracker u_design (
     .clk, .rst, .flush, .word128, .enable, .threshold, .winner_valid, .winner_metric, .winner_offset,
     .winner_lane, .winner_ca_i(ca_i), .winner_ca_q(ca_q), .winner_cb_i(cb_i), .winner_cb_q(cb_q),
-    .head_first, .head_aligned, .head_split(1'b0), .cap_done, .est_done,
-    .track_lane0(), .track_settled(), .deferred(), .tail_armed(), .tail_armed_next(), .awaiting_next(),
-    .split_in_step1(),
+    .head_first, .head_split(1'b0), .cap_done, .est_done,
+    .deferred(), .tail_armed(), .tail_armed_next(), .split_in_step1(), .follow(), .follow_position(),
     .report_stepped(),
-    .pop(design_out[0]), .realign_residue(design_out[4:1]), .realign_track(design_out[5]),
-    .realign_detect(design_out[6]), .state(design_out[8:7]), .cap_arm(design_out[9]),
+    .pop(design_out[0]), .state(design_out[8:7]), .cap_arm(design_out[9]),
     .cap_fs(design_out[28:10]), .report_fire(design_out[29]), .report_end(design_out[30]),
     .report_position(design_out[37:31]), .report_magnitude(design_out[53:38])
   );
+
+  assign design_out[6:1] = '0;
 
   always #1 clk = ~clk;
 
@@ -91,7 +92,6 @@ module tracker_compare_tb;
     cb_i = '0;
     cb_q = '0;
     head_first = '0;
-    head_aligned = 1'b1;
     cap_done = 1'b0;
     est_done = 1'b0;
     repeat (3) @(negedge clk);
@@ -99,13 +99,11 @@ module tracker_compare_tb;
 
     // The design takes its decision's fields from registers that hold from one
     // result or hit to the next, and the reference loads them in every cycle, so
-    // the realignment residue, the field start and the report fields are
-    // compared in the cycles that use them.
+    // the field start and the report fields are compared in the cycles that use
+    // them.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      compared = '1;
-      if (!(reference_out[5] || reference_out[6]))
-        compared &= ~RESIDUE_FIELD;
+      compared = ~SCHEDULER_FIELDS;
       if (!reference_out[9])
         compared &= ~START_FIELD;
       if (!reference_out[29])
@@ -127,7 +125,6 @@ module tracker_compare_tb;
       cap_done = $urandom_range(0, 200) == 0;
       est_done = $urandom_range(0, 200) == 0;
       threshold = ($urandom_range(0, 50) == 0) ? $urandom : 32'd100;
-      head_aligned = $urandom_range(0, 3) != 0;
 
       // Block results at least two cycles apart, as the scheduler gives them, near one peak position
       // so that tracking starts. The design keeps a result's step-1 fields until the next one.
