@@ -28,15 +28,22 @@ module acq_cordic (
   logic [STEPS-1:1]        step;
   logic [STEPS-1:0]        select;
 
+  logic [STEPS-1:0]        first_select;
+
+  logic                    turn;
+  logic                    up;
+  logic signed [WIDTH-1:0] x_wide;
+  logic signed [WIDTH-1:0] y_wide;
+  logic signed [WIDTH-1:0] sum;
+  logic signed [WIDTH-1:0] difference;
+  logic signed [WIDTH-1:0] reverse;
+  logic signed [WIDTH-1:0] negative_sum;
   logic signed [WIDTH-1:0] x_start;
   logic signed [WIDTH-1:0] y_start;
   logic [15:0]             z_start;
   logic signed [WIDTH-1:0] x;
   logic signed [WIDTH-1:0] y;
   logic [15:0]             z;
-  logic signed [WIDTH-1:0] x_current;
-  logic signed [WIDTH-1:0] y_current;
-  logic [15:0]             z_current;
 
   logic signed [WIDTH-1:0] x_first_options [STEPS];
   logic signed [WIDTH-1:0] y_first_options [STEPS];
@@ -49,6 +56,9 @@ module acq_cordic (
   logic [15:0]             first_angle;
   logic [15:0]             second_angle;
 
+  logic signed [WIDTH-1:0] x_rotated;
+  logic signed [WIDTH-1:0] y_rotated;
+  logic [15:0]             z_rotated;
   logic signed [WIDTH-1:0] x_middle;
   logic signed [WIDTH-1:0] y_middle;
   logic [15:0]             z_middle;
@@ -72,29 +82,48 @@ module acq_cordic (
   end
 
   assign select = start ? STEPS'(1) : {step, 1'b0};
+  assign first_select = {step, 1'b0};
 
-  // half turn for the left half plane
+  // Half turn and rotation 0 in the start cycle. Rotation 0 shifts by
+  // nothing, so in each quadrant its result is a plain sum of the inputs.
+  // The four sums are formed side by side and picked by the quadrant, which
+  // keeps the half turn's negation and its carry chain out of the start path.
+  assign x_wide = WIDTH'(x_in);
+  assign y_wide = WIDTH'(y_in);
+  assign sum = x_wide + y_wide;
+  assign difference = x_wide - y_wide;
+  assign reverse = y_wide - x_wide;
+  // -(x + y) as one adder, not an adder and a negation
+  assign negative_sum = ~x_wide + ~y_wide + WIDTH'(2);
+
+  // y after the half turn is not negative
+  assign turn = x_in < 0;
+  assign up = turn ? y_in <= 0 : y_in >= 0;
+
   always_comb begin
-    if (x_in < 0) begin
-      x_start = -WIDTH'(x_in);
-      y_start = -WIDTH'(y_in);
-      z_start = 16'd32776;
+    if (!turn && up) begin
+      x_start = sum;
+      y_start = reverse;
+      z_start = 16'd8 + ARCTANGENT[0];
+    end else if (!turn) begin
+      x_start = difference;
+      y_start = sum;
+      z_start = 16'd8 - ARCTANGENT[0];
+    end else if (up) begin
+      x_start = negative_sum;
+      y_start = difference;
+      z_start = 16'd32776 + ARCTANGENT[0];
     end else begin
-      x_start = WIDTH'(x_in);
-      y_start = WIDTH'(y_in);
-      z_start = 16'd8;
+      x_start = reverse;
+      y_start = negative_sum;
+      z_start = 16'd32776 - ARCTANGENT[0];
     end
   end
 
-  // new vector on start, else the one in progress
-  assign x_current = start ? x_start : x;
-  assign y_current = start ? y_start : y;
-  assign z_current = start ? z_start : z;
-
   // shifts of rotations 2k and 2k+1
   for (genvar option = 0; option < STEPS; option++) begin : gen_option
-    assign x_first_options[option] = x_current >>> (2 * option);
-    assign y_first_options[option] = y_current >>> (2 * option);
+    assign x_first_options[option] = x >>> (2 * option);
+    assign y_first_options[option] = y >>> (2 * option);
     assign x_second_options[option] = x_middle >>> (2 * option + 1);
     assign y_second_options[option] = y_middle >>> (2 * option + 1);
   end
@@ -106,9 +135,9 @@ module acq_cordic (
     first_angle = '0;
     second_angle = '0;
     for (int option = 0; option < STEPS; option++) begin
-      x_first_shifted = x_first_shifted | ({WIDTH{select[option]}} & x_first_options[option]);
-      y_first_shifted = y_first_shifted | ({WIDTH{select[option]}} & y_first_options[option]);
-      first_angle = first_angle | ({16{select[option]}} & ARCTANGENT[2*option]);
+      x_first_shifted = x_first_shifted | ({WIDTH{first_select[option]}} & x_first_options[option]);
+      y_first_shifted = y_first_shifted | ({WIDTH{first_select[option]}} & y_first_options[option]);
+      first_angle = first_angle | ({16{first_select[option]}} & ARCTANGENT[2*option]);
       second_angle = second_angle | ({16{select[option]}} & ARCTANGENT[2*option+1]);
     end
   end
@@ -122,18 +151,22 @@ module acq_cordic (
     end
   end
 
-  // first rotation
+  // first rotation of the vector in progress
   always_comb begin
-    if (y_current >= 0) begin
-      x_middle = x_current + y_first_shifted;
-      y_middle = y_current - x_first_shifted;
-      z_middle = z_current + first_angle;
+    if (y >= 0) begin
+      x_rotated = x + y_first_shifted;
+      y_rotated = y - x_first_shifted;
+      z_rotated = z + first_angle;
     end else begin
-      x_middle = x_current - y_first_shifted;
-      y_middle = y_current + x_first_shifted;
-      z_middle = z_current - first_angle;
+      x_rotated = x - y_first_shifted;
+      y_rotated = y + x_first_shifted;
+      z_rotated = z - first_angle;
     end
   end
+
+  assign x_middle = start ? x_start : x_rotated;
+  assign y_middle = start ? y_start : y_rotated;
+  assign z_middle = start ? z_start : z_rotated;
 
   // Both directions of the second rotation are formed at once and picked
   // by the sign of y_middle, to keep its carry chain off the adders.
