@@ -491,6 +491,10 @@ class Engine:
         self.tail_wait = False
         self.split_line = None
         self.follow_at = None
+        self.placed = None
+        self.window_pending = False
+        self.ended = False
+        self.advanced = False
         self.last_end_line = None
         self.vectors_seen = 0
         self.pending = []
@@ -536,6 +540,11 @@ class Engine:
         vector = 0
         idle = 0
         for line in range(line_count + drain):
+            self.ended = False
+            self.advanced = False
+            if self.follow_at is not None:
+                self.placed = self.place_window(self.follow_at)
+                self.follow_at = None
             if self.state == ESTIMATE and line >= self.estimate_end_line:
                 self.state = SEARCH
                 self.run = 0
@@ -551,9 +560,17 @@ class Engine:
                     self.end_tail(vector - 1, line)
                 elif idle == GAP_CLOSE and self.close_on_gap(vector - 1):
                     self.end_block(vector - 1, line)
-            if self.follow_at is not None:
-                self.follow(self.follow_at)
-                self.follow_at = None
+            if self.placed is not None:
+                if self.advanced:
+                    self.placed += self.word
+                self.center = self.placed
+                self.placed = None
+                self.window_pending = True
+            elif self.window_pending and not self.ended:
+                self.end_window()
+                self.window_pending = False
+            elif self.advanced:
+                self.window_pending = False
             while self.pending and self.pending[0][0] <= line:
                 _, result = self.pending.pop(0)
                 self.decide(result, line)
@@ -584,6 +601,7 @@ class Engine:
         if self.last_end_line is not None and line - self.last_end_line < 2:
             raise ModelError(f"block ends on lines {self.last_end_line} and {line}")
         self.last_end_line = line
+        self.ended = True
 
     def end_block(self, last, line):
         self.spaced(line)
@@ -606,6 +624,7 @@ class Engine:
     # has. It comes two vectors after the present end at the earliest, three after a split block's, whose
     # tail may take one vector more.
     def advance(self, split):
+        self.advanced = True
         if self.center is None:
             self.next_end += self.vpw
         else:
@@ -626,28 +645,30 @@ class Engine:
         self.tail_end = None
         self.tail_wait = False
 
-    # A word position shown by a block result moves the open block's window, a line after the decision. Before any window, the blocks
-    # are one word long and the open block holds the word position inside its span. A position within
-    # WINDOW samples of the window moves it by the difference. One further off starts a new window, on the
-    # first later word position inside the open block. The end follows the window, or comes with
-    # the next vector once the window's last vector has passed. A block holds two vectors at least, because
-    # the lanes hand a record to the arbiter over two lines.
-    def follow(self, absolute):
-        first = self.block_first if self.tail_end is None else self.tail_end + 1
+    # A word position shown by a block result moves the open block's window in two steps, since the
+    # scheduler has a cycle for each. The line after the decision places the window's center from the
+    # state before that line's vectors. Before any window, the blocks are one word long and the open block
+    # holds the word position inside its span. A position within WINDOW samples of the window moves it by
+    # the difference. One further off starts a new window, on the first later word position inside the open
+    # block. A block that ends in that line takes the new center on by one word.
+    def place_window(self, absolute):
         if self.center is None:
             start = 8 * (self.next_end - self.vpw + 1)
-            self.center = start + (absolute - start) % self.word
-        else:
-            step = (absolute - self.center) % self.word
-            if step >= self.word // 2:
-                step -= self.word
-            if abs(step) <= WINDOW:
-                self.center += step
-            else:
-                start = 8 * first
-                self.center = start + (absolute - start) % self.word
-                if self.center <= absolute:
-                    self.center += self.word
+            return start + (absolute - start) % self.word
+        step = (absolute - self.center) % self.word
+        if step >= self.word // 2:
+            step -= self.word
+        if abs(step) <= WINDOW:
+            return self.center + step
+        start = 8 * (self.block_first if self.tail_end is None else self.tail_end + 1)
+        center = start + (absolute - start) % self.word
+        return center + self.word if center <= absolute else center
+
+    # A later line without a block end moves the end to the window, or to the next vector once the window's
+    # last vector has passed. A block holds two vectors at least, because the lanes hand a record to the
+    # arbiter over two lines.
+    def end_window(self):
+        first = self.block_first if self.tail_end is None else self.tail_end + 1
         self.window_low = (self.center - WINDOW) // 8
         self.next_end = max((self.center + WINDOW) // 8, self.vectors_seen, first + 1)
 

@@ -64,7 +64,6 @@ module acq_scheduler (
   logic [15:0] window_low_step;
   logic [15:0] block_first_step;
   logic        tail_pending_step;
-  logic [15:0] tail_end_step;
   logic [15:0] open_first;
 
   // follow, a cycle after the decision
@@ -77,7 +76,10 @@ module acq_scheduler (
   logic [18:0] resync_center;
   logic [18:0] resync_after;
   logic [18:0] follow_center;
-  logic [15:0] follow_end;
+  logic [18:0] placed_center;
+  logic        window_pending;
+  logic        window_move;
+  logic [15:0] center_end;
   logic [15:0] seen_distance;
   logic [15:0] follow_earliest;
   logic [15:0] follow_late;
@@ -162,15 +164,13 @@ module acq_scheduler (
   end
 
   assign tail_pending_step = gap_close | (tail_pending & ~tail_close);
-  assign tail_end_step = gap_close ? next_end : tail_end;
-  assign open_first = tail_pending_step ? tail_end_step + 16'd1 : block_first_step;
 
-  // Follow. Before any window the open block's span holds the word position.
-  // A position within WINDOW samples of the window moves it by the difference.
-  // One further off starts a new window on the first later word position
-  // inside the open block. The end comes with the next vector at the
-  // latest, and never before the block's second vector, since the lanes hand a
-  // record to the arbiter over two cycles.
+  // Follow, in two cycles. The cycle after the decision places the window's
+  // center from the registers as they stand. Before any window the open
+  // block's span holds the word position. A position within WINDOW samples of
+  // the window moves it by the difference. One further off starts a new window
+  // on the first later word position inside the open block. A block that ends
+  // in that cycle takes the center on by one word.
   always_ff @(posedge clk) begin
     if (clear) begin
       follow_pending <= 1'b0;
@@ -185,17 +185,19 @@ module acq_scheduler (
     end
   end
 
-  assign offset = (follow_absolute - center_step) & word_mask;
+  assign open_first = tail_pending ? tail_end + 16'd1 : block_first;
+  assign offset = (follow_absolute - center) & word_mask;
   assign offset_small = (offset <= WINDOW) | (offset >= word - WINDOW);
-  assign free_start = {next_end_step - period + 16'd1, 3'd0};
+  assign free_start = {next_end - period + 16'd1, 3'd0};
   assign resync_start = {open_first, 3'd0};
   assign resync_center = resync_start + ((follow_absolute - resync_start) & word_mask);
+  assign resync_after = resync_center - follow_absolute;
 
   always_comb begin
     if (~center_valid) begin
       follow_center = free_start + ((follow_absolute - free_start) & word_mask);
     end else if (offset_small) begin
-      follow_center = center_step + ((offset >= word - WINDOW) ? (offset - word) : offset);
+      follow_center = center + ((offset >= word - WINDOW) ? (offset - word) : offset);
     end else if (~resync_after[18] & (resync_after != 19'd0)) begin
       follow_center = resync_center;
     end else begin
@@ -203,13 +205,28 @@ module acq_scheduler (
     end
   end
 
+  assign placed_center = advance ? follow_center + word : follow_center;
 
-  assign resync_after = resync_center - follow_absolute;
-  assign follow_end = 16'((follow_center + WINDOW) >> 3);
+  // The next cycle without a block end moves the end to the window, or to the
+  // next vector once the window's last vector has passed, and never before the
+  // block's second vector, since the lanes hand a record to the arbiter over
+  // two cycles. A block end in between sets the next window itself.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      window_pending <= 1'b0;
+    end else if (follow_pending) begin
+      window_pending <= 1'b1;
+    end else if (advance | ~block_end) begin
+      window_pending <= 1'b0;
+    end
+  end
+
+  assign window_move = window_pending & ~block_end;
+  assign center_end = 16'((center + WINDOW) >> 3);
   assign seen_distance = next_count - open_first;
   assign follow_earliest = (seen_distance[15] | (seen_distance == 16'd0)) ? open_first + 16'd1 : next_count;
-  assign follow_late = follow_end - follow_earliest;
-  assign follow_end_kept = follow_late[15] ? follow_earliest : follow_end;
+  assign follow_late = center_end - follow_earliest;
+  assign follow_end_kept = follow_late[15] ? follow_earliest : center_end;
 
   // window and block end
   always_ff @(posedge clk) begin
@@ -218,15 +235,11 @@ module acq_scheduler (
       center <= '0;
       next_end <= period - 16'd1;
       window_low <= '0;
-    end else if (follow_pending) begin
-      center_valid <= 1'b1;
-      center <= follow_center;
-      next_end <= follow_end_kept;
-      window_low <= 16'((follow_center - WINDOW) >> 3);
     end else begin
-      center <= center_step;
-      next_end <= next_end_step;
-      window_low <= window_low_step;
+      center_valid <= center_valid | follow_pending;
+      center <= follow_pending ? placed_center : center_step;
+      next_end <= window_move ? follow_end_kept : next_end_step;
+      window_low <= window_move ? 16'((center - WINDOW) >> 3) : window_low_step;
     end
   end
 
