@@ -719,7 +719,8 @@ class Engine:
 
         # A split block that misses waits for its tail, as if it had not come.
         if self.state == TRACK:
-            taken = qualified and circular_distance(position, self.track_position, self.word) <= 1
+            # a word moves a sample a word at most, the missed words included
+            taken = qualified and circular_distance(position, self.track_position, self.word) <= 1 + self.misses
         else:
             taken = qualified and (self.run == 0 or
                                    circular_distance(position, self.run_position, self.word) <= 1)

@@ -124,6 +124,8 @@ module acq_tracker
   logic [6:0]                run_difference;
   logic [6:0]                track_difference;
   logic [6:0]                previous_difference;
+  logic [6:0]                track_reach;
+  logic [6:0]                track_reach_back;
   logic                      step2_split;
   logic                      step2_stepped;
   logic                      step2_valid;
@@ -270,6 +272,10 @@ module acq_tracker
   assign track_difference = (position - track_position) & position_mask;
   assign previous_difference = (position - previous_position) & position_mask;
 
+  // A word moves a sample a word at most, the missed words included.
+  assign track_reach = 7'(misses) + 7'd1;
+  assign track_reach_back = position_mask - 7'(misses);
+
   always_ff @(posedge clk) begin
     step2_valid <= step1_valid & ~flush;
     step2_split <= step1_split;
@@ -282,7 +288,7 @@ module acq_tracker
     step2_turn_i_negative <= turn_i < 0;
     step2_turn_q_negative <= turn_q < 0;
     step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
-    step2_near_track <= (track_difference <= 7'd1) | (track_difference == position_mask);
+    step2_near_track <= (track_difference <= track_reach) | (track_difference >= track_reach_back);
     step2_position_top <= position[6];
   end
 
