@@ -169,20 +169,19 @@ one and hand each lane its eight samples. ``ctl_block_end``, ``ctl_clear`` and
 ``ctl_word128`` are registered alongside, so they reach the lanes with the
 vector they belong to.
 
-**Block scheduler.** A block is one word: ``V = 8`` vectors in W and 16 in N.
-The scheduler counts valid vectors at the input register and holds
+**Block scheduler.** A block holds one word: about ``V = 8`` vectors in W and
+16 in N. The scheduler counts valid vectors at the input register and holds
 ``next_end``, a vector index. A valid vector whose index equals ``next_end`` is
-the last of its block, and ``next_end`` then advances by ``V``. The flag is
-registered with the vector into the broadcast stage, where it reaches the
-lanes as ``ctl_block_end``. After a clear the first block ends at vector
-``V-1``. A FIFO of depth 4 keeps the first vector index of each block, an
-"aligned" tag, a "split" tag and a "tail" tag until its record reaches
-arbitration. The split tag marks a block that a gap close ended, and the tail
-tag the block of one or two vectors that follows it (see `Gaps in
-smp_valid`_). The realignment rules in `Acquisition`_ keep a block between
-``V-1`` and ``V+1`` vectors long, and the first aligned block after a detection between 2 and ``V+1``. After a gap
-close the block that follows the tail can be one vector longer, up to ``V+2``
-vectors (18 in N), so ``pk_offset`` has 5 bits.
+the last of its block. The flag is registered with the vector into the
+broadcast stage, where it reaches the lanes as ``ctl_block_end``. After a clear
+the blocks are exactly ``V`` vectors long, the first ending at vector ``V-1``,
+until a block result shows where the words are. From then on each block ends
+with the vector that holds the last sample its word can take (see `Block
+ends`_). A FIFO of depth 4 keeps the first vector index of each block, a
+"split" tag and a "tail" tag until its record reaches arbitration. The split
+tag marks a block that a gap close ended, and the tail tag the block of one or
+two vectors that follows it (see `Gaps in smp_valid`_). A block holds 2 to
+``V + 8`` vectors (24 in N, at a new window), so ``pk_offset`` has 5 bits.
 
 **Arbitration.** In two cycles the top finds the largest ``pk_metric`` of the
 eight lanes. A tie goes to the lowest lane. The peak vector is
@@ -241,29 +240,23 @@ lane window register                             1      3
 correlator trees                                 3      6
 word128                                          1      7
 magnitude                                        2      9
-guard cycle, peak hold, lane output register     3      12
-arbitration                                      2      14
-CORDIC, 12 rotations at two per cycle            6      20
-report register                                  1      21
+peak hold, lane output register                  2      11
+arbitration                                      2      13
+CORDIC, 12 rotations at two per cycle            6      19
+report register                                  1      20
 ================================================ ====== =====
 
-The guard cycle is the block end placed one vector after the vector that holds
-the peak (see `Tracking`_). A peak that moves one sample earlier across a
-vector boundary adds one cycle until the block end has followed it, so the
-largest latency with a continuous ``smp_valid`` is 22 cycles, 2 cycles inside
-the limit. A peak that moves one sample later lands in the last vector of the
-block and takes one cycle away. A gap adds at most 3 cycles to these figures
-in the cases that `Gaps in smp_valid`_ describes, and `Known limitations`_
-lists those that leave later.
+The table counts from the block's last vector, which is the word's own vector
+or the one after it (see `Block ends`_), so with a continuous ``smp_valid`` a
+report leaves 20 or 21 cycles after its word. A gap of 1 or 2 cycles between
+the word's vector and the block's last vector adds its length, and a longer one
+ends the block on its third cycle, so no report leaves later than 23 cycles.
+The tail of a split block is decided after the split block, and its word leaves
+22 cycles after its vector at most.
 
-The testbench prints the largest latency of every run, gap cycles counted. In
-the release run r28 the worst over every bench case, the gap and step cases
-included, is 23 cycles, in the review run (which holds the gap cases) and in
-the steps run. The other runs give 22 at most, in ``dr1`` after an early move,
-and the workloads 21. The run record of release 1.0 gave 21 cycles, 22 at most
-(r24). That figure left out the step cases, which came after that run and
-which release 1.0 fails, and the runs with gaps, whose testbench then printed
-their latency apart from the figures.
+The testbench prints the largest latency of every run, gap cycles counted.
+The random run of the testbench (see `Verification`_) prints it over its
+frames as well.
 
 Acquisition
 ===========
@@ -315,55 +308,105 @@ SEARCH applies this rule to each block result::
 When ``run`` reaches 3 the engine has detected a preamble. It checks the
 detecting block for the end marker (see `End marker and flip`_). If the block
 is flipped, the end marker was the third word, and the engine goes straight to
-CAPTURE without a report. Otherwise it goes to TRACK with ``tp = pos`` and
-realigns the scheduler.
+CAPTURE without a report. Otherwise it goes to TRACK with ``tp = pos``.
 
-The decision is made 10 to 14 cycles after the detecting block's last vector
-was at the broadcast stage, so by then a later block is open. That block ends
-as scheduled, at ``next_end``, and its result is discarded. The block after it
-ends at the value ``e`` with ``e = kp+1 (mod V)`` in
-``[next_end+2, next_end+V+1]``, and it is tagged aligned. It is therefore 2 to
-``V+1`` vectors long and contains the peak vector ``e-1``, so it holds exactly
-one word and its report is not late. Moving the end of the open block instead
-would stretch that block over two peaks.
-
-Results of blocks that were scheduled before the realignment are discarded when
-they arrive. They send no report and count neither as hits nor as misses. They
-still update the previous peak and turn used by the flip rule, and a discarded result
-that is qualified and within one sample of ``tp`` sets ``tp = pos``. Without
-this, a peak that moves by one sample on every word would be three samples from
-``tp`` by the first aligned block in W, and the frame would be lost.
-
-An example in W: the detecting block ends at vector 999 and its peak is at
-``kp = 995``, lane 3. The result is decided about 12 cycles later, with vector
-1011 at the broadcast stage, so the open block runs from 1008 to
-``next_end = 1015``. The value in ``[1017, 1024]`` that is congruent to 996
-modulo 8 is 1020. The results of the blocks ending at 1007 and 1015 are
-discarded. The aligned block runs from vector 1016 to 1020 and holds one word,
-the one whose last sample is in vector 1019, which is the first word reported.
-The next block ends at 1028, and from then on every block ends one vector after
-its peak's vector.
+Every qualified result in SEARCH also moves the block window of the scheduler
+(see `Block ends`_), so the blocks already end with their words when the
+detection is decided. The decision comes about 14 cycles after the detecting
+block ended, when one or two later blocks have ended or are open. Their
+results are decided in TRACK like any other, so the word after the detecting
+one is the first that can be reported. No block is discarded.
 
 Tracking
 --------
 
-In TRACK only block results from the first aligned block on count. A result is
-a hit when ``q`` holds and ``d(pos, tp) <= 1``. On a hit the engine:
+In TRACK every block result counts. A result is a hit when ``q`` holds and
+``d(pos, tp) <= 1 + misses``, because a word moves one sample a word at most,
+the missed words included. On a hit the engine:
 
 * sends a report,
 * sets ``tp = pos`` and clears the miss count,
-* realigns ``next_end`` to the value in ``{next_end-1, next_end, next_end+1}``
-  that is congruent to ``kp+1`` modulo ``V``, and keeps it if the scheduler has
-  already passed that vector,
+* moves the block window to the peak's sample index ``8*kp + lane``,
 * checks the end marker.
 
-Because a block ends one vector after the vector of its peak, a peak that moves
-by one sample stays in its block. If it moves later across a vector boundary it
-lands in the last vector of the block. If it moves earlier it lands two vectors
-before the block end. Either way the word gets exactly one report, and the
-realignment makes the following block end one vector after the new peak vector.
-In W the next block has already been scheduled when the result is decided, so
-the move reaches the block after next.
+Block ends
+----------
+
+A report can leave only once the block that holds its word has ended, and the
+table of `Report latency`_ gives 20 cycles from the block's last vector to
+``rpt_valid``. The limit of 24 cycles therefore leaves 4 cycles between the
+vector that holds a word's last sample and the end of the word's block, gap
+cycles included. The rule below follows from that budget.
+
+*Which samples the decision needs.* The block must hold the word's peak, and
+it must hold no peak of another word. In TRACK a word lies within one sample
+of the word before it, so the scheduler knows where a word can lie from the
+last position it was shown, one sample either way for each word that has not
+been decided yet. A block result is decided about 14 cycles after its block
+ended. In W a block is 8 cycles long, so when word ``n`` is decided, the block
+of word ``n+1`` has ended and that of word ``n+2`` is open. A tail waits at
+least 3 cycles more, which can leave the block of word ``n+3`` open instead.
+Counting one sample for every word between, the word of the open block lies
+within ``WINDOW = 3`` samples of the position that the scheduler expects for
+it, ``c``. In N a block is 16 cycles long, and the window is wider than it
+needs to be there.
+
+*Where a block ends.* A block ends with the vector that holds ``c + 3``, the
+last sample its word can take, and starts after the previous block's end. A
+window of 7 samples covers two vectors at most, so with a continuous
+``smp_valid`` the block ends with the word's own vector or the one after it,
+and the report leaves after 20 or 21 cycles.
+
+*Gaps.* A gap between the word's vector and the block's last vector would add
+its whole length. The gap cannot be waited out, but the samples behind it are
+not needed either: once the block holds ``c - 3``, the first sample the word
+can take, a gap of three cycles closes it (see `Gaps in smp_valid`_). The word
+is then either in the closed block, whose report leaves 23 cycles after the
+word at most, or in the held-back vector, which forms a tail block of its own
+and is decided after the closed one. Before the block holds ``c - 3`` the word
+has not arrived, so a gap there delays no report. No sample that a decision
+needs lies behind a gap, so no class of gaps and one-sample moves is late
+under this rule.
+
+*Moving the window.* Every hit in TRACK and every qualified result in SEARCH
+shows a word's sample index ``a = 8*kp + lane``. The scheduler applies it to
+the open block one cycle after the decision:
+
+* Before any position was shown, blocks are ``V`` vectors long, so the open
+  block's span holds exactly one sample congruent to ``a`` modulo ``8V``, which
+  becomes ``c``.
+* Where ``a`` lies within 3 samples of ``c`` on the circle of one word, ``c``
+  moves by the difference.
+* Otherwise a new train of words has begun, and ``c`` becomes the first sample
+  congruent to ``a`` modulo ``8V`` that lies inside the open block and after
+  ``a``.
+
+The open block then ends with the vector of ``c + 3``, or with the next vector
+if that one has passed, and never before its second vector, because the lanes
+hand a record to the arbiter over two cycles. At every block end ``c`` moves on
+by one word, and the next end is at least two vectors later (three after a
+gap close, whose tail can take one vector more).
+
+An example in W: ``c = 803`` (vector 100, lane 3), so the block ends with
+vector 100, whose last sample 807 is at least ``c + 3``, and the window starts
+at sample 800 in the same vector. A word at 803 leaves 20 cycles after vector
+100. The next window is ``c = 867`` and ends with vector 108. If the word then
+moves one sample later, to lane 4 of vector 108, its block still ends with
+vector 108, and ``c`` becomes 868 for the block after. With ``c = 806`` the
+window covers samples 803 to 809 and the block ends with vector 101, so a word
+at 806 leaves after 21 cycles. Had ``smp_valid`` dropped for 16 cycles after
+vector 100, the block would have closed on the third cycle of the gap, and
+the word would leave 23 cycles after vector 100.
+
+*The first block after a window is placed.* A new window can leave one block
+short, because the blocks before it were placed without one, and a block
+placed before any window can hold a word and the next one when the next one
+has moved. Two block results can then follow each other by fewer than 6
+cycles, and the second restarts the angle units before the phase of the first
+has finished. That phase is the previous phase of a stepped word (see `The
+report`_), so such a word has no measured frequency and is tracked without a
+report. This happens in SEARCH, and at the word right after the detecting word
+in W, 8 cycles after it, which the requirement does not reach.
 
 End marker and flip
 -------------------
@@ -382,7 +425,7 @@ consecutive block results and compares it with the turn before it::
 ``Ca`` is taken at the block's peak, sign-extended to 16 bits, and ``sign(0)``
 is +1. ``pCa`` and ``pmetric`` belong to the previous block result, and
 ``pdir`` and ``pnear`` are that result's own ``dir`` and ``near``. Every block
-result updates them, including discarded ones and those in SEARCH, and a reset
+result updates them, including those in SEARCH, and a reset
 or a lane clear sets ``pCa``, ``pmetric`` and ``pnear`` to 0.
 
 For a ``Ga`` word after a ``Ga`` word the turn is ``|C|^2 e^(j theta)``, with
@@ -463,11 +506,13 @@ the flip test, and the phase of the previous result had its six cycles in the
 CORDIC before this result arrived. The field is then ``phase - pphase`` (mod
 4096), the difference of the two phase angles, and the extra sample turns it by
 only ``theta/64`` (``theta/128`` in N). A split block that was put aside (see
-`Gaps in smp_valid`_) is not a previous result. The first aligned block can
-follow the discarded block by 2 vectors, before the phase CORDIC has finished
-the discarded peak's angle. The frequency CORDIC then takes the discarded
-peak's ``Ca`` in place of the lag, and the field of that word is the turn, with
-or without a step. For example, the stepped words
+`Gaps in smp_valid`_) is not a previous result. A hit that is neither stepped
+nor at the tracked position ``tp`` has no measured frequency: its lag joins it
+to a word whose position is not known, and no near previous result with a
+finished phase gives the turn. Such a hit moves ``tp`` and the block window
+and clears the miss count, but sends no report, because a report with a wrong
+frequency would mislead the modem. This happens after a miss, and at the first
+block window in SEARCH (see `Block ends`_). For example, the stepped words
 of ``dr1_n`` at +1 MHz read 104 to 107 against the carrier's 104.9, where the
 lag gave anything from 1,052 to 2,420.
 For a word that is not one sample off the word before it, on a single-path
@@ -487,9 +532,10 @@ error 1.2. At the step cases' 38 dB (amplitude 80, noise 1.0) it was at most
 Both angles come from a CORDIC in vectoring mode with 12 rotations, two per
 cycle. A block result reaches the units at most once a block, so each unit
 iterates on one set of registers for six cycles instead of holding six
-pipeline stages; a new result during an iteration replaces the old one, which
-only happens for a discarded block or a split block put aside. The inputs ``x`` and ``y`` are 16-bit signed (``Ca`` sign-extended, or
-``nlag``). Inside, the unit works on 19 bits::
+pipeline stages. A new result during an iteration replaces the old one, which
+happens for a split block put aside, and after a short block in SEARCH (see
+`Block ends`_). The inputs ``x`` and ``y`` are 16-bit signed (``Ca``
+sign-extended, or ``nlag``). Inside, the unit works on 19 bits::
 
    if x < 0:  x = -x; y = -y; z = 32768
    else:      z = 0
@@ -879,76 +925,48 @@ a block early and leaves no hole in the field. Every pipeline behind them
 carries a valid flag and never stalls, so a peak that is already in the
 pipeline reaches its report on time.
 
-A gap inside a word therefore has no effect on its report. A gap directly
-after the last vector of a word is different, because the block of that word
-ends one vector later. If the block waited for that vector, its report would
-be late by the length of the gap. The scheduler therefore ends the block on
-the third cycle of such a gap. When the vector before ``next_end`` has passed
-the input register and ``smp_valid`` has been low for two cycles, a third low
-cycle ends the block without a vector, with ``ctl_block_end`` alone at the
-lanes. The lanes close their records with the vectors they have.
+A gap inside a word therefore has no effect on its report. A gap between the
+word's vector and its block's last vector is different, because the report
+would wait for the gap (see `Block ends`_). The scheduler therefore closes the
+open block on the third cycle of a gap, with ``ctl_block_end`` alone at the
+lanes, when three things hold: a block window has been placed, the block holds
+at least one vector and the window's first sample ``c - 3``, and its last
+vector has not come. The lanes close their records with the vectors they have.
 
-The vector that the gap held back is left out of the block. When it arrives,
-it ends a one-vector block of its own, the tail, whose FIFO entry carries the
-tail tag, while the closed block's entry carries the split tag. The next block
-starts after the tail and still ends at the ``next_end`` that the gap close
-set, one word on.
+The vectors still to come up to the scheduled end, one vector at most, are
+left out of the block. The first of them to arrive ends a block of its own,
+the tail, whose FIFO entry carries the tail tag, while the closed block's entry
+carries the split tag. The next block starts after the tail and ends with its
+own window, one word on.
 
-In TRACK the held-back vector is the guard vector. A word that has moved one
-sample later, from the last sample of its vector to the first of the guard
-vector, is then in the tail and not in the closed block. The control therefore
-decides the closed block first. If it is a hit, the report leaves as usual and
-the tail's result is dropped. If it would be a miss, it is put aside: it
-counts no miss and leaves ``prev``, ``pdir``, ``pnear`` and the previous phase
-as they were before it. The tail's result is then taken in its place, as a hit
-or a miss of its own. Its record waits at the arbiter's outputs and is taken in
-the cycle after the closed block's decision, so at least three cycles after
-that block's result, and its report leaves at most 22 cycles after the moved
-word. In SEARCH, and for the discarded blocks after a detection, the tail's
-result is always dropped, so it updates no run and no ``prev``.
+The control decides the split block first. If its result is taken (a hit in
+TRACK, or a qualified result that continues the run in SEARCH), it counts as
+usual and the tail's result is dropped. Otherwise it is put aside: it counts
+no miss, updates no run, and leaves ``prev``, ``pdir``, ``pnear`` and the
+previous phase as they were before it. The tail's result is then taken in its
+place. Its record waits at the arbiter's outputs and is taken in the cycle
+after the split block's decision, so at least three cycles after that block's
+result, and its report leaves at most 22 cycles after the word's vector.
 
-The lanes hand a block's record to the arbiter over two cycles, and a gap of
-exactly 3 cycles would bring the tail's record one cycle after the closed
-block's. A held-back vector that arrives right after the close therefore ends
-no block, and the tail takes the next valid vector as well.
-
-A word that has moved one sample earlier, from the first sample of a vector to
-the last of the vector before, needs one more rule. Its block ends two vectors
-after it, because ``tp`` and the sample after ``tp`` lie in the vector
-between. In TRACK, once the first aligned block has ended and while ``tp`` is
-on lane 0, a gap that holds back the last two vectors of a block therefore
-ends it too, on its third cycle, with the vector before ``tp``'s. The vector of
-``tp`` becomes the tail, and the vector after it opens the next block. A word
-that has moved earlier is a hit in the closed block and leaves 23 cycles after
-its last sample. A word that has not moved is in the tail, and leaves at most
-22 cycles after its own last sample.
-
-A hit that moves the block end one vector earlier, when that vector has just
-passed the input register, leaves the open block one vector longer instead
-(see `Tracking`_). This happens after a closed block, whose decision comes
-earlier against the vectors than a block's that waited for its last vector.
+The lanes hand a block's record to the arbiter over two cycles, so two block
+ends must be two cycles apart. A tail vector that arrives in the cycle right
+after the close therefore does not end its block. The tail ends in the next
+cycle instead, alone if that cycle has no valid vector, or with that vector,
+which then joins the tail.
 
 Gaps of 1 and 2 cycles end no block, and a continuous ``smp_valid`` never
-does, so the reports are then exactly as without the gap close.
+does. Such a gap between a word's vector and its block's last vector delays
+the report by its length, to 23 cycles at most.
 
-An example in W: the peak is in vector 100, lane 3, and the block ends at
-``next_end = 101``. Vector 100 is at the input register in cycle ``t``, and
-``smp_valid`` is low from ``t+1`` to ``t+16``. The block ends in cycle
-``t+3`` with vectors up to 100, and the report leaves 23 cycles after vector
-100, against 21 without the gap. Vector 101 arrives in ``t+17`` and ends the
-tail, whose result is dropped, and the next block runs from 102 to 109. Had the
-peak been on lane 7 of vector 100 and the word moved to lane 0 of vector 101,
-the closed block would have missed, and the tail's result would have given the
-report 21 cycles after vector 101, one cycle for the tail's take.
-
-With a gap after the peak's vector the latency is at most 23 cycles. A word
-that has moved one sample earlier, followed by a gap only after the vector of
-``tp``, still waits for that vector and leaves after 24 cycles, the limit. The
-testbench counts gap cycles in the latency like any other cycles and checks the
-24-cycle limit on every report. Every run that sees reports prints its
-largest latency as a figure, gaps included, because the limit holds with gaps
-as well.
-
+An example in W: the window is ``c = 806``, so the block ends with vector 101,
+and the window starts in vector 100. The word is at 805, in vector 100, which
+is at the input register in cycle ``t``, and ``smp_valid`` is low from ``t+1``
+to ``t+16``. The block ends in cycle ``t+3`` with vectors up to 100, and the
+report leaves 23 cycles after vector 100, against 21 without the gap. Vector
+101 arrives in ``t+17`` and ends the tail, whose result is dropped, and the
+next block ends with the window ``c = 870``, at vector 109. Had the word moved
+one sample later, to 808 in vector 101, the split block would have missed, and
+the tail's result would have given the report 21 cycles after vector 101.
 
 Floorplan, sizes and margins
 ============================
@@ -1458,26 +1476,20 @@ two cycles apart:
 
 #. The lane records and the arbiter follow ``ctl_block_end`` by a fixed
    number of cycles, so block results are never closer than block ends.
-#. After a block that ends with its vector, the next end is a word later,
-   give or take a vector for a realignment, or the aligned end ``e``, which
-   is at least two vectors later (see `Search and detection`_). A gap close
-   ends no block in the cycle after it, because a held-back vector that
-   arrives then joins the tail (see `Gaps in smp_valid`_).
-#. Block ends one cycle apart come only from a gap of exactly 3 cycles that
-   closes the block open at detection when ``e = next_end+2``. Its tail of two
-   vectors is followed at once by an aligned block of one vector. The tail
-   belongs to a discarded block, so its result is dropped.
+#. A block holds two vectors at least, and after a block end the next one
+   comes two vectors later at the earliest, three after a gap close (see
+   `Block ends`_).
+#. A tail vector that arrives in the cycle after its close ends the tail a
+   cycle later, so a gap close and its tail's end are two cycles apart at
+   least (see `Gaps in smp_valid`_).
 #. A tail that is taken enters the cycle after its split block's decision, at
-   least three cycles after that block's result, and the next block ends at
-   least five vectors after the tail.
+   least three cycles after that block's result.
 
-The closest results are a discarded block and an aligned block of two
-vectors, two cycles apart, and a discarded block is never a hit. In the
-simulator's twelve runs the tracker took 17,634 results, none of them in
-consecutive cycles, and the mutated ``cap_fs`` differed from the original in
-245,094 cycles but in none of the 53 with ``cap_arm``. Copies of the cases
-with random gaps in ``smp_valid`` gave the same in 437 runs, including seven
-block ends one cycle apart.
+The reference model of this release stops with an error on two block ends
+closer than two lines, and it met none over the cases and the 1,200 random
+frames of the diagnosis (run record r33). The count of results in
+consecutive cycles in the simulator's runs is from release 1.1 and was not
+taken again.
 
 **Mutant 110.** The draw of the earlier runs numbered it 108, and the draw of
 release 1.1 does not hold it. ``lead_valid``
@@ -1511,7 +1523,7 @@ clear drops leave the lane's outputs as they were. From now on a change to
 test, and the run record that follows it names that reason. The limitations
 below are open under this rule.
 
-Four changes have been made under it, three of them before release 1.0.
+Six changes have been made under it, three of them before release 1.0.
 The testbench case ``gaps`` gave report 1 25 cycles after its word's last
 sample, behind a 4-cycle gap, and
 ``gaps_n`` gave report 0 after 37 cycles, behind a 16-cycle gap. The gap
@@ -1540,43 +1552,58 @@ start of both CORDICs and the frequency unit's input select now come from
 registers. Both levels kept their ports, pins and outlines. The lane did not
 change. In the release run r28 the steps run passes.
 
+A fifth change makes release 1.3. Its reason is the requirement cases of the
+testbench (``req_w1``, ``req_w2``, ``req_n1`` and ``req_n2``) and its random run,
+which release 1.2 failed: in the random run 288 of 2,696 required words got no
+report and the latest came 36 cycles after its word, and in the cases up to 13
+required words of a case were lost and reports came up to 86 cycles late. The
+cause was the block rule, which ended each block one vector after the peak
+found last and mended the gaps next to a moved word one case at a time (run
+record r33). The scheduler now ends each block with its word's window, as
+`Block ends`_ derives, the tracker counts every result after the detection and
+puts split blocks aside in SEARCH too, and the frequency unit always takes the
+lag. The reference model changed first. Every existing case keeps its words;
+the differences in its reports (more words reported after a detection, earlier
+block lines, a few frequency fields one step off where a block now holds other
+vectors) are listed in run record r33. Both levels kept their ports, pins and
+outlines, and the lane did not change.
+
+A sixth change, in the same release, shortens the start cycle of both angle
+units. Draw 2 of the top's synthesis missed W after placement by 43.0 ps on the
+frequency unit's input select, fold and first rotations (run record r32). The
+unit now forms the half turn and rotation 0 as four sums of its inputs, picked
+by quadrant, which gives the same angles bit for bit.
+
+
 Known limitations
 =================
 
-**Frequency of a stepped word after a miss.** A stepped word takes its
-frequency from the turn between peaks only when the previous block result is
-``near`` it and had its angle finished. After a miss the previous result holds
-no word, and the word keeps the frequency of its lag, which in N can be up to
-half a turn wrong. The same holds for a tail whose split block was the first
-aligned one and followed the discarded block within six cycles.
+**A stepped word after a miss.** A stepped word takes its frequency from the
+turn between peaks only when the previous block result is ``near`` it and had
+its angle finished. After a miss the previous result holds no word, and the
+lag of a word that moved at that point joins it to the missed word's
+neighbour, which in N can read up to half a turn wrong. Since release 1.3 such
+a word is tracked but not reported (see `The report`_). In the testbench case
+``req_n2`` the word one sample earlier after a word faded to 0.15 of the
+amplitude is therefore not reported; release 1.2 reported it 90 steps off.
+This is the design review's DR-6.
 
-**A word that moves earlier on every word.** While the word moves one sample
-earlier on every word, the block end can trail the peak by a further vector:
-in W always, because the realignment after a hit reaches the block after
-next, and in N on the first aligned block. The early gap close of `Gaps in
-smp_valid`_ then does not apply, and a gap of ``g`` cycles directly after such
-a word delays its report to ``22 + g`` cycles. With the reference model, 14-word
-frames whose words all move one sample earlier, with a gap of 3 or 16 cycles
-after one of the words 6 to 12, gave up to 38 cycles in W at five of the eight
-field phases, and 25 and 38 cycles on the first reported word in N at one
-phase. Such frames are also tracked late, with or without gaps, as in release
-1.0: in W at three of the eight phases only the end marker is reported, and in
-N at two phases the words from the thirteenth on.
+**The word after the detecting word in W.** The first block window is placed
+from a qualified result in SEARCH, and it can leave one block short. When the
+word after the detecting word lies in the block that follows a short one by
+fewer than six cycles, and it is one sample off the detecting word, it is
+tracked but not reported (see `Block ends`_). That word reaches the pins
+8 cycles after the detecting word, so the requirement does not reach it. The
+random run counts such words as reported or not, and does not require them.
 
-**Other gaps next to a moved word.** The review of this change found more cases
-that the rules above leave late or lose, all with a word that has moved by a
-sample and a gap placed just so: gaps of 1 or 2 cycles on both sides of the
-vector of ``tp`` (25 or 26 cycles), a second gap inside a tail of two vectors
-(``21 + h`` cycles), a move before the first aligned block has ended or into
-the discarded block, a gap close inside the discarded block or in SEARCH,
-and a realignment kept in W for one gap length. The design review table lists
-each as ER-1 to ER-7 with its case. None of them is in a testbench case.
+**A preamble that moves from its first word.** While the blocks are still one
+word long, a word that moved one sample can share a block with the word before
+it, and a short block at the first window can hold no word. Either breaks the
+detection run. With the reference model, 14-word frames whose words all move
+one sample earlier from the first word were detected on the seventh word
+instead of the third in W at three of the eight field phases, and every word
+after the detection was reported within 23 cycles (``scripts/latency_classes.py``,
+run record r33). The words that the requirement counts are those after the
+detection.
 
-**The reference model on a word moved into the discarded block.** With a
-word moved one sample earlier at word 5 in W (word 4 in N), at the first
-block shift, and a gap of 3 or more cycles after it, the reference model
-closes a block that holds no vector yet and stops with an error. Six of the
-frames of ``scripts/latency_classes.py`` end so, and what the RTL does there
-is not known, since no testbench case holds it.
-
-The design review table keeps all of them open but the last, which no review raised.
+The design review table lists each with its case.

@@ -729,12 +729,12 @@ class Engine:
             self.skip_phase = True
             return
 
-        # A word one sample off the previous result takes its frequency from the turn between peaks. When the
-        # previous result's angle was cut short, the word is followed but not reported.
-        moved = self.previous_position is not None and comparable and \
+        # A word one sample off the previous result takes its frequency from the turn between peaks, when that
+        # result's angle had finished. A word at the tracked position takes it from its lag. Any other word
+        # has no measured frequency, so it is followed but not reported.
+        stepped = self.previous_position is not None and self.previous_phase_ready and comparable and \
             circular_distance(position, self.previous_position, self.word) == 1
-        stepped = moved and self.previous_phase_ready
-        silent = moved and not self.previous_phase_ready
+        silent = not stepped and position != self.track_position
         self.previous = nlag
         self.previous_ca = result.ca
         self.previous_metric = result.metric

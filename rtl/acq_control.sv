@@ -114,6 +114,8 @@ module acq_control
   logic        previous_phase_ready;
   logic [11:0] turn_frequency;
   logic [11:0] frequency_field;
+  logic        frequency_turned;
+  logic        report_on_track;
   logic [6:0]  report_position;
   logic [15:0] report_magnitude;
   logic [REPORT_DELAY-1:0] fire_delay;
@@ -304,6 +306,7 @@ module acq_control
     .report_fire        (report_fire),
     .report_end         (report_end),
     .report_stepped     (report_stepped),
+    .report_on_track    (report_on_track),
     .report_position    (report_position),
     .report_magnitude   (report_magnitude)
   );
@@ -347,15 +350,17 @@ module acq_control
 
   // report register, frequency turned by half a turn on the end marker
   assign turn_frequency = phase - previous_phase;
-  assign frequency_field = report_stepped ? turn_frequency : frequency;
+  assign frequency_turned = report_stepped & previous_phase_ready;
+  assign frequency_field = frequency_turned ? turn_frequency : frequency;
 
-  // A word one sample off a previous result whose phase was cut short has no
-  // frequency to report, so it is followed but not reported.
+  // A hit that is neither one sample off a previous result with a finished
+  // phase nor at the tracked position has no measured frequency, so it is
+  // followed but not reported.
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       report_valid <= 1'b0;
     end else begin
-      report_valid <= fire_delay[REPORT_DELAY-1] & ~(report_stepped & ~previous_phase_ready);
+      report_valid <= fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track);
     end
   end
 

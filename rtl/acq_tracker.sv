@@ -38,6 +38,7 @@ module acq_tracker
   output logic                        report_fire,
   output logic                        report_end,
   output logic                        report_stepped,
+  output logic                        report_on_track,
   output logic [6:0]                  report_position,
   output logic [15:0]                 report_magnitude
 );
@@ -134,6 +135,7 @@ module acq_tracker
   logic                      step2_comparable;
   logic                      step2_near_run;
   logic                      step2_near_track;
+  logic                      step2_on_track;
   logic                      step2_position_top;
   logic [6:0]                step2_position;
 
@@ -289,6 +291,7 @@ module acq_tracker
     step2_turn_q_negative <= turn_q < 0;
     step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
     step2_near_track <= (track_difference <= track_reach) | (track_difference >= track_reach_back);
+    step2_on_track <= track_difference == 7'd0;
     step2_position_top <= position[6];
   end
 
@@ -444,6 +447,7 @@ module acq_tracker
     if (hit) begin
       report_end <= step2_flip;
       report_stepped <= step2_stepped & step2_comparable;
+      report_on_track <= step2_on_track;
       report_position <= step2_position;
       report_magnitude <= step1_metric[METRIC_BITS-1 -: 16];
     end

@@ -50,6 +50,8 @@ m2   top    mutants         n.r.          n.r.       n.r.     n.r.      n.r.  n.
 r29  both   added cells     n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r29_added_cells.rst`_
 r30  top    ECO (e5)        +16.8 / +235  0 / 0      +9.9     n.r.      0     n.r.           `r30_clock_and_hold.rst`_
 r31  both   make signoff    +27.6 / +250  0 / 0      +9.1     n.r.      0     6,103 (5)      `r31_release_run.rst`_
+r32  top    placement       +31.5 / +344  0 / 0      -7.1     n.r.      n.r.  44,467 (1)     `r32_frequency_start.rst`_
+r33  top    placement       +36.8 / n.r.  n.r.       -6.9     n.r.      n.r.  44,468 (1)     `r33_block_rule.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -114,3 +116,5 @@ global route, and DRC counts the router's violations.
 .. _r29_added_cells.rst: r29_added_cells.rst
 .. _r30_clock_and_hold.rst: r30_clock_and_hold.rst
 .. _r31_release_run.rst: r31_release_run.rst
+.. _r32_frequency_start.rst: r32_frequency_start.rst
+.. _r33_block_rule.rst: r33_block_rule.rst

@@ -35,7 +35,14 @@ if [[ -n $edit ]]; then
         exit 1
     fi
 fi
-printf '%s\n' rtl/acq_pkg.sv "$REFERENCE" "$design" tests/sim/tracker_compare_tb.sv > "$OUT/files.f"
+# The hit's reach grew by a sample for each miss in release 1.3, and the reference takes that rule too.
+reference=$OUT/reference.sv
+sed -f tests/cases/sims/tracker_reach.sed "$REFERENCE" > "$reference"
+if cmp -s "$reference" "$REFERENCE"; then
+    fail "tracker: tests/cases/sims/tracker_reach.sed changes nothing in the reference"
+    exit 1
+fi
+printf '%s\n' rtl/acq_pkg.sv "$reference" "$design" tests/sim/tracker_compare_tb.sv > "$OUT/files.f"
 
 log=$OUT/${edit:+edited_}compare.log
 run_sim "$log" "$SIM_FILE_LIST" "$OUT/files.f" "$SIM_TOP" tracker_compare_tb +cycles=${TRACKER_CYCLES:-1000000}

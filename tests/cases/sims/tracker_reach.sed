@@ -1,0 +1,1 @@
+s/    step2_near_track <= (track_difference <= 7'd1) | (track_difference == position_mask);/    step2_near_track <= (track_difference <= 7'(misses) + 7'd1) | (track_difference >= position_mask - 7'(misses));/
