@@ -105,19 +105,17 @@ module acq_tracker
   logic [SQUARE_BITS+1:0]    cb_power;
   logic signed [35:0]        turn_i;
   logic signed [35:0]        turn_q;
-  logic signed [35:0]        along_i;
-  logic signed [35:0]        along_q;
-  logic signed [35:0]        dot;
+  logic signed [39:0]        along_high;
+  logic signed [39:0]        along_low;
+  logic signed [39:0]        dot;
   logic signed [37:0]        double_i_plus_q;
   logic signed [37:0]        double_i_minus_q;
   logic signed [37:0]        double_q_plus_i;
   logic signed [37:0]        double_q_minus_i;
   logic                      turn_i_on;
   logic                      turn_q_on;
-  logic                      step2_turn_i_on;
-  logic                      step2_turn_q_on;
-  logic                      step2_turn_i_negative;
-  logic                      step2_turn_q_negative;
+  logic signed [35:0]        step2_turn_i;
+  logic signed [35:0]        step2_turn_q;
   logic [6:0]                position;
   logic [6:0]                position_mask;
   logic [6:0]                run_position;
@@ -159,6 +157,18 @@ module acq_tracker
   logic                      hit;
   logic                      miss;
   logic                      capture_start;
+
+  // one product along a reference component
+  function automatic logic signed [39:0] along(input logic signed [23:0] product, input logic on,
+                                               input logic negative);
+    if (!on) begin
+      return '0;
+    end else if (negative) begin
+      return -40'(product);
+    end else begin
+      return 40'(product);
+    end
+  endfunction
 
   // step 1
   assign pop = winner_valid;
@@ -241,26 +251,36 @@ module acq_tracker
   // turn = Ca * conj(previous Ca), projected on the reference direction
   assign turn_i = ((36'(product_high_ii) + 36'(product_high_qq)) <<< 8) + 36'(product_low_ii) + 36'(product_low_qq);
   assign turn_q = ((36'(product_high_qi) - 36'(product_high_iq)) <<< 8) + 36'(product_low_qi) - 36'(product_low_iq);
-  assign along_i = reference_i_on ? (reference_i_negative ? -turn_i : turn_i) : '0;
-  assign along_q = reference_q_on ? (reference_q_negative ? -turn_q : turn_q) : '0;
-  assign dot = along_i + along_q;
+  // The reference's signs go onto each product, which are registers, so that
+  // no negation follows the sums.
+  assign along_high = along(product_high_ii, reference_i_on, reference_i_negative) +
+                      along(product_high_qq, reference_i_on, reference_i_negative) +
+                      along(product_high_qi, reference_q_on, reference_q_negative) +
+                      along(product_high_iq, reference_q_on, ~reference_q_negative);
+  assign along_low = along(product_low_ii, reference_i_on, reference_i_negative) +
+                     along(product_low_qq, reference_i_on, reference_i_negative) +
+                     along(product_low_qi, reference_q_on, reference_q_negative) +
+                     along(product_low_iq, reference_q_on, ~reference_q_negative);
+  assign dot = (along_high <<< 8) + along_low;
 
   // Direction of this turn for the next block: a component counts when it is
   // at least half the other, which rounds the turn to an eighth of a circle.
   // |2i| >= |q| is read from the sign of 2i + q or 2i - q, by quadrant.
-  assign double_i_plus_q = (38'(turn_i) <<< 1) + 38'(turn_q);
-  assign double_i_minus_q = (38'(turn_i) <<< 1) - 38'(turn_q);
-  assign double_q_plus_i = (38'(turn_q) <<< 1) + 38'(turn_i);
-  assign double_q_minus_i = (38'(turn_q) <<< 1) - 38'(turn_i);
+  // The turn is kept a cycle and rounded in the decision cycle, when the
+  // reference takes it: rounded in its own cycle it missed setup in W (r33).
+  assign double_i_plus_q = (38'(step2_turn_i) <<< 1) + 38'(step2_turn_q);
+  assign double_i_minus_q = (38'(step2_turn_i) <<< 1) - 38'(step2_turn_q);
+  assign double_q_plus_i = (38'(step2_turn_q) <<< 1) + 38'(step2_turn_i);
+  assign double_q_minus_i = (38'(step2_turn_q) <<< 1) - 38'(step2_turn_i);
 
   always_comb begin
-    case ({turn_i < 0, turn_q < 0})
+    case ({step2_turn_i < 0, step2_turn_q < 0})
       2'b00: turn_i_on = double_i_minus_q >= 0;
       2'b01: turn_i_on = double_i_plus_q >= 0;
       2'b10: turn_i_on = double_i_plus_q <= 0;
       default: turn_i_on = double_i_minus_q <= 0;
     endcase
-    case ({turn_q < 0, turn_i < 0})
+    case ({step2_turn_q < 0, step2_turn_i < 0})
       2'b00: turn_q_on = double_q_minus_i >= 0;
       2'b01: turn_q_on = double_q_plus_i >= 0;
       2'b10: turn_q_on = double_q_plus_i <= 0;
@@ -285,10 +305,8 @@ module acq_tracker
     step2_qualified <= step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
     step2_flip <= (dot < 0) & step1_comparable & comparable_before;
     step2_comparable <= step1_comparable;
-    step2_turn_i_on <= turn_i_on;
-    step2_turn_q_on <= turn_q_on;
-    step2_turn_i_negative <= turn_i < 0;
-    step2_turn_q_negative <= turn_q < 0;
+    step2_turn_i <= turn_i;
+    step2_turn_q <= turn_q;
     step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
     step2_near_track <= (track_difference <= track_reach) | (track_difference >= track_reach_back);
     step2_on_track <= track_difference == 7'd0;
@@ -315,10 +333,10 @@ module acq_tracker
 
   always_ff @(posedge clk) begin
     if (step2_valid & ~deferred) begin
-      reference_i_on <= step2_turn_i_on;
-      reference_q_on <= step2_turn_q_on;
-      reference_i_negative <= step2_turn_i_negative;
-      reference_q_negative <= step2_turn_q_negative;
+      reference_i_on <= turn_i_on;
+      reference_q_on <= turn_q_on;
+      reference_i_negative <= step2_turn_i < 0;
+      reference_q_negative <= step2_turn_q < 0;
     end
   end
 
