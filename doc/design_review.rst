@@ -9,12 +9,20 @@ review gave findings DR-1 to DR-8, the second gave the cases SR-1 to SR-6.
 The change after release 1.0 (the tail block, the close before ``tp``'s
 vector and the frequency of a stepped word) was reviewed the same way, from
 the requirements and the changed specification, and gave the cases ER-1 to
-ER-9. Every fix below is part of the specification. The last column gives the
-outcome so far: the 12 runs of the main testbench and the 3 runs of the
-lane's own bench pass at ``CORR_BITS = 8``, and so do the reset and
-mode-switch simulations. The twelfth run, steps, holds the cases that were
-open in release 1.0 under DR-6 and SR-6. For those cases and for ER-1 to ER-9
-the outcome is that of release 1.1 in its release run, r28.
+ER-9. Release 1.3 replaced the block rule at its cause (the window of each
+block's word, specification section Block ends), and the new rule was reviewed
+the same way, from the requirements and the changed sections, which gave the
+cases RR-1 onwards (see `Block rule of release 1.3`_). Every fix below is part
+of the specification. The last column gives the outcome so far: the 12 runs of
+the main testbench and the 3 runs of the lane's own bench pass at
+``CORR_BITS = 8``, and so do the reset and mode-switch simulations, except one
+word of the steps run (DR-6). The twelfth run, steps, holds the cases that were
+open in release 1.0 under DR-6 and SR-6, and since release 1.3 the
+requirement cases ``req_w1``, ``req_w2``, ``req_n1`` and ``req_n2``, one frame
+for each of ER-1 to ER-7, DR-6 and the frames on which the model of 1.2
+stopped. The random run (``make sim-random``) places frames of every class at
+random. For DR-1, DR-6, SR-6 and ER-1 to ER-7 the outcome is that of the
+release 1.3 RTL in the simulator, this release's run records r33 and r34.
 
 The bench runs are named by their test. The project's own scripts are the
 mode-switch simulation (W to N to W under traffic on the zero-delay netlist,
@@ -47,7 +55,8 @@ of the mux enables.
        -1): one report per word with the right timing; workload_w and
        workload_n print the largest latency.
      - pass in dr1, workload_w and workload_n: 8 samples per cycle, report
-       latency 21 cycles, 22 after an early move in dr1 (r28). With gaps the
+       latency 21 cycles at most without gaps (release 1.3, where each block
+       ends with its word's window instead of a guard vector). With gaps the
        worst over every bench case is 23 (see SR-6). The end marker is found
        in both frames of dr1_w and dr1_n, since the flip comes from the turn
        between peaks (see DR-6).
@@ -115,12 +124,15 @@ of the mux enables.
        ``Ga`` word, the last one included; steps (step_freq_w, step_freq_n),
        the frequency of every stepped word against the limit of 8 steps
      - pass in dr6 and dr1, W and N, with the end flag and the estimate of
-       every frame (r28). The frequency field of a stepped word came from a
-       weak lag in release 1.0 (163 steps off in N, 91 in W). It now comes
-       from the turn between peaks. In r28 the steps run passes:
-       step_freq_w and step_freq_n report every required word, none late,
-       with the frequency at most 3 steps off. Open: a stepped word after a
-       miss (specification, Known limitations), which no bench case holds.
+       every frame. The frequency field of a stepped word came from a weak
+       lag in release 1.0 (163 steps off in N, 91 in W). It now comes from
+       the turn between peaks, and step_freq_w and step_freq_n report every
+       required word with the frequency at most 3 steps off. Open: a stepped
+       word after a miss. In ``req_n2`` (N, a word one sample earlier after a
+       word faded to 0.15) release 1.2 reported it 90 steps off; release 1.3
+       tracks it without a report, since it has no measured frequency, so the
+       steps run misses that one required word (specification, Known
+       limitations).
    * - DR-7
      - During the clock stop of a rate switch ``est_rvalid``, ``est_rdata``
        and ``rpt_valid`` held their last values while the neighbours kept
@@ -246,68 +258,78 @@ of the mux enables.
        was lost, or late by the gap (38 cycles after 16). The tail block and
        the close before ``tp``'s vector mend both. In r28 the steps run
        passes: step_gap_w and step_gap_n report each of their 25 required
-       words, none late, at most 23 cycles after the word. Open: a word that
-       moves earlier on every word, in W (specification, Known limitations),
-       which no bench case holds.
+       words, none late, at most 23 cycles after the word. A word that moves
+       earlier on every word, which release 1.2 left up to 38 cycles late, is
+       in ``req_w1``, and with the block rule of release 1.3 every required
+       word of it leaves within 23 cycles; so do the 2,696 required words of
+       the random run's short draw (seeds 7001 to 7016).
    * - ER-1
      - W or N: a word moves one sample earlier, and gaps of 1 or 2 cycles
        come both after its vector and after the vector of ``tp``. Neither
        gap reaches a third cycle, so no rule closes the block.
      - medium
-     - None yet. A close on a shorter gap would also close blocks that
-       release 1.0 leaves whole.
-     - reasoning only, no bench case
-     - open, in no run of r28: 25 or 26 cycles after the word
-       (specification, Known limitations)
+     - Release 1.3: the block ends with the vector of ``c + 3``, the last
+       sample the word can take, so a word one sample earlier has no vector
+       of ``tp`` to wait for after its own.
+     - req_w1 and req_n1 (word 6 earlier, gaps of 2 after its vector and
+       after the next); the random run
+     - closed: 23 cycles at most (26 in release 1.2)
    * - ER-2
      - A gap of exactly 3 cycles makes the tail take two vectors, and a
        second gap of ``h`` cycles comes between them.
      - medium
-     - None yet. No rule closes a tail early.
-     - reasoning only, no bench case
-     - open, in no run of r28: ``21 + h`` cycles after the word
+     - Release 1.3: a tail is one vector. When that vector follows the close
+       directly, the tail ends in the next cycle, alone or with the next
+       vector, so a second gap no longer delays it.
+     - req_w1 and req_n1 (word 6 later, gap 3 before its vector, 8 after it);
+       the random run
+     - closed: 22 cycles at most (30 in release 1.2)
    * - ER-3
      - A word moves one sample earlier at words 4 to 6, before the first
        aligned block has ended, with a gap of 3 or more after it. The close
        before ``tp``'s vector waits for the first aligned block.
      - medium
-     - None yet.
-     - reasoning only, no bench case
-     - open, in no run of r28: ``22 + g`` cycles for the first aligned
-       word, and in W also the word after it
+     - Release 1.3: the window follows every qualified result in SEARCH, so
+       the blocks are aligned before the detection, and no aligned block is
+       waited for.
+     - req_w1 (word 6 earlier, gap 16 after it); the random run
+     - closed: 23 cycles at most (38 in W in release 1.2)
    * - ER-4
      - The first aligned block is 2 vectors long and the word has moved one
        sample earlier into the discarded block.
      - medium
-     - None yet. It is a case of the realignment at detection, which
-       release 1.0 has too.
-     - reasoning only, no bench case
-     - open, in no run of r28: that word gets no report
+     - Release 1.3: no block is discarded; every result after the detection
+       counts.
+     - req_w2 and req_n1 (word 5 earlier in W, word 4 in N); the random run
+     - closed: every required word reported
    * - ER-5
      - A gap close splits the open block that is discarded after a
        detection, and its tail holds the next word.
      - medium
-     - None yet. The tail of a discarded block is dropped, as in release
-       1.0.
-     - reasoning only, no bench case
-     - open, in no run of r28: that word is lost or late
+     - Release 1.3: no block is discarded, and a tail is taken in SEARCH as
+       in TRACK when its split block is put aside.
+     - req_w2 (gap 3 before the vector before word 4's); the random run
+     - closed: every required word reported, within 23 cycles
    * - ER-6
      - W: a hit after a closed block realigns to a vector that has just
        passed, so the end is kept, and the next word again lies two vectors
        before its block end with ``tp`` on lane 7.
      - medium
-     - None yet.
-     - reasoning only, no bench case
-     - open, in no run of r28: ``22 + g`` cycles two words on, for one gap
-       length between 6 and 10
+     - Release 1.3: a window move whose end has passed ends the block with
+       the next vector, and the next block still takes the moved window.
+     - req_w2 (word 7 earlier, gap 8 after it, gap 16 after word 9); the
+       random run
+     - closed: 23 cycles at most (37 in release 1.2)
    * - ER-7
      - SEARCH: a word's peak lies in the vector that a gap of 3 or more
        holds back. The tail is dropped in SEARCH, as in release 1.0, so
        detection comes a word later.
      - medium
-     - None yet.
-     - reasoning only, no bench case
-     - open, in no run of r28: with a short preamble, word 7 can be lost
+     - Release 1.3: a split block in SEARCH whose result does not continue
+       the run is put aside and its tail taken, as in TRACK.
+     - req_w2 and req_n2 (gap 3 before the detecting word's vector, 8
+       words); the random run
+     - closed: detection on the third word, every required word reported
    * - ER-8
      - The example in Gaps in smp_valid moved a lane 3 peak to lane 0 of the
        next vector, five samples away.
@@ -323,13 +345,12 @@ of the mux enables.
      - the specification
      - fixed in the specification of release 1.1, which no run checks
 
-Nine findings stay open after release 1.1: DR-6 and SR-6 for one case each
-(a stepped word after a miss, and a word that moves earlier on every word in
-W), and ER-1 to ER-7. None of them has a fix yet, and no bench case holds any
-of them, so the release run r28 neither mends nor measures them. A fix for
-ER-1 has a cost as well, because a close on a shorter gap would also close
-blocks that release 1.0 leaves whole, and ER-4 and ER-5 come from rules that
-release 1.0 has too. The specification lists each under Known limitations.
+After release 1.3 one finding stays open: DR-6 for a stepped word after a
+miss, which is now tracked without a report instead of reported with a wrong
+frequency. ER-1 to ER-7 and the moving word of SR-6 are closed by the block
+rule of release 1.3, each with a requirement case, and the random run places
+their classes at random. The specification lists what stays open under Known
+limitations.
 
 The first review also asked how an APB write of one 32-bit bin reaches a
 64-bit reference word that has no write mask. It goes through a holding

@@ -63,9 +63,10 @@ Samples
 -------
 
 A vector arrives in every cycle in which ``smp_valid`` is 1. There is no
-backpressure, and ``smp_valid`` may be low for any number of cycles. A gap
-delays a report by 2 cycles at most, with the exceptions and details given in
-the specification, section Gaps in smp_valid. Samples are
+backpressure, and ``smp_valid`` may be low for any number of cycles. A report
+leaves 20 or 21 cycles after the vector that holds its word's last sample, and
+a gap in between makes that 23 cycles at most (specification, sections Report
+latency and Gaps in smp_valid). Samples are
 not used while the acquisition side is in reset, during a rate switch, or while
 the lanes are cleared after either.
 
@@ -80,7 +81,11 @@ Report
 
 A report is one cycle of ``rpt_valid`` with ``rpt_data``. ``rpt_data`` is only
 defined in that cycle. The modem sees one report per tracked preamble word and
-none during the estimation field.
+none during the estimation field. Since release 1.3 the first report can be that of
+the word after the detecting word (the third of the run), where release 1.2
+began one word later in N and two in W. A word whose frequency cannot be
+measured (one sample off a missed word) is tracked without a report
+(specification, section The report).
 
 Estimate read port
 ------------------
