@@ -522,6 +522,8 @@ class Engine:
         self.last_start_line = None
         self.last_start_ca = (0, 0)
         self.skip_phase = False
+        self.hit_phase = 0
+        self.last_frequency = None
 
         # capture
         self.memory = [(0, 0)] * 512
@@ -558,7 +560,7 @@ class Engine:
                 idle += 1
                 if self.tail_wait:
                     self.end_tail(vector - 1, line)
-                elif idle == GAP_CLOSE and self.close_on_gap(vector - 1):
+                elif idle >= GAP_CLOSE and self.close_on_gap(vector - 1):
                     self.end_block(vector - 1, line)
             if self.placed is not None:
                 if self.advanced:
@@ -591,8 +593,8 @@ class Engine:
         elif k == self.next_end:
             self.end_block(k, line)
 
-    # Once a block holds the earliest sample that its word can take, a gap ends it on its third line. The
-    # vectors still to come up to the scheduled end form its tail.
+    # Once a block holds the earliest sample that its word can take, a gap ends it from its third line on.
+    # The vectors still to come up to the scheduled end form its tail.
     def close_on_gap(self, last):
         return self.window_low is not None and self.tail_end is None and \
             self.block_first <= last < self.next_end and last >= self.window_low
@@ -612,7 +614,9 @@ class Engine:
         self.pending.append((line + self.timing.decision, result))
         self.blocks_ended += 1
         self.block_first = last + 1
-        if last != self.next_end:
+        # The vectors held back form a tail only where they hold part of the window; past it they open
+        # the next block.
+        if last != self.next_end and self.next_end <= (self.center + WINDOW) // 8:
             result.split = True
             self.tail_first = last + 1
             self.tail_end = self.next_end
@@ -730,11 +734,14 @@ class Engine:
             return
 
         # A word one sample off the previous result takes its frequency from the turn between peaks, when that
-        # result's angle had finished. A word at the tracked position takes it from its lag. Any other word
-        # has no measured frequency, so it is followed but not reported.
+        # result's angle had finished. A word at the tracked position takes it from its lag. A word that moved
+        # across one missed word takes half the turn from the last hit, on the side of the last reported
+        # frequency. Any other word has no measured frequency, so it is followed but not reported.
         stepped = self.previous_position is not None and self.previous_phase_ready and comparable and \
             circular_distance(position, self.previous_position, self.word) == 1
-        silent = not stepped and position != self.track_position
+        bridged = not stepped and position != self.track_position and self.misses == 1 and \
+            self.last_frequency is not None
+        silent = not stepped and not bridged and position != self.track_position
         self.previous = nlag
         self.previous_ca = result.ca
         self.previous_metric = result.metric
@@ -756,7 +763,7 @@ class Engine:
                 self.detect(result, line, position, flip)
         elif self.state == TRACK:
             if taken:
-                self.hit(result, line, position, nlag, flip, stepped, silent)
+                self.hit(result, line, position, nlag, flip, stepped, silent, bridged)
                 self.follow_at = absolute
             else:
                 self.misses += 1
@@ -788,14 +795,24 @@ class Engine:
         self.states.append((line, TRACK))
         self.track_position = position
         self.misses = 0
+        self.last_frequency = None
 
-    def hit(self, result, line, position, nlag, flip, stepped=False, silent=False):
+    def hit(self, result, line, position, nlag, flip, stepped=False, silent=False, bridged=False):
         kp = result.peak_vector
         phase = cordic_angle(result.ca[0], result.ca[1])
         if stepped:
             frequency = (phase - self.previous_phase) % 4096
+        elif bridged:
+            half = ((phase - self.hit_phase) % 4096) >> 1
+            other = (half + 2048) % 4096
+            nearer = circular_distance(half, self.last_frequency, 4096) <= \
+                circular_distance(other, self.last_frequency, 4096)
+            frequency = half if nearer else other
         else:
             frequency = cordic_angle(nlag[0], nlag[1])
+        self.hit_phase = phase
+        if not silent:
+            self.last_frequency = frequency
         if flip:
             frequency = (frequency + 2048) % 4096
         magnitude = result.metric >> (self.sizes.metric_bits - 16)

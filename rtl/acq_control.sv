@@ -116,12 +116,28 @@ module acq_control
   logic [11:0] frequency_field;
   logic        frequency_turned;
   logic        report_on_track;
+  logic        report_after_miss;
+  logic        frequency_bridged;
+  logic        frequency_known;
+  logic [11:0] hit_phase;
+  logic [11:0] last_frequency;
+  logic [11:0] bridge_turn;
+  logic [11:0] bridge_half;
+  logic [11:0] bridge_other;
+  logic [11:0] half_distance;
+  logic [11:0] other_distance;
+  logic [11:0] bridge_frequency;
   logic [6:0]  report_position;
   logic [15:0] report_magnitude;
   logic [REPORT_DELAY-1:0] fire_delay;
   logic        report_valid;
 
   assign rst = ~rst_n;
+
+  // distance on the circle of 4096
+  function automatic logic [11:0] circle_distance(input logic [11:0] difference);
+    return difference[11] ? 12'd0 - difference : difference;
+  endfunction
 
   // synchronisers
   acq_sync2 u_rate_sync (
@@ -307,6 +323,7 @@ module acq_control
     .report_end         (report_end),
     .report_stepped     (report_stepped),
     .report_on_track    (report_on_track),
+    .report_after_miss  (report_after_miss),
     .report_position    (report_position),
     .report_magnitude   (report_magnitude)
   );
@@ -351,16 +368,54 @@ module acq_control
   // report register, frequency turned by half a turn on the end marker
   assign turn_frequency = phase - previous_phase;
   assign frequency_turned = report_stepped & previous_phase_ready;
-  assign frequency_field = frequency_turned ? turn_frequency : frequency;
 
-  // A hit that is neither one sample off a previous result with a finished
-  // phase nor at the tracked position has no measured frequency, so it is
-  // followed but not reported.
+  // A word that moved across one missed word takes half the turn from the
+  // last hit, on the side nearer the last reported frequency.
+  assign frequency_bridged = ~frequency_turned & ~report_on_track & report_after_miss & frequency_known;
+  assign bridge_turn = phase - hit_phase;
+  assign bridge_half = {1'b0, bridge_turn[11:1]};
+  assign bridge_other = {1'b1, bridge_turn[11:1]};
+  assign half_distance = circle_distance(bridge_half - last_frequency);
+  assign other_distance = circle_distance(bridge_other - last_frequency);
+  assign bridge_frequency = (half_distance <= other_distance) ? bridge_half : bridge_other;
+
+  always_comb begin
+    if (frequency_turned) begin
+      frequency_field = turn_frequency;
+    end else if (frequency_bridged) begin
+      frequency_field = bridge_frequency;
+    end else begin
+      frequency_field = frequency;
+    end
+  end
+
+  // A hit with no measured frequency is followed but not reported.
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       report_valid <= 1'b0;
     end else begin
-      report_valid <= fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track);
+      report_valid <= fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track | frequency_bridged);
+    end
+  end
+
+  // phase of the last hit, and the last reported frequency in this TRACK
+  always_ff @(posedge clk) begin
+    if (fire_delay[REPORT_DELAY-1]) begin
+      hit_phase <= phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track | frequency_bridged)) begin
+      last_frequency <= frequency_field;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | hold | (engine_state == 2'd0)) begin
+      frequency_known <= 1'b0;
+    end else if (fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track | frequency_bridged)) begin
+      frequency_known <= 1'b1;
     end
   end
 

@@ -50,6 +50,9 @@ module acq_scheduler (
   logic        tail_vector;
   logic        tail_close;
   logic        advance;
+  logic [15:0] window_end_now;
+  logic [15:0] tail_past;
+  logic        split_close;
   logic [15:0] low_distance;
   logic [15:0] end_distance;
   logic        last_seen_early;
@@ -118,9 +121,9 @@ module acq_scheduler (
     end
   end
 
-  // Block ends. The lanes hand a record to the arbiter over two cycles, so a
-  // tail vector that follows the close directly ends its block a cycle later,
-  // alone or with the next vector.
+  // Block ends. A gap closes a block from its third cycle on. The lanes hand a
+  // record to the arbiter over two cycles, so a tail vector that follows the
+  // close directly ends its block a cycle later, alone or with the next vector.
   assign gap = ~input_valid & (idle_cycles == 2'd2);
   assign tail_vector = input_valid & tail_pending & ~tail_wait & (vector_index == tail_end);
   assign tail_close = (tail_wait | (tail_vector & ~just_closed)) & ~clear;
@@ -130,6 +133,12 @@ module acq_scheduler (
   assign block_end = end_last | gap_close | tail_close;
   assign advance = end_last | gap_close;
 
+  // The vectors held back form a tail only where they hold part of the window;
+  // past it they open the next block.
+  assign window_end_now = 16'((center + WINDOW) >> 3);
+  assign tail_past = window_end_now - next_end;
+  assign split_close = gap_close & ~tail_past[15];
+
   assign low_distance = last_seen - window_low;
   assign end_distance = next_end - last_seen;
   assign last_seen_early = low_distance[15];
@@ -138,7 +147,7 @@ module acq_scheduler (
   // Next window, one word on. Its end comes two vectors after this end at the
   // earliest, three after a gap close, since the tail may take one more.
   assign window_end = 16'((center + word + WINDOW) >> 3);
-  assign end_room = gap_close ? 16'd3 : 16'd2;
+  assign end_room = split_close ? 16'd3 : 16'd2;
   assign window_end_late = window_end - next_end - end_room;
 
   always_comb begin
@@ -163,7 +172,7 @@ module acq_scheduler (
     end
   end
 
-  assign tail_pending_step = gap_close | (tail_pending & ~tail_close);
+  assign tail_pending_step = split_close | (tail_pending & ~tail_close);
 
   // Follow, in two cycles. The cycle after the decision places the window's
   // center from the registers as they stand. Before any window the open
@@ -254,7 +263,7 @@ module acq_scheduler (
       block_first <= block_first_step;
       tail_pending <= tail_pending_step;
       tail_wait <= tail_vector & just_closed;
-      just_closed <= gap_close;
+      just_closed <= split_close;
     end
   end
 
@@ -267,7 +276,7 @@ module acq_scheduler (
   // block queue
   always_ff @(posedge clk) begin
     if (block_end) begin
-      queue[write_pointer] <= {gap_close, tail_close, block_first};
+      queue[write_pointer] <= {split_close, tail_close, block_first};
     end
   end
 

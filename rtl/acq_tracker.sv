@@ -39,6 +39,7 @@ module acq_tracker
   output logic                        report_end,
   output logic                        report_stepped,
   output logic                        report_on_track,
+  output logic                        report_after_miss,
   output logic [6:0]                  report_position,
   output logic [15:0]                 report_magnitude
 );
@@ -466,6 +467,7 @@ module acq_tracker
       report_end <= step2_flip;
       report_stepped <= step2_stepped & step2_comparable;
       report_on_track <= step2_on_track;
+      report_after_miss <= misses == 3'd1;
       report_position <= step2_position;
       report_magnitude <= step1_metric[METRIC_BITS-1 -: 16];
     end

@@ -47,7 +47,7 @@ module tracker_compare_tb;
     .winner_lane, .winner_ca_i(ca_i), .winner_ca_q(ca_q), .winner_cb_i(cb_i), .winner_cb_q(cb_q),
     .head_first, .head_split(1'b0), .cap_done, .est_done,
     .deferred(), .tail_armed(), .tail_armed_next(), .split_in_step1(), .follow(), .follow_position(),
-    .report_stepped(), .report_on_track(),
+    .report_stepped(), .report_on_track(), .report_after_miss(),
     .pop(design_out[0]), .state(design_out[8:7]), .cap_arm(design_out[9]),
     .cap_fs(design_out[28:10]), .report_fire(design_out[29]), .report_end(design_out[30]),
     .report_position(design_out[37:31]), .report_magnitude(design_out[53:38])
