@@ -454,3 +454,95 @@ read data at FF, simultaneous read and write of a register file, the clock
 mux's own flip-flops, the mux handover mode, the port budgets when memories or
 gated branches move the mean, reset and rate switch with a lane a cycle from
 the top, scan hops from the ingress, skew in a lane, and insertion.
+
+Block rule of release 1.3
+=========================
+
+The block rule of release 1.3 (specification, sections Block ends and Gaps in
+smp_valid) was reviewed before its RTL was final, from the requirements and
+the changed sections only. The reviewer worked the cases through a cycle model
+of the rule's text, about 2.5 million placements in W and N (words that stay,
+step once or drift by a sample a word, with gaps of 1 to 20 cycles at and
+around the words), and gave the cases RR-1 to RR-5. The review worked the
+text before the fixes in the fourth column; the last column gives the outcome
+on the RTL in the simulator and on the reference model, and in the release
+run r34.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Outcome
+   * - RR-1
+     - W: word 1 on the first sample of a block one word long, word 2 one
+       sample earlier. One block holds words 1 and 2, a later one holds no
+       word, the detection run resets, and detection comes on word 6.
+     - high
+     - None in this release. The requirement counts the words after the
+       detection, and those are reported. A run counted in words from the
+       positions' difference would keep the detection on time; it changes
+       the search and is left for a later release.
+     - scripts/latency_classes.py (every word earlier from the first)
+     - open: detection on the seventh word at three of the eight phases in
+       W, every word after it within 23 cycles (specification, Known
+       limitations)
+   * - RR-2
+     - N: words drift a sample earlier on every word, and one word fades
+       below ``THRESHOLD``. The next word lies two samples from ``tp`` and
+       misses, so do the next three, and the engine returns to SEARCH.
+     - high
+     - A hit may lie ``1 + misses`` samples from ``tp``, since a word moves
+       a sample a word at most, the missed words included.
+     - the random run (frame random_7009 lost words 5 to 9 before the fix)
+     - closed: no required word lost in the random run's short draw
+   * - RR-3
+     - N: the first window finds its last vector passed, the block is kept
+       open to the next vector, a gap closes it, and the tail takes the
+       vector after the held-back one, which holds the next word. The tail
+       is dropped because the split block was taken, and the word is lost.
+     - high
+     - Vectors held back past the window open the next block; a tail is
+       made only where the held-back vector holds part of the window.
+     - model sweep of words drifting from words 0 to 3 with a gap after the
+       third word (23,040 frames, run record r33); the random run
+     - closed: no word lost after the detection in the sweep
+   * - RR-4
+     - N: a word one sample earlier right after a missed word takes the
+       lag's frequency, which joins it to the missed word's neighbour.
+     - medium
+     - Half the phase turn from the last hit, on the side nearer the last
+       reported frequency. After two misses the word is tracked without a
+       report.
+     - req_n2 (DR-6)
+     - closed for one missed word: the steps run passes; open after two
+       (specification, Known limitations)
+   * - RR-5
+     - W: words drift from word 1, and a gap of 10 cycles follows word 3.
+       The window is placed during the gap, after its third cycle, so no
+       close comes; word 4's result follows word 3's by 5 cycles, and word
+       4, stepped and required, gets no report.
+     - medium
+     - A gap closes the block on any of its cycles from the third on, as
+       the RTL already did; the model now does the same. An input buffer for
+       the angle units, which the review also proposes, is not made.
+     - model sweep of words drifting from words 0 to 3 with gaps of 3 to
+       16 cycles one to three vectors after the third word (23,040 frames)
+     - closed in the sweep: no word lost after the detection. The short
+       block at the first window remains (specification, Known limitations)
+
+The reviewer found no block longer than 9 vectors in W or 17 in N, no two
+block ends closer than two cycles, and no window that never closed, and worked
+through the classes that hold: a gap of 16 after a drifting word (20 to 23
+cycles), gaps of 1 or 2 on both sides of a moved word's vector (22 or 23), a
+gap of exactly 3 and a second gap inside the tail (21 to 23), moves at words 4
+to 6 with gaps of 3 or more (23 at most), and a gap close in SEARCH with the
+detecting peak in the held-back vector (the tail continues the run). The
+review also noted the only class that no rule can serve: a word whose
+competing sample lies behind a gap of four cycles or more, such as a word at a
+half-sample timing, where the split block reports the sample it holds, which
+may be one off. The testbench's words are whole samples.

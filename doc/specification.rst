@@ -360,7 +360,8 @@ and the report leaves after 20 or 21 cycles.
 *Gaps.* A gap between the word's vector and the block's last vector would add
 its whole length. The gap cannot be waited out, but the samples behind it are
 not needed either: once the block holds ``c - 3``, the first sample the word
-can take, a gap of three cycles closes it (see `Gaps in smp_valid`_). The word
+can take, a gap closes it on its third cycle, or on a later one if the window
+moved during the gap (see `Gaps in smp_valid`_). The word
 is then either in the closed block, whose report leaves 23 cycles after the
 word at most, or in the held-back vector, which forms a tail block of its own
 and is decided after the closed one. Before the block holds ``c - 3`` the word
@@ -506,13 +507,20 @@ the flip test, and the phase of the previous result had its six cycles in the
 CORDIC before this result arrived. The field is then ``phase - pphase`` (mod
 4096), the difference of the two phase angles, and the extra sample turns it by
 only ``theta/64`` (``theta/128`` in N). A split block that was put aside (see
-`Gaps in smp_valid`_) is not a previous result. A hit that is neither stepped
-nor at the tracked position ``tp`` has no measured frequency: its lag joins it
-to a word whose position is not known, and no near previous result with a
-finished phase gives the turn. Such a hit moves ``tp`` and the block window
-and clears the miss count, but sends no report, because a report with a wrong
-frequency would mislead the modem. This happens after a miss, and at the first
-block window in SEARCH (see `Block ends`_). For example, the stepped words
+`Gaps in smp_valid`_) is not a previous result.
+
+A word that moved across one missed word (a hit away from ``tp`` with one miss
+since the last hit) has neither: its lag joins it to the missed word's
+neighbour, and the previous result holds no word. Its field is then half the
+phase turn from the last hit, ``(phase - hphase) / 2``, taken on the side (the
+half or the half plus 2048) nearer the last reported frequency of this TRACK.
+Half a two-word turn is only known modulo 2048, and the last reported
+frequency, within 8 steps of the carrier's, picks the side. A hit that is
+neither stepped, nor at ``tp``, nor across one missed word with a frequency
+reported before it has no measured frequency. It moves ``tp`` and the block
+window and clears the miss count, but sends no report, because a report with a
+wrong frequency would mislead the modem. This happens after two missed words,
+and at the first block window in SEARCH (see `Block ends`_). For example, the stepped words
 of ``dr1_n`` at +1 MHz read 104 to 107 against the carrier's 104.9, where the
 lag gave anything from 1,052 to 2,420.
 For a word that is not one sample off the word before it, on a single-path
@@ -928,15 +936,19 @@ pipeline reaches its report on time.
 A gap inside a word therefore has no effect on its report. A gap between the
 word's vector and its block's last vector is different, because the report
 would wait for the gap (see `Block ends`_). The scheduler therefore closes the
-open block on the third cycle of a gap, with ``ctl_block_end`` alone at the
-lanes, when three things hold: a block window has been placed, the block holds
-at least one vector and the window's first sample ``c - 3``, and its last
-vector has not come. The lanes close their records with the vectors they have.
+open block in any cycle of a gap from its third on, with ``ctl_block_end``
+alone at the lanes, when three things hold: a block window has been placed,
+the block holds at least one vector and the window's first sample ``c - 3``,
+and its last vector has not come. The lanes close their records with the
+vectors they have.
 
 The vectors still to come up to the scheduled end, one vector at most, are
-left out of the block. The first of them to arrive ends a block of its own,
-the tail, whose FIFO entry carries the tail tag, while the closed block's entry
-carries the split tag. The next block starts after the tail and ends with its
+left out of the block. Where they hold part of the window, the first of them to
+arrive ends a block of its own, the tail, whose FIFO entry carries the tail
+tag, while the closed block's entry carries the split tag, and the next block
+starts after the tail. Where the window's last vector has already passed (the
+block was kept open to its next vector, see `Block ends`_), they hold no part
+of it and simply open the next block. Either way the next block ends with its
 own window, one word on.
 
 The control decides the split block first. If its result is taken (a hit in
@@ -1578,32 +1590,30 @@ by quadrant, which gives the same angles bit for bit.
 Known limitations
 =================
 
-**A stepped word after a miss.** A stepped word takes its frequency from the
-turn between peaks only when the previous block result is ``near`` it and had
-its angle finished. After a miss the previous result holds no word, and the
-lag of a word that moved at that point joins it to the missed word's
-neighbour, which in N can read up to half a turn wrong. Since release 1.3 such
-a word is tracked but not reported (see `The report`_). In the testbench case
-``req_n2`` the word one sample earlier after a word faded to 0.15 of the
-amplitude is therefore not reported; release 1.2 reported it 90 steps off.
-This is the design review's DR-6.
+**A stepped word after two misses.** A word that moved after two or more
+missed words has no measured frequency: the previous result holds no word,
+and half a turn over three words cannot be told apart from its neighbours. It
+is tracked without a report (see `The report`_). After one missed word the
+frequency is half the turn from the last hit (the design review's DR-6 and
+RR-4, testbench case ``req_n2``).
 
 **The word after the detecting word in W.** The first block window is placed
-from a qualified result in SEARCH, and it can leave one block short. When the
-word after the detecting word lies in the block that follows a short one by
-fewer than six cycles, and it is one sample off the detecting word, it is
-tracked but not reported (see `Block ends`_). That word reaches the pins
-8 cycles after the detecting word, so the requirement does not reach it. The
-random run counts such words as reported or not, and does not require them.
+from a qualified result in SEARCH, and it can leave one block short, or a
+block placed before any window can hold a word and the next one. When the word
+after the detecting word then follows the detecting result by fewer than six
+cycles and is one sample off it, it is tracked but not reported (see `Block
+ends`_). That word reaches the pins 8 cycles after the detecting word, so the
+requirement does not reach it, and the random run does not require it.
 
-**A preamble that moves from its first word.** While the blocks are still one
-word long, a word that moved one sample can share a block with the word before
-it, and a short block at the first window can hold no word. Either breaks the
-detection run. With the reference model, 14-word frames whose words all move
+**Detection when the first words move.** While the blocks are still one word
+long, a word that moved one sample can share a block with the word before it,
+or leave a block without a word, which breaks the detection run (the design
+review's RR-1). With the reference model, 14-word frames whose words all move
 one sample earlier from the first word were detected on the seventh word
 instead of the third in W at three of the eight field phases, and every word
 after the detection was reported within 23 cycles (``scripts/latency_classes.py``,
-run record r33). The words that the requirement counts are those after the
-detection.
+run record r33). The requirement counts the words after the detection; a run
+counted in words instead of blocks, as the review proposes, is not made in
+this release.
 
 The design review table lists each with its case.
