@@ -51,7 +51,7 @@ r29  both   added cells     n.r.          n.r.       n.r.     n.r.      n.r.  n.
 r30  top    ECO (e5)        +16.8 / +235  0 / 0      +9.9     n.r.      0     n.r.           `r30_clock_and_hold.rst`_
 r31  both   make signoff    +27.6 / +250  0 / 0      +9.1     n.r.      0     6,103 (5)      `r31_release_run.rst`_
 r32  top    placement       +31.5 / +344  0 / 0      -7.1     n.r.      n.r.  44,467 (1)     `r32_frequency_start.rst`_
-r33  top    placement       +36.8 / n.r.  n.r.       -6.9     n.r.      n.r.  44,468 (1)     `r33_block_rule.rst`_
+r33  top    placement       +48.4 / +451  0 / 0      -7.1     n.r.      n.r.  44,747 (1)     `r33_block_rule.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes

@@ -139,8 +139,36 @@ block now ends with the peak's own vector. Five frequency fields changed by
 one step (``dr6_w``, ``gaps_n``, ``threshold``, ``workload_n``, ``workload_w``),
 where the lag is summed over a block that now holds other vectors.
 
+Layout
+------
+
+The first placement of the rule (attempt 7) missed W by 110.3 ps on the
+scheduler, and the two-cycle window move (attempt 8) met it at draw 0 with
++36.8 ps. Draw 1 then missed by 81.9 ps on the tracker's turn products to
+``step2_turn_i_on`` (two 36-bit sums, a 38-bit sum and the quadrant's compare
+in one cycle), which was also the last row of the repair at draws 0, 2 and 3.
+The turn is now registered and rounded in the decision cycle, when the
+reference takes it, and the flip's dot product puts the reference's signs on
+the products instead of negating the sums. The tracker comparison shows the
+same outputs over 1M cycles. With the release's settings (``make place-top``
+with ``SYNTH_SEED`` 0 to 3, 3 threads each, the lane's views of release 1.2),
+every draw meets W after placement:
+
+=====  =============  ===========  =========  ================================================
+Draw   Synth cells    W at SS ps   N at SS    Last row of the placement repair
+=====  =============  ===========  =========  ================================================
+0      28,711         +48.4        +450.7     ``u_tracker.step1_comparable``
+1      28,588         +49.5        +486.3     ``u_frequency.y[16]``
+2      29,707         +50.3        +467.9     ``u_scheduler.center[11]``
+3      28,728         +47.4        +483.4     ``u_fft.u_butterfly.real_cosine[25]``
+=====  =============  ===========  =========  ================================================
+
+Release 1.2 gave +48.6, +11.7, -43.0 and -3.1 ps at the same draws (r30). The
+top's synthesized cells grew from 27,598 (r31) to 28,711 at draw 0: 72 turn
+registers, the scheduler's window arithmetic and the tracker's reach.
+
 Not checked here
 ----------------
 
-The layout of the new RTL was taken through placement only (draw 0). Mutants,
-coverage and the synthesis draws 1 to 3 are in the release run's record.
+The draws went through placement only. Routing, sign-off, mutants and coverage
+of the new RTL are in the release run's record.
