@@ -1358,17 +1358,27 @@ sign-off adds line and branch coverage and a draw of mutants over the RTL. A
 mutant that survives is answered with a new check where some input sequence
 shows it, and otherwise with an argument below.
 
-The model also has the limitations below, so a case that holds one of them
-expects the engine's faulty reports. The step cases therefore carry a list of
+Beside the model's reports, the step and requirement cases carry a list of
 their words from the generator's own placement, and the testbench checks each
-report against the requirements as well: every tracked word, from the seventh
-``Ga`` word on and the end marker, gets exactly one report with its timing,
-at most 24 cycles after the pin cycle of the vector that holds its last
-sample, gap cycles counted, with the end flag where it belongs and a
-frequency field within the accuracy that `The report`_ gives. A report that
-belongs to no listed word fails too. The run ``steps`` plays these cases. A list with
-a wrong frequency and a wrong timing field must fail this check
-(``make sim-words-bad``).
+report against the requirements as well: every word after the detection (the
+requirement cases: every word whose vector reaches the pins 16 or more cycles
+after the detecting word's, the third of a clean start, and the end marker)
+gets exactly one report with its timing, at most 24 cycles after the pin cycle
+of the vector that holds its last sample, gap cycles counted, with the end
+flag where it belongs and a frequency field within the accuracy that `The
+report`_ gives. A report that belongs to no listed word fails too. The run
+``steps`` plays these cases. A list with a wrong frequency and a wrong timing
+field must fail this check (``make sim-words-bad``).
+
+The random run (``make sim-random``) checks the same rule on frames that the
+generator draws from a fixed, printed list of seeds: words that stay, step
+once, or move by a sample on every word, earlier or later, with gaps of 1 to 16
+cycles placed at random, next to word ends and inside tails too, in W and N,
+at every field phase. It counts the words placed, required and reported, the
+reports at a wrong timing and the late ones, and the worst latency, and fails
+on any miss. CI plays 256 frames (seeds 7001 to 7016) and ``make signoff``
+2,048 (seeds 7001 to 7128), 16 frames a simulation. A list with one word's timing moved must fail it
+(``make sim-random-bad``).
 
 For example, lane 2 with a ``pk_cb_i`` that reloads in every cycle survived the
 top's testbench. The arbiter takes the winner's record one cycle after
