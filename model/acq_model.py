@@ -616,7 +616,9 @@ class Engine:
         self.block_first = last + 1
         # The vectors held back form a tail only where they hold part of the window; past it they open
         # the next block.
-        if last != self.next_end and self.next_end <= (self.center + WINDOW) // 8:
+        if last != self.next_end and self.next_end <= self.window_low + 1:
+            if self.next_end != last + 1:
+                raise ModelError("a tail of more than one vector")
             result.split = True
             self.tail_first = last + 1
             self.tail_end = self.next_end
@@ -666,7 +668,9 @@ class Engine:
             return self.center + step
         start = 8 * (self.block_first if self.tail_end is None else self.tail_end + 1)
         center = start + (absolute - start) % self.word
-        return center + self.word if center <= absolute else center
+        if center <= absolute:
+            raise ModelError("a new window before the word that placed it")
+        return center
 
     # A later line without a block end moves the end to the window, or to the next vector once the window's
     # last vector has passed. A block holds two vectors at least, because the lanes hand a record to the

@@ -38,19 +38,18 @@ module acq_scheduler (
   logic [15:0] window_low;
   logic [18:0] center;
   logic        center_valid;
+  logic        window_valid;
   logic [15:0] block_first;
   logic [1:0]  idle_cycles;
   logic        gap;
   logic        gap_close;
   logic        end_last;
   logic        tail_pending;
-  logic [15:0] tail_end;
   logic        tail_wait;
   logic        just_closed;
   logic        tail_vector;
   logic        tail_close;
   logic        advance;
-  logic [15:0] window_end_now;
   logic [15:0] tail_past;
   logic        split_close;
   logic [15:0] low_distance;
@@ -71,13 +70,12 @@ module acq_scheduler (
 
   // follow, a cycle after the decision
   logic        follow_pending;
-  logic [18:0] follow_absolute;
+  logic [6:0]  follow_absolute;
   logic [18:0] offset;
   logic        offset_small;
   logic [18:0] free_start;
   logic [18:0] resync_start;
   logic [18:0] resync_center;
-  logic [18:0] resync_after;
   logic [18:0] follow_center;
   logic [18:0] placed_center;
   logic        window_pending;
@@ -102,12 +100,12 @@ module acq_scheduler (
   always_ff @(posedge clk) begin
     if (clear) begin
       vector_index <= '0;
-      vector_after <= 16'd1;
     end else if (input_valid) begin
       vector_index <= vector_after;
-      vector_after <= vector_after + 16'd1;
     end
   end
+
+  assign vector_after = vector_index + 16'd1;
 
   assign next_count = input_valid ? vector_after : vector_index;
   assign last_seen = vector_index - 16'd1;
@@ -125,19 +123,19 @@ module acq_scheduler (
   // record to the arbiter over two cycles, so a tail vector that follows the
   // close directly ends its block a cycle later, alone or with the next vector.
   assign gap = ~input_valid & (idle_cycles == 2'd2);
-  assign tail_vector = input_valid & tail_pending & ~tail_wait & (vector_index == tail_end);
+  assign tail_vector = input_valid & tail_pending & ~tail_wait & (vector_index == block_first);
   assign tail_close = (tail_wait | (tail_vector & ~just_closed)) & ~clear;
   assign end_last = input_valid & ~tail_wait & ~tail_vector & (vector_index == next_end) & ~clear;
-  assign gap_close = gap & ~tail_wait & ~tail_pending & center_valid & (block_first != vector_index) &
+  assign gap_close = gap & ~tail_wait & ~tail_pending & window_valid & (block_first != vector_index) &
                      ~last_seen_early & last_seen_before_end & ~clear;
   assign block_end = end_last | gap_close | tail_close;
   assign advance = end_last | gap_close;
 
-  // The vectors held back form a tail only where they hold part of the window;
-  // past it they open the next block.
-  assign window_end_now = 16'((center + WINDOW) >> 3);
-  assign tail_past = window_end_now - next_end;
-  assign split_close = gap_close & ~tail_past[15];
+  // The vectors held back form a tail only where they hold part of the window,
+  // whose two vectors at most start at window_low; past it they open the next
+  // block.
+  assign tail_past = next_end - window_low - 16'd2;
+  assign split_close = gap_close & tail_past[15];
 
   assign low_distance = last_seen - window_low;
   assign end_distance = next_end - last_seen;
@@ -188,29 +186,29 @@ module acq_scheduler (
     end
   end
 
+  // Only the position within the word is kept: every new center is the word
+  // position inside a span that starts after the word that placed it.
   always_ff @(posedge clk) begin
     if (follow) begin
-      follow_absolute <= follow_position;
+      follow_absolute <= follow_position[6:0];
     end
   end
 
-  assign open_first = tail_pending ? tail_end + 16'd1 : block_first;
-  assign offset = (follow_absolute - center) & word_mask;
+  // A tail is one vector, so while one is due it is the open block's first.
+  assign open_first = tail_pending ? block_first + 16'd1 : block_first;
+  assign offset = (19'(follow_absolute) - center) & word_mask;
   assign offset_small = (offset <= WINDOW) | (offset >= word - WINDOW);
   assign free_start = {next_end - period + 16'd1, 3'd0};
   assign resync_start = {open_first, 3'd0};
-  assign resync_center = resync_start + ((follow_absolute - resync_start) & word_mask);
-  assign resync_after = resync_center - follow_absolute;
+  assign resync_center = resync_start + ((19'(follow_absolute) - resync_start) & word_mask);
 
   always_comb begin
     if (~center_valid) begin
-      follow_center = free_start + ((follow_absolute - free_start) & word_mask);
+      follow_center = free_start + ((19'(follow_absolute) - free_start) & word_mask);
     end else if (offset_small) begin
       follow_center = center + ((offset >= word - WINDOW) ? (offset - word) : offset);
-    end else if (~resync_after[18] & (resync_after != 19'd0)) begin
-      follow_center = resync_center;
     end else begin
-      follow_center = resync_center + word;
+      follow_center = resync_center;
     end
   end
 
@@ -244,11 +242,13 @@ module acq_scheduler (
       center <= '0;
       next_end <= period - 16'd1;
       window_low <= '0;
+      window_valid <= 1'b0;
     end else begin
       center_valid <= center_valid | follow_pending;
       center <= follow_pending ? placed_center : center_step;
       next_end <= window_move ? follow_end_kept : next_end_step;
       window_low <= window_move ? 16'((center - WINDOW) >> 3) : window_low_step;
+      window_valid <= window_valid | window_move | (advance & center_valid);
     end
   end
 
@@ -264,12 +264,6 @@ module acq_scheduler (
       tail_pending <= tail_pending_step;
       tail_wait <= tail_vector & just_closed;
       just_closed <= split_close;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (gap_close) begin
-      tail_end <= next_end;
     end
   end
 

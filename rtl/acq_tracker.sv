@@ -115,8 +115,10 @@ module acq_tracker
   logic signed [37:0]        double_q_minus_i;
   logic                      turn_i_on;
   logic                      turn_q_on;
-  logic signed [35:0]        step2_turn_i;
-  logic signed [35:0]        step2_turn_q;
+  logic                      step2_turn_i_on;
+  logic                      step2_turn_q_on;
+  logic                      step2_turn_i_negative;
+  logic                      step2_turn_q_negative;
   logic [6:0]                position;
   logic [6:0]                position_mask;
   logic [6:0]                run_position;
@@ -267,21 +269,33 @@ module acq_tracker
   // Direction of this turn for the next block: a component counts when it is
   // at least half the other, which rounds the turn to an eighth of a circle.
   // |2i| >= |q| is read from the sign of 2i + q or 2i - q, by quadrant.
-  // The turn is kept a cycle and rounded in the decision cycle, when the
-  // reference takes it: rounded in its own cycle it missed setup in W (r33).
-  assign double_i_plus_q = (38'(step2_turn_i) <<< 1) + 38'(step2_turn_q);
-  assign double_i_minus_q = (38'(step2_turn_i) <<< 1) - 38'(step2_turn_q);
-  assign double_q_plus_i = (38'(step2_turn_q) <<< 1) + 38'(step2_turn_i);
-  assign double_q_minus_i = (38'(step2_turn_q) <<< 1) - 38'(step2_turn_i);
+  // Each sum is formed from the products in one go, not from the turn's own
+  // sums: formed from those it missed setup in W at one synthesis draw (r33).
+  assign double_i_plus_q = ((38'(product_high_ii) + 38'(product_high_qq)) <<< 9) +
+                           (38'(product_low_ii) <<< 1) + (38'(product_low_qq) <<< 1) +
+                           ((38'(product_high_qi) - 38'(product_high_iq)) <<< 8) +
+                           38'(product_low_qi) - 38'(product_low_iq);
+  assign double_i_minus_q = ((38'(product_high_ii) + 38'(product_high_qq)) <<< 9) +
+                            (38'(product_low_ii) <<< 1) + (38'(product_low_qq) <<< 1) -
+                            ((38'(product_high_qi) - 38'(product_high_iq)) <<< 8) -
+                            38'(product_low_qi) + 38'(product_low_iq);
+  assign double_q_plus_i = ((38'(product_high_qi) - 38'(product_high_iq)) <<< 9) +
+                           (38'(product_low_qi) <<< 1) - (38'(product_low_iq) <<< 1) +
+                           ((38'(product_high_ii) + 38'(product_high_qq)) <<< 8) +
+                           38'(product_low_ii) + 38'(product_low_qq);
+  assign double_q_minus_i = ((38'(product_high_qi) - 38'(product_high_iq)) <<< 9) +
+                            (38'(product_low_qi) <<< 1) - (38'(product_low_iq) <<< 1) -
+                            ((38'(product_high_ii) + 38'(product_high_qq)) <<< 8) -
+                            38'(product_low_ii) - 38'(product_low_qq);
 
   always_comb begin
-    case ({step2_turn_i < 0, step2_turn_q < 0})
+    case ({turn_i < 0, turn_q < 0})
       2'b00: turn_i_on = double_i_minus_q >= 0;
       2'b01: turn_i_on = double_i_plus_q >= 0;
       2'b10: turn_i_on = double_i_plus_q <= 0;
       default: turn_i_on = double_i_minus_q <= 0;
     endcase
-    case ({step2_turn_q < 0, step2_turn_i < 0})
+    case ({turn_q < 0, turn_i < 0})
       2'b00: turn_q_on = double_q_minus_i >= 0;
       2'b01: turn_q_on = double_q_plus_i >= 0;
       2'b10: turn_q_on = double_q_plus_i <= 0;
@@ -306,8 +320,10 @@ module acq_tracker
     step2_qualified <= step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
     step2_flip <= (dot < 0) & step1_comparable & comparable_before;
     step2_comparable <= step1_comparable;
-    step2_turn_i <= turn_i;
-    step2_turn_q <= turn_q;
+    step2_turn_i_on <= turn_i_on;
+    step2_turn_q_on <= turn_q_on;
+    step2_turn_i_negative <= turn_i < 0;
+    step2_turn_q_negative <= turn_q < 0;
     step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
     step2_near_track <= (track_difference <= track_reach) | (track_difference >= track_reach_back);
     step2_on_track <= track_difference == 7'd0;
@@ -334,10 +350,10 @@ module acq_tracker
 
   always_ff @(posedge clk) begin
     if (step2_valid & ~deferred) begin
-      reference_i_on <= turn_i_on;
-      reference_q_on <= turn_q_on;
-      reference_i_negative <= step2_turn_i < 0;
-      reference_q_negative <= step2_turn_q < 0;
+      reference_i_on <= step2_turn_i_on;
+      reference_q_on <= step2_turn_q_on;
+      reference_i_negative <= step2_turn_i_negative;
+      reference_q_negative <= step2_turn_q_negative;
     end
   end
 
