@@ -52,6 +52,7 @@ r30  top    ECO (e5)        +16.8 / +235  0 / 0      +9.9     n.r.      0     n.
 r31  both   make signoff    +27.6 / +250  0 / 0      +9.1     n.r.      0     6,103 (5)      `r31_release_run.rst`_
 r32  top    placement       +31.5 / +344  0 / 0      -7.1     n.r.      n.r.  44,467 (1)     `r32_frequency_start.rst`_
 r33  top    placement       +48.4 / +451  0 / 0      -7.1     n.r.      n.r.  44,747 (1)     `r33_block_rule.rst`_
+r34  both   make signoff    +28.6 / n.r.  n.r.       +9.6     n.r.      n.r.  n.r.           `r34_release_attempt.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -118,3 +119,4 @@ global route, and DRC counts the router's violations.
 .. _r31_release_run.rst: r31_release_run.rst
 .. _r32_frequency_start.rst: r32_frequency_start.rst
 .. _r33_block_rule.rst: r33_block_rule.rst
+.. _r34_release_attempt.rst: r34_release_attempt.rst
