@@ -29,6 +29,38 @@ interface check of both levels with its bad case, the reset, mode-switch,
 scan shift and tracker simulations and the memory enable check, each with
 its bad cases, and the top's power in N.
 
+Changes in release 1.3
+======================
+
+Release 1.3 changes the acquisition's block rule, and with it what the modem
+sees on ``rpt_data``. The ports, their order and positions, the outlines and
+the register map are as in releases 1.0 to 1.2, and the lane's RTL did not
+change. The top's RTL changed in its scheduler, tracker and angle units, so
+every view of the top is new, and the chip must take every view from the
+hand-off of the release run r34.
+
+For the modem:
+
+* **Every word after the detection gets a report within 24 cycles.** The
+  engine now ends each block with the vector that holds the last sample its
+  word can take, and a gap in ``smp_valid`` closes the block as soon as it
+  holds the first (specification, section Block ends). A report leaves 20 or
+  21 cycles after its word's last vector without gaps, and 23 at most with
+  them. Release 1.2 reported a word that had moved by a sample next to a gap
+  up to 38 cycles late, or not at all.
+* **Reports start one word earlier in N and two in W.** No block is discarded
+  after a detection, so the first report is that of the word after the
+  detecting one, where release 1.2 began with the first aligned block.
+* **A word whose frequency cannot be measured is tracked without a report.**
+  This is a word that moved after two missed words, or the word right after
+  the detecting one in W when its block is short. A word that moved across
+  one missed word takes half the phase turn from the last hit. A report
+  never carries a frequency that the engine did not measure.
+* **The angle units start on four sums.** The start cycle of both CORDICs
+  forms the half turn and rotation 0 as sums picked by quadrant, so that W
+  meets after placement at every synthesis draw (run records r32 and r33).
+  The angles are the same bit for bit.
+
 Changes in release 1.2
 ======================
 

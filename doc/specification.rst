@@ -1030,37 +1030,49 @@ and the correlator are 62% of the lane. The lane's RTL did not change in
 releases 1.1 and 1.2, and its synthesized netlist is the same file as in
 release 1.0 (r24, r28 and r31).
 
-Figures from run r31 (the synthesis of the release run).
+Figures from run r35 (the synthesis of the release run of release 1.3).
 
 ================================================== ========= ======= =======
 Top unit                                           Registers Logic   Cells
 ================================================== ========= ======= =======
-per-bin pass                                       636       5,211   5,847
-qualification, states, flip and turn (tracker)     529       5,091   5,620
-FFT                                                989       3,689   4,678
-arbitration                                        260       3,420   3,680
-CORDIC, frequency                                  59        1,512   1,571
-CORDIC, phase                                      59        1,380   1,439
-APB                                                332       731     1,063
-block scheduler                                    168       583     751
-ingress                                            485       229     714
-capture                                            174       262     436
+qualification, states, flip and turn (tracker)     529       6,714   7,243
+per-bin pass                                       636       5,145   5,781
+FFT                                                989       3,475   4,464
+arbitration                                        260       3,489   3,749
+block scheduler                                    176       1,390   1,566
+CORDIC, frequency                                  59        1,405   1,464
+CORDIC, phase                                      59        1,283   1,342
+APB                                                332       750     1,082
+ingress                                            485       232     717
+capture                                            174       261     435
 memory ports                                       0         425     425
-twiddle lookup                                     76        192     268
-report register, previous phase and control state  77        172     249
+report register, previous phase and control state  98        274     372
+twiddle lookup                                     76        185     261
 broadcast logic at the lanes' pins                 0         244     244
-estimator sequencing and table loader              75        153     228
-estimate port                                      53        152     205
+estimator sequencing and table loader              75        148     223
+estimate port                                      53        157     210
 clock muxes, clock gates and synchronisers         58        33      91
 logic that feeds output ports only                 0         89      89
-total                                              4,030     23,568  27,598
+total                                              4,059     25,699  29,758
 ================================================== ========= ======= =======
 
-The top's own logic is planned at 27,600 cells, 4,000 of them flops. That is
-10,598 cells above the estimate. The per-bin pass, with two complex
-multiplications for each bin, and the FFT together have 10,525 cells, 38% of
-the top. The tracker follows with 5,620, then arbitration of the eight 30-bit
-metrics with the winner's record, and the two CORDICs.
+Release 1.3 has 2,160 cells more than release 1.2 (r31, 27,598 cells, 4,030
+flops). The units that its block rule changed account for most of it: the
+tracker gained 1,623 cells and no flops net (the reach over missed words, the
+report's frequency across a miss, and the rounding sums of the turn formed
+from the products in one go, which take adders in place of 72 flops), the
+block scheduler 815 cells and 8 flops (the window's center and its
+arithmetic), and the report register and control state 123 cells and 21
+flops (the last hit's phase and the last reported frequency). The two CORDICs
+lost 204 cells with their four start sums. The top's two chains hold 4,059
+flops less the synchronisers and the clock muxes' own, under the plan's
+2,000 a chain (run record r34).
+
+The top's own logic is planned at 29,800 cells, 4,100 of them flops. That is
+12,758 cells above the estimate. The per-bin pass, with two complex
+multiplications for each bin, and the FFT together have 10,245 cells, 34% of
+the top. The tracker has 7,243, then come arbitration of the eight 30-bit
+metrics with the winner's record, the block scheduler and the two CORDICs.
 
 Against the table of r16 (24,456 cells), the top has grown by 2,203 cells.
 Up to release 1.0 it grew by 3,113, to 27,569 cells in r24. The tracker took
