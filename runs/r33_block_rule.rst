@@ -167,6 +167,29 @@ Release 1.2 gave +48.6, +11.7, -43.0 and -3.1 ps at the same draws (r30). The
 top's synthesized cells grew from 27,598 (r31) to 28,711 at draw 0: 72 turn
 registers, the scheduler's window arithmetic and the tracker's reach.
 
+Those 72 registers took the top's chains over the plan's 2,000 flops (r34),
+so the release's RTL (commit e6b98ec) registers the turn's direction from
+step 1 again and forms its four rounding sums from the products in one go.
+At the same settings that RTL gives:
+
+=====  =============  ===========  =========  ================================================
+Draw   Synth cells    W at SS ps   N at SS    Worst path
+=====  =============  ===========  =========  ================================================
+0      29,774         see r35      see r35    see r35
+1      28,842         +1.3         +449.9     ``u_tracker.product_low_qi[0]`` to
+                                              ``step2_turn_q_on``
+2      28,478         -28.9        +420.8     ``u_tracker.product_low_qq[0]`` to
+                                              ``step2_turn_q_on``
+3      28,769         +27.1        +442.3     ``u_arbiter.winner_ca_q[1]`` to ``u_phase.x[17]``
+=====  =============  ===========  =========  ================================================
+
+So W after placement still rests on the draw, now on the tracker's rounding
+of the turn, and ``signoff/pending`` keeps a row for it. Registering the turn
+met every draw but cost 72 flops that the chains cannot take; the rounding
+could instead take two cycles, since the reference it feeds is read at the
+next result's second cycle at the earliest, with a multicycle path that a
+testbench assertion holds. That is not made in this release.
+
 Not checked here
 ----------------
 
