@@ -59,7 +59,7 @@ The specification derives it in section Block ends.
 Attempts
 --------
 
-All attempts were judged on the reference model with
+Attempts 1 to 9 were judged on the reference model with
 ``scripts/latency_classes.py`` (the known late classes, required from the
 seventh word) and 900 to 1,200 random frames of 12 to 16 words (stay, one
 step, every word earlier or later, mixed; 1 to 5 gaps of 1 to 16 cycles
@@ -93,6 +93,11 @@ next to word ends and at random; W and N; every field phase), required from
 9   a hit may lie ``1 + misses`` samples from ``tp``        the RTL random run's frame random_7009 lost
                                                             words 5 to 9 after a word shared the
                                                             detecting block; now reported
+10  a hit without a measured frequency is not reported      random_7009's word after the shared block
+                                                            read 19 steps off; now tracked silently
+11  after the review: half the turn from the last hit       DR-6's word in req_n2 within 8 steps, the
+    across one miss (RR-4), no tail past the window         steps run passes; no word lost over 23,040
+    (RR-3), a gap close from the third cycle on (RR-5)      drifting frames swept through the model
 === ======================================================= ============================================
 
 Figures
