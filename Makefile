@@ -84,13 +84,13 @@ ci-early-top: lane-views
 ci-check-floorplan-lane:
 	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) check-level
 
-# reset and mode-switch simulations on the RTL and the synthesized netlists, the testbench's memory check,
-# and their bad cases
+# reset and mode-switch simulations on the RTL and the synthesized netlists, the testbench's memory and turn
+# checks, and their bad cases
 ci-sims: lane-views
 	$(MAKE) DESIGN_CONFIG=$(LANE_CONFIG) synth
 	$(MAKE) DESIGN_CONFIG=$(TOP_CONFIG) synth
 	$(MAKE) sim-reset sim-switch sim-tracker sim-memories sim-random sim-reset-bad sim-switch-bad sim-tracker-bad \
-		sim-words-bad sim-memories-bad sim-random-bad
+		sim-words-bad sim-memories-bad sim-turn-bad sim-random-bad
 
 ci-model:
 	python3 -m pytest -q model/test_model.py

@@ -179,6 +179,17 @@ if {$mode in {shift capture}} {
     set_output_delay {*}$apb -min $output_hold $apb_outputs
 }
 
+# tracker turn
+if {$mode in {w n mux}} {
+    set turn_products [get_cells {u_control.u_tracker.product_*}]
+    set turn_reference [get_pins {u_control.u_tracker.reference_*/D}]
+    # The turn products hold from one block result to the next, and results come at least two cycles apart.
+    # The turn reference takes its direction from them in the decision cycle, the second after they were
+    # loaded, so these paths get two cycles. The testbench's turn check fails a load after a change.
+    set_multicycle_path 2 -setup -from $turn_products -to $turn_reference
+    set_multicycle_path 1 -hold -from $turn_products -to $turn_reference
+}
+
 # asynchronous inputs
 # presetn, acq_rst_n and rate_sel reach only synchronisers and the asynchronous pins of reset synchronisers,
 # so their wires are bounded by one clk_w period and have no hold check

@@ -437,6 +437,12 @@ Each ``Ga`` turn then rounds to ``dir = (1, 0)``, and the turn of ``-Ga`` at
 reference to an eighth of a turn moves it by at most 26.6 degrees, so a turn
 has to be more than 63 degrees off before it is misread.
 
+The turn's products are registered once for each block result and hold until
+the next one, which comes at least two cycles later. The flip is read from
+them in the cycle after they are loaded, and ``dir`` goes into the reference
+a cycle later, in the result's decision cycle. The paths from the products to
+the reference therefore have two cycles (see Modes and timing runs).
+
 We take the turn between peaks and not from the lane lag because a word that
 is one sample off the word before it leaves the lag weak. The lag multiplies
 ``Ca`` with ``Ca`` one word earlier on the same lane, which is then the
@@ -825,6 +831,16 @@ live. Paths from the APB side into ``clk_acq`` logic, and from lane to top
 through the ``scan_clk`` trunk, are therefore checked there for setup and hold.
 The sign-off limits name w, n and shift. Capture and mux are additional modes
 of our own, at both levels.
+
+In w, n and mux the paths from the tracker's turn products to its turn
+reference have two cycles, with the hold check at the launch edge. A block
+result loads the products, the next result comes two cycles later at the
+earliest, and the reference takes the rounded direction in the decision
+cycle, the second after the load. The testbench's turn check is bound into
+the tracker in every bench and random run and fails a reference load that
+comes in the cycle after the products changed. On a copy of the RTL whose
+products load in every cycle it fails (``make sim-turn-bad``). Scan shift and
+capture keep one cycle on these paths.
 
 Mode ``mux`` has no case analysis on the mux enables, so each enable flop is
 timed to its clock gate on its own clock. After the tree, each mux output
@@ -1429,6 +1445,14 @@ the design, so it runs without them.
 Each run prints the enabled cycles of every memory and passes with MEMORY
 CHECK PASS. ``make sim-memories-bad`` applies mutant 110 to a copy of the RTL,
 and its ``dr8`` run must fail with ``u_ref read before any FFT``.
+
+The same runs, and each run of the random frames, carry the tracker's turn
+check. It counts the loads of the turn reference and fails a load whose
+products changed in the cycle before, which the two-cycle path from the
+products to the reference does not allow (see Modes and timing runs). Each
+run passes with TURN CHECK PASS and the number of loads. ``make
+sim-turn-bad`` loads the products in every cycle in a copy of the RTL, and its
+``dr8`` run must fail with ``products changed in the cycle before``.
 
 Mutants that no pin shows
 -------------------------

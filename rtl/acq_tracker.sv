@@ -115,10 +115,6 @@ module acq_tracker
   logic signed [37:0]        double_q_minus_i;
   logic                      turn_i_on;
   logic                      turn_q_on;
-  logic                      step2_turn_i_on;
-  logic                      step2_turn_q_on;
-  logic                      step2_turn_i_negative;
-  logic                      step2_turn_q_negative;
   logic [6:0]                position;
   logic [6:0]                position_mask;
   logic [6:0]                run_position;
@@ -211,14 +207,21 @@ module acq_tracker
     cross_i <= $signed(winner_cb_i[CA_BITS-1:LOW]) * $signed({1'b0, winner_cb_i[LOW-1:0]});
     cross_q <= $signed(winner_cb_q[CA_BITS-1:LOW]) * $signed({1'b0, winner_cb_q[LOW-1:0]});
     low_power_part <= (2*LOW+1)'(low_square_i) + (2*LOW+1)'(low_square_q);
-    product_high_ii <= current_i * $signed(previous_i[15:8]);
-    product_high_qq <= current_q * $signed(previous_q[15:8]);
-    product_high_qi <= current_q * $signed(previous_i[15:8]);
-    product_high_iq <= current_i * $signed(previous_q[15:8]);
-    product_low_ii <= current_i * $signed({1'b0, previous_i[7:0]});
-    product_low_qq <= current_q * $signed({1'b0, previous_q[7:0]});
-    product_low_qi <= current_q * $signed({1'b0, previous_i[7:0]});
-    product_low_iq <= current_i * $signed({1'b0, previous_q[7:0]});
+  end
+
+  // The turn products hold until the next result, because the turn's direction
+  // is read from them two cycles after they are loaded.
+  always_ff @(posedge clk) begin
+    if (winner_valid) begin
+      product_high_ii <= current_i * $signed(previous_i[15:8]);
+      product_high_qq <= current_q * $signed(previous_q[15:8]);
+      product_high_qi <= current_q * $signed(previous_i[15:8]);
+      product_high_iq <= current_i * $signed(previous_q[15:8]);
+      product_low_ii <= current_i * $signed({1'b0, previous_i[7:0]});
+      product_low_qq <= current_q * $signed({1'b0, previous_q[7:0]});
+      product_low_qi <= current_q * $signed({1'b0, previous_i[7:0]});
+      product_low_iq <= current_i * $signed({1'b0, previous_q[7:0]});
+    end
   end
 
   // previous peak, and the one before it for a split block put aside
@@ -269,8 +272,9 @@ module acq_tracker
   // Direction of this turn for the next block: a component counts when it is
   // at least half the other, which rounds the turn to an eighth of a circle.
   // |2i| >= |q| is read from the sign of 2i + q or 2i - q, by quadrant.
-  // Each sum is formed from the products in one go, not from the turn's own
-  // sums: formed from those it missed setup in W at one synthesis draw (r33).
+  // The direction goes straight into the reference in the decision cycle, so
+  // the products' registers reach the reference in two cycles (a multicycle
+  // path in the constraints, held by an assertion in the testbench).
   assign double_i_plus_q = ((38'(product_high_ii) + 38'(product_high_qq)) <<< 9) +
                            (38'(product_low_ii) <<< 1) + (38'(product_low_qq) <<< 1) +
                            ((38'(product_high_qi) - 38'(product_high_iq)) <<< 8) +
@@ -320,10 +324,6 @@ module acq_tracker
     step2_qualified <= step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
     step2_flip <= (dot < 0) & step1_comparable & comparable_before;
     step2_comparable <= step1_comparable;
-    step2_turn_i_on <= turn_i_on;
-    step2_turn_q_on <= turn_q_on;
-    step2_turn_i_negative <= turn_i < 0;
-    step2_turn_q_negative <= turn_q < 0;
     step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
     step2_near_track <= (track_difference <= track_reach) | (track_difference >= track_reach_back);
     step2_on_track <= track_difference == 7'd0;
@@ -350,10 +350,10 @@ module acq_tracker
 
   always_ff @(posedge clk) begin
     if (step2_valid & ~deferred) begin
-      reference_i_on <= step2_turn_i_on;
-      reference_q_on <= step2_turn_q_on;
-      reference_i_negative <= step2_turn_i_negative;
-      reference_q_negative <= step2_turn_q_negative;
+      reference_i_on <= turn_i_on;
+      reference_q_on <= turn_q_on;
+      reference_i_negative <= turn_i < 0;
+      reference_q_negative <= turn_q < 0;
     end
   end
 

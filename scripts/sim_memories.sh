@@ -1,5 +1,6 @@
 #!/bin/bash
-# The top's testbench runs of design.json in the simulator, with the memory enable check bound in
+# The top's testbench runs of design.json in the simulator, with the memory enable check and the tracker's
+# two-cycle turn check bound in
 #
 #   scripts/sim_memories.sh [TEST ...]                every run, or those whose +test= is named
 #   scripts/sim_memories.sh --patch FILE [TEST ...]   the RTL with FILE applied to a copy (a bad case must fail)
@@ -28,6 +29,7 @@ fi
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' |
     grep -v '^tb/models/' >> "$list"
 echo tests/sim/sims_memory_check.sv >> "$list"
+echo tests/sim/sims_turn_check.sv >> "$list"
 
 mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 selected=0
@@ -43,12 +45,13 @@ for run in "${runs[@]}"; do
     # shellcheck disable=SC2086
     run_sim "$log" "$SIM_FILE_LIST" "$list" "$SIM_TOP" acq_tb $run
     status=$?
-    grep -E " at [0-9.]+ ns: |^bench: [0-9]+ errors|^memories enabled|^[0-9]+ estimates" "$log" | head -8 |
-        sed "s/^/  /"
-    if ! grep -qE "^BENCH (PASS|FAIL)" "$log" || ! grep -q "^MEMORY CHECK" "$log"; then
+    grep -E " at [0-9.]+ ns: |^bench: [0-9]+ errors|^memories enabled|^[0-9]+ estimates|^turn check|^TURN CHECK" \
+        "$log" | head -10 | sed "s/^/  /"
+    if ! grep -qE "^BENCH (PASS|FAIL)" "$log" || ! grep -q "^MEMORY CHECK" "$log" || ! grep -q "^TURN CHECK" "$log"; then
         tail -5 "$log" | sed "s/^/  | /"
         fail "$name: the run did not finish, see $log"
-    elif [[ $status -ne 0 ]] || ! grep -q "^BENCH PASS" "$log" || ! grep -q "^MEMORY CHECK PASS" "$log"; then
+    elif [[ $status -ne 0 ]] || ! grep -q "^BENCH PASS" "$log" || ! grep -q "^MEMORY CHECK PASS" "$log" ||
+            ! grep -q "^TURN CHECK PASS" "$log"; then
         fail "$name"
     else
         echo "PASS $name"

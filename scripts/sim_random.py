@@ -107,6 +107,7 @@ def tally(logs):
             continue
         found = 0
         ended = None
+        turn = None
         for line in open(log, errors="replace"):
             line = line.rstrip("\n")
             if line.startswith("report monitor: case"):
@@ -120,10 +121,14 @@ def tally(logs):
                 worst = max(worst, int(match.group(9)))
             elif line in ("BENCH PASS", "BENCH FAIL"):
                 ended = line
+            elif line.startswith("TURN CHECK"):
+                turn = line
         if found != 1:
             failed.append(f"{name}: {found} word summaries, expected 1")
         if ended != "BENCH PASS":
             failed.append(f"{name}: {ended or 'no BENCH line'}")
+        if not turn or not turn.startswith("TURN CHECK PASS"):
+            failed.append(f"{name}: {turn or 'no TURN CHECK line'}")
     print(f"random frames: {len(logs)} runs, {totals['listed']} words placed, {totals['required']} required, "
           f"{totals['reported']} reported, {totals['missing']} required without a report, "
           f"{totals['unmatched']} reports at a wrong timing or twice, {totals['late']} reported late, "

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Random frames through the main testbench on the RTL, judged on the words alone
+# Random frames through the main testbench on the RTL, judged on the words alone, with the tracker's
+# two-cycle turn check bound in
 #
 #   scripts/sim_random.sh [--bad] FRAMES [JOBS]
 source "$(dirname "$0")/sim_common.sh"
@@ -25,6 +26,7 @@ list=$OUT/bench.f
 rtl_list > "$list"
 python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' |
     grep -v '^tb/models/' >> "$list"
+echo tests/sim/sims_turn_check.sv >> "$list"
 
 # the bench takes case names under tests/cases
 relative=$(python3 -c 'import os,sys; print(os.path.relpath(sys.argv[1], "tests/cases"))' "$OUT/cases")

@@ -11,7 +11,7 @@ SIM_CASES = tests/cases/sims
 
 .PHONY: sims sim-reset sim-switch sim-scan sim-scan-routed sims-bad sim-reset-bad sim-switch-bad sim-scan-bad \
 	sim-scan-routed-bad sim-reset-placed sim-switch-placed sim-tracker sim-tracker-bad sim-words-bad sim-memories \
-	sim-memories-bad sim-random sim-random-bad sim-random-long
+	sim-memories-bad sim-turn-bad sim-random sim-random-bad sim-random-long
 
 sims: sim-reset sim-switch sim-scan sim-scan-routed sim-tracker sim-memories
 
@@ -35,11 +35,12 @@ sim-scan-routed:
 sim-tracker:
 	$(SIM_ENV) scripts/sim_tracker.sh
 
-# the top's testbench runs of design.json on the RTL, with the memory enable check
+# the top's testbench runs of design.json on the RTL, with the memory enable check and the turn check
 sim-memories:
 	$(SIM_ENV) scripts/sim_memories.sh
 
-sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad sim-scan-routed-bad sim-tracker-bad sim-words-bad sim-memories-bad
+sims-bad: sim-reset-bad sim-switch-bad sim-scan-bad sim-scan-routed-bad sim-tracker-bad sim-words-bad sim-memories-bad \
+	sim-turn-bad
 
 # each script must fail on its bad inputs, and for the reason the input was made for
 bad_run = ! $(SIM_ENV) $(1) > $(BUILD)/sims/$(2).txt; status=$$?; cat $(BUILD)/sims/$(2).txt; \
@@ -95,6 +96,11 @@ sim-random-bad:
 sim-memories-bad:
 	@mkdir -p $(BUILD)/sims
 	$(call bad_run,scripts/sim_memories.sh --patch $(SIM_CASES)/fft_lead_valid_stuck.patch dr8,memories-bad,u_ref read before any FFT)
+
+# products loaded in every cycle change under the tracker's two-cycle path to the turn reference
+sim-turn-bad:
+	@mkdir -p $(BUILD)/sims
+	$(call bad_run,scripts/sim_memories.sh --patch $(SIM_CASES)/tracker_products_free.patch dr8,turn-bad,products changed in the cycle before)
 
 # the same runs on the netlists written from the placed layouts
 sim-reset-placed:
