@@ -53,6 +53,9 @@ r31  both   make signoff    +27.6 / +250  0 / 0      +9.1     n.r.      0     6,
 r32  top    placement       +31.5 / +344  0 / 0      -7.1     n.r.      n.r.  44,467 (1)     `r32_frequency_start.rst`_
 r33  top    placement       +48.4 / +451  0 / 0      -7.1     n.r.      n.r.  44,747 (1)     `r33_block_rule.rst`_
 r34  both   make signoff    +28.6 / n.r.  n.r.       +9.6     n.r.      n.r.  n.r.           `r34_release_attempt.rst`_
+r35  both   make signoff    +4.0 / +302   0 / 0      +9.5     n.r.      n.r.  n.r.           `r35_release_attempt.rst`_
+r36  top    placement       +42.8 / +333  0 / 0      -7.0     n.r.      n.r.  44,799 (1)     `r36_turn_two_cycles.rst`_
+r37  both   make signoff    +39.1 / +301  0 / 0      +9.8     n.r.      0     6,092 (5)      `r37_release_run.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -120,3 +123,6 @@ global route, and DRC counts the router's violations.
 .. _r32_frequency_start.rst: r32_frequency_start.rst
 .. _r33_block_rule.rst: r33_block_rule.rst
 .. _r34_release_attempt.rst: r34_release_attempt.rst
+.. _r35_release_attempt.rst: r35_release_attempt.rst
+.. _r36_turn_two_cycles.rst: r36_turn_two_cycles.rst
+.. _r37_release_run.rst: r37_release_run.rst
