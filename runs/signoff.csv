@@ -13,7 +13,7 @@ acq_lane,exceptions,23
 acq_lane,hold_slack_ns,0.009284
 acq_lane,max_delays_ns,1
 acq_lane,period_ns,1
-acq_lane,power_mw,11.1074
+acq_lane,power_mw,11.1082
 acq_lane,setup_slack_ns,0.042276
 acq_lane,synth_cells,13623
 acq_lane,timed_endpoints,36965
@@ -24,16 +24,17 @@ acq_top,bench_report_latency_cycles,21
 acq_top,bench_samples_per_cycle,8
 acq_top,bench_traffic_end_ns,42834
 acq_top,bench_traffic_start_ns,30313
-acq_top,cell_area_um2,6102.56
+acq_top,cell_area_um2,6092.41
 acq_top,core_area_um2,64857.2
 acq_top,die_area_um2,67500
-acq_top,excepted_endpoints,15226
-acq_top,exceptions,41
-acq_top,hold_slack_ns,0.009055
+acq_top,excepted_endpoints,15322
+acq_top,exceptions,43
+acq_top,hold_slack_ns,0.00977
 acq_top,max_delays_ns,13.45
+acq_top,multicycles,3
 acq_top,period_ns,1
-acq_top,power_mw,167.582
-acq_top,setup_slack_ns,0.027604
-acq_top,synth_cells,27598
-acq_top,timed_endpoints,50230
-acq_top,wire_length_um,526852
+acq_top,power_mw,166.884
+acq_top,setup_slack_ns,0.039114
+acq_top,synth_cells,28709
+acq_top,timed_endpoints,50480
+acq_top,wire_length_um,515509
