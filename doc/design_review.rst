@@ -22,7 +22,7 @@ requirement cases ``req_w1``, ``req_w2``, ``req_n1`` and ``req_n2``, one frame
 for each of ER-1 to ER-7, DR-6 and the frames on which the model of 1.2
 stopped. The random run (``make sim-random``) places frames of every class at
 random. For DR-1, DR-6, SR-6 and ER-1 to ER-7 the outcome is that of the
-release 1.3 RTL in the simulator, this release's run records r33 and r34.
+release 1.3 RTL in the simulator, this release's run records r33, r34 and r37.
 
 The bench runs are named by their test. The project's own scripts are the
 mode-switch simulation (W to N to W under traffic on the zero-delay netlist,
@@ -460,13 +460,13 @@ Block rule of release 1.3
 
 The block rule of release 1.3 (specification, sections Block ends and Gaps in
 smp_valid) was reviewed before its RTL was final, from the requirements and
-the changed sections only. The reviewer worked the cases through a cycle model
+the changed sections only. The review worked the cases through a cycle model
 of the rule's text, about 2.5 million placements in W and N (words that stay,
 step once or drift by a sample a word, with gaps of 1 to 20 cycles at and
 around the words), and gave the cases RR-1 to RR-5. The review worked the
 text before the fixes in the fourth column; the last column gives the outcome
 on the RTL in the simulator and on the reference model, and in the release
-run r34.
+run r37.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +535,7 @@ run r34.
      - closed in the sweep: no word lost after the detection. The short
        block at the first window remains (specification, Known limitations)
 
-The reviewer found no block longer than 9 vectors in W or 17 in N, no two
+The review found no block longer than 9 vectors in W or 17 in N, no two
 block ends closer than two cycles, and no window that never closed, and worked
 through the classes that hold: a gap of 16 after a drifting word (20 to 23
 cycles), gaps of 1 or 2 on both sides of a moved word's vector (22 or 23), a

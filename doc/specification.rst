@@ -1046,48 +1046,49 @@ and the correlator are 62% of the lane. The lane's RTL did not change in
 releases 1.1 and 1.2, and its synthesized netlist is the same file as in
 release 1.0 (r24, r28 and r31).
 
-Figures from run r35 (the synthesis of the release run of release 1.3).
+Figures from run r37 (the synthesis of the release run of release 1.3).
 
 ================================================== ========= ======= =======
 Top unit                                           Registers Logic   Cells
 ================================================== ========= ======= =======
-qualification, states, flip and turn (tracker)     529       6,714   7,243
-per-bin pass                                       636       5,145   5,781
-FFT                                                989       3,475   4,464
-arbitration                                        260       3,489   3,749
-block scheduler                                    176       1,390   1,566
-CORDIC, frequency                                  59        1,405   1,464
-CORDIC, phase                                      59        1,283   1,342
-APB                                                332       750     1,082
-ingress                                            485       232     717
-capture                                            174       261     435
-memory ports                                       0         425     425
-report register, previous phase and control state  98        274     372
-twiddle lookup                                     76        185     261
+qualification, states, flip and turn (tracker)     525       6,383   6,908
+per-bin pass                                       636       5,062   5,698
+FFT                                                989       3,473   4,462
+arbitration                                        260       3,405   3,665
+block scheduler                                    176       1,244   1,420
+CORDIC, frequency                                  59        1,172   1,231
+CORDIC, phase                                      59        1,140   1,199
+APB                                                332       738     1,070
+ingress                                            485       230     715
+capture                                            174       265     439
+memory ports                                       0         428     428
+report register, previous phase and control state  98        253     351
+twiddle lookup                                     76        189     265
 broadcast logic at the lanes' pins                 0         244     244
-estimator sequencing and table loader              75        148     223
-estimate port                                      53        157     210
-clock muxes, clock gates and synchronisers         58        33      91
+estimator sequencing and table loader              75        153     228
+estimate port                                      53        152     205
+clock muxes, clock gates and synchronisers         58        34      92
 logic that feeds output ports only                 0         89      89
-total                                              4,059     25,699  29,758
+total                                              4,055     24,654  28,709
 ================================================== ========= ======= =======
 
-Release 1.3 has 2,160 cells more than release 1.2 (r31, 27,598 cells, 4,030
-flops). The units that its block rule changed account for most of it: the
-tracker gained 1,623 cells and no flops net (the reach over missed words, the
-report's frequency across a miss, and the rounding sums of the turn formed
-from the products in one go, which take adders in place of 72 flops), the
-block scheduler 815 cells and 8 flops (the window's center and its
-arithmetic), and the report register and control state 123 cells and 21
-flops (the last hit's phase and the last reported frequency). The two CORDICs
-lost 204 cells with their four start sums. The top's two chains hold 4,059
-flops less the synchronisers and the clock muxes' own, under the plan's
-2,000 a chain (run record r34).
+Release 1.3 has 1,111 cells more than release 1.2 (r31, 27,598 cells, 4,030
+flops). The tracker gained about 1,290 cells and lost 4 flops (the reach over
+missed words, the report's frequency across a miss, and the rounding of the
+turn from the products, which now has two cycles and no register stage of
+its own), the block scheduler about 670 cells and 8 flops (the window's
+center and its arithmetic), and the report register and control state about
+100 cells and 21 flops (the last hit's phase and the last reported
+frequency). The two CORDICs lost about 580 cells with their four start sums.
+Synthesis draws again with every change of the RTL, so each unit's logic
+moves by up to about 100 cells from one release to the next with no change
+of its own. The top's two chains hold 4,055 flops less the synchronisers and
+the clock muxes' own, under the plan's 2,000 a chain.
 
-The top's own logic is planned at 29,800 cells, 4,100 of them flops. That is
-12,758 cells above the estimate. The per-bin pass, with two complex
-multiplications for each bin, and the FFT together have 10,245 cells, 34% of
-the top. The tracker has 7,243, then come arbitration of the eight 30-bit
+The top's own logic is planned at 28,700 cells, 4,100 of them flops. That is
+11,709 cells above the estimate. The per-bin pass, with two complex
+multiplications for each bin, and the FFT together have 10,160 cells, 35% of
+the top. The tracker has 6,908, then come arbitration of the eight 30-bit
 metrics with the winner's record, the block scheduler and the two CORDICs.
 
 Against the table of r16 (24,456 cells), the top has grown by 2,203 cells.
@@ -1119,36 +1120,38 @@ and ``11_eco.def`` of the top), by the names that the flow gives the cells
 it adds, with ``scripts/size_table.py --def``. Logic is what synthesis made,
 and remapped logic what the timing repair rebuilt. Macros (the lanes at the
 top and the eight memories), fillers and decaps are not counted. The lane
-has 17,999 fillers and decaps and the top 85,685. ``make added-cells`` sorts
+has 17,999 fillers and decaps and the top 86,785. ``make added-cells`` sorts
 the hold, repair, port and remapped cells further by place and cause (run
 records r29 and r30).
 
-Figures from run r31.
+Figures from run r37.
 
 =========================== ======= =========== ======= =======
 Kind                        Lane    Eight lanes Top     Engine
 =========================== ======= =========== ======= =======
-logic                       13,532  108,256     24,701  132,957
-remapped logic              124     992         5,609   6,601
+logic                       13,532  108,256     26,718  134,974
+remapped logic              124     992         3,617   4,609
 taps                        1,038   8,304       10,867  19,171
-clock buffers               167     1,336       368     1,704
-hold buffers                441     3,528       2,388   5,916
-repair buffers              553     4,424       11,565  15,989
-port buffers                313     2,504       232     2,736
+clock buffers               167     1,336       310     1,646
+hold buffers                441     3,528       2,534   6,062
+repair buffers              553     4,424       11,988  16,412
+port buffers                313     2,504       240     2,744
 scan output gates, buffers  4       32          5       37
-total                       16,172  129,376     55,735  185,111
+total                       16,172  129,376     56,279  185,655
 =========================== ======= =========== ======= =======
 
-The engine is planned at about 185,000 placed instances: 16,200 in each lane
-and 55,700 in the top, which happens to be the estimate's figure. The eight
-lanes are 38,624 below ``8 * 21,000``, and the top is 38,735 above its
-17,000, because the estimate counted only the top's synthesised cells. The
-top's die has fifteen times the lane's area, so it takes 10,867 taps, and
-the repair of its long wires and its arithmetic adds 13,953 hold and repair
-buffers. Release 1.1 had 189,606 (r28): the lane's input budget took 300 hold
+The engine is planned at about 185,700 placed instances: 16,200 in each lane
+and 56,300 in the top, close to the estimate's 185,000. The eight lanes are
+38,624 below ``8 * 21,000``, and the top is 39,279 above its 17,000, because
+the estimate counted only the top's synthesised cells. The top's die has
+fifteen times the lane's area, so it takes 10,867 taps, and the repair of its
+long wires and its arithmetic adds 14,522 hold and repair buffers. Release
+1.2 had 185,111 (r31). Release 1.3's top has 2,017 more cells of logic, with
+1,992 fewer remapped, and 519 more buffers of every kind together. Release
+1.1 had 189,606 (r28): the lane's input budget of release 1.2 took 300 hold
 buffers out of each lane, and the top's new balance and hold removal 3,197
-hold buffers out of the top, while remapped logic grew by 1,739. Sign-off's
-placed cell counts leave the taps out.
+hold buffers out of the top. Sign-off's placed cell counts leave the taps
+out.
 
 Lane outline
 ------------
