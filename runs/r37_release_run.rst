@@ -115,20 +115,20 @@ Function and size
 -----------------
 
 The bench gave a report latency of 21 cycles where no gap follows a word and
-23 at most over every bench case, and an estimate latency of 2,654 cycles.
-The random run's long draw (seeds 7001 to 7128, 128 frames of every class in
-W and N at every field phase) placed 28,757 words, of which 21,599 were
-required after detection, and reported 22,430 words with none lost, none at
-a wrong timing, none late, and 23 cycles at worst. The turn check passed in
-every bench and random run and failed on its bad copy. Mutants: lane 30 of
-30 and 20 of 20, top 28 of 30 and 18 of 20, with the survivors 17, 26, 92 and
-108 that the specification argues. Coverage: lane 100% of lines and
-branches, top 99.1% and 99.0%. Outline goals: lane 4,508.3 um2, top
-67,500 um2. The top's chains hold 1,995 and 1,994 flops, and the shift of the
-routed netlists passed at both levels. The interface check found both
-levels' LEFs as in release 1.0 and failed on each broken copy. The hand-off
-views were written and read back, and the mode-switch simulation saw no
-pulse under 500 ps and restarts after 13.7 to 19.3 cycles.
+23 at most over every bench case, and an estimate latency of 2,654 cycles. The
+random run's long draw (seeds 7001 to 7128, 2,048 frames in 128 runs, of every
+class in W and N at every field phase) placed 28,757 words, of which 21,599
+were required after detection, and reported 22,430 words with none lost, none
+at a wrong timing, none late, and 23 cycles at worst. The turn check passed in
+every bench and random run and failed on its bad copy. Mutants: lane 30 of 30
+and 20 of 20, top 28 of 30 and 18 of 20, with the survivors 17, 26, 92 and 108
+that the specification argues. Coverage: lane 100% of lines and branches, top
+99.1% and 99.0%. Outline goals: lane 4,508.3 um2, top 67,500 um2. The top's
+chains hold 1,995 and 1,994 flops, and the shift of the routed netlists passed
+at both levels. The interface check found both levels' LEFs as in release 1.0
+and failed on each broken copy. The hand-off views were written and read back,
+and the mode-switch simulation saw no pulse under 500 ps and restarts after
+13.7 to 19.3 cycles.
 
 Release 1.3's own targets, against r31:
 
