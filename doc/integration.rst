@@ -14,20 +14,23 @@ The ports, registers and cycle-level behaviour are in the interface
 specification, and the design and its budgets in the specification. Every
 figure names the run that made it (the runs are listed in the run table),
 and each table names its run in a caption line. Every figure here comes
-from run r31, the release run of release 1.2, which built both levels at
-commit d933103 in a fresh clone and ran the whole sign-off and the project's
-own checks, unless a caption or the text names another run. Release 1.1 was
-signed off by run r28 at commit 95331e7, and release 1.0 by run r24 at
+from run r37, the release run of release 1.3, which built both levels at
+commit c5a17c9 in a fresh clone beside the working checkout and ran the
+whole sign-off and the project's own checks, unless a caption or the text
+names another run. Release 1.2 was signed off by run r31 at commit d933103,
+release 1.1 by run r28 at commit 95331e7, and release 1.0 by run r24 at
 commit 0df47a1.
 
-In r31 both levels signed off, ``acq_lane`` with 26 checks passed and
-``acq_top`` with 28, and no check failed (SIGNOFF PASS at both levels).
-The project's own checks passed as well: flat timing in all twelve
-sessions, the clock check, the cell mix of each level, the floorplan check,
-the hand-off views with their read-back check and its bad case, the
+In r37 both levels signed off, ``acq_lane`` with 27 checks passed and
+``acq_top`` with 29, and no check failed (SIGNOFF PASS at both levels). The
+clone stood beside the locked files, so the lock check passed at both
+levels too. The project's own checks passed as well: flat timing in all
+twelve sessions, the clock check, the cell mix of each level, the floorplan
+check, the hand-off views with their read-back check and its bad case, the
 interface check of both levels with its bad case, the reset, mode-switch,
 scan shift and tracker simulations and the memory enable check, each with
-its bad cases, and the top's power in N.
+its bad cases, the tracker's turn check with its bad case, the random run's
+long draw, and the top's power in N.
 
 Changes in release 1.3
 ======================
@@ -37,7 +40,7 @@ sees on ``rpt_data``. The ports, their order and positions, the outlines and
 the register map are as in releases 1.0 to 1.2, and the lane's RTL did not
 change. The top's RTL changed in its scheduler, tracker and angle units, so
 every view of the top is new, and the chip must take every view from the
-hand-off of the release run r34.
+hand-off of the release run r37.
 
 For the modem:
 
@@ -57,9 +60,87 @@ For the modem:
   one missed word takes half the phase turn from the last hit. A report
   never carries a frequency that the engine did not measure.
 * **The angle units start on four sums.** The start cycle of both CORDICs
-  forms the half turn and rotation 0 as sums picked by quadrant, so that W
-  meets after placement at every synthesis draw (run records r32 and r33).
-  The angles are the same bit for bit.
+  forms the half turn and rotation 0 as sums picked by quadrant, which took
+  release 1.2's worst path out of the frequency unit (run record r32). The
+  angles are the same bit for bit.
+* **The tracker's turn reference has two cycles.** The turn's direction is
+  rounded from products that hold from one block result to the next, and
+  the top's SDC gives the paths from those products to the reference two
+  cycles in W, N and mux (run record r36). The hand-off SDCs of W and N
+  carry the exception, and the testbench holds it with an assertion.
+
+Figures against release 1.2
+---------------------------
+
+The table sets the figures of r37 against those of r31. The lane's RTL,
+constraints and layout settings did not change, and every figure of the lane
+in r37 equals that of r31. The top's RTL changed in its scheduler, tracker
+and angle units, and synthesis gives it 1,111 more cells than in r31, so the
+top's placement, tree, buffers and timing are all new. W's margin at SS went
+up from +27.6 to +39.1 ps in the top's sign-off and from +24.5 to +36.3 ps
+in flat timing. The new start of the angle units took release 1.2's worst
+path out of the frequency unit (run record r32), and the tracker's turn
+rounding, which then held the worst path, now has two cycles (run record
+r36). The top's worst W path is now at the start of the phase unit, and in
+flat timing on the estimator's per-bin pass (see `Port budgets`_). For the
+chip, the largest change is in the clocks. The two clocks now reach the port
+registers 16.9 ps apart at SS, and the skew across lanes and top rose to
+86.1 ps (see `Clocks`_).
+
+The random run's long draw (seeds 7001 to 7128, 128 runs of 16 frames in W
+and N) placed 28,757 words, of which 21,599 needed a report. The engine
+reported 22,430 words, with no required word lost and none reported late,
+and its longest report latency was 23 cycles.
+
+Figures from runs r31 (release 1.2) and r37 (release 1.3). Slack, arrivals,
+insertion and skew in ps, power in mW at TT. Placed instances and buffers
+are counted in the routed DEFs, with the tap cells but without the fillers,
+and the longest chain of hold buffers by the added-cell query. Flat setup in
+shift and capture equals that in n at SS and TT in both runs.
+
+================================================== ======================= ======================= =====
+Figure                                             r31                     r37                     Moved
+================================================== ======================= ======================= =====
+lane cells, synthesized                            13,623                  13,623                  no
+top's own cells, synthesized                       27,598                  28,709                  yes
+placed instances, lane                             16,172                  16,172                  no
+placed instances, top                              55,735                  56,279                  yes
+placed instances, engine                           185,111                 185,655                 yes
+hold buffers, lane                                 441                     441                     no
+hold buffers, top                                  2,388                   2,534                   yes
+hold buffers, engine                               5,916                   6,062                   yes
+most hold buffers in series from a top input       7                       7                       no
+repair buffers, lane                               553                     553                     no
+repair buffers, top                                11,565                  11,988                  yes
+top setup at SS, w and mux                         +27.6                   +39.1                   yes
+top setup at SS, n                                 +250.0                  +300.8                  yes
+top setup at SS, shift and capture                 +243.7                  +298.1                  yes
+top hold at FF, every mode                         +9.1                    +9.8                    yes
+lane setup at SS, w and mux, n, shift and capture  +42.3, +369.1, +414.8   +42.3, +369.1, +414.8   no
+lane hold at FF, w, n and the other modes          +9.9, +9.3, +10.2       +9.9, +9.3, +10.2       no
+flat setup at SS, w and n                          +24.5, +162.0           +36.3, +173.2           yes
+flat setup at TT, w and n                          +200.8, +417.8          +210.9, +431.6          yes
+flat setup at FF, w, n, shift and capture          +265.5, +547.5, +556.5  +274.6, +549.2, +576.5  yes
+flat hold at SS, every mode                        +33.2                   +27.9                   yes
+flat hold at TT, w and n, shift and capture        +18.9, +18.2            +18.3, +18.3            yes
+flat hold at FF, w, n, shift and capture           +10.1, +10.2, +2.5      +9.9, +9.0, +5.9        yes
+mean arrival at the port registers, W, SS, TT, FF  472.1, 346.7, 275.7     464.3, 345.0, 277.5     yes
+mean arrival at the port registers, N, SS, TT, FF  476.0, 349.7, 277.9     481.2, 357.6, 287.2     yes
+mean arrival at the top's registers, SS, W         460.3                   446.6                   yes
+mean arrival in each lane, SS, W                   454.2 to 463.3          453.9 to 462.6          yes
+insertion delay at SS, W and N                     482.2, 486.2            469.5, 479.1            yes
+insertion delay at FF, W and N                     270.9, 273.6            272.1, 283.7            yes
+skew in a lane, SS and FF                          12.8, 8.3               12.8, 8.3               no
+skew across lanes and top, SS and FF               52.7, 25.9              86.1, 32.4              yes
+power of the engine, W and N                       167.6, 149.9            166.9, 149.5            yes
+power of the top's own cells, W and N              16.9, 11.3              16.2, 10.9              yes
+power of one lane, W                               11.11                   11.11                   no
+static IR drop, lane, VDD and VSS                  0.24%, 0.23%            0.24%, 0.23%            no
+static IR drop, top, VDD and VSS                   1.58%, 1.40%            1.05%, 1.40%            yes
+static IR drop, sum, VDD and VSS                   1.82%, 1.63%            1.29%, 1.63%            yes
+scan chains of a lane                              1,800 and 1,799         1,800 and 1,799         no
+scan chains of the top                             1,982 and 1,982         1,995 and 1,994         yes
+================================================== ======================= ======================= =====
 
 Changes in release 1.2
 ======================
@@ -320,7 +401,7 @@ east edges can face other blocks. The order within each group follows the
 neighbour, because the deserializer and the equalizer are already placed.
 The reasons are given in the specification, section Pins.
 
-Figures from run r31 (the top's abstract LEF in the hand-off).
+Figures from run r37 (the top's abstract LEF in the hand-off).
 
 ============ ====== ===== ====================== ==========================================
 Group        Pins   Layer Position (um)          Order
@@ -345,12 +426,12 @@ test         38     M4    west, y 102.7 to 140.0 ``test_mode``, ``scan_en``,
                                                  ``scan_in[0:17]``, ``scan_out[0:17]``
 ============ ====== ===== ====================== ==========================================
 
-The figures are the same as in releases 1.0 and 1.1, and the LEF of r31 is
-the same file as that of r28. The clock pins sit at the middle of the lane
-row, where the root of the engine's clock trunk is, so the chip's clock
-routes end at one point per clock. The sample pins span the middle half of
-the lane row, so the broadcast reaches both ends of the row equally. The
-estimate port sits under the memory cluster that serves it.
+The figures are the same as in releases 1.0 to 1.2, and the interface check
+of r37 found the top's LEF as in release 1.0. The clock pins sit at the
+middle of the lane row, where the root of the engine's clock trunk is, so
+the chip's clock routes end at one point per clock. The sample pins span the
+middle half of the lane row, so the broadcast reaches both ends of the row
+equally. The estimate port sits under the memory cluster that serves it.
 
 The lane's 317 pins are all on its south edge, on every second M5 track.
 West to east they run ``clk_w``, ``clk_n``, ``scan_clk``, ``rate_sel``,
@@ -371,8 +452,8 @@ driver and a 5 fF load, with the uncertainties of the specification's
 targets and 5% OCV.
 
 Budgets from the constraints and the sign-off configuration, as timed in
-run r31. Figures are external delays in ps. They are the same as in
-releases 1.0 and 1.1.
+run r37. Figures are external delays in ps. They are the same as in
+releases 1.0 to 1.2.
 
 =============================== ======= ======= ======= ======= ===============
 Ports                           Share   w       n       mux     shift, capture
@@ -401,49 +482,52 @@ no hold check. The chip has no timing to meet on them, but each must be a
 clean level: a glitch on ``rate_sel`` can start a rate switch, and one on a
 reset resets its side.
 
-Both levels met every budget in r31, and their slack checks passed. The
+Both levels met every budget in r37, and their slack checks passed. The
 tightest margins are in the table. The top's smallest setup margin,
-+27.6 ps in w and mux, is on a path from ``u_control.u_arbiter.winner_ca_i[15]`` to
-``u_control.u_frequency.y[17]``.
++39.1 ps in w and mux, is on a path at the start of the phase unit, from
+``u_control.u_arbiter.winner_ca_i[0]`` to ``u_control.u_phase.y[17]``.
 
-Figures from run r31 (the sign-off reports of both levels), in ps.
+Figures from run r37 (the sign-off reports of both levels), in ps.
 
 ========= ================ =============== ================ ===============
 Mode      Top setup, SS    Top hold, FF    Lane setup, SS   Lane hold, FF
 ========= ================ =============== ================ ===============
-w         +27.6            +9.1            +42.3            +9.9
-n         +250.0           +9.1            +369.1           +9.3
-mux       +27.6            +9.1            +42.3            +10.2
-shift     +243.7           +9.1            +414.8           +10.2
-capture   +243.7           +9.1            +414.8           +10.2
+w         +39.1            +9.8            +42.3            +9.9
+n         +300.8           +9.8            +369.1           +9.3
+mux       +39.1            +9.8            +42.3            +10.2
+shift     +298.1           +9.8            +414.8           +10.2
+capture   +298.1           +9.8            +414.8           +10.2
 ========= ================ =============== ================ ===============
 
 The sign-off times the top with the lane's Liberty views. Flat timing puts
 the lanes' own netlists and parasitics in their place and times the whole
 engine in every mode and corner. It passed in all twelve sessions.
 
-Figures from run r31 (the flat timing logs,
+Figures from run r37 (the flat timing logs,
 ``build/acq_top/flat/<mode>_<corner>.log``), in ps.
 
 ========= ========= ========= ========= ========= ========= =========
 Mode      Setup, SS Setup, TT Setup, FF Hold, SS  Hold, TT  Hold, FF
 ========= ========= ========= ========= ========= ========= =========
-w         +24.5     +200.8    +265.5    +33.2     +18.9     +10.1
-n         +162.0    +417.8    +547.5    +33.2     +18.9     +10.2
-shift     +162.0    +417.8    +556.5    +33.2     +18.2     +2.5
-capture   +162.0    +417.8    +556.5    +33.2     +18.2     +2.5
+w         +36.3     +210.9    +274.6    +27.9     +18.3     +9.9
+n         +173.2    +431.6    +549.2    +27.9     +18.3     +9.0
+shift     +173.2    +431.6    +576.5    +27.9     +18.3     +5.9
+capture   +173.2    +431.6    +576.5    +27.9     +18.3     +5.9
 ========= ========= ========= ========= ========= ========= =========
 
-The smallest setup margin, in w at SS, is on a path inside the tracker,
-from ``u_control.u_tracker.product_low_iq[1]`` to
-``u_control.u_tracker.step2_turn_i_on``, and the next two lie in the
-frequency unit and the tracker (+26.7 and +28.9 ps). In n, shift and
-capture at SS it is on the bounded wire from ``rate_sel`` to the
-synchroniser in lane 7, as in r28. At SS the smallest hold margins are on
-paths inside the top, and so they are at TT in w and n. At FF, and at TT in
-shift and capture, they are at the sample inputs, on ``smp_data[4]`` into
-its ingress register. In shift and capture at FF that path keeps 2.5 ps,
-and ``smp_data[20]`` and ``pwdata[29]`` follow with 4.6 and 7.2 ps.
+The smallest setup margin, in w at SS, is on a path inside the estimator's
+per-bin pass, from ``u_estimator.u_perbin.ramp_imag[6]`` to
+``u_estimator.u_perbin.imag_real[21]``. The next two lie at the start of
+the phase unit, on the sign-off's worst path (+37.7 ps), and in the lag unit
+of lane 0 (+38.8 ps). In n, shift and capture at SS it is on the bounded
+wire from ``acq_rst_n`` to the request synchroniser of the clock mux in
+lane 7. At SS and TT the smallest hold margin is on a path inside the top,
+from ``u_ingress.previous[47]`` to ``u_estimator.u_capture.samples[49]``,
+in every mode. At FF it is on a synchroniser of the top in w
+(``u_control.gen_select_sync[4]``), and at the sample input
+``smp_data[43]`` into its ingress register in n, shift and capture. That
+path keeps 9.0 ps in n and 5.9 ps in shift and capture, where
+``smp_data[21]`` and ``smp_data[44]`` follow with 7.1 and 7.8 ps.
 
 **Two references for the ports.** The top's sign-off and flat timing count a
 port from different registers. The sign-off takes a register of the top near
@@ -452,13 +536,14 @@ port's own register. Flat timing takes a register near the mean arrival of
 the whole engine, which is a lane register and shares only the root of the
 trunk. In release 1.1 the routed top ran some 34 ps ahead of the lanes, so
 flat timing found much less hold at the outputs, and less setup at the
-inputs, than the top's sign-off. Release 1.2 balances the top's tree with
-the lanes after routing, and at SS the two references now lie close (the
-top's mean at 460.3 ps in W, the lanes' at 454.2 to 463.3 ps). At FF the
-top's registers still arrive after the lanes' (a mean of 261.0 ps against
-250.5 to 257.1 ps in W, 272.5 ps against 252.9 to 259.5 ps in shift, the
-clock check), so flat timing finds less hold at an input that feeds a
-register of the top. That is where its smallest hold margins lie in r31.
+inputs, than the top's sign-off. Since release 1.2 the top's tree is
+balanced with the lanes after routing. In r37 at SS the top's mean lies
+7.3 to 16.0 ps ahead of the lanes' means (446.6 ps in W against 453.9 to
+462.6 ps). At FF the top's registers arrive after the lanes' (a mean of
+258.9 ps against 250.2 to 256.4 ps in W, 273.5 ps against 251.5 to
+258.1 ps in shift, the clock check), so flat timing finds less hold at an
+input that feeds a register of the top. That is where its smallest hold
+margins lie in n, shift and capture at FF in r37.
 
 The layout's ECO stage meets both references. While it repairs, it gives
 every output 25 ps more hold than the sign-off asks, in every mode, and
@@ -473,28 +558,29 @@ wires and takes out the hold buffers that hold no longer needs. A buffer
 goes while the worst hold slack through it, over every mode and corner,
 stays above 35 ps. Each pass takes at most one buffer from each chain of
 hold buffers, so that the removals do not add up on one path, and the slacks
-are read again between passes. In r31 seven passes removed 1,610 of the
-3,430 hold buffers that global route had left (973 in the first), the
-repair inserted 568, and the stage routed 7,954 nets again in a single
-round. The flow's own timing after the ECO gave +14.1 ps of setup in w at
+are read again between passes. In r37 six passes removed 1,718 of the
+3,628 hold buffers that global route had left (1,052 in the first), the
+repair inserted 624, and the stage routed 7,982 nets again in a single
+round. The flow's own timing after the ECO gave +31.6 ps of setup in w at
 SS and +9.8 ps of hold at FF.
 
 **Hold at the outputs.** For the chip, the outputs change later after the
 clock edge than their bare budget needs. In the top's sign-off their
-smallest hold margin is 59.9 ps at FF (on ``rpt_data[4]``) and 130.0 ps at
-SS (on ``rpt_data[4]``), against 9.1 ps on the top's inner paths. Setup is
+smallest hold margin is 55.4 ps at FF (on ``est_rdata[28]``) and 124.4 ps at
+SS (on ``rpt_data[45]``), against 9.8 ps on the top's inner paths. Setup is
 still met against the budgets above, because the sign-off times the buffered
-outputs (their smallest setup margin is 154.4 ps in w at SS, on
-``rpt_valid``, and 127.2 ps in mux, on ``scan_out[13]``), and the hand-off
-Liberty views carry the extra delay in their clock-to-output arcs.
+outputs (their smallest setup margin is 144.6 ps in w and 144.4 ps in mux at
+SS, both on ``rpt_data[35]``), and the hand-off Liberty views carry the
+extra delay in their clock-to-output arcs.
 
 **Setup at the inputs.** For the chip, the inputs into the top's registers
-keep their setup in flat timing as well as in the top's sign-off. In r31
-every input into a register on ``clk_w`` has more than 28.9 ps of setup in
+keep their setup in flat timing as well as in the top's sign-off. In r37
+every input into a register on ``clk_w`` has more than 38.8 ps of setup in
 flat timing in w at SS, where the three worst paths of ``clk_w`` lie inside
-the control. In release 1.1 the first sign-off run (r26) missed setup there
-by 6.5 ps on ``smp_data[71]``, before the ECO stage took its input margin
-(r27). The inputs' budgets and minimum delays are those of release 1.0.
+the estimator, the control and lane 0. In release 1.1 the first sign-off run
+(r26) missed setup there by 6.5 ps on ``smp_data[71]``, before the ECO stage
+took its input margin (r27). The inputs' budgets and minimum delays are
+those of release 1.0.
 
 Clocks
 ======
@@ -515,10 +601,10 @@ clock check gives every row per mode. Since release 1.2 it lists the
 memories' clock pins as a group of their own beside the top's registers,
 and both count in the insertion and in the skew across lanes and top.
 The sign-off run reports the latest arrival and the skew once for all
-modes (482.6 ps and 32.8 ps among the top's registers), so its per-mode
+modes (487.8 ps and 34.2 ps among the top's registers), so its per-mode
 rows come from its mean arrivals at the port registers.
 
-Figures from run r31. Rows marked (c) are from the clock check's log
+Figures from run r37. Rows marked (c) are from the clock check's log
 (``build/acq_top/flat/clock_check.log``), rows marked (s) from the top's
 sign-off report, clocks check. Figures in ps.
 
@@ -526,56 +612,60 @@ sign-off report, clocks check. Figures in ps.
 Figure                                             W (``clk_w``)    N (``clk_n``)    ``scan_clk``,
                                                                                      shift
 ================================================== ================ ================ ================
-insertion, pin to the latest register, SS (c)      482.2            486.2            483.1
-insertion, pin to the latest register, FF (c)      270.9            273.6            282.2
-mean arrival in each lane, SS (c)                  454.2 to 463.3   460.5 to 468.2   454.7 to 463.8
-arrival at the top's registers, SS (c)             448.1 to 482.2,  452.1 to 486.2,  449.0 to 483.1,
-                                                   mean 460.3       mean 464.3       mean 461.2
-arrival at the memories' clock pins, SS (c)        429.5 to 469.9,  433.6 to 474.0,  430.4 to 470.8,
-                                                   mean 447.2       mean 451.2       mean 448.1
+insertion, pin to the latest register, SS (c)      469.5            479.1            470.1
+insertion, pin to the latest register, FF (c)      272.1            283.7            286.6
+mean arrival in each lane, SS (c)                  453.9 to 462.6   463.2 to 472.1   454.6 to 463.2
+arrival at the top's registers, SS (c)             435.7 to 458.2,  454.9 to 477.4,  442.8 to 465.3,
+                                                   mean 446.6       mean 465.9       mean 454.0
+arrival at the memories' clock pins, SS (c)        383.5 to 457.7,  402.7 to 476.9,  390.6 to 464.9,
+                                                   mean 422.4       mean 441.7       mean 429.6
 skew in a lane, SS and FF (c)                      12.8, 8.3        12.8, 8.3        12.8, 8.3
-skew across lanes and top, SS and FF (c)           52.7, 25.9       52.7, 25.9       52.7, 33.6
-mean arrival at the port registers, SS (s)         472.1            476.0            479.6
-mean arrival at the port registers, TT (s)         346.7            349.7            360.3
-mean arrival at the port registers, FF (s)         275.7            277.9            292.3
-spread of the port registers, SS (s)               9.6              9.6              9.7
-worst clock slew, TT (s)                           27.8             27.8             27.8
+skew across lanes and top, SS and FF (c)           86.1, 32.4       76.4, 33.2       79.5, 39.4
+mean arrival at the port registers, SS (s)         464.3            481.2            470.1
+mean arrival at the port registers, TT (s)         345.0            357.6            355.8
+mean arrival at the port registers, FF (s)         277.5            287.2            290.5
+spread of the port registers, SS (s)               7.3              7.3              7.4
+worst clock slew, TT (s)                           27.5             27.5             27.5
 ================================================== ================ ================ ================
 
 The limits are 600 ps of insertion at SS, 80 ps of skew in a lane and 100 ps
 across lanes and top. Every row of W and N is inside them, and the clock
 check judges only those two modes. ``scan_clk`` is given for information.
-In W at SS the top's registers span 448.1 to 482.2 ps, and those of every
-lane lie inside that span (448.4 to 470.2 ps). The top's mean now lies among
-the lanes' means, where in r28 it lay 32.0 to 36.7 ps ahead of them (415.9
-ps against 447.9 to 452.6 ps). The memories are clocked ahead of the
-registers on purpose, by 13.1 ps on the mean in W at SS, for the 50 ps of
-hold that their timing view asks (see `Memories`_). They set the low end of
-the skew across lanes and top, which fell from 72.8 ps in r28 to 52.7 ps at
-SS and from 42.7 ps to 25.9 ps at FF.
+In W at SS the top's registers span 435.7 to 458.2 ps and those of the
+lanes 448.1 to 469.5 ps. The top's mean lies 7.3 to 16.0 ps ahead of the
+lanes' means, where in r31 it lay among them (460.3 ps against 454.2 to
+463.3 ps). After routing, the ECO stage found the top's branch of ``clk_w``
+7.4 ps ahead of the lanes and left it as it was, and padded the branch of
+``clk_n`` by 14.6 ps (the top's layout log). The memories are clocked ahead
+of the registers on purpose, for the 50 ps of hold that their timing view
+asks (see `Memories`_). In W at SS they lead the top's registers by 24.2 ps
+on the mean, against 13.1 ps in r31. They set the low end of the skew
+across lanes and top, which rose from 52.7 ps in r31 to 86.1 ps at SS and
+from 25.9 ps to 32.4 ps at FF, within the limit of 100 ps.
 
 **What the chip's tree must balance to.** The port budgets count from the
 mean arrival at the port registers, so the chip must deliver the clock to
 the deserializer's and the equalizer's registers that talk to the engine
 with the same arrival as those registers. Measured from the engine's clock
-pins, that is 472.1 ps in W and 476.0 ps in N at SS (the TT and FF rows above
-give the other corners). A chip tree that balances both clocks to one
-value spends their difference out of the port budgets, 3.9 ps at SS,
-3.0 ps at TT and 2.2 ps at FF. In release 1.1 (r28) the port registers
-were reached at 429.7 ps in W and 452.1 ps in N at SS. A chip tree balanced
-to those arrivals is off by 42.4 ps in W and by 23.9 ps in N at SS, and
-spends that out of the port budgets as well. The hand-off Liberty views
-carry the engine's insertion as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on each clock pin, for each mode and corner,
-so a chip-level clock tree can read it from them.
+pins, that is 464.3 ps in W and 481.2 ps in N at SS (the TT and FF rows
+above give the other corners). A chip tree that balances both clocks to one
+value spends their difference out of the port budgets, 16.9 ps at SS,
+12.6 ps at TT and 9.7 ps at FF, against 3.9, 3.0 and 2.2 ps in release 1.2.
+In release 1.2 (r31) the port registers were reached at 472.1 ps in W and
+476.0 ps in N at SS. A chip tree balanced to those arrivals is off by
+7.8 ps in W and by 5.2 ps in N at SS, and spends that out of the port
+budgets as well. The hand-off Liberty views carry the engine's insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin,
+for each mode and corner, so a chip-level clock tree can read it from them.
 
-``pclk`` arrives at the APB port registers at a mean of 154.2 ps at SS,
+``pclk`` arrives at the APB port registers at a mean of 149.3 ps at SS,
 with a spread of 1.3 ps (the top's sign-off report).
 
 The lane alone, timed from its own pins, gives the figures below. They are
 what the top's trunk adds to, and are not needed by the chip.
 
-Figures from run r31 (the lane's sign-off report). Figures in ps.
+Figures from run r37 (the lane's sign-off report), the same as in r31.
+Figures in ps.
 
 ================================================== ================ ================ ================
 Figure                                             W (``clk_w``)    N (``clk_n``)    ``scan_clk``,
@@ -612,11 +702,12 @@ and ``pclk`` running, and releases them in either order:
 #. Load the twiddle and reference tables over APB before the first
    estimate is needed.
 
-The reset simulations of r31 saw ``rpt_valid``, ``est_rvalid``,
+The reset simulations of r37 saw ``rpt_valid``, ``est_rvalid``,
 ``est_ready`` and ``scan_out`` known 16 ns after ``acq_rst_n`` fell, and
 ``pready`` and ``pslverr`` known 20 ns after ``presetn`` fell, in both modes,
-on the RTL and on the netlist. A reset in N came back in N, and the engine
-restarted 13.6 to 14.4 cycles of ``clk_n`` after the release.
+on the RTL and on the netlist. In the mode-switch simulation a reset in N
+came back in N, and the engine restarted 13.7 to 14.5 cycles of ``clk_n``
+after the release.
 
 Rate switch
 ===========
@@ -634,10 +725,10 @@ as seen by the neighbours. For the chip this means:
 * ``rate_sel`` must not change again until the engine has restarted in the
   new mode, which takes at most 64 cycles of the new clock.
 
-The mode-switch simulation of r31 switched W to N, back to W and to N
+The mode-switch simulation of r37 switched W to N, back to W and to N
 again under traffic. It found no ``clk_acq`` phase under 500 ps at any of
 the nine muxes, 6 to 7 old-clock edges after ``rate_sel`` moved, and a
-restart 13.8 to 13.9 cycles after the switch from W to N and 18.7 cycles
+restart 13.9 to 14.1 cycles after the switch from W to N and 19.3 cycles
 after the switch from N to W. The simulation runs the netlist without
 delays.
 
@@ -650,20 +741,20 @@ except the synchronisers and the flops of the clock muxes (15 in a lane and
 61 in the top). Each stage of a chain inverts, because the scan cell has
 only an inverted output.
 
-Figures from run r31 (the scan stitching of each level).
+Figures from run r37 (the scan stitching of each level).
 
 =============== ================= ======================== ====================
 Chains          Flops             Scan-in, scan-out bits   Limit
 =============== ================= ======================== ====================
 0 to 15 (lanes) 1,800 on ``2p``,  ``2p``, ``2p+1``         2,000 flops a chain
                 1,799 on ``2p+1``
-16 (top)        1,982             16                       2,000 flops a chain
-17 (top)        1,982             17                       2,000 flops a chain
+16 (top)        1,995             16                       2,000 flops a chain
+17 (top)        1,994             17                       2,000 flops a chain
 =============== ================= ======================== ====================
 
-Every chain is within its limit, and the floorplan check passed. The chain
-lengths are those of r28. The top has 3,964 scan flops, against 3,971 in
-release 1.0 (r24).
+Every chain is within its limit, and the floorplan check passed. The lanes'
+chains are as in r31. The top has 3,989 scan flops, against 3,964 in
+release 1.2 (r31), and its longest chain leaves 5 flops to the limit.
 
 ``test_mode`` is static. At 1 it puts ``scan_clk`` on every register, the
 APB side included, through the test input of each clock mux and of the
@@ -673,10 +764,10 @@ and ``scan_en`` 0. Both use ``scan_clk`` as the only clock, at up to
 100 MHz, and both are timed in sign-off (the shift and capture rows of the
 slack table). Every ``scan_out`` is held at 0 while ``test_mode`` is 0.
 
-The scan shift simulation of r31 shifted a pattern through every
-chain of the placed netlists and of the routed netlists in the hand-off, and
-saw it come out after exactly the chain's length (1,800 or 1,799 shifts in
-the lanes, 1,982 in each chain of the top). It held ``acq_rst_n`` and
+The scan shift simulation of r37 shifted a pattern through every chain of
+the placed netlists and of the routed netlists in the hand-off, and saw it
+come out after exactly the chain's length (1,800 or 1,799 shifts in the
+lanes, 1,995 and 1,994 in the chains of the top). It held ``acq_rst_n`` and
 ``presetn`` at 1, ``rate_sel`` at 0, and ``clk_w``, ``clk_n`` and ``pclk``
 at 0. Its bad cases, a lane netlist with two chains crossed and one with a
 flop's shift enable tied low, gave wrong bits as they should, on the placed
@@ -689,8 +780,8 @@ The engine has one supply pair, VDD and VSS, with no power domains, switches
 or level shifters. It is built in ASAP7 and signed off at SS (0.63 V,
 100 C), TT and FF.
 
-Figures from run r31 (the hand-off LEFs, the same files as in r28). The
-strap pitches are those of the flow's grid scripts.
+Figures from run r37 (the hand-off LEFs). The strap pitches are those of
+the flow's grid scripts.
 
 ============ =============== ================= =========================================
 Level        Routing layers  Signal pins       Supply pins and grid
@@ -717,10 +808,10 @@ because a lane's cell sees the drop in the top's grid at the lane's M5 pins
 plus the drop inside the lane. The lane gets 1% and the top 2%. Both checks
 take ideal supplies at the level's own pins, so the drop in the chip's grid
 up to the engine's M7 pins is in neither figure. The top's check takes the
-current of the whole engine in W (167.6 mW), each lane at the power
+current of the whole engine in W (166.9 mW), each lane at the power
 of its own run and the memories at their estimate.
 
-Figures from run r31 (the IR check of each level's sign-off report).
+Figures from run r37 (the IR check of each level's sign-off report).
 
 ============ ====== ============ ========================================= ======== ========
 Level        Rail   Worst drop   Where (um)                                Limit    Result
@@ -729,21 +820,22 @@ lane         VDD    0.24%,       ``input1007``, near the lane's south      1%   
                     1.69 mV      pins (10.665, 1.89)
 lane         VSS    0.23%,       ``clkbuf_3_1__f_u_clk_mux_clk_acq``, a    1%       pass
                     1.58 mV      buffer of the lane's tree (26.568, 56.16)
-top          VDD    1.58%,       ``_32460_`` (49.707, 92.61)               2%       pass
-                    11.00 mV
+top          VDD    1.05%,       ``u_estimator.u_twiddle.u_macro``, the    2%       pass
+                    7.37 mV      twiddle memory (46.195, 137.04)
 top          VSS    1.40%,       ``u_lane2``, at lane 2 (181.644, 83.018)  2%       pass
                     9.82 mV
-sum          VDD    1.82%                                                  3%       pass
+sum          VDD    1.29%                                                  3%       pass
 sum          VSS    1.63%                                                  3%       pass
 ============ ====== ============ ========================================= ======== ========
 
-Every rail is inside its share at both levels, and the sums leave
-1.18% of VDD and 1.37% of VSS to the 3% limit. The sum adds the two
-worst points of a rail, which need not lie at one place, so it is an upper
-bound. In r28 the top's drop was 1.05% on VDD and 1.41% on VSS. In r18 the
-top's VDD drop was 2.31% with M5 straps every 10.8 um, and the top did not
-sign off on it. The top's figures rest on the memories' current, which is
-an estimate (see `Memories`_).
+Every rail is inside its share at both levels, and the sums leave 1.71% of
+VDD and 1.37% of VSS to the 3% limit. The sum adds the two worst points of a
+rail, which need not lie at one place, so it is an upper bound. In r31 the
+top's VDD drop was 1.58%, at a cell beside the memories (49.707, 92.61), and
+in r28 the top's drop was 1.05% on VDD and 1.41% on VSS. In r18 the top's
+VDD drop was 2.31% with M5 straps every 10.8 um, and the top did not sign
+off on it. The top's figures rest on the memories' current, which is an
+estimate (see `Memories`_).
 
 Power
 =====
@@ -753,22 +845,23 @@ every preamble word is reported and estimates are made and read after the
 tables are loaded. It is computed at TT with the activity of a simulation
 without cell delays, so glitch power is left out.
 
-Figures from run r31, in mW. W is from the top's sign-off report and N
+Figures from run r37, in mW. W is from the top's sign-off report and N
 from its separate power run in mode N. The memories' figures are estimates
-(see `Memories`_).
+(see `Memories`_). Each line is rounded on its own, so the parts can miss
+the total by 0.1 mW.
 
 =============================================== ================ ====================
 Part                                            W                N
 =============================================== ================ ====================
-engine, total                                   167.6            149.9
+engine, total                                   166.9            149.5
 eight lanes, at 11.11 each (the lane's run)     88.9             88.9
-memories (estimate)                             61.8             49.7
-top's own cells                                 16.9             11.3
-top's own cells, clock tree                     2.6              1.8
+memories (estimate)                             61.9             49.7
+top's own cells                                 16.2             10.9
+top's own cells, clock tree                     2.7              1.9
 top's own cells, registers                      5.0              3.3
-top's own cells, logic                          9.3              6.1
-one lane alone, total                           11.11            not measured in r31
-one lane alone, clock tree                      1.82             not measured in r31
+top's own cells, logic                          8.5              5.7
+one lane alone, total                           11.11            not measured in r37
+one lane alone, clock tree                      1.82             not measured in r37
 =============================================== ================ ====================
 
 Each report gives the blocks (lanes and memories) as one figure,
@@ -776,9 +869,9 @@ Each report gives the blocks (lanes and memories) as one figure,
 11.11 mW of its own run. The memories' line is that figure less the
 lanes. The lane's own run uses the workload in W, so the lanes' line in N
 repeats their power in W and is not a measurement in N. The workload's
-energy was 2,003 nJ in 11,955 ns in W and 2,434 nJ in
-16,242 ns in N. In r28 the engine took 168.0 mW in W and 150.4 mW in
-N. Power at SS and FF was not measured in r31.
+energy was 1,995 nJ in 11,955 ns in W and 2,428 nJ in
+16,242 ns in N. In r31 the engine took 167.6 mW in W and 149.9 mW in
+N. Power at SS and FF was not measured in r37.
 
 Memories
 ========
@@ -803,11 +896,15 @@ purpose. Their timing view asks 50 ps of hold at every corner, and clocked
 wrappers' registers took 1,985 hold buffers (r29). The tree stage now moves
 each memory's clock buffer up the register tree until the memory's clock
 pin is within 12 ps of a target 10 ps ahead of the registers' mean at SS in
-W. In r31 the tree stage placed seven of the eight within that window, and
-left ``u_est0`` at 437.9 ps against its target of 409.7 ps. After routing,
-the clock check gives the memories 429.5 to 469.9 ps, mean 447.2 ps,
-against the top's registers' mean of 460.3 ps at SS in W. In r31, 486 hold
-buffers stand at the memories' ports and in their wrappers.
+W. In r37 the tree stage aimed at 413.8 ps and placed four of the eight
+within that window (``u_data1``, ``u_data2``, ``u_est1`` and
+``u_twiddle``). It left ``u_data3`` at 426.2 ps, ``u_ref`` at 444.0 ps,
+``u_est0`` at 449.2 ps and ``u_data0`` at 454.8 ps. After routing, the
+clock check gives the memories 383.5 to 457.7 ps, mean 422.4 ps, against
+the top's registers' mean of 446.6 ps at SS in W, so on the mean they lead
+by 24.2 ps, more than the 10 ps aimed at. In r37, 454 hold buffers stand
+at the memories' ports and 207 inside their wrappers, against 486 for both
+in r31.
 
 Every figure that rests on the memories is an estimate:
 
@@ -828,7 +925,8 @@ per-instance lists of the two power runs
 ``build/signoff/acq_top_power_n/power/instances.tsv``) split the Liberty
 part by macro.
 
-Figures from run r31 (the per-instance power lists), in mW at TT.
+Figures from run r37 (the per-instance power lists), in mW at TT. They
+are the same as in r31.
 
 =================== ================== ================== ========================
 Macro               Liberty, W, each   Liberty, N, each   All copies, W and N
@@ -839,7 +937,7 @@ fakeram7_64x28      2.8                1.8                2.8, 1.8
 sum                                                       33.4, 21.2
 =================== ================== ================== ========================
 
-With the plan's 28.5 mW the memories count 61.8 mW in W and 49.7 mW in N.
+With the plan's 28.5 mW the memories count 61.9 mW in W and 49.7 mW in N.
 Neither part is a measurement of the real macros. The empty cells must be
 replaced by the real macros' layout, and the engine timed again with their
 views.
@@ -849,7 +947,7 @@ Hand-off views
 
 ``make handoff`` writes ``build/handoff/acq_lane`` and
 ``build/handoff/acq_top``. The views below were written by the build of
-r31, from the lane and the top of that run. Each Liberty view is written in
+r37, from the lane and the top of that run. Each Liberty view is written in
 a session of its own for one mode and corner, and the SDC and Liberty views
 are written without the ports' driving cell, which would otherwise count
 into every arc.
@@ -870,26 +968,28 @@ SDC                          ``<level>_<mode>.sdc``, modes w, n and shift
 ============================ =================================================
 
 The modes capture and mux are signed off but have no hand-off views. The
-logs of each view's session are kept beside it. Of the views of r31 only the
-LEFs are the same files as in r28. The top's SDC gives the same delays as in
-r28, counted from registers of the new netlist, and the lane's SDC gives its
-data inputs the minimum input delay of 20 ps. The GDS, netlists, SPEF and
-Liberty views are new and replace those of release 1.1.
+logs of each view's session are kept beside it. Every view of the top is
+new in r37, because the top's RTL changed. Its SDCs of W and N carry the
+two-cycle paths from the tracker's turn products to its turn reference (see
+`Changes in release 1.3`_), and otherwise give the same delays as in
+release 1.2, counted from registers of the new netlist. The lane's RTL and
+constraints are those of release 1.2, and its SDC gives its data inputs the
+minimum input delay of 20 ps.
 
-The hand-off check of r31 passed for both levels, and its bad case, a
+The hand-off check of r37 passed for both levels, and its bad case, a
 broken copy of the top's views, failed as it should. Every view loaded, the
 SPEF left no connected net without wires, every Liberty view kept the arcs
 the check requires, and each GDS matched its LEF.
 
-Figures from run r31 (the hand-off check's log). Release 1.1 (r28) had
-16,401 and 58,414 netlist instances and 17,509 and 51,625 SPEF nets.
+Figures from run r37 (the hand-off check's log). Release 1.2 (r31) had
+16,172 and 55,751 netlist instances and 17,271 and 48,830 SPEF nets.
 
 ============ ================ ============ ================ ==========
 Level        Outline (um)     Signal pins  Netlist          SPEF nets
                                            instances
 ============ ================ ============ ================ ==========
 ``acq_lane`` 39.474 x 114.21  317          16,172           17,271
-``acq_top``  450.0 x 150.0    355          55,751           48,830
+``acq_top``  450.0 x 150.0    355          56,295           49,489
 ============ ================ ============ ================ ==========
 
 The check also times the top's W and N views as one cell in a small wrapper.
@@ -897,84 +997,78 @@ The slack there is taken at the port clock, without the engine's insertion
 delay, so it is only reported and is not a margin for the chip.
 
 The interface check then compares the LEFs with those of release 1.0 (see
-`Interface check`_).
+`Interface check`_). In r37 all three LEFs passed, and the check failed on
+each of the four broken copies of its bad case.
 
 Open limitations
 ================
 
 The specification, section Known limitations, lists the function cases that
-stay open in release 1.2, as in release 1.1:
+stay open in release 1.3:
 
-* A stepped word after a miss keeps the frequency of its lag, which in N can
-  be up to half a turn wrong, because the previous block result holds no
-  word. The same holds for a tail whose split block was the first aligned
-  one and followed the discarded block within six cycles.
-* While a word moves one sample earlier on every word, a gap of ``g`` cycles
-  directly after such a word delays its report to ``22 + g`` cycles. Such
-  frames are also tracked late, with or without gaps, as in release 1.0.
-* Other gaps next to a moved word, each with a word that has moved by a
-  sample and a gap placed just so, leave a report late or lose it. The
-  design review lists them as ER-1 to ER-7 with their cases.
+* A word that moved after two or more missed words has no measured
+  frequency and is tracked without a report. After one missed word its
+  frequency is half the turn from the last hit.
+* In W, the word after the detecting word is tracked without a report when
+  it follows the detecting result by fewer than six cycles and is one sample
+  off it. It reaches the pins before the detection is decided, so the
+  requirement does not reach it.
+* While the blocks are still one word long, a word that moved one sample can
+  break the detection run. With the reference model, frames whose words all
+  move one sample earlier from the first word were detected on the seventh
+  word in place of the third, in W at three of the eight field phases (run
+  record r33). Every word after the detection was still reported within
+  23 cycles.
 
-The report latency of these cases was measured with the reference model,
-and the cases below leave a report later than 24 cycles after its word. No
-testbench case holds any of them, so no release run measures them.
-
-=============================================== ===================================
-Case                                            Report latency, reference model
-=============================================== ===================================
-a word one sample earlier on every word, gap    ``22 + g``, 38 cycles with
-of ``g`` after it                               ``g = 16`` in W and N
-ER-1: a word one sample earlier, gaps of 1 or   26 cycles in W and N
-2 cycles after its vector and after that of
-``tp``
-ER-2: a second gap of ``h`` cycles inside a     ``22 + h``, 30 cycles with
-tail of two vectors                             ``h = 8`` in W and N
-ER-3: a word one sample earlier right after     ``22 + g``, 38 cycles with
-the first aligned word, gap of ``g`` after it   ``g = 16`` in W, 23 at most in N
-ER-6: a gap of 8 cycles after a word that       ``22 + g``, 37 cycles with
-moved earlier, and a gap of ``g`` two words on  ``g = 16`` in W
-=============================================== ===================================
+The late and lost reports that release 1.2 left open, after a gap next to a
+word that moved by a sample (ER-1 to ER-7 of the design review among them),
+are closed by the block rule of release 1.3. The design review gives ER-1
+to ER-7 a requirement case each in the testbench, and the bench of r37
+passed. No report of the random run's long draw in r37 came later than
+23 cycles.
 
 Release 1.2 set targets for the cells that the layout adds and for W's
-margin, and r31 missed these:
+margin, and r37 misses them as r31 did:
 
 ========================================== ============== ======== ========
-Figure                                     Target         r31      r28
+Figure                                     Target         r37      r31
 ========================================== ============== ======== ========
-hold buffers in the top                    at most 2,000  2,388    5,585
-hold buffers in the engine                 at most 5,000  5,916    11,513
-hold buffers in series from an input port  at most 3      7        11
-repair buffers in the top                  at most 9,000  11,565   12,842
+hold buffers in the top                    at most 2,000  2,534    2,388
+hold buffers in the engine                 at most 5,000  6,062    5,916
+hold buffers in series from an input port  at most 3      7        7
+repair buffers in the top                  at most 9,000  11,988   11,565
 ========================================== ============== ======== ========
 
-* **Hold buffers in the top.** Most of the 2,388 stand on the scan chains'
-  inputs (685), the sample inputs (513), the memories' ports with their
-  wrappers (486) and APB (470). Their budgets count from the mean arrival
-  at the top's registers, and they pay the derate of the part of the tree
-  that they do not share.
-* **Hold buffers in the engine.** The engine's 5,916 are the 8 x 441 of the
-  lanes and the top's 2,388. Of each lane's 441, 426 stand on the inputs of
-  its scan chains.
+* **Hold buffers in the top.** Most of the 2,534 stand on the scan chains
+  (625), the sample inputs (523), the memories' ports (454) and wrappers
+  (207), and APB (258 at its ports and 235 inside ``u_apb``). Their budgets
+  count from the mean arrival at the top's registers, and they pay the
+  derate of the part of the tree that they do not share.
+* **Hold buffers in the engine.** The engine's 6,062 are the 8 x 441 of the
+  lanes and the top's 2,534. Of each lane's 441, 426 stand on the inputs of
+  its scan chains (the added-cell query of r31, on the same lane).
 * **Hold buffers in series.** Up to 7 hold buffers stand in series behind a
   sample input, and up to 5 behind the APB and estimate ports. None stands
   on the broadcast into a lane's pin. The inputs' hold counts from the mean
   arrival at the top's registers with a minimum input delay of 0, and the
   ingress registers are not clocked ahead.
-* **Repair buffers in the top.** Of the 11,565, 8,604 are setup buffers,
-  and 3,787 stand in the arithmetic of the estimator and the control, which
-  meets W at draw 0 with 14 ps in the flow. In r30 the wires were estimated
-  at M4, M5 and M6 (at best 10,256 repair buffers after placement, at M6),
-  the top was placed at density 0.75 (10,696), and repair was given a
-  higher price of area for each step of period, which gained nothing.
+* **Repair buffers in the top.** Of the 11,988, 8,818 are setup buffers.
+  Of these, 2,867 stand in the tracker and the estimator's per-bin pass, and
+  1,412 on the lane outputs into arbitration and control. In r30 the wires
+  were estimated at M4, M5 and M6 (at best 10,256 repair buffers after
+  placement, at M6), the top was placed at density 0.75 (10,696), and
+  repair was given a higher price of area for each step of period, which
+  gained nothing.
 * **W and the synthesis draw.** W after placement still rests on the draw of
-  synthesis. Draw 0, which release 1.2 uses, met W after placement with
-  +48.6 ps, and draw 2 missed it by 43.0 ps on
-  ``u_control.discarded`` to ``u_control.u_frequency.x[15]``, 26 gates in
-  one cycle (r30). Sizing cannot shorten that logic, and neither super-low
-  Vt cells nor a higher price of area in repair moved it. The start cycle of
-  the frequency unit needs a change of the RTL, which is outside this
-  release.
+  synthesis. Draw 0, which release 1.3 uses, met W after placement with
+  +42.8 ps, and draws 1, 2 and 3 missed it by 34.0, 2.1 and 60.5 ps (run
+  record r36). Draw 1 misses at the frequency unit's start, from
+  ``u_control.u_arbiter.winner_lag_i[2]`` to
+  ``u_control.u_frequency.x[15]``. Draws 2 and 3 miss on the tracker's flip
+  test (``u_control.u_tracker.step2_flip``), a dot product of eight
+  products under the reference's signs. The draws move every path of the
+  control and the estimator by up to 60 ps, and only draw 0 went through
+  routing and sign-off.
 
 For the chip, these are also open:
 
@@ -986,7 +1080,7 @@ For the chip, these are also open:
 * Hold at FF has the smallest margins (see `Port budgets`_), with 5% OCV
   and 10 ps of hold uncertainty. Any variation that the chip adds at the
   engine's clock pins beyond that is not covered. In flat timing the
-  smallest, 2.5 ps in shift and capture at FF, is at a sample input.
+  smallest, 5.9 ps in shift and capture at FF, is at a sample input.
 * One set of RC rules serves the slow and the fast corner (the sign-off's
   corners check), so the wires have the same parasitics at SS and FF.
 * The lane's own skew is reported once for all modes.
