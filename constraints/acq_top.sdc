@@ -182,10 +182,11 @@ if {$mode in {shift capture}} {
 # tracker turn
 if {$mode in {w n mux}} {
     set turn_products [get_cells {u_control.u_tracker.product_*}]
-    set turn_reference [get_pins {u_control.u_tracker.reference_*/D}]
+    set turn_reference [get_pins {u_control.u_tracker.reference_*/D u_control.u_tracker.word_*/D}]
     # The turn products hold from one block result to the next, and results come at least two cycles apart.
-    # The turn reference takes its direction from them in the decision cycle, the second after they were
-    # loaded, so these paths get two cycles. The testbench's turn check fails a load after a change.
+    # The turn reference and the last turn a word long take their direction from them in the decision cycle,
+    # the second after they were loaded, so these paths get two cycles. The testbench's turn check fails a
+    # load after a change.
     set_multicycle_path 2 -setup -from $turn_products -to $turn_reference
     set_multicycle_path 1 -hold -from $turn_products -to $turn_reference
 }

@@ -187,6 +187,7 @@ class BlockResult:
     end_line: int = 0
     split: bool = False
     tail: bool = False
+    wide: bool = False
     start_line: int = 0
 
     @property
@@ -261,6 +262,12 @@ def turn_direction(turn):
     along_x = (1 if x >= 0 else -1) if 2 * abs(x) >= abs(y) else 0
     along_y = (1 if y >= 0 else -1) if 2 * abs(y) >= abs(x) else 0
     return (along_x, along_y)
+
+
+def doubled_direction(direction):
+    """One of the eight directions turned by itself, for a turn across two words."""
+    x, y = direction
+    return (x * x - y * y, (1 if x * y > 0 else -1) if x * y else 0)
 
 
 def comparable_peaks(metric, previous_metric):
@@ -493,6 +500,7 @@ class Engine:
         self.follow_at = None
         self.placed = None
         self.window_pending = False
+        self.window_wide = False
         self.ended = False
         self.advanced = False
         self.last_end_line = None
@@ -506,14 +514,18 @@ class Engine:
         self.track_position = 0
         self.misses = 0
         self.tail_armed = False
+        self.wide_armed = False
         self.previous = (0, 0)
         self.estimate_end_line = None
 
-        # end marker
+        # end marker: the last kept peak, and the direction of the last turn between kept peaks one word apart
         self.previous_ca = (0, 0)
         self.previous_metric = 0
         self.turn_reference = (0, 0)
         self.comparable_before = False
+        self.word_reference = (0, 0)
+        self.word_reference_valid = False
+        self.since_kept = 2
 
         # frequency from the turn between peaks
         self.previous_position = None
@@ -529,6 +541,7 @@ class Engine:
         self.memory = [(0, 0)] * 512
         self.memory_sample = [-1] * 512
         self.field_start = None
+        self.capture_from = 0
 
         self.reports = []
         self.estimates = []
@@ -551,6 +564,7 @@ class Engine:
                 self.state = SEARCH
                 self.run = 0
                 self.states.append((line, SEARCH))
+                self.capture_from = vector
             if valid_at[line]:
                 self.vector(vector, line)
                 vector += 1
@@ -562,12 +576,18 @@ class Engine:
                     self.end_tail(vector - 1, line)
                 elif idle >= GAP_CLOSE and self.close_on_gap(vector - 1):
                     self.end_block(vector - 1, line)
+            # The block end moves with the center, unless a block ends in the same line: that one has set
+            # the next window from the old center, so the move waits for a line without an end.
             if self.placed is not None:
                 if self.advanced:
                     self.placed += self.word
                 self.center = self.placed
                 self.placed = None
-                self.window_pending = True
+                if self.ended:
+                    self.window_pending = True
+                else:
+                    self.end_window()
+                    self.window_pending = False
             elif self.window_pending and not self.ended:
                 self.end_window()
                 self.window_pending = False
@@ -582,7 +602,7 @@ class Engine:
         if self.state != ESTIMATE:
             self.capture(k, line)
         if self.tail_wait:
-            self.end_tail(k, line)
+            self.end_tail(k, line, wide=True)
         elif self.tail_end is not None and k == self.tail_end:
             # The lanes hand a record to the arbiter over two lines, so a tail whose vector follows the
             # close directly ends a line later, alone or with the next vector.
@@ -598,6 +618,10 @@ class Engine:
     def close_on_gap(self, last):
         return self.window_low is not None and self.tail_end is None and \
             self.block_first <= last < self.next_end and last >= self.window_low
+
+    # After missed words the window widens by a sample for each, since the block is placed from the last hit.
+    def window_size(self):
+        return WINDOW + (self.misses if self.state == TRACK else 0)
 
     def spaced(self, line):
         if self.last_end_line is not None and line - self.last_end_line < 2:
@@ -615,10 +639,10 @@ class Engine:
         self.blocks_ended += 1
         self.block_first = last + 1
         # The vectors held back form a tail only where they hold part of the window; past it they open
-        # the next block.
-        if last != self.next_end and self.next_end <= self.window_low + 1:
-            if self.next_end != last + 1:
-                raise ModelError("a tail of more than one vector")
+        # the next block. A window widened after a miss can leave two vectors for the tail.
+        if last != self.next_end and self.next_end <= self.window_low + (2 if self.window_wide else 1):
+            if self.next_end > last + 2:
+                raise ModelError("a tail of more than two vectors")
             result.split = True
             self.tail_first = last + 1
             self.tail_end = self.next_end
@@ -634,16 +658,19 @@ class Engine:
         if self.center is None:
             self.next_end += self.vpw
         else:
+            size = self.window_size()
             self.center += self.word
-            self.next_end = max((self.center + WINDOW) // 8, self.next_end + (3 if split else 2))
-            self.window_low = (self.center - WINDOW) // 8
+            self.next_end = max((self.center + size) // 8, self.next_end + (3 if split else 2))
+            self.window_low = (self.center - size) // 8
+            self.window_wide = size > WINDOW
 
     # The tail's result waits until its head's has been decided, and counts only when the head missed.
-    def end_tail(self, k, line):
+    def end_tail(self, k, line, wide=False):
         self.spaced(line)
         result = block_result(self.arrays, self.blocks_ended - 1, self.tail_first, k, self.sizes)
         result.end_line = line
         result.tail = True
+        result.wide = wide
         result.start_line = max(line + 1, self.split_line + TAIL_WAIT)
         self.blocks.append(result)
         self.pending.append((result.start_line + self.timing.decision, result))
@@ -664,7 +691,7 @@ class Engine:
         step = (absolute - self.center) % self.word
         if step >= self.word // 2:
             step -= self.word
-        if abs(step) <= WINDOW:
+        if abs(step) <= self.window_size():
             return self.center + step
         start = 8 * (self.block_first if self.tail_end is None else self.tail_end + 1)
         center = start + (absolute - start) % self.word
@@ -677,8 +704,10 @@ class Engine:
     # arbiter over two lines.
     def end_window(self):
         first = self.block_first if self.tail_end is None else self.tail_end + 1
-        self.window_low = (self.center - WINDOW) // 8
-        self.next_end = max((self.center + WINDOW) // 8, self.vectors_seen, first + 1)
+        size = self.window_size()
+        self.window_low = (self.center - size) // 8
+        self.next_end = max((self.center + size) // 8, self.vectors_seen, first + 1)
+        self.window_wide = size > WINDOW
 
     def capture(self, k, line):
         closing = self.state == CAPTURE and 8 * k + 7 >= self.field_start + 511
@@ -706,9 +735,16 @@ class Engine:
 
     # block result at the control
     def decide(self, result, line):
+        # A tail counts in place of a split block that was put aside. One that took the vector after the
+        # window, after a split block that was taken in SEARCH, is a result of its own, but only if it is
+        # taken. In TRACK the window follows the word, so that vector holds no word.
+        optional = False
         if result.tail and not self.tail_armed:
-            return
+            if not (result.wide and self.wide_armed):
+                return
+            optional = True
         self.tail_armed = False
+        self.wide_armed = False
         self.start_angles(result)
         nlag = normalise_lag(result.lag, self.sizes.lag_bits)
         kp = result.peak_vector
@@ -717,7 +753,8 @@ class Engine:
         mb = result.cb[0] ** 2 + result.cb[1] ** 2
         qualified = result.metric >= self.threshold and result.metric >= 2 * mb
 
-        # end marker
+        # end marker: the turn from the last kept peak, against the last turn between kept peaks one word
+        # apart, or that turn doubled across one result that was not kept
         turn = peak_turn(result.ca, self.previous_ca)
         comparable = comparable_peaks(result.metric, self.previous_metric)
         if self.flip_rule == "turn":
@@ -730,28 +767,45 @@ class Engine:
             # a word moves a sample a word at most, the missed words included
             taken = qualified and circular_distance(position, self.track_position, self.word) <= 1 + self.misses
         else:
-            taken = qualified and (self.run == 0 or
-                                   circular_distance(position, self.run_position, self.word) <= 1)
+            run = self.run if self.state == SEARCH else 0
+            taken = qualified and (run == 0 or circular_distance(position, self.run_position, self.word) <= 1)
         if result.split and self.state in (SEARCH, TRACK) and not taken:
             self.tail_armed = True
             self.skip_phase = True
             return
+        if optional and not taken:
+            self.skip_phase = True
+            return
+        if result.split and self.state == SEARCH:
+            self.wide_armed = True
 
         # A word one sample off the previous result takes its frequency from the turn between peaks, when that
-        # result's angle had finished. A word at the tracked position takes it from its lag. A word that moved
-        # across one missed word takes half the turn from the last hit, on the side of the last reported
-        # frequency. Any other word has no measured frequency, so it is followed but not reported.
-        stepped = self.previous_position is not None and self.previous_phase_ready and comparable and \
-            circular_distance(position, self.previous_position, self.word) == 1
-        bridged = not stepped and position != self.track_position and self.misses == 1 and \
-            self.last_frequency is not None
-        silent = not stepped and not bridged and position != self.track_position
+        # result was kept and its angle had finished. A word at the tracked position with no word missed since
+        # takes it from its lag. A word after one missed word takes half the turn from the last hit, on the
+        # side of the last reported frequency. Any other word has no measured frequency, so it is followed but
+        # not reported.
+        stepped = self.since_kept == 0 and self.previous_position is not None and self.previous_phase_ready and \
+            comparable and circular_distance(position, self.previous_position, self.word) == 1
+        on_track = position == self.track_position and self.misses == 0
+        bridged = not stepped and not on_track and self.misses == 1 and self.last_frequency is not None
+        silent = not stepped and not bridged and not on_track
         self.previous = nlag
-        self.previous_ca = result.ca
-        self.previous_metric = result.metric
-        self.previous_position = position
-        self.turn_reference = turn_direction(turn)
-        self.comparable_before = comparable
+
+        kept = qualified and (self.state != TRACK or taken)
+        if kept:
+            if self.since_kept == 0:
+                self.word_reference = turn_direction(turn)
+                self.word_reference_valid = comparable
+            self.turn_reference = self.word_reference
+            self.comparable_before = self.word_reference_valid
+            self.since_kept = 0
+            self.previous_ca = result.ca
+            self.previous_metric = result.metric
+            self.previous_position = position
+        else:
+            self.since_kept = min(self.since_kept + 1, 2)
+            self.turn_reference = doubled_direction(self.word_reference)
+            self.comparable_before = self.word_reference_valid and self.since_kept == 1
 
         if self.state == SEARCH:
             if taken:
@@ -771,6 +825,8 @@ class Engine:
                 self.follow_at = absolute
             else:
                 self.misses += 1
+                # the open block's window widens from the same center
+                self.follow_at = self.center
                 if self.misses == 4:
                     self.state = SEARCH
                     self.run = 0
@@ -829,7 +885,14 @@ class Engine:
         if flip:
             self.arm(8 * kp + result.lane + 1, line)
 
+    # A field whose first vector came before capture restarted after the last estimate is not captured, and
+    # the engine searches again with the front estimate as it was.
     def arm(self, start, line):
+        if start // 8 < self.capture_from:
+            self.state = SEARCH
+            self.run = 0
+            self.states.append((line, SEARCH))
+            return
         self.field_start = start
         self.state = CAPTURE
         self.states.append((line, CAPTURE))

@@ -68,6 +68,7 @@ module acq_control
 
   logic [15:0] head_first;
   logic        head_split;
+  logic        head_wide;
   logic        head_tail;
   logic        result_valid;
   logic        tail_present;
@@ -82,8 +83,14 @@ module acq_control
   logic        deferred;
   logic        tail_armed_next;
   logic        tail_armed;
+  logic        split_kept;
+  logic        split_kept_armed;
+  logic        phase_skip;
   logic        follow;
+  logic        follow_hold;
   logic [18:0] follow_position;
+  logic [1:0]  widen;
+  logic [5:0]  captured_vectors;
 
   logic                        winner_valid;
   logic [METRIC_BITS-1:0]      winner_metric;
@@ -197,13 +204,25 @@ module acq_control
     .pop             (result_valid | tail_drop),
     .head_first      (head_first),
     .head_split      (head_split),
+    .head_wide       (head_wide),
     .head_tail       (head_tail),
     .head_tail_next  (head_tail_next),
     .follow          (follow),
-    .follow_position (follow_position)
+    .follow_hold     (follow_hold),
+    .follow_position (follow_position),
+    .widen           (widen)
   );
 
   assign cap_valid = input_valid & ~clear;
+
+  // vectors written since capture restarted after an estimate or a clear, up to 63
+  always_ff @(posedge clk) begin
+    if (~cap_enable) begin
+      captured_vectors <= '0;
+    end else if (cap_valid & (captured_vectors != 6'd63)) begin
+      captured_vectors <= captured_vectors + 6'd1;
+    end
+  end
 
   // arbitration
   acq_arbiter u_arbiter (
@@ -234,14 +253,15 @@ module acq_control
   );
 
   // A tail block's result is taken in the cycle after the decision on the
-  // block that the gap split, and only when that block missed in TRACK, so it
-  // comes at least three cycles after it. Otherwise it is dropped. Its record
-  // stays at the arbiter's outputs meanwhile, since the next block is at least
-  // a word away.
+  // block that the gap split, when that block was put aside, or when it was
+  // taken and the tail holds the vector after the window, which can start the
+  // next word. It comes at least three cycles after the split block. Otherwise
+  // it is dropped. Its record stays at the arbiter's outputs meanwhile, since
+  // the next block is at least a word away.
   assign tail_present = (winner_valid & head_tail) | tail_waiting;
   assign tail_ready = tail_present & ~split_in_step1;
-  assign tail_take = tail_ready & (deferred | tail_armed);
-  assign tail_drop = tail_ready & ~(deferred | tail_armed);
+  assign tail_take = tail_ready & (deferred | tail_armed | (head_wide & (split_kept | split_kept_armed)));
+  assign tail_drop = tail_ready & ~tail_take;
 
   always_ff @(posedge clk) begin
     if (rst | hold) begin
@@ -275,7 +295,7 @@ module acq_control
     .busy_next (phase_busy_next)
   );
 
-  assign phase_ready_next = tail_armed ? previous_phase_ready : phase_started & ~phase_busy;
+  assign phase_ready_next = phase_skip ? previous_phase_ready : phase_started & ~phase_busy;
   assign ready_next = result_valid ? phase_ready_next : previous_phase_ready;
   assign started_next = result_valid | phase_started;
 
@@ -308,12 +328,21 @@ module acq_control
     .pop                (),
     .head_first         (head_first),
     .head_split         (head_split),
+    .head_wide          (head_wide),
     .deferred           (deferred),
     .tail_armed         (tail_armed),
     .tail_armed_next    (tail_armed_next),
     .split_in_step1     (split_in_step1),
+    .split_kept         (split_kept),
+    .split_kept_armed   (split_kept_armed),
+    .tail_drop          (tail_drop),
+    .phase_skip         (phase_skip),
     .follow             (follow),
+    .follow_hold        (follow_hold),
     .follow_position    (follow_position),
+    .widen              (widen),
+    .capture_vector     (cap_vec),
+    .captured_vectors   (captured_vectors),
     .state              (engine_state),
     .cap_arm            (cap_arm),
     .cap_fs             (cap_fs),
@@ -332,8 +361,8 @@ module acq_control
 
   // Phase of the previous result, for the frequency of a word one sample off
   // it. The phase unit's angle is read as the next result starts, if it had
-  // finished. The tail of a split block put aside leaves the phase before the
-  // split block in place.
+  // finished. A split block put aside, or a tail that is ignored, leaves the
+  // phase before it in place.
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       phase_started <= 1'b0;
@@ -351,7 +380,7 @@ module acq_control
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid & ~tail_armed) begin
+    if (result_valid & ~phase_skip) begin
       previous_phase <= phase;
     end
   end

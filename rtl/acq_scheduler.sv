@@ -10,27 +10,35 @@ module acq_scheduler (
   input  logic         pop,
   output logic [15:0]  head_first,
   output logic         head_split,
+  output logic         head_wide,
   output logic         head_tail,
   output logic         head_tail_next,
 
   input  logic         follow,
-  input  logic [18:0]  follow_position
+  input  logic         follow_hold,
+  input  logic [18:0]  follow_position,
+  input  logic [1:0]   widen
 );
 
   // Block scheduler: counts valid vectors at the pin register and ends each
   // block with the vector that holds the last sample its word can take, WINDOW
-  // samples after the expected word end (center). Every position that the
-  // control follows moves the window of the open block; until the first one,
-  // blocks are one word long. A gap of three cycles closes the open block once
-  // it holds the window's first sample, and the vector still to come up to the
-  // scheduled end then forms a one-vector tail block. Each block's first vector
-  // and tags wait in a four-entry queue for the block's lane result.
+  // samples after the expected word end (center), and a sample more for each
+  // word missed in TRACK. Every position that the control follows moves the
+  // window of the open block; until the first one, blocks are one word long. A
+  // gap of three cycles closes the open block once it holds the window's first
+  // sample, and the vectors still to come up to the scheduled end then form a
+  // tail block. Each block's first vector and tags wait in a four-entry queue
+  // for the block's lane result.
 
   localparam logic [18:0] WINDOW = 19'd3;
 
   logic [15:0] period;
   logic [18:0] word;
   logic [18:0] word_mask;
+  logic [18:0] reach;
+  logic        window_wide;
+  logic        tail_two;
+  logic        tail_seen;
   logic [15:0] vector_after;
   logic [15:0] next_count;
   logic [15:0] last_seen;
@@ -78,6 +86,10 @@ module acq_scheduler (
   logic [18:0] resync_center;
   logic [18:0] follow_center;
   logic [18:0] placed_center;
+  logic        follow_move;
+  logic [15:0] placed_end;
+  logic [15:0] placed_late;
+  logic [15:0] placed_end_kept;
   logic        window_pending;
   logic        window_move;
   logic [15:0] center_end;
@@ -95,6 +107,7 @@ module acq_scheduler (
   assign period = word128 ? 16'd16 : 16'd8;
   assign word = word128 ? 19'd128 : 19'd64;
   assign word_mask = word - 19'd1;
+  assign reach = WINDOW + 19'(widen);
 
   // vector count
   always_ff @(posedge clk) begin
@@ -123,7 +136,7 @@ module acq_scheduler (
   // record to the arbiter over two cycles, so a tail vector that follows the
   // close directly ends its block a cycle later, alone or with the next vector.
   assign gap = ~input_valid & (idle_cycles == 2'd2);
-  assign tail_vector = input_valid & tail_pending & ~tail_wait & (vector_index == block_first);
+  assign tail_vector = input_valid & tail_pending & ~tail_wait & (~tail_two | tail_seen);
   assign tail_close = (tail_wait | (tail_vector & ~just_closed)) & ~clear;
   assign end_last = input_valid & ~tail_wait & ~tail_vector & (vector_index == next_end) & ~clear;
   assign gap_close = gap & ~tail_wait & ~tail_pending & window_valid & (block_first != vector_index) &
@@ -132,9 +145,9 @@ module acq_scheduler (
   assign advance = end_last | gap_close;
 
   // The vectors held back form a tail only where they hold part of the window,
-  // whose two vectors at most start at window_low; past it they open the next
-  // block.
-  assign tail_past = next_end - window_low - 16'd2;
+  // whose two vectors at most start at window_low, or three once it has widened;
+  // past it they open the next block.
+  assign tail_past = next_end - window_low - (window_wide ? 16'd3 : 16'd2);
   assign split_close = gap_close & tail_past[15];
 
   assign low_distance = last_seen - window_low;
@@ -144,7 +157,7 @@ module acq_scheduler (
 
   // Next window, one word on. Its end comes two vectors after this end at the
   // earliest, three after a gap close, since the tail may take one more.
-  assign window_end = 16'((center + word + WINDOW) >> 3);
+  assign window_end = 16'((center + word + reach) >> 3);
   assign end_room = split_close ? 16'd3 : 16'd2;
   assign window_end_late = window_end - next_end - end_room;
 
@@ -155,7 +168,7 @@ module acq_scheduler (
     if (advance & center_valid) begin
       center_step = center + word;
       next_end_step = window_end_late[15] ? next_end + end_room : window_end;
-      window_low_step = 16'((center + word - WINDOW) >> 3);
+      window_low_step = 16'((center + word - reach) >> 3);
     end else if (advance) begin
       next_end_step = next_end + period;
     end
@@ -172,17 +185,17 @@ module acq_scheduler (
 
   assign tail_pending_step = split_close | (tail_pending & ~tail_close);
 
-  // Follow, in two cycles. The cycle after the decision places the window's
-  // center from the registers as they stand. Before any window the open
-  // block's span holds the word position. A position within WINDOW samples of
-  // the window moves it by the difference. One further off starts a new window
-  // on the first later word position inside the open block. A block that ends
-  // in that cycle takes the center on by one word.
+  // Follow, in the cycle after the decision, from the registers as they stand.
+  // Before any window the open block's span holds the word position. A
+  // position within the window's reach moves it by the difference. One further
+  // off starts a new window on the first later word position inside the open
+  // block. A miss places the window again at its own center, with the reach
+  // widened. A block that ends in that cycle takes the center on by one word.
   always_ff @(posedge clk) begin
     if (clear) begin
       follow_pending <= 1'b0;
     end else begin
-      follow_pending <= follow;
+      follow_pending <= follow | follow_hold;
     end
   end
 
@@ -191,13 +204,15 @@ module acq_scheduler (
   always_ff @(posedge clk) begin
     if (follow) begin
       follow_absolute <= follow_position[6:0];
+    end else if (follow_hold) begin
+      follow_absolute <= center[6:0];
     end
   end
 
-  // A tail is one vector, so while one is due it is the open block's first.
-  assign open_first = tail_pending ? block_first + 16'd1 : block_first;
+  // While a tail is due, the open block starts after it.
+  assign open_first = tail_pending ? block_first + (tail_two ? 16'd2 : 16'd1) : block_first;
   assign offset = (19'(follow_absolute) - center) & word_mask;
-  assign offset_small = (offset <= WINDOW) | (offset >= word - WINDOW);
+  assign offset_small = (offset <= reach) | (offset >= word - reach);
   assign free_start = {next_end - period + 16'd1, 3'd0};
   assign resync_start = {open_first, 3'd0};
   assign resync_center = resync_start + ((19'(follow_absolute) - resync_start) & word_mask);
@@ -206,7 +221,7 @@ module acq_scheduler (
     if (~center_valid) begin
       follow_center = free_start + ((19'(follow_absolute) - free_start) & word_mask);
     end else if (offset_small) begin
-      follow_center = center + ((offset >= word - WINDOW) ? (offset - word) : offset);
+      follow_center = center + ((offset >= word - reach) ? (offset - word) : offset);
     end else begin
       follow_center = resync_center;
     end
@@ -214,22 +229,29 @@ module acq_scheduler (
 
   assign placed_center = advance ? follow_center + word : follow_center;
 
-  // The next cycle without a block end moves the end to the window, or to the
-  // next vector once the window's last vector has passed, and never before the
-  // block's second vector, since the lanes hand a record to the arbiter over
-  // two cycles. A block end in between sets the next window itself.
+  // The same cycle moves the end to the window, or to the next vector once the
+  // window's last vector has passed, and never before the block's second
+  // vector, since the lanes hand a record to the arbiter over two cycles. A
+  // block end in that cycle has set the next window from the old center, so
+  // the move waits for the next cycle without one. A later block end that
+  // advances sets the next window itself.
   always_ff @(posedge clk) begin
     if (clear) begin
       window_pending <= 1'b0;
     end else if (follow_pending) begin
-      window_pending <= 1'b1;
+      window_pending <= block_end;
     end else if (advance | ~block_end) begin
       window_pending <= 1'b0;
     end
   end
 
+  assign follow_move = follow_pending & ~block_end;
+  assign placed_end = 16'((follow_center + reach) >> 3);
+  assign placed_late = placed_end - follow_earliest;
+  assign placed_end_kept = placed_late[15] ? follow_earliest : placed_end;
+
   assign window_move = window_pending & ~block_end;
-  assign center_end = 16'((center + WINDOW) >> 3);
+  assign center_end = 16'((center + reach) >> 3);
   assign seen_distance = next_count - open_first;
   assign follow_earliest = (seen_distance[15] | (seen_distance == 16'd0)) ? open_first + 16'd1 : next_count;
   assign follow_late = center_end - follow_earliest;
@@ -246,9 +268,25 @@ module acq_scheduler (
     end else begin
       center_valid <= center_valid | follow_pending;
       center <= follow_pending ? placed_center : center_step;
-      next_end <= window_move ? follow_end_kept : next_end_step;
-      window_low <= window_move ? 16'((center - WINDOW) >> 3) : window_low_step;
-      window_valid <= window_valid | window_move | (advance & center_valid);
+      if (follow_move) begin
+        next_end <= placed_end_kept;
+        window_low <= 16'((follow_center - reach) >> 3);
+      end else if (window_move) begin
+        next_end <= follow_end_kept;
+        window_low <= 16'((center - reach) >> 3);
+      end else begin
+        next_end <= next_end_step;
+        window_low <= window_low_step;
+      end
+      window_valid <= window_valid | follow_move | window_move | (advance & center_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      window_wide <= 1'b0;
+    end else if (follow_move | window_move | (advance & center_valid)) begin
+      window_wide <= widen != 2'd0;
     end
   end
 
@@ -267,10 +305,24 @@ module acq_scheduler (
     end
   end
 
+  // a tail of two vectors, once the window has widened
+  always_ff @(posedge clk) begin
+    if (clear | tail_close) begin
+      tail_two <= 1'b0;
+      tail_seen <= 1'b0;
+    end else if (split_close) begin
+      tail_two <= end_distance == 16'd2;
+      tail_seen <= 1'b0;
+    end else if (input_valid & tail_pending) begin
+      tail_seen <= 1'b1;
+    end
+  end
+
   // block queue
+  // A tail's split bit marks a tail that took the vector after its window.
   always_ff @(posedge clk) begin
     if (block_end) begin
-      queue[write_pointer] <= {split_close, tail_close, block_first};
+      queue[write_pointer] <= {tail_close ? tail_wait & input_valid : split_close, tail_close, block_first};
     end
   end
 
@@ -298,6 +350,7 @@ module acq_scheduler (
 
   assign head_first = queue[read_pointer][15:0];
   assign head_tail = tail_at_head;
-  assign head_split = queue[read_pointer][17];
+  assign head_split = queue[read_pointer][17] & ~queue[read_pointer][16];
+  assign head_wide = queue[read_pointer][17] & queue[read_pointer][16];
 
 endmodule

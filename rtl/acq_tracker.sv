@@ -20,14 +20,24 @@ module acq_tracker
   output logic                        pop,
   input  logic [15:0]                 head_first,
   input  logic                        head_split,
+  input  logic                        head_wide,
 
   output logic                        deferred,
   output logic                        tail_armed,
   output logic                        tail_armed_next,
   output logic                        split_in_step1,
+  output logic                        split_kept,
+  output logic                        split_kept_armed,
+  input  logic                        tail_drop,
+  output logic                        phase_skip,
 
   output logic                        follow,
+  output logic                        follow_hold,
   output logic [18:0]                 follow_position,
+  output logic [1:0]                  widen,
+
+  input  logic [15:0]                 capture_vector,
+  input  logic [5:0]                  captured_vectors,
 
   output logic [1:0]                  state,
   output logic                        cap_arm,
@@ -48,12 +58,12 @@ module acq_tracker
   // runs the acquisition states. Three pipeline steps lead to the decision:
   // peak vector, squares and turn products; peak metric tests, flip sign and
   // circular distances; then the state update, which also hands the peak's
-  // position to the block scheduler. The flip is taken from the turn between the
-  // Ca of two peaks, against the direction of the turn before it, and not
-  // from the lane lag, which is weak after a one-sample move of the peak.
-  // Both turns must join peaks within a factor of 8 in metric. A block split
-  // by a gap whose peak is not taken is put aside, with the previous peak as
-  // it was, and its tail block is then taken in its place.
+  // position to the block scheduler. The flip is taken from the turn between
+  // the Ca of this peak and of the last kept one (a qualified peak, in TRACK a
+  // hit), against the last turn between kept peaks a word apart, or that turn
+  // doubled across one result that was not kept. Both turns must join peaks
+  // within a factor of 8 in metric. A block split by a gap whose peak is not
+  // taken is put aside, and its tail block is then taken in its place.
 
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] TRACK = 2'd1;
@@ -68,14 +78,17 @@ module acq_tracker
   logic [15:0]               peak_vector;
   logic signed [15:0]        current_i;
   logic signed [15:0]        current_q;
+  logic signed [15:0]        kept_i;
+  logic signed [15:0]        kept_q;
+  logic [METRIC_BITS-1:0]    kept_metric;
+  logic signed [15:0]        candidate_i;
+  logic signed [15:0]        candidate_q;
   logic signed [15:0]        previous_i;
   logic signed [15:0]        previous_q;
   logic [METRIC_BITS-1:0]    previous_metric;
-  logic signed [15:0]        before_i;
-  logic signed [15:0]        before_q;
-  logic [METRIC_BITS-1:0]    before_metric;
   logic [6:0]                previous_position;
   logic                      step1_split;
+  logic                      step1_optional;
   logic                      step1_comparable;
   logic                      step1_valid;
   logic [15:0]               step1_vector;
@@ -134,14 +147,28 @@ module acq_tracker
   logic                      step2_near_track;
   logic                      step2_on_track;
   logic                      step2_position_top;
+  logic                      step2_captured;
   logic [6:0]                step2_position;
+  logic [15:0]               field_vector;
+  logic [15:0]               field_age;
 
-  // turn reference, one of eight directions
+  // turn reference, one of eight directions, and the last turn between kept peaks a word apart
   logic                      comparable_before;
   logic                      reference_i_on;
   logic                      reference_i_negative;
   logic                      reference_q_on;
   logic                      reference_q_negative;
+  logic                      word_valid;
+  logic                      word_i_on;
+  logic                      word_i_negative;
+  logic                      word_q_on;
+  logic                      word_q_negative;
+  logic                      doubled_i_on;
+  logic                      doubled_i_negative;
+  logic                      doubled_q_on;
+  logic                      doubled_q_negative;
+  logic [1:0]                since_kept;
+  logic [1:0]                since_kept_next;
 
   // states
   logic [1:0]                run;
@@ -149,6 +176,8 @@ module acq_tracker
   logic                      result;
   logic                      continued;
   logic                      taken;
+  logic                      ignored;
+  logic                      kept;
   logic                      decided;
   logic                      detection;
   logic                      counted;
@@ -184,6 +213,7 @@ module acq_tracker
   always_ff @(posedge clk) begin
     if (winner_valid) begin
       step1_split <= head_split;
+      step1_optional <= head_wide & ~tail_armed;
       step1_vector <= peak_vector;
       step1_lane <= winner_lane;
       step1_metric <= winner_metric;
@@ -224,30 +254,30 @@ module acq_tracker
     end
   end
 
-  // previous peak, and the one before it for a split block put aside
+  // Last kept peak. A result can come in the decision cycle of the one before, so
+  // that one's peak is taken straight from its step-1 copy when it is kept.
   always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      previous_i <= '0;
-      previous_q <= '0;
-      previous_metric <= '0;
-    end else if (deferred) begin
-      previous_i <= before_i;
-      previous_q <= before_q;
-      previous_metric <= before_metric;
-    end else if (winner_valid) begin
-      previous_i <= current_i;
-      previous_q <= current_q;
-      previous_metric <= winner_metric;
+    if (winner_valid) begin
+      candidate_i <= current_i;
+      candidate_q <= current_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (winner_valid) begin
-      before_i <= previous_i;
-      before_q <= previous_q;
-      before_metric <= previous_metric;
+    if (rst | flush) begin
+      kept_i <= '0;
+      kept_q <= '0;
+      kept_metric <= '0;
+    end else if (kept) begin
+      kept_i <= candidate_i;
+      kept_q <= candidate_q;
+      kept_metric <= step1_metric;
     end
   end
+
+  assign previous_i = kept ? candidate_i : kept_i;
+  assign previous_q = kept ? candidate_q : kept_q;
+  assign previous_metric = kept ? step1_metric : kept_metric;
 
   // step 2
   assign high_power = (SQUARE_BITS+2)'(high_power_part);
@@ -328,32 +358,75 @@ module acq_tracker
     step2_near_track <= (track_difference <= track_reach) | (track_difference >= track_reach_back);
     step2_on_track <= track_difference == 7'd0;
     step2_position_top <= position[6];
+    step2_captured <= (captured_vectors == 6'd63) | ((field_age[15:6] == '0) & (field_age[5:0] <= captured_vectors));
   end
+
+  // A field can be captured only if its first vector came after capture restarted.
+  assign field_vector = step1_vector + 16'(step1_lane == 3'd7);
+  assign field_age = capture_vector - field_vector;
 
   // peak position in the word, and the peak's sample index for the scheduler
   assign step2_position = {step2_position_top, step1_vector[2:0], step1_lane};
   assign follow_position = {step1_vector, step1_lane};
 
   always_ff @(posedge clk) begin
-    if (rst | flush) begin
-      comparable_before <= 1'b0;
-    end else if (step2_valid & ~deferred) begin
-      comparable_before <= step2_comparable;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step2_valid & ~deferred) begin
+    if (kept) begin
       previous_position <= step2_position;
     end
   end
 
+  // The reference is the next result's: the last turn between kept peaks a word
+  // apart, that turn doubled after one result that was not kept, and none after two.
+  assign since_kept_next = kept ? 2'd0 : (since_kept == 2'd0) ? 2'd1 : 2'd2;
+
+  assign doubled_i_on = word_i_on ^ word_q_on;
+  assign doubled_i_negative = word_q_on;
+  assign doubled_q_on = word_i_on & word_q_on;
+  assign doubled_q_negative = word_i_negative ^ word_q_negative;
+
   always_ff @(posedge clk) begin
-    if (step2_valid & ~deferred) begin
+    if (rst | flush) begin
+      since_kept <= 2'd2;
+      word_valid <= 1'b0;
+      comparable_before <= 1'b0;
+    end else if (decided) begin
+      since_kept <= since_kept_next;
+      if (kept & (since_kept == 2'd0)) begin
+        word_valid <= step2_comparable;
+        comparable_before <= step2_comparable;
+      end else if (kept) begin
+        comparable_before <= word_valid;
+      end else begin
+        comparable_before <= word_valid & (since_kept == 2'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kept & (since_kept == 2'd0)) begin
+      word_i_on <= turn_i_on;
+      word_q_on <= turn_q_on;
+      word_i_negative <= turn_i < 0;
+      word_q_negative <= turn_q < 0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (kept & (since_kept == 2'd0)) begin
       reference_i_on <= turn_i_on;
       reference_q_on <= turn_q_on;
       reference_i_negative <= turn_i < 0;
       reference_q_negative <= turn_q < 0;
+    end else if (kept) begin
+      reference_i_on <= word_i_on;
+      reference_q_on <= word_q_on;
+      reference_i_negative <= word_i_negative;
+      reference_q_negative <= word_q_negative;
+    end else if (decided) begin
+      reference_i_on <= doubled_i_on;
+      reference_q_on <= doubled_q_on;
+      reference_i_negative <= doubled_i_negative;
+      reference_q_negative <= doubled_q_negative;
     end
   end
 
@@ -363,15 +436,21 @@ module acq_tracker
   assign near_hit = step2_qualified & step2_near_track;
   assign taken = (state == TRACK) ? near_hit : continued;
   assign deferred = result & step2_split & ~taken & ~state[1];
-  assign decided = result & ~deferred;
+  // a tail after a split block that was taken counts only if it is taken itself
+  assign ignored = result & step1_optional & ~taken;
+  assign decided = result & ~deferred & ~ignored;
+  assign kept = decided & step2_qualified & ((state != TRACK) | step2_near_track);
   assign detection = (state == SEARCH) & decided & enable & continued & (run == 2'd2);
-  assign counted = (state == TRACK) & result;
+  assign counted = (state == TRACK) & decided;
   assign hit = counted & near_hit;
-  assign miss = counted & ~near_hit & ~deferred;
-  assign capture_start = (detection | hit) & step2_flip;
+  assign miss = counted & ~near_hit;
+  assign capture_start = (detection | hit) & step2_flip & step2_captured;
 
-  // Every qualified peak in SEARCH and every hit moves the scheduler's window.
+  // Every qualified peak in SEARCH and every hit moves the scheduler's window,
+  // and a miss widens it.
   assign follow = decided & ((state == SEARCH) ? step2_qualified : hit);
+  assign follow_hold = miss;
+  assign widen = (state == TRACK) ? misses[1:0] : 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
@@ -379,18 +458,18 @@ module acq_tracker
     end else begin
       case (state)
         SEARCH: begin
-          if (detection & step2_flip) begin
+          if (capture_start) begin
             state <= CAPTURE;
-          end else if (detection) begin
+          end else if (detection & ~step2_flip) begin
             state <= TRACK;
           end
         end
         TRACK: begin
           if (~enable) begin
             state <= SEARCH;
-          end else if (hit & step2_flip) begin
+          end else if (capture_start) begin
             state <= CAPTURE;
-          end else if (miss & (misses == 3'd3)) begin
+          end else if ((hit & step2_flip) | (miss & (misses == 3'd3))) begin
             state <= SEARCH;
           end
         end
@@ -412,6 +491,8 @@ module acq_tracker
   always_ff @(posedge clk) begin
     if (rst | flush | ~enable | (state != SEARCH)) begin
       run <= 2'd0;
+    end else if (detection & step2_flip) begin
+      run <= 2'd0;
     end else if (decided & continued) begin
       run <= run + 2'd1;
     end else if (decided & step2_qualified) begin
@@ -432,6 +513,28 @@ module acq_tracker
 
   always_ff @(posedge clk) begin
     tail_armed <= tail_armed_next;
+  end
+
+  // A split block taken in SEARCH, for a tail that took the vector after the
+  // window. In TRACK the window follows the word, so that vector holds no word,
+  // and the split block's own report still needs the angle units.
+  assign split_kept = result & step2_split & taken & (state == SEARCH);
+
+  always_ff @(posedge clk) begin
+    if (rst | flush | tail_drop) begin
+      split_kept_armed <= 1'b0;
+    end else if (result) begin
+      split_kept_armed <= split_kept;
+    end
+  end
+
+  // the phase unit's angle of a result put aside or ignored is not a previous phase
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      phase_skip <= 1'b0;
+    end else if (result) begin
+      phase_skip <= deferred | ignored;
+    end
   end
 
   // a split block's result a cycle ahead of its decision
@@ -481,8 +584,8 @@ module acq_tracker
   always_ff @(posedge clk) begin
     if (hit) begin
       report_end <= step2_flip;
-      report_stepped <= step2_stepped & step2_comparable;
-      report_on_track <= step2_on_track;
+      report_stepped <= step2_stepped & step2_comparable & (since_kept == 2'd0);
+      report_on_track <= step2_on_track & (misses == 3'd0);
       report_after_miss <= misses == 3'd1;
       report_position <= step2_position;
       report_magnitude <= step1_metric[METRIC_BITS-1 -: 16];

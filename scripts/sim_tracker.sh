@@ -42,6 +42,11 @@ if cmp -s "$reference" "$REFERENCE"; then
     fail "tracker: tests/cases/sims/tracker_reach.sed changes nothing in the reference"
     exit 1
 fi
+# In release 1.4 the turn joins kept peaks, against the last turn between kept peaks a word apart.
+if ! patch -s "$reference" tests/cases/sims/tracker_kept.patch; then
+    fail "tracker: tests/cases/sims/tracker_kept.patch does not apply to the reference"
+    exit 1
+fi
 printf '%s\n' rtl/acq_pkg.sv "$reference" "$design" tests/sim/tracker_compare_tb.sv > "$OUT/files.f"
 
 log=$OUT/${edit:+edited_}compare.log

@@ -97,10 +97,10 @@ sim-memories-bad:
 	@mkdir -p $(BUILD)/sims
 	$(call bad_run,scripts/sim_memories.sh --patch $(SIM_CASES)/fft_lead_valid_stuck.patch dr8,memories-bad,u_ref read before any FFT)
 
-# products loaded in every cycle change under the tracker's two-cycle path to the turn reference
+# products loaded a cycle after the result change under the tracker's two-cycle path to the turn reference
 sim-turn-bad:
 	@mkdir -p $(BUILD)/sims
-	$(call bad_run,scripts/sim_memories.sh --patch $(SIM_CASES)/tracker_products_free.patch dr8,turn-bad,products changed in the cycle before)
+	$(call bad_run,scripts/sim_memories.sh --patch $(SIM_CASES)/tracker_products_late.patch dr8,turn-bad,products changed in the cycle before)
 
 # the same runs on the netlists written from the placed layouts
 sim-reset-placed:

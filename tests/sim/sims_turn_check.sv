@@ -35,7 +35,7 @@ endmodule
 
 bind acq_tracker sims_turn_check u_turn_check (
   .clk(clk),
-  .load(step2_valid & ~deferred),
+  .load(decided),
   .products({product_high_ii, product_high_qq, product_high_qi, product_high_iq,
              product_low_ii, product_low_qq, product_low_qi, product_low_iq})
 );

@@ -39,14 +39,17 @@ module tracker_compare_tb;
     .report_position(reference_out[37:31]), .report_magnitude(reference_out[53:38])
   );
 
-  // No block is split by a gap here, so the design's own additions stay idle. The reference takes
+  // No block is split by a gap here and every field counts as captured, so the design's own additions stay
+  // idle. The reference takes
   // every result as aligned, which is the design's rule, and its scheduler outputs, which the
   // design replaced by the followed position, are left out.
   acq_tracker u_design (
     .clk, .rst, .flush, .word128, .enable, .threshold, .winner_valid, .winner_metric, .winner_offset,
     .winner_lane, .winner_ca_i(ca_i), .winner_ca_q(ca_q), .winner_cb_i(cb_i), .winner_cb_q(cb_q),
-    .head_first, .head_split(1'b0), .cap_done, .est_done,
-    .deferred(), .tail_armed(), .tail_armed_next(), .split_in_step1(), .follow(), .follow_position(),
+    .head_first, .head_split(1'b0), .head_wide(1'b0), .cap_done, .est_done,
+    .deferred(), .tail_armed(), .tail_armed_next(), .split_in_step1(), .split_kept(), .split_kept_armed(),
+    .tail_drop(1'b0), .phase_skip(), .follow(), .follow_hold(), .follow_position(), .widen(),
+    .capture_vector(16'd0), .captured_vectors(6'd63),
     .report_stepped(), .report_on_track(), .report_after_miss(),
     .pop(design_out[0]), .state(design_out[8:7]), .cap_arm(design_out[9]),
     .cap_fs(design_out[28:10]), .report_fire(design_out[29]), .report_end(design_out[30]),
