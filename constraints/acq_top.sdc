@@ -186,9 +186,19 @@ if {$mode in {w n mux}} {
     # The turn products hold from one block result to the next, and results come at least two cycles apart.
     # The turn reference and the last turn a word long take their direction from them in the decision cycle,
     # the second after they were loaded, so these paths get two cycles. The testbench's turn check fails a
-    # load after a change.
+    # decision after a change.
     set_multicycle_path 2 -setup -from $turn_products -to $turn_reference
     set_multicycle_path 1 -hold -from $turn_products -to $turn_reference
+
+    # The flip is read in the same decision cycle from the products, the step-1 peak comparison and the
+    # reference, which hold since the result or the decision before, so its paths into the decision's
+    # registers get two cycles too, under the same check.
+    set flip_from [get_cells {u_control.u_tracker.product_* u_control.u_tracker.reference_*
+        u_control.u_tracker.comparable_before* u_control.u_tracker.step1_comparable*}]
+    set flip_to [get_pins {u_control.u_tracker.state*/D u_control.u_tracker.run*/D u_control.u_tracker.cap_arm*/D
+        u_control.u_tracker.cap_fs*/D u_control.u_tracker.report_end*/D}]
+    set_multicycle_path 2 -setup -from $flip_from -to $flip_to
+    set_multicycle_path 1 -hold -from $flip_from -to $flip_to
 }
 
 # asynchronous inputs

@@ -444,8 +444,12 @@ when the engine returns to SEARCH is found if at least three qualified words
 are left, counting the end marker:
 
 * With the end marker as the third qualified block, the engine captures at
-  detection, without reports.
-* With more words left, it tracks and reports them as usual.
+  detection, without reports, if the field's first vector came after the
+  engine returned to SEARCH. A block is decided about 20 cycles after its
+  word, so a marker that reached the pins before the return cannot be
+  captured: the frame is then missed, and the front estimate stays.
+* With more words left, it tracks and reports them as usual, with the same
+  rule for the capture at the end marker.
 * With fewer, the frame is missed. If it was detected without its end marker,
   the loss exit returns the engine to SEARCH after 4 misses.
 

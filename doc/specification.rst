@@ -271,7 +271,9 @@ SEARCH      Capture writes each valid vector. Each block   TRACK or CAPTURE
 TRACK       One report per hit. The block end follows the  CAPTURE on a
             peak.                                          flipped hit,
                                                            SEARCH after 4
-                                                           misses
+                                                           misses or on a
+                                                           field not
+                                                           written
 CAPTURE     Capture goes on until the closing vector of    ESTIMATE
             the field is written. No reports.
 ESTIMATE    FFT, per-bin pass into the back estimate       SEARCH
@@ -329,6 +331,8 @@ the missed words included. On a hit the engine:
 * moves the block window to the peak's sample index ``8*kp + lane``,
 * checks the end marker.
 
+A miss widens the block window by a sample instead (see `Block ends`_).
+
 Block ends
 ----------
 
@@ -349,44 +353,54 @@ least 3 cycles more, which can leave the block of word ``n+3`` open instead.
 Counting one sample for every word between, the word of the open block lies
 within ``WINDOW = 3`` samples of the position that the scheduler expects for
 it, ``c``. In N a block is 16 cycles long, and the window is wider than it
-needs to be there.
+needs to be there. A miss in TRACK moves nothing, so the next blocks are still
+placed from the last hit, one more word back. The window's reach is therefore
+``3 + misses`` samples in TRACK (6 at most), as the hit's reach is ``1 +
+misses``, and 3 elsewhere. We write ``r`` for the reach below.
 
-*Where a block ends.* A block ends with the vector that holds ``c + 3``, the
+*Where a block ends.* A block ends with the vector that holds ``c + r``, the
 last sample its word can take, and starts after the previous block's end. A
 window of 7 samples covers two vectors at most, so with a continuous
 ``smp_valid`` the block ends with the word's own vector or the one after it,
-and the report leaves after 20 or 21 cycles.
+and the report leaves after 20 or 21 cycles. After misses the window covers up
+to 13 samples and three vectors, and a report can leave after 22 cycles.
 
 *Gaps.* A gap between the word's vector and the block's last vector would add
 its whole length. The gap cannot be waited out, but the samples behind it are
-not needed either: once the block holds ``c - 3``, the first sample the word
+not needed either: once the block holds ``c - r``, the first sample the word
 can take, a gap closes it on its third cycle, or on a later one if the window
 moved during the gap (see `Gaps in smp_valid`_). The word
 is then either in the closed block, whose report leaves 23 cycles after the
 word at most, or in the held-back vector, which forms a tail block of its own
-and is decided after the closed one. Before the block holds ``c - 3`` the word
+and is decided after the closed one. Before the block holds ``c - r`` the word
 has not arrived, so a gap there delays no report. No sample that a decision
 needs lies behind a gap, so no class of gaps and one-sample moves is late
 under this rule.
 
 *Moving the window.* Every hit in TRACK and every qualified result in SEARCH
 shows a word's sample index ``a = 8*kp + lane``. The scheduler applies it to
-the open block one cycle after the decision:
+the open block in the cycle after the decision:
 
 * Before any position was shown, blocks are ``V`` vectors long, so the open
   block's span holds exactly one sample congruent to ``a`` modulo ``8V``, which
   becomes ``c``.
-* Where ``a`` lies within 3 samples of ``c`` on the circle of one word, ``c``
-  moves by the difference.
+* Where ``a`` lies within ``r`` samples of ``c`` on the circle of one word,
+  ``c`` moves by the difference.
 * Otherwise a new train of words has begun, and ``c`` becomes the first sample
   congruent to ``a`` modulo ``8V`` that lies inside the open block and after
   ``a``.
 
-The open block then ends with the vector of ``c + 3``, or with the next vector
+The open block then ends with the vector of ``c + r``, or with the next vector
 if that one has passed, and never before its second vector, because the lanes
-hand a record to the arbiter over two cycles. At every block end ``c`` moves on
-by one word, and the next end is at least two vectors later (three after a
-gap close, whose tail can take one vector more).
+hand a record to the arbiter over two cycles. The end moves in the same cycle
+as the center, so with a continuous ``smp_valid`` the block of word ``n+2``,
+which ends two cycles after word ``n`` is decided in W, already ends with the
+new window. Where a block ends in that very cycle, it has set the next window
+from the old center, and the end moves in the next cycle without a block end.
+A miss in TRACK places the window again at its own center in the same way,
+with the reach one sample wider. At every block end ``c`` moves on by one word,
+and the next end is at least two vectors later (three after a gap close, whose
+tail can take one vector more).
 
 An example in W: ``c = 803`` (vector 100, lane 3), so the block ends with
 vector 100, whose last sample 807 is at least ``c + 3``, and the window starts
@@ -424,10 +438,15 @@ consecutive block results and compares it with the turn before it::
    flip   = (turn_i*pdir_i + turn_q*pdir_q) < 0  and  near  and  pnear
 
 ``Ca`` is taken at the block's peak, sign-extended to 16 bits, and ``sign(0)``
-is +1. ``pCa`` and ``pmetric`` belong to the previous block result, and
-``pdir`` and ``pnear`` are that result's own ``dir`` and ``near``. Every block
-result updates them, including those in SEARCH, and a reset
-or a lane clear sets ``pCa``, ``pmetric`` and ``pnear`` to 0.
+is +1. ``pCa`` and ``pmetric`` belong to the last kept block result: a
+qualified result in SEARCH, CAPTURE and ESTIMATE, and a hit in TRACK. A result
+that is not kept, such as a faded word's block that holds only its neighbour's
+sidelobe, changes neither. ``pdir`` and ``pnear`` are the ``dir`` and ``near``
+of the last turn between two kept results with no other result between them,
+which is a turn over one word. After one result that was not kept, the tested
+turn spans two words, and ``pdir`` is doubled for it (``(i + jq)^2``, each part
+again -1, 0 or +1). After two, no flip is read until a turn over one word has
+been kept. A reset or a lane clear sets ``pCa``, ``pmetric`` and ``pnear`` to 0.
 
 For a ``Ga`` word after a ``Ga`` word the turn is ``|C|^2 e^(j theta)``, with
 ``theta`` the carrier's turn over one word, and at ``-Ga`` it is
@@ -435,13 +454,19 @@ For a ``Ga`` word after a ``Ga`` word the turn is ``|C|^2 e^(j theta)``, with
 Each ``Ga`` turn then rounds to ``dir = (1, 0)``, and the turn of ``-Ga`` at
 189 degrees gives ``turn_i < 0`` against it, which is the flip. Rounding the
 reference to an eighth of a turn moves it by at most 26.6 degrees, so a turn
-has to be more than 63 degrees off before it is misread.
+has to be more than 63 degrees off before it is misread. Doubled, the reference
+moves by 53.2 degrees at most, and a turn across a missed word has to be more
+than 36.8 degrees off.
 
 The turn's products are registered once for each block result and hold until
-the next one, which comes at least two cycles later. The flip is read from
-them in the cycle after they are loaded, and ``dir`` goes into the reference
-a cycle later, in the result's decision cycle. The paths from the products to
-the reference therefore have two cycles (see Modes and timing runs).
+the next one, which comes at least two cycles later. The flip and ``dir`` are
+read from them in the result's decision cycle, the second after they were
+loaded, where ``dir`` goes into the reference and into ``pdir`` and the flip
+into the state and the capture. The reference and the peak comparisons hold
+there since the result or the decision before, so these paths have two cycles
+(see Modes and timing runs). A result can come in the decision cycle of the
+one before, so the products take ``pCa`` from that result straight away when
+it is kept.
 
 We take the turn between peaks and not from the lane lag because a word that
 is one sample off the word before it leaves the lag weak. The lag multiplies
@@ -452,11 +477,13 @@ size is ``sqrt(metric * pmetric)`` after any step, and the extra sample
 turns it by only ``theta/64`` (``theta/128`` in N).
 
 ``near`` asks that the two peaks of a turn lie within a factor of 8 in metric,
-so the turn is at least a third of the larger metric. Two words in a fade pass
-this, even where one of them falls below THRESHOLD, while a word next to a
-block that holds only noise does not unless the word itself is within 9 dB of
-the noise. The flip needs it for both turns, so neither the reference nor the
-tested turn comes from a block without a word.
+so the turn is at least a third of the larger metric. The flip needs it for
+both turns. Both turns join kept results, which qualify, so neither comes from
+a block without a word. For example, after a faded word whose block holds only
+its neighbour's sidelobe (4% of a full word's metric), two words at 0.35 of the
+amplitude pass ``near`` against that sidelobe, but it does not qualify, so the
+first of them is tested across the missed word with the doubled reference and
+the second against the turn before the fade.
 
 The lag is still normalised for the frequency field of the report::
 
@@ -472,6 +499,15 @@ frequency corrected by half a turn, then goes to CAPTURE. In both cases the
 field starts at absolute sample ``fs = 8*kp + lane + 1``, the sample after the
 end marker's last chip. A flip on a block that is not a hit is ignored,
 because a block in a fade that does not qualify can turn either way.
+
+Capture restarts with SEARCH after an estimate, while a result is decided some
+20 cycles after its word. A marker decided in the first cycles of SEARCH can
+therefore start a field whose first vectors came before the restart and were
+never written. The tracker counts the vectors written since capture restarted
+(up to 63) and arms the capture only when the field's first vector is among
+them. Otherwise the engine returns to SEARCH with ``run = 0``, as after a loss,
+and the front estimate stays. A flipped hit in TRACK still sends its report
+with the end flag.
 
 Loss exit
 ---------
@@ -508,22 +544,23 @@ about 66 in W.
 A word whose lag is weak, because it lies one sample from the word before it,
 takes the field from the turn between the two peaks instead. The word counts
 as stepped when three things hold: its position is one sample from that of the
-previous block result (``d(pos, ppos) = 1``), the two peaks are ``near`` as in
-the flip test, and the phase of the previous result had its six cycles in the
-CORDIC before this result arrived. The field is then ``phase - pphase`` (mod
+previous block result, which must have been kept (``d(pos, ppos) = 1``), the
+two peaks are ``near`` as in the flip test, and the phase of the previous
+result had its six cycles in the CORDIC before this result arrived. The field is then ``phase - pphase`` (mod
 4096), the difference of the two phase angles, and the extra sample turns it by
-only ``theta/64`` (``theta/128`` in N). A split block that was put aside (see
-`Gaps in smp_valid`_) is not a previous result.
+only ``theta/64`` (``theta/128`` in N). A split block that was put aside, or a
+tail that was ignored (see `Gaps in smp_valid`_), is not a previous result.
 
-A word that moved across one missed word (a hit away from ``tp`` with one miss
-since the last hit) has neither: its lag joins it to the missed word's
-neighbour, and the previous result holds no word. Its field is then half the
+A hit after one missed word (one miss since the last hit, at ``tp`` or moved)
+has neither: its lag joins it to the same lane a word earlier, where the missed
+word left no peak, and the previous result holds no word. Its field is then half the
 phase turn from the last hit, ``(phase - hphase) / 2``, taken on the side (the
 half or the half plus 2048) nearer the last reported frequency of this TRACK.
 Half a two-word turn is only known modulo 2048, and the last reported
-frequency, within 8 steps of the carrier's, picks the side. A hit that is
-neither stepped, nor at ``tp``, nor across one missed word with a frequency
-reported before it has no measured frequency. It moves ``tp`` and the block
+frequency, within 8 steps of the carrier's, picks the side. Only a hit at
+``tp`` with no miss since the last hit takes the lag. A hit that is neither
+stepped, nor at ``tp`` without a miss, nor after one missed word with a
+frequency reported before it has no measured frequency. It moves ``tp`` and the block
 window and clears the miss count, but sends no report, because a report with a
 wrong frequency would mislead the modem. This happens after two missed words,
 and at the first block window in SEARCH (see `Block ends`_). For example, the stepped words
@@ -833,13 +870,16 @@ The sign-off limits name w, n and shift. Capture and mux are additional modes
 of our own, at both levels.
 
 In w, n and mux the paths from the tracker's turn products to its turn
-reference have two cycles, with the hold check at the launch edge. A block
-result loads the products, the next result comes two cycles later at the
-earliest, and the reference takes the rounded direction in the decision
-cycle, the second after the load. The testbench's turn check is bound into
-the tracker in every bench and random run and fails a reference load that
-comes in the cycle after the products changed. On a copy of the RTL whose
-products load in every cycle it fails (``make sim-turn-bad``). Scan shift and
+reference and to the last turn a word long (``reference_*`` and ``word_*``)
+have two cycles, with the hold check at the launch edge, and so have the paths
+from the products, the reference and the peak comparisons through the flip to
+the decision's registers (state, run, capture arm and field start, end flag).
+A block result loads the products, the next result comes two cycles later at
+the earliest, and the reference and the flip are taken in the decision cycle,
+the second after the load. The testbench's turn check is bound into the tracker in every bench
+and random run and fails a decision that comes in the cycle after the products
+changed. On a copy of the RTL whose products load a cycle after the result it
+fails (``make sim-turn-bad``). Scan shift and
 capture keep one cycle on these paths.
 
 Mode ``mux`` has no case analysis on the mux enables, so each enable flop is
@@ -954,14 +994,14 @@ word's vector and its block's last vector is different, because the report
 would wait for the gap (see `Block ends`_). The scheduler therefore closes the
 open block in any cycle of a gap from its third on, with ``ctl_block_end``
 alone at the lanes, when three things hold: a block window has been placed,
-the block holds at least one vector and the window's first sample ``c - 3``,
+the block holds at least one vector and the window's first sample ``c - r``,
 and its last vector has not come. The lanes close their records with the
 vectors they have.
 
-The vectors still to come up to the scheduled end, one vector at most, are
-left out of the block. Where they hold part of the window, the first of them to
-arrive ends a block of its own, the tail, whose FIFO entry carries the tail
-tag, while the closed block's entry carries the split tag, and the next block
+The vectors still to come up to the scheduled end, one vector at most, or two
+once the window has widened after a miss, are left out of the block. Where
+they hold part of the window, the last of them ends a block of its own, the
+tail, whose FIFO entry carries the tail tag, while the closed block's entry carries the split tag, and the next block
 starts after the tail. Where the window's last vector has already passed (the
 block was kept open to its next vector, see `Block ends`_), they hold no part
 of it and simply open the next block. Either way the next block ends with its
@@ -970,7 +1010,7 @@ own window, one word on.
 The control decides the split block first. If its result is taken (a hit in
 TRACK, or a qualified result that continues the run in SEARCH), it counts as
 usual and the tail's result is dropped. Otherwise it is put aside: it counts
-no miss, updates no run, and leaves ``prev``, ``pdir``, ``pnear`` and the
+no miss, updates no run, and leaves the kept peak, the turn reference and the
 previous phase as they were before it. The tail's result is then taken in its
 place. Its record waits at the arbiter's outputs and is taken in the cycle
 after the split block's decision, so at least three cycles after that block's
@@ -981,6 +1021,17 @@ ends must be two cycles apart. A tail vector that arrives in the cycle right
 after the close therefore does not end its block. The tail ends in the next
 cycle instead, alone if that cycle has no valid vector, or with that vector,
 which then joins the tail.
+
+That vector lies after the window. In SEARCH the window can still lie where an
+earlier preamble left it, up to half a word from the new words, so that vector
+can hold the next word. After a split block that was taken in SEARCH, such a
+tail is therefore decided as a result of its own when it is taken (it
+continues the run) and ignored otherwise, which leaves the run, the kept peak,
+the reference and the previous phase as they were. For example, with the
+window 8 samples before the words and a gap of 3 cycles after the vector before
+the word's window, the split block holds word 1 and the tail holds word 2, and
+detection comes on word 2. In TRACK the window follows the word, so that
+vector holds no word, and the tail is dropped.
 
 Gaps of 1 and 2 cycles end no block, and a continuous ``smp_valid`` never
 does. Such a gap between a word's vector and its block's last vector delays
@@ -1454,8 +1505,9 @@ check. It counts the loads of the turn reference and fails a load whose
 products changed in the cycle before, which the two-cycle path from the
 products to the reference does not allow (see Modes and timing runs). Each
 run passes with TURN CHECK PASS and the number of loads. ``make
-sim-turn-bad`` loads the products in every cycle in a copy of the RTL, and its
-``dr8`` run must fail with ``products changed in the cycle before``.
+sim-turn-bad`` loads the products a cycle after the result in a copy of the
+RTL, and its ``dr8`` run must fail with ``products changed in the cycle
+before``.
 
 Mutants that no pin shows
 -------------------------
@@ -1654,12 +1706,17 @@ by quadrant, which gives the same angles bit for bit.
 Known limitations
 =================
 
-**A stepped word after two misses.** A word that moved after two or more
-missed words has no measured frequency: the previous result holds no word,
-and half a turn over three words cannot be told apart from its neighbours. It
-is tracked without a report (see `The report`_). After one missed word the
-frequency is half the turn from the last hit (the design review's DR-6 and
-RR-4, testbench case ``req_n2``).
+**A word after two misses.** A hit after two or more missed words, at ``tp``
+or moved, has no measured frequency: its lag and the previous result join it
+to blocks without a word, and a third of a turn over three words cannot be
+told apart from its neighbours. It is tracked without a report (see `The
+report`_). After one missed word the frequency is half the turn from the last
+hit (the design review's DR-6 and RR-4, testbench case ``req_n2``).
+
+**A gap inside a tail of two vectors.** A tail of two vectors, which a window
+widened after a miss can leave, ends with its second vector. A second gap
+between its two vectors is waited out, so a word in the tail's first vector is
+then reported late by that gap's length.
 
 **The word after the detecting word in W.** The first block window is placed
 from a qualified result in SEARCH, and it can leave one block short, or a

@@ -56,8 +56,8 @@ module acq_tracker
 
   // Qualifies each block result, tests it for the end-marker sign flip and
   // runs the acquisition states. Three pipeline steps lead to the decision:
-  // peak vector, squares and turn products; peak metric tests, flip sign and
-  // circular distances; then the state update, which also hands the peak's
+  // peak vector, squares and turn products; peak metric tests and circular
+  // distances; then the flip and the state update, which also hands the peak's
   // position to the block scheduler. The flip is taken from the turn between
   // the Ca of this peak and of the last kept one (a qualified peak, in TRACK a
   // hit), against the last turn between kept peaks a word apart, or that turn
@@ -141,7 +141,7 @@ module acq_tracker
   logic                      step2_stepped;
   logic                      step2_valid;
   logic                      step2_qualified;
-  logic                      step2_flip;
+  logic                      flip;
   logic                      step2_comparable;
   logic                      step2_near_run;
   logic                      step2_near_track;
@@ -178,6 +178,11 @@ module acq_tracker
   logic                      taken;
   logic                      ignored;
   logic                      kept;
+  logic                      qualified_next;
+  logic                      near_run_next;
+  logic                      near_track_next;
+  logic                      kept_next;
+  logic                      step2_kept;
   logic                      decided;
   logic                      detection;
   logic                      counted;
@@ -275,9 +280,10 @@ module acq_tracker
     end
   end
 
-  assign previous_i = kept ? candidate_i : kept_i;
-  assign previous_q = kept ? candidate_q : kept_q;
-  assign previous_metric = kept ? step1_metric : kept_metric;
+  // A flush clears the pipeline behind, so the choice can leave it out.
+  assign previous_i = step2_kept ? candidate_i : kept_i;
+  assign previous_q = step2_kept ? candidate_q : kept_q;
+  assign previous_metric = step2_kept ? step1_metric : kept_metric;
 
   // step 2
   assign high_power = (SQUARE_BITS+2)'(high_power_part);
@@ -351,19 +357,43 @@ module acq_tracker
     step2_valid <= step1_valid & ~flush;
     step2_split <= step1_split;
     step2_stepped <= (previous_difference == 7'd1) | (previous_difference == position_mask);
-    step2_qualified <= step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
-    step2_flip <= (dot < 0) & step1_comparable & comparable_before;
+    step2_qualified <= qualified_next;
     step2_comparable <= step1_comparable;
-    step2_near_run <= (run_difference <= 7'd1) | (run_difference == position_mask);
-    step2_near_track <= (track_difference <= track_reach) | (track_difference >= track_reach_back);
+    step2_near_run <= near_run_next;
+    step2_near_track <= near_track_next;
+    step2_kept <= step1_valid & kept_next;
     step2_on_track <= track_difference == 7'd0;
     step2_position_top <= position[6];
     step2_captured <= (captured_vectors == 6'd63) | ((field_age[15:6] == '0) & (field_age[5:0] <= captured_vectors));
   end
 
+  assign qualified_next = step1_threshold & ((SQUARE_BITS+3)'(step1_metric) >= {cb_power, 1'b0});
+  assign near_run_next = (run_difference <= 7'd1) | (run_difference == position_mask);
+  assign near_track_next = (track_difference <= track_reach) | (track_difference >= track_reach_back);
+
+  // Whether the result will be kept is settled a step ahead, from the states as
+  // they stand then, because it selects the previous peak for a result that
+  // arrives in its decision cycle. Only a TRACK left for SEARCH when enable
+  // falls changes them in between, and that is taken into account.
+  always_comb begin
+    if ((state == TRACK) & enable) begin
+      kept_next = qualified_next & near_track_next;
+    end else if (state[1]) begin
+      kept_next = qualified_next;
+    end else begin
+      kept_next = qualified_next & (((run == 2'd0) | ~enable | near_run_next) | ~(step1_split | step1_optional));
+    end
+  end
+
   // A field can be captured only if its first vector came after capture restarted.
   assign field_vector = step1_vector + 16'(step1_lane == 3'd7);
   assign field_age = capture_vector - field_vector;
+
+  // The flip is read in the decision cycle, the second after the products and
+  // the step-1 fields were loaded, and the reference holds since the decision
+  // before. Its paths into the decision's registers have two cycles (a
+  // multicycle path in the constraints, held by the testbench's turn check).
+  assign flip = (dot < 0) & step1_comparable & comparable_before;
 
   // peak position in the word, and the peak's sample index for the scheduler
   assign step2_position = {step2_position_top, step1_vector[2:0], step1_lane};
@@ -439,12 +469,12 @@ module acq_tracker
   // a tail after a split block that was taken counts only if it is taken itself
   assign ignored = result & step1_optional & ~taken;
   assign decided = result & ~deferred & ~ignored;
-  assign kept = decided & step2_qualified & ((state != TRACK) | step2_near_track);
+  assign kept = result & step2_kept;
   assign detection = (state == SEARCH) & decided & enable & continued & (run == 2'd2);
   assign counted = (state == TRACK) & decided;
   assign hit = counted & near_hit;
   assign miss = counted & ~near_hit;
-  assign capture_start = (detection | hit) & step2_flip & step2_captured;
+  assign capture_start = (detection | hit) & flip & step2_captured;
 
   // Every qualified peak in SEARCH and every hit moves the scheduler's window,
   // and a miss widens it.
@@ -460,7 +490,7 @@ module acq_tracker
         SEARCH: begin
           if (capture_start) begin
             state <= CAPTURE;
-          end else if (detection & ~step2_flip) begin
+          end else if (detection & ~flip) begin
             state <= TRACK;
           end
         end
@@ -469,7 +499,7 @@ module acq_tracker
             state <= SEARCH;
           end else if (capture_start) begin
             state <= CAPTURE;
-          end else if ((hit & step2_flip) | (miss & (misses == 3'd3))) begin
+          end else if ((hit & flip) | (miss & (misses == 3'd3))) begin
             state <= SEARCH;
           end
         end
@@ -491,7 +521,7 @@ module acq_tracker
   always_ff @(posedge clk) begin
     if (rst | flush | ~enable | (state != SEARCH)) begin
       run <= 2'd0;
-    end else if (detection & step2_flip) begin
+    end else if (detection & flip) begin
       run <= 2'd0;
     end else if (decided & continued) begin
       run <= run + 2'd1;
@@ -583,7 +613,7 @@ module acq_tracker
   // register can take them as the angles stand, without a delay line.
   always_ff @(posedge clk) begin
     if (hit) begin
-      report_end <= step2_flip;
+      report_end <= flip;
       report_stepped <= step2_stepped & step2_comparable & (since_kept == 2'd0);
       report_on_track <= step2_on_track & (misses == 3'd0);
       report_after_miss <= misses == 3'd1;
