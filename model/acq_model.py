@@ -863,11 +863,14 @@ class Engine:
         if stepped:
             frequency = (phase - self.previous_phase) % 4096
         elif bridged:
-            half = ((phase - self.hit_phase) % 4096) >> 1
+            # The end marker's half turn of sign is taken out before halving and put back after, as its lag
+            # and its stepped turn carry it.
+            marker = 2048 if flip else 0
+            half = ((phase - self.hit_phase - marker) % 4096) >> 1
             other = (half + 2048) % 4096
             nearer = circular_distance(half, self.last_frequency, 4096) <= \
                 circular_distance(other, self.last_frequency, 4096)
-            frequency = half if nearer else other
+            frequency = ((half if nearer else other) + marker) % 4096
         else:
             frequency = cordic_angle(nlag[0], nlag[1])
         self.hit_phase = phase

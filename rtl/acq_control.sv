@@ -401,12 +401,15 @@ module acq_control
   // A word that moved across one missed word takes half the turn from the
   // last hit, on the side nearer the last reported frequency.
   assign frequency_bridged = ~frequency_turned & ~report_on_track & report_after_miss & frequency_known;
-  assign bridge_turn = phase - hit_phase;
+  // The end marker's half turn of sign is taken out before halving and put
+  // back after, as its lag and its stepped turn carry it.
+  assign bridge_turn = phase - hit_phase - {report_end, 11'd0};
   assign bridge_half = {1'b0, bridge_turn[11:1]};
   assign bridge_other = {1'b1, bridge_turn[11:1]};
   assign half_distance = circle_distance(bridge_half - last_frequency);
   assign other_distance = circle_distance(bridge_other - last_frequency);
-  assign bridge_frequency = (half_distance <= other_distance) ? bridge_half : bridge_other;
+  assign bridge_frequency = (half_distance <= other_distance) ? {bridge_half[11] ^ report_end, bridge_half[10:0]} :
+                                                                {bridge_other[11] ^ report_end, bridge_other[10:0]};
 
   always_comb begin
     if (frequency_turned) begin
