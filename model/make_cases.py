@@ -603,32 +603,66 @@ class Plan:
     (word, vectors after the word's vector, lines): the lines go before that vector. lead places the
     preamble's first sample, counted from the first whole word of samples at or after the earliest start
     that the estimate wait allows.
+
+    The carrier is offset in Hz, or steps in frequency steps a word (turns/4096 over one word), which then
+    sets the listed frequency field as round(steps). drift = (word, move) moves every word from that one on,
+    the end marker included, by move against the word before it. A word whose fade leaves its clean metric
+    below THRESHOLD is missed: it is listed and not required, and neither is the first word after two
+    missed words (specification, Known limitations). A plan without end_marker sends Ga words only, with no
+    field, and the next plan may follow it after FOLLOW_WORDS words. A plan that is not estimated holds a
+    field that the engine must not capture: its words are listed and none is required, and it adds no
+    estimate. after places a plan's end marker's last sample that many samples after the first sample of
+    the previous plan's closing vector (the vector that holds the last sample of its field), in place of
+    lead. report_from requires every word from that one on, in place of the line rule, and noise sets the
+    noise of the plan's stretch of the stream in place of the case's.
     """
 
-    def __init__(self, label, words=16, moves=None, fades=None, gaps=(), lead=0, offset=None, seed=27):
+    def __init__(self, label, words=16, moves=None, fades=None, gaps=(), lead=0, offset=None, seed=27,
+                 steps=None, amplitude=80, phase=0.4, drift=None, end_marker=True, estimated=True, after=None,
+                 report_from=None, noise=None):
         self.label = label
         self.words = words
         self.moves = dict(moves or {})
+        if drift is not None:
+            first, move = drift
+            self.moves.update({word: move for word in range(first, words + (1 if end_marker else 0))})
         self.fades = dict(fades or {})
         self.gaps = tuple(gaps)
         self.lead = lead
         self.offset = offset
+        self.steps = steps
+        self.amplitude = amplitude
+        self.phase = phase
         self.seed = seed
+        self.end_marker = end_marker
+        self.estimated = estimated and end_marker
+        self.after = after
+        self.report_from = report_from
+        self.noise = noise
         self.pieces = []
         self.ends = []
 
     def build(self, mode):
-        offset = self.offset if self.offset is not None else (1.5e6 if mode == MODE_W else 1e6)
-        if any(word <= DETECTING_WORD for word in self.moves):
-            raise AssertionError(f"{self.label}: a word up to the detecting word moves")
+        if self.steps is not None:
+            offset = self.steps / 4096 * SAMPLE_RATE[mode] / word_samples(mode)
+        else:
+            offset = self.offset if self.offset is not None else (1.5e6 if mode == MODE_W else 1e6)
+        # A move of one sample keeps the detection run going (d <= 1), so the third word still detects.
+        if any(word <= DETECTING_WORD and abs(move) != 1 for word, move in self.moves.items()):
+            raise AssertionError(f"{self.label}: a word up to the detecting word moves by more than a sample")
         steps = {word - 1: move for word, move in self.moves.items()}
-        self.pieces = pieces_of_preamble(self.words, steps, amplitude=80, phase=0.4, cfo_hz=offset, seed=self.seed)
+        self.pieces = pieces_of_preamble(self.words, steps, amplitude=self.amplitude, phase=self.phase,
+                                         cfo_hz=offset, seed=self.seed)
+        if not self.end_marker:
+            last = self.pieces[-1]
+            last.end_marker, last.field_kind, last.data_blocks = False, "none", 0
         first = 0
         for piece in self.pieces:
             count = piece.words + (1 if piece.end_marker else 0)
             piece.gains = tuple(self.fades.get(first + index, 1.0) for index in range(count))
             first += piece.words
-        self.frequency = offset * word_samples(mode) / SAMPLE_RATE[mode] * 4096
+        self.frequency = (self.steps if self.steps is not None
+                          else offset * word_samples(mode) / SAMPLE_RATE[mode] * 4096)
         return self
 
     def length(self, mode):
@@ -645,42 +679,86 @@ class Plan:
     def gap_list(self):
         return [(self.ends[word] // 8 + after, lines) for word, after, lines in self.gaps]
 
-    def words_list(self):
+    def missed(self, mode, threshold):
+        """Words whose clean metric, (word length x amplitude x gain) squared, lies below THRESHOLD."""
+        scale = 4.0 ** (CORR_BITS - 8)
+        return {index for index, gain in self.fades.items()
+                if (word_samples(mode) * self.amplitude * gain) ** 2 * scale < threshold}
+
+    def words_list(self, mode, threshold):
         words = preamble_words(self.ends, self.frequency, detecting=self.ends[DETECTING_WORD])
-        # a faded word cannot qualify, so it is listed but never required
-        return [(end, marker, required and index not in self.fades, frequency, detecting)
-                for index, (end, marker, required, frequency, detecting) in enumerate(words)]
+        missed = self.missed(mode, threshold)
+        # the first word after two missed words has no measured frequency (specification, Known limitations)
+        exempt = {index for index in range(2, len(words)) if {index - 1, index - 2} <= missed}
+        listed = []
+        for index, (end, marker, required, frequency, detecting) in enumerate(words):
+            marker = marker and self.end_marker
+            if self.report_from is not None:
+                required, detecting = index >= self.report_from, None
+            if not self.estimated and self.end_marker:
+                required, detecting = False, None
+            # a missed word cannot qualify, so it is listed but never required
+            listed.append((end, marker, required and index not in missed and index not in exempt, frequency,
+                           detecting))
+        return listed
+
+
+# words of silence after a preamble without end marker: the track is lost after 4 misses, then SEARCH
+FOLLOW_WORDS = 8
 
 
 def lay_plans(mode, plans, wait=ESTIMATE_WAIT, tail=64):
-    """Place the preambles one after another, each lead samples after its earliest start."""
+    """Place the preambles one after another, each lead samples after its earliest start.
+
+    Each plan's stretch of the stream, for its noise, runs from its earliest start to the next one's.
+    """
     word = word_samples(mode)
     earliest = 3 * word
     field_end = 0
+    previous_field = None
     for plan in plans:
-        start = earliest + (-earliest) % word + plan.lead
+        plan.stretch = earliest
+        if plan.after is not None:
+            if previous_field is None:
+                raise AssertionError(f"{plan.label}: placed after a field, but no field comes before it")
+            marker_end = plan.lay(mode, 0) - 1
+            start = 8 * ((previous_field + 511) // 8) + plan.after - marker_end
+            if start < previous_end:
+                raise AssertionError(f"{plan.label}: placed inside the previous frame")
+            plan.stretch = start
+        else:
+            start = earliest + (-earliest) % word + plan.lead
         field_start = plan.lay(mode, start)
-        field_end = field_start + 511
-        earliest = field_start + 512 + 8 * wait + 2 * word
+        if plan.end_marker:
+            field_end = field_start + 511
+            previous_field = field_start
+            previous_end = field_start + 512 + len(frame_chips(plan.pieces[-1], mode)[2])
+            earliest = field_start + 512 + 8 * wait + 2 * word
+        else:
+            field_end = field_start
+            earliest = field_start + FOLLOW_WORDS * word
     total = field_end + 1 + 8 * (wait + tail)
     return total + (-total) % 8
 
 
-def case_requirement(name, mode, plans, note):
+def case_requirement(name, mode, plans, note, threshold=None, noise=1.0):
     for plan in plans:
         plan.build(mode)
     total = lay_plans(mode, plans)
     frames = [piece for plan in plans for piece in plan.pieces]
     gaps = tuple(gap for plan in plans for gap in plan.gap_list())
-    case = Case(name, mode, frames, total, noise=1.0, gaps=gaps, note=note)
+    case = Case(name, mode, frames, total, threshold=threshold, noise=noise, gaps=gaps, note=note)
     case.requirement_only = True
     case.plans = plans
     case.frame_count = len(plans)
-    case.words = [word for plan in plans for word in plan.words_list()]
+    case.words = [word for plan in plans for word in plan.words_list(mode, case.threshold)]
     for plan in plans:
         lengths = [b - a for a, b in zip(plan.ends, plan.ends[1:DETECTING_WORD + 1])]
-        if lengths != [word_samples(mode)] * DETECTING_WORD:
+        if any(abs(length - word_samples(mode)) > 1 for length in lengths):
             raise AssertionError(f"{name}, {plan.label}: the first words are not one word apart")
+    if any(plan.noise is not None for plan in plans):
+        stretches = [(plan.stretch, noise if plan.noise is None else plan.noise) for plan in plans]
+        case.stream = lambda: stream_with_stretches(case, stretches)
 
     def check_lines(valid):
         lines = np.nonzero(valid)[0]
@@ -691,6 +769,20 @@ def case_requirement(name, mode, plans, note):
             raise AssertionError(f"{name}: invalid lines outside the planned gaps")
     case.check_lines = check_lines
     return case
+
+
+def stream_with_stretches(case, stretches):
+    """The case's stream with the noise of each plan's stretch: the same frames built once for each noise
+    level, the same noise draw scaled, and each stretch taken from the build of its level."""
+    levels = {rms for _, rms in stretches}
+    builds = {rms: build_stream(case.mode, case.frames, case.total, rms, seed=SEED) for rms in levels}
+    sample_i = np.zeros(case.total, dtype=np.int64)
+    sample_q = np.zeros(case.total, dtype=np.int64)
+    starts = [0] + [start for start, _ in stretches[1:]]
+    for start, end, (_, rms) in zip(starts, starts[1:] + [case.total], stretches):
+        sample_i[start:end] = builds[rms][0][start:end]
+        sample_q[start:end] = builds[rms][1][start:end]
+    return sample_i, sample_q
 
 
 EVERY_EARLIER = {word: -1 for word in range(DETECTING_WORD + 1, 14)}
@@ -942,6 +1034,8 @@ def field_estimates(case, valid, data_i, data_q):
     reference = reference_spectrum()
     estimates = []
     for plan in case.plans:
+        if not plan.estimated:
+            continue
         start = plan.pieces[-1].field_start
         bins = estimate_from_field(sample_i[start:start + 512], sample_q[start:start + 512], start, table, reference)
         estimates.append(Estimate(bins, start, start % 512, int(lines[(start + 511) // 8]), []))
@@ -969,7 +1063,7 @@ def model_outcome(case, valid, stream):
                      f"frequency {outcome['frequency']}, unmatched {outcome['unmatched']}")
         first += count
     estimated = sorted(e.field_start for e in result.estimates)
-    expected = sorted(plan.pieces[-1].field_start for plan in case.plans)
+    expected = sorted(plan.pieces[-1].field_start for plan in case.plans if plan.estimated)
     if estimated != expected:
         texts.append(f"estimates at {estimated}, fields at {expected}")
     return "; ".join(texts)
