@@ -832,6 +832,43 @@ def case_requirement_n2():
     return case_requirement("req_n2", MODE_N, plans, "ER-7, DR-6 after a miss and the model's stop")
 
 
+# requirement cases of release 1.3's function faults: noise free unless a plan or case says otherwise, at
+# a THRESHOLD of the metric of a clean word of amplitude 22
+
+def word_metric(mode, amplitude):
+    """Metric of a clean word of the amplitude at the package's CORR_BITS."""
+    return round((word_samples(mode) * amplitude) ** 2 * 4.0 ** (CORR_BITS - 8))
+
+
+def mode_name(stem, mode):
+    return f"{stem}_{'wn'[mode]}"
+
+
+def lead_for_position(mode, position):
+    """Lead that puts the last samples of a plan's unmoved words at the position within the word."""
+    return (position + 1) % word_samples(mode)
+
+
+def case_lag_miss(mode):
+    """A hit at the tracked position after one missed word, at every phase, and after two."""
+    plans = [Plan(f"word 6 faded, lead {lead}", words=12, fades={6: 0.0}, steps=100.25, end_marker=False,
+                  lead=lead) for lead in range(8)]
+    plans += [Plan(f"words 6 and 7 faded, lead {lead}", words=12, fades={6: 0.0, 7: 0.0}, steps=100.25,
+                   end_marker=False, lead=lead) for lead in (0, 3, 5, 6)]
+    return case_requirement(mode_name("lag_miss", mode), mode, plans,
+                            "12 Ga words at 100.25 steps with word 6 faded at all eight phases, and words 6 "
+                            "and 7 faded at four", threshold=word_metric(mode, 22), noise=0.0)
+
+
+def case_marker_fade(mode):
+    """A faded word among the two before the end marker."""
+    plans = [Plan(f"word {word} faded, lead {lead}", words=10, fades={word: 0.0}, steps=50.25, lead=lead)
+             for word in (8, 9) for lead in (0, 5)]
+    return case_requirement(mode_name("marker_fade", mode), mode, plans,
+                            "10 Ga words at 50.25 steps and the end marker, word 8 or word 9 faded",
+                            threshold=word_metric(mode, 22), noise=0.0)
+
+
 # repeated words of a chosen shape, without end marker or field
 
 def pattern_frame(a, b, words, seed, mode=MODE_W):
@@ -1001,6 +1038,10 @@ CASES = {
     "req_w2": case_requirement_w2,
     "req_n1": case_requirement_n1,
     "req_n2": case_requirement_n2,
+    "lag_miss_w": lambda: case_lag_miss(MODE_W),
+    "lag_miss_n": lambda: case_lag_miss(MODE_N),
+    "marker_fade_w": lambda: case_marker_fade(MODE_W),
+    "marker_fade_n": lambda: case_marker_fade(MODE_N),
 }
 
 
