@@ -869,6 +869,57 @@ def case_marker_fade(mode):
                             threshold=word_metric(mode, 22), noise=0.0)
 
 
+def case_drift_miss(mode):
+    """Every word one sample later from word 4, and a missed word: word 11, or words 8, 11 and 12.
+
+    A word moves one sample a word at most, the missed words included (specification, Tracking), so every
+    word after the detection is required but the missed ones and word 13 after the two missed words 11 and
+    12. Word 0 lies on lane 5 at lead 6 and on lane 4 at lead 5. The block schedule runs on from frame to
+    frame, so the order of the frames is part of the case; the frames that lose their estimate on release
+    1.3 come last, so that the estimates before them are compared one for one.
+    """
+    def single(lead):
+        return Plan(f"word 11 faded, lead {lead}", words=18, drift=(4, +1), fades={11: 0.0}, steps=60.25,
+                    lead=lead)
+
+    def triple(lead):
+        return Plan(f"words 8, 11 and 12 faded, lead {lead}", words=18, drift=(4, +1),
+                    fades={8: 0.0, 11: 0.0, 12: 0.0}, steps=60.25, lead=lead)
+
+    plans = [single(0), single(2), single(4), triple(5), single(6), triple(6)]
+    return case_requirement(mode_name("drift_miss", mode), mode, plans,
+                            "every word one sample later from word 4 at 60.25 steps, word 11 faded at four "
+                            "phases, words 8, 11 and 12 at two", threshold=word_metric(mode, 22), noise=0.0)
+
+
+def case_drift_misses(mode):
+    """Every word one sample later, two missed words in a row, then the words after them.
+
+    Word 13 follows two missed words and is exempt. In W two noisy frames (amplitude 112, noise 1.45)
+    move every word from word 1, miss words 8 and 9 (word 10 is exempt), and have gaps of 2 and 4 lines
+    after the vectors of words 5 and 9. As in drift_miss, the frames that lose their estimate on release
+    1.3 come last.
+    """
+    def plain(lead):
+        return Plan(f"words 11 and 12 faded, lead {lead}", words=18, drift=(4, +1), fades={11: 0.0, 12: 0.0},
+                    steps=60.25, lead=lead)
+
+    def noisy(lead):
+        return Plan(f"noise 1.45, words 8 and 9 faded, gaps after words 5 and 9, lead {lead}", words=18,
+                    drift=(1, +1), fades={8: 0.0, 9: 0.0}, steps=-24.8, amplitude=112,
+                    gaps=((5, 1, 2), (9, 1, 4)), lead=lead, noise=1.45)
+
+    if mode == MODE_W:
+        plans = [plain(0), plain(3), plain(4), noisy(5), plain(5), noisy(6), plain(6)]
+        note = ("every word one sample later from word 4 at 60.25 steps, words 11 and 12 faded, at five phases; "
+                "two noisy frames at -24.8 steps, every word later from word 1, words 8 and 9 faded, gaps")
+    else:
+        plans = [plain(0), plain(3), plain(4), plain(5), plain(6)]
+        note = "every word one sample later from word 4 at 60.25 steps, words 11 and 12 faded, at five phases"
+    return case_requirement(mode_name("drift_misses", mode), mode, plans, note, threshold=word_metric(mode, 22),
+                            noise=0.0)
+
+
 # repeated words of a chosen shape, without end marker or field
 
 def pattern_frame(a, b, words, seed, mode=MODE_W):
@@ -1042,6 +1093,10 @@ CASES = {
     "lag_miss_n": lambda: case_lag_miss(MODE_N),
     "marker_fade_w": lambda: case_marker_fade(MODE_W),
     "marker_fade_n": lambda: case_marker_fade(MODE_N),
+    "drift_miss_w": lambda: case_drift_miss(MODE_W),
+    "drift_miss_n": lambda: case_drift_miss(MODE_N),
+    "drift_misses_w": lambda: case_drift_misses(MODE_W),
+    "drift_misses_n": lambda: case_drift_misses(MODE_N),
 }
 
 
