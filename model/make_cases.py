@@ -920,6 +920,67 @@ def case_drift_misses(mode):
                             noise=0.0)
 
 
+def case_weak_flip():
+    """A faded word, then two weak words above THRESHOLD, in W."""
+    plans = [Plan(f"word 5 faded, words 6 and 7 at 0.35, {steps} steps, lead {lead}", words=14,
+                  fades={5: 0.0, 6: 0.35, 7: 0.35}, steps=steps, phase=phase, lead=lead)
+             for lead, steps, phase in zip(range(8), (30.25, 37.5, 44.75, 52.0, 58.25, 65.5, 72.75, 80.0),
+                                           (0.4, 1.2, 2.0, 2.8, -2.7, -1.9, -1.1, -0.3))]
+    return case_requirement("weak_flip_w", MODE_W, plans,
+                            "14 Ga words and the end marker, word 5 faded and words 6 and 7 at 0.35, carriers "
+                            "of 30 to 80 steps", threshold=word_metric(MODE_W, 22), noise=0.0)
+
+
+# Vectors from a field's closing vector to the first vector that capture writes after its estimate, with a
+# continuous smp_valid in W: est_ready rises, the engine is back in SEARCH a cycle later, and capture
+# restarts with that vector. Measured on the RTL of release 1.3 (run record r38, Fault 5).
+RETURN_VECTORS = 2654
+
+
+def case_late_marker():
+    """End markers among the first three results decided after the return to SEARCH, in W.
+
+    Frame B runs on through the previous frame's estimate, and its end marker lies on lane 5 of a vector
+    that arrives 4 vectors before capture restarts, or 2 before. The field then starts before the restart
+    and cannot be captured whole, so the requirement is no capture and the front estimate stays; the
+    previous and the next frame are estimated as usual.
+    """
+    def after(back):
+        return 8 * (RETURN_VECTORS - back) + 5
+
+    plans = [Plan("A, estimated", words=9, lead=0),
+             Plan("B, end marker 4 vectors before capture restarts, not estimated", words=16, after=after(4),
+                  estimated=False),
+             Plan("C, estimated", words=9, lead=3),
+             Plan("B, end marker 2 vectors before capture restarts, not estimated", words=16, after=after(2),
+                  estimated=False),
+             Plan("D, estimated", words=9, lead=6)]
+    return case_requirement("late_marker_w", MODE_W, plans,
+                            "16-word frames whose end marker arrives 4 and 2 vectors before capture restarts "
+                            "after the previous frame's estimate", threshold=word_metric(MODE_W, 22), noise=0.8)
+
+
+def case_stale_window(mode):
+    """A block window left 8 samples early by an earlier preamble, and a gap of 3 lines in word 1's block.
+
+    Each pair is an earlier preamble of 8 Ga words at position old, then 7 Ga words at position 18, at
+    -20.25 steps with noise 0.8, neither with an end marker. smp_valid is low for 3 lines after the vector
+    6 vectors past word 1's (W), or 2 vectors before word 1's (N). The word after the detecting word is
+    required, since no word here moves.
+    """
+    after = 7 if mode == MODE_W else -1
+    plans = []
+    for old in (10, 8, 6):
+        plans.append(Plan(f"earlier preamble at position {old}", words=8, end_marker=False, steps=-20.25,
+                          lead=lead_for_position(mode, old)))
+        plans.append(Plan(f"7 words at position 18 after a window at {old}, gap of 3", words=7, end_marker=False,
+                          steps=-20.25, lead=lead_for_position(mode, 18), gaps=((1, after, 3),),
+                          report_from=DETECTING_WORD + 1))
+    return case_requirement(mode_name("stale_window", mode), mode, plans,
+                            "7 words at position 18 after a window left at 10, 8 and 6, gap of 3 lines",
+                            threshold=word_metric(mode, 22), noise=0.8)
+
+
 # repeated words of a chosen shape, without end marker or field
 
 def pattern_frame(a, b, words, seed, mode=MODE_W):
@@ -1097,6 +1158,10 @@ CASES = {
     "drift_miss_n": lambda: case_drift_miss(MODE_N),
     "drift_misses_w": lambda: case_drift_misses(MODE_W),
     "drift_misses_n": lambda: case_drift_misses(MODE_N),
+    "weak_flip_w": case_weak_flip,
+    "late_marker_w": case_late_marker,
+    "stale_window_w": lambda: case_stale_window(MODE_W),
+    "stale_window_n": lambda: case_stale_window(MODE_N),
 }
 
 
