@@ -933,7 +933,7 @@ def case_weak_flip():
 
 # Vectors from a field's closing vector to the first vector that capture writes after its estimate, with a
 # continuous smp_valid in W: est_ready rises, the engine is back in SEARCH a cycle later, and capture
-# restarts with that vector. Measured on the RTL of release 1.3 (run record r38, Fault 5).
+# restarts with that vector. Measured on the RTL of release 1.3 (run record r38, section Fault 5).
 RETURN_VECTORS = 2654
 
 
