@@ -603,32 +603,66 @@ class Plan:
     (word, vectors after the word's vector, lines): the lines go before that vector. lead places the
     preamble's first sample, counted from the first whole word of samples at or after the earliest start
     that the estimate wait allows.
+
+    The carrier is offset in Hz, or steps in frequency steps a word (turns/4096 over one word), which then
+    sets the listed frequency field as round(steps). drift = (word, move) moves every word from that one on,
+    the end marker included, by move against the word before it. A word whose fade leaves its clean metric
+    below THRESHOLD is missed: it is listed and not required, and neither is the first word after two
+    missed words (specification, Known limitations). A plan without end_marker sends Ga words only, with no
+    field, and the next plan may follow it after FOLLOW_WORDS words. A plan that is not estimated holds a
+    field that the engine must not capture: its words are listed and none is required, and it adds no
+    estimate. after places a plan's end marker's last sample that many samples after the first sample of
+    the previous plan's closing vector (the vector that holds the last sample of its field), in place of
+    lead. report_from requires every word from that one on, in place of the line rule, and noise sets the
+    noise of the plan's stretch of the stream in place of the case's.
     """
 
-    def __init__(self, label, words=16, moves=None, fades=None, gaps=(), lead=0, offset=None, seed=27):
+    def __init__(self, label, words=16, moves=None, fades=None, gaps=(), lead=0, offset=None, seed=27,
+                 steps=None, amplitude=80, phase=0.4, drift=None, end_marker=True, estimated=True, after=None,
+                 report_from=None, noise=None):
         self.label = label
         self.words = words
         self.moves = dict(moves or {})
+        if drift is not None:
+            first, move = drift
+            self.moves.update({word: move for word in range(first, words + (1 if end_marker else 0))})
         self.fades = dict(fades or {})
         self.gaps = tuple(gaps)
         self.lead = lead
         self.offset = offset
+        self.steps = steps
+        self.amplitude = amplitude
+        self.phase = phase
         self.seed = seed
+        self.end_marker = end_marker
+        self.estimated = estimated and end_marker
+        self.after = after
+        self.report_from = report_from
+        self.noise = noise
         self.pieces = []
         self.ends = []
 
     def build(self, mode):
-        offset = self.offset if self.offset is not None else (1.5e6 if mode == MODE_W else 1e6)
-        if any(word <= DETECTING_WORD for word in self.moves):
-            raise AssertionError(f"{self.label}: a word up to the detecting word moves")
+        if self.steps is not None:
+            offset = self.steps / 4096 * SAMPLE_RATE[mode] / word_samples(mode)
+        else:
+            offset = self.offset if self.offset is not None else (1.5e6 if mode == MODE_W else 1e6)
+        # A move of one sample keeps the detection run going (d <= 1), so the third word still detects.
+        if any(word <= DETECTING_WORD and abs(move) != 1 for word, move in self.moves.items()):
+            raise AssertionError(f"{self.label}: a word up to the detecting word moves by more than a sample")
         steps = {word - 1: move for word, move in self.moves.items()}
-        self.pieces = pieces_of_preamble(self.words, steps, amplitude=80, phase=0.4, cfo_hz=offset, seed=self.seed)
+        self.pieces = pieces_of_preamble(self.words, steps, amplitude=self.amplitude, phase=self.phase,
+                                         cfo_hz=offset, seed=self.seed)
+        if not self.end_marker:
+            last = self.pieces[-1]
+            last.end_marker, last.field_kind, last.data_blocks = False, "none", 0
         first = 0
         for piece in self.pieces:
             count = piece.words + (1 if piece.end_marker else 0)
             piece.gains = tuple(self.fades.get(first + index, 1.0) for index in range(count))
             first += piece.words
-        self.frequency = offset * word_samples(mode) / SAMPLE_RATE[mode] * 4096
+        self.frequency = (self.steps if self.steps is not None
+                          else offset * word_samples(mode) / SAMPLE_RATE[mode] * 4096)
         return self
 
     def length(self, mode):
@@ -645,42 +679,86 @@ class Plan:
     def gap_list(self):
         return [(self.ends[word] // 8 + after, lines) for word, after, lines in self.gaps]
 
-    def words_list(self):
+    def missed(self, mode, threshold):
+        """Words whose clean metric, (word length x amplitude x gain) squared, lies below THRESHOLD."""
+        scale = 4.0 ** (CORR_BITS - 8)
+        return {index for index, gain in self.fades.items()
+                if (word_samples(mode) * self.amplitude * gain) ** 2 * scale < threshold}
+
+    def words_list(self, mode, threshold):
         words = preamble_words(self.ends, self.frequency, detecting=self.ends[DETECTING_WORD])
-        # a faded word cannot qualify, so it is listed but never required
-        return [(end, marker, required and index not in self.fades, frequency, detecting)
-                for index, (end, marker, required, frequency, detecting) in enumerate(words)]
+        missed = self.missed(mode, threshold)
+        # the first word after two missed words has no measured frequency (specification, Known limitations)
+        exempt = {index for index in range(2, len(words)) if {index - 1, index - 2} <= missed}
+        listed = []
+        for index, (end, marker, required, frequency, detecting) in enumerate(words):
+            marker = marker and self.end_marker
+            if self.report_from is not None:
+                required, detecting = index >= self.report_from, None
+            if not self.estimated and self.end_marker:
+                required, detecting = False, None
+            # a missed word cannot qualify, so it is listed but never required
+            listed.append((end, marker, required and index not in missed and index not in exempt, frequency,
+                           detecting))
+        return listed
+
+
+# words of silence after a preamble without end marker: the track is lost after 4 misses, then SEARCH
+FOLLOW_WORDS = 8
 
 
 def lay_plans(mode, plans, wait=ESTIMATE_WAIT, tail=64):
-    """Place the preambles one after another, each lead samples after its earliest start."""
+    """Place the preambles one after another, each lead samples after its earliest start.
+
+    Each plan's stretch of the stream, for its noise, runs from its earliest start to the next one's.
+    """
     word = word_samples(mode)
     earliest = 3 * word
     field_end = 0
+    previous_field = None
     for plan in plans:
-        start = earliest + (-earliest) % word + plan.lead
+        plan.stretch = earliest
+        if plan.after is not None:
+            if previous_field is None:
+                raise AssertionError(f"{plan.label}: placed after a field, but no field comes before it")
+            marker_end = plan.lay(mode, 0) - 1
+            start = 8 * ((previous_field + 511) // 8) + plan.after - marker_end
+            if start < previous_end:
+                raise AssertionError(f"{plan.label}: placed inside the previous frame")
+            plan.stretch = start
+        else:
+            start = earliest + (-earliest) % word + plan.lead
         field_start = plan.lay(mode, start)
-        field_end = field_start + 511
-        earliest = field_start + 512 + 8 * wait + 2 * word
+        if plan.end_marker:
+            field_end = field_start + 511
+            previous_field = field_start
+            previous_end = field_start + 512 + len(frame_chips(plan.pieces[-1], mode)[2])
+            earliest = field_start + 512 + 8 * wait + 2 * word
+        else:
+            field_end = field_start
+            earliest = field_start + FOLLOW_WORDS * word
     total = field_end + 1 + 8 * (wait + tail)
     return total + (-total) % 8
 
 
-def case_requirement(name, mode, plans, note):
+def case_requirement(name, mode, plans, note, threshold=None, noise=1.0):
     for plan in plans:
         plan.build(mode)
     total = lay_plans(mode, plans)
     frames = [piece for plan in plans for piece in plan.pieces]
     gaps = tuple(gap for plan in plans for gap in plan.gap_list())
-    case = Case(name, mode, frames, total, noise=1.0, gaps=gaps, note=note)
+    case = Case(name, mode, frames, total, threshold=threshold, noise=noise, gaps=gaps, note=note)
     case.requirement_only = True
     case.plans = plans
     case.frame_count = len(plans)
-    case.words = [word for plan in plans for word in plan.words_list()]
+    case.words = [word for plan in plans for word in plan.words_list(mode, case.threshold)]
     for plan in plans:
         lengths = [b - a for a, b in zip(plan.ends, plan.ends[1:DETECTING_WORD + 1])]
-        if lengths != [word_samples(mode)] * DETECTING_WORD:
+        if any(abs(length - word_samples(mode)) > 1 for length in lengths):
             raise AssertionError(f"{name}, {plan.label}: the first words are not one word apart")
+    if any(plan.noise is not None for plan in plans):
+        stretches = [(plan.stretch, noise if plan.noise is None else plan.noise) for plan in plans]
+        case.stream = lambda: stream_with_stretches(case, stretches)
 
     def check_lines(valid):
         lines = np.nonzero(valid)[0]
@@ -691,6 +769,20 @@ def case_requirement(name, mode, plans, note):
             raise AssertionError(f"{name}: invalid lines outside the planned gaps")
     case.check_lines = check_lines
     return case
+
+
+def stream_with_stretches(case, stretches):
+    """The case's stream with the noise of each plan's stretch: the same frames built once for each noise
+    level, the same noise draw scaled, and each stretch taken from the build of its level."""
+    levels = {rms for _, rms in stretches}
+    builds = {rms: build_stream(case.mode, case.frames, case.total, rms, seed=SEED) for rms in levels}
+    sample_i = np.zeros(case.total, dtype=np.int64)
+    sample_q = np.zeros(case.total, dtype=np.int64)
+    starts = [0] + [start for start, _ in stretches[1:]]
+    for start, end, (_, rms) in zip(starts, starts[1:] + [case.total], stretches):
+        sample_i[start:end] = builds[rms][0][start:end]
+        sample_q[start:end] = builds[rms][1][start:end]
+    return sample_i, sample_q
 
 
 EVERY_EARLIER = {word: -1 for word in range(DETECTING_WORD + 1, 14)}
@@ -738,6 +830,155 @@ def case_requirement_n2():
              Plan("word 4 earlier, gap 3 after it, where the model stops", moves={4: -1}, gaps=((4, 1, 3),),
                   lead=17)]
     return case_requirement("req_n2", MODE_N, plans, "ER-7, DR-6 after a miss and the model's stop")
+
+
+# requirement cases of release 1.3's function faults: noise free unless a plan or case says otherwise, at
+# a THRESHOLD of the metric of a clean word of amplitude 22
+
+def word_metric(mode, amplitude):
+    """Metric of a clean word of the amplitude at the package's CORR_BITS."""
+    return round((word_samples(mode) * amplitude) ** 2 * 4.0 ** (CORR_BITS - 8))
+
+
+def mode_name(stem, mode):
+    return f"{stem}_{'wn'[mode]}"
+
+
+def lead_for_position(mode, position):
+    """Lead that puts the last samples of a plan's unmoved words at the position within the word."""
+    return (position + 1) % word_samples(mode)
+
+
+def case_lag_miss(mode):
+    """A hit at the tracked position after one missed word, at every phase, and after two."""
+    plans = [Plan(f"word 6 faded, lead {lead}", words=12, fades={6: 0.0}, steps=100.25, end_marker=False,
+                  lead=lead) for lead in range(8)]
+    plans += [Plan(f"words 6 and 7 faded, lead {lead}", words=12, fades={6: 0.0, 7: 0.0}, steps=100.25,
+                   end_marker=False, lead=lead) for lead in (0, 3, 5, 6)]
+    return case_requirement(mode_name("lag_miss", mode), mode, plans,
+                            "12 Ga words at 100.25 steps with word 6 faded at all eight phases, and words 6 "
+                            "and 7 faded at four", threshold=word_metric(mode, 22), noise=0.0)
+
+
+def case_marker_fade(mode):
+    """A faded word among the two before the end marker."""
+    plans = [Plan(f"word {word} faded, lead {lead}", words=10, fades={word: 0.0}, steps=50.25, lead=lead)
+             for word in (8, 9) for lead in (0, 5)]
+    return case_requirement(mode_name("marker_fade", mode), mode, plans,
+                            "10 Ga words at 50.25 steps and the end marker, word 8 or word 9 faded",
+                            threshold=word_metric(mode, 22), noise=0.0)
+
+
+def case_drift_miss(mode):
+    """Every word one sample later from word 4, and a missed word: word 11, or words 8, 11 and 12.
+
+    A word moves one sample a word at most, the missed words included (specification, Tracking), so every
+    word after the detection is required but the missed ones and word 13 after the two missed words 11 and
+    12. Word 0 lies on lane 5 at lead 6 and on lane 4 at lead 5. The block schedule runs on from frame to
+    frame, so the order of the frames is part of the case; the frames that lose their estimate on release
+    1.3 come last, so that the estimates before them are compared one for one.
+    """
+    def single(lead):
+        return Plan(f"word 11 faded, lead {lead}", words=18, drift=(4, +1), fades={11: 0.0}, steps=60.25,
+                    lead=lead)
+
+    def triple(lead):
+        return Plan(f"words 8, 11 and 12 faded, lead {lead}", words=18, drift=(4, +1),
+                    fades={8: 0.0, 11: 0.0, 12: 0.0}, steps=60.25, lead=lead)
+
+    plans = [single(0), single(2), single(4), triple(5), single(6), triple(6)]
+    return case_requirement(mode_name("drift_miss", mode), mode, plans,
+                            "every word one sample later from word 4 at 60.25 steps, word 11 faded at four "
+                            "phases, words 8, 11 and 12 at two", threshold=word_metric(mode, 22), noise=0.0)
+
+
+def case_drift_misses(mode):
+    """Every word one sample later, two missed words in a row, then the words after them.
+
+    Word 13 follows two missed words and is exempt. In W two noisy frames (amplitude 112, noise 1.45)
+    move every word from word 1, miss words 8 and 9 (word 10 is exempt), and have gaps of 2 and 4 lines
+    after the vectors of words 5 and 9. As in drift_miss, the frames that lose their estimate on release
+    1.3 come last.
+    """
+    def plain(lead):
+        return Plan(f"words 11 and 12 faded, lead {lead}", words=18, drift=(4, +1), fades={11: 0.0, 12: 0.0},
+                    steps=60.25, lead=lead)
+
+    def noisy(lead):
+        return Plan(f"noise 1.45, words 8 and 9 faded, gaps after words 5 and 9, lead {lead}", words=18,
+                    drift=(1, +1), fades={8: 0.0, 9: 0.0}, steps=-24.8, amplitude=112,
+                    gaps=((5, 1, 2), (9, 1, 4)), lead=lead, noise=1.45)
+
+    if mode == MODE_W:
+        plans = [plain(0), plain(3), plain(4), noisy(5), plain(5), noisy(6), plain(6)]
+        note = ("every word one sample later from word 4 at 60.25 steps, words 11 and 12 faded, at five phases; "
+                "two noisy frames at -24.8 steps, every word later from word 1, words 8 and 9 faded, gaps")
+    else:
+        plans = [plain(0), plain(3), plain(4), plain(5), plain(6)]
+        note = "every word one sample later from word 4 at 60.25 steps, words 11 and 12 faded, at five phases"
+    return case_requirement(mode_name("drift_misses", mode), mode, plans, note, threshold=word_metric(mode, 22),
+                            noise=0.0)
+
+
+def case_weak_flip():
+    """A faded word, then two weak words above THRESHOLD, in W."""
+    plans = [Plan(f"word 5 faded, words 6 and 7 at 0.35, {steps} steps, lead {lead}", words=14,
+                  fades={5: 0.0, 6: 0.35, 7: 0.35}, steps=steps, phase=phase, lead=lead)
+             for lead, steps, phase in zip(range(8), (30.25, 37.5, 44.75, 52.0, 58.25, 65.5, 72.75, 80.0),
+                                           (0.4, 1.2, 2.0, 2.8, -2.7, -1.9, -1.1, -0.3))]
+    return case_requirement("weak_flip_w", MODE_W, plans,
+                            "14 Ga words and the end marker, word 5 faded and words 6 and 7 at 0.35, carriers "
+                            "of 30 to 80 steps", threshold=word_metric(MODE_W, 22), noise=0.0)
+
+
+# Vectors from a field's closing vector to the first vector that capture writes after its estimate, with a
+# continuous smp_valid in W: est_ready rises, the engine is back in SEARCH a cycle later, and capture
+# restarts with that vector. Measured on the RTL of release 1.3 (run record r38, section Fault 5).
+RETURN_VECTORS = 2654
+
+
+def case_late_marker():
+    """End markers among the first three results decided after the return to SEARCH, in W.
+
+    Frame B runs on through the previous frame's estimate, and its end marker lies on lane 5 of a vector
+    that arrives 4 vectors before capture restarts, or 2 before. The field then starts before the restart
+    and cannot be captured whole, so the requirement is no capture and the front estimate stays; the
+    previous and the next frame are estimated as usual.
+    """
+    def after(back):
+        return 8 * (RETURN_VECTORS - back) + 5
+
+    plans = [Plan("A, estimated", words=9, lead=0),
+             Plan("B, end marker 4 vectors before capture restarts, not estimated", words=16, after=after(4),
+                  estimated=False),
+             Plan("C, estimated", words=9, lead=3),
+             Plan("B, end marker 2 vectors before capture restarts, not estimated", words=16, after=after(2),
+                  estimated=False),
+             Plan("D, estimated", words=9, lead=6)]
+    return case_requirement("late_marker_w", MODE_W, plans,
+                            "16-word frames whose end marker arrives 4 and 2 vectors before capture restarts "
+                            "after the previous frame's estimate", threshold=word_metric(MODE_W, 22), noise=0.8)
+
+
+def case_stale_window(mode):
+    """A block window left 8 samples early by an earlier preamble, and a gap of 3 lines in word 1's block.
+
+    Each pair is an earlier preamble of 8 Ga words at position old, then 7 Ga words at position 18, at
+    -20.25 steps with noise 0.8, neither with an end marker. smp_valid is low for 3 lines after the vector
+    6 vectors past word 1's (W), or 2 vectors before word 1's (N). The word after the detecting word is
+    required, since no word here moves.
+    """
+    after = 7 if mode == MODE_W else -1
+    plans = []
+    for old in (10, 8, 6):
+        plans.append(Plan(f"earlier preamble at position {old}", words=8, end_marker=False, steps=-20.25,
+                          lead=lead_for_position(mode, old)))
+        plans.append(Plan(f"7 words at position 18 after a window at {old}, gap of 3", words=7, end_marker=False,
+                          steps=-20.25, lead=lead_for_position(mode, 18), gaps=((1, after, 3),),
+                          report_from=DETECTING_WORD + 1))
+    return case_requirement(mode_name("stale_window", mode), mode, plans,
+                            "7 words at position 18 after a window left at 10, 8 and 6, gap of 3 lines",
+                            threshold=word_metric(mode, 22), noise=0.8)
 
 
 # repeated words of a chosen shape, without end marker or field
@@ -909,6 +1150,18 @@ CASES = {
     "req_w2": case_requirement_w2,
     "req_n1": case_requirement_n1,
     "req_n2": case_requirement_n2,
+    "lag_miss_w": lambda: case_lag_miss(MODE_W),
+    "lag_miss_n": lambda: case_lag_miss(MODE_N),
+    "marker_fade_w": lambda: case_marker_fade(MODE_W),
+    "marker_fade_n": lambda: case_marker_fade(MODE_N),
+    "drift_miss_w": lambda: case_drift_miss(MODE_W),
+    "drift_miss_n": lambda: case_drift_miss(MODE_N),
+    "drift_misses_w": lambda: case_drift_misses(MODE_W),
+    "drift_misses_n": lambda: case_drift_misses(MODE_N),
+    "weak_flip_w": case_weak_flip,
+    "late_marker_w": case_late_marker,
+    "stale_window_w": lambda: case_stale_window(MODE_W),
+    "stale_window_n": lambda: case_stale_window(MODE_N),
 }
 
 
@@ -942,6 +1195,8 @@ def field_estimates(case, valid, data_i, data_q):
     reference = reference_spectrum()
     estimates = []
     for plan in case.plans:
+        if not plan.estimated:
+            continue
         start = plan.pieces[-1].field_start
         bins = estimate_from_field(sample_i[start:start + 512], sample_q[start:start + 512], start, table, reference)
         estimates.append(Estimate(bins, start, start % 512, int(lines[(start + 511) // 8]), []))
@@ -969,7 +1224,7 @@ def model_outcome(case, valid, stream):
                      f"frequency {outcome['frequency']}, unmatched {outcome['unmatched']}")
         first += count
     estimated = sorted(e.field_start for e in result.estimates)
-    expected = sorted(plan.pieces[-1].field_start for plan in case.plans)
+    expected = sorted(plan.pieces[-1].field_start for plan in case.plans if plan.estimated)
     if estimated != expected:
         texts.append(f"estimates at {estimated}, fields at {expected}")
     return "; ".join(texts)
