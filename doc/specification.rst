@@ -557,7 +557,9 @@ word left no peak, and the previous result holds no word. Its field is then half
 phase turn from the last hit, ``(phase - hphase) / 2``, taken on the side (the
 half or the half plus 2048) nearer the last reported frequency of this TRACK.
 Half a two-word turn is only known modulo 2048, and the last reported
-frequency, within 8 steps of the carrier's, picks the side. Only a hit at
+frequency, within 8 steps of the carrier's, picks the side. On the end marker
+the half turn of its sign is taken out before halving and put back after, as
+its lag carries it. Only a hit at
 ``tp`` with no miss since the last hit takes the lag. A hit that is neither
 stepped, nor at ``tp`` without a miss, nor after one missed word with a
 frequency reported before it has no measured frequency. It moves ``tp`` and the block
@@ -1450,7 +1452,14 @@ of the vector that holds its last sample, gap cycles counted, with the end
 flag where it belongs and a frequency field within the accuracy that `The
 report`_ gives. A report that belongs to no listed word fails too. The run
 ``steps`` plays these cases. A list with a wrong frequency and a wrong timing
-field must fail this check (``make sim-words-bad``).
+field must fail this check (``make sim-words-bad``). The runs ``dr1``, ``dr4``
+and ``dr6`` play the cases of release 1.3's function faults in the same way:
+a hit at ``tp`` after a missed word (``lag_miss``), a faded word before the end
+marker (``marker_fade``), a preamble that drifts a sample a word with one to
+three missed words (``drift_miss``, ``drift_misses``), weak words after a fade
+(``weak_flip_w``), an end marker decided right after the return to SEARCH
+(``late_marker_w``) and a stale block window split by a gap
+(``stale_window``). Each failed on the RTL of release 1.3 (run record r38).
 
 The random run (``make sim-random``) checks the same rule on frames that the
 generator draws from a fixed, printed list of seeds: words that stay, step
