@@ -981,6 +981,25 @@ def case_stale_window(mode):
                             threshold=word_metric(mode, 22), noise=0.8)
 
 
+def case_kept_split():
+    """A split block taken as the first word of a detection run, after an earlier frame's end marker, in W.
+
+    Frame A ends with its end marker on lane 5, which leaves the last turn between kept peaks turned by half
+    a turn and the block window on lane 5. Frame B lies two samples earlier, on lane 3, so its first word is
+    not within a sample of A's detecting position, and smp_valid is low for 3 lines after that word's
+    vector, which splits its block. The split block is the run's first word and must be kept, so that the
+    detecting word is tested against B's own turn: tested against A's, it reads as an end marker.
+    """
+    plans = []
+    for first, second in ((13, 11), (29, 27), (61, 59)):
+        plans.append(Plan(f"A, end marker at position {first}", words=9, lead=lead_for_position(MODE_W, first)))
+        plans.append(Plan(f"B at position {second}, gap of 3 after word 0", words=9,
+                          lead=lead_for_position(MODE_W, second), gaps=((0, 1, 3),)))
+    return case_requirement("kept_split_w", MODE_W, plans,
+                            "a split block as the first word of a run after an end marker, three pairs",
+                            threshold=word_metric(MODE_W, 22), noise=0.8)
+
+
 # repeated words of a chosen shape, without end marker or field
 
 def pattern_frame(a, b, words, seed, mode=MODE_W):
@@ -1160,6 +1179,7 @@ CASES = {
     "drift_misses_n": lambda: case_drift_misses(MODE_N),
     "weak_flip_w": case_weak_flip,
     "late_marker_w": case_late_marker,
+    "kept_split_w": case_kept_split,
     "stale_window_w": lambda: case_stale_window(MODE_W),
     "stale_window_n": lambda: case_stale_window(MODE_N),
 }
