@@ -1521,18 +1521,23 @@ before``.
 Mutants that no pin shows
 -------------------------
 
-Four mutants of the sign-off's draw for release 1.3 survive every run: 17,
-26, 92 and 108. None of them changes a pin under any input that this
+Three mutants of the sign-off's draw for release 1.4 survive every run: 17,
+26 and 94. None of them changes a pin under any input that this
 specification allows, so no test at the pins can catch them. Mutants 17 and
 26 make the same changes as mutants 16 and 26 of release 1.0's draw, in
-files that have not changed since, and mutant 108 the same as release 1.1's
-mutant 106. For release 1.1 each of those was applied to a copy of the RTL,
-and every output pin of all twelve runs was compared, event by event, with
-the unmutated design; the traces were identical. Mutant 92 is new in release
-1.3, and its argument below rests on reasoning and on the sign-off's own runs
-of it, which all passed. Mutant 110 survived
-release 1.0's draw in the same way. The draw of release 1.1 no longer holds
-it, and it stays as the case that the memory check above must catch.
+files that have not changed since. For release 1.1 each of those was applied
+to a copy of the RTL, and every output pin of all twelve runs was compared,
+event by event, with the unmutated design; the traces were identical. Mutant
+94 makes the change of release 1.3's mutant 92, and its argument below rests
+on reasoning and on the sign-off's own runs of it, which all passed. Release
+1.3's mutant 108 (``cap_fs`` loaded when ``capture_start`` is low) is not in
+this draw, and its argument stays below. A fourth survivor of the first draw
+over this release's RTL, mutant 91 (``run == 0`` stuck at 0 where the tracker
+settles whether a result is kept), dropped a split block that starts a
+detection run from the kept peaks. The case ``kept_split_w`` shows it, and
+catches it. Mutant 110 survived release 1.0's draw in the same way as 17 and
+26. The draw of release 1.1 no longer holds it, and it stays as the case that
+the memory check above must catch.
 
 ====== ================================== ===========================================
 Mutant Change                             Effect
@@ -1544,13 +1549,13 @@ Mutant Change                             Effect
 26     lane 2, first flop of              lane 2 can leave reset one cycle early, while
        ``u_rst_sync`` clocked on the      ``ctl_clear`` still flushes it
        falling edge of ``clk_acq``
-92     ``acq_tracker``, the register      the register toggles between hits, and holds
+94     ``acq_tracker``, the register      the register toggles between hits, and holds
        ``report_on_track`` read inverted  its loaded value again in the one cycle
        everywhere, its own hold included  that reads it
 108    ``acq_tracker``, ``cap_fs`` loaded ``cap_fs`` holds the step-1 fields of the
        when ``capture_start`` is low      cycle before ``capture_start``, which are
-       instead of high                    the same, since results come at least
-                                          two cycles apart
+       instead of high (release 1.3's     the same, since results come at least
+       draw)                              two cycles apart
 110    ``acq_fft``, ``lead_valid`` stuck  extra reads of ``u_ref`` and ``u_twiddle``
        at 1 (through its ``lead_high``    whose data is never used
        term), release 1.0's draw
@@ -1593,14 +1598,16 @@ clock, and the third case occurred in ten of the twelve runs. In the mutated
 copy, lane 2's reset rose one cycle ahead of lane 1's at each of those
 releases, always with ``ctl_clear`` high, and no pin changed.
 
-**Mutant 92.** ``report_on_track`` is loaded on a hit and read only by the
-report register of the control, in the fourth cycle after the hit
-(``fire_delay``). The mutant inverts the register's output at every reader,
+**Mutant 94.** Release 1.3's draw numbered it 92. ``report_on_track`` is
+loaded on a hit and read only by the report register of the control, in the
+fourth cycle after the hit (``fire_delay``). The mutant inverts the register's output at every reader,
 and its own hold path is one of them, so between loads the register takes its
 inverted output in every cycle and toggles. Loaded with ``v`` at the hit, it
 outputs ``~v``, ``v``, ``~v`` and ``v`` in the four cycles after, so the report
 register reads ``v`` as the design does. The next load comes with the next
-hit, at least a block later. A test at the pins cannot tell the two apart.
+hit. In TRACK the block window follows the word, so two hits are about a word
+apart, and the report fields rely on that as well. A test at the pins cannot
+tell the two apart.
 
 **Mutant 108.** Release 1.1's draw numbered it 106. The tracker loads ``cap_fs`` with ``8*kp + lane + 1`` from the
 step-1 fields in the cycle of ``capture_start``, and the capture reads it only
