@@ -57,7 +57,7 @@ r35  both   make signoff    +4.0 / +302   0 / 0      +9.5     n.r.      n.r.  n.
 r36  top    placement       +42.8 / +333  0 / 0      -7.0     n.r.      n.r.  44,799 (1)     `r36_turn_two_cycles.rst`_
 r37  both   make signoff    +39.1 / +301  0 / 0      +9.8     n.r.      0     6,092 (5)      `r37_release_run.rst`_
 r38  top    bench           n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r38_fault_cases.rst`_
-r40  top    placement       +18.9 / +384  0 / 0      -7.0     n.r.      n.r.  44,813 (1)     `r40_mends_1_4.rst`_
+r40  top    placement       +18.9 / +384  0 / 0      -7.0     n.r.      n.r.  44,861 (1)     `r40_mends_1_4.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
