@@ -736,8 +736,9 @@ class Engine:
     # block result at the control
     def decide(self, result, line):
         # A tail counts in place of a split block that was put aside. One that took the vector after the
-        # window, after a split block that was taken in SEARCH, is a result of its own, but only if it is
-        # taken. In TRACK the window follows the word, so that vector holds no word.
+        # window, after a split block that was taken in SEARCH and did not detect, is a result of its own,
+        # but only if it is taken. In TRACK the window follows the word, so that vector holds no word, and
+        # after a detecting split block the tail would restart the phase unit, whose angle the next word needs.
         optional = False
         if result.tail and not self.tail_armed:
             if not (result.wide and self.wide_armed):
@@ -776,7 +777,7 @@ class Engine:
         if optional and not taken:
             self.skip_phase = True
             return
-        if result.split and self.state == SEARCH:
+        if result.split and self.state == SEARCH and not (taken and self.run == 2):
             self.wide_armed = True
 
         # A word one sample off the previous result takes its frequency from the turn between peaks, when that

@@ -547,8 +547,10 @@ module acq_tracker
 
   // A split block taken in SEARCH, for a tail that took the vector after the
   // window. In TRACK the window follows the word, so that vector holds no word,
-  // and the split block's own report still needs the angle units.
-  assign split_kept = result & step2_split & taken & (state == SEARCH);
+  // and the split block's own report still needs the angle units. A detecting
+  // split block is left out too: the tail would restart the phase unit, whose
+  // angle the next word needs if it is one sample off.
+  assign split_kept = result & step2_split & taken & (state == SEARCH) & ~detection;
 
   always_ff @(posedge clk) begin
     if (rst | flush | tail_drop) begin
