@@ -32,6 +32,41 @@ scan shift and tracker simulations and the memory enable check, each with
 its bad cases, the tracker's turn check with its bad case, the random run's
 long draw, and the top's power in N.
 
+Changes in release 1.4
+======================
+
+Release 1.4 mends six function faults of release 1.3 in the top's
+scheduler, tracker and control. The ports, their order and positions, the
+outlines and the register map are as in releases 1.0 to 1.3, and the lane's
+RTL did not change. The top's RTL changed, so every view of the top is new,
+and the chip must take every view from the hand-off of the release run r41.
+
+For the modem:
+
+* **A hit after a missed word never reports the lag across the gap.** A
+  word at the tracked position right after a faded word now takes half the
+  phase turn from the last hit, as a moved word did already, and a word
+  after two faded words is tracked without a report.
+* **The end marker is found after a faded word.** The turn that tests for
+  the marker joins the last kept peaks (qualified ones, in TRACK hits), so a
+  faded word before the marker, or one before weak words, neither hides the
+  marker nor makes a Ga word read as one (specification, End marker and
+  flip).
+* **A preamble that drifts by a sample a word keeps every report after missed
+  words.** The block end moves in the cycle after the decision, and the
+  window widens by a sample for each missed word.
+* **A detection that comes right after the return to SEARCH captures only a
+  field that was written.** Otherwise the frame is missed and the front
+  estimate stays (interface specification, A new frame during the FFT).
+* **No qualified word is dropped with a tail in SEARCH,** so detection comes
+  on the third word after a gap next to a block window left by an earlier
+  preamble.
+* **The flip has two cycles.** It is read in the decision cycle from the
+  turn products, the reference and the peak comparisons, which hold since
+  the result or the decision before. The top's SDC gives those paths two
+  cycles in W, N and mux, as it does the paths into the turn reference, and
+  the hand-off SDCs of W and N carry both exceptions (run record r40).
+
 Changes in release 1.3
 ======================
 

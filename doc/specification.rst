@@ -1026,10 +1026,13 @@ which then joins the tail.
 
 That vector lies after the window. In SEARCH the window can still lie where an
 earlier preamble left it, up to half a word from the new words, so that vector
-can hold the next word. After a split block that was taken in SEARCH, such a
-tail is therefore decided as a result of its own when it is taken (it
-continues the run) and ignored otherwise, which leaves the run, the kept peak,
-the reference and the previous phase as they were. For example, with the
+can hold the next word. After a split block that was taken in SEARCH without
+detecting, such a tail is therefore decided as a result of its own when it is
+taken (it continues the run) and ignored otherwise, which leaves the run, the
+kept peak, the reference and the previous phase as they were. After a
+detecting split block it is dropped, because its start would restart the
+phase unit before the detecting word's angle is done, and the next word
+needs that angle when it is one sample off. For example, with the
 window 8 samples before the words and a gap of 3 cycles after the vector before
 the word's window, the split block holds word 1 and the tail holds word 2, and
 detection comes on word 2. In TRACK the window follows the word, so that
