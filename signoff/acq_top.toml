@@ -203,4 +203,4 @@ reason = "inside each lane these inputs reach only its reset synchroniser and it
 [[crossing]]
 scheme = "other"
 from = ["u_ingress.current", "u_ingress.previous", "u_ingress.lane_valid", "u_ingress.lane_word128", "u_ingress.lane_clear", "u_ingress.lane_block_end", "u_lane*.pk_*"]
-reason = "the lanes' muxes and the top's mux switch on one select, so the broadcast into the lanes and their peak records into the arbiter are synchronous in every mode and timed as such; the lane's view takes every clock, which makes its pins look like a domain of their own"
+reason = "each of the nine muxes synchronises rate_sel on its own, so in a rate switch a lane's clock can stop an edge before or after the top's (specification, Rate switch); the control aborts the engine and clears the lanes across every switch, so nothing that crosses then is used, and on a steady rate the broadcast into the lanes and their peak records into the arbiter are synchronous and timed as such; the lane's view takes every clock, which makes its pins look like a domain of their own"
