@@ -196,11 +196,13 @@ behind REF_LO) and every error that needs no handshake answer after exactly one
 wait state. Accesses to the acquisition side (STATUS, TWIDDLE, REF_HI) cross
 into ``clk_acq`` through a four-phase request and acknowledge handshake, with a
 two-flop synchroniser at each end, and hold ``pready`` low until the
-acknowledge returns. Such an access takes about 5 wait states in both modes.
-CTRL and THRESHOLD are sent over the same handshake, and a send of them that is
-pending when the access arrives goes first, which makes the access take up to
-9 wait states. A testbench may fail a transfer that waits more than 16
-cycles.
+acknowledge returns. Alone, such an access takes 5 wait states in both modes.
+CTRL and THRESHOLD are sent over the same handshake, 6 ``pclk`` cycles a send,
+and sends go before an access. One send can be in flight and the next pending
+when the access arrives, so an access takes up to 13 wait states, and one more
+for each rate switch during it. A STATUS read right after a THRESHOLD write
+made as the resend after a reset's release starts takes the 13. A testbench
+may fail a transfer that waits more than 16 cycles.
 
 Register map
 ------------
@@ -259,23 +261,23 @@ engine restarts in the new mode after a rate switch. STATUS is sampled in one
 Access outcomes
 ---------------
 
-======================================================= =========== ======== =====================
-Access                                                  Wait states pslverr  Effect
-======================================================= =========== ======== =====================
-read of ID, CTRL or THRESHOLD                           1           0        none
-write of CTRL or THRESHOLD                              1           0        register written
-write of REF_LO                                         1           0        holding register
-                                                                             written
-read of STATUS                                          5 (up to 9) 0        none
-write of TWIDDLE or REF_HI, engine not busy             5 (up to 9) 0        memory word written
-write of TWIDDLE or REF_HI, engine busy                 5 (up to 9) 1        none
-access to STATUS, TWIDDLE or REF_HI while the           1           1        none
+======================================================= ============ ======== =====================
+Access                                                  Wait states  pslverr  Effect
+======================================================= ============ ======== =====================
+read of ID, CTRL or THRESHOLD                           1            0        none
+write of CTRL or THRESHOLD                              1            0        register written
+write of REF_LO                                         1            0        holding register
+                                                                              written
+read of STATUS                                          5 (up to 13) 0        none
+write of TWIDDLE or REF_HI, engine not busy             5 (up to 13) 0        memory word written
+write of TWIDDLE or REF_HI, engine busy                 5 (up to 13) 1        none
+access to STATUS, TWIDDLE or REF_HI while the           1            1        none
 acquisition side is in reset
-write with ``pstrb`` other than 4'b1111                 1           1        none
-write of ID or STATUS                                   1           1        none
-read of TWIDDLE, REF_LO or REF_HI                       1           1        none
-access to an unmapped address                           1           1        none
-======================================================= =========== ======== =====================
+write with ``pstrb`` other than 4'b1111                 1            1        none
+write of ID or STATUS                                   1            1        none
+read of TWIDDLE, REF_LO or REF_HI                       1            1        none
+access to an unmapped address                           1            1        none
+======================================================= ============ ======== =====================
 
 ``prdata`` is checked only in the cycle that ends a read. It holds the register
 value there when ``pslverr`` is 0 and is 0 when ``pslverr`` is 1.
@@ -505,7 +507,10 @@ Traffic when the reset falls  Outcome
 APB transfer in flight        Abandoned. A TWIDDLE or REF_HI write in flight is
                               done whole or not at all. Its late answer from
                               the acquisition side is dropped.
-APB outputs in reset          ``pready``, ``pslverr`` and ``prdata`` are 0.
+APB outputs in reset          ``pready``, ``pslverr`` and ``prdata`` are 0 from
+                              the first ``pclk`` edge after the fall. A transfer
+                              that ends in the cycle of the fall has already
+                              taken effect.
 CTRL, THRESHOLD               Return to their reset values, which are sent to
                               the acquisition side after the release (see
                               `Access outcomes`_). Until they arrive the
