@@ -288,8 +288,10 @@ Qualification
 -------------
 
 ``Mb = cb_i^2 + cb_q^2`` of the winning lane. A block result is qualified when
-``metric >= THRESHOLD`` and ``metric >= 2*Mb``. Positions are compared on the
-circle of one word::
+``metric >= THRESHOLD`` and ``metric >= 2*Mb``. With THRESHOLD below the
+metric of the input's noise, detections and reports without a preamble are
+free (at THRESHOLD 0 even a block of zero input qualifies). Positions are
+compared on the circle of one word::
 
    d(a, b) = min(|a-b| mod 8V, 8V - (|a-b| mod 8V))
 
@@ -518,8 +520,9 @@ only ``theta/64`` (``theta/128`` in N). A split block that was put aside (see
 A word that moved across one missed word (a hit away from ``tp`` with one miss
 since the last hit) has neither: its lag joins it to the missed word's
 neighbour, and the previous result holds no word. Its field is then half the
-phase turn from the last hit, ``(phase - hphase) / 2``, taken on the side (the
-half or the half plus 2048) nearer the last reported frequency of this TRACK.
+phase turn from the last hit, ``(phase - hphase) mod 4096`` halved and rounded
+down, or that plus 2048, whichever lies nearer the last reported frequency of
+this TRACK, and the former on a tie.
 Half a two-word turn is only known modulo 2048, and the last reported
 frequency, within 8 steps of the carrier's, picks the side. A hit that is
 neither stepped, nor at ``tp``, nor across one missed word with a frequency
