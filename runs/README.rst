@@ -56,6 +56,7 @@ r34  both   make signoff    +28.6 / n.r.  n.r.       +9.6     n.r.      n.r.  n.
 r35  both   make signoff    +4.0 / +302   0 / 0      +9.5     n.r.      n.r.  n.r.           `r35_release_attempt.rst`_
 r36  top    placement       +42.8 / +333  0 / 0      -7.0     n.r.      n.r.  44,799 (1)     `r36_turn_two_cycles.rst`_
 r37  both   make signoff    +39.1 / +301  0 / 0      +9.8     n.r.      0     6,092 (5)      `r37_release_run.rst`_
+r39  top    model sweeps    n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r39_model_sweeps.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -126,3 +127,4 @@ global route, and DRC counts the router's violations.
 .. _r35_release_attempt.rst: r35_release_attempt.rst
 .. _r36_turn_two_cycles.rst: r36_turn_two_cycles.rst
 .. _r37_release_run.rst: r37_release_run.rst
+.. _r39_model_sweeps.rst: r39_model_sweeps.rst

@@ -1,0 +1,332 @@
+#!/usr/bin/env python3
+"""Frequency accuracy and detection word of the reference model over carriers, CORR_BITS and word moves."""
+
+import argparse
+import itertools
+import multiprocessing
+import os
+import sys
+import time
+import zlib
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+from acq_model import MODE_N, MODE_W, prepare, run_stream, word_samples  # noqa: E402
+from frames import SAMPLE_RATE, build_stream, frame_chips, to_lines  # noqa: E402
+from make_cases import NOMINAL, pieces_of_preamble, threshold_for, word_ends  # noqa: E402
+
+SWEEPS = ["accuracy", "corr-bits", "detection"]
+WORDS = 16
+LIMIT = 8
+# Amplitude is the complex sample's magnitude and noise the complex rms, as the specification counts SNR.
+LEVELS = {"clean": (80, 0.0), "38 dB": (80, 1.0), "31 dB": (70, 2.0)}
+SEEDS = {"clean": 1, "38 dB": 8, "31 dB": 8}
+CARRIERS = range(-1600, 1601, 16)
+SLOW_CARRIERS = range(-64, 65, 2)
+# the band of carriers in which the noise alone sets the error
+NOISE_REACH = 64
+BANDS = ((0, 64), (64, 256), (256, 512), (512, 768), (768, 1024), (1024, 1280), (1280, 1601))
+# the late classes' carriers, 1.5 MHz in W and 1 MHz in N, in steps a word
+DETECTION_CARRIER = {MODE_W: 49, MODE_N: 105}
+
+
+def mode_name(mode):
+    return "WN"[mode]
+
+
+# one preamble through the model
+
+def run_preamble(mode, moves, carrier, level, seed, lead, corr_bits=8, words=WORDS, cut_after=None):
+    """Reports and detections of one preamble whose words move as moves says (word: move against the word before).
+
+    The preamble starts lead samples after three words of silence, so lead sets its place against the
+    blocks that the engine lays before it has seen a word.
+    """
+    amplitude, noise = LEVELS[level]
+    rng = np.random.RandomState(seed)
+    phase = rng.uniform(-np.pi, np.pi)
+    offset_hz = carrier * SAMPLE_RATE[mode] / word_samples(mode) / 4096
+    pieces = pieces_of_preamble(words, {word - 1: move for word, move in moves.items()}, amplitude=amplitude,
+                                phase=phase, cfo_hz=offset_hz, seed=seed)
+    pieces[-1].data_blocks = 0
+    cursor = 3 * word_samples(mode) + lead
+    for piece in pieces:
+        cursor += len(frame_chips(piece, mode)[0])
+        piece.field_start = cursor
+    ends = [end for piece in pieces for end in word_ends(piece, mode)]
+
+    # Eight vectors after the last sample needed let the last block end; the model drains the decisions.
+    last = ends[cut_after] if cut_after is not None else cursor
+    total = last + 64
+    total += (-total) % 8
+    sample_i, sample_q = build_stream(mode, pieces, total, noise, seed=seed)
+    valid, data_i, data_q = to_lines(sample_i, sample_q)
+    result = run_stream(prepare(valid, data_i, data_q, mode, corr_bits), threshold_for(corr_bits), timing=NOMINAL)
+    return ends, result
+
+
+def category(index, moves, marker):
+    if index == marker:
+        return "end marker"
+    if index in moves:
+        return "moved"
+    if moves and min(moves) < index:
+        return "after a move"
+    return "before any move"
+
+
+def frequency_errors(task):
+    """(category, error in steps) of every report of one preamble."""
+    mode, moves, carrier, level, seed, corr_bits = task
+    lead = np.random.RandomState(seed + 1).randint(8 * 8 * (mode + 1))
+    ends, result = run_preamble(mode, moves, carrier, level, seed, lead, corr_bits)
+    errors = []
+    for report in result.reports:
+        peak = 8 * report.peak_vector + report.lane
+        index = ends.index(peak) if peak in ends else None
+        error = (report.frequency - carrier + 2048) % 4096 - 2048
+        errors.append((category(index, moves, len(ends) - 1) if index is not None else "other", error))
+    return task, len(ends), errors
+
+
+# frequency accuracy
+
+def move_patterns(words=WORDS):
+    patterns = [("steady", {})]
+    for move in (-1, +1):
+        sign = "earlier" if move < 0 else "later"
+        patterns += [(f"word 6 {sign}", {6: move}),
+                     (f"words 6 and 9 {sign}", {6: move, 9: move}),
+                     (f"every second word {sign}", {word: move for word in range(1, words, 2)}),
+                     (f"every word {sign}", {word: move for word in range(1, words)})]
+    return patterns
+
+
+def accuracy_tasks(modes, carriers, patterns, corr_bits=8):
+    tasks = []
+    for mode, carrier, (name, moves), level in itertools.product(modes, carriers, patterns, LEVELS):
+        for draw in range(SEEDS[level]):
+            seed = zlib.crc32(repr((mode, carrier, name, level, draw, corr_bits)).encode()) % (2 ** 31)
+            tasks.append((mode, moves, carrier, level, seed, corr_bits))
+    return tasks
+
+
+def run_tasks(function, tasks, jobs):
+    with multiprocessing.Pool(jobs) as pool:
+        return list(pool.imap_unordered(function, tasks, chunksize=16))
+
+
+def band_of(carrier):
+    for low, high in BANDS:
+        if low <= abs(carrier) < high:
+            return (low, high)
+    return None
+
+
+def accuracy_tables(results, title):
+    """Largest error by band of |carrier|, the widest band of carriers within LIMIT, and the reports past it."""
+    worst = {}
+    counts = {}
+    for (mode, moves, carrier, level, _, corr_bits), _, errors in results:
+        for kind, error in errors:
+            for key in ((corr_bits, mode, level, kind), (corr_bits, mode, level, "every word")):
+                worst.setdefault(key, {})
+                worst[key][carrier] = max(worst[key].get(carrier, 0), abs(error))
+                counts[key] = counts.get(key, 0) + 1
+
+    print(f"\n{title}: largest |error| in steps by |carrier| in steps a word, and the reports counted")
+    header = "  ".join(f"{low:>4}-{high - 1:<4}" for low, high in BANDS)
+    print(f"{'CB':>2} {'mode':4} {'level':6} {'words':15} {header}  reports")
+    for key in sorted(worst):
+        corr_bits, mode, level, kind = key
+        by_band = {}
+        for carrier, error in worst[key].items():
+            band = band_of(carrier)
+            by_band[band] = max(by_band.get(band, 0), error)
+        cells = "  ".join(f"{by_band[band]:>9}" if band in by_band else f"{'-':>9}" for band in BANDS)
+        print(f"{corr_bits:>2} {mode_name(mode):4} {level:6} {kind:15} {cells}  {counts[key]}")
+
+    print(f"\n{title}: largest |carrier| up to which every report lies within {LIMIT} steps")
+    for (corr_bits, mode, level, kind), errors in sorted(worst.items()):
+        if kind != "every word":
+            continue
+        carriers = sorted({abs(carrier) for carrier in errors})
+        over = sorted((abs(carrier), carrier, error) for carrier, error in errors.items() if error > LIMIT)
+        if not over:
+            print(f"{corr_bits:>2} {mode_name(mode):4} {level:6} within {LIMIT} up to {carriers[-1]}, "
+                  f"every carrier run")
+            continue
+        inside = [carrier for carrier in carriers if carrier < over[0][0]]
+        kinds = sorted({kind for (c, m, lv, kind), errors in worst.items() if (c, m, lv) == (corr_bits, mode, level)
+                        and kind != "every word" and errors.get(over[0][1], 0) > LIMIT})
+        print(f"{corr_bits:>2} {mode_name(mode):4} {level:6} within {LIMIT} up to "
+              f"{inside[-1] if inside else 'none'}; first over at {over[0][1]:+d} ({over[0][2]}, {', '.join(kinds)})")
+
+    print(f"\n{title}: reports past {LIMIT} steps below {NOISE_REACH} steps a word, and gross errors (over 512 steps)")
+    tally = {}
+    for (mode, moves, carrier, level, _, corr_bits), _, errors in results:
+        entry = tally.setdefault((corr_bits, mode, level), dict(near=0, over=0, gross=[]))
+        for kind, error in errors:
+            if abs(carrier) < NOISE_REACH:
+                entry["near"] += 1
+                entry["over"] += abs(error) > LIMIT
+            if abs(error) > 512:
+                entry["gross"].append(f"{kind} {error:+d} at {carrier:+d}")
+    for (corr_bits, mode, level), entry in sorted(tally.items()):
+        gross = "; ".join(entry["gross"][:4]) + (" ..." if len(entry["gross"]) > 4 else "")
+        print(f"{corr_bits:>2} {mode_name(mode):4} {level:6} {entry['over']} of {entry['near']} reports past {LIMIT}; "
+              f"{len(entry['gross'])} gross{': ' + gross if gross else ''}")
+
+
+def lost_frames(results):
+    lost = {}
+    for (mode, moves, carrier, level, _, corr_bits), words, errors in results:
+        if len(errors) < words - 8:
+            lost.setdefault((corr_bits, mode, level), []).append(carrier)
+    for (corr_bits, mode, level), carriers in sorted(lost.items()):
+        nearest = min(carriers, key=abs)
+        print(f"{corr_bits:>2} {mode_name(mode):4} {level:6} {len(carriers)} preambles with fewer than "
+              f"{WORDS + 1 - 8} reports, at {len(set(carriers))} carriers, the nearest {nearest:+d}")
+
+
+def sweep_accuracy(jobs):
+    patterns = move_patterns()
+    modes = (MODE_W, MODE_N)
+    tasks = accuracy_tasks(modes, CARRIERS, patterns)
+    print(f"accuracy: {len(tasks)} preambles of {WORDS} words and the end marker, CORR_BITS 8, "
+          f"carriers {CARRIERS.start} to {CARRIERS.stop - 1} steps a word by {CARRIERS.step}, "
+          f"patterns: {', '.join(name for name, _ in patterns)}", flush=True)
+    results = run_tasks(frequency_errors, tasks, jobs)
+    accuracy_tables(results, "accuracy")
+    lost_frames(results)
+
+
+def sweep_corr_bits(jobs, reach):
+    patterns = [pattern for pattern in move_patterns() if pattern[0] in
+                ("steady", "words 6 and 9 earlier", "words 6 and 9 later")]
+    modes = (MODE_W, MODE_N)
+    carriers = sorted(set(SLOW_CARRIERS) | set(range(-reach, reach + 1, 16)))
+    tasks = [task for corr_bits in range(4, 9)
+             for task in accuracy_tasks(modes, carriers, patterns, corr_bits)]
+    print(f"\ncorr-bits: {len(tasks)} preambles, CORR_BITS 4 to 8, carriers {carriers[0]} to {carriers[-1]} "
+          f"steps a word (by 2 up to 64, by 16 beyond), patterns: {', '.join(name for name, _ in patterns)}",
+          flush=True)
+    results = run_tasks(frequency_errors, tasks, jobs)
+    accuracy_tables(results, "corr-bits")
+    lost_frames(results)
+
+    # carriers that read as none at all
+    still = {}
+    for (mode, moves, carrier, level, _, corr_bits), _, errors in results:
+        for kind, error in errors:
+            if not moves and carrier != 0 and error == -carrier:
+                still.setdefault((corr_bits, mode), set()).add(carrier)
+    for key in sorted(still):
+        carriers = sorted(still[key], key=abs)
+        print(f"{key[0]:>2} {mode_name(key[1]):4} a word of a steady preamble read 0 at {len(carriers)} carriers, "
+              f"the largest {carriers[-1]:+d} steps a word")
+
+
+# detection word
+
+def detection_patterns(mixed_words, moved_words=8):
+    """Every set of words among the first that move, in one direction, and every mixed pattern of fewer words."""
+    patterns = {}
+    for move in (-1, +1):
+        for count in range(moved_words + 1):
+            for chosen in itertools.combinations(range(1, moved_words + 1), count):
+                patterns[tuple((word, move) for word in chosen)] = "one direction"
+    for pattern in itertools.product((-1, 0, +1), repeat=mixed_words):
+        moves = tuple((word + 1, move) for word, move in enumerate(pattern) if move)
+        if moves not in patterns:
+            patterns[moves] = "mixed"
+    return patterns
+
+
+def detection_word(task):
+    mode, moves, lead = task
+    moves = dict(moves)
+    ends, result = run_preamble(mode, moves, DETECTION_CARRIER[mode], "38 dB", 27, lead, words=14, cut_after=11)
+    if not result.detections:
+        return task, None, False
+    first = result.detections[0]
+    peak = 8 * first["peak_vector"] + first["lane"]
+    nearest = min(range(len(ends)), key=lambda index: abs(ends[index] - peak))
+    return task, nearest + 1, peak == ends[nearest]
+
+
+def pattern_class(moves):
+    if not moves:
+        return "steady"
+    directions = {move for _, move in moves}
+    if len(directions) > 1:
+        return "mixed"
+    sign = "earlier" if -1 in directions else "later"
+    words = [word for word, _ in moves]
+    if words == list(range(1, 9)):
+        return f"every word {sign}"
+    if words in (list(range(1, 9, 2)), list(range(2, 9, 2))):
+        return f"every second word {sign}"
+    if len(words) == 1:
+        return f"one word {sign}"
+    return f"other sets {sign}"
+
+
+def sweep_detection(jobs, mixed_words):
+    patterns = detection_patterns(mixed_words)
+    tasks = [(mode, moves, lead) for mode in (MODE_W, MODE_N) for moves in patterns
+             for lead in range(8 * 8 * (mode + 1))]
+    print(f"\ndetection: {len(tasks)} preambles of 14 words at 38 dB, carriers {DETECTION_CARRIER[MODE_W]} (W) and "
+          f"{DETECTION_CARRIER[MODE_N]} (N) steps a word, every place against the first blocks; "
+          f"{sum(1 for kind in patterns.values() if kind == 'one direction')} one-direction sets of moves "
+          f"among words 2 to 9 and {sum(1 for kind in patterns.values() if kind == 'mixed')} mixed patterns "
+          f"among words 2 to {mixed_words + 1}", flush=True)
+    results = run_tasks(detection_word, tasks, jobs)
+
+    table = {}
+    for (mode, moves, _), word, exact in results:
+        for kind in (pattern_class(moves), "every pattern"):
+            entry = table.setdefault((mode, kind), dict(frames=0, missed=0, off_word=0, words={}))
+            entry["frames"] += 1
+            if word is None:
+                entry["missed"] += 1
+                continue
+            entry["off_word"] += not exact
+            entry["words"][word] = entry["words"].get(word, 0) + 1
+    print("\ndetection: detecting word (1 is the first Ga word), frames detected there")
+    print(f"{'mode':4} {'class':26} {'frames':>6} {'latest':>6} {'missed':>6} {'off':>4}  by word")
+    for (mode, kind), entry in sorted(table.items()):
+        latest = max(entry["words"]) if entry["words"] else "-"
+        spread = ", ".join(f"{word}: {count}" for word, count in sorted(entry["words"].items()))
+        print(f"{mode_name(mode):4} {kind:26} {entry['frames']:>6} {latest:>6} {entry['missed']:>6} "
+              f"{entry['off_word']:>4}  {spread}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("sweeps", nargs="*", help=f"any of {', '.join(SWEEPS)}; all by default")
+    parser.add_argument("--jobs", type=int, default=4, help="worker processes")
+    parser.add_argument("--mixed-words", type=int, default=6,
+                        help="words after the first that take every mixed pattern of moves in the detection sweep")
+    parser.add_argument("--reach", type=int, default=512,
+                        help="largest |carrier| of the corr-bits sweep, in steps a word")
+    args = parser.parse_args()
+    unknown = [sweep for sweep in args.sweeps if sweep not in SWEEPS]
+    if unknown:
+        parser.error(f"no sweep {', '.join(unknown)}")
+
+    for sweep in args.sweeps or SWEEPS:
+        start = time.time()
+        if sweep == "accuracy":
+            sweep_accuracy(args.jobs)
+        elif sweep == "corr-bits":
+            sweep_corr_bits(args.jobs, args.reach)
+        else:
+            sweep_detection(args.jobs, args.mixed_words)
+        print(f"{sweep}: {time.time() - start:.0f} s", flush=True)
+
+
+if __name__ == "__main__":
+    main()
