@@ -92,7 +92,8 @@ clock                   Clock mux, clock gate and reset synchroniser.
 ================ ====== ===================================================
 
 ``CB`` stands for ``CORR_BITS``, held in ``acq_pkg``. It is 8, and 4 to 8 are
-legal (see `Lane outline`_ for the choice). The widths follow from it:
+legal (see `Lane outline`_ for the choice), though the frequency field keeps
+its accuracy at 8 only (see `The report`_). The widths follow from it:
 
 ============= =========== ========= =================================
 Name          Formula     At CB = 8 Holds
@@ -533,17 +534,30 @@ and at the first block window in SEARCH (see `Block ends`_). For example, the st
 of ``dr1_n`` at +1 MHz read 104 to 107 against the carrier's 104.9, where the
 lag gave anything from 1,052 to 2,420.
 For a word that is not one sample off the word before it, on a single-path
-channel with a sample SNR of 31 dB or more, the frequency field lies within
-8 steps of the carrier's turn over one word, on the circle of 4096. This
+channel at ``CORR_BITS = 8`` with a sample SNR of 38 dB or more and the carrier
+within 272 steps a word of nominal in W (8.3 MHz) or 672 in N (6.4 MHz), the
+frequency field lies within 8 steps of the carrier's turn over one word, on the
+circle of 4096, words after a one-sample move included (run r39). This
 holds for the end marker too, whose field is corrected by half a turn. The
 testbench holds every report of the step cases to it. We measured it with the
 reference model, which gives the engine's fields: over the 114 reports of such
 words on a single path in the cases at ``CORR_BITS = 8``, the weak words of
-``threshold`` aside, the largest error was 4.5 steps
-(``workload_w``, amplitude 70 against a noise of 2.0 rms, 31 dB) and the rms
-error 1.2. At the step cases' 38 dB (amplitude 80, noise 1.0) it was at most
-2.2. A multipath channel moves the field further, up to 21 steps in
-``workload_n``, and so does a word near ``THRESHOLD``, up to 30 steps in
+``threshold`` aside, the largest error was 4.5 steps (``workload_w``, a
+complex sample magnitude of 70 against a complex noise of 2.0 rms, which is
+1.41 rms in I and in Q, 31 dB) and the rms error 1.2. At the step cases' 38 dB
+(amplitude 80, noise 1.0) it was at most 2.2. At 31 dB the 8 steps hold up to
+336 steps a word in N, while in W noise alone puts a few reports 9 or 10 steps
+off at any carrier (13 of 21,168 below 64 steps a word, r39). Further out, the
+words around a one-sample move read further off, because the extra sample
+turns a stepped word by ``theta/64`` (``theta/128`` in N) and the moved word's
+sidelobe products bias the block lag of its neighbours. At 38 dB the error
+reaches 20 steps at 512 to 767 steps a word in W and 11 at 768 to 1,023 in N.
+At 1,600 steps a word an end marker read a quarter turn off, and in W a moved
+word near 900 steps a word was twice taken for the end marker. No accuracy is
+promised below ``CORR_BITS = 8``, because the narrower window rounds a slow
+turn away: at 4 the field was up to 115 steps off, and every carrier up to 64
+steps a word could read 0 (r39). A multipath channel moves the field further, up to 21 steps
+in ``workload_n``, and so does a word near ``THRESHOLD``, up to 30 steps in
 ``threshold``. Stepped words are held to the same limit.
 
 Both angles come from a CORDIC in vectoring mode with 12 rotations, two per
@@ -1675,11 +1689,15 @@ requirement does not reach it, and the random run does not require it.
 **Detection when the first words move.** While the blocks are still one word
 long, a word that moved one sample can share a block with the word before it,
 or leave a block without a word, which breaks the detection run (the design
-review's RR-1). With the reference model, 14-word frames whose words all move
-one sample earlier from the first word were detected on the seventh word
-instead of the third in W at three of the eight field phases, and every word
-after the detection was reported within 23 cycles (``scripts/latency_classes.py``,
-run record r33). The requirement counts the words after the detection; a run
+review's RR-1). While the first words move by a sample a word in one
+direction, detection comes on the seventh word at the latest in W and on the
+sixth in N, and words that move back and forth take it to the eighth in W, so
+a preamble of eight ``Ga`` words is still detected by its last one (run r39,
+every set of moves among the second to ninth words and every mixed pattern
+among the second to eighth, at every place against the first blocks). Where
+every word moves one sample earlier from the first, every word after the
+detection was reported within 23 cycles (``scripts/latency_classes.py``, run
+record r33). The requirement counts the words after the detection; a run
 counted in words instead of blocks, as the review proposes, is not made in
 this release.
 
