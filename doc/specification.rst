@@ -783,9 +783,11 @@ scan_clk    10 ns     shift, capture                         test input of each 
 
 ``clk_w`` and ``clk_n`` come from two synthesizer outputs and are asynchronous
 to each other, as are ``pclk`` and ``scan_clk``. ``clk_acq`` is the output of a
-clock mux, one in each lane and one at the top. The nine muxes switch on the
-common select ``rate_sel`` (0 for W, 1 for N), so lane-to-top paths stay
-synchronous. The lanes' trees and the top's tree are balanced to one insertion
+clock mux, one in each lane and one at the top. The nine muxes take the
+common select ``rate_sel`` (0 for W, 1 for N), and each synchronises it on its
+own. On a steady rate the lane-to-top paths are synchronous. Across a switch a
+lane's clock can stop an edge before or after the top's, and the control
+aborts the engine and clears the lanes (see `Rate switch`_). The lanes' trees and the top's tree are balanced to one insertion
 delay. ``clk_w`` and ``clk_n`` never meet in data. ``pclk`` reaches ``clk_acq``
 logic only through the APB handshakes and their synchronisers.
 
