@@ -182,19 +182,19 @@ if {$mode in {shift capture}} {
 # tracker turn
 if {$mode in {w n mux}} {
     set turn_products [get_cells {u_control.u_tracker.product_*}]
-    set turn_reference [get_pins {u_control.u_tracker.reference_*/D u_control.u_tracker.word_*/D}]
+    set turn_reference [get_pins {u_control.u_tracker.word_*/D}]
     # The turn products hold from one block result to the next, and results come at least two cycles apart.
-    # The turn reference and the last turn a word long take their direction from them in the decision cycle,
-    # the second after they were loaded, so these paths get two cycles. The testbench's turn check fails a
+    # The last turn a word long, the next reference, takes its direction from them in the decision cycle, the
+    # second after they were loaded, so these paths get two cycles. The testbench's turn check fails a
     # decision after a change.
     set_multicycle_path 2 -setup -from $turn_products -to $turn_reference
     set_multicycle_path 1 -hold -from $turn_products -to $turn_reference
 
-    # The flip is read in the same decision cycle from the products, the step-1 peak comparison and the
-    # reference, which hold since the result or the decision before, so its paths into the decision's
-    # registers get two cycles too, under the same check.
-    set flip_from [get_cells {u_control.u_tracker.product_* u_control.u_tracker.reference_*
-        u_control.u_tracker.comparable_before* u_control.u_tracker.step1_comparable*}]
+    # The flip is read in the same decision cycle from the products, the step-1 peak comparison and word
+    # count, and the reference, which hold since the result or the decision before, so its paths into the
+    # decision's registers get two cycles too, under the same check.
+    set flip_from [get_cells {u_control.u_tracker.product_* u_control.u_tracker.word_*
+        u_control.u_tracker.step1_comparable* u_control.u_tracker.step1_one_word* u_control.u_tracker.step1_two_words*}]
     set flip_to [get_pins {u_control.u_tracker.state*/D u_control.u_tracker.run*/D u_control.u_tracker.cap_arm*/D
         u_control.u_tracker.cap_fs*/D u_control.u_tracker.report_end*/D}]
     set_multicycle_path 2 -setup -from $flip_from -to $flip_to

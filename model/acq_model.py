@@ -22,6 +22,8 @@ WINDOW = 3
 TAIL_WAIT = 3
 # lines that an angle needs before the next start may read it
 ANGLE_LINES = 6
+# the tracker keeps the low bits of the last kept peak's sample index, to count the words to the next
+SPAN_MODULO = 1024
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
 
 
@@ -518,11 +520,11 @@ class Engine:
         self.previous = (0, 0)
         self.estimate_end_line = None
 
-        # end marker: the last kept peak, and the direction of the last turn between kept peaks one word apart
+        # end marker: the last kept peak and its sample index, and the direction of the last turn between kept
+        # peaks one word apart
         self.previous_ca = (0, 0)
         self.previous_metric = 0
-        self.turn_reference = (0, 0)
-        self.comparable_before = False
+        self.previous_index = 0
         self.word_reference = (0, 0)
         self.word_reference_valid = False
         self.since_kept = 2
@@ -754,12 +756,17 @@ class Engine:
         mb = result.cb[0] ** 2 + result.cb[1] ** 2
         qualified = result.metric >= self.threshold and result.metric >= 2 * mb
 
-        # end marker: the turn from the last kept peak, against the last turn between kept peaks one word
-        # apart, or that turn doubled across one result that was not kept
+        # end marker: the turn from the last kept peak, counted in words from the two peaks' sample indices
+        # (modulo 1024), against the last turn between kept peaks one word apart, or that turn doubled when
+        # the peaks are two words apart
         turn = peak_turn(result.ca, self.previous_ca)
         comparable = comparable_peaks(result.metric, self.previous_metric)
+        apart = (absolute - self.previous_index) % SPAN_MODULO
+        one_word = self.word // 2 <= apart < 3 * self.word // 2
+        two_words = 3 * self.word // 2 <= apart < 5 * self.word // 2
         if self.flip_rule == "turn":
-            flip = comparable and is_turn_flip(turn, self.turn_reference, self.comparable_before)
+            reference = self.word_reference if one_word else doubled_direction(self.word_reference)
+            flip = comparable and is_turn_flip(turn, reference, self.word_reference_valid and (one_word or two_words))
         else:
             flip = is_flip(nlag, self.previous, result.lag, result.metric, self.strong_lag)
 
@@ -785,28 +792,29 @@ class Engine:
         # takes it from its lag. A word after one missed word takes half the turn from the last hit, on the
         # side of the last reported frequency. Any other word has no measured frequency, so it is followed but
         # not reported.
-        stepped = self.since_kept == 0 and self.previous_position is not None and self.previous_phase_ready and \
-            comparable and circular_distance(position, self.previous_position, self.word) == 1
+        stepped = self.since_kept == 0 and one_word and self.previous_position is not None and \
+            self.previous_phase_ready and comparable and circular_distance(position, self.previous_position, self.word) == 1
         on_track = position == self.track_position and self.misses == 0
         bridged = not stepped and not on_track and self.misses == 1 and self.last_frequency is not None
         silent = not stepped and not bridged and not on_track
         self.previous = nlag
 
         kept = qualified and (self.state != TRACK or taken)
+        # A turn over one word is the next reference. In TRACK a turn over two words keeps the one before,
+        # which a missed word left; any other kept turn leaves none, since its blocks did not follow the words.
         if kept:
-            if self.since_kept == 0:
+            if one_word:
                 self.word_reference = turn_direction(turn)
                 self.word_reference_valid = comparable
-            self.turn_reference = self.word_reference
-            self.comparable_before = self.word_reference_valid
+            elif not (self.state == TRACK and two_words):
+                self.word_reference_valid = False
             self.since_kept = 0
             self.previous_ca = result.ca
             self.previous_metric = result.metric
+            self.previous_index = absolute
             self.previous_position = position
         else:
             self.since_kept = min(self.since_kept + 1, 2)
-            self.turn_reference = doubled_direction(self.word_reference)
-            self.comparable_before = self.word_reference_valid and self.since_kept == 1
 
         if self.state == SEARCH:
             if taken:

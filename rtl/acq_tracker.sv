@@ -153,11 +153,16 @@ module acq_tracker
   logic [15:0]               field_age;
 
   // turn reference, one of eight directions, and the last turn between kept peaks a word apart
-  logic                      comparable_before;
   logic                      reference_i_on;
   logic                      reference_i_negative;
   logic                      reference_q_on;
   logic                      reference_q_negative;
+  logic [9:0]                kept_index;
+  logic [9:0]                apart;
+  logic                      one_word;
+  logic                      two_words;
+  logic                      step1_one_word;
+  logic                      step1_two_words;
   logic                      word_valid;
   logic                      word_i_on;
   logic                      word_i_negative;
@@ -219,6 +224,8 @@ module acq_tracker
     if (winner_valid) begin
       step1_split <= head_split;
       step1_optional <= head_wide & ~tail_armed;
+      step1_one_word <= one_word;
+      step1_two_words <= two_words;
       step1_vector <= peak_vector;
       step1_lane <= winner_lane;
       step1_metric <= winner_metric;
@@ -256,6 +263,20 @@ module acq_tracker
       product_low_qq <= current_q * $signed({1'b0, previous_q[7:0]});
       product_low_qi <= current_q * $signed({1'b0, previous_i[7:0]});
       product_low_iq <= current_i * $signed({1'b0, previous_q[7:0]});
+    end
+  end
+
+  // Words between this peak and the last kept one, from the low bits of their
+  // sample indices. The kept index is written a step ahead, as the choice below.
+  assign apart = {peak_vector[6:0], winner_lane} - kept_index;
+  assign one_word = word128 ? (apart >= 10'd64) & (apart < 10'd192) : (apart >= 10'd32) & (apart < 10'd96);
+  assign two_words = word128 ? (apart >= 10'd192) & (apart < 10'd320) : (apart >= 10'd96) & (apart < 10'd160);
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      kept_index <= '0;
+    end else if (step1_valid & kept_next) begin
+      kept_index <= {step1_vector[6:0], step1_lane};
     end
   end
 
@@ -393,7 +414,7 @@ module acq_tracker
   // the step-1 fields were loaded, and the reference holds since the decision
   // before. Its paths into the decision's registers have two cycles (a
   // multicycle path in the constraints, held by the testbench's turn check).
-  assign flip = (dot < 0) & step1_comparable & comparable_before;
+  assign flip = (dot < 0) & step1_comparable & word_valid & (step1_one_word | step1_two_words);
 
   // peak position in the word, and the peak's sample index for the scheduler
   assign step2_position = {step2_position_top, step1_vector[2:0], step1_lane};
@@ -405,8 +426,10 @@ module acq_tracker
     end
   end
 
-  // The reference is the next result's: the last turn between kept peaks a word
-  // apart, that turn doubled after one result that was not kept, and none after two.
+  // The reference is the last turn between kept peaks a word apart, doubled for
+  // peaks two words apart. In TRACK a turn over two words keeps it, since a
+  // missed word left the gap. Any other kept turn leaves none, since its blocks
+  // did not follow the words.
   assign since_kept_next = kept ? 2'd0 : (since_kept == 2'd0) ? 2'd1 : 2'd2;
 
   assign doubled_i_on = word_i_on ^ word_q_on;
@@ -414,49 +437,31 @@ module acq_tracker
   assign doubled_q_on = word_i_on & word_q_on;
   assign doubled_q_negative = word_i_negative ^ word_q_negative;
 
+  assign reference_i_on = step1_two_words ? doubled_i_on : word_i_on;
+  assign reference_i_negative = step1_two_words ? doubled_i_negative : word_i_negative;
+  assign reference_q_on = step1_two_words ? doubled_q_on : word_q_on;
+  assign reference_q_negative = step1_two_words ? doubled_q_negative : word_q_negative;
+
   always_ff @(posedge clk) begin
     if (rst | flush) begin
       since_kept <= 2'd2;
       word_valid <= 1'b0;
-      comparable_before <= 1'b0;
     end else if (decided) begin
       since_kept <= since_kept_next;
-      if (kept & (since_kept == 2'd0)) begin
+      if (kept & step1_one_word) begin
         word_valid <= step2_comparable;
-        comparable_before <= step2_comparable;
-      end else if (kept) begin
-        comparable_before <= word_valid;
-      end else begin
-        comparable_before <= word_valid & (since_kept == 2'd0);
+      end else if (kept & ~((state == TRACK) & step1_two_words)) begin
+        word_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (kept & (since_kept == 2'd0)) begin
+    if (kept & step1_one_word) begin
       word_i_on <= turn_i_on;
       word_q_on <= turn_q_on;
       word_i_negative <= turn_i < 0;
       word_q_negative <= turn_q < 0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (kept & (since_kept == 2'd0)) begin
-      reference_i_on <= turn_i_on;
-      reference_q_on <= turn_q_on;
-      reference_i_negative <= turn_i < 0;
-      reference_q_negative <= turn_q < 0;
-    end else if (kept) begin
-      reference_i_on <= word_i_on;
-      reference_q_on <= word_q_on;
-      reference_i_negative <= word_i_negative;
-      reference_q_negative <= word_q_negative;
-    end else if (decided) begin
-      reference_i_on <= doubled_i_on;
-      reference_q_on <= doubled_q_on;
-      reference_i_negative <= doubled_i_negative;
-      reference_q_negative <= doubled_q_negative;
     end
   end
 
@@ -616,7 +621,7 @@ module acq_tracker
   always_ff @(posedge clk) begin
     if (hit) begin
       report_end <= flip;
-      report_stepped <= step2_stepped & step2_comparable & (since_kept == 2'd0);
+      report_stepped <= step2_stepped & step2_comparable & (since_kept == 2'd0) & step1_one_word;
       report_on_track <= step2_on_track & (misses == 3'd0);
       report_after_miss <= misses == 3'd1;
       report_position <= step2_position;

@@ -3,16 +3,16 @@
 module sims_turn_check (
   input  logic         clk,
   input  logic         load,
-  input  logic [197:0] products
+  input  logic [199:0] products
 );
 
   int           loads = 0;
   int           errors = 0;
-  logic [197:0] products_before;
+  logic [199:0] products_before;
 
-  // The constraints give the products, the reference and the peak comparisons
-  // two cycles to the decision's registers, so a decision must see the values
-  // that were there a cycle earlier.
+  // The constraints give the products, the reference, the peak comparison and
+  // the word count two cycles to the decision's registers, so a decision must
+  // see the values that were there a cycle earlier.
   always @(posedge clk) begin
     if (load === 1'b1) begin
       loads++;
@@ -38,6 +38,6 @@ bind acq_tracker sims_turn_check u_turn_check (
   .clk(clk),
   .load(decided),
   .products({product_high_ii, product_high_qq, product_high_qi, product_high_iq,
-             product_low_ii, product_low_qq, product_low_qi, product_low_iq, reference_i_on, reference_i_negative,
-             reference_q_on, reference_q_negative, step1_comparable, comparable_before})
+             product_low_ii, product_low_qq, product_low_qi, product_low_iq, word_i_on, word_i_negative,
+             word_q_on, word_q_negative, step1_comparable, word_valid, step1_one_word, step1_two_words})
 );
