@@ -444,12 +444,18 @@ consecutive block results and compares it with the turn before it::
 is +1. ``pCa`` and ``pmetric`` belong to the last kept block result: a
 qualified result in SEARCH, CAPTURE and ESTIMATE, and a hit in TRACK. A result
 that is not kept, such as a faded word's block that holds only its neighbour's
-sidelobe, changes neither. ``pdir`` and ``pnear`` are the ``dir`` and ``near``
-of the last turn between two kept results with no other result between them,
-which is a turn over one word. After one result that was not kept, the tested
-turn spans two words, and ``pdir`` is doubled for it (``(i + jq)^2``, each part
-again -1, 0 or +1). After two, no flip is read until a turn over one word has
-been kept. A reset or a lane clear sets ``pCa``, ``pmetric`` and ``pnear`` to 0.
+sidelobe, changes neither. The tracker counts a turn's words from the two
+peaks' sample indices (the low 10 bits of ``8*kp + lane``): one word when they
+lie within half a word of one word apart, two when within half a word of two,
+and neither otherwise. ``pdir`` and ``pnear`` are the ``dir`` and ``near`` of
+the last kept turn over one word. A turn over two words, such as one across a
+missed word, is tested against ``pdir`` doubled (``(i + jq)^2``, each part again
+-1, 0 or +1), and any other turn is not tested. A kept turn over one word
+becomes the reference. In TRACK a kept turn over two words keeps it, since a
+missed word left the gap. Any other kept turn leaves none, since its blocks
+did not follow the words, as where the one-word blocks before the first window
+hold two words. A reset or a lane clear sets ``pCa``, ``pmetric`` and ``pnear``
+to 0.
 
 For a ``Ga`` word after a ``Ga`` word the turn is ``|C|^2 e^(j theta)``, with
 ``theta`` the carrier's turn over one word, and at ``-Ga`` it is
@@ -469,7 +475,8 @@ into the state and the capture. The reference and the peak comparisons hold
 there since the result or the decision before, so these paths have two cycles
 (see Modes and timing runs). A result can come in the decision cycle of the
 one before, so the products take ``pCa`` from that result straight away when
-it is kept.
+it is kept, and the index of the last kept peak is written a step ahead, from
+the result's first step.
 
 We take the turn between peaks and not from the lane lag because a word that
 is one sample off the word before it leaves the lag weak. The lag multiplies
@@ -547,7 +554,7 @@ about 66 in W.
 A word whose lag is weak, because it lies one sample from the word before it,
 takes the field from the turn between the two peaks instead. The word counts
 as stepped when three things hold: its position is one sample from that of the
-previous block result, which must have been kept (``d(pos, ppos) = 1``), the
+previous block result, which must have been kept a word before (``d(pos, ppos) = 1``), the
 two peaks are ``near`` as in the flip test, and the phase of the previous
 result had its six cycles in the CORDIC before this result arrived. The field is then ``phase - pphase`` (mod
 4096), the difference of the two phase angles, and the extra sample turns it by
