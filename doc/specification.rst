@@ -897,11 +897,11 @@ through the ``scan_clk`` trunk, are therefore checked there for setup and hold.
 The sign-off limits name w, n and shift. Capture and mux are additional modes
 of our own, at both levels.
 
-In w, n and mux the paths from the tracker's turn products to its turn
-reference and to the last turn a word long (``reference_*`` and ``word_*``)
-have two cycles, with the hold check at the launch edge, and so have the paths
-from the products, the reference and the peak comparisons through the flip to
-the decision's registers (state, run, capture arm and field start, end flag).
+In w, n and mux the paths from the tracker's turn products to the last turn a
+word long (``word_*``, the next reference) have two cycles, with the hold check
+at the launch edge, and so have the paths from the products, the reference,
+the peak comparison and the word count through the flip to the decision's
+registers (state, run, capture arm and field start, end flag).
 A block result loads the products, the next result comes two cycles later at
 the earliest, and the reference and the flip are taken in the decision cycle,
 the second after the load. The testbench's turn check is bound into the tracker in every bench
