@@ -60,6 +60,7 @@ r38  top    bench           n.r.          n.r.       n.r.     n.r.      n.r.  n.
 r39  top    model sweeps    n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r39_model_sweeps.rst`_
 r40  top    placement       +18.9 / +384  0 / 0      -7.0     n.r.      n.r.  44,861 (1)     `r40_mends_1_4.rst`_
 r41  both   make signoff    +46.1 / +137  0 / 0      +9.8     n.r.      n.r.  n.r.           `r41_release_attempt.rst`_
+r42  both   make signoff    +35.9 / +192  0 / 0      +9.8     n.r.      n.r.  n.r.           `r42_release_attempt.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -134,3 +135,4 @@ global route, and DRC counts the router's violations.
 .. _r39_model_sweeps.rst: r39_model_sweeps.rst
 .. _r40_mends_1_4.rst: r40_mends_1_4.rst
 .. _r41_release_attempt.rst: r41_release_attempt.rst
+.. _r42_release_attempt.rst: r42_release_attempt.rst
