@@ -430,8 +430,9 @@ End marker and flip
 -------------------
 
 The end marker ``-Ga`` shows as half a turn in the phase of ``Ca`` from one
-word to the next. The top measures the turn between the peaks of two
-consecutive block results and compares it with the turn before it::
+word to the next. The top measures the turn between the peak of a block
+result and the last kept peak, and compares it with the last turn over one
+word::
 
    turn_i = ca_i*pca_i + ca_q*pca_q                  Ca * conj(pCa)
    turn_q = ca_q*pca_i - ca_i*pca_q
@@ -470,9 +471,9 @@ than 36.8 degrees off.
 The turn's products are registered once for each block result and hold until
 the next one, which comes at least two cycles later. The flip and ``dir`` are
 read from them in the result's decision cycle, the second after they were
-loaded, where ``dir`` goes into the reference and into ``pdir`` and the flip
-into the state and the capture. The reference and the peak comparisons hold
-there since the result or the decision before, so these paths have two cycles
+loaded, where ``dir`` goes into ``pdir`` and the flip into the state and the
+capture. ``pdir``, the peak comparison and the word count hold there since the
+result or the decision before, so these paths have two cycles
 (see Modes and timing runs). A result can come in the decision cycle of the
 one before, so the products take ``pCa`` from that result straight away when
 it is kept, and the index of the last kept peak is written a step ahead, from
