@@ -599,8 +599,8 @@ words around a one-sample move read further off, because the extra sample
 turns a stepped word by ``theta/64`` (``theta/128`` in N) and the moved word's
 sidelobe products bias the block lag of its neighbours. At 38 dB the error
 reaches 20 steps at 512 to 767 steps a word in W and 11 at 768 to 1,023 in N.
-At 1,600 steps a word an end marker read a quarter turn off, and in W a moved
-word near 900 steps a word was twice taken for the end marker. No accuracy is
+At 1,600 steps a word and 31 dB a few end markers read up to half a turn off,
+and some preambles gave fewer reports. No accuracy is
 promised below ``CORR_BITS = 8``, because the narrower window rounds a slow
 turn away: at 4 the field was up to 115 steps off, and every carrier up to 64
 steps a word could read 0 (r39). A multipath channel moves the field further, up to 21 steps
@@ -1776,9 +1776,9 @@ requirement does not reach it, and the random run does not require it.
 long, a word that moved one sample can share a block with the word before it,
 or leave a block without a word, which breaks the detection run (the design
 review's RR-1). While the first words move by a sample a word in one
-direction, detection comes on the seventh word at the latest in W and on the
-sixth in N, and words that move back and forth take it to the eighth in W, so
-a preamble of eight ``Ga`` words is still detected by its last one (run r39,
+direction or back and forth, detection comes on the seventh word at the
+latest in W and on the sixth in N, so a preamble of eight ``Ga`` words is
+still detected before its last one (run r39 on the model of release 1.4,
 every set of moves among the second to ninth words and every mixed pattern
 among the second to eighth, at every place against the first blocks). Where
 every word moves one sample earlier from the first, every word after the

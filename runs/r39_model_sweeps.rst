@@ -147,3 +147,30 @@ draws. The detection sweep used one carrier and one level per mode. Multipath,
 fades and gaps in ``smp_valid`` were not swept. The preambles lost past 880
 steps a word, and the quarter turn of the end marker at 1,600, were not looked
 into.
+
+On the model of release 1.4
+---------------------------
+
+Both commands ran again on the model of a6fb192, whose turn joins kept peaks
+and counts its words from their sample indices (run records r40 and r42).
+The logs are ``build/sweeps/model_sweeps_1_4.txt`` and
+``build/sweeps/detection_mixed7_1_4.txt``. The ranges within 8 steps, the
+errors by band up to 1,279 steps a word and the ``CORR_BITS`` sweep are the
+same as above, within one report. The changes:
+
+===================================  ================================  ================================
+Figure                               model of 1.3 (b0fdb94)            model of 1.4 (a6fb192)
+===================================  ================================  ================================
+moved word taken for the end marker  at -896 and +912 steps a word, W  none
+end marker far off, 1,280 to 1,600   38 and 31 dB, W and N, up to a    31 dB only, at -1,600 and +1,600,
+                                     quarter turn                      up to half a turn
+preambles with fewer than 9 reports  W from 880 steps a word on (91),  W 31 dB 55 and 38 dB 3, N 31 dB
+                                     N from 944 (29)                   34, all at -1,600 or +1,600
+latest detecting word, W             8 (back and forth)                7 (every pattern, the 1,932
+                                                                       mixed ones included)
+latest detecting word, N             6                                 6
+===================================  ================================  ================================
+
+The block end now moves in the cycle after the decision, also in SEARCH, so
+the blocks follow the first qualified words a block sooner, and no mixed
+pattern is detected later than the seventh word in W.
