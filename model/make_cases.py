@@ -988,15 +988,23 @@ def case_kept_split():
     a turn and the block window on lane 5. Frame B lies two samples earlier, on lane 3, so its first word is
     not within a sample of A's detecting position, and smp_valid is low for 3 lines after that word's
     vector, which splits its block. The split block is the run's first word and must be kept, so that the
-    detecting word is tested against B's own turn: tested against A's, it reads as an end marker.
+    detecting word is tested against B's own turn: tested against A's, it reads as an end marker, and in
+    the pairs whose first seven words are faded the end marker is the detecting word.
     """
     plans = []
     for first, second in ((13, 11), (29, 27), (61, 59)):
         plans.append(Plan(f"A, end marker at position {first}", words=9, lead=lead_for_position(MODE_W, first)))
         plans.append(Plan(f"B at position {second}, gap of 3 after word 0", words=9,
                           lead=lead_for_position(MODE_W, second), gaps=((0, 1, 3),)))
+    # With words 0 to 6 faded, the split block is word 7, and the end marker is the third qualified word:
+    # it is detected with its flip, tested against the turn from the split block, and captured at once.
+    for first, second in ((13, 11), (29, 27), (61, 59)):
+        plans.append(Plan(f"A, end marker at position {first}", words=9, lead=lead_for_position(MODE_W, first)))
+        plans.append(Plan(f"B at position {second}, words 0 to 6 faded, gap of 3 after word 7", words=9,
+                          lead=lead_for_position(MODE_W, second), gaps=((7, 1, 3),),
+                          fades={word: 0.0 for word in range(7)}, report_from=10))
     return case_requirement("kept_split_w", MODE_W, plans,
-                            "a split block as the first word of a run after an end marker, three pairs",
+                            "a split block as the first word of a run after an end marker, six pairs",
                             threshold=word_metric(MODE_W, 22), noise=0.8)
 
 
