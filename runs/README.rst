@@ -61,6 +61,7 @@ r39  top    model sweeps    n.r.          n.r.       n.r.     n.r.      n.r.  n.
 r40  top    placement       +18.9 / +384  0 / 0      -7.0     n.r.      n.r.  44,861 (1)     `r40_mends_1_4.rst`_
 r41  both   make signoff    +46.1 / +137  0 / 0      +9.8     n.r.      n.r.  n.r.           `r41_release_attempt.rst`_
 r42  both   make signoff    +35.9 / +192  0 / 0      +9.8     n.r.      n.r.  n.r.           `r42_release_attempt.rst`_
+r43  both   make signoff    +37.3 / +332  0 / 0      +9.8     n.r.      0     6,251 (5)      `r43_release_run.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -136,3 +137,4 @@ global route, and DRC counts the router's violations.
 .. _r40_mends_1_4.rst: r40_mends_1_4.rst
 .. _r41_release_attempt.rst: r41_release_attempt.rst
 .. _r42_release_attempt.rst: r42_release_attempt.rst
+.. _r43_release_run.rst: r43_release_run.rst
