@@ -1129,49 +1129,57 @@ and the correlator are 62% of the lane. The lane's RTL did not change in
 releases 1.1 and 1.2, and its synthesized netlist is the same file as in
 release 1.0 (r24, r28 and r31).
 
-Figures from run r37 (the synthesis of the release run of release 1.3).
+Figures from run r43 (the synthesis of the release run of release 1.4).
 
 ================================================== ========= ======= =======
 Top unit                                           Registers Logic   Cells
 ================================================== ========= ======= =======
-qualification, states, flip and turn (tracker)     525       6,383   6,908
-per-bin pass                                       636       5,062   5,698
-FFT                                                989       3,473   4,462
-arbitration                                        260       3,405   3,665
-block scheduler                                    176       1,244   1,420
-CORDIC, frequency                                  59        1,172   1,231
-CORDIC, phase                                      59        1,140   1,199
-APB                                                332       738     1,070
-ingress                                            485       230     715
+qualification, states, flip and turn (tracker)     514       6,736   7,250
+per-bin pass                                       636       4,941   5,577
+FFT                                                989       3,429   4,418
+arbitration                                        260       3,417   3,677
+block scheduler                                    179       1,597   1,776
+CORDIC, phase                                      59        1,319   1,378
+CORDIC, frequency                                  59        1,306   1,365
+APB                                                332       732     1,064
+ingress                                            485       232     717
 capture                                            174       265     439
-memory ports                                       0         428     428
-report register, previous phase and control state  98        253     351
+memory ports                                       0         431     431
+report register, previous phase and control state  104       278     382
 twiddle lookup                                     76        189     265
 broadcast logic at the lanes' pins                 0         244     244
-estimator sequencing and table loader              75        153     228
+estimator sequencing and table loader              75        148     223
 estimate port                                      53        152     205
-clock muxes, clock gates and synchronisers         58        34      92
+clock muxes, clock gates and synchronisers         58        33      91
 logic that feeds output ports only                 0         89      89
-total                                              4,055     24,654  28,709
+total                                              4,053     25,538  29,591
 ================================================== ========= ======= =======
 
-Release 1.3 has 1,111 cells more than release 1.2 (r31, 27,598 cells, 4,030
-flops). The tracker gained about 1,290 cells and lost 4 flops (the reach over
-missed words, the report's frequency across a miss, and the rounding of the
-turn from the products, which now has two cycles and no register stage of
-its own), the block scheduler about 670 cells and 8 flops (the window's
-center and its arithmetic), and the report register and control state about
-100 cells and 21 flops (the last hit's phase and the last reported
-frequency). The two CORDICs lost about 580 cells with their four start sums.
-Synthesis draws again with every change of the RTL, so each unit's logic
-moves by up to about 100 cells from one release to the next with no change
-of its own. The top's two chains hold 4,055 flops less the synchronisers and
-the clock muxes' own, under the plan's 2,000 a chain.
+Release 1.4 has 882 cells more than release 1.3 (r37, 28,709 cells, 4,055
+flops). The tracker gained about 340 cells and lost 11 flops: the kept peak
+with its candidate replaced the copy that restored a split block, and the
+turn's word count, the kept index and the capture check came in. The block
+scheduler gained about 360 cells and 3 flops (the window's reach after
+misses, the end moved with the center, and tails of two vectors), and the
+control state 31 cells and 6 flops (the count of vectors written since
+capture restarted). The two CORDICs, whose RTL did not change, gained about
+310 cells and the per-bin pass and the FFT lost about 165, which is the
+synthesis draw. The top's two chains hold 4,053 flops less the synchronisers
+and the clock muxes' own, under the plan's 2,000 a chain.
 
-The top's own logic is planned at 28,700 cells, 4,100 of them flops. That is
-11,709 cells above the estimate. The per-bin pass, with two complex
-multiplications for each bin, and the FFT together have 10,160 cells, 35% of
-the top. The tracker has 6,908, then come arbitration of the eight 30-bit
+Release 1.3 had 1,111 cells more than release 1.2 (r31, 27,598 cells, 4,030
+flops): about 1,290 cells in the tracker (the reach over missed words, the
+report's frequency across a miss, and the turn's rounding in two cycles),
+about 670 in the block scheduler (the window's center and its arithmetic)
+and about 100 in the report register and control state, while the two
+CORDICs lost about 580 with their four start sums. Synthesis draws again with
+every change of the RTL, so each unit's logic moves by up to about 150 cells
+from one release to the next with no change of its own.
+
+The top's own logic is planned at 29,600 cells, 4,100 of them flops. That is
+12,591 cells above the estimate. The per-bin pass, with two complex
+multiplications for each bin, and the FFT together have 9,995 cells, 34% of
+the top. The tracker has 7,250, then come arbitration of the eight 30-bit
 metrics with the winner's record, the block scheduler and the two CORDICs.
 
 Against the table of r16 (24,456 cells), the top has grown by 2,203 cells.
@@ -1203,38 +1211,38 @@ and ``11_eco.def`` of the top), by the names that the flow gives the cells
 it adds, with ``scripts/size_table.py --def``. Logic is what synthesis made,
 and remapped logic what the timing repair rebuilt. Macros (the lanes at the
 top and the eight memories), fillers and decaps are not counted. The lane
-has 17,999 fillers and decaps and the top 86,785. ``make added-cells`` sorts
+has 17,999 fillers and decaps and the top 89,144 (r43). ``make added-cells`` sorts
 the hold, repair, port and remapped cells further by place and cause (run
 records r29 and r30).
 
-Figures from run r37.
+Figures from run r43.
 
 =========================== ======= =========== ======= =======
 Kind                        Lane    Eight lanes Top     Engine
 =========================== ======= =========== ======= =======
-logic                       13,532  108,256     26,718  134,974
-remapped logic              124     992         3,617   4,609
+logic                       13,532  108,256     26,787  135,043
+remapped logic              124     992         5,557   6,549
 taps                        1,038   8,304       10,867  19,171
-clock buffers               167     1,336       310     1,646
-hold buffers                441     3,528       2,534   6,062
-repair buffers              553     4,424       11,988  16,412
-port buffers                313     2,504       240     2,744
-scan output gates, buffers  4       32          5       37
-total                       16,172  129,376     56,279  185,655
+clock buffers               167     1,336       293     1,629
+hold buffers                441     3,528       2,126   5,654
+repair buffers              553     4,424       11,628  16,052
+port buffers                313     2,504       258     2,762
+scan output gates, buffers  4       32          6       38
+total                       16,172  129,376     57,522  186,898
 =========================== ======= =========== ======= =======
 
-The engine is planned at about 185,700 placed instances: 16,200 in each lane
-and 56,300 in the top, close to the estimate's 185,000. The eight lanes are
-38,624 below ``8 * 21,000``, and the top is 39,279 above its 17,000, because
+The engine is planned at about 186,900 placed instances: 16,200 in each lane
+and 57,500 in the top, close to the estimate's 185,000. The eight lanes are
+38,624 below ``8 * 21,000``, and the top is 40,522 above its 17,000, because
 the estimate counted only the top's synthesised cells. The top's die has
 fifteen times the lane's area, so it takes 10,867 taps, and the repair of its
-long wires and its arithmetic adds 14,522 hold and repair buffers. Release
-1.2 had 185,111 (r31). Release 1.3's top has 2,017 more cells of logic, with
-1,992 fewer remapped, and 519 more buffers of every kind together. Release
-1.1 had 189,606 (r28): the lane's input budget of release 1.2 took 300 hold
-buffers out of each lane, and the top's new balance and hold removal 3,197
-hold buffers out of the top. Sign-off's placed cell counts leave the taps
-out.
+long wires and its arithmetic adds 13,754 hold and repair buffers. Release
+1.3 had 185,655 (r37). Release 1.4's top has 69 more cells of logic and 1,940
+more remapped, with 408 fewer hold and 360 fewer repair buffers. Release 1.2
+had 185,111 (r31), and release 1.1 189,606 (r28): the lane's input budget of
+release 1.2 took 300 hold buffers out of each lane, and the top's new balance
+and hold removal 3,197 hold buffers out of the top. Sign-off's placed cell
+counts leave the taps out.
 
 Lane outline
 ------------
@@ -1552,20 +1560,20 @@ Mutants that no pin shows
 -------------------------
 
 Three mutants of the sign-off's draw for release 1.4 survive every run: 17,
-26 and 94. None of them changes a pin under any input that this
+26 and 95. None of them changes a pin under any input that this
 specification allows, so no test at the pins can catch them. Mutants 17 and
 26 make the same changes as mutants 16 and 26 of release 1.0's draw, in
 files that have not changed since. For release 1.1 each of those was applied
 to a copy of the RTL, and every output pin of all twelve runs was compared,
 event by event, with the unmutated design; the traces were identical. Mutant
-94 makes the change of release 1.3's mutant 92, and its argument below rests
+95 makes the change of release 1.3's mutant 92, and its argument below rests
 on reasoning and on the sign-off's own runs of it, which all passed. Release
 1.3's mutant 108 (``cap_fs`` loaded when ``capture_start`` is low) is not in
-this draw, and its argument stays below. A fourth survivor of the first draw
-over this release's RTL, mutant 91 (``run == 0`` stuck at 0 where the tracker
-settles whether a result is kept), dropped a split block that starts a
-detection run from the kept peaks. The case ``kept_split_w`` shows it, and
-catches it. Mutant 110 survived release 1.0's draw in the same way as 17 and
+this draw, and its argument stays below. A fourth survivor of the release
+run's draw, mutant 92 (``run == 0`` stuck at 0 where the tracker settles
+whether a result is kept), drops a split block that starts a detection run
+from the kept peaks. The case ``kept_split_w`` shows it, with an end marker
+that is the run's third word, and catches it (run record r44). Mutant 110 survived release 1.0's draw in the same way as 17 and
 26. The draw of release 1.1 no longer holds it, and it stays as the case that
 the memory check above must catch.
 
@@ -1579,7 +1587,7 @@ Mutant Change                             Effect
 26     lane 2, first flop of              lane 2 can leave reset one cycle early, while
        ``u_rst_sync`` clocked on the      ``ctl_clear`` still flushes it
        falling edge of ``clk_acq``
-94     ``acq_tracker``, the register      the register toggles between hits, and holds
+95     ``acq_tracker``, the register      the register toggles between hits, and holds
        ``report_on_track`` read inverted  its loaded value again in the one cycle
        everywhere, its own hold included  that reads it
 108    ``acq_tracker``, ``cap_fs`` loaded ``cap_fs`` holds the step-1 fields of the
@@ -1628,7 +1636,7 @@ clock, and the third case occurred in ten of the twelve runs. In the mutated
 copy, lane 2's reset rose one cycle ahead of lane 1's at each of those
 releases, always with ``ctl_clear`` high, and no pin changed.
 
-**Mutant 94.** Release 1.3's draw numbered it 92. ``report_on_track`` is
+**Mutant 95.** Release 1.3's draw numbered it 92. ``report_on_track`` is
 loaded on a hit and read only by the report register of the control, in the
 fourth cycle after the hit (``fire_delay``). The mutant inverts the register's output at every reader,
 and its own hold path is one of them, so between loads the register takes its

@@ -62,6 +62,7 @@ r40  top    placement       +18.9 / +384  0 / 0      -7.0     n.r.      n.r.  44
 r41  both   make signoff    +46.1 / +137  0 / 0      +9.8     n.r.      n.r.  n.r.           `r41_release_attempt.rst`_
 r42  both   make signoff    +35.9 / +192  0 / 0      +9.8     n.r.      n.r.  n.r.           `r42_release_attempt.rst`_
 r43  both   make signoff    +37.3 / +332  0 / 0      +9.8     n.r.      0     6,251 (5)      `r43_release_run.rst`_
+r44  top    bench, mutants  n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r44_mutants_1_4.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -138,3 +139,4 @@ global route, and DRC counts the router's violations.
 .. _r41_release_attempt.rst: r41_release_attempt.rst
 .. _r42_release_attempt.rst: r42_release_attempt.rst
 .. _r43_release_run.rst: r43_release_run.rst
+.. _r44_mutants_1_4.rst: r44_mutants_1_4.rst
