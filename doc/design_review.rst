@@ -22,7 +22,8 @@ requirement cases ``req_w1``, ``req_w2``, ``req_n1`` and ``req_n2``, one frame
 for each of ER-1 to ER-7, DR-6 and the frames on which the model of 1.2
 stopped. The random run (``make sim-random``) places frames of every class at
 random. For DR-1, DR-6, SR-6 and ER-1 to ER-7 the outcome is that of the
-release 1.3 RTL in the simulator, this release's run records r33, r34 and r37.
+release 1.3 RTL in the simulator, run records r33, r34 and r37, and every one
+of these cases passes again on the RTL of release 1.4 (r43).
 
 The bench runs are named by their test. The project's own scripts are the
 mode-switch simulation (W to N to W under traffic on the zero-delay netlist,
@@ -466,7 +467,7 @@ step once or drift by a sample a word, with gaps of 1 to 20 cycles at and
 around the words), and gave the cases RR-1 to RR-5. The review worked the
 text before the fixes in the fourth column; the last column gives the outcome
 on the RTL in the simulator and on the reference model, and in the release
-run r37.
+runs r37 and r43 (release 1.4).
 
 .. list-table::
    :header-rows: 1
