@@ -1756,6 +1756,17 @@ frequency unit's input select, fold and first rotations (run record r32). The
 unit now forms the half turn and rotation 0 as four sums of its inputs, picked
 by quadrant, which gives the same angles bit for bit.
 
+A seventh change makes release 1.4. Its reason is six function faults of
+release 1.3 that its bench did not hold: a frequency across a missed word, an
+end marker hidden by a faded word or invented after one, reports lost when a
+drifting preamble misses words, a capture of a field that was never written,
+and a word dropped with a tail in SEARCH (run record r38). The tracker,
+scheduler and control changed as `Block ends`_, `End marker and flip`_, `The
+report`_ and `Gaps in smp_valid`_ describe, and the reference model with
+them (run records r40 to r42). Every committed case kept its reports, and six
+reports of the step cases end their block a vector earlier. Both levels kept
+their ports, pins and outlines, and the lane did not change.
+
 
 Known limitations
 =================
