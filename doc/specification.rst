@@ -1764,7 +1764,7 @@ and a word dropped with a tail in SEARCH (run record r38). The tracker,
 scheduler and control changed as `Block ends`_, `End marker and flip`_, `The
 report`_ and `Gaps in smp_valid`_ describe, and the reference model with
 them (run records r40 to r42). Every committed case kept its reports, and six
-reports of the step cases end their block a vector earlier. Both levels kept
+reports of the step cases end their block a vector later. Both levels kept
 their ports, pins and outlines, and the lane did not change.
 
 
