@@ -14,14 +14,16 @@ The ports, registers and cycle-level behaviour are in the interface
 specification, and the design and its budgets in the specification. Every
 figure names the run that made it (the runs are listed in the run table),
 and each table names its run in a caption line. Every figure here comes
-from run r37, the release run of release 1.3, which built both levels at
-commit c5a17c9 in a fresh clone beside the working checkout and ran the
+from run r43, the release run of release 1.4, which built both levels at
+commit a6fb192 in a fresh clone beside the working checkout and ran the
 whole sign-off and the project's own checks, unless a caption or the text
-names another run. Release 1.2 was signed off by run r31 at commit d933103,
-release 1.1 by run r28 at commit 95331e7, and release 1.0 by run r24 at
-commit 0df47a1.
+names another run. A figure that r43 did not measure again keeps the run
+that made it, such as the lane's hold buffers by place (r31). Release 1.3
+was signed off by run r37 at commit c5a17c9, release 1.2 by run r31 at
+commit d933103, release 1.1 by run r28 at commit 95331e7, and release 1.0
+by run r24 at commit 0df47a1.
 
-In r37 both levels signed off, ``acq_lane`` with 27 checks passed and
+In r43 both levels signed off, ``acq_lane`` with 27 checks passed and
 ``acq_top`` with 29, and no check failed (SIGNOFF PASS at both levels). The
 clone stood beside the locked files, so the lock check passed at both
 levels too. The project's own checks passed as well: flat timing in all
@@ -67,6 +69,81 @@ For the modem:
   cycles in W, N and mux, as it does the paths into the turn reference, and
   the hand-off SDCs of W and N carry both exceptions (run record r40).
 
+Figures against release 1.3
+---------------------------
+
+The table sets the figures of r43 against those of r37. The lane's RTL,
+constraints and layout settings did not change, and every figure of the lane
+in r43 equals that of r37. The top's RTL changed in its scheduler, tracker
+and control, and synthesis gives it 882 more cells than in r37, so the top's
+placement, tree, buffers and timing are all new. W's margin at SS went down
+from +39.1 to +37.3 ps in the top's sign-off and up from +36.3 to +37.7 ps
+in flat timing. In both, the worst W path now runs from the phase unit into
+the report register, and in flat timing a path of the tracker follows 0.1 ps
+behind it (see `Port budgets`_). The top has 408 fewer hold buffers, and
+254 stand at the memories' ports and inside their wrappers, against 661 in
+r37 (see `Memories`_). For the chip, the largest change is again in the
+clocks. ``clk_n`` now reaches the port registers 24.5 ps after ``clk_w`` at
+SS, against 16.9 ps in r37, and the skew across lanes and top fell from
+86.1 to 53.5 ps, because the memories' earliest clock pin arrives 33.8 ps
+later (see `Clocks`_).
+
+The random run's long draw (seeds 7001 to 7128, 128 runs of 16 frames in W
+and N) placed 28,757 words, of which 21,599 needed a report. The engine
+reported 22,434 words (22,430 in r37), with no required word lost and none
+reported late, and its longest report latency was 23 cycles.
+
+Figures from runs r37 (release 1.3) and r43 (release 1.4). Slack, arrivals,
+insertion and skew in ps, power in mW at TT. Placed instances and buffers
+are counted in the routed DEFs, with the tap cells but without the fillers,
+and the longest chain of hold buffers by the added-cell query on the routed
+top. Flat setup in shift and capture equals that in n at SS and TT in both
+runs.
+
+================================================== ======================= ======================= =====
+Figure                                             r37                     r43                     Moved
+================================================== ======================= ======================= =====
+lane cells, synthesized                            13,623                  13,623                  no
+top's own cells, synthesized                       28,709                  29,591                  yes
+placed instances, lane                             16,172                  16,172                  no
+placed instances, top                              56,279                  57,522                  yes
+placed instances, engine                           185,655                 186,898                 yes
+hold buffers, lane                                 441                     441                     no
+hold buffers, top                                  2,534                   2,126                   yes
+hold buffers, engine                               6,062                   5,654                   yes
+most hold buffers in series from a top input       7                       7                       no
+repair buffers, lane                               553                     553                     no
+repair buffers, top                                11,988                  11,628                  yes
+top setup at SS, w and mux                         +39.1                   +37.3                   yes
+top setup at SS, n                                 +300.8                  +332.3                  yes
+top setup at SS, shift and capture                 +298.1                  +326.3                  yes
+top hold at FF, every mode                         +9.8                    +9.8                    no
+lane setup at SS, w and mux, n, shift and capture  +42.3, +369.1, +414.8   +42.3, +369.1, +414.8   no
+lane hold at FF, w, n and the other modes          +9.9, +9.3, +10.2       +9.9, +9.3, +10.2       no
+flat setup at SS, w and n                          +36.3, +173.2           +37.7, +212.2           yes
+flat setup at TT, w and n                          +210.9, +431.6          +190.2, +454.3          yes
+flat setup at FF, w, n, shift and capture          +274.6, +549.2, +576.5  +250.0, +522.9, +585.3  yes
+flat hold at SS, every mode                        +27.9                   +34.7                   yes
+flat hold at TT, w and n, shift and capture        +18.3, +18.3            +19.6, +19.6            yes
+flat hold at FF, w, n, shift and capture           +9.9, +9.0, +5.9        +10.3, +9.5, +7.6       yes
+mean arrival at the port registers, W, SS, TT, FF  464.3, 345.0, 277.5     463.2, 343.8, 276.5     yes
+mean arrival at the port registers, N, SS, TT, FF  481.2, 357.6, 287.2     487.7, 361.6, 289.9     yes
+mean arrival at the top's registers, SS, W         446.6                   445.5                   yes
+mean arrival in each lane, SS, W                   453.9 to 462.6          455.1 to 463.8          yes
+insertion delay at SS, W and N                     469.5, 479.1            470.8, 489.5            yes
+insertion delay at FF, W and N                     272.1, 283.7            265.5, 279.4            yes
+skew in a lane, SS and FF                          12.8, 8.3               12.8, 8.3               no
+skew across lanes and top, SS and FF               86.1, 32.4              53.5, 22.8              yes
+power of the engine, W and N                       166.9, 149.5            167.2, 149.7            yes
+power of the top's own cells, W and N              16.2, 10.9              16.4, 11.1              yes
+power of one lane, W                               11.11                   11.11                   no
+static IR drop, lane, VDD and VSS                  0.24%, 0.23%            0.24%, 0.23%            no
+static IR drop, top, VDD and VSS                   1.05%, 1.40%            1.27%, 1.40%            yes
+static IR drop, sum, VDD and VSS                   1.29%, 1.63%            1.51%, 1.63%            yes
+scan chains of a lane                              1,800 and 1,799         1,800 and 1,799         no
+scan chains of the top                             1,995 and 1,994         1,994 and 1,993         yes
+================================================== ======================= ======================= =====
+
 Changes in release 1.3
 ======================
 
@@ -103,79 +180,6 @@ For the modem:
   the top's SDC gives the paths from those products to the reference two
   cycles in W, N and mux (run record r36). The hand-off SDCs of W and N
   carry the exception, and the testbench holds it with an assertion.
-
-Figures against release 1.2
----------------------------
-
-The table sets the figures of r37 against those of r31. The lane's RTL,
-constraints and layout settings did not change, and every figure of the lane
-in r37 equals that of r31. The top's RTL changed in its scheduler, tracker
-and angle units, and synthesis gives it 1,111 more cells than in r31, so the
-top's placement, tree, buffers and timing are all new. W's margin at SS went
-up from +27.6 to +39.1 ps in the top's sign-off and from +24.5 to +36.3 ps
-in flat timing. The new start of the angle units took release 1.2's worst
-path out of the frequency unit (run record r32), and the tracker's turn
-rounding, which then held the worst path, now has two cycles (run record
-r36). The top's worst W path is now at the start of the phase unit, and in
-flat timing on the estimator's per-bin pass (see `Port budgets`_). For the
-chip, the largest change is in the clocks. The two clocks now reach the port
-registers 16.9 ps apart at SS, and the skew across lanes and top rose to
-86.1 ps (see `Clocks`_).
-
-The random run's long draw (seeds 7001 to 7128, 128 runs of 16 frames in W
-and N) placed 28,757 words, of which 21,599 needed a report. The engine
-reported 22,430 words, with no required word lost and none reported late,
-and its longest report latency was 23 cycles.
-
-Figures from runs r31 (release 1.2) and r37 (release 1.3). Slack, arrivals,
-insertion and skew in ps, power in mW at TT. Placed instances and buffers
-are counted in the routed DEFs, with the tap cells but without the fillers,
-and the longest chain of hold buffers by the added-cell query. Flat setup in
-shift and capture equals that in n at SS and TT in both runs.
-
-================================================== ======================= ======================= =====
-Figure                                             r31                     r37                     Moved
-================================================== ======================= ======================= =====
-lane cells, synthesized                            13,623                  13,623                  no
-top's own cells, synthesized                       27,598                  28,709                  yes
-placed instances, lane                             16,172                  16,172                  no
-placed instances, top                              55,735                  56,279                  yes
-placed instances, engine                           185,111                 185,655                 yes
-hold buffers, lane                                 441                     441                     no
-hold buffers, top                                  2,388                   2,534                   yes
-hold buffers, engine                               5,916                   6,062                   yes
-most hold buffers in series from a top input       7                       7                       no
-repair buffers, lane                               553                     553                     no
-repair buffers, top                                11,565                  11,988                  yes
-top setup at SS, w and mux                         +27.6                   +39.1                   yes
-top setup at SS, n                                 +250.0                  +300.8                  yes
-top setup at SS, shift and capture                 +243.7                  +298.1                  yes
-top hold at FF, every mode                         +9.1                    +9.8                    yes
-lane setup at SS, w and mux, n, shift and capture  +42.3, +369.1, +414.8   +42.3, +369.1, +414.8   no
-lane hold at FF, w, n and the other modes          +9.9, +9.3, +10.2       +9.9, +9.3, +10.2       no
-flat setup at SS, w and n                          +24.5, +162.0           +36.3, +173.2           yes
-flat setup at TT, w and n                          +200.8, +417.8          +210.9, +431.6          yes
-flat setup at FF, w, n, shift and capture          +265.5, +547.5, +556.5  +274.6, +549.2, +576.5  yes
-flat hold at SS, every mode                        +33.2                   +27.9                   yes
-flat hold at TT, w and n, shift and capture        +18.9, +18.2            +18.3, +18.3            yes
-flat hold at FF, w, n, shift and capture           +10.1, +10.2, +2.5      +9.9, +9.0, +5.9        yes
-mean arrival at the port registers, W, SS, TT, FF  472.1, 346.7, 275.7     464.3, 345.0, 277.5     yes
-mean arrival at the port registers, N, SS, TT, FF  476.0, 349.7, 277.9     481.2, 357.6, 287.2     yes
-mean arrival at the top's registers, SS, W         460.3                   446.6                   yes
-mean arrival in each lane, SS, W                   454.2 to 463.3          453.9 to 462.6          yes
-insertion delay at SS, W and N                     482.2, 486.2            469.5, 479.1            yes
-insertion delay at FF, W and N                     270.9, 273.6            272.1, 283.7            yes
-skew in a lane, SS and FF                          12.8, 8.3               12.8, 8.3               no
-skew across lanes and top, SS and FF               52.7, 25.9              86.1, 32.4              yes
-power of the engine, W and N                       167.6, 149.9            166.9, 149.5            yes
-power of the top's own cells, W and N              16.9, 11.3              16.2, 10.9              yes
-power of one lane, W                               11.11                   11.11                   no
-static IR drop, lane, VDD and VSS                  0.24%, 0.23%            0.24%, 0.23%            no
-static IR drop, top, VDD and VSS                   1.58%, 1.40%            1.05%, 1.40%            yes
-static IR drop, sum, VDD and VSS                   1.82%, 1.63%            1.29%, 1.63%            yes
-scan chains of a lane                              1,800 and 1,799         1,800 and 1,799         no
-scan chains of the top                             1,982 and 1,982         1,995 and 1,994         yes
-================================================== ======================= ======================= =====
 
 Changes in release 1.2
 ======================
@@ -436,7 +440,7 @@ east edges can face other blocks. The order within each group follows the
 neighbour, because the deserializer and the equalizer are already placed.
 The reasons are given in the specification, section Pins.
 
-Figures from run r37 (the top's abstract LEF in the hand-off).
+Figures from run r43 (the top's abstract LEF in the hand-off).
 
 ============ ====== ===== ====================== ==========================================
 Group        Pins   Layer Position (um)          Order
@@ -461,8 +465,8 @@ test         38     M4    west, y 102.7 to 140.0 ``test_mode``, ``scan_en``,
                                                  ``scan_in[0:17]``, ``scan_out[0:17]``
 ============ ====== ===== ====================== ==========================================
 
-The figures are the same as in releases 1.0 to 1.2, and the interface check
-of r37 found the top's LEF as in release 1.0. The clock pins sit at the
+The figures are the same as in releases 1.0 to 1.3, and the interface check
+of r43 found the top's LEF as in release 1.0. The clock pins sit at the
 middle of the lane row, where the root of the engine's clock trunk is, so
 the chip's clock routes end at one point per clock. The sample pins span the
 middle half of the lane row, so the broadcast reaches both ends of the row
@@ -487,8 +491,8 @@ driver and a 5 fF load, with the uncertainties of the specification's
 targets and 5% OCV.
 
 Budgets from the constraints and the sign-off configuration, as timed in
-run r37. Figures are external delays in ps. They are the same as in
-releases 1.0 to 1.2.
+run r43. Figures are external delays in ps. They are the same as in
+releases 1.0 to 1.3.
 
 =============================== ======= ======= ======= ======= ===============
 Ports                           Share   w       n       mux     shift, capture
@@ -517,52 +521,52 @@ no hold check. The chip has no timing to meet on them, but each must be a
 clean level: a glitch on ``rate_sel`` can start a rate switch, and one on a
 reset resets its side.
 
-Both levels met every budget in r37, and their slack checks passed. The
+Both levels met every budget in r43, and their slack checks passed. The
 tightest margins are in the table. The top's smallest setup margin,
-+39.1 ps in w and mux, is on a path at the start of the phase unit, from
-``u_control.u_arbiter.winner_ca_i[0]`` to ``u_control.u_phase.y[17]``.
++37.3 ps in w and mux, is on a path from the phase unit into the report
+register, from ``u_control.u_phase.z[4]`` to ``u_control.rpt_data[30]``.
 
-Figures from run r37 (the sign-off reports of both levels), in ps.
+Figures from run r43 (the sign-off reports of both levels), in ps.
 
 ========= ================ =============== ================ ===============
 Mode      Top setup, SS    Top hold, FF    Lane setup, SS   Lane hold, FF
 ========= ================ =============== ================ ===============
-w         +39.1            +9.8            +42.3            +9.9
-n         +300.8           +9.8            +369.1           +9.3
-mux       +39.1            +9.8            +42.3            +10.2
-shift     +298.1           +9.8            +414.8           +10.2
-capture   +298.1           +9.8            +414.8           +10.2
+w         +37.3            +9.8            +42.3            +9.9
+n         +332.3           +9.8            +369.1           +9.3
+mux       +37.3            +9.8            +42.3            +10.2
+shift     +326.3           +9.8            +414.8           +10.2
+capture   +326.3           +9.8            +414.8           +10.2
 ========= ================ =============== ================ ===============
 
 The sign-off times the top with the lane's Liberty views. Flat timing puts
 the lanes' own netlists and parasitics in their place and times the whole
 engine in every mode and corner. It passed in all twelve sessions.
 
-Figures from run r37 (the flat timing logs,
+Figures from run r43 (the flat timing logs,
 ``build/acq_top/flat/<mode>_<corner>.log``), in ps.
 
 ========= ========= ========= ========= ========= ========= =========
 Mode      Setup, SS Setup, TT Setup, FF Hold, SS  Hold, TT  Hold, FF
 ========= ========= ========= ========= ========= ========= =========
-w         +36.3     +210.9    +274.6    +27.9     +18.3     +9.9
-n         +173.2    +431.6    +549.2    +27.9     +18.3     +9.0
-shift     +173.2    +431.6    +576.5    +27.9     +18.3     +5.9
-capture   +173.2    +431.6    +576.5    +27.9     +18.3     +5.9
+w         +37.7     +190.2    +250.0    +34.7     +19.6     +10.3
+n         +212.2    +454.3    +522.9    +34.7     +19.6     +9.5
+shift     +212.2    +454.3    +585.3    +34.7     +19.6     +7.6
+capture   +212.2    +454.3    +585.3    +34.7     +19.6     +7.6
 ========= ========= ========= ========= ========= ========= =========
 
-The smallest setup margin, in w at SS, is on a path inside the estimator's
-per-bin pass, from ``u_estimator.u_perbin.ramp_imag[6]`` to
-``u_estimator.u_perbin.imag_real[21]``. The next two lie at the start of
-the phase unit, on the sign-off's worst path (+37.7 ps), and in the lag unit
-of lane 0 (+38.8 ps). In n, shift and capture at SS it is on the bounded
-wire from ``acq_rst_n`` to the request synchroniser of the clock mux in
-lane 7. At SS and TT the smallest hold margin is on a path inside the top,
-from ``u_ingress.previous[47]`` to ``u_estimator.u_capture.samples[49]``,
-in every mode. At FF it is on a synchroniser of the top in w
-(``u_control.gen_select_sync[4]``), and at the sample input
-``smp_data[43]`` into its ingress register in n, shift and capture. That
-path keeps 9.0 ps in n and 5.9 ps in shift and capture, where
-``smp_data[21]`` and ``smp_data[44]`` follow with 7.1 and 7.8 ps.
+The smallest setup margin, in w at SS, is on the sign-off's worst path,
+from ``u_control.u_phase.z[4]`` to ``u_control.rpt_data[30]``. The next two
+lie in the tracker, from ``u_control.u_tracker.step2_kept`` to
+``u_control.u_tracker.step1_comparable`` (+37.8 ps), and in the lag unit of
+lane 6 (+38.8 ps). In n, shift and capture at SS it is on the bounded wire
+from ``acq_rst_n`` to the request synchroniser of the clock mux in lane 7.
+At SS and TT the smallest hold margin is on a scan path inside the tracker,
+from ``u_control.u_tracker.product_low_ii[14]`` to
+``u_control.u_tracker.product_low_ii[16]``, in every mode. At FF it is on
+the APB's ready synchroniser (``u_apb.u_ready_sync``) in w, and at the
+sample input ``smp_data[31]`` into its ingress register in n, shift and
+capture. That path keeps 9.5 ps in n and 7.6 ps in shift and capture, where
+``smp_valid`` and ``smp_data[14]`` follow with 7.9 ps each.
 
 **Two references for the ports.** The top's sign-off and flat timing count a
 port from different registers. The sign-off takes a register of the top near
@@ -572,13 +576,13 @@ the whole engine, which is a lane register and shares only the root of the
 trunk. In release 1.1 the routed top ran some 34 ps ahead of the lanes, so
 flat timing found much less hold at the outputs, and less setup at the
 inputs, than the top's sign-off. Since release 1.2 the top's tree is
-balanced with the lanes after routing. In r37 at SS the top's mean lies
-7.3 to 16.0 ps ahead of the lanes' means (446.6 ps in W against 453.9 to
-462.6 ps). At FF the top's registers arrive after the lanes' (a mean of
-258.9 ps against 250.2 to 256.4 ps in W, 273.5 ps against 251.5 to
-258.1 ps in shift, the clock check), so flat timing finds less hold at an
+balanced with the lanes after routing. In r43 at SS the top's mean lies
+9.6 to 18.3 ps ahead of the lanes' means (445.5 ps in W against 455.1 to
+463.8 ps). At FF the top's registers arrive after the lanes' (a mean of
+258.8 ps against 251.4 to 257.7 ps in W, 276.0 ps against 256.1 to
+261.9 ps in shift, the clock check), so flat timing finds less hold at an
 input that feeds a register of the top. That is where its smallest hold
-margins lie in n, shift and capture at FF in r37.
+margins lie in n, shift and capture at FF in r43.
 
 The layout's ECO stage meets both references. While it repairs, it gives
 every output 25 ps more hold than the sign-off asks, in every mode, and
@@ -593,28 +597,28 @@ wires and takes out the hold buffers that hold no longer needs. A buffer
 goes while the worst hold slack through it, over every mode and corner,
 stays above 35 ps. Each pass takes at most one buffer from each chain of
 hold buffers, so that the removals do not add up on one path, and the slacks
-are read again between passes. In r37 six passes removed 1,718 of the
-3,628 hold buffers that global route had left (1,052 in the first), the
-repair inserted 624, and the stage routed 7,982 nets again in a single
-round. The flow's own timing after the ECO gave +31.6 ps of setup in w at
-SS and +9.8 ps of hold at FF.
+are read again between passes. In r43 six passes removed 1,308 of the
+2,931 hold buffers that global route had left (985 in the first), the
+repair inserted 503, and the stage routed 7,961 nets again in a single
+round. The flow's own timing after the ECO gave +29.7 ps of setup in w at
+SS and +10.0 ps of hold at FF.
 
 **Hold at the outputs.** For the chip, the outputs change later after the
 clock edge than their bare budget needs. In the top's sign-off their
-smallest hold margin is 55.4 ps at FF (on ``est_rdata[28]``) and 124.4 ps at
-SS (on ``rpt_data[45]``), against 9.8 ps on the top's inner paths. Setup is
-still met against the budgets above, because the sign-off times the buffered
-outputs (their smallest setup margin is 144.6 ps in w and 144.4 ps in mux at
-SS, both on ``rpt_data[35]``), and the hand-off Liberty views carry the
-extra delay in their clock-to-output arcs.
+smallest hold margin is 52.8 ps at FF and 115.3 ps at SS, both in n on
+``rpt_data[36]``, against 9.8 ps on the top's inner paths. Setup is still
+met against the budgets above, because the sign-off times the buffered
+outputs (their smallest setup margin is 127.5 ps in w and 127.3 ps in mux at
+SS, both on ``rpt_valid``), and the hand-off Liberty views carry the extra
+delay in their clock-to-output arcs.
 
 **Setup at the inputs.** For the chip, the inputs into the top's registers
-keep their setup in flat timing as well as in the top's sign-off. In r37
+keep their setup in flat timing as well as in the top's sign-off. In r43
 every input into a register on ``clk_w`` has more than 38.8 ps of setup in
 flat timing in w at SS, where the three worst paths of ``clk_w`` lie inside
-the estimator, the control and lane 0. In release 1.1 the first sign-off run
-(r26) missed setup there by 6.5 ps on ``smp_data[71]``, before the ECO stage
-took its input margin (r27). The inputs' budgets and minimum delays are
+the control and lane 6. In release 1.1 the first sign-off run (r26) missed
+setup there by 6.5 ps on ``smp_data[71]``, before the ECO stage took its
+input margin (r27). The inputs' budgets and minimum delays are
 those of release 1.0.
 
 Clocks
@@ -636,10 +640,10 @@ clock check gives every row per mode. Since release 1.2 it lists the
 memories' clock pins as a group of their own beside the top's registers,
 and both count in the insertion and in the skew across lanes and top.
 The sign-off run reports the latest arrival and the skew once for all
-modes (487.8 ps and 34.2 ps among the top's registers), so its per-mode
+modes (503.1 ps and 41.6 ps among the top's registers), so its per-mode
 rows come from its mean arrivals at the port registers.
 
-Figures from run r37. Rows marked (c) are from the clock check's log
+Figures from run r43. Rows marked (c) are from the clock check's log
 (``build/acq_top/flat/clock_check.log``), rows marked (s) from the top's
 sign-off report, clocks check. Figures in ps.
 
@@ -647,60 +651,60 @@ sign-off report, clocks check. Figures in ps.
 Figure                                             W (``clk_w``)    N (``clk_n``)    ``scan_clk``,
                                                                                      shift
 ================================================== ================ ================ ================
-insertion, pin to the latest register, SS (c)      469.5            479.1            470.1
-insertion, pin to the latest register, FF (c)      272.1            283.7            286.6
-mean arrival in each lane, SS (c)                  453.9 to 462.6   463.2 to 472.1   454.6 to 463.2
-arrival at the top's registers, SS (c)             435.7 to 458.2,  454.9 to 477.4,  442.8 to 465.3,
-                                                   mean 446.6       mean 465.9       mean 454.0
-arrival at the memories' clock pins, SS (c)        383.5 to 457.7,  402.7 to 476.9,  390.6 to 464.9,
-                                                   mean 422.4       mean 441.7       mean 429.6
+insertion, pin to the latest register, SS (c)      470.8            489.5            476.1
+insertion, pin to the latest register, FF (c)      265.5            279.4            282.8
+mean arrival in each lane, SS (c)                  455.1 to 463.8   465.2 to 473.9   458.7 to 467.6
+arrival at the top's registers, SS (c)             435.8 to 464.6,  460.7 to 489.5,  447.4 to 476.1,
+                                                   mean 445.5       mean 470.3       mean 457.2
+arrival at the memories' clock pins, SS (c)        417.3 to 441.6,  442.1 to 466.5,  428.8 to 453.1,
+                                                   mean 426.8       mean 451.7       mean 438.4
 skew in a lane, SS and FF (c)                      12.8, 8.3        12.8, 8.3        12.8, 8.3
-skew across lanes and top, SS and FF (c)           86.1, 32.4       76.4, 33.2       79.5, 39.4
-mean arrival at the port registers, SS (s)         464.3            481.2            470.1
-mean arrival at the port registers, TT (s)         345.0            357.6            355.8
-mean arrival at the port registers, FF (s)         277.5            287.2            290.5
-spread of the port registers, SS (s)               7.3              7.3              7.4
-worst clock slew, TT (s)                           27.5             27.5             27.5
+skew across lanes and top, SS and FF (c)           53.5, 22.8       47.3, 26.1       47.3, 31.1
+mean arrival at the port registers, SS (s)         463.2            487.7            472.2
+mean arrival at the port registers, TT (s)         343.8            361.6            357.2
+mean arrival at the port registers, FF (s)         276.5            289.9            291.3
+spread of the port registers, SS (s)               8.5              8.5              8.4
+worst clock slew, TT (s)                           29.0             29.0             29.0
 ================================================== ================ ================ ================
 
 The limits are 600 ps of insertion at SS, 80 ps of skew in a lane and 100 ps
 across lanes and top. Every row of W and N is inside them, and the clock
 check judges only those two modes. ``scan_clk`` is given for information.
-In W at SS the top's registers span 435.7 to 458.2 ps and those of the
-lanes 448.1 to 469.5 ps. The top's mean lies 7.3 to 16.0 ps ahead of the
-lanes' means, where in r31 it lay among them (460.3 ps against 454.2 to
-463.3 ps). After routing, the ECO stage found the top's branch of ``clk_w``
-7.4 ps ahead of the lanes and left it as it was, and padded the branch of
-``clk_n`` by 14.6 ps (the top's layout log). The memories are clocked ahead
-of the registers on purpose, for the 50 ps of hold that their timing view
-asks (see `Memories`_). In W at SS they lead the top's registers by 24.2 ps
-on the mean, against 13.1 ps in r31. They set the low end of the skew
-across lanes and top, which rose from 52.7 ps in r31 to 86.1 ps at SS and
-from 25.9 ps to 32.4 ps at FF, within the limit of 100 ps.
+In W at SS the top's registers span 435.8 to 464.6 ps and those of the
+lanes 449.3 to 470.8 ps. The top's mean lies 9.6 to 18.3 ps ahead of the
+lanes' means, against 7.3 to 16.0 ps in r37. After routing, the ECO stage
+found the top's branch of ``clk_w`` 6.9 ps ahead of the lanes and left it as
+it was, and padded the branch of ``clk_n``, which was 11.8 ps ahead, by
+16.0 ps (the top's layout log). The memories are clocked ahead of the
+registers on purpose, for the 50 ps of hold that their timing view asks
+(see `Memories`_). In W at SS they lead the top's registers by 18.7 ps on
+the mean, against 24.2 ps in r37. They set the low end of the skew across
+lanes and top, which fell from 86.1 ps in r37 to 53.5 ps at SS and from
+32.4 ps to 22.8 ps at FF.
 
 **What the chip's tree must balance to.** The port budgets count from the
 mean arrival at the port registers, so the chip must deliver the clock to
 the deserializer's and the equalizer's registers that talk to the engine
 with the same arrival as those registers. Measured from the engine's clock
-pins, that is 464.3 ps in W and 481.2 ps in N at SS (the TT and FF rows
+pins, that is 463.2 ps in W and 487.7 ps in N at SS (the TT and FF rows
 above give the other corners). A chip tree that balances both clocks to one
-value spends their difference out of the port budgets, 16.9 ps at SS,
-12.6 ps at TT and 9.7 ps at FF, against 3.9, 3.0 and 2.2 ps in release 1.2.
-In release 1.2 (r31) the port registers were reached at 472.1 ps in W and
-476.0 ps in N at SS. A chip tree balanced to those arrivals is off by
-7.8 ps in W and by 5.2 ps in N at SS, and spends that out of the port
+value spends their difference out of the port budgets, 24.5 ps at SS,
+17.7 ps at TT and 13.4 ps at FF, against 16.9, 12.6 and 9.7 ps in release
+1.3. In release 1.3 (r37) the port registers were reached at 464.3 ps in W
+and 481.2 ps in N at SS. A chip tree balanced to those arrivals is off by
+1.1 ps in W and by 6.5 ps in N at SS, and spends that out of the port
 budgets as well. The hand-off Liberty views carry the engine's insertion as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin,
 for each mode and corner, so a chip-level clock tree can read it from them.
 
-``pclk`` arrives at the APB port registers at a mean of 149.3 ps at SS,
-with a spread of 1.3 ps (the top's sign-off report).
+``pclk`` arrives at the APB port registers at a mean of 152.5 ps at SS,
+with a spread of 1.0 ps (the top's sign-off report).
 
 The lane alone, timed from its own pins, gives the figures below. They are
 what the top's trunk adds to, and are not needed by the chip.
 
-Figures from run r37 (the lane's sign-off report), the same as in r31.
-Figures in ps.
+Figures from run r43 (the lane's sign-off report), the same as in r37 and
+r31. Figures in ps.
 
 ================================================== ================ ================ ================
 Figure                                             W (``clk_w``)    N (``clk_n``)    ``scan_clk``,
@@ -737,7 +741,7 @@ and ``pclk`` running, and releases them in either order:
 #. Load the twiddle and reference tables over APB before the first
    estimate is needed.
 
-The reset simulations of r37 saw ``rpt_valid``, ``est_rvalid``,
+The reset simulations of r43 saw ``rpt_valid``, ``est_rvalid``,
 ``est_ready`` and ``scan_out`` known 16 ns after ``acq_rst_n`` fell, and
 ``pready`` and ``pslverr`` known 20 ns after ``presetn`` fell, in both modes,
 on the RTL and on the netlist. In the mode-switch simulation a reset in N
@@ -760,7 +764,7 @@ as seen by the neighbours. For the chip this means:
 * ``rate_sel`` must not change again until the engine has restarted in the
   new mode, which takes at most 64 cycles of the new clock.
 
-The mode-switch simulation of r37 switched W to N, back to W and to N
+The mode-switch simulation of r43 switched W to N, back to W and to N
 again under traffic. It found no ``clk_acq`` phase under 500 ps at any of
 the nine muxes, 6 to 7 old-clock edges after ``rate_sel`` moved, and a
 restart 13.9 to 14.1 cycles after the switch from W to N and 19.3 cycles
@@ -776,20 +780,20 @@ except the synchronisers and the flops of the clock muxes (15 in a lane and
 61 in the top). Each stage of a chain inverts, because the scan cell has
 only an inverted output.
 
-Figures from run r37 (the scan stitching of each level).
+Figures from run r43 (the scan stitching of each level).
 
 =============== ================= ======================== ====================
 Chains          Flops             Scan-in, scan-out bits   Limit
 =============== ================= ======================== ====================
 0 to 15 (lanes) 1,800 on ``2p``,  ``2p``, ``2p+1``         2,000 flops a chain
                 1,799 on ``2p+1``
-16 (top)        1,995             16                       2,000 flops a chain
-17 (top)        1,994             17                       2,000 flops a chain
+16 (top)        1,994             16                       2,000 flops a chain
+17 (top)        1,993             17                       2,000 flops a chain
 =============== ================= ======================== ====================
 
 Every chain is within its limit, and the floorplan check passed. The lanes'
-chains are as in r31. The top has 3,989 scan flops, against 3,964 in
-release 1.2 (r31), and its longest chain leaves 5 flops to the limit.
+chains are as in r37. The top has 3,987 scan flops, against 3,989 in
+release 1.3 (r37), and its longest chain leaves 6 flops to the limit.
 
 ``test_mode`` is static. At 1 it puts ``scan_clk`` on every register, the
 APB side included, through the test input of each clock mux and of the
@@ -799,10 +803,10 @@ and ``scan_en`` 0. Both use ``scan_clk`` as the only clock, at up to
 100 MHz, and both are timed in sign-off (the shift and capture rows of the
 slack table). Every ``scan_out`` is held at 0 while ``test_mode`` is 0.
 
-The scan shift simulation of r37 shifted a pattern through every chain of
+The scan shift simulation of r43 shifted a pattern through every chain of
 the placed netlists and of the routed netlists in the hand-off, and saw it
 come out after exactly the chain's length (1,800 or 1,799 shifts in the
-lanes, 1,995 and 1,994 in the chains of the top). It held ``acq_rst_n`` and
+lanes, 1,994 and 1,993 in the chains of the top). It held ``acq_rst_n`` and
 ``presetn`` at 1, ``rate_sel`` at 0, and ``clk_w``, ``clk_n`` and ``pclk``
 at 0. Its bad cases, a lane netlist with two chains crossed and one with a
 flop's shift enable tied low, gave wrong bits as they should, on the placed
@@ -815,7 +819,7 @@ The engine has one supply pair, VDD and VSS, with no power domains, switches
 or level shifters. It is built in ASAP7 and signed off at SS (0.63 V,
 100 C), TT and FF.
 
-Figures from run r37 (the hand-off LEFs). The strap pitches are those of
+Figures from run r43 (the hand-off LEFs). The strap pitches are those of
 the flow's grid scripts.
 
 ============ =============== ================= =========================================
@@ -843,10 +847,10 @@ because a lane's cell sees the drop in the top's grid at the lane's M5 pins
 plus the drop inside the lane. The lane gets 1% and the top 2%. Both checks
 take ideal supplies at the level's own pins, so the drop in the chip's grid
 up to the engine's M7 pins is in neither figure. The top's check takes the
-current of the whole engine in W (166.9 mW), each lane at the power
+current of the whole engine in W (167.2 mW), each lane at the power
 of its own run and the memories at their estimate.
 
-Figures from run r37 (the IR check of each level's sign-off report).
+Figures from run r43 (the IR check of each level's sign-off report).
 
 ============ ====== ============ ========================================= ======== ========
 Level        Rail   Worst drop   Where (um)                                Limit    Result
@@ -855,22 +859,24 @@ lane         VDD    0.24%,       ``input1007``, near the lane's south      1%   
                     1.69 mV      pins (10.665, 1.89)
 lane         VSS    0.23%,       ``clkbuf_3_1__f_u_clk_mux_clk_acq``, a    1%       pass
                     1.58 mV      buffer of the lane's tree (26.568, 56.16)
-top          VDD    1.05%,       ``u_estimator.u_twiddle.u_macro``, the    2%       pass
-                    7.37 mV      twiddle memory (46.195, 137.04)
+top          VDD    1.27%,       ``clkbuf_4_0__f_u_clk_mux_clk_acq``, a    2%       pass
+                    8.87 mV      buffer of the top's tree (48.978, 79.11)
 top          VSS    1.40%,       ``u_lane2``, at lane 2 (181.644, 83.018)  2%       pass
-                    9.82 mV
-sum          VDD    1.29%                                                  3%       pass
+                    9.83 mV
+sum          VDD    1.51%                                                  3%       pass
 sum          VSS    1.63%                                                  3%       pass
 ============ ====== ============ ========================================= ======== ========
 
-Every rail is inside its share at both levels, and the sums leave 1.71% of
+Every rail is inside its share at both levels, and the sums leave 1.49% of
 VDD and 1.37% of VSS to the 3% limit. The sum adds the two worst points of a
-rail, which need not lie at one place, so it is an upper bound. In r31 the
-top's VDD drop was 1.58%, at a cell beside the memories (49.707, 92.61), and
-in r28 the top's drop was 1.05% on VDD and 1.41% on VSS. In r18 the top's
-VDD drop was 2.31% with M5 straps every 10.8 um, and the top did not sign
-off on it. The top's figures rest on the memories' current, which is an
-estimate (see `Memories`_).
+rail, which need not lie at one place, so it is an upper bound. The top's
+worst VDD point is a buffer of its tree beside the memories. In r37 the
+top's VDD drop was 1.05%, at the twiddle memory (46.195, 137.04), in r31
+1.58%, at a cell beside the memories (49.707, 92.61), and in r28 the top's
+drop was 1.05% on VDD and 1.41% on VSS. In r18 the top's VDD drop was 2.31%
+with M5 straps every 10.8 um, and the top did not sign off on it. The top's
+figures rest on the memories' current, which is an estimate (see
+`Memories`_).
 
 Power
 =====
@@ -880,7 +886,7 @@ every preamble word is reported and estimates are made and read after the
 tables are loaded. It is computed at TT with the activity of a simulation
 without cell delays, so glitch power is left out.
 
-Figures from run r37, in mW. W is from the top's sign-off report and N
+Figures from run r43, in mW. W is from the top's sign-off report and N
 from its separate power run in mode N. The memories' figures are estimates
 (see `Memories`_). Each line is rounded on its own, so the parts can miss
 the total by 0.1 mW.
@@ -888,15 +894,15 @@ the total by 0.1 mW.
 =============================================== ================ ====================
 Part                                            W                N
 =============================================== ================ ====================
-engine, total                                   166.9            149.5
+engine, total                                   167.2            149.7
 eight lanes, at 11.11 each (the lane's run)     88.9             88.9
 memories (estimate)                             61.9             49.7
-top's own cells                                 16.2             10.9
+top's own cells                                 16.4             11.1
 top's own cells, clock tree                     2.7              1.9
 top's own cells, registers                      5.0              3.3
-top's own cells, logic                          8.5              5.7
-one lane alone, total                           11.11            not measured in r37
-one lane alone, clock tree                      1.82             not measured in r37
+top's own cells, logic                          8.8              6.0
+one lane alone, total                           11.11            not measured in r43
+one lane alone, clock tree                      1.82             not measured in r43
 =============================================== ================ ====================
 
 Each report gives the blocks (lanes and memories) as one figure,
@@ -904,9 +910,9 @@ Each report gives the blocks (lanes and memories) as one figure,
 11.11 mW of its own run. The memories' line is that figure less the
 lanes. The lane's own run uses the workload in W, so the lanes' line in N
 repeats their power in W and is not a measurement in N. The workload's
-energy was 1,995 nJ in 11,955 ns in W and 2,428 nJ in
-16,242 ns in N. In r31 the engine took 167.6 mW in W and 149.9 mW in
-N. Power at SS and FF was not measured in r37.
+energy was 1,998 nJ in 11,955 ns in W and 2,432 nJ in 16,242 ns in N. In
+r37 the engine took 166.9 mW in W and 149.5 mW in N. Power at SS and FF was
+not measured in r43.
 
 Memories
 ========
@@ -931,15 +937,14 @@ purpose. Their timing view asks 50 ps of hold at every corner, and clocked
 wrappers' registers took 1,985 hold buffers (r29). The tree stage now moves
 each memory's clock buffer up the register tree until the memory's clock
 pin is within 12 ps of a target 10 ps ahead of the registers' mean at SS in
-W. In r37 the tree stage aimed at 413.8 ps and placed four of the eight
-within that window (``u_data1``, ``u_data2``, ``u_est1`` and
-``u_twiddle``). It left ``u_data3`` at 426.2 ps, ``u_ref`` at 444.0 ps,
-``u_est0`` at 449.2 ps and ``u_data0`` at 454.8 ps. After routing, the
-clock check gives the memories 383.5 to 457.7 ps, mean 422.4 ps, against
-the top's registers' mean of 446.6 ps at SS in W, so on the mean they lead
-by 24.2 ps, more than the 10 ps aimed at. In r37, 454 hold buffers stand
-at the memories' ports and 207 inside their wrappers, against 486 for both
-in r31.
+W. In r43 the tree stage aimed at 441.6 ps and placed all eight within
+that window, from 433.2 ps (``u_est0``) to 452.9 ps (``u_data1``), where
+in r37 it placed four. After routing, the clock check gives the memories
+417.3 to 441.6 ps, mean 426.8 ps, against the top's registers' mean of
+445.5 ps at SS in W, so on the mean they lead by 18.7 ps, more than the
+10 ps aimed at. In r43, 169 hold buffers stand at the memories' ports and
+85 inside their wrappers (the added-cell query), against 454 and 207 in
+r37.
 
 Every figure that rests on the memories is an estimate:
 
@@ -960,8 +965,8 @@ per-instance lists of the two power runs
 ``build/signoff/acq_top_power_n/power/instances.tsv``) split the Liberty
 part by macro.
 
-Figures from run r37 (the per-instance power lists), in mW at TT. They
-are the same as in r31.
+Figures from run r43 (the per-instance power lists), in mW at TT. They
+are the same as in r37 and r31.
 
 =================== ================== ================== ========================
 Macro               Liberty, W, each   Liberty, N, each   All copies, W and N
@@ -982,7 +987,7 @@ Hand-off views
 
 ``make handoff`` writes ``build/handoff/acq_lane`` and
 ``build/handoff/acq_top``. The views below were written by the build of
-r37, from the lane and the top of that run. Each Liberty view is written in
+r43, from the lane and the top of that run. Each Liberty view is written in
 a session of its own for one mode and corner, and the SDC and Liberty views
 are written without the ports' driving cell, which would otherwise count
 into every arc.
@@ -1004,27 +1009,28 @@ SDC                          ``<level>_<mode>.sdc``, modes w, n and shift
 
 The modes capture and mux are signed off but have no hand-off views. The
 logs of each view's session are kept beside it. Every view of the top is
-new in r37, because the top's RTL changed. Its SDCs of W and N carry the
+new in r43, because the top's RTL changed. Its SDCs of W and N carry the
 two-cycle paths from the tracker's turn products to its turn reference (see
-`Changes in release 1.3`_), and otherwise give the same delays as in
-release 1.2, counted from registers of the new netlist. The lane's RTL and
+`Changes in release 1.3`_) and those into the flip's decision (see
+`Changes in release 1.4`_), and otherwise give the same delays as in
+release 1.3, counted from clock pins of the new netlist. The lane's RTL and
 constraints are those of release 1.2, and its SDC gives its data inputs the
 minimum input delay of 20 ps.
 
-The hand-off check of r37 passed for both levels, and its bad case, a
+The hand-off check of r43 passed for both levels, and its bad case, a
 broken copy of the top's views, failed as it should. Every view loaded, the
 SPEF left no connected net without wires, every Liberty view kept the arcs
 the check requires, and each GDS matched its LEF.
 
-Figures from run r37 (the hand-off check's log). Release 1.2 (r31) had
-16,172 and 55,751 netlist instances and 17,271 and 48,830 SPEF nets.
+Figures from run r43 (the hand-off check's log). Release 1.3 (r37) had
+16,172 and 56,295 netlist instances and 17,271 and 49,489 SPEF nets.
 
 ============ ================ ============ ================ ==========
 Level        Outline (um)     Signal pins  Netlist          SPEF nets
                                            instances
 ============ ================ ============ ================ ==========
 ``acq_lane`` 39.474 x 114.21  317          16,172           17,271
-``acq_top``  450.0 x 150.0    355          56,295           49,489
+``acq_top``  450.0 x 150.0    355          57,538           50,572
 ============ ================ ============ ================ ==========
 
 The check also times the top's W and N views as one cell in a small wrapper.
@@ -1032,78 +1038,83 @@ The slack there is taken at the port clock, without the engine's insertion
 delay, so it is only reported and is not a margin for the chip.
 
 The interface check then compares the LEFs with those of release 1.0 (see
-`Interface check`_). In r37 all three LEFs passed, and the check failed on
+`Interface check`_). In r43 all three LEFs passed, and the check failed on
 each of the four broken copies of its bad case.
 
 Open limitations
 ================
 
 The specification, section Known limitations, lists the function cases that
-stay open in release 1.3:
+stay open in release 1.4:
 
-* A word that moved after two or more missed words has no measured
-  frequency and is tracked without a report. After one missed word its
-  frequency is half the turn from the last hit.
+* A word after two or more missed words, at the tracked position or moved,
+  has no measured frequency and is tracked without a report. After one
+  missed word its frequency is half the turn from the last hit.
+* A window widened after a missed word can leave a tail of two vectors. A
+  second gap between those two vectors is waited out, so a word in the
+  tail's first vector is then reported late by that gap's length.
 * In W, the word after the detecting word is tracked without a report when
   it follows the detecting result by fewer than six cycles and is one sample
   off it. It reaches the pins before the detection is decided, so the
   requirement does not reach it.
 * While the blocks are still one word long, a word that moved one sample can
-  break the detection run. With the reference model, frames whose words all
-  move one sample earlier from the first word were detected on the seventh
-  word in place of the third, in W at three of the eight field phases (run
-  record r33). Every word after the detection was still reported within
-  23 cycles.
+  break the detection run. With the reference model of release 1.4, first
+  words that move by a sample a word, in one direction or back and forth,
+  were detected on the seventh word at the latest in W and on the sixth in N
+  (run r39). Where every word moved one sample earlier from the first, every
+  word after the detection was still reported within 23 cycles (run record
+  r33).
 
 The late and lost reports that release 1.2 left open, after a gap next to a
 word that moved by a sample (ER-1 to ER-7 of the design review among them),
-are closed by the block rule of release 1.3. The design review gives ER-1
-to ER-7 a requirement case each in the testbench, and the bench of r37
-passed. No report of the random run's long draw in r37 came later than
-23 cycles.
+are closed by the block rule of release 1.3, and the six faults of release
+1.3 by release 1.4 (see `Changes in release 1.4`_). The design review gives
+ER-1 to ER-7 a requirement case each in the testbench, release 1.4 adds one
+for each fault that it mends, and the bench of r43 passed. No report of the
+random run's long draw in r43 came later than 23 cycles.
 
 Release 1.2 set targets for the cells that the layout adds and for W's
-margin, and r37 misses them as r31 did:
+margin, and r43 misses them as r37 did:
 
 ========================================== ============== ======== ========
-Figure                                     Target         r37      r31
+Figure                                     Target         r43      r37
 ========================================== ============== ======== ========
-hold buffers in the top                    at most 2,000  2,534    2,388
-hold buffers in the engine                 at most 5,000  6,062    5,916
+hold buffers in the top                    at most 2,000  2,126    2,534
+hold buffers in the engine                 at most 5,000  5,654    6,062
 hold buffers in series from an input port  at most 3      7        7
-repair buffers in the top                  at most 9,000  11,988   11,565
+repair buffers in the top                  at most 9,000  11,628   11,988
 ========================================== ============== ======== ========
 
-* **Hold buffers in the top.** Most of the 2,534 stand on the scan chains
-  (625), the sample inputs (523), the memories' ports (454) and wrappers
-  (207), and APB (258 at its ports and 235 inside ``u_apb``). Their budgets
-  count from the mean arrival at the top's registers, and they pay the
-  derate of the part of the tree that they do not share.
-* **Hold buffers in the engine.** The engine's 6,062 are the 8 x 441 of the
-  lanes and the top's 2,534. Of each lane's 441, 426 stand on the inputs of
+* **Hold buffers in the top.** Most of the 2,126 stand on the scan chains
+  (607), the sample inputs (581), APB (251 at its ports and 276 inside
+  ``u_apb``) and the memories' ports (169). Their budgets count from the
+  mean arrival at the top's registers, and they pay the derate of the part
+  of the tree that they do not share.
+* **Hold buffers in the engine.** The engine's 5,654 are the 8 x 441 of the
+  lanes and the top's 2,126. Of each lane's 441, 426 stand on the inputs of
   its scan chains (the added-cell query of r31, on the same lane).
 * **Hold buffers in series.** Up to 7 hold buffers stand in series behind a
-  sample input, and up to 5 behind the APB and estimate ports. None stands
-  on the broadcast into a lane's pin. The inputs' hold counts from the mean
-  arrival at the top's registers with a minimum input delay of 0, and the
-  ingress registers are not clocked ahead.
-* **Repair buffers in the top.** Of the 11,988, 8,818 are setup buffers.
-  Of these, 2,867 stand in the tracker and the estimator's per-bin pass, and
-  1,412 on the lane outputs into arbitration and control. In r30 the wires
+  sample input, up to 6 behind the estimate port and up to 5 behind APB.
+  None stands on the broadcast into a lane's pin. The inputs' hold counts
+  from the mean arrival at the top's registers with a minimum input delay of
+  0, and the ingress registers are not clocked ahead.
+* **Repair buffers in the top.** Of the 11,628, 8,039 are setup buffers.
+  Of these, 2,729 stand in the tracker and the estimator's per-bin pass, and
+  1,299 on the lane outputs into arbitration and control. In r30 the wires
   were estimated at M4, M5 and M6 (at best 10,256 repair buffers after
   placement, at M6), the top was placed at density 0.75 (10,696), and
   repair was given a higher price of area for each step of period, which
   gained nothing.
 * **W and the synthesis draw.** W after placement still rests on the draw of
-  synthesis. Draw 0, which release 1.3 uses, met W after placement with
-  +42.8 ps, and draws 1, 2 and 3 missed it by 34.0, 2.1 and 60.5 ps (run
-  record r36). Draw 1 misses at the frequency unit's start, from
-  ``u_control.u_arbiter.winner_lag_i[2]`` to
-  ``u_control.u_frequency.x[15]``. Draws 2 and 3 miss on the tracker's flip
-  test (``u_control.u_tracker.step2_flip``), a dot product of eight
-  products under the reference's signs. The draws move every path of the
-  control and the estimator by up to 60 ps, and only draw 0 went through
-  routing and sign-off.
+  synthesis. With the flip of release 1.4 (commit 74c394b, before the
+  changes of r41 and r42), draw 0 met W after placement with +18.9 ps and
+  draw 1 with +48.6 ps, and draws 2 and 3 were not run (run record r40). On
+  release 1.3, draw 0 met it with +42.8 ps, and draws 1, 2 and 3 missed it
+  by 34.0, 2.1 and 60.5 ps (run record r36), draws 2 and 3 on the tracker's
+  flip test, which release 1.4 reads in the decision cycle under the turn's
+  two-cycle path. The draws move every path of the control and the
+  estimator by up to 60 ps, and only draw 0 went through routing and
+  sign-off.
 
 For the chip, these are also open:
 
@@ -1115,7 +1126,7 @@ For the chip, these are also open:
 * Hold at FF has the smallest margins (see `Port budgets`_), with 5% OCV
   and 10 ps of hold uncertainty. Any variation that the chip adds at the
   engine's clock pins beyond that is not covered. In flat timing the
-  smallest, 5.9 ps in shift and capture at FF, is at a sample input.
+  smallest, 7.6 ps in shift and capture at FF, is at a sample input.
 * One set of RC rules serves the slow and the fast corner (the sign-off's
   corners check), so the wires have the same parasitics at SS and FF.
 * The lane's own skew is reported once for all modes.
@@ -1123,5 +1134,8 @@ For the chip, these are also open:
   chains of the placed and of the routed netlists in simulation, and the
   sign-off times them in shift and capture. The equivalence check of the
   routed netlists holds ``scan_en`` and ``test_mode`` at 0, so the routed
-  chains are not compared with the RTL.
+  chains are not compared with the RTL. In r43 the top's comparison with
+  the RTL left the next states of 500 of its 4,055 registers, the tracker's
+  capture arm and field start among them, to 64 random runs of 20,000
+  cycles, which found no difference.
 * The mode-switch simulation runs the netlist without delays.
