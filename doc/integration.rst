@@ -41,7 +41,7 @@ Release 1.4 mends six function faults of release 1.3 in the top's
 scheduler, tracker and control. The ports, their order and positions, the
 outlines and the register map are as in releases 1.0 to 1.3, and the lane's
 RTL did not change. The top's RTL changed, so every view of the top is new,
-and the chip must take every view from the hand-off of the release run r41.
+and the chip must take every view from the hand-off of the release run r43.
 
 For the modem:
 
