@@ -1105,15 +1105,10 @@ repair buffers in the top                  at most 9,000  11,628   11,988
   placement, at M6), the top was placed at density 0.75 (10,696), and
   repair was given a higher price of area for each step of period, which
   gained nothing.
-* **W and the synthesis draw.** W after placement still rests on the draw of
-  synthesis. With the flip of release 1.4 (commit 74c394b, before the
-  changes of r41 and r42), draw 0 met W after placement with +18.9 ps and
-  draw 1 with +48.6 ps, and draws 2 and 3 were not run (run record r40). On
-  release 1.3, draw 0 met it with +42.8 ps, and draws 1, 2 and 3 missed it
-  by 34.0, 2.1 and 60.5 ps (run record r36), draws 2 and 3 on the tracker's
-  flip test, which release 1.4 reads in the decision cycle under the turn's
-  two-cycle path. The draws move every path of the control and the
-  estimator by up to 60 ps, and only draw 0 went through routing and
+* **W and the synthesis draw.** On release 1.4 W after placement is met at
+  each of the top's synthesis draws 0 to 3, by +65.8, +30.0, +22.3 and
+  +36.5 ps (run record r45), where release 1.3 missed it at draws 1 to 3 by
+  up to 60.5 ps (run record r36). Only draw 0 went through routing and
   sign-off.
 
 For the chip, these are also open:
