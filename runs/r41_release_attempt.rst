@@ -9,23 +9,23 @@ and had no bearing on the fault.
 
 Summary of the run (seconds):
 
-==================  =====  ======
-Step                Result  Time
-==================  =====  ======
-lane-layout         pass       73
-lane                pass      845
-top-layout          pass      900
-flat-timing         pass      168
-clock-check         pass      124
-cell-mix, bad case  pass        8
-check-floorplan     pass       13
-handoff and checks  pass      101
-interface-check     pass        1
-sims, sims-bad      pass       47
-sim-random-long     FAIL      102
-power-n             pass      204
+==================  =======  ======
+Step                Result     Time
+==================  =======  ======
+lane-layout         pass         73
+lane                pass        845
+top-layout          pass        900
+flat-timing         pass        168
+clock-check         pass        124
+cell-mix, bad case  pass          8
+check-floorplan     pass         13
+handoff and checks  pass        101
+interface-check     pass          1
+sims, sims-bad      pass         47
+sim-random-long     FAIL        102
+power-n             pass        204
 top                 stopped
-==================  =====  ======
+==================  =======  ======
 
 The lane signed off (SIGNOFF PASS acq_lane, 27 passed). The top's ECO ended
 at W +46.1 ps, N +137.0 ps at SS and hold +9.8 ps at FF in the flow's own
