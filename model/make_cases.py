@@ -1008,6 +1008,67 @@ def case_kept_split():
                             threshold=word_metric(MODE_W, 22), noise=0.8)
 
 
+# requirement cases of release 1.4's function faults, at a THRESHOLD of the metric of a clean word of
+# amplitude 44
+
+# missed words of each pattern, and how a label names them
+MARKER_FADES = {
+    "a": ((8, 9), "words 8 and 9"),
+    "b": ((7, 8), "words 7 and 8"),
+    "c": ((7, 8, 9), "words 7 to 9"),
+    "d": ((6, 7, 8), "words 6 to 8"),
+}
+
+
+def case_marker_fades(mode):
+    """Two or three missed words right before the end marker, or before the last Ga word.
+
+    With words 8 and 9 missed (a) the end marker is the first word after two misses, and its turn from the
+    last kept peak spans three words. With words 7 and 8 missed (b) word 9 is the first word after two
+    misses, and the end marker follows it by one word. Patterns c (words 7 to 9) and d (words 6 to 8) add
+    a third miss, the most that TRACK takes. The end marker is exempt in a and c, and required with its end
+    flag in b and d. Every field must be estimated. The far carriers turn by more than 90 degrees over four
+    words.
+    """
+    def plan(pattern, steps, lead):
+        faded, named = MARKER_FADES[pattern]
+        return Plan(f"{pattern}, {named} faded, {steps} steps, lead {lead}", words=10,
+                    fades={word: 0.0 for word in faded}, steps=steps, lead=lead)
+
+    if mode == MODE_W:
+        far = [("a", -130.25, 2), ("b", -265.75, 7), ("c", -130.25, 4), ("d", -265.75, 1),
+               ("a", 250.25, 6), ("b", 250.25, 3), ("c", 250.25, 0), ("d", 250.25, 5)]
+    else:
+        far = [("a", -265.75, 2), ("b", -130.25, 7), ("c", -265.75, 4), ("d", -130.25, 1),
+               ("a", 250.25, 6), ("b", 250.25, 3), ("c", 250.25, 0), ("d", 250.25, 5)]
+    plans = [plan(pattern, 50.25, lead) for pattern in "ab" for lead in (0, 5)]
+    plans += [plan(pattern, steps, lead) for pattern, steps, lead in far]
+    return case_requirement(mode_name("marker_fades", mode), mode, plans,
+                            "10 Ga words and the end marker, two or three missed words before it, at 50.25 "
+                            "steps and far carriers", threshold=word_metric(mode, 44), noise=0.0)
+
+
+def case_tail_gap():
+    """A second gap between the two vectors of a tail, in W.
+
+    Words 6 and 7 are missed, so word 8 is tracked without a report and the window of word 9 reaches
+    5 samples to either side, over three vectors. smp_valid is low for 3 lines before word 9's vector,
+    which closes the block and leaves that vector and the next as a tail, and for 3, 6 or 20 lines after
+    it. Six preambles of 14 Ga words without an end marker, at 40.25 to 52.25 steps, hold every word on
+    lane 3 for the three gaps and then on lane 4. The block schedule runs on from one preamble to the
+    next, and in this order each of them forms the tail of two vectors on release 1.4, which reports
+    word 9 22 + g cycles after its vector. Word 9 must be reported within 24 cycles.
+    """
+    plans = [Plan(f"lane {lane}, gap of {lines} after word 9, {steps} steps", words=14, fades={6: 0.0, 7: 0.0},
+                  steps=steps, end_marker=False, lead=lead_for_position(MODE_W, lane),
+                  gaps=((9, 0, 3), (9, 1, lines)))
+             for lane, lines, steps in ((3, 3, 40.25), (3, 6, 43.25), (3, 20, 46.25),
+                                        (4, 3, 46.25), (4, 6, 49.25), (4, 20, 52.25))]
+    return case_requirement("tail_gap_w", MODE_W, plans,
+                            "words 6 and 7 missed, gaps of 3 before word 9's vector and of 3, 6 or 20 after it",
+                            threshold=word_metric(MODE_W, 44), noise=0.0)
+
+
 # repeated words of a chosen shape, without end marker or field
 
 def pattern_frame(a, b, words, seed, mode=MODE_W):
@@ -1188,6 +1249,9 @@ CASES = {
     "weak_flip_w": case_weak_flip,
     "late_marker_w": case_late_marker,
     "kept_split_w": case_kept_split,
+    "marker_fades_w": lambda: case_marker_fades(MODE_W),
+    "marker_fades_n": lambda: case_marker_fades(MODE_N),
+    "tail_gap_w": case_tail_gap,
     "stale_window_w": lambda: case_stale_window(MODE_W),
     "stale_window_n": lambda: case_stale_window(MODE_N),
 }
