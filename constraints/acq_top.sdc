@@ -194,7 +194,7 @@ if {$mode in {w n mux}} {
     # count, and the reference, which hold since the result or the decision before, so its paths into the
     # decision's registers get two cycles too, under the same check.
     set flip_from [get_cells {u_control.u_tracker.product_* u_control.u_tracker.word_*
-        u_control.u_tracker.step1_comparable* u_control.u_tracker.step1_one_word* u_control.u_tracker.step1_two_words*}]
+        u_control.u_tracker.step1_comparable* u_control.u_tracker.step1_words*}]
     set flip_to [get_pins {u_control.u_tracker.state*/D u_control.u_tracker.run*/D u_control.u_tracker.cap_arm*/D
         u_control.u_tracker.cap_fs*/D u_control.u_tracker.report_end*/D}]
     set_multicycle_path 2 -setup -from $flip_from -to $flip_to

@@ -24,6 +24,8 @@ TAIL_WAIT = 3
 ANGLE_LINES = 6
 # the tracker keeps the low bits of the last kept peak's sample index, to count the words to the next
 SPAN_MODULO = 1024
+# lines from a hit's decision to the first in which its reported frequency is in the control's register
+FREQUENCY_LINES = 5
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
 
 
@@ -272,6 +274,13 @@ def doubled_direction(direction):
     return (x * x - y * y, (1 if x * y > 0 else -1) if x * y else 0)
 
 
+def frequency_direction(frequency, words):
+    """The turn of a frequency (turns/4096 over one word) over that many words, rounded to one of eight
+    directions."""
+    eighth = ((words * frequency + 256) % 4096) >> 9
+    return [(1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1), (0, -1), (1, -1)][eighth]
+
+
 def comparable_peaks(metric, previous_metric):
     """Two peaks within a factor of 8 in metric, as two words in a fade are and a word and noise are not."""
     return metric >= previous_metric >> 3 and previous_metric >= metric >> 3
@@ -499,6 +508,8 @@ class Engine:
         self.tail_first = None
         self.tail_wait = False
         self.split_line = None
+        self.close_hold = 1
+        self.tail_close_line = None
         self.follow_at = None
         self.placed = None
         self.window_pending = False
@@ -528,6 +539,10 @@ class Engine:
         self.word_reference = (0, 0)
         self.word_reference_valid = False
         self.since_kept = 2
+        # the last reported frequency of this TRACK as the tracker took it at the last decision, and the
+        # lines from which each reported frequency is in the control's register
+        self.reference_frequency = None
+        self.reported_frequencies = []
 
         # frequency from the turn between peaks
         self.previous_position = None
@@ -575,9 +590,12 @@ class Engine:
             else:
                 idle += 1
                 if self.tail_wait:
-                    self.end_tail(vector - 1, line)
+                    if line >= self.tail_close_line:
+                        self.end_tail(vector - 1, line)
                 elif idle >= GAP_CLOSE and self.close_on_gap(vector - 1):
                     self.end_block(vector - 1, line)
+                elif idle >= GAP_CLOSE and self.close_tail_on_gap(vector - 1):
+                    self.end_tail(vector - 1, line, split=True)
             # The block end moves with the center, unless a block ends in the same line: that one has set
             # the next window from the old center, so the move waits for a line without an end.
             if self.placed is not None:
@@ -604,12 +622,15 @@ class Engine:
         if self.state != ESTIMATE:
             self.capture(k, line)
         if self.tail_wait:
-            self.end_tail(k, line, wide=True)
+            if line >= self.tail_close_line:
+                self.end_tail(k, line, wide=True)
         elif self.tail_end is not None and k == self.tail_end:
             # The lanes hand a record to the arbiter over two lines, so a tail whose vector follows the
-            # close directly ends a line later, alone or with the next vector.
-            if line == self.split_line + 1:
+            # close directly ends a line later, alone or with the next vector. A tail's result is read a
+            # line after its record, so a tail after a tail ends three lines after it at the earliest.
+            if line <= self.split_line + self.close_hold:
                 self.tail_wait = True
+                self.tail_close_line = self.split_line + self.close_hold + 1
             else:
                 self.end_tail(k, line)
         elif k == self.next_end:
@@ -620,6 +641,11 @@ class Engine:
     def close_on_gap(self, last):
         return self.window_low is not None and self.tail_end is None and \
             self.block_first <= last < self.next_end and last >= self.window_low
+
+    # A tail of two vectors that holds its first one ends on a gap in the same way, and its second vector
+    # forms a tail of its own, which counts only if the first one is put aside.
+    def close_tail_on_gap(self, last):
+        return self.tail_end is not None and self.tail_first <= last < self.tail_end
 
     # After missed words the window widens by a sample for each, since the block is placed from the last hit.
     def window_size(self):
@@ -649,6 +675,7 @@ class Engine:
             self.tail_first = last + 1
             self.tail_end = self.next_end
             self.split_line = line
+            self.close_hold = 1
         self.advance(result.split)
 
     # The next block ends with the vector that holds the last sample its word can take, WINDOW samples
@@ -662,23 +689,30 @@ class Engine:
         else:
             size = self.window_size()
             self.center += self.word
-            self.next_end = max((self.center + size) // 8, self.next_end + (3 if split else 2))
+            room = (4 if self.tail_end == self.tail_first + 1 else 3) if split else 2
+            self.next_end = max((self.center + size) // 8, self.next_end + room)
             self.window_low = (self.center - size) // 8
             self.window_wide = size > WINDOW
 
     # The tail's result waits until its head's has been decided, and counts only when the head missed.
-    def end_tail(self, k, line, wide=False):
+    def end_tail(self, k, line, wide=False, split=False):
         self.spaced(line)
         result = block_result(self.arrays, self.blocks_ended - 1, self.tail_first, k, self.sizes)
         result.end_line = line
         result.tail = True
         result.wide = wide
+        result.split = split
         result.start_line = max(line + 1, self.split_line + TAIL_WAIT)
         self.blocks.append(result)
         self.pending.append((result.start_line + self.timing.decision, result))
         self.block_first = k + 1
-        self.tail_end = None
         self.tail_wait = False
+        if split:
+            self.tail_first = k + 1
+            self.split_line = line
+            self.close_hold = 2
+        else:
+            self.tail_end = None
 
     # A word position shown by a block result moves the open block's window in two steps, since the
     # scheduler has a cycle for each. The line after the decision places the window's center from the
@@ -758,15 +792,24 @@ class Engine:
 
         # end marker: the turn from the last kept peak, counted in words from the two peaks' sample indices
         # (modulo 1024), against the last turn between kept peaks one word apart, or that turn doubled when
-        # the peaks are two words apart
+        # the peaks are two words apart. In TRACK a turn over three or four words is tested against the last
+        # reported frequency over as many words.
         turn = peak_turn(result.ca, self.previous_ca)
         comparable = comparable_peaks(result.metric, self.previous_metric)
         apart = (absolute - self.previous_index) % SPAN_MODULO
-        one_word = self.word // 2 <= apart < 3 * self.word // 2
-        two_words = 3 * self.word // 2 <= apart < 5 * self.word // 2
+        words = (apart + self.word // 2) // self.word
+        words = words if words <= 4 else 0
+        one_word = words == 1
+        two_words = words == 2
         if self.flip_rule == "turn":
-            reference = self.word_reference if one_word else doubled_direction(self.word_reference)
-            flip = comparable and is_turn_flip(turn, reference, self.word_reference_valid and (one_word or two_words))
+            if words <= 2:
+                reference = self.word_reference if one_word else doubled_direction(self.word_reference)
+                tested = self.word_reference_valid and words > 0
+            else:
+                known = self.state == TRACK and self.reference_frequency is not None
+                reference = frequency_direction(self.reference_frequency, words) if known else (0, 0)
+                tested = known
+            flip = comparable and is_turn_flip(turn, reference, tested)
         else:
             flip = is_flip(nlag, self.previous, result.lag, result.metric, self.strong_lag)
 
@@ -784,6 +827,9 @@ class Engine:
         if optional and not taken:
             self.skip_phase = True
             return
+        # the frequency that the next decision tests a turn over three or four words against
+        visible = [frequency for first, frequency in self.reported_frequencies if first <= line]
+        self.reference_frequency = visible[-1] if visible and self.state == TRACK else None
         if result.split and self.state == SEARCH and not (taken and self.run == 2):
             self.wide_armed = True
 
@@ -800,13 +846,14 @@ class Engine:
         self.previous = nlag
 
         kept = qualified and (self.state != TRACK or taken)
-        # A turn over one word is the next reference. In TRACK a turn over two words keeps the one before,
-        # which a missed word left; any other kept turn leaves none, since its blocks did not follow the words.
+        # A turn over one word is the next reference. In TRACK a turn over two to four words keeps the one
+        # before, which the missed words left; any other kept turn leaves none, since its blocks did not follow
+        # the words.
         if kept:
             if one_word:
                 self.word_reference = turn_direction(turn)
                 self.word_reference_valid = comparable
-            elif not (self.state == TRACK and two_words):
+            elif not (self.state == TRACK and 2 <= words <= 4):
                 self.word_reference_valid = False
             self.since_kept = 0
             self.previous_ca = result.ca
@@ -865,6 +912,7 @@ class Engine:
         self.track_position = position
         self.misses = 0
         self.last_frequency = None
+        self.reported_frequencies = []
 
     def hit(self, result, line, position, nlag, flip, stepped=False, silent=False, bridged=False):
         kp = result.peak_vector
@@ -885,6 +933,7 @@ class Engine:
         self.hit_phase = phase
         if not silent:
             self.last_frequency = frequency
+            self.reported_frequencies.append((line + FREQUENCY_LINES, frequency))
         if flip:
             frequency = (frequency + 2048) % 4096
         magnitude = result.metric >> (self.sizes.metric_bits - 16)

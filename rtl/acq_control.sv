@@ -260,7 +260,7 @@ module acq_control
   // the next block is at least a word away.
   assign tail_present = (winner_valid & head_tail) | tail_waiting;
   assign tail_ready = tail_present & ~split_in_step1;
-  assign tail_take = tail_ready & (deferred | tail_armed | (head_wide & (split_kept | split_kept_armed)));
+  assign tail_take = tail_ready & (tail_armed_next | (head_wide & (split_kept | split_kept_armed)));
   assign tail_drop = tail_ready & ~tail_take;
 
   always_ff @(posedge clk) begin
@@ -343,6 +343,8 @@ module acq_control
     .widen              (widen),
     .capture_vector     (cap_vec),
     .captured_vectors   (captured_vectors),
+    .frequency          (last_frequency),
+    .frequency_known    (frequency_known),
     .state              (engine_state),
     .cap_arm            (cap_arm),
     .cap_fs             (cap_fs),

@@ -54,9 +54,11 @@ module acq_scheduler (
   logic        end_last;
   logic        tail_pending;
   logic        tail_wait;
-  logic        just_closed;
+  logic [1:0]  close_hold;
   logic        tail_vector;
   logic        tail_close;
+  logic        tail_gap_close;
+  logic        tail_follows;
   logic        advance;
   logic [15:0] tail_past;
   logic        split_close;
@@ -135,13 +137,18 @@ module acq_scheduler (
   // Block ends. A gap closes a block from its third cycle on. The lanes hand a
   // record to the arbiter over two cycles, so a tail vector that follows the
   // close directly ends its block a cycle later, alone or with the next vector.
+  // A tail's own result is read a cycle after its record, so a tail that follows
+  // a tail ends three cycles after it at the earliest.
   assign gap = ~input_valid & (idle_cycles == 2'd2);
   assign tail_vector = input_valid & tail_pending & ~tail_wait & (~tail_two | tail_seen);
-  assign tail_close = (tail_wait | (tail_vector & ~just_closed)) & ~clear;
+  assign tail_close = (tail_wait | tail_vector) & (close_hold == 2'd0) & ~clear;
   assign end_last = input_valid & ~tail_wait & ~tail_vector & (vector_index == next_end) & ~clear;
   assign gap_close = gap & ~tail_wait & ~tail_pending & window_valid & (block_first != vector_index) &
                      ~last_seen_early & last_seen_before_end & ~clear;
-  assign block_end = end_last | gap_close | tail_close;
+  // A tail of two vectors that holds its first one is closed by a gap in the
+  // same way, and the second vector stays due as a tail of its own.
+  assign tail_gap_close = gap & tail_pending & tail_two & tail_seen & ~clear;
+  assign block_end = end_last | gap_close | tail_close | tail_gap_close;
   assign advance = end_last | gap_close;
 
   // The vectors held back form a tail only where they hold part of the window,
@@ -158,7 +165,7 @@ module acq_scheduler (
   // Next window, one word on. Its end comes two vectors after this end at the
   // earliest, three after a gap close, since the tail may take one more.
   assign window_end = 16'((center + word + reach) >> 3);
-  assign end_room = split_close ? 16'd3 : 16'd2;
+  assign end_room = split_close ? ((end_distance == 16'd2) ? 16'd4 : 16'd3) : 16'd2;
   assign window_end_late = window_end - next_end - end_room;
 
   always_comb begin
@@ -178,7 +185,7 @@ module acq_scheduler (
     block_first_step = block_first;
     if (end_last | (tail_close & input_valid)) begin
       block_first_step = vector_after;
-    end else if (gap_close | tail_close) begin
+    end else if (gap_close | tail_close | tail_gap_close) begin
       block_first_step = vector_index;
     end
   end
@@ -296,18 +303,24 @@ module acq_scheduler (
       block_first <= '0;
       tail_pending <= 1'b0;
       tail_wait <= 1'b0;
-      just_closed <= 1'b0;
+      close_hold <= '0;
     end else begin
       block_first <= block_first_step;
       tail_pending <= tail_pending_step;
-      tail_wait <= tail_vector & just_closed;
-      just_closed <= split_close;
+      tail_wait <= (tail_vector | tail_wait) & (close_hold != 2'd0);
+      if (split_close) begin
+        close_hold <= 2'd1;
+      end else if (tail_gap_close) begin
+        close_hold <= 2'd2;
+      end else if (close_hold != 2'd0) begin
+        close_hold <= close_hold - 2'd1;
+      end
     end
   end
 
   // a tail of two vectors, once the window has widened
   always_ff @(posedge clk) begin
-    if (clear | tail_close) begin
+    if (clear | tail_close | tail_gap_close) begin
       tail_two <= 1'b0;
       tail_seen <= 1'b0;
     end else if (split_close) begin
@@ -322,7 +335,8 @@ module acq_scheduler (
   // A tail's split bit marks a tail that took the vector after its window.
   always_ff @(posedge clk) begin
     if (block_end) begin
-      queue[write_pointer] <= {tail_close ? tail_wait & input_valid : split_close, tail_close, block_first};
+      queue[write_pointer] <= {tail_close ? tail_wait & input_valid : split_close, tail_close | tail_gap_close,
+                               block_first};
     end
   end
 
@@ -342,15 +356,20 @@ module acq_scheduler (
 
   // The head's tail tag is kept in a register of its own, because it gates both
   // angle units in the cycle that the block's result arrives.
-  assign head_tail_next = (block_end & (write_pointer == read_next)) ? tail_close : queue[read_next][16];
+  assign head_tail_next = (block_end & (write_pointer == read_next)) ? tail_close | tail_gap_close :
+                                                                       queue[read_next][16];
 
   always_ff @(posedge clk) begin
     tail_at_head <= head_tail_next;
   end
 
+  // A tail followed by another tail was closed by a gap, and counts as split: the
+  // next entry is a tail, or there is none yet while a tail is still due.
+  assign tail_follows = (write_pointer == read_pointer + 2'd1) ? tail_pending : queue[read_pointer + 2'd1][16];
+
   assign head_first = queue[read_pointer][15:0];
   assign head_tail = tail_at_head;
-  assign head_split = queue[read_pointer][17] & ~queue[read_pointer][16];
+  assign head_split = queue[read_pointer][17] ? ~queue[read_pointer][16] : queue[read_pointer][16] & tail_follows;
   assign head_wide = queue[read_pointer][17] & queue[read_pointer][16];
 
 endmodule

@@ -38,6 +38,8 @@ module acq_tracker
 
   input  logic [15:0]                 capture_vector,
   input  logic [5:0]                  captured_vectors,
+  input  logic [11:0]                 frequency,
+  input  logic                        frequency_known,
 
   output logic [1:0]                  state,
   output logic                        cap_arm,
@@ -159,10 +161,13 @@ module acq_tracker
   logic                      reference_q_negative;
   logic [9:0]                kept_index;
   logic [9:0]                apart;
-  logic                      one_word;
-  logic                      two_words;
+  logic [4:0]                apart_words;
+  logic [2:0]                words;
+  logic [2:0]                step1_words;
   logic                      step1_one_word;
   logic                      step1_two_words;
+  logic                      step1_more_words;
+  logic                      turn_tested;
   logic                      word_valid;
   logic                      word_i_on;
   logic                      word_i_negative;
@@ -172,6 +177,15 @@ module acq_tracker
   logic                      doubled_i_negative;
   logic                      doubled_q_on;
   logic                      doubled_q_negative;
+  logic [11:0]               three_turns;
+  logic [11:0]               four_turns;
+  logic [11:0]               three_rounded;
+  logic [11:0]               four_rounded;
+  logic [2:0]                word_three_direction;
+  logic [2:0]                word_four_direction;
+  logic                      word_frequency_known;
+  logic [3:0]                three_reference;
+  logic [3:0]                four_reference;
   logic [1:0]                since_kept;
   logic [1:0]                since_kept_next;
 
@@ -195,6 +209,21 @@ module acq_tracker
   logic                      hit;
   logic                      miss;
   logic                      capture_start;
+
+  // One of eight directions as {i on, i negative, q on, q negative}, from an eighth of a turn counted up
+  // from the I axis.
+  function automatic logic [3:0] direction_signs(input logic [2:0] direction);
+    case (direction)
+      3'd0: return 4'b1000;
+      3'd1: return 4'b1010;
+      3'd2: return 4'b0010;
+      3'd3: return 4'b1110;
+      3'd4: return 4'b1100;
+      3'd5: return 4'b1111;
+      3'd6: return 4'b0011;
+      default: return 4'b1011;
+    endcase
+  endfunction
 
   // one product along a reference component
   function automatic logic signed [39:0] along(input logic signed [23:0] product, input logic on,
@@ -224,8 +253,7 @@ module acq_tracker
     if (winner_valid) begin
       step1_split <= head_split;
       step1_optional <= head_wide & ~tail_armed;
-      step1_one_word <= one_word;
-      step1_two_words <= two_words;
+      step1_words <= words;
       step1_vector <= peak_vector;
       step1_lane <= winner_lane;
       step1_metric <= winner_metric;
@@ -267,10 +295,15 @@ module acq_tracker
   end
 
   // Words between this peak and the last kept one, from the low bits of their
-  // sample indices. The kept index is written a step ahead, as the choice below.
+  // sample indices, rounded to whole words, and 0 beyond four. The kept index is
+  // written a step ahead, as the choice below.
   assign apart = {peak_vector[6:0], winner_lane} - kept_index;
-  assign one_word = word128 ? (apart >= 10'd64) & (apart < 10'd192) : (apart >= 10'd32) & (apart < 10'd96);
-  assign two_words = word128 ? (apart >= 10'd192) & (apart < 10'd320) : (apart >= 10'd96) & (apart < 10'd160);
+  assign apart_words = word128 ? 5'((11'(apart) + 11'd64) >> 7) : 5'((11'(apart) + 11'd32) >> 6);
+  assign words = (apart_words <= 5'd4) ? apart_words[2:0] : 3'd0;
+
+  assign step1_one_word = step1_words == 3'd1;
+  assign step1_two_words = step1_words == 3'd2;
+  assign step1_more_words = (step1_words == 3'd3) | (step1_words == 3'd4);
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
@@ -414,7 +447,9 @@ module acq_tracker
   // the step-1 fields were loaded, and the reference holds since the decision
   // before. Its paths into the decision's registers have two cycles (a
   // multicycle path in the constraints, held by the testbench's turn check).
-  assign flip = (dot < 0) & step1_comparable & word_valid & (step1_one_word | step1_two_words);
+  assign turn_tested = (step1_one_word | step1_two_words) ? word_valid :
+                       step1_more_words & (state == TRACK) & word_frequency_known;
+  assign flip = (dot < 0) & step1_comparable & turn_tested;
 
   // peak position in the word, and the peak's sample index for the scheduler
   assign step2_position = {step2_position_top, step1_vector[2:0], step1_lane};
@@ -427,9 +462,9 @@ module acq_tracker
   end
 
   // The reference is the last turn between kept peaks a word apart, doubled for
-  // peaks two words apart. In TRACK a turn over two words keeps it, since a
-  // missed word left the gap. Any other kept turn leaves none, since its blocks
-  // did not follow the words.
+  // peaks two words apart. In TRACK a turn over two to four words keeps it,
+  // since missed words left the gap. Any other kept turn leaves none, since its
+  // blocks did not follow the words.
   assign since_kept_next = kept ? 2'd0 : (since_kept == 2'd0) ? 2'd1 : 2'd2;
 
   assign doubled_i_on = word_i_on ^ word_q_on;
@@ -437,10 +472,42 @@ module acq_tracker
   assign doubled_q_on = word_i_on & word_q_on;
   assign doubled_q_negative = word_i_negative ^ word_q_negative;
 
-  assign reference_i_on = step1_two_words ? doubled_i_on : word_i_on;
-  assign reference_i_negative = step1_two_words ? doubled_i_negative : word_i_negative;
-  assign reference_q_on = step1_two_words ? doubled_q_on : word_q_on;
-  assign reference_q_negative = step1_two_words ? doubled_q_negative : word_q_negative;
+  // Over three or four words in TRACK the rounded turn of one word is too coarse,
+  // since its error grows with each word, so the reference is the direction of
+  // the last reported frequency over as many words, rounded to an eighth of a turn.
+  assign three_turns = frequency + {frequency[10:0], 1'b0};
+  assign four_turns = {frequency[9:0], 2'b00};
+  assign three_rounded = three_turns + 12'd256;
+  assign four_rounded = four_turns + 12'd256;
+
+  always_ff @(posedge clk) begin
+    if (rst | flush) begin
+      word_frequency_known <= 1'b0;
+    end else if (decided) begin
+      word_frequency_known <= frequency_known;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decided) begin
+      word_three_direction <= three_rounded[11:9];
+      word_four_direction <= four_rounded[11:9];
+    end
+  end
+
+  assign three_reference = direction_signs(word_three_direction);
+  assign four_reference = direction_signs(word_four_direction);
+
+  always_comb begin
+    case (step1_words)
+      3'd2: {reference_i_on, reference_i_negative, reference_q_on, reference_q_negative} =
+                {doubled_i_on, doubled_i_negative, doubled_q_on, doubled_q_negative};
+      3'd3: {reference_i_on, reference_i_negative, reference_q_on, reference_q_negative} = three_reference;
+      3'd4: {reference_i_on, reference_i_negative, reference_q_on, reference_q_negative} = four_reference;
+      default: {reference_i_on, reference_i_negative, reference_q_on, reference_q_negative} =
+                   {word_i_on, word_i_negative, word_q_on, word_q_negative};
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
@@ -450,7 +517,7 @@ module acq_tracker
       since_kept <= since_kept_next;
       if (kept & step1_one_word) begin
         word_valid <= step2_comparable;
-      end else if (kept & ~((state == TRACK) & step1_two_words)) begin
+      end else if (kept & ~((state == TRACK) & (step1_two_words | step1_more_words))) begin
         word_valid <= 1'b0;
       end
     end

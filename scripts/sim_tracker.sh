@@ -47,6 +47,11 @@ if ! patch -s "$reference" tests/cases/sims/tracker_kept.patch; then
     fail "tracker: tests/cases/sims/tracker_kept.patch does not apply to the reference"
     exit 1
 fi
+# In release 1.5 a turn over three or four words in TRACK is tested against the last reported frequency.
+if ! patch -s "$reference" tests/cases/sims/tracker_turns.patch; then
+    fail "tracker: tests/cases/sims/tracker_turns.patch does not apply to the reference"
+    exit 1
+fi
 printf '%s\n' rtl/acq_pkg.sv "$reference" "$design" tests/sim/tracker_compare_tb.sv > "$OUT/files.f"
 
 log=$OUT/${edit:+edited_}compare.log

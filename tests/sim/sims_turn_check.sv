@@ -3,12 +3,12 @@
 module sims_turn_check (
   input  logic         clk,
   input  logic         load,
-  input  logic [199:0] products
+  input  logic [207:0] products
 );
 
   int           loads = 0;
   int           errors = 0;
-  logic [199:0] products_before;
+  logic [207:0] products_before;
 
   // The constraints give the products, the reference, the peak comparison and
   // the word count two cycles to the decision's registers, so a decision must
@@ -39,5 +39,6 @@ bind acq_tracker sims_turn_check u_turn_check (
   .load(decided),
   .products({product_high_ii, product_high_qq, product_high_qi, product_high_iq,
              product_low_ii, product_low_qq, product_low_qi, product_low_iq, word_i_on, word_i_negative,
-             word_q_on, word_q_negative, step1_comparable, word_valid, step1_one_word, step1_two_words})
+             word_q_on, word_q_negative, step1_comparable, word_valid, step1_words, word_three_direction,
+             word_four_direction, word_frequency_known})
 );

@@ -19,6 +19,8 @@ module tracker_compare_tb;
   logic [15:0]                head_first;
   logic                       cap_done;
   logic                       est_done;
+  logic [11:0]                frequency;
+  logic                       frequency_known;
 
   // outputs of both, in one vector each
   localparam int OUTPUT_BITS = 1 + 4 + 1 + 1 + 2 + 1 + 19 + 1 + 1 + 7 + 16;
@@ -32,7 +34,7 @@ module tracker_compare_tb;
   acq_tracker_reference u_reference (
     .clk, .rst, .flush, .word128, .enable, .threshold, .winner_valid, .winner_metric, .winner_offset,
     .winner_lane, .winner_ca_i(ca_i), .winner_ca_q(ca_q), .winner_cb_i(cb_i), .winner_cb_q(cb_q),
-    .head_first, .head_aligned(1'b1), .cap_done, .est_done,
+    .head_first, .head_aligned(1'b1), .cap_done, .est_done, .frequency, .frequency_known,
     .pop(reference_out[0]), .realign_residue(reference_out[4:1]), .realign_track(reference_out[5]),
     .realign_detect(reference_out[6]), .state(reference_out[8:7]), .cap_arm(reference_out[9]),
     .cap_fs(reference_out[28:10]), .report_fire(reference_out[29]), .report_end(reference_out[30]),
@@ -49,7 +51,7 @@ module tracker_compare_tb;
     .head_first, .head_split(1'b0), .head_wide(1'b0), .cap_done, .est_done,
     .deferred(), .tail_armed(), .tail_armed_next(), .split_in_step1(), .split_kept(), .split_kept_armed(),
     .tail_drop(1'b0), .phase_skip(), .follow(), .follow_hold(), .follow_position(), .widen(),
-    .capture_vector(16'd0), .captured_vectors(6'd63),
+    .capture_vector(16'd0), .captured_vectors(6'd63), .frequency, .frequency_known,
     .report_stepped(), .report_on_track(), .report_after_miss(),
     .pop(design_out[0]), .state(design_out[8:7]), .cap_arm(design_out[9]),
     .cap_fs(design_out[28:10]), .report_fire(design_out[29]), .report_end(design_out[30]),
@@ -97,6 +99,8 @@ module tracker_compare_tb;
     head_first = '0;
     cap_done = 1'b0;
     est_done = 1'b0;
+    frequency = '0;
+    frequency_known = 1'b0;
     repeat (3) @(negedge clk);
     rst = 1'b0;
 
@@ -128,6 +132,8 @@ module tracker_compare_tb;
       cap_done = $urandom_range(0, 200) == 0;
       est_done = $urandom_range(0, 200) == 0;
       threshold = ($urandom_range(0, 50) == 0) ? $urandom : 32'd100;
+      if ($urandom_range(0, 300) == 0) frequency = $urandom;
+      if ($urandom_range(0, 500) == 0) frequency_known = ~frequency_known;
 
       // Block results at least two cycles apart, as the scheduler gives them, near one peak position
       // so that tracking starts. The design keeps a result's step-1 fields until the next one.
