@@ -65,8 +65,9 @@ Samples
 A vector arrives in every cycle in which ``smp_valid`` is 1. There is no
 backpressure, and ``smp_valid`` may be low for any number of cycles. A report
 leaves 20 or 21 cycles after the vector that holds its word's last sample, and
-a gap in between makes that 23 cycles at most (specification, sections Report
-latency and Gaps in smp_valid). Samples are
+a gap in between makes that 23 cycles at most, or 24 where a window widened
+after missed words leaves a tail of two vectors and a second gap splits it
+(specification, sections Report latency and Gaps in smp_valid). Samples are
 not used while the acquisition side is in reset, during a rate switch, or while
 the lanes are cleared after either.
 

@@ -181,7 +181,8 @@ with the vector that holds the last sample its word can take (see `Block
 ends`_). A FIFO of depth 4 keeps the first vector index of each block, a
 "split" tag and a "tail" tag until its record reaches arbitration. The split
 tag marks a block that a gap close ended, and the tail tag the block of one or
-two vectors that follows it (see `Gaps in smp_valid`_). A block holds 2 to
+two vectors that follows it. A tail that another tail follows counts as split
+(see `Gaps in smp_valid`_). A block holds 2 to
 ``V + 8`` vectors (24 in N, at a new window), so ``pk_offset`` has 5 bits.
 
 **Arbitration.** In two cycles the top finds the largest ``pk_metric`` of the
@@ -251,9 +252,11 @@ The table counts from the block's last vector, which is the word's own vector
 or the one after it (see `Block ends`_), so with a continuous ``smp_valid`` a
 report leaves 20 or 21 cycles after its word. A gap of 1 or 2 cycles between
 the word's vector and the block's last vector adds its length, and a longer one
-ends the block on its third cycle, so no report leaves later than 23 cycles.
+ends the block on its third cycle, so the block's report leaves 23 cycles
+after the word at most.
 The tail of a split block is decided after the split block, and its word leaves
-22 cycles after its vector at most.
+22 cycles after its vector at most, or 24 when a second gap closes a tail of
+two vectors.
 
 The testbench prints the largest latency of every run, gap cycles counted.
 The random run of the testbench (see `Verification`_) prints it over its
@@ -375,7 +378,9 @@ can take, a gap closes it on its third cycle, or on a later one if the window
 moved during the gap (see `Gaps in smp_valid`_). The word
 is then either in the closed block, whose report leaves 23 cycles after the
 word at most, or in the held-back vector, which forms a tail block of its own
-and is decided after the closed one. Before the block holds ``c - r`` the word
+and is decided after the closed one. A tail of two vectors that holds its first
+vector is closed by a second gap in the same way, and its report leaves 24
+cycles after the word at most. Before the block holds ``c - r`` the word
 has not arrived, so a gap there delays no report. No sample that a decision
 needs lies behind a gap, so no class of gaps and one-sample moves is late
 under this rule.
@@ -403,7 +408,7 @@ from the old center, and the end moves in the next cycle without a block end.
 A miss in TRACK places the window again at its own center in the same way,
 with the reach one sample wider. At every block end ``c`` moves on by one word,
 and the next end is at least two vectors later (three after a gap close, whose
-tail can take one vector more).
+tail can take one vector more, and four where the tail has two vectors).
 
 An example in W: ``c = 803`` (vector 100, lane 3), so the block ends with
 vector 100, whose last sample 807 is at least ``c + 3``, and the window starts
@@ -446,17 +451,25 @@ is +1. ``pCa`` and ``pmetric`` belong to the last kept block result: a
 qualified result in SEARCH, CAPTURE and ESTIMATE, and a hit in TRACK. A result
 that is not kept, such as a faded word's block that holds only its neighbour's
 sidelobe, changes neither. The tracker counts a turn's words from the two
-peaks' sample indices (the low 10 bits of ``8*kp + lane``): one word when they
-lie within half a word of one word apart, two when within half a word of two,
-and neither otherwise. ``pdir`` and ``pnear`` are the ``dir`` and ``near`` of
-the last kept turn over one word. A turn over two words, such as one across a
-missed word, is tested against ``pdir`` doubled (``(i + jq)^2``, each part again
--1, 0 or +1), and any other turn is not tested. A kept turn over one word
-becomes the reference. In TRACK a kept turn over two words keeps it, since a
-missed word left the gap. Any other kept turn leaves none, since its blocks
-did not follow the words, as where the one-word blocks before the first window
-hold two words. A reset or a lane clear sets ``pCa``, ``pmetric`` and ``pnear``
-to 0.
+peaks' sample indices (the low 10 bits of ``8*kp + lane``), rounded to whole
+words, up to four: ``k = (apart + W/2) / W`` with ``W`` the word's samples and
+``apart`` the difference of the indices, and no count above 4. ``pdir`` and
+``pnear`` are the ``dir`` and ``near`` of the last kept turn over one word. A
+turn over two words, such as one across a missed word, is tested against
+``pdir`` doubled (``(i + jq)^2``, each part again -1, 0 or +1). In TRACK a turn
+over three or four words, that of a hit after two or three misses, is tested
+against the last reported frequency ``f`` of this TRACK (see `The report`_)
+over as many words, rounded to an eighth of a turn::
+
+   eighth = ((k*f + 256) mod 4096) >> 9            0 is (1, 0), 1 is (1, 1), ... 7 is (1, -1)
+
+and needs no ``pnear``. Before the first report of a TRACK, and in any other
+state, such a turn is not tested, and neither is any other count. A kept turn
+over one word becomes the reference. In TRACK a kept turn over two to four
+words keeps it, since missed words left the gap. Any other kept turn leaves
+none, since its blocks did not follow the words, as where the one-word blocks
+before the first window hold two words. A reset or a lane clear sets ``pCa``,
+``pmetric`` and ``pnear`` to 0.
 
 For a ``Ga`` word after a ``Ga`` word the turn is ``|C|^2 e^(j theta)``, with
 ``theta`` the carrier's turn over one word, and at ``-Ga`` it is
@@ -466,14 +479,23 @@ Each ``Ga`` turn then rounds to ``dir = (1, 0)``, and the turn of ``-Ga`` at
 reference to an eighth of a turn moves it by at most 26.6 degrees, so a turn
 has to be more than 63 degrees off before it is misread. Doubled, the reference
 moves by 53.2 degrees at most, and a turn across a missed word has to be more
-than 36.8 degrees off.
+than 36.8 degrees off. Tripled it would move by 80 degrees and taken four times
+by 106, past the 90 degrees at which every turn is misread, so a turn over
+three or four words takes the reported frequency instead. That lies within 8
+steps of the carrier's turn (see `The report`_), 32 steps over four words, so
+the rounded direction is at most 25.3 degrees off. For example at 270 steps a
+word in W, four ``Ga`` words turn by 95 degrees, against ``pdir = (1, 0)``
+taken four times, and a ``Ga`` word after three misses would read as the end
+marker, while ``f = 270`` gives the direction ``(0, 1)`` and a margin of 85
+degrees.
 
 The turn's products are registered once for each block result and hold until
 the next one, which comes at least two cycles later. The flip and ``dir`` are
 read from them in the result's decision cycle, the second after they were
 loaded, where ``dir`` goes into ``pdir`` and the flip into the state and the
-capture. ``pdir``, the peak comparison and the word count hold there since the
-result or the decision before, so these paths have two cycles
+capture. ``pdir``, the directions of ``f`` over three and four words, which
+are taken at every decision, the peak comparison and the word count hold there
+since the result or the decision before, so these paths have two cycles
 (see Modes and timing runs). A result can come in the decision cycle of the
 one before, so the products take ``pCa`` from that result straight away when
 it is kept, and the index of the last kept peak is written a step ahead, from
@@ -1050,6 +1072,31 @@ ends must be two cycles apart. A tail vector that arrives in the cycle right
 after the close therefore does not end its block. The tail ends in the next
 cycle instead, alone if that cycle has no valid vector, or with that vector,
 which then joins the tail.
+
+A tail of two vectors can meet a second gap between its vectors. Once the tail
+holds its first vector, that gap closes it on its third cycle, as it would the
+open block, and the second vector stays due as a tail of its own. The first
+tail's FIFO entry then counts as split, because a tail follows it, and the
+control treats it as it treats the split block: taken, it counts and the
+second tail is dropped, and put aside, it leaves everything as it was and the
+second tail's result is taken in its place. A tail's result is read a cycle
+after its record reaches the arbiter's outputs, which the next record starts
+to replace two cycles after its block end, so the second tail ends three
+cycles after the first at the earliest. A vector that arrives in the first or
+second cycle after the close waits for that cycle, and the tail takes the
+vectors that arrive until then. For this reason the open block after a split
+block with a tail of two vectors ends four vectors after the split block's
+scheduled end at the earliest, where it is three after a tail of one. The
+control takes a tail on the outcome of the decision in the same cycle, so a
+second tail that arrives as the first is decided and taken is dropped.
+
+For example in W, after two missed words the window ``c = 5123`` has the reach
+5 and covers vectors 639 to 641. ``smp_valid`` is low for 3 cycles before
+vector 640 and for 6 after it. The first gap closes the block on its third
+cycle with vectors up to 639, so vectors 640 and 641 are the tail. The second
+gap closes the tail with vector 640 on its third cycle, and a word there
+leaves 24 cycles after vector 640. Vector 641 ends the second tail when it
+arrives, and its result is taken only if the first tail's was put aside.
 
 That vector lies after the window. In SEARCH the window can still lie where an
 earlier preamble left it, up to half a word from the new words, so that vector
@@ -1778,10 +1825,14 @@ told apart from its neighbours. It is tracked without a report (see `The
 report`_). After one missed word the frequency is half the turn from the last
 hit (the design review's DR-6 and RR-4, testbench case ``req_n2``).
 
-**A gap inside a tail of two vectors.** A tail of two vectors, which a window
-widened after a miss can leave, ends with its second vector. A second gap
-between its two vectors is waited out, so a word in the tail's first vector is
-then reported late by that gap's length.
+**An end marker across missed words before any report.** A turn over three or
+four words is tested against the last reported frequency of its TRACK, so an
+end marker that follows two or three missed words is tracked as a ``Ga`` word
+when no word of that TRACK was reported before the misses. With eight ``Ga``
+words this needs a late detection, on the fifth word or later (see the last
+item below), or on the fourth in W with the next word tracked without a report
+(see the item before it), and every word after them faded up to the marker.
+The frame then gets no estimate. No bench case holds it.
 
 **The word after the detecting word in W.** The first block window is placed
 from a qualified result in SEARCH, and it can leave one block short, or a
@@ -1806,4 +1857,4 @@ record r33). The requirement counts the words after the detection; a run
 counted in words instead of blocks, as the review proposes, is not made in
 this release.
 
-The design review table lists each with its case.
+The design review table lists each of the others with its case.
