@@ -64,6 +64,7 @@ r42  both   make signoff    +35.9 / +192  0 / 0      +9.8     n.r.      n.r.  n.
 r43  both   make signoff    +37.3 / +332  0 / 0      +9.8     n.r.      0     6,251 (5)      `r43_release_run.rst`_
 r44  top    bench, mutants  n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r44_mutants_1_4.rst`_
 r45  top    placement       +22.3 / n.r.  0 / n.r.   -7.1     n.r.      n.r.  n.r.           `r45_draws_1_4.rst`_
+r46  top    placement       +50.2 / +333  0 / 0      -7.1     n.r.      n.r.  44,923 (1)     `r46_faults_1_5.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -142,3 +143,4 @@ global route, and DRC counts the router's violations.
 .. _r43_release_run.rst: r43_release_run.rst
 .. _r44_mutants_1_4.rst: r44_mutants_1_4.rst
 .. _r45_draws_1_4.rst: r45_draws_1_4.rst
+.. _r46_faults_1_5.rst: r46_faults_1_5.rst
