@@ -250,13 +250,13 @@ report register                                  1      20
 
 The table counts from the block's last vector, which is the word's own vector
 or the one after it (see `Block ends`_), so with a continuous ``smp_valid`` a
-report leaves 20 or 21 cycles after its word. A gap of 1 or 2 cycles between
-the word's vector and the block's last vector adds its length, and a longer one
-ends the block on its third cycle, so the block's report leaves 23 cycles
-after the word at most.
-The tail of a split block is decided after the split block, and its word leaves
-22 cycles after its vector at most, or 24 when a second gap closes a tail of
-two vectors.
+report leaves 20 or 21 cycles after its word, or 22 in a window of three
+vectors after misses. Idle cycles between the word's vector and the block's
+last vector add their number, and the third of them ends the block, so the
+block's report leaves 23 cycles after the word at most, or 24 in a window of
+three vectors. The tail of a split block is decided after the split block, and
+its word leaves 22 cycles after its vector at most, or 24 when idle cycles
+close a tail of two vectors.
 
 The testbench prints the largest latency of every run, gap cycles counted.
 The random run of the testbench (see `Verification`_) prints it over its
@@ -374,13 +374,15 @@ to 13 samples and three vectors, and a report can leave after 22 cycles.
 *Gaps.* A gap between the word's vector and the block's last vector would add
 its whole length. The gap cannot be waited out, but the samples behind it are
 not needed either: once the block holds ``c - r``, the first sample the word
-can take, a gap closes it on its third cycle, or on a later one if the window
-moved during the gap (see `Gaps in smp_valid`_). The word
-is then either in the closed block, whose report leaves 23 cycles after the
-word at most, or in the held-back vector, which forms a tail block of its own
-and is decided after the closed one. A tail of two vectors that holds its first
-vector is closed by a second gap in the same way, and its report leaves 24
-cycles after the word at most. Before the block holds ``c - r`` the word
+can take, its third idle cycle closes it, counted over every gap since then,
+or a later one if the window moved during the gap (see `Gaps in smp_valid`_).
+A window of three vectors has two vector boundaries, and gaps at both would
+add up without the count. The word is then either in the closed block, whose
+report leaves 24 cycles after the word at most, or in the held-back vectors,
+which form a tail block of their own and are decided after the closed one. A
+tail of two vectors that holds its first vector is closed by its third idle
+cycle in the same way, and its report leaves 24 cycles after the word at
+most. Before the block holds ``c - r`` the word
 has not arrived, so a gap there delays no report. No sample that a decision
 needs lies behind a gap, so no class of gaps and one-sample moves is late
 under this rule.
@@ -528,7 +530,9 @@ from the turn between peaks as well (see `The report`_).
 
 The flip is checked in two places only: on the detecting block, and on hits in
 TRACK. A flipped hit in TRACK sends its report with the end flag set and its
-frequency corrected by half a turn, then goes to CAPTURE. In both cases the
+frequency corrected by half a turn, then goes to CAPTURE. A flipped hit with
+no measured frequency, after two or more missed words (see `The report`_),
+sends no report and goes to CAPTURE all the same. In every case the
 field starts at absolute sample ``fs = 8*kp + lane + 1``, the sample after the
 end marker's last chip. A flip on a block that is not a hit is ignored,
 because a block in a fade that does not qualify can turn either way.
@@ -1043,11 +1047,12 @@ pipeline reaches its report on time.
 A gap inside a word therefore has no effect on its report. A gap between the
 word's vector and its block's last vector is different, because the report
 would wait for the gap (see `Block ends`_). The scheduler therefore closes the
-open block in any cycle of a gap from its third on, with ``ctl_block_end``
-alone at the lanes, when three things hold: a block window has been placed,
-the block holds at least one vector and the window's first sample ``c - r``,
-and its last vector has not come. The lanes close their records with the
-vectors they have.
+open block in any idle cycle from the third on, counting every idle cycle
+since the block came to hold the window's first sample ``c - r``, with
+``ctl_block_end`` alone at the lanes, when three things hold: a block window
+has been placed, the block holds at least one vector and ``c - r``, and its
+last vector has not come. The lanes close their records with the vectors
+they have.
 
 The vectors still to come up to the scheduled end, one vector at most, or two
 once the window has widened after a miss, are left out of the block. Where
@@ -1073,31 +1078,6 @@ after the close therefore does not end its block. The tail ends in the next
 cycle instead, alone if that cycle has no valid vector, or with that vector,
 which then joins the tail.
 
-A tail of two vectors can meet a second gap between its vectors. Once the tail
-holds its first vector, that gap closes it on its third cycle, as it would the
-open block, and the second vector stays due as a tail of its own. The first
-tail's FIFO entry then counts as split, because a tail follows it, and the
-control treats it as it treats the split block: taken, it counts and the
-second tail is dropped, and put aside, it leaves everything as it was and the
-second tail's result is taken in its place. A tail's result is read a cycle
-after its record reaches the arbiter's outputs, which the next record starts
-to replace two cycles after its block end, so the second tail ends three
-cycles after the first at the earliest. A vector that arrives in the first or
-second cycle after the close waits for that cycle, and the tail takes the
-vectors that arrive until then. For this reason the open block after a split
-block with a tail of two vectors ends four vectors after the split block's
-scheduled end at the earliest, where it is three after a tail of one. The
-control takes a tail on the outcome of the decision in the same cycle, so a
-second tail that arrives as the first is decided and taken is dropped.
-
-For example in W, after two missed words the window ``c = 5123`` has the reach
-5 and covers vectors 639 to 641. ``smp_valid`` is low for 3 cycles before
-vector 640 and for 6 after it. The first gap closes the block on its third
-cycle with vectors up to 639, so vectors 640 and 641 are the tail. The second
-gap closes the tail with vector 640 on its third cycle, and a word there
-leaves 24 cycles after vector 640. Vector 641 ends the second tail when it
-arrives, and its result is taken only if the first tail's was put aside.
-
 That vector lies after the window. In SEARCH the window can still lie where an
 earlier preamble left it, up to half a word from the new words, so that vector
 can hold the next word. After a split block that was taken in SEARCH without
@@ -1112,9 +1092,40 @@ the word's window, the split block holds word 1 and the tail holds word 2, and
 detection comes on word 2. In TRACK the window follows the word, so that
 vector holds no word, and the tail is dropped.
 
-Gaps of 1 and 2 cycles end no block, and a continuous ``smp_valid`` never
-does. Such a gap between a word's vector and its block's last vector delays
-the report by its length, to 23 cycles at most.
+A tail of two vectors can meet a second gap between its vectors. Once the tail
+holds its first vector, its third idle cycle from then on closes it, as it
+would the open block, and the second vector stays due as a tail of its own. The first
+tail's FIFO entry then counts as split, because a tail follows it, and the
+control treats it as it treats the split block: taken, it counts and the
+second tail is dropped, and put aside, it leaves everything as it was and the
+second tail's result is taken in its place. A tail's result is read a cycle
+after its record reaches the arbiter's outputs, which the next record starts
+to replace two cycles after its block end, so the second tail ends three
+cycles after the first at the earliest. A vector that arrives in the first or
+second cycle after the close waits for that cycle, and the tail takes the
+vectors that arrive until then. For this reason the open block after a split
+block with a tail of two vectors ends four vectors after the split block's
+scheduled end at the earliest, where it is three after a tail of one. The
+control takes a tail on the outcome of the decision in the same cycle, so a
+second tail that arrives as the first is decided and taken is dropped. Where
+the first tail is dropped, because the split block was taken, the second is
+dropped as well, except where it took the vector after the window in SEARCH
+after a split block taken without detecting, which the rule above decides.
+The second tail's result is read a cycle late, after the first one's
+decision, and the angle units need 6 cycles with it, so the open block after
+it ends 7 vectors after the second tail at the earliest.
+
+For example in W, after two missed words the window ``c = 5123`` has the reach
+5 and covers vectors 639 to 641. ``smp_valid`` is low for 3 cycles before
+vector 640 and for 6 after it. The first gap closes the block on its third
+cycle with vectors up to 639, so vectors 640 and 641 are the tail. The second
+gap closes the tail with vector 640 on its third cycle, and a word there
+leaves 24 cycles after vector 640. Vector 641 ends the second tail when it
+arrives, and its result is taken only if the first tail's was put aside.
+
+Gaps of 1 and 2 cycles in all end no block, and a continuous ``smp_valid``
+never does. Such gaps between a word's vector and its block's last vector
+delay the report by their length, to 24 cycles at most.
 
 An example in W: the window is ``c = 806``, so the block ends with vector 101,
 and the window starts in vector 100. The word is at 805, in vector 100, which
@@ -1828,11 +1839,11 @@ hit (the design review's DR-6 and RR-4, testbench case ``req_n2``).
 **An end marker across missed words before any report.** A turn over three or
 four words is tested against the last reported frequency of its TRACK, so an
 end marker that follows two or three missed words is tracked as a ``Ga`` word
-when no word of that TRACK was reported before the misses. With eight ``Ga``
-words this needs a late detection, on the fifth word or later (see the last
-item below), or on the fourth in W with the next word tracked without a report
-(see the item before it), and every word after them faded up to the marker.
-The frame then gets no estimate. No bench case holds it.
+when no word of that TRACK was reported before the misses. For example, with
+detection on the third word, the fourth word missed, the fifth tracked without
+a report (a hit after one miss, with no frequency reported before it) and the
+three words before the marker missed, the marker is not tested. The frame then
+gets no estimate. No bench case holds it.
 
 **The word after the detecting word in W.** The first block window is placed
 from a qualified result in SEARCH, and it can leave one block short, or a

@@ -26,6 +26,8 @@ ANGLE_LINES = 6
 SPAN_MODULO = 1024
 # lines from a hit's decision to the first in which its reported frequency is in the control's register
 FREQUENCY_LINES = 5
+# vectors from the first vector after a second tail to the open block's earliest end
+CHAIN_ROOM = 6
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
 
 
@@ -510,6 +512,8 @@ class Engine:
         self.split_line = None
         self.close_hold = 1
         self.tail_close_line = None
+        self.held_idle = 0
+        self.tail_chain = False
         self.follow_at = None
         self.placed = None
         self.window_pending = False
@@ -570,10 +574,10 @@ class Engine:
         valid_at = np.zeros(line_count + drain, dtype=bool)
         valid_at[self.vector_lines] = True
         vector = 0
-        idle = 0
         for line in range(line_count + drain):
             self.ended = False
             self.advanced = False
+            floor = self.block_first + CHAIN_ROOM if self.tail_chain and self.tail_end is None else None
             if self.follow_at is not None:
                 self.placed = self.place_window(self.follow_at)
                 self.follow_at = None
@@ -583,18 +587,19 @@ class Engine:
                 self.states.append((line, SEARCH))
                 self.capture_from = vector
             if valid_at[line]:
+                if not self.holding(vector - 1):
+                    self.held_idle = 0
                 self.vector(vector, line)
                 vector += 1
                 self.vectors_seen = vector
-                idle = 0
             else:
-                idle += 1
+                self.held_idle += 1
                 if self.tail_wait:
                     if line >= self.tail_close_line:
                         self.end_tail(vector - 1, line)
-                elif idle >= GAP_CLOSE and self.close_on_gap(vector - 1):
+                elif self.held_idle >= GAP_CLOSE and self.close_on_gap(vector - 1):
                     self.end_block(vector - 1, line)
-                elif idle >= GAP_CLOSE and self.close_tail_on_gap(vector - 1):
+                elif self.held_idle >= GAP_CLOSE and self.close_tail_on_gap(vector - 1):
                     self.end_tail(vector - 1, line, split=True)
             # The block end moves with the center, unless a block ends in the same line: that one has set
             # the next window from the old center, so the move waits for a line without an end.
@@ -613,6 +618,8 @@ class Engine:
                 self.window_pending = False
             elif self.advanced:
                 self.window_pending = False
+            if floor is not None:
+                self.next_end = max(self.next_end, floor)
             while self.pending and self.pending[0][0] <= line:
                 _, result = self.pending.pop(0)
                 self.decide(result, line)
@@ -636,7 +643,14 @@ class Engine:
         elif k == self.next_end:
             self.end_block(k, line)
 
-    # Once a block holds the earliest sample that its word can take, a gap ends it from its third line on.
+    # Whether the open block, or a tail of two vectors, holds the earliest sample that its word can take, with
+    # vectors up to last. Idle lines count from then on, over several gaps.
+    def holding(self, last):
+        if self.tail_end is not None:
+            return self.tail_first <= last
+        return self.window_low is not None and self.block_first <= last and last >= self.window_low
+
+    # Once a block holds the earliest sample that its word can take, idle lines end it from their third on.
     # The vectors still to come up to the scheduled end form its tail.
     def close_on_gap(self, last):
         return self.window_low is not None and self.tail_end is None and \
@@ -656,9 +670,11 @@ class Engine:
             raise ModelError(f"block ends on lines {self.last_end_line} and {line}")
         self.last_end_line = line
         self.ended = True
+        self.held_idle = 0
 
     def end_block(self, last, line):
         self.spaced(line)
+        self.tail_chain = False
         result = block_result(self.arrays, self.blocks_ended, self.block_first, last, self.sizes)
         result.end_line = line
         result.start_line = line
@@ -711,6 +727,7 @@ class Engine:
             self.tail_first = k + 1
             self.split_line = line
             self.close_hold = 2
+            self.tail_chain = True
         else:
             self.tail_end = None
 

@@ -49,6 +49,11 @@ module acq_scheduler (
   logic        window_valid;
   logic [15:0] block_first;
   logic [1:0]  idle_cycles;
+  logic        holding;
+  logic        tail_chain;
+  logic [15:0] chain_floor;
+  logic [15:0] end_update;
+  logic [15:0] floor_distance;
   logic        gap;
   logic        gap_close;
   logic        end_last;
@@ -125,16 +130,21 @@ module acq_scheduler (
   assign next_count = input_valid ? vector_after : vector_index;
   assign last_seen = vector_index - 16'd1;
 
-  // cycles since the last valid vector, up to 2
+  // Idle cycles since the open block, or a tail of two vectors, came to hold
+  // the first sample its word can take, up to 2. They add up over several gaps,
+  // because a window of three vectors has two vector boundaries that a gap can
+  // hold up.
+  assign holding = tail_pending ? tail_seen : window_valid & (block_first != vector_index) & ~last_seen_early;
+
   always_ff @(posedge clk) begin
-    if (clear | input_valid) begin
+    if (clear | block_end | (input_valid & ~holding)) begin
       idle_cycles <= '0;
-    end else if (idle_cycles != 2'd2) begin
+    end else if (~input_valid & (idle_cycles != 2'd2)) begin
       idle_cycles <= idle_cycles + 2'd1;
     end
   end
 
-  // Block ends. A gap closes a block from its third cycle on. The lanes hand a
+  // Block ends. Gaps close a block from their third cycle on. The lanes hand a
   // record to the arbiter over two cycles, so a tail vector that follows the
   // close directly ends its block a cycle later, alone or with the next vector.
   // A tail's own result is read a cycle after its record, so a tail that follows
@@ -264,6 +274,31 @@ module acq_scheduler (
   assign follow_late = center_end - follow_earliest;
   assign follow_end_kept = follow_late[15] ? follow_earliest : center_end;
 
+  always_comb begin
+    if (follow_move) begin
+      end_update = placed_end_kept;
+    end else if (window_move) begin
+      end_update = follow_end_kept;
+    end else begin
+      end_update = next_end_step;
+    end
+  end
+
+  // After a tail that a second tail follows, the open block ends 7 vectors
+  // after the second tail at the earliest. The second tail's result is read a
+  // cycle late, after the first one's decision, and the angle units need 6
+  // cycles with it before the next result starts them.
+  assign chain_floor = block_first + 16'd6;
+  assign floor_distance = end_update - chain_floor;
+
+  always_ff @(posedge clk) begin
+    if (clear | advance) begin
+      tail_chain <= 1'b0;
+    end else if (tail_gap_close) begin
+      tail_chain <= 1'b1;
+    end
+  end
+
   // window and block end
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -275,14 +310,12 @@ module acq_scheduler (
     end else begin
       center_valid <= center_valid | follow_pending;
       center <= follow_pending ? placed_center : center_step;
+      next_end <= (tail_chain & ~tail_pending & floor_distance[15]) ? chain_floor : end_update;
       if (follow_move) begin
-        next_end <= placed_end_kept;
         window_low <= 16'((follow_center - reach) >> 3);
       end else if (window_move) begin
-        next_end <= follow_end_kept;
         window_low <= 16'((center - reach) >> 3);
       end else begin
-        next_end <= next_end_step;
         window_low <= window_low_step;
       end
       window_valid <= window_valid | follow_move | window_move | (advance & center_valid);
