@@ -1069,6 +1069,93 @@ def case_tail_gap():
                             threshold=word_metric(MODE_W, 44), noise=0.0)
 
 
+# requirement cases of the design review's findings TR-1 and TR-2, which fail on the RTL of 46c037f: noise free
+# at amplitude 80, at a THRESHOLD of the metric of a clean word of amplitude 44
+
+# the word after the hit that follows the missed words, and the window's reach in TRACK without a miss
+STEPPED_WORD = 14
+WINDOW_REACH = 3
+
+
+def window_reach(plan):
+    """Center and reach of the window of STEPPED_WORD, placed from the last hit before the missed words."""
+    missed = sorted(plan.fades)
+    words = STEPPED_WORD - missed[0] + 1
+    return plan.ends[missed[0] - 1] + words * word_samples(MODE_W), WINDOW_REACH + len(missed)
+
+
+def case_window_gaps():
+    """Short gaps at both vector boundaries of a window of three vectors, in W.
+
+    Every word from word 4 lies one sample earlier than the word before it. Words 11 and 12, or 10 to 12,
+    are missed, and word 13 is a hit after them, exempt. The window of word 14 then reaches 5 samples, or 6,
+    either side of its center over three vectors, and word 14 lies in the first of them, a stepped hit that
+    must be reported. smp_valid is low after that vector and after the next, for 2 and 2, 1 and 2, 2 and 1
+    or 1 and 4 lines. Only the gap of 4 reaches a third idle line on its own, and a line too late, so the
+    idle lines must add up over both gaps. The RTL of 46c037f ended these blocks with the window's last
+    vector and reported word 14 25 or 26 cycles after its vector.
+    """
+    def plan(missed, gaps, position, steps):
+        first, second = gaps
+        named = "words 11 and 12" if len(missed) == 2 else "words 10 to 12"
+        lead = lead_for_position(MODE_W, position + STEPPED_WORD - 3)
+        return Plan(f"{named} faded, gaps of {first} and {second}, word 14 at position {position}, lead {lead}",
+                    words=18,
+                    drift=(4, -1), fades={word: 0.0 for word in missed}, steps=steps, end_marker=False,
+                    lead=lead, gaps=((STEPPED_WORD, 1, first), (STEPPED_WORD, 2, second)))
+
+    two, three = (11, 12), (10, 11, 12)
+    plans = [plan(two, (2, 2), 7, 60.25), plan(two, (1, 2), 15, 60.25), plan(two, (2, 1), 31, 60.25),
+             plan(two, (1, 4), 39, 60.25), plan(three, (2, 2), 5, -40.25), plan(three, (1, 2), 14, -40.25),
+             plan(three, (2, 1), 23, -40.25), plan(three, (1, 4), 37, -40.25)]
+    case = case_requirement("window_gaps_w", MODE_W, plans,
+                            "two or three missed words, then gaps of 1 to 4 lines after the first and second "
+                            "vector of the next word's window of three vectors",
+                            threshold=word_metric(MODE_W, 44), noise=0.0)
+
+    # word 14 in the first of the window's three vectors
+    for plan in plans:
+        center, reach = window_reach(plan)
+        vector = plan.ends[STEPPED_WORD] // 8
+        if ((center - reach) // 8, (center + reach) // 8) != (vector, vector + 2):
+            raise AssertionError(f"window_gaps_w, {plan.label}: window {center} +- {reach}, word 14 in {vector}")
+    return case
+
+
+def case_chain_restart():
+    """A stepped hit in a second tail, right before the next word's block, in W.
+
+    Every word from word 4 lies one sample later than the word before it. Words 11 and 12 are missed, and
+    word 13 is a hit after them, exempt. The window of word 14 reaches 5 samples either side, from lane 7 of
+    one vector to lane 1 of the vector two later, and word 14 lies on lane 0 of that last vector. smp_valid
+    is low for 3 lines before the middle vector, which closes the block, and for 3 after it, which closes
+    the first tail with that vector alone. Word 14 is then decided from the second tail, a stepped hit that
+    must be reported, and word 15, one sample later again, takes its frequency from word 14's angle. On the
+    RTL of 46c037f the next block's result came 5 cycles after the second tail's, and neither word was
+    reported.
+    """
+    def plan(position, steps):
+        lead = lead_for_position(MODE_W, position - STEPPED_WORD + 3)
+        return Plan(f"word 14 at position {position}, {steps} steps, lead {lead}", words=18, drift=(4, +1),
+                    fades={11: 0.0, 12: 0.0}, steps=steps, end_marker=False, lead=lead,
+                    gaps=((STEPPED_WORD, -1, 3), (STEPPED_WORD, 0, 3)))
+
+    plans = [plan(24, 60.25), plan(40, -130.25), plan(56, 250.25)]
+    case = case_requirement("chain_restart_w", MODE_W, plans,
+                            "two missed words, then gaps of 3 lines before and after the middle vector of the "
+                            "next word's window, whose word is in the second tail",
+                            threshold=word_metric(MODE_W, 44), noise=0.0)
+
+    # word 14 on lane 0 of the window's last vector, the window's first sample on lane 7 two vectors before
+    for plan in plans:
+        center, reach = window_reach(plan)
+        end = plan.ends[STEPPED_WORD]
+        placed = ((center - reach) // 8, (center - reach) % 8, (center + reach) // 8, end % 8)
+        if placed != (end // 8 - 2, 7, end // 8, 0):
+            raise AssertionError(f"chain_restart_w, {plan.label}: window {center} +- {reach}, word 14 at {end}")
+    return case
+
+
 # repeated words of a chosen shape, without end marker or field
 
 def pattern_frame(a, b, words, seed, mode=MODE_W):
@@ -1254,6 +1341,8 @@ CASES = {
     "tail_gap_w": case_tail_gap,
     "stale_window_w": lambda: case_stale_window(MODE_W),
     "stale_window_n": lambda: case_stale_window(MODE_N),
+    "window_gaps_w": case_window_gaps,
+    "chain_restart_w": case_chain_restart,
 }
 
 
