@@ -97,8 +97,7 @@
       "+test=dr6 +case=dr6_w,dr6_n,lag_miss_w,lag_miss_n,marker_fade_w,marker_fade_n,marker_fades_w,marker_fades_n",
       "+test=dr8 +case=dr8_cb@",
       "+test=review +case=loss,gaps,gaps_n,margins,threshold,margins_n,decoy,tail_gap_w",
-      "+test=steps +case=step_gap_w,step_gap_n,step_freq_w,step_freq_n,req_w1,req_w2,req_n1,req_n2",
-      "+test=windows +case=window_gaps_w,chain_restart_w"
+      "+test=steps +case=step_gap_w,step_gap_n,step_freq_w,step_freq_n,req_w1,req_w2,req_n1,req_n2,window_gaps_w,chain_restart_w"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,7 +9,7 @@ module acq_tb;
   import acq_pkg::*;
 
   localparam int MAX_LINES = 65536;
-  localparam int MAX_CASES = 8;
+  localparam int MAX_CASES = 12;
   localparam int START_CYCLES_W = 16;
   localparam int START_CYCLES_N = 64;
   localparam int SWITCH_CYCLES = 64;
