@@ -1051,22 +1051,43 @@ def case_marker_fades(mode):
 def case_tail_gap():
     """A second gap between the two vectors of a tail, in W.
 
-    Words 6 and 7 are missed, so word 8 is tracked without a report and the window of word 9 reaches
-    5 samples to either side, over three vectors. smp_valid is low for 3 lines before word 9's vector,
-    which closes the block and leaves that vector and the next as a tail, and for 3, 6 or 20 lines after
-    it. Six preambles of 14 Ga words without an end marker, at 40.25 to 52.25 steps, hold every word on
-    lane 3 for the three gaps and then on lane 4. The block schedule runs on from one preamble to the
-    next, and in this order each of them forms the tail of two vectors on release 1.4, which reports
-    word 9 22 + g cycles after its vector. Word 9 must be reported within 24 cycles.
+    With words 6 and 7 missed, word 8 is tracked without a report and the window of word 9 reaches 5 samples
+    to either side, over three vectors, and with words 5 to 7 missed it reaches 6. smp_valid is low for 3
+    lines before the vector one word after word 8's, which closes the block and leaves that vector and the
+    next as a tail, and for 1 to 20 lines after it. A second gap of 3 or more closes the tail on its third
+    line, and the second vector forms a tail of its own. Every preamble has 14 Ga words without an end marker
+    and word 9 must be reported within 24 cycles.
+
+    The first six put every word on lane 3 for second gaps of 3, 6 and 20 lines and then on lane 4. The seven
+    after them miss words 5 to 7 on lanes 2 and 5, bring the second tail's vector two lines after the first
+    tail's close (a second gap of 4), put word 9 into the tail's second vector, and wait out second gaps of 2
+    and 1. Word 9 reaches the second vector only when the missed words and word 8 have each moved a sample
+    later and word 9 one more, because the window stays where word 5 placed it until word 8 is decided. The
+    block schedule runs on from one preamble to the next, so the order is part of the case. In this order the
+    first nine fail on release 1.4, which waits the second gap out and reports word 9 22 + g cycles after its
+    vector.
     """
-    plans = [Plan(f"lane {lane}, gap of {lines} after word 9, {steps} steps", words=14, fades={6: 0.0, 7: 0.0},
-                  steps=steps, end_marker=False, lead=lead_for_position(MODE_W, lane),
-                  gaps=((9, 0, 3), (9, 1, lines)))
+    def plan(label, lane, lines, steps, missed=(6, 7), drift=False):
+        moves = {word: +1 for word in range(missed[0], 10)} if drift else {}
+        return Plan(label, words=14, fades={word: 0.0 for word in missed}, moves=moves, steps=steps,
+                    end_marker=False, lead=lead_for_position(MODE_W, lane), gaps=((8, 8, 3), (8, 9, lines)))
+
+    plans = [plan(f"lane {lane}, gap of {lines} after word 9, {steps} steps", lane, lines, steps)
              for lane, lines, steps in ((3, 3, 40.25), (3, 6, 43.25), (3, 20, 46.25),
                                         (4, 3, 46.25), (4, 6, 49.25), (4, 20, 52.25))]
+    plans += [plan("words 5 to 7 missed, lane 2, gap of 4 after word 9, 55.25 steps", 2, 4, 55.25, (5, 6, 7)),
+              plan("words 5 to 7 missed, lane 5, gap of 20 after word 9, -130.25 steps", 5, 20, -130.25, (5, 6, 7)),
+              plan("lane 3, gap of 4 after word 9, 250.25 steps", 3, 4, 250.25),
+              plan("lane 4, words 6 to 9 one sample later, word 9 in the second vector, gap of 3 before it, "
+                   "61.25 steps", 4, 3, 61.25, drift=True),
+              plan("words 5 to 7 missed, lane 3, words 5 to 9 one sample later, word 9 in the second vector, "
+                   "gap of 4 before it, -70.25 steps", 3, 4, -70.25, (5, 6, 7), drift=True),
+              plan("lane 3, gap of 2 after word 9, waited out, 64.25 steps", 3, 2, 64.25),
+              plan("words 5 to 7 missed, lane 4, gap of 1 after word 9, waited out, 67.25 steps", 4, 1, 67.25,
+                   (5, 6, 7))]
     return case_requirement("tail_gap_w", MODE_W, plans,
-                            "words 6 and 7 missed, gaps of 3 before word 9's vector and of 3, 6 or 20 after it",
-                            threshold=word_metric(MODE_W, 44), noise=0.0)
+                            "words 6 and 7 or 5 to 7 missed, a gap of 3 before word 9's vector or the one before "
+                            "it, and a second gap of 1 to 20 lines", threshold=word_metric(MODE_W, 44), noise=0.0)
 
 
 # repeated words of a chosen shape, without end marker or field
