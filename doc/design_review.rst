@@ -12,7 +12,9 @@ the requirements and the changed specification, and gave the cases ER-1 to
 ER-9. Release 1.3 replaced the block rule at its cause (the window of each
 block's word, specification section Block ends), and the new rule was reviewed
 the same way, from the requirements and the changed sections, which gave the
-cases RR-1 onwards (see `Block rule of release 1.3`_). Every fix below is part
+cases RR-1 onwards (see `Block rule of release 1.3`_). The change of release
+1.5 to the end-marker test and to tails of two vectors was reviewed the same
+way and gave TR-1 to TR-5 (see `Changes of release 1.5`_). Every fix below is part
 of the specification. The last column gives the outcome so far: the 12 runs of
 the main testbench and the 3 runs of the lane's own bench pass at
 ``CORR_BITS = 8``, and so do the reset and mode-switch simulations, except one
@@ -547,3 +549,95 @@ review also noted the only class that no rule can serve: a word whose
 competing sample lies behind a gap of four cycles or more, such as a word at a
 half-sample timing, where the split block reports the sample it holds, which
 may be one off. The testbench's words are whole samples.
+
+Changes of release 1.5
+======================
+
+Release 1.5 tests the end-marker turn over three and four words against the
+last reported frequency, and closes a tail of two vectors on a second gap
+(specification, sections End marker and flip, and Gaps in smp_valid). The
+change was reviewed from the requirements and the changed sections only, by
+reading and arithmetic, before its RTL was final, and gave the cases TR-1 to
+TR-5. The fixes in the fourth column followed. The cases of TR-1 and TR-2
+were then played on the RTL of 46c037f, which the review read, and on the
+RTL that mends them; the last column gives the outcome in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 26 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Outcome
+   * - TR-1
+     - W, two misses: the window ``c = 5123``, ``r = 5`` covers vectors
+       639 to 641, and a word one sample earlier lies in 639. Gaps of 2
+       cycles after 639 and after 640 are each waited out, the block ends
+       with 641, and the report leaves 26 cycles after 639 (25 with gaps of
+       1 and 2, 2 and 1, or 1 and then 3).
+     - medium
+     - Idle cycles count from the cycle in which the block holds ``c - r``,
+       over every gap, and the third closes it: 24 cycles at most.
+     - window_gaps_w (steps run); the model sweep second_gap_w of
+       ``scripts/latency_classes.py``
+     - closed: the 8 frames of window_gaps_w gave 25 and 26 cycles on
+       46c037f and 24 at most now
+   * - TR-2
+     - W, two misses, words one sample later: a gap of exactly 3 closes
+       the first tail, the second tail waits two cycles and takes three
+       vectors, and is read a cycle late. The next block's result restarts
+       the angle units 5 cycles after it, so the stepped word in the second
+       tail and the next word, one sample off, lose their reports.
+     - medium
+     - The open block after a second tail ends 7 vectors after it at the
+       earliest, so the angle units keep their 6 cycles.
+     - chain_restart_w (steps run); tail_gap_w (review run)
+     - closed: on 46c037f neither word was reported in the 3 frames of
+       chain_restart_w, nor word 9 in one frame of tail_gap_w; now every
+       required word is, within 24 cycles
+   * - TR-3
+     - An end marker after two misses flips: section End marker and flip
+       says a flipped hit is reported with the end flag, section The report
+       that a hit after two misses is not reported.
+     - low
+     - The specification now says that such a hit sends no report and
+       goes to CAPTURE all the same. Its frequency is not measured (the
+       limitation of a word after two misses).
+     - marker_fades_w and marker_fades_n, frames a and c (dr6 run)
+     - closed: every field captured and estimated
+   * - TR-4
+     - The text did not say what becomes of the second tail when the
+       split block is taken and the first tail dropped.
+     - low
+     - Both are dropped, except where the second tail took the vector
+       after the window in SEARCH after a split block taken without
+       detecting, which the existing rule decides. The RTL and the model
+       already did so.
+     - no bench case
+     - closed in the text, not simulated
+   * - TR-5
+     - Detection on the third word, the fourth word missed, the fifth a hit
+       after one miss with no frequency reported before it, and three
+       missed words before the end marker: its turn over four words is not
+       tested, and the frame gets no estimate. The text said this needs a
+       late detection.
+     - low
+     - None in this release. The text now gives the case. Taking ``f``
+       from the detecting block's lag would test it, and changes the report
+       of the first words.
+     - no bench case
+     - open (specification, Known limitations; signoff/pending
+       marker_before_report)
+
+The review also worked and found to hold: the rounding of ``k*f`` to an
+eighth of a turn and its error of 25.3 degrees at most over four words,
+within the carrier ranges of the accuracy rule and with reported
+frequencies up to 30 steps off, the word count of the turn up to four words
+in 10 bits in both modes, the known flag across CAPTURE, ESTIMATE and
+SEARCH, a word in the first tail after second gaps of 1 to 20 cycles (24
+cycles at most), a word in the second tail (21 to 23), the arbiter's records
+of two tails, the window follow while a tail is due, the FIFO depth of 4,
+and mode N, where no tail of two vectors meets a second gap.
