@@ -616,8 +616,9 @@ RTL that mends them; the last column gives the outcome in the simulator.
        after the window in SEARCH after a split block taken without
        detecting, which the existing rule decides. The RTL and the model
        already did so.
-     - no bench case
-     - closed in the text, not simulated
+     - the model sweep second_gap_w (word 9 in the split block in 34,812
+       frames)
+     - closed: none of those frames lost or delayed a word; no bench case
    * - TR-5
      - Detection on the third word, the fourth word missed, the fifth a hit
        after one miss with no frequency reported before it, and three
