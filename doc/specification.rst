@@ -1113,7 +1113,10 @@ dropped as well, except where it took the vector after the window in SEARCH
 after a split block taken without detecting, which the rule above decides.
 The second tail's result is read a cycle late, after the first one's
 decision, and the angle units need 6 cycles with it, so the open block after
-it ends 7 vectors after the second tail at the earliest.
+it ends 7 vectors after the second tail at the earliest. The first tail's
+close moves that block's end to 9 vectors after the second tail's first
+vector, since the second tail takes three vectors at most, and a later move
+of the window keeps to the same bound.
 
 For example in W, after two missed words the window ``c = 5123`` has the reach
 5 and covers vectors 639 to 641. ``smp_valid`` is low for 3 cycles before
@@ -1555,7 +1558,14 @@ marker (``marker_fade``), a preamble that drifts a sample a word with one to
 three missed words (``drift_miss``, ``drift_misses``), weak words after a fade
 (``weak_flip_w``), an end marker decided right after the return to SEARCH
 (``late_marker_w``) and a stale block window split by a gap
-(``stale_window``). Each failed on the RTL of release 1.3 (run record r38).
+(``stale_window``). Each failed on the RTL of release 1.3 (run record r38). The
+runs ``dr6``, ``review`` and ``steps`` play the cases of release 1.4's faults
+and of the design review of their mend in the same way: two or three missed
+words before the end marker (``marker_fades``), a second gap inside a tail of
+two vectors (``tail_gap_w``), gaps at both vector boundaries of a window of
+three vectors (``window_gaps_w``) and a second tail that the next block
+follows closely (``chain_restart_w``). The first two failed on the RTL of
+release 1.4 (run record r46), the last two on that of 46c037f (r47).
 
 The random run (``make sim-random``) checks the same rule on frames that the
 generator draws from a fixed, printed list of seeds: words that stay, step

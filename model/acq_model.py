@@ -26,8 +26,8 @@ ANGLE_LINES = 6
 SPAN_MODULO = 1024
 # lines from a hit's decision to the first in which its reported frequency is in the control's register
 FREQUENCY_LINES = 5
-# vectors from the first vector after a second tail to the open block's earliest end
-CHAIN_ROOM = 6
+# vectors from a second tail's first vector to the open block's earliest end
+CHAIN_ROOM = 9
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]
 
 
@@ -577,7 +577,6 @@ class Engine:
         for line in range(line_count + drain):
             self.ended = False
             self.advanced = False
-            floor = self.block_first + CHAIN_ROOM if self.tail_chain and self.tail_end is None else None
             if self.follow_at is not None:
                 self.placed = self.place_window(self.follow_at)
                 self.follow_at = None
@@ -618,8 +617,6 @@ class Engine:
                 self.window_pending = False
             elif self.advanced:
                 self.window_pending = False
-            if floor is not None:
-                self.next_end = max(self.next_end, floor)
             while self.pending and self.pending[0][0] <= line:
                 _, result = self.pending.pop(0)
                 self.decide(result, line)
@@ -728,6 +725,7 @@ class Engine:
             self.split_line = line
             self.close_hold = 2
             self.tail_chain = True
+            self.next_end = max(self.next_end, self.tail_first + CHAIN_ROOM)
         else:
             self.tail_end = None
 
@@ -757,6 +755,9 @@ class Engine:
     # arbiter over two lines.
     def end_window(self):
         first = self.block_first if self.tail_end is None else self.tail_end + 1
+        # after a second tail, the bound that the close set
+        if self.tail_chain:
+            first = self.tail_first + CHAIN_ROOM - 1 if self.tail_end is not None else self.block_first + CHAIN_ROOM - 4
         size = self.window_size()
         self.window_low = (self.center - size) // 8
         self.next_end = max((self.center + size) // 8, self.vectors_seen, first + 1)

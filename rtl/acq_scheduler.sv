@@ -51,9 +51,9 @@ module acq_scheduler (
   logic [1:0]  idle_cycles;
   logic        holding;
   logic        tail_chain;
-  logic [15:0] chain_floor;
-  logic [15:0] end_update;
-  logic [15:0] floor_distance;
+  logic [15:0] chain_end;
+  logic [15:0] chain_late;
+  logic [15:0] earliest_first;
   logic        gap;
   logic        gap_close;
   logic        end_last;
@@ -188,6 +188,8 @@ module acq_scheduler (
       window_low_step = 16'((center + word - reach) >> 3);
     end else if (advance) begin
       next_end_step = next_end + period;
+    end else if (tail_gap_close & chain_late[15]) begin
+      next_end_step = chain_end;
     end
   end
 
@@ -269,27 +271,20 @@ module acq_scheduler (
 
   assign window_move = window_pending & ~block_end;
   assign center_end = 16'((center + reach) >> 3);
-  assign seen_distance = next_count - open_first;
-  assign follow_earliest = (seen_distance[15] | (seen_distance == 16'd0)) ? open_first + 16'd1 : next_count;
+  assign seen_distance = next_count - earliest_first;
+  assign follow_earliest = (seen_distance[15] | (seen_distance == 16'd0)) ? earliest_first + 16'd1 : next_count;
   assign follow_late = center_end - follow_earliest;
   assign follow_end_kept = follow_late[15] ? follow_earliest : center_end;
-
-  always_comb begin
-    if (follow_move) begin
-      end_update = placed_end_kept;
-    end else if (window_move) begin
-      end_update = follow_end_kept;
-    end else begin
-      end_update = next_end_step;
-    end
-  end
 
   // After a tail that a second tail follows, the open block ends 7 vectors
   // after the second tail at the earliest. The second tail's result is read a
   // cycle late, after the first one's decision, and the angle units need 6
-  // cycles with it before the next result starts them.
-  assign chain_floor = block_first + 16'd6;
-  assign floor_distance = end_update - chain_floor;
+  // cycles with it before the next result starts them. The second tail takes
+  // 3 vectors at most, so the end moves to 9 vectors after its first one at
+  // the close, and a later follow keeps to the same bound.
+  assign chain_end = vector_index + 16'd9;
+  assign chain_late = next_end - chain_end;
+  assign earliest_first = ~tail_chain ? open_first : tail_pending ? block_first + 16'd8 : block_first + 16'd5;
 
   always_ff @(posedge clk) begin
     if (clear | advance) begin
@@ -310,12 +305,14 @@ module acq_scheduler (
     end else begin
       center_valid <= center_valid | follow_pending;
       center <= follow_pending ? placed_center : center_step;
-      next_end <= (tail_chain & ~tail_pending & floor_distance[15]) ? chain_floor : end_update;
       if (follow_move) begin
+        next_end <= placed_end_kept;
         window_low <= 16'((follow_center - reach) >> 3);
       end else if (window_move) begin
+        next_end <= follow_end_kept;
         window_low <= 16'((center - reach) >> 3);
       end else begin
+        next_end <= next_end_step;
         window_low <= window_low_step;
       end
       window_valid <= window_valid | follow_move | window_move | (advance & center_valid);
