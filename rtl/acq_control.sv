@@ -253,11 +253,11 @@ module acq_control
   );
 
   // A tail block's result is taken in the cycle after the decision on the
-  // block that the gap split, when that block was put aside, or when it was
-  // taken and the tail holds the vector after the window, which can start the
-  // next word. It comes at least three cycles after the split block. Otherwise
-  // it is dropped. Its record stays at the arbiter's outputs meanwhile, since
-  // the next block is at least a word away.
+  // block that the gap split, or on the tail before it, when that one was put
+  // aside, or when it was taken and the tail holds the vector after the window,
+  // which can start the next word. It comes at least three cycles after the
+  // split block. Otherwise it is dropped. Its record stays at the arbiter's
+  // outputs meanwhile, since the next block ends at least three cycles later.
   assign tail_present = (winner_valid & head_tail) | tail_waiting;
   assign tail_ready = tail_present & ~split_in_step1;
   assign tail_take = tail_ready & (tail_armed_next | (head_wide & (split_kept | split_kept_armed)));

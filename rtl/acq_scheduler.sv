@@ -24,11 +24,11 @@ module acq_scheduler (
   // block with the vector that holds the last sample its word can take, WINDOW
   // samples after the expected word end (center), and a sample more for each
   // word missed in TRACK. Every position that the control follows moves the
-  // window of the open block; until the first one, blocks are one word long. A
-  // gap of three cycles closes the open block once it holds the window's first
+  // window of the open block; until the first one, blocks are one word long.
+  // Three idle cycles close the open block once it holds the window's first
   // sample, and the vectors still to come up to the scheduled end then form a
-  // tail block. Each block's first vector and tags wait in a four-entry queue
-  // for the block's lane result.
+  // tail block, which a further gap can split once more. Each block's first
+  // vector and tags wait in a four-entry queue for the block's lane result.
 
   localparam logic [18:0] WINDOW = 19'd3;
 

@@ -64,8 +64,10 @@ module acq_tracker
   // the Ca of this peak and of the last kept one (a qualified peak, in TRACK a
   // hit), against the last turn between kept peaks a word apart, or that turn
   // doubled across one result that was not kept. Both turns must join peaks
-  // within a factor of 8 in metric. A block split by a gap whose peak is not
-  // taken is put aside, and its tail block is then taken in its place.
+  // within a factor of 8 in metric. In TRACK a turn across two or three missed
+  // words is tested against the last reported frequency over as many words. A
+  // block split by a gap whose peak is not taken is put aside, and its tail
+  // block is then taken in its place.
 
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] TRACK = 2'd1;

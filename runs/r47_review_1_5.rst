@@ -27,6 +27,27 @@ scheduler (beb87e2) and started the release run again on the new RTL.
   lost only word 15). The open block after a second tail now ends 7 vectors
   after it at the earliest.
 
+The first form of that bound (beb87e2) clamped the block end register's input
+with a 16-bit comparison behind the follow's end, already the top's worst
+path in W. We started a second release attempt on it and stopped it in the
+lane's layout, when placements at synthesis draws 1 to 3 missed W on that
+path (vector_index to next_end), by 43.2, 37.8 and 31.3 ps (3 threads). In
+c60b6f6 the first tail's close moves the end to 9 vectors after the second
+tail's first vector, in the step that already holds the end, and the
+follow's earliest end keeps to the same bound from the register side:
+
+==============  ============  ============
+Draw            beb87e2       c60b6f6
+==============  ============  ============
+0               n.r.          +51.0 ps
+1               -43.2 ps      +49.3 ps
+2               -37.8 ps      +50.4 ps
+3               -31.3 ps      +32.7 ps
+==============  ============  ============
+
+W after placement with ideal clocks, c60b6f6 at 8 threads as the flow runs;
+the beb87e2 figures come from 3 threads and are not repeatable at 8.
+
 TR-3 to TR-5 were faults of the text, and TR-5 stays open as a limitation.
 
 Cases
