@@ -1190,31 +1190,40 @@ and the correlator are 62% of the lane. The lane's RTL did not change in
 releases 1.1 and 1.2, and its synthesized netlist is the same file as in
 release 1.0 (r24, r28 and r31).
 
-Figures from run r43 (the synthesis of the release run of release 1.4).
+Figures from run r48 (the synthesis of the release run of release 1.5).
 
 ================================================== ========= ======= =======
 Top unit                                           Registers Logic   Cells
 ================================================== ========= ======= =======
-qualification, states, flip and turn (tracker)     514       6,736   7,250
-per-bin pass                                       636       4,941   5,577
-FFT                                                989       3,429   4,418
-arbitration                                        260       3,417   3,677
-block scheduler                                    179       1,597   1,776
-CORDIC, phase                                      59        1,319   1,378
-CORDIC, frequency                                  59        1,306   1,365
+qualification, states, flip and turn (tracker)     522       7,061   7,583
+per-bin pass                                       636       5,239   5,875
+FFT                                                989       3,456   4,445
+arbitration                                        260       3,407   3,667
+block scheduler                                    181       1,631   1,812
+CORDIC, frequency                                  59        1,173   1,232
+CORDIC, phase                                      59        1,159   1,218
 APB                                                332       732     1,064
-ingress                                            485       232     717
-capture                                            174       265     439
-memory ports                                       0         431     431
-report register, previous phase and control state  104       278     382
-twiddle lookup                                     76        189     265
+ingress                                            485       233     718
+capture                                            174       270     444
+memory ports                                       0         425     425
+report register, previous phase and control state  104       279     383
+twiddle lookup                                     76        190     266
 broadcast logic at the lanes' pins                 0         244     244
-estimator sequencing and table loader              75        148     223
+estimator sequencing and table loader              75        149     224
 estimate port                                      53        152     205
 clock muxes, clock gates and synchronisers         58        33      91
 logic that feeds output ports only                 0         89      89
-total                                              4,053     25,538  29,591
+total                                              4,063     25,922  29,985
 ================================================== ========= ======= =======
+
+Release 1.5 has 394 cells more than release 1.4 (r43, 29,591 cells, 4,053
+flops). The tracker gained about 330 cells and 8 flops (the word count up to
+four words, and the directions of the reported frequency over three and four
+words with their known flag), and the block scheduler about 35 cells and 2
+flops (the second tail's wait and the bound on the block after it). The
+per-bin pass gained about 300 cells and the two CORDICs lost about 280, whose
+RTL did not change, which is the synthesis draw. The top's two chains hold
+3,997 of the 4,063 flops, under the plan's 2,000 a chain.
 
 Release 1.4 has 882 cells more than release 1.3 (r37, 28,709 cells, 4,055
 flops). The tracker gained about 340 cells and lost 11 flops: the kept peak
@@ -1225,8 +1234,7 @@ misses, the end moved with the center, and tails of two vectors), and the
 control state 31 cells and 6 flops (the count of vectors written since
 capture restarted). The two CORDICs, whose RTL did not change, gained about
 310 cells and the per-bin pass and the FFT lost about 165, which is the
-synthesis draw. The top's two chains hold 4,053 flops less the synchronisers
-and the clock muxes' own, under the plan's 2,000 a chain.
+synthesis draw.
 
 Release 1.3 had 1,111 cells more than release 1.2 (r31, 27,598 cells, 4,030
 flops): about 1,290 cells in the tracker (the reach over missed words, the
@@ -1237,10 +1245,10 @@ CORDICs lost about 580 with their four start sums. Synthesis draws again with
 every change of the RTL, so each unit's logic moves by up to about 150 cells
 from one release to the next with no change of its own.
 
-The top's own logic is planned at 29,600 cells, 4,100 of them flops. That is
-12,591 cells above the estimate. The per-bin pass, with two complex
-multiplications for each bin, and the FFT together have 9,995 cells, 34% of
-the top. The tracker has 7,250, then come arbitration of the eight 30-bit
+The top's own logic is planned at 30,000 cells, 4,100 of them flops. That is
+12,985 cells above the estimate. The per-bin pass, with two complex
+multiplications for each bin, and the FFT together have 10,320 cells, 34% of
+the top. The tracker has 7,583, then come arbitration of the eight 30-bit
 metrics with the winner's record, the block scheduler and the two CORDICs.
 
 Against the table of r16 (24,456 cells), the top has grown by 2,203 cells.
@@ -1773,7 +1781,7 @@ clear drops leave the lane's outputs as they were. From now on a change to
 test, and the run record that follows it names that reason. The limitations
 below are open under this rule.
 
-Six changes have been made under it, three of them before release 1.0.
+Eight changes have been made under it, three of them before release 1.0.
 The testbench case ``gaps`` gave report 1 25 cycles after its word's last
 sample, behind a 4-cycle gap, and
 ``gaps_n`` gave report 0 after 37 cycles, behind a 16-cycle gap. The gap
@@ -1834,6 +1842,18 @@ report`_ and `Gaps in smp_valid`_ describe, and the reference model with
 them (run records r40 to r42). Every committed case kept its reports, and six
 reports of the step cases end their block a vector later. Both levels kept
 their ports, pins and outlines, and the lane did not change.
+
+An eighth change makes release 1.5. Its reason is two function faults of
+release 1.4 that its bench did not hold: an end marker hidden by two or three
+missed words before it, and a report held past 24 cycles by a second gap
+inside a tail of two vectors (run record r46). The design review of the mend
+added two more of the same kind, a report held by short gaps at both vector
+boundaries of a window of three vectors and a word lost when the block after
+a second tail restarted the angle units (TR-1 and TR-2, run record r47). The
+tracker, scheduler and control changed as `End marker and flip`_, `Block
+ends`_ and `Gaps in smp_valid`_ describe, and the reference model with them.
+Every committed case kept its reports. Both levels kept their ports, pins and
+outlines, and the lane did not change.
 
 
 Known limitations

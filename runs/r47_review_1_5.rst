@@ -88,8 +88,10 @@ N, required words          648,000                 648,000
 N, late or lost            0, worst 24             0, worst 24
 =========================  ======================  ======================
 
-In W the second gap split the tail in 7,776 frames and word 9 lay in the
-second tail in 324, reported after 23 cycles at most. N forms no tail of
+The model of c60b6f6, with the bound after a second tail as it is now, gave
+the same figures (the sweep again, 16 minutes with 2 processes). In W the
+second gap split the tail in 7,776 frames and word 9 lay in the second tail
+in 324, reported after 23 cycles at most. N forms no tail of
 two vectors in this class. On beb87e2 the top's 12 bench runs, the short
 random run and the long random draw (21,599 required words, worst 23
 cycles) passed, and every generated case came out unchanged.
