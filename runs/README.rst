@@ -66,6 +66,7 @@ r44  top    bench, mutants  n.r.          n.r.       n.r.     n.r.      n.r.  n.
 r45  top    placement       +22.3 / n.r.  0 / n.r.   -7.1     n.r.      n.r.  n.r.           `r45_draws_1_4.rst`_
 r46  top    placement       +50.2 / +333  0 / 0      -7.1     n.r.      n.r.  44,923 (1)     `r46_faults_1_5.rst`_
 r47  top    bench, sweep    n.r.          n.r.       n.r.     n.r.      n.r.  n.r.           `r47_review_1_5.rst`_
+r48  both   make signoff    +39.2 / +340  0 / 0      +9.4     n.r.      0     6,116 (5)      `r48_release_run.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -146,3 +147,4 @@ global route, and DRC counts the router's violations.
 .. _r45_draws_1_4.rst: r45_draws_1_4.rst
 .. _r46_faults_1_5.rst: r46_faults_1_5.rst
 .. _r47_review_1_5.rst: r47_review_1_5.rst
+.. _r48_release_run.rst: r48_release_run.rst
