@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan was reviewed twice before design work, each time by reading and
-arithmetic alone, with nothing simulated. The reviewers had only the
+arithmetic alone, with nothing simulated. Each review read only the
 requirements and the plan, and worked concrete cases through it. The first
 review gave findings DR-1 to DR-8, the second gave the cases SR-1 to SR-6.
 The change after release 1.0 (the tail block, the close before ``tp``'s
@@ -17,15 +17,15 @@ cases RR-1 onwards (see `Block rule of release 1.3`_). The change of release
 way and gave TR-1 to TR-5 (see `Changes of release 1.5`_). Every fix below is part
 of the specification. The last column gives the outcome so far: the 12 runs of
 the main testbench and the 3 runs of the lane's own bench pass at
-``CORR_BITS = 8``, and so do the reset and mode-switch simulations, except one
-word of the steps run (DR-6). The twelfth run, steps, holds the cases that were
+``CORR_BITS = 8``, and so do the reset and mode-switch simulations. The
+twelfth run, steps, holds the cases that were
 open in release 1.0 under DR-6 and SR-6, and since release 1.3 the
 requirement cases ``req_w1``, ``req_w2``, ``req_n1`` and ``req_n2``, one frame
 for each of ER-1 to ER-7, DR-6 and the frames on which the model of 1.2
 stopped. The random run (``make sim-random``) places frames of every class at
 random. For DR-1, DR-6, SR-6 and ER-1 to ER-7 the outcome is that of the
 release 1.3 RTL in the simulator, run records r33, r34 and r37, and every one
-of these cases passes again on the RTL of release 1.4 (r43).
+of these cases passes again on the RTL of release 1.5 (r48).
 
 The bench runs are named by their test. The project's own scripts are the
 mode-switch simulation (W to N to W under traffic on the zero-delay netlist,
@@ -469,7 +469,7 @@ step once or drift by a sample a word, with gaps of 1 to 20 cycles at and
 around the words), and gave the cases RR-1 to RR-5. The review worked the
 text before the fixes in the fourth column; the last column gives the outcome
 on the RTL in the simulator and on the reference model, and in the release
-runs r37 and r43 (release 1.4).
+runs r37, r43 and r48 (release 1.5).
 
 .. list-table::
    :header-rows: 1

@@ -65,9 +65,9 @@ Samples
 A vector arrives in every cycle in which ``smp_valid`` is 1. There is no
 backpressure, and ``smp_valid`` may be low for any number of cycles. A report
 leaves 20 or 21 cycles after the vector that holds its word's last sample, and
-a gap in between makes that 23 cycles at most, or 24 where a window widened
-after missed words leaves a tail of two vectors and a second gap splits it
-(specification, sections Report latency and Gaps in smp_valid). Samples are
+idle cycles in between make that 23 cycles at most, or 24 in the window of
+three vectors that two or three missed words leave (specification, sections
+Report latency and Gaps in smp_valid). Samples are
 not used while the acquisition side is in reset, during a rate switch, or while
 the lanes are cleared after either.
 
@@ -82,11 +82,11 @@ Report
 
 A report is one cycle of ``rpt_valid`` with ``rpt_data``. ``rpt_data`` is only
 defined in that cycle. The modem sees one report per tracked preamble word and
-none during the estimation field. Since release 1.3 the first report can be that of
-the word after the detecting word (the third of the run), where release 1.2
-began one word later in N and two in W. A word whose frequency cannot be
-measured (one sample off a missed word) is tracked without a report
-(specification, section The report).
+none during the estimation field. The first report can be that of the word
+after the detecting word (the third of the run). A word whose frequency
+cannot be measured (a hit after two or more missed words) is tracked without
+a report, and so is an end marker there, whose field is captured all the
+same (specification, sections The report and End marker and flip).
 
 Estimate read port
 ------------------

@@ -1186,9 +1186,8 @@ registers than the estimate, whose 3,000 are the count at ``CORR_BITS = 6``,
 and 7,994 fewer logic cells. Most of the lane's logic is adders, and the
 kit's full adder (FAx1) makes one adder bit in one cell, where the estimate
 counted several gates. Of the lane's cells, 2,038 are full adders. The lag
-and the correlator are 62% of the lane. The lane's RTL did not change in
-releases 1.1 and 1.2, and its synthesized netlist is the same file as in
-release 1.0 (r24, r28 and r31).
+and the correlator are 62% of the lane. The lane's RTL is that of
+release 1.0.
 
 Figures from run r48 (the synthesis of the release run of release 1.5).
 
@@ -1225,25 +1224,9 @@ per-bin pass gained about 300 cells and the two CORDICs lost about 280, whose
 RTL did not change, which is the synthesis draw. The top's two chains hold
 3,997 of the 4,063 flops, under the plan's 2,000 a chain.
 
-Release 1.4 has 882 cells more than release 1.3 (r37, 28,709 cells, 4,055
-flops). The tracker gained about 340 cells and lost 11 flops: the kept peak
-with its candidate replaced the copy that restored a split block, and the
-turn's word count, the kept index and the capture check came in. The block
-scheduler gained about 360 cells and 3 flops (the window's reach after
-misses, the end moved with the center, and tails of two vectors), and the
-control state 31 cells and 6 flops (the count of vectors written since
-capture restarted). The two CORDICs, whose RTL did not change, gained about
-310 cells and the per-bin pass and the FFT lost about 165, which is the
-synthesis draw.
-
-Release 1.3 had 1,111 cells more than release 1.2 (r31, 27,598 cells, 4,030
-flops): about 1,290 cells in the tracker (the reach over missed words, the
-report's frequency across a miss, and the turn's rounding in two cycles),
-about 670 in the block scheduler (the window's center and its arithmetic)
-and about 100 in the report register and control state, while the two
-CORDICs lost about 580 with their four start sums. Synthesis draws again with
-every change of the RTL, so each unit's logic moves by up to about 150 cells
-from one release to the next with no change of its own.
+Synthesis draws again with every change of the RTL, so each unit's logic
+moves by up to about 150 cells from one release to the next with no change
+of its own.
 
 The top's own logic is planned at 30,000 cells, 4,100 of them flops. That is
 12,985 cells above the estimate. The per-bin pass, with two complex
@@ -1251,66 +1234,39 @@ multiplications for each bin, and the FFT together have 10,320 cells, 34% of
 the top. The tracker has 7,583, then come arbitration of the eight 30-bit
 metrics with the winner's record, the block scheduler and the two CORDICs.
 
-Against the table of r16 (24,456 cells), the top has grown by 2,203 cells.
-Up to release 1.0 it grew by 3,113, to 27,569 cells in r24. The tracker took
-2,240 of them: the gap close and the turn between peaks (r17) added 206 flops
-and their logic, and the rework of r20 took 115 flops out again with the same
-outputs. The per-bin pass (+388) and the two CORDICs (+395) account for most
-of the rest, with their registers unchanged. No run has split that growth
-further.
-
-Release 1.1 has 910 cells fewer than r24. The units that its function change
-touched moved little: the tracker gained 92 cells (39 flops), the block
-scheduler 81 (6 flops) and the frequency CORDIC 35, while the report register
-and control state lost 32 (52 flops, because the report's delay lines went
-and the tracker now holds its fields), arbitration 14 and the phase CORDIC
-132. Together they grew by 30 cells and lost 7 flops. The other 940 cells
-came off units whose RTL did not change, 845 of them off the per-bin pass and
-91 off the FFT. That is the synthesis draw (see the run record r25), which
-maps the same arithmetic differently, and not the change.
-
-Release 1.2 changed no RTL and synthesizes the top at the tool's default
-draw (seed 0) in place of draw 2, which gives 939 cells more than release 1.1
-(26,659 in r28). 926 of them are logic in the arithmetic: the per-bin pass
-(+178), the tracker (+252), the FFT (+203) and the two CORDICs (+293), and 13
-are in the rest. The registers are unchanged (see the run record r30).
-
 The placed count comes from the routed layouts (``9_route.def`` of the lane
 and ``11_eco.def`` of the top), by the names that the flow gives the cells
 it adds, with ``scripts/size_table.py --def``. Logic is what synthesis made,
 and remapped logic what the timing repair rebuilt. Macros (the lanes at the
 top and the eight memories), fillers and decaps are not counted. The lane
-has 17,999 fillers and decaps and the top 89,144 (r43). ``make added-cells`` sorts
+has 17,999 fillers and decaps and the top 88,017 (r48). ``make added-cells`` sorts
 the hold, repair, port and remapped cells further by place and cause (run
 records r29 and r30).
 
-Figures from run r43.
+Figures from run r48.
 
 =========================== ======= =========== ======= =======
 Kind                        Lane    Eight lanes Top     Engine
 =========================== ======= =========== ======= =======
-logic                       13,532  108,256     26,787  135,043
-remapped logic              124     992         5,557   6,549
+logic                       13,532  108,256     27,618  135,874
+remapped logic              124     992         4,181   5,173
 taps                        1,038   8,304       10,867  19,171
-clock buffers               167     1,336       293     1,629
-hold buffers                441     3,528       2,126   5,654
-repair buffers              553     4,424       11,628  16,052
-port buffers                313     2,504       258     2,762
-scan output gates, buffers  4       32          6       38
-total                       16,172  129,376     57,522  186,898
+clock buffers               167     1,336       337     1,673
+hold buffers                441     3,528       2,150   5,678
+repair buffers              553     4,424       11,602  16,026
+port buffers                313     2,504       240     2,744
+scan output gates, buffers  4       32          4       36
+total                       16,172  129,376     56,999  186,375
 =========================== ======= =========== ======= =======
 
-The engine is planned at about 186,900 placed instances: 16,200 in each lane
-and 57,500 in the top, close to the estimate's 185,000. The eight lanes are
-38,624 below ``8 * 21,000``, and the top is 40,522 above its 17,000, because
+The engine is planned at about 186,400 placed instances: 16,200 in each lane
+and 57,000 in the top, close to the estimate's 185,000. The eight lanes are
+38,624 below ``8 * 21,000``, and the top is 39,999 above its 17,000, because
 the estimate counted only the top's synthesised cells. The top's die has
 fifteen times the lane's area, so it takes 10,867 taps, and the repair of its
-long wires and its arithmetic adds 13,754 hold and repair buffers. Release
-1.3 had 185,655 (r37). Release 1.4's top has 69 more cells of logic and 1,940
-more remapped, with 408 fewer hold and 360 fewer repair buffers. Release 1.2
-had 185,111 (r31), and release 1.1 189,606 (r28): the lane's input budget of
-release 1.2 took 300 hold buffers out of each lane, and the top's new balance
-and hold removal 3,197 hold buffers out of the top. Sign-off's placed cell
+long wires and its arithmetic adds 13,752 hold and repair buffers. Against
+release 1.4 (r43, 186,898) the top has 831 more cells of logic, from the
+larger synthesis, and 1,376 fewer remapped ones. Sign-off's placed cell
 counts leave the taps out.
 
 Lane outline
@@ -1635,23 +1591,21 @@ before``.
 Mutants that no pin shows
 -------------------------
 
-Three mutants of the sign-off's draw for release 1.4 survive every run: 17,
-26 and 95. None of them changes a pin under any input that this
+Four mutants of the sign-off's draw for release 1.5 survive every run: 17,
+26, 94 and 109. None of them changes a pin under any input that this
 specification allows, so no test at the pins can catch them. Mutants 17 and
 26 make the same changes as mutants 16 and 26 of release 1.0's draw, in
 files that have not changed since. For release 1.1 each of those was applied
 to a copy of the RTL, and every output pin of all twelve runs was compared,
-event by event, with the unmutated design; the traces were identical. Mutant
-95 makes the change of release 1.3's mutant 92, and its argument below rests
-on reasoning and on the sign-off's own runs of it, which all passed. Release
-1.3's mutant 108 (``cap_fs`` loaded when ``capture_start`` is low) is not in
-this draw, and its argument stays below. A fourth survivor of the release
-run's draw, mutant 92 (``run == 0`` stuck at 0 where the tracker settles
-whether a result is kept), drops a split block that starts a detection run
-from the kept peaks. The case ``kept_split_w`` shows it, with an end marker
-that is the run's third word, and catches it (run record r44). Mutant 110 survived release 1.0's draw in the same way as 17 and
-26. The draw of release 1.1 no longer holds it, and it stays as the case that
-the memory check above must catch.
+event by event, with the unmutated design; the traces were identical.
+Mutants 94 and 109 make the changes of release 1.3's mutants 92 and 108, and
+their arguments below rest on reasoning and on the sign-off's own runs of
+them, which all passed. Release 1.4's mutant 92 (``run == 0`` stuck at 0
+where the tracker settles whether a result is kept) drops a split block that
+starts a detection run from the kept peaks, and the case ``kept_split_w``
+catches it with an end marker that is the run's third word (run record
+r44). Mutant 110 survived release 1.0's draw in the same way as 17 and 26,
+and it stays as the case that the memory check above must catch.
 
 ====== ================================== ===========================================
 Mutant Change                             Effect
@@ -1663,13 +1617,13 @@ Mutant Change                             Effect
 26     lane 2, first flop of              lane 2 can leave reset one cycle early, while
        ``u_rst_sync`` clocked on the      ``ctl_clear`` still flushes it
        falling edge of ``clk_acq``
-95     ``acq_tracker``, the register      the register toggles between hits, and holds
+94     ``acq_tracker``, the register      the register toggles between hits, and holds
        ``report_on_track`` read inverted  its loaded value again in the one cycle
        everywhere, its own hold included  that reads it
-108    ``acq_tracker``, ``cap_fs`` loaded ``cap_fs`` holds the step-1 fields of the
+109    ``acq_tracker``, ``cap_fs`` loaded ``cap_fs`` holds the step-1 fields of the
        when ``capture_start`` is low      cycle before ``capture_start``, which are
-       instead of high (release 1.3's     the same, since results come at least
-       draw)                              two cycles apart
+       instead of high                    the same, since results come at least
+                                          two cycles apart
 110    ``acq_fft``, ``lead_valid`` stuck  extra reads of ``u_ref`` and ``u_twiddle``
        at 1 (through its ``lead_high``    whose data is never used
        term), release 1.0's draw
@@ -1712,7 +1666,7 @@ clock, and the third case occurred in ten of the twelve runs. In the mutated
 copy, lane 2's reset rose one cycle ahead of lane 1's at each of those
 releases, always with ``ctl_clear`` high, and no pin changed.
 
-**Mutant 95.** Release 1.3's draw numbered it 92. ``report_on_track`` is
+**Mutant 94.** Release 1.3's draw numbered it 92, and release 1.4's 95. ``report_on_track`` is
 loaded on a hit and read only by the report register of the control, in the
 fourth cycle after the hit (``fire_delay``). The mutant inverts the register's output at every reader,
 and its own hold path is one of them, so between loads the register takes its
@@ -1723,7 +1677,7 @@ hit. In TRACK the block window follows the word, so two hits are about a word
 apart, and the report fields rely on that as well. A test at the pins cannot
 tell the two apart.
 
-**Mutant 108.** Release 1.1's draw numbered it 106. The tracker loads ``cap_fs`` with ``8*kp + lane + 1`` from the
+**Mutant 109.** Release 1.1's draw numbered it 106, and release 1.3's 108. The tracker loads ``cap_fs`` with ``8*kp + lane + 1`` from the
 step-1 fields in the cycle of ``capture_start``, and the capture reads it only
 with ``cap_arm``, one cycle later. The mutant loads it in every other cycle
 and holds it in that one, so at ``cap_arm`` it holds the step-1 fields of the
@@ -1739,12 +1693,13 @@ two cycles apart:
    `Block ends`_).
 #. A tail vector that arrives in the cycle after its close ends the tail a
    cycle later, so a gap close and its tail's end are two cycles apart at
-   least (see `Gaps in smp_valid`_).
+   least, and a second tail ends three cycles after the first at the
+   earliest (see `Gaps in smp_valid`_).
 #. A tail that is taken enters the cycle after its split block's decision, at
    least three cycles after that block's result.
 
-The reference model of this release stops with an error on two block ends
-closer than two lines, and it met none over the cases and the 1,200 random
+The reference model stops with an error on two block ends closer than
+two lines, and it met none over the cases and the 1,200 random
 frames of the diagnosis (run record r33). The count of results in
 consecutive cycles in the simulator's runs is from release 1.1 and was not
 taken again.
