@@ -66,10 +66,10 @@ A vector arrives in every cycle in which ``smp_valid`` is 1. There is no
 backpressure, and ``smp_valid`` may be low for any number of cycles. A report
 leaves 20 or 21 cycles after the vector that holds its word's last sample, and
 idle cycles in between make that 23 cycles at most, or 24 in the window of
-three vectors that two or three missed words leave (specification, sections
-Report latency and Gaps in smp_valid). Samples are
-not used while the acquisition side is in reset, during a rate switch, or while
-the lanes are cleared after either.
+three vectors that two or three missed words leave and in the block after a
+second tail (specification, sections Report latency and Gaps in smp_valid).
+Samples are not used while the acquisition side is in reset, during a rate
+switch, or while the lanes are cleared after either.
 
 The engine counts valid vectors from a lane clear, and the report's timing
 field is a position in that count. A testbench that needs a known origin keeps
@@ -84,9 +84,10 @@ A report is one cycle of ``rpt_valid`` with ``rpt_data``. ``rpt_data`` is only
 defined in that cycle. The modem sees one report per tracked preamble word and
 none during the estimation field. The first report can be that of the word
 after the detecting word (the third of the run). A word whose frequency
-cannot be measured (a hit after two or more missed words) is tracked without
-a report, and so is an end marker there, whose field is captured all the
-same (specification, sections The report and End marker and flip).
+cannot be measured (a hit after two or more missed words, or after one before
+any report of its TRACK) is tracked without a report, and so is an end marker
+there, whose field is captured all the same (specification, sections The
+report and End marker and flip).
 
 Estimate read port
 ------------------

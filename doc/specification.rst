@@ -254,9 +254,9 @@ report leaves 20 or 21 cycles after its word, or 22 in a window of three
 vectors after misses. Idle cycles between the word's vector and the block's
 last vector add their number, and the third of them ends the block, so the
 block's report leaves 23 cycles after the word at most, or 24 in a window of
-three vectors. The tail of a split block is decided after the split block, and
-its word leaves 22 cycles after its vector at most, or 24 when idle cycles
-close a tail of two vectors.
+three vectors and in the block after a second tail. The tail of a split block
+is decided after the split block, and its word leaves 22 cycles after its
+vector at most, or 24 when idle cycles close a tail of two vectors.
 
 The testbench prints the largest latency of every run, gap cycles counted.
 The random run of the testbench (see `Verification`_) prints it over its
