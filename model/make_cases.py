@@ -1177,6 +1177,46 @@ def case_chain_restart():
     return case
 
 
+# requirement cases of release 1.5's function faults, at a THRESHOLD of the metric of a clean word of
+# amplitude 44
+
+# missed words of each pattern, the number of Ga words, and how a label names them
+MARKER_UNREPORTED = {
+    "a": (8, (3, 5, 6, 7), "words 3 and 5 to 7"),
+    "b": (8, (3, 4, 6, 7), "words 3, 4, 6 and 7"),
+    "c": (10, (0, 1, 2, 3, 4, 8, 9), "words 0 to 4, 8 and 9"),
+}
+
+
+def case_marker_unreported(mode):
+    """An end marker after two or three missed words, before any report of its TRACK.
+
+    With words 3 and 5 to 7 missed (a), word 4 is a hit after one miss with no frequency reported
+    before it, and the end marker follows three misses, its turn from word 4 spanning four words. With
+    words 3, 4, 6 and 7 missed (b), word 5 is the hit after two misses and the end marker's turn spans
+    three words. In c the preamble has 10 Ga words, words 0 to 4, 8 and 9 are missed, the detection
+    comes on word 7, and the end marker follows two misses. No word is required in any of them, because
+    each hit after the misses is tracked without a report, but every field must be estimated. Each pattern
+    comes at three carriers between -190.25 and 195.75 steps, at amplitude 80 with noise 0.8.
+    """
+    def plan(pattern, steps, position):
+        words, faded, named = MARKER_UNREPORTED[pattern]
+        return Plan(f"{pattern}, {words} Ga words, {named} faded, {steps} steps, position {position}",
+                    words=words, fades={word: 0.0 for word in faded}, steps=steps,
+                    lead=lead_for_position(mode, position), report_from=words + 1)
+
+    if mode == MODE_W:
+        frames = [("a", 135, 39), ("a", -190.25, 12), ("a", 60.75, 50), ("b", -120.25, 3), ("b", 135.25, 27),
+                  ("b", 195.75, 61), ("c", -60.25, 18), ("c", 170.25, 44), ("c", -155.75, 33)]
+    else:
+        frames = [("a", 135, 71), ("a", -190.25, 12), ("a", 60.75, 100), ("b", -120.25, 3), ("b", 135.25, 91),
+                  ("b", 195.75, 61), ("c", -60.25, 18), ("c", 170.25, 124), ("c", -155.75, 45)]
+    plans = [plan(pattern, steps, position) for pattern, steps, position in frames]
+    return case_requirement(mode_name("marker_unreported", mode), mode, plans,
+                            "8 or 10 Ga words and the end marker after two or three missed words, before any "
+                            "report", threshold=word_metric(mode, 44), noise=0.8)
+
+
 # repeated words of a chosen shape, without end marker or field
 
 def pattern_frame(a, b, words, seed, mode=MODE_W):
@@ -1364,6 +1404,8 @@ CASES = {
     "stale_window_n": lambda: case_stale_window(MODE_N),
     "window_gaps_w": case_window_gaps,
     "chain_restart_w": case_chain_restart,
+    "marker_unreported_w": lambda: case_marker_unreported(MODE_W),
+    "marker_unreported_n": lambda: case_marker_unreported(MODE_N),
 }
 
 
