@@ -1217,6 +1217,66 @@ def case_marker_unreported(mode):
                             "report", threshold=word_metric(mode, 44), noise=0.8)
 
 
+# missed words of second_tail_w, and the word whose window the first gap splits at each lane
+SECOND_TAIL_MISSED = (6, 7, 8)
+SECOND_TAIL_WORD = {2: 10, 4: 9}
+
+
+def tail_window(plan, word):
+    """First and last vector of a word's window, placed from the last hit before the missed words."""
+    last_hit = SECOND_TAIL_MISSED[0] - 1
+    center = plan.ends[last_hit] + (word - last_hit) * word_samples(MODE_W)
+    # The widening stays until the hit after the misses is decided, so the word after it keeps it as well.
+    reach = WINDOW_REACH + (len(SECOND_TAIL_MISSED) if word <= SECOND_TAIL_MISSED[-1] + 2 else 0)
+    return (center - reach) // 8, (center + reach) // 8
+
+
+def case_second_tail():
+    """A gap that closes a window right after a second tail, in W.
+
+    Words 6 to 8 are missed, so word 9 is a hit after three misses, exempt, and the windows of words 9 and
+    10 reach 6 samples either side over three vectors. On lane 2 smp_valid is low before word 10's vector,
+    the window's middle one, which leaves that vector and the next as a tail of two vectors, and again
+    before the next, which closes the first tail with word 10's vector alone and starts a second tail. The
+    window of word 11 then covers the vector before its own and its own, and a third gap closes the block
+    after the first of them. The open block's end lies further on, so no tail is formed, and words 11 and
+    12 fall into one block. On lane 4 the same two gaps come one word earlier, around word 9's vector, and
+    the third closes word 10's window after its first vector. Every preamble has 14 Ga words without an
+    end marker, and words 10 to 13 must be reported within 24 cycles with their own peak and frequency.
+    The block schedule runs on from one preamble to the next, so the order is part of the case.
+    """
+    def plan(lane, lines, steps):
+        word = SECOND_TAIL_WORD[lane]
+        first, second, third = lines
+        return Plan(f"lane {lane}, gaps of {first}, {second} and {third} around word {word}, {steps} steps",
+                    words=14, fades={missed: 0.0 for missed in SECOND_TAIL_MISSED}, steps=steps,
+                    end_marker=False, lead=lead_for_position(MODE_W, lane),
+                    gaps=((word, 0, first), (word, 1, second), (word + 1, 0, third)))
+
+    plans = [plan(2, lines, steps) for lines, steps in (((3, 3, 3), 40.25), ((3, 3, 3), 47.25),
+                                                        ((8, 3, 3), 40.25), ((3, 8, 3), 47.25),
+                                                        ((3, 3, 8), -60.25), ((8, 8, 3), 130.25),
+                                                        ((3, 8, 8), -150.25), ((8, 8, 8), 55.25))]
+    plans += [plan(4, lines, steps) for lines, steps in (((3, 3, 3), 40.25), ((3, 8, 3), -60.25),
+                                                         ((8, 3, 8), 130.25))]
+    case = case_requirement("second_tail_w", MODE_W, plans,
+                            "words 6 to 8 missed, gaps before and after the middle vector of a window of three "
+                            "vectors and after the next window's first vector",
+                            threshold=word_metric(MODE_W, 44), noise=0.0)
+
+    # the split window's middle vector, and the next word's window cut after its first vector
+    for plan in plans:
+        word = SECOND_TAIL_WORD[plan.ends[0] % 8]
+        vector, after = plan.ends[word] // 8, plan.ends[word + 1] // 8
+        gaps = [first for first, _ in plan.gap_list()]
+        if tail_window(plan, word) != (vector - 1, vector + 1) or tail_window(plan, word + 1)[0] != after - 1:
+            raise AssertionError(f"second_tail_w, {plan.label}: windows {tail_window(plan, word)} and "
+                                 f"{tail_window(plan, word + 1)}, words in {vector} and {after}")
+        if gaps != [vector, vector + 1, after]:
+            raise AssertionError(f"second_tail_w, {plan.label}: gaps before vectors {gaps}")
+    return case
+
+
 # repeated words of a chosen shape, without end marker or field
 
 def pattern_frame(a, b, words, seed, mode=MODE_W):
@@ -1406,6 +1466,7 @@ CASES = {
     "chain_restart_w": case_chain_restart,
     "marker_unreported_w": lambda: case_marker_unreported(MODE_W),
     "marker_unreported_n": lambda: case_marker_unreported(MODE_N),
+    "second_tail_w": case_second_tail,
 }
 
 
