@@ -543,10 +543,14 @@ class Engine:
         self.word_reference = (0, 0)
         self.word_reference_valid = False
         self.since_kept = 2
-        # the last reported frequency of this TRACK as the tracker took it at the last decision, and the
-        # lines from which each reported frequency is in the control's register
+        # the last measured frequency of this TRACK as the tracker took it at the last decision, and the
+        # lines from which each measured frequency is in the control's register: those of the reports, and
+        # before them those of the detection run, of which a result that restarts the angle units before they
+        # finish drops the last
         self.reference_frequency = None
         self.reported_frequencies = []
+        self.run_frequencies = []
+        self.measure_start = None
 
         # frequency from the turn between peaks
         self.previous_position = None
@@ -671,6 +675,7 @@ class Engine:
 
     def end_block(self, last, line):
         self.spaced(line)
+        chain = self.tail_chain
         self.tail_chain = False
         result = block_result(self.arrays, self.blocks_ended, self.block_first, last, self.sizes)
         result.end_line = line
@@ -680,29 +685,34 @@ class Engine:
         self.blocks_ended += 1
         self.block_first = last + 1
         # The vectors held back form a tail only where they hold part of the window; past it they open
-        # the next block. A window widened after a miss can leave two vectors for the tail.
-        if last != self.next_end and self.next_end <= self.window_low + (2 if self.window_wide else 1):
-            if self.next_end > last + 2:
+        # the next block. A window widened after a miss can leave two vectors for the tail. After a second
+        # tail the end can lie past the window, so the tail ends with the window's last vector.
+        tail_end = self.next_end
+        if chain and self.center is not None:
+            tail_end = min(tail_end, (self.center + self.window_size()) // 8)
+        room = 4 if self.next_end == last + 2 else 3
+        if last != self.next_end and last < tail_end and tail_end <= self.window_low + (2 if self.window_wide else 1):
+            if tail_end > last + 2:
                 raise ModelError("a tail of more than two vectors")
             result.split = True
             self.tail_first = last + 1
-            self.tail_end = self.next_end
+            self.tail_end = tail_end
             self.split_line = line
             self.close_hold = 1
-        self.advance(result.split)
+        self.advance(result.split, room)
 
     # The next block ends with the vector that holds the last sample its word can take, WINDOW samples
     # after the position that the block results have shown, or one word after the present end before any
     # has. It comes two vectors after the present end at the earliest, three after a split block's, whose
     # tail may take one vector more.
-    def advance(self, split):
+    def advance(self, split, room=3):
         self.advanced = True
         if self.center is None:
             self.next_end += self.vpw
         else:
             size = self.window_size()
             self.center += self.word
-            room = (4 if self.tail_end == self.tail_first + 1 else 3) if split else 2
+            room = room if split else 2
             self.next_end = max((self.center + size) // 8, self.next_end + room)
             self.window_low = (self.center - size) // 8
             self.window_wide = size > WINDOW
@@ -811,7 +821,7 @@ class Engine:
         # end marker: the turn from the last kept peak, counted in words from the two peaks' sample indices
         # (modulo 1024), against the last turn between kept peaks one word apart, or that turn doubled when
         # the peaks are two words apart. In TRACK a turn over three or four words is tested against the last
-        # reported frequency over as many words.
+        # measured frequency over as many words.
         turn = peak_turn(result.ca, self.previous_ca)
         comparable = comparable_peaks(result.metric, self.previous_metric)
         apart = (absolute - self.previous_index) % SPAN_MODULO
@@ -859,6 +869,8 @@ class Engine:
         stepped = self.since_kept == 0 and one_word and self.previous_position is not None and \
             self.previous_phase_ready and comparable and circular_distance(position, self.previous_position, self.word) == 1
         on_track = position == self.track_position and self.misses == 0
+        # the detecting word's lag holds if the word before it lay at the same position
+        on_run = self.since_kept == 0 and one_word and position == self.run_position
         bridged = not stepped and not on_track and self.misses == 1 and self.last_frequency is not None
         silent = not stepped and not bridged and not on_track
         self.previous = nlag
@@ -882,6 +894,16 @@ class Engine:
             self.since_kept = min(self.since_kept + 1, 2)
 
         if self.state == SEARCH:
+            # A word that continues a run has its frequency measured as a hit's would be, but not reported.
+            # A run that breaks or starts again drops those before it.
+            if taken and self.run > 0:
+                if stepped or on_run:
+                    phase = cordic_angle(result.ca[0], result.ca[1])
+                    measured = (phase - self.previous_phase) % 4096 if stepped else cordic_angle(nlag[0], nlag[1])
+                    self.run_frequencies.append((line + FREQUENCY_LINES, measured))
+                    self.measure_start = (result.start_line, self.run_frequencies)
+            else:
+                self.run_frequencies = []
             if taken:
                 self.run += 1
             elif qualified:
@@ -909,6 +931,11 @@ class Engine:
     # The phase unit starts on every result that is taken. Its last angle is kept as the previous phase
     # when it had the time to finish, except after a split block that waits for its tail.
     def start_angles(self, result):
+        if self.measure_start is not None:
+            start, frequencies = self.measure_start
+            if result.start_line - start < ANGLE_LINES and frequencies:
+                frequencies.pop()
+        self.measure_start = None
         if self.skip_phase:
             self.skip_phase = False
         else:
@@ -930,7 +957,10 @@ class Engine:
         self.track_position = position
         self.misses = 0
         self.last_frequency = None
-        self.reported_frequencies = []
+        # the run's measured frequencies are for the tracker only, since the bridge after one missed word asks
+        # for a reported one
+        self.reported_frequencies = self.run_frequencies
+        self.run_frequencies = []
 
     def hit(self, result, line, position, nlag, flip, stepped=False, silent=False, bridged=False):
         kp = result.peak_vector

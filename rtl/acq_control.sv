@@ -109,6 +109,11 @@ module acq_control
   logic [11:0] frequency;
 
   logic        report_fire;
+  logic        measure_fire;
+  logic [REPORT_DELAY-1:0] measure_delay;
+  logic        measured;
+  logic        measure_clear;
+  logic        reference_known;
   logic        report_end;
   logic        report_stepped;
   logic        phase_busy;
@@ -344,13 +349,15 @@ module acq_control
     .capture_vector     (cap_vec),
     .captured_vectors   (captured_vectors),
     .frequency          (last_frequency),
-    .frequency_known    (frequency_known),
+    .frequency_known    (reference_known),
     .state              (engine_state),
     .cap_arm            (cap_arm),
     .cap_fs             (cap_fs),
     .cap_done           (cap_done),
     .est_done           (est_done),
     .report_fire        (report_fire),
+    .measure_fire       (measure_fire),
+    .measure_clear      (measure_clear),
     .report_end         (report_end),
     .report_stepped     (report_stepped),
     .report_on_track    (report_on_track),
@@ -396,6 +403,17 @@ module acq_control
     end
   end
 
+  // A result that starts the angle units before they finish drops the measurement.
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      measure_delay <= '0;
+    end else begin
+      measure_delay <= {measure_delay[REPORT_DELAY-2:0], measure_fire} & ~{REPORT_DELAY{result_valid}};
+    end
+  end
+
+  assign measured = measure_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track);
+
   // report register, frequency turned by half a turn on the end marker
   assign turn_frequency = phase - previous_phase;
   assign frequency_turned = report_stepped & previous_phase_ready;
@@ -432,7 +450,10 @@ module acq_control
     end
   end
 
-  // phase of the last hit, and the last reported frequency in this TRACK
+  // Phase of the last hit, and the last measured frequency in this TRACK. That
+  // is the last reported one, or before any report the last one of the
+  // detection run, which only the tracker reads: the bridge asks for a reported
+  // one.
   always_ff @(posedge clk) begin
     if (fire_delay[REPORT_DELAY-1]) begin
       hit_phase <= phase;
@@ -440,7 +461,7 @@ module acq_control
   end
 
   always_ff @(posedge clk) begin
-    if (fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track | frequency_bridged)) begin
+    if ((fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track | frequency_bridged)) | measured) begin
       last_frequency <= frequency_field;
     end
   end
@@ -450,6 +471,14 @@ module acq_control
       frequency_known <= 1'b0;
     end else if (fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track | frequency_bridged)) begin
       frequency_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | hold | measure_clear) begin
+      reference_known <= 1'b0;
+    end else if ((fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track | frequency_bridged)) | measured) begin
+      reference_known <= 1'b1;
     end
   end
 

@@ -66,6 +66,9 @@ module acq_scheduler (
   logic        tail_follows;
   logic        advance;
   logic [15:0] tail_past;
+  logic [15:0] tail_last;
+  logic [15:0] tail_distance;
+  logic [15:0] window_after_end;
   logic        split_close;
   logic [15:0] low_distance;
   logic [15:0] end_distance;
@@ -163,9 +166,13 @@ module acq_scheduler (
 
   // The vectors held back form a tail only where they hold part of the window,
   // whose two vectors at most start at window_low, or three once it has widened;
-  // past it they open the next block.
-  assign tail_past = next_end - window_low - (window_wide ? 16'd3 : 16'd2);
-  assign split_close = gap_close & tail_past[15];
+  // past it they open the next block. After a second tail the end can lie past
+  // the window, so the tail then ends with the window's last vector.
+  assign window_after_end = next_end - center_end;
+  assign tail_last = (tail_chain & ~window_after_end[15]) ? center_end : next_end;
+  assign tail_past = tail_last - window_low - (window_wide ? 16'd3 : 16'd2);
+  assign tail_distance = tail_last - last_seen;
+  assign split_close = gap_close & tail_past[15] & ~tail_distance[15] & (tail_distance != 16'd0);
 
   assign low_distance = last_seen - window_low;
   assign end_distance = next_end - last_seen;
@@ -354,7 +361,7 @@ module acq_scheduler (
       tail_two <= 1'b0;
       tail_seen <= 1'b0;
     end else if (split_close) begin
-      tail_two <= end_distance == 16'd2;
+      tail_two <= tail_distance == 16'd2;
       tail_seen <= 1'b0;
     end else if (input_valid & tail_pending) begin
       tail_seen <= 1'b1;

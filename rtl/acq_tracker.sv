@@ -48,6 +48,8 @@ module acq_tracker
   input  logic                        est_done,
 
   output logic                        report_fire,
+  output logic                        measure_fire,
+  output logic                        measure_clear,
   output logic                        report_end,
   output logic                        report_stepped,
   output logic                        report_on_track,
@@ -65,7 +67,8 @@ module acq_tracker
   // hit), against the last turn between kept peaks a word apart, or that turn
   // doubled across one result that was not kept. Both turns must join peaks
   // within a factor of 8 in metric. In TRACK a turn across two or three missed
-  // words is tested against the last reported frequency over as many words. A
+  // words is tested against the TRACK's last measured frequency over as many
+  // words, that of its last report or of the detection run. A
   // block split by a gap whose peak is not taken is put aside, and its tail
   // block is then taken in its place.
 
@@ -148,6 +151,7 @@ module acq_tracker
   logic                      flip;
   logic                      step2_comparable;
   logic                      step2_near_run;
+  logic                      step2_on_run;
   logic                      step2_near_track;
   logic                      step2_on_track;
   logic                      step2_position_top;
@@ -211,6 +215,7 @@ module acq_tracker
   logic                      hit;
   logic                      miss;
   logic                      capture_start;
+  logic                      measuring;
 
   // One of eight directions as {i on, i negative, q on, q negative}, from an eighth of a turn counted up
   // from the I axis.
@@ -419,6 +424,7 @@ module acq_tracker
     step2_near_track <= near_track_next;
     step2_kept <= step1_valid & kept_next;
     step2_on_track <= track_difference == 7'd0;
+    step2_on_run <= run_difference == 7'd0;
     step2_position_top <= position[6];
     step2_captured <= (captured_vectors == 6'd63) | ((field_age[15:6] == '0) & (field_age[5:0] <= captured_vectors));
   end
@@ -476,7 +482,7 @@ module acq_tracker
 
   // Over three or four words in TRACK the rounded turn of one word is too coarse,
   // since its error grows with each word, so the reference is the direction of
-  // the last reported frequency over as many words, rounded to an eighth of a turn.
+  // the last measured frequency over as many words, rounded to an eighth of a turn.
   assign three_turns = frequency + {frequency[10:0], 1'b0};
   assign four_turns = {frequency[9:0], 2'b00};
   assign three_rounded = three_turns + 12'd256;
@@ -685,14 +691,44 @@ module acq_tracker
     end
   end
 
+  // The frequency of each word that continues a detection run is measured as
+  // a hit's would be, but not reported, so that a turn over three or four words
+  // before the first report of the TRACK has a reference. A result in the
+  // decision cycle restarts the angle units, so it drops the measurement. A run
+  // that breaks or starts again drops those before it.
+  assign measuring = decided & (state == SEARCH) & enable & continued & (run != 2'd0);
+  assign measure_clear = (state == SEARCH) & ((run == 2'd0) | (decided & ~continued));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      measure_fire <= 1'b0;
+    end else begin
+      measure_fire <= measuring & ~winner_valid;
+    end
+  end
+
   // The fields hold until the next hit, at least a block later, so the report
   // register can take them as the angles stand, without a delay line.
   always_ff @(posedge clk) begin
-    if (hit) begin
-      report_end <= flip;
+    if (hit | measuring) begin
       report_stepped <= step2_stepped & step2_comparable & (since_kept == 2'd0) & step1_one_word;
+    end
+  end
+
+  // a run's lag holds if the word before lay at the same position
+  always_ff @(posedge clk) begin
+    if (hit) begin
       report_on_track <= step2_on_track & (misses == 3'd0);
       report_after_miss <= misses == 3'd1;
+    end else if (measuring) begin
+      report_on_track <= step2_on_run & (since_kept == 2'd0) & step1_one_word;
+      report_after_miss <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit) begin
+      report_end <= flip;
       report_position <= step2_position;
       report_magnitude <= step1_metric[METRIC_BITS-1 -: 16];
     end
