@@ -626,12 +626,12 @@ RTL that mends them; the last column gives the outcome in the simulator.
        tested, and the frame gets no estimate. The text said this needs a
        late detection.
      - low
-     - None in this release. The text now gives the case. Taking ``f``
-       from the detecting block's lag would test it, and changes the report
-       of the first words.
-     - no bench case
-     - open (specification, Known limitations; signoff/pending
-       marker_before_report)
+     - Release 1.6 measures the frequency of every word that continues the
+       detection run, without a report, and tests such a turn against the
+       last measurement until the TRACK's first report.
+     - marker_unreported_w and marker_unreported_n (dr6 run)
+     - closed in release 1.6: none of the 18 fields was estimated on the
+       RTL of release 1.5, and all 18 are now (run record r49)
 
 The review also worked and found to hold: the rounding of ``k*f`` to an
 eighth of a turn and its error of 25.3 degrees at most over four words,

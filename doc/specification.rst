@@ -460,13 +460,25 @@ words, up to four: ``k = (apart + W/2) / W`` with ``W`` the word's samples and
 turn over two words, such as one across a missed word, is tested against
 ``pdir`` doubled (``(i + jq)^2``, each part again -1, 0 or +1). In TRACK a turn
 over three or four words, that of a hit after two or three misses, is tested
-against the last reported frequency ``f`` of this TRACK (see `The report`_)
-over as many words, rounded to an eighth of a turn::
+against the last measured frequency ``f`` of this TRACK over as many words,
+rounded to an eighth of a turn::
 
    eighth = ((k*f + 256) mod 4096) >> 9            0 is (1, 0), 1 is (1, 1), ... 7 is (1, -1)
 
-and needs no ``pnear``. Before the first report of a TRACK, and in any other
-state, such a turn is not tested, and neither is any other count. A kept turn
+and needs no ``pnear``. ``f`` is the frequency field of the TRACK's last
+report (see `The report`_). Before the first report it is that of the last
+word of the detection run whose frequency was measured. Every word that
+continues a run in SEARCH, the detecting word included, has its frequency
+measured as a hit's would be, from the turn between peaks when it is stepped
+or from its lag when it lies at the position of the word before it, but sends
+no report. The measurement is read with the angles, 4 cycles after the
+decision, and is dropped when a later result starts the angle units before
+they finish, as the short block after the first window can. A run that breaks
+or starts again drops the measurements before it. For example, where the word
+after the detecting word follows it by two cycles, the detecting word's
+measurement is dropped and the second word's stands. With no measured
+frequency in the TRACK, and in any other state, such a turn is not tested,
+and neither is any other count. A kept turn
 over one word becomes the reference. In TRACK a kept turn over two to four
 words keeps it, since missed words left the gap. Any other kept turn leaves
 none, since its blocks did not follow the words, as where the one-word blocks
@@ -483,7 +495,7 @@ has to be more than 63 degrees off before it is misread. Doubled, the reference
 moves by 53.2 degrees at most, and a turn across a missed word has to be more
 than 36.8 degrees off. Tripled it would move by 80 degrees and taken four times
 by 106, past the 90 degrees at which every turn is misread, so a turn over
-three or four words takes the reported frequency instead. That lies within 8
+three or four words takes the measured frequency instead. That lies within 8
 steps of the carrier's turn (see `The report`_), 32 steps over four words, so
 the rounded direction is at most 25.3 degrees off. For example at 270 steps a
 word in W, four ``Ga`` words turn by 95 degrees, against ``pdir = (1, 0)``
@@ -1118,6 +1130,19 @@ close moves that block's end to 9 vectors after the second tail's first
 vector, since the second tail takes three vectors at most, and a later move
 of the window keeps to the same bound.
 
+That bound can hold the block up to two vectors past its window. A gap that
+closes the block then judges the vectors held back against the window's last
+vector instead of the block's end: those up to the window's last vector form
+a tail, and the rest open the next block. For example in W, after three
+missed words the window of word 10 covers vectors 8999 to 9001, and
+``smp_valid`` is low for 3 cycles after each of vectors 8999 and 9000, which
+leaves vector 9001 as a second tail and moves the end of the block after it
+to vector 9010. The window of word 11 covers vectors 9007 and 9008, and a gap
+of 3 cycles after vector 9007 closes the block there. Vector 9008 then forms
+a tail, and word 11 in it is reported 22 cycles after its vector. Without the
+window's own end the gap would leave no tail, vector 9008 would open the block
+of word 12, and one of the two words would be lost.
+
 For example in W, after two missed words the window ``c = 5123`` has the reach
 5 and covers vectors 639 to 641. ``smp_valid`` is low for 3 cycles before
 vector 640 and for 6 after it. The first gap closes the block on its third
@@ -1529,7 +1554,12 @@ words before the end marker (``marker_fades``), a second gap inside a tail of
 two vectors (``tail_gap_w``), gaps at both vector boundaries of a window of
 three vectors (``window_gaps_w``) and a second tail that the next block
 follows closely (``chain_restart_w``). The first two failed on the RTL of
-release 1.4 (run record r46), the last two on that of 46c037f (r47).
+release 1.4 (run record r46), the last two on that of 46c037f (r47). The runs
+``dr6`` and ``review`` also play the cases of release 1.5's faults: an end
+marker after two or three missed words before any report of its TRACK
+(``marker_unreported``) and a gap that closes a window right after a second
+tail (``second_tail_w``). Both failed on the RTL of release 1.5 (run record
+r49).
 
 The random run (``make sim-random``) checks the same rule on frames that the
 generator draws from a fixed, printed list of seeds: words that stay, step
@@ -1820,15 +1850,6 @@ to blocks without a word, and a third of a turn over three words cannot be
 told apart from its neighbours. It is tracked without a report (see `The
 report`_). After one missed word the frequency is half the turn from the last
 hit (the design review's DR-6 and RR-4, testbench case ``req_n2``).
-
-**An end marker across missed words before any report.** A turn over three or
-four words is tested against the last reported frequency of its TRACK, so an
-end marker that follows two or three missed words is tracked as a ``Ga`` word
-when no word of that TRACK was reported before the misses. For example, with
-detection on the third word, the fourth word missed, the fifth tracked without
-a report (a hit after one miss, with no frequency reported before it) and the
-three words before the marker missed, the marker is not tested. The frame then
-gets no estimate. No bench case holds it.
 
 **The word after the detecting word in W.** The first block window is placed
 from a qualified result in SEARCH, and it can leave one block short, or a
