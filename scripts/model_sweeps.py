@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Frequency accuracy and detection word of the reference model over carriers, CORR_BITS and word moves."""
+"""Frequency accuracy, detection word and requirement checks of the reference model over carriers, CORR_BITS,
+word moves, fades and gaps."""
 
 import argparse
 import itertools
@@ -11,13 +12,25 @@ import zlib
 
 import numpy as np
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+MODEL_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model")
 
-from acq_model import MODE_N, MODE_W, prepare, run_stream, word_samples  # noqa: E402
-from frames import SAMPLE_RATE, build_stream, frame_chips, to_lines  # noqa: E402
-from make_cases import NOMINAL, pieces_of_preamble, threshold_for, word_ends  # noqa: E402
 
-SWEEPS = ["accuracy", "corr-bits", "detection"]
+# The model is imported before main parses the options, so --model-dir is read here first.
+def model_dir():
+    early = argparse.ArgumentParser(add_help=False)
+    early.add_argument("--model-dir", default=MODEL_DIR)
+    return early.parse_known_args()[0].model_dir
+
+
+sys.path.insert(0, os.path.abspath(model_dir()))
+
+from acq_model import MODE_N, MODE_W, ModelError, prepare, run_stream, word_samples  # noqa: E402
+from frames import SAMPLE_RATE, build_stream, frame_chips, reference_spectrum, to_lines  # noqa: E402
+from make_cases import (NOMINAL, WINDOW_REACH, Plan, case_requirement, judge_reports,  # noqa: E402
+                        lead_for_position, pieces_of_preamble, required_on_lines, threshold_for, word_ends,
+                        word_metric)
+
+SWEEPS = ["accuracy", "corr-bits", "detection", "marker-misses", "second-tail"]
 WORDS = 16
 LIMIT = 8
 # Amplitude is the complex sample's magnitude and noise the complex rms, as the specification counts SNR.
@@ -304,6 +317,229 @@ def sweep_detection(jobs, mixed_words):
               f"{entry['off_word']:>4}  {spread}")
 
 
+# requirement preambles alone in a stream
+
+REFERENCE = reference_spectrum()
+# the word amplitude of THRESHOLD in the requirement cases of release 1.5's faults
+THRESHOLD_AMPLITUDE = 44
+
+
+def run_plan(mode, plan, noise, seed):
+    """Case, lines and model result of one plan alone in a stream, or the model's error in place of the result.
+
+    The stream ends 64 vectors after the plan's field or last word. The estimate wait that lay_plans leaves
+    after a field is dropped, because the estimate is listed when the field closes and nothing follows.
+    """
+    case = case_requirement(plan.label, mode, [plan], "", threshold=word_metric(mode, THRESHOLD_AMPLITUDE),
+                            noise=noise)
+    total = plan.pieces[-1].field_start + (512 if plan.end_marker else 0) + 8 * 64
+    total += (-total) % 8
+    sample_i, sample_q = build_stream(mode, case.frames, total, noise, seed=seed)
+    valid, data_i, data_q = to_lines(sample_i, sample_q, case.gaps, seed=seed)
+    case.check_lines(valid)
+    stream = prepare(valid, data_i, data_q, mode, case.corr_bits)
+    try:
+        result = run_stream(stream, case.threshold, reference=REFERENCE, timing=NOMINAL)
+    except (ModelError, ValueError) as error:
+        return case, valid, None, str(error)
+    return case, valid, result, None
+
+
+def frame_seed(label):
+    return zlib.crc32(label.encode()) % (2 ** 31)
+
+
+def print_failures(name, failures, shown=8):
+    print(f"\n{name}: {len(failures)} failing frames")
+    for label, reason in failures[:shown]:
+        print(f"  {label}: {reason}")
+    if len(failures) > shown:
+        print(f"  ... {len(failures) - shown} more")
+
+
+# end marker after missed words
+
+MARKER_WORDS = (8, 9, 10)
+MARKER_CARRIERS = (-250.25, -190.25, -135.75, -60.25, 0.25, 50.25, 135.25, 170.75, 195.75, 250.25)
+MARKER_NOISE = (0.0, 0.8)
+# one position on each lane, at different places in the word
+MARKER_POSITIONS = {MODE_W: (8, 17, 26, 35, 44, 53, 62, 7), MODE_N: (16, 33, 50, 67, 84, 101, 118, 7)}
+
+
+def marker_patterns(words):
+    """(faded words, detecting word, misses before the marker) of every pattern that the tracker carries to
+    an end marker after two or three misses.
+
+    The detection comes on the third hit of the first three in a row. From there to the marker no more
+    than three words in a row are missed, because a fourth ends the TRACK.
+    """
+    patterns = []
+    for hits in itertools.product((True, False), repeat=words):
+        run = 0
+        detecting = None
+        for index, hit in enumerate(hits):
+            run = run + 1 if hit else 0
+            if run == 3:
+                detecting = index
+                break
+        if detecting is None:
+            continue
+        tracked = "".join("h" if hit else "m" for hit in hits[detecting:])
+        misses = len(tracked) - len(tracked.rstrip("m"))
+        if misses not in (2, 3) or "mmmm" in tracked:
+            continue
+        patterns.append((tuple(index for index, hit in enumerate(hits) if not hit), detecting, misses))
+    return patterns
+
+
+def marker_frame(task):
+    mode, words, faded, misses, steps, position, noise = task
+    label = (f"{mode_name(mode)}, {words} Ga words, faded {list(faded)}, {steps} steps, position {position}, "
+             f"noise {noise}")
+    plan = Plan(label, words=words, fades={word: 0.0 for word in faded}, steps=steps,
+                lead=lead_for_position(mode, position), report_from=words + 1)
+    _, _, result, error = run_plan(mode, plan, noise, frame_seed(label))
+    if error is not None:
+        return task, label, f"model error: {error}"
+    if plan.pieces[-1].field_start not in [estimate.field_start for estimate in result.estimates]:
+        return task, label, "not estimated"
+    return task, label, None
+
+
+def sweep_marker_misses(jobs):
+    tasks = []
+    pattern_count = 0
+    for mode, words in itertools.product((MODE_W, MODE_N), MARKER_WORDS):
+        patterns = marker_patterns(words)
+        pattern_count += len(patterns)
+        for (faded, _, misses), steps, position, noise in itertools.product(
+                patterns, MARKER_CARRIERS, MARKER_POSITIONS[mode], MARKER_NOISE):
+            tasks.append((mode, words, faded, misses, steps, position, noise))
+    print(f"\nmarker-misses: {len(tasks)} preambles of 8 to 10 Ga words and the end marker after two or three "
+          f"missed words, {pattern_count} fade patterns over both modes, carriers "
+          f"{', '.join(f'{steps:g}' for steps in MARKER_CARRIERS)} steps a word, one position on each lane, "
+          f"noise {' and '.join(f'{noise:g}' for noise in MARKER_NOISE)}", flush=True)
+    results = run_tasks(marker_frame, tasks, jobs)
+
+    table = {}
+    failures = []
+    for (mode, words, _, misses, _, _, noise), label, reason in sorted(results, key=lambda item: item[1]):
+        entry = table.setdefault((mode, words, misses, noise), dict(frames=0, unestimated=0, errors=0))
+        entry["frames"] += 1
+        if reason is not None:
+            entry["errors" if reason.startswith("model error") else "unestimated"] += 1
+            failures.append((label, reason))
+    print("\nmarker-misses: fields without an estimate, and frames where the model stops")
+    print(f"{'mode':4} {'words':>5} {'misses':>6} {'noise':>5} {'frames':>6} {'no estimate':>11} {'stopped':>7}")
+    for (mode, words, misses, noise), entry in sorted(table.items()):
+        print(f"{mode_name(mode):4} {words:>5} {misses:>6} {noise:>5g} {entry['frames']:>6} {entry['unestimated']:>11} "
+              f"{entry['errors']:>7}")
+    print(f"total: {len(results)} frames, {sum(e['unestimated'] for e in table.values())} without an estimate, "
+          f"{sum(e['errors'] for e in table.values())} stopped")
+    print_failures("marker-misses", failures)
+    return not failures
+
+
+# gaps after a second tail
+
+TAIL_WORDS = range(12, 17)
+TAIL_CARRIERS = (-190.25, -60.25, 40.25, 47.25, 130.25, 245.75)
+TAIL_LINES = range(1, 9)
+
+
+def window_offsets(lane, reach):
+    """First and last vector of a window of the reach around a word's last sample, against its vector."""
+    return (lane - reach) // 8, (lane + reach) // 8
+
+
+def tail_gaps(lane, missed, split, first, third):
+    """(word, vectors after the word's vector) of the three gaps, counted from word k, the hit after the misses.
+
+    The first two gaps go before two vectors in a row of the split word's window (k or k + 1), from its
+    first or second vector, and the third before the first or second vector of the next word's window.
+    The windows of k and k + 1 are widened by the misses.
+    """
+    split_reach = WINDOW_REACH + missed
+    next_reach = WINDOW_REACH + (missed if split == 0 else 0)
+    low = window_offsets(lane, split_reach)[0] + first
+    next_low = window_offsets(lane, next_reach)[0] + third
+    return ((split, low), (split, low + 1), (split + 1, next_low))
+
+
+def tail_tasks(mode):
+    tasks = []
+    vectors = word_samples(mode) // 8
+    for missed, lane, split, first, third in itertools.product((2, 3), range(8), (0, 1), (0, 1), (0, 1)):
+        # Word count, word k, carrier and block phase are drawn for each set of gap lengths.
+        rng = np.random.RandomState(zlib.crc32(repr((mode, missed, lane, split, first, third)).encode()))
+        placement = tail_gaps(lane, missed, split, first, third)
+        for lines in itertools.product(TAIL_LINES, repeat=3):
+            words = int(rng.choice(TAIL_WORDS))
+            word = int(rng.randint(missed + 4, words - 3))
+            steps = float(rng.choice(TAIL_CARRIERS))
+            position = lane + 8 * int(rng.randint(vectors))
+            gaps = tuple((word + offset, after, count) for (offset, after), count in zip(placement, lines))
+            faded = tuple(range(word - missed, word))
+            tasks.append((mode, words, faded, gaps, steps, position))
+    return tasks
+
+
+def tail_frame(task):
+    mode, words, faded, gaps, steps, position = task
+    label = (f"{mode_name(mode)}, {words} Ga words, faded {list(faded)}, gaps {gaps}, {steps} steps, "
+             f"position {position}")
+    plan = Plan(label, words=words, fades={word: 0.0 for word in faded}, steps=steps, end_marker=False,
+                lead=lead_for_position(mode, position), gaps=gaps)
+    case, valid, result, error = run_plan(mode, plan, 0.0, frame_seed(label))
+    if error is not None:
+        return task, label, None, f"model error: {error}"
+    lines = np.nonzero(valid)[0]
+    outcome = judge_reports(case.words, required_on_lines(case.words, lines), lines, result.reports)
+    outcome = {key: int(value) for key, value in outcome.items()}
+    reason = None
+    if outcome["lost"] or outcome["late"]:
+        reason = f"{outcome['lost']} lost, {outcome['late']} late, worst {outcome['worst']}"
+    return task, label, outcome, reason
+
+
+def sweep_second_tail(jobs):
+    tasks = tail_tasks(MODE_W) + tail_tasks(MODE_N)
+    print(f"\nsecond-tail: {len(tasks)} preambles of 12 to 16 Ga words without marker, two or three missed words "
+          f"before word k, two gaps in the window of word k or k + 1 and one in the next word's window, gap "
+          f"lengths {TAIL_LINES.start} to {TAIL_LINES.stop - 1} lines, every lane, carriers "
+          f"{', '.join(f'{steps:g}' for steps in TAIL_CARRIERS)} steps a word, noise free", flush=True)
+    results = run_tasks(tail_frame, tasks, jobs)
+
+    table = {}
+    failures = []
+    for (mode, _, faded, gaps, _, position), label, outcome, reason in sorted(results, key=lambda item: item[1]):
+        split = gaps[0][0] - faded[-1] - 1
+        entry = table.setdefault((mode, len(faded), split),
+                                 dict(frames=0, failed=0, lost=0, late=0, errors=0, worst=0, required=0))
+        entry["frames"] += 1
+        if outcome is None:
+            entry["errors"] += 1
+        else:
+            for key in ("lost", "late", "required"):
+                entry[key] += outcome[key]
+            entry["worst"] = max(entry["worst"], outcome["worst"])
+        if reason is not None:
+            entry["failed"] += 1
+            failures.append((label, reason))
+    print("\nsecond-tail: required words lost or later than 24 cycles, by the word whose window takes two gaps")
+    print(f"{'mode':4} {'missed':>6} {'split':>5} {'frames':>6} {'required':>8} {'lost':>5} {'late':>5} "
+          f"{'stopped':>7} {'worst':>5} {'failed':>6}")
+    for (mode, missed, split), entry in sorted(table.items()):
+        print(f"{mode_name(mode):4} {missed:>6} {'k' if split == 0 else 'k + 1':>5} {entry['frames']:>6} "
+              f"{entry['required']:>8} {entry['lost']:>5} {entry['late']:>5} {entry['errors']:>7} "
+              f"{entry['worst']:>5} {entry['failed']:>6}")
+    print(f"total: {len(results)} frames, {len(failures)} failed, "
+          f"{sum(e['errors'] for e in table.values())} stopped, worst latency "
+          f"{max(e['worst'] for e in table.values())} cycles")
+    print_failures("second-tail", failures)
+    return not failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sweeps", nargs="*", help=f"any of {', '.join(SWEEPS)}; all by default")
@@ -312,20 +548,27 @@ def main():
                         help="words after the first that take every mixed pattern of moves in the detection sweep")
     parser.add_argument("--reach", type=int, default=512,
                         help="largest |carrier| of the corr-bits sweep, in steps a word")
+    parser.add_argument("--model-dir", default=MODEL_DIR, help="folder of the model and its case builders")
     args = parser.parse_args()
     unknown = [sweep for sweep in args.sweeps if sweep not in SWEEPS]
     if unknown:
         parser.error(f"no sweep {', '.join(unknown)}")
 
+    passed = True
     for sweep in args.sweeps or SWEEPS:
         start = time.time()
         if sweep == "accuracy":
             sweep_accuracy(args.jobs)
         elif sweep == "corr-bits":
             sweep_corr_bits(args.jobs, args.reach)
-        else:
+        elif sweep == "detection":
             sweep_detection(args.jobs, args.mixed_words)
+        elif sweep == "marker-misses":
+            passed &= sweep_marker_misses(args.jobs)
+        else:
+            passed &= sweep_second_tail(args.jobs)
         print(f"{sweep}: {time.time() - start:.0f} s", flush=True)
+    sys.exit(0 if passed else 1)
 
 
 if __name__ == "__main__":
