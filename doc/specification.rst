@@ -1766,7 +1766,7 @@ clear drops leave the lane's outputs as they were. From now on a change to
 test, and the run record that follows it names that reason. The limitations
 below are open under this rule.
 
-Eight changes have been made under it, three of them before release 1.0.
+Nine changes have been made under it, three of them before release 1.0.
 The testbench case ``gaps`` gave report 1 25 cycles after its word's last
 sample, behind a 4-cycle gap, and
 ``gaps_n`` gave report 0 after 37 cycles, behind a 16-cycle gap. The gap
@@ -1839,6 +1839,16 @@ tracker, scheduler and control changed as `End marker and flip`_, `Block
 ends`_ and `Gaps in smp_valid`_ describe, and the reference model with them.
 Every committed case kept its reports. Both levels kept their ports, pins and
 outlines, and the lane did not change.
+
+A ninth change makes release 1.6. Its reason is two function faults of
+release 1.5 that its bench did not hold: an end marker after two or three
+missed words before any report of its TRACK was not found, so its frame got
+no estimate, and a gap that closed the block after a second tail sent a
+vector that held part of the window into the next block, where one of two
+words was lost (run record r49). The tracker, scheduler and control changed
+as `End marker and flip`_ and `Gaps in smp_valid`_ describe, and the
+reference model with them. Every committed case kept its reports. Both
+levels kept their ports, pins and outlines, and the lane did not change.
 
 
 Known limitations
