@@ -109,8 +109,8 @@ module acq_control
   logic [11:0] frequency;
 
   logic        report_fire;
-  logic        measure_fire;
-  logic [REPORT_DELAY-1:0] measure_delay;
+  logic        report_measure;
+  logic        reported;
   logic        measured;
   logic        measure_clear;
   logic        reference_known;
@@ -356,12 +356,12 @@ module acq_control
     .cap_done           (cap_done),
     .est_done           (est_done),
     .report_fire        (report_fire),
-    .measure_fire       (measure_fire),
     .measure_clear      (measure_clear),
     .report_end         (report_end),
     .report_stepped     (report_stepped),
     .report_on_track    (report_on_track),
     .report_after_miss  (report_after_miss),
+    .report_measure     (report_measure),
     .report_position    (report_position),
     .report_magnitude   (report_magnitude)
   );
@@ -394,25 +394,16 @@ module acq_control
     end
   end
 
-  // align the decision with the angle units
+  // Align the decision with the angle units. A measurement and a hit are never
+  // in the line together, since a result within four cycles of a measured word
+  // drops the measurement, so report_measure holds for the one in it.
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       fire_delay <= '0;
     end else begin
-      fire_delay <= {fire_delay[REPORT_DELAY-2:0], report_fire};
+      fire_delay <= {fire_delay[REPORT_DELAY-2:0], report_fire} & ~{REPORT_DELAY{result_valid & report_measure}};
     end
   end
-
-  // A result that starts the angle units before they finish drops the measurement.
-  always_ff @(posedge clk) begin
-    if (rst | hold) begin
-      measure_delay <= '0;
-    end else begin
-      measure_delay <= {measure_delay[REPORT_DELAY-2:0], measure_fire} & ~{REPORT_DELAY{result_valid}};
-    end
-  end
-
-  assign measured = measure_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track);
 
   // report register, frequency turned by half a turn on the end marker
   assign turn_frequency = phase - previous_phase;
@@ -442,11 +433,15 @@ module acq_control
   end
 
   // A hit with no measured frequency is followed but not reported.
+  assign reported = fire_delay[REPORT_DELAY-1] & ~report_measure &
+                    (frequency_turned | report_on_track | frequency_bridged);
+  assign measured = fire_delay[REPORT_DELAY-1] & report_measure & (frequency_turned | report_on_track);
+
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       report_valid <= 1'b0;
     end else begin
-      report_valid <= fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track | frequency_bridged);
+      report_valid <= reported;
     end
   end
 
@@ -455,13 +450,13 @@ module acq_control
   // detection run, which only the tracker reads: the bridge asks for a reported
   // one.
   always_ff @(posedge clk) begin
-    if (fire_delay[REPORT_DELAY-1]) begin
+    if (fire_delay[REPORT_DELAY-1] & ~report_measure) begin
       hit_phase <= phase;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track | frequency_bridged)) | measured) begin
+    if (reported | measured) begin
       last_frequency <= frequency_field;
     end
   end
@@ -469,7 +464,7 @@ module acq_control
   always_ff @(posedge clk) begin
     if (rst | hold | (engine_state == 2'd0)) begin
       frequency_known <= 1'b0;
-    end else if (fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track | frequency_bridged)) begin
+    end else if (reported) begin
       frequency_known <= 1'b1;
     end
   end
@@ -477,7 +472,7 @@ module acq_control
   always_ff @(posedge clk) begin
     if (rst | hold | measure_clear) begin
       reference_known <= 1'b0;
-    end else if ((fire_delay[REPORT_DELAY-1] & (frequency_turned | report_on_track | frequency_bridged)) | measured) begin
+    end else if (reported | measured) begin
       reference_known <= 1'b1;
     end
   end

@@ -48,12 +48,12 @@ module acq_tracker
   input  logic                        est_done,
 
   output logic                        report_fire,
-  output logic                        measure_fire,
   output logic                        measure_clear,
   output logic                        report_end,
   output logic                        report_stepped,
   output logic                        report_on_track,
   output logic                        report_after_miss,
+  output logic                        report_measure,
   output logic [6:0]                  report_position,
   output logic [15:0]                 report_magnitude
 );
@@ -151,7 +151,6 @@ module acq_tracker
   logic                      flip;
   logic                      step2_comparable;
   logic                      step2_near_run;
-  logic                      step2_on_run;
   logic                      step2_near_track;
   logic                      step2_on_track;
   logic                      step2_position_top;
@@ -424,7 +423,6 @@ module acq_tracker
     step2_near_track <= near_track_next;
     step2_kept <= step1_valid & kept_next;
     step2_on_track <= track_difference == 7'd0;
-    step2_on_run <= run_difference == 7'd0;
     step2_position_top <= position[6];
     step2_captured <= (captured_vectors == 6'd63) | ((field_age[15:6] == '0) & (field_age[5:0] <= captured_vectors));
   end
@@ -682,28 +680,21 @@ module acq_tracker
     end
   end
 
-  // report of a tracking hit
+  // The frequency of each word that continues a detection run is measured as
+  // a hit's would be, but not reported, so that a turn over three or four words
+  // before the first report of the TRACK has a reference. Such a word fires the
+  // report's pipeline with report_measure set. A result in the decision cycle
+  // restarts the angle units, so it drops the measurement. A run that breaks or
+  // starts again drops those before it.
+  assign measuring = decided & (state == SEARCH) & enable & continued & (run != 2'd0);
+  assign measure_clear = (state == SEARCH) & ((run == 2'd0) | (decided & ~continued));
+
+  // report of a tracking hit, or a measurement
   always_ff @(posedge clk) begin
     if (rst) begin
       report_fire <= 1'b0;
     end else begin
-      report_fire <= hit & enable;
-    end
-  end
-
-  // The frequency of each word that continues a detection run is measured as
-  // a hit's would be, but not reported, so that a turn over three or four words
-  // before the first report of the TRACK has a reference. A result in the
-  // decision cycle restarts the angle units, so it drops the measurement. A run
-  // that breaks or starts again drops those before it.
-  assign measuring = decided & (state == SEARCH) & enable & continued & (run != 2'd0);
-  assign measure_clear = (state == SEARCH) & ((run == 2'd0) | (decided & ~continued));
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      measure_fire <= 1'b0;
-    end else begin
-      measure_fire <= measuring & ~winner_valid;
+      report_fire <= (hit & enable) | (measuring & ~winner_valid);
     end
   end
 
@@ -712,16 +703,19 @@ module acq_tracker
   always_ff @(posedge clk) begin
     if (hit | measuring) begin
       report_stepped <= step2_stepped & step2_comparable & (since_kept == 2'd0) & step1_one_word;
+      report_measure <= measuring;
     end
   end
 
-  // a run's lag holds if the word before lay at the same position
+  // A run's lag holds if the word before lay at the same position. The run's
+  // position and the step-1 fields still stand in the decision cycle, so the
+  // comparison needs no step-2 copy.
   always_ff @(posedge clk) begin
     if (hit) begin
       report_on_track <= step2_on_track & (misses == 3'd0);
       report_after_miss <= misses == 3'd1;
     end else if (measuring) begin
-      report_on_track <= step2_on_run & (since_kept == 2'd0) & step1_one_word;
+      report_on_track <= (run_difference == 7'd0) & (since_kept == 2'd0) & step1_one_word;
       report_after_miss <= 1'b0;
     end
   end

@@ -27,6 +27,8 @@ module tracker_compare_tb;
   logic [OUTPUT_BITS-1:0]     reference_out;
   logic [OUTPUT_BITS-1:0]     design_out;
   logic [OUTPUT_BITS-1:0]     compared;
+  logic                       design_fire;
+  logic                       design_measure;
   localparam logic [OUTPUT_BITS-1:0] REPORT_FIELDS = {{24{1'b1}}, 30'd0};
   localparam logic [OUTPUT_BITS-1:0] SCHEDULER_FIELDS = {{(OUTPUT_BITS-7){1'b0}}, 6'h3f, 1'b0};
   localparam logic [OUTPUT_BITS-1:0] START_FIELD = {{(OUTPUT_BITS-29){1'b0}}, {19{1'b1}}, 10'd0};
@@ -52,12 +54,14 @@ module tracker_compare_tb;
     .deferred(), .tail_armed(), .tail_armed_next(), .split_in_step1(), .split_kept(), .split_kept_armed(),
     .tail_drop(1'b0), .phase_skip(), .follow(), .follow_hold(), .follow_position(), .widen(),
     .capture_vector(16'd0), .captured_vectors(6'd63), .frequency, .frequency_known,
-    .report_stepped(), .report_on_track(), .report_after_miss(),
-    .pop(design_out[0]), .state(design_out[8:7]), .cap_arm(design_out[9]),
-    .cap_fs(design_out[28:10]), .report_fire(design_out[29]), .report_end(design_out[30]),
+    .report_stepped(), .report_on_track(), .report_after_miss(), .report_measure(design_measure),
+    .measure_clear(), .pop(design_out[0]), .state(design_out[8:7]), .cap_arm(design_out[9]),
+    .cap_fs(design_out[28:10]), .report_fire(design_fire), .report_end(design_out[30]),
     .report_position(design_out[37:31]), .report_magnitude(design_out[53:38])
   );
 
+  // A detection run's measurements fire the design's report pipeline too, with no report.
+  assign design_out[29] = design_fire & ~design_measure;
   assign design_out[6:1] = '0;
 
   always #1 clk = ~clk;
