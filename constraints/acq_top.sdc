@@ -127,6 +127,11 @@ set input_setup 0
 if {[info exists ::env(INPUT_SETUP_MARGIN)]} {
     set input_setup $::env(INPUT_SETUP_MARGIN)
 }
+# Inputs' hold in shift and capture: the same stage may ask for SHIFT_INPUT_HOLD_MARGIN ps more; unset, none.
+set shift_input_hold 0
+if {[info exists ::env(SHIFT_INPUT_HOLD_MARGIN)]} {
+    set shift_input_hold [expr {-$::env(SHIFT_INPUT_HOLD_MARGIN)}]
+}
 set samples [get_ports {smp_data* smp_valid}]
 set report [get_ports rpt_*]
 set estimate_inputs [get_ports {est_raddr* est_ren}]
@@ -144,7 +149,7 @@ if {$mode in {shift capture}} {
     set inputs [concat $samples $estimate_inputs $apb_inputs $test_inputs]
     set outputs [concat $report $estimate_outputs $apb_outputs $test_outputs]
     set_input_delay {*}$outside -max 4000 $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $shift_input_hold $inputs
     set_output_delay {*}$outside -max 4000 $outputs
     set_output_delay {*}$outside -min $output_hold $outputs
 } else {

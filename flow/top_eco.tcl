@@ -11,6 +11,10 @@ set ::clock_tree_built 1
 # more output hold in every mode and ECO_INPUT_SETUP_MARGIN ps more input delay in W, N and mux.
 set ::env(OUTPUT_HOLD_MARGIN) $::env(ECO_OUTPUT_HOLD_MARGIN)
 set ::env(INPUT_SETUP_MARGIN) $::env(ECO_INPUT_SETUP_MARGIN)
+# The balance leaves the top's scan_clk registers about 20 ps after the lanes' at FF, so flat timing reads an
+# input's hold in shift and capture that much thinner than the top does (est_raddr[6], -0.2 ps flat, r50).
+# The ECO keeps ECO_SHIFT_INPUT_HOLD_MARGIN ps more input hold in those modes.
+set ::env(SHIFT_INPUT_HOLD_MARGIN) $::env(ECO_SHIFT_INPUT_HOLD_MARGIN)
 read_mode w
 read_mode n
 read_mode shift

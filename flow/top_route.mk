@@ -43,7 +43,7 @@ TOP_SETTINGS += ROUTING_ADJUSTMENT=0.15
 # ECO on the routed database, in ps
 # The setup repair aims at the top's W target of +25 ps. Routed W can come out near 0 at a synthesis draw
 # whose tracker products are slow, and a margin of 5 then left +13.9 in the flow's view (r49).
-TOP_SETTINGS += ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_SLACK=35 ECO_OUTPUT_HOLD_MARGIN=25 ECO_INPUT_SETUP_MARGIN=25 ECO_ROUNDS=3 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+TOP_SETTINGS += ECO_SETUP_MARGIN=25 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_SLACK=35 ECO_OUTPUT_HOLD_MARGIN=25 ECO_INPUT_SETUP_MARGIN=25 ECO_SHIFT_INPUT_HOLD_MARGIN=20 ECO_ROUNDS=3 ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
 
 # fill: fillers and decaps in every threshold flavour, as in the lane
 TOP_SETTINGS += ROW_FILL_CELLS="$(foreach vt,$(VT_TAGS),$(patsubst %_R,%_$(vt),$(FILL_CELLS)))"
