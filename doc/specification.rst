@@ -1214,49 +1214,49 @@ counted several gates. Of the lane's cells, 2,038 are full adders. The lag
 and the correlator are 62% of the lane. The lane's RTL is that of
 release 1.0.
 
-Figures from run r48 (the synthesis of the release run of release 1.5).
+Figures from run r51 (the synthesis of the release run of release 1.6).
 
 ================================================== ========= ======= =======
 Top unit                                           Registers Logic   Cells
 ================================================== ========= ======= =======
-qualification, states, flip and turn (tracker)     522       7,061   7,583
-per-bin pass                                       636       5,239   5,875
-FFT                                                989       3,456   4,445
-arbitration                                        260       3,407   3,667
-block scheduler                                    181       1,631   1,812
-CORDIC, frequency                                  59        1,173   1,232
-CORDIC, phase                                      59        1,159   1,218
-APB                                                332       732     1,064
-ingress                                            485       233     718
-capture                                            174       270     444
+qualification, states, flip and turn (tracker)     523       6,987   7,510
+per-bin pass                                       636       4,923   5,559
+FFT                                                989       3,436   4,425
+arbitration                                        260       3,430   3,690
+block scheduler                                    181       1,882   2,063
+CORDIC, frequency                                  59        1,138   1,197
+CORDIC, phase                                      59        1,109   1,168
+APB                                                332       730     1,062
+ingress                                            485       278     763
+capture                                            174       267     441
 memory ports                                       0         425     425
-report register, previous phase and control state  104       279     383
+report register, previous phase and control state  105       292     397
 twiddle lookup                                     76        190     266
 broadcast logic at the lanes' pins                 0         244     244
-estimator sequencing and table loader              75        149     224
+estimator sequencing and table loader              75        150     225
 estimate port                                      53        152     205
-clock muxes, clock gates and synchronisers         58        33      91
+clock muxes, clock gates and synchronisers         58        35      93
 logic that feeds output ports only                 0         89      89
-total                                              4,063     25,922  29,985
+total                                              4,065     25,757  29,822
 ================================================== ========= ======= =======
 
-Release 1.5 has 394 cells more than release 1.4 (r43, 29,591 cells, 4,053
-flops). The tracker gained about 330 cells and 8 flops (the word count up to
-four words, and the directions of the reported frequency over three and four
-words with their known flag), and the block scheduler about 35 cells and 2
-flops (the second tail's wait and the bound on the block after it). The
-per-bin pass gained about 300 cells and the two CORDICs lost about 280, whose
-RTL did not change, which is the synthesis draw. The top's two chains hold
-3,997 of the 4,063 flops, under the plan's 2,000 a chain.
+Release 1.6 has 163 cells fewer than release 1.5 (r48, 29,985 cells, 4,063
+flops). The block scheduler gained about 250 cells for the tail's end after
+a second tail, and the tracker and the control 2 flops for the detection
+run's measurement (its flag beside the report fields, and the known bit of
+the tracker's reference). The per-bin pass lost about 320 cells, whose RTL
+did not change, which is the synthesis draw. The top's two chains hold
+3,999 of the 4,065 flops, 2,000 and 1,999, so the longer one is at the plan's
+limit of 2,000 a chain.
 
 Synthesis draws again with every change of the RTL, so each unit's logic
 moves by up to about 150 cells from one release to the next with no change
 of its own.
 
 The top's own logic is planned at 30,000 cells, 4,100 of them flops. That is
-12,985 cells above the estimate. The per-bin pass, with two complex
-multiplications for each bin, and the FFT together have 10,320 cells, 34% of
-the top. The tracker has 7,583, then come arbitration of the eight 30-bit
+12,822 cells above the estimate. The per-bin pass, with two complex
+multiplications for each bin, and the FFT together have 9,984 cells, 33% of
+the top. The tracker has 7,510, then come arbitration of the eight 30-bit
 metrics with the winner's record, the block scheduler and the two CORDICs.
 
 The placed count comes from the routed layouts (``9_route.def`` of the lane
@@ -1264,34 +1264,36 @@ and ``11_eco.def`` of the top), by the names that the flow gives the cells
 it adds, with ``scripts/size_table.py --def``. Logic is what synthesis made,
 and remapped logic what the timing repair rebuilt. Macros (the lanes at the
 top and the eight memories), fillers and decaps are not counted. The lane
-has 17,999 fillers and decaps and the top 88,017 (r48). ``make added-cells`` sorts
+has 17,999 fillers and decaps and the top 88,105 (r51). ``make added-cells`` sorts
 the hold, repair, port and remapped cells further by place and cause (run
 records r29 and r30).
 
-Figures from run r48.
+Figures from run r51.
 
 =========================== ======= =========== ======= =======
 Kind                        Lane    Eight lanes Top     Engine
 =========================== ======= =========== ======= =======
-logic                       13,532  108,256     27,618  135,874
-remapped logic              124     992         4,181   5,173
+logic                       13,532  108,256     27,886  136,142
+remapped logic              124     992         3,911   4,903
 taps                        1,038   8,304       10,867  19,171
-clock buffers               167     1,336       337     1,673
-hold buffers                441     3,528       2,150   5,678
-repair buffers              553     4,424       11,602  16,026
-port buffers                313     2,504       240     2,744
-scan output gates, buffers  4       32          4       36
-total                       16,172  129,376     56,999  186,375
+clock buffers               167     1,336       350     1,686
+hold buffers                441     3,528       2,251   5,779
+repair buffers              553     4,424       12,701  17,125
+port buffers                313     2,504       235     2,739
+scan output gates, buffers  4       32          5       37
+total                       16,172  129,376     58,206  187,582
 =========================== ======= =========== ======= =======
 
-The engine is planned at about 186,400 placed instances: 16,200 in each lane
-and 57,000 in the top, close to the estimate's 185,000. The eight lanes are
-38,624 below ``8 * 21,000``, and the top is 39,999 above its 17,000, because
+The engine is planned at about 187,600 placed instances: 16,200 in each lane
+and 58,200 in the top, close to the estimate's 185,000. The eight lanes are
+38,624 below ``8 * 21,000``, and the top is 41,206 above its 17,000, because
 the estimate counted only the top's synthesised cells. The top's die has
 fifteen times the lane's area, so it takes 10,867 taps, and the repair of its
-long wires and its arithmetic adds 13,752 hold and repair buffers. Against
-release 1.4 (r43, 186,898) the top has 831 more cells of logic, from the
-larger synthesis, and 1,376 fewer remapped ones. Sign-off's placed cell
+long wires and its arithmetic adds 14,952 hold and repair buffers. Against
+release 1.5 (r48, 186,375) the top has 1,099 more repair buffers, 509 of
+them for setup and 590 for slew and wire length, and 101 more hold buffers,
+64 of them on the sample inputs and 70 on APB, with 50 fewer on the scan
+chains. Sign-off's placed cell
 counts leave the taps out.
 
 Lane outline
@@ -1621,16 +1623,19 @@ before``.
 Mutants that no pin shows
 -------------------------
 
-Four mutants of the sign-off's draw for release 1.5 survive every run: 17,
-26, 94 and 109. None of them changes a pin under any input that this
+Three mutants of the sign-off's draw for release 1.6 survive every run: 17,
+26 and 99. None of them changes a pin under any input that this
 specification allows, so no test at the pins can catch them. Mutants 17 and
 26 make the same changes as mutants 16 and 26 of release 1.0's draw, in
 files that have not changed since. For release 1.1 each of those was applied
 to a copy of the RTL, and every output pin of all twelve runs was compared,
 event by event, with the unmutated design; the traces were identical.
-Mutants 94 and 109 make the changes of release 1.3's mutants 92 and 108, and
-their arguments below rest on reasoning and on the sign-off's own runs of
-them, which all passed. Release 1.4's mutant 92 (``run == 0`` stuck at 0
+Mutant 99 makes the change of release 1.3's mutant 92, and its argument
+below rests on reasoning and on the sign-off's own runs of it, which all
+passed. Release 1.5's draw also left its mutant 109 (release 1.3's 108),
+which the draw of 1.6 does not hold (its 109 is another mutant, which the
+bench catches). The argument below still holds, because the load of
+``cap_fs`` did not change. Release 1.4's mutant 92 (``run == 0`` stuck at 0
 where the tracker settles whether a result is kept) drops a split block that
 starts a detection run from the kept peaks, and the case ``kept_split_w``
 catches it with an end marker that is the run's third word (run record
@@ -1647,13 +1652,13 @@ Mutant Change                             Effect
 26     lane 2, first flop of              lane 2 can leave reset one cycle early, while
        ``u_rst_sync`` clocked on the      ``ctl_clear`` still flushes it
        falling edge of ``clk_acq``
-94     ``acq_tracker``, the register      the register toggles between hits, and holds
-       ``report_on_track`` read inverted  its loaded value again in the one cycle
-       everywhere, its own hold included  that reads it
+99     ``acq_tracker``, the register      the register toggles between loads, and
+       ``report_on_track`` read inverted  holds its loaded value again in the one
+       everywhere, its own hold included  cycle that reads it
 109    ``acq_tracker``, ``cap_fs`` loaded ``cap_fs`` holds the step-1 fields of the
        when ``capture_start`` is low      cycle before ``capture_start``, which are
-       instead of high                    the same, since results come at least
-                                          two cycles apart
+       instead of high, release 1.5's     the same, since results come at least
+       draw                               two cycles apart
 110    ``acq_fft``, ``lead_valid`` stuck  extra reads of ``u_ref`` and ``u_twiddle``
        at 1 (through its ``lead_high``    whose data is never used
        term), release 1.0's draw
@@ -1696,18 +1701,22 @@ clock, and the third case occurred in ten of the twelve runs. In the mutated
 copy, lane 2's reset rose one cycle ahead of lane 1's at each of those
 releases, always with ``ctl_clear`` high, and no pin changed.
 
-**Mutant 94.** Release 1.3's draw numbered it 92, and release 1.4's 95. ``report_on_track`` is
-loaded on a hit and read only by the report register of the control, in the
-fourth cycle after the hit (``fire_delay``). The mutant inverts the register's output at every reader,
+**Mutant 99.** Release 1.3's draw numbered it 92, release 1.4's 95 and
+release 1.5's 94. ``report_on_track`` is loaded on a hit, or on a word that
+continues a detection run, and read only by the report register and the
+frequency register of the control, in the fourth cycle after the decision
+(``fire_delay``). The mutant inverts the register's output at every reader,
 and its own hold path is one of them, so between loads the register takes its
 inverted output in every cycle and toggles. Loaded with ``v`` at the hit, it
 outputs ``~v``, ``v``, ``~v`` and ``v`` in the four cycles after, so the report
 register reads ``v`` as the design does. The next load comes with the next
-hit. In TRACK the block window follows the word, so two hits are about a word
-apart, and the report fields rely on that as well. A test at the pins cannot
+hit or measured word. In TRACK the block window follows the word, so two hits
+are about a word apart, and the report fields rely on that as well. A result
+within four cycles of a measured word drops the measurement, and a load
+without a fire is never read. A test at the pins cannot
 tell the two apart.
 
-**Mutant 109.** Release 1.1's draw numbered it 106, and release 1.3's 108. The tracker loads ``cap_fs`` with ``8*kp + lane + 1`` from the
+**Mutant 109 of release 1.5.** Release 1.1's draw numbered it 106, and release 1.3's 108. The tracker loads ``cap_fs`` with ``8*kp + lane + 1`` from the
 step-1 fields in the cycle of ``capture_start``, and the capture reads it only
 with ``cap_arm``, one cycle later. The mutant loads it in every other cycle
 and holds it in that one, so at ``cap_arm`` it holds the step-1 fields of the
