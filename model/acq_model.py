@@ -551,6 +551,12 @@ class Engine:
         self.reported_frequencies = []
         self.run_frequencies = []
         self.measure_start = None
+        # A run's second or third word, a word after the last kept peak, whose previous phase had finished:
+        # (start line, Ca, phase before it). The next result that starts the angle units before this word's
+        # angles finish has the frequency unit take this word's phase again (a rephase): (that phase, the
+        # phase before it) while that result is decided.
+        self.rephase_word = None
+        self.rephase = None
 
         # frequency from the turn between peaks
         self.previous_position = None
@@ -866,8 +872,13 @@ class Engine:
         # takes it from its lag. A word after one missed word takes half the turn from the last hit, on the
         # side of the last reported frequency. Any other word has no measured frequency, so it is followed but
         # not reported.
-        stepped = self.since_kept == 0 and one_word and self.previous_position is not None and \
-            self.previous_phase_ready and comparable and circular_distance(position, self.previous_position, self.word) == 1
+        turned = self.since_kept == 0 and one_word and self.previous_position is not None and \
+            comparable and circular_distance(position, self.previous_position, self.word) == 1
+        stepped = turned and self.previous_phase_ready
+        # a word one word after the last kept peak, within a sample of it and near it in metric, which after a
+        # rephase takes its frequency from the turn between the two phases
+        paired = self.since_kept == 0 and one_word and self.previous_position is not None and \
+            comparable and circular_distance(position, self.previous_position, self.word) <= 1
         on_track = position == self.track_position and self.misses == 0
         # the detecting word's lag holds if the word before it lay at the same position
         on_run = self.since_kept == 0 and one_word and position == self.run_position
@@ -876,6 +887,7 @@ class Engine:
         self.previous = nlag
 
         kept = qualified and (self.state != TRACK or taken)
+        self.since_kept_before = self.since_kept
         # A turn over one word is the next reference. In TRACK a turn over two to four words keeps the one
         # before, which the missed words left; any other kept turn leaves none, since its blocks did not follow
         # the words.
@@ -897,11 +909,20 @@ class Engine:
             # A word that continues a run has its frequency measured as a hit's would be, but not reported.
             # A run that breaks or starts again drops those before it.
             if taken and self.run > 0:
-                if stepped or on_run:
-                    phase = cordic_angle(result.ca[0], result.ca[1])
+                phase = cordic_angle(result.ca[0], result.ca[1])
+                measured = None
+                if self.rephase is not None:
+                    # after a rephase the turn from the run word before, or that word's own turn
+                    pair_phase, before_phase = self.rephase
+                    measured = (phase - pair_phase) % 4096 if paired else (pair_phase - before_phase) % 4096
+                elif stepped or on_run:
                     measured = (phase - self.previous_phase) % 4096 if stepped else cordic_angle(nlag[0], nlag[1])
+                if measured is not None:
                     self.run_frequencies.append((line + FREQUENCY_LINES, measured))
                     self.measure_start = (result.start_line, self.run_frequencies)
+                # a word of the run whose angles a close result would cut
+                if self.run in (1, 2) and self.since_kept_before == 0 and one_word and self.previous_phase_ready:
+                    self.rephase_word = (result.start_line, result.ca, self.previous_phase)
             else:
                 self.run_frequencies = []
             if taken:
@@ -916,8 +937,22 @@ class Engine:
             if self.run == 3:
                 self.detect(result, line, position, flip)
         elif self.state == TRACK:
+            rephase_measure = False
+            if self.rephase is not None:
+                # The frequency unit took the detecting word's phase again, so a hit a word after it within a
+                # sample takes its turn from it, and any other result, hit or miss, measures the detecting
+                # word's turn instead.
+                pair_phase, before_phase = self.rephase
+                rephase_measure = not (taken and paired)
+                if rephase_measure:
+                    self.reported_frequencies.append((line + FREQUENCY_LINES, (pair_phase - before_phase) % 4096))
+                    self.measure_start = (result.start_line, self.reported_frequencies)
             if taken:
-                self.hit(result, line, position, nlag, flip, stepped, silent, bridged)
+                if self.rephase is not None:
+                    self.hit(result, line, position, nlag, flip, not rephase_measure, rephase_measure, False,
+                             turn_from=self.rephase[0])
+                else:
+                    self.hit(result, line, position, nlag, flip, stepped, silent, bridged)
                 self.follow_at = absolute
             else:
                 self.misses += 1
@@ -929,8 +964,15 @@ class Engine:
                     self.states.append((line, SEARCH))
 
     # The phase unit starts on every result that is taken. Its last angle is kept as the previous phase
-    # when it had the time to finish, except after a split block that waits for its tail.
+    # when it had the time to finish, except after a split block that waits for its tail. The frequency unit
+    # starts on the result's lag, or after a run word whose angles this result cuts, on that word's Ca.
     def start_angles(self, result):
+        self.rephase = None
+        if self.rephase_word is not None:
+            start, ca, before = self.rephase_word
+            self.rephase_word = None
+            if result.start_line - start < ANGLE_LINES:
+                self.rephase = (cordic_angle(*ca), before)
         if self.measure_start is not None:
             start, frequencies = self.measure_start
             if result.start_line - start < ANGLE_LINES and frequencies:
@@ -938,6 +980,9 @@ class Engine:
         self.measure_start = None
         if self.skip_phase:
             self.skip_phase = False
+        elif self.rephase is not None:
+            # the phase before the run word stays; the run word's own phase is cut
+            self.previous_phase_ready = False
         else:
             self.previous_phase = cordic_angle(*self.last_start_ca)
             self.previous_phase_ready = self.last_start_line is not None and \
@@ -962,11 +1007,11 @@ class Engine:
         self.reported_frequencies = self.run_frequencies
         self.run_frequencies = []
 
-    def hit(self, result, line, position, nlag, flip, stepped=False, silent=False, bridged=False):
+    def hit(self, result, line, position, nlag, flip, stepped=False, silent=False, bridged=False, turn_from=None):
         kp = result.peak_vector
         phase = cordic_angle(result.ca[0], result.ca[1])
         if stepped:
-            frequency = (phase - self.previous_phase) % 4096
+            frequency = (phase - (self.previous_phase if turn_from is None else turn_from)) % 4096
         elif bridged:
             # The end marker's half turn of sign is taken out before halving and put back after, as its lag
             # and its stepped turn carry it.
@@ -978,7 +1023,8 @@ class Engine:
             frequency = ((half if nearer else other) + marker) % 4096
         else:
             frequency = cordic_angle(nlag[0], nlag[1])
-        self.hit_phase = phase
+        if turn_from is None or not silent:
+            self.hit_phase = phase
         if not silent:
             self.last_frequency = frequency
             self.reported_frequencies.append((line + FREQUENCY_LINES, frequency))

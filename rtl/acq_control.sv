@@ -107,6 +107,14 @@ module acq_control
 
   logic [11:0] phase;
   logic [11:0] frequency;
+  logic        frequency_busy_next;
+  logic signed [15:0] frequency_x;
+  logic signed [15:0] frequency_y;
+  logic signed [15:0] candidate_i;
+  logic signed [15:0] candidate_q;
+  logic        rephase_next;
+  logic        rephase_armed;
+  logic        rephased;
 
   logic        report_fire;
   logic        report_measure;
@@ -124,6 +132,8 @@ module acq_control
   logic        started_next;
   logic [11:0] previous_phase;
   logic        previous_phase_ready;
+  logic [11:0] turn_first;
+  logic [11:0] turn_second;
   logic [11:0] turn_frequency;
   logic [11:0] frequency_field;
   logic        frequency_turned;
@@ -143,6 +153,7 @@ module acq_control
   logic [15:0] report_magnitude;
   logic [REPORT_DELAY-1:0] fire_delay;
   logic        report_valid;
+  logic [23:0] report_angles;
 
   assign rst = ~rst_n;
 
@@ -304,14 +315,38 @@ module acq_control
   assign ready_next = result_valid ? phase_ready_next : previous_phase_ready;
   assign started_next = result_valid | phase_started;
 
+  // A run word whose angles a close result would cut: its phase is taken again by the frequency unit, from
+  // the tracker's copy of its Ca, when the first result after it starts within its six cycles. Such a
+  // result's lag angle is not computed; its own phase is, in the phase unit, and the phase before the run
+  // word stays in place. The word's angles are read 4 cycles after its decision, so a result from then on
+  // starts both units as usual.
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      rephase_armed <= 1'b0;
+    end else begin
+      rephase_armed <= (rephase_next & previous_phase_ready) | (rephase_armed & ~result_valid & frequency_busy_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | hold) begin
+      rephased <= 1'b0;
+    end else if (result_valid) begin
+      rephased <= rephase_armed;
+    end
+  end
+
+  assign frequency_x = rephase_armed ? candidate_i : winner_lag_i;
+  assign frequency_y = rephase_armed ? candidate_q : winner_lag_q;
+
   acq_cordic u_frequency (
     .clk       (clk),
     .start     (result_valid),
-    .x_in      (winner_lag_i),
-    .y_in      (winner_lag_q),
+    .x_in      (frequency_x),
+    .y_in      (frequency_y),
     .angle     (frequency),
     .busy      (),
-    .busy_next ()
+    .busy_next (frequency_busy_next)
   );
 
   // states
@@ -363,6 +398,10 @@ module acq_control
     .report_after_miss  (report_after_miss),
     .report_measure     (report_measure),
     .report_position    (report_position),
+    .candidate_i        (candidate_i),
+    .candidate_q        (candidate_q),
+    .rephase_next       (rephase_next),
+    .rephased           (rephased),
     .report_magnitude   (report_magnitude)
   );
 
@@ -371,7 +410,8 @@ module acq_control
   // Phase of the previous result, for the frequency of a word one sample off
   // it. The phase unit's angle is read as the next result starts, if it had
   // finished. A split block put aside, or a tail that is ignored, leaves the
-  // phase before it in place.
+  // phase before it in place, and so does a rephased result, whose previous
+  // phase is in the frequency unit.
   always_ff @(posedge clk) begin
     if (rst | hold) begin
       phase_started <= 1'b0;
@@ -389,7 +429,7 @@ module acq_control
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid & ~phase_skip) begin
+    if (result_valid & ~phase_skip & ~rephase_armed) begin
       previous_phase <= phase;
     end
   end
@@ -406,8 +446,12 @@ module acq_control
   end
 
   // report register, frequency turned by half a turn on the end marker
-  assign turn_frequency = phase - previous_phase;
-  assign frequency_turned = report_stepped & previous_phase_ready;
+  // After a rephase the frequency unit holds the phase of the run word before: a result a word after it
+  // within a sample takes the turn from it, and any other takes that word's turn from the phase before it.
+  assign turn_first = (rephased & ~report_stepped) ? frequency : phase;
+  assign turn_second = (rephased & report_stepped) ? frequency : previous_phase;
+  assign turn_frequency = turn_first - turn_second;
+  assign frequency_turned = rephased | (report_stepped & previous_phase_ready);
 
   // A word that moved across one missed word takes half the turn from the
   // last hit, on the side nearer the last reported frequency.
@@ -477,13 +521,14 @@ module acq_control
     end
   end
 
+  // The angles are registered as they stand. The timing, magnitude and end flag hold in the tracker's
+  // registers from the hit to the next hit, at least a block later, so they go to the pins from there.
   always_ff @(posedge clk) begin
-    rpt_data[6:0] <= report_position;
-    rpt_data[18:7] <= phase;
-    rpt_data[30:19] <= {frequency_field[11] ^ report_end, frequency_field[10:0]};
-    rpt_data[46:31] <= report_magnitude;
-    rpt_data[47] <= report_end;
+    report_angles[11:0] <= phase;
+    report_angles[23:12] <= {frequency_field[11] ^ report_end, frequency_field[10:0]};
   end
+
+  assign rpt_data = {report_end, report_magnitude, report_angles, report_position};
 
   assign rpt_valid = report_valid & rst_n;
 

@@ -55,6 +55,10 @@ module acq_tracker
   output logic                        report_after_miss,
   output logic                        report_measure,
   output logic [6:0]                  report_position,
+  output logic signed [15:0]          candidate_i,
+  output logic signed [15:0]          candidate_q,
+  output logic                        rephase_next,
+  input  logic                        rephased,
   output logic [15:0]                 report_magnitude
 );
 
@@ -88,8 +92,6 @@ module acq_tracker
   logic signed [15:0]        kept_i;
   logic signed [15:0]        kept_q;
   logic [METRIC_BITS-1:0]    kept_metric;
-  logic signed [15:0]        candidate_i;
-  logic signed [15:0]        candidate_q;
   logic signed [15:0]        previous_i;
   logic signed [15:0]        previous_q;
   logic [METRIC_BITS-1:0]    previous_metric;
@@ -215,6 +217,8 @@ module acq_tracker
   logic                      miss;
   logic                      capture_start;
   logic                      measuring;
+  logic                      pair_turn;
+  logic                      rephase_measure;
 
   // One of eight directions as {i on, i negative, q on, q negative}, from an eighth of a turn counted up
   // from the I axis.
@@ -689,21 +693,38 @@ module acq_tracker
   assign measuring = decided & (state == SEARCH) & enable & continued & (run != 2'd0);
   assign measure_clear = (state == SEARCH) & ((run == 2'd0) | (decided & ~continued));
 
+  // A word that continues a run at its second or third word, a word after the last kept peak. When its
+  // previous phase has finished, the next result that comes before its own angles finish has the frequency
+  // unit take this word's phase again in place of that result's lag (the control's rephase), so that the
+  // later result takes its turn from it, or the word's own turn is measured, and the run keeps a
+  // measurement.
+  assign rephase_next = step1_valid & ~flush & (state == SEARCH) & enable & (run != 2'd0) & qualified_next &
+                        near_run_next & (since_kept == 2'd0) & step1_one_word;
+
+  // After a rephase the frequency unit holds the phase of the last kept peak, so a result a word after it,
+  // within a sample of it and near it in metric, takes its frequency from the turn between the two phases,
+  // whether it moved or not. In TRACK any other result, hit or miss, measures the turn of that peak from
+  // the one before it instead, and a hit is then followed without a report.
+  assign pair_turn = (since_kept == 2'd0) & step1_one_word & step2_comparable &
+                     (step2_stepped | (previous_difference == 7'd0));
+  assign rephase_measure = rephased & counted & ~(near_hit & pair_turn);
+
   // report of a tracking hit, or a measurement
   always_ff @(posedge clk) begin
     if (rst) begin
       report_fire <= 1'b0;
     end else begin
-      report_fire <= (hit & enable) | (measuring & ~winner_valid);
+      report_fire <= (hit & enable & ~rephase_measure) | ((measuring | (rephase_measure & enable)) & ~winner_valid);
     end
   end
 
   // The fields hold until the next hit, at least a block later, so the report
   // register can take them as the angles stand, without a delay line.
   always_ff @(posedge clk) begin
-    if (hit | measuring) begin
-      report_stepped <= step2_stepped & step2_comparable & (since_kept == 2'd0) & step1_one_word;
-      report_measure <= measuring;
+    if (hit | measuring | rephase_measure) begin
+      report_stepped <= rephased ? pair_turn & ~rephase_measure :
+                                   step2_stepped & step2_comparable & (since_kept == 2'd0) & step1_one_word;
+      report_measure <= measuring | rephase_measure;
     end
   end
 

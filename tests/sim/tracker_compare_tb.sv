@@ -55,6 +55,7 @@ module tracker_compare_tb;
     .tail_drop(1'b0), .phase_skip(), .follow(), .follow_hold(), .follow_position(), .widen(),
     .capture_vector(16'd0), .captured_vectors(6'd63), .frequency, .frequency_known,
     .report_stepped(), .report_on_track(), .report_after_miss(), .report_measure(design_measure),
+    .candidate_i(), .candidate_q(), .rephase_next(), .rephased(1'b0),
     .measure_clear(), .pop(design_out[0]), .state(design_out[8:7]), .cap_arm(design_out[9]),
     .cap_fs(design_out[28:10]), .report_fire(design_fire), .report_end(design_out[30]),
     .report_position(design_out[37:31]), .report_magnitude(design_out[53:38])
