@@ -94,7 +94,7 @@
       "+test=apb +case=workload_w +scan_period_ns=7.3",
       "+test=dr1 +case=dr1_w,dr1_n,step_end_w,step_end_n,drift_miss_w,drift_miss_n,drift_misses_w,drift_misses_n",
       "+test=dr4 +case=dr4,dr5,dr4_n,weak_flip_w,late_marker_w,stale_window_w,stale_window_n,kept_split_w",
-      "+test=dr6 +case=dr6_w,dr6_n,lag_miss_w,lag_miss_n,marker_fade_w,marker_fade_n,marker_fades_w,marker_fades_n,marker_unreported_w,marker_unreported_n",
+      "+test=dr6 +case=dr6_w,dr6_n,lag_miss_w,lag_miss_n,marker_fade_w,marker_fade_n,marker_fades_w,marker_fades_n,marker_unreported_w,marker_unreported_n,short_block_w,short_block_n",
       "+test=dr8 +case=dr8_cb@",
       "+test=review +case=loss,gaps,gaps_n,margins,threshold,margins_n,decoy,tail_gap_w,second_tail_w",
       "+test=steps +case=step_gap_w,step_gap_n,step_freq_w,step_freq_n,req_w1,req_w2,req_n1,req_n2,window_gaps_w,chain_restart_w"

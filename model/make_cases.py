@@ -1217,6 +1217,55 @@ def case_marker_unreported(mode):
                             "report", threshold=word_metric(mode, 44), noise=0.8)
 
 
+# requirement cases of release 1.6's function fault, the end marker after missed words whose detection run
+# lost every measurement to the short block after the first window
+
+# missed words, the number of Ga words, and how a label names them, of each pattern besides those above
+SHORT_BLOCK = dict(MARKER_UNREPORTED, d=(9, (4, 6, 7, 8), "words 4 and 6 to 8"), e=(8, (5, 6, 7), "words 5 to 7"),
+                   n=(12, (), "no word"))
+
+
+def case_short_block(mode):
+    """Detection runs whose last two results come fewer than six cycles apart, so that the later one starts
+    the angle units before the earlier one's angles finish.
+
+    The first block window is placed from the run's first qualified result and can leave the next block two
+    vectors long. In N that short block holds the detecting word, in the fade patterns of marker_unreported
+    with one sample of move at the detecting word, at the word before and at both, or from there on at every
+    word; the first frame is the one that found the fault (word 1 at the first vector of its block, word 2
+    one sample later). In W the short block is the one after the detecting word's: in fade patterns d and e,
+    with the detecting word one sample earlier, it holds no word, and with no fade it holds the word after
+    the detecting word, moved by a sample. Each frame's position against the blocks is the first, from the
+    one named, at which the model of release 1.6 loses the frame's estimate or its required word and the
+    present model does not. Every field must be estimated. No word is required except in the last two W
+    frames, in which every word from the one after the detecting word must be reported within 24 cycles.
+    """
+    def plan(pattern, moves, steps, position, noise=None, report_from=None):
+        words, faded, named = SHORT_BLOCK[pattern]
+        move_text = ", ".join(f"word {word} {move:+d}" for word, move in sorted(moves.items()))
+        return Plan(f"{pattern}, {words} Ga words, {named} faded, {move_text}, {steps} steps, position {position}"
+                    + (f", noise {noise}" if noise is not None else ""),
+                    words=words, fades={word: 0.0 for word in faded}, moves=moves, steps=steps,
+                    lead=lead_for_position(mode, position), noise=noise,
+                    report_from=words + 1 if report_from is None else report_from)
+
+    def drift(first, move, words):
+        return {word: move for word in range(first, words + 1)}
+
+    if mode == MODE_N:
+        plans = [plan("a", {2: 1}, -19.3, 3), plan("c", drift(7, 1, 10), -19.3, 8),
+                 plan("a", {2: -1}, 135.25, 20), plan("a", {1: 1, 2: 1}, -60.25, 30),
+                 plan("a", drift(1, -1, 8), 195.75, 42), plan("c", {7: -1}, -190.25, 41),
+                 plan("c", {6: 1, 7: 1}, 50.25, 48), plan("b", {2: 1}, -135.75, 56, noise=0.8),
+                 plan("b", {2: -1}, 170.75, 65, noise=0.8), plan("c", {7: 1}, 90.25, 72, noise=0.8)]
+    else:
+        plans = [plan("d", {2: -1}, -19.3, 0), plan("e", {2: -1}, 135.25, 8),
+                 plan("n", {3: 1}, -19.3, 16, report_from=3), plan("n", {3: -1}, 195.75, 25, report_from=3)]
+    return case_requirement(mode_name("short_block", mode), mode, plans,
+                            "8 to 12 Ga words whose detection run ends on a short block", threshold=word_metric(mode, 44),
+                            noise=0.0)
+
+
 # missed words of second_tail_w, and the word whose window the first gap splits at each lane
 SECOND_TAIL_MISSED = (6, 7, 8)
 SECOND_TAIL_WORD = {2: 10, 4: 9}
@@ -1467,6 +1516,8 @@ CASES = {
     "marker_unreported_w": lambda: case_marker_unreported(MODE_W),
     "marker_unreported_n": lambda: case_marker_unreported(MODE_N),
     "second_tail_w": case_second_tail,
+    "short_block_w": lambda: case_short_block(MODE_W),
+    "short_block_n": lambda: case_short_block(MODE_N),
 }
 
 
