@@ -30,7 +30,7 @@ from make_cases import (NOMINAL, WINDOW_REACH, Plan, case_requirement, judge_rep
                         lead_for_position, pieces_of_preamble, required_on_lines, threshold_for, word_ends,
                         word_metric)
 
-SWEEPS = ["accuracy", "corr-bits", "detection", "marker-misses", "second-tail"]
+SWEEPS = ["accuracy", "corr-bits", "detection", "marker-misses", "second-tail", "short-block", "next-word"]
 WORDS = 16
 LIMIT = 8
 # Amplitude is the complex sample's magnitude and noise the complex rms, as the specification counts SNR.
@@ -540,6 +540,155 @@ def sweep_second_tail(jobs):
     return not failures
 
 
+# detection runs that end on a short block
+
+SHORT_WORDS = (8, 9)
+SHORT_CORR_BITS = {8: 4, 6: 8, 4: 8}
+
+
+def short_moves(detecting):
+    """(name, moves) of one sample of move at the detecting word, at the word before it, at both, and at
+    every word from the one before it on, either way."""
+    sets = []
+    for move in (-1, +1):
+        sign = "earlier" if move < 0 else "later"
+        sets += [(f"detecting word {sign}", {detecting: move}),
+                 (f"word before {sign}", {detecting - 1: move}),
+                 (f"both {sign}", {detecting - 1: move, detecting: move}),
+                 (f"every word {sign}", "drift", move)]
+    return sets
+
+
+def short_frame(task):
+    mode, words, faded, detecting, kind, corr_bits, position = task
+    name, moves = kind[0], kind[1]
+    label = (f"{mode_name(mode)}, CORR_BITS {corr_bits}, {words} Ga words, faded {list(faded)}, {name}, "
+             f"position {position}")
+    steps = MARKER_CARRIERS[frame_seed(label) % len(MARKER_CARRIERS)]
+    moved = {word: kind[2] for word in range(detecting - 1, words + 1)} if moves == "drift" else moves
+    plan = Plan(label, words=words, fades={word: 0.0 for word in faded}, moves=moved, steps=steps,
+                lead=lead_for_position(mode, position), report_from=words + 1)
+    case = case_requirement(plan.label, mode, [plan], "", threshold=word_metric(mode, THRESHOLD_AMPLITUDE),
+                            noise=0.0)
+    # the same word amplitude at THRESHOLD at this CORR_BITS
+    case.corr_bits = corr_bits
+    case.threshold = round((word_samples(mode) * THRESHOLD_AMPLITUDE) ** 2 * 4.0 ** (corr_bits - 8))
+    total = plan.pieces[-1].field_start + 512 + 8 * 64
+    total += (-total) % 8
+    sample_i, sample_q = build_stream(mode, case.frames, total, 0.0, seed=frame_seed(label))
+    valid, data_i, data_q = to_lines(sample_i, sample_q, case.gaps, seed=frame_seed(label))
+    try:
+        result = run_stream(prepare(valid, data_i, data_q, mode, corr_bits), case.threshold, reference=REFERENCE,
+                            timing=NOMINAL)
+    except (ModelError, ValueError) as error:
+        return task, label, f"model error: {error}"
+    if not result.detections:
+        return task, label, "no detection"
+    if plan.pieces[-1].field_start not in [estimate.field_start for estimate in result.estimates]:
+        return task, label, "not estimated"
+    return task, label, None
+
+
+def sweep_short_block(jobs):
+    tasks = []
+    for mode, words, (corr_bits, step) in itertools.product((MODE_W, MODE_N), SHORT_WORDS, SHORT_CORR_BITS.items()):
+        for faded, detecting, _ in marker_patterns(words):
+            for kind in short_moves(detecting):
+                for position in range(len(tasks) % step, word_samples(mode), step):
+                    tasks.append((mode, words, faded, detecting, kind, corr_bits, position))
+    print(f"\nshort-block: {len(tasks)} preambles of {' and '.join(map(str, SHORT_WORDS))} Ga words with the end "
+          f"marker after two or three missed words, one sample of move at the detecting word, at the word before, "
+          f"at both or at every word from there, either way, at CORR_BITS {', '.join(map(str, SHORT_CORR_BITS))}, "
+          f"placed every {min(SHORT_CORR_BITS.values())} to {max(SHORT_CORR_BITS.values())} samples against the "
+          f"first blocks, noise free", flush=True)
+    results = run_tasks(short_frame, tasks, jobs)
+
+    table = {}
+    failures = []
+    for (mode, _, _, _, kind, corr_bits, _), label, reason in sorted(results, key=lambda item: item[1]):
+        entry = table.setdefault((mode, corr_bits, kind[0].rsplit(" ", 1)[0]),
+                                 dict(frames=0, detected=0, unestimated=0, errors=0))
+        entry["frames"] += 1
+        if reason is None or reason == "not estimated":
+            entry["detected"] += 1
+        if reason == "not estimated":
+            entry["unestimated"] += 1
+            failures.append((label, reason))
+        elif reason is not None and reason.startswith("model error"):
+            entry["errors"] += 1
+            failures.append((label, reason))
+    print("\nshort-block: detected frames without an estimate, and frames where the model stops")
+    print(f"{'mode':4} {'CB':>2} {'move':<16} {'frames':>6} {'detected':>8} {'no estimate':>11} {'stopped':>7}")
+    for (mode, corr_bits, moved), entry in sorted(table.items()):
+        print(f"{mode_name(mode):4} {corr_bits:>2} {moved:<16} {entry['frames']:>6} {entry['detected']:>8} "
+              f"{entry['unestimated']:>11} {entry['errors']:>7}")
+    print(f"total: {len(results)} frames, {sum(e['detected'] for e in table.values())} detected, "
+          f"{sum(e['unestimated'] for e in table.values())} without an estimate, "
+          f"{sum(e['errors'] for e in table.values())} stopped")
+    print_failures("short-block", failures)
+    return not failures
+
+
+# the word after the detecting word
+
+NEXT_CARRIER = -19.3
+
+
+def next_moves(words=12):
+    """(name, moves) of one sample of move at word k, at words k and k + 1, and at every word from k on, for
+    k from 1 to 4, either way."""
+    sets = []
+    for first, move in itertools.product(range(1, 5), (-1, +1)):
+        sign = "earlier" if move < 0 else "later"
+        sets += [(f"word {first} {sign}", {first: move}),
+                 (f"words {first} and {first + 1} {sign}", {first: move, first + 1: move}),
+                 (f"every word from {first} {sign}", {word: move for word in range(first, words + 1)})]
+    return sets
+
+
+def next_frame(task):
+    mode, (name, moves), position = task
+    label = f"{mode_name(mode)}, 12 Ga words, {name}, position {position}"
+    plan = Plan(label, words=12, moves=moves, steps=NEXT_CARRIER, lead=lead_for_position(mode, position))
+    _, _, result, error = run_plan(mode, plan, 0.0, frame_seed(label))
+    if error is not None:
+        return task, label, f"model error: {error}"
+    if not result.detections:
+        return task, label, "no detection"
+    detecting = 8 * result.detections[0]["peak_vector"] + result.detections[0]["lane"]
+    if detecting not in plan.ends[:-1]:
+        return task, label, "detection on no word"
+    following = plan.ends[plan.ends.index(detecting) + 1]
+    if following not in [8 * report.peak_vector + report.lane for report in result.reports]:
+        return task, label, "no report"
+    return task, label, None
+
+
+def sweep_next_word(jobs):
+    tasks = [(mode, kind, position) for mode in (MODE_W, MODE_N) for kind in next_moves()
+             for position in range(word_samples(mode))]
+    print(f"\nnext-word: {len(tasks)} preambles of 12 Ga words with one sample of move at word k, at words k and "
+          f"k + 1, or at every word from k, k from 1 to 4, either way, at every place against the first blocks, "
+          f"{NEXT_CARRIER:g} steps a word, noise free", flush=True)
+    results = run_tasks(next_frame, tasks, jobs)
+    table = {}
+    for (mode, _, _), label, reason in results:
+        entry = table.setdefault(mode, dict(frames=0, unreported=0, other=0))
+        entry["frames"] += 1
+        if reason == "no report":
+            entry["unreported"] += 1
+        elif reason is not None:
+            entry["other"] += 1
+    print("\nnext-word: the word after the detecting word without a report (it is required in N only)")
+    print(f"{'mode':4} {'frames':>6} {'no report':>9} {'not detected on a word':>22}")
+    for mode, entry in sorted(table.items()):
+        print(f"{mode_name(mode):4} {entry['frames']:>6} {entry['unreported']:>9} {entry['other']:>22}")
+    failures = sorted((label, reason) for _, label, reason in results if reason == "no report")
+    print_failures("next-word", failures)
+    # The word is exempt in W, so only N fails the sweep.
+    return not any(label.startswith("N") for label, _ in failures)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("sweeps", nargs="*", help=f"any of {', '.join(SWEEPS)}; all by default")
@@ -565,6 +714,10 @@ def main():
             sweep_detection(args.jobs, args.mixed_words)
         elif sweep == "marker-misses":
             passed &= sweep_marker_misses(args.jobs)
+        elif sweep == "short-block":
+            passed &= sweep_short_block(args.jobs)
+        elif sweep == "next-word":
+            passed &= sweep_next_word(args.jobs)
         else:
             passed &= sweep_second_tail(args.jobs)
         print(f"{sweep}: {time.time() - start:.0f} s", flush=True)
