@@ -629,9 +629,17 @@ RTL that mends them; the last column gives the outcome in the simulator.
      - Release 1.6 measures the frequency of every word that continues the
        detection run, without a report, and tests such a turn against the
        last measurement until the TRACK's first report.
-     - marker_unreported_w and marker_unreported_n (dr6 run)
+     - marker_unreported_w and marker_unreported_n, and since release 1.7
+       short_block_w and short_block_n (dr6 run); the model sweeps
+       marker-misses and short-block
      - closed in release 1.6: none of the 18 fields was estimated on the
-       RTL of release 1.5, and all 18 are now (run record r49)
+       RTL of release 1.5, and all 18 are now (run record r49). Release 1.6
+       still lost the field where the short block after the first window
+       cut every measurement of the run; release 1.7 takes the cut word's
+       phase again in the frequency unit. The 14 fields and 2 required
+       words of the short-block cases all pass on it, where the model of
+       release 1.6 lost 12 of the fields and both words, and its RTL failed
+       both cases in the simulator (run record r52)
 
 The review also worked and found to hold: the rounding of ``k*f`` to an
 eighth of a turn and its error of 25.3 degrees at most over four words,

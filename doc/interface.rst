@@ -84,10 +84,12 @@ A report is one cycle of ``rpt_valid`` with ``rpt_data``. ``rpt_data`` is only
 defined in that cycle. The modem sees one report per tracked preamble word and
 none during the estimation field. The first report can be that of the word
 after the detecting word (the third of the run). A word whose frequency
-cannot be measured (a hit after two or more missed words, or after one before
-any report of its TRACK) is tracked without a report, and so is an end marker
-there, whose field is captured all the same (specification, sections The
-report and End marker and flip).
+cannot be measured (for example a hit after two or more missed words, or
+after one before any report of its TRACK, or a hit fewer than six cycles
+after the detecting result whose metric is not within a factor of 8 of the
+detecting word's) is tracked without a report, and so is an end marker there,
+whose field is captured all the same (specification, sections The report and
+End marker and flip).
 
 Estimate read port
 ------------------

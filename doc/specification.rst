@@ -427,11 +427,15 @@ the word would leave 23 cycles after vector 100.
 short, because the blocks before it were placed without one, and a block
 placed before any window can hold a word and the next one when the next one
 has moved. Two block results can then follow each other by fewer than 6
-cycles, and the second restarts the angle units before the phase of the first
-has finished. That phase is the previous phase of a stepped word (see `The
-report`_), so such a word has no measured frequency and is tracked without a
-report. This happens in SEARCH, and at the word right after the detecting word
-in W, 8 cycles after it, which the requirement does not reach.
+cycles, and the second restarts the angle units before the angles of the
+first have finished. This happens at the end of a detection run: in N the
+short block can hold the detecting word, two cycles after the word before it,
+and in W the block after the detecting word's can be the short one, holding
+the next word or none. The first result's phase is the previous phase of a
+stepped word, and its measurement is the run's (see `End marker and flip`_),
+so where the first result is a word of the run, the frequency unit takes its
+phase again in place of the second result's lag (the rephase, see `The
+report`_).
 
 End marker and flip
 -------------------
@@ -473,12 +477,18 @@ measured as a hit's would be, from the turn between peaks when it is stepped
 or from its lag when it lies at the position of the word before it, but sends
 no report. The measurement is read with the angles, 4 cycles after the
 decision, and is dropped when a later result starts the angle units before
-they finish, as the short block after the first window can. A run that breaks
-or starts again drops the measurements before it. For example, where the word
-after the detecting word follows it by two cycles, the detecting word's
-measurement is dropped and the second word's stands. With no measured
-frequency in the TRACK, and in any other state, such a turn is not tested,
-and neither is any other count. A kept turn
+they finish, as the short block after the first window can. Where the dropped
+word is the run's second or third word, a word after the last kept peak whose
+previous phase had finished, the later result is rephased (see `The
+report`_): its own measurement is then its turn from that word, when it lies a
+word after it within a sample and near it in metric, and otherwise that
+word's turn from the word before it. In TRACK, after a detecting word, a hit
+that is neither takes no report and gives that measurement instead, and so
+does a miss. So the short block leaves the run a measurement wherever its
+words lie against the first blocks. A run that breaks or starts again drops
+the measurements before it. With no measured frequency in the TRACK, and in
+any other state, such a turn is not tested, and neither is any other count.
+A kept turn
 over one word becomes the reference. In TRACK a kept turn over two to four
 words keeps it, since missed words left the gap. Any other kept turn leaves
 none, since its blocks did not follow the words, as where the one-word blocks
@@ -595,10 +605,29 @@ takes the field from the turn between the two peaks instead. The word counts
 as stepped when three things hold: its position is one sample from that of the
 previous block result, which must have been kept a word before (``d(pos, ppos) = 1``), the
 two peaks are ``near`` as in the flip test, and the phase of the previous
-result had its six cycles in the CORDIC before this result arrived. The field is then ``phase - pphase`` (mod
+result had its six cycles in the CORDIC before this result arrived (a rephased
+result takes its turn as below). The field is then ``phase - pphase`` (mod
 4096), the difference of the two phase angles, and the extra sample turns it by
 only ``theta/64`` (``theta/128`` in N). A split block that was put aside, or a
 tail that was ignored (see `Gaps in smp_valid`_), is not a previous result.
+
+*The rephase.* A word that continues a run in SEARCH as its second or third
+word, a word after the last kept peak and with its previous phase finished,
+arms a rephase for its six cycles in the CORDIC. The first result that starts
+the units in that time (the short block of `Block ends`_) is rephased: the
+frequency unit takes the armed word's ``Ca`` again, from the tracker's copy,
+in place of that result's lag, and the phase before the armed word stays as
+the previous phase. The result's angles are read 4 cycles after its decision
+as usual, and then the frequency unit holds the armed word's phase, the phase
+unit the result's own, and the previous phase that of the word before the
+armed one. A rephased result that lies a word after the armed word, within a
+sample of it and ``near`` it, takes ``phase - aphase``, its turn from the armed
+word, whether it moved or not; its lag is not computed. Any other rephased
+result that continues the run, or in TRACK any other rephased result, hit or
+miss, gives the armed word's turn, ``aphase - pphase``, as a measurement, and a
+hit among them is followed without a report. Both are turns over one word
+between peaks that lie within a sample, as a stepped word's are. A result
+that comes after the six cycles starts both units as usual.
 
 A hit after one missed word (one miss since the last hit, at ``tp`` or moved)
 has neither: its lag joins it to the same lane a word earlier, where the missed
@@ -610,12 +639,15 @@ Half a two-word turn is only known modulo 2048, and the last reported
 frequency, within 8 steps of the carrier's, picks the side. On the end marker
 the half turn of its sign is taken out before halving and put back after, as
 its lag carries it. Only a hit at
-``tp`` with no miss since the last hit takes the lag. A hit that is neither
-stepped, nor at ``tp`` without a miss, nor after one missed word with a
-frequency reported before it has no measured frequency. It moves ``tp`` and the block
+``tp`` with no miss since the last hit takes the lag, unless it is rephased
+(below). A hit that is neither stepped, nor at ``tp`` without a miss, nor after
+one missed word with a frequency reported before it, nor a rephased hit a word
+after the detecting word within a sample and ``near`` it, has no measured
+frequency. It moves ``tp`` and the block
 window and clears the miss count, but sends no report, because a report with a
 wrong frequency would mislead the modem. This happens after two missed words,
-and at the first block window in SEARCH (see `Block ends`_). For example, the stepped words
+after one before any report of the TRACK, and for a rephased hit that is not
+``near`` the detecting word. For example, the stepped words
 of ``dr1_n`` at +1 MHz read 104 to 107 against the carrier's 104.9, where the
 lag gave anything from 1,052 to 2,420.
 For a word that is not one sample off the word before it, on a single-path
@@ -649,8 +681,9 @@ Both angles come from a CORDIC in vectoring mode with 12 rotations, two per
 cycle. A block result reaches the units at most once a block, so each unit
 iterates on one set of registers for six cycles instead of holding six
 pipeline stages. A new result during an iteration replaces the old one, which
-happens for a split block put aside, and after a short block in SEARCH (see
-`Block ends`_). The inputs ``x`` and ``y`` are 16-bit signed (``Ca``
+happens for a split block put aside, and after a short block at the end of a
+detection run (see `Block ends`_), where the frequency unit starts on the
+armed word's ``Ca`` instead of the new result's lag. The inputs ``x`` and ``y`` are 16-bit signed (``Ca``
 sign-extended, or ``nlag``). Inside, the unit works on 19 bits::
 
    if x < 0:  x = -x; y = -y; z = 32768
@@ -1561,7 +1594,10 @@ release 1.4 (run record r46), the last two on that of 46c037f (r47). The runs
 marker after two or three missed words before any report of its TRACK
 (``marker_unreported``) and a gap that closes a window right after a second
 tail (``second_tail_w``). Both failed on the RTL of release 1.5 (run record
-r49).
+r49). The run ``dr6`` also plays the cases of release 1.6's fault: detection
+runs whose last two results come two cycles apart, in the short block after
+the first window (``short_block_w``, ``short_block_n``). Both failed on the
+RTL of release 1.6 (run record r52).
 
 The random run (``make sim-random``) checks the same rule on frames that the
 generator draws from a fixed, printed list of seeds: words that stay, step
@@ -1870,13 +1906,20 @@ told apart from its neighbours. It is tracked without a report (see `The
 report`_). After one missed word the frequency is half the turn from the last
 hit (the design review's DR-6 and RR-4, testbench case ``req_n2``).
 
-**The word after the detecting word in W.** The first block window is placed
-from a qualified result in SEARCH, and it can leave one block short, or a
-block placed before any window can hold a word and the next one. When the word
-after the detecting word then follows the detecting result by fewer than six
-cycles and is one sample off it, it is tracked but not reported (see `Block
-ends`_). That word reaches the pins 8 cycles after the detecting word, so the
-requirement does not reach it, and the random run does not require it.
+**An empty block after the detecting word in W.** Where the detecting word
+lies one sample earlier than the word before it, across a vector boundary,
+the block after the detecting word's can be two vectors long and hold no
+word. It counts as a miss. The word after the detecting word is then a hit
+after one missed word before any report, tracked without a report, and three
+missed words after the detecting word end the TRACK through the loss exit
+before the end marker. The short-block sweep of ``scripts/model_sweeps.py``
+lost 6 of its 43,008 frames so, all in W with word 0 at the first sample of a
+block (run r52; release 1.6 lost these too), and the next-word sweep left the
+word after the detecting word without a report in 8 of its 1,536 W frames
+(442 on release 1.6, whose short block cut that word's turn as well). That
+word reaches the pins 8 cycles after the detecting word, so the requirement
+does not reach it, and the random run does not require it. A block without a word, which the scheduler counts as one, is not
+changed in this release.
 
 **Detection when the first words move.** While the blocks are still one word
 long, a word that moved one sample can share a block with the word before it,
