@@ -70,6 +70,7 @@ r48  both   make signoff    +39.2 / +340  0 / 0      +9.4     n.r.      0     6,
 r49  top    ECO, sweeps     +23.5 / +272  0 / 0      +10.2    n.r.      0     n.r.           `r49_faults_1_6.rst`_
 r50  both   make signoff    +28.2 / +291  0 / 0      +10.1    n.r.      0     n.r.           `r50_release_attempt.rst`_
 r51  both   make signoff    +40.6 / +255  0 / 0      +9.5     n.r.      0     6,307 (5)      `r51_release_run.rst`_
+r52  top    ECO, sweeps     +23.7 / +259  0 / 0      +10.3    n.r.      0     n.r.           `r52_fault_1_7.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -154,3 +155,4 @@ global route, and DRC counts the router's violations.
 .. _r49_faults_1_6.rst: r49_faults_1_6.rst
 .. _r50_release_attempt.rst: r50_release_attempt.rst
 .. _r51_release_run.rst: r51_release_run.rst
+.. _r52_fault_1_7.rst: r52_fault_1_7.rst
