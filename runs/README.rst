@@ -71,6 +71,7 @@ r49  top    ECO, sweeps     +23.5 / +272  0 / 0      +10.2    n.r.      0     n.
 r50  both   make signoff    +28.2 / +291  0 / 0      +10.1    n.r.      0     n.r.           `r50_release_attempt.rst`_
 r51  both   make signoff    +40.6 / +255  0 / 0      +9.5     n.r.      0     6,307 (5)      `r51_release_run.rst`_
 r52  top    ECO, sweeps     +23.7 / +259  0 / 0      +10.3    n.r.      0     n.r.           `r52_fault_1_7.rst`_
+r53  both   make signoff    +27.6 / +284  0 / 0      +10.2    n.r.      0     6,443 (5)      `r53_release_run.rst`_
 ===  =====  ==============  ============  =========  =======  ========  ====  =============  ============================
 
 (1) The top's figure is the placement area of all instances, macros and lanes
@@ -156,3 +157,4 @@ global route, and DRC counts the router's violations.
 .. _r50_release_attempt.rst: r50_release_attempt.rst
 .. _r51_release_run.rst: r51_release_run.rst
 .. _r52_fault_1_7.rst: r52_fault_1_7.rst
+.. _r53_release_run.rst: r53_release_run.rst

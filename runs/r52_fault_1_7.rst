@@ -78,6 +78,8 @@ frames before it. On the RTL of 1.6, in the ``dr6`` run::
     ERROR: tb/acq_tb_equalizer.sv:150: equalizer at 92391.750 ns: case short_block_n: 0 of 10 estimates seen
     ERROR: tb/acq_tb_monitor.sv:134: report monitor at 99002.300 ns: case short_block_w: word 22 (line 6378, timing 17) has no report within 24 cycles
     ERROR: tb/acq_tb_equalizer.sv:150: equalizer at 101767.300 ns: case short_block_w: estimate 0 ready 9001 cycles after its field
+    report monitor: case short_block_w, ... 20 required, 18 reported, 2 required without a report, 0 reported late, ...
+    ERROR: tb/acq_tb_equalizer.sv:150: equalizer at 111370.800 ns: case short_block_w: 2 of 4 estimates seen
 
 On the mended RTL every one of the twelve bench runs passed, with the
 report latency at 24 cycles at most (21 in ten runs)::

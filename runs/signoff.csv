@@ -24,17 +24,17 @@ acq_top,bench_report_latency_cycles,21
 acq_top,bench_samples_per_cycle,8
 acq_top,bench_traffic_end_ns,42834
 acq_top,bench_traffic_start_ns,30313
-acq_top,cell_area_um2,6307.5
+acq_top,cell_area_um2,6442.68
 acq_top,core_area_um2,64857.2
 acq_top,die_area_um2,67500
-acq_top,excepted_endpoints,15514
+acq_top,excepted_endpoints,15525
 acq_top,exceptions,45
-acq_top,hold_slack_ns,0.009501
+acq_top,hold_slack_ns,0.010171
 acq_top,max_delays_ns,13.45
 acq_top,multicycles,3
 acq_top,period_ns,1
-acq_top,power_mw,167.109
-acq_top,setup_slack_ns,0.040608
-acq_top,synth_cells,29822
-acq_top,timed_endpoints,50580
-acq_top,wire_length_um,566289
+acq_top,power_mw,167.029
+acq_top,setup_slack_ns,0.027619
+acq_top,synth_cells,30274
+acq_top,timed_endpoints,50360
+acq_top,wire_length_um,574446
