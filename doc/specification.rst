@@ -484,9 +484,9 @@ report`_): its own measurement is then its turn from that word, when it lies a
 word after it within a sample and near it in metric, and otherwise that
 word's turn from the word before it. In TRACK, after a detecting word, a hit
 that is neither takes no report and gives that measurement instead, and so
-does a miss. So the short block leaves the run a measurement wherever its
-words lie against the first blocks. A run that breaks or starts again drops
-the measurements before it. With no measured frequency in the TRACK, and in
+does a miss. In the model sweep short-block (r52) no field was then lost
+for want of a measurement. A run that breaks or starts again drops the
+measurements before it. With no measured frequency in the TRACK, and in
 any other state, such a turn is not tested, and neither is any other count.
 A kept turn
 over one word becomes the reference. In TRACK a kept turn over two to four
@@ -1247,49 +1247,49 @@ counted several gates. Of the lane's cells, 2,038 are full adders. The lag
 and the correlator are 62% of the lane. The lane's RTL is that of
 release 1.0.
 
-Figures from run r51 (the synthesis of the release run of release 1.6).
+Figures from run r53 (the synthesis of the release run of release 1.7).
 
 ================================================== ========= ======= =======
 Top unit                                           Registers Logic   Cells
 ================================================== ========= ======= =======
-qualification, states, flip and turn (tracker)     523       6,987   7,510
-per-bin pass                                       636       4,923   5,559
-FFT                                                989       3,436   4,425
-arbitration                                        260       3,430   3,690
-block scheduler                                    181       1,882   2,063
-CORDIC, frequency                                  59        1,138   1,197
-CORDIC, phase                                      59        1,109   1,168
-APB                                                332       730     1,062
-ingress                                            485       278     763
-capture                                            174       267     441
-memory ports                                       0         425     425
-report register, previous phase and control state  105       292     397
-twiddle lookup                                     76        190     266
+qualification, states, flip and turn (tracker)     523       7,066   7,589
+per-bin pass                                       636       5,051   5,687
+FFT                                                989       3,484   4,473
+arbitration                                        260       3,404   3,664
+block scheduler                                    181       1,871   2,052
+CORDIC, frequency                                  59        1,309   1,368
+CORDIC, phase                                      59        1,187   1,246
+APB                                                332       737     1,069
+ingress                                            485       267     752
+capture                                            174       269     443
+memory ports                                       0         427     427
+report register, previous phase and control state  83        326     409
+twiddle lookup                                     76        191     267
 broadcast logic at the lanes' pins                 0         244     244
-estimator sequencing and table loader              75        150     225
+estimator sequencing and table loader              75        148     223
 estimate port                                      53        152     205
-clock muxes, clock gates and synchronisers         58        35      93
-logic that feeds output ports only                 0         89      89
-total                                              4,065     25,757  29,822
+clock muxes, clock gates and synchronisers         58        33      91
+logic that feeds output ports only                 0         65      65
+total                                              4,043     26,231  30,274
 ================================================== ========= ======= =======
 
-Release 1.6 has 163 cells fewer than release 1.5 (r48, 29,985 cells, 4,063
-flops). The block scheduler gained about 250 cells for the tail's end after
-a second tail, and the tracker and the control 2 flops for the detection
-run's measurement (its flag beside the report fields, and the known bit of
-the tracker's reference). The per-bin pass lost about 320 cells, whose RTL
-did not change, which is the synthesis draw. The top's two chains hold
-3,999 of the 4,065 flops, 2,000 and 1,999, so the longer one is at the plan's
-limit of 2,000 a chain.
+Release 1.7 has 452 cells more than release 1.6 (r51, 29,822 cells, 4,065
+flops) and 22 flops fewer. The control gained 2 flops for the rephase (the
+armed word and the rephased result) and a 16-bit choice of the frequency
+unit's input, which with its draw is most of that unit's 171 more cells. The
+report register lost 24 flops: the report's timing, magnitude and end flag
+now go to the pins from the tracker's registers, which hold from one hit to
+the next. The top's two chains hold 3,977 of the 4,043 flops, 1,989 and
+1,988.
 
 Synthesis draws again with every change of the RTL, so each unit's logic
 moves by up to about 150 cells from one release to the next with no change
 of its own.
 
-The top's own logic is planned at 30,000 cells, 4,100 of them flops. That is
-12,822 cells above the estimate. The per-bin pass, with two complex
-multiplications for each bin, and the FFT together have 9,984 cells, 33% of
-the top. The tracker has 7,510, then come arbitration of the eight 30-bit
+The top's own logic is planned at 30,300 cells, 4,050 of them flops. That is
+13,274 cells above the estimate. The per-bin pass, with two complex
+multiplications for each bin, and the FFT together have 10,160 cells, 34% of
+the top. The tracker has 7,589, then come arbitration of the eight 30-bit
 metrics with the winner's record, the block scheduler and the two CORDICs.
 
 The placed count comes from the routed layouts (``9_route.def`` of the lane
@@ -1297,37 +1297,35 @@ and ``11_eco.def`` of the top), by the names that the flow gives the cells
 it adds, with ``scripts/size_table.py --def``. Logic is what synthesis made,
 and remapped logic what the timing repair rebuilt. Macros (the lanes at the
 top and the eight memories), fillers and decaps are not counted. The lane
-has 17,999 fillers and decaps and the top 88,105 (r51). ``make added-cells`` sorts
+has 17,999 fillers and decaps and the top 89,087 (r53). ``make added-cells`` sorts
 the hold, repair, port and remapped cells further by place and cause (run
 records r29 and r30).
 
-Figures from run r51.
+Figures from run r53.
 
 =========================== ======= =========== ======= =======
 Kind                        Lane    Eight lanes Top     Engine
 =========================== ======= =========== ======= =======
-logic                       13,532  108,256     27,886  136,142
-remapped logic              124     992         3,911   4,903
+logic                       13,532  108,256     27,565  135,821
+remapped logic              124     992         5,193   6,185
 taps                        1,038   8,304       10,867  19,171
-clock buffers               167     1,336       350     1,686
-hold buffers                441     3,528       2,251   5,779
-repair buffers              553     4,424       12,701  17,125
-port buffers                313     2,504       235     2,739
-scan output gates, buffers  4       32          5       37
-total                       16,172  129,376     58,206  187,582
+clock buffers               167     1,336       347     1,683
+hold buffers                441     3,528       2,702   6,230
+repair buffers              553     4,424       11,662  16,086
+port buffers                313     2,504       228     2,732
+scan output gates, buffers  4       32          6       38
+total                       16,172  129,376     58,570  187,946
 =========================== ======= =========== ======= =======
 
-The engine is planned at about 187,600 placed instances: 16,200 in each lane
-and 58,200 in the top, close to the estimate's 185,000. The eight lanes are
-38,624 below ``8 * 21,000``, and the top is 41,206 above its 17,000, because
+The engine is planned at about 188,000 placed instances: 16,200 in each lane
+and 58,600 in the top, close to the estimate's 185,000. The eight lanes are
+38,624 below ``8 * 21,000``, and the top is 41,570 above its 17,000, because
 the estimate counted only the top's synthesised cells. The top's die has
 fifteen times the lane's area, so it takes 10,867 taps, and the repair of its
-long wires and its arithmetic adds 14,952 hold and repair buffers. Against
-release 1.5 (r48, 186,375) the top has 1,099 more repair buffers, 509 of
-them for setup and 590 for slew and wire length, and 101 more hold buffers,
-64 of them on the sample inputs and 70 on APB, with 50 fewer on the scan
-chains. Sign-off's placed cell
-counts leave the taps out.
+long wires and its arithmetic adds 14,364 hold and repair buffers. Against
+release 1.6 (r51, 187,582) the top has 451 more hold buffers, 168 of them on
+the memory ports and 107 on the scan chains, 1,039 fewer repair buffers and
+1,282 more remapped cells. Sign-off's placed cell counts leave the taps out.
 
 Lane outline
 ------------
@@ -1659,7 +1657,7 @@ before``.
 Mutants that no pin shows
 -------------------------
 
-Three mutants of the sign-off's draw for release 1.6 survive every run: 17,
+Three mutants of the sign-off's draw for release 1.7 survive every run: 17,
 26 and 99. None of them changes a pin under any input that this
 specification allows, so no test at the pins can catch them. Mutants 17 and
 26 make the same changes as mutants 16 and 26 of release 1.0's draw, in
@@ -1669,8 +1667,8 @@ event by event, with the unmutated design; the traces were identical.
 Mutant 99 makes the change of release 1.3's mutant 92, and its argument
 below rests on reasoning and on the sign-off's own runs of it, which all
 passed. Release 1.5's draw also left its mutant 109 (release 1.3's 108),
-which the draw of 1.6 does not hold (its 109 is another mutant, which the
-bench catches). The argument below still holds, because the load of
+which the draws of 1.6 and 1.7 do not hold (their 109 is another mutant,
+which the bench catches). The argument below still holds, because the load of
 ``cap_fs`` did not change. Release 1.4's mutant 92 (``run == 0`` stuck at 0
 where the tracker settles whether a result is kept) drops a split block that
 starts a detection run from the kept peaks, and the case ``kept_split_w``
@@ -1737,8 +1735,8 @@ clock, and the third case occurred in ten of the twelve runs. In the mutated
 copy, lane 2's reset rose one cycle ahead of lane 1's at each of those
 releases, always with ``ctl_clear`` high, and no pin changed.
 
-**Mutant 99.** Release 1.3's draw numbered it 92, release 1.4's 95 and
-release 1.5's 94. ``report_on_track`` is loaded on a hit, or on a word that
+**Mutant 99.** Release 1.3's draw numbered it 92, release 1.4's 95,
+release 1.5's 94, and the draws of 1.6 and 1.7 99. ``report_on_track`` is loaded on a hit, or on a word that
 continues a detection run, and read only by the report register and the
 frequency register of the control, in the fourth cycle after the decision
 (``fire_delay``). The mutant inverts the register's output at every reader,
@@ -1749,8 +1747,9 @@ register reads ``v`` as the design does. The next load comes with the next
 hit or measured word. In TRACK the block window follows the word, so two hits
 are about a word apart, and the report fields rely on that as well. A result
 within four cycles of a measured word drops the measurement, and a load
-without a fire is never read. A test at the pins cannot
-tell the two apart.
+without a fire is never read. A rephased result's fire, which a miss can
+send without a load, takes the turn whatever the register holds. A test at
+the pins cannot tell the two apart.
 
 **Mutant 109 of release 1.5.** Release 1.1's draw numbered it 106, and release 1.3's 108. The tracker loads ``cap_fs`` with ``8*kp + lane + 1`` from the
 step-1 fields in the cycle of ``capture_start``, and the capture reads it only
