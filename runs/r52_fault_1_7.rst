@@ -115,6 +115,13 @@ detection          213,696         seventh word at the latest in W,   n.r.
                                    sixth in N, as in r39
 =================  ==============  =================================  =========================
 
+The accuracy sweep (61,506 preambles of 16 words, carriers -1,600 to 1,600
+steps a word) ran on the mended model too, since a rephased result's
+frequency is a turn between peaks where release 1.6 took a lag: every report
+lay within 8 steps of the carrier up to 272 steps a word in W and 672 in N at
+38 dB, and up to 336 in N at 31 dB, the bounds that r39 gave; below 64 steps
+a word 2 of 7,054 reports in W at 31 dB lay past 8 steps, and none gross.
+
 Short-block covers CORR_BITS 8, 6 and 4; the 6 frames fail at each alike (2
 each), all in W with word 0 at a block's first sample and the detecting word
 a sample earlier. There the block after the detecting word's is two vectors

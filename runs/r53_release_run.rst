@@ -77,10 +77,15 @@ the top and the memories rose from 56.5 to 91.0 ps in W and to 89.3 ps in N
 at SS, against the limit of 100. The top's registers span 437.1 to 466.7 ps
 in W at SS, but the memories' clock pins 377.5 to 453.7 ps (417.0 to 461.7
 in r51), and the earliest is ``u_data3``'s read clock. The tree had placed
-that memory at 448.9 ps, 0.5 ps from its target, on its own estimate. At FF
-the memories lie at 246.5 to 265.7 ps and the skew across is 25.6 ps. We did
-not trace why ``u_data3``'s arrival at SS falls 71 ps below the tree's
-estimate. Its ports took 398 hold buffers in the end, against 230 in r51.
+that memory at 448.9 ps, 0.5 ps from its target, on its own estimate: its
+clock buffer climbed the register tree a level at a time up to the root
+(it is driven by ``u_clk_mux.clk_acq`` and placed at x 112.2, y 27.5 um,
+beside the clock mux between lanes 0 and 1), and drives the macro, at
+x 39 to 47 um and y 102 to 130 um, over some 140 um of wire. The tree
+stage's placement estimate of that wire was 71 ps slower than the routed
+one at SS. At FF the memories lie at 246.5 to 265.7 ps and the skew across
+is 25.6 ps. The memories' ports took 398 hold buffers in the end, against
+230 in r51.
 
 The top placed 58,570 cells without fill (8 x 16,172 + 58,570 = 187,946 for
 the engine), with 2,702 hold buffers (9 in series at most, on the sample
