@@ -6,7 +6,7 @@ marker after missed words, before any report, was still lost in N where the
 short block after the first window cut every measurement of the detection
 run. We reproduced the fault's frame with the reference model, changed the
 model until the frame and its class were estimated, changed the RTL the same
-way (2802314), wrote requirement cases from the mended model (103be8e) and
+way (2802314), wrote requirement cases from the mended model (a0c78a6) and
 played them on the RTL of 1.6 in a checkout of 48ec80f with the same case
 folders. Everything below ran in the working checkout.
 
